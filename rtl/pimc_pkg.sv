@@ -11,6 +11,9 @@ package pimc_pkg;
   // complex multipliers in each lane (2 or 3)
   localparam int CMUL_PER_LANE = 2;
 
+  // reset value of INIT_P0 (register P0), the lane's initial diagonal of P
+  localparam logic [15:0] TOP_P0_DEFAULT = 16'h0100;
+
   // frame and partition timing contract, in core clock cycles at the partition ports
   localparam int FRAME_CYCLES = 48;
   localparam int REF_ADM_LATENCY = 8;
