@@ -1,0 +1,337 @@
+"""Beat-level model of the reference partition (pimc_ref).
+
+The model is exact integer code and follows the rules of the reference
+partition's section of the specification.  It knows nothing of clock cycles:
+the caller gives it the basis beats, configuration changes, admission
+requests and takes in the order in which the partition sees them.
+``replay`` turns a trace of port events with cycle numbers into that order.
+
+Typical use::
+
+    ref = RefModel()
+    ref.configure(enable=True, prbs=106, align_offset=0, gate_threshold=0)
+    ref.push(first=True, symbol=3, data=word)      # one basis beat
+    decision = ref.request(symbol=3, prb=0)        # OK, PASS or WAIT
+    if decision != WAIT:
+        beat = ref.take()                          # Regressor(valid, data, shift, adapt)
+
+A basis word holds four complex terms, term t in bits [32t+31:32t] with I in
+the upper half, each half a signed 16-bit number.
+"""
+
+from collections import namedtuple
+
+OK = "ok"
+PASS = "pass"
+WAIT = "wait"
+
+RING_ENTRIES = 1280
+SYMBOL_SLOTS = 4
+SC_PER_PRB = 12
+MAX_PRBS = 128
+TAG_MODULO = 16
+
+# Port timing of the partition, in core clock cycles (see replay).
+ADM_LATENCY = 8
+TAKE_OFFSET = 16
+RGR_LATENCY = 24
+BASIS_VISIBLE = 3
+REARM_DISCARD = 2
+
+Regressor = namedtuple("Regressor", "valid data shift adapt")
+PASS_THROUGH = Regressor(0, 0, 0, 0)
+
+
+def components(word):
+    """Return the eight signed components of a basis word, I0 Q0 I1 Q1 ..."""
+    values = []
+    for term in range(4):
+        for half in (1, 0):
+            raw = (word >> (32 * term + 16 * half)) & 0xFFFF
+            values.append(raw - 0x10000 if raw & 0x8000 else raw)
+    return values
+
+
+def block_exponent(magnitude):
+    """Largest left shift (0 to 15) by which magnitude still fits in signed 16 bits."""
+    if magnitude == 0:
+        return 0
+    return max(0, 15 - magnitude.bit_length())
+
+
+def normalize(word, shift):
+    """Shift every component of word left by shift, which must not overflow."""
+    result = 0
+    for term in range(4):
+        for half in (1, 0):
+            position = 32 * term + 16 * half
+            raw = (word >> position) & 0xFFFF
+            value = raw - 0x10000 if raw & 0x8000 else raw
+            shifted = value << shift
+            assert -0x8000 <= shifted <= 0x7FFF, "normalized term overflows"
+            result |= (shifted & 0xFFFF) << position
+    return result
+
+
+def tag_older(tag, symbol):
+    """True when basis tag lies one to eight symbols before uplink symbol."""
+    return 1 <= (symbol - tag) % TAG_MODULO <= 8
+
+
+class _Symbol:
+    """One basis symbol in the ring."""
+
+    def __init__(self, tag):
+        self.tag = tag
+        self.entries = []
+        self.records = {}
+        self.power = 0
+        self.magnitude = 0
+
+
+class RefModel:
+    """Basis ring, statistics and admission of the reference partition."""
+
+    def __init__(self):
+        self.gate_threshold = 0
+        self.reset()
+
+    # configuration and reset
+
+    def reset(self):
+        """Core reset: the partition comes up disabled until configure()."""
+        self.enable = False
+        self.prbs = 0
+        self.align_offset = 0
+        self._flush()
+
+    def configure(self, enable, prbs, align_offset, gate_threshold=None):
+        """Load ENABLE, PRBS and ALIGN_OFFSET, which always re-arms the stream."""
+        if not 1 <= prbs <= MAX_PRBS:
+            raise ValueError("PRBS must lie in 1 to 128")
+        if not -2048 <= align_offset <= 2047:
+            raise ValueError("ALIGN_OFFSET is a 12-bit signed value")
+        self.enable = bool(enable)
+        self.prbs = prbs
+        self.align_offset = align_offset
+        if gate_threshold is not None:
+            self.set_gate_threshold(gate_threshold)
+        self._flush()
+
+    def rearm(self):
+        """Re-arm without a change of configuration."""
+        self._flush()
+
+    def set_gate_threshold(self, value):
+        """GATE_THRESHOLD, used for every PRB window that completes afterwards."""
+        if not 0 <= value < 1 << 32:
+            raise ValueError("GATE_THRESHOLD is a 32-bit value")
+        self.gate_threshold = value
+
+    def _flush(self):
+        self.slots = []
+        self.writing = None
+        self.previous = None
+        self.previous_count = 0
+        self.armed = False
+        self.used_symbol = None
+        self.used_count = 0
+        self.pending = None
+
+    @property
+    def entries_per_symbol(self):
+        return SC_PER_PRB * self.prbs
+
+    # basis side
+
+    def push(self, first, symbol, data):
+        """Take one basis beat from the port.  Returns True if it was written."""
+        if not self.enable:
+            return False
+        if first:
+            if len(self.slots) == SYMBOL_SLOTS:
+                self.writing = None
+                return False
+            self.writing = _Symbol(symbol & (TAG_MODULO - 1))
+            self.slots.append(self.writing)
+        if self.writing is None:
+            return False
+        entry = len(self.writing.entries)
+        if entry >= self.entries_per_symbol:
+            return False
+        self.writing.entries.append(data)
+        self._accumulate(self.writing, entry, data)
+        return True
+
+    def _accumulate(self, slot, entry, data):
+        subcarrier = entry - self.align_offset
+        prb, position = divmod(subcarrier, SC_PER_PRB)
+        if not 0 <= prb < self.prbs:
+            return
+        if position == 0 or entry == 0:
+            slot.power = 0
+            slot.magnitude = 0
+        for value in components(data):
+            slot.power += value * value
+            slot.magnitude = max(slot.magnitude, abs(value))
+        if position == SC_PER_PRB - 1 or entry == self.entries_per_symbol - 1:
+            adapt = slot.power > 0 and (slot.power >> 5) >= self.gate_threshold
+            slot.records[prb] = (block_exponent(slot.magnitude), adapt)
+
+    # uplink side
+
+    def _find(self, symbol):
+        for slot in reversed(self.slots):
+            if slot.tag == symbol:
+                return slot
+        return None
+
+    def _decide(self, symbol, prb):
+        same = self.previous == (symbol, prb)
+        count = min(self.previous_count + 1, SC_PER_PRB) if same else 0
+        start = (self.previous is not None and prb == 0
+                 and self.previous[0] != symbol)
+        context = {"symbol": symbol, "prb": prb, "count": count,
+                   "slot": None, "entry": None, "armed": False}
+
+        if not self.enable:
+            return PASS, context
+
+        slot = self._find(symbol)
+        if start:
+            if slot is not None:
+                armed = True
+            elif (self.armed and self.slots
+                  and self.slots[-1].tag == (symbol - 1) % TAG_MODULO):
+                return WAIT, context
+            else:
+                armed = False
+        else:
+            armed = self.armed and slot is not None
+        context["armed"] = armed
+        if not armed:
+            return PASS, context
+
+        entry = SC_PER_PRB * prb + count + self.align_offset
+        if (count >= SC_PER_PRB or prb >= self.prbs
+                or not 0 <= entry < self.entries_per_symbol):
+            return PASS, context
+        if slot is self.used_symbol and entry < self.used_count:
+            context["armed"] = False
+            return PASS, context
+        need = min(SC_PER_PRB * prb + SC_PER_PRB + self.align_offset,
+                   self.entries_per_symbol)
+        if len(slot.entries) >= need:
+            context["slot"] = slot
+            context["entry"] = entry
+            return OK, context
+        if slot is not self.slots[-1]:
+            context["armed"] = False
+            return PASS, context
+        return WAIT, context
+
+    def request(self, symbol, prb):
+        """Admission request for the waiting uplink beat: OK, PASS or WAIT."""
+        decision, context = self._decide(symbol & (TAG_MODULO - 1), prb)
+        self.pending = (decision, context) if decision != WAIT else None
+        return decision
+
+    def take(self):
+        """The top admits the beat of the last request.  Returns its Regressor."""
+        if self.pending is None:
+            raise RuntimeError("take without an admissible request")
+        decision, context = self.pending
+        self.pending = None
+        symbol = context["symbol"]
+        self.previous = (symbol, context["prb"])
+        self.previous_count = context["count"]
+        self.armed = context["armed"]
+
+        while self.slots and tag_older(self.slots[0].tag, symbol):
+            freed = self.slots.pop(0)
+            if freed is self.writing:
+                self.writing = None
+            if freed is self.used_symbol:
+                self.used_symbol = None
+
+        if decision != OK:
+            return PASS_THROUGH
+        slot = context["slot"]
+        entry = context["entry"]
+        self.used_symbol = slot
+        self.used_count = entry + 1
+        shift, adapt = slot.records[context["prb"]]
+        data = normalize(slot.entries[entry], shift)
+        return Regressor(1, data, shift, int(adapt))
+
+
+def replay(events):
+    """Run a trace of port events through a model and return its answers.
+
+    events is a list of tuples, each starting with the port cycle:
+
+    * ("push", c, first, symbol, data): a basis beat at the basis port
+    * ("request", f, symbol, prb): adm_req_valid in the frame cycle f
+    * ("take", f): adm_take for the request of frame f
+    * ("config", r, enable, prbs, align_offset): a new value or cfg_rearm
+    * ("threshold", r, value)
+    * ("reset", r): rst_n released in cycle r; the frames start afresh
+    * ("frame", f): a frame cycle without a request
+
+    A push in cycle c counts for the request of frame f when c <= f - 3, and
+    it comes before the take of that request when c <= f + 16.  A change of
+    configuration in cycle r takes effect at the first frame f >= r, before
+    its request, and the pushes of cycles f - 2 to f + 2 are lost.  A new
+    threshold in cycle r counts for the windows whose last push is in cycle
+    r - 3 or later.
+    Returns a list of ("request", f, decision) and ("take", f, Regressor).
+    """
+    model = RefModel()
+    frames = sorted(e[1] for e in events if e[0] in ("request", "frame"))
+    answers = []
+
+    def first_frame_from(cycle):
+        for frame in frames:
+            if frame >= cycle:
+                return frame
+        return None
+
+    timed = []
+    config_frames = []
+    for event in events:
+        kind, cycle = event[0], event[1]
+        if kind == "push":
+            timed.append((cycle + BASIS_VISIBLE, 0, event))
+        elif kind == "request":
+            timed.append((cycle, 2, event))
+        elif kind == "take":
+            timed.append((cycle + TAKE_OFFSET + BASIS_VISIBLE, 3, event))
+        elif kind == "config":
+            frame = first_frame_from(cycle)
+            if frame is not None:
+                timed.append((frame, 1, event))
+                config_frames.append(frame)
+        elif kind == "threshold":
+            timed.append((cycle, -2, event))
+        elif kind == "reset":
+            timed.append((cycle, -3, event))
+    timed.sort(key=lambda item: (item[0], item[1]))
+
+    for _, _, event in timed:
+        kind = event[0]
+        if kind == "push":
+            cycle = event[1]
+            if any(abs(cycle - frame) <= REARM_DISCARD for frame in config_frames):
+                continue
+            model.push(event[2], event[3], event[4])
+        elif kind == "request":
+            answers.append(("request", event[1], model.request(event[2], event[3])))
+        elif kind == "take":
+            answers.append(("take", event[1], model.take()))
+        elif kind == "config":
+            model.configure(event[2], event[3], event[4])
+        elif kind == "threshold":
+            model.set_gate_threshold(event[2])
+        elif kind == "reset":
+            model.reset()
+    return answers
