@@ -122,10 +122,10 @@ def cancellation(case, result, clean, slots, antennas):
         noise = clean[index][:, antennas]
         pim = np.sum(np.abs(received - noise) ** 2)
         residual = np.sum(np.abs(output - noise) ** 2)
-        floor = np.sum(np.abs(noise) ** 2)
         suppression = 10 * np.log10(pim / residual) if pim and residual else float("nan")
-        rows.append((slot, cancelled, adapted, beats, suppression,
-                     10 * np.log10(max(residual, 1.0) / floor)))
+        parts = 2 * noise.size
+        rows.append((slot, cancelled, adapted, beats, np.sqrt(pim / parts), np.sqrt(residual / parts),
+                     suppression))
     return rows
 
 
@@ -210,13 +210,19 @@ def tb_gate():
     builder.write(model.METER, 100)
     single = 5000
 
+    rows = slice(2 * SC_PER_PRB, 3 * SC_PER_PRB)
+
+    # PRB 2 is stored with shift 3 in symbol 7, and its own shift in symbol 8 is 2
+    def small_peak(basis):
+        peak = max(np.max(np.abs(basis[rows].real)), np.max(np.abs(basis[rows].imag)))
+        basis[rows] *= 4000.0 / peak
+
     def one_component(basis):
-        rows = slice(2 * SC_PER_PRB, 3 * SC_PER_PRB)
         basis[rows] *= 0.01
         basis[2 * SC_PER_PRB + 5, 0] = single + 0j
 
-    plan = [dict(), dict(), dict(), dict(level_db=-10.0), dict(), dict(idle=True), dict(), dict(),
-            dict(edit=one_component), dict()]
+    plan = [dict(), dict(), dict(), dict(level_db=-10.0), dict(), dict(idle=True), dict(),
+            dict(edit=small_peak), dict(edit=one_component), dict()]
     for entry in plan:
         builder.symbol(lead=24, **entry)
 
@@ -236,11 +242,13 @@ def tb_gate():
     builder.write(model.GATE, threshold)
     builder.expect = {(slot, prb): not gated for slot in range(1, len(plan)) for prb in range(4)
                       for gated in [slot in (3, 5) or (slot == 8 and prb == 2)]}
+    builder.expect_shift = {(7, 2): 3, (8, 2): 2}
     builder.text.append(f"GATE_THRESHOLD {threshold}: power/32 of the gated PRBs is at most {low}, "
                         f"of the others at least {high}.")
     return builder, "4-PRB carrier. The downlink is weak (-10 dB) for symbol 3 and idle for symbol 5, " \
                     "so every PRB is gated there and adapts again after. In symbol 8 PRB 2 has a " \
-                    f"single component of {single} among small ones and is gated with its own shift."
+                    f"single component of {single} among small ones. It is gated and normalized with its own " \
+                    "shift of 2, where the stored shift of 3 would overflow."
 
 
 def tb_freeze():
@@ -337,17 +345,39 @@ def generate(name, check, out):
         if flags != {adapt}:
             raise model.CaseError(f"{name}: symbol {slot} PRB {prb} adapts {flags}, not {adapt}")
 
+    for (slot, prb), shift in getattr(builder, "expect_shift", {}).items():
+        shifts = {result.trace[k][1] for k, s in enumerate(slots) if s == slot
+                  and case.uplink[k].prb == prb}
+        if shifts != {shift}:
+            raise model.CaseError(f"{name}: symbol {slot} PRB {prb} has shift {shifts}, not {shift}")
+
     antennas = adapt_antennas(case.config)
     rows = cancellation(case, result, clean, slots, antennas)
-    builder.text.append("symbol  cancelled  adapted  beats  PIM suppression dB  residual vs noise dB")
-    for slot, cancelled, adapted, beats, suppression, residual in rows:
+    builder.text.append(f"residual against the PIM-free uplink, antennas {antennas}, "
+                        f"noise {scenario.NOISE_RMS:.0f} LSB rms")
+    builder.text.append("symbol  cancelled  adapted  beats  PIM LSB rms  residual LSB rms  suppression dB")
+    for slot, cancelled, adapted, beats, pim, residual, suppression in rows:
         builder.text.append(f"{builder.number(slot):6d}  {cancelled:9d}  {adapted:7d}  {beats:5d}  "
-                            f"{suppression:18.1f}  {residual:20.1f}")
+                            f"{pim:11.1f}  {residual:16.1f}  {suppression:14.1f}")
     write_case(builder, case, result, description, out)
     print(f"{name}: {len(case.uplink)} uplink beats, {len(case.basis)} basis beats, "
           f"{len(result.snapshots)} snapshots, {time.time() - started:.1f} s")
     for line in builder.text:
         print("  " + line)
+
+
+def rejects_loose_bounds():
+    """A late basis symbol whose bound lets its marker in before its uplink start must be refused."""
+    builder, _ = tb_align("tb_align_loose", 5, 61)
+    case, _, _ = builder.streams()
+    start = builder.subcarriers
+    case.uplink[start].basis_max = model.NO_BOUND
+    try:
+        model.PimcModel().run(case)
+    except model.CaseError as error:
+        print(f"loose bounds refused: {error}")
+        return
+    sys.exit("a case with loose bounds was accepted")
 
 
 def main():
@@ -357,7 +387,11 @@ def main():
                         help="folder that receives one folder per case")
     parser.add_argument("--no-check", action="store_true",
                         help="skip the timing-independence and core-reset checks")
+    parser.add_argument("--self-test", action="store_true",
+                        help="also check that the model refuses a case that depends on timing")
     args = parser.parse_args()
+    if args.self_test:
+        rejects_loose_bounds()
     for name in args.cases or CASES:
         if name not in CASES:
             sys.exit(f"unknown case {name}")

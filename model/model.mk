@@ -10,5 +10,5 @@ cases:
 cases-check:
 	rm -rf $(BUILD)/model/cases
 	mkdir -p $(BUILD)/model/cases
-	python3 model/make_cases.py --out $(BUILD)/model/cases > $(BUILD)/model/cases-check.log
-	diff -r tests/cases $(BUILD)/model/cases
+	python3 model/make_cases.py --self-test --out $(BUILD)/model/cases > $(BUILD)/model/cases-check.log
+	set -e; for case in $(BUILD)/model/cases/*; do diff -r tests/cases/$$(basename $$case) $$case; done

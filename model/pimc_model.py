@@ -58,6 +58,7 @@ class Case:
     config: list
     basis: list
     uplink: list
+    writes: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -346,6 +347,8 @@ class PimcModel:
         result = Result()
         taken = 0
         for index, beat in enumerate(case.uplink):
+            for address, data in case.writes.get(index, []):
+                self.apb_write(address, data)
             taken, decision, regressor = self.admit(case.basis, taken, beat, index, check)
             samples, errors = self.cancel(beat, regressor)
             self.meter(samples, errors, result)

@@ -92,3 +92,20 @@ def quantize(values):
 
 def pairs(row):
     return [(int(v.real), int(v.imag)) for v in row]
+
+
+def main():
+    scenario = Scenario(106, 11)
+    basis = np.concatenate([scenario.basis() for _ in range(4)])
+    correlation = basis.conj().T @ basis / len(basis)
+    scale = np.sqrt(np.real(np.diag(correlation)))
+    correlation /= np.outer(scale, scale)
+    eigenvalues = np.linalg.eigvalsh(correlation)
+    print("term rms per component:", np.round(scale / np.sqrt(2.0), 1))
+    print("term correlation magnitudes:")
+    print(np.round(np.abs(correlation), 3))
+    print(f"eigenvalue spread {eigenvalues[-1] / eigenvalues[0]:.0f}")
+
+
+if __name__ == "__main__":
+    main()
