@@ -176,17 +176,15 @@ class Reference:
     def threshold(self, registers):
         self.model.set_gate_threshold(registers.gate_threshold)
 
-    def held(self):
-        """Ring entries that the uplink may still read."""
-        count = 0
-        for slot in self.model.slots:
-            count += len(slot.entries)
-            if slot is self.model.used_symbol:
-                count -= self.model.used_count
-        return count
-
     def push(self, beat):
-        if self.held() + REF_BASIS_SKID >= ref_model.RING_ENTRIES:
+        # The partition drops its credit when the entries from the last one used on fill the ring,
+        # or when every symbol slot is taken. A case must never get there, because the basis would
+        # then wait on timing that the bounds do not fix.
+        slots = self.model.slots
+        held = sum(len(slot.entries) for slot in slots)
+        if self.model.used_symbol in slots:
+            held -= self.model.used_count
+        if held + 1 + REF_BASIS_SKID > ref_model.RING_ENTRIES or len(slots) == ref_model.SYMBOL_SLOTS:
             raise CaseError("the case lets the basis fill the ring")
         self.model.push(bool(beat.first), beat.symbol, beat.data)
 
