@@ -131,6 +131,7 @@ class RefModel:
     def _flush(self):
         self.slots = []
         self.writing = None
+        self.newest = None
         self.previous = None
         self.previous_count = 0
         self.armed = False
@@ -154,6 +155,7 @@ class RefModel:
                 return False
             self.writing = _Symbol(symbol & (TAG_MODULO - 1))
             self.slots.append(self.writing)
+            self.newest = self.writing
         if self.writing is None:
             return False
         entry = len(self.writing.entries)
@@ -201,8 +203,8 @@ class RefModel:
         if start:
             if slot is not None:
                 armed = True
-            elif (self.armed and self.slots
-                  and self.slots[-1].tag == (symbol - 1) % TAG_MODULO):
+            elif (self.armed and self.newest is not None
+                  and self.newest.tag == (symbol - 1) % TAG_MODULO):
                 return WAIT, context
             else:
                 armed = False
@@ -225,15 +227,26 @@ class RefModel:
             context["slot"] = slot
             context["entry"] = entry
             return OK, context
-        if slot is not self.slots[-1]:
+        if slot is not self.newest:
             context["armed"] = False
             return PASS, context
         return WAIT, context
 
     def request(self, symbol, prb):
-        """Admission request for the waiting uplink beat: OK, PASS or WAIT."""
-        decision, context = self._decide(symbol & (TAG_MODULO - 1), prb)
+        """Admission request for the waiting uplink beat: OK, PASS or WAIT.
+
+        The basis symbols older than the requested one are freed whatever the
+        answer, because the uplink has moved past them.
+        """
+        symbol &= TAG_MODULO - 1
+        decision, context = self._decide(symbol, prb)
         self.pending = (decision, context) if decision != WAIT else None
+        while self.slots and tag_older(self.slots[0].tag, symbol):
+            freed = self.slots.pop(0)
+            if freed is self.writing:
+                self.writing = None
+            if freed is self.used_symbol:
+                self.used_symbol = None
         return decision
 
     def take(self):
@@ -242,17 +255,9 @@ class RefModel:
             raise RuntimeError("take without an admissible request")
         decision, context = self.pending
         self.pending = None
-        symbol = context["symbol"]
-        self.previous = (symbol, context["prb"])
+        self.previous = (context["symbol"], context["prb"])
         self.previous_count = context["count"]
         self.armed = context["armed"]
-
-        while self.slots and tag_older(self.slots[0].tag, symbol):
-            freed = self.slots.pop(0)
-            if freed is self.writing:
-                self.writing = None
-            if freed is self.used_symbol:
-                self.used_symbol = None
 
         if decision != OK:
             return PASS_THROUGH
@@ -280,7 +285,7 @@ def replay(events):
 
     A push in cycle c counts for the request of frame f when c <= f - 3, and
     it comes before the take of that request when c <= f + 16.  A change of
-    configuration in cycle r takes effect at the first frame f >= r, before
+    configuration in cycle r takes effect at the first frame f > r, before
     its request, and the pushes of cycles f - 2 to f + 2 are lost.  A new
     threshold in cycle r counts for the windows whose last push is in cycle
     r - 3 or later.
@@ -307,7 +312,7 @@ def replay(events):
         elif kind == "take":
             timed.append((cycle + TAKE_OFFSET + BASIS_VISIBLE, 3, event))
         elif kind == "config":
-            frame = first_frame_from(cycle)
+            frame = first_frame_from(cycle + 1)
             if frame is not None:
                 timed.append((frame, 1, event))
                 config_frames.append(frame)

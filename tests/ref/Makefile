@@ -1,0 +1,39 @@
+# Unit test of the reference partition against its model
+#   make -C tests/ref          build, run every case and compare
+#   make -C tests/ref cases    regenerate tests/cases/ref_*
+
+ROOT     := $(abspath ../..)
+BUILD    ?= $(ROOT)/build/ref/sim
+CASES    := $(notdir $(wildcard $(ROOT)/tests/cases/ref_*))
+THREADS  := 4
+
+SOURCES  := $(ROOT)/rtl/pimc_pkg.sv \
+            $(ROOT)/rtl/pimc_sram.sv \
+            $(ROOT)/rtl/pimc_clock_gate.sv \
+            $(wildcard $(ROOT)/rtl/ref/pimc_ref_*.sv) \
+            $(ROOT)/rtl/pimc_ref.sv \
+            sim_fakeram_256x128.sv \
+            sim_icg.sv \
+            tb_ref.sv
+
+.PHONY: all cases clean
+all: $(addprefix $(BUILD)/,$(addsuffix .pass,$(CASES)))
+
+cases:
+	python3 gen_ref_cases.py
+
+$(BUILD)/Vtb_ref: $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  -Wno-UNUSEDPARAM --top-module tb_ref -Mdir $(BUILD)/obj -o $(BUILD)/Vtb_ref $(SOURCES) > $(BUILD)/build.log 2>&1 \
+	  || (tail -30 $(BUILD)/build.log; exit 1)
+
+$(BUILD)/%.pass: $(BUILD)/Vtb_ref $(ROOT)/tests/cases/%/basis.hex check_ref.py $(ROOT)/model/ref_model.py
+	mkdir -p $(BUILD)/$*
+	$(BUILD)/Vtb_ref +case=$(ROOT)/tests/cases/$* +log=$(BUILD)/$*/port.log > $(BUILD)/$*/sim.log 2>&1 \
+	  || (tail -5 $(BUILD)/$*/sim.log; exit 1)
+	python3 check_ref.py $(BUILD)/$*/port.log | tee $(BUILD)/$*/check.log
+	touch $@
+
+clean:
+	rm -rf $(BUILD)
