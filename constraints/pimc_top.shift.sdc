@@ -1,0 +1,47 @@
+# pimc_top in mode shift (ps, fF)
+
+# Test clock
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 10 [get_clocks test_clk]
+
+# Reference and APB clocks
+# Both still run in shift, but the test muxes take their registers onto test_clk. ref_clk
+# reaches only the PLL's reference pin, and pclk reaches no register.
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+set_clock_uncertainty -setup 300 [get_clocks ref_clk]
+set_clock_uncertainty -hold 10 [get_clocks ref_clk]
+create_clock -name apb_clk -period 8000 [get_ports pclk]
+set_clock_uncertainty -setup 240 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [get_clocks apb_clk]
+
+# Test controls
+# Shift puts test_clk on every clock root, blocks the resets, holds every scan mux on SI
+# and every clock gate open. The functional D paths are then untimed. What remains is
+# each chain from flop to flop, the scan ports and the pins of the partitions and of
+# the PLL, which the shifting flops still drive.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] pimc_common.sdc]
+source /opt/signoff/sdc.tcl
+
+# Port budgets
+# The tester drives and samples every signal port on test_clk, with 4 ns of the period outside.
+set test [at_mean_arrival test_clk]
+set inputs [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*]
+  ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready
+  apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}]
+set outputs [get_ports {basis_in_ready ul_in_ready ul_out_valid ul_out_data[*] ul_out_symbol[*]
+  ul_out_prb[*] core_clk_out apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+set_input_delay {*}$test -max 4000 $inputs
+set_input_delay {*}$test -min 0 $inputs
+set_output_delay {*}$test -max 4000 $outputs
+set_output_delay {*}$test -min 0 $outputs
+
+# PLL configuration
+# The PLL is bypassed in shift, and its configuration pins follow the shifting flops on
+# test_clk while the PLL samples them on ref_clk. Nothing reads the result, but the path
+# keeps a bound of one test period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks test_clk] -to [get_clocks ref_clk]

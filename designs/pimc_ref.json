@@ -1,0 +1,47 @@
+{
+  "top": "pimc_ref",
+  "files": [
+    "rtl/pimc_pkg.sv",
+    "rtl/pimc_sram.sv",
+    "rtl/pimc_clock_gate.sv",
+    "rtl/pimc_sync.sv",
+    "rtl/pimc_reset_sync.sv",
+    "rtl/pimc_clock_mux.sv",
+    "rtl/ref/*.sv",
+    "rtl/pimc_ref.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/pimc_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pimc_ref.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

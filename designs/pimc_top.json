@@ -1,0 +1,71 @@
+{
+  "top": "pimc_top",
+  "files": [
+    "rtl/pimc_pkg.sv",
+    "rtl/pimc_sram.sv",
+    "rtl/pimc_clock_gate.sv",
+    "rtl/pimc_sync.sv",
+    "rtl/pimc_reset_sync.sv",
+    "rtl/pimc_clock_mux.sv",
+    "rtl/top/*.sv",
+    "rtl/ref/*.sv",
+    "rtl/pimc_ref.sv",
+    "rtl/pimc_lane.sv",
+    "rtl/pimc_pll.sv",
+    "rtl/pimc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ref_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "pclk",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/pimc_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "pimc_pll",
+    "pimc_ref",
+    "pimc_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pimc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

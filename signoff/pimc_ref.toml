@@ -1,0 +1,41 @@
+include = "signoff/pimc_ref.limits.toml"
+design = "designs/pimc_ref.json"
+
+[files]
+synth = "build/synth/pimc_ref/synth.v"
+def = "build/flow/pimc_ref/final.def"
+gds = "build/flow/pimc_ref/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_ref.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_ref.shift.sdc"]
+
+# Port budgets of the partition, derived in the constraints document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.010, 0.600]
+output_ns = [-0.030, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.010, 4.000]
+output_ns = [-0.030, 4.000]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the three chains after global placement"

@@ -1,0 +1,83 @@
+include = "signoff/pimc_top.limits.toml"
+design = "designs/pimc_top.json"
+
+[files]
+synth = "build/synth/pimc_top/synth.v"
+def = "build/flow/pimc_top/final.def"
+gds = "build/flow/pimc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_top.shift.sdc"]
+
+# Port environment and the forwarded clock's window, derived in the constraints document
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_clk_out"
+modes = ["func"]
+output_ns = [0.060, 0.920]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "pimc_pll"
+lef = "views/pimc_pll.lef"
+lib = { slow = "views/pimc_pll_ss.lib", typical = "views/pimc_pll_tt.lib", fast = "views/pimc_pll_ff.lib" }
+model = ["tb/pimc_pll_model.sv"]
+
+[[macro]]
+name = "pimc_ref"
+lef = "build/flow/pimc_ref/pimc_ref.lef"
+gds = "build/flow/pimc_ref/final.gds"
+lib = { slow = "build/flow/pimc_ref/pimc_ref_ss.lib", typical = "build/flow/pimc_ref/pimc_ref_tt.lib", fast = "build/flow/pimc_ref/pimc_ref_ff.lib" }
+
+[[macro]]
+name = "pimc_lane"
+lef = "build/flow/pimc_lane/pimc_lane.lef"
+gds = "build/flow/pimc_lane/final.gds"
+lib = { slow = "build/flow/pimc_lane/pimc_lane_ss.lib", typical = "build/flow/pimc_lane/pimc_lane_tt.lib", fast = "build/flow/pimc_lane/pimc_lane_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the top's two chains and the partitions' segments after global placement"
+
+# Resets and asynchronous inputs
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode blocks both resets in shift, so their synchronizers only shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released by its synchronizer in the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB and reference reset pin, released by one synchronizer in each of the two clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll/lock"]
+reason = "PLL lock is asynchronous and passes a two-flop synchronizer in each domain that reads it"
