@@ -1,0 +1,217 @@
+// Core clock end of the configuration, INIT and meter crossings
+module pimc_top_regs_core
+  import pimc_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic         config_request,
+  output logic         config_seen,
+  input  logic         hold_enable,
+  input  logic [7:0]   hold_adapt_en,
+  input  logic [7:0]   hold_carrier_prbs,
+  input  logic [11:0]  hold_align_offset,
+  input  logic [17:0]  hold_lambda_inv,
+  input  logic [15:0]  hold_p0,
+  input  logic [31:0]  hold_gate_threshold,
+  input  logic [15:0]  hold_meter_window,
+
+  output logic         cfg_loaded,
+  output logic         cfg_enable,
+  output logic [7:0]   cfg_adapt_en,
+  output logic [7:0]   cfg_carrier_prbs,
+  output logic [11:0]  cfg_align_offset,
+  output logic [17:0]  cfg_lambda_inv,
+  output logic [15:0]  cfg_p0,
+  output logic [31:0]  cfg_gate_threshold,
+  output logic [15:0]  cfg_meter_window,
+  output logic         cfg_rearm,
+
+  input  logic         init_request,
+  input  logic [7:0]   hold_init_mask,
+  output logic         init_acknowledge,
+  output logic         cfg_init_start,
+  output logic [7:0]   cfg_init_mask,
+  input  logic         stat_init_busy,
+  output logic         init_busy,
+
+  input  logic         stat_armed,
+  output logic         armed,
+
+  input  logic         meter_close,
+  input  logic [ANTENNAS-1:0][46:0] meter_pre_power,
+  input  logic [ANTENNAS-1:0][46:0] meter_post_power,
+  output logic         snapshot_request,
+  input  logic         snapshot_seen,
+  output logic [15:0]  snapshot_sequence,
+  output logic [ANTENNAS-1:0][46:0] snapshot_pre_power,
+  output logic [ANTENNAS-1:0][46:0] snapshot_post_power
+);
+
+  logic config_request_sync;
+  logic config_capture;
+  logic config_capture_q;
+  logic first_load_q;
+  logic previous_enable;
+  logic [7:0] previous_carrier_prbs;
+  logic [11:0] previous_align_offset;
+  logic init_request_sync;
+  logic init_waiting;
+  logic init_arrive;
+  logic init_issue;
+  logic [7:0] waiting_mask;
+  logic snapshot_seen_sync;
+  logic snapshot_busy;
+  logic snapshot_load;
+  logic [15:0] window_count;
+
+  // configuration words
+  pimc_sync u_config_request_sync (
+    .clk (core_clk),
+    .d   (config_request),
+    .q   (config_request_sync)
+  );
+
+  assign config_capture = config_request_sync != config_seen;
+
+  // In reset the last-seen toggle follows the request, so a transfer that lands
+  // during the reset is absorbed. cfg_loaded low then makes the APB side send again.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      config_seen <= config_request_sync;
+      cfg_loaded <= 1'b0;
+      cfg_enable <= 1'b0;
+      cfg_adapt_en <= 8'hFF;
+      cfg_carrier_prbs <= 8'd106;
+      cfg_align_offset <= '0;
+      cfg_lambda_inv <= 18'h10296;
+      cfg_p0 <= TOP_P0_DEFAULT;
+      cfg_gate_threshold <= '0;
+      cfg_meter_window <= 16'd1272;
+    end else if (config_capture) begin
+      config_seen <= config_request_sync;
+      cfg_loaded <= 1'b1;
+      cfg_enable <= hold_enable;
+      cfg_adapt_en <= hold_adapt_en;
+      cfg_carrier_prbs <= hold_carrier_prbs;
+      cfg_align_offset <= hold_align_offset;
+      cfg_lambda_inv <= hold_lambda_inv;
+      cfg_p0 <= hold_p0;
+      cfg_gate_threshold <= hold_gate_threshold;
+      cfg_meter_window <= hold_meter_window;
+    end
+  end
+
+  // re-arm on a change of the stream fields
+  always_ff @(posedge core_clk) begin
+    if (config_capture) begin
+      previous_enable <= cfg_enable;
+      previous_carrier_prbs <= cfg_carrier_prbs;
+      previous_align_offset <= cfg_align_offset;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      config_capture_q <= 1'b0;
+      first_load_q <= 1'b0;
+      cfg_rearm <= 1'b0;
+    end else begin
+      config_capture_q <= config_capture;
+      first_load_q <= config_capture & ~cfg_loaded;
+      cfg_rearm <= config_capture_q
+                   & (first_load_q
+                      | (previous_enable != cfg_enable)
+                      | (previous_carrier_prbs != cfg_carrier_prbs)
+                      | (previous_align_offset != cfg_align_offset));
+    end
+  end
+
+  // INIT start, four-phase
+  pimc_sync u_init_request_sync (
+    .clk (core_clk),
+    .d   (init_request),
+    .q   (init_request_sync)
+  );
+
+  assign init_arrive = init_request_sync & ~init_acknowledge & core_rst_n;
+  assign init_issue = init_waiting & ~stat_init_busy & ~cfg_init_start;
+
+  // A request that is pending at a core reset is acknowledged and dropped,
+  // because the reset initializes every antenna anyway.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      init_acknowledge <= init_request_sync;
+      init_waiting <= 1'b0;
+      cfg_init_start <= 1'b0;
+      init_busy <= 1'b1;
+    end else begin
+      if (init_arrive) begin
+        init_acknowledge <= 1'b1;
+      end else if (!init_request_sync) begin
+        init_acknowledge <= 1'b0;
+      end
+      init_waiting <= (init_waiting & ~init_issue) | init_arrive;
+      cfg_init_start <= init_issue;
+      init_busy <= stat_init_busy | init_waiting | cfg_init_start;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (init_arrive) begin
+      waiting_mask <= hold_init_mask;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cfg_init_mask <= '0;
+    end else if (init_issue) begin
+      cfg_init_mask <= waiting_mask;
+    end
+  end
+
+  // status for the APB side
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= stat_armed;
+    end
+  end
+
+  // meter snapshot
+  pimc_sync u_snapshot_seen_sync (
+    .clk (core_clk),
+    .d   (snapshot_seen),
+    .q   (snapshot_seen_sync)
+  );
+
+  assign snapshot_busy = snapshot_request != snapshot_seen_sync;
+  assign snapshot_load = meter_close & ~snapshot_busy & core_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      window_count <= '0;
+      snapshot_request <= 1'b0;
+    end else begin
+      if (meter_close) begin
+        window_count <= window_count + 16'd1;
+      end
+      if (snapshot_load) begin
+        snapshot_request <= ~snapshot_request;
+      end
+    end
+  end
+
+  // The snapshot has no reset, so that a core reset never changes it while
+  // the APB side may be taking it.
+  always_ff @(posedge core_clk) begin
+    if (snapshot_load) begin
+      snapshot_sequence <= window_count + 16'd1;
+      snapshot_pre_power <= meter_pre_power;
+      snapshot_post_power <= meter_post_power;
+    end
+  end
+
+endmodule
