@@ -35,7 +35,7 @@ TAG_MODULO = 16
 ADM_LATENCY = 8
 TAKE_OFFSET = 16
 RGR_LATENCY = 24
-BASIS_VISIBLE = 3
+BASIS_VISIBLE = 4
 REARM_DISCARD = 2
 
 Regressor = namedtuple("Regressor", "valid data shift adapt")
@@ -283,12 +283,12 @@ def replay(events):
     * ("reset", r): rst_n released in cycle r; the frames start afresh
     * ("frame", f): a frame cycle without a request
 
-    A push in cycle c counts for the request of frame f when c <= f - 3, and
-    it comes before the take of that request when c <= f + 16.  A change of
+    A push in cycle c counts for the request of frame f when c <= f - 4, and
+    it comes before the take of that request when c <= f + 15.  A change of
     configuration in cycle r takes effect at the first frame f > r, before
-    its request, and the pushes of cycles f - 2 to f + 2 are lost.  A new
+    its request, and the pushes of cycles f - 3 to f + 2 are lost.  A new
     threshold in cycle r counts for the windows whose last push is in cycle
-    r - 3 or later.
+    r - 4 or later.
     Returns a list of ("request", f, decision) and ("take", f, Regressor).
     """
     model = RefModel()
@@ -310,7 +310,7 @@ def replay(events):
         elif kind == "request":
             timed.append((cycle, 2, event))
         elif kind == "take":
-            timed.append((cycle + TAKE_OFFSET + BASIS_VISIBLE, 3, event))
+            timed.append((cycle + TAKE_OFFSET - 1 + BASIS_VISIBLE, 3, event))
         elif kind == "config":
             frame = first_frame_from(cycle + 1)
             if frame is not None:
@@ -326,7 +326,8 @@ def replay(events):
         kind = event[0]
         if kind == "push":
             cycle = event[1]
-            if any(abs(cycle - frame) <= REARM_DISCARD for frame in config_frames):
+            if any(frame < cycle + BASIS_VISIBLE and cycle <= frame + REARM_DISCARD
+                   for frame in config_frames):
                 continue
             model.push(event[2], event[3], event[4])
         elif kind == "request":

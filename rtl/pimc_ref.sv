@@ -268,6 +268,7 @@ module pimc_ref
 
   pimc_ref_records u_records (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .write_enable  (record_write),
     .write_address (record_write_address),

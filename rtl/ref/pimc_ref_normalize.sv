@@ -36,20 +36,26 @@ module pimc_ref_normalize (
 
   pimc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (load | !rst_n),
+    .enable  (load),
     .scan_en (scan_en),
     .gclk    (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    if (!rst_n | !valid) begin
+    if (!valid) begin
       rgr_data <= '0;
-      rgr_shift <= '0;
-      rgr_adapt <= 1'b0;
     end else begin
       rgr_data <= shifted;
-      rgr_shift <= shift;
-      rgr_adapt <= adapt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rgr_shift <= '0;
+      rgr_adapt <= 1'b0;
+    end else if (load) begin
+      rgr_shift <= valid ? shift : 4'd0;
+      rgr_adapt <= valid & adapt;
     end
   end
 

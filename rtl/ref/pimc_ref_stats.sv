@@ -31,6 +31,47 @@ module pimc_ref_stats (
   output logic         record_adapt
 );
 
+  // stage 0: data register
+  // The squares start from a register of their own rather than from the port
+  // register, which also drives the five memories.
+  logic         valid0;
+  logic [1:0]   slot0;
+  logic [10:0]  entry0;
+  logic         window0;
+  logic         start0;
+  logic         end0;
+  logic [6:0]   record0;
+  logic [127:0] data0;
+  logic         clock0;
+
+  pimc_clock_gate u_gate0 (
+    .clk     (clk),
+    .enable  (beat_valid & beat_window),
+    .scan_en (scan_en),
+    .gclk    (clock0)
+  );
+
+  always_ff @(posedge clock0) begin
+    data0 <= beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid0 <= 1'b0;
+    end else begin
+      valid0 <= beat_valid & !rearm;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot0 <= beat_slot;
+    entry0 <= beat_entry;
+    window0 <= beat_window;
+    start0 <= beat_start;
+    end0 <= beat_end;
+    record0 <= beat_record;
+  end
+
   // squares and magnitudes
   logic signed [15:0] component [8];
   logic [15:0]        component_magnitude [8];
@@ -41,8 +82,8 @@ module pimc_ref_stats (
   always_comb begin
     magnitude_mask = '0;
     for (int k = 0; k < 8; k++) begin
-      component[k] = beat_data[16*k +: 16];
-      component_magnitude[k] = component[k][15] ? (~beat_data[16*k +: 16] + 16'd1) : beat_data[16*k +: 16];
+      component[k] = data0[16*k +: 16];
+      component_magnitude[k] = component[k][15] ? (~data0[16*k +: 16] + 16'd1) : data0[16*k +: 16];
       magnitude_mask = magnitude_mask | component_magnitude[k];
     end
   end
@@ -68,7 +109,7 @@ module pimc_ref_stats (
 
   pimc_clock_gate u_gate1 (
     .clk     (clk),
-    .enable  (beat_valid & beat_window),
+    .enable  (valid0 & window0),
     .scan_en (scan_en),
     .gclk    (clock1)
   );
@@ -84,17 +125,17 @@ module pimc_ref_stats (
     if (!rst_n) begin
       valid1 <= 1'b0;
     end else begin
-      valid1 <= beat_valid & !rearm;
+      valid1 <= valid0 & !rearm;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot1 <= beat_slot;
-    entry1 <= beat_entry;
-    window1 <= beat_window;
-    start1 <= beat_start;
-    end1 <= beat_end;
-    record1 <= beat_record;
+    slot1 <= slot0;
+    entry1 <= entry0;
+    window1 <= window0;
+    start1 <= start0;
+    end1 <= end0;
+    record1 <= record0;
   end
 
   // stage 2: entry power
