@@ -1,0 +1,267 @@
+Reference partition (pimc_ref)
+==============================
+
+u_ref holds the basis stream in a ring of 1,280 entries, one entry per basis beat, and pairs each uplink subcarrier with its entry. The statistics of every uplink PRB (its regressor power and its block exponent) are computed while the basis is written, so that they are ready when the PRB's first uplink beat arrives. In each frame the top asks whether the waiting uplink beat can be cancelled now, must pass through or must wait, and 24 cycles after it takes the beat u_ref drives the normalized entry on the regressor bus.
+
+The partition is split into a configuration block (pimc_ref_config), the basis writer with the credit (pimc_ref_writer), the window statistics (pimc_ref_stats), the record store (pimc_ref_records), the symbol table (pimc_ref_table), the admission pipeline (pimc_ref_admit), the ring memories (pimc_ref_ring) and the output register (pimc_ref_normalize). Every port is registered next to its pin. The beat-level model is ``model/ref_model.py`` and follows this page exactly.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - clk, rst_n
+     - in
+     - 1 each
+     - core clock and synchronous core reset, active low
+   * - test_mode, scan_en, scan_in
+     - in
+     - 1, 1, 3
+     - scan controls; scan_en is the test enable of every clock gate
+   * - scan_out
+     - out
+     - 3
+     - scan chains, stitched by the layout flow (0 in the RTL)
+   * - frame
+     - in
+     - 1
+     - high for one cycle in every 48
+   * - basis_valid, basis_first, basis_symbol, basis_data
+     - in
+     - 1, 1, 4, 128
+     - basis push: a beat, its marker, its symbol number (modulo 16) and four complex terms
+   * - basis_credit
+     - out
+     - 1
+     - room for REF_BASIS_SKID more beats
+   * - adm_req_valid, adm_req_symbol, adm_req_prb
+     - in
+     - 1, 4, 7
+     - admission request, sampled in the frame cycle
+   * - adm_ok, adm_pass
+     - out
+     - 1 each
+     - answer, REF_ADM_LATENCY cycles after the frame, held for 48 cycles
+   * - adm_take
+     - in
+     - 1
+     - the top admits the requested beat, REF_TAKE_OFFSET cycles after the frame
+   * - rgr_valid, rgr_adapt, rgr_shift, rgr_data
+     - out
+     - 1, 1, 4, 128
+     - regressor bus, one cycle long, REF_RGR_LATENCY cycles after adm_take
+   * - cfg_enable, cfg_align_offset, cfg_carrier_prbs, cfg_gate_threshold
+     - in
+     - 1, 12, 8, 32
+     - ENABLE, ALIGN_OFFSET (signed), PRBS (1 to 128) and GATE_THRESHOLD
+   * - cfg_rearm
+     - in
+     - 1
+     - one-cycle pulse that re-arms the stream
+   * - stat_armed
+     - out
+     - 1
+     - the stream is armed
+
+Ring and pointers
+-----------------
+
+The ring is five 256 x 128 single-port memories. Entry position p (0 to 1,279) lives in bank p mod 5 at row p / 5, so consecutive basis beats go to different banks. The write pointer counts position, bank and row together and has a wrap bit, so that a full ring and an empty one differ. The free pointer, also with a wrap bit, marks the oldest entry that the uplink may still read. Entries from the free pointer up to the write pointer are in use.
+
+Each basis symbol in the ring has a slot in the symbol table, which has four slots kept in arrival order. A slot holds the symbol's tag, the ring position of its entry 0, the base of its PRB records and its entry count. The count moves when an entry's statistics are complete, not when the entry is written, so a count always means that both the entries and their records are there.
+
+The free pointer moves in two ways:
+
+* When a request names uplink symbol n, every slot at the head of the table whose tag lies one to eight symbols before n is freed, and the free pointer jumps to the entry 0 of the first slot left, or to the write pointer if none is left. This happens whether the beat is then cancelled, passed or told to wait, because the uplink never returns to an older symbol.
+* Two cycles after the ring read of a cancelled beat, the free pointer moves past the entry just read.
+
+A symbol that is freed while it is still being written is closed, and its remaining beats are discarded up to the next marker.
+
+Credit and the input buffer
+---------------------------
+
+A basis write never waits, because it always has its bank. The only buffer needed is the room for the beats that are already on their way when basis_credit falls, and that room is kept in the ring itself. basis_credit is high in cycle t when, counting every beat that reached the basis port up to cycle t - 2, at least REF_BASIS_SKID entries are free and at most three symbol slots are in use. So when basis_credit is high in cycle t, u_ref can store REF_BASIS_SKID (8) beats that reach the port in cycle t - 1 or later. A beat may reach the port in cycle p only if basis_credit was high in cycle p - d, for a fixed delay d of at most 6 cycles through the top. The unit testbench pushes with d = 6.
+
+Credit therefore falls only when eight entries short of overwriting an entry that the uplink may still read, or when all but one symbol slot are taken. With a lead of one symbol of 106 PRBs (1,272 beats) the ring holds the rest of the uplink's symbol and the part of the next one that has arrived, at most 1,272 - ALIGN_OFFSET entries, and the eight spare entries are the skid.
+
+Pairing
+-------
+
+Uplink subcarrier j = 12 x PRB + (subcarrier in the PRB) of uplink symbol n pairs with entry e = j + ALIGN_OFFSET of the basis symbol whose tag is n. A basis symbol has 12 x PRBS entries. Entries outside 0 to 12 x PRBS - 1 do not exist, so their subcarriers pass through. Beats after entry 12 x PRBS - 1 and before the next marker are discarded, and a marker that arrives early closes a short symbol.
+
+u_ref counts the subcarrier in the PRB itself from the admitted beats (adm_take). A beat whose symbol and PRB equal those of the previous admitted beat has the previous count plus one, and any other beat has count 0. A count past 11 passes through.
+
+For example, with ALIGN_OFFSET = 5 on a 106-PRB carrier, PRB 105 holds subcarriers 1,260 to 1,271 and entries 1,265 to 1,276. Only entries 1,265 to 1,271 exist, so the first seven subcarriers of PRB 105 are cancelled once those seven entries are in, and subcarriers 1,267 to 1,271 pass through. With ALIGN_OFFSET = -5 the first five subcarriers of PRB 0 pass through, and PRB 0 is admitted when entries 0 to 6 are in.
+
+Arming
+------
+
+After a core reset and after a re-arm the stream is disarmed. The basis writer then discards beats until a marker (basis_first), and the uplink passes through. An uplink beat is a symbol start when its PRB is 0 and its symbol number differs from that of the previous admitted beat. The first admitted beat after a reset or a re-arm is never a symbol start. The request of a beat is decided by these rules, in this order:
+
+#. ENABLE is low: pass. The stream stays disarmed.
+#. At a symbol start of symbol n, the stream arms if basis symbol n is in the ring. If it is not, and the stream was armed and the newest basis symbol seen so far is n - 1, the beat waits (a late basis). Otherwise the stream disarms.
+#. At any other beat the stream stays armed only if basis symbol n is in the ring.
+#. Disarmed: pass.
+#. A count past 11, a PRB at or beyond PRBS, or an entry outside the symbol: pass, and the stream stays armed.
+#. An entry at or before the last one read in the same symbol (the uplink went back): pass and disarm.
+#. Every entry of the PRB that lies inside the symbol is in the ring: ok.
+#. A newer basis symbol has arrived, so the missing entries will never come: pass and disarm.
+#. Otherwise the beat waits.
+
+A request changes nothing but the freeing of older symbols. The count, the previous beat and the arm state move only at adm_take. The top takes a beat only on ok or pass.
+
+The basis symbol being seen in the ring means that its entry 0 has passed the statistics, so an armed uplink waits at a symbol start only while the basis is behind by less than a symbol. The cases below follow from the rules, and the unit test covers each:
+
+* Reset with a one-symbol lead. The uplink is in symbol 1 and the basis in symbol 2 when the core resets. The basis of symbol 2 is discarded up to the marker of symbol 3. Uplink symbol 1 passes through, symbol 2 finds no basis symbol 2 and passes through, and symbol 3 arms on its own basis symbol. Pairing by markers alone would have locked one symbol off.
+* The basis skips symbol 2. An armed uplink at the start of symbol 2 waits while the newest basis symbol is 1. When basis symbol 3 is seen, symbol 2 is known to be gone, so the uplink disarms and passes symbol 2, and arms again at the start of symbol 3. It never waits on a symbol that has gone.
+* The tags disagree. A basis whose tags never match the uplink's leaves the stream disarmed, and its symbols are freed as the uplink moves past their tags, so the basis is never stalled for good.
+* A short basis symbol. The PRBs past its last entry pass through and the stream disarms when the next marker is seen.
+
+Statistics and the gate
+-----------------------
+
+Entry e of a symbol belongs to the window of uplink PRB floor((e - ALIGN_OFFSET) / 12), if that PRB lies in 0 to PRBS - 1. The writer starts each symbol from the PRB and subcarrier of entry 0, which the configuration block derives from ALIGN_OFFSET, and counts on from there, so each window is seen as a run of consecutive entries. A window starts at subcarrier 0 or at entry 0, and ends at subcarrier 11 or at the symbol's last entry.
+
+Over the entries of its window the statistics add the power, the sum of I^2 + Q^2 of all four terms before normalization (37 bits), and OR together the magnitudes of all components, with -32768 counted as 32768. At the window's last entry the record store receives:
+
+* the block exponent g, the largest shift from 0 to 15 for which the largest magnitude m meets m x 2^g <= 32767, which is 14 minus the position of the highest set bit of the OR (0 for m of 16,384 or more, and 0 for an all-zero window);
+* the adapt flag, set when power / 32 >= GATE_THRESHOLD and power > 0.
+
+GATE_THRESHOLD is read when the window's last entry is accumulated, five cycles after that beat is at the port. For example, a PRB of components within plus or minus 3 and one component of 20,000 has g = 0 and a power of about 4.0e8, so with GATE_THRESHOLD = 20,000,000 it is gated (4.0e8 / 32 = 1.25e7). It is still sent with its own g = 0, so the large component does not wrap, as it would at the g = 12 that its small components alone allow.
+
+The records are kept in window order, 128 deep. Each symbol takes PRBS record addresses from a running base, so the record of PRB q of a symbol is at base + q modulo 128. The ring spans at most 1,280 / 12 + 2, about 108 windows, so a record is never overwritten before its PRB is used. The lanes keep the stored exponents of the state, so u_ref keeps none.
+
+Normalization
+-------------
+
+Every cancelled beat is sent with its entry shifted left by its PRB's g, gated or not, and rgr_shift = g. Because g bounds every component of the PRB, no normalized component leaves the signed 16-bit range, and no saturation is needed. A pass-through beat is sent with rgr_valid low and zeros on the other regressor outputs.
+
+Admission timing
+----------------
+
+All cycles are counted at u_ref's own ports from the frame cycle f of the request, or from the cycle T of adm_take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - f
+     - frame and adm_req_* at the port
+   * - f + 1
+     - input registers; a pending re-arm takes effect at the end of this cycle
+   * - f + 2
+     - the symbol table is read: a basis beat at the port in cycle f - 4 or earlier counts
+   * - f + 5
+     - decision; basis symbols older than the request's are freed
+   * - f + 8
+     - adm_ok or adm_pass at the port (REF_ADM_LATENCY = 8), held for 48 cycles
+   * - T = f + 16
+     - adm_take at the port (REF_TAKE_OFFSET = 16)
+   * - T + 1
+     - count, previous beat and arm state move
+   * - T + 20
+     - ring read of the entry and record read (T + 21 if the bank is being written)
+   * - T + 22
+     - free pointer moves past the entry
+   * - T + 24
+     - rgr_* at the port for one cycle (REF_RGR_LATENCY = 24)
+
+A basis beat at the port in cycle c is in the writer in cycle c + 1, where it is written to its bank, and its count moves at the end of cycle c + 5. It is seen by the request of frame f when c <= f - 4. It is written before the request's take is applied when c <= f + 15.
+
+Ring read arbitration
+---------------------
+
+The basis write has the bank. When the read of T + 20 meets a write to its own bank it is issued in cycle T + 21 instead, and the write of that cycle, if any, goes to the next bank. The data is captured in the cycle after the read, either T + 21 or T + 22, and the output register loads in cycle T + 23 in both cases, so the fixed latency holds.
+
+Reset and re-arm
+----------------
+
+A core reset clears the symbol table, the pointers, the arm state, the configuration copy and the pipelines. After a reset ENABLE counts as low until the first frame after the reset ends, where the configuration is loaded as at a re-arm.
+
+ENABLE, PRBS and ALIGN_OFFSET are used from a copy that is loaded only at a frame. A change of any of them, or a cfg_rearm pulse, in cycle r takes effect at the first frame f > r, at the end of cycle f + 1. The re-arm empties the symbol table, sets the free pointer to the write pointer, kills the statistics pipeline, clears the previous beat and disarms the stream. The values derived from ALIGN_OFFSET settle two cycles later, so the basis beats at the port in cycles f - 3 to f + 2 are lost, and the marker search starts with the beat of cycle f + 3. A re-arm never changes how beats already taken are sent.
+
+With ENABLE low every beat passes through, every basis beat is discarded and the ring stays empty, so basis_credit stays high.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - reason
+   * - ring
+     - 1,280 entries, 5 x 256 x 128
+     - one symbol of 106 PRBs (1,272) and the 8-beat skid
+   * - symbol slots
+     - 4
+     - the uplink's symbol, the next one, and the marker of a third with a lead of up to one symbol
+   * - records
+     - 128 x 5 bits
+     - at most about 108 windows have entries in the ring
+   * - statistics pipeline
+     - 4 registers
+     - data, squares, entry power, window sums
+   * - admission pipeline
+     - 4 registers
+     - lookup, entry, comparisons, decision
+
+Synthesis of pimc_ref at the slow corner with the project's synthesis script and constraints (``constraints/pimc_ref.func.sdc``, 1,000 ps) gives 9,828 cells, of which 2,347 are registers and 5 are SRAMs, with 1,510.9 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 7.6% of the standard cells. The timing estimate meets the clock, and a run at 880 ps also meets it. The longest paths are the squares of the statistics. These are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The plan's 19,000 cells assumed a power store for every window. Storing only the exponent and the adapt flag, with the gate decided as the window completes, needs 640 bits instead of about 5,200.
+
+Verification
+------------
+
+The unit test in ``tests/ref`` runs ``tb_ref.sv`` in the simulator on each case of ``tests/cases/ref_*``, which ``tests/ref/gen_ref_cases.py`` writes. The testbench stands in for the top: it pushes basis beats no earlier than their scheduled cycle under a credit delay of 6, requests the waiting uplink beat in each frame, and takes it on ok or pass, except in the frames that a case declines. ``check_ref.py`` replays the logged port events through the model (``ref_model.replay``) and compares every answer and every regressor. Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs the write data into the stored word, so the test uses its own model of the memory (``sim_fakeram_256x128.sv``) and of the clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it holds
+     - ok
+     - pass
+     - wait
+   * - ref_offset_zero, ref_offset_minus5, ref_offset_plus5
+     - ALIGN_OFFSET 0, -5 and +5, lead 636 beats
+     - 2,544, 2,534, 2,534
+     - 1,272, 1,282, 1,282
+     - 0
+   * - ref_lead_zero, ref_lead_half, ref_lead_symbol
+     - leads of 0, 636 and 1,272 beats
+     - 2,544, 2,534, 2,534
+     - 1,272, 1,282, 1,282
+     - 11, 0, 0
+   * - ref_reset_lead
+     - core reset in mid-symbol with a one-symbol lead
+     - 4,316
+     - 3,316
+     - 0
+   * - ref_gate_large
+     - gated PRBs with one large component, zero and full-scale PRBs
+     - 2,534
+     - 1,282
+     - 0
+   * - ref_full_ring, ref_full_ring_small
+     - basis as fast as credit allows, 106 and 20 PRBs, declined takes
+     - 3,808, 2,609
+     - 1,284, 275
+     - 0
+   * - ref_basis_skip, ref_basis_late
+     - a skipped and a late basis symbol
+     - 894, 1,434
+     - 606, 486
+     - 0, 113
+   * - ref_rearm_short, ref_enable_toggle
+     - ALIGN_OFFSET change in mid-symbol with a short symbol, ENABLE low and high again
+     - 1,493, 623
+     - 667, 529
+     - 0
+
+Every case matches the model in every answer and every regressor. Where the uplink never waits, the beats are taken once every 48.00 cycles. The model differs from the RTL in one case that a compliant basis never makes: a marker that arrives between a request and its freeing of older symbols while all four slots are taken is dropped by the RTL but kept by the model.
