@@ -28,4 +28,24 @@ package pimc_pkg;
   localparam int TOP_SCAN_CHAINS = 2;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + REF_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
+  // top level: frame positions in cycles after u_ref's frame cycle
+  localparam int TOP_CROSS_REGS = 3;
+  localparam int TOP_REQUEST_CYCLE = FRAME_CYCLES - TOP_CROSS_REGS;
+  localparam int TOP_READY_CYCLE = REF_TAKE_OFFSET - TOP_CROSS_REGS;
+  localparam int TOP_DECIDE_CYCLE = TOP_READY_CYCLE - 2;
+  localparam int TOP_RGR_CYCLE = REF_TAKE_OFFSET + REF_RGR_LATENCY;
+  localparam int TOP_LANE_FRAME_CYCLE = TOP_RGR_CYCLE + 1;
+
+  // top level: output credits from the round trip of a beat
+  localparam int TOP_CREDIT_LOOP = TOP_LANE_FRAME_CYCLE + LANES - 1 + LANE_OUT_LATENCY + 5 - TOP_DECIDE_CYCLE;
+  localparam int TOP_OUT_CREDITS = (TOP_CREDIT_LOOP + FRAME_CYCLES - 1) / FRAME_CYCLES;
+  localparam int TOP_OUT_SLOTS = TOP_OUT_CREDITS - 2;
+  localparam int TOP_CREDIT_BITS = 3;
+  localparam int TOP_SLOT_BITS = 1;
+
+  // top level: meters and initialization
+  localparam int TOP_METER_BITS = 47;
+  localparam int TOP_INIT_SETTLE = 8;
+  localparam int TOP_SETTLE_BITS = 4;
+
 endpackage

@@ -40,4 +40,430 @@ module pimc_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  // clocks, resets and configuration
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        apb_clk;
+  logic        ref_domain_clk;
+  logic        apb_rst_n;
+  logic        ref_rst_n;
+  logic        apb_pll_lock;
+  logic        pll_clk;
+  logic        pll_lock;
+  logic [15:0] pll_cfg;
+
+  logic        cfg_loaded;
+  logic        cfg_enable;
+  logic [7:0]  cfg_adapt_en;
+  logic [7:0]  cfg_carrier_prbs;
+  logic [11:0] cfg_align_offset;
+  logic [17:0] cfg_lambda_inv;
+  logic [15:0] cfg_p0;
+  logic [31:0] cfg_gate_threshold;
+  logic [15:0] cfg_meter_window;
+  logic        cfg_rearm;
+  logic        cfg_init_start;
+  logic [7:0]  cfg_init_mask;
+
+  // reference partition ports
+  logic         ref_frame;
+  logic         ref_basis_valid;
+  logic         ref_basis_first;
+  logic [3:0]   ref_basis_symbol;
+  logic [127:0] ref_basis_data;
+  logic         ref_basis_credit;
+  logic         ref_adm_req_valid;
+  logic [3:0]   ref_adm_req_symbol;
+  logic [6:0]   ref_adm_req_prb;
+  logic         ref_adm_ok;
+  logic         ref_adm_pass;
+  logic         ref_adm_take;
+  logic         ref_rgr_valid;
+  logic         ref_rgr_adapt;
+  logic [3:0]   ref_rgr_shift;
+  logic [127:0] ref_rgr_data;
+  logic         ref_stat_armed;
+  logic         stat_armed;
+
+  // admission
+  logic       accept;
+  logic [3:0] beat_symbol;
+  logic [6:0] beat_prb;
+  logic       lane_frame;
+  logic       lane_beat;
+  logic       lane_beat_first;
+  logic       lane_beat_last;
+  logic       lanes_empty;
+  logic       drain_point;
+  logic       init_idle;
+  logic       init_busy;
+  logic       lane_start;
+  logic [7:0] lane_mask;
+  logic       window_first;
+  logic       window_last;
+  logic       window_open;
+  logic       meter_close;
+
+  // regressor bus, one stage per lane
+  logic [LANES-1:0]        bus_frame;
+  logic [LANES-1:0]        bus_beat;
+  logic [LANES-1:0]        bus_first;
+  logic [LANES-1:0]        bus_last;
+  logic [LANES-1:0]        bus_rgr_valid;
+  logic [LANES-1:0]        bus_rgr_adapt;
+  logic [LANES-1:0][3:0]   bus_rgr_shift;
+  logic [LANES-1:0][127:0] bus_rgr_data;
+
+  // lanes and their slices
+  logic [LANES-1:0][10:0]                  lane_tag;
+  logic [LANES-1:0][63:0]                  lane_in_data;
+  logic [LANES-1:0]                        lane_out_valid;
+  logic [LANES-1:0][63:0]                  lane_out_data;
+  logic [LANES-1:0][3:0]                   lane_out_symbol;
+  logic [LANES-1:0][6:0]                   lane_out_prb;
+  logic [LANES-1:0]                        lane_stat_busy;
+  logic [LANES-1:0]                        lane_busy;
+  logic [LANES-1:0]                        exit_valid;
+  logic [LANES-1:0]                        post_closed;
+  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] meter_pre_power;
+  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] meter_post_power;
+
+  // output
+  logic                     slot_write;
+  logic [TOP_SLOT_BITS-1:0] write_slot;
+  logic                     out_load;
+  logic [TOP_SLOT_BITS-1:0] read_slot;
+  logic                     out_taken;
+
+  // clocking and PLL
+  pimc_pll u_pll (
+    .ref_clk (ref_clk),
+    .cfg     (pll_cfg),
+    .clk_out (pll_clk),
+    .lock    (pll_lock)
+  );
+
+  pimc_top_clocking u_clocking (
+    .pclk           (pclk),
+    .ref_clk        (ref_clk),
+    .test_clk       (test_clk),
+    .pll_clk        (pll_clk),
+    .pll_lock       (pll_lock),
+    .rst_n          (rst_n),
+    .presetn        (presetn),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .core_clk       (core_clk),
+    .core_clk_out   (core_clk_out),
+    .apb_clk        (apb_clk),
+    .ref_domain_clk (ref_domain_clk),
+    .core_rst_n     (core_rst_n),
+    .apb_rst_n      (apb_rst_n),
+    .ref_rst_n      (ref_rst_n),
+    .apb_pll_lock   (apb_pll_lock)
+  );
+
+  // registers
+  pimc_top_regs u_regs (
+    .apb_clk            (apb_clk),
+    .apb_rst_n          (apb_rst_n),
+    .apb_pll_lock       (apb_pll_lock),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_paddr          (apb_paddr),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .cfg_loaded         (cfg_loaded),
+    .cfg_enable         (cfg_enable),
+    .cfg_adapt_en       (cfg_adapt_en),
+    .cfg_carrier_prbs   (cfg_carrier_prbs),
+    .cfg_align_offset   (cfg_align_offset),
+    .cfg_lambda_inv     (cfg_lambda_inv),
+    .cfg_p0             (cfg_p0),
+    .cfg_gate_threshold (cfg_gate_threshold),
+    .cfg_meter_window   (cfg_meter_window),
+    .cfg_rearm          (cfg_rearm),
+    .cfg_init_start     (cfg_init_start),
+    .cfg_init_mask      (cfg_init_mask),
+    .stat_init_busy     (init_busy),
+    .stat_armed         (stat_armed),
+    .meter_close        (meter_close),
+    .meter_pre_power    (meter_pre_power),
+    .meter_post_power   (meter_post_power),
+    .ref_domain_clk     (ref_domain_clk),
+    .ref_rst_n          (ref_rst_n),
+    .pll_cfg            (pll_cfg)
+  );
+
+  // basis input
+  pimc_top_basis u_basis (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .basis_in_valid  (basis_in_valid),
+    .basis_in_ready  (basis_in_ready),
+    .basis_in_first  (basis_in_first),
+    .basis_in_symbol (basis_in_symbol),
+    .basis_in_data   (basis_in_data),
+    .basis_valid     (ref_basis_valid),
+    .basis_first     (ref_basis_first),
+    .basis_symbol    (ref_basis_symbol),
+    .basis_data      (ref_basis_data),
+    .basis_credit    (ref_basis_credit)
+  );
+
+  // uplink admission
+  pimc_top_admit u_admit (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .ul_in_valid     (ul_in_valid),
+    .ul_in_ready     (ul_in_ready),
+    .ul_in_symbol    (ul_in_symbol),
+    .ul_in_prb       (ul_in_prb),
+    .accept          (accept),
+    .beat_symbol     (beat_symbol),
+    .beat_prb        (beat_prb),
+    .ref_frame       (ref_frame),
+    .adm_req_valid   (ref_adm_req_valid),
+    .adm_req_symbol  (ref_adm_req_symbol),
+    .adm_req_prb     (ref_adm_req_prb),
+    .adm_ok          (ref_adm_ok),
+    .adm_pass        (ref_adm_pass),
+    .adm_take        (ref_adm_take),
+    .lane_frame      (lane_frame),
+    .lane_beat       (lane_beat),
+    .lane_beat_first (lane_beat_first),
+    .lane_beat_last  (lane_beat_last),
+    .out_taken       (out_taken),
+    .lane_exit       (exit_valid[LANES-1]),
+    .lanes_empty     (lanes_empty),
+    .drain_point     (drain_point),
+    .init_idle       (init_idle),
+    .cfg_loaded      (cfg_loaded),
+    .window_first    (window_first),
+    .window_last     (window_last),
+    .window_open     (window_open)
+  );
+
+  // state initialization
+  pimc_top_init u_init (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .init_start  (cfg_init_start),
+    .init_mask   (cfg_init_mask),
+    .drain_point (drain_point),
+    .lanes_empty (lanes_empty),
+    .lane_busy   (lane_busy),
+    .lane_start  (lane_start),
+    .lane_mask   (lane_mask),
+    .init_idle   (init_idle),
+    .init_busy   (init_busy)
+  );
+
+  // meter windows
+  pimc_top_window u_window (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .meter_window (cfg_meter_window),
+    .accept       (accept),
+    .post_closed  (post_closed[LANES-1]),
+    .window_first (window_first),
+    .window_last  (window_last),
+    .window_open  (window_open),
+    .meter_close  (meter_close)
+  );
+
+  // reference partition
+  pimc_top_pipe #(.WIDTH(1), .RESET(1'b1)) u_ref_stat (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (ref_stat_armed),
+    .q     (stat_armed)
+  );
+
+  pimc_ref u_ref (
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in[LANES*LANE_SCAN_CHAINS +: REF_SCAN_CHAINS]),
+    .scan_out           (scan_out[LANES*LANE_SCAN_CHAINS +: REF_SCAN_CHAINS]),
+    .frame              (ref_frame),
+    .basis_valid        (ref_basis_valid),
+    .basis_first        (ref_basis_first),
+    .basis_symbol       (ref_basis_symbol),
+    .basis_data         (ref_basis_data),
+    .basis_credit       (ref_basis_credit),
+    .adm_req_valid      (ref_adm_req_valid),
+    .adm_req_symbol     (ref_adm_req_symbol),
+    .adm_req_prb        (ref_adm_req_prb),
+    .adm_ok             (ref_adm_ok),
+    .adm_pass           (ref_adm_pass),
+    .adm_take           (ref_adm_take),
+    .rgr_valid          (ref_rgr_valid),
+    .rgr_adapt          (ref_rgr_adapt),
+    .rgr_shift          (ref_rgr_shift),
+    .rgr_data           (ref_rgr_data),
+    .cfg_enable         (cfg_enable),
+    .cfg_align_offset   (cfg_align_offset),
+    .cfg_carrier_prbs   (cfg_carrier_prbs),
+    .cfg_gate_threshold (cfg_gate_threshold),
+    .cfg_rearm          (cfg_rearm),
+    .stat_armed         (ref_stat_armed)
+  );
+
+  // regressor bus east along the south strip
+  for (genvar k = 0; k < LANES; k++) begin : g_bus
+    if (k == 0) begin : g_first
+      pimc_top_rgr_stage u_stage (
+        .clk          (core_clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .frame_in     (lane_frame),
+        .beat_in      (lane_beat),
+        .first_in     (lane_beat_first),
+        .last_in      (lane_beat_last),
+        .rgr_valid_in (ref_rgr_valid),
+        .rgr_adapt_in (ref_rgr_adapt),
+        .rgr_shift_in (ref_rgr_shift),
+        .rgr_data_in  (ref_rgr_data),
+        .frame        (bus_frame[k]),
+        .beat         (bus_beat[k]),
+        .first        (bus_first[k]),
+        .last         (bus_last[k]),
+        .rgr_valid    (bus_rgr_valid[k]),
+        .rgr_adapt    (bus_rgr_adapt[k]),
+        .rgr_shift    (bus_rgr_shift[k]),
+        .rgr_data     (bus_rgr_data[k])
+      );
+    end else begin : g_next
+      pimc_top_rgr_stage u_stage (
+        .clk          (core_clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .frame_in     (bus_frame[k-1]),
+        .beat_in      (bus_beat[k-1]),
+        .first_in     (bus_first[k-1]),
+        .last_in      (bus_last[k-1]),
+        .rgr_valid_in (bus_rgr_valid[k-1]),
+        .rgr_adapt_in (bus_rgr_adapt[k-1]),
+        .rgr_shift_in (bus_rgr_shift[k-1]),
+        .rgr_data_in  (bus_rgr_data[k-1]),
+        .frame        (bus_frame[k]),
+        .beat         (bus_beat[k]),
+        .first        (bus_first[k]),
+        .last         (bus_last[k]),
+        .rgr_valid    (bus_rgr_valid[k]),
+        .rgr_adapt    (bus_rgr_adapt[k]),
+        .rgr_shift    (bus_rgr_shift[k]),
+        .rgr_data     (bus_rgr_data[k])
+      );
+    end
+  end
+
+  // slices and lanes, west to east
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic [10:0] tag_in;
+    logic        tag_load;
+
+    // Tags enter at the east end beside their pins and pass west.
+    if (k == LANES - 1) begin : g_east
+      assign tag_in = {beat_symbol, beat_prb};
+      assign tag_load = accept;
+    end else begin : g_west
+      assign tag_in = lane_tag[k+1];
+      assign tag_load = 1'b1;
+    end
+
+    pimc_top_slice u_slice (
+      .clk            (core_clk),
+      .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
+      .ul_in_data     (ul_in_data[64*k +: 64]),
+      .accept         (accept),
+      .tag_in         (tag_in),
+      .tag_load       (tag_load),
+      .tag            (lane_tag[k]),
+      .lane_in_data   (lane_in_data[k]),
+      .frame          (bus_frame[k]),
+      .enter_valid    (bus_beat[k]),
+      .enter_first    (bus_first[k]),
+      .enter_last     (bus_last[k]),
+      .lane_out_valid (lane_out_valid[k]),
+      .lane_out_data  (lane_out_data[k]),
+      .exit_valid     (exit_valid[k]),
+      .slot_write     (slot_write),
+      .write_slot     (write_slot),
+      .out_load       (out_load),
+      .read_slot      (read_slot),
+      .ul_out_data    (ul_out_data[64*k +: 64]),
+      .pre_power      (meter_pre_power[2*k +: 2]),
+      .post_power     (meter_post_power[2*k +: 2]),
+      .post_closed    (post_closed[k])
+    );
+
+    // Busy reads high through a reset, so admission waits for the lanes' own word.
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        lane_busy[k] <= 1'b1;
+      end else begin
+        lane_busy[k] <= lane_stat_busy[k];
+      end
+    end
+
+    pimc_lane u_lane (
+      .clk            (core_clk),
+      .rst_n          (core_rst_n),
+      .test_mode      (test_mode),
+      .scan_en        (scan_en),
+      .scan_in        (scan_in[LANE_SCAN_CHAINS*k +: LANE_SCAN_CHAINS]),
+      .scan_out       (scan_out[LANE_SCAN_CHAINS*k +: LANE_SCAN_CHAINS]),
+      .frame          (bus_frame[k]),
+      .ul_in_valid    (bus_beat[k]),
+      .ul_in_data     (lane_in_data[k]),
+      .ul_in_symbol   (lane_tag[k][10:7]),
+      .ul_in_prb      (lane_tag[k][6:0]),
+      .rgr_valid      (bus_rgr_valid[k]),
+      .rgr_adapt      (bus_rgr_adapt[k]),
+      .rgr_shift      (bus_rgr_shift[k]),
+      .rgr_data       (bus_rgr_data[k]),
+      .ul_out_valid   (lane_out_valid[k]),
+      .ul_out_data    (lane_out_data[k]),
+      .ul_out_symbol  (lane_out_symbol[k]),
+      .ul_out_prb     (lane_out_prb[k]),
+      .cfg_lambda_inv (cfg_lambda_inv),
+      .cfg_p0         (cfg_p0),
+      .cfg_adapt_en   (cfg_adapt_en[2*k +: 2]),
+      .cfg_init_start (lane_start),
+      .cfg_init_mask  (lane_mask[2*k +: 2]),
+      .stat_init_busy (lane_stat_busy[k])
+    );
+  end
+
+  // output handshake
+  pimc_top_out u_out (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .lane_out_valid  (lane_out_valid[LANES-1]),
+    .lane_out_symbol (lane_out_symbol[LANES-1]),
+    .lane_out_prb    (lane_out_prb[LANES-1]),
+    .exit_valid      (exit_valid[LANES-1]),
+    .slot_write      (slot_write),
+    .write_slot      (write_slot),
+    .out_load        (out_load),
+    .read_slot       (read_slot),
+    .out_taken       (out_taken),
+    .ul_out_valid    (ul_out_valid),
+    .ul_out_ready    (ul_out_ready),
+    .ul_out_symbol   (ul_out_symbol),
+    .ul_out_prb      (ul_out_prb)
+  );
+
+  // The top's own chains are stitched in the layout.
+  assign scan_out[SCAN_CHAINS-1 -: TOP_SCAN_CHAINS] = '0;
+
 endmodule

@@ -1,0 +1,26 @@
+// Pipeline register of the top, with an optional synchronous reset to zero
+module pimc_top_pipe #(
+  parameter int WIDTH = 1,
+  parameter bit RESET = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  if (RESET) begin : g_reset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        q <= '0;
+      end else begin
+        q <= d;
+      end
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
+      q <= d;
+    end
+  end
+
+endmodule

@@ -1,0 +1,541 @@
+// Smoke test of the top with contract models of the partitions and the PLL
+`timescale 1ps/1ps
+module top_smoke_tb;
+  import pimc_pkg::*;
+
+  localparam int RELOAD_FRAMES = 3;
+
+  int unsigned  window_length;
+
+  logic         basis_in_valid;
+  logic         basis_in_ready;
+  logic         basis_in_first;
+  logic [3:0]   basis_in_symbol;
+  logic [127:0] basis_in_data;
+  logic         ul_in_valid;
+  logic         ul_in_ready;
+  logic [255:0] ul_in_data;
+  logic [3:0]   ul_in_symbol;
+  logic [6:0]   ul_in_prb;
+  logic         ul_out_valid;
+  logic         ul_out_ready;
+  logic [255:0] ul_out_data;
+  logic [3:0]   ul_out_symbol;
+  logic [6:0]   ul_out_prb;
+  logic         core_clk_out;
+  logic         pclk;
+  logic         presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         ref_clk;
+  logic         rst_n;
+  logic         test_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  pimc_top dut (.*);
+
+  wire clk = core_clk_out;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [10:0]  tag;
+    logic [255:0] expect_data;
+  } beat_t;
+
+  beat_t        expected [$];
+  int unsigned  cycle;
+  int unsigned  errors;
+  int unsigned  accepted;
+  int unsigned  delivered;
+  int unsigned  last_accept;
+  int unsigned  last_ready;
+  int unsigned  last_delivery;
+  int unsigned  min_accept_gap;
+  int unsigned  min_delivery_gap;
+  int unsigned  basis_sent;
+  int unsigned  subcarrier;
+  int unsigned  carrier_prbs;
+  logic [3:0]   symbol;
+  int           ready_mode;
+  bit           source_on;
+  bit           basis_on;
+  bit           meter_on;
+  longint unsigned pre_sum [256][ANTENNAS];
+  longint unsigned post_sum [256][ANTENNAS];
+  int unsigned  window_index;
+  int unsigned  window_beats;
+  int unsigned  last_gap;
+  int unsigned  symbol_gap_min;
+  logic [10:0]  last_tag;
+
+  int unsigned  lane_init_starts [LANES];
+  logic [1:0]   lane_init_masks [LANES];
+
+  for (genvar k = 0; k < LANES; k++) begin : g_probe
+    assign lane_init_starts[k] = dut.g_lane[k].u_lane.init_starts;
+    assign lane_init_masks[k] = dut.g_lane[k].u_lane.init_masks;
+  end
+
+  function automatic logic [255:0] expected_out(input logic [255:0] data, input logic [10:0] tag);
+    if (tag[6:0] % 3 == 2) begin
+      return data;
+    end
+    return data ^ {8{5'd0, tag, 5'd0, tag}};
+  endfunction
+
+  function automatic longint unsigned antenna_power(input logic [255:0] data, input int a);
+    longint signed i_part;
+    longint signed q_part;
+    i_part = longint'($signed(data[32*a+16 +: 16]));
+    q_part = longint'($signed(data[32*a +: 16]));
+    return longint'(i_part * i_part + q_part * q_part);
+  endfunction
+
+  // event trace of one beat, in cycles after u_ref's frame cycle
+  bit           trace_on;
+  int unsigned  trace_origin;
+  int           trace_seen [string];
+
+  task automatic trace_event(input string name, input logic hit);
+    if (trace_on && hit && !trace_seen.exists(name)) begin
+      trace_seen[name] = 1;
+      $display("trace: %s at cycle %0d", name, int'(cycle - trace_origin));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (trace_on && !trace_seen.exists("u_ref frame, request") && dut.ref_adm_req_valid) begin
+      trace_origin = cycle;
+    end
+    trace_event("u_ref frame, request", dut.ref_adm_req_valid);
+    if (trace_seen.exists("u_ref frame, request")) begin
+      trace_event("u_ref answer", dut.ref_adm_ok | dut.ref_adm_pass);
+      trace_event("ul_in_ready", ul_in_ready);
+      trace_event("accept register", dut.accept);
+      trace_event("u_ref adm_take", dut.ref_adm_take);
+      trace_event("u_ref rgr_valid", dut.ref_rgr_valid);
+      trace_event("lane 0 frame and beat", dut.bus_beat[0]);
+      trace_event("lane 3 frame and beat", dut.bus_beat[3]);
+      trace_event("lane 0 ul_out_valid", dut.lane_out_valid[0]);
+      trace_event("lane 3 ul_out_valid", dut.lane_out_valid[3]);
+      trace_event("ul_out_valid", ul_out_valid);
+      trace_event("meter close", dut.meter_close);
+    end
+  end
+
+  // clocks
+  initial begin
+    ref_clk = 1'b0;
+    forever #5000 ref_clk = ~ref_clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    forever #4000 pclk = ~pclk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // uplink source
+  task automatic next_beat();
+    ul_in_symbol = symbol;
+    ul_in_prb = 7'((subcarrier / SC_PER_PRB) % carrier_prbs);
+    for (int w = 0; w < 8; w++) begin
+      ul_in_data[32*w +: 32] = $urandom();
+    end
+    subcarrier = subcarrier + 1;
+    if (subcarrier == SC_PER_PRB * carrier_prbs) begin
+      subcarrier = 0;
+      symbol = symbol + 4'd1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (ul_in_valid && ul_in_ready) begin
+      beat_t beat;
+      beat.data = ul_in_data;
+      beat.tag = {ul_in_symbol, ul_in_prb};
+      beat.expect_data = expected_out(ul_in_data, beat.tag);
+      expected.push_back(beat);
+      if (accepted != 0 && cycle - last_accept < min_accept_gap) begin
+        min_accept_gap = cycle - last_accept;
+      end
+      if (accepted != 0 && beat.tag[10:7] != last_tag[10:7] && beat.tag[6:0] == last_tag[6:0]) begin
+        if (cycle - last_accept < symbol_gap_min) begin
+          symbol_gap_min = cycle - last_accept;
+        end
+      end
+      last_tag = beat.tag;
+      last_accept = cycle;
+      accepted = accepted + 1;
+      if (meter_on) begin
+        if (dut.window_first) begin
+          for (int a = 0; a < ANTENNAS; a++) begin
+            pre_sum[window_index][a] = 0;
+            post_sum[window_index][a] = 0;
+          end
+          window_beats = 0;
+        end
+        for (int a = 0; a < ANTENNAS; a++) begin
+          pre_sum[window_index][a] += antenna_power(beat.data, a);
+          post_sum[window_index][a] += antenna_power(beat.expect_data, a);
+        end
+        window_beats = window_beats + 1;
+        if (window_beats == window_length) begin
+          window_beats = 0;
+          window_index = window_index + 1;
+        end
+      end
+      #100;
+      ul_in_valid = 1'b0;
+      if (source_on) begin
+        next_beat();
+        ul_in_valid = 1'b1;
+      end
+    end else if (!ul_in_valid && source_on) begin
+      #100;
+      next_beat();
+      ul_in_valid = 1'b1;
+    end
+  end
+
+  // ul_in_ready is high for at most one cycle in every frame
+  always @(posedge clk) begin
+    if (ul_in_ready) begin
+      if (last_ready != 0 && cycle - last_ready < FRAME_CYCLES) begin
+        $error("ul_in_ready again after %0d cycles", cycle - last_ready);
+        errors++;
+      end
+      last_ready = cycle;
+    end
+  end
+
+  // uplink sink and scoreboard
+  always @(posedge clk) begin
+    if (ul_out_valid && ul_out_ready) begin
+      beat_t beat;
+      if (expected.size() == 0) begin
+        $error("output beat with none expected");
+        errors++;
+      end else begin
+        beat = expected.pop_front();
+        if (beat.expect_data !== ul_out_data || beat.tag !== {ul_out_symbol, ul_out_prb}) begin
+          $error("output beat %0d: tag %h data %h, expected tag %h data %h", delivered,
+                 {ul_out_symbol, ul_out_prb}, ul_out_data, beat.tag, beat.expect_data);
+          errors++;
+        end
+      end
+      if (delivered != 0 && cycle - last_delivery < min_delivery_gap) begin
+        min_delivery_gap = cycle - last_delivery;
+      end
+      last_delivery = cycle;
+      delivered = delivered + 1;
+    end
+    #100;
+    case (ready_mode)
+      0: ul_out_ready = 1'b1;
+      1: ul_out_ready = 1'b0;
+      default: ul_out_ready = 1'($urandom_range(1));
+    endcase
+  end
+
+  // basis source
+  always @(posedge clk) begin
+    if (basis_in_valid && basis_in_ready) begin
+      basis_sent = basis_sent + 1;
+    end
+    #100;
+    basis_in_valid = basis_on;
+    basis_in_first = (basis_sent % 1272) == 0;
+    basis_in_symbol = 4'(basis_sent / 1272);
+    basis_in_data = {4{basis_sent}};
+  end
+
+  // APB
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+    @(posedge pclk);
+    #100;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(posedge pclk);
+    #100;
+    apb_penable = 1'b1;
+    @(negedge pclk);
+    while (!apb_pready) @(negedge pclk);
+    if (apb_pslverr) begin
+      $error("APB write %h: pslverr", address);
+      errors++;
+    end
+    @(posedge pclk);
+    #100;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    @(posedge pclk);
+    #100;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = address;
+    @(posedge pclk);
+    #100;
+    apb_penable = 1'b1;
+    @(negedge pclk);
+    while (!apb_pready) @(negedge pclk);
+    value = apb_prdata;
+    @(posedge pclk);
+    #100;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain(input string name);
+    int unsigned guard;
+    source_on = 1'b0;
+    guard = 0;
+    while (expected.size() != 0 && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (expected.size() != 0) begin
+      $error("%s: %0d beats never came out", name, expected.size());
+      errors++;
+    end
+  endtask
+
+  task automatic check_meters(input string name);
+    logic [31:0] value;
+    logic [31:0] low;
+    int unsigned window_number;
+    longint unsigned pre;
+    longint unsigned post;
+    apb_read(12'h030, value);
+    window_number = value[15:0];
+    $display("%s: METER_SEQ %0d, windows closed in the testbench %0d", name, window_number, window_index);
+    if (window_number == 0 || window_number > window_index) begin
+      $error("%s: METER_SEQ %0d with %0d windows closed", name, window_number, window_index);
+      errors++;
+      return;
+    end
+    for (int a = 0; a < ANTENNAS; a++) begin
+      apb_read(12'(12'h040 + 8 * a), low);
+      apb_read(12'(12'h044 + 8 * a), value);
+      pre = {value[14:0], low};
+      apb_read(12'(12'h080 + 8 * a), low);
+      apb_read(12'(12'h084 + 8 * a), value);
+      post = {value[14:0], low};
+      if (pre != pre_sum[window_number-1][a] || post != post_sum[window_number-1][a]) begin
+        $error("%s: antenna %0d window %0d pre %0d post %0d, expected %0d and %0d", name, a,
+               window_number - 1, pre, post, pre_sum[window_number-1][a], post_sum[window_number-1][a]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic report_phase(input string name, input int unsigned first_accept, input int unsigned first_cycle);
+    $display("%s: %0d beats accepted in %0d cycles (%0.1f cycles a beat), min accept gap %0d, min delivery gap %0d",
+             name, accepted - first_accept, cycle - first_cycle,
+             real'(cycle - first_cycle) / real'(accepted - first_accept), min_accept_gap, min_delivery_gap);
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    int unsigned mark_accept;
+    int unsigned mark_cycle;
+    int unsigned mark_delivered;
+
+    cycle = 0;
+    errors = 0;
+    accepted = 0;
+    delivered = 0;
+    last_ready = 0;
+    min_accept_gap = 1000000;
+    min_delivery_gap = 1000000;
+    symbol_gap_min = 1000000;
+    basis_sent = 0;
+    subcarrier = 0;
+    symbol = 4'd0;
+    carrier_prbs = 6;
+    ready_mode = 0;
+    source_on = 1'b0;
+    basis_on = 1'b0;
+    meter_on = 1'b0;
+    window_index = 0;
+    window_beats = 0;
+    trace_on = 1'b0;
+    ul_in_valid = 1'b0;
+    ul_out_ready = 1'b0;
+    basis_in_valid = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    test_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    presetn = 1'b0;
+    rst_n = 1'b0;
+    for (int w = 0; w < 256; w++) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        pre_sum[w][a] = 0;
+        post_sum[w][a] = 0;
+      end
+    end
+
+    #100_000;
+    presetn = 1'b1;
+    #50_000;
+    rst_n = 1'b1;
+    wait (dut.cfg_loaded === 1'b1);
+    window_length = 4;
+    apb_write(12'h01C, window_length);
+    wait_cycles(300);
+    if (ul_in_ready !== 1'b0) begin
+      $error("ul_in_ready during the lanes' own initialization");
+      errors++;
+    end
+
+    // phase 1: ready held high, throughput and order
+    dut.u_ref.wait_enable = 1'b0;
+    trace_on = 1'b1;
+    meter_on = 1'b1;
+    basis_on = 1'b1;
+    ready_mode = 0;
+    source_on = 1'b1;
+    mark_accept = accepted;
+    mark_cycle = cycle;
+    wait (accepted == mark_accept + 1);
+    mark_accept = accepted;
+    mark_cycle = cycle;
+    wait (accepted == mark_accept + 60);
+    report_phase("ready high", mark_accept, mark_cycle);
+    trace_on = 1'b0;
+    dut.u_ref.wait_enable = 1'b1;
+
+    // phase 2: ready held low across the end of a window, then released
+    ready_mode = 1;
+    mark_accept = accepted;
+    wait_cycles(1500);
+    $display("ready low: %0d beats accepted in 1500 cycles, %0d waiting", accepted - mark_accept, expected.size());
+    if (expected.size() > TOP_OUT_CREDITS) begin
+      $error("ready low: %0d beats taken with %0d credits", expected.size(), TOP_OUT_CREDITS);
+      errors++;
+    end
+    check_meters("ready low");
+    ready_mode = 0;
+    wait_cycles(400);
+
+    // phase 3: random ready
+    ready_mode = 2;
+    mark_accept = accepted;
+    mark_cycle = cycle;
+    wait (accepted == mark_accept + 22);
+    window_length = 5;
+    apb_write(12'h01C, window_length);
+    wait (accepted == mark_accept + 40);
+    report_phase("random ready", mark_accept, mark_cycle);
+    ready_mode = 0;
+    drain("random ready");
+    basis_on = 1'b0;
+    wait_cycles(50);
+    if (dut.u_ref.basis_pushes != basis_sent) begin
+      $error("basis: %0d beats sent, %0d pushed into u_ref", basis_sent, dut.u_ref.basis_pushes);
+      errors++;
+    end
+    $display("basis: %0d beats sent, %0d pushed into u_ref", basis_sent, dut.u_ref.basis_pushes);
+    wait_cycles(400);
+    check_meters("idle");
+    meter_on = 1'b0;
+
+    // phase 4: initialization of antennas 2 and 3 in mid-traffic
+    source_on = 1'b1;
+    wait_cycles(700);
+    apb_write(12'h020, 32'h0000_0C01);
+    wait (dut.g_lane[1].u_lane.init_starts == 1);
+    mark_cycle = cycle;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_init_starts[k] != 1 || lane_init_masks[k] != ((k == 1) ? 2'b11 : 2'b00)) begin
+        $error("init: lane %0d started %0d times with mask %b", k, lane_init_starts[k], lane_init_masks[k]);
+        errors++;
+      end
+    end
+    mark_accept = accepted;
+    wait (accepted == mark_accept + 1);
+    $display("init: first beat %0d cycles after the lanes started", cycle - mark_cycle);
+    wait (accepted == mark_accept + 10);
+    drain("init");
+
+    // phase 5: carrier of one PRB, revisits wait
+    carrier_prbs = 1;
+    subcarrier = 0;
+    symbol_gap_min = 1000000;
+    source_on = 1'b1;
+    wait (accepted == mark_accept + 60);
+    drain("one PRB");
+    $display("one PRB: shortest gap at a symbol change %0d cycles", symbol_gap_min);
+    if (symbol_gap_min < RELOAD_FRAMES * FRAME_CYCLES) begin
+      $error("one PRB: revisit after %0d cycles", symbol_gap_min);
+      errors++;
+    end
+    carrier_prbs = 6;
+    subcarrier = 0;
+
+    // phase 6: core reset in mid-traffic, ports drop at once
+    source_on = 1'b1;
+    basis_on = 1'b1;
+    ready_mode = 1;
+    wait_cycles(800);
+    @(posedge clk);
+    #337;
+    rst_n = 1'b0;
+    #1;
+    if (ul_in_ready !== 1'b0 || ul_out_valid !== 1'b0 || basis_in_ready !== 1'b0) begin
+      $error("reset: handshakes still high (%b %b %b)", ul_in_ready, ul_out_valid, basis_in_ready);
+      errors++;
+    end
+    #20_000;
+    expected.delete();
+    rst_n = 1'b1;
+    ready_mode = 2;
+    mark_delivered = delivered;
+    mark_accept = accepted;
+    wait (accepted == mark_accept + 20);
+    drain("after reset");
+    $display("after reset: %0d beats delivered", delivered - mark_delivered);
+
+    $display("smoke: %0d beats accepted, %0d delivered, %0d errors", accepted, delivered, errors);
+    if (errors != 0) begin
+      $error("smoke: FAILED");
+    end
+    $finish;
+  end
+
+  initial begin
+    #20_000_000;
+    $error("smoke: time-out");
+    $finish;
+  end
+
+endmodule
