@@ -1,0 +1,30 @@
+# Reference partition
+export DESIGN_NAME = pimc_ref
+export DESIGN_NICKNAME = pimc_ref
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/pimc_ref.func.sdc
+
+# Memories
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+MACRO_LIB_FILES = $(SRAM_LIB)
+MACRO_FAST_LIB_FILES = $(SRAM_LIB)
+MACRO_TYPICAL_LIB_FILES = $(SRAM_LIB)
+
+# Outline: fixed height from the top's floorplan, width from the cell area
+export PIMC_UTILIZATION = 52
+export PIMC_CORE_HEIGHT = 184.68
+export PIMC_CORE_MARGIN = 1.08
+export PIMC_GROWTH = 1.10
+
+# Scan
+export PIMC_SCAN_CHAINS = 3
+export PIMC_MAX_CHAIN = 1800
+
+# Layers
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62

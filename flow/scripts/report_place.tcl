@@ -1,0 +1,50 @@
+# Placed design: size, and timing at the one corner loaded
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set cells 0
+set flops 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {![$master isFiller]} {
+    incr cells
+  }
+  if {[$master isSequential]} {
+    incr flops
+  }
+}
+
+set corner $::env(CORNERS)
+set summary [open $::env(REPORTS_DIR)/3_place_summary_$corner.txt w]
+puts $summary "corner $corner"
+puts $summary "cells $cells"
+puts $summary "sequential_cells $flops"
+puts $summary "cell_area_um2 [format %.1f $cell_area]"
+puts $summary "macro_area_um2 [format %.1f $macro_area]"
+puts $summary "core_area_um2 [format %.1f $core_area]"
+puts $summary "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
+puts $summary "setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
+puts $summary "setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
+puts $summary "hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+puts $summary "hold_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} \
+  -digits 1 > $::env(REPORTS_DIR)/3_place_setup_$corner.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+  > $::env(REPORTS_DIR)/3_place_hold_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/3_place_drv_$corner.rpt

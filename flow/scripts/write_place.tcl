@@ -1,0 +1,2 @@
+# Detailed placement as DEF
+write_def $::env(RESULTS_DIR)/3_place.def
