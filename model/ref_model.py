@@ -280,7 +280,8 @@ def replay(events):
     * ("take", f): adm_take for the request of frame f
     * ("config", r, enable, prbs, align_offset): a new value or cfg_rearm
     * ("threshold", r, value)
-    * ("reset", r): rst_n released in cycle r; the frames start afresh
+    * ("reset", r): rst_n asserted in cycle r; a "config" event follows at
+      the cycle of its release
     * ("frame", f): a frame cycle without a request
 
     A push in cycle c counts for the request of frame f when c <= f - 4, and
@@ -289,7 +290,8 @@ def replay(events):
     its request, and the pushes of cycles f - 3 to f + 2 are lost.  A new
     threshold in cycle r counts for the windows whose last push is in cycle
     r - 4 or later.
-    Returns a list of ("request", f, decision) and ("take", f, Regressor).
+    Returns a list of ("request", f, decision) and ("take", f, Regressor),
+    with None for a take that the model would not have allowed.
     """
     model = RefModel()
     frames = sorted(e[1] for e in events if e[0] in ("request", "frame"))
@@ -333,7 +335,10 @@ def replay(events):
         elif kind == "request":
             answers.append(("request", event[1], model.request(event[2], event[3])))
         elif kind == "take":
-            answers.append(("take", event[1], model.take()))
+            if model.pending is None:
+                answers.append(("take", event[1], None))
+            else:
+                answers.append(("take", event[1], model.take()))
         elif kind == "config":
             model.configure(event[2], event[3], event[4])
         elif kind == "threshold":

@@ -45,8 +45,9 @@ def parse(path):
             elif kind == "H":
                 events.append(("threshold", int(field[1]), int(field[2])))
             elif kind == "X":
-                events.append(("reset", int(field[1])))
+                pass
             elif kind == "Y":
+                events.append(("reset", int(field[1])))
                 resets.append(int(field[1]))
             elif kind == "E":
                 summary = field

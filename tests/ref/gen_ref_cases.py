@@ -237,7 +237,59 @@ def build_cases():
     case.events.append((UPLINK_START + FRAME * 420 + 2, CONFIG, Case.config_value(True, 16, -3)))
     cases.append(case)
 
+    for seed in range(1, 13):
+        cases.append(random_case(seed))
+
     return cases
+
+
+def random_case(seed):
+    """Random carrier, offset, lead and jitter, with basis faults, declines, a reset and a re-arm."""
+    rng = random.Random(1000 + seed)
+    prbs = rng.choice([1, 2, 7, 25, 53, 106, 106, 128])
+    offset = rng.choice([0, rng.randint(-30, 30), rng.randint(-30, 30), rng.randint(-800, 800)])
+    entries = 12 * prbs
+    symbols = max(3, min(40, 6000 // entries))
+    lead = rng.choice([0, rng.randint(0, 40), rng.randint(0, min(1272, 1280 - 12 - max(0, -offset)))])
+    case = Case(f"random_{seed}", prbs=prbs, offset=offset,
+                threshold=rng.choice([0, 1 << 20, 1 << 26]), seed=2000 + seed)
+
+    basis_symbols = []
+    for symbol in range(symbols):
+        # The last symbol is always whole: an armed uplink waits for a missing
+        # symbol until a newer marker shows that it has gone.
+        fault = rng.random() if symbol < symbols - 1 else 0.5
+        if fault < 0.05 and symbol > 1:
+            continue
+        length = None
+        if fault > 0.95:
+            length = rng.randint(1, entries)
+        basis_symbols.append((symbol, length))
+    index = 0
+    for symbol, length in basis_symbols:
+        count = entries if length is None else length
+        for entry in range(count):
+            if entry % 12 == 0:
+                scale = case.block_scale()
+            time = UPLINK_START + FRAME * (symbol * entries + entry - lead) + rng.randint(-60, 200)
+            case.basis.append((time, entry == 0, symbol % 16, random_word(case.rng, scale)))
+            index += 1
+    # Jitter must not reorder the stream, so every beat is held to its predecessor's time.
+    for position in range(1, len(case.basis)):
+        if case.basis[position][0] < case.basis[position - 1][0]:
+            case.basis[position] = (case.basis[position - 1][0],) + case.basis[position][1:]
+    for symbol in range(symbols):
+        if rng.random() < 0.04 and symbol > 1:
+            continue
+        case.uplink_symbol(symbol, lambda position: UPLINK_START + FRAME * position)
+
+    last = UPLINK_START + FRAME * len(case.uplink)
+    for _ in range(len(case.uplink) // 40):
+        frame_index = rng.randrange(len(case.uplink))
+        case.events.append((UPLINK_START + FRAME * frame_index + 5, DECLINE, 0))
+    case.events.append((rng.randint(UPLINK_START, last), RESET, rng.choice([1, 2, 5, 30])))
+    case.events.append((rng.randint(UPLINK_START, last), REARM, 0))
+    return case
 
 
 def main():

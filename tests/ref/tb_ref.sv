@@ -161,7 +161,10 @@ module tb_ref;
           rst_n <= 1'b0;
           last_reset = cycle;
           request_frame = -1;
-          take_frame.delete();
+          while (take_frame.size() > 0
+                 && take_frame[take_frame.size() - 1] + REF_TAKE_OFFSET + REF_RGR_LATENCY > cycle) begin
+            void'(take_frame.pop_back());
+          end
           $fdisplay(log_file, "Y %0d", cycle);
         end
         8'd2: begin
