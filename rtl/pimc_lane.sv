@@ -1,3 +1,9 @@
+// RLS lane for two antennas. A beat and its regressor are taken in the frame cycle, the
+// state of a new (symbol, PRB) is read from the four SRAMs into the antenna's other bank
+// before its slot, and the datapath updates the working bank. Every adapted update is
+// written back to the SRAMs in the next frame, with the forgetting factor applied, so a
+// later load of the same PRB finds it there. The result leaves LANE_OUT_LATENCY cycles
+// after the frame cycle.
 module pimc_lane
   import pimc_pkg::*;
 (
@@ -31,5 +37,492 @@ module pimc_lane
   input  logic [1:0]   cfg_init_mask,
   output logic         stat_init_busy
 );
+
+  // slot 0 is antenna 0's start, six cycles after the frame cycle
+  localparam logic [5:0] FRAME_SLOT = 6'd42;
+  localparam logic [5:0] DECIDE_SLOT = 6'd43;
+  localparam logic [5:0] READ1_SLOT = 6'd19;
+  localparam logic [5:0] WRITE0_SLOT = 6'd21;
+  localparam logic [5:0] WRITE1_SLOT = 6'd45;
+  localparam logic [5:0] OUT_SLOT = 6'd41;
+  localparam logic [5:0] INIT_WAIT = 6'd56;
+
+  logic [5:0]              slot;
+
+  logic                    beat_valid;
+  logic                    beat_rgr;
+  logic                    beat_adapt;
+  logic [3:0]              beat_g;
+  logic [3:0]              beat_symbol;
+  logic [6:0]              beat_prb;
+  logic [63:0]             beat_data;
+  logic [127:0]            beat_terms;
+  logic                    beat_cancel;
+
+  logic [17:0]             lambda_inv;
+  logic [15:0]             p0;
+  logic [1:0]              adapt_en;
+
+  logic [1:0]              work_valid;
+  logic [1:0]              work_bank;
+  logic [1:0][10:0]        work_tag;
+  logic [1:0]              need_load;
+  logic                    load0;
+  logic                    load1;
+
+  logic [1:0]              update_run;
+  logic [1:0]              update_adapt;
+  logic [1:0]              update_bank;
+  logic [1:0][6:0]         update_prb;
+  logic [1:0]              wb_request;
+  logic [1:0]              wb_bank;
+  logic [1:0][6:0]         wb_prb;
+  logic                    wb_antenna;
+  logic                    wb_start;
+
+  logic                    init_pending;
+  logic                    init_active;
+  logic [5:0]              init_wait;
+  logic [7:0]              init_address;
+  logic [1:0]              init_mask;
+  logic [4:0]              p0_zeros;
+  logic [21:0]             p0_mant;
+  logic [5:0]              p0_exp;
+
+  logic                    sram_ce;
+  logic                    sram_init;
+  logic                    sram_we;
+  logic [7:0]              sram_addr;
+  logic [3:0][127:0]       sram_wdata;
+  logic [3:0][127:0]       sram_rdata;
+  logic [3:0][127:0]       wb_words;
+  logic [3:0][127:0]       init_words;
+
+  logic [15:0][21:0]       load_p_mant;
+  logic [5:0]              load_p_exp;
+  logic [7:0][25:0]        load_w;
+  logic [4:0]              load_w_exp;
+
+  logic [1:0][1:0][15:0][21:0] bank_p;
+  logic [1:0][1:0][5:0]    bank_p_exp;
+  logic [1:0][1:0][7:0][25:0] bank_w;
+  logic [1:0][1:0][4:0]    bank_w_exp;
+  logic [1:0][1:0][3:0]    bank_g;
+
+  logic [1:0][15:0][21:0]  view_p;
+  logic [1:0][5:0]         view_p_exp;
+  logic [1:0][7:0][25:0]   view_w;
+  logic [1:0][4:0]         view_w_exp;
+
+  logic [1:0][15:0]        dp_p_we;
+  logic [15:0][21:0]       dp_p_wdata;
+  logic [1:0][7:0]         dp_w_we;
+  logic [7:0][25:0]        dp_w_wdata;
+  logic [1:0]              dp_exp_we;
+  logic [1:0][5:0]         dp_exp_wdata;
+  logic [1:0][15:0]        e_re;
+  logic [1:0][15:0]        e_im;
+  logic [3:0][15:0]        x_re;
+  logic [3:0][15:0]        x_im;
+  logic [1:0][15:0]        d_re;
+  logic [1:0][15:0]        d_im;
+
+  assign scan_out = '0;
+
+  // frame counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else if (frame) begin
+      slot <= FRAME_SLOT + 6'd1;
+    end else if (slot == 6'd47) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 6'd1;
+    end
+  end
+
+  // beat and regressor of the frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_rgr <= 1'b0;
+    end else if (frame) begin
+      beat_valid <= ul_in_valid;
+      beat_rgr <= ul_in_valid & rgr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame) begin
+      beat_adapt <= rgr_adapt;
+      beat_g <= rgr_shift;
+      beat_symbol <= ul_in_symbol;
+      beat_prb <= ul_in_prb;
+      beat_data <= ul_in_data;
+      beat_terms <= rgr_data;
+    end
+  end
+
+  assign beat_cancel = beat_valid & beat_rgr;
+
+  for (genvar term = 0; term < 4; term++) begin : g_terms
+    assign x_re[term] = beat_terms[32 * term + 16 +: 16];
+    assign x_im[term] = beat_terms[32 * term +: 16];
+  end
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_samples
+    assign d_re[antenna] = beat_data[32 * antenna + 16 +: 16];
+    assign d_im[antenna] = beat_data[32 * antenna +: 16];
+  end
+
+  // configuration
+  always_ff @(posedge clk) begin
+    lambda_inv <= cfg_lambda_inv;
+    p0 <= cfg_p0;
+    adapt_en <= cfg_adapt_en;
+  end
+
+  // working state of each antenna and the loads at a new (symbol, PRB)
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_need
+    assign need_load[antenna] = beat_cancel
+                                && !(work_valid[antenna] && work_tag[antenna] == {beat_symbol, beat_prb});
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      work_valid <= '0;
+      work_bank <= '0;
+      load0 <= 1'b0;
+      load1 <= 1'b0;
+    end else begin
+      if (slot == DECIDE_SLOT) begin
+        load0 <= need_load[0];
+        load1 <= need_load[1];
+      end
+      if (slot == 6'd47 && load0) begin
+        work_bank[0] <= !work_bank[0];
+        work_valid[0] <= 1'b1;
+      end
+      if (slot == 6'd23 && load1) begin
+        work_bank[1] <= !work_bank[1];
+        work_valid[1] <= 1'b1;
+      end
+      if (cfg_init_start) begin
+        work_valid <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot == 6'd47 && load0) begin
+      work_tag[0] <= {beat_symbol, beat_prb};
+    end
+    if (slot == 6'd23 && load1) begin
+      work_tag[1] <= {beat_symbol, beat_prb};
+    end
+  end
+
+  // update contexts and write-back requests, taken where each antenna's update starts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_run <= '0;
+      update_adapt <= '0;
+      wb_request <= '0;
+    end else begin
+      if (slot == 6'd47) begin
+        wb_request[0] <= update_run[0] & update_adapt[0];
+        update_run[0] <= beat_cancel;
+        update_adapt[0] <= beat_adapt & adapt_en[0];
+      end
+      if (slot == 6'd23) begin
+        wb_request[1] <= update_run[1] & update_adapt[1];
+        update_run[1] <= beat_cancel;
+        update_adapt[1] <= beat_adapt & adapt_en[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot == 6'd47) begin
+      wb_bank[0] <= update_bank[0];
+      wb_prb[0] <= update_prb[0];
+      update_bank[0] <= load0 ? !work_bank[0] : work_bank[0];
+      update_prb[0] <= beat_prb;
+    end
+    if (slot == 6'd23) begin
+      wb_bank[1] <= update_bank[1];
+      wb_prb[1] <= update_prb[1];
+      update_bank[1] <= load1 ? !work_bank[1] : work_bank[1];
+      update_prb[1] <= beat_prb;
+    end
+  end
+
+  // write-back sequences at slot 1 and slot 25
+  assign wb_start = (slot == 6'd1 && wb_request[0]) || (slot == 6'd25 && wb_request[1]);
+
+  always_ff @(posedge clk) begin
+    if (slot == 6'd0) begin
+      wb_antenna <= 1'b0;
+    end
+    if (slot == 6'd24) begin
+      wb_antenna <= 1'b1;
+    end
+  end
+
+  pimc_lane_writeback u_writeback (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .start      (wb_start),
+    .lambda_inv (lambda_inv),
+    .p_mant     (bank_p[wb_antenna][wb_bank[wb_antenna]]),
+    .p_exp      (bank_p_exp[wb_antenna][wb_bank[wb_antenna]]),
+    .w          (bank_w[wb_antenna][wb_bank[wb_antenna]]),
+    .w_exp      (bank_w_exp[wb_antenna][wb_bank[wb_antenna]]),
+    .g          (bank_g[wb_antenna][wb_bank[wb_antenna]]),
+    .wdata      (wb_words)
+  );
+
+  // state initialization, after reset and on request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_pending <= 1'b1;
+      init_active <= 1'b0;
+      init_wait <= '0;
+      init_address <= '0;
+      init_mask <= 2'b11;
+    end else if (cfg_init_start) begin
+      init_pending <= 1'b1;
+      init_active <= 1'b0;
+      init_wait <= INIT_WAIT;
+      init_address <= '0;
+      init_mask <= cfg_init_mask;
+    end else if (init_pending) begin
+      if (init_wait != 6'd0) begin
+        init_wait <= init_wait - 6'd1;
+      end else begin
+        init_pending <= 1'b0;
+        init_active <= 1'b1;
+      end
+    end else if (init_active) begin
+      init_address <= init_address + 8'd1;
+      init_active <= init_address != 8'd255;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_init_busy <= 1'b1;
+    end else if (cfg_init_start) begin
+      stat_init_busy <= 1'b1;
+    end else begin
+      stat_init_busy <= init_pending || init_active;
+    end
+  end
+
+  // fresh state: P = P0 I with P0 = INIT_P0 / 16, w = 0 at the largest exponent
+  always_comb begin
+    p0_zeros = 5'd15;
+    for (int bit_index = 1; bit_index < 16; bit_index++) begin
+      if (p0[bit_index]) begin
+        p0_zeros = 5'(15 - bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p0_mant <= 22'(p0 << p0_zeros) << 5;
+    p0_exp <= 6'd59 - 6'(p0_zeros);
+  end
+
+  always_comb begin
+    logic [383:0] matrix;
+    matrix = '0;
+    for (int index = 0; index < 4; index++) begin
+      matrix[22 * index +: 22] = p0_mant;
+    end
+    matrix[357:352] = p0_exp;
+    matrix[362] = 1'b1;
+    matrix[367:363] = 5'd31;
+    init_words[0] = matrix[127:0];
+    init_words[1] = matrix[255:128];
+    init_words[2] = matrix[383:256];
+    init_words[3] = '0;
+  end
+
+  // SRAM port: reads at slots 44 and 20, write-backs at 22 and 46, as the memory samples them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
+      sram_init <= 1'b0;
+      sram_addr <= '0;
+    end else if (init_active) begin
+      sram_init <= 1'b1;
+      sram_ce <= init_mask[init_address[7]];
+      sram_we <= 1'b1;
+      sram_addr <= init_address;
+    end else if (slot == DECIDE_SLOT) begin
+      sram_init <= 1'b0;
+      sram_ce <= need_load[0];
+      sram_we <= 1'b0;
+      sram_addr <= {1'b0, beat_prb};
+    end else if (slot == READ1_SLOT) begin
+      sram_init <= 1'b0;
+      sram_ce <= load1;
+      sram_we <= 1'b0;
+      sram_addr <= {1'b1, beat_prb};
+    end else if (slot == WRITE0_SLOT) begin
+      sram_init <= 1'b0;
+      sram_ce <= wb_request[0];
+      sram_we <= 1'b1;
+      sram_addr <= {1'b0, wb_prb[0]};
+    end else if (slot == WRITE1_SLOT) begin
+      sram_init <= 1'b0;
+      sram_ce <= wb_request[1];
+      sram_we <= 1'b1;
+      sram_addr <= {1'b1, wb_prb[1]};
+    end else begin
+      sram_init <= 1'b0;
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
+    end
+  end
+
+  assign sram_wdata = sram_init ? init_words : wb_words;
+
+  pimc_sram u_matrix0 (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata[0]),
+    .rdata (sram_rdata[0])
+  );
+
+  pimc_sram u_matrix1 (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata[1]),
+    .rdata (sram_rdata[1])
+  );
+
+  pimc_sram u_matrix2 (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata[2]),
+    .rdata (sram_rdata[2])
+  );
+
+  pimc_sram u_weight (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata[3]),
+    .rdata (sram_rdata[3])
+  );
+
+  // load: capture, rescale, bank
+  pimc_lane_load u_load (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .capture ((slot == 6'd45 && load0) || (slot == 6'd21 && load1)),
+    .rdata   (sram_rdata),
+    .g       (beat_g),
+    .p_mant  (load_p_mant),
+    .p_exp   (load_p_exp),
+    .w       (load_w),
+    .w_exp   (load_w_exp)
+  );
+
+  // state banks, two for each antenna
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      logic load_en;
+      logic in_work;
+
+      assign load_en = antenna == 0 ? slot == 6'd47 && load0 && work_bank[0] != bank
+                                    : slot == 6'd23 && load1 && work_bank[1] != bank;
+      assign in_work = work_bank[antenna] == bank;
+
+      pimc_lane_bank u_bank (
+        .clk         (clk),
+        .scan_en     (scan_en),
+        .load_en     (load_en),
+        .load_p_mant (load_p_mant),
+        .load_p_exp  (load_p_exp),
+        .load_w      (load_w),
+        .load_w_exp  (load_w_exp),
+        .load_g      (beat_g),
+        .p_we        (in_work ? dp_p_we[antenna] : 16'd0),
+        .p_wdata     (dp_p_wdata),
+        .w_we        (in_work ? dp_w_we[antenna] : 8'd0),
+        .w_wdata     (dp_w_wdata),
+        .exp_we      (in_work && dp_exp_we[antenna]),
+        .exp_wdata   (dp_exp_wdata[antenna]),
+        .p_mant      (bank_p[antenna][bank]),
+        .p_exp       (bank_p_exp[antenna][bank]),
+        .w           (bank_w[antenna][bank]),
+        .w_exp       (bank_w_exp[antenna][bank]),
+        .g           (bank_g[antenna][bank])
+      );
+    end
+
+    assign view_p[antenna] = bank_p[antenna][work_bank[antenna]];
+    assign view_p_exp[antenna] = bank_p_exp[antenna][work_bank[antenna]];
+    assign view_w[antenna] = bank_w[antenna][work_bank[antenna]];
+    assign view_w_exp[antenna] = bank_w_exp[antenna][work_bank[antenna]];
+  end
+
+  pimc_lane_datapath u_datapath (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .slot        (slot),
+    .beat_cancel (beat_cancel),
+    .beat_adapt  ({beat_adapt & adapt_en[1], beat_adapt & adapt_en[0]}),
+    .x_re        (x_re),
+    .x_im        (x_im),
+    .d_re        (d_re),
+    .d_im        (d_im),
+    .view_p      (view_p),
+    .view_p_exp  (view_p_exp),
+    .view_w      (view_w),
+    .view_w_exp  (view_w_exp),
+    .p_we        (dp_p_we),
+    .p_wdata     (dp_p_wdata),
+    .w_we        (dp_w_we),
+    .w_wdata     (dp_w_wdata),
+    .exp_we      (dp_exp_we),
+    .exp_wdata   (dp_exp_wdata),
+    .e_re        (e_re),
+    .e_im        (e_im)
+  );
+
+  // result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ul_out_valid <= 1'b0;
+    end else begin
+      ul_out_valid <= slot == OUT_SLOT && beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot == OUT_SLOT) begin
+      ul_out_symbol <= beat_symbol;
+      ul_out_prb <= beat_prb;
+      if (beat_cancel) begin
+        ul_out_data <= {e_re[1], e_im[1], e_re[0], e_im[0]};
+      end else begin
+        ul_out_data <= beat_data;
+      end
+    end
+  end
 
 endmodule

@@ -20,7 +20,8 @@ package pimc_pkg;
   localparam int REF_TAKE_OFFSET = 16;
   localparam int REF_RGR_LATENCY = 24;
   localparam int REF_BASIS_SKID = 8;
-  localparam int LANE_OUT_LATENCY = 120;
+  localparam int LANE_OUT_LATENCY = 48;
+  localparam int LANE_RELOAD_FRAMES = 2;
 
   // scan chains
   localparam int LANE_SCAN_CHAINS = 4;
@@ -36,12 +37,13 @@ package pimc_pkg;
   localparam int TOP_RGR_CYCLE = REF_TAKE_OFFSET + REF_RGR_LATENCY;
   localparam int TOP_LANE_FRAME_CYCLE = TOP_RGR_CYCLE + 1;
 
-  // top level: output credits from the round trip of a beat
+  // top level: output credits from the round trip of a beat, and never fewer than 3
   localparam int TOP_CREDIT_LOOP = TOP_LANE_FRAME_CYCLE + LANES - 1 + LANE_OUT_LATENCY + 5 - TOP_DECIDE_CYCLE;
-  localparam int TOP_OUT_CREDITS = (TOP_CREDIT_LOOP + FRAME_CYCLES - 1) / FRAME_CYCLES;
+  localparam int TOP_LOOP_CREDITS = (TOP_CREDIT_LOOP + FRAME_CYCLES - 1) / FRAME_CYCLES;
+  localparam int TOP_OUT_CREDITS = (TOP_LOOP_CREDITS > 3) ? TOP_LOOP_CREDITS : 3;
   localparam int TOP_OUT_SLOTS = TOP_OUT_CREDITS - 2;
   localparam int TOP_CREDIT_BITS = 3;
-  localparam int TOP_SLOT_BITS = 1;
+  localparam int TOP_SLOT_BITS = (TOP_OUT_SLOTS > 2) ? 2 : 1;
 
   // top level: meters and initialization
   localparam int TOP_METER_BITS = 47;

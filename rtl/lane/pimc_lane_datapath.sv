@@ -1,0 +1,646 @@
+// RLS datapath of the lane. Two complex multipliers and one reciprocal are shared by both
+// antennas on a static schedule of period 24: antenna 0 starts at slot 0 and antenna 1 at
+// slot 24, and the slot table below gives every multiplication with its local cycle. The
+// working state is read from and written to the antenna's working bank, and each update
+// writes its new P and w before the same antenna's next update reads them.
+module pimc_lane_datapath (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [5:0]              slot,
+
+  input  logic                    beat_cancel,
+  input  logic [1:0]              beat_adapt,
+  input  logic [3:0][15:0]        x_re,
+  input  logic [3:0][15:0]        x_im,
+  input  logic [1:0][15:0]        d_re,
+  input  logic [1:0][15:0]        d_im,
+
+  input  logic [1:0][15:0][21:0]  view_p,
+  input  logic [1:0][5:0]         view_p_exp,
+  input  logic [1:0][7:0][25:0]   view_w,
+  input  logic [1:0][4:0]         view_w_exp,
+
+  output logic [1:0][15:0]        p_we,
+  output logic [15:0][21:0]       p_wdata,
+  output logic [1:0][7:0]         w_we,
+  output logic [7:0][25:0]        w_wdata,
+  output logic [1:0]              exp_we,
+  output logic [1:0][5:0]         exp_wdata,
+
+  output logic [1:0][15:0]        e_re,
+  output logic [1:0][15:0]        e_im
+);
+
+  localparam logic [2:0] NOP = 3'd0;
+  localparam logic [2:0] PI = 3'd1;
+  localparam logic [2:0] QUAD = 3'd2;
+  localparam logic [2:0] YSUM = 3'd3;
+  localparam logic [2:0] GAIN = 3'd4;
+  localparam logic [2:0] FACTOR = 3'd5;
+  localparam logic [2:0] PUPD = 3'd6;
+  localparam logic [2:0] WUPD = 3'd7;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic       late;
+    logic [1:0] row;
+    logic [1:0] column;
+    logic       first;
+    logic       last;
+  } op_t;
+
+  typedef struct packed {
+    op_t        op;
+    logic       antenna;
+    logic       run;
+    logic       write;
+  } stage_t;
+
+  // slot table of multiplier 0: kind, late (local cycle = phase + 24), row, column, first, last
+  function automatic op_t table0(input logic [4:0] phase);
+    case (phase)
+      5'd0:  return '{PI, 1'b0, 2'd0, 2'd0, 1'b1, 1'b0};
+      5'd1:  return '{PI, 1'b0, 2'd0, 2'd1, 1'b0, 1'b0};
+      5'd2:  return '{PI, 1'b0, 2'd0, 2'd2, 1'b0, 1'b0};
+      5'd3:  return '{PI, 1'b0, 2'd0, 2'd3, 1'b0, 1'b1};
+      5'd4:  return '{PI, 1'b0, 2'd1, 2'd1, 1'b1, 1'b0};
+      5'd5:  return '{PI, 1'b0, 2'd1, 2'd0, 1'b0, 1'b0};
+      5'd6:  return '{PI, 1'b0, 2'd1, 2'd2, 1'b0, 1'b0};
+      5'd7:  return '{PI, 1'b0, 2'd1, 2'd3, 1'b0, 1'b1};
+      5'd8:  return '{QUAD, 1'b0, 2'd0, 2'd0, 1'b1, 1'b0};
+      5'd9:  return '{QUAD, 1'b0, 2'd2, 2'd0, 1'b0, 1'b0};
+      5'd10: return '{PUPD, 1'b1, 2'd0, 2'd0, 1'b0, 1'b0};
+      5'd11: return '{QUAD, 1'b0, 2'd1, 2'd0, 1'b0, 1'b0};
+      5'd12: return '{QUAD, 1'b0, 2'd3, 2'd0, 1'b0, 1'b1};
+      5'd13: return '{PUPD, 1'b1, 2'd2, 2'd2, 1'b0, 1'b0};
+      5'd14: return '{PUPD, 1'b1, 2'd0, 2'd2, 1'b0, 1'b0};
+      5'd15: return '{PUPD, 1'b1, 2'd0, 2'd3, 1'b0, 1'b0};
+      5'd16: return '{PUPD, 1'b1, 2'd1, 2'd1, 1'b0, 1'b0};
+      5'd17: return '{PUPD, 1'b1, 2'd1, 2'd3, 1'b0, 1'b0};
+      5'd18: return '{WUPD, 1'b1, 2'd1, 2'd0, 1'b0, 1'b0};
+      5'd19: return '{WUPD, 1'b1, 2'd3, 2'd0, 1'b0, 1'b0};
+      5'd22: return '{GAIN, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0};
+      5'd23: return '{GAIN, 1'b0, 2'd1, 2'd0, 1'b0, 1'b0};
+      default: return '{NOP, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0};
+    endcase
+  endfunction
+
+  // slot table of multiplier 1
+  function automatic op_t table1(input logic [4:0] phase);
+    case (phase)
+      5'd0:  return '{PI, 1'b0, 2'd2, 2'd2, 1'b1, 1'b0};
+      5'd1:  return '{PI, 1'b0, 2'd2, 2'd0, 1'b0, 1'b0};
+      5'd2:  return '{PI, 1'b0, 2'd2, 2'd1, 1'b0, 1'b0};
+      5'd3:  return '{PI, 1'b0, 2'd2, 2'd3, 1'b0, 1'b1};
+      5'd4:  return '{PI, 1'b0, 2'd3, 2'd3, 1'b1, 1'b0};
+      5'd5:  return '{PI, 1'b0, 2'd3, 2'd0, 1'b0, 1'b0};
+      5'd6:  return '{PI, 1'b0, 2'd3, 2'd1, 1'b0, 1'b0};
+      5'd7:  return '{PI, 1'b0, 2'd3, 2'd2, 1'b0, 1'b1};
+      5'd8:  return '{YSUM, 1'b0, 2'd0, 2'd0, 1'b1, 1'b0};
+      5'd9:  return '{YSUM, 1'b0, 2'd1, 2'd0, 1'b0, 1'b0};
+      5'd10: return '{YSUM, 1'b0, 2'd2, 2'd0, 1'b0, 1'b0};
+      5'd11: return '{YSUM, 1'b0, 2'd3, 2'd0, 1'b0, 1'b1};
+      5'd12: return '{GAIN, 1'b1, 2'd3, 2'd0, 1'b0, 1'b0};
+      5'd13: return '{PUPD, 1'b1, 2'd0, 2'd1, 1'b0, 1'b0};
+      5'd14: return '{PUPD, 1'b1, 2'd1, 2'd2, 1'b0, 1'b0};
+      5'd15: return '{PUPD, 1'b1, 2'd2, 2'd3, 1'b0, 1'b0};
+      5'd16: return '{PUPD, 1'b1, 2'd3, 2'd3, 1'b0, 1'b0};
+      5'd17: return '{WUPD, 1'b1, 2'd0, 2'd0, 1'b0, 1'b0};
+      5'd18: return '{WUPD, 1'b1, 2'd2, 2'd0, 1'b0, 1'b0};
+      5'd22: return '{GAIN, 1'b0, 2'd2, 2'd0, 1'b0, 1'b0};
+      5'd23: return '{FACTOR, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0};
+      default: return '{NOP, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0};
+    endcase
+  endfunction
+
+  // position of an off-diagonal entry in the mantissa list (re; im is one above)
+  function automatic logic [3:0] off_index(input logic [1:0] row, input logic [1:0] column);
+    case ({row, column})
+      4'b0001: return 4'd4;
+      4'b0010: return 4'd6;
+      4'b0011: return 4'd8;
+      4'b0110: return 4'd10;
+      4'b0111: return 4'd12;
+      4'b1011: return 4'd14;
+      default: return 4'd0;
+    endcase
+  endfunction
+
+  // saturation helpers
+  function automatic logic signed [21:0] sat22(input logic signed [44:0] value);
+    if (value > 45'sd2097151) begin
+      return 22'sh1FFFFF;
+    end
+    if (value < -45'sd2097152) begin
+      return -22'sh200000;
+    end
+    return 22'(value);
+  endfunction
+
+  function automatic logic signed [23:0] sat24(input logic signed [49:0] value);
+    if (value > 50'sd8388607) begin
+      return 24'sh7FFFFF;
+    end
+    if (value < -50'sd8388608) begin
+      return -24'sh800000;
+    end
+    return 24'(value);
+  endfunction
+
+  function automatic logic signed [25:0] sat26(input logic signed [27:0] value);
+    if (value > 28'sd33554431) begin
+      return 26'sh1FFFFFF;
+    end
+    if (value < -28'sd33554432) begin
+      return -26'sh2000000;
+    end
+    return 26'(value);
+  endfunction
+
+  function automatic logic signed [26:0] sat27(input logic signed [57:0] value);
+    if (value > 58'sd67108863) begin
+      return 27'sh3FFFFFF;
+    end
+    if (value < -58'sd67108864) begin
+      return -27'sh4000000;
+    end
+    return 27'(value);
+  endfunction
+
+  function automatic logic signed [33:0] sat34(input logic signed [56:0] value);
+    if (value > 57'sd8589934591) begin
+      return 34'sh1FFFFFFFF;
+    end
+    if (value < -57'sd8589934592) begin
+      return -34'sh200000000;
+    end
+    return 34'(value);
+  endfunction
+
+  function automatic logic signed [15:0] sat16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'sh7FFF;
+    end
+    if (value < -19'sd32768) begin
+      return -16'sh8000;
+    end
+    return 16'(value);
+  endfunction
+
+  // P entry (row, column) of an antenna's working bank; a lower entry is the conjugate
+  function automatic logic signed [21:0] entry_re(input logic [15:0][21:0] p, input logic [1:0] row,
+                                                  input logic [1:0] column);
+    if (row == column) begin
+      return p[row];
+    end
+    if (row < column) begin
+      return p[off_index(row, column)];
+    end
+    return p[off_index(column, row)];
+  endfunction
+
+  function automatic logic signed [21:0] entry_im(input logic [15:0][21:0] p, input logic [1:0] row,
+                                                  input logic [1:0] column);
+    if (row == column) begin
+      return '0;
+    end
+    if (row < column) begin
+      return p[off_index(row, column) + 4'd1];
+    end
+    return p[off_index(column, row) + 4'd1];
+  endfunction
+
+  logic [4:0]                phase;
+  logic                      half;
+  op_t [1:0]                 issue_op;
+  logic [1:0]                issue_antenna;
+
+  logic [1:0]                ctx_run;
+  logic [1:0]                ctx_adapt;
+  logic [1:0][5:0]           ctx_p_exp;
+  logic [1:0][4:0]           ctx_w_exp;
+  logic [1:0][3:0]           ctx_norm;
+  logic [1:0][5:0]           ctx_p_amount;
+  logic [1:0][5:0]           ctx_w_amount;
+
+  logic [1:0][3:0][23:0]     pi_re;
+  logic [1:0][3:0][23:0]     pi_im;
+  logic [3:0][23:0]          k_re;
+  logic [3:0][23:0]          k_im;
+  logic signed [23:0]        c_re;
+  logic signed [23:0]        c_im;
+  logic [16:0]               r_mant;
+  logic [4:0]                r_exp;
+  logic signed [42:0]        quadratic;
+  logic signed [42:0]        y_re;
+  logic signed [42:0]        y_im;
+  logic signed [17:0]        y_int_re;
+  logic signed [17:0]        y_int_im;
+
+  logic signed [23:0]        a_re [2];
+  logic signed [23:0]        a_im [2];
+  logic signed [23:0]        b_re [2];
+  logic signed [23:0]        b_im [2];
+  logic [1:0]                conj_a;
+  logic [1:0]                conj_b;
+  logic signed [48:0]        prod_re [2];
+  logic signed [48:0]        prod_im [2];
+
+  stage_t [1:0]              stage1;
+  stage_t [1:0]              stage2;
+  stage_t [1:0]              stage3;
+  stage_t [1:0]              stage4;
+  stage_t [1:0]              stage5;
+
+  assign phase = slot >= 6'd24 ? 5'(slot - 6'd24) : 5'(slot);
+  assign half = slot >= 6'd24;
+  assign issue_op[0] = table0(phase);
+  assign issue_op[1] = table1(phase);
+  assign issue_antenna[0] = half ^ issue_op[0].late;
+  assign issue_antenna[1] = half ^ issue_op[1].late;
+
+  // update contexts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_run <= '0;
+      ctx_adapt <= '0;
+    end else begin
+      if (slot == 6'd47) begin
+        ctx_run[0] <= beat_cancel;
+        ctx_adapt[0] <= beat_cancel & beat_adapt[0];
+      end
+      if (slot == 6'd23) begin
+        ctx_run[1] <= beat_cancel;
+        ctx_adapt[1] <= beat_cancel & beat_adapt[1];
+      end
+    end
+  end
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_context
+    logic signed [21:0] largest;
+    logic [4:0]         length;
+    logic [4:0]         zeros;
+    logic [3:0]         norm;
+    logic signed [7:0]  p_amount;
+    logic signed [7:0]  w_amount;
+
+    always_comb begin
+      largest = $signed(view_p[antenna][0]);
+      for (int index = 1; index < 4; index++) begin
+        if ($signed(view_p[antenna][index]) > largest) begin
+          largest = $signed(view_p[antenna][index]);
+        end
+      end
+      length = '0;
+      for (int bit_index = 0; bit_index < 21; bit_index++) begin
+        if (largest[bit_index]) begin
+          length = 5'(bit_index + 1);
+        end
+      end
+      zeros = largest > 22'sd0 ? 5'd21 - length : 5'd0;
+      norm = zeros > 5'd8 ? 4'd8 : 4'(zeros);
+      if (6'(norm) > view_p_exp[antenna]) begin
+        norm = 4'(view_p_exp[antenna]);
+      end
+    end
+
+    assign p_amount = 8'sd66 + $signed({3'b000, r_exp}) - $signed({2'b00, ctx_p_exp[antenna]});
+    assign w_amount = 8'sd51 + $signed({3'b000, r_exp}) + $signed({3'b000, ctx_w_exp[antenna]})
+                      - $signed({2'b00, ctx_p_exp[antenna]});
+
+    always_ff @(posedge clk) begin
+      if (slot == 6'(24 * antenna)) begin
+        ctx_p_exp[antenna] <= view_p_exp[antenna];
+        ctx_w_exp[antenna] <= view_w_exp[antenna];
+        ctx_norm[antenna] <= norm;
+      end
+      if (slot == 6'(24 * antenna + 22)) begin
+        ctx_p_amount[antenna] <= p_amount > 8'sd63 ? 6'd63 : 6'(p_amount);
+        if (w_amount > 8'sd63) begin
+          ctx_w_amount[antenna] <= 6'd63;
+        end else if (w_amount < 8'sd0) begin
+          ctx_w_amount[antenna] <= 6'd0;
+        end else begin
+          ctx_w_amount[antenna] <= 6'(w_amount);
+        end
+      end
+    end
+  end
+
+  // operands of multiplier 0
+  always_comb begin
+    logic antenna;
+    op_t op;
+    op = issue_op[0];
+    antenna = issue_antenna[0];
+    a_re[0] = '0;
+    a_im[0] = '0;
+    b_re[0] = '0;
+    b_im[0] = '0;
+    conj_a[0] = 1'b0;
+    conj_b[0] = 1'b0;
+    case (op.kind)
+      PI: begin
+        a_re[0] = 24'(entry_re(view_p[antenna], op.row, op.column));
+        a_im[0] = 24'(entry_im(view_p[antenna], op.row, op.column));
+        conj_a[0] = op.row > op.column;
+        b_re[0] = 24'($signed(x_re[op.column]));
+        b_im[0] = 24'($signed(x_im[op.column]));
+      end
+      QUAD: begin
+        a_re[0] = pi_re[antenna][op.row];
+        a_im[0] = pi_im[antenna][op.row];
+        b_re[0] = 24'($signed(x_re[op.row]));
+        b_im[0] = 24'($signed(x_im[op.row]));
+        conj_b[0] = 1'b1;
+      end
+      PUPD: begin
+        a_re[0] = k_re[op.row];
+        a_im[0] = k_im[op.row];
+        b_re[0] = pi_re[antenna][op.column];
+        b_im[0] = pi_im[antenna][op.column];
+        conj_b[0] = 1'b1;
+      end
+      WUPD: begin
+        a_re[0] = pi_re[antenna][op.row];
+        a_im[0] = pi_im[antenna][op.row];
+        b_re[0] = c_re;
+        b_im[0] = c_im;
+      end
+      GAIN: begin
+        a_re[0] = pi_re[antenna][op.row];
+        a_im[0] = pi_im[antenna][op.row];
+        b_re[0] = 24'(r_mant);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // operands of multiplier 1
+  always_comb begin
+    logic antenna;
+    op_t op;
+    op = issue_op[1];
+    antenna = issue_antenna[1];
+    a_re[1] = '0;
+    a_im[1] = '0;
+    b_re[1] = '0;
+    b_im[1] = '0;
+    conj_a[1] = 1'b0;
+    conj_b[1] = 1'b0;
+    case (op.kind)
+      PI: begin
+        a_re[1] = 24'(entry_re(view_p[antenna], op.row, op.column));
+        a_im[1] = 24'(entry_im(view_p[antenna], op.row, op.column));
+        conj_a[1] = op.row > op.column;
+        b_re[1] = 24'($signed(x_re[op.column]));
+        b_im[1] = 24'($signed(x_im[op.column]));
+      end
+      YSUM: begin
+        a_re[1] = 24'($signed(view_w[antenna][2 * op.row]) >>> 2);
+        a_im[1] = 24'($signed(view_w[antenna][2 * op.row + 1]) >>> 2);
+        conj_a[1] = 1'b1;
+        b_re[1] = 24'($signed(x_re[op.row]));
+        b_im[1] = 24'($signed(x_im[op.row]));
+      end
+      PUPD: begin
+        a_re[1] = k_re[op.row];
+        a_im[1] = k_im[op.row];
+        b_re[1] = pi_re[antenna][op.column];
+        b_im[1] = pi_im[antenna][op.column];
+        conj_b[1] = 1'b1;
+      end
+      WUPD: begin
+        a_re[1] = pi_re[antenna][op.row];
+        a_im[1] = pi_im[antenna][op.row];
+        b_re[1] = c_re;
+        b_im[1] = c_im;
+      end
+      GAIN: begin
+        a_re[1] = pi_re[antenna][op.row];
+        a_im[1] = pi_im[antenna][op.row];
+        b_re[1] = 24'(r_mant);
+      end
+      FACTOR: begin
+        a_re[1] = 24'($signed(e_re[antenna]));
+        a_im[1] = 24'($signed(e_im[antenna]));
+        conj_a[1] = 1'b1;
+        b_re[1] = 24'(r_mant);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // multipliers and the stages beside them
+  for (genvar unit = 0; unit < 2; unit++) begin : g_cmul
+    pimc_lane_cmul u_cmul (
+      .clk    (clk),
+      .a_re   (a_re[unit]),
+      .a_im   (a_im[unit]),
+      .b_re   (b_re[unit]),
+      .b_im   (b_im[unit]),
+      .conj_a (conj_a[unit]),
+      .conj_b (conj_b[unit]),
+      .p_re   (prod_re[unit]),
+      .p_im   (prod_im[unit])
+    );
+
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+      stage4 <= '0;
+      stage5 <= '0;
+    end else begin
+      for (int unit = 0; unit < 2; unit++) begin
+        stage1[unit].op <= issue_op[unit];
+        stage1[unit].antenna <= issue_antenna[unit];
+        stage1[unit].run <= ctx_run[issue_antenna[unit]] && issue_op[unit].kind != NOP;
+        stage1[unit].write <= ctx_adapt[issue_antenna[unit]];
+      end
+      stage2 <= stage1;
+      stage3 <= stage2;
+      stage4 <= stage3;
+      stage5 <= stage4;
+    end
+  end
+
+  // sums of the gain numerator pi = P x, one row at a time on each multiplier
+  logic signed [49:0] pi_acc_re [2];
+  logic signed [49:0] pi_acc_im [2];
+  logic signed [49:0] pi_sum_re [2];
+  logic signed [49:0] pi_sum_im [2];
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_pi
+    assign pi_sum_re[unit] = (stage3[unit].op.first ? 50'sd32768 : pi_acc_re[unit]) + 50'(prod_re[unit]);
+    assign pi_sum_im[unit] = (stage3[unit].op.first ? 50'sd32768 : pi_acc_im[unit]) + 50'(prod_im[unit]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < 2; unit++) begin
+      if (stage3[unit].op.kind == PI) begin
+        pi_acc_re[unit] <= pi_sum_re[unit];
+        pi_acc_im[unit] <= pi_sum_im[unit];
+      end
+      if (stage3[unit].op.kind == PI && stage3[unit].op.last) begin
+        pi_re[stage3[unit].antenna][stage3[unit].op.row] <= sat24(pi_sum_re[unit] >>> 16);
+        pi_im[stage3[unit].antenna][stage3[unit].op.row] <= sat24(pi_sum_im[unit] >>> 16);
+      end
+    end
+  end
+
+  // x^H pi on multiplier 0, y = w^H x on multiplier 1
+  always_ff @(posedge clk) begin
+    if (stage3[0].op.kind == QUAD) begin
+      quadratic <= (stage3[0].op.first ? 43'sd0 : quadratic) + 43'(prod_re[0]);
+    end
+    if (stage3[1].op.kind == YSUM) begin
+      y_re <= (stage3[1].op.first ? 43'sd0 : y_re) + 43'(prod_re[1]);
+      y_im <= (stage3[1].op.first ? 43'sd0 : y_im) + 43'(prod_im[1]);
+    end
+  end
+
+  // gain k = r pi and error factor c = r conj(e)
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < 2; unit++) begin
+      if (stage3[unit].op.kind == GAIN) begin
+        k_re[stage3[unit].op.row] <= 24'((prod_re[unit] + 49'sd65536) >>> 17);
+        k_im[stage3[unit].op.row] <= 24'((prod_im[unit] + 49'sd65536) >>> 17);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage3[1].op.kind == FACTOR) begin
+      c_re <= 24'((prod_re[1] + 49'sd512) >>> 10);
+      c_im <= 24'((prod_im[1] + 49'sd512) >>> 10);
+    end
+  end
+
+  // reciprocal, input at local cycle 16 and result held from cycle 22
+  pimc_lane_recip u_recip (
+    .clk       (clk),
+    .quadratic (quadratic),
+    .p_exp     (ctx_p_exp[slot >= 6'd24]),
+    .hold      (slot != 6'd21 && slot != 6'd45),
+    .r_mant    (r_mant),
+    .r_exp     (r_exp)
+  );
+
+  // a priori error, shift at local cycle 15 and subtraction at 16
+  always_ff @(posedge clk) begin
+    logic antenna;
+    logic [5:0] amount;
+    logic signed [45:0] round_re;
+    logic signed [45:0] round_im;
+    antenna = slot >= 6'd24;
+    amount = 6'd44 - 6'(ctx_w_exp[antenna]);
+    round_re = (46'(y_re) + (46'sd1 <<< (amount - 6'd1))) >>> amount;
+    round_im = (46'(y_im) + (46'sd1 <<< (amount - 6'd1))) >>> amount;
+    if (slot == 6'd15 || slot == 6'd39) begin
+      y_int_re <= round_re > 46'sd131071 ? 18'sh1FFFF : round_re < -46'sd131072 ? -18'sh20000 : 18'(round_re);
+      y_int_im <= round_im > 46'sd131071 ? 18'sh1FFFF : round_im < -46'sd131072 ? -18'sh20000 : 18'(round_im);
+    end
+    if (slot == 6'd16 || slot == 6'd40) begin
+      e_re[antenna] <= sat16(19'($signed(d_re[antenna])) - 19'(y_int_re));
+      e_im[antenna] <= sat16(19'($signed(d_im[antenna])) - 19'(y_int_im));
+    end
+  end
+
+  // P update: align the correction, subtract and normalize, round and saturate
+  logic signed [42:0] scaled_re [2];
+  logic signed [42:0] scaled_im [2];
+  logic signed [26:0] step_re [2];
+  logic signed [26:0] step_im [2];
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_pupd
+    logic signed [33:0] aligned_re;
+    logic signed [33:0] aligned_im;
+    logic signed [21:0] old_re;
+    logic signed [21:0] old_im;
+    logic signed [34:0] diff_re;
+    logic signed [34:0] diff_im;
+    logic [3:0]         norm;
+
+    always_ff @(posedge clk) begin
+      aligned_re <= sat34((57'(prod_re[unit]) <<< 8) >>> ctx_p_amount[stage3[unit].antenna]);
+      aligned_im <= sat34((57'(prod_im[unit]) <<< 8) >>> ctx_p_amount[stage3[unit].antenna]);
+    end
+
+    assign old_re = entry_re(view_p[stage4[unit].antenna], stage4[unit].op.row, stage4[unit].op.column);
+    assign old_im = entry_im(view_p[stage4[unit].antenna], stage4[unit].op.row, stage4[unit].op.column);
+    assign diff_re = (35'(old_re) <<< 8) - 35'(aligned_re);
+    assign diff_im = (35'(old_im) <<< 8) - 35'(aligned_im);
+    assign norm = ctx_norm[stage4[unit].antenna];
+
+    always_ff @(posedge clk) begin
+      scaled_re[unit] <= 43'(diff_re) <<< norm;
+      scaled_im[unit] <= 43'(diff_im) <<< norm;
+    end
+  end
+
+  // weight update: align the step to the working exponent and add
+  for (genvar unit = 0; unit < 2; unit++) begin : g_wupd
+    logic signed [57:0] doubled_re;
+    logic signed [57:0] doubled_im;
+
+    assign doubled_re = (58'(prod_re[unit]) <<< 9) >>> ctx_w_amount[stage3[unit].antenna];
+    assign doubled_im = (58'(prod_im[unit]) <<< 9) >>> ctx_w_amount[stage3[unit].antenna];
+
+    always_ff @(posedge clk) begin
+      step_re[unit] <= sat27((doubled_re + 58'sd1) >>> 1);
+      step_im[unit] <= sat27((doubled_im + 58'sd1) >>> 1);
+    end
+  end
+
+  // bank writes
+  always_comb begin
+    p_we = '0;
+    w_we = '0;
+    exp_we = '0;
+    p_wdata = '0;
+    w_wdata = '0;
+    for (int unit = 0; unit < 2; unit++) begin
+      logic signed [21:0] new_re;
+      logic signed [21:0] new_im;
+      logic [3:0] index;
+      logic [2:0] weight;
+      new_re = sat22(45'(scaled_re[unit] + 43'sd128) >>> 8);
+      new_im = sat22(45'(scaled_im[unit] + 43'sd128) >>> 8);
+      if (stage5[unit].op.kind == PUPD) begin
+        if (stage5[unit].op.row == stage5[unit].op.column) begin
+          index = 4'(stage5[unit].op.row);
+          p_wdata[index] = new_re;
+          p_we[stage5[unit].antenna][index] = stage5[unit].run && stage5[unit].write;
+        end else begin
+          index = off_index(stage5[unit].op.row, stage5[unit].op.column);
+          p_wdata[index] = new_re;
+          p_wdata[index + 4'd1] = new_im;
+          p_we[stage5[unit].antenna][index] = stage5[unit].run && stage5[unit].write;
+          p_we[stage5[unit].antenna][index + 4'd1] = stage5[unit].run && stage5[unit].write;
+        end
+      end
+
+      if (stage4[unit].op.kind == WUPD) begin
+        weight = {stage4[unit].op.row, 1'b0};
+        w_wdata[weight] = sat26(28'($signed(view_w[stage4[unit].antenna][weight])) + 28'(step_re[unit]));
+        w_wdata[weight + 3'd1] = sat26(28'($signed(view_w[stage4[unit].antenna][weight + 3'd1]))
+                                       + 28'(step_im[unit]));
+        w_we[stage4[unit].antenna][weight] = stage4[unit].run && stage4[unit].write;
+        w_we[stage4[unit].antenna][weight + 3'd1] = stage4[unit].run && stage4[unit].write;
+      end
+    end
+
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      exp_wdata[antenna] = ctx_p_exp[antenna] - 6'(ctx_norm[antenna]);
+    end
+    exp_we[0] = slot == 6'd46 && ctx_run[0] && ctx_adapt[0];
+    exp_we[1] = slot == 6'd22 && ctx_run[1] && ctx_adapt[1];
+  end
+
+endmodule
