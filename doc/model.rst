@@ -9,7 +9,7 @@ The reference model (``model/pimc_model.py``) is the whole block at beat level. 
 * Pass-through beats, which come back unchanged and touch no state.
 * The 16 power meters. A window is METER_WINDOW admitted beats, pass-through ones included. Both sides sum I^2 + Q^2 of the same beats (the input sample before, the output sample after), and the snapshot carries the window number, 1 for the first window after a core reset.
 
-INIT with a mask writes the initial state (P = P0 I, w = 0, fresh) into every PRB of the masked antennas. A core reset resets the reference model, the meters and the window count, and initializes every antenna with the reloaded INIT_P0.
+INIT with a mask writes the initial state (P = P0 I, w = 0, fresh) into every PRB of the masked antennas. A change of METER_WINDOW drops the window in progress. A core reset resets the reference model, the meters and the window count, and initializes every antenna with the reloaded INIT_P0.
 
 Timing bounds
 -------------
@@ -128,6 +128,13 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
      - 15
      - 35,000
      - Downlink level steps of -3 and -6 dB and back, then a 20% coupling step on every antenna, with one meter window per symbol.
+   * - tb_init_all, tb_init_one
+     - 4
+     - 244 each
+     - 240 each
+     - 5 each
+     - 12,000 each
+     - An INIT between symbols 2 and 3, of every antenna and of antenna 3 alone. The masked antennas converge again from the initial state while the others go on with their own stored shifts. In tb_init_one the last PRB before the INIT is empty, so it is gated and no antenna outside the mask has a write-back pending.
 
 tb_workload and tb_wrap both cover the wrap of a 106-PRB carrier, so a short regression can leave tb_wrap out.
 
@@ -192,7 +199,9 @@ The figures below come from ``make cases`` (``python3 model/make_cases.py``), wh
 
 Twelve updates per PRB and symbol make the first armed symbol mostly convergence. After a few symbols the residual falls to a few times the noise, and at -6 dB it is at the noise. The coupling step is followed slowly, because at the reset LAMBDA_INV (lambda = 0.990 per symbol) the canceller remembers about 100 symbols. The short cases reach 25 to 38 dB by their last symbols.
 
-Limits
-------
+Writes in mid-case
+------------------
 
-Configuration is written only before traffic in this format, so an INIT of one antenna between symbols, or any other write in mid-traffic, cannot be expressed as a case. The model itself takes writes before any uplink beat (``Case.writes``), but no case uses them. An INIT in mid-traffic writes back the open PRB of every antenna outside the mask before the working copies are dropped. That follows the lane's drain and is to be checked against the lane's section.
+The vector files hold only the writes made before traffic. The two INIT cases also need one write in mid-case, which the testbench makes itself. It holds the uplink once INIT_ALL_AFTER (or INIT_ONE_AFTER) beats have been taken, writes INIT with START and the mask (every antenna, or INIT_ONE_MASK), waits for INIT_BUSY to clear and then offers the next beat. make_cases.py reads these three constants from the testbench's package, so that the two cannot drift apart, and refuses a case whose write would fall inside a symbol. The model applies such writes through ``Case.writes`` before the given uplink beat.
+
+For an antenna outside the mask, the model writes its open PRB back (if it adapted) before the working copies are dropped. The lane's section has yet to state this, which is why tb_init_one leaves no such write-back pending.

@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import os
+import re
 import sys
 import time
 
@@ -29,6 +30,7 @@ class Builder:
         self.slots = []
         self.config = []
         self.offset = 0
+        self.writes = {}
         self.text = []
 
     def write(self, address, data):
@@ -37,15 +39,22 @@ class Builder:
             self.offset = model.signed(data, 12)
 
     def symbol(self, level_db=0.0, idle=False, step=0.0, lead=None, prbs=None, basis_beats=None,
-               edit=None, armed=True):
-        """Add one slot: lead in basis beats (None for no basis), uplink PRB range in prbs."""
+               edit=None, armed=True, tail=None):
+        """Add one slot: lead in basis beats (None for no basis), uplink PRB range in prbs, or
+        only the last tail subcarriers of the symbol."""
         basis = self.scenario.basis(level_db, idle)
         if edit is not None:
             edit(basis)
         received, clean = self.scenario.uplink(basis, step)
         self.slots.append(dict(basis=scenario.quantize(basis), received=received, clean=clean,
-                               lead=lead, prbs=prbs or (0, self.prbs), basis_beats=basis_beats,
+                               lead=lead, span=self.span(prbs, tail), basis_beats=basis_beats,
                                armed=armed))
+
+    def span(self, prbs, tail):
+        if tail is not None:
+            return self.subcarriers - tail, self.subcarriers
+        first, last = prbs or (0, self.prbs)
+        return SC_PER_PRB * first, SC_PER_PRB * last
 
     def number(self, slot):
         return (self.first_symbol + slot) & 0xF
@@ -84,8 +93,8 @@ class Builder:
         uplink, clean, slots = [], [], []
         low = high = 0
         for slot, entry in enumerate(self.slots):
-            first, last = entry["prbs"]
-            for j in range(SC_PER_PRB * first, SC_PER_PRB * last):
+            first, last = entry["span"]
+            for j in range(first, last):
                 position = slot * self.subcarriers + j
                 low = max(low, bisect.bisect_right(positions, position))
                 cap = min([marker for start, marker in caps if start >= position] + [len(basis)])
@@ -102,7 +111,7 @@ class Builder:
                                                model.complex_word(samples), low, high))
                 clean.append(entry["clean"][j])
                 slots.append(slot)
-        return model.Case(self.config, basis, uplink), np.array(clean), slots
+        return model.Case(self.config, basis, uplink, dict(self.writes)), np.array(clean), slots
 
 
 def cancellation(case, result, clean, slots, antennas):
@@ -309,6 +318,46 @@ def tb_levels():
                     "then the coupling of every antenna steps by 20%."
 
 
+def bench_constant(name):
+    """A constant of the testbench's package, so that the case and the bench agree on it."""
+    path = os.path.join(ROOT, "tb", "pimc_tb_pkg.sv")
+    with open(path) as handle:
+        match = re.search(rf"localparam\s+[^=;]*\b{name}\s*=\s*([^;]+);", handle.read())
+    if match is None:
+        sys.exit(f"{path} gives no {name}")
+    text = match.group(1).strip()
+    sized = re.fullmatch(r"\d*'([hdb])([0-9a-fA-F_]+)", text)
+    if sized:
+        return int(sized.group(2).replace("_", ""), {"h": 16, "d": 10, "b": 2}[sized.group(1)])
+    return int(text, 0)
+
+
+def tb_init(name, mask, after, seed):
+    builder = Builder(name, 4, seed=seed)
+    builder.write(model.CTRL, 0xFF01)
+    builder.write(model.CARRIER, 4)
+    builder.write(model.METER, 48)
+
+    # The PRB open at the INIT is empty, so it is gated and no antenna has a write-back pending.
+    # The outcome then does not depend on what the lane does with an open PRB of an antenna
+    # outside the mask.
+    def empty_last(basis):
+        basis[-SC_PER_PRB:] = 0
+
+    builder.symbol(lead=None, tail=4)
+    builder.symbol(lead=30)
+    builder.symbol(lead=30, edit=None if mask == 0xFF else empty_last)
+    for slot in range(3):
+        builder.symbol(lead=30)
+    builder.writes[after] = [(model.INIT, (mask << 8) | 1)]
+    masked = [a for a in range(model.ANTENNAS) if mask >> a & 1]
+    others = [a for a in range(model.ANTENNAS) if not mask >> a & 1]
+    builder.groups = [group for group in (masked, others) if group]
+    return builder, f"4-PRB carrier with an INIT of mask 0x{mask:02X} between symbols 2 and 3, " \
+                    f"before uplink beat {after}. The masked antennas converge again from the " \
+                    "initial state while the others go on."
+
+
 CASES = {
     "tb_workload": tb_workload,
     "tb_align_plus5": lambda: tb_align("tb_align_plus5", 5, 61),
@@ -319,6 +368,9 @@ CASES = {
     "tb_wrap": tb_wrap,
     "tb_wrap_single": tb_wrap_single,
     "tb_levels": tb_levels,
+    "tb_init_all": lambda: tb_init("tb_init_all", 0xFF, bench_constant("INIT_ALL_AFTER"), 71),
+    "tb_init_one": lambda: tb_init("tb_init_one", bench_constant("INIT_ONE_MASK"),
+                                   bench_constant("INIT_ONE_AFTER"), 72),
 }
 
 
@@ -351,14 +403,21 @@ def generate(name, check, out):
         if shifts != {shift}:
             raise model.CaseError(f"{name}: symbol {slot} PRB {prb} has shift {shifts}, not {shift}")
 
+    # writes in mid-case sit between symbols
+    for index in case.writes:
+        if index and (case.uplink[index].prb != 0 or slots[index] == slots[index - 1]):
+            raise model.CaseError(f"{name}: the write before uplink beat {index} is inside a symbol")
+
     antennas = adapt_antennas(case.config)
-    rows = cancellation(case, result, clean, slots, antennas)
-    builder.text.append(f"residual against the PIM-free uplink, antennas {antennas}, "
-                        f"noise {scenario.NOISE_RMS:.0f} LSB rms")
-    builder.text.append("symbol  cancelled  adapted  beats  PIM LSB rms  residual LSB rms  suppression dB")
-    for slot, cancelled, adapted, beats, pim, residual, suppression in rows:
-        builder.text.append(f"{builder.number(slot):6d}  {cancelled:9d}  {adapted:7d}  {beats:5d}  "
-                            f"{pim:11.1f}  {residual:16.1f}  {suppression:14.1f}")
+    for group in getattr(builder, "groups", [antennas]):
+        rows = cancellation(case, result, clean, slots, group)
+        builder.text.append(f"residual against the PIM-free uplink, antennas {group}, "
+                            f"noise {scenario.NOISE_RMS:.0f} LSB rms")
+        builder.text.append("symbol  cancelled  adapted  beats  PIM LSB rms  residual LSB rms  "
+                            "suppression dB")
+        for slot, cancelled, adapted, beats, pim, residual, suppression in rows:
+            builder.text.append(f"{builder.number(slot):6d}  {cancelled:9d}  {adapted:7d}  {beats:5d}  "
+                                f"{pim:11.1f}  {residual:16.1f}  {suppression:14.1f}")
     write_case(builder, case, result, description, out)
     print(f"{name}: {len(case.uplink)} uplink beats, {len(case.basis)} basis beats, "
           f"{len(result.snapshots)} snapshots, {time.time() - started:.1f} s")

@@ -241,6 +241,7 @@ class PimcModel:
     # APB
     def apb_write(self, address, data):
         before = (self.core.enable, self.core.prbs, self.core.align_offset)
+        window = self.core.meter_window
         error = self.registers.write(address, data)
         if error:
             return True
@@ -249,7 +250,7 @@ class PimcModel:
             self.reference.configure(self.core)
         if address == GATE:
             self.reference.threshold(self.core)
-        if address == METER:
+        if self.core.meter_window != window:
             self.pre = [0] * ANTENNAS
             self.post = [0] * ANTENNAS
             self.window_beats = 0
