@@ -90,7 +90,7 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
      - 6
      - 432 each
      - 360 each
-     - 6 each
+     - 4 each
      - 21,000 each
      - ALIGN_OFFSET +5, -3 and -5. The first basis symbol comes just after its uplink symbol starts, so that symbol passes through as well. The stream then arms and the basis leads by 0 beats, half a symbol, one symbol and 0 again (the short carrier's counterparts of 0, 636 and 1,272 beats). Subcarriers whose entry lies outside the symbol pass through.
    * - tb_gate
@@ -104,7 +104,7 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
      - 4
      - 288
      - 288
-     - 6
+     - 3
      - 14,000
      - ADAPT_EN off for antenna 5 while antenna 4 in the same lane adapts, an INIT of antenna 5, LAMBDA_INV of 1.0156, and four illegal writes (PRBS 0, LAMBDA_INV 2.0, METER_WINDOW 0, a write to ID) that must change nothing. Symbol numbers wrap from 15 to 0.
    * - tb_wrap
@@ -118,25 +118,27 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
      - 1
      - 144
      - 144
-     - 4
+     - 2
      - 7,000
      - A carrier of one PRB, revisited at every symbol for 12 symbols, with one weak symbol that still adapts at the default threshold of 0.
    * - tb_levels
      - 4
      - 720
      - 720
-     - 15
+     - 7
      - 35,000
-     - Downlink level steps of -3 and -6 dB and back, then a 20% coupling step on every antenna, with one meter window per symbol.
+     - Downlink level steps of -3 and -6 dB and back, then a 20% coupling step on every antenna.
    * - tb_init_all, tb_init_one
      - 4
      - 244 each
      - 240 each
-     - 5 each
+     - 2 each
      - 12,000 each
      - An INIT between symbols 2 and 3, of every antenna and of antenna 3 alone. The masked antennas converge again from the initial state while the others go on with their own stored shifts. In tb_init_one the last PRB before the INIT is empty, so it is gated and no antenna outside the mask has a write-back pending.
 
 tb_workload and tb_wrap both cover the wrap of a 106-PRB carrier, so a short regression can leave tb_wrap out.
+
+Every meter window is at least 60 beats, which is about 3 us even on the one-PRB carrier. The testbench reads a snapshot (34 APB reads) every 500 ns, so it sees each window at least twice, and the top never has to drop a snapshot that the APB side has not taken.
 
 Cancellation
 ------------

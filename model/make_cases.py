@@ -200,7 +200,7 @@ def tb_align(name, offset, seed):
     builder.write(model.CTRL, 0xFF01)
     builder.write(model.CARRIER, 6)
     builder.write(model.ALIGN, offset & 0xFFF)
-    builder.write(model.METER, 72)
+    builder.write(model.METER, 108)
     full = builder.subcarriers
     builder.symbol(lead=None)
     builder.symbol(lead=0, armed=False)
@@ -267,7 +267,7 @@ def tb_freeze():
     builder.write(model.LAMBDA, 0x20000)
     builder.write(model.LAMBDA, 0x10400)
     builder.write(model.METER, 0)
-    builder.write(model.METER, 48)
+    builder.write(model.METER, 96)
     builder.write(model.ID, 0)
     builder.write(model.CTRL, 0xDF01)
     builder.write(model.INIT, 0x2001)
@@ -295,7 +295,7 @@ def tb_wrap_single():
     builder = Builder("tb_wrap_single", 1, seed=43)
     builder.write(model.CTRL, 0xFF01)
     builder.write(model.CARRIER, 1)
-    builder.write(model.METER, 30)
+    builder.write(model.METER, 60)
     for slot in range(12):
         builder.symbol(lead=6, level_db=-10.0 if slot == 7 else 0.0)
     return builder, "One-PRB carrier, where every symbol revisits the PRB just left, over 12 " \
@@ -307,7 +307,7 @@ def tb_levels():
     builder = Builder("tb_levels", 4, seed=53)
     builder.write(model.CTRL, 0xFF01)
     builder.write(model.CARRIER, 4)
-    builder.write(model.METER, 48)
+    builder.write(model.METER, 96)
     plan = [(0.0, 0.0)] * 5 + [(-3.0, 0.0)] * 2 + [(-6.0, 0.0)] * 2 + [(0.0, 0.0)] * 2 \
         + [(0.0, 1.0)] * 4
     for level, step in plan:
@@ -336,7 +336,7 @@ def tb_init(name, mask, after, seed):
     builder = Builder(name, 4, seed=seed)
     builder.write(model.CTRL, 0xFF01)
     builder.write(model.CARRIER, 4)
-    builder.write(model.METER, 48)
+    builder.write(model.METER, 96)
 
     # The PRB open at the INIT is empty, so it is gated and no antenna has a write-back pending.
     # The outcome then does not depend on what the lane does with an open PRB of an antenna
