@@ -138,7 +138,7 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
 
 tb_workload and tb_wrap both cover the wrap of a 106-PRB carrier, so a short regression can leave tb_wrap out.
 
-Every meter window is at least 60 beats, which is about 3 us even on the one-PRB carrier. The testbench reads a snapshot (34 APB reads) every 500 ns, so it sees each window at least twice, and the top never has to drop a snapshot that the APB side has not taken.
+Every meter window is at least 60 beats, which is about 3 us even on the one-PRB carrier. The testbench reads a snapshot (34 APB reads) every 500 ns, so it sees each window at least twice.
 
 Cancellation
 ------------
