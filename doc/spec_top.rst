@@ -53,22 +53,22 @@ Once a frame the top asks u_ref whether the beat waiting at the pins can go. The
    * - 41 + k
      - lane k
      - frame, ul_in_valid, ul_in_data, tags and rgr_* in the same cycle
-   * - 161 + k
+   * - 89 + k
      - lane k
-     - ul_out_valid, LANE_OUT_LATENCY cycles after the lane's frame
-   * - 165
+     - ul_out_valid, LANE_OUT_LATENCY (48) cycles after the lane's frame
+   * - 93
      - east
      - lane 3's output register holds the beat, which moves into a buffer slot
-   * - 166
+   * - 94
      - slices
      - the beat is complete in its slot and the output data registers load it
-   * - 167
+   * - 95
      - UL out pins
      - ul_out_valid high
-   * - 168
+   * - 96
      - east
      - taken register high after the transfer
-   * - 169
+   * - 97
      - east
      - the beat's output credit is free again
 
@@ -106,33 +106,33 @@ u_ref drives the regressor for the beat in cycle 40. The regressor bus (rgr_vali
      - lane output register
    * - 0
      - 41
-     - 161
-     - 162
+     - 89
+     - 90
    * - 1
      - 42
-     - 162
-     - 163
+     - 90
+     - 91
    * - 2
      - 43
-     - 163
-     - 164
+     - 91
+     - 92
    * - 3
      - 44
-     - 164
-     - 165
+     - 92
+     - 93
 
 u_ref's basis input is the west end's own path. The basis pin registers sample every cycle, are placed beside u_ref's basis pins, and drive basis_first, basis_symbol and basis_data directly, while the registered accept drives basis_valid one cycle after the transfer. basis_in_ready is u_ref's basis_credit through one register and the ready flop. When basis_credit falls at u_ref in cycle c, basis_in_ready falls in cycle c + 2, so at most 3 beats reach u_ref after the last cycle in which basis_credit was high, the last of them in cycle c + 2. That is within REF_BASIS_SKID, so no basis beat is lost.
 
 Collection and the output buffer
 --------------------------------
 
-Each lane returns its 64 bits LANE_OUT_LATENCY cycles after its own frame cycle, and the top takes them into the lane's output register. Because the lanes are one cycle apart, the beat is complete once lane 3's output register has loaded (cycle 165). In that cycle the output control moves it into a free slot of the output buffer in every slice, and lane 3's tags into the matching tag slot. From a slot the beat goes into the output data registers, which drive ul_out_data, ul_out_symbol and ul_out_prb.
+Each lane returns its 64 bits LANE_OUT_LATENCY cycles after its own frame cycle, and the top takes them into the lane's output register. Because the lanes are one cycle apart, the beat is complete once lane 3's output register has loaded (cycle 93). In that cycle the output control moves it into a free slot of the output buffer in every slice, and lane 3's tags into the matching tag slot. From a slot the beat goes into the output data registers, which drive ul_out_data, ul_out_symbol and ul_out_prb.
 
 ul_out_ready reaches only the ul_out_valid flop and the taken register beside the handshake pins. The output data registers load the next beat in the cycle after a transfer, and ul_out_valid rises with them, so a sink that holds ul_out_ready high sees every beat exactly once and the output can deliver at most one beat every two cycles.
 
-The depth of the buffer follows from the credit round trip. A beat's credit is taken at the decision in cycle 11 and comes back in cycle 169, when the taken register has counted its transfer, so the round trip is 158 cycles (TOP_CREDIT_LOOP). The decision for the beat four frames later is in cycle 11 + 4 x 48 = 203, and the one three frames later in cycle 155, before the credit is back. One beat per 48 cycles with ul_out_ready held high therefore needs ceil(158 / 48) = 4 credits (TOP_OUT_CREDITS). The design review (R18) asked for at least 3.
+The depth of the buffer follows from the credit round trip. A beat's credit is counted from the decision in cycle 11 and comes back in cycle 97, when the taken register has counted its transfer, so the round trip is TOP_CREDIT_LOOP = 44 + LANE_OUT_LATENCY + 5 - 11 = 86 cycles. The decision two frames later is in cycle 11 + 2 x 48 = 107, after the credit is back, so one beat per 48 cycles with ul_out_ready held high needs ceil(86 / 48) = 2 credits. We keep at least 3 (TOP_OUT_CREDITS), as the design review (R18) asked. The third credit lets each beat wait up to 3 x 48 - 86 = 58 cycles at UL out, with ul_out_ready low, before admission slows.
 
-Four beats of storage are needed once ul_out_ready is held low. We use the output data registers for one beat, the lanes' output registers for another, and two slots (TOP_OUT_SLOTS) for the rest. For example, with ul_out_ready low the output data registers hold beat a, the two slots hold b and c, and d stays in the lanes' output registers until a slot frees. No fifth beat is admitted, so nothing can arrive in the lanes' output registers while d is still there. When ul_out_ready rises, a leaves, b loads in the next cycle and d moves into the freed slot.
+Three beats of storage are needed once ul_out_ready is held low. We use the output data registers for one beat, the lanes' output registers for another, and one slot (TOP_OUT_SLOTS = TOP_OUT_CREDITS - 2) for the third. For example, with ul_out_ready low the output data registers hold beat a, the slot holds b, and c stays in the lanes' output registers until the slot frees. No fourth beat is admitted, so nothing can arrive in the lanes' output registers while c is still there. When ul_out_ready rises, a leaves, b loads in the next cycle and c moves into the freed slot. A longer lane latency raises TOP_CREDIT_LOOP, and the package then adds credits and slots to match.
 
 Power meters
 ------------
@@ -141,9 +141,9 @@ There are 16 meters, a pre and a post meter for each antenna, and each sums I^2 
 
 Each slice measures its own two antennas. After the lane's frame strobe it takes the four squares of the entering beat, and after its output register loads it takes the four squares of the leaving beat. One 16 x 8 multiplier does both sides, each square in two halves added into the accumulator, so no full square is ever stored.
 
-The admission control marks the beat that closes a window, and the mark travels with the beat on the regressor bus. When that beat enters the lanes, each slice copies its pre sums into a hold register and starts the next window from zero. When the same beat has left the lanes, its post sums complete the window, and when lane 3's slice has added them the top raises meter_close for one cycle. The registers block then takes all 16 sums, held and stable, together with the next window number. The close of window n therefore comes a fixed 178 cycles after the closing beat's frame, whatever ul_out_ready does, and the registers never pair window n's input power with window n-1's output power.
+The admission control marks the beat that closes a window, and the mark travels with the beat on the regressor bus. When that beat enters the lanes, each slice copies its pre sums into a hold register and starts the next window from zero. When the same beat has left the lanes, its post sums complete the window, and when lane 3's slice has added them the top raises meter_close for one cycle. The registers block then takes all 16 sums, held and stable, together with the next window number. The close of window n therefore comes at most 114 cycles after the closing beat's frame, whatever ul_out_ready does, and the registers never pair window n's input power with window n-1's output power.
 
-The pre hold register keeps window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 4 or more this never holds a beat back, because four frames (192 cycles) are longer than the 178 cycles to the close. With 1, 2 or 3 it slows admission to at most one closing beat every four frames.
+The pre hold register keeps window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 3 or more this never holds a beat back, because the decision three frames later (cycle 155) comes after the close. With 2, about two beats are admitted in every three frames, and with 1, one beat in every two frames, because the close then comes in cycle 106, before the decision in cycle 107. The smoke test measured 68 and 96 cycles a beat for these two.
 
 A change of METER_WINDOW drops the window in progress. The next admitted beat opens a new window with zero sums on both sides, and beats of the dropped window are counted nowhere. A closing beat that was already admitted still closes its window.
 
@@ -207,11 +207,11 @@ A synthesis run of the top alone at the slow corner, with the partitions and the
      - cells
      - registers
    * - datapath of this page
-     - 11,460
-     - 4,180
+     - 11,014
+     - 3,897
    * - whole top with registers and clocking
-     - 17,620
-     - 6,246
+     - 17,251
+     - 5,963
 
 The kit's flops have only an inverted output, so about one cell in four of the datapath is the inverter beside a flop. The flops fall into these groups:
 
@@ -221,14 +221,14 @@ The kit's flops have only an inverted output, so about one cell in four of the d
    * - group
      - flops
    * - meters, four slices
-     - 1,653
-   * - output buffer slots, output data registers and lane output registers
-     - 1,083
+     - 1,645
+   * - output buffer slot, output data registers, lane output registers and their control
+     - 812
    * - regressor bus, four stages
      - 552
    * - UL in pins, hold registers and tags
      - 556
-   * - admission, output and window control, initialization
-     - 227
+   * - admission, window control and initialization
+     - 169
    * - basis pins and handshake
      - 136

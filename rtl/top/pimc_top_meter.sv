@@ -1,27 +1,27 @@
-// Power meters of one lane's two antennas, before and after cancellation. One multiplier is
-// shared by the four squares of each side: the beat entering the lane is measured after the
-// lane's frame strobe, and the beat leaving it after its output register loads. A window's pre side is held
-// when its closing beat enters, and its post side stays in the accumulator, ready for the
-// close, once that beat has left. Which leaving beat closes is known from a shift register
-// that follows the lane's fixed latency frame by frame.
+// Power meters of one lane's two antennas, before and after cancellation. One multiplier
+// serves both sides: it takes the four squares of the beat entering the lane after the lane's
+// frame strobe, and those of the beat leaving it after its output register loads. When a
+// window's closing beat enters, the pre sums go to a hold register, and once that beat has
+// left, the post sums stay in their accumulators for the close. Shift registers that follow
+// the lane's latency frame by frame tell which leaving beat closes or opens a window.
 module pimc_top_meter
   import pimc_pkg::*;
 (
-  input  logic                                 clk,
-  input  logic                                 rst_n,
-  input  logic                                 scan_en,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
 
-  input  logic                                 frame,
-  input  logic                                 enter_valid,
-  input  logic                                 enter_first,
-  input  logic                                 enter_last,
-  input  logic [63:0]                          enter_data,
-  input  logic                                 exit_valid,
-  input  logic [63:0]                          exit_data,
+  input  logic                           frame,
+  input  logic                           enter_valid,
+  input  logic                           enter_first,
+  input  logic                           enter_last,
+  input  logic [63:0]                    enter_data,
+  input  logic                           exit_valid,
+  input  logic [63:0]                    exit_data,
 
-  output logic [1:0][TOP_METER_BITS-1:0]       pre_power,
-  output logic [1:0][TOP_METER_BITS-1:0]       post_power,
-  output logic                                 post_closed
+  output logic [1:0][TOP_METER_BITS-1:0] pre_power,
+  output logic [1:0][TOP_METER_BITS-1:0] post_power,
+  output logic                           post_closed
 );
 
   localparam int EXIT_FRAME = LANE_OUT_LATENCY / FRAME_CYCLES;
@@ -49,7 +49,7 @@ module pimc_top_meter
   logic [5:0]                     tag1;
   logic                           valid2;
   logic [23:0]                    product;
-  logic [5:0]                     tag2;
+  logic [4:0]                     tag2;
   logic [1:0]                     target;
   logic [1:0]                     start_target;
   logic                           start_add;
@@ -138,8 +138,7 @@ module pimc_top_meter
 
   assign magnitude = sample[15] ? 16'd0 - sample : sample;
 
-  // A square is taken in two halves, x * x[7:0] and x * x[15:8] * 256, both added into the
-  // accumulator, so no register holds the full square.
+  // multiplier pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
@@ -150,6 +149,8 @@ module pimc_top_meter
     end
   end
 
+  // A square is taken in two halves, x * x[7:0] and x * x[15:8] * 256, both added into the
+  // running sum, so no register holds the full square.
   always_ff @(posedge clk) begin
     mag_q <= magnitude;
     digit_q <= step[0] ? magnitude[15:8] : magnitude[7:0];
@@ -158,7 +159,7 @@ module pimc_top_meter
 
   always_ff @(posedge clk) begin
     product <= mag_q * digit_q;
-    tag2 <= tag1;
+    tag2 <= tag1[4:0];
   end
 
   // The four adds of one antenna run in a register of their own, so the adder never waits

@@ -1,10 +1,10 @@
 // PRB revisit rule: a beat that starts a new visit of a PRB waits while that PRB had a beat in
-// the last FRAMES - 1 frames, because the lane's write-back of the old visit may still be in
-// flight. A visit starts where the symbol or the PRB differs from the last beat's.
+// the last LANE_RELOAD_FRAMES - 1 frames, because the lane's write-back of the old visit may
+// still be in flight. A visit starts where the symbol or the PRB differs from the last beat's.
 module pimc_top_revisit
   import pimc_pkg::*;
 #(
-  parameter int FRAMES = 3
+  parameter int FRAMES = LANE_RELOAD_FRAMES
 ) (
   input  logic       clk,
   input  logic       rst_n,

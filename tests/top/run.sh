@@ -1,14 +1,24 @@
 #!/bin/bash
-# Smoke test of the top with contract models of the partitions, built with Verilator
+# Smoke test of the top, built with Verilator. With the word ref, the reference partition's
+# own RTL stands in for its contract model.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${1:-$root/build/top/smoke}
+mode=${1:-model}
+out=$root/build/top/smoke-$mode
 mkdir -p "$out"
 cd "$out"
 
 rtl=$root/rtl
 here=$root/tests/top
+defines=""
+if [ "$mode" = ref ]; then
+  reference="$rtl/pimc_sram.sv $FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v $rtl/ref/*.sv $rtl/pimc_ref.sv"
+  defines=+define+REAL_REF
+else
+  reference=$here/pimc_ref_model.sv
+fi
+
 cat > files.f <<LIST
 $rtl/pimc_pkg.sv
 $rtl/pimc_clock_gate.sv
@@ -16,7 +26,7 @@ $rtl/pimc_clock_mux.sv
 $rtl/pimc_sync.sv
 $rtl/pimc_reset_sync.sv
 $here/pimc_lane_model.sv
-$here/pimc_ref_model.sv
+$(ls $reference)
 $here/pimc_pll_model.sv
 $here/icg_model.sv
 $rtl/pimc_top.sv
@@ -24,6 +34,6 @@ $(ls "$rtl"/top/*.sv)
 $here/top_smoke_tb.sv
 LIST
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module top_smoke_tb -o smoke -f files.f > build.log 2>&1
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $defines --top-module top_smoke_tb -o smoke -f files.f > build.log 2>&1
 ./obj_dir/smoke | tee smoke.log
 grep -q "smoke: .* 0 errors" smoke.log

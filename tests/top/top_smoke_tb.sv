@@ -3,8 +3,6 @@
 module top_smoke_tb;
   import pimc_pkg::*;
 
-  localparam int RELOAD_FRAMES = 3;
-
   int unsigned  window_length;
 
   logic         basis_in_valid;
@@ -49,9 +47,14 @@ module top_smoke_tb;
     logic [255:0] data;
     logic [10:0]  tag;
     logic [255:0] expect_data;
+    int           window;
   } beat_t;
 
-  beat_t        expected [$];
+  // Every accepted beat stays in beats. It is resolved when it enters lane 0, where its
+  // regressor is known, and checked when it leaves UL out.
+  beat_t        beats [$];
+  int unsigned  resolve_index;
+  int unsigned  out_index;
   int unsigned  cycle;
   int unsigned  errors;
   int unsigned  accepted;
@@ -62,8 +65,11 @@ module top_smoke_tb;
   int unsigned  min_accept_gap;
   int unsigned  min_delivery_gap;
   int unsigned  basis_sent;
+  int unsigned  basis_index;
+  logic [3:0]   basis_symbol;
   int unsigned  subcarrier;
   int unsigned  carrier_prbs;
+  int unsigned  basis_symbol_beats;
   logic [3:0]   symbol;
   int           ready_mode;
   bit           source_on;
@@ -132,6 +138,18 @@ module top_smoke_tb;
     end
   end
 
+  // The handshake outputs are never unknown, from the first cycle of the reset on.
+  initial begin
+    #1000;
+    forever begin
+      if ($isunknown({ul_in_ready, ul_out_valid, basis_in_ready})) begin
+        $error("unknown handshake output (%b %b %b)", ul_in_ready, ul_out_valid, basis_in_ready);
+        errors++;
+      end
+      #1000;
+    end
+  end
+
   // clocks
   initial begin
     ref_clk = 1'b0;
@@ -166,8 +184,8 @@ module top_smoke_tb;
       beat_t beat;
       beat.data = ul_in_data;
       beat.tag = {ul_in_symbol, ul_in_prb};
-      beat.expect_data = expected_out(ul_in_data, beat.tag);
-      expected.push_back(beat);
+      beat.expect_data = 'x;
+      beat.window = -1;
       if (accepted != 0 && cycle - last_accept < min_accept_gap) begin
         min_accept_gap = cycle - last_accept;
       end
@@ -189,14 +207,15 @@ module top_smoke_tb;
         end
         for (int a = 0; a < ANTENNAS; a++) begin
           pre_sum[window_index][a] += antenna_power(beat.data, a);
-          post_sum[window_index][a] += antenna_power(beat.expect_data, a);
         end
+        beat.window = window_index;
         window_beats = window_beats + 1;
         if (window_beats == window_length) begin
           window_beats = 0;
           window_index = window_index + 1;
         end
       end
+      beats.push_back(beat);
       #100;
       ul_in_valid = 1'b0;
       if (source_on) begin
@@ -221,15 +240,42 @@ module top_smoke_tb;
     end
   end
 
+  // expected output, from the regressor that meets the beat at lane 0
+  always @(posedge clk) begin
+    if (dut.bus_beat[0]) begin
+      logic [255:0] pattern;
+      if (resolve_index >= beats.size()) begin
+        $error("a beat entered lane 0 with none accepted");
+        errors++;
+      end else begin
+        pattern = dut.bus_rgr_valid[0] ? {4{dut.bus_rgr_data[0][63:0]}} : '0;
+        beats[resolve_index].expect_data = beats[resolve_index].data ^ pattern;
+`ifndef REAL_REF
+        if (beats[resolve_index].expect_data !== expected_out(beats[resolve_index].data, beats[resolve_index].tag)) begin
+          $error("beat %0d met the regressor of another beat at lane 0", resolve_index);
+          errors++;
+        end
+`endif
+        if (beats[resolve_index].window >= 0) begin
+          for (int a = 0; a < ANTENNAS; a++) begin
+            post_sum[beats[resolve_index].window][a] += antenna_power(beats[resolve_index].expect_data, a);
+          end
+        end
+        resolve_index++;
+      end
+    end
+  end
+
   // uplink sink and scoreboard
   always @(posedge clk) begin
     if (ul_out_valid && ul_out_ready) begin
       beat_t beat;
-      if (expected.size() == 0) begin
+      if (out_index >= resolve_index) begin
         $error("output beat with none expected");
         errors++;
       end else begin
-        beat = expected.pop_front();
+        beat = beats[out_index];
+        out_index++;
         if (beat.expect_data !== ul_out_data || beat.tag !== {ul_out_symbol, ul_out_prb}) begin
           $error("output beat %0d: tag %h data %h, expected tag %h data %h", delivered,
                  {ul_out_symbol, ul_out_prb}, ul_out_data, beat.tag, beat.expect_data);
@@ -254,11 +300,16 @@ module top_smoke_tb;
   always @(posedge clk) begin
     if (basis_in_valid && basis_in_ready) begin
       basis_sent = basis_sent + 1;
+      basis_index = basis_index + 1;
+      if (basis_index == basis_symbol_beats) begin
+        basis_index = 0;
+        basis_symbol = basis_symbol + 4'd1;
+      end
     end
     #100;
     basis_in_valid = basis_on;
-    basis_in_first = (basis_sent % 1272) == 0;
-    basis_in_symbol = 4'(basis_sent / 1272);
+    basis_in_first = basis_index == 0;
+    basis_in_symbol = basis_symbol;
     basis_in_data = {4{basis_sent}};
   end
 
@@ -313,12 +364,12 @@ module top_smoke_tb;
     int unsigned guard;
     source_on = 1'b0;
     guard = 0;
-    while (expected.size() != 0 && guard < 20000) begin
+    while (out_index != beats.size() && guard < 20000) begin
       @(posedge clk);
       guard++;
     end
-    if (expected.size() != 0) begin
-      $error("%s: %0d beats never came out", name, expected.size());
+    if (out_index != beats.size()) begin
+      $error("%s: %0d beats never came out", name, beats.size() - out_index);
       errors++;
     end
   endtask
@@ -352,6 +403,25 @@ module top_smoke_tb;
     end
   endtask
 
+  // Both streams start a new symbol on a new carrier. The new symbol number is past every
+  // basis symbol sent so far, so the uplink's first request frees the old ones.
+  task automatic new_carrier(input int unsigned prbs);
+    source_on = 1'b0;
+    basis_on = 1'b0;
+    drain("carrier change");
+    wait_cycles(10);
+    carrier_prbs = prbs;
+    basis_symbol_beats = SC_PER_PRB * prbs;
+    subcarrier = 0;
+    symbol = basis_symbol + 4'd1;
+    basis_index = 0;
+    basis_symbol = symbol;
+`ifdef REAL_REF
+    apb_write(12'h008, prbs);
+    wait_cycles(100);
+`endif
+  endtask
+
   task automatic report_phase(input string name, input int unsigned first_accept, input int unsigned first_cycle);
     $display("%s: %0d beats accepted in %0d cycles (%0.1f cycles a beat), min accept gap %0d, min delivery gap %0d",
              name, accepted - first_accept, cycle - first_cycle,
@@ -373,9 +443,14 @@ module top_smoke_tb;
     min_delivery_gap = 1000000;
     symbol_gap_min = 1000000;
     basis_sent = 0;
+    basis_index = 0;
+    basis_symbol = 4'd0;
     subcarrier = 0;
     symbol = 4'd0;
     carrier_prbs = 6;
+    basis_symbol_beats = SC_PER_PRB * carrier_prbs;
+    resolve_index = 0;
+    out_index = 0;
     ready_mode = 0;
     source_on = 1'b0;
     basis_on = 1'b0;
@@ -411,6 +486,10 @@ module top_smoke_tb;
     wait (dut.cfg_loaded === 1'b1);
     window_length = 4;
     apb_write(12'h01C, window_length);
+`ifdef REAL_REF
+    apb_write(12'h008, carrier_prbs);
+    apb_write(12'h004, 32'h0000_FF01);
+`endif
     wait_cycles(300);
     if (ul_in_ready !== 1'b0) begin
       $error("ul_in_ready during the lanes' own initialization");
@@ -418,7 +497,9 @@ module top_smoke_tb;
     end
 
     // phase 1: ready held high, throughput and order
+`ifndef REAL_REF
     dut.u_ref.wait_enable = 1'b0;
+`endif
     trace_on = 1'b1;
     meter_on = 1'b1;
     basis_on = 1'b1;
@@ -432,15 +513,17 @@ module top_smoke_tb;
     wait (accepted == mark_accept + 60);
     report_phase("ready high", mark_accept, mark_cycle);
     trace_on = 1'b0;
+`ifndef REAL_REF
     dut.u_ref.wait_enable = 1'b1;
+`endif
 
     // phase 2: ready held low across the end of a window, then released
     ready_mode = 1;
     mark_accept = accepted;
     wait_cycles(1500);
-    $display("ready low: %0d beats accepted in 1500 cycles, %0d waiting", accepted - mark_accept, expected.size());
-    if (expected.size() > TOP_OUT_CREDITS) begin
-      $error("ready low: %0d beats taken with %0d credits", expected.size(), TOP_OUT_CREDITS);
+    $display("ready low: %0d beats accepted in 1500 cycles, %0d waiting", accepted - mark_accept, beats.size() - out_index);
+    if (beats.size() - out_index > TOP_OUT_CREDITS) begin
+      $error("ready low: %0d beats taken with %0d credits", beats.size() - out_index, TOP_OUT_CREDITS);
       errors++;
     end
     check_meters("ready low");
@@ -458,6 +541,7 @@ module top_smoke_tb;
     report_phase("random ready", mark_accept, mark_cycle);
     ready_mode = 0;
     drain("random ready");
+`ifndef REAL_REF
     basis_on = 1'b0;
     wait_cycles(50);
     if (dut.u_ref.basis_pushes != basis_sent) begin
@@ -465,12 +549,38 @@ module top_smoke_tb;
       errors++;
     end
     $display("basis: %0d beats sent, %0d pushed into u_ref", basis_sent, dut.u_ref.basis_pushes);
+`else
+    $display("basis: %0d beats sent", basis_sent);
+    source_on = 1'b0;
+    basis_on = 1'b0;
+`endif
     wait_cycles(400);
     check_meters("idle");
+
+    // phase 3b: windows of two beats and of one, a closing beat waits for the close before it
+    for (int length = 2; length >= 1; length--) begin
+      window_length = length;
+      apb_write(12'h01C, window_length);
+      wait_cycles(20);
+      source_on = 1'b1;
+      mark_accept = accepted;
+      wait (accepted == mark_accept + 1);
+      mark_accept = accepted;
+      mark_cycle = cycle;
+      wait (accepted == mark_accept + 12);
+      report_phase($sformatf("window of %0d", length), mark_accept, mark_cycle);
+      drain("short window");
+      wait_cycles(400);
+      check_meters($sformatf("window of %0d", length));
+    end
     meter_on = 1'b0;
+    window_length = 4;
+    apb_write(12'h01C, window_length);
 
     // phase 4: initialization of antennas 2 and 3 in mid-traffic
+    new_carrier(6);
     source_on = 1'b1;
+    basis_on = 1'b1;
     wait_cycles(700);
     apb_write(12'h020, 32'h0000_0C01);
     wait (dut.g_lane[1].u_lane.init_starts == 1);
@@ -488,19 +598,18 @@ module top_smoke_tb;
     drain("init");
 
     // phase 5: carrier of one PRB, revisits wait
-    carrier_prbs = 1;
-    subcarrier = 0;
+    new_carrier(1);
     symbol_gap_min = 1000000;
     source_on = 1'b1;
+    basis_on = 1'b1;
     wait (accepted == mark_accept + 60);
     drain("one PRB");
     $display("one PRB: shortest gap at a symbol change %0d cycles", symbol_gap_min);
-    if (symbol_gap_min < RELOAD_FRAMES * FRAME_CYCLES) begin
+    if (symbol_gap_min < LANE_RELOAD_FRAMES * FRAME_CYCLES) begin
       $error("one PRB: revisit after %0d cycles", symbol_gap_min);
       errors++;
     end
-    carrier_prbs = 6;
-    subcarrier = 0;
+    new_carrier(6);
 
     // phase 6: core reset in mid-traffic, ports drop at once
     source_on = 1'b1;
@@ -516,7 +625,8 @@ module top_smoke_tb;
       errors++;
     end
     #20_000;
-    expected.delete();
+    resolve_index = beats.size();
+    out_index = beats.size();
     rst_n = 1'b1;
     ready_mode = 2;
     mark_delivered = delivered;
@@ -533,7 +643,7 @@ module top_smoke_tb;
   end
 
   initial begin
-    #20_000_000;
+    #60_000_000;
     $error("smoke: time-out");
     $finish;
   end
