@@ -1,0 +1,29 @@
+# Synthesis, one level at a time (make synth-lane, synth-ref, synth-top)
+#
+# Each writes build/synth/LEVEL/synth.v, a copy of the constraints as read, and
+# summary.txt with the cell count, area, SLVT share and the timing estimate.
+
+GATESYN ?= gatesyn
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SDC = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/pimc_common.sdc \
+  $(if $(filter pimc_top,$(1)),,constraints/pimc_sram_derate.sdc)
+
+# RTL of a level, in the order of its design JSON
+synth_sources = $(shell python3 -c 'import glob, json, sys; print(" ".join(name for pattern in json.load(open(sys.argv[1]))["files"] for name in sorted(glob.glob(pattern))))' designs/$(1).json)
+
+.PHONY: synth synth-lane synth-ref synth-top
+synth: synth-lane synth-ref synth-top
+synth-lane: $(SYNTH_DIR)/pimc_lane/synth.v
+synth-ref: $(SYNTH_DIR)/pimc_ref/synth.v
+synth-top: $(SYNTH_DIR)/pimc_top/synth.v
+
+.SECONDEXPANSION:
+$(SYNTH_DIR)/%/synth.v: tools/synth.tcl designs/%.json $$(call SYNTH_SDC,$$*) $$(call synth_sources,$$*)
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl $* $(@D) $(call synth_sources,$*) > $(@D)/gatesyn.log 2>&1 \
+	  || { tail -n 20 $(@D)/gatesyn.log; exit 1; }
+	grep -q 'FLOW-040' $(@D)/gatesyn.log || { echo "$*: no timing estimate in gatesyn.log"; exit 1; }
+	cp $(call SYNTH_SDC,$*) $(@D)/
+	awk -v level=$* -f tools/synth_summary.awk $(@D)/cells.txt $(@D)/results.txt $(@D)/gatesyn.log > $(@D)/summary.txt
+	cat $(@D)/summary.txt
