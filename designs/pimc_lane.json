@@ -7,6 +7,7 @@
     "rtl/pimc_sync.sv",
     "rtl/pimc_reset_sync.sv",
     "rtl/pimc_clock_mux.sv",
+    "rtl/lane/*.sv",
     "rtl/pimc_lane.sv"
   ],
   "inc": [],

@@ -10,6 +10,7 @@
     "rtl/top/*.sv",
     "rtl/ref/*.sv",
     "rtl/pimc_ref.sv",
+    "rtl/lane/*.sv",
     "rtl/pimc_lane.sv",
     "rtl/pimc_pll.sv",
     "rtl/pimc_top.sv"
