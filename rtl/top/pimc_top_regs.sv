@@ -96,8 +96,8 @@ module pimc_top_regs
   // configuration crossing
   logic        config_pending;
   logic        config_request;
-  logic        config_seen;
-  logic        config_seen_sync;
+  logic        config_acknowledge;
+  logic        config_acknowledge_sync;
   logic        core_loaded_sync;
   logic        config_start;
   logic        hold_enable;
@@ -293,13 +293,13 @@ module pimc_top_regs
   // configuration transfer
   // pending is set after reset so that the core also takes the defaults after
   // an APB reset, and a core without a loaded copy asks for a transfer itself.
-  pimc_sync u_config_seen_sync (
+  pimc_sync u_config_acknowledge_sync (
     .clk (apb_clk),
-    .d   (config_seen),
-    .q   (config_seen_sync)
+    .d   (config_acknowledge),
+    .q   (config_acknowledge_sync)
   );
 
-  assign config_start = (config_request == config_seen_sync) & (config_pending | ~core_loaded_sync);
+  assign config_start = (config_request == config_acknowledge_sync) & (config_pending | ~core_loaded_sync);
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -427,7 +427,7 @@ module pimc_top_regs
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .config_request      (config_request),
-    .config_seen         (config_seen),
+    .config_acknowledge  (config_acknowledge),
     .hold_enable         (hold_enable),
     .hold_adapt_en       (hold_adapt_en),
     .hold_carrier_prbs   (hold_carrier_prbs),

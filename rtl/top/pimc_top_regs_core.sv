@@ -6,7 +6,7 @@ module pimc_top_regs_core
   input  logic         core_rst_n,
 
   input  logic         config_request,
-  output logic         config_seen,
+  output logic         config_acknowledge,
   input  logic         hold_enable,
   input  logic [7:0]   hold_adapt_en,
   input  logic [7:0]   hold_carrier_prbs,
@@ -50,7 +50,9 @@ module pimc_top_regs_core
 
   logic config_request_sync;
   logic config_capture;
-  logic config_capture_q;
+  logic config_seen;
+  logic config_take;
+  logic config_take_q;
   logic first_load_q;
   logic previous_enable;
   logic [7:0] previous_carrier_prbs;
@@ -79,6 +81,23 @@ module pimc_top_regs_core
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       config_seen <= config_request_sync;
+      config_take <= 1'b0;
+    end else begin
+      if (config_capture) begin
+        config_seen <= config_request_sync;
+      end
+      config_take <= config_capture;
+    end
+  end
+
+  // The copy loads one cycle after the toggle is seen, from a flop of its own,
+  // to keep the wide enable off the synchronizer. The acknowledge leaves with it.
+  always_ff @(posedge core_clk) begin
+    config_acknowledge <= config_seen;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
       cfg_loaded <= 1'b0;
       cfg_enable <= 1'b0;
       cfg_adapt_en <= 8'hFF;
@@ -88,8 +107,7 @@ module pimc_top_regs_core
       cfg_p0 <= TOP_P0_DEFAULT;
       cfg_gate_threshold <= '0;
       cfg_meter_window <= 16'd1272;
-    end else if (config_capture) begin
-      config_seen <= config_request_sync;
+    end else if (config_take) begin
       cfg_loaded <= 1'b1;
       cfg_enable <= hold_enable;
       cfg_adapt_en <= hold_adapt_en;
@@ -104,7 +122,7 @@ module pimc_top_regs_core
 
   // re-arm on a change of the stream fields
   always_ff @(posedge core_clk) begin
-    if (config_capture) begin
+    if (config_take) begin
       previous_enable <= cfg_enable;
       previous_carrier_prbs <= cfg_carrier_prbs;
       previous_align_offset <= cfg_align_offset;
@@ -113,13 +131,13 @@ module pimc_top_regs_core
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      config_capture_q <= 1'b0;
+      config_take_q <= 1'b0;
       first_load_q <= 1'b0;
       cfg_rearm <= 1'b0;
     end else begin
-      config_capture_q <= config_capture;
-      first_load_q <= config_capture & ~cfg_loaded;
-      cfg_rearm <= config_capture_q
+      config_take_q <= config_take;
+      first_load_q <= config_take & ~cfg_loaded;
+      cfg_rearm <= config_take_q
                    & (first_load_q
                       | (previous_enable != cfg_enable)
                       | (previous_carrier_prbs != cfg_carrier_prbs)

@@ -717,6 +717,44 @@ module control_tb;
     expect_equal("METER_POST_HI(7)", {32'd0, data}, {49'd0, ~15'(window_number)});
   endtask
 
+  task automatic trigger_close();
+    @(posedge core_clk);
+    close_trigger <= 1'b1;
+    @(posedge core_clk);
+    close_trigger <= 1'b0;
+    wait_ns(100);
+  endtask
+
+  // a core reset leaves the shadows alone, an APB reset clears them
+  task automatic test_meter_resets();
+    logic [31:0] sequence_before;
+    logic [31:0] word_before;
+    logic [31:0] data;
+    for (int i = 0; i < 2; i++) begin
+      trigger_close();
+      apb_read(A_METER_SEQ, sequence_before);
+      apb_read(A_METER_POST + 12'h10, word_before);
+      pulse_rst_n(RST_N_MIN_PS);
+      wait_core_ready("meters across a core reset");
+      expect_read(A_METER_SEQ, sequence_before);
+      expect_read(A_METER_POST + 12'h10, word_before);
+    end
+    trigger_close();
+    expect_read(A_METER_SEQ, 32'd1);
+    for (int i = 0; i < 2; i++) begin
+      trigger_close();
+      pulse_presetn(PRESETN_MIN_PS);
+      model_defaults();
+      wait_ns(200);
+      expect_read(A_METER_SEQ, 32'd0);
+      expect_read(A_METER_PRE, 32'd0);
+      expect_read(A_METER_POST + 12'h3C, 32'd0);
+    end
+    trigger_close();
+    apb_read(A_METER_SEQ, data);
+    expect_equal("METER_SEQ after an APB reset", {32'd0, data}, 64'(window_number));
+  endtask
+
   task automatic test_pll_cfg();
     time start;
     logic [15:0] values[4];
@@ -1126,6 +1164,7 @@ module control_tb;
       test_reload(writes);
     end
     test_meters();
+    test_meter_resets();
     test_pll_cfg();
     test_init();
     test_reset_in_transfer();
