@@ -213,7 +213,9 @@ Sizes
      - 4 registers
      - lookup, entry, comparisons, decision
 
-Synthesis of pimc_ref at the slow corner with the project's synthesis script and constraints (``constraints/pimc_ref.func.sdc``, 1,000 ps) gives 9,828 cells, of which 2,347 are registers and 5 are SRAMs, with 1,510.9 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 7.6% of the standard cells. The timing estimate meets the clock, and a run at 880 ps also meets it. The longest paths are the squares of the statistics. These are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The plan's 19,000 cells assumed a power store for every window. Storing only the exponent and the adapt flag, with the gate decided as the window completes, needs 640 bits instead of about 5,200.
+Synthesis of pimc_ref at the slow corner by the project's synthesis script (the synth-ref target, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,810 cells, of which 2,347 are registers and 5 are SRAMs, with 1,513.5 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 8.2% of the standard cells. The timing estimate meets the clock, and the same script with the period set to 880 ps still meets it, at 800 ps it misses by 10 ps. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,347 registers fill the three scan chains to under 800 flops each.
+
+The plan's 19,000 cells assumed a power store for every window. We store only the exponent and the adapt flag, with the gate decided as the window completes, which needs 640 bits instead of about 5,200.
 
 Verification
 ------------
@@ -263,5 +265,10 @@ The unit test in ``tests/ref`` runs ``tb_ref.sv`` in the simulator on each case 
      - 1,493, 623
      - 667, 529
      - 0
+   * - ref_random_1 to ref_random_12
+     - random PRBS (1 to 128), offset, lead and jitter, skipped and short symbols, declines, a reset and a re-arm
+     - 0 to 3,804
+     - 134 to 4,432
+     - 0 to 467
 
-Every case matches the model in every answer and every regressor. Where the uplink never waits, the beats are taken once every 48.00 cycles. The model differs from the RTL in one case that a compliant basis never makes: a marker that arrives between a request and its freeing of older symbols while all four slots are taken is dropped by the RTL but kept by the model.
+Every case matches the model in every answer and every regressor (``make -C tests/ref``, 26 cases). Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. The model differs from the RTL in one case that a compliant basis never makes: a marker that arrives between a request and its freeing of older symbols while all four slots are taken is dropped by the RTL but kept by the model.

@@ -86,8 +86,19 @@ module pimc_ref_ring (
     .gclk    (capture_clock)
   );
 
+  logic [127:0] selected;
+
+  always_comb begin
+    selected = bank_data[0];
+    for (int bank = 1; bank < 5; bank++) begin
+      if (done_bank == 3'(bank)) begin
+        selected = bank_data[bank];
+      end
+    end
+  end
+
   always_ff @(posedge capture_clock) begin
-    read_data <= bank_data[done_bank];
+    read_data <= selected;
   end
 
 endmodule

@@ -131,6 +131,11 @@ module tb_ref;
     logic [39:0] event_value;
 
     // checks on the previous cycle's outputs
+    if (rst_n && cycle > last_reset + 2
+        && $isunknown({basis_credit, adm_ok, adm_pass, rgr_valid, rgr_adapt, rgr_shift, stat_armed})) begin
+      $display("ERROR cycle %0d: a control output is unknown", cycle - 1);
+      errors++;
+    end
     if (adm_ok && adm_pass) begin
       $display("ERROR cycle %0d: adm_ok and adm_pass both high", cycle - 1);
       errors++;
