@@ -239,6 +239,32 @@ module control_tb;
     end
   end
 
+  // snapshot latency, from the core edge that loads it to the shadow load
+  time close_time;
+  int worst_meter_count;
+
+  always @(posedge core_clk) begin
+    if (meter_close) begin
+      close_time = $time;
+    end
+  end
+
+  always @(u_regs.shadow_sequence) begin
+    if (reset_checks && apb_rst_n && $time - close_time > worst_meter_ps && $time - close_time < 100000) begin
+      worst_meter_ps = int'($time - close_time);
+    end
+  end
+
+  // INIT latency, from the end of the write to cfg_init_start
+  time init_write_time;
+  int worst_init_ps;
+
+  always @(posedge core_clk) begin
+    if (cfg_init_start && reset_checks && int'($time - init_write_time) > worst_init_ps && $time - init_write_time < 1000000) begin
+      worst_init_ps = int'($time - init_write_time);
+    end
+  end
+
   // re-arm pulses
   int rearms;
 
@@ -468,7 +494,7 @@ module control_tb;
     start = last_completion;
     model_lambda = {14'd0, value};
     while (cfg_lambda_inv !== value && $time - start < 200000) begin
-      @(posedge core_clk);
+      #100;
     end
     if (cfg_lambda_inv !== value) begin
       fail("LAMBDA did not reach the core");
@@ -767,7 +793,7 @@ module control_tb;
       start = last_completion;
       model_pll = {16'd0, values[i]};
       while (pll_cfg !== values[i] && $time - start < 200000) begin
-        @(posedge ref_domain_clk);
+        #100;
       end
       #1;
       check_pll("PLL_CFG write");
@@ -787,6 +813,7 @@ module control_tb;
     expect_equal("INIT.BUSY idle", {63'd0, data[31]}, 64'd0);
     count_before = init_starts;
     apb_write(A_INIT, 32'h0000A501, 1'b0);
+    init_write_time = last_completion;
     apb_read(A_INIT, data);
     expect_equal("INIT.BUSY after start", {63'd0, data[31]}, 64'd1);
     expect_equal("INIT mask", {56'd0, data[15:8]}, 64'hA5);
@@ -804,6 +831,7 @@ module control_tb;
     apb_read(A_INIT, data);
     expect_equal("INIT.BUSY after the end", {63'd0, data[31]}, 64'd0);
     apb_write(A_INIT, 32'h00000401, 1'b0);
+    init_write_time = last_completion;
     wait_ns(100);
     expect_equal("second init start", 64'(init_starts - count_before), 64'd2);
     expect_equal("second init mask", {56'd0, last_init_mask}, 64'h04);
@@ -1121,6 +1149,10 @@ module control_tb;
     worst_config_ps = 0;
     worst_pll_ps = 0;
     worst_core_release_cycles = 0;
+    worst_meter_ps = 0;
+    worst_init_ps = 0;
+    close_time = 0;
+    init_write_time = 0;
     stat_armed = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1175,8 +1207,9 @@ module control_tb;
     test_shift_mode();
     test_reset_values();
 
-    $display("worst write-to-core latency %0d ps, PLL_CFG %0d ps, core release %0d root cycles after lock",
-             worst_config_ps, worst_pll_ps, worst_core_release_cycles);
+    $display("worst latency: configuration write to core copy %0d ps, INIT write to start %0d ps, PLL_CFG write to pins %0d ps, meter close to shadow %0d ps",
+             worst_config_ps, worst_init_ps, worst_pll_ps, worst_meter_ps);
+    $display("core release %0d root cycles after lock", worst_core_release_cycles);
     $display("control_tb mode %s: %0d checks, %0d errors", mode, checks, errors);
     if (errors != 0) begin
       $fatal(1, "control_tb failed with %0d errors", errors);
