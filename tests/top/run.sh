@@ -1,6 +1,6 @@
 #!/bin/bash
-# Smoke test of the top, built with Verilator. With the word ref, the reference partition's
-# own RTL stands in for its contract model.
+# Smoke test of the top, built with Verilator. The word ref puts the reference partition's
+# own RTL in place of its contract model, lane does so for the lanes, and all for both.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,12 +11,17 @@ cd "$out"
 
 rtl=$root/rtl
 here=$root/tests/top
+memory="$rtl/pimc_sram.sv $FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"
 defines=""
-if [ "$mode" = ref ]; then
-  reference="$rtl/pimc_sram.sv $FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v $rtl/ref/*.sv $rtl/pimc_ref.sv"
-  defines=+define+REAL_REF
-else
-  reference=$here/pimc_ref_model.sv
+reference=$here/pimc_ref_model.sv
+lane=$here/pimc_lane_model.sv
+if [ "$mode" = ref ] || [ "$mode" = all ]; then
+  reference="$rtl/ref/*.sv $rtl/pimc_ref.sv"
+  defines="$defines +define+REAL_REF"
+fi
+if [ "$mode" = lane ] || [ "$mode" = all ]; then
+  lane="$rtl/lane/*.sv $rtl/pimc_lane.sv"
+  defines="$defines +define+REAL_LANE"
 fi
 
 cat > files.f <<LIST
@@ -25,8 +30,7 @@ $rtl/pimc_clock_gate.sv
 $rtl/pimc_clock_mux.sv
 $rtl/pimc_sync.sv
 $rtl/pimc_reset_sync.sv
-$here/pimc_lane_model.sv
-$(ls $reference)
+$(ls $memory $lane $reference)
 $here/pimc_pll_model.sv
 $here/icg_model.sv
 $rtl/pimc_top.sv
@@ -34,6 +38,6 @@ $(ls "$rtl"/top/*.sv)
 $here/top_smoke_tb.sv
 LIST
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $defines --top-module top_smoke_tb -o smoke -f files.f > build.log 2>&1
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN $defines --top-module top_smoke_tb -o smoke -f files.f > build.log 2>&1
 ./obj_dir/smoke | tee smoke.log
 grep -q "smoke: .* 0 errors" smoke.log
