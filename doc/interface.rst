@@ -210,7 +210,7 @@ APB accesses take two cycles (no wait states beyond the access phase's first cyc
    * - 0x014
      - P0
      - RW
-     - see the lane section of the specification
+     - 0x00000100
      - [15:0] INIT_P0, the initial diagonal of P
    * - 0x018
      - GATE

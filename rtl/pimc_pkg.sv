@@ -11,7 +11,7 @@ package pimc_pkg;
   // complex multipliers in each lane (2 or 3)
   localparam int CMUL_PER_LANE = 2;
 
-  // reset value of INIT_P0 (register P0), the lane's initial diagonal of P
+  // reset value of INIT_P0 (register P0): P0 = 16.0, unsigned with 4 fraction bits
   localparam logic [15:0] TOP_P0_DEFAULT = 16'h0100;
 
   // frame and partition timing contract, in core clock cycles at the partition ports
