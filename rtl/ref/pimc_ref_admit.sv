@@ -2,9 +2,9 @@
 //
 // The request of a frame runs through four pipeline stages: the subcarrier
 // count and symbol lookup, the entry and its window limit, the comparisons,
-// and the decision, which is held until the next frame. A take commits the
-// decision: it moves the previous-beat state and the arm state, frees the
-// basis symbols older than the beat's own, and starts the ring read.
+// and the decision, which is held until the next frame and also frees the
+// basis symbols older than the request's own. A take commits the decision:
+// it moves the previous-beat state and the arm state and starts the ring read.
 module pimc_ref_admit (
   input  logic               clk,
   input  logic               rst_n,

@@ -3,8 +3,8 @@
 // Each written entry adds I^2 + Q^2 of its four terms to the power of its PRB
 // window and ORs the magnitudes of its eight components into the window's
 // magnitude mask. At the window's last entry the block exponent and the gate
-// decision are written to the record store. The entry count of the symbol
-// moves in the same cycle, so a PRB is admitted only once its record exists.
+// decision go to the record store. The symbol's entry count moves in the same
+// cycle, and a record is read at least 30 cycles after its count has moved.
 module pimc_ref_stats (
   input  logic         clk,
   input  logic         rst_n,
