@@ -134,7 +134,7 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
      - 240 each
      - 2 each
      - 12,000 each
-     - An INIT between symbols 2 and 3, of every antenna and of antenna 3 alone. The masked antennas converge again from the initial state while the others go on with their own stored shifts. In tb_init_one the last PRB before the INIT is empty, so it is gated and no antenna outside the mask has a write-back pending.
+     - An INIT between symbols 2 and 3, of every antenna and of antenna 3 alone. The masked antennas converge again from the initial state while the others go on with their own stored shifts. The last PRB before the INIT adapts, so its write-back meets the initialization.
 
 tb_workload and tb_wrap both cover the wrap of a 106-PRB carrier, so a short regression can leave tb_wrap out.
 
@@ -206,4 +206,4 @@ Writes in mid-case
 
 The vector files hold only the writes made before traffic. The two INIT cases also need one write in mid-case, which the testbench makes itself. It holds the uplink once INIT_ALL_AFTER (or INIT_ONE_AFTER) beats have been taken, writes INIT with START and the mask (every antenna, or INIT_ONE_MASK), waits for INIT_BUSY to clear and then offers the next beat. make_cases.py reads these three constants from the testbench's package, so that the two cannot drift apart, and refuses a case whose write would fall inside a symbol. The model applies such writes through ``Case.writes`` before the given uplink beat.
 
-For an antenna outside the mask, the model writes its open PRB back (if it adapted) before the working copies are dropped. The lane's section has yet to state this, which is why tb_init_one leaves no such write-back pending.
+For an antenna outside the mask, the open PRB keeps what it learned: the model writes it back (if it adapted) before the working copies are dropped. That is also what the lane's own model does, because it writes the state back after every adapted beat. For a masked antenna the initialization wins over that write-back.

@@ -338,16 +338,8 @@ def tb_init(name, mask, after, seed):
     builder.write(model.CARRIER, 4)
     builder.write(model.METER, 96)
 
-    # The PRB open at the INIT is empty, so it is gated and no antenna has a write-back pending.
-    # The outcome then does not depend on what the lane does with an open PRB of an antenna
-    # outside the mask.
-    def empty_last(basis):
-        basis[-SC_PER_PRB:] = 0
-
     builder.symbol(lead=None, tail=4)
-    builder.symbol(lead=30)
-    builder.symbol(lead=30, edit=None if mask == 0xFF else empty_last)
-    for slot in range(3):
+    for slot in range(5):
         builder.symbol(lead=30)
     builder.writes[after] = [(model.INIT, (mask << 8) | 1)]
     masked = [a for a in range(model.ANTENNAS) if mask >> a & 1]
