@@ -1,7 +1,213 @@
 Control, clocks and resets
 ==========================
 
-The top's control logic sits in the east column in two blocks. pimc_top_clocking holds the clock roots with their test muxes, the root gate of the core clock, and the reset and lock synchronizers. pimc_top_regs holds the APB registers and every crossing out of the APB domain, into the core clock and into the PLL control registers on the reference clock.
+The top's control logic sits in the east column in two blocks. pimc_top_clocking holds the three clock roots with their test muxes, the root gate of the core clock, and the reset and lock synchronizers. pimc_top_regs holds the APB slave and its registers, and every crossing out of the APB domain: the configuration into the core clock, PLL_CFG into the reference clock, and the meter snapshot back from the core. The core end of its crossings is pimc_top_regs_core and the reference end is pimc_top_regs_ref.
+
+Every crossing is one of three kinds. Data that is held stable crosses with a toggle (or, for INIT, a level) handshake, single status bits cross through a two-flop synchronizer (pimc_sync), and resets through a reset synchronizer (pimc_reset_sync). No data bit is ever sampled by a foreign clock while it can change.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func mode
+     - shift mode
+     - drives
+   * - core_clk
+     - u_pll/clk_out through u_core_clock_mux and the root gate u_core_root_gate
+     - test_clk, gate open (scan_en)
+     - the datapath, every partition and core_clk_out
+   * - apb_clk
+     - pclk through u_apb_clock_mux
+     - test_clk
+     - the APB registers and the APB end of every crossing
+   * - ref_domain_clk
+     - ref_clk through u_ref_clock_mux
+     - test_clk
+     - the PLL control registers, which drive u_pll's cfg pins
+
+The test muxes sit beside each root, and test_mode is static in both modes, so a plain mux is enough. u_pll takes the ref_clk port straight on its reference pin, while the cfg flops get ref_clk through the mux and the tree. Their clock therefore arrives later than the PLL's capture edge, which costs setup out of a 10 ns period and helps the 150 ps hold at the PLL's pins. core_clk_out is the gated core clock, so the neighbors see exactly the edges that the core logic sees. In shift mode the PLL is bypassed, the reset synchronizers hold their outputs high, and scan_en makes the root gate transparent.
+
+Lock and the root gate
+----------------------
+
+The gate controller runs on the ungated core root. It synchronizes lock (u_core_lock_sync), opens the gate as soon as the synchronized lock is high, and keeps it open for CLOSE_DELAY = 8 root cycles after lock falls. The raw lock also goes straight into the core reset synchronizer, so losing lock asserts the core reset at once, and the logic gets clock edges in reset before the gate closes. On relock a counter holds the core reset for OPEN_DELAY = 16 root cycles after the gate opens, and the release then takes the two edges of the synchronizer.
+
+.. list-table:: Lock sequence, from tests/control/run.sh
+   :header-rows: 1
+
+   * - event
+     - design value
+     - measured
+   * - core_rst_n after lock falls
+     - asynchronous
+     - within 1 ps
+   * - gated edges with core_rst_n low before the gate closes
+     - at least 10
+     - 11
+   * - gated edges with core_rst_n low after the gate opens
+     - at least 16
+     - 18
+   * - core_rst_n release after lock rises
+     - 21 to 23 root cycles
+     - 22
+
+While the PLL is unlocked no edge reaches the core, so the handshake outputs, which have an asynchronous reset, are already low and nothing else moves. The gate controller has no reset of its own, because rst_n must not close the gate. Its lock history refills from the synchronized lock within 8 root cycles from any start state, and its release counter is cleared by rst_n through its own synchronizer (u_gate_reset_sync).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its domain. The flops behind handshake outputs (apb_pready here, ul_in_ready, basis_in_ready and ul_out_valid in the datapath) have an asynchronous reset, so they fall with the reset itself, even while the clock is stopped. Every other register has a synchronous reset or none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized as
+     - effect when asserted alone
+     - minimum length
+   * - rst_n
+     - core_rst_n, also asserted while the PLL is unlocked
+     - Clears the core copy of the configuration to the reset values of the register table, with cfg_loaded low, and the datapath and partitions. The APB registers, the meter shadows, PLL_CFG and the PLL keep running, and APB accesses complete as usual. After release the core asks for a reload and takes every configuration word again, and the lanes initialize every antenna.
+     - 4 core cycles (4 ns)
+   * - presetn
+     - apb_rst_n and ref_rst_n
+     - Clears every APB register and the meter shadows to their reset values and the PLL control registers to 0x0015, and apb_pready falls at once. The core keeps running with its copy of the configuration while the APB side is in reset. After release the APB side sends the reset values, so the core copy again equals what the registers read.
+     - 4 cycles of pclk and 4 of ref_clk (40 ns)
+
+Both resets together give the power-up state. Note that presetn alone also returns the PLL to its default configuration. If PLL_CFG held another value, the PLL may lose lock, and that resets the core too.
+
+The core reset is stretched inside the block. After rst_n rises, core_rst_n stays low for 21 more core edges (2 in u_gate_reset_sync, 16 of OPEN_DELAY, one for core_release and 2 in u_core_reset_sync). So the pin only has to be low long enough to assert the synchronizers, and 4 ns leaves margin for that. The 21 edges clear every synchronous register, including a reset pipeline of a few stages in the datapath, and let the core end of the configuration handshake follow the APB toggle. While the PLL is unlocked rst_n has no minimum, because the release waits for lock anyway.
+
+The APB end needs the longer reset because it has to see the handshakes that were in flight when presetn fell. A meter snapshot toggle reaches it within 3 pclk edges, and the INIT acknowledge falls within 3 core cycles and 3 pclk edges of the request being dropped. apb_rst_n stays low for presetn plus 2 pclk edges, so with presetn at 4 pclk cycles both have arrived before release, the shadows read 0 and INIT.BUSY is true. The reference end only needs one edge in reset, because both ends of the PLL handshake start from toggle 0 after presetn. The 40 ns covers 4 cycles of the slower clock.
+
+Registers
+---------
+
+The register table is in the interface page. This section gives the behaviour around it.
+
+An access is decided at the rising edge that ends its setup phase, where apb_pready, apb_pslverr and apb_prdata are loaded from flops. A write lands at the edge that ends the access phase, with apb_pwdata still held. If the setup phase started while the APB end was still in reset, apb_pready stays low until the first edge after release and the access then ends normally, one or two cycles late.
+
+.. list-table:: Write checks
+   :header-rows: 1
+
+   * - register
+     - refused with apb_pslverr
+   * - any address
+     - not a mapped register, which includes addresses with bits [1:0] not zero
+   * - ID, STATUS, METER_SEQ, meters
+     - every write
+   * - CARRIER
+     - PRBS of 0 or above 128
+   * - LAMBDA
+     - LAMBDA_INV below 0x10000 or above 0x14000
+   * - METER
+     - METER_WINDOW of 0
+   * - INIT
+     - START with a MASK of 0, or START while INIT.BUSY is 1
+
+A refused access changes nothing. CTRL, ALIGN, P0, GATE and PLL_CFG take any value. A write of INIT with START low is accepted and does nothing, so MASK always reads the mask of the last start that was accepted. Reads return the APB copy of a register, never the core's.
+
+.. list-table:: STATUS and INIT.BUSY
+   :header-rows: 1
+
+   * - bit
+     - is 1 when
+   * - STATUS.PLL_LOCK
+     - u_pll/lock, through a synchronizer
+   * - STATUS.CORE_READY
+     - the core is out of reset and has loaded its configuration (cfg_loaded)
+   * - STATUS.INIT_BUSY and INIT.BUSY
+     - a start is on its way to the core, or the datapath's initialization is busy, which also holds through a core reset and the initialization after it
+   * - STATUS.ARMED
+     - u_ref's stat_armed
+
+Crossings
+---------
+
+.. list-table:: Latencies, from tests/control/run.sh over 13 runs
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - design value
+     - measured worst
+   * - configuration
+     - edge that ends the write's access phase
+     - core copy changed
+     - 1 pclk + 4 core cycles
+     - 12.0 ns
+   * - INIT START
+     - edge that ends the write's access phase
+     - cfg_init_start
+     - 4 core cycles
+     - 4.7 ns
+   * - PLL_CFG
+     - edge that ends the write's access phase
+     - pll_cfg changed
+     - 1 pclk + 3 ref_clk cycles
+     - 37.6 ns
+   * - meter snapshot
+     - core edge that takes the sums
+     - shadows loaded
+     - 3 pclk
+     - 23.1 ns
+
+A synchronizer that goes metastable adds one cycle of its own clock to any of these.
+
+Configuration. A write of CTRL, CARRIER, ALIGN, LAMBDA, P0, GATE or METER marks the configuration pending. When no transfer is in flight, the next pclk edge copies all eight fields (111 bits) into held registers and toggles config_request. The core end sees the toggle after its two synchronizer flops, takes the held words one cycle later from an enable flop of its own (config_take), and returns the toggle as config_acknowledge. The APB end may start the next transfer once the acknowledge is back, about 3 pclk cycles later. A write during a transfer goes with the next transfer, so the core never sees a mixture of two register states.
+
+The held registers have no reset. They change only when a transfer starts, so a reset of either side can never change them under the core end while it samples. In reset the core end's last-seen toggle follows the request, so a transfer that lands during a core reset is taken as done without loading anything. cfg_loaded then stays low, the APB end sees it through u_core_loaded_sync and starts a transfer whenever none is in flight and the core has not loaded. That is the reload after a core reset, and it works whatever the toggle's state, so writing a register twice still leaves the written value in the core. Because the acknowledge and cfg_loaded cross through separate synchronizers, a second transfer of the same words can follow the reload. It changes nothing.
+
+cfg_rearm is high for one cycle, the second cycle that shows the new values, after a load that changed ENABLE, PRBS or ALIGN_OFFSET and after the first load that follows a core reset. A load that leaves those three fields as they were gives no pulse.
+
+INIT START. The start crosses as a four-phase request rather than a toggle, because an APB reset clears the request and a reset toggle would look like a new start. The APB end raises init_request with the mask held in hold_init_mask. The core end acknowledges, queues the start and pulses cfg_init_start with the mask as soon as stat_init_busy is low, and the APB end then drops the request. In a core reset the acknowledge follows the request, so a start that is pending at a core reset is dropped, and the reset initializes every antenna anyway.
+
+PLL_CFG. The same toggle handshake as the configuration, with its own held register, carries PLL_CFG into the reference domain. The reference end loads pll_cfg, which drives the PLL's pins straight from its flops, and pll_cfg only changes just after a ref_clk rising edge. presetn clears both ends, so their toggles start equal.
+
+Meters. When the datapath raises meter_close, the core end loads its snapshot registers with the 16 sums and the window number (METER_SEQ), unless the previous snapshot is still crossing, and toggles snapshot_request. The APB end copies the whole snapshot into its shadow registers in one pclk edge and returns the toggle. The crossing takes about 27 ns, well inside the shortest window of 48 ns, so a window is lost only if pclk is stopped or in reset. A lost window shows as a step of two in METER_SEQ. The snapshot registers have no reset, so that a core reset never changes them while the APB end copies them. A core reset clears the window count, so METER_SEQ restarts from 1 with the next window, while the shadows keep the last snapshot until then.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - configuration write while a transfer is in flight
+     - accepted at once, and sent by the next transfer
+   * - configuration write in the pclk cycle in which a transfer starts
+     - the transfer carries the old value and the next one the new
+   * - several writes before the core loads
+     - the core may see only the last value of each register
+   * - INIT START while INIT.BUSY reads 1
+     - refused with apb_pslverr, MASK unchanged
+   * - INIT START during a core reset
+     - refused, because INIT.BUSY reads 1 from 3 pclk cycles after rst_n falls. A start accepted before that is dropped.
+   * - INIT START accepted just before a core reset
+     - dropped, the reset initializes every antenna
+   * - INIT START accepted just before presetn
+     - performed once if the core end saw the request before it was cleared, otherwise dropped, and never twice
+   * - read of a meter word while a snapshot lands
+     - the word comes from the shadow as it was at the edge ending the setup phase, all 32 bits from one snapshot
+   * - meter window closes while the previous snapshot crosses
+     - the new snapshot is dropped and METER_SEQ steps by two at the next one
+   * - core reset during a configuration transfer
+     - the transfer is dropped and the reload after release carries the current registers
+   * - presetn during a configuration transfer
+     - the core may take the held words once more, then gets the reset values after release
+   * - access whose setup phase starts in the first pclk cycle after presetn rises
+     - one or two wait states, then a normal access; a write lands over the reset values and is sent after them, so the core can hold the reset values for a few pclk cycles and see cfg_rearm twice
+   * - access in the first cycle after the core reset ends
+     - a normal access; a written value reaches the core with the reload or with the transfer after it
+   * - PLL_CFG write while the PLL is unlocked
+     - sent as usual, the reference domain does not depend on the PLL
+
+A consistent view of all 16 meters takes METER_SEQ. Read METER_SEQ, then the 32 meter words, then METER_SEQ again. If both reads of METER_SEQ are equal, every word belongs to that window. Otherwise a snapshot landed during the reads, and the loop reads again. For example, with METER_WINDOW = 1272 a window lasts 61 us and the 34 reads take under 1 us, so fewer than one loop in 60 has to repeat.
 
 Block ports
 -----------
@@ -66,8 +272,6 @@ Block ports
      - apb
      - lock synchronized to apb_clk
 
-u_pll takes the ref_clk port straight on its reference pin. Its cfg pins come from pimc_top_regs (pll_cfg), and its clk_out and lock go to pimc_top_clocking.
-
 .. list-table:: pimc_top_regs
    :header-rows: 1
 
@@ -94,7 +298,7 @@ u_pll takes the ref_clk port straight on its reference pin. Its cfg pins come fr
    * - cfg_loaded
      - out
      - core
-     - the configuration has been loaded since the last core reset; the datapath admits nothing while it is low
+     - the configuration has been loaded since the last core reset, and the datapath admits nothing while it is low
    * - cfg_enable, cfg_adapt_en[7:0], cfg_carrier_prbs[7:0], cfg_align_offset[11:0], cfg_lambda_inv[17:0], cfg_p0[15:0], cfg_gate_threshold[31:0], cfg_meter_window[15:0]
      - out
      - core
@@ -102,7 +306,7 @@ u_pll takes the ref_clk port straight on its reference pin. Its cfg pins come fr
    * - cfg_rearm
      - out
      - core
-     - high for one cycle, in the cycle after a load changed ENABLE, PRBS or ALIGN_OFFSET, and after the first load that follows a core reset
+     - one-cycle re-arm pulse for u_ref, as described under Crossings
    * - cfg_init_start
      - out
      - core
@@ -137,3 +341,50 @@ u_pll takes the ref_clk port straight on its reference pin. Its cfg pins come fr
      - u_pll's cfg pins, each straight from a flop on ref_domain_clk
 
 Every output of both blocks comes from a flop, except the clocks and the asynchronously asserted resets.
+
+Size
+----
+
+.. list-table:: Synthesis of each block alone at the slow corner, before layout repair
+   :header-rows: 1
+
+   * - block
+     - cells
+     - flops
+   * - pimc_top_regs
+     - 6,945
+     - 2,068
+   * - pimc_top_clocking
+     - 76
+     - 27
+
+The meter snapshot and its shadows are 1,536 of the flops. Each of them needs an inverter beside it (the kit's flop has only an inverted output) and a mux for its load enable.
+
+Unit test
+---------
+
+tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Verilator and runs it 13 times. One run starts at power-up with both resets and every register at 0. Twelve start from random register contents (four seeds) and apply rst_n alone, presetn alone or both first, at their minimum lengths, and then check that the core copy equals the APB registers. Each run then covers reset values and refused accesses, configuration writes with their re-arm pulses, the reload after a core reset with a register written one to four times, a meter snapshot landing during a read of all meters, windows of one beat, PLL_CFG at the PLL pins, INIT starts, a reset in each nanosecond of a configuration transfer and at each phase of an APB access, accesses in the first cycle after each reset, loss of lock and shift mode. It also checks throughout that apb_pready is never high in an APB reset and falls with presetn, that cfg_loaded and cfg_init_start stay low in a core reset, and that pll_cfg changes only at a ref_clk edge.
+
+.. list-table:: tests/control/run.sh
+   :header-rows: 1
+
+   * - start
+     - runs
+     - checks each
+     - result
+   * - power-up
+     - 1
+     - 2,088
+     - pass
+   * - random, rst_n first
+     - 4
+     - 2,105
+     - pass
+   * - random, presetn first
+     - 4
+     - 2,118
+     - pass
+   * - random, both first
+     - 4
+     - 2,114
+     - pass
