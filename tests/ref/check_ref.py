@@ -92,10 +92,12 @@ def main():
     first = int(summary[summary.index("first") + 1])
     last = int(summary[summary.index("last") + 1])
     rate = (last - first) / (takes - 1) if takes > 1 else 0.0
+    credit_low = int(summary[summary.index("credit_low") + 1])
     verdict = "PASS" if mismatches == 0 else "FAIL"
     print(f"{verdict} {os.path.basename(os.path.dirname(sys.argv[1]) or sys.argv[1])} {sys.argv[1]}: "
           f"{counts['ok']} ok, {counts['pass']} pass, {counts['wait']} wait, "
-          f"{compared} regressors compared, {mismatches} mismatches, {rate:.2f} cycles per beat")
+          f"{compared} regressors compared, {mismatches} mismatches, {rate:.2f} cycles per beat, "
+          f"credit low in {credit_low} cycles")
     sys.exit(0 if mismatches == 0 else 1)
 
 

@@ -123,6 +123,7 @@ module tb_ref;
   int          first_take = -1;
   int          last_take = -1;
   int          takes = 0;
+  int          credit_low = 0;
 
   always @(posedge clk) begin
     logic        in_reset;
@@ -248,11 +249,14 @@ module tb_ref;
       basis_index++;
     end
     credit_history <= {credit_history[62:0], basis_credit & !in_reset};
+    if (!in_reset && cycle > last_reset + 20 && !basis_credit) begin
+      credit_low++;
+    end
 
     // end of case
     if (uplink_mem[uplink_index][47:16] == END_MARK && take_frame.size() == 0) begin
-      $fdisplay(log_file, "E %0d takes %0d waits %0d first %0d last %0d errors %0d", cycle, takes, waits,
-                first_take, last_take, errors);
+      $fdisplay(log_file, "E %0d takes %0d waits %0d first %0d last %0d errors %0d credit_low %0d", cycle, takes,
+                waits, first_take, last_take, errors, credit_low);
       $fclose(log_file);
       if (errors != 0) begin
         $fatal(1, "%0d protocol errors", errors);
