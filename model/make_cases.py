@@ -17,6 +17,11 @@ from scenario import SC_PER_PRB, Scenario, pairs
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SLACK = 12
 
+# After a core reset the configuration reaches the reference partition only about when the first
+# uplink beat is admitted, and basis beats before that are lost. The marker of the first symbol
+# that arms must therefore wait until this many uplink beats have been taken.
+RESTART_BEATS = 3
+
 
 class Builder:
     """Collects one case's symbols and lays out the two streams and their bounds."""
@@ -90,6 +95,9 @@ class Builder:
         caps = [(slot * self.subcarriers, needed[slot]) for slot, entry in enumerate(self.slots)
                 if not entry["armed"] and slot in needed]
 
+        armed = [slot for slot, entry in enumerate(self.slots) if slot and entry["armed"] and slot in needed]
+        first_marker = needed[armed[0]] if armed else len(basis)
+
         uplink, clean, slots = [], [], []
         low = high = 0
         for slot, entry in enumerate(self.slots):
@@ -98,12 +106,17 @@ class Builder:
                 position = slot * self.subcarriers + j
                 low = max(low, bisect.bisect_right(positions, position))
                 cap = min([marker for start, marker in caps if start >= position] + [len(basis)])
+                if len(uplink) < RESTART_BEATS:
+                    cap = min(cap, first_marker)
                 bound = low + SLACK
                 if entry["armed"] and slot in needed:
                     prb = j // SC_PER_PRB
                     top = min(SC_PER_PRB * prb + SC_PER_PRB + self.offset, self.subcarriers)
                     bound = max(bound, needed[slot] + top + 1)
                 high = max(high, min(bound, cap))
+                if low > high:
+                    raise model.CaseError(f"{self.name}: uplink beat {len(uplink)} needs basis beat "
+                                          f"{low - 1}, which its bound holds back")
                 if high >= len(basis):
                     high = model.NO_BOUND
                 samples = pairs(entry["received"][j])
@@ -284,8 +297,8 @@ def tb_wrap():
     builder.write(model.CTRL, 0xFF01)
     builder.write(model.METER, 440)
     builder.symbol(lead=None, prbs=(104, 106))
-    builder.symbol(lead=24)
-    builder.symbol(lead=24, prbs=(0, 2), basis_beats=48)
+    builder.symbol(lead=12)
+    builder.symbol(lead=12, prbs=(0, 2), basis_beats=48)
     return builder, "106-PRB carrier: the tail of a pass-through symbol, one armed symbol that wraps " \
                     "from PRB 105 to PRB 0 of the next, and two PRBs of that next symbol. Symbol " \
                     "numbers wrap from 15 to 0."
@@ -333,19 +346,24 @@ def bench_constant(name):
 
 
 def tb_init(name, mask, after, seed):
-    builder = Builder(name, 4, seed=seed)
+    builder = Builder(name, 3, seed=seed)
     builder.write(model.CTRL, 0xFF01)
-    builder.write(model.CARRIER, 4)
-    builder.write(model.METER, 96)
+    builder.write(model.CARRIER, 3)
+    builder.write(model.METER, 72)
 
-    builder.symbol(lead=None, tail=4)
+    # the tail of a pass-through symbol and two adapting symbols come before the INIT
+    tail = after - 2 * builder.subcarriers
+    if not RESTART_BEATS < tail <= builder.subcarriers:
+        raise model.CaseError(f"{name}: an INIT after {after} beats does not fall between symbols 2 and 3")
+
+    builder.symbol(lead=None, tail=tail)
     for slot in range(5):
-        builder.symbol(lead=30)
+        builder.symbol(lead=20)
     builder.writes[after] = [(model.INIT, (mask << 8) | 1)]
     masked = [a for a in range(model.ANTENNAS) if mask >> a & 1]
     others = [a for a in range(model.ANTENNAS) if not mask >> a & 1]
     builder.groups = [group for group in (masked, others) if group]
-    return builder, f"4-PRB carrier with an INIT of mask 0x{mask:02X} between symbols 2 and 3, " \
+    return builder, f"3-PRB carrier with an INIT of mask 0x{mask:02X} between symbols 2 and 3, " \
                     f"before uplink beat {after}. The masked antennas converge again from the " \
                     "initial state while the others go on."
 
