@@ -217,6 +217,31 @@ Synthesis of pimc_ref at the slow corner by the project's synthesis script (the 
 
 The plan's 19,000 cells assumed a power store for every window. We store only the exponent and the adapt flag, with the gate decided as the window completes, which needs 640 bits instead of about 5,200.
 
+Model
+-----
+
+``model/ref_model.py`` is exact integer code at the level of beats. It knows no cycles: the caller gives the events in the order in which u_ref sees them, by the timing rules above, and ``replay`` does that ordering for a trace of port events with cycle numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - call
+     - effect
+   * - ``RefModel()``, ``reset()``
+     - a partition after a core reset, disabled until ``configure``
+   * - ``configure(enable, prbs, align_offset, gate_threshold)``
+     - loads the configuration and re-arms
+   * - ``rearm()``, ``set_gate_threshold(value)``
+     - a cfg_rearm pulse, a new GATE_THRESHOLD
+   * - ``push(first, symbol, data)``
+     - one basis beat; returns whether it was written
+   * - ``request(symbol, prb)``
+     - ``OK``, ``PASS`` or ``WAIT`` for the waiting uplink beat
+   * - ``take()``
+     - admits the beat of the last request and returns ``Regressor(valid, data, shift, adapt)``
+   * - ``armed``
+     - the arm state, as stat_armed
+
 Verification
 ------------
 

@@ -1,6 +1,4 @@
 # Unit test of the reference partition against its model
-#   make -C tests/ref          build, run every case and compare
-#   make -C tests/ref cases    regenerate tests/cases/ref_*
 
 ROOT     := $(abspath ../..)
 BUILD    ?= $(ROOT)/build/ref/sim
