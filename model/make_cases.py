@@ -15,6 +15,8 @@ import scenario
 from scenario import SC_PER_PRB, Scenario, pairs
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# basis beats that the testbench may take beyond the lower bound
 SLACK = 12
 
 # After a core reset the configuration reaches the reference partition only about when the first
@@ -65,12 +67,14 @@ class Builder:
         return (self.first_symbol + slot) & 0xF
 
     def streams(self):
-        basis, positions, needed = [], [], {}
+        # Both streams are laid on one axis of uplink beat times: uplink subcarrier j of slot n is
+        # at n x subcarriers + j, and basis entry i of slot n is due lead beats earlier.
+        basis, positions, markers = [], [], {}
         for slot, entry in enumerate(self.slots):
             if entry["lead"] is None:
                 continue
             count = entry["basis_beats"] or self.subcarriers
-            needed[slot] = len(basis)
+            markers[slot] = len(basis)
             for index in range(count):
                 subcarrier = index - self.offset
                 if 0 <= subcarrier < self.subcarriers:
@@ -86,17 +90,17 @@ class Builder:
 
         # and a symbol that must not arm comes just after its uplink symbol starts
         for slot, entry in enumerate(self.slots):
-            if not entry["armed"] and slot in needed:
+            if not entry["armed"] and slot in markers:
                 start = slot * self.subcarriers + 1
-                for index in range(needed[slot], len(positions)):
+                for index in range(markers[slot], len(positions)):
                     positions[index] = max(positions[index], start)
 
         # a symbol that must not arm keeps its marker out until its own start
-        caps = [(slot * self.subcarriers, needed[slot]) for slot, entry in enumerate(self.slots)
-                if not entry["armed"] and slot in needed]
+        caps = [(slot * self.subcarriers, markers[slot]) for slot, entry in enumerate(self.slots)
+                if not entry["armed"] and slot in markers]
 
-        armed = [slot for slot, entry in enumerate(self.slots) if slot and entry["armed"] and slot in needed]
-        first_marker = needed[armed[0]] if armed else len(basis)
+        armed = [slot for slot, entry in enumerate(self.slots) if slot and entry["armed"] and slot in markers]
+        first_marker = markers[armed[0]] if armed else len(basis)
 
         uplink, clean, slots = [], [], []
         low = high = 0
@@ -109,10 +113,10 @@ class Builder:
                 if len(uplink) < RESTART_BEATS:
                     cap = min(cap, first_marker)
                 bound = low + SLACK
-                if entry["armed"] and slot in needed:
+                if entry["armed"] and slot in markers:
                     prb = j // SC_PER_PRB
                     top = min(SC_PER_PRB * prb + SC_PER_PRB + self.offset, self.subcarriers)
-                    bound = max(bound, needed[slot] + top + 1)
+                    bound = max(bound, markers[slot] + top + 1)
                 high = max(high, min(bound, cap))
                 if low > high:
                     raise model.CaseError(f"{self.name}: uplink beat {len(uplink)} needs basis beat "

@@ -22,13 +22,8 @@ P0 = 0x014
 GATE = 0x018
 METER = 0x01C
 INIT = 0x020
-STATUS = 0x024
 PLL_CFG = 0x028
-METER_SEQ = 0x030
-METER_PRE = 0x040
-METER_POST = 0x080
 
-ID_VALUE = 0x50494D43
 LAMBDA_MIN = 0x10000
 LAMBDA_MAX = 0x14000
 
@@ -85,13 +80,6 @@ def complex_word(samples):
     return word
 
 
-def default_p0():
-    for name in ("P0_RESET", "INIT_P0_RESET", "P0_DEFAULT", "INIT_P0"):
-        if hasattr(lane_arith, name):
-            return getattr(lane_arith, name)
-    raise CaseError("lane_arith gives no reset value of INIT_P0")
-
-
 class RegisterFile:
     """APB side of the register map, with the write rules of the interface page."""
 
@@ -101,7 +89,7 @@ class RegisterFile:
             CARRIER: 0x6A,
             ALIGN: 0,
             LAMBDA: 0x00010296,
-            P0: default_p0(),
+            P0: lane_arith.INIT_P0_RESET,
             GATE: 0,
             METER: 0x4F8,
             INIT: 0,
@@ -210,6 +198,7 @@ class Working:
 
 
 class PimcModel:
+    """The block from power-up: apply a case's writes, then play its streams with traffic()."""
 
     def __init__(self):
         self.registers = RegisterFile()
@@ -236,7 +225,6 @@ class PimcModel:
             if not mask >> antenna & 1:
                 self.close(antenna)
             self.working[antenna] = None
-
 
     # APB
     def apb_write(self, address, data):
