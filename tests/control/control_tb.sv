@@ -162,6 +162,7 @@ module control_tb;
   );
 
   // error count
+  logic reset_checks;
   int errors;
   int checks;
 
@@ -276,8 +277,6 @@ module control_tb;
 
   // no port accepts a transfer in reset
   logic core_rst_seen;
-
-  logic reset_checks;
 
   always @(posedge core_clk) begin
     if (reset_checks && core_rst_seen && !core_rst_n && cfg_loaded) begin
@@ -1109,6 +1108,14 @@ module control_tb;
       rst_n = 1'b1;
       presetn = 1'b1;
       model_defaults();
+      @(posedge apb_rst_n);
+      @(posedge core_rst_n);
+      checks++;
+      if ($isunknown({cfg_loaded, cfg_enable, cfg_adapt_en, cfg_carrier_prbs, cfg_align_offset, cfg_lambda_inv,
+                      cfg_p0, cfg_gate_threshold, cfg_meter_window, cfg_rearm, cfg_init_start, cfg_init_mask,
+                      pll_cfg, apb_prdata, apb_pready, apb_pslverr, core_clk_out, apb_pll_lock})) begin
+        fail("an output is unknown after the power-up reset");
+      end
       wait_core_ready("power-up");
     end else if (mode == "core") begin
       wait_ns(100);
