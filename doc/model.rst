@@ -14,7 +14,7 @@ INIT with a mask writes the initial state (P = P0 I, w = 0, fresh) into every PR
 Timing bounds
 -------------
 
-At beat level the only timing that can change an outcome is how many basis beats u_ref holds when an uplink beat asks for admission. It decides whether an uplink symbol start arms, and whether a beat waits. Each uplink beat therefore carries two bounds, basis_min and basis_max. The testbench offers the beat only after basis beats 0 to basis_min - 1 have been taken and 64 further cycles have passed, and it takes no basis beat from basis_max on until the beat has been taken. The model runs each beat at the lower bound, feeds further basis beats while the reference model answers wait, and then repeats the request on a copy that holds every basis beat up to the upper bound. A case whose two answers or regressors differ, whose uplink would wait for a beat that the bounds hold back, or whose basis could come within REF_BASIS_SKID entries of filling the ring, is rejected with ``CaseError``. A generated case therefore has exactly one expected output whatever the testbench's other random timing.
+At beat level the only timing that can change an outcome is how many basis beats u_ref holds when an uplink beat asks for admission. It decides whether an uplink symbol start arms, and whether a beat waits. Each uplink beat therefore carries two bounds, basis_min and basis_max. The testbench offers the beat only after basis beats 0 to basis_min - 1 have been taken and 64 further cycles have passed, and it takes no basis beat from basis_max on until the beat has been taken. The model runs each beat at the lower bound, feeds further basis beats while the reference model answers wait, and then repeats the request on a copy that holds every basis beat up to the upper bound. A case whose two answers or regressors differ, whose uplink would wait for a beat that the bounds hold back, or whose basis could come within REF_BASIS_SKID entries of filling the ring or take all four symbol slots (where u_ref would drop its credit), is rejected with ``CaseError``. A generated case therefore has exactly one expected output whatever the testbench's other random timing.
 
 A core reset in the middle of a case must give the same outputs again when both streams restart from their first beat. make_cases.py checks this for every case by running the streams a second time after a model core reset, with the configuration kept. In the design the reloaded configuration reaches u_ref only at about the first admission after the reset, and u_ref discards the basis beats that arrive before it. So the first three uplink beats of every case hold back the marker of the first basis symbol that arms (their basis_max is at most its index), and that symbol is never lost to a restart.
 
