@@ -161,6 +161,12 @@ module control_tb;
     .pll_cfg            (pll_cfg)
   );
 
+  // latency figures
+  int worst_config_ps;
+  int worst_pll_ps;
+  int worst_meter_ps;
+  int worst_core_release_cycles;
+
   // error count
   logic reset_checks;
   int errors;
@@ -180,7 +186,7 @@ module control_tb;
 
   // datapath stand-in: initialization
   int init_count;
-  int init_starts;
+  int init_starts = 0;
   logic [7:0] last_init_mask;
 
   always_ff @(posedge core_clk) begin
@@ -267,7 +273,7 @@ module control_tb;
   end
 
   // re-arm pulses
-  int rearms;
+  int rearms = 0;
 
   always_ff @(posedge core_clk) begin
     if (cfg_rearm) begin
@@ -480,11 +486,6 @@ module control_tb;
     wait_ns(100);
   endtask
 
-  // latency figures
-  int worst_config_ps;
-  int worst_pll_ps;
-  int worst_meter_ps;
-  int worst_core_release_cycles;
 
   // measure from the end of the write's access phase until the core copy shows the value
   task automatic timed_lambda_write(input logic [17:0] value);
@@ -1148,8 +1149,6 @@ module control_tb;
     string mode;
     errors = 0;
     checks = 0;
-    init_starts = 0;
-    rearms = 0;
     meter_period = 0;
     close_trigger = 1'b0;
     counting = 1'b0;
