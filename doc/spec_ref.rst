@@ -213,7 +213,7 @@ Sizes
      - 4 registers
      - lookup, entry, comparisons, decision
 
-Synthesis of pimc_ref at the slow corner by the project's synthesis script (the synth-ref target, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,810 cells, of which 2,347 are registers and 5 are SRAMs, with 1,513.5 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 8.2% of the standard cells. The timing estimate meets the clock, and the same script with the period set to 880 ps still meets it, at 800 ps it misses by 10 ps. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,347 registers fill the three scan chains to under 800 flops each.
+Synthesis of pimc_ref at the slow corner by the project's synthesis script (the synth-ref target, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,831 cells, of which 2,347 are registers and 5 are SRAMs, with 1,511.1 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 7.2% of the standard cells. The timing estimate meets the clock, and the same script with the period set to 880 ps still meets it, at 800 ps it misses by 10 ps. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,347 registers fill the three scan chains to under 800 flops each.
 
 The plan's 19,000 cells assumed a power store for every window. We store only the exponent and the adapt flag, with the gate decided as the window completes, which needs 640 bits instead of about 5,200.
 

@@ -85,10 +85,24 @@ module pimc_ref
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The basis bus is sampled only with its valid, because the top's pin
+  // registers sample every cycle and the bus feeds all five memories.
+  logic basis_clock;
+
+  pimc_clock_gate u_basis_gate (
+    .clk     (clk),
+    .enable  (basis_valid),
+    .scan_en (scan_en),
+    .gclk    (basis_clock)
+  );
+
+  always_ff @(posedge basis_clock) begin
     basis_first_q <= basis_first;
     basis_symbol_q <= basis_symbol;
     basis_data_q <= basis_data;
+  end
+
+  always_ff @(posedge clk) begin
     request_symbol_q <= adm_req_symbol;
     request_prb_q <= adm_req_prb;
   end
