@@ -152,8 +152,8 @@ module pimc_ref_writer
   end
 
   // credit
-  // Credit counts the beat in the port register as taken, so it stays exact
-  // for every beat that reaches the port from the cycle after it is high.
+  // Credit counts the beat in the port register as taken, so credit high in
+  // cycle t leaves room for REF_BASIS_SKID beats from cycle t - 1 on.
   logic [11:0] occupied;
   logic [11:0] demand;
 
