@@ -1123,6 +1123,7 @@ module control_tb;
       pulse_rst_n(RST_N_MIN_PS);
       wait_core_ready("core reset from a random start");
       model_from_apb();
+      $display("random start: CTRL 0x%08h CARRIER 0x%08h LAMBDA 0x%08h GATE 0x%08h", model_ctrl, model_carrier, model_lambda, model_gate);
       check_core_copy("core reset from a random start");
     end else if (mode == "apb") begin
       wait_ns(100);
