@@ -170,6 +170,72 @@ PLL_CFG. The same toggle handshake as the configuration, with its own held regis
 
 Meters. When the datapath raises meter_close, the core end loads its snapshot registers with the 16 sums and the window number (METER_SEQ), unless the previous snapshot is still crossing, and toggles snapshot_request. The APB end copies the whole snapshot into its shadow registers in one pclk edge and returns the toggle. The crossing takes about 27 ns, well inside the shortest window of 48 ns, so a window is lost only if pclk is stopped or in reset. A lost window shows as a step of two in METER_SEQ. The snapshot registers have no reset, so that a core reset never changes them while the APB end copies them. A core reset clears the window count, so METER_SEQ restarts from 1 with the next window, while the shadows keep the last snapshot until then.
 
+The crossings by instance, below pimc_top, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - into
+     - synchronizer
+     - data it qualifies
+   * - u_regs.config_request
+     - core
+     - u_regs.u_core.u_config_request_sync
+     - u_regs.hold_* into u_regs.u_core.cfg_*, enabled by u_regs.u_core.config_take
+   * - u_regs.u_core.config_acknowledge
+     - apb
+     - u_regs.u_config_acknowledge_sync
+     -
+   * - u_regs.u_core.cfg_loaded
+     - apb
+     - u_regs.u_core_loaded_sync
+     -
+   * - u_regs.init_request
+     - core
+     - u_regs.u_core.u_init_request_sync
+     - u_regs.hold_init_mask into u_regs.u_core.waiting_mask
+   * - u_regs.u_core.init_acknowledge
+     - apb
+     - u_regs.u_init_acknowledge_sync
+     -
+   * - u_regs.u_core.init_busy
+     - apb
+     - u_regs.u_core_init_busy_sync
+     -
+   * - u_regs.u_core.armed
+     - apb
+     - u_regs.u_core_armed_sync
+     -
+   * - u_regs.u_core.snapshot_request
+     - apb
+     - u_regs.u_snapshot_request_sync
+     - u_regs.u_core.snapshot_* into u_regs.shadow_*
+   * - u_regs.snapshot_seen
+     - core
+     - u_regs.u_core.u_snapshot_seen_sync
+     -
+   * - u_regs.pll_request
+     - ref
+     - u_regs.u_ref_end.u_pll_request_sync
+     - u_regs.hold_pll_cfg into u_regs.u_ref_end.pll_cfg
+   * - u_regs.u_ref_end.pll_seen
+     - apb
+     - u_regs.u_pll_seen_sync
+     -
+   * - u_pll/lock
+     - core root, apb
+     - u_clocking.u_core_lock_sync, u_clocking.u_apb_lock_sync
+     - also asserts u_clocking.u_core_reset_sync directly, as a reset
+   * - rst_n
+     - core root, core
+     - u_clocking.u_gate_reset_sync, u_clocking.u_core_reset_sync
+     -
+   * - presetn
+     - apb, ref
+     - u_clocking.u_apb_reset_sync, u_clocking.u_ref_reset_sync
+     -
+
 Where requests meet
 -------------------
 
