@@ -155,12 +155,19 @@ Crossings
      - shadows loaded
      - 3 pclk
      - 23.1 ns
+   * - reload after a core reset
+     - core_rst_n rises
+     - cfg_loaded rises
+     - 5 pclk + 4 core cycles
+     - 43 ns
 
 A synchronizer that goes metastable adds one cycle of its own clock to any of these.
 
 Configuration. A write of CTRL, CARRIER, ALIGN, LAMBDA, P0, GATE or METER marks the configuration pending. When no transfer is in flight, the next pclk edge copies all eight fields (111 bits) into held registers and toggles config_request. The core end sees the toggle after its two synchronizer flops, takes the held words one cycle later from an enable flop of its own (config_take), and returns the toggle as config_acknowledge. The APB end may start the next transfer once the acknowledge is back, about 3 pclk cycles later. A write during a transfer goes with the next transfer, so the core never sees a mixture of two register states.
 
 The held registers have no reset. They change only when a transfer starts, so a reset of either side can never change them under the core end while it samples. In reset the core end's last-seen toggle follows the request, so a transfer that lands during a core reset is taken as done without loading anything. cfg_loaded then stays low, the APB end sees it through u_core_loaded_sync and starts a transfer whenever none is in flight and the core has not loaded. That is the reload after a core reset, and it works whatever the toggle's state, so writing a register twice still leaves the written value in the core. Because the acknowledge and cfg_loaded cross through separate synchronizers, a second transfer of the same words can follow the reload. It changes nothing.
+
+Until the reload, the core copy holds the reset values of the register table. Logic that reads a configuration field straight after a core reset must therefore wait for cfg_loaded. This concerns the lanes' own initialization after a reset, which writes INIT_P0 into every state word, and it must not start before cfg_loaded is high, or the first words get the reset value of INIT_P0 rather than the register's.
 
 cfg_rearm is high for one cycle, the second cycle that shows the new values, after a load that changed ENABLE, PRBS or ALIGN_OFFSET and after the first load that follows a core reset. A load that leaves those three fields as they were gives no pulse.
 

@@ -262,6 +262,20 @@ module control_tb;
     end
   end
 
+  // reload latency, from the core reset release to cfg_loaded
+  time core_release_time;
+  int worst_reload_ps = 0;
+
+  always @(posedge core_rst_n) begin
+    core_release_time = $time;
+  end
+
+  always @(posedge cfg_loaded) begin
+    if (reset_checks && int'($time - core_release_time) > worst_reload_ps && $time - core_release_time < 1000000) begin
+      worst_reload_ps = int'($time - core_release_time);
+    end
+  end
+
   // INIT latency, from the end of the write to cfg_init_start
   time init_write_time;
   int worst_init_ps;
@@ -1160,6 +1174,7 @@ module control_tb;
     worst_init_ps = 0;
     close_time = 0;
     init_write_time = 0;
+    core_release_time = 0;
     stat_armed = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1216,7 +1231,7 @@ module control_tb;
 
     $display("worst latency: configuration write to core copy %0d ps, INIT write to start %0d ps, PLL_CFG write to pins %0d ps, meter close to shadow %0d ps",
              worst_config_ps, worst_init_ps, worst_pll_ps, worst_meter_ps);
-    $display("core release %0d root cycles after lock", worst_core_release_cycles);
+    $display("core release %0d root cycles after lock, cfg_loaded %0d ps after core release", worst_core_release_cycles, worst_reload_ps);
     $display("control_tb mode %s: %0d checks, %0d errors", mode, checks, errors);
     if (errors != 0) begin
       $fatal(1, "control_tb failed with %0d errors", errors);
