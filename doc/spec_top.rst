@@ -72,7 +72,7 @@ Once a frame the top asks u_ref whether the beat waiting at the pins can go. The
      - east
      - the beat's output credit is free again
 
-The figures of this table were read off the top's smoke test in tests/top (its trace lines). The positions are derived in ``pimc_pkg`` from REF_TAKE_OFFSET, REF_RGR_LATENCY and LANE_OUT_LATENCY (TOP_REQUEST_CYCLE, TOP_DECIDE_CYCLE, TOP_READY_CYCLE, TOP_RGR_CYCLE and TOP_LANE_FRAME_CYCLE), so they follow the partition contract if it moves. The answer must reach the east end by cycle 11, which holds while REF_ADM_LATENCY + 3 is at most TOP_DECIDE_CYCLE.
+The figures of this table were read off the trace lines of the top's smoke test (tests/top/run.sh). The positions are derived in ``pimc_pkg`` from REF_TAKE_OFFSET, REF_RGR_LATENCY and LANE_OUT_LATENCY (TOP_REQUEST_CYCLE, TOP_DECIDE_CYCLE, TOP_READY_CYCLE, TOP_RGR_CYCLE and TOP_LANE_FRAME_CYCLE), so they follow the partition contract if it moves. The answer must reach the east end by cycle 11, which holds while REF_ADM_LATENCY + 3 is at most TOP_DECIDE_CYCLE.
 
 A beat is admitted in cycle 13 only when all of these hold in cycle 11:
 
@@ -95,7 +95,7 @@ Fan-out to the lanes
 
 The data pin registers sample every cycle. In cycle 14 the accept register qualifies them, and each slice loads its 64 bits into its hold register behind a clock gate (antennas 2k and 2k+1, as ul_in_data[64k+63:64k]). The hold register drives the lane's ul_in_data until the next admission, at least 48 cycles later. The tags enter lane 3's tag register from the pin registers in cycle 14 and move one slice west a cycle, so lane 0's tags are settled by cycle 18.
 
-u_ref drives the regressor for the beat in cycle 40. The regressor bus (rgr_valid, rgr_adapt, rgr_shift, rgr_data) runs east as one registered bus, with the register of stage k at lane k's pitch driving both lane k and stage k + 1. The frame strobe, the beat's valid and its two meter marks are injected at stage 0 beside u_ref and travel with the bus, so lane k sees frame, ul_in_valid and rgr_* in cycle 41 + k. The bus payload loads only with a valid regressor, because the lanes read it only then. A pass-through beat arrives with ul_in_valid high and rgr_valid low.
+u_ref drives the regressor for the beat in cycle 40. The regressor bus (rgr_valid, rgr_adapt, rgr_shift, rgr_data) runs east as one registered bus, with the register of stage k at lane k's pitch driving both lane k and stage k + 1. The frame strobe and the beat's valid are injected at stage 0 beside u_ref and travel with the bus, so lane k sees frame, ul_in_valid and rgr_* in cycle 41 + k. The bus payload loads only with a valid regressor, because the lanes read it only then. A pass-through beat arrives with ul_in_valid high and rgr_valid low.
 
 .. list-table:: Delays of the fan-out and the collection
    :header-rows: 1
@@ -137,13 +137,30 @@ Three beats of storage are needed once ul_out_ready is held low. We use the outp
 Power meters
 ------------
 
-There are 16 meters, a pre and a post meter for each antenna, and each sums I^2 + Q^2 of the antenna's 16-bit samples over a window of METER_WINDOW admitted beats. The pre meter measures the beat as it enters the lanes and the post meter measures the lane's output of the same beat, so both sides of a window cover exactly the same beats, pass-through beats included. The sums are 47 bits wide, which holds 65535 beats at the largest power of 2^31.
+There are 16 meters, a pre and a post meter for each antenna, and each sums I^2 + Q^2 of the antenna's 16-bit samples over a window of METER_WINDOW admitted beats. The pre meter measures the admitted beat in the hold registers, and the post meter the lane's output of the same beat, so both sides of a window cover exactly the same beats, pass-through beats included. The sums are 47 bits wide, which holds 65535 beats at the largest power of 2^31.
 
-Each slice measures its own two antennas. After the lane's frame strobe it takes the four squares of the entering beat, and after its output register loads it takes the four squares of the leaving beat. One 16 x 8 multiplier does both sides, each square in two halves added into the accumulator, so no full square is ever stored.
+Each slice computes the powers of its own two antennas with one 16 x 8 multiplier, each square in two halves, and sends them east on the meter bus. The bus is 37 bits wide (valid, side, antenna and a 32-bit power) and has one register in each slice. The accumulators, one adder for all 16 sums, sit at the east end beside the registers block, so the 752 bits of sums never run along the strip.
 
-The admission control marks the beat that closes a window, and the mark travels with the beat on the regressor bus. When that beat enters the lanes, each slice copies its pre sums into a hold register and starts the next window from zero. When the same beat has left the lanes, its post sums complete the window, and when lane 3's slice has added them the top raises meter_close for one cycle. The registers block then takes all 16 sums, held and stable, together with the next window number. The close of window n therefore comes at most 114 cycles after the closing beat's frame, whatever ul_out_ready does, and the registers never pair window n's input power with window n-1's output power.
+Every power has a fixed slot on the bus. Slice k starts its pre powers a fixed number of cycles after the accept and its post powers a fixed number after its lane's ul_out_valid, and puts the power of antenna 2k + a on the bus in the cycles below. Because the bus moves one slice a cycle, every slot arrives empty at the slice that owns it.
 
-The pre hold register keeps window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 3 or more this never holds a beat back, because the decision three frames later (cycle 155) comes after the close. With 2, about two beats are admitted in every three frames, and with 1, one beat in every two frames, because the close then comes in cycle 106, before the decision in cycle 107. The smoke test measured 68 and 96 cycles a beat for these two.
+.. list-table:: Meter bus slots of slice k, antenna 2k + a (a = 0 or 1)
+   :header-rows: 1
+
+   * - side
+     - onto the bus in slice k
+     - into the accumulators
+   * - pre
+     - TOP_METER_PRE_CYCLE + 2k + 4a = 24 + 2k + 4a
+     - 29 + k + 4a, so 29 to 36
+   * - post
+     - TOP_METER_POST_CYCLE + 2k + 4a = 96 + 2k + 4a
+     - 101 + k + 4a, so 101 to 108
+
+TOP_METER_POST_CYCLE starts at FRAME_CYCLES + LANE_OUT_LATENCY, after the lane's output has reached every slice. The package moves it by up to 18 cycles where needed, so that the pre and post slots are 10 or more cycles apart in the frame whatever the lane latency. The pre squares read the hold registers in cycles 19 to 32, and the post squares read the lane output registers within their 48 cycles.
+
+The window count sits with the admission control, which marks the beat that closes each window and the beat that opens a window after a change of METER_WINDOW. The accumulators take the marks at the accept, and a shift register with one entry a frame keeps them until the beat's post powers arrive. In cycle 38 of the closing beat's frame (TOP_METER_TICK), after its last pre power has been added, the eight pre sums are copied into hold registers and the pre side starts again from zero. In cycle 110 (TOP_METER_CLOSE, 14 cycles after the post slots start), after its last post power has been added, the post side is complete and meter_close is high in the next cycle. The registers block then takes all 16 sums at once and counts the window. Both closes come at fixed cycles after the closing beat's admission, whatever ul_out_ready does, so a read never pairs window n's input power with window n-1's output power.
+
+The pre hold registers keep window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 3 or more this never holds a beat back, because the decision three frames after a closing beat (cycle 155) comes after that beat's close in cycle 111. With 2 the admission slows to about two beats in three frames, and with 1 to one beat in three frames. The smoke test measured 68 and 144 cycles a beat for these two.
 
 A change of METER_WINDOW drops the window in progress. The next admitted beat opens a new window with zero sums on both sides, and beats of the dropped window are counted nowhere. A closing beat that was already admitted still closes its window.
 
@@ -207,28 +224,28 @@ A synthesis run of the top alone at the slow corner, with the partitions and the
      - cells
      - registers
    * - datapath of this page
-     - 11,014
-     - 3,897
+     - 11,551
+     - 4,060
    * - whole top with registers and clocking
-     - 17,251
-     - 5,963
+     - 17,956
+     - 6,128
 
-The kit's flops have only an inverted output, so about one cell in four of the datapath is the inverter beside a flop. The flops fall into these groups:
+The kit's flops have only an inverted output, so more than a quarter of the datapath's cells are the inverters beside its flops. The flops fall into these groups:
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - flops
-   * - meters, four slices
-     - 1,645
+   * - meters, the accumulators with their hold registers and the four slices' power units with the meter bus
+     - 1,826
    * - output buffer slot, output data registers, lane output registers and their control
-     - 812
+     - 809
    * - regressor bus, four stages
-     - 552
+     - 544
    * - UL in pins, hold registers and tags
      - 556
    * - admission, window control and initialization
-     - 169
+     - 162
    * - basis pins and handshake
      - 136

@@ -47,6 +47,15 @@ package pimc_pkg;
 
   // top level: meters and initialization
   localparam int TOP_METER_BITS = 47;
+  localparam int TOP_METER_PRE_CYCLE = 24;
+  localparam int TOP_METER_POST_BASE = FRAME_CYCLES + LANE_OUT_LATENCY;
+  localparam int TOP_METER_POST_GAP = (TOP_METER_POST_BASE - TOP_METER_PRE_CYCLE) % FRAME_CYCLES;
+  localparam int TOP_METER_POST_CYCLE = TOP_METER_POST_BASE
+                                      + ((TOP_METER_POST_GAP < 10) ? 10 - TOP_METER_POST_GAP
+                                      : (TOP_METER_POST_GAP > 40) ? 58 - TOP_METER_POST_GAP : 0);
+  localparam int TOP_METER_TICK = TOP_METER_PRE_CYCLE + 14;
+  localparam int TOP_METER_CLOSE = (TOP_METER_POST_CYCLE + 14) % FRAME_CYCLES;
+  localparam int TOP_METER_POST_FRAMES = (TOP_METER_POST_CYCLE + 14 - TOP_METER_TICK) / FRAME_CYCLES;
   localparam int TOP_INIT_SETTLE = 8;
   localparam int TOP_SETTLE_BITS = 4;
 

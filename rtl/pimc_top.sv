@@ -91,8 +91,6 @@ module pimc_top
   logic [6:0] beat_prb;
   logic       lane_frame;
   logic       lane_beat;
-  logic       lane_beat_first;
-  logic       lane_beat_last;
   logic       lanes_empty;
   logic       drain_point;
   logic       init_idle;
@@ -101,14 +99,13 @@ module pimc_top
   logic [7:0] lane_mask;
   logic       window_first;
   logic       window_last;
+  logic [5:0] frame_phase;
   logic       window_open;
   logic       meter_close;
 
   // regressor bus, one stage per lane
   logic [LANES-1:0]        bus_frame;
   logic [LANES-1:0]        bus_beat;
-  logic [LANES-1:0]        bus_first;
-  logic [LANES-1:0]        bus_last;
   logic [LANES-1:0]        bus_rgr_valid;
   logic [LANES-1:0]        bus_rgr_adapt;
   logic [LANES-1:0][3:0]   bus_rgr_shift;
@@ -124,7 +121,7 @@ module pimc_top
   logic [LANES-1:0]                        lane_stat_busy;
   logic [LANES-1:0]                        lane_busy;
   logic [LANES-1:0]                        exit_valid;
-  logic [LANES-1:0]                        post_closed;
+  logic [LANES:0][36:0]                    meter_bus;
   logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] meter_pre_power;
   logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] meter_post_power;
 
@@ -218,35 +215,33 @@ module pimc_top
 
   // uplink admission
   pimc_top_admit u_admit (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .ul_in_valid     (ul_in_valid),
-    .ul_in_ready     (ul_in_ready),
-    .ul_in_symbol    (ul_in_symbol),
-    .ul_in_prb       (ul_in_prb),
-    .accept          (accept),
-    .beat_symbol     (beat_symbol),
-    .beat_prb        (beat_prb),
-    .ref_frame       (ref_frame),
-    .adm_req_valid   (ref_adm_req_valid),
-    .adm_req_symbol  (ref_adm_req_symbol),
-    .adm_req_prb     (ref_adm_req_prb),
-    .adm_ok          (ref_adm_ok),
-    .adm_pass        (ref_adm_pass),
-    .adm_take        (ref_adm_take),
-    .lane_frame      (lane_frame),
-    .lane_beat       (lane_beat),
-    .lane_beat_first (lane_beat_first),
-    .lane_beat_last  (lane_beat_last),
-    .out_taken       (out_taken),
-    .lane_exit       (exit_valid[LANES-1]),
-    .lanes_empty     (lanes_empty),
-    .drain_point     (drain_point),
-    .init_idle       (init_idle),
-    .cfg_loaded      (cfg_loaded),
-    .window_first    (window_first),
-    .window_last     (window_last),
-    .window_open     (window_open)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .ul_in_valid    (ul_in_valid),
+    .ul_in_ready    (ul_in_ready),
+    .ul_in_symbol   (ul_in_symbol),
+    .ul_in_prb      (ul_in_prb),
+    .accept         (accept),
+    .beat_symbol    (beat_symbol),
+    .beat_prb       (beat_prb),
+    .ref_frame      (ref_frame),
+    .adm_req_valid  (ref_adm_req_valid),
+    .adm_req_symbol (ref_adm_req_symbol),
+    .adm_req_prb    (ref_adm_req_prb),
+    .adm_ok         (ref_adm_ok),
+    .adm_pass       (ref_adm_pass),
+    .adm_take       (ref_adm_take),
+    .lane_frame     (lane_frame),
+    .lane_beat      (lane_beat),
+    .out_taken      (out_taken),
+    .lane_exit      (exit_valid[LANES-1]),
+    .lanes_empty    (lanes_empty),
+    .drain_point    (drain_point),
+    .frame_phase    (frame_phase),
+    .init_idle      (init_idle),
+    .cfg_loaded     (cfg_loaded),
+    .window_last    (window_last),
+    .window_open    (window_open)
   );
 
   // state initialization
@@ -270,11 +265,27 @@ module pimc_top
     .rst_n        (core_rst_n),
     .meter_window (cfg_meter_window),
     .accept       (accept),
-    .post_closed  (post_closed[LANES-1]),
+    .meter_close  (meter_close),
     .window_first (window_first),
     .window_last  (window_last),
-    .window_open  (window_open),
-    .meter_close  (meter_close)
+    .window_open  (window_open)
+  );
+
+  // meters, from the powers that the slices send east
+  assign meter_bus[0] = '0;
+
+  pimc_top_meter u_meter (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .phase        (frame_phase),
+    .accept       (accept),
+    .window_first (window_first),
+    .window_last  (window_last),
+    .entry        (meter_bus[LANES]),
+    .meter_close  (meter_close),
+    .pre_power    (meter_pre_power),
+    .post_power   (meter_post_power)
   );
 
   // reference partition
@@ -325,16 +336,12 @@ module pimc_top
         .scan_en      (scan_en),
         .frame_in     (lane_frame),
         .beat_in      (lane_beat),
-        .first_in     (lane_beat_first),
-        .last_in      (lane_beat_last),
         .rgr_valid_in (ref_rgr_valid),
         .rgr_adapt_in (ref_rgr_adapt),
         .rgr_shift_in (ref_rgr_shift),
         .rgr_data_in  (ref_rgr_data),
         .frame        (bus_frame[k]),
         .beat         (bus_beat[k]),
-        .first        (bus_first[k]),
-        .last         (bus_last[k]),
         .rgr_valid    (bus_rgr_valid[k]),
         .rgr_adapt    (bus_rgr_adapt[k]),
         .rgr_shift    (bus_rgr_shift[k]),
@@ -347,16 +354,12 @@ module pimc_top
         .scan_en      (scan_en),
         .frame_in     (bus_frame[k-1]),
         .beat_in      (bus_beat[k-1]),
-        .first_in     (bus_first[k-1]),
-        .last_in      (bus_last[k-1]),
         .rgr_valid_in (bus_rgr_valid[k-1]),
         .rgr_adapt_in (bus_rgr_adapt[k-1]),
         .rgr_shift_in (bus_rgr_shift[k-1]),
         .rgr_data_in  (bus_rgr_data[k-1]),
         .frame        (bus_frame[k]),
         .beat         (bus_beat[k]),
-        .first        (bus_first[k]),
-        .last         (bus_last[k]),
         .rgr_valid    (bus_rgr_valid[k]),
         .rgr_adapt    (bus_rgr_adapt[k]),
         .rgr_shift    (bus_rgr_shift[k]),
@@ -379,7 +382,7 @@ module pimc_top
       assign tag_load = 1'b1;
     end
 
-    pimc_top_slice u_slice (
+    pimc_top_slice #(.LANE(k)) u_slice (
       .clk            (core_clk),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
@@ -389,10 +392,6 @@ module pimc_top
       .tag_load       (tag_load),
       .tag            (lane_tag[k]),
       .lane_in_data   (lane_in_data[k]),
-      .frame          (bus_frame[k]),
-      .enter_valid    (bus_beat[k]),
-      .enter_first    (bus_first[k]),
-      .enter_last     (bus_last[k]),
       .lane_out_valid (lane_out_valid[k]),
       .lane_out_data  (lane_out_data[k]),
       .exit_valid     (exit_valid[k]),
@@ -401,9 +400,8 @@ module pimc_top
       .out_load       (out_load),
       .read_slot      (read_slot),
       .ul_out_data    (ul_out_data[64*k +: 64]),
-      .pre_power      (meter_pre_power[2*k +: 2]),
-      .post_power     (meter_post_power[2*k +: 2]),
-      .post_closed    (post_closed[k])
+      .meter_in       (meter_bus[k]),
+      .meter_out      (meter_bus[k+1])
     );
 
     // Busy reads high through a reset, so admission waits for the lanes' own word.

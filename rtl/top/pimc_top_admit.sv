@@ -3,7 +3,7 @@
 // the beat waiting at the pins go west to u_ref, its answer comes back east, and ul_in_ready
 // is raised for one cycle when the answer, the output credits, the lanes' initialization, the
 // configuration, the PRB revisit rule and the meter window all allow it. The accept then goes
-// west as adm_take, and the frame, beat and window marks enter the regressor bus at u_ref.
+// west as adm_take, and the frame strobe and the beat's valid enter the regressor bus at u_ref.
 module pimc_top_admit
   import pimc_pkg::*;
 (
@@ -28,16 +28,14 @@ module pimc_top_admit
 
   output logic       lane_frame,
   output logic       lane_beat,
-  output logic       lane_beat_first,
-  output logic       lane_beat_last,
 
   input  logic       out_taken,
   input  logic       lane_exit,
   output logic       lanes_empty,
   output logic       drain_point,
+  output logic [5:0] frame_phase,
   input  logic       init_idle,
   input  logic       cfg_loaded,
-  input  logic       window_first,
   input  logic       window_last,
   input  logic       window_open
 );
@@ -57,14 +55,10 @@ module pimc_top_admit
   logic                       reload_ok;
   logic                       admit_next;
   logic                       admit;
-  logic [2:0]                 take_mid;
-  logic                       take_first;
-  logic                       take_last;
+  logic                       take_mid;
   logic                       lane_frame_east;
   logic                       lane_frame_mid;
   logic                       beat_hold;
-  logic                       beat_first_hold;
-  logic                       beat_last_hold;
   logic [TOP_CREDIT_BITS-1:0] outstanding;
   logic [TOP_CREDIT_BITS-1:0] in_lanes;
 
@@ -210,22 +204,18 @@ module pimc_top_admit
   end
 
   // take west to u_ref
-  pimc_top_pipe #(.WIDTH(3), .RESET(1'b1)) u_take_mid (
+  pimc_top_pipe #(.WIDTH(1), .RESET(1'b1)) u_take_mid (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({accept, accept & window_first, accept & window_last}),
+    .d     (accept),
     .q     (take_mid)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       adm_take <= 1'b0;
-      take_first <= 1'b0;
-      take_last <= 1'b0;
     end else begin
-      adm_take <= take_mid[2];
-      take_first <= take_mid[1];
-      take_last <= take_mid[0];
+      adm_take <= take_mid;
     end
   end
 
@@ -245,22 +235,14 @@ module pimc_top_admit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_hold <= 1'b0;
-      beat_first_hold <= 1'b0;
-      beat_last_hold <= 1'b0;
     end else if (adm_take) begin
       beat_hold <= 1'b1;
-      beat_first_hold <= take_first;
-      beat_last_hold <= take_last;
     end else if (lane_frame) begin
       beat_hold <= 1'b0;
-      beat_first_hold <= 1'b0;
-      beat_last_hold <= 1'b0;
     end
   end
 
   assign lane_beat = lane_frame & beat_hold;
-  assign lane_beat_first = lane_frame & beat_first_hold;
-  assign lane_beat_last = lane_frame & beat_last_hold;
 
   // beats held against output credits and beats inside the lanes
   always_ff @(posedge clk) begin
@@ -284,6 +266,7 @@ module pimc_top_admit
   end
 
   assign lanes_empty = in_lanes == '0;
+  assign frame_phase = phase;
 
   // Beats decided before a stop are counted in in_lanes by this cycle of the frame.
   assign drain_point = phase == 6'(TOP_READY_CYCLE + 2);

@@ -1,6 +1,6 @@
 // One lane pitch of the regressor bus along the south strip. The register drives its own
-// lane and the next stage east. The frame strobe and the beat's valid and window marks travel
-// with the bus, so each lane sees frame, ul_in_* and rgr_* in the same cycle.
+// lane and the next stage east. The frame strobe and the beat's valid travel with the bus, so
+// each lane sees frame, ul_in_* and rgr_* in the same cycle.
 module pimc_top_rgr_stage (
   input  logic         clk,
   input  logic         rst_n,
@@ -8,8 +8,6 @@ module pimc_top_rgr_stage (
 
   input  logic         frame_in,
   input  logic         beat_in,
-  input  logic         first_in,
-  input  logic         last_in,
   input  logic         rgr_valid_in,
   input  logic         rgr_adapt_in,
   input  logic [3:0]   rgr_shift_in,
@@ -17,8 +15,6 @@ module pimc_top_rgr_stage (
 
   output logic         frame,
   output logic         beat,
-  output logic         first,
-  output logic         last,
   output logic         rgr_valid,
   output logic         rgr_adapt,
   output logic [3:0]   rgr_shift,
@@ -29,14 +25,10 @@ module pimc_top_rgr_stage (
     if (!rst_n) begin
       frame <= 1'b0;
       beat <= 1'b0;
-      first <= 1'b0;
-      last <= 1'b0;
       rgr_valid <= 1'b0;
     end else begin
       frame <= frame_in;
       beat <= beat_in;
-      first <= first_in;
-      last <= last_in;
       rgr_valid <= rgr_valid_in;
     end
   end

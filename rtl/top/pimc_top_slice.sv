@@ -1,11 +1,13 @@
 // South-strip slice under one lane: the pins of its two antennas, the input hold register, the
 // lane's output register, its 64-bit slice of the output buffer, the output data register and
-// the two antennas' meters. The output control moves a beat from the lanes' output registers
+// the two antennas' powers for the meters. The output control moves a beat from the lanes' output registers
 // into one slot of every slice once the last lane has delivered it, and reads all slices from
 // one slot into the output data registers.
 module pimc_top_slice
   import pimc_pkg::*;
-(
+#(
+  parameter int LANE = 0
+) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
@@ -17,11 +19,6 @@ module pimc_top_slice
   output logic [10:0]                    tag,
   output logic [63:0]                    lane_in_data,
 
-  input  logic                           frame,
-  input  logic                           enter_valid,
-  input  logic                           enter_first,
-  input  logic                           enter_last,
-
   input  logic                           lane_out_valid,
   input  logic [63:0]                    lane_out_data,
   output logic                           exit_valid,
@@ -32,9 +29,8 @@ module pimc_top_slice
   input  logic [TOP_SLOT_BITS-1:0]       read_slot,
   output logic [63:0]                    ul_out_data,
 
-  output logic [1:0][TOP_METER_BITS-1:0] pre_power,
-  output logic [1:0][TOP_METER_BITS-1:0] post_power,
-  output logic                           post_closed
+  input  logic [36:0]                    meter_in,
+  output logic [36:0]                    meter_out
 );
 
   logic [63:0]                    pin_data;
@@ -100,21 +96,17 @@ module pimc_top_slice
     .q       (ul_out_data)
   );
 
-  // meters
-  pimc_top_meter u_meter (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .frame       (frame),
-    .enter_valid (enter_valid),
-    .enter_first (enter_first),
-    .enter_last  (enter_last),
-    .enter_data  (lane_in_data),
-    .exit_valid  (exit_valid),
-    .exit_data   (exit_data),
-    .pre_power   (pre_power),
-    .post_power  (post_power),
-    .post_closed (post_closed)
+  // powers for the meters
+  pimc_top_power #(.LANE(LANE)) u_power (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .accept         (accept),
+    .enter_data     (lane_in_data),
+    .lane_out_valid (lane_out_valid),
+    .exit_data      (exit_data),
+    .entry_in       (meter_in),
+    .entry          (meter_out)
   );
 
 endmodule

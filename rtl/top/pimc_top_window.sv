@@ -1,16 +1,15 @@
-// Meter window control: counts admitted beats, marks the beat that closes each window and
-// closes the meters when that beat has been measured on the lanes' output side. A new
-// METER_WINDOW drops the unfinished window, and the next admitted beat opens a new one.
+// Meter window control: counts admitted beats and marks the beat that opens and the beat that
+// closes each window. A new METER_WINDOW drops the unfinished window, and the next admitted
+// beat opens a new one.
 module pimc_top_window (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] meter_window,
   input  logic        accept,
-  input  logic        post_closed,
+  input  logic        meter_close,
   output logic        window_first,
   output logic        window_last,
-  output logic        window_open,
-  output logic        meter_close
+  output logic        window_open
 );
 
   logic [15:0] beat_count;
@@ -60,14 +59,6 @@ module pimc_top_window (
       window_open <= 1'b1;
     end else if (meter_close) begin
       window_open <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      meter_close <= 1'b0;
-    end else begin
-      meter_close <= post_closed;
     end
   end
 
