@@ -14,6 +14,12 @@ create_clock -name apb_clk -period 8000 [get_ports pclk]
 set_clock_uncertainty -setup 240 [get_clocks apb_clk]
 set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 
+# Test clock
+# The tester may run test_clk in func too, but the test muxes keep it off every register.
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 10 [get_clocks test_clk]
+
 # Test controls
 # Functional mode holds the clock muxes on their functional clocks, the scan muxes on D
 # and the clock gates on their enables. The layout flow may read this file with
@@ -56,6 +62,11 @@ set_output_delay {*}$core -max 920 [get_ports core_clk_out]
 set_output_delay {*}$core -min 60 [get_ports core_clk_out]
 # The neighbors use only the rising edge, so the falling one carries no timing.
 set_false_path -fall_to [get_ports core_clk_out]
+# Before the tree is built the registers' clock is ideal while this path has real gates,
+# so synthesis and placement would chase a window that means nothing yet.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_false_path -to [get_ports core_clk_out]
+}
 
 # APB interface
 set apb [at_mean_arrival apb_clk]
@@ -67,8 +78,13 @@ set_output_delay {*}$apb -max 3600 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan ports
-# Scan outputs show the last flop of a chain, whatever its clock, and are sampled only in shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data is sampled only in shift. In func the scan outputs show the last flop of a
+# chain, whatever its clock, and the partitions' views still time their scan pins, so
+# the scan ports get the bound of an asynchronous port rather than a budget.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Asynchronous inputs
 # The resets are asserted asynchronously and released through their synchronizers, and

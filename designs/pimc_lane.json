@@ -23,7 +23,37 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "rtl/ref/*.sv",
+      "rtl/pimc_ref.sv",
+      "rtl/pimc_pll.sv",
+      "rtl/pimc_top.sv",
+      "tb/pimc_tb_pkg.sv",
+      "tb/pimc_tb_edge_sample.sv",
+      "tb/pimc_tb_monitor.sv",
+      "tb/pimc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=align",
+      "+test=gate",
+      "+test=backpressure",
+      "+test=spacing",
+      "+test=core_reset",
+      "+test=lock",
+      "+test=init",
+      "+test=wrap",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/pimc_model.py",
   "macros": [

@@ -45,7 +45,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "tb/pimc_tb_pkg.sv",
+      "tb/pimc_tb_edge_sample.sv",
+      "tb/pimc_tb_monitor.sv",
+      "tb/pimc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=align",
+      "+test=gate",
+      "+test=backpressure",
+      "+test=spacing",
+      "+test=core_reset",
+      "+test=lock",
+      "+test=init",
+      "+test=wrap",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/pimc_model.py",
   "macros": [

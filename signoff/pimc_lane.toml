@@ -3,8 +3,8 @@ design = "designs/pimc_lane.json"
 
 [files]
 synth = "build/synth/pimc_lane/synth.v"
-def = "build/flow/pimc_lane/final.def"
-gds = "build/flow/pimc_lane/final.gds"
+def = "build/flow/pimc_lane/results/6_final.def"
+gds = "build/flow/pimc_lane/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,6 +33,11 @@ load_ff = 5
 
 [[macro]]
 name = "fakeram_256x128"
+
+# The top's bench runs the PLL on its model
+[[macro]]
+name = "pimc_pll"
+model = ["tb/pimc_pll_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

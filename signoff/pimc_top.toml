@@ -3,8 +3,8 @@ design = "designs/pimc_top.json"
 
 [files]
 synth = "build/synth/pimc_top/synth.v"
-def = "build/flow/pimc_top/final.def"
-gds = "build/flow/pimc_top/final.gds"
+def = "build/flow/pimc_top/results/6_final.def"
+gds = "build/flow/pimc_top/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +13,13 @@ sdc = ["constraints/pimc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pimc_top.shift.sdc"]
+
+# test_clk also runs in func, where it reaches no register
+[[timing.clock]]
+name = "test_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
 
 # Port environment and the forwarded clock's window, derived in the constraints document
 [[timing.port]]
@@ -42,15 +49,15 @@ model = ["tb/pimc_pll_model.sv"]
 
 [[macro]]
 name = "pimc_ref"
-lef = "build/flow/pimc_ref/pimc_ref.lef"
-gds = "build/flow/pimc_ref/final.gds"
-lib = { slow = "build/flow/pimc_ref/pimc_ref_ss.lib", typical = "build/flow/pimc_ref/pimc_ref_tt.lib", fast = "build/flow/pimc_ref/pimc_ref_ff.lib" }
+lef = "build/flow/pimc_ref/abstract/pimc_ref.lef"
+gds = "build/flow/pimc_ref/results/6_final.gds"
+lib = { slow = "build/flow/pimc_ref/abstract/pimc_ref_slow.lib", typical = "build/flow/pimc_ref/abstract/pimc_ref_typical.lib", fast = "build/flow/pimc_ref/abstract/pimc_ref_fast.lib" }
 
 [[macro]]
 name = "pimc_lane"
-lef = "build/flow/pimc_lane/pimc_lane.lef"
-gds = "build/flow/pimc_lane/final.gds"
-lib = { slow = "build/flow/pimc_lane/pimc_lane_ss.lib", typical = "build/flow/pimc_lane/pimc_lane_tt.lib", fast = "build/flow/pimc_lane/pimc_lane_ff.lib" }
+lef = "build/flow/pimc_lane/abstract/pimc_lane.lef"
+gds = "build/flow/pimc_lane/results/6_final.gds"
+lib = { slow = "build/flow/pimc_lane/abstract/pimc_lane_slow.lib", typical = "build/flow/pimc_lane/abstract/pimc_lane_typical.lib", fast = "build/flow/pimc_lane/abstract/pimc_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
