@@ -71,7 +71,7 @@ module pimc_top_clocking (
     .rst_n     (gate_rst_n)
   );
 
-  // Root gate. It has no reset of its own because rst_n must not close it: the
+  // The root gate has no reset of its own, because rst_n must not close it. The
   // history refills from core_lock within CLOSE_DELAY edges from any state.
   always_ff @(posedge core_root_clk) begin
     lock_history <= {lock_history[CLOSE_DELAY-2:0], core_lock};

@@ -217,7 +217,7 @@ module pimc_top_regs
 
   // APB response
   // Everything is decided at the edge that ends the setup phase. An access that
-  // began while the block was in reset gets one wait state instead.
+  // began while the block was in reset waits until the first edge after release.
   assign respond = apb_psel & ~apb_pready;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
