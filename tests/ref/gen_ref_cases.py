@@ -237,6 +237,38 @@ def build_cases():
     case.events.append((UPLINK_START + FRAME * 420 + 2, CONFIG, Case.config_value(True, 16, -3)))
     cases.append(case)
 
+    # GATE_THRESHOLD flips between 0 and all ones four cycles and five cycles
+    # after the last beat of a window is at the port, the two sides of the
+    # cycle in which the window's gate is decided.
+    case = Case("threshold_step", prbs=50, offset=1, threshold=0, seed=95)
+    streams(case, 3, 300)
+    ends = [index for index, beat in enumerate(case.basis)
+            if (index % case.entries - case.offset) % 12 == 11]
+    value = 0
+    for step, index in enumerate(ends[60:140:4]):
+        value ^= 0xFFFFFFFF
+        case.events.append((case.basis[index][0] + 4 + step % 2, THRESHOLD, value))
+    cases.append(case)
+
+    # A re-arm just before the frame ahead of the marker of symbol 2, with the
+    # marker two or three cycles after that frame: the first is lost, the
+    # second kept. A re-arm in the frame cycle itself waits for the next frame
+    # and loses the marker.
+    for name, phase, late in (("rearm_marker_lost", 7, 0), ("rearm_marker_kept", 8, 0),
+                              ("rearm_marker_late", 8, 1)):
+        case = Case(name, prbs=10, offset=0, seed=97)
+
+        def edge_basis_time(index, phase=phase):
+            return UPLINK_START + FRAME * (index - 60) + phase
+
+        for symbol in range(5):
+            case.basis_symbol(symbol, edge_basis_time)
+        for symbol in range(5):
+            case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
+        marker = case.basis[2 * case.entries][0]
+        case.events.append((marker - phase + 5 - 1 + late, REARM, 0))
+        cases.append(case)
+
     for seed in range(1, 13):
         cases.append(random_case(seed))
 
