@@ -60,6 +60,7 @@ class State:
 
 @dataclass
 class Working:
+    """w_exp is the stored exponent less s, so it can lie outside 0..31 (-15..46)."""
     p_diag: list
     p_off: list
     p_exp: int
@@ -122,17 +123,7 @@ def load(state, g):
     p_exp = max(0, min(P_EXP_MAX, state.p_exp - 2 * shift))
 
     w_exp = state.w_exp - shift
-    excess = 0
-    if w_exp > W_EXP_MAX:
-        excess = w_exp - W_EXP_MAX
-        w_exp = W_EXP_MAX
-    elif w_exp < 0:
-        excess = w_exp
-        w_exp = 0
-    weights = []
-    for re, im in state.w:
-        weights.append(tuple(saturate(scale_round(part << W_FRACTION, excess), W_WORK_BITS)
-                             for part in (re, im)))
+    weights = [(re << W_FRACTION, im << W_FRACTION) for re, im in state.w]
     return Working(p_diag=list(state.p_diag), p_off=list(state.p_off), p_exp=p_exp,
                    w=weights, w_exp=w_exp)
 
@@ -189,16 +180,14 @@ def update(working, x, d, adapt):
         re, im = cmul(top, terms[row], conj_a=True)
         y_re += re
         y_im += im
-    y_shift = 44 - working.w_exp
-    y_re = saturate(round_shift(y_re, y_shift), 18)
-    y_im = saturate(round_shift(y_im, y_shift), 18)
+    y_re = saturate(scale_round(y_re, working.w_exp - 44), 18)
+    y_im = saturate(scale_round(y_im, working.w_exp - 44), 18)
     error = (saturate(d[0] - y_re, 16), saturate(d[1] - y_im, 16))
     if not adapt:
         return error, working
 
-    # gain k = r pi and the error factor c = r conj(e)
+    # gain k = r pi
     gain = [(round_shift(re * r_mant, 17), round_shift(im * r_mant, 17)) for re, im in pi]
-    factor = (round_shift(error[0] * r_mant, 10), round_shift(-error[1] * r_mant, 10))
 
     # P <- P - k pi^H, normalized by the leading zeros of the old diagonal
     largest = max(p_diag)
@@ -220,11 +209,11 @@ def update(working, x, d, adapt):
         re, im = cmul(gain[row], pi[column], conj_b=True)
         new_off.append((p_step(p_off[position][0], re), p_step(p_off[position][1], im)))
 
-    # w <- w + pi c, aligned to the working exponent
-    w_amount = max(0, min(63, 51 + r_exp + working.w_exp - p_exp))
+    # w <- w + k conj(e), aligned to the working exponent
+    w_amount = max(0, min(63, 44 + r_exp + working.w_exp - p_exp))
     new_w = []
     for row in range(TERMS):
-        re, im = cmul(pi[row], factor)
+        re, im = cmul(gain[row], error, conj_b=True)
         step_re = saturate(round_shift(re << 8, w_amount), W_WORK_BITS + 1)
         step_im = saturate(round_shift(im << 8, w_amount), W_WORK_BITS + 1)
         new_w.append((saturate(working.w[row][0] + step_re, W_WORK_BITS),
