@@ -1,9 +1,9 @@
 // RLS lane for two antennas. A beat and its regressor are taken in the frame cycle, the
-// state of a new (symbol, PRB) is read from the four SRAMs into the antenna's other bank
-// before its slot, and the datapath updates the working bank. Every adapted update is
-// written back to the SRAMs in the next frame, with the forgetting factor applied, so a
-// later load of the same PRB finds it there. The result leaves LANE_OUT_LATENCY cycles
-// after the frame cycle.
+// state of a new (symbol, PRB) is read from the four SRAMs and loaded into the antenna's
+// working bank as its previous update ends, and the datapath updates that bank. Every
+// adapted update is copied as it ends and written back to the SRAMs with the forgetting
+// factor applied, so a later load of the same PRB finds it there. The result leaves
+// LANE_OUT_LATENCY cycles after the frame cycle.
 module pimc_lane
   import pimc_pkg::*;
 (
@@ -47,7 +47,14 @@ module pimc_lane
   localparam logic [5:0] OUT_SLOT = 6'd41;
   localparam logic [5:0] INIT_WAIT = 6'd56;
 
+  logic                    reset_n;
+  logic                    frame_q;
+  logic                    frame_seen;
+  logic                    capture_beat;
   logic [5:0]              slot;
+  logic [5:0]              slot_next;
+  logic [4:0]              phase;
+  logic                    half;
 
   logic                    beat_valid;
   logic                    beat_rgr;
@@ -64,7 +71,6 @@ module pimc_lane
   logic [1:0]              adapt_en;
 
   logic [1:0]              work_valid;
-  logic [1:0]              work_bank;
   logic [1:0][10:0]        work_tag;
   logic [1:0]              need_load;
   logic                    load0;
@@ -72,13 +78,11 @@ module pimc_lane
 
   logic [1:0]              update_run;
   logic [1:0]              update_adapt;
-  logic [1:0]              update_bank;
   logic [1:0][6:0]         update_prb;
   logic [1:0]              wb_request;
-  logic [1:0]              wb_bank;
   logic [1:0][6:0]         wb_prb;
   logic                    wb_antenna;
-  logic                    wb_start;
+  logic                    wb_capture;
 
   logic                    init_pending;
   logic                    init_active;
@@ -101,18 +105,13 @@ module pimc_lane
   logic [15:0][21:0]       load_p_mant;
   logic [5:0]              load_p_exp;
   logic [7:0][25:0]        load_w;
-  logic [4:0]              load_w_exp;
+  logic [6:0]              load_w_exp;
 
-  logic [1:0][1:0][15:0][21:0] bank_p;
-  logic [1:0][1:0][5:0]    bank_p_exp;
-  logic [1:0][1:0][7:0][25:0] bank_w;
-  logic [1:0][1:0][4:0]    bank_w_exp;
-  logic [1:0][1:0][3:0]    bank_g;
-
-  logic [1:0][15:0][21:0]  view_p;
-  logic [1:0][5:0]         view_p_exp;
-  logic [1:0][7:0][25:0]   view_w;
-  logic [1:0][4:0]         view_w_exp;
+  logic [1:0][15:0][21:0]  bank_p;
+  logic [1:0][5:0]         bank_p_exp;
+  logic [1:0][7:0][25:0]   bank_w;
+  logic [1:0][6:0]         bank_w_exp;
+  logic [1:0][3:0]         bank_g;
 
   logic [1:0][15:0]        dp_p_we;
   logic [15:0][21:0]       dp_p_wdata;
@@ -129,32 +128,57 @@ module pimc_lane
 
   assign scan_out = '0;
 
-  // frame counter
+  // The core reset is registered once here, because it reaches most control registers.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot <= '0;
-    end else if (frame) begin
-      slot <= FRAME_SLOT + 6'd1;
+    reset_n <= rst_n;
+  end
+
+  // frame counter, with the phase of the period-24 schedule beside it; the frame strobe
+  // is registered first, so the counter takes slot 44 from it
+  always_comb begin
+    if (frame_q) begin
+      slot_next = FRAME_SLOT + 6'd2;
     end else if (slot == 6'd47) begin
-      slot <= '0;
+      slot_next = '0;
     end else begin
-      slot <= slot + 6'd1;
+      slot_next = slot + 6'd1;
     end
   end
 
-  // beat and regressor of the frame
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
+      frame_q <= 1'b0;
+      frame_seen <= 1'b0;
+      capture_beat <= 1'b0;
+      slot <= '0;
+      phase <= '0;
+      half <= 1'b0;
+    end else begin
+      frame_q <= frame;
+      frame_seen <= frame_seen | frame_q;
+      capture_beat <= slot_next == FRAME_SLOT;
+      slot <= slot_next;
+      phase <= slot_next >= 6'd24 ? 5'(slot_next - 6'd24) : 5'(slot_next);
+      half <= slot_next >= 6'd24;
+    end
+  end
+
+  // The beat is taken in the frame cycle that the counter predicts, so the wide capture
+  // enable comes from a register rather than from the frame port.
+  assert property (@(posedge clk) disable iff (!reset_n) frame_q && frame_seen |-> slot == DECIDE_SLOT);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
       beat_rgr <= 1'b0;
-    end else if (frame) begin
+    end else if (capture_beat) begin
       beat_valid <= ul_in_valid;
       beat_rgr <= ul_in_valid & rgr_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (frame) begin
+    if (capture_beat) begin
       beat_adapt <= rgr_adapt;
       beat_g <= rgr_shift;
       beat_symbol <= ul_in_symbol;
@@ -190,9 +214,8 @@ module pimc_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       work_valid <= '0;
-      work_bank <= '0;
       load0 <= 1'b0;
       load1 <= 1'b0;
     end else begin
@@ -201,11 +224,9 @@ module pimc_lane
         load1 <= need_load[1];
       end
       if (slot == 6'd47 && load0) begin
-        work_bank[0] <= !work_bank[0];
         work_valid[0] <= 1'b1;
       end
       if (slot == 6'd23 && load1) begin
-        work_bank[1] <= !work_bank[1];
         work_valid[1] <= 1'b1;
       end
       if (cfg_init_start) begin
@@ -223,9 +244,9 @@ module pimc_lane
     end
   end
 
-  // update contexts and write-back requests, taken where each antenna's update starts
+  // update contexts and write-back requests, taken where each antenna's previous update ends
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       update_run <= '0;
       update_adapt <= '0;
       wb_request <= '0;
@@ -245,48 +266,38 @@ module pimc_lane
 
   always_ff @(posedge clk) begin
     if (slot == 6'd47) begin
-      wb_bank[0] <= update_bank[0];
       wb_prb[0] <= update_prb[0];
-      update_bank[0] <= load0 ? !work_bank[0] : work_bank[0];
       update_prb[0] <= beat_prb;
     end
     if (slot == 6'd23) begin
-      wb_bank[1] <= update_bank[1];
       wb_prb[1] <= update_prb[1];
-      update_bank[1] <= load1 ? !work_bank[1] : work_bank[1];
       update_prb[1] <= beat_prb;
     end
   end
 
-  // write-back sequences at slot 1 and slot 25
-  assign wb_start = (slot == 6'd1 && wb_request[0]) || (slot == 6'd25 && wb_request[1]);
-
-  always_ff @(posedge clk) begin
-    if (slot == 6'd0) begin
-      wb_antenna <= 1'b0;
-    end
-    if (slot == 6'd24) begin
-      wb_antenna <= 1'b1;
-    end
-  end
+  // The bank is copied in the cycle its update has ended, the same edge at which a load
+  // may replace it, and the copy is written back at slot 22 or 46.
+  assign wb_antenna = slot == 6'd23;
+  assign wb_capture = (slot == 6'd47 && update_run[0] && update_adapt[0])
+                      || (slot == 6'd23 && update_run[1] && update_adapt[1]);
 
   pimc_lane_writeback u_writeback (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
-    .start      (wb_start),
+    .capture    (wb_capture),
     .lambda_inv (lambda_inv),
-    .p_mant     (bank_p[wb_antenna][wb_bank[wb_antenna]]),
-    .p_exp      (bank_p_exp[wb_antenna][wb_bank[wb_antenna]]),
-    .w          (bank_w[wb_antenna][wb_bank[wb_antenna]]),
-    .w_exp      (bank_w_exp[wb_antenna][wb_bank[wb_antenna]]),
-    .g          (bank_g[wb_antenna][wb_bank[wb_antenna]]),
+    .p_mant     (bank_p[wb_antenna]),
+    .p_exp      (bank_p_exp[wb_antenna]),
+    .w          (bank_w[wb_antenna]),
+    .w_exp      (bank_w_exp[wb_antenna]),
+    .g          (bank_g[wb_antenna]),
     .wdata      (wb_words)
   );
 
   // state initialization, after reset and on request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       init_pending <= 1'b1;
       init_active <= 1'b0;
       init_wait <= '0;
@@ -312,7 +323,7 @@ module pimc_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stat_init_busy <= 1'b1;
     end else if (cfg_init_start) begin
       stat_init_busy <= 1'b1;
@@ -353,7 +364,7 @@ module pimc_lane
 
   // SRAM port: reads at slots 44 and 20, write-backs at 22 and 46, as the memory samples them
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
       sram_init <= 1'b0;
@@ -441,59 +452,51 @@ module pimc_lane
     .w_exp   (load_w_exp)
   );
 
-  // state banks, two for each antenna
+  // working banks
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
-    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      logic load_en;
-      logic in_work;
+    logic load_en;
 
-      assign load_en = antenna == 0 ? slot == 6'd47 && load0 && work_bank[0] != bank
-                                    : slot == 6'd23 && load1 && work_bank[1] != bank;
-      assign in_work = work_bank[antenna] == bank;
+    assign load_en = antenna == 0 ? slot == 6'd47 && load0 : slot == 6'd23 && load1;
 
-      pimc_lane_bank u_bank (
-        .clk         (clk),
-        .scan_en     (scan_en),
-        .load_en     (load_en),
-        .load_p_mant (load_p_mant),
-        .load_p_exp  (load_p_exp),
-        .load_w      (load_w),
-        .load_w_exp  (load_w_exp),
-        .load_g      (beat_g),
-        .p_we        (in_work ? dp_p_we[antenna] : 16'd0),
-        .p_wdata     (dp_p_wdata),
-        .w_we        (in_work ? dp_w_we[antenna] : 8'd0),
-        .w_wdata     (dp_w_wdata),
-        .exp_we      (in_work && dp_exp_we[antenna]),
-        .exp_wdata   (dp_exp_wdata[antenna]),
-        .p_mant      (bank_p[antenna][bank]),
-        .p_exp       (bank_p_exp[antenna][bank]),
-        .w           (bank_w[antenna][bank]),
-        .w_exp       (bank_w_exp[antenna][bank]),
-        .g           (bank_g[antenna][bank])
-      );
-    end
-
-    assign view_p[antenna] = bank_p[antenna][work_bank[antenna]];
-    assign view_p_exp[antenna] = bank_p_exp[antenna][work_bank[antenna]];
-    assign view_w[antenna] = bank_w[antenna][work_bank[antenna]];
-    assign view_w_exp[antenna] = bank_w_exp[antenna][work_bank[antenna]];
+    pimc_lane_bank u_bank (
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .load_en     (load_en),
+      .load_p_mant (load_p_mant),
+      .load_p_exp  (load_p_exp),
+      .load_w      (load_w),
+      .load_w_exp  (load_w_exp),
+      .load_g      (beat_g),
+      .p_we        (dp_p_we[antenna]),
+      .p_wdata     (dp_p_wdata),
+      .w_we        (dp_w_we[antenna]),
+      .w_wdata     (dp_w_wdata),
+      .exp_we      (dp_exp_we[antenna]),
+      .exp_wdata   (dp_exp_wdata[antenna]),
+      .p_mant      (bank_p[antenna]),
+      .p_exp       (bank_p_exp[antenna]),
+      .w           (bank_w[antenna]),
+      .w_exp       (bank_w_exp[antenna]),
+      .g           (bank_g[antenna])
+    );
   end
 
   pimc_lane_datapath u_datapath (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .slot        (slot),
+    .phase       (phase),
+    .half        (half),
     .beat_cancel (beat_cancel),
     .beat_adapt  ({beat_adapt & adapt_en[1], beat_adapt & adapt_en[0]}),
     .x_re        (x_re),
     .x_im        (x_im),
     .d_re        (d_re),
     .d_im        (d_im),
-    .view_p      (view_p),
-    .view_p_exp  (view_p_exp),
-    .view_w      (view_w),
-    .view_w_exp  (view_w_exp),
+    .view_p      (bank_p),
+    .view_p_exp  (bank_p_exp),
+    .view_w      (bank_w),
+    .view_w_exp  (bank_w_exp),
     .p_we        (dp_p_we),
     .p_wdata     (dp_p_wdata),
     .w_we        (dp_w_we),
@@ -506,7 +509,7 @@ module pimc_lane
 
   // result
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ul_out_valid <= 1'b0;
     end else begin
       ul_out_valid <= slot == OUT_SLOT && beat_valid;

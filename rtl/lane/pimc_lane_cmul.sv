@@ -19,6 +19,14 @@ module pimc_lane_cmul (
   logic               conj_b_q;
   logic               conj_a_p;
   logic               conj_b_p;
+  logic signed [36:0] rr_high;
+  logic signed [36:0] ii_high;
+  logic signed [36:0] ri_high;
+  logic signed [36:0] ir_high;
+  logic signed [36:0] rr_low;
+  logic signed [36:0] ii_low;
+  logic signed [36:0] ri_low;
+  logic signed [36:0] ir_low;
   logic signed [47:0] rr;
   logic signed [47:0] ii;
   logic signed [47:0] ri;
@@ -34,15 +42,25 @@ module pimc_lane_cmul (
     conj_b_q <= conj_b;
   end
 
-  // partial products
+  // Partial products against the upper and lower 12 bits of b, so that each stage holds
+  // half a 24 x 24 multiplication.
   always_ff @(posedge clk) begin
-    rr <= a_re_q * b_re_q;
-    ii <= a_im_q * b_im_q;
-    ri <= a_re_q * b_im_q;
-    ir <= a_im_q * b_re_q;
+    rr_high <= a_re_q * $signed(b_re_q[23:12]);
+    ii_high <= a_im_q * $signed(b_im_q[23:12]);
+    ri_high <= a_re_q * $signed(b_im_q[23:12]);
+    ir_high <= a_im_q * $signed(b_re_q[23:12]);
+    rr_low <= a_re_q * $signed({1'b0, b_re_q[11:0]});
+    ii_low <= a_im_q * $signed({1'b0, b_im_q[11:0]});
+    ri_low <= a_re_q * $signed({1'b0, b_im_q[11:0]});
+    ir_low <= a_im_q * $signed({1'b0, b_re_q[11:0]});
     conj_a_p <= conj_a_q;
     conj_b_p <= conj_b_q;
   end
+
+  assign rr = (48'(rr_high) <<< 12) + 48'(rr_low);
+  assign ii = (48'(ii_high) <<< 12) + 48'(ii_low);
+  assign ri = (48'(ri_high) <<< 12) + 48'(ri_low);
+  assign ir = (48'(ir_high) <<< 12) + 48'(ir_low);
 
   // Conjugation flips the signs of the partial products here, not of the operands,
   // because -(-2^23) does not fit the 24-bit operand.

@@ -7,6 +7,8 @@ module pimc_lane_datapath (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [5:0]              slot,
+  input  logic [4:0]              phase,
+  input  logic                    half,
 
   input  logic                    beat_cancel,
   input  logic [1:0]              beat_adapt,
@@ -18,7 +20,7 @@ module pimc_lane_datapath (
   input  logic [1:0][15:0][21:0]  view_p,
   input  logic [1:0][5:0]         view_p_exp,
   input  logic [1:0][7:0][25:0]   view_w,
-  input  logic [1:0][4:0]         view_w_exp,
+  input  logic [1:0][6:0]         view_w_exp,
 
   output logic [1:0][15:0]        p_we,
   output logic [15:0][21:0]       p_wdata,
@@ -36,7 +38,6 @@ module pimc_lane_datapath (
   localparam logic [2:0] QUAD = 3'd2;
   localparam logic [2:0] YSUM = 3'd3;
   localparam logic [2:0] GAIN = 3'd4;
-  localparam logic [2:0] FACTOR = 3'd5;
   localparam logic [2:0] PUPD = 3'd6;
   localparam logic [2:0] WUPD = 3'd7;
 
@@ -50,15 +51,14 @@ module pimc_lane_datapath (
   } op_t;
 
   typedef struct packed {
-    op_t        op;
     logic       antenna;
     logic       run;
     logic       write;
   } stage_t;
 
   // slot table of multiplier 0: kind, late (local cycle = phase + 24), row, column, first, last
-  function automatic op_t table0(input logic [4:0] phase);
-    case (phase)
+  function automatic op_t table0(input logic [4:0] phase_of);
+    case (phase_of)
       5'd0:  return '{PI, 1'b0, 2'd0, 2'd0, 1'b1, 1'b0};
       5'd1:  return '{PI, 1'b0, 2'd0, 2'd1, 1'b0, 1'b0};
       5'd2:  return '{PI, 1'b0, 2'd0, 2'd2, 1'b0, 1'b0};
@@ -78,7 +78,6 @@ module pimc_lane_datapath (
       5'd16: return '{PUPD, 1'b1, 2'd1, 2'd1, 1'b0, 1'b0};
       5'd17: return '{PUPD, 1'b1, 2'd1, 2'd3, 1'b0, 1'b0};
       5'd18: return '{WUPD, 1'b1, 2'd1, 2'd0, 1'b0, 1'b0};
-      5'd19: return '{WUPD, 1'b1, 2'd3, 2'd0, 1'b0, 1'b0};
       5'd22: return '{GAIN, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0};
       5'd23: return '{GAIN, 1'b0, 2'd1, 2'd0, 1'b0, 1'b0};
       default: return '{NOP, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0};
@@ -86,8 +85,8 @@ module pimc_lane_datapath (
   endfunction
 
   // slot table of multiplier 1
-  function automatic op_t table1(input logic [4:0] phase);
-    case (phase)
+  function automatic op_t table1(input logic [4:0] phase_of);
+    case (phase_of)
       5'd0:  return '{PI, 1'b0, 2'd2, 2'd2, 1'b1, 1'b0};
       5'd1:  return '{PI, 1'b0, 2'd2, 2'd0, 1'b0, 1'b0};
       5'd2:  return '{PI, 1'b0, 2'd2, 2'd1, 1'b0, 1'b0};
@@ -100,15 +99,15 @@ module pimc_lane_datapath (
       5'd9:  return '{YSUM, 1'b0, 2'd1, 2'd0, 1'b0, 1'b0};
       5'd10: return '{YSUM, 1'b0, 2'd2, 2'd0, 1'b0, 1'b0};
       5'd11: return '{YSUM, 1'b0, 2'd3, 2'd0, 1'b0, 1'b1};
-      5'd12: return '{GAIN, 1'b1, 2'd3, 2'd0, 1'b0, 1'b0};
-      5'd13: return '{PUPD, 1'b1, 2'd0, 2'd1, 1'b0, 1'b0};
-      5'd14: return '{PUPD, 1'b1, 2'd1, 2'd2, 1'b0, 1'b0};
-      5'd15: return '{PUPD, 1'b1, 2'd2, 2'd3, 1'b0, 1'b0};
-      5'd16: return '{PUPD, 1'b1, 2'd3, 2'd3, 1'b0, 1'b0};
-      5'd17: return '{WUPD, 1'b1, 2'd0, 2'd0, 1'b0, 1'b0};
-      5'd18: return '{WUPD, 1'b1, 2'd2, 2'd0, 1'b0, 1'b0};
+      5'd12: return '{PUPD, 1'b1, 2'd0, 2'd1, 1'b0, 1'b0};
+      5'd13: return '{PUPD, 1'b1, 2'd1, 2'd2, 1'b0, 1'b0};
+      5'd14: return '{PUPD, 1'b1, 2'd2, 2'd3, 1'b0, 1'b0};
+      5'd15: return '{PUPD, 1'b1, 2'd3, 2'd3, 1'b0, 1'b0};
+      5'd16: return '{WUPD, 1'b1, 2'd0, 2'd0, 1'b0, 1'b0};
+      5'd17: return '{WUPD, 1'b1, 2'd2, 2'd0, 1'b0, 1'b0};
+      5'd18: return '{WUPD, 1'b1, 2'd3, 2'd0, 1'b0, 1'b0};
       5'd22: return '{GAIN, 1'b0, 2'd2, 2'd0, 1'b0, 1'b0};
-      5'd23: return '{FACTOR, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0};
+      5'd23: return '{GAIN, 1'b0, 2'd3, 2'd0, 1'b0, 1'b0};
       default: return '{NOP, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0};
     endcase
   endfunction
@@ -210,15 +209,15 @@ module pimc_lane_datapath (
     return p[off_index(column, row) + 4'd1];
   endfunction
 
-  logic [4:0]                phase;
-  logic                      half;
-  op_t [1:0]                 issue_op;
+  op_t                       issue_op [2];
   logic [1:0]                issue_antenna;
+  logic [4:0]                phase_back [6];
+  op_t                       op_stage [6][2];
 
   logic [1:0]                ctx_run;
   logic [1:0]                ctx_adapt;
   logic [1:0][5:0]           ctx_p_exp;
-  logic [1:0][4:0]           ctx_w_exp;
+  logic [1:0][6:0]           ctx_w_exp;
   logic [1:0][3:0]           ctx_norm;
   logic [1:0][5:0]           ctx_p_amount;
   logic [1:0][5:0]           ctx_w_amount;
@@ -227,8 +226,6 @@ module pimc_lane_datapath (
   logic [1:0][3:0][23:0]     pi_im;
   logic [3:0][23:0]          k_re;
   logic [3:0][23:0]          k_im;
-  logic signed [23:0]        c_re;
-  logic signed [23:0]        c_im;
   logic [16:0]               r_mant;
   logic [4:0]                r_exp;
   logic signed [42:0]        quadratic;
@@ -252,10 +249,23 @@ module pimc_lane_datapath (
   stage_t [1:0]              stage4;
   stage_t [1:0]              stage5;
 
-  assign phase = slot >= 6'd24 ? 5'(slot - 6'd24) : 5'(slot);
-  assign half = slot >= 6'd24;
-  assign issue_op[0] = table0(phase);
-  assign issue_op[1] = table1(phase);
+  // The schedule never stalls, so the op in stage k is the table entry of the phase k
+  // cycles back, and the phase is carried down in registers for short select paths.
+  assign phase_back[0] = phase;
+
+  always_ff @(posedge clk) begin
+    for (int back = 1; back < 6; back++) begin
+      phase_back[back] <= phase_back[back - 1];
+    end
+  end
+
+  for (genvar back = 0; back < 6; back++) begin : g_back
+    assign op_stage[back][0] = table0(phase_back[back]);
+    assign op_stage[back][1] = table1(phase_back[back]);
+  end
+
+  assign issue_op[0] = op_stage[0][0];
+  assign issue_op[1] = op_stage[0][1];
   assign issue_antenna[0] = half ^ issue_op[0].late;
   assign issue_antenna[1] = half ^ issue_op[1].late;
 
@@ -278,12 +288,14 @@ module pimc_lane_datapath (
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_context
     logic signed [21:0] largest;
+    logic signed [21:0] largest_q;
     logic [4:0]         length;
     logic [4:0]         zeros;
     logic [3:0]         norm;
     logic signed [7:0]  p_amount;
     logic signed [7:0]  w_amount;
 
+    // largest diagonal entry at the start, its leading zeros one cycle later
     always_comb begin
       largest = $signed(view_p[antenna][0]);
       for (int index = 1; index < 4; index++) begin
@@ -293,25 +305,28 @@ module pimc_lane_datapath (
       end
       length = '0;
       for (int bit_index = 0; bit_index < 21; bit_index++) begin
-        if (largest[bit_index]) begin
+        if (largest_q[bit_index]) begin
           length = 5'(bit_index + 1);
         end
       end
-      zeros = largest > 22'sd0 ? 5'd21 - length : 5'd0;
+      zeros = largest_q > 22'sd0 ? 5'd21 - length : 5'd0;
       norm = zeros > 5'd8 ? 4'd8 : 4'(zeros);
-      if (6'(norm) > view_p_exp[antenna]) begin
-        norm = 4'(view_p_exp[antenna]);
+      if (6'(norm) > ctx_p_exp[antenna]) begin
+        norm = 4'(ctx_p_exp[antenna]);
       end
     end
 
     assign p_amount = 8'sd66 + $signed({3'b000, r_exp}) - $signed({2'b00, ctx_p_exp[antenna]});
-    assign w_amount = 8'sd51 + $signed({3'b000, r_exp}) + $signed({3'b000, ctx_w_exp[antenna]})
+    assign w_amount = 8'sd44 + $signed({3'b000, r_exp}) + 8'($signed(ctx_w_exp[antenna]))
                       - $signed({2'b00, ctx_p_exp[antenna]});
 
     always_ff @(posedge clk) begin
       if (slot == 6'(24 * antenna)) begin
         ctx_p_exp[antenna] <= view_p_exp[antenna];
         ctx_w_exp[antenna] <= view_w_exp[antenna];
+        largest_q <= largest;
+      end
+      if (slot == 6'(24 * antenna + 1)) begin
         ctx_norm[antenna] <= norm;
       end
       if (slot == 6'(24 * antenna + 22)) begin
@@ -327,114 +342,65 @@ module pimc_lane_datapath (
     end
   end
 
-  // operands of multiplier 0
-  always_comb begin
-    logic antenna;
-    op_t op;
-    op = issue_op[0];
-    antenna = issue_antenna[0];
-    a_re[0] = '0;
-    a_im[0] = '0;
-    b_re[0] = '0;
-    b_im[0] = '0;
-    conj_a[0] = 1'b0;
-    conj_b[0] = 1'b0;
-    case (op.kind)
-      PI: begin
-        a_re[0] = 24'(entry_re(view_p[antenna], op.row, op.column));
-        a_im[0] = 24'(entry_im(view_p[antenna], op.row, op.column));
-        conj_a[0] = op.row > op.column;
-        b_re[0] = 24'($signed(x_re[op.column]));
-        b_im[0] = 24'($signed(x_im[op.column]));
-      end
-      QUAD: begin
-        a_re[0] = pi_re[antenna][op.row];
-        a_im[0] = pi_im[antenna][op.row];
-        b_re[0] = 24'($signed(x_re[op.row]));
-        b_im[0] = 24'($signed(x_im[op.row]));
-        conj_b[0] = 1'b1;
-      end
-      PUPD: begin
-        a_re[0] = k_re[op.row];
-        a_im[0] = k_im[op.row];
-        b_re[0] = pi_re[antenna][op.column];
-        b_im[0] = pi_im[antenna][op.column];
-        conj_b[0] = 1'b1;
-      end
-      WUPD: begin
-        a_re[0] = pi_re[antenna][op.row];
-        a_im[0] = pi_im[antenna][op.row];
-        b_re[0] = c_re;
-        b_im[0] = c_im;
-      end
-      GAIN: begin
-        a_re[0] = pi_re[antenna][op.row];
-        a_im[0] = pi_im[antenna][op.row];
-        b_re[0] = 24'(r_mant);
-      end
-      default: begin
-      end
-    endcase
-  end
+  // operands
+  for (genvar unit = 0; unit < 2; unit++) begin : g_operands
+    always_comb begin
+      logic antenna;
+      op_t op;
+      op = issue_op[unit];
+      antenna = issue_antenna[unit];
+      a_re[unit] = '0;
+      a_im[unit] = '0;
+      b_re[unit] = '0;
+      b_im[unit] = '0;
+      conj_a[unit] = 1'b0;
+      conj_b[unit] = 1'b0;
+      case (op.kind)
+        PI: begin
+          a_re[unit] = 24'(entry_re(view_p[antenna], op.row, op.column));
+          a_im[unit] = 24'(entry_im(view_p[antenna], op.row, op.column));
+          conj_a[unit] = op.row > op.column;
+          b_re[unit] = 24'($signed(x_re[op.column]));
+          b_im[unit] = 24'($signed(x_im[op.column]));
+        end
+        QUAD: begin
+          a_re[unit] = pi_re[antenna][op.row];
+          a_im[unit] = pi_im[antenna][op.row];
+          b_re[unit] = 24'($signed(x_re[op.row]));
+          b_im[unit] = 24'($signed(x_im[op.row]));
+          conj_b[unit] = 1'b1;
+        end
+        YSUM: begin
+          a_re[unit] = 24'($signed(view_w[antenna][2 * op.row]) >>> 2);
+          a_im[unit] = 24'($signed(view_w[antenna][2 * op.row + 1]) >>> 2);
+          conj_a[unit] = 1'b1;
+          b_re[unit] = 24'($signed(x_re[op.row]));
+          b_im[unit] = 24'($signed(x_im[op.row]));
+        end
+        GAIN: begin
+          a_re[unit] = pi_re[antenna][op.row];
+          a_im[unit] = pi_im[antenna][op.row];
+          b_re[unit] = 24'(r_mant);
+        end
+        PUPD: begin
+          a_re[unit] = k_re[op.row];
+          a_im[unit] = k_im[op.row];
+          b_re[unit] = pi_re[antenna][op.column];
+          b_im[unit] = pi_im[antenna][op.column];
+          conj_b[unit] = 1'b1;
+        end
+        WUPD: begin
+          a_re[unit] = k_re[op.row];
+          a_im[unit] = k_im[op.row];
+          b_re[unit] = 24'($signed(e_re[antenna]));
+          b_im[unit] = 24'($signed(e_im[antenna]));
+          conj_b[unit] = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
 
-  // operands of multiplier 1
-  always_comb begin
-    logic antenna;
-    op_t op;
-    op = issue_op[1];
-    antenna = issue_antenna[1];
-    a_re[1] = '0;
-    a_im[1] = '0;
-    b_re[1] = '0;
-    b_im[1] = '0;
-    conj_a[1] = 1'b0;
-    conj_b[1] = 1'b0;
-    case (op.kind)
-      PI: begin
-        a_re[1] = 24'(entry_re(view_p[antenna], op.row, op.column));
-        a_im[1] = 24'(entry_im(view_p[antenna], op.row, op.column));
-        conj_a[1] = op.row > op.column;
-        b_re[1] = 24'($signed(x_re[op.column]));
-        b_im[1] = 24'($signed(x_im[op.column]));
-      end
-      YSUM: begin
-        a_re[1] = 24'($signed(view_w[antenna][2 * op.row]) >>> 2);
-        a_im[1] = 24'($signed(view_w[antenna][2 * op.row + 1]) >>> 2);
-        conj_a[1] = 1'b1;
-        b_re[1] = 24'($signed(x_re[op.row]));
-        b_im[1] = 24'($signed(x_im[op.row]));
-      end
-      PUPD: begin
-        a_re[1] = k_re[op.row];
-        a_im[1] = k_im[op.row];
-        b_re[1] = pi_re[antenna][op.column];
-        b_im[1] = pi_im[antenna][op.column];
-        conj_b[1] = 1'b1;
-      end
-      WUPD: begin
-        a_re[1] = pi_re[antenna][op.row];
-        a_im[1] = pi_im[antenna][op.row];
-        b_re[1] = c_re;
-        b_im[1] = c_im;
-      end
-      GAIN: begin
-        a_re[1] = pi_re[antenna][op.row];
-        a_im[1] = pi_im[antenna][op.row];
-        b_re[1] = 24'(r_mant);
-      end
-      FACTOR: begin
-        a_re[1] = 24'($signed(e_re[antenna]));
-        a_im[1] = 24'($signed(e_im[antenna]));
-        conj_a[1] = 1'b1;
-        b_re[1] = 24'(r_mant);
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  // multipliers and the stages beside them
-  for (genvar unit = 0; unit < 2; unit++) begin : g_cmul
     pimc_lane_cmul u_cmul (
       .clk    (clk),
       .a_re   (a_re[unit]),
@@ -446,7 +412,6 @@ module pimc_lane_datapath (
       .p_re   (prod_re[unit]),
       .p_im   (prod_im[unit])
     );
-
   end
 
   always_ff @(posedge clk) begin
@@ -458,7 +423,6 @@ module pimc_lane_datapath (
       stage5 <= '0;
     end else begin
       for (int unit = 0; unit < 2; unit++) begin
-        stage1[unit].op <= issue_op[unit];
         stage1[unit].antenna <= issue_antenna[unit];
         stage1[unit].run <= ctx_run[issue_antenna[unit]] && issue_op[unit].kind != NOP;
         stage1[unit].write <= ctx_adapt[issue_antenna[unit]];
@@ -477,48 +441,41 @@ module pimc_lane_datapath (
   logic signed [49:0] pi_sum_im [2];
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_pi
-    assign pi_sum_re[unit] = (stage3[unit].op.first ? 50'sd32768 : pi_acc_re[unit]) + 50'(prod_re[unit]);
-    assign pi_sum_im[unit] = (stage3[unit].op.first ? 50'sd32768 : pi_acc_im[unit]) + 50'(prod_im[unit]);
+    assign pi_sum_re[unit] = (op_stage[3][unit].first ? 50'sd32768 : pi_acc_re[unit]) + 50'(prod_re[unit]);
+    assign pi_sum_im[unit] = (op_stage[3][unit].first ? 50'sd32768 : pi_acc_im[unit]) + 50'(prod_im[unit]);
   end
 
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 2; unit++) begin
-      if (stage3[unit].op.kind == PI) begin
+      if (op_stage[3][unit].kind == PI) begin
         pi_acc_re[unit] <= pi_sum_re[unit];
         pi_acc_im[unit] <= pi_sum_im[unit];
       end
-      if (stage3[unit].op.kind == PI && stage3[unit].op.last) begin
-        pi_re[stage3[unit].antenna][stage3[unit].op.row] <= sat24(pi_sum_re[unit] >>> 16);
-        pi_im[stage3[unit].antenna][stage3[unit].op.row] <= sat24(pi_sum_im[unit] >>> 16);
+      if (op_stage[3][unit].kind == PI && op_stage[3][unit].last) begin
+        pi_re[stage3[unit].antenna][op_stage[3][unit].row] <= sat24(pi_sum_re[unit] >>> 16);
+        pi_im[stage3[unit].antenna][op_stage[3][unit].row] <= sat24(pi_sum_im[unit] >>> 16);
       end
     end
   end
 
   // x^H pi on multiplier 0, y = w^H x on multiplier 1
   always_ff @(posedge clk) begin
-    if (stage3[0].op.kind == QUAD) begin
-      quadratic <= (stage3[0].op.first ? 43'sd0 : quadratic) + 43'(prod_re[0]);
+    if (op_stage[3][0].kind == QUAD) begin
+      quadratic <= (op_stage[3][0].first ? 43'sd0 : quadratic) + 43'(prod_re[0]);
     end
-    if (stage3[1].op.kind == YSUM) begin
-      y_re <= (stage3[1].op.first ? 43'sd0 : y_re) + 43'(prod_re[1]);
-      y_im <= (stage3[1].op.first ? 43'sd0 : y_im) + 43'(prod_im[1]);
+    if (op_stage[3][1].kind == YSUM) begin
+      y_re <= (op_stage[3][1].first ? 43'sd0 : y_re) + 43'(prod_re[1]);
+      y_im <= (op_stage[3][1].first ? 43'sd0 : y_im) + 43'(prod_im[1]);
     end
   end
 
-  // gain k = r pi and error factor c = r conj(e)
+  // gain k = r pi
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 2; unit++) begin
-      if (stage3[unit].op.kind == GAIN) begin
-        k_re[stage3[unit].op.row] <= 24'((prod_re[unit] + 49'sd65536) >>> 17);
-        k_im[stage3[unit].op.row] <= 24'((prod_im[unit] + 49'sd65536) >>> 17);
+      if (op_stage[3][unit].kind == GAIN) begin
+        k_re[op_stage[3][unit].row] <= 24'((prod_re[unit] + 49'sd65536) >>> 17);
+        k_im[op_stage[3][unit].row] <= 24'((prod_im[unit] + 49'sd65536) >>> 17);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage3[1].op.kind == FACTOR) begin
-      c_re <= 24'((prod_re[1] + 49'sd512) >>> 10);
-      c_im <= 24'((prod_im[1] + 49'sd512) >>> 10);
     end
   end
 
@@ -526,75 +483,87 @@ module pimc_lane_datapath (
   pimc_lane_recip u_recip (
     .clk       (clk),
     .quadratic (quadratic),
-    .p_exp     (ctx_p_exp[slot >= 6'd24]),
+    .p_exp     (ctx_p_exp[half]),
     .hold      (slot != 6'd21 && slot != 6'd45),
     .r_mant    (r_mant),
     .r_exp     (r_exp)
   );
 
-  // a priori error, shift at local cycle 15 and subtraction at 16
+  // a priori error: y shifted to one bit below the sample's LSB at local cycle 15, then
+  // rounded and subtracted from d at cycle 16
+  logic signed [48:0] y_half_re;
+  logic signed [48:0] y_half_im;
+  logic signed [48:0] y_round_re;
+  logic signed [48:0] y_round_im;
+
   always_ff @(posedge clk) begin
-    logic antenna;
     logic [5:0] amount;
-    logic signed [45:0] round_re;
-    logic signed [45:0] round_im;
-    antenna = slot >= 6'd24;
-    amount = 6'd44 - 6'(ctx_w_exp[antenna]);
-    round_re = (46'(y_re) + (46'sd1 <<< (amount - 6'd1))) >>> amount;
-    round_im = (46'(y_im) + (46'sd1 <<< (amount - 6'd1))) >>> amount;
-    if (slot == 6'd15 || slot == 6'd39) begin
-      y_int_re <= round_re > 46'sd131071 ? 18'sh1FFFF : round_re < -46'sd131072 ? -18'sh20000 : 18'(round_re);
-      y_int_im <= round_im > 46'sd131071 ? 18'sh1FFFF : round_im < -46'sd131072 ? -18'sh20000 : 18'(round_im);
+    if ($signed(ctx_w_exp[half]) < 7'sd0) begin
+      amount = 6'd46;
+    end else begin
+      amount = 6'd46 - 6'(ctx_w_exp[half]);
     end
-    if (slot == 6'd16 || slot == 6'd40) begin
-      e_re[antenna] <= sat16(19'($signed(d_re[antenna])) - 19'(y_int_re));
-      e_im[antenna] <= sat16(19'($signed(d_im[antenna])) - 19'(y_int_im));
+    if (slot == 6'd15 || slot == 6'd39) begin
+      y_half_re <= (49'(y_re) <<< 3) >>> amount;
+      y_half_im <= (49'(y_im) <<< 3) >>> amount;
     end
   end
 
-  // P update: align the correction, subtract and normalize, round and saturate
+  assign y_round_re = (y_half_re + 49'sd1) >>> 1;
+  assign y_round_im = (y_half_im + 49'sd1) >>> 1;
+  assign y_int_re = y_round_re > 49'sd131071 ? 18'sh1FFFF : y_round_re < -49'sd131072 ? -18'sh20000 : 18'(y_round_re);
+  assign y_int_im = y_round_im > 49'sd131071 ? 18'sh1FFFF : y_round_im < -49'sd131072 ? -18'sh20000 : 18'(y_round_im);
+
+  always_ff @(posedge clk) begin
+    if (slot == 6'd16 || slot == 6'd40) begin
+      e_re[half] <= sat16(19'($signed(d_re[half])) - 19'(y_int_re));
+      e_im[half] <= sat16(19'($signed(d_im[half])) - 19'(y_int_im));
+    end
+  end
+
+  // P update: align the correction and take the old entry, subtract and normalize, then
+  // round and saturate; weight update: align the step, then add
   logic signed [42:0] scaled_re [2];
   logic signed [42:0] scaled_im [2];
   logic signed [26:0] step_re [2];
   logic signed [26:0] step_im [2];
 
-  for (genvar unit = 0; unit < 2; unit++) begin : g_pupd
+  for (genvar unit = 0; unit < 2; unit++) begin : g_update
+    logic [5:0]         p_amount;
+    logic [5:0]         w_amount;
     logic signed [33:0] aligned_re;
     logic signed [33:0] aligned_im;
     logic signed [21:0] old_re;
     logic signed [21:0] old_im;
     logic signed [34:0] diff_re;
     logic signed [34:0] diff_im;
-    logic [3:0]         norm;
-
-    always_ff @(posedge clk) begin
-      aligned_re <= sat34((57'(prod_re[unit]) <<< 8) >>> ctx_p_amount[stage3[unit].antenna]);
-      aligned_im <= sat34((57'(prod_im[unit]) <<< 8) >>> ctx_p_amount[stage3[unit].antenna]);
-    end
-
-    assign old_re = entry_re(view_p[stage4[unit].antenna], stage4[unit].op.row, stage4[unit].op.column);
-    assign old_im = entry_im(view_p[stage4[unit].antenna], stage4[unit].op.row, stage4[unit].op.column);
-    assign diff_re = (35'(old_re) <<< 8) - 35'(aligned_re);
-    assign diff_im = (35'(old_im) <<< 8) - 35'(aligned_im);
-    assign norm = ctx_norm[stage4[unit].antenna];
-
-    always_ff @(posedge clk) begin
-      scaled_re[unit] <= 43'(diff_re) <<< norm;
-      scaled_im[unit] <= 43'(diff_im) <<< norm;
-    end
-  end
-
-  // weight update: align the step to the working exponent and add
-  for (genvar unit = 0; unit < 2; unit++) begin : g_wupd
     logic signed [57:0] doubled_re;
     logic signed [57:0] doubled_im;
 
-    assign doubled_re = (58'(prod_re[unit]) <<< 9) >>> ctx_w_amount[stage3[unit].antenna];
-    assign doubled_im = (58'(prod_im[unit]) <<< 9) >>> ctx_w_amount[stage3[unit].antenna];
+    // shift counts of the antenna, taken a stage ahead
+    always_ff @(posedge clk) begin
+      p_amount <= ctx_p_amount[stage2[unit].antenna];
+      w_amount <= ctx_w_amount[stage2[unit].antenna];
+    end
+
+    assign doubled_re = (58'(prod_re[unit]) <<< 9) >>> w_amount;
+    assign doubled_im = (58'(prod_im[unit]) <<< 9) >>> w_amount;
 
     always_ff @(posedge clk) begin
+      aligned_re <= sat34((57'(prod_re[unit]) <<< 8) >>> p_amount);
+      aligned_im <= sat34((57'(prod_im[unit]) <<< 8) >>> p_amount);
+      old_re <= entry_re(view_p[stage3[unit].antenna], op_stage[3][unit].row, op_stage[3][unit].column);
+      old_im <= entry_im(view_p[stage3[unit].antenna], op_stage[3][unit].row, op_stage[3][unit].column);
       step_re[unit] <= sat27((doubled_re + 58'sd1) >>> 1);
       step_im[unit] <= sat27((doubled_im + 58'sd1) >>> 1);
+    end
+
+    assign diff_re = (35'(old_re) <<< 8) - 35'(aligned_re);
+    assign diff_im = (35'(old_im) <<< 8) - 35'(aligned_im);
+
+    always_ff @(posedge clk) begin
+      scaled_re[unit] <= 43'(diff_re) <<< ctx_norm[stage4[unit].antenna];
+      scaled_im[unit] <= 43'(diff_im) <<< ctx_norm[stage4[unit].antenna];
     end
   end
 
@@ -605,20 +574,23 @@ module pimc_lane_datapath (
     exp_we = '0;
     p_wdata = '0;
     w_wdata = '0;
+    exp_wdata = '0;
     for (int unit = 0; unit < 2; unit++) begin
       logic signed [21:0] new_re;
       logic signed [21:0] new_im;
       logic [3:0] index;
       logic [2:0] weight;
+      index = '0;
+      weight = '0;
       new_re = sat22(45'(scaled_re[unit] + 43'sd128) >>> 8);
       new_im = sat22(45'(scaled_im[unit] + 43'sd128) >>> 8);
-      if (stage5[unit].op.kind == PUPD) begin
-        if (stage5[unit].op.row == stage5[unit].op.column) begin
-          index = 4'(stage5[unit].op.row);
+      if (op_stage[5][unit].kind == PUPD) begin
+        if (op_stage[5][unit].row == op_stage[5][unit].column) begin
+          index = 4'(op_stage[5][unit].row);
           p_wdata[index] = new_re;
           p_we[stage5[unit].antenna][index] = stage5[unit].run && stage5[unit].write;
         end else begin
-          index = off_index(stage5[unit].op.row, stage5[unit].op.column);
+          index = off_index(op_stage[5][unit].row, op_stage[5][unit].column);
           p_wdata[index] = new_re;
           p_wdata[index + 4'd1] = new_im;
           p_we[stage5[unit].antenna][index] = stage5[unit].run && stage5[unit].write;
@@ -626,8 +598,8 @@ module pimc_lane_datapath (
         end
       end
 
-      if (stage4[unit].op.kind == WUPD) begin
-        weight = {stage4[unit].op.row, 1'b0};
+      if (op_stage[4][unit].kind == WUPD) begin
+        weight = {op_stage[4][unit].row, 1'b0};
         w_wdata[weight] = sat26(28'($signed(view_w[stage4[unit].antenna][weight])) + 28'(step_re[unit]));
         w_wdata[weight + 3'd1] = sat26(28'($signed(view_w[stage4[unit].antenna][weight + 3'd1]))
                                        + 28'(step_im[unit]));
@@ -642,5 +614,80 @@ module pimc_lane_datapath (
     exp_we[0] = slot == 6'd46 && ctx_run[0] && ctx_adapt[0];
     exp_we[1] = slot == 6'd22 && ctx_run[1] && ctx_adapt[1];
   end
+
+  // Schedule checks: every update starts on slot 0 or 24, and each P and w entry read by an
+  // update was written at least the loop margin earlier (5 cycles for P, 8 for w).
+  localparam int P_LOOP_MARGIN = 5;
+  localparam int W_LOOP_MARGIN = 8;
+
+  logic [1:0][15:0][3:0] p_age;
+  logic [1:0][7:0][3:0]  w_age;
+  logic [1:0][15:0]      p_read;
+  logic [1:0][7:0]       w_read;
+
+  always_comb begin
+    p_read = '0;
+    w_read = '0;
+    for (int unit = 0; unit < 2; unit++) begin
+      logic [3:0] index;
+      index = '0;
+      if (issue_op[unit].kind == PI && ctx_run[issue_antenna[unit]]) begin
+        if (issue_op[unit].row == issue_op[unit].column) begin
+          p_read[issue_antenna[unit]][4'(issue_op[unit].row)] = 1'b1;
+        end else if (issue_op[unit].row < issue_op[unit].column) begin
+          index = off_index(issue_op[unit].row, issue_op[unit].column);
+          p_read[issue_antenna[unit]][index] = 1'b1;
+          p_read[issue_antenna[unit]][index + 4'd1] = 1'b1;
+        end else begin
+          index = off_index(issue_op[unit].column, issue_op[unit].row);
+          p_read[issue_antenna[unit]][index] = 1'b1;
+          p_read[issue_antenna[unit]][index + 4'd1] = 1'b1;
+        end
+      end
+      if (issue_op[unit].kind == YSUM && ctx_run[issue_antenna[unit]]) begin
+        w_read[issue_antenna[unit]][{issue_op[unit].row, 1'b0}] = 1'b1;
+        w_read[issue_antenna[unit]][{issue_op[unit].row, 1'b1}] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_age <= '1;
+      w_age <= '1;
+    end else begin
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        for (int index = 0; index < 16; index++) begin
+          if (p_we[antenna][index]) begin
+            p_age[antenna][index] <= '0;
+          end else if (p_age[antenna][index] != 4'hF) begin
+            p_age[antenna][index] <= p_age[antenna][index] + 4'd1;
+          end
+        end
+        for (int index = 0; index < 8; index++) begin
+          if (w_we[antenna][index]) begin
+            w_age[antenna][index] <= '0;
+          end else if (w_age[antenna][index] != 4'hF) begin
+            w_age[antenna][index] <= w_age[antenna][index] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_check
+    for (genvar index = 0; index < 16; index++) begin : g_p
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       p_read[antenna][index] |-> p_age[antenna][index] >= 4'(P_LOOP_MARGIN));
+    end
+    for (genvar index = 0; index < 8; index++) begin : g_w
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       w_read[antenna][index] |-> w_age[antenna][index] >= 4'(W_LOOP_MARGIN));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   issue_op[0].kind == PI && issue_op[0].first && issue_op[0].row == 2'd0
+                   && ctx_run[issue_antenna[0]] |-> slot == 6'd0 || slot == 6'd24);
 
 endmodule

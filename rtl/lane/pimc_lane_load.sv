@@ -9,7 +9,7 @@ module pimc_lane_load (
   output logic [15:0][21:0]   p_mant,
   output logic [5:0]          p_exp,
   output logic [7:0][25:0]    w,
-  output logic [4:0]          w_exp
+  output logic [6:0]          w_exp
 );
 
   logic               gclk;
@@ -21,9 +21,6 @@ module pimc_lane_load (
   logic [4:0]         stored_w_exp;
   logic signed [4:0]  shift;
   logic signed [7:0]  p_exp_wide;
-  logic signed [6:0]  w_exp_wide;
-  logic [4:0]         w_shift;
-  logic [4:0]         w_shift_q;
 
   // SRAM read data
   pimc_clock_gate u_gate (
@@ -47,22 +44,15 @@ module pimc_lane_load (
     assign p_mant[index] = matrix[22 * index +: 22];
   end
 
+  // Weights keep their mantissas and take the exponent change alone, so the working
+  // exponent can leave the stored range 0..31 (it spans -15..46).
+  for (genvar index = 0; index < 8; index++) begin : g_w
+    assign w[index] = {{4{matrix[369 + 2 * index]}}, matrix[368 + 2 * index +: 2], words[3][16 * index +: 16], 4'b0000};
+  end
+
   // exponent change s = g - g_state, none for a fresh state
   assign shift = stored_fresh ? 5'sd0 : $signed({1'b0, g}) - $signed({1'b0, stored_g});
   assign p_exp_wide = $signed({2'b00, stored_p_exp}) - 8'(shift) * 8'sd2;
-  assign w_exp_wide = $signed({2'b00, stored_w_exp}) - 7'(shift);
-
-  // Weights whose exponent leaves 0..31 are shifted by the excess instead, so the value
-  // is M * 2^(19 - w_shift) with w_shift = 15 for an exponent in range.
-  always_comb begin
-    if (w_exp_wide > 7'sd31) begin
-      w_shift = 5'(7'sd46 - w_exp_wide);
-    end else if (w_exp_wide < 7'sd0) begin
-      w_shift = 5'(7'sd15 - w_exp_wide);
-    end else begin
-      w_shift = 5'd15;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (p_exp_wide > 8'sd63) begin
@@ -72,37 +62,7 @@ module pimc_lane_load (
     end else begin
       p_exp <= 6'(p_exp_wide);
     end
-
-    if (w_exp_wide > 7'sd31) begin
-      w_exp <= 5'd31;
-    end else if (w_exp_wide < 7'sd0) begin
-      w_exp <= 5'd0;
-    end else begin
-      w_exp <= 5'(w_exp_wide);
-    end
-
-    w_shift_q <= w_shift;
-  end
-
-  // working weights, M * 2^(19 - shift) rounded half up and saturated to 26 bits
-  for (genvar index = 0; index < 8; index++) begin : g_w
-    logic signed [17:0] mantissa;
-    logic signed [38:0] wide;
-    logic signed [38:0] scaled;
-
-    assign mantissa = $signed({matrix[368 + 2 * index +: 2], words[3][16 * index +: 16]});
-    assign wide = (39'(mantissa) <<< 20) + (39'sd1 <<< w_shift_q);
-    assign scaled = wide >>> (w_shift_q + 5'd1);
-
-    always_comb begin
-      if (scaled > 39'sd33554431) begin
-        w[index] = 26'h1FFFFFF;
-      end else if (scaled < -39'sd33554432) begin
-        w[index] = 26'h2000000;
-      end else begin
-        w[index] = 26'(scaled);
-      end
-    end
+    w_exp <= 7'($signed({2'b00, stored_w_exp})) - 7'(shift);
   end
 
 endmodule

@@ -16,7 +16,7 @@ module pimc_lane_recip (
   logic [5:0]  top_n;
   logic [23:0] normalized;
   logic [23:0] normalized_q;
-  logic [9:0]  estimate;
+  logic [23:0] normalized_p;
   logic [9:0]  estimate_q;
   logic [9:0]  estimate_p;
   logic [4:0]  exponent_q;
@@ -58,32 +58,32 @@ module pimc_lane_recip (
     top_n <= top;
   end
 
-  // normalize to [1, 2) and look up the first estimate
+  // normalize to [1, 2), then look up the first estimate
   assign normalized = 24'(delta_n >> (top_n - 6'd23));
 
   always_ff @(posedge clk) begin
     normalized_q <= normalized;
-    estimate_q <= table_entry[normalized[22:16]];
     exponent_q <= 5'(top_n - 6'd24);
   end
 
-  // Newton step y1 = y0 (2 - D y0)
   always_ff @(posedge clk) begin
-    product <= normalized_q * estimate_q;
-    estimate_p <= estimate_q;
+    normalized_p <= normalized_q;
+    estimate_q <= table_entry[normalized_q[22:16]];
     exponent_p <= exponent_q;
   end
 
-  assign correction = ~product[33:15];
-
+  // Newton step y1 = y0 (2 - D y0), with 2 - D y0 taken as the complement of D y0
   always_ff @(posedge clk) begin
-    refined <= estimate_p * correction;
+    product <= normalized_p * estimate_q;
+    estimate_p <= estimate_q;
     exponent_r <= exponent_p;
   end
 
-  // keep r_m in [2^16, 2^17)
+  assign correction = ~product[33:15];
+  assign refined = estimate_p * correction;
   assign refined_top = refined[28:11];
 
+  // keep r_m in [2^16, 2^17) and hold it between the antennas' cycles 21
   always_ff @(posedge clk) begin
     if (!hold) begin
       if (refined_top >= 18'h1FFFF) begin

@@ -1,18 +1,21 @@
-// Write-back of one state: P scaled by 1/lambda in a serial scaler, w normalized, both packed
-// into the four SRAM words. The sequence takes 20 cycles from start, and the words stay valid
-// until the next start. The matrix is shifted right by one more bit when the largest diagonal
-// entry would overflow, and at the highest exponent the forgetting step is skipped instead.
+// Write-back of one state. The working bank is copied when its update ends, and the copy
+// is processed in place: P is scaled by 1/lambda in a serial scaler as its 16 mantissas,
+// led by the largest diagonal entry, rotate once through the multiplier, and w is
+// normalized as its 8 mantissas rotate once. The matrix is shifted right by one more bit
+// when the largest diagonal entry would overflow, and at the highest exponent the
+// forgetting step is skipped instead. The four SRAM words are valid 18 cycles after the
+// copy and stay so until the next copy.
 module pimc_lane_writeback (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic                start,
+  input  logic                capture,
   input  logic [17:0]         lambda_inv,
 
   input  logic [15:0][21:0]   p_mant,
   input  logic [5:0]          p_exp,
   input  logic [7:0][25:0]    w,
-  input  logic [4:0]          w_exp,
+  input  logic [6:0]          w_exp,
   input  logic [3:0]          g,
 
   output logic [3:0][127:0]   wdata
@@ -21,53 +24,53 @@ module pimc_lane_writeback (
   logic                      active;
   logic [4:0]                step;
   logic                      gclk;
+  logic [16:0][21:0]         p_ring;
+  logic [7:0][25:0]          w_ring;
+  logic [5:0]                p_exp_q;
+  logic signed [6:0]         w_exp_q;
+  logic [3:0]                g_q;
   logic signed [21:0]        largest;
-  logic signed [21:0]        operand;
-  logic signed [21:0]        operand_d;
   logic signed [40:0]        product;
+  logic signed [21:0]        operand_d;
   logic signed [40:0]        rounded;
   logic                      over;
   logic                      cap;
-  logic [15:0][21:0]         p_buffer;
-  logic [7:0][17:0]          w_buffer;
+  logic signed [21:0]        p_new;
   logic [5:0]                p_exp_new;
-  logic [4:0]                w_exp_new;
-  logic [3:0]                g_q;
   logic [25:0]               magnitude;
   logic [4:0]                length;
-  logic signed [6:0]         norm;
-  logic [4:0]                w_round;
-  logic [4:0]                w_round_q;
-  logic signed [25:0]        w_entry;
+  logic signed [7:0]         norm;
+  logic [5:0]                w_round;
+  logic [5:0]                w_round_q;
+  logic [4:0]                w_exp_new;
   logic signed [44:0]        w_wide;
   logic signed [44:0]        w_scaled;
   logic signed [17:0]        w_mant;
-  logic signed [21:0]        p_new;
   logic [383:0]              matrix;
   logic [127:0]              weights;
 
-  // sequence
+  // sequence: steps 1 to 18 rotate P, step 1 multiplies the largest diagonal entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       step <= '0;
-    end else if (start) begin
+    end else if (capture) begin
       active <= 1'b1;
       step <= 5'd1;
     end else if (active) begin
-      active <= step != 5'd19;
+      active <= step != 5'd18;
       step <= step + 5'd1;
     end
   end
 
   pimc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (start | active),
+    .enable  (capture | active),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
 
-  // largest diagonal entry
+  // largest diagonal entry of the bank being copied
   always_comb begin
     largest = $signed(p_mant[0]);
     for (int index = 1; index < 4; index++) begin
@@ -77,24 +80,16 @@ module pimc_lane_writeback (
     end
   end
 
-  // serial scaler: the largest diagonal entry first, then the 16 mantissas
+  // serial scaler
   always_ff @(posedge gclk) begin
-    if (start) begin
-      operand <= largest;
-    end else begin
-      operand <= $signed(p_mant[4'(step - 5'd1)]);
-    end
-    operand_d <= operand;
-    product <= operand * $signed({1'b0, lambda_inv});
-  end
-
-  always_ff @(posedge gclk) begin
-    if (step == 5'd2) begin
+    product <= $signed(p_ring[0]) * $signed({1'b0, lambda_inv});
+    operand_d <= $signed(p_ring[0]);
+    if (active && step == 5'd2) begin
       over <= ((product + 41'sd32768) >>> 16) >= 41'sd2097152;
     end
   end
 
-  assign cap = over && p_exp == 6'd63;
+  assign cap = over && p_exp_q == 6'd63;
   assign rounded = over ? (product + 41'sd65536) >>> 17 : (product + 41'sd32768) >>> 16;
 
   always_comb begin
@@ -109,12 +104,19 @@ module pimc_lane_writeback (
     end
   end
 
+  // The ring takes the rounded product of the entry that left it two steps before, so
+  // after 18 steps every mantissa is back in its own place (1 to 16), scaled once.
   always_ff @(posedge gclk) begin
-    if (step >= 5'd3 && step <= 5'd18) begin
-      p_buffer <= {p_new, p_buffer[15:1]};
+    if (capture) begin
+      p_ring <= {p_mant, largest};
+      p_exp_q <= p_exp;
+      w_exp_q <= w_exp;
+      g_q <= g;
+    end else if (active) begin
+      p_ring <= {p_new, p_ring[16:1]};
     end
-    if (step == 5'd3) begin
-      p_exp_new <= (over && !cap) ? p_exp + 6'd1 : p_exp;
+    if (active && step == 5'd3) begin
+      p_exp_new <= (over && !cap) ? p_exp_q + 6'd1 : p_exp_q;
     end
   end
 
@@ -122,7 +124,7 @@ module pimc_lane_writeback (
   always_comb begin
     magnitude = '0;
     for (int index = 0; index < 8; index++) begin
-      magnitude = magnitude | (w[index] ^ {26{w[index][25]}});
+      magnitude = magnitude | (w_ring[index] ^ {26{w_ring[index][25]}});
     end
     length = '0;
     for (int bit_index = 0; bit_index < 26; bit_index++) begin
@@ -130,28 +132,26 @@ module pimc_lane_writeback (
         length = 5'(bit_index + 1);
       end
     end
-    norm = 7'sd21 - $signed({2'b00, length});
-    if (norm > $signed({2'b00, w_exp})) begin
-      norm = $signed({2'b00, w_exp});
+    norm = 8'sd21 - $signed({3'b000, length});
+    if (norm > 8'(w_exp_q)) begin
+      norm = 8'(w_exp_q);
     end
-    if (norm < $signed({2'b00, w_exp}) - 7'sd31) begin
-      norm = $signed({2'b00, w_exp}) - 7'sd31;
+    if (norm < 8'(w_exp_q) - 8'sd31) begin
+      norm = 8'(w_exp_q) - 8'sd31;
     end
-    w_round = 5'(7'sd21 - norm);
+    w_round = 6'(8'sd21 - norm);
   end
 
   always_ff @(posedge gclk) begin
-    if (start) begin
+    if (active && step == 5'd1) begin
       w_round_q <= w_round;
-      w_exp_new <= 5'($signed({2'b00, w_exp}) - norm);
-      g_q <= g;
+      w_exp_new <= 5'(8'(w_exp_q) - norm);
     end
   end
 
   // mantissa W * 2^(norm - 4) = W * 2^(17 - w_round), rounded half up
-  assign w_entry = $signed(w[3'(step - 5'd2)]);
-  assign w_wide = (45'(w_entry) <<< 18) + (45'sd1 <<< w_round_q);
-  assign w_scaled = w_wide >>> (w_round_q + 5'd1);
+  assign w_wide = (45'($signed(w_ring[0])) <<< 18) + (45'sd1 <<< w_round_q);
+  assign w_scaled = w_wide >>> (w_round_q + 6'd1);
 
   always_comb begin
     if (w_scaled > 45'sd131071) begin
@@ -164,8 +164,10 @@ module pimc_lane_writeback (
   end
 
   always_ff @(posedge gclk) begin
-    if (step >= 5'd2 && step <= 5'd9) begin
-      w_buffer <= {w_mant, w_buffer[7:1]};
+    if (capture) begin
+      w_ring <= w;
+    end else if (active && step >= 5'd2 && step <= 5'd9) begin
+      w_ring <= {26'(w_mant), w_ring[7:1]};
     end
   end
 
@@ -174,15 +176,15 @@ module pimc_lane_writeback (
     matrix = '0;
     weights = '0;
     for (int index = 0; index < 16; index++) begin
-      matrix[22 * index +: 22] = p_buffer[index];
+      matrix[22 * index +: 22] = p_ring[index + 1];
     end
     matrix[357:352] = p_exp_new;
     matrix[361:358] = g_q;
     matrix[362] = 1'b0;
     matrix[367:363] = w_exp_new;
     for (int index = 0; index < 8; index++) begin
-      matrix[368 + 2 * index +: 2] = w_buffer[index][17:16];
-      weights[16 * index +: 16] = w_buffer[index][15:0];
+      matrix[368 + 2 * index +: 2] = w_ring[index][17:16];
+      weights[16 * index +: 16] = w_ring[index][15:0];
     end
   end
 
