@@ -9,8 +9,8 @@ LAYOUT_SDC_SHARED = $(CURDIR)/constraints/pimc_common.sdc $(CURDIR)/constraints/
 
 layout_dir = $(CURDIR)/build/flow/$(1)
 layout_results = $(call layout_dir,$(1))/results
-layout_netlist = $(or $(LAYOUT_NETLIST),$(CURDIR)/build/synth/$(1)/synth.v)
-layout_sdc = $(or $(LAYOUT_SDC),$(CURDIR)/constraints/$(1).func.sdc)
+layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),$(CURDIR)/build/synth/$(1)/synth.v)
+layout_sdc = $(CURDIR)/constraints/$(1).func.sdc
 
 # Synthesis is done elsewhere: the flow's own synthesis outputs are taken as made, and a new
 # netlist clears 1_synth.odb so that every later stage follows it
@@ -32,12 +32,13 @@ define layout_level
 .PHONY: floorplan-$(1) gpl-$(1) place-$(1) timing-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) clean-layout-$(1)
 
 # The flow reads the functional constraints with the test controls free, so that shift paths
-# are repaired too; the timing views are written without the port drivers
+# are repaired too; reports read them as they stand, and the timing views without the port drivers
 $(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1)) $(call layout_sdc,$(1)) $(LAYOUT_SDC_SHARED)
 	mkdir -p $(call layout_results,$(1))
 	cp $(call layout_netlist,$(1)) $(call layout_results,$(1))/1_2_yosys.v
 	printf 'set ::pimc_test_free 1\nsource %s\n' $(call layout_sdc,$(1)) > $(call layout_results,$(1))/1_2_yosys.sdc
 	printf 'set ::pimc_no_drivers 1\nsource %s\n' $(call layout_sdc,$(1)) > $(call layout_results,$(1))/abstract.sdc
+	printf 'source %s\n' $(call layout_sdc,$(1)) > $(call layout_results,$(1))/report.sdc
 	rm -f $(call layout_results,$(1))/1_synth.odb
 
 floorplan-$(1): $(call layout_results,$(1))/1_2_yosys.v $(2)
@@ -64,7 +65,7 @@ picture-$(1):
 
 check-floorplan-$(1):
 	python3 scripts/check_floorplan.py --level $(1) --def $(call layout_results,$(1))/3_place.def \
-	  --config flow/$(1)/config.mk $(3)
+	  --config flow/$(1)/config.mk $(LAYOUT_CHECK_LEFS_$(1))
 
 clean-layout-$(1):
 	rm -rf $(call layout_dir,$(1))
@@ -72,12 +73,23 @@ endef
 
 $(eval $(call layout_level,pimc_lane,))
 $(eval $(call layout_level,pimc_ref,))
-$(eval $(call layout_level,pimc_top,abstract-pimc_lane abstract-pimc_ref))
+LAYOUT_CHECK_LEFS_pimc_top = --lef $(call layout_dir,pimc_lane)/abstract/pimc_lane.lef \
+  --lef $(call layout_dir,pimc_ref)/abstract/pimc_ref.lef --lef $(CURDIR)/views/pimc_pll.lef
+
+# The top takes the partitions' abstracts as they stand; make abstract-LEVEL renews one
+layout_abstract = $(call layout_dir,$(1))/abstract/$(1).lef
+$(call layout_abstract,pimc_lane):
+	$(MAKE) abstract-pimc_lane
+$(call layout_abstract,pimc_ref):
+	$(MAKE) abstract-pimc_ref
+$(eval $(call layout_level,pimc_top,| $(call layout_abstract,pimc_lane) $(call layout_abstract,pimc_ref)))
 
 # The CI-sized run: the lane through global placement, with the flow's checks on the result
 .PHONY: layout-ci check-floorplan-bad
+# A constraint that matches nothing is only a warning where the netlist first reads the SDC
 layout-ci: gpl-pimc_lane
 	$(call layout_flow,pimc_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_gpl.tcl RUN_LOG_NAME_STEM=3_3_check CORNERS=slow
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)' $(call layout_dir,pimc_lane)/logs/1_synth.log
 
 # Shows the floorplan check failing on a floorplan that breaks the plan
 check-floorplan-bad:
