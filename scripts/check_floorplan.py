@@ -13,6 +13,7 @@ UTILIZATION_TOLERANCE_PCT = 3.0
 MAX_CHAIN_FLOPS = 2000
 PLANNED_CHAIN_FLOPS = 1800
 PLL_KEEP_OUT_UM = 5.0
+PLL_BLOCKAGE_INSET_UM = 0.3
 MAX_LAYER = {"pimc_lane": 6, "pimc_ref": 6, "pimc_top": 7}
 MAX_SUPPLY_LAYER = {"pimc_lane": 6, "pimc_ref": 6, "pimc_top": 9}
 SCAN_CHAINS = {"pimc_lane": 4, "pimc_ref": 3, "pimc_top": 2}
@@ -484,9 +485,12 @@ def check(level, design, macros, config):
                     intruders.append(other)
             if intruders:
                 faults.append("%d cells in the PLL keep-out, such as %s" % (len(intruders), intruders[0]))
+            # The blockage may stop short of the PLL's edge, where its pins are reached
             covered = set()
+            inset = PLL_BLOCKAGE_INSET_UM
             for kind, layer, rect in design.blockages:
-                if kind == "routing" and rect[0] <= box[0] and rect[1] <= box[1] and rect[2] >= box[2] and rect[3] >= box[3]:
+                if (kind == "routing" and rect[0] <= box[0] + inset and rect[1] <= box[1] + inset
+                        and rect[2] >= box[2] - inset and rect[3] >= box[3] - inset):
                     covered.add(layer)
             for number in range(1, 10):
                 if "M%d" % number not in covered:

@@ -14,7 +14,7 @@ MACRO_TYPICAL_LIB_FILES = $(SRAM_LIB)
 
 # Outline: fixed height from the top's floorplan, width from the cell area
 export PIMC_UTILIZATION = 52
-export PIMC_CORE_HEIGHT = 184.68
+export PIMC_CORE_HEIGHT = 207.9
 export PIMC_CORE_MARGIN = 1.08
 export PIMC_GROWTH = 1.10
 

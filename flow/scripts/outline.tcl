@@ -37,22 +37,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-set growth $::env(PIMC_GROWTH)
-set target [expr {$::env(PIMC_UTILIZATION) / 100.0}]
-set needed [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $target}]
-
-# Height is fixed by the top's floorplan; width follows from the area
-set height $::env(PIMC_CORE_HEIGHT)
-set width [expr {ceil($needed / $height / ($site_width * 4)) * $site_width * 4}]
-if {[info exists ::env(PIMC_CORE_MIN_WIDTH)] && $width < $::env(PIMC_CORE_MIN_WIDTH)} {
-  set width $::env(PIMC_CORE_MIN_WIDTH)
+if {[info exists ::env(PIMC_DIE_HEIGHT)]} {
+  # The top is a 2:1 die whose height the blocks' heights set
+  set die_height $::env(PIMC_DIE_HEIGHT)
+  set die_width [expr {2.0 * $die_height}]
+  set margin $::env(PIMC_CORE_MARGIN)
+  set height [expr {floor(($die_height - 2 * $margin) / $row_height) * $row_height}]
+  set width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+  set growth 1.0
+} else {
+  # A partition's height is fixed by the top's floorplan, and its width follows from the area
+  set growth $::env(PIMC_GROWTH)
+  set target [expr {$::env(PIMC_UTILIZATION) / 100.0}]
+  set needed [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $target}]
+  set height $::env(PIMC_CORE_HEIGHT)
+  set width [expr {ceil($needed / $height / ($site_width * 4)) * $site_width * 4}]
+  set margin $::env(PIMC_CORE_MARGIN)
+  set die_width [expr {$width + 2 * $margin}]
+  set die_height [expr {$height + 2 * $margin}]
 }
-set margin $::env(PIMC_CORE_MARGIN)
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
 
 utl::report "Outline: cells [format %.1f $cell_area] um2, scan [format %.1f $scan_area] um2,\
-  macros [format %.1f $macro_area] um2, growth $growth, utilization target $::env(PIMC_UTILIZATION)%"
+  macros [format %.1f $macro_area] um2, growth $growth"
 utl::report "Outline: core [format %.3f $width] x [format %.3f $height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
 
 set ::env(DIE_AREA) "0 0 $die_width $die_height"

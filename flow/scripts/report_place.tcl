@@ -1,7 +1,7 @@
-# Placed design: size, and timing at the one corner loaded
+# Placed design: size, and timing in functional mode at the one corner loaded
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_place.odb report.sdc
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -30,6 +30,19 @@ foreach inst [$block getInsts] {
 
 set corner $::env(CORNERS)
 set summary [open $::env(REPORTS_DIR)/3_place_summary_$corner.txt w]
+
+# A forwarded clock port carries the clock itself, which has no tree before CTS, so its
+# slack is shown alone and left out of the figures below
+if {[info exists ::env(PIMC_FORWARDED_CLOCKS)]} {
+  foreach port $::env(PIMC_FORWARDED_CLOCKS) {
+    foreach path [find_timing_paths -path_delay max -to [get_ports $port]] {
+      puts $summary "forwarded_clock_${port}_setup_ps [format %.1f [get_property $path slack]]"
+    }
+    report_checks -path_delay max -to [get_ports $port] -digits 1 > $::env(REPORTS_DIR)/3_place_$port.rpt
+    set_false_path -to [get_ports $port]
+  }
+}
+
 puts $summary "corner $corner"
 puts $summary "cells $cells"
 puts $summary "sequential_cells $flops"
@@ -41,6 +54,14 @@ puts $summary "setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e1
 puts $summary "setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
 puts $summary "hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
 puts $summary "hold_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
+
+# Worst setup endpoint of each path group
+foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set clock [get_property $path endpoint_clock]
+  set clock_name [expr {$clock eq "" ? "none" : [get_property $clock full_name]}]
+  puts $summary "worst_setup $clock_name [format %.1f [get_property $path slack]] [get_full_name $endpoint]"
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} \

@@ -53,8 +53,9 @@ set first_port [expr {[info exists ::env(PIMC_SCAN_FIRST)] ? $::env(PIMC_SCAN_FI
 set units [lsort -real -index 0 $units]
 set total [llength $elements]
 set share [expr {double($total) / $chains}]
+# Chains over the plan are still stitched, so that the layout goes on; the floorplan check fails them
 if {$share > $::env(PIMC_MAX_CHAIN)} {
-  utl::error FLW 920 "$total scan flops in $chains chains exceed $::env(PIMC_MAX_CHAIN) a chain"
+  utl::warn FLW 920 "$total scan flops in $chains chains exceed $::env(PIMC_MAX_CHAIN) a chain"
 }
 
 # A chain snakes through columns of its band, from the north edge and back to it

@@ -1,0 +1,49 @@
+# Top grid: rails on M1 and M2 in the top's rows, straps on M9 across the die and on M8 over
+# the partitions, the partitions' M6 pins joined from M9, and the PLL's own supply kept apart
+
+add_global_connection -net VDD -inst_pattern {^(?!u_pll$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {^(?!u_pll$).*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PLL -inst_pattern {^u_pll$} -pin_pattern {^VDD_PLL$} -power
+add_global_connection -net VSS_PLL -inst_pattern {^u_pll$} -pin_pattern {^VSS_PLL$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid, with its pins on M9 for the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9}
+
+# Partitions: M8 straps over them only, since over the top's rows an M8 strap would stop the
+# rails beneath it from reaching M9; their M6 straps meet the M9 straps that cross them
+define_pdn_grid -macro -cells {pimc_lane pimc_ref} -name partition -voltage_domains CORE
+add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The PLL has a grid of its own with no straps, so the core grid stays out of its keep-out
+define_pdn_grid -macro -cells {pimc_pll} -name pll -voltage_domains CORE \
+  -halo [list $::env(PIMC_PLL_KEEP_OUT) $::env(PIMC_PLL_KEEP_OUT) $::env(PIMC_PLL_KEEP_OUT) $::env(PIMC_PLL_KEEP_OUT)]
+
+# PLL supply pins on the PLL's own M9 straps, where its bumps land
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pimc_pll"} {
+    continue
+  }
+  foreach {net_name type} {VDD_PLL POWER VSS_PLL GROUND} {
+    set net [$block findNet $net_name]
+    $net setSpecial
+    $net setSigType $type
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType $type
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    set box [[$inst findITerm $net_name] getBBox]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M9] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+  }
+}
