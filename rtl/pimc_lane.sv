@@ -55,6 +55,8 @@ module pimc_lane
   logic [5:0]              slot_next;
   logic [4:0]              phase;
   logic                    half;
+  logic [4:0]              phase_ahead;
+  logic                    half_ahead;
 
   logic                    beat_valid;
   logic                    beat_rgr;
@@ -145,6 +147,9 @@ module pimc_lane
     end
   end
 
+  assign phase_ahead = slot_next >= 6'd24 ? 5'(slot_next - 6'd24) : 5'(slot_next);
+  assign half_ahead = slot_next >= 6'd24;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frame_q <= 1'b0;
@@ -158,8 +163,8 @@ module pimc_lane
       frame_seen <= frame_seen | frame_q;
       capture_beat <= slot_next == FRAME_SLOT;
       slot <= slot_next;
-      phase <= slot_next >= 6'd24 ? 5'(slot_next - 6'd24) : 5'(slot_next);
-      half <= slot_next >= 6'd24;
+      phase <= phase_ahead;
+      half <= half_ahead;
     end
   end
 
@@ -487,6 +492,8 @@ module pimc_lane
     .slot        (slot),
     .phase       (phase),
     .half        (half),
+    .phase_ahead (phase_ahead),
+    .half_ahead  (half_ahead),
     .beat_cancel (beat_cancel),
     .beat_adapt  ({beat_adapt & adapt_en[1], beat_adapt & adapt_en[0]}),
     .x_re        (x_re),

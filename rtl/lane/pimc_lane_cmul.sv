@@ -19,18 +19,14 @@ module pimc_lane_cmul (
   logic               conj_b_q;
   logic               conj_a_p;
   logic               conj_b_p;
-  logic signed [36:0] rr_high;
-  logic signed [36:0] ii_high;
-  logic signed [36:0] ri_high;
-  logic signed [36:0] ir_high;
-  logic signed [36:0] rr_low;
-  logic signed [36:0] ii_low;
-  logic signed [36:0] ri_low;
-  logic signed [36:0] ir_low;
-  logic signed [47:0] rr;
-  logic signed [47:0] ii;
-  logic signed [47:0] ri;
-  logic signed [47:0] ir;
+  logic signed [32:0] rr_part [3];
+  logic signed [32:0] ii_part [3];
+  logic signed [32:0] ri_part [3];
+  logic signed [32:0] ir_part [3];
+  logic signed [48:0] rr;
+  logic signed [48:0] ii;
+  logic signed [48:0] ri;
+  logic signed [48:0] ir;
 
   // operands
   always_ff @(posedge clk) begin
@@ -42,35 +38,40 @@ module pimc_lane_cmul (
     conj_b_q <= conj_b;
   end
 
-  // Partial products against the upper and lower 12 bits of b, so that each stage holds
-  // half a 24 x 24 multiplication.
+  // Partial products against the three bytes of b (the top one signed), so that each
+  // stage holds about half of a 24 x 24 multiplication.
   always_ff @(posedge clk) begin
-    rr_high <= a_re_q * $signed(b_re_q[23:12]);
-    ii_high <= a_im_q * $signed(b_im_q[23:12]);
-    ri_high <= a_re_q * $signed(b_im_q[23:12]);
-    ir_high <= a_im_q * $signed(b_re_q[23:12]);
-    rr_low <= a_re_q * $signed({1'b0, b_re_q[11:0]});
-    ii_low <= a_im_q * $signed({1'b0, b_im_q[11:0]});
-    ri_low <= a_re_q * $signed({1'b0, b_im_q[11:0]});
-    ir_low <= a_im_q * $signed({1'b0, b_re_q[11:0]});
+    for (int part = 0; part < 3; part++) begin
+      if (part == 2) begin
+        rr_part[part] <= a_re_q * $signed(b_re_q[23:16]);
+        ii_part[part] <= a_im_q * $signed(b_im_q[23:16]);
+        ri_part[part] <= a_re_q * $signed(b_im_q[23:16]);
+        ir_part[part] <= a_im_q * $signed(b_re_q[23:16]);
+      end else begin
+        rr_part[part] <= a_re_q * $signed({1'b0, b_re_q[8 * part +: 8]});
+        ii_part[part] <= a_im_q * $signed({1'b0, b_im_q[8 * part +: 8]});
+        ri_part[part] <= a_re_q * $signed({1'b0, b_im_q[8 * part +: 8]});
+        ir_part[part] <= a_im_q * $signed({1'b0, b_re_q[8 * part +: 8]});
+      end
+    end
     conj_a_p <= conj_a_q;
     conj_b_p <= conj_b_q;
   end
 
-  assign rr = (48'(rr_high) <<< 12) + 48'(rr_low);
-  assign ii = (48'(ii_high) <<< 12) + 48'(ii_low);
-  assign ri = (48'(ri_high) <<< 12) + 48'(ri_low);
-  assign ir = (48'(ir_high) <<< 12) + 48'(ir_low);
+  assign rr = (49'(rr_part[2]) <<< 16) + (49'(rr_part[1]) <<< 8) + 49'(rr_part[0]);
+  assign ii = (49'(ii_part[2]) <<< 16) + (49'(ii_part[1]) <<< 8) + 49'(ii_part[0]);
+  assign ri = (49'(ri_part[2]) <<< 16) + (49'(ri_part[1]) <<< 8) + 49'(ri_part[0]);
+  assign ir = (49'(ir_part[2]) <<< 16) + (49'(ir_part[1]) <<< 8) + 49'(ir_part[0]);
 
   // Conjugation flips the signs of the partial products here, not of the operands,
   // because -(-2^23) does not fit the 24-bit operand.
   always_ff @(posedge clk) begin
     if (conj_a_p ^ conj_b_p) begin
-      p_re <= 49'(rr) + 49'(ii);
+      p_re <= rr + ii;
     end else begin
-      p_re <= 49'(rr) - 49'(ii);
+      p_re <= rr - ii;
     end
-    p_im <= (conj_b_p ? -49'(ri) : 49'(ri)) + (conj_a_p ? -49'(ir) : 49'(ir));
+    p_im <= (conj_b_p ? -ri : ri) + (conj_a_p ? -ir : ir);
   end
 
 endmodule

@@ -9,6 +9,8 @@ module pimc_lane_datapath (
   input  logic [5:0]              slot,
   input  logic [4:0]              phase,
   input  logic                    half,
+  input  logic [4:0]              phase_ahead,
+  input  logic                    half_ahead,
 
   input  logic                    beat_cancel,
   input  logic [1:0]              beat_adapt,
@@ -166,11 +168,11 @@ module pimc_lane_datapath (
     return 27'(value);
   endfunction
 
-  function automatic logic signed [33:0] sat34(input logic signed [56:0] value);
-    if (value > 57'sd8589934591) begin
+  function automatic logic signed [33:0] sat34(input logic signed [57:0] value);
+    if (value > 58'sd8589934591) begin
       return 34'sh1FFFFFFFF;
     end
-    if (value < -57'sd8589934592) begin
+    if (value < -58'sd8589934592) begin
       return -34'sh200000000;
     end
     return 34'(value);
@@ -238,8 +240,6 @@ module pimc_lane_datapath (
   logic signed [23:0]        a_im [2];
   logic signed [23:0]        b_re [2];
   logic signed [23:0]        b_im [2];
-  logic [1:0]                conj_a;
-  logic [1:0]                conj_b;
   logic signed [48:0]        prod_re [2];
   logic signed [48:0]        prod_im [2];
 
@@ -342,63 +342,139 @@ module pimc_lane_datapath (
     end
   end
 
-  // operands
+  // Operand selects are decoded from the next cycle's table entry and registered, one bit
+  // for each source, so the selects come straight from registers and the sources that a
+  // multiplier never takes drop out.
   for (genvar unit = 0; unit < 2; unit++) begin : g_operands
+    op_t                   next_op;
+    logic                  next_antenna;
+    logic [1:0][15:0]      select_p;
+    logic [1:0][3:0]       select_w;
+    logic [1:0][3:0]       select_pi_a;
+    logic [3:0]            select_k;
+    logic [3:0]            select_x;
+    logic [1:0][3:0]       select_pi_b;
+    logic                  select_r;
+    logic [1:0]            select_e;
+    logic                  next_conj_a;
+    logic                  next_conj_b;
+    logic                  issue_conj_a;
+    logic                  issue_conj_b;
+    logic [1:0][15:0]      decode_p;
+    logic [1:0][3:0]       decode_w;
+    logic [1:0][3:0]       decode_pi_a;
+    logic [3:0]            decode_k;
+    logic [3:0]            decode_x;
+    logic [1:0][3:0]       decode_pi_b;
+    logic                  decode_r;
+    logic [1:0]            decode_e;
+
+    assign next_op = unit == 0 ? table0(phase_ahead) : table1(phase_ahead);
+    assign next_antenna = half_ahead ^ next_op.late;
+
     always_comb begin
-      logic antenna;
-      op_t op;
-      op = issue_op[unit];
-      antenna = issue_antenna[unit];
-      a_re[unit] = '0;
-      a_im[unit] = '0;
-      b_re[unit] = '0;
-      b_im[unit] = '0;
-      conj_a[unit] = 1'b0;
-      conj_b[unit] = 1'b0;
-      case (op.kind)
+      decode_p = '0;
+      decode_w = '0;
+      decode_pi_a = '0;
+      decode_k = '0;
+      decode_x = '0;
+      decode_pi_b = '0;
+      decode_r = 1'b0;
+      decode_e = '0;
+      next_conj_a = 1'b0;
+      next_conj_b = 1'b0;
+      case (next_op.kind)
         PI: begin
-          a_re[unit] = 24'(entry_re(view_p[antenna], op.row, op.column));
-          a_im[unit] = 24'(entry_im(view_p[antenna], op.row, op.column));
-          conj_a[unit] = op.row > op.column;
-          b_re[unit] = 24'($signed(x_re[op.column]));
-          b_im[unit] = 24'($signed(x_im[op.column]));
+          decode_p[next_antenna][{next_op.row, next_op.column}] = 1'b1;
+          decode_x[next_op.column] = 1'b1;
+          next_conj_a = next_op.row > next_op.column;
         end
         QUAD: begin
-          a_re[unit] = pi_re[antenna][op.row];
-          a_im[unit] = pi_im[antenna][op.row];
-          b_re[unit] = 24'($signed(x_re[op.row]));
-          b_im[unit] = 24'($signed(x_im[op.row]));
-          conj_b[unit] = 1'b1;
+          decode_pi_a[next_antenna][next_op.row] = 1'b1;
+          decode_x[next_op.row] = 1'b1;
+          next_conj_b = 1'b1;
         end
         YSUM: begin
-          a_re[unit] = 24'($signed(view_w[antenna][2 * op.row]) >>> 2);
-          a_im[unit] = 24'($signed(view_w[antenna][2 * op.row + 1]) >>> 2);
-          conj_a[unit] = 1'b1;
-          b_re[unit] = 24'($signed(x_re[op.row]));
-          b_im[unit] = 24'($signed(x_im[op.row]));
+          decode_w[next_antenna][next_op.row] = 1'b1;
+          decode_x[next_op.row] = 1'b1;
+          next_conj_a = 1'b1;
         end
         GAIN: begin
-          a_re[unit] = pi_re[antenna][op.row];
-          a_im[unit] = pi_im[antenna][op.row];
-          b_re[unit] = 24'(r_mant);
+          decode_pi_a[next_antenna][next_op.row] = 1'b1;
+          decode_r = 1'b1;
         end
         PUPD: begin
-          a_re[unit] = k_re[op.row];
-          a_im[unit] = k_im[op.row];
-          b_re[unit] = pi_re[antenna][op.column];
-          b_im[unit] = pi_im[antenna][op.column];
-          conj_b[unit] = 1'b1;
+          decode_k[next_op.row] = 1'b1;
+          decode_pi_b[next_antenna][next_op.column] = 1'b1;
+          next_conj_b = 1'b1;
         end
         WUPD: begin
-          a_re[unit] = k_re[op.row];
-          a_im[unit] = k_im[op.row];
-          b_re[unit] = 24'($signed(e_re[antenna]));
-          b_im[unit] = 24'($signed(e_im[antenna]));
-          conj_b[unit] = 1'b1;
+          decode_k[next_op.row] = 1'b1;
+          decode_e[next_antenna] = 1'b1;
+          next_conj_b = 1'b1;
         end
         default: begin
         end
       endcase
+    end
+
+    always_ff @(posedge clk) begin
+      select_p <= decode_p;
+      select_w <= decode_w;
+      select_pi_a <= decode_pi_a;
+      select_k <= decode_k;
+      select_x <= decode_x;
+      select_pi_b <= decode_pi_b;
+      select_r <= decode_r;
+      select_e <= decode_e;
+      issue_conj_a <= next_conj_a;
+      issue_conj_b <= next_conj_b;
+    end
+
+    always_comb begin
+      a_re[unit] = '0;
+      a_im[unit] = '0;
+      b_re[unit] = '0;
+      b_im[unit] = '0;
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        for (int row = 0; row < 4; row++) begin
+          for (int column = 0; column < 4; column++) begin
+            if (select_p[antenna][4 * row + column]) begin
+              a_re[unit] = a_re[unit] | 24'(entry_re(view_p[antenna], 2'(row), 2'(column)));
+              a_im[unit] = a_im[unit] | 24'(entry_im(view_p[antenna], 2'(row), 2'(column)));
+            end
+          end
+          if (select_w[antenna][row]) begin
+            a_re[unit] = a_re[unit] | 24'($signed(view_w[antenna][2 * row]) >>> 2);
+            a_im[unit] = a_im[unit] | 24'($signed(view_w[antenna][2 * row + 1]) >>> 2);
+          end
+          if (select_pi_a[antenna][row]) begin
+            a_re[unit] = a_re[unit] | pi_re[antenna][row];
+            a_im[unit] = a_im[unit] | pi_im[antenna][row];
+          end
+          if (select_pi_b[antenna][row]) begin
+            b_re[unit] = b_re[unit] | pi_re[antenna][row];
+            b_im[unit] = b_im[unit] | pi_im[antenna][row];
+          end
+        end
+        if (select_e[antenna]) begin
+          b_re[unit] = b_re[unit] | 24'($signed(e_re[antenna]));
+          b_im[unit] = b_im[unit] | 24'($signed(e_im[antenna]));
+        end
+      end
+      for (int row = 0; row < 4; row++) begin
+        if (select_k[row]) begin
+          a_re[unit] = a_re[unit] | k_re[row];
+          a_im[unit] = a_im[unit] | k_im[row];
+        end
+        if (select_x[row]) begin
+          b_re[unit] = b_re[unit] | 24'($signed(x_re[row]));
+          b_im[unit] = b_im[unit] | 24'($signed(x_im[row]));
+        end
+      end
+      if (select_r) begin
+        b_re[unit] = b_re[unit] | 24'(r_mant);
+      end
     end
 
     pimc_lane_cmul u_cmul (
@@ -407,8 +483,8 @@ module pimc_lane_datapath (
       .a_im   (a_im[unit]),
       .b_re   (b_re[unit]),
       .b_im   (b_im[unit]),
-      .conj_a (conj_a[unit]),
-      .conj_b (conj_b[unit]),
+      .conj_a (issue_conj_a),
+      .conj_b (issue_conj_b),
       .p_re   (prod_re[unit]),
       .p_im   (prod_im[unit])
     );
@@ -527,35 +603,42 @@ module pimc_lane_datapath (
   logic signed [42:0] scaled_im [2];
   logic signed [26:0] step_re [2];
   logic signed [26:0] step_im [2];
+  logic signed [25:0] w_old_re [2];
+  logic signed [25:0] w_old_im [2];
 
   for (genvar unit = 0; unit < 2; unit++) begin : g_update
-    logic [5:0]         p_amount;
-    logic [5:0]         w_amount;
+    logic [5:0]         amount;
+    logic signed [57:0] shifted_re;
+    logic signed [57:0] shifted_im;
     logic signed [33:0] aligned_re;
     logic signed [33:0] aligned_im;
     logic signed [21:0] old_re;
     logic signed [21:0] old_im;
     logic signed [34:0] diff_re;
     logic signed [34:0] diff_im;
-    logic signed [57:0] doubled_re;
-    logic signed [57:0] doubled_im;
 
-    // shift counts of the antenna, taken a stage ahead
+    // One shifter serves both updates: a P correction is shifted by its count plus one
+    // from the same twice-scaled product, which leaves the same bits.
     always_ff @(posedge clk) begin
-      p_amount <= ctx_p_amount[stage2[unit].antenna];
-      w_amount <= ctx_w_amount[stage2[unit].antenna];
+      if (op_stage[2][unit].kind == PUPD) begin
+        amount <= ctx_p_amount[stage2[unit].antenna] == 6'd63 ? 6'd63 : ctx_p_amount[stage2[unit].antenna] + 6'd1;
+      end else begin
+        amount <= ctx_w_amount[stage2[unit].antenna];
+      end
     end
 
-    assign doubled_re = (58'(prod_re[unit]) <<< 9) >>> w_amount;
-    assign doubled_im = (58'(prod_im[unit]) <<< 9) >>> w_amount;
+    assign shifted_re = (58'(prod_re[unit]) <<< 9) >>> amount;
+    assign shifted_im = (58'(prod_im[unit]) <<< 9) >>> amount;
 
     always_ff @(posedge clk) begin
-      aligned_re <= sat34((57'(prod_re[unit]) <<< 8) >>> p_amount);
-      aligned_im <= sat34((57'(prod_im[unit]) <<< 8) >>> p_amount);
+      aligned_re <= sat34(shifted_re);
+      aligned_im <= sat34(shifted_im);
       old_re <= entry_re(view_p[stage3[unit].antenna], op_stage[3][unit].row, op_stage[3][unit].column);
       old_im <= entry_im(view_p[stage3[unit].antenna], op_stage[3][unit].row, op_stage[3][unit].column);
-      step_re[unit] <= sat27((doubled_re + 58'sd1) >>> 1);
-      step_im[unit] <= sat27((doubled_im + 58'sd1) >>> 1);
+      step_re[unit] <= sat27((shifted_re + 58'sd1) >>> 1);
+      step_im[unit] <= sat27((shifted_im + 58'sd1) >>> 1);
+      w_old_re[unit] <= $signed(view_w[stage3[unit].antenna][{op_stage[3][unit].row, 1'b0}]);
+      w_old_im[unit] <= $signed(view_w[stage3[unit].antenna][{op_stage[3][unit].row, 1'b1}]);
     end
 
     assign diff_re = (35'(old_re) <<< 8) - 35'(aligned_re);
@@ -600,9 +683,8 @@ module pimc_lane_datapath (
 
       if (op_stage[4][unit].kind == WUPD) begin
         weight = {op_stage[4][unit].row, 1'b0};
-        w_wdata[weight] = sat26(28'($signed(view_w[stage4[unit].antenna][weight])) + 28'(step_re[unit]));
-        w_wdata[weight + 3'd1] = sat26(28'($signed(view_w[stage4[unit].antenna][weight + 3'd1]))
-                                       + 28'(step_im[unit]));
+        w_wdata[weight] = sat26(28'(w_old_re[unit]) + 28'(step_re[unit]));
+        w_wdata[weight + 3'd1] = sat26(28'(w_old_im[unit]) + 28'(step_im[unit]));
         w_we[stage4[unit].antenna][weight] = stage4[unit].run && stage4[unit].write;
         w_we[stage4[unit].antenna][weight + 3'd1] = stage4[unit].run && stage4[unit].write;
       end

@@ -31,6 +31,8 @@ module pimc_lane_writeback (
   logic [3:0]                g_q;
   logic signed [21:0]        largest;
   logic signed [40:0]        product;
+  logic signed [31:0]        product_high;
+  logic signed [31:0]        product_low;
   logic signed [21:0]        operand_d;
   logic signed [40:0]        rounded;
   logic                      over;
@@ -80,15 +82,17 @@ module pimc_lane_writeback (
     end
   end
 
-  // serial scaler
+  // serial scaler, the product taken in two halves of lambda_inv
   always_ff @(posedge gclk) begin
-    product <= $signed(p_ring[0]) * $signed({1'b0, lambda_inv});
+    product_high <= $signed(p_ring[0]) * $signed({1'b0, lambda_inv[17:9]});
+    product_low <= $signed(p_ring[0]) * $signed({1'b0, lambda_inv[8:0]});
     operand_d <= $signed(p_ring[0]);
     if (active && step == 5'd2) begin
       over <= ((product + 41'sd32768) >>> 16) >= 41'sd2097152;
     end
   end
 
+  assign product = (41'(product_high) <<< 9) + 41'(product_low);
   assign cap = over && p_exp_q == 6'd63;
   assign rounded = over ? (product + 41'sd65536) >>> 17 : (product + 41'sd32768) >>> 16;
 
