@@ -11,8 +11,8 @@ module pimc_lane_cmul (
   output logic signed [48:0] p_im
 );
 
-  logic signed [23:0] a_re_q;
-  logic signed [23:0] a_im_q;
+  logic signed [23:0] a_re_q [3];
+  logic signed [23:0] a_im_q [3];
   logic signed [23:0] b_re_q;
   logic signed [23:0] b_im_q;
   logic               conj_a_q;
@@ -28,10 +28,12 @@ module pimc_lane_cmul (
   logic signed [48:0] ri;
   logic signed [48:0] ir;
 
-  // operands
+  // Operands, with a copy of a for each part to keep the fanout of its bits low
   always_ff @(posedge clk) begin
-    a_re_q <= a_re;
-    a_im_q <= a_im;
+    for (int part = 0; part < 3; part++) begin
+      a_re_q[part] <= a_re;
+      a_im_q[part] <= a_im;
+    end
     b_re_q <= b_re;
     b_im_q <= b_im;
     conj_a_q <= conj_a;
@@ -43,15 +45,15 @@ module pimc_lane_cmul (
   always_ff @(posedge clk) begin
     for (int part = 0; part < 3; part++) begin
       if (part == 2) begin
-        rr_part[part] <= a_re_q * $signed(b_re_q[23:16]);
-        ii_part[part] <= a_im_q * $signed(b_im_q[23:16]);
-        ri_part[part] <= a_re_q * $signed(b_im_q[23:16]);
-        ir_part[part] <= a_im_q * $signed(b_re_q[23:16]);
+        rr_part[part] <= a_re_q[part] * $signed(b_re_q[23:16]);
+        ii_part[part] <= a_im_q[part] * $signed(b_im_q[23:16]);
+        ri_part[part] <= a_re_q[part] * $signed(b_im_q[23:16]);
+        ir_part[part] <= a_im_q[part] * $signed(b_re_q[23:16]);
       end else begin
-        rr_part[part] <= a_re_q * $signed({1'b0, b_re_q[8 * part +: 8]});
-        ii_part[part] <= a_im_q * $signed({1'b0, b_im_q[8 * part +: 8]});
-        ri_part[part] <= a_re_q * $signed({1'b0, b_im_q[8 * part +: 8]});
-        ir_part[part] <= a_im_q * $signed({1'b0, b_re_q[8 * part +: 8]});
+        rr_part[part] <= a_re_q[part] * $signed({1'b0, b_re_q[8 * part +: 8]});
+        ii_part[part] <= a_im_q[part] * $signed({1'b0, b_im_q[8 * part +: 8]});
+        ri_part[part] <= a_re_q[part] * $signed({1'b0, b_im_q[8 * part +: 8]});
+        ir_part[part] <= a_im_q[part] * $signed({1'b0, b_re_q[8 * part +: 8]});
       end
     end
     conj_a_p <= conj_a_q;

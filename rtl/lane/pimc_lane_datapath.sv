@@ -556,10 +556,16 @@ module pimc_lane_datapath (
   end
 
   // reciprocal, input at local cycle 16 and result held from cycle 22
+  logic [5:0] recip_p_exp;
+
+  always_ff @(posedge clk) begin
+    recip_p_exp <= ctx_p_exp[half];
+  end
+
   pimc_lane_recip u_recip (
     .clk       (clk),
     .quadratic (quadratic),
-    .p_exp     (ctx_p_exp[half]),
+    .p_exp     (recip_p_exp),
     .hold      (slot != 6'd21 && slot != 6'd45),
     .r_mant    (r_mant),
     .r_exp     (r_exp)
