@@ -76,6 +76,23 @@ module tb_lane;
     cycle <= cycle + 1;
   end
 
+  // Each initialization ends exactly when the specification says: busy is low in the 260th
+  // cycle after the last cycle of reset and in the 315th after the start pulse.
+  longint busy_from = 0;
+  int     init_count = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || cfg_init_start) begin
+      busy_from <= cycle;
+    end else if (stat_init_busy === 1'b0 && $past(stat_init_busy) === 1'b1) begin
+      if (cycle - busy_from != (init_count == 0 ? 260 : 315)) begin
+        $display("MISS cycle %0d: initialization %0d took %0d cycles", cycle, init_count, cycle - busy_from);
+        misses++;
+      end
+      init_count <= init_count + 1;
+    end
+  end
+
   // output check
   always @(posedge clk) begin
     if (rst_n && ul_out_valid) begin
