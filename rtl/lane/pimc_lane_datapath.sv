@@ -704,9 +704,9 @@ module pimc_lane_datapath (
   end
 
   // Schedule checks: every update starts on slot 0 or 24, and each P and w entry read by an
-  // update was written at least the loop margin earlier (5 cycles for P, 8 for w).
+  // update was written at least the loop margin earlier (5 cycles for P, 10 for w).
   localparam int P_LOOP_MARGIN = 5;
-  localparam int W_LOOP_MARGIN = 8;
+  localparam int W_LOOP_MARGIN = 10;
 
   logic [1:0][15:0][3:0] p_age;
   logic [1:0][7:0][3:0]  w_age;
