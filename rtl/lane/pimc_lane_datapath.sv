@@ -251,12 +251,18 @@ module pimc_lane_datapath (
 
   // The schedule never stalls, so the op in stage k is the table entry of the phase k
   // cycles back, and the phase is carried down in registers for short select paths.
-  assign phase_back[0] = phase;
+  logic [4:0] phase_delay [6];
 
   always_ff @(posedge clk) begin
     for (int back = 1; back < 6; back++) begin
-      phase_back[back] <= phase_back[back - 1];
+      phase_delay[back] <= back == 1 ? phase : phase_delay[back - 1];
     end
+  end
+
+  assign phase_back[0] = phase;
+
+  for (genvar back = 1; back < 6; back++) begin : g_delay
+    assign phase_back[back] = phase_delay[back];
   end
 
   for (genvar back = 0; back < 6; back++) begin : g_back
