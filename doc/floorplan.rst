@@ -1,0 +1,213 @@
+Floorplan
+=========
+
+The die is a 2:1 rectangle, 560 x 280 um, with its long side south. From south to north it holds a strip of the top's own logic along the whole south edge, a row of five hardened partitions (u_ref, then u_lane0 to u_lane3 from west to east), and a north channel for the clock trunk and the configuration. The PLL sits in the north-west corner above u_ref, and the east column beside u_lane3 holds the APB registers, the reset synchronizers, the test muxes and the scan ports. Every position is computed by the flow's scripts from the sizes of the blocks and the numbers below, so a new synthesis moves the blocks without any edit.
+
+.. figure:: images/pimc_top_placed.png
+   :width: 100%
+
+   The top after detailed placement (``make place-pimc_top picture-pimc_top``).
+
+Data flow and placement
+-----------------------
+
+The floorplan follows the two streams that cross the south edge. The basis bus enters at the west end, straight into u_ref above it, and u_ref's regressor bus leaves at the east end of u_ref's south edge into the strip. The strip carries one registered copy of the bus east, with a register and a tap at each lane pitch, so the bus takes 135 of about 690 horizontal tracks on M4 and M6 in the 18.9 um strip. Each antenna's 32 UL in and 32 UL out pins lie under its own lane, so a beat rises from the pins through the top's port registers into the lane above without running along the strip. The handshakes and tags are at the east end, beside the admission and output control, and ``core_clk_out`` is the last pin to the east.
+
+The clock root is the PLL output in the north-west corner. Its trunk runs east in the north channel to the partitions' ``clk`` pins, which sit in the middle of their north edges beside the configuration pins.
+
+.. list-table:: Regions of the top (um, from ``reports/outline.txt`` and the macro placement log of ``make floorplan-pimc_top``)
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+     - holds
+   * - south strip
+     - 1.08 to 558.90
+     - 1.08 to 19.98
+     - port registers, admission, output buffer slices, meters, regressor bus
+   * - u_ref
+     - 1.296 to 85.536
+     - 21.60 to 231.66
+     - reference partition
+   * - u_lane0 to u_lane3
+     - from 89.856, each 97.2 wide, 4.32 apart
+     - 21.60 to 268.38
+     - RLS lanes
+   * - u_pll
+     - 1.296 to 41.296
+     - 237.61 to 277.61
+     - PLL, with a 5 um keep-out
+   * - north channel
+     - 1.08 to 558.90
+     - 268.38 to 278.91
+     - clock trunk, configuration and status
+   * - east column
+     - 495.9 to 558.90
+     - 1.08 to 278.91
+     - APB, resets, test muxes, scan ports
+
+The channels between partitions are 4.32 um wide, under the limit of 12 um. Rows stop 2.16 um from each block, so these channels hold no cells and the top's logic stays in the strip, the north channel and the east column, where its rails reach the grid. The blocks stand on a 0.432 um grid in x, a common multiple of the site width and the M5 pitch, and on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so every partition pin lies on a track of the top.
+
+Outlines
+--------
+
+A partition's height comes from the top, and its width from its cell area. The lane's die must end below the north channel, and u_ref's must end 5 um below the PLL, so with a die height of 280 um the lane gets 906 rows (244.62 um) and u_ref 770 rows (207.9 um) of core. The core area is the cell area of the netlist, with the area that the scan flops add, grown by 10% for the clock tree and repair, plus the memories, over the utilization target. For the lane that is ((5,866.1 + 418.4) x 1.10 + 5,617.9) / 0.54 = 23,212 um2, and 95.04 um of width after rounding up to four sites.
+
+.. list-table:: Partition outlines (``make floorplan-LEVEL``, ``reports/outline.txt``)
+   :header-rows: 1
+
+   * - level
+     - cells (um2)
+     - scan (um2)
+     - memories (um2)
+     - target
+     - core (um)
+     - die (um)
+   * - pimc_lane
+     - 5,866.1
+     - 418.4
+     - 5,617.9 (4)
+     - 54%
+     - 95.04 x 244.62
+     - 97.20 x 246.78
+   * - pimc_ref
+     - 1,511.1
+     - 171.1
+     - 7,022.4 (5)
+     - 52%
+     - 82.08 x 207.90
+     - 84.24 x 210.06
+
+The top's width is set by the die's 2:1 shape. The five partitions and four channels take 494.6 um, so the east column is 63 um wide, well above the 20 um that the floorplan script demands. A die of 270 um would still fit the present netlists, but we keep 280 um while the lane's size still moves between syntheses.
+
+Memories
+--------
+
+The memory (fakeram_256x128, 16.72 x 84 um) has all its pins on one long edge, on M4. A lane holds its four memories in two columns of two along its west and east edges. The west column is mirrored (MY), so that both columns face the datapath in the middle, where the state registers can sit beside the memory pins. The columns are centred in height, which leaves bands of about 36 um at the south edge for the input and output registers and at the north edge for the configuration. Each memory origin lies on the 2.16 um grid, which puts its M4 pins on tracks.
+
+u_ref holds five memories. The two edge columns take two each, and the fifth stands in a middle column (R0), with logic on both of its sides.
+
+.. figure:: images/pimc_lane_placed.png
+   :width: 40%
+
+   A lane after detailed placement (``make place-pimc_lane picture-pimc_lane``).
+
+.. figure:: images/pimc_ref_placed.png
+   :width: 40%
+
+   The reference partition after detailed placement (``make place-pimc_ref picture-pimc_ref``).
+
+Pins
+----
+
+Partition pins on the north and south edges are on M5, and the top's east-edge pins on M4. Pins of one group are spread evenly over their span, on the tracks of their layer.
+
+.. list-table:: Pin order, west to east on the south and north edges, south to north on the east edge
+   :header-rows: 1
+
+   * - level
+     - edge
+     - order
+   * - top
+     - south
+     - under u_ref: basis_in_data[127:0], basis_in_first, basis_in_symbol, basis_in_valid, basis_in_ready; under lane k: ul_in_data and ul_out_data of antenna 2k (32 bits each) in the west half, of antenna 2k+1 in the east half; under the east column: ul_in_valid, ul_in_ready, ul_in_symbol, ul_in_prb, ul_out_valid, ul_out_ready, ul_out_symbol, ul_out_prb, core_clk_out
+   * - top
+     - east
+     - apb_*, pclk, presetn, rst_n, test_clk, test_mode, scan_en, scan_in[20:0], scan_out[20:0]
+   * - top
+     - north
+     - ref_clk, straight above the PLL's reference pin
+   * - pimc_lane
+     - south
+     - ul_in_data[31:0], ul_out_data[31:0], frame, ul_in_valid, ul_in_symbol, ul_in_prb, rgr_valid, rgr_adapt, rgr_shift, rgr_data[127:0], ul_out_valid, ul_out_symbol, ul_out_prb, ul_in_data[63:32], ul_out_data[63:32]
+   * - pimc_ref
+     - south
+     - basis_* in the west 40%, frame and adm_* next, rgr_* in the east 47%
+   * - both partitions
+     - north
+     - cfg_*, stat_*, rst_n in the west half, clk in the middle, test_mode, scan_en, scan_in, scan_out in the east half
+
+Power grid
+----------
+
+Each partition has rails on M1 and M2 along its rows (0.018 um, every 0.54 um), straps on M5 (0.12 um pairs every 4.32 um) and on M6 (0.288 um pairs every 8.64 um), and its pins on the M6 straps. The M5 straps also run over the memories and join their M4 supply pins.
+
+The top must keep M1 to M7 for signals, so its own straps are on M8 and M9. M9 straps (1.6 um pairs every 16 um) cross the whole die and carry the pins for the bumps. The rails of the top's rows join them through via stacks. M8 straps of the same size run over the partitions only, because over the top's rows an M8 strap would keep the rails beneath it from reaching M9. The partitions' M6 straps join the M9 straps through M7 and M8.
+
+The PLL is fed from VDD_PLL and VSS_PLL alone. Its supply pins are its own M9 straps, and the top has pins of these two nets on them, where the PLL's bumps land. The core grid keeps 5 um away from the PLL, and no net of the core grid touches it. The PLL's keep-out is a placement blockage with no rows, and a routing blockage on M1 to M9 covers the PLL up to 0.25 um from its edge, where the router reaches its pins.
+
+Scan chains
+-----------
+
+Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout.
+
+.. list-table:: Scan chains (``make place-LEVEL``, ``reports/scan_chains.txt``)
+   :header-rows: 1
+
+   * - level
+     - flops
+     - chains
+     - flops a chain
+     - ports
+   * - pimc_lane
+     - 5,739
+     - 4
+     - 1,434 to 1,435
+     - scan_in[3:0], top 4k to 4k+3
+   * - pimc_ref
+     - 2,347
+     - 3
+     - 782 to 783
+     - scan_in[2:0], top 16 to 18
+   * - pimc_top
+     - 5,964
+     - 2
+     - 2,982
+     - scan_in[20:19]
+
+The top's own 5,964 flops do not fit two chains of at most 1,800 flops. They need four, which takes two more scan ports at the top, so the present top misses the specification's limit of 2,000 flops a chain.
+
+Placement results
+-----------------
+
+All figures come from ``make place-LEVEL`` at the slow corner (SS, 0.63 V, 100 C) in functional mode, with the constraints' 5% on-chip variation and 30 ps of setup uncertainty, ideal clocks and wires estimated from the placement (``reports/3_place_summary_slow.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - utilization
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+   * - pimc_lane
+     - 50,675
+     - 52.9%
+     - -53.5
+     - -2,911.9
+     - 24.8
+   * - pimc_ref
+     - 13,452
+     - 52.0%
+     - -17.7
+     - -41.6
+     - 27.1
+   * - pimc_top
+     - 27,092
+     - (blocks)
+     - -2,105.0
+     - -431,378.5
+     - 18.3
+
+In the lane and in u_ref the worst paths are logic, not wire. The lane's worst path ends in a complex multiplier's partial product (``u_datapath.g_operands[0].u_cmul.rr_low``), and u_ref's in the admission's row product (``u_admit.row_product``). Both have loads of 1 to 2 fF a stage. The placement's routing estimate of the lane reaches 1.09 of the capacity vertically in its most crowded 5%.
+
+The top's figures are dominated by two causes that placement cannot mend. test_clk reaches the APB registers in functional mode, because synthesis has built each test clock mux as an OA222 whose test input the case analysis on test_mode does not block, so every APB register is also timed on test_clk (-2,105 ps at ``u_regs.apb_prdata``, and -1,950 ps on the apb_prdata outputs). In the core clock the worst endpoint is u_ref's rst_n input (-421.5 ps). The core reset synchronizer stands in the east column, at about (502, 104) um, and its output crosses about 590 um of the die to u_ref's north edge in one cycle, through 25 buffers, against the 341 ps that u_ref's timing view asks for behind the pin.
+
+Checks
+------
+
+``make check-floorplan-LEVEL`` holds the placed DEF and the level's flow settings to this plan: the utilization within 3 points of the target, the routing layers (M2 to M6 in a partition, M2 to M7 at the top, supply up to M9 only at the top), every pin on its side and layer and the south edge in the order above, each memory in an orientation that puts its pins towards the logic and away from the core edge, every flop a scan flop on a chain that reaches its scan_out port with at most 2,000 flops, and at the top the PLL in its corner below ref_clk, with no cell in its keep-out and a routing blockage on every layer. ``make check-floorplan-bad`` shows the check failing on a small floorplan that breaks each of these rules (``tests/cases/floorplan_bad``).
+
+``make layout-ci`` takes the lane through global placement, writes the netlist for the equivalence check (``results/3_3_place_gp.v``), and fails on an unconstrained endpoint, on a constraint that matches nothing, on a macro that is not fixed, leaves the core, is off the grid, overlaps another or is in an orientation that its LEF does not allow, and on a supply pin that is not on a supply net or a grid that is not whole.
