@@ -410,4 +410,4 @@ This is well above the plan's 25,000 cells for a lane. The two multipliers, with
 Verification
 ------------
 
-``tests/lane/run.sh`` builds a testbench (tests/lane/tb_lane.sv) of one lane and plays the vector cases in tests/cases/lane_*/, which ``tests/lane/gen_lane_cases.py`` writes from the lane model. Every output beat is compared bit-exactly and in its cycle, and the length of every initialization is checked. The cases cover PRB changes and revisits, gating, a frozen antenna, pass-through beats, downlink level steps and a coupling step, a carrier of one PRB with one empty frame between symbols, a wrap from the last PRB to PRB 0, the initialization of one antenna and of both in mid-traffic, and random regressors, exponents, samples and controls.
+``tests/lane/run.sh`` builds a testbench (tests/lane/tb_lane.sv) of one lane and plays the vector cases in tests/cases/lane_*/, which ``tests/lane/gen_lane_cases.py`` writes from the lane model. Every output beat is compared bit-exactly and in its cycle, and the length of every initialization is checked. The cases cover PRB changes and revisits, gating, a frozen antenna, pass-through beats, downlink level steps and a coupling step, a carrier of one PRB with one empty frame between symbols, a wrap from the last PRB to PRB 0, the initialization of one antenna and of both in mid-traffic, random regressors, exponents, samples and controls, and the limits of the formats: exponents clamped at a load, a working weight exponent above 44, and P held at its highest exponent while lambda is 1.25. No case saturates a working weight, which needs a weight beyond 2^25 at exponent 31.

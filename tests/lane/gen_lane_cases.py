@@ -205,11 +205,32 @@ def case_random():
     case.write()
 
 
+def case_limits():
+    """Saturated weights, a working exponent above 44 after a large exponent change, and
+    P wound up to its highest exponent in directions that no term excites."""
+    case = CaseWriter("limits", p0=0xFFFF, lambda_inv=0x14000)
+    rng = random.Random(91)
+    for symbol in range(2):
+        g = 15 if symbol == 0 else 0
+        for _ in range(6):
+            terms = [(rng.randint(-1000, 1000), rng.randint(-1000, 1000)) for _ in range(4)]
+            samples = [(rng.choice([-30000, 30000]), rng.randint(-30000, 30000)) for _ in range(2)]
+            case.beat(symbol, 0, samples, (terms, g, True), 0b11)
+        case.idle(RELOAD_FRAMES)
+    for symbol in range(2, 52):
+        terms = [(rng.randint(8000, 30000), rng.randint(-30000, 30000)), (0, 0), (0, 0), (0, 0)]
+        samples = [(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(2)]
+        case.beat(symbol & 15, 1, samples, (terms, 3, True), 0b11)
+        case.idle(RELOAD_FRAMES - 1)
+    case.write()
+
+
 def main():
     case_basic()
     case_single_prb()
     case_wrap()
     case_random()
+    case_limits()
 
 
 if __name__ == "__main__":
