@@ -140,7 +140,7 @@ The PLL is fed from VDD_PLL and VSS_PLL alone. Its supply pins are its own M9 st
 Scan chains
 -----------
 
-Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout.
+Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout. In the placed lane its tree has 794 nets with at most 64 loads each (``make check-floorplan-pimc_lane``).
 
 .. list-table:: Scan chains (``make place-LEVEL``, ``reports/scan_chains.txt``)
    :header-rows: 1

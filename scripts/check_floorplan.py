@@ -12,6 +12,7 @@ UTILIZATION_PCT = {"pimc_lane": 54.0, "pimc_ref": 52.0}
 UTILIZATION_TOLERANCE_PCT = 3.0
 MAX_CHAIN_FLOPS = 2000
 PLANNED_CHAIN_FLOPS = 1800
+MAX_SCAN_ENABLE_FANOUT = 100
 PLL_KEEP_OUT_UM = 5.0
 PLL_BLOCKAGE_INSET_UM = 0.3
 MAX_LAYER = {"pimc_lane": 6, "pimc_ref": 6, "pimc_top": 7}
@@ -309,6 +310,30 @@ def trace_chains(design, macros):
     return chains, faults
 
 
+def scan_enable_tree(design):
+    """Nets of the tree from the scan_en port through buffers and inverters, the widest fanout, and the SE pins."""
+    start = design.net_of.get(("PIN", "scan_en"))
+    seen = set()
+    pending = [start]
+    widest = 0
+    enables = 0
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        loads = [(instance, pin) for instance, pin in design.nets.get(net, [])
+                 if instance != "PIN" and pin not in ("Y", "QN", "Q")]
+        widest = max(widest, len(loads))
+        for instance, pin in loads:
+            master = design.components.get(instance, ("", None))[0]
+            if pin == "SE":
+                enables += 1
+            elif re.match(r"^(BUF|HB|INV)", master) and pin == "A":
+                pending.append(design.net_of.get((instance, "Y")))
+    return len(seen), widest, enables
+
+
 def check(level, design, macros, config):
     faults = []
     notes = []
@@ -461,6 +486,15 @@ def check(level, design, macros, config):
         faults.append("%d flops on no chain, such as %s" % (len(off_chain), off_chain[0]))
     if int(config.get("PIMC_MAX_CHAIN", "0")) > MAX_CHAIN_FLOPS or not config.get("PIMC_MAX_CHAIN"):
         faults.append("the flow's chain limit PIMC_MAX_CHAIN is %s" % config.get("PIMC_MAX_CHAIN"))
+
+    # scan_en reaches the scan flops through a buffer tree
+    tree_nets, widest, enables = scan_enable_tree(design)
+    notes.append("scan_en tree: %d nets, at most %d loads a net, %d scan enables" % (tree_nets, widest, enables))
+    if widest > MAX_SCAN_ENABLE_FANOUT:
+        faults.append("a net of the scan_en tree drives %d loads, over %d" % (widest, MAX_SCAN_ENABLE_FANOUT))
+    scan_flops = len([name for name, (master, _) in design.components.items() if SCAN_FLOP.match(master)])
+    if enables < scan_flops:
+        faults.append("scan_en reaches %d scan enables, fewer than the %d scan flops" % (enables, scan_flops))
 
     # PLL: north-west corner, reference pin below ref_clk, keep-out and routing blockage
     if level == "pimc_top":

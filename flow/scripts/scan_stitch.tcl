@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
 
 global_placement -density $::env(PLACE_DENSITY) -overflow 0.3
 
@@ -47,18 +46,19 @@ foreach element $elements {
   }
 }
 
-# Chains take equal shares of the elements in bands from west to east
+# Chain lengths
 set chains $::env(PIMC_SCAN_CHAINS)
 set first_port [expr {[info exists ::env(PIMC_SCAN_FIRST)] ? $::env(PIMC_SCAN_FIRST) : 0}]
 set units [lsort -real -index 0 $units]
 set total [llength $elements]
 set share [expr {double($total) / $chains}]
+
 # Chains over the plan are still stitched, so that the layout goes on; the floorplan check fails them
 if {$share > $::env(PIMC_MAX_CHAIN)} {
   utl::warn FLW 920 "$total scan flops in $chains chains exceed $::env(PIMC_MAX_CHAIN) a chain"
 }
 
-# A chain snakes through columns of its band, from the north edge and back to it
+# Each chain takes an equal share of the elements, in bands from west to east
 set bands [lrepeat $chains {}]
 set assigned 0
 foreach unit $units {
@@ -67,6 +67,7 @@ foreach unit $units {
   incr assigned [llength [lindex $unit 2]]
 }
 
+# A chain snakes through columns of its band, 6 um wide, starting at the north edge
 set column_width 6.0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
