@@ -30,7 +30,7 @@ Both antennas see the same beats, so they normally change PRB together. They kee
 
 The lane never stalls and has no back-pressure. The top must respect three rules:
 
-* beats arrive only in frame cycles, and ``frame`` is high exactly every 48 cycles (the lane predicts the frame cycle from its own counter and asserts that the strobe matches);
+* beats arrive only in frame cycles, and ``frame`` is high exactly every 48 cycles (the first frame after reset sets the lane's slot counter, the lane then takes each beat in the frame cycle that the counter predicts, and an assertion checks that the strobe keeps matching);
 * a beat that loads a PRB comes at least LANE_RELOAD_FRAMES frames after the last cancelled beat of that PRB, whatever its symbol (a carrier of one PRB therefore needs one empty frame between symbols);
 * cfg_init_start comes only when no beat is inside the lane.
 
@@ -405,7 +405,9 @@ The lane's synthesis run (``make synth-lane``, slow corner, 1000 ps clock) gives
    * - clock estimate
      - met with 20 ps to spare
 
-This is well above the plan's 25,000 cells for a lane. The two multipliers, with their 24-bit operands and the three-part split that a 1000 ps stage needs, are the largest blocks. Registers come next: the working banks and the write-back copy hold 1,753 bits, the SRAM capture 512, the multiplier stages 1,380, and the gain, error and update pipelines most of the remainder. Narrower operands, for example an 18-bit second operand, are the main lever, and would need a new format study.
+The same synthesis with the clock period set to 900 ps in a copy of constraints/pimc_lane.func.sdc still meets its clock, at 44,278 cells, so the estimate leaves about 10% of the period for scan muxes, OCV and real wires. The worst paths are the multiplier's partial products.
+
+The cell count is well above the plan's 25,000 cells for a lane. The two multipliers, with their 24-bit operands and the three-part split that a 1000 ps stage needs, are the largest blocks. Registers come next: the working banks and the write-back copy hold 1,753 bits, the SRAM capture 512, the multiplier stages 1,380, and the gain, error and update pipelines most of the remainder. Narrower operands, for example an 18-bit second operand, are the main lever, and would need a new format study.
 
 Verification
 ------------
