@@ -68,7 +68,7 @@ class Working:
     w_exp: int
 
 
-# integer helpers
+# integer rounding and saturation
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))

@@ -127,7 +127,7 @@ module pimc_lane_datapath (
     endcase
   endfunction
 
-  // saturation helpers
+  // saturation
   function automatic logic signed [21:0] sat22(input logic signed [44:0] value);
     if (value > 45'sd2097151) begin
       return 22'sh1FFFFF;
