@@ -24,7 +24,7 @@ Operation
 
 In the cycle when ``frame`` is high the lane takes the beat (ul_in_*) and its regressor (rgr_*) into its beat registers, which hold them until the next frame. A beat with rgr_valid low passes through: its samples come back unchanged and no state is touched. For a cancelled beat each antenna compares the beat's (symbol, PRB) with the tag of its working bank. If they differ, or the bank is invalid, the antenna's state is read from the SRAMs, rescaled to the beat's block exponent g (rgr_shift) and loaded into the working bank just before the antenna's slot. The update then computes the a priori error e = d - w^H x, which is the output sample, and adapts P and w if rgr_adapt and the antenna's cfg_adapt_en bit are both set. An adapted state is copied as its update ends and written back to the SRAMs in the next frame, with P scaled by 1/lambda. A state that did not adapt is not written back, so a frozen antenna or a gated PRB leaves its stored state and its stored exponent as they were.
 
-Every adapted update is written back, not only the last of a PRB, so the SRAMs always hold the newest state in the form that a load expects. This equals one write-back at the end of each visit, because a later write of the same visit simply replaces an earlier one, and the forgetting factor is applied once per symbol as the plan asks.
+Every adapted update is written back, not only the last of a PRB, so the SRAMs always hold the newest state in the form that a load expects. This equals one write-back at the end of each visit, because a later write of the same visit simply replaces an earlier one, and the forgetting factor is applied once per symbol, as the Algorithm section of the specification states.
 
 Both antennas see the same beats, so they normally change PRB together. They keep separate tags and separate validity because an initialization can leave one of them invalid.
 
@@ -407,7 +407,7 @@ The lane's synthesis run (``make synth-lane``, slow corner, 1000 ps clock) gives
 
 The same synthesis with the clock period set to 900 ps in a copy of constraints/pimc_lane.func.sdc still meets its clock, at 44,278 cells, so the estimate leaves about 10% of the period for scan muxes, OCV and real wires. The worst paths are the multiplier's partial products.
 
-The cell count is well above the plan's 25,000 cells for a lane. The two multipliers, with their 24-bit operands and the three-part split that a 1000 ps stage needs, are the largest blocks. Registers come next: the working banks and the write-back copy hold 1,753 bits, the SRAM capture 512, the multiplier stages 1,380, and the gain, error and update pipelines most of the remainder. Narrower operands, for example an 18-bit second operand, are the main lever, and would need a new format study.
+The cell count is well above the 25,000 cells a lane that the partition table of the Dabchick-PIMC architecture estimates. The two multipliers, with their 24-bit operands and the three-part split that a 1000 ps stage needs, are the largest blocks. Registers come next: the working banks and the write-back copy hold 1,753 bits, the SRAM capture 512, the multiplier stages 1,380, and the gain, error and update pipelines most of the remainder. Narrower operands, for example an 18-bit second operand, are the main lever, and would need a new format study.
 
 Verification
 ------------
