@@ -168,6 +168,11 @@ Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same
 
 The top's own 5,964 flops do not fit two chains of at most 1,800 flops. They need four, which takes two more scan ports at the top, so the present top misses the specification's limit of 2,000 flops a chain.
 
+Placement settings
+------------------
+
+Global placement is timing-driven and routability-driven, at a target density of 0.62 in the partitions and 0.55 at the top. The partitions' targets lie above their utilization, because the memories' area is not free, so the cells of a lane fill 6,681 of the 16,923 um2 of free rows (GPL-1003 in the global placement log). Rows stop 1.08 um from each memory. The ports are buffered, and the placement's repair then buffers long and heavily loaded nets (scan_en among them) before detailed placement. The scan chains are stitched after a first, coarse global placement (overflow 0.3), so the final global placement sees the chain wires and keeps them short.
+
 Placement results
 -----------------
 
