@@ -171,7 +171,7 @@ The top's own 5,964 flops do not fit two chains of at most 1,800 flops. They nee
 Placement settings
 ------------------
 
-Global placement is timing-driven and routability-driven, at a target density of 0.62 in the partitions and 0.55 at the top. The partitions' targets lie above their utilization, because the memories' area is not free, so the cells of a lane fill 6,681 of the 16,923 um2 of free rows (GPL-1003 in the global placement log). Rows stop 1.08 um from each memory. The ports are buffered, and the placement's repair then buffers long and heavily loaded nets (scan_en among them) before detailed placement. The scan chains are stitched after a first, coarse global placement (overflow 0.3), so the final global placement sees the chain wires and keeps them short.
+Global placement is timing-driven and routability-driven, at a target density of 0.62 in the partitions and 0.55 at the top. The partitions' targets lie above their utilization, because the memories' area is not free, so the cells of a lane fill 6,681 of the 16,923 um2 of free rows (the global placement log of ``make place-pimc_lane``). Rows stop 1.08 um from each memory. The ports are buffered, and the placement's repair then buffers long and heavily loaded nets (scan_en among them) before detailed placement. The scan chains are stitched after a first, coarse global placement (overflow 0.3), so the final global placement sees the chain wires and keeps them short.
 
 Placement results
 -----------------
