@@ -9,15 +9,15 @@ LAYOUT_SDC_SHARED = $(CURDIR)/constraints/pimc_common.sdc $(CURDIR)/constraints/
 
 layout_dir = $(CURDIR)/build/flow/$(1)
 layout_results = $(call layout_dir,$(1))/results
-layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),$(CURDIR)/build/synth/$(1)/synth.v)
+layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),build/synth/$(1)/synth.v)
 layout_sdc = $(CURDIR)/constraints/$(1).func.sdc
 
-# Synthesis is done elsewhere: the flow's own synthesis outputs are taken as made, and a new
-# netlist clears 1_synth.odb so that every later stage follows it
+# Synthesis is done by its own targets (build/synth/LEVEL/synth.v): the flow's own synthesis
+# outputs are taken as made, and a new netlist clears 1_synth.odb so that every later stage follows it
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   OPENROAD_EXE=$(LAYOUT_EXE) \
-  SYNTH_NETLIST_FILES=$(call layout_netlist,$(1)) \
+  SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
   NUM_CORES=$(LAYOUT_THREADS) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   WORK_HOME=$(call layout_dir,$(1)) \
