@@ -256,11 +256,13 @@ module control_tb;
     end
   end
 
+`ifndef NETLIST
   always @(u_regs.shadow_sequence) begin
     if (reset_checks && apb_rst_n && $time - close_time > worst_meter_ps && $time - close_time < 100000) begin
       worst_meter_ps = int'($time - close_time);
     end
   end
+`endif
 
   // reload latency, from the core reset release to cfg_loaded
   time core_release_time;
@@ -298,7 +300,8 @@ module control_tb;
   // no port accepts a transfer in reset
   logic core_rst_seen;
 
-  always @(posedge core_clk) begin
+  // Sampled at the falling edge, so that a zero-delay netlist shows settled values.
+  always @(negedge core_clk) begin
     if (reset_checks && core_rst_seen && !core_rst_n && cfg_loaded) begin
       fail("cfg_loaded high in core reset");
     end
