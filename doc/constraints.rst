@@ -67,7 +67,7 @@ Clocks
      - 10 ns
      - 300 ps
      - 10 ps
-     - func, shift
+     - shift
    * - core_clk
      - pimc_ref, pimc_lane
      - port clk
@@ -86,9 +86,7 @@ Clocks
 The core clock is created on the PLL's output pin, because the PLL is a black box and
 its view has no arc from ref_clk to clk_out. A partition has one clock port, which
 carries core_clk in func and test_clk in shift, so each mode creates its own clock
-on it. At the top, test_clk is also created in func, because the tester may run it
-there, but the test muxes keep it off every register. The slow clocks get 3% of their
-period as setup uncertainty. The 30 ps of the
+on it. The slow clocks get 3% of their period as setup uncertainty. The 30 ps of the
 core clock hold the PLL's 15 ps of period jitter.
 
 Every level derates cells and nets by 5% early and late. The SRAM (fakeram_256x128)
@@ -99,7 +97,10 @@ Modes
 -----
 
 In func, test_mode and scan_en are held at 0. The clock muxes then pass the functional
-clocks, the scan muxes pass D and the clock gates follow their enables.
+clocks, the scan muxes pass D and the clock gates follow their enables. At the top,
+test_clk is held at 0 as well, since the tester keeps it low outside test. A test_clk
+that ran in func would give every register behind a test mux a second clock, which
+the crossing search would then count as a domain of its own.
 
 In shift, both are held at 1. The test muxes put test_clk on the core, reference and
 APB clock roots, the resets are blocked, every scan mux passes SI and every clock gate

@@ -1,9 +1,13 @@
 include = "signoff/pimc_lane.limits.toml"
 design = "designs/pimc_lane.json"
 
+# The layout stage whose DEF the checks read: -D stage=3_place for a placed database
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/pimc_lane/synth.v"
-def = "build/flow/pimc_lane/results/6_final.def"
+def = "build/flow/pimc_lane/results/$stage.def"
 gds = "build/flow/pimc_lane/results/6_final.gds"
 
 [[mode]]

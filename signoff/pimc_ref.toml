@@ -1,9 +1,13 @@
 include = "signoff/pimc_ref.limits.toml"
 design = "designs/pimc_ref.json"
 
+# The layout stage whose DEF the checks read: -D stage=3_place for a placed database
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/pimc_ref/synth.v"
-def = "build/flow/pimc_ref/results/6_final.def"
+def = "build/flow/pimc_ref/results/$stage.def"
 gds = "build/flow/pimc_ref/results/6_final.gds"
 
 [[mode]]

@@ -1,9 +1,13 @@
 include = "signoff/pimc_top.limits.toml"
 design = "designs/pimc_top.json"
 
+# The layout stage whose DEF the checks read: -D stage=3_place for a placed database
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/pimc_top/synth.v"
-def = "build/flow/pimc_top/results/6_final.def"
+def = "build/flow/pimc_top/results/$stage.def"
 gds = "build/flow/pimc_top/results/6_final.gds"
 
 [[mode]]
@@ -13,13 +17,6 @@ sdc = ["constraints/pimc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pimc_top.shift.sdc"]
-
-# test_clk also runs in func, where it reaches no register
-[[timing.clock]]
-name = "test_clk"
-modes = ["func"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.300]
 
 # Port environment and the forwarded clock's window, derived in the constraints document
 [[timing.port]]
@@ -67,12 +64,6 @@ reason = "the layout flow swaps the flops for scan flops and stitches the top's 
 
 # Resets and asynchronous inputs
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode blocks both resets in shift, so their synchronizers only shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -88,3 +79,38 @@ reason = "APB and reference reset pin, released by one synchronizer in each of t
 scheme = "synchroniser"
 from = ["u_pll/lock"]
 reason = "PLL lock is asynchronous and passes a two-flop synchronizer in each domain that reads it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll/lock"]
+modes = ["func"]
+reason = "loss of lock asserts the core reset at once, through the core reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data is sampled only in shift, and in func scan_en holds every scan mux of the partitions on D"
+
+# Handshakes between the core, APB and reference clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.init_request", "u_regs.pll_request", "u_regs.snapshot_seen",
+        "u_regs.u_core.config_acknowledge", "u_regs.u_core.init_acknowledge", "u_regs.u_core.snapshot_request",
+        "u_regs.u_ref_end.pll_seen"]
+reason = "toggles of the request and acknowledge handshakes, each taken by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.armed", "u_regs.u_core.cfg_loaded", "u_regs.u_core.init_busy"]
+reason = "core status levels read over APB through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*"]
+reason = "configuration words held on the APB side and loaded by the core or reference side when its synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snapshot_*"]
+reason = "meter snapshots held by the core and copied into the APB shadow registers when the synchronized snapshot request toggles"
