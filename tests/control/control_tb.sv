@@ -37,14 +37,14 @@ module control_tb;
 
   initial begin
     pclk = 1'b0;
-    pclk_half = 4001;
+    pclk_half = $test$plusargs("vary") ? 3800 + $urandom_range(0, 400) : 4001;
     #(1237 + $urandom_range(0, 3000));
     forever #(pclk_half) pclk = ~pclk;
   end
 
   initial begin
     ref_clk = 1'b0;
-    ref_half = 5003;
+    ref_half = $test$plusargs("vary") ? 4800 + $urandom_range(0, 400) : 5003;
     #(3111 + $urandom_range(0, 3000));
     forever #(ref_half) ref_clk = ~ref_clk;
   end
@@ -57,7 +57,7 @@ module control_tb;
 
   initial begin
     pll_clk = 1'b0;
-    pll_half = 500;
+    pll_half = $test$plusargs("vary") ? 480 + $urandom_range(0, 40) : 500;
     #(71 + $urandom_range(0, 400));
     forever #(pll_half) pll_clk = ~pll_clk;
   end
@@ -960,6 +960,118 @@ module control_tb;
     check_core_copy("traffic through core resets");
   endtask
 
+  // random traffic with resets and lock loss, checked after each quiet spell
+  function automatic logic write_refused(input logic [11:0] address, input logic [31:0] data);
+    case (address)
+      A_CARRIER: write_refused = (data[7:0] == 8'd0) || (data[7:0] > 8'd128);
+      A_LAMBDA: write_refused = (data[17:0] < 18'h10000) || (data[17:0] > 18'h14000);
+      A_METER: write_refused = data[15:0] == 16'd0;
+      default: write_refused = 1'b0;
+    endcase
+  endfunction
+
+  task automatic model_write(input logic [11:0] address, input logic [31:0] data);
+    case (address)
+      A_CTRL: model_ctrl = {16'd0, data[15:8], 7'd0, data[0]};
+      A_CARRIER: model_carrier = {24'd0, data[7:0]};
+      A_ALIGN: model_align = {20'd0, data[11:0]};
+      A_LAMBDA: model_lambda = {14'd0, data[17:0]};
+      A_P0: model_p0 = {16'd0, data[15:0]};
+      A_GATE: model_gate = data;
+      A_METER: model_meter = {16'd0, data[15:0]};
+      A_PLL_CFG: model_pll = {16'd0, data[15:0]};
+      default: begin
+      end
+    endcase
+  endtask
+
+  task automatic test_soak(input int iterations);
+    logic [11:0] writable[8];
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic error;
+    int action;
+    int lock_off_ps;
+    int starts_seen;
+    writable[0] = A_CTRL;
+    writable[1] = A_CARRIER;
+    writable[2] = A_ALIGN;
+    writable[3] = A_LAMBDA;
+    writable[4] = A_P0;
+    writable[5] = A_GATE;
+    writable[6] = A_METER;
+    writable[7] = A_PLL_CFG;
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      action = $urandom_range(0, 19);
+      if (action < 10) begin
+        address = writable[$urandom_range(0, 7)];
+        value = $urandom;
+        if (address == A_LAMBDA && $urandom_range(0, 1) == 1) begin
+          value = 32'h10000 + 32'($urandom_range(0, 32'h4000));
+        end
+        if (address == A_CARRIER && $urandom_range(0, 1) == 1) begin
+          value = 32'($urandom_range(1, 128));
+        end
+        apb_write(address, value, write_refused(address, value));
+        if (!write_refused(address, value)) begin
+          model_write(address, value);
+        end
+      end else if (action < 12) begin
+        address = writable[$urandom_range(0, 7)];
+        apb_read(address, data);
+      end else if (action == 12) begin
+        apb_access(1'b1, A_INIT, {16'd0, 8'($urandom_range(1, 255)), 8'd1}, data, error);
+      end else if (action == 13) begin
+        fork
+          pulse_rst_n(RST_N_MIN_PS + $urandom_range(0, 30000));
+          apb_write(A_GATE, model_gate, 1'b0);
+        join
+      end else if (action == 14) begin
+        pulse_presetn(PRESETN_MIN_PS + $urandom_range(0, 30000));
+        model_defaults();
+      end else if (action == 15) begin
+        pulse_both(PRESETN_MIN_PS + $urandom_range(0, 30000));
+        model_defaults();
+      end else if (action == 16) begin
+        lock_off_ps = $urandom_range(1000, 300000);
+        fork
+          begin
+            pll_lock = 1'b0;
+            #(lock_off_ps);
+            pll_lock = 1'b1;
+          end
+          begin
+            address = writable[$urandom_range(0, 6)];
+            value = $urandom;
+            apb_write(address, value, write_refused(address, value));
+            if (!write_refused(address, value)) begin
+              model_write(address, value);
+            end
+          end
+        join
+      end else if (action == 17) begin
+        meter_period = $urandom_range(0, 3) == 0 ? 0 : 48 + $urandom_range(0, 2000);
+      end else begin
+        #($urandom_range(1, 200000));
+      end
+
+      // quiet spell and checks
+      if (iteration % 4 == 3 || iteration == iterations - 1) begin
+        wait_core_ready("soak");
+        wait_ns(150);
+        check_core_copy($sformatf("soak iteration %0d", iteration));
+        check_pll($sformatf("soak iteration %0d", iteration));
+        check_registers("soak");
+      end
+    end
+    meter_period = 0;
+    while (stat_init_busy) @(posedge core_clk);
+    wait_ns(200);
+    apb_read(A_INIT, data);
+    expect_equal("INIT.BUSY after the soak", {63'd0, data[31]}, 64'd0);
+  endtask
+
   // accesses in the first cycle after each reset
   task automatic test_first_cycle();
     logic [31:0] data;
@@ -1165,6 +1277,7 @@ module control_tb;
 
   initial begin
     string mode;
+    int soak_iterations;
     errors = 0;
     checks = 0;
     meter_period = 0;
@@ -1202,10 +1315,16 @@ module control_tb;
     reset_checks = 1'b0;
     core_rst_seen = 1'b0;
     ref_edge_time = 0;
-    if (mode != "power") begin
-      #(1);
-      reset_checks = 1'b1;
-    end
+    // A random start can hold states that no reset sequence leaves, such as pready
+    // high behind a low reset synchronizer, so the checks wait until it has settled.
+    fork
+      begin
+        if (mode != "power") begin
+          #(50000);
+          reset_checks = 1'b1;
+        end
+      end
+    join_none
     first_reset(mode);
     reset_checks = 1'b1;
     if (mode != "both" && mode != "power") begin
@@ -1230,6 +1349,12 @@ module control_tb;
     test_first_cycle();
     test_lock();
     test_shift_mode();
+    if ($value$plusargs("soak=%d", soak_iterations)) begin
+      test_soak(soak_iterations);
+      pulse_both(PRESETN_MIN_PS);
+      model_defaults();
+      wait_core_ready("after the soak");
+    end
     test_reset_values();
 
     $display("worst latency: configuration write to core copy %0d ps, INIT write to start %0d ps, PLL_CFG write to pins %0d ps, meter close to shadow %0d ps",

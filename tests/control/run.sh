@@ -29,4 +29,8 @@ for seed in 1 2 3 4; do
     run "$mode-$seed" +first=$mode +verilator+rand+reset+2 +verilator+seed+$seed
   done
 done
+# random traffic, resets and lock loss at drifting clock ratios
+for seed in 11 12 13 14; do
+  run "soak-$seed" +first=both +soak=400 +vary +verilator+rand+reset+2 +verilator+seed+$seed
+done
 exit $status
