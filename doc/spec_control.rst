@@ -127,7 +127,7 @@ A refused access changes nothing. CTRL, ALIGN, P0, GATE and PLL_CFG take any val
 Crossings
 ---------
 
-.. list-table:: Latencies, from tests/control/run.sh over 13 runs
+.. list-table:: Latencies, from the first 13 runs of tests/control/run.sh
    :header-rows: 1
 
    * - crossing
@@ -436,7 +436,7 @@ The meter snapshot and its shadows are 1,536 of the flops. Each of them needs an
 Unit test
 ---------
 
-tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Verilator and runs it 13 times. One run starts at power-up with both resets and every register at 0. Twelve start from random register contents (four seeds) and apply rst_n alone, presetn alone or both first, at their minimum lengths, and then check that the core copy equals the APB registers. Each run then covers reset values and refused accesses, configuration writes with their re-arm pulses, the reload after a core reset with a register written one to four times, a meter snapshot landing during a read of all meters, windows of one beat, PLL_CFG at the PLL pins, INIT starts, a reset in each nanosecond of a configuration transfer and at each phase of an APB access, accesses in the first cycle after each reset, loss of lock and shift mode. It also checks throughout that apb_pready is never high in an APB reset and falls with presetn, that cfg_loaded and cfg_init_start stay low in a core reset, and that pll_cfg changes only at a ref_clk edge.
+tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Verilator and runs it 17 times. One run starts at power-up with both resets and every register at 0. Twelve start from random register contents (four seeds) and apply rst_n alone, presetn alone or both first, at their minimum lengths, and then check that the core copy equals the APB registers. Each of these runs then covers reset values and refused accesses, configuration writes with their re-arm pulses, the reload after a core reset with a register written one to four times, a meter snapshot landing during a read of all meters, windows of one beat, PLL_CFG at the PLL pins, INIT starts, a reset in each nanosecond of a configuration transfer and at each phase of an APB access, accesses in the first cycle after each reset, loss of lock and shift mode. It also checks throughout that apb_pready is never high in an APB reset and falls with presetn, that cfg_loaded and cfg_init_start stay low in a core reset, and that pll_cfg changes only at a ref_clk edge. The last four runs add 400 random steps each (writes of legal and illegal values, reads, INIT starts, each reset alone and both at random lengths, lock loss with writes in flight, and meter windows of random length) with clock periods drawn within 5% of nominal, and check the core copy, pll_cfg and every register after every fourth step.
 
 .. list-table:: tests/control/run.sh
    :header-rows: 1
@@ -447,7 +447,7 @@ tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Veril
      - result
    * - power-up
      - 1
-     - 2,088
+     - 2,089
      - pass
    * - random, rst_n first
      - 4
@@ -461,3 +461,9 @@ tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Veril
      - 4
      - 2,114
      - pass
+   * - random soak, both first
+     - 4
+     - 4,989 to 5,003
+     - pass
+
+The latency figures under Crossings come from the first 13 runs, at nominal clock periods.
