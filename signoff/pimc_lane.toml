@@ -41,6 +41,8 @@ name = "fakeram_256x128"
 # The top's bench runs the PLL on its model
 [[macro]]
 name = "pimc_pll"
+lef = "views/pimc_pll.lef"
+lib = { slow = "views/pimc_pll_ss.lib", typical = "views/pimc_pll_tt.lib", fast = "views/pimc_pll_ff.lib" }
 model = ["tb/pimc_pll_model.sv"]
 
 [[inserted]]
