@@ -70,7 +70,7 @@ Each reset is asserted asynchronously and released synchronously in its domain. 
      - minimum length
    * - rst_n
      - core_rst_n, also asserted while the PLL is unlocked
-     - Clears the core copy of the configuration to the reset values of the register table, with cfg_loaded low, and the datapath and partitions. The APB registers, the meter shadows, PLL_CFG and the PLL keep running, and APB accesses complete as usual. After release the core asks for a reload and takes every configuration word again, and the lanes initialize every antenna.
+     - Clears the core copy of the configuration to the reset values of the register table, with cfg_loaded low, and the datapath and partitions. The APB registers, the meter shadows and the PLL control registers are not touched, and APB accesses complete as usual. After release the core asks for a reload and takes every configuration word again, and the lanes initialize every antenna.
      - 4 core cycles (4 ns)
    * - presetn
      - apb_rst_n and ref_rst_n
@@ -81,7 +81,7 @@ Both resets together give the power-up state. Note that presetn alone also retur
 
 The core reset is stretched inside the block. After rst_n rises, core_rst_n stays low for 21 more core edges (2 in u_gate_reset_sync, 16 of OPEN_DELAY, one for core_release and 2 in u_core_reset_sync). So the pin only has to be low long enough to assert the synchronizers, and 4 ns leaves margin for that. The 21 edges clear every synchronous register, including a reset pipeline of a few stages in the datapath, and let the core end of the configuration handshake follow the APB toggle. While the PLL is unlocked rst_n has no minimum, because the release waits for lock anyway.
 
-The APB end needs the longer reset because it has to see the handshakes that were in flight when presetn fell. A meter snapshot toggle reaches it within 3 pclk edges, and the INIT acknowledge falls within 3 core cycles and 3 pclk edges of the request being dropped. apb_rst_n stays low for presetn plus 2 pclk edges, so with presetn at 4 pclk cycles both have arrived before release, the shadows read 0 and INIT.BUSY is true. The reference end only needs one edge in reset, because both ends of the PLL handshake start from toggle 0 after presetn. The 40 ns covers 4 cycles of the slower clock.
+The APB end needs the longer reset because it has to see the handshakes that were in flight when presetn fell. A meter snapshot toggle reaches it within 3 pclk edges, and the INIT acknowledge falls within 3 core cycles and 3 pclk edges of the request being dropped. apb_rst_n stays low for presetn plus 2 pclk edges, so with presetn at 4 pclk cycles both have arrived before release. The shadows then read 0, and INIT.BUSY shows the core's own state. The reference end only needs one edge in reset, because both ends of the PLL handshake start from toggle 0 after presetn. The 40 ns covers 4 cycles of the slower clock.
 
 Registers
 ---------
@@ -269,6 +269,8 @@ Where requests meet
      - the word comes from the shadow as it was at the edge ending the setup phase, all 32 bits from one snapshot
    * - meter window closes while the previous snapshot crosses
      - the new snapshot is dropped and METER_SEQ steps by two at the next one
+   * - core reset within about one pclk cycle after a window closes
+     - the new snapshot can be lost, since the reset clears its toggle, and the shadows keep the previous one whole
    * - core reset during a configuration transfer
      - the transfer is dropped and the reload after release carries the current registers
    * - presetn during a configuration transfer
@@ -436,7 +438,7 @@ The meter snapshot and its shadows are 1,536 of the flops. Each of them needs an
 Unit test
 ---------
 
-tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Verilator and runs it 17 times. One run starts at power-up with both resets and every register at 0. Twelve start from random register contents (four seeds) and apply rst_n alone, presetn alone or both first, at their minimum lengths, and then check that the core copy equals the APB registers. Each of these runs then covers reset values and refused accesses, configuration writes with their re-arm pulses, the reload after a core reset with a register written one to four times, a meter snapshot landing during a read of all meters, windows of one beat, PLL_CFG at the PLL pins, INIT starts, a reset in each nanosecond of a configuration transfer and at each phase of an APB access, accesses in the first cycle after each reset, loss of lock and shift mode. It also checks throughout that apb_pready is never high in an APB reset and falls with presetn, that cfg_loaded and cfg_init_start stay low in a core reset, and that pll_cfg changes only at a ref_clk edge. The last four runs add 400 random steps each (writes of legal and illegal values, reads, INIT starts, each reset alone and both at random lengths, lock loss with writes in flight, and meter windows of random length) with clock periods drawn within 5% of nominal, and check the core copy, pll_cfg and every register after every fourth step.
+tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Verilator and runs it 17 times. One run starts at power-up with both resets and every register at 0. Twelve start from random register contents (four seeds) and apply rst_n alone, presetn alone or both first, at their minimum lengths, and then check that the core copy equals the APB registers. Each of these runs then covers reset values and refused accesses, configuration writes with their re-arm pulses, the reload after a core reset with a register written one to four times, a meter snapshot landing during a read of all meters, windows of one beat, PLL_CFG at the PLL pins, INIT starts, a reset in each nanosecond of a configuration transfer, of a meter snapshot crossing and at each phase of an APB access, accesses in the first cycle after each reset, loss of lock and shift mode. It also checks throughout that apb_pready is never high in an APB reset and falls with presetn, that cfg_loaded and cfg_init_start stay low in a core reset, and that pll_cfg changes only at a ref_clk edge. The last four runs add 400 random steps each (writes of legal and illegal values, reads, INIT starts, each reset alone and both at random lengths, lock loss with writes in flight, and meter windows of random length) with clock periods drawn within 5% of nominal, and check the core copy, pll_cfg and every register after every fourth step.
 
 .. list-table:: tests/control/run.sh
    :header-rows: 1
@@ -447,23 +449,23 @@ tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Veril
      - result
    * - power-up
      - 1
-     - 2,089
+     - 2,217
      - pass
    * - random, rst_n first
      - 4
-     - 2,105
+     - 2,233
      - pass
    * - random, presetn first
      - 4
-     - 2,118
+     - 2,246
      - pass
    * - random, both first
      - 4
-     - 2,114
+     - 2,242
      - pass
    * - random soak, both first
      - 4
-     - 4,989 to 5,003
+     - 5,117 to 5,131
      - pass
 
 The latency figures under Crossings come from the first 13 runs, at nominal clock periods.

@@ -773,6 +773,9 @@ module control_tb;
     logic [31:0] sequence_before;
     logic [31:0] word_before;
     logic [31:0] data;
+    logic [46:0] expected_pre;
+    int lost;
+    lost = 0;
     for (int i = 0; i < 2; i++) begin
       trigger_close();
       apb_read(A_METER_SEQ, sequence_before);
@@ -784,6 +787,36 @@ module control_tb;
     end
     trigger_close();
     expect_read(A_METER_SEQ, 32'd1);
+
+    // a core reset in each cycle of a snapshot crossing leaves one whole snapshot
+    for (int offset = 0; offset < 32; offset++) begin
+      trigger_close();
+      trigger_close();
+      apb_read(A_METER_SEQ, sequence_before);
+      @(posedge core_clk);
+      close_trigger <= 1'b1;
+      @(posedge core_clk);
+      close_trigger <= 1'b0;
+      #(offset * 1000 + 1);
+      pulse_rst_n(RST_N_MIN_PS);
+      wait_core_ready("core reset in a snapshot crossing");
+      apb_read(A_METER_SEQ, data);
+      apb_read(A_METER_PRE + 12'h8, word_before);
+      checks++;
+      if (data == sequence_before) begin
+        lost++;
+      end
+      if (data != sequence_before && data != sequence_before + 1) begin
+        fail($sformatf("METER_SEQ %0d after a core reset %0d ns into a crossing, %0d before", data, offset, sequence_before));
+      end
+      expected_pre = pre_value(int'(data), 1);
+      if (word_before !== expected_pre[31:0]) begin
+        fail("meter word from another snapshot than METER_SEQ after a core reset");
+      end
+    end
+
+    $display("snapshots lost to a core reset in their crossing: %0d of 32", lost);
+
     for (int i = 0; i < 2; i++) begin
       trigger_close();
       pulse_presetn(PRESETN_MIN_PS);
