@@ -144,12 +144,12 @@ Crossings
      - edge that ends the write's access phase
      - cfg_init_start
      - 4 core cycles
-     - 4.7 ns
+     - 4.9 ns
    * - PLL_CFG
      - edge that ends the write's access phase
      - pll_cfg changed
      - 1 pclk + 3 ref_clk cycles
-     - 37.6 ns
+     - 37.9 ns
    * - meter snapshot
      - core edge that takes the sums
      - shadows loaded
