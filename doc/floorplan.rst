@@ -31,7 +31,7 @@ The clock root is the PLL output in the north-west corner. Its trunk runs east i
      - 21.60 to 231.66
      - reference partition
    * - u_lane0 to u_lane3
-     - from 89.856, each 97.2 wide, 4.32 apart
+     - from 89.856, each 98.496 wide, 4.32 apart
      - 21.60 to 268.38
      - RLS lanes
    * - u_pll
@@ -43,7 +43,7 @@ The clock root is the PLL output in the north-west corner. Its trunk runs east i
      - 268.38 to 278.91
      - clock trunk, configuration and status
    * - east column
-     - 495.9 to 558.90
+     - 501.12 to 558.90
      - 1.08 to 278.91
      - APB, resets, test muxes, scan ports
 
@@ -52,7 +52,7 @@ The channels between partitions are 4.32 um wide, under the limit of 12 um. Rows
 Outlines
 --------
 
-A partition's height comes from the top, and its width from its cell area. The lane's die must end below the north channel, and u_ref's must end 5 um below the PLL, so with a die height of 280 um the lane gets 906 rows (244.62 um) and u_ref 770 rows (207.9 um) of core. The core area is the cell area of the netlist, with the area that the scan flops add, grown by 10% for the clock tree and repair, plus the memories, over the utilization target. For the lane that is ((5,866.1 + 418.4) x 1.10 + 5,617.9) / 0.54 = 23,212 um2, and 95.04 um of width after rounding up to four sites.
+A partition's height comes from the top, and its width from its cell area. The lane's die must end below the north channel, and u_ref's must end 5 um below the PLL, so with a die height of 280 um the lane gets 906 rows (244.62 um) and u_ref 770 rows (207.9 um) of core. The core area is the cell area of the netlist, with the area that the scan flops add, grown by 10% for the clock tree and repair, plus the memories, over the utilization target. For the lane that is ((5,984.7 + 466.9) x 1.10 + 5,617.9) / 0.54 = 23,546 um2, and 96.336 um of width after rounding up to four sites.
 
 .. list-table:: Partition outlines (``make floorplan-LEVEL``, ``reports/outline.txt``)
    :header-rows: 1
@@ -65,12 +65,12 @@ A partition's height comes from the top, and its width from its cell area. The l
      - core (um)
      - die (um)
    * - pimc_lane
-     - 5,866.1
-     - 418.4
+     - 5,984.7
+     - 466.9
      - 5,617.9 (4)
      - 54%
-     - 95.04 x 244.62
-     - 97.20 x 246.78
+     - 96.336 x 244.62
+     - 98.496 x 246.78
    * - pimc_ref
      - 1,511.1
      - 171.1
@@ -79,7 +79,7 @@ A partition's height comes from the top, and its width from its cell area. The l
      - 82.08 x 207.90
      - 84.24 x 210.06
 
-The top's width is set by the die's 2:1 shape. The five partitions and four channels take 494.6 um, so the east column is 63 um wide, well above the 20 um that the floorplan script demands. A die of 270 um would still fit the present netlists, but we keep 280 um while the lane's size still moves between syntheses.
+The top's width is set by the die's 2:1 shape. The five partitions and their channels take 499.8 um, so the east column is 57.8 um wide, well above the 20 um that the floorplan script demands. A die of 270 um would still fit the present netlists, but we keep 280 um while the lane's size still moves between syntheses.
 
 Memories
 --------
@@ -140,7 +140,7 @@ The PLL is fed from VDD_PLL and VSS_PLL alone. Its supply pins are its own M9 st
 Scan chains
 -----------
 
-Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout. In the placed lane its tree has 794 nets with at most 64 loads each (``make check-floorplan-pimc_lane``).
+Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout. In the placed lane its tree has 1,123 nets with at most 64 loads each (``make check-floorplan-pimc_lane``).
 
 .. list-table:: Scan chains (``make place-LEVEL``, ``reports/scan_chains.txt``)
    :header-rows: 1
@@ -151,9 +151,9 @@ Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same
      - flops a chain
      - ports
    * - pimc_lane
-     - 5,739
+     - 6,404
      - 4
-     - 1,434 to 1,435
+     - 1,601
      - scan_in[3:0], top 4k to 4k+3
    * - pimc_ref
      - 2,347
@@ -161,17 +161,17 @@ Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same
      - 782 to 783
      - scan_in[2:0], top 16 to 18
    * - pimc_top
-     - 5,964
+     - 6,130
      - 2
-     - 2,982
+     - 3,065
      - scan_in[20:19]
 
-The top's own 5,964 flops do not fit two chains of at most 1,800 flops. They need four, which takes two more scan ports at the top, so the present top misses the specification's limit of 2,000 flops a chain.
+The top's own 6,130 flops do not fit two chains of at most 1,800 flops. They need four, which takes two more scan ports at the top, so the present top misses the specification's limit of 2,000 flops a chain.
 
 Placement settings
 ------------------
 
-Global placement is timing-driven and routability-driven, at a target density of 0.62 in the partitions and 0.55 at the top. The partitions' targets lie above their utilization, because the memories' area is not free, so the cells of a lane fill 6,681 of the 16,923 um2 of free rows (the global placement log of ``make place-pimc_lane``). Rows stop 1.08 um from each memory. The ports are buffered, and the placement's repair then buffers long and heavily loaded nets (scan_en among them) before detailed placement. The scan chains are stitched after a first, coarse global placement (overflow 0.3), so the final global placement sees the chain wires and keeps them short.
+Global placement is timing-driven and routability-driven, at a target density of 0.62 in the partitions and 0.55 at the top. The partitions' targets lie above their utilization, because the memories' area is not free, so the cells of a lane fill 6,868 of the 17,240 um2 of free rows (the global placement log of ``make place-pimc_lane``). Rows stop 1.08 um from each memory. The ports are buffered, and the placement's repair then buffers long and heavily loaded nets (scan_en among them) before detailed placement. The scan chains are stitched after a first, coarse global placement (overflow 0.3), so the final global placement sees the chain wires and keeps them short.
 
 Placement results
 -----------------
@@ -184,31 +184,37 @@ All figures come from ``make place-LEVEL`` at the slow corner (SS, 0.63 V, 100 C
    * - level
      - cells
      - utilization
+     - SLVT
      - setup WNS (ps)
      - setup TNS (ps)
      - hold WNS (ps)
    * - pimc_lane
-     - 50,675
-     - 52.9%
-     - -53.5
-     - -2,911.9
-     - 24.8
+     - 50,422
+     - 53.0%
+     - 8.9%
+     - -38.0
+     - -925.0
+     - 24.0
    * - pimc_ref
-     - 13,452
+     - 13,451
      - 52.0%
-     - -17.7
-     - -41.6
-     - 27.1
+     - 6.4%
+     - -12.7
+     - -26.3
+     - 26.8
    * - pimc_top
-     - 27,092
+     - 28,062
      - (blocks)
-     - -2,105.0
-     - -431,378.5
-     - 18.3
+     - 2.7%
+     - -1,348.3
+     - -11,894.5
+     - 18.2
 
-In the lane and in u_ref the worst paths are logic, not wire. The lane's worst path ends in a complex multiplier's partial product (``u_datapath.g_operands[0].u_cmul.rr_low``), and u_ref's in the admission's row product (``u_admit.row_product``). Both have loads of 1 to 2 fF a stage. The placement's routing estimate of the lane reaches 1.09 of the capacity vertically in its most crowded 5%.
+In the lane and in u_ref the worst paths are logic, not wire. The lane's worst path ends in the reciprocal's product (``u_datapath.u_recip.product[33]``), a path of 22 cells through six full adders and a carry chain of AND-OR gates, and u_ref's in the admission's row product (``u_admit.row_product[21]``). Their stages drive 1 to 2 fF, with one stage of 15 fF. The placement's routing estimate of the lane reaches 1.04 of the capacity vertically in its most crowded 5%.
 
-The top's figures are dominated by two causes that placement cannot mend. test_clk reaches the APB registers in functional mode, because synthesis has built each test clock mux as an OA222 whose test input the case analysis on test_mode does not block, so every APB register is also timed on test_clk (-2,105 ps at ``u_regs.apb_prdata``, and -1,950 ps on the apb_prdata outputs). In the core clock the worst endpoint is u_ref's rst_n input (-421.5 ps). The core reset synchronizer stands in the east column, at about (502, 104) um, and its output crosses about 590 um of the die to u_ref's north edge in one cycle, through 25 buffers, against the 341 ps that u_ref's timing view asks for behind the pin.
+Every setup miss of the top starts at the core reset synchronizer. Its output is the synchronous reset of the whole core, and at placement it is buffered for slew and load only, so its longest branches run on small buffers that drive 44 fF each. The worst ends are u_ref's rst_n input (-1,348.3 ps) and u_lane0's (-1,061.3 ps), each against the 340 ps that the partition's timing view asks for behind the pin. The clock tree stage repairs setup on such nets, and a register stage of the core reset beside each partition would take them out of the cycle altogether.
+
+The core reset and lock logic (u_clocking, without the APB and reference-clock resets) is placed in a region 60 um wide in the middle of the north channel. Loss of lock comes from the PLL in the north-west corner and rst_n from the east edge, each with one core period to reach the synchronizer, and the synchronizer's output goes to the rst_n pins on the north edges of all five partitions. With this logic beside rst_n in the east column, the lock path to the synchronizer crossed about 620 um of the die and missed its bound by 186 ps. In the middle every recovery check of the core meets with at least 261 ps to spare, and the reset's branches to the partitions' rst_n pins are at most about 300 um long.
 
 Checks
 ------

@@ -1,5 +1,4 @@
-# Block placement: the top's partitions and PLL by its plan, a partition's memories in columns
-# along its west and east edges with their pins facing the logic between them
+# Memory placement: columns along the west and east edges, pins facing the logic between them
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,11 +7,6 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-
-if {$::env(DESIGN_NAME) eq "pimc_top"} {
-  source [file join [file dirname [info script]] top_blocks.tcl]
-  return
-}
 
 # Memories in name order
 set memories {}

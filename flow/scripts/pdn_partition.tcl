@@ -16,7 +16,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Memories: their M4 supply pins meet the M5 straps that cross them
+# Memories: their M4 supply pins meet the M5 straps that cross them. The memory grid ends at
+# the memory's outline, so the core straps still reach the rails of the rows beside it.
 set memory_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -25,8 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[llength $memory_masters] > 0} {
-  define_pdn_grid -macro -cells $memory_masters -name memory -voltage_domains CORE \
-    -halo {1.08 1.08 1.08 1.08}
+  define_pdn_grid -macro -cells $memory_masters -name memory -voltage_domains CORE -halo {0 0 0 0}
   add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
   add_pdn_connect -grid memory -layers {M4 M5}
   add_pdn_connect -grid memory -layers {M5 M6}

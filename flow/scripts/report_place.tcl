@@ -10,6 +10,7 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set cells 0
 set flops 0
+set slvt 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,6 +26,9 @@ foreach inst [$block getInsts] {
   }
   if {[$master isSequential]} {
     incr flops
+  }
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
   }
 }
 
@@ -46,6 +50,7 @@ if {[info exists ::env(PIMC_FORWARDED_CLOCKS)]} {
 puts $summary "corner $corner"
 puts $summary "cells $cells"
 puts $summary "sequential_cells $flops"
+puts $summary "slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "macro_area_um2 [format %.1f $macro_area]"
 puts $summary "core_area_um2 [format %.1f $core_area]"

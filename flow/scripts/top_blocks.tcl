@@ -53,3 +53,32 @@ foreach layer [[ord::get_db_tech] getLayers] {
     odb::dbObstruction_create $block $layer {*}$pll_box
   }
 }
+
+# Core reset and lock logic in the middle of the north channel. Loss of lock comes from the PLL
+# in the north-west corner and rst_n from the east edge, each within one core period of the
+# reset synchronizer, whose output then reaches every partition's north edge. The APB and
+# reference resets stay free, beside their own registers.
+set lane_top 0
+foreach lane [dict get $plan lanes] {
+  lassign [dict get $plan $lane] x y width height
+  set lane_top [expr {max($lane_top, $y + $height)}]
+}
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set half_width [expr {round(30.0 * $dbu)}]
+set region [odb::dbRegion_create $block clocking]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$middle - $half_width}] [expr {round(($lane_top + 1.08) * $dbu)}] \
+  [expr {$middle + $half_width}] [$core yMax]
+set group [odb::dbGroup_create $region clocking]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_clocking.* $name] || [string match scan_mux_u_clocking.* $name]} {
+    if {![string match *u_apb_reset_sync* $name] && ![string match *u_ref_reset_sync* $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+}
+utl::report "Clocking region: $members cells in the north channel around x = [expr {$middle / double($dbu)}] um"
