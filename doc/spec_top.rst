@@ -3,7 +3,7 @@ Top datapath
 
 The top's datapath lives in the south strip under the partitions, with the handshake and tag pins at its east end and the basis pins at its west end beside u_ref. It paces the design with a free-running 48-cycle frame, admits at most one uplink beat a frame, fans the beat out to the four lanes together with u_ref's regressor, collects the lanes' results into an output buffer and drives UL out. Power meters and the state initialization sequence sit beside this path. The registers, clocks and resets are in the control section, and the port rules in the interface page.
 
-Each lane pitch of the strip holds one slice (pimc_top_slice) with the pins of that lane's two antennas, the hold register of the admitted beat, the lane's output register, its 64-bit slice of the output buffer, the output data register and the two antennas' meters. The admission control (pimc_top_admit) and the output control (pimc_top_out) sit beside the handshake pins, and the regressor bus runs east from u_ref with one register stage (pimc_top_rgr_stage) at each lane pitch.
+Each lane pitch of the strip holds one slice (pimc_top_slice) with the pins of that lane's two antennas, the hold register of the admitted beat, the lane's output register, its 64-bit slice of the output buffer, the output data register and the power unit of the two antennas' meters (pimc_top_power). The admission control (pimc_top_admit), the output control (pimc_top_out) and the meter accumulators (pimc_top_meter) sit beside the handshake pins, and the regressor bus runs east from u_ref with one register stage (pimc_top_rgr_stage) at each lane pitch.
 
 Every top input is sampled by a flop beside its pin, and every output comes from one. Every partition input is driven by a top register and every partition output is taken into one. The configuration inputs of the partitions come from the core copies of the registers, which are flops, and cfg_init_start and cfg_init_mask come from the initialization sequencer's flops.
 

@@ -1,3 +1,8 @@
+// Dabchick-PIMC top: u_ref, four RLS lanes and the PLL around the south strip's datapath.
+// The admission control paces everything with a 48-cycle frame and admits one uplink beat a
+// frame at most. Each beat fans out to the lanes with its regressor, comes back through the
+// output buffer, and is measured on both sides by the meters. The registers, crossings and
+// clock roots are in their own blocks in the east column.
 module pimc_top
   import pimc_pkg::*;
 (
@@ -413,6 +418,7 @@ module pimc_top
       end
     end
 
+    // The configuration comes straight from the registers' core copies, which are flops.
     pimc_lane u_lane (
       .clk            (core_clk),
       .rst_n          (core_rst_n),
