@@ -93,7 +93,7 @@ ul_in_ready, basis_in_ready and ul_out_valid come from flops with an asynchronou
 Fan-out to the lanes
 --------------------
 
-The data pin registers sample every cycle. In cycle 14 the accept register qualifies them, and each slice loads its 64 bits into its hold register behind a clock gate (antennas 2k and 2k+1, as ul_in_data[64k+63:64k]). The hold register drives the lane's ul_in_data until the next admission, at least 48 cycles later. The tags enter lane 3's tag register from the pin registers in cycle 14 and move one slice west a cycle, so lane 0's tags are settled by cycle 18.
+The data pin registers sample every cycle. In cycle 14 the accept register qualifies them, and each slice loads its 64 bits into its hold register behind a clock gate (antennas 2k and 2k+1, as ul_in_data[64k+63:64k]). The hold register drives the lane's ul_in_data until the next admission loads it in cycle 62, so the last lane's frame cycle (TOP_LANE_FRAME_CYCLE + 3, now 44) must not come later than that. The tags enter lane 3's tag register from the pin registers in cycle 14 and move one slice west a cycle, so lane 0's tags are settled by cycle 18.
 
 u_ref drives the regressor for the beat in cycle 40. The regressor bus (rgr_valid, rgr_adapt, rgr_shift, rgr_data) runs east as one registered bus, with the register of stage k at lane k's pitch driving both lane k and stage k + 1. The frame strobe and the beat's valid are injected at stage 0 beside u_ref and travel with the bus, so lane k sees frame, ul_in_valid and rgr_* in cycle 41 + k. The bus payload loads only with a valid regressor, because the lanes read it only then. A pass-through beat arrives with ul_in_valid high and rgr_valid low.
 
