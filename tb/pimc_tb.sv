@@ -1,0 +1,1310 @@
+`timescale 1ns/1ps
+// Top-level testbench of pimc_top. Each run plays vector cases from the
+// reference model through the ports, with the neighbors' timing, resets and
+// register traffic that the run's +test selects, and compares every output
+// beat, meter snapshot and status word with the case. The port rules are
+// checked throughout by pimc_tb_monitor.
+module pimc_tb;
+  import pimc_pkg::*;
+  import pimc_tb_pkg::*;
+
+  // ports
+  logic         basis_in_valid = 1'b0;
+  logic         basis_in_ready;
+  logic         basis_in_first = 1'b0;
+  logic [3:0]   basis_in_symbol = '0;
+  logic [127:0] basis_in_data = '0;
+
+  logic         ul_in_valid = 1'b0;
+  logic         ul_in_ready;
+  logic [255:0] ul_in_data = '0;
+  logic [3:0]   ul_in_symbol = '0;
+  logic [6:0]   ul_in_prb = '0;
+
+  logic         ul_out_valid;
+  logic         ul_out_ready = 1'b0;
+  logic [255:0] ul_out_data;
+  logic [3:0]   ul_out_symbol;
+  logic [6:0]   ul_out_prb;
+  logic         core_clk_out;
+
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         ref_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         test_clk = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  pimc_top dut (.*);
+
+  // run state
+  string  test_name = "workload";
+  int     seed = 1;
+  int     bench_errors = 0;
+  int     monitor_errors;
+  logic   lock_lost = 1'b0;
+  logic   released = 1'b0;
+  logic   apb_released = 1'b0;
+  logic   throughput_window = 1'b0;
+
+  pimc_tb_monitor u_monitor (
+    .core_clk          (core_clk_out),
+    .pclk              (pclk),
+    .rst_n             (rst_n),
+    .presetn           (presetn),
+    .lock_lost         (lock_lost),
+    .released          (released),
+    .apb_released      (apb_released),
+    .throughput_window (throughput_window),
+    .basis_in_valid    (basis_in_valid),
+    .basis_in_ready    (basis_in_ready),
+    .basis_in_first    (basis_in_first),
+    .basis_in_symbol   (basis_in_symbol),
+    .basis_in_data     (basis_in_data),
+    .ul_in_valid       (ul_in_valid),
+    .ul_in_ready       (ul_in_ready),
+    .ul_in_data        (ul_in_data),
+    .ul_in_symbol      (ul_in_symbol),
+    .ul_in_prb         (ul_in_prb),
+    .ul_out_valid      (ul_out_valid),
+    .ul_out_ready      (ul_out_ready),
+    .ul_out_data       (ul_out_data),
+    .ul_out_symbol     (ul_out_symbol),
+    .ul_out_prb        (ul_out_prb),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .errors            (monitor_errors)
+  );
+
+  function automatic void fail(string message);
+    bench_errors++;
+    $display("BENCH FAIL %0t %s: %s", $realtime, test_name, message);
+    if (bench_errors + monitor_errors >= 20) begin
+      $display("BENCH FAIL too many errors, stopping");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0t %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // random draws, one generator for each process
+  logic [31:0] rng_test = 32'h1;
+  logic [31:0] rng_basis = 32'h2;
+  logic [31:0] rng_ul = 32'h3;
+  logic [31:0] rng_sink = 32'h4;
+  logic [31:0] rng_apb = 32'h5;
+
+  function automatic int draw(inout logic [31:0] state, input int low, input int high);
+    logic [31:0] value;
+    value = xorshift(state);
+    return low + int'(value % (high - low + 1));
+  endfunction
+
+  // a drive delay after the core edge, in ps, within the ports' input budget
+  function automatic realtime core_drive_delay(inout logic [31:0] state);
+    return draw(state, 60, 340) * 1ps;
+  endfunction
+
+  // clocks
+  real ref_period_ns = 10.0;
+  bit  ref_running = 1'b1;
+
+  initial begin
+    forever begin
+      #(ref_period_ns / 2.0);
+      if (ref_running || ref_clk)
+        ref_clk = ~ref_clk;
+    end
+  end
+
+  always #4ns pclk = ~pclk;
+  always #5ns test_clk = ~test_clk;
+
+  realtime last_ref_rise = 0.0;
+  always @(posedge ref_clk)
+    last_ref_rise = $realtime;
+
+  // core cycle count, advanced just after each edge
+  longint core_cycle = 0;
+  always @(posedge core_clk_out) begin
+    #10ps;
+    core_cycle++;
+  end
+
+  // values at each edge
+  logic [1:0] basis_edge;
+  logic [1:0] ul_in_edge;
+  logic [UL_OUT_BITS:0] ul_out_edge;
+  logic [34:0] apb_edge;
+
+  pimc_tb_edge_sample #(.WIDTH(2)) u_basis_sample (
+    .clk (core_clk_out),
+    .d   ({basis_in_valid, basis_in_ready}),
+    .q   (basis_edge)
+  );
+
+  pimc_tb_edge_sample #(.WIDTH(2)) u_ul_in_sample (
+    .clk (core_clk_out),
+    .d   ({ul_in_valid, ul_in_ready}),
+    .q   (ul_in_edge)
+  );
+
+  pimc_tb_edge_sample #(.WIDTH(UL_OUT_BITS + 1)) u_ul_out_sample (
+    .clk (core_clk_out),
+    .d   ({ul_out_valid, ul_out_ready, ul_out_symbol, ul_out_prb, ul_out_data}),
+    .q   (ul_out_edge)
+  );
+
+  pimc_tb_edge_sample #(.WIDTH(35)) u_apb_sample (
+    .clk (pclk),
+    .d   ({apb_psel & apb_penable, apb_pready, apb_prdata, apb_pslverr}),
+    .q   (apb_edge)
+  );
+
+  //--------------------------------------------------------------------------
+  // vector case
+  //--------------------------------------------------------------------------
+
+  string                    case_name = "";
+  string                    case_root = "tests/cases";
+  logic [31:0]              case_counts [0:4];
+  logic [CONFIG_BITS-1:0]   config_mem [0:MAX_CONFIG-1];
+  logic [BASIS_BITS-1:0]    basis_mem [0:MAX_BASIS-1];
+  logic [UL_IN_BITS-1:0]    ul_mem [0:MAX_UL-1];
+  logic [UL_OUT_BITS-1:0]   out_mem [0:MAX_OUT-1];
+  logic [SNAPSHOT_BITS-1:0] meter_mem [0:MAX_METERS-1];
+  int n_config = 0;
+  int n_basis = 0;
+  int n_ul = 0;
+  int n_out = 0;
+  int n_meters = 0;
+
+  // A file shorter or longer than counts.hex says leaves a marker that no
+  // legal word holds (all ones sets a bit that the format keeps at 0).
+  task automatic load_file(string file, int count, int limit, int kind);
+    if (count == 0)
+      return;
+    if (count > limit) begin
+      fail($sformatf("%s holds %0d words, the bench takes %0d", file, count, limit));
+      return;
+    end
+    case (kind)
+      0: begin
+        config_mem[count - 1] = '1;
+        if (count < limit) config_mem[count] = '1;
+        $readmemh(file, config_mem);
+        if (config_mem[count - 1] === '1) fail({file, " is shorter than counts.hex says"});
+        if (count < limit && config_mem[count] !== '1) fail({file, " is longer than counts.hex says"});
+      end
+      1: begin
+        basis_mem[count - 1] = '1;
+        if (count < limit) basis_mem[count] = '1;
+        $readmemh(file, basis_mem);
+        if (basis_mem[count - 1] === '1) fail({file, " is shorter than counts.hex says"});
+        if (count < limit && basis_mem[count] !== '1) fail({file, " is longer than counts.hex says"});
+      end
+      2: begin
+        ul_mem[count - 1] = '1;
+        if (count < limit) ul_mem[count] = '1;
+        $readmemh(file, ul_mem);
+        if (ul_mem[count - 1] === '1) fail({file, " is shorter than counts.hex says"});
+        if (count < limit && ul_mem[count] !== '1) fail({file, " is longer than counts.hex says"});
+      end
+      3: begin
+        out_mem[count - 1] = '1;
+        if (count < limit) out_mem[count] = '1;
+        $readmemh(file, out_mem);
+        if (out_mem[count - 1] === '1) fail({file, " is shorter than counts.hex says"});
+        if (count < limit && out_mem[count] !== '1) fail({file, " is longer than counts.hex says"});
+      end
+      default: begin
+        meter_mem[count - 1] = '1;
+        if (count < limit) meter_mem[count] = '1;
+        $readmemh(file, meter_mem);
+        if (meter_mem[count - 1] === '1) fail({file, " is shorter than counts.hex says"});
+        if (count < limit && meter_mem[count] !== '1) fail({file, " is longer than counts.hex says"});
+      end
+    endcase
+  endtask
+
+  // +case=NAME puts one case in place of every case of the test, to debug
+  string case_override = "";
+
+  // A case can be cut to its first uplink beats, because every output and
+  // window depends only on the beats before it. Only cases without a write of
+  // METER_WINDOW in mid-case can be cut, and the bench writes none.
+  int ul_limit = 0;
+
+  task automatic load_case(string name);
+    string folder;
+    if (case_override != "")
+      name = case_override;
+    folder = {case_root, "/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < 5; i++)
+      case_counts[i] = 32'hFFFF_FFFF;
+    $readmemh({folder, "counts.hex"}, case_counts);
+    for (int i = 0; i < 5; i++) begin
+      if ($isunknown(case_counts[i]) || case_counts[i] == 32'hFFFF_FFFF) begin
+        fail({"case ", name, ": counts.hex is missing or short"});
+        $display("BENCH FAIL cannot run without the case");
+        $finish;
+      end
+    end
+    n_config = case_counts[0];
+    n_basis = case_counts[1];
+    n_ul = case_counts[2];
+    n_out = case_counts[3];
+    n_meters = case_counts[4];
+    load_file({folder, "config.hex"}, n_config, MAX_CONFIG, 0);
+    load_file({folder, "basis.hex"}, n_basis, MAX_BASIS, 1);
+    load_file({folder, "ul_in.hex"}, n_ul, MAX_UL, 2);
+    load_file({folder, "ul_out.hex"}, n_out, MAX_OUT, 3);
+    load_file({folder, "meters.hex"}, n_meters, MAX_METERS, 4);
+    if (ul_limit > 0 && ul_limit < n_ul) begin
+      n_ul = ul_limit;
+      n_out = ul_limit;
+      n_meters = ul_limit / int'(case_register(REG_METER));
+      note($sformatf("case cut to its first %0d uplink beats and %0d snapshots", n_ul, n_meters));
+    end
+    note($sformatf("case %s: %0d writes, %0d basis, %0d uplink, %0d output beats, %0d snapshots",
+                   name, n_config, n_basis, n_ul, n_out, n_meters));
+  endtask
+
+  function automatic int ul_basis_min(int index);
+    return int'(ul_mem[index][299:284]);
+  endfunction
+
+  function automatic int ul_basis_max(int index);
+    return int'(ul_mem[index][283:268]);
+  endfunction
+
+  // the case's last write of a register, else its reset value
+  function automatic logic [31:0] case_register_from(logic [11:0] addr, int writes);
+    logic [31:0] value;
+    value = reg_reset_value(addr, TOP_P0_DEFAULT);
+    for (int i = 0; i < writes; i++)
+      if (config_mem[i][43:32] == addr && reg_value_legal(addr, config_mem[i][31:0]))
+        value = config_mem[i][31:0] & reg_field_mask(addr);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] case_register(logic [11:0] addr);
+    return case_register_from(addr, n_config);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // stream sources and sink
+  //--------------------------------------------------------------------------
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_LOW_AT_WINDOW = 3;
+
+  bit     streams_on = 1'b0;
+  bit     core_held = 1'b0;
+  int     ul_hold_at = -1;
+  int     ul_spacing = 0;
+  int     basis_gap = 0;
+  int     ready_mode = READY_HIGH;
+  int     ready_low_from = -1;
+  int     ready_low_cycles = 0;
+
+  int     basis_next = 0;
+  int     ul_next = 0;
+  int     out_next = 0;
+  int     restarts = 0;
+  longint basis_take_cycle [0:MAX_BASIS-1];
+  longint ul_take_cycle [0:MAX_UL-1];
+  longint ul_offer_cycle = 0;
+  longint basis_free_cycle = 0;
+  longint ul_free_cycle = 0;
+  longint out_cycle [0:MAX_OUT-1];
+  longint last_progress = 0;
+  realtime last_progress_time = 0.0;
+
+  function automatic bit basis_allowed(int index);
+    int bound;
+    if (index >= n_basis)
+      return 0;
+    bound = (ul_next < n_ul) ? ul_basis_max(ul_next) : NO_BOUND;
+    return bound == NO_BOUND || index < bound;
+  endfunction
+
+  function automatic bit ul_allowed(int index);
+    int needed;
+    if (index >= n_ul || (ul_hold_at >= 0 && index >= ul_hold_at))
+      return 0;
+    needed = ul_basis_min(index);
+    if (needed > n_basis)
+      return 0;
+    if (needed > 0) begin
+      if (basis_next < needed)
+        return 0;
+      if (core_cycle - basis_take_cycle[needed - 1] < BASIS_SETTLE_CYCLES)
+        return 0;
+    end
+    return core_cycle >= ul_free_cycle;
+  endfunction
+
+  task automatic offer_basis(int index);
+    basis_in_valid = 1'b1;
+    basis_in_first = basis_mem[index][132];
+    basis_in_symbol = basis_mem[index][131:128];
+    basis_in_data = basis_mem[index][127:0];
+  endtask
+
+  task automatic offer_ul(int index);
+    ul_in_valid = 1'b1;
+    ul_in_symbol = ul_mem[index][266:263];
+    ul_in_prb = ul_mem[index][262:256];
+    ul_in_data = ul_mem[index][255:0];
+    ul_offer_cycle = core_cycle;
+  endtask
+
+  function automatic void progress();
+    last_progress = core_cycle;
+    last_progress_time = $realtime;
+  endfunction
+
+  // basis source
+  initial begin
+    forever begin
+      @(posedge core_clk_out);
+      #(core_drive_delay(rng_basis));
+      if (streams_on && !core_held) begin
+        if (basis_edge == 2'b11) begin
+          basis_take_cycle[basis_next] = core_cycle;
+          basis_next++;
+          basis_in_valid = 1'b0;
+          basis_free_cycle = core_cycle + (basis_gap > 0 ? draw(rng_basis, 0, basis_gap) : 0);
+          progress();
+        end
+        if (!basis_in_valid && core_cycle >= basis_free_cycle && basis_allowed(basis_next))
+          offer_basis(basis_next);
+      end
+    end
+  end
+
+  // uplink source
+  initial begin
+    forever begin
+      @(posedge core_clk_out);
+      #(core_drive_delay(rng_ul));
+      if (streams_on && !core_held) begin
+        if (ul_in_edge == 2'b11) begin
+          ul_take_cycle[ul_next] = core_cycle;
+          ul_next++;
+          ul_in_valid = 1'b0;
+          if (ul_spacing > 0)
+            ul_free_cycle = ul_offer_cycle + ul_spacing;
+          else if (ul_spacing < 0)
+            ul_free_cycle = core_cycle + draw(rng_ul, 0, 2 * FRAME_CYCLES);
+          else
+            ul_free_cycle = core_cycle;
+          progress();
+        end
+        if (!ul_in_valid && ul_allowed(ul_next))
+          offer_ul(ul_next);
+      end
+    end
+  end
+
+  // output sink and scoreboard
+  initial begin
+    forever begin
+      @(posedge core_clk_out);
+      #(core_drive_delay(rng_sink));
+      if (ul_out_edge[UL_OUT_BITS:UL_OUT_BITS - 1] == 2'b11 && !core_held) begin
+        if (!streams_on) begin
+          fail("output beat delivered outside a case");
+        end else if (out_next >= n_out) begin
+          fail($sformatf("extra output beat (symbol %0d, PRB %0d) after the %0d expected",
+                         ul_out_edge[266:263], ul_out_edge[262:256], n_out));
+        end else begin
+          if (ul_out_edge[UL_OUT_BITS - 2:0] !== out_mem[out_next]) begin
+            fail($sformatf("output beat %0d differs: got symbol %0d PRB %0d data %h, expected symbol %0d PRB %0d data %h",
+                           out_next, ul_out_edge[266:263], ul_out_edge[262:256], ul_out_edge[255:0],
+                           out_mem[out_next][266:263], out_mem[out_next][262:256], out_mem[out_next][255:0]));
+          end
+          out_cycle[out_next] = core_cycle;
+          out_next++;
+          progress();
+        end
+      end
+      case (ready_mode)
+        READY_HIGH:
+          ul_out_ready = 1'b1;
+        READY_TOGGLE:
+          ul_out_ready = ~ul_out_ready;
+        READY_RANDOM:
+          ul_out_ready = draw(rng_sink, 0, 3) != 0 ? ~ul_out_ready : ul_out_ready;
+        default: begin
+          if (ready_low_from >= 0 && ul_next >= ready_low_from && ready_low_cycles > 0) begin
+            ul_out_ready = 1'b0;
+            ready_low_cycles--;
+          end else begin
+            ul_out_ready = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // drops the beats in flight and offers the case again from its first beat
+  task automatic restart_streams();
+    basis_next = 0;
+    ul_next = 0;
+    out_next = 0;
+    basis_free_cycle = 0;
+    ul_free_cycle = 0;
+    basis_in_valid = 1'b0;
+    ul_in_valid = 1'b0;
+    if (basis_allowed(0))
+      offer_basis(0);
+    if (ul_allowed(0))
+      offer_ul(0);
+    meter_restart();
+    restarts++;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // APB master
+  //--------------------------------------------------------------------------
+
+  bit          apb_busy = 1'b0;
+  bit          apb_aborted = 1'b0;
+  bit          apb_request_write = 1'b0;
+  logic [11:0] apb_request_addr = '0;
+  logic [31:0] apb_request_wdata = '0;
+  bit          apb_request_now = 1'b0;
+  int          apb_requests = 0;
+  int          apb_served = 0;
+  logic [31:0] apb_response_data = '0;
+  logic        apb_response_error = 1'b0;
+
+  function automatic realtime apb_drive_delay();
+    return draw(rng_apb, 300, 2900) * 1ps;
+  endfunction
+
+  // The pins are driven by one process, and every caller queues on apb_busy.
+  // One copy of the protocol keeps the simulator's build small. With now set,
+  // the setup phase is driven at once rather than after the next edge, so
+  // that it can fall in the first cycle after a reset.
+  // An access whose setup phase starts while the APB end is still in reset
+  // ends one or two cycles late.
+  realtime presetn_rise = -1000.0;
+  always @(posedge presetn)
+    presetn_rise = $realtime;
+
+  initial begin
+    int waits;
+    bit setup_after_reset;
+    forever begin
+      wait (apb_requests != apb_served);
+      if (!apb_request_now) begin
+        @(posedge pclk);
+        #(apb_drive_delay());
+      end
+      setup_after_reset = $realtime - presetn_rise < 8.0 * 3;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_addr;
+      apb_pwdata = apb_request_write ? apb_request_wdata : 32'(xorshift(rng_apb));
+      @(posedge pclk);
+      #(apb_drive_delay());
+      apb_penable = 1'b1;
+      waits = 0;
+      apb_aborted = 1'b0;
+      forever begin
+        @(posedge pclk);
+        #20ps;
+        if (!presetn) begin
+          apb_aborted = 1'b1;
+          break;
+        end
+        if (apb_edge[34:33] == 2'b11)
+          break;
+        waits++;
+        if (waits > 32) begin
+          fail($sformatf("APB access to 0x%03h never ended", apb_request_addr));
+          break;
+        end
+      end
+      apb_response_data = apb_edge[32:1];
+      apb_response_error = apb_edge[0];
+      if (!apb_aborted && waits > (setup_after_reset ? 2 : 0))
+        fail($sformatf("APB access to 0x%03h took %0d wait states", apb_request_addr, waits));
+      #(apb_drive_delay());
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_served++;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, input bit now = 1'b0);
+    while (apb_busy)
+      @(posedge pclk);
+    apb_busy = 1'b1;
+    apb_request_write = write;
+    apb_request_addr = addr;
+    apb_request_wdata = wdata;
+    apb_request_now = now;
+    apb_requests++;
+    wait (apb_served == apb_requests);
+    rdata = apb_response_data;
+    error = apb_response_error;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(1'b1, addr, data, rdata, error);
+    if (!apb_aborted && error !== expect_error)
+      fail($sformatf("write of 0x%08h to 0x%03h: pslverr %b, expected %b", data, addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 1'b0);
+    logic error;
+    apb_access(1'b0, addr, 32'h0, data, error);
+    if (!apb_aborted && error !== expect_error)
+      fail($sformatf("read of 0x%03h: pslverr %b, expected %b", addr, error, expect_error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data, expected, mask));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // meter snapshots
+  //--------------------------------------------------------------------------
+
+  bit                       meter_poll_on = 1'b0;
+  int                       meter_next = 0;
+  logic [SNAPSHOT_BITS-1:0] meter_last;
+  bit                       meter_last_valid = 1'b0;
+
+  task automatic read_snapshot(output logic [SNAPSHOT_BITS-1:0] snapshot, output bit torn);
+    logic [31:0] seq_before;
+    logic [31:0] seq_after;
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read(REG_METER_SEQ, seq_before);
+    snapshot = '0;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      apb_read(REG_PRE_BASE + 12'(8 * a), low);
+      apb_read(REG_PRE_BASE + 12'(8 * a + 4), high);
+      if (high[31:15] !== '0)
+        fail($sformatf("METER_PRE_HI(%0d) has reserved bits set: 0x%08h", a, high));
+      snapshot[METER_BITS * a +: METER_BITS] = {high[14:0], low};
+      apb_read(REG_POST_BASE + 12'(8 * a), low);
+      apb_read(REG_POST_BASE + 12'(8 * a + 4), high);
+      if (high[31:15] !== '0)
+        fail($sformatf("METER_POST_HI(%0d) has reserved bits set: 0x%08h", a, high));
+      snapshot[METER_BITS * (ANTENNAS + a) +: METER_BITS] = {high[14:0], low};
+    end
+    apb_read(REG_METER_SEQ, seq_after);
+    if (seq_before[31:16] !== '0)
+      fail($sformatf("METER_SEQ has reserved bits set: 0x%08h", seq_before));
+    snapshot[SNAPSHOT_BITS - 1 -: 16] = seq_after[15:0];
+    torn = seq_before !== seq_after;
+  endtask
+
+  task automatic meter_restart();
+    meter_next = 0;
+  endtask
+
+  function automatic string snapshot_text(logic [SNAPSHOT_BITS-1:0] snapshot);
+    string text;
+    text = $sformatf("seq %0d", snapshot[SNAPSHOT_BITS - 1 -: 16]);
+    for (int a = 0; a < ANTENNAS; a++)
+      text = {text, $sformatf(" a%0d %0h/%0h", a, snapshot[METER_BITS * a +: METER_BITS],
+                              snapshot[METER_BITS * (ANTENNAS + a) +: METER_BITS])};
+    return text;
+  endfunction
+
+  // A new reading must be the next expected snapshot. The first reading of
+  // a case is the baseline. After a restart the first snapshot can equal the
+  // last one read before it, and then no change shows, so the next reading
+  // may also match the snapshot after it. All zeros is the cleared state.
+  task automatic meter_poll_once();
+    logic [SNAPSHOT_BITS-1:0] snapshot;
+    bit torn;
+    read_snapshot(snapshot, torn);
+    if (torn || apb_aborted)
+      return;
+    if (meter_last_valid && snapshot === meter_last)
+      return;
+    if (meter_last_valid && snapshot !== '0) begin
+      if (meter_next < n_meters && snapshot === meter_mem[meter_next]) begin
+        note($sformatf("meter snapshot %0d matches (%s)", meter_next, snapshot_text(snapshot)));
+        meter_next++;
+      end else if (meter_next + 1 < n_meters && meter_mem[meter_next] === meter_last
+                   && snapshot === meter_mem[meter_next + 1]) begin
+        meter_next += 2;
+      end else if (meter_next >= n_meters) begin
+        fail({"meter snapshot beyond the case's last: ", snapshot_text(snapshot)});
+      end else begin
+        fail($sformatf("meter snapshot %0d differs:\n  got      %s\n  expected %s", meter_next,
+                       snapshot_text(snapshot), snapshot_text(meter_mem[meter_next])));
+        meter_next++;
+      end
+    end
+    meter_last = snapshot;
+    meter_last_valid = 1'b1;
+  endtask
+
+  function automatic int meter_seen();
+    if (meter_next == n_meters - 1 && meter_last_valid && meter_mem[meter_next] === meter_last)
+      return n_meters;
+    return meter_next;
+  endfunction
+
+  initial begin
+    forever begin
+      #500ns;
+      if (meter_poll_on && presetn)
+        meter_poll_once();
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // resets and bring-up
+  //--------------------------------------------------------------------------
+
+  // moves a reset edge clear of the next core and APB edges
+  task automatic off_edge_delay();
+    #(draw(rng_test, 150, 700) * 1ps);
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_held = 1'b1;
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_held = lock_lost;
+    released = 1'b1;
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value, input int timeout_us, input string what);
+    logic [31:0] status;
+    realtime limit;
+    limit = $realtime + timeout_us * 1us;
+    forever begin
+      apb_read(REG_STATUS, status);
+      if (status[bit_index] === value)
+        return;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: STATUS stays 0x%08h", what, status));
+        return;
+      end
+      #200ns;
+    end
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    wait_status(STATUS_PLL_LOCK, 1'b1, 20, {what, ", PLL lock"});
+    wait_status(STATUS_CORE_READY, 1'b1, 20, {what, ", core ready"});
+    wait_status(STATUS_INIT_BUSY, 1'b0, 20, {what, ", initialization"});
+  endtask
+
+  // both resets from power-up or between cases
+  task automatic full_reset();
+    streams_on = 1'b0;
+    meter_poll_on = 1'b0;
+    while (apb_busy)
+      @(posedge pclk);
+    off_edge_delay();
+    presetn = 1'b0;
+    assert_core_reset();
+    basis_in_valid = 1'b0;
+    ul_in_valid = 1'b0;
+    #100ns;
+    off_edge_delay();
+    presetn = 1'b1;
+    apb_released = 1'b1;
+    #(draw(rng_test, 0, 40) * 1ns);
+    off_edge_delay();
+    release_core_reset();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // register checks
+  //--------------------------------------------------------------------------
+
+  logic [31:0] written [0:63];
+
+  task automatic reset_shadow();
+    for (int i = 0; i < 64; i++)
+      written[i] = reg_reset_value(12'(4 * i), TOP_P0_DEFAULT);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    logic [11:0] addr;
+    for (int i = 0; i <= REG_PLL_CFG / 4; i++) begin
+      addr = 12'(4 * i);
+      if (addr == REG_STATUS || !reg_mapped(addr))
+        continue;
+      apb_expect(addr, reg_reset_value(addr, TOP_P0_DEFAULT), 32'hFFFF_FFFF, {what, ", reset value"});
+    end
+  endtask
+
+  task automatic check_written(input string what);
+    logic [11:0] addr;
+    for (int i = 0; i <= REG_PLL_CFG / 4; i++) begin
+      addr = 12'(4 * i);
+      if (!reg_writable(addr) || addr == REG_INIT)
+        continue;
+      apb_expect(addr, written[i] & reg_field_mask(addr), 32'hFFFF_FFFF, {what, ", read back"});
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] addr, input logic [31:0] data);
+    bit legal;
+    legal = reg_mapped(addr) && reg_writable(addr) && reg_value_legal(addr, data);
+    apb_write(addr, data, !legal);
+    if (legal && addr != REG_INIT)
+      written[addr / 4] = data & reg_field_mask(addr);
+  endtask
+
+  // A start of INIT is refused while an initialization is busy, as the one
+  // after every core reset is, so the bench waits for it first.
+  task automatic apply_config();
+    reset_shadow();
+    for (int i = 0; i < n_config; i++) begin
+      if (config_mem[i][43:32] == REG_INIT && config_mem[i][0])
+        wait_status(STATUS_INIT_BUSY, 1'b0, 20, "before INIT in the configuration");
+      write_register(config_mem[i][43:32], config_mem[i][31:0]);
+    end
+    check_written("after the case's configuration");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // one case
+  //--------------------------------------------------------------------------
+
+  typedef struct {
+    int ul_spacing;
+    int basis_gap;
+    int ready_mode;
+    int start_delay;
+    bit measure;
+  } case_options_t;
+
+  function automatic case_options_t default_options();
+    case_options_t options;
+    options.ul_spacing = 0;
+    options.basis_gap = 0;
+    options.ready_mode = READY_HIGH;
+    options.start_delay = -1;
+    options.measure = 1'b0;
+    return options;
+  endfunction
+
+  task automatic start_case(input string name, input case_options_t options);
+    load_case(name);
+    full_reset();
+    wait_status(STATUS_PLL_LOCK, 1'b1, 20, "bring-up, PLL lock");
+    apply_config();
+    wait_core_ready("after configuration");
+    ul_spacing = options.ul_spacing;
+    basis_gap = options.basis_gap;
+    ready_mode = options.ready_mode;
+    if (ready_mode == READY_LOW_AT_WINDOW) begin
+      ready_low_from = int'(case_register(REG_METER)) - 2;
+      ready_low_cycles = 10 * FRAME_CYCLES;
+    end
+    meter_last_valid = 1'b0;
+    meter_next = 0;
+    if (n_meters > 0)
+      meter_poll_once();
+    meter_poll_on = n_meters > 0;
+    repeat (options.start_delay >= 0 ? options.start_delay : draw(rng_test, 0, 3 * FRAME_CYCLES))
+      @(posedge core_clk_out);
+    off_edge_delay();
+    restarts = 0;
+    basis_next = 0;
+    ul_next = 0;
+    out_next = 0;
+    basis_free_cycle = 0;
+    ul_free_cycle = 0;
+    progress();
+    streams_on = 1'b1;
+  endtask
+
+  // waits for the last output beat, then for any beat too many
+  task automatic finish_case(input bit measure = 1'b0);
+    longint cycles;
+    int first;
+    real per_beat;
+    logic [31:0] status;
+    wait (out_next >= n_out);
+    repeat (4 * FRAME_CYCLES + LANE_OUT_LATENCY)
+      @(posedge core_clk_out);
+    if (n_meters > 0) begin
+      #2us;
+      meter_poll_on = 1'b0;
+      while (apb_busy)
+        @(posedge pclk);
+      meter_poll_once();
+      if (meter_seen() != n_meters)
+        fail($sformatf("%0d of %0d meter snapshots seen", meter_seen(), n_meters));
+    end
+    apb_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b011)
+      fail($sformatf("STATUS 0x%08h at the end of the case, expected lock, core ready and no initialization", status));
+    if (status[31:4] !== '0)
+      fail($sformatf("STATUS has reserved bits set: 0x%08h", status));
+    if (measure && n_ul > 2) begin
+      first = n_ul / 8;
+      cycles = ul_take_cycle[n_ul - 1] - ul_take_cycle[first];
+      per_beat = real'(cycles) / real'(n_ul - 1 - first);
+      $display("FIGURE cycles_per_beat %0.2f", per_beat);
+      note($sformatf("uplink beats %0d to %0d taken in %0d cycles", first, n_ul - 1, cycles));
+    end
+    streams_on = 1'b0;
+    note($sformatf("case %s done: %0d output beats, %0d restarts", case_name, out_next, restarts));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // mid-case events
+  //--------------------------------------------------------------------------
+
+  // waits for a cycle in which an uplink or output transfer is pending
+  task automatic wait_pending_transfer(input bit output_side);
+    forever begin
+      @(posedge core_clk_out);
+      #30ps;
+      if (output_side && ul_out_valid === 1'b1 && ul_out_ready === 1'b1)
+        return;
+      if (!output_side && ul_in_valid === 1'b1 && ul_in_ready === 1'b1)
+        return;
+    end
+  endtask
+
+  // Core reset in mid-case: asserted inside a cycle whose edge would end a
+  // transfer, or at a random point, then the case restarts from its first beat.
+  task automatic core_reset_in_case(input int after_beats, input int kind, input realtime length);
+    wait (ul_next >= after_beats || out_next >= n_out);
+    if (out_next >= n_out) begin
+      fail($sformatf("case ended before the core reset at uplink beat %0d", after_beats));
+      return;
+    end
+    case (kind)
+      0: wait_pending_transfer(1'b0);
+      1: wait_pending_transfer(1'b1);
+      default: begin
+        repeat (draw(rng_test, 0, FRAME_CYCLES - 1))
+          @(posedge core_clk_out);
+      end
+    endcase
+    #(draw(rng_test, 150, 700) * 1ps);
+    note($sformatf("core reset for %0.1f ns after %0d uplink and %0d output beats", length, ul_next, out_next));
+    assert_core_reset();
+    #(length);
+    release_core_reset();
+    restart_streams();
+  endtask
+
+  // Loss of lock in mid-case, by stopping ref_clk or by clearing the PLL's
+  // enable pin, then relock and a restart of the case.
+  task automatic lock_loss_in_case(input int after_beats, input bit by_enable);
+    logic [31:0] status;
+    wait (ul_next >= after_beats || out_next >= n_out);
+    if (out_next >= n_out) begin
+      fail($sformatf("case ended before the loss of lock at uplink beat %0d", after_beats));
+      return;
+    end
+    wait_pending_transfer(1'b1);
+    #(draw(rng_test, 150, 700) * 1ps);
+    if (by_enable) begin
+      note($sformatf("PLL enable cleared after %0d uplink and %0d output beats", ul_next, out_next));
+      meter_poll_on = 1'b0;
+      apb_write(REG_PLL_CFG, written[REG_PLL_CFG / 4] & ~32'h1);
+      written[REG_PLL_CFG / 4] &= ~32'h1;
+      #(4 * ref_period_ns + 20.0);
+    end else begin
+      note($sformatf("ref_clk stopped after %0d uplink and %0d output beats", ul_next, out_next));
+      ref_running = 1'b0;
+      wait (ref_clk == 1'b0);
+      #(PLL_REF_TIMEOUT_NS + 1.1);
+    end
+    lock_lost = 1'b1;
+    core_held = 1'b1;
+    apb_read(REG_STATUS, status);
+    if (status[STATUS_PLL_LOCK] !== 1'b0 || status[STATUS_CORE_READY] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h while the PLL is unlocked", status));
+    #(draw(rng_test, 100, 400) * 1ns);
+    if (by_enable) begin
+      apb_write(REG_PLL_CFG, written[REG_PLL_CFG / 4] | 32'h1);
+      written[REG_PLL_CFG / 4] |= 32'h1;
+    end else begin
+      ref_running = 1'b1;
+    end
+    lock_lost = 1'b0;
+    core_held = !rst_n;
+    restart_streams();
+    meter_poll_on = n_meters > 0;
+  endtask
+
+  // INIT while the uplink pauses after a given beat, without waiting for the
+  // lanes to drain, so the initialization meets the last write-back.
+  task automatic init_in_case(input int after_beats, input logic [7:0] mask);
+    logic [31:0] value;
+    ul_hold_at = after_beats;
+    wait (ul_next >= after_beats);
+    #(draw(rng_test, 0, 40) * 1ns);
+    note($sformatf("INIT of mask 0x%02h after %0d uplink beats", mask, ul_next));
+    apb_write(REG_INIT, {16'h0, mask, 8'h01});
+    apb_read(REG_INIT, value);
+    if (value[15:8] !== mask)
+      fail($sformatf("INIT reads 0x%08h after a start with mask 0x%02h", value, mask));
+    wait_status(STATUS_INIT_BUSY, 1'b0, 20, "INIT in mid-case");
+    apb_expect(REG_INIT, {16'h0, mask, 8'h00}, 32'hFFFF_FFFF, "INIT after the initialization");
+    ul_hold_at = -1;
+  endtask
+
+  // Extra writes of every configuration register before traffic, so that each
+  // has been written an even or an odd number of times in all.
+  task automatic rewrite_config(input bit odd);
+    logic [11:0] addr;
+    logic [31:0] final_value;
+    logic [31:0] other;
+    int count;
+    for (int r = 1; r <= 7; r++) begin
+      addr = 12'(4 * r);
+      final_value = case_register(addr);
+      count = 0;
+      for (int i = 0; i < n_config; i++)
+        if (config_mem[i][43:32] == addr && reg_value_legal(addr, config_mem[i][31:0]))
+          count++;
+      case (addr)
+        REG_CARRIER: other = final_value == 32'd1 ? 32'd2 : 32'd1;
+        REG_LAMBDA:  other = final_value == 32'h10000 ? 32'h10001 : 32'h10000;
+        REG_METER:   other = final_value == 32'd1 ? 32'd2 : 32'd1;
+        default:     other = final_value ^ 32'h1;
+      endcase
+      if (count == 0 || (count % 2 == 1) == odd) begin
+        write_register(addr, other);
+        write_register(addr, final_value);
+        count += 2;
+      end else begin
+        write_register(addr, final_value);
+        count += 1;
+      end
+      if (count == 0 || (count % 2 == 1) != odd) begin
+        write_register(addr, other);
+        write_register(addr, final_value);
+      end
+    end
+    check_written(odd ? "after odd rewrites" : "after even rewrites");
+  endtask
+
+  localparam int EVENT_CORE_RESET = 0;
+  localparam int EVENT_LOCK_REF = 1;
+  localparam int EVENT_LOCK_ENABLE = 2;
+  localparam int EVENT_INIT = 3;
+
+  localparam int MAX_EVENTS = 4;
+  int event_count = 0;
+  int event_kind [0:MAX_EVENTS-1];
+  int event_after [0:MAX_EVENTS-1];
+  int event_detail [0:MAX_EVENTS-1];
+
+  // an event after the given number of uplink beats; detail is the reset
+  // timing (0 uplink transfer pending, 1 output transfer pending, 2 random)
+  // or the INIT mask
+  function automatic void add_event(int kind, int after_beats, int detail = 0);
+    event_kind[event_count] = kind;
+    event_after[event_count] = after_beats;
+    event_detail[event_count] = detail;
+    event_count++;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // case server
+  //--------------------------------------------------------------------------
+
+  // A test queues each case here, so that the case's whole sequence is one
+  // process and is compiled once.
+  string         case_request_name = "";
+  case_options_t case_request_options;
+  int            case_request_rewrite = -1;
+  int            case_requests = 0;
+  int            cases_done = 0;
+
+  initial begin
+    forever begin
+      wait (case_requests != cases_done);
+      start_case(case_request_name, case_request_options);
+      if (case_request_rewrite >= 0) begin
+        streams_on = 1'b0;
+        rewrite_config(case_request_rewrite == 1);
+        streams_on = 1'b1;
+      end
+      throughput_window = case_request_options.measure;
+      for (int i = 0; i < event_count; i++) begin
+        case (event_kind[i])
+          EVENT_CORE_RESET:  core_reset_in_case(event_after[i], event_detail[i], draw(rng_test, 20, 200) * 1ns);
+          EVENT_LOCK_REF:    lock_loss_in_case(event_after[i], 1'b0);
+          EVENT_LOCK_ENABLE: lock_loss_in_case(event_after[i], 1'b1);
+          default:           init_in_case(event_after[i], 8'(event_detail[i]));
+        endcase
+      end
+      finish_case(case_request_options.measure);
+      throughput_window = 1'b0;
+      event_count = 0;
+      case_request_rewrite = -1;
+      cases_done++;
+    end
+  end
+
+  task automatic run_case(input string name, input case_options_t options, input int rewrite = -1);
+    case_request_name = name;
+    case_request_options = options;
+    case_request_rewrite = rewrite;
+    case_requests++;
+    wait (cases_done == case_requests);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // tests
+  //--------------------------------------------------------------------------
+
+  // two of the case's three symbols, to keep every run within the time budget
+  task automatic test_workload();
+    case_options_t options;
+    options = default_options();
+    options.measure = 1'b1;
+    ul_limit = 2 * SC_PER_PRB * 106;
+    run_case("tb_workload", options);
+    ul_limit = 0;
+  endtask
+
+  task automatic test_align();
+    case_options_t options;
+    options = default_options();
+    options.start_delay = draw(rng_test, 0, 200);
+    options.basis_gap = 2;
+    run_case("tb_align_minus3", options);
+    options.start_delay = draw(rng_test, 0, 200);
+    options.basis_gap = 0;
+    options.ul_spacing = -1;
+    run_case("tb_align_plus5", options);
+    options.start_delay = draw(rng_test, 0, 200);
+    options.basis_gap = 8;
+    options.ul_spacing = 0;
+    run_case("tb_align_minus5", options);
+  endtask
+
+  task automatic test_gate();
+    case_options_t options;
+    options = default_options();
+    options.ready_mode = READY_RANDOM;
+    run_case("tb_gate", options);
+    options.ready_mode = READY_HIGH;
+    options.basis_gap = 4;
+    run_case("tb_levels", options);
+  endtask
+
+  task automatic test_backpressure();
+    case_options_t options;
+    options = default_options();
+    options.ready_mode = READY_TOGGLE;
+    run_case("tb_wrap_single", options);
+    options.ready_mode = READY_RANDOM;
+    run_case("tb_wrap_single", options);
+    options.ready_mode = READY_LOW_AT_WINDOW;
+    run_case("tb_freeze", options);
+  endtask
+
+  task automatic test_spacing();
+    case_options_t options;
+    options = default_options();
+    options.ul_spacing = 49;
+    run_case("tb_wrap_single", options);
+    options.ul_spacing = 56;
+    run_case("tb_wrap_single", options);
+    options.ul_spacing = -1;
+    options.ready_mode = READY_RANDOM;
+    run_case("tb_wrap_single", options);
+  endtask
+
+  task automatic test_core_reset();
+    case_options_t options;
+    options = default_options();
+    add_event(EVENT_CORE_RESET, 144, 0);
+    run_case("tb_freeze", options, 0);
+    options.ready_mode = READY_RANDOM;
+    add_event(EVENT_CORE_RESET, 48, 1);
+    add_event(EVENT_CORE_RESET, 72, 2);
+    run_case("tb_wrap_single", options, 1);
+  endtask
+
+  task automatic test_lock();
+    case_options_t options;
+    options = default_options();
+    add_event(EVENT_LOCK_REF, 48);
+    add_event(EVENT_LOCK_ENABLE, 72);
+    run_case("tb_wrap_single", options);
+  endtask
+
+  task automatic test_init();
+    case_options_t options;
+    options = default_options();
+    add_event(EVENT_INIT, INIT_ALL_AFTER, 8'hFF);
+    run_case("tb_init_all", options);
+    add_event(EVENT_INIT, INIT_ONE_AFTER, INIT_ONE_MASK);
+    run_case("tb_init_one", options);
+  endtask
+
+  task automatic test_wrap();
+    case_options_t options;
+    options = default_options();
+    options.ready_mode = READY_RANDOM;
+    run_case("tb_wrap", options);
+  endtask
+
+  // unmapped, read-only and out-of-range accesses, reserved bits
+  task automatic test_registers();
+    case_options_t options;
+    logic [31:0] data;
+    full_reset();
+    check_reset_values("after power-up");
+    wait_status(STATUS_PLL_LOCK, 1'b1, 20, "bring-up, PLL lock");
+    wait_core_ready("after power-up");
+    apb_expect(REG_STATUS, 32'h3, 32'hFFFF_FFF7, "STATUS after power-up");
+    apb_expect(REG_METER_SEQ, 32'h0, 32'hFFFF_FFFF, "METER_SEQ after power-up");
+    for (int i = 0; i < 32; i++)
+      apb_expect(REG_PRE_BASE + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "meters after power-up");
+    reset_shadow();
+
+    foreach (UNMAPPED[i]) begin
+      apb_read(UNMAPPED[i], data, 1'b1);
+      apb_write(UNMAPPED[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    foreach (READ_ONLY[i])
+      apb_write(READ_ONLY[i], 32'h0000_0001, 1'b1);
+    apb_write(REG_CARRIER, 32'd0, 1'b1);
+    apb_write(REG_CARRIER, 32'd129, 1'b1);
+    apb_write(REG_CARRIER, 32'hFF, 1'b1);
+    apb_write(REG_LAMBDA, 32'h0FFFF, 1'b1);
+    apb_write(REG_LAMBDA, 32'h14001, 1'b1);
+    apb_write(REG_METER, 32'hFFFF_0000, 1'b1);
+    check_written("after refused writes");
+    check_reset_values("after refused writes");
+
+    write_register(REG_CTRL, 32'hFFFF_FFFF);
+    write_register(REG_CARRIER, 32'hFFFF_FF80);
+    write_register(REG_ALIGN, 32'hFFFF_FFFF);
+    write_register(REG_LAMBDA, 32'hFFFD_4000);
+    write_register(REG_P0, 32'hFFFF_FFFF);
+    write_register(REG_GATE, 32'hFFFF_FFFF);
+    write_register(REG_METER, 32'hFFFF_FFFF);
+    check_written("reserved bits");
+    for (int r = 1; r <= 7; r++)
+      write_register(12'(4 * r), reg_reset_value(12'(4 * r), TOP_P0_DEFAULT));
+    check_reset_values("written back to reset values");
+
+    // back-to-back writes of one register: the last one counts
+    for (int k = 0; k < 6; k++)
+      write_register(REG_GATE, 32'(xorshift(rng_test)));
+    check_written("back-to-back writes");
+    options = default_options();
+    options.ready_mode = READY_RANDOM;
+    run_case("tb_freeze", options);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // run control
+  //--------------------------------------------------------------------------
+
+  int watchdog_us = 2000;
+
+  initial begin
+    realtime period;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    if ($value$plusargs("watchdog_us=%d", watchdog_us)) begin end
+    if ($value$plusargs("case_root=%s", case_root)) begin end
+    if ($value$plusargs("case=%s", case_override)) begin end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      if (period > 0.0)
+        ref_period_ns = period;
+    end
+    rng_test = 32'h9E3779B9 ^ 32'(seed);
+    rng_basis = 32'h7F4A7C15 ^ 32'(seed * 3);
+    rng_ul = 32'h94D049BB ^ 32'(seed * 5);
+    rng_sink = 32'hBF58476D ^ 32'(seed * 7);
+    rng_apb = 32'h1CE4E5B9 ^ 32'(seed * 11);
+    note($sformatf("seed %0d, reference period %0.2f ns", seed, ref_period_ns));
+
+    case (test_name)
+      "workload":     test_workload();
+      "align":        test_align();
+      "gate":         test_gate();
+      "backpressure": test_backpressure();
+      "spacing":      test_spacing();
+      "core_reset":   test_core_reset();
+      "lock":         test_lock();
+      "init":         test_init();
+      "wrap":         test_wrap();
+      "registers":    test_registers();
+      default:    fail({"no such test: ", test_name});
+    endcase
+
+    #1us;
+    if (bench_errors + monitor_errors == 0) begin
+      note("done");
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", bench_errors + monitor_errors);
+    end
+    $finish;
+  end
+
+  // watchdogs: the whole run, and any stall of a case
+  initial begin
+    #1us;
+    forever begin
+      #1us;
+      if ($realtime > watchdog_us * 1us) begin
+        $display("BENCH FAIL watchdog: run longer than %0d us", watchdog_us);
+        $finish;
+      end
+      if (streams_on && $realtime - last_progress_time > 200us) begin
+        $display("BENCH FAIL watchdog: no transfer for 200 us (basis %0d, uplink %0d, output %0d)",
+                 basis_next, ul_next, out_next);
+        $finish;
+      end
+    end
+  end
+
+endmodule
