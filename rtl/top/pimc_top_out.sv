@@ -28,11 +28,11 @@ module pimc_top_out
 
   localparam int FILL_BITS = TOP_SLOT_BITS + 1;
 
-  logic [10:0]                    exit_tag;
-  logic                           exit_held;
-  logic                           exit_waiting;
-  logic [TOP_OUT_SLOTS-1:0][10:0] slot_tag;
-  logic [FILL_BITS-1:0]           filled;
+  logic [10:0]                           exit_tag;
+  logic                                  exit_held;
+  logic                                  exit_waiting;
+  logic [(1 << TOP_SLOT_BITS)-1:0][10:0] slot_tag;
+  logic [FILL_BITS-1:0]                  filled;
 
   // tags of the last lane's output
   always_ff @(posedge clk) begin
@@ -66,6 +66,11 @@ module pimc_top_out
     end else if (slot_write) begin
       write_slot <= (write_slot == TOP_SLOT_BITS'(TOP_OUT_SLOTS - 1)) ? '0 : write_slot + 1'b1;
     end
+  end
+
+  // Entries past the last slot are never read, and read as zeros.
+  for (genvar s = TOP_OUT_SLOTS; s < (1 << TOP_SLOT_BITS); s++) begin : g_unused
+    assign slot_tag[s] = '0;
   end
 
   for (genvar s = 0; s < TOP_OUT_SLOTS; s++) begin : g_slot

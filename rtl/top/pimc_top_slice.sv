@@ -33,9 +33,9 @@ module pimc_top_slice
   output logic [36:0]                    meter_out
 );
 
-  logic [63:0]                    pin_data;
-  logic [63:0]                    exit_data;
-  logic [TOP_OUT_SLOTS-1:0][63:0] slot_data;
+  logic [63:0]                           pin_data;
+  logic [63:0]                           exit_data;
+  logic [(1 << TOP_SLOT_BITS)-1:0][63:0] slot_data;
 
   // pin register, sampled every cycle
   always_ff @(posedge clk) begin
@@ -77,6 +77,11 @@ module pimc_top_slice
   );
 
   // output buffer slice
+  // Entries past the last slot are never read, and read as zeros.
+  for (genvar s = TOP_OUT_SLOTS; s < (1 << TOP_SLOT_BITS); s++) begin : g_unused
+    assign slot_data[s] = '0;
+  end
+
   for (genvar s = 0; s < TOP_OUT_SLOTS; s++) begin : g_slot
     pimc_top_bank #(.WIDTH(64)) u_slot (
       .clk     (clk),
