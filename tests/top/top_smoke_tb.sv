@@ -305,7 +305,8 @@ module top_smoke_tb;
     case (ready_mode)
       0: ul_out_ready = 1'b1;
       1: ul_out_ready = 1'b0;
-      default: ul_out_ready = 1'($urandom_range(1));
+      2: ul_out_ready = 1'($urandom_range(1));
+      default: ul_out_ready = ~ul_out_ready;
     endcase
   end
 
@@ -558,6 +559,13 @@ module top_smoke_tb;
     apb_write(12'h01C, window_length);
     wait (accepted == mark_accept + 40);
     report_phase("random ready", mark_accept, mark_cycle);
+
+    // phase 3a: ready toggling every cycle
+    ready_mode = 3;
+    mark_accept = accepted;
+    mark_cycle = cycle;
+    wait (accepted == mark_accept + 20);
+    report_phase("toggling ready", mark_accept, mark_cycle);
     ready_mode = 0;
     drain("random ready");
 `ifndef REAL_REF
