@@ -61,7 +61,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/pimc_lane/config.mk",
     "sdc": [
       "constraints/pimc_lane.func.sdc"
     ]

@@ -80,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/pimc_top/config.mk",
     "sdc": [
       "constraints/pimc_top.func.sdc"
     ]
