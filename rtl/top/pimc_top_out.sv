@@ -68,7 +68,7 @@ module pimc_top_out
     end
   end
 
-  // Entries past the last slot are never read, and read as zeros.
+  // tag slots, padded with zeros past the last slot, which is never read
   for (genvar s = TOP_OUT_SLOTS; s < (1 << TOP_SLOT_BITS); s++) begin : g_unused
     assign slot_tag[s] = '0;
   end

@@ -1,8 +1,8 @@
 // South-strip slice under one lane: the pins of its two antennas, the input hold register, the
 // lane's output register, its 64-bit slice of the output buffer, the output data register and
-// the two antennas' powers for the meters. The output control moves a beat from the lanes' output registers
-// into one slot of every slice once the last lane has delivered it, and reads all slices from
-// one slot into the output data registers.
+// the power unit of the two antennas' meters. The output control moves a beat from the lanes'
+// output registers into one slot of every slice once the last lane has delivered it, and
+// reads all slices from one slot into the output data registers.
 module pimc_top_slice
   import pimc_pkg::*;
 #(
@@ -76,8 +76,7 @@ module pimc_top_slice
     .q       (exit_data)
   );
 
-  // output buffer slice
-  // Entries past the last slot are never read, and read as zeros.
+  // output buffer slice, padded with zeros past the last slot, which is never read
   for (genvar s = TOP_OUT_SLOTS; s < (1 << TOP_SLOT_BITS); s++) begin : g_unused
     assign slot_data[s] = '0;
   end
