@@ -1,4 +1,5 @@
-# Partition pins: south edge in the order of the top's pins below, control from the north channel
+# Pins: at the top in the south edge's order of the neighbor, and in a partition in the order of
+# the top's pins below it, with the control pins facing the north channel
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -122,44 +123,42 @@ switch $::env(DESIGN_NAME) {
     place_edge north clk [expr {$middle - 0.5}] [expr {$middle + 0.5}]
     place_edge north $north_east [expr {$middle + 1.0}] $south_to
   }
-}
+  pimc_top {
+    source [file join [file dirname [info script]] top_plan.tcl]
+    set plan [top_plan]
 
-
-if {$::env(DESIGN_NAME) eq "pimc_top"} {
-  source [file join [file dirname [info script]] top_plan.tcl]
-  set plan [top_plan]
-
-  # South edge: the basis bus under the reference partition, each antenna's UL in and out
-  # under its own lane, and the handshakes, tags and forwarded clock under the east column
-  lassign [dict get $plan [dict get $plan reference]] x y width height
-  place_edge south [ports_in_order {basis_in_data[127:0] basis_in_first basis_in_symbol* basis_in_valid basis_in_ready}] \
-    $x [expr {$x + $width}]
-  set lane_index 0
-  foreach lane [dict get $plan lanes] {
-    lassign [dict get $plan $lane] x y width height
-    set half [expr {$x + $width / 2.0}]
-    foreach antenna [list [expr {2 * $lane_index}] [expr {2 * $lane_index + 1}]] from [list $x $half] to [list $half [expr {$x + $width}]] {
-      set low [expr {32 * $antenna}]
-      set high [expr {$low + 31}]
-      place_edge south [ports_in_order [list "ul_in_data\[$high:$low\]" "ul_out_data\[$high:$low\]"]] $from $to
+    # South edge: the basis bus under the reference partition, each antenna's UL in and out
+    # under its own lane, and the handshakes, tags and forwarded clock under the east column
+    lassign [dict get $plan [dict get $plan reference]] x y width height
+    place_edge south [ports_in_order {basis_in_data[127:0] basis_in_first basis_in_symbol* basis_in_valid basis_in_ready}] \
+      $x [expr {$x + $width}]
+    set lane_index 0
+    foreach lane [dict get $plan lanes] {
+      lassign [dict get $plan $lane] x y width height
+      set half [expr {$x + $width / 2.0}]
+      foreach antenna [list [expr {2 * $lane_index}] [expr {2 * $lane_index + 1}]] from [list $x $half] to [list $half [expr {$x + $width}]] {
+        set low [expr {32 * $antenna}]
+        set high [expr {$low + 31}]
+        place_edge south [ports_in_order [list "ul_in_data\[$high:$low\]" "ul_out_data\[$high:$low\]"]] $from $to
+      }
+      incr lane_index
     }
-    incr lane_index
+    lassign [dict get $plan east] x y width height
+    set handshakes [ports_in_order {ul_in_valid ul_in_ready ul_in_symbol* ul_in_prb* ul_out_valid ul_out_ready ul_out_symbol* ul_out_prb* core_clk_out}]
+    place_edge south $handshakes $x [expr {$die_right - $inset}]
+
+    # East edge: APB, clocks and resets, test and scan, from the south
+    set strip_top [expr {$y + $::env(PIMC_STRIP_HEIGHT)}]
+    place_edge east [ports_in_order {apb_* pclk presetn rst_n test_clk test_mode scan_en scan_in* scan_out*}] \
+      $strip_top [expr {$die_top - $inset}]
+
+    # North edge: ref_clk straight above the PLL's reference pin
+    set pll [$block findInst [dict get $plan pll]]
+    lassign [dict get $plan [dict get $plan pll]] x y width height
+    set reference_pin [[[$pll getMaster] findMTerm ref_clk] getBBox]
+    set pin_x [expr {$x + ([$reference_pin xMin] + [$reference_pin xMax]) / 2.0 / $dbu}]
+    place_edge north ref_clk [expr {$pin_x - 0.024}] [expr {$pin_x + 0.024}]
   }
-  lassign [dict get $plan east] x y width height
-  set handshakes [ports_in_order {ul_in_valid ul_in_ready ul_in_symbol* ul_in_prb* ul_out_valid ul_out_ready ul_out_symbol* ul_out_prb* core_clk_out}]
-  place_edge south $handshakes $x [expr {$die_right - $inset}]
-
-  # East edge: APB, clocks and resets, test and scan, from the south
-  set strip_top [expr {$y + $::env(PIMC_STRIP_HEIGHT)}]
-  place_edge east [ports_in_order {apb_* pclk presetn rst_n test_clk test_mode scan_en scan_in* scan_out*}] \
-    $strip_top [expr {$die_top - $inset}]
-
-  # North edge: ref_clk straight above the PLL's reference pin
-  set pll [$block findInst [dict get $plan pll]]
-  lassign [dict get $plan [dict get $plan pll]] x y width height
-  set reference_pin [[[$pll getMaster] findMTerm ref_clk] getBBox]
-  set pin_x [expr {$x + ([$reference_pin xMin] + [$reference_pin xMax]) / 2.0 / $dbu}]
-  place_edge north ref_clk [expr {$pin_x - 0.024}] [expr {$pin_x + 0.024}]
 }
 
 # Every port must have a place
