@@ -450,3 +450,38 @@ ref_clk, at every corner and slew. clk_out is an output with no arc, since core_
 created on it, and lock is an output with no arc, since it is asynchronous. The cell's
 area is 1600 um2. VDD_PLL and VSS_PLL are its power and ground pins, and every signal
 pin is related to them.
+
+Checks
+------
+
+The constraints are held to the specification's limits by the sign-off's early run,
+``signoff run signoff/LEVEL.toml --early FILE``, which reads every mode at every
+corner with ideal clocks. Slack is not judged there, so the window of core_clk_out,
+the hold of the PLL's configuration pins and the port budgets against the real mean
+arrival are first checked by a whole run on a routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - early run on the synthesis netlist
+     - early run on the placed DEF (``results/3_place.def``)
+     - crossings on the placed DEF (``--only crossings -D stage=3_place``)
+   * - pimc_lane
+     - partial, nothing failed
+     - partial, nothing failed
+     - pass
+   * - pimc_ref
+     - partial, nothing failed
+     - partial, nothing failed
+     - pass
+   * - pimc_top
+     - partial, nothing failed
+     - partial, nothing failed
+     - pass
+
+Before the clock tree the configuration pins of the PLL miss their 150 ps of hold by
+about 85 ps at SS in a timing of the top's synthesis netlist with ideal clocks, since
+the pins sit one flop and one inverter from ref_clk. The tree normally clocks those
+flops later than the PLL's own reference pin, which helps, and the layout must repair
+what remains.
