@@ -245,7 +245,12 @@ Model
 Verification
 ------------
 
-The unit test in ``tests/ref`` runs ``tb_ref.sv`` in the simulator on each case of ``tests/cases/ref_*``, which ``tests/ref/gen_ref_cases.py`` writes. The testbench stands in for the top: it pushes basis beats no earlier than their scheduled cycle under a credit delay of 6, requests the waiting uplink beat in each frame, and takes it on ok or pass, except in the frames that a case declines. ``check_ref.py`` replays the logged port events through the model (``ref_model.replay``) and compares every answer and every regressor. Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs the write data into the stored word, so the test uses its own model of the memory (``sim_fakeram_256x128.sv``) and of the clock gate.
+The unit test in ``tests/ref`` runs ``tb_ref.sv`` in the simulator on each case of ``tests/cases/ref_*``, which ``tests/ref/gen_ref_cases.py`` writes. The testbench stands in for the top: it pushes basis beats no earlier than their scheduled cycle under a credit delay of 6, requests the waiting uplink beat in each frame, and takes it on ok or pass, except in the frames that a case declines. Each run is checked in two ways:
+
+* The testbench logs every port event, and ``check_ref.py`` replays the log through the model (``ref_model.Replay``) and compares every answer and every regressor. This holds for every case, whatever the credit did.
+* For a case in which credit never holds a beat back, the generator plays the testbench's own protocol against the model and writes the answers and regressors that it predicts (``answers.hex`` and ``regressors.hex``). Run with ``+check``, the testbench compares them as it goes, fails if credit holds a beat back after all, and ends with BENCH PASS or BENCH FAIL. It then writes no file unless it is given ``+log``.
+
+Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs the write data into the stored word, so the test uses its own model of the memory (``sim_fakeram_256x128.sv``) and of the clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +307,8 @@ The unit test in ``tests/ref`` runs ``tb_ref.sv`` in the simulator on each case 
      - 0
    * - ref_random_1 to ref_random_12
      - random PRBS (1 to 128), offset, lead and jitter, skipped and short symbols, declines, a reset and a re-arm
-     - 0 to 3,804
-     - 134 to 4,432
-     - 0 to 467
+     - 0 to 2,104
+     - 74 to 4,432
+     - 0 to 55
 
-Every case matches the model in every answer and every regressor (``make -C tests/ref``, 30 cases). Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost. The model differs from the RTL in one case that a compliant basis never makes: a marker that arrives between a request and its freeing of older symbols while all four slots are taken is dropped by the RTL but kept by the model.
+Every case matches the model in every answer and every regressor (``make -C tests/ref``, 30 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost. The model differs from the RTL in one case that a compliant basis never makes: a marker that arrives between a request and its freeing of older symbols while all four slots are taken is dropped by the RTL but kept by the model.

@@ -19,6 +19,8 @@ A basis word holds four complex terms, term t in bits [32t+31:32t] with I in
 the upper half, each half a signed 16-bit number.
 """
 
+import bisect
+import heapq
 from collections import namedtuple
 
 OK = "ok"
@@ -270,10 +272,10 @@ class RefModel:
         return Regressor(1, data, shift, int(adapt))
 
 
-def replay(events):
-    """Run a trace of port events through a model and return its answers.
+class Replay:
+    """Feeds timed port events to a model in the order in which u_ref sees them.
 
-    events is a list of tuples, each starting with the port cycle:
+    Events are tuples that start with their port cycle:
 
     * ("push", c, first, symbol, data): a basis beat at the basis port
     * ("request", f, symbol, prb): adm_req_valid in the frame cycle f
@@ -282,67 +284,90 @@ def replay(events):
     * ("threshold", r, value)
     * ("reset", r): rst_n asserted in cycle r; a "config" event follows at
       the cycle of its release
-    * ("frame", f): a frame cycle without a request
 
     A push in cycle c counts for the request of frame f when c <= f - 4, and
     it comes before the take of that request when c <= f + 15.  A change of
     configuration in cycle r takes effect at the first frame f > r, before
     its request, and the pushes of cycles f - 3 to f + 2 are lost.  A new
     threshold in cycle r counts for the windows whose last push is in cycle
-    r - 4 or later.
-    Returns a list of ("request", f, decision) and ("take", f, Regressor),
-    with None for a take that the model would not have allowed.
+    r - 4 or later.  frames lists every frame cycle.
     """
-    model = RefModel()
-    frames = sorted(e[1] for e in events if e[0] in ("request", "frame"))
-    answers = []
 
-    def first_frame_from(cycle):
-        for frame in frames:
-            if frame >= cycle:
-                return frame
-        return None
+    def __init__(self, frames):
+        self.model = RefModel()
+        self.frames = sorted(frames)
+        self.queue = []
+        self.config_frames = []
+        self.answers = []
+        self.sequence = 0
 
-    timed = []
-    config_frames = []
-    for event in events:
+    def _first_frame_after(self, cycle):
+        index = bisect.bisect_right(self.frames, cycle)
+        return self.frames[index] if index < len(self.frames) else None
+
+    def add(self, event):
         kind, cycle = event[0], event[1]
         if kind == "push":
-            timed.append((cycle + BASIS_VISIBLE, 0, event))
+            key = (cycle + BASIS_VISIBLE, 0)
         elif kind == "request":
-            timed.append((cycle, 2, event))
+            key = (cycle, 2)
         elif kind == "take":
-            timed.append((cycle + TAKE_OFFSET - 1 + BASIS_VISIBLE, 3, event))
+            key = (cycle + TAKE_OFFSET - 1 + BASIS_VISIBLE, 3)
         elif kind == "config":
-            frame = first_frame_from(cycle + 1)
-            if frame is not None:
-                timed.append((frame, 1, event))
-                config_frames.append(frame)
+            frame = self._first_frame_after(cycle)
+            if frame is None:
+                return
+            key = (frame, 1)
+            self.config_frames.append(frame)
         elif kind == "threshold":
-            timed.append((cycle, -2, event))
+            key = (cycle, -2)
         elif kind == "reset":
-            timed.append((cycle, -3, event))
-    timed.sort(key=lambda item: (item[0], item[1]))
+            key = (cycle, -3)
+        else:
+            return
+        heapq.heappush(self.queue, (key, self.sequence, event))
+        self.sequence += 1
 
-    for _, _, event in timed:
+    def run(self, time=None, priority=None):
+        """Apply the queued events up to (time, priority), or all of them."""
+        while self.queue and (time is None or self.queue[0][0] <= (time, priority)):
+            _, _, event = heapq.heappop(self.queue)
+            self._apply(event)
+
+    def _apply(self, event):
         kind = event[0]
+        model = self.model
         if kind == "push":
             cycle = event[1]
             if any(frame < cycle + BASIS_VISIBLE and cycle <= frame + REARM_DISCARD
-                   for frame in config_frames):
-                continue
+                   for frame in self.config_frames):
+                return
             model.push(event[2], event[3], event[4])
         elif kind == "request":
-            answers.append(("request", event[1], model.request(event[2], event[3])))
+            self.answers.append(("request", event[1], model.request(event[2], event[3])))
         elif kind == "take":
             if model.pending is None:
-                answers.append(("take", event[1], None))
+                self.answers.append(("take", event[1], None))
             else:
-                answers.append(("take", event[1], model.take()))
+                self.answers.append(("take", event[1], model.take()))
         elif kind == "config":
             model.configure(event[2], event[3], event[4])
         elif kind == "threshold":
             model.set_gate_threshold(event[2])
         elif kind == "reset":
             model.reset()
-    return answers
+
+
+def replay(events):
+    """Run a whole trace through Replay.
+
+    Besides the events of Replay, ("frame", f) marks a frame cycle without a
+    request. Returns a list of ("request", f, decision) and ("take", f,
+    Regressor), with None for a take that the model would not have allowed.
+    """
+    frames = [event[1] for event in events if event[0] in ("request", "frame")]
+    timeline = Replay(frames)
+    for event in events:
+        timeline.add(event)
+    timeline.run()
+    return timeline.answers

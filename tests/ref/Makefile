@@ -26,9 +26,11 @@ $(BUILD)/Vtb_ref: $(SOURCES)
 	  -Wno-UNUSEDPARAM --top-module tb_ref -Mdir $(BUILD)/obj -o $(BUILD)/Vtb_ref $(SOURCES) > $(BUILD)/build.log 2>&1 \
 	  || (tail -30 $(BUILD)/build.log; exit 1)
 
-$(BUILD)/%.pass: $(BUILD)/Vtb_ref $(ROOT)/tests/cases/%/basis.hex check_ref.py $(ROOT)/model/ref_model.py
+$(BUILD)/%.pass: $(BUILD)/Vtb_ref $(ROOT)/tests/cases/%/basis.hex $(ROOT)/tests/cases/%/events.hex check_ref.py \
+  $(ROOT)/model/ref_model.py
 	mkdir -p $(BUILD)/$*
-	$(BUILD)/Vtb_ref +case=$(ROOT)/tests/cases/$* +log=$(BUILD)/$*/port.log > $(BUILD)/$*/sim.log 2>&1 \
+	$(BUILD)/Vtb_ref +case=$(ROOT)/tests/cases/$* +log=$(BUILD)/$*/port.log \
+	  $(if $(wildcard $(ROOT)/tests/cases/$*/answers.hex),+check) > $(BUILD)/$*/sim.log 2>&1 \
 	  || (tail -5 $(BUILD)/$*/sim.log; exit 1)
 	python3 check_ref.py $(BUILD)/$*/port.log | tee $(BUILD)/$*/check.log
 	touch $@
