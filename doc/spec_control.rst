@@ -143,13 +143,13 @@ Crossings
    * - INIT START
      - edge that ends the write's access phase
      - cfg_init_start
-     - 4 core cycles
-     - 4.9 ns
+     - 3 core cycles
+     - 4.0 ns
    * - PLL_CFG
      - edge that ends the write's access phase
      - pll_cfg changed
      - 1 pclk + 3 ref_clk cycles
-     - 37.9 ns
+     - 38.0 ns
    * - meter snapshot
      - core edge that takes the sums
      - shadows loaded
@@ -171,7 +171,7 @@ Until the reload, the core copy holds the reset values of the register table. Lo
 
 cfg_rearm is high for one cycle, the second cycle that shows the new values, after a load that changed ENABLE, PRBS or ALIGN_OFFSET and after the first load that follows a core reset. A load that leaves those three fields as they were gives no pulse.
 
-INIT START. The start crosses as a four-phase request rather than a toggle, because an APB reset clears the request and a reset toggle would look like a new start. The APB end raises init_request with the mask held in hold_init_mask. The core end acknowledges, queues the start and pulses cfg_init_start with the mask as soon as stat_init_busy is low, and the APB end then drops the request. In a core reset the acknowledge follows the request, so a start that is pending at a core reset is dropped, and the reset initializes every antenna anyway.
+INIT START. The start crosses as a four-phase request rather than a toggle, because an APB reset clears the request and a reset toggle would look like a new start. The APB end raises init_request with the mask held in hold_init_mask. The core end acknowledges and pulses cfg_init_start with the mask, and the APB end then drops the request. The datapath holds a start that comes while lanes still hold beats, and its stat_init_busy keeps INIT.BUSY high until the initialization ends. In a core reset the acknowledge follows the request, so a start that is pending at a core reset is dropped, and the reset initializes every antenna anyway.
 
 PLL_CFG. The same toggle handshake as the configuration, with its own held register, carries PLL_CFG into the reference domain. The reference end loads pll_cfg, which drives the PLL's pins straight from its flops, and pll_cfg only changes just after a ref_clk rising edge. presetn clears both ends, so their toggles start equal.
 
@@ -201,7 +201,7 @@ The crossings by instance, below pimc_top, are these.
    * - u_regs.init_request
      - core
      - u_regs.u_core.u_init_request_sync
-     - u_regs.hold_init_mask into u_regs.u_core.waiting_mask
+     - u_regs.hold_init_mask into u_regs.u_core.cfg_init_mask
    * - u_regs.u_core.init_acknowledge
      - apb
      - u_regs.u_init_acknowledge_sync
@@ -427,8 +427,8 @@ Size
      - cells
      - flops
    * - pimc_top_regs
-     - 6,945
-     - 2,068
+     - 6,910
+     - 2,059
    * - pimc_top_clocking
      - 76
      - 27
@@ -449,23 +449,23 @@ tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Veril
      - result
    * - power-up
      - 1
-     - 2,217
+     - 2,228
      - pass
    * - random, rst_n first
      - 4
-     - 2,233
+     - 2,244
      - pass
    * - random, presetn first
      - 4
-     - 2,246
+     - 2,257
      - pass
    * - random, both first
      - 4
-     - 2,242
+     - 2,253
      - pass
    * - random soak, both first
      - 4
-     - 5,117 to 5,131
+     - 5,128 to 5,142
      - pass
 
 The latency figures under Crossings come from the first 13 runs, at nominal clock periods.

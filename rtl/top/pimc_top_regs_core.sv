@@ -58,10 +58,7 @@ module pimc_top_regs_core
   logic [7:0] previous_carrier_prbs;
   logic [11:0] previous_align_offset;
   logic init_request_sync;
-  logic init_waiting;
   logic init_arrive;
-  logic init_issue;
-  logic [7:0] waiting_mask;
   logic snapshot_seen_sync;
   logic snapshot_busy;
   logic snapshot_load;
@@ -153,39 +150,24 @@ module pimc_top_regs_core
   );
 
   assign init_arrive = init_request_sync & ~init_acknowledge & core_rst_n;
-  assign init_issue = init_waiting & ~stat_init_busy & ~cfg_init_start;
 
   // A request that is pending at a core reset is acknowledged and dropped,
   // because the reset initializes every antenna anyway.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       init_acknowledge <= init_request_sync;
-      init_waiting <= 1'b0;
       cfg_init_start <= 1'b0;
+      cfg_init_mask <= '0;
       init_busy <= 1'b1;
     end else begin
       if (init_arrive) begin
         init_acknowledge <= 1'b1;
+        cfg_init_mask <= hold_init_mask;
       end else if (!init_request_sync) begin
         init_acknowledge <= 1'b0;
       end
-      init_waiting <= (init_waiting & ~init_issue) | init_arrive;
-      cfg_init_start <= init_issue;
-      init_busy <= stat_init_busy | init_waiting | cfg_init_start;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (init_arrive) begin
-      waiting_mask <= hold_init_mask;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      cfg_init_mask <= '0;
-    end else if (init_issue) begin
-      cfg_init_mask <= waiting_mask;
+      cfg_init_start <= init_arrive;
+      init_busy <= stat_init_busy | cfg_init_start;
     end
   end
 

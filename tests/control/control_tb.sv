@@ -167,6 +167,9 @@ module control_tb;
   int worst_meter_ps;
   int worst_core_release_cycles;
 
+  // end of the last APB access
+  time last_completion;
+
   // error count
   logic reset_checks;
   int errors;
@@ -279,12 +282,12 @@ module control_tb;
   end
 
   // INIT latency, from the end of the write to cfg_init_start
-  time init_write_time;
   int worst_init_ps;
+  logic measure_init = 1'b0;
 
   always @(posedge core_clk) begin
-    if (cfg_init_start && reset_checks && int'($time - init_write_time) > worst_init_ps && $time - init_write_time < 1000000) begin
-      worst_init_ps = int'($time - init_write_time);
+    if (cfg_init_start && measure_init && int'($time - last_completion) > worst_init_ps) begin
+      worst_init_ps = int'($time - last_completion);
     end
   end
 
@@ -339,7 +342,6 @@ module control_tb;
   end
 
   // APB master
-  time last_completion;
   logic [31:0] read_data;
   logic read_error;
 
@@ -654,6 +656,17 @@ module control_tb;
 
   task automatic test_reload(input int writes);
     logic [17:0] value;
+    int rearms_before;
+
+    // stream fields at their reset values, so the re-arm comes from the first load alone
+    if (writes == 1) begin
+      apb_write(A_CTRL, 32'h0000FF00, 1'b0);
+      apb_write(A_CARRIER, 32'h6A, 1'b0);
+      apb_write(A_ALIGN, 32'h0, 1'b0);
+      model_ctrl = 32'h0000FF00;
+      model_carrier = 32'h6A;
+      model_align = 32'h0;
+    end
     for (int i = 0; i < writes; i++) begin
       value = 18'h10100 + 18'(i * 16 + writes);
       apb_write(A_LAMBDA, {14'd0, value}, 1'b0);
@@ -663,9 +676,11 @@ module control_tb;
     end
     wait_ns(150);
     check_core_copy($sformatf("%0d writes count_before core reset", writes));
+    rearms_before = rearms;
     pulse_rst_n(RST_N_MIN_PS);
     wait_core_ready("reload");
     check_core_copy($sformatf("%0d writes after core reset", writes));
+    expect_equal("re-arms from the reload", 64'(rearms - rearms_before), 64'd1);
     check_registers("APB side across a core reset");
   endtask
 
@@ -852,6 +867,16 @@ module control_tb;
       end
     end
     expect_read(A_PLL_CFG, 32'h0015);
+
+    // a second write while the first is still crossing
+    apb_write(A_PLL_CFG, 32'h1234, 1'b0);
+    apb_write(A_PLL_CFG, 32'h4321, 1'b0);
+    model_pll = 32'h4321;
+    wait_ns(120);
+    check_pll("PLL_CFG written twice in a row");
+    apb_write(A_PLL_CFG, 32'h0015, 1'b0);
+    model_pll = 32'h0015;
+    wait_ns(120);
   endtask
 
   task automatic test_init();
@@ -862,8 +887,8 @@ module control_tb;
     apb_read(A_INIT, data);
     expect_equal("INIT.BUSY idle", {63'd0, data[31]}, 64'd0);
     count_before = init_starts;
+    measure_init = 1'b1;
     apb_write(A_INIT, 32'h0000A501, 1'b0);
-    init_write_time = last_completion;
     apb_read(A_INIT, data);
     expect_equal("INIT.BUSY after start", {63'd0, data[31]}, 64'd1);
     expect_equal("INIT mask", {56'd0, data[15:8]}, 64'hA5);
@@ -874,15 +899,17 @@ module control_tb;
     expect_equal("INIT mask after refused start", {56'd0, data[15:8]}, 64'hA5);
     apb_write(A_INIT, 32'h00000300, 1'b0);
     wait_ns(400);
+    measure_init = 1'b0;
     expect_equal("init starts", 64'(init_starts - count_before), 64'd1);
     expect_equal("init mask at the core", {56'd0, last_init_mask}, 64'hA5);
     while (stat_init_busy) @(posedge core_clk);
     wait_ns(100);
     apb_read(A_INIT, data);
     expect_equal("INIT.BUSY after the end", {63'd0, data[31]}, 64'd0);
+    measure_init = 1'b1;
     apb_write(A_INIT, 32'h00000401, 1'b0);
-    init_write_time = last_completion;
     wait_ns(100);
+    measure_init = 1'b0;
     expect_equal("second init start", 64'(init_starts - count_before), 64'd2);
     expect_equal("second init mask", {56'd0, last_init_mask}, 64'h04);
     while (stat_init_busy) @(posedge core_clk);
@@ -1322,7 +1349,6 @@ module control_tb;
     worst_meter_ps = 0;
     worst_init_ps = 0;
     close_time = 0;
-    init_write_time = 0;
     core_release_time = 0;
     stat_armed = 1'b1;
     test_mode = 1'b0;
