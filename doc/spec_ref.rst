@@ -87,7 +87,7 @@ Credit and the input buffer
 
 A basis write never waits, because it always has its bank. The only buffer needed is the room for the beats that are already on their way when basis_credit falls, and that room is kept in the ring itself. basis_credit is high in cycle t when, counting every beat that reached the basis port up to cycle t - 2, at least REF_BASIS_SKID entries are free and at most three symbol slots are in use. So when basis_credit is high in cycle t, u_ref can store REF_BASIS_SKID (8) beats that reach the port in cycle t - 1 or later. A beat may reach the port in cycle p only if basis_credit was high in cycle p - d, for a fixed delay d of at most 6 cycles through the top. The unit testbench pushes with d = 6.
 
-Credit therefore falls only when eight entries short of overwriting an entry that the uplink may still read, or when all four symbol slots are taken. With a lead of one symbol of 106 PRBs (1,272 beats) the ring holds the rest of the uplink's symbol and the part of the next one that has arrived, at most 1,271 - ALIGN_OFFSET entries. For an ALIGN_OFFSET of 0 or more the eight spare entries are the skid, and a negative offset holds the lead back by as many beats.
+Credit therefore falls only when eight entries short of overwriting an entry that the uplink may still read, or when all four symbol slots are taken. With a lead of one symbol of 106 PRBs (1,272 beats) the ring holds the rest of the uplink's symbol and the part of the next one that has arrived, about 1,271 - ALIGN_OFFSET entries. For an ALIGN_OFFSET of 0 or more the eight spare entries are the skid, and a negative offset holds the lead back by as many beats.
 
 Pairing
 -------
