@@ -305,10 +305,15 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 300, 420, 301
      - 300, 180, 299
      - 0
+   * - ref_uplink_faults
+     - an uplink PRB of 13 beats, a step back to an earlier PRB, PRBs beyond PRBS, a skipped PRB 0
+     - 604
+     - 273
+     - 0
    * - ref_random_1 to ref_random_12
      - random PRBS (1 to 128), offset, lead and jitter, skipped and short symbols, declines, a reset and a re-arm
      - 0 to 2,104
      - 74 to 4,432
      - 0 to 55
 
-Every case matches the model in every answer and every regressor (``make -C tests/ref``, 30 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost. The model differs from the RTL in one case that a compliant basis never makes: a marker that arrives between a request and its freeing of older symbols while all four slots are taken is dropped by the RTL but kept by the model.
+Every case matches the model in every answer and every regressor (``make -C tests/ref``, 31 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost. The model differs from the RTL in one case that a compliant basis never makes: a marker that arrives between a request and its freeing of older symbols while all four slots are taken is dropped by the RTL but kept by the model.

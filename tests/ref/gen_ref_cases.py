@@ -393,6 +393,32 @@ def build_cases():
         case.events.append((marker - phase + 5 - 1 + late, REARM, 0))
         cases.append(case)
 
+    # An uplink that breaks its own order: a PRB with 13 beats, a step back to
+    # an earlier PRB, PRBs beyond PRBS, a skipped PRB and a symbol that
+    # starts without PRB 0. Each passes through or disarms, and none hangs.
+    case = Case("uplink_faults", prbs=12, offset=2, seed=99)
+
+    def fault_basis_time(index):
+        return UPLINK_START + FRAME * (index - 100) + BASIS_PHASE
+
+    for symbol in range(6):
+        case.basis_symbol(symbol, fault_basis_time)
+    beats = []
+    for symbol in range(6):
+        prbs_order = list(range(12))
+        if symbol == 1:
+            prbs_order = [0, 1, 2, 3, 4, 3, 5, 6, 7, 8, 9, 10, 11]
+        if symbol == 2:
+            prbs_order = [0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13]
+        if symbol == 4:
+            prbs_order = list(range(1, 12))
+        for prb in prbs_order:
+            count = 13 if (symbol, prb) == (3, 6) else 12
+            beats.extend((symbol % 16, prb) for _ in range(count))
+    for index, (symbol, prb) in enumerate(beats):
+        case.uplink.append((UPLINK_START + FRAME * index, symbol, prb))
+    cases.append(case)
+
     for seed in range(1, 13):
         cases.append(random_case(seed))
 
