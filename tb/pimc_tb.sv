@@ -333,6 +333,8 @@ module pimc_tb;
   int     ul_next = 0;
   int     out_next = 0;
   int     restarts = 0;
+  bit     outputs_checked = 1'b1;
+  int     unchecked_beats = 0;
   longint basis_take_cycle [0:MAX_BASIS-1];
   longint ul_take_cycle [0:MAX_UL-1];
   longint ul_offer_cycle = 0;
@@ -437,6 +439,9 @@ module pimc_tb;
       if (ul_out_edge[UL_OUT_BITS:UL_OUT_BITS - 1] == 2'b11 && !core_held) begin
         if (!streams_on) begin
           fail("output beat delivered outside a case");
+        end else if (!outputs_checked) begin
+          unchecked_beats++;
+          progress();
         end else if (out_next >= n_out) begin
           fail($sformatf("extra output beat (symbol %0d, PRB %0d) after the %0d expected",
                          ul_out_edge[266:263], ul_out_edge[262:256], n_out));
@@ -483,7 +488,10 @@ module pimc_tb;
       offer_basis(0);
     if (ul_allowed(0))
       offer_ul(0);
-    meter_restart();
+    outputs_checked = 1'b1;
+    meter_last_valid = 1'b0;
+    meter_abort = 1'b0;
+    meter_next = 0;
     restarts++;
   endtask
 
@@ -499,6 +507,14 @@ module pimc_tb;
   bit          apb_request_now = 1'b0;
   int          apb_requests = 0;
   int          apb_served = 0;
+  realtime     apb_end_edge = 0.0;
+
+  // a reset at a set time after the edge that ends the next access
+  int          timed_reset_kind = 0;
+  real         timed_reset_offset = 0.0;
+  realtime     timed_reset_at = 0.0;
+  int          timed_reset_requests = 0;
+  int          timed_reset_done = 0;
   logic [31:0] apb_response_data = '0;
   logic        apb_response_error = 1'b0;
 
@@ -513,8 +529,6 @@ module pimc_tb;
   // An access whose setup phase starts while the APB end is still in reset
   // ends one or two cycles late.
   realtime presetn_rise = -1000.0;
-  always @(posedge presetn)
-    presetn_rise = $realtime;
 
   initial begin
     int waits;
@@ -525,7 +539,7 @@ module pimc_tb;
         @(posedge pclk);
         #(apb_drive_delay());
       end
-      setup_after_reset = $realtime - presetn_rise < 8.0 * 3;
+      setup_after_reset = !presetn || $realtime - presetn_rise < 8.0 * 3;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_request_write;
@@ -543,8 +557,14 @@ module pimc_tb;
           apb_aborted = 1'b1;
           break;
         end
-        if (apb_edge[34:33] == 2'b11)
+        if (apb_edge[34:33] == 2'b11) begin
+          apb_end_edge = $realtime - 0.020;
+          if (timed_reset_kind != 0) begin
+            timed_reset_at = apb_end_edge + timed_reset_offset;
+            timed_reset_requests++;
+          end
           break;
+        end
         waits++;
         if (waits > 32) begin
           fail($sformatf("APB access to 0x%03h never ended", apb_request_addr));
@@ -559,6 +579,24 @@ module pimc_tb;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_served++;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (timed_reset_requests != timed_reset_done);
+      #((timed_reset_at - $realtime) * 1ns);
+      if (timed_reset_kind == 1) begin
+        assert_core_reset();
+        #(CORE_RESET_MIN_NS * 1ns);
+        release_core_reset();
+      end else begin
+        presetn = 1'b0;
+        #(APB_RESET_MIN_NS * 1ns);
+        release_apb_reset();
+      end
+      timed_reset_kind = 0;
+      timed_reset_done++;
     end
   end
 
@@ -605,6 +643,7 @@ module pimc_tb;
   //--------------------------------------------------------------------------
 
   bit                       meter_poll_on = 1'b0;
+  bit                       meter_abort = 1'b0;
   int                       meter_next = 0;
   logic [SNAPSHOT_BITS-1:0] meter_last;
   bit                       meter_last_valid = 1'b0;
@@ -617,6 +656,10 @@ module pimc_tb;
     apb_read(REG_METER_SEQ, seq_before);
     snapshot = '0;
     for (int a = 0; a < ANTENNAS; a++) begin
+      if (meter_abort) begin
+        torn = 1'b1;
+        return;
+      end
       apb_read(REG_PRE_BASE + 12'(8 * a), low);
       apb_read(REG_PRE_BASE + 12'(8 * a + 4), high);
       if (high[31:15] !== '0)
@@ -633,10 +676,6 @@ module pimc_tb;
       fail($sformatf("METER_SEQ has reserved bits set: 0x%08h", seq_before));
     snapshot[SNAPSHOT_BITS - 1 -: 16] = seq_after[15:0];
     torn = seq_before !== seq_after;
-  endtask
-
-  task automatic meter_restart();
-    meter_next = 0;
   endtask
 
   function automatic string snapshot_text(logic [SNAPSHOT_BITS-1:0] snapshot);
@@ -685,11 +724,16 @@ module pimc_tb;
     return meter_next;
   endfunction
 
+  // every 500 ns, and at once when a restart asks for a new baseline
   initial begin
+    realtime last_poll;
+    last_poll = 0.0;
     forever begin
-      #500ns;
-      if (meter_poll_on && presetn)
+      #100ns;
+      if (meter_poll_on && presetn && (!meter_last_valid || $realtime - last_poll >= 500.0)) begin
         meter_poll_once();
+        last_poll = $realtime;
+      end
     end
   end
 
@@ -700,6 +744,12 @@ module pimc_tb;
   // moves a reset edge clear of the next core and APB edges
   task automatic off_edge_delay();
     #(draw(rng_test, 150, 700) * 1ps);
+  endtask
+
+  task automatic release_apb_reset();
+    presetn_rise = $realtime;
+    presetn = 1'b1;
+    apb_released = 1'b1;
   endtask
 
   task automatic assert_core_reset();
@@ -748,8 +798,7 @@ module pimc_tb;
     ul_in_valid = 1'b0;
     #100ns;
     off_edge_delay();
-    presetn = 1'b1;
-    apb_released = 1'b1;
+    release_apb_reset();
     #(draw(rng_test, 0, 40) * 1ns);
     off_edge_delay();
     release_core_reset();
@@ -772,7 +821,8 @@ module pimc_tb;
       addr = 12'(4 * i);
       if (addr == REG_STATUS || !reg_mapped(addr))
         continue;
-      apb_expect(addr, reg_reset_value(addr, TOP_P0_DEFAULT), 32'hFFFF_FFFF, {what, ", reset value"});
+      apb_expect(addr, reg_reset_value(addr, TOP_P0_DEFAULT), addr == REG_INIT ? 32'h7FFF_FFFF : 32'hFFFF_FFFF,
+                 {what, ", reset value"});
     end
   endtask
 
@@ -816,6 +866,7 @@ module pimc_tb;
     int ready_mode;
     int start_delay;
     bit measure;
+    bit minimum_resets;
   } case_options_t;
 
   function automatic case_options_t default_options();
@@ -825,15 +876,94 @@ module pimc_tb;
     options.ready_mode = READY_HIGH;
     options.start_delay = -1;
     options.measure = 1'b0;
+    options.minimum_resets = 1'b0;
     return options;
   endfunction
 
-  task automatic start_case(input string name, input case_options_t options);
-    load_case(name);
-    full_reset();
-    wait_status(STATUS_PLL_LOCK, 1'b1, 20, "bring-up, PLL lock");
+  // Both resets together at their minimum lengths, then each reset alone at
+  // its minimum length in every cycle of a crossing that it can cut: the
+  // configuration and INIT requests into the core, and the PLL configuration
+  // into the reference domain. The case's own GATE write is the one that
+  // crosses, so the case's outputs show whether the core took its value.
+  task automatic minimum_reset_bring_up();
+    logic [31:0] gate;
+    logic [31:0] status;
+    while (apb_busy)
+      @(posedge pclk);
+    off_edge_delay();
+    presetn = 1'b0;
+    assert_core_reset();
+    basis_in_valid = 1'b0;
+    ul_in_valid = 1'b0;
+    #(CORE_RESET_MIN_NS * 1ns);
+    release_core_reset();
+    #((APB_RESET_MIN_NS - CORE_RESET_MIN_NS) * 1ns);
+    release_apb_reset();
+    wait_status(STATUS_PLL_LOCK, 1'b1, 20, "after both resets at their minimum, PLL lock");
+    check_reset_values("after both resets at their minimum");
     apply_config();
+    wait_core_ready("after both resets at their minimum");
+    gate = case_register(REG_GATE);
+
+    // core reset in each core cycle of a configuration transfer
+    for (int k = 0; k < 16; k++) begin
+      timed_reset_kind = 1;
+      timed_reset_offset = k + draw(rng_test, 100, 900) * 0.001;
+      write_register(REG_GATE, gate ^ 32'(k % 2 == 0 ? 32'h10 : 32'h0));
+      wait (timed_reset_done == timed_reset_requests);
+      wait_core_ready($sformatf("core reset %0d cycles into a configuration transfer", k));
+    end
+    check_written("after core resets in configuration transfers");
+
+    // core reset in each core cycle of an INIT request
+    for (int k = 0; k < 8; k++) begin
+      timed_reset_kind = 1;
+      timed_reset_offset = k + draw(rng_test, 100, 900) * 0.001;
+      write_register(REG_INIT, {16'h0, 8'(1 << k), 8'h01});
+      wait (timed_reset_done == timed_reset_requests);
+      wait_core_ready($sformatf("core reset %0d cycles into an INIT request", k));
+    end
+
+    // APB reset in each pclk cycle of a configuration and a PLL transfer
+    for (int k = 0; k < 6; k++) begin
+      timed_reset_kind = 2;
+      timed_reset_offset = 8 * (k % 3) + draw(rng_test, 100, 7900) * 0.001;
+      if (k < 3)
+        write_register(REG_GATE, gate ^ 32'h10);
+      else
+        write_register(REG_PLL_CFG, 32'h0000_0015);
+      wait (timed_reset_done == timed_reset_requests);
+      reset_shadow();
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_PLL_LOCK] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h: PLL lock lost over an APB reset %0d cycles into a transfer", status, k % 3));
+      check_reset_values($sformatf("APB reset %0d cycles into a transfer", k % 3));
+      apply_config();
+      wait_core_ready($sformatf("APB reset %0d cycles into a transfer", k % 3));
+    end
+
+    // the case starts from a core reset, as the model's does
+    timed_reset_kind = 1;
+    timed_reset_offset = draw(rng_test, 0, 12) + 0.5;
+    write_register(REG_GATE, gate);
+    wait (timed_reset_done == timed_reset_requests);
+    check_written("before the case");
+  endtask
+
+  task automatic start_case(input string name, input case_options_t options);
+    logic [31:0] status;
+    load_case(name);
+    if (options.minimum_resets) begin
+      minimum_reset_bring_up();
+    end else begin
+      full_reset();
+      wait_status(STATUS_PLL_LOCK, 1'b1, 20, "bring-up, PLL lock");
+      apply_config();
+    end
     wait_core_ready("after configuration");
+    apb_read(REG_STATUS, status);
+    if (status[STATUS_ARMED] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h shows the stream armed before any traffic", status));
     ul_spacing = options.ul_spacing;
     basis_gap = options.basis_gap;
     ready_mode = options.ready_mode;
@@ -974,6 +1104,73 @@ module pimc_tb;
     meter_poll_on = n_meters > 0;
   endtask
 
+  // APB reset in mid-case, asserted in the access phase of a meter read and
+  // held for the given ns (0 for a random length). The core runs on with its
+  // copy while the APB side is in reset, so its outputs are still compared.
+  // After release the first access starts in the first pclk cycle, every
+  // register must read its reset value, and the reset values then reach the
+  // core. So the outputs are not compared until a core reset has restarted
+  // the case with the configuration written again.
+  //
+  // With both set, rst_n falls with presetn and is held for its own minimum.
+  // The streams stop at once, and the case restarts only when the written
+  // configuration has been loaded, which is the state that the case assumes.
+  task automatic apb_reset_in_case(input int after_beats, input int length_ns, input bit both);
+    logic [31:0] data;
+    logic        error;
+    realtime     length;
+    wait (ul_next >= after_beats || out_next >= n_out);
+    if (out_next >= n_out) begin
+      fail($sformatf("case ended before the APB reset at uplink beat %0d", after_beats));
+      return;
+    end
+    length = (length_ns > 0 ? length_ns : draw(rng_test, APB_RESET_MIN_NS, 400)) * 1ns;
+    while (!(apb_psel && apb_penable))
+      #(draw(rng_test, 100, 900) * 1ps);
+    #(draw(rng_test, 100, 3000) * 1ps);
+    if (both)
+      note($sformatf("APB and core resets for %0.1f and %0d ns after %0d uplink and %0d output beats",
+                     length, CORE_RESET_MIN_NS, ul_next, out_next));
+    else
+      note($sformatf("APB reset for %0.1f ns after %0d uplink and %0d output beats", length, ul_next, out_next));
+    meter_poll_on = 1'b0;
+    meter_abort = 1'b1;
+    presetn = 1'b0;
+    if (both) begin
+      assert_core_reset();
+      streams_on = 1'b0;
+      basis_in_valid = 1'b0;
+      ul_in_valid = 1'b0;
+      #(CORE_RESET_MIN_NS * 1ns);
+      release_core_reset();
+      #(length - CORE_RESET_MIN_NS * 1ns);
+    end else begin
+      #(length);
+    end
+    release_apb_reset();
+    apb_access(1'b0, REG_ID, 32'h0, data, error, 1'b1);
+    if (data !== ID_VALUE || error !== 1'b0)
+      fail($sformatf("first read after the APB reset: ID 0x%08h, pslverr %b", data, error));
+    outputs_checked = 1'b0;
+    check_reset_values("after the APB reset");
+    apb_expect(REG_METER_SEQ, 32'h0, 32'hFFFF_FFFF, "METER_SEQ after the APB reset");
+    for (int i = 0; i < 2 * ANTENNAS; i++)
+      apb_expect(REG_PRE_BASE + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "meter shadows after the APB reset");
+    apply_config();
+    if (both) begin
+      wait_core_ready("after both resets");
+      restart_streams();
+      streams_on = 1'b1;
+    end else begin
+      off_edge_delay();
+      assert_core_reset();
+      #(draw(rng_test, CORE_RESET_MIN_NS, 100) * 1ns);
+      release_core_reset();
+      restart_streams();
+    end
+    meter_poll_on = n_meters > 0;
+  endtask
+
   // INIT while the uplink pauses after a given beat, without waiting for the
   // lanes to drain, so the initialization meets the last write-back.
   task automatic init_in_case(input int after_beats, input logic [7:0] mask);
@@ -1031,20 +1228,24 @@ module pimc_tb;
   localparam int EVENT_LOCK_REF = 1;
   localparam int EVENT_LOCK_ENABLE = 2;
   localparam int EVENT_INIT = 3;
+  localparam int EVENT_APB_RESET = 4;
+  localparam int EVENT_BOTH_RESETS = 5;
 
   localparam int MAX_EVENTS = 4;
   int event_count = 0;
   int event_kind [0:MAX_EVENTS-1];
   int event_after [0:MAX_EVENTS-1];
   int event_detail [0:MAX_EVENTS-1];
+  int event_length [0:MAX_EVENTS-1];
 
   // an event after the given number of uplink beats; detail is the reset
   // timing (0 uplink transfer pending, 1 output transfer pending, 2 random)
   // or the INIT mask
-  function automatic void add_event(int kind, int after_beats, int detail = 0);
+  function automatic void add_event(int kind, int after_beats, int detail = 0, int length_ns = 0);
     event_kind[event_count] = kind;
     event_after[event_count] = after_beats;
     event_detail[event_count] = detail;
+    event_length[event_count] = length_ns;
     event_count++;
   endfunction
 
@@ -1072,9 +1273,12 @@ module pimc_tb;
       throughput_window = case_request_options.measure;
       for (int i = 0; i < event_count; i++) begin
         case (event_kind[i])
-          EVENT_CORE_RESET:  core_reset_in_case(event_after[i], event_detail[i], draw(rng_test, 20, 200) * 1ns);
+          EVENT_CORE_RESET:  core_reset_in_case(event_after[i], event_detail[i],
+                                                (event_length[i] > 0 ? event_length[i] : draw(rng_test, 20, 200)) * 1ns);
           EVENT_LOCK_REF:    lock_loss_in_case(event_after[i], 1'b0);
           EVENT_LOCK_ENABLE: lock_loss_in_case(event_after[i], 1'b1);
+          EVENT_APB_RESET:   apb_reset_in_case(event_after[i], event_length[i], 1'b0);
+          EVENT_BOTH_RESETS: apb_reset_in_case(event_after[i], event_length[i], 1'b1);
           default:           init_in_case(event_after[i], 8'(event_detail[i]));
         endcase
       end
@@ -1185,6 +1389,25 @@ module pimc_tb;
     run_case("tb_init_one", options);
   endtask
 
+  task automatic test_apb_reset();
+    case_options_t options;
+    options = default_options();
+    options.ready_mode = READY_RANDOM;
+    add_event(EVENT_APB_RESET, 60);
+    add_event(EVENT_CORE_RESET, 100, 0);
+    run_case("tb_freeze", options);
+  endtask
+
+  task automatic test_reset_min();
+    case_options_t options;
+    options = default_options();
+    options.minimum_resets = 1'b1;
+    add_event(EVENT_CORE_RESET, 60, 2, CORE_RESET_MIN_NS);
+    add_event(EVENT_APB_RESET, 120, 0, APB_RESET_MIN_NS);
+    add_event(EVENT_BOTH_RESETS, 180, 0, APB_RESET_MIN_NS);
+    run_case("tb_gate", options);
+  endtask
+
   task automatic test_wrap();
     case_options_t options;
     options = default_options();
@@ -1277,6 +1500,8 @@ module pimc_tb;
       "init":         test_init();
       "wrap":         test_wrap();
       "registers":    test_registers();
+      "apb_reset":    test_apb_reset();
+      "reset_min":    test_reset_min();
       default:    fail({"no such test: ", test_name});
     endcase
 

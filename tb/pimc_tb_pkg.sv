@@ -51,6 +51,10 @@ package pimc_tb_pkg;
   localparam int          INIT_ONE_AFTER = 100;
   localparam logic [7:0]  INIT_ONE_MASK = 8'h08;
 
+  // minimum reset lengths of the control section
+  localparam int CORE_RESET_MIN_NS = 4;
+  localparam int APB_RESET_MIN_NS = 40;
+
   // uplink offered no sooner than this after the last basis beat it needs
   localparam int BASIS_SETTLE_CYCLES = 64;
 
