@@ -139,7 +139,7 @@ Power meters
 
 There are 16 meters, a pre and a post meter for each antenna, and each sums I^2 + Q^2 of the antenna's 16-bit samples over a window of METER_WINDOW admitted beats. The pre meter measures the admitted beat in the hold registers, and the post meter the lane's output of the same beat, so both sides of a window cover exactly the same beats, pass-through beats included. The sums are 47 bits wide, which holds 65535 beats at the largest power of 2^31.
 
-Each slice computes the powers of its own two antennas with one 16 x 8 multiplier, each square in two halves, and sends them east on the meter bus. The bus is 37 bits wide (valid, side, antenna and a 32-bit power) and has one register in each slice. The accumulators, one adder for all 16 sums, sit at the east end beside the registers block, so the 752 bits of sums never run along the strip.
+Each slice computes the powers of its own two antennas with one 16 x 8 multiplier, built as two 16 x 4 products, each square in two halves, and sends them east on the meter bus. The bus is 37 bits wide (valid, side, antenna and a 32-bit power) and has one register in each slice. The accumulators, one adder for all 16 sums, sit at the east end beside the registers block, so the 752 bits of sums never run along the strip.
 
 Every power has a fixed slot on the bus. Slice k starts its pre powers a fixed number of cycles after the accept and its post powers a fixed number after its lane's ul_out_valid, and puts the power of antenna 2k + a on the bus in the cycles below. Because the bus moves one slice a cycle, every slot arrives empty at the slice that owns it.
 
@@ -153,14 +153,14 @@ Every power has a fixed slot on the bus. Slice k starts its pre powers a fixed n
      - TOP_METER_PRE_CYCLE + 2k + 4a = 24 + 2k + 4a
      - 29 + k + 4a, so 29 to 36
    * - post
-     - TOP_METER_POST_CYCLE + 2k + 4a = 96 + 2k + 4a
-     - 101 + k + 4a, so 101 to 108
+     - TOP_METER_POST_CYCLE + 2k + 4a = 97 + 2k + 4a
+     - 102 + k + 4a, so 102 to 109
 
-TOP_METER_POST_CYCLE starts at FRAME_CYCLES + LANE_OUT_LATENCY, after the lane's output has reached every slice. The package moves it by up to 18 cycles where needed, so that the pre and post slots are 10 or more cycles apart in the frame whatever the lane latency. The pre squares read the hold registers in cycles 19 to 32, and the post squares read the lane output registers within their 48 cycles.
+TOP_METER_POST_CYCLE starts at FRAME_CYCLES + LANE_OUT_LATENCY + 1, after the lane's output has reached every slice. The package moves it by up to 18 cycles where needed, so that the pre and post slots are 10 or more cycles apart in the frame whatever the lane latency. The pre squares read the hold registers in cycles 18 to 31, and the post squares read the lane output registers within their 48 cycles. Each square passes through four pipeline stages (magnitude and byte, two nibble products, byte product, running sum), so that no stage holds more than one adder or one small multiplier.
 
-The window count sits with the admission control, which marks the beat that closes each window and the beat that opens a window after a change of METER_WINDOW. The accumulators take the marks at the accept, and a shift register with one entry a frame keeps them until the beat's post powers arrive. In cycle 38 of the closing beat's frame (TOP_METER_TICK), after its last pre power has been added, the eight pre sums are copied into hold registers and the pre side starts again from zero. In cycle 110 (TOP_METER_CLOSE, 14 cycles after the post slots start), after its last post power has been added, the post side is complete and meter_close is high in the next cycle. The registers block then takes all 16 sums at once and counts the window. Both closes come at fixed cycles after the closing beat's admission, whatever ul_out_ready does, so a read never pairs window n's input power with window n-1's output power.
+The window count sits with the admission control, which marks the beat that closes each window and the beat that opens a window after a change of METER_WINDOW. The accumulators take the marks at the accept, and a shift register with one entry a frame keeps them until the beat's post powers arrive. In cycle 38 of the closing beat's frame (TOP_METER_TICK), after its last pre power has been added, the eight pre sums are copied into hold registers and the pre side starts again from zero. In cycle 111 (TOP_METER_CLOSE, 14 cycles after the post slots start), after its last post power has been added, the post side is complete and meter_close is high in the next cycle. The registers block then takes all 16 sums at once and counts the window. Both closes come at fixed cycles after the closing beat's admission, whatever ul_out_ready does, so a read never pairs window n's input power with window n-1's output power.
 
-The pre hold registers keep window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 3 or more this never holds a beat back, because the decision three frames after a closing beat (cycle 155) comes after that beat's close in cycle 111. With 2 the admission slows to about two beats in three frames, and with 1 to one beat in three frames. The smoke test measured 68 and 144 cycles a beat for these two.
+The pre hold registers keep window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 3 or more this never holds a beat back, because the decision three frames after a closing beat (cycle 155) comes after that beat's close in cycle 112. With 2 the admission slows to about two beats in three frames, and with 1 to one beat in three frames. The smoke test measured 68 and 144 cycles a beat for these two.
 
 A change of METER_WINDOW drops the window in progress. The next admitted beat opens a new window with zero sums on both sides, and beats of the dropped window are counted nowhere. A closing beat that was already admitted still closes its window.
 
@@ -215,7 +215,7 @@ The top's scan_in and scan_out buses are connected as follows. The top's own two
 Sizes
 -----
 
-A synthesis run of the top alone at the slow corner, with the partitions and the PLL as black boxes and the tool's own estimate of the layout, gave these figures. The second row adds the registers and clocking blocks.
+A synthesis run of the top alone at the slow corner, with the partitions and the PLL as black boxes and the tool's own estimate of the layout, gave these figures. The second row adds the registers and clocking blocks. Under the functional constraints of the top, with their derates, the same run puts the worst path 13 ps (1.3%) past the 1.0 GHz clock, in a slice's meter multiplier and its operand choice, where the tool has traded the spare time for small cells. That is left to the repair of the layout, and the run is to be repeated with the layout's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +224,13 @@ A synthesis run of the top alone at the slow corner, with the partitions and the
      - cells
      - registers
    * - datapath of this page
-     - 11,551
-     - 4,060
+     - 12,054
+     - 4,272
    * - whole top with registers and clocking
-     - 17,956
-     - 6,128
+     - 18,359
+     - 6,331
 
-The kit's flops have only an inverted output, so more than a quarter of the datapath's cells are the inverters beside its flops. The flops fall into these groups:
+The kit's flops have only an inverted output, so about a quarter of the datapath's cells are the inverters beside its flops. The flops fall into these groups:
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ The kit's flops have only an inverted output, so more than a quarter of the data
    * - group
      - flops
    * - meters, the accumulators with their hold registers and the four slices' power units with the meter bus
-     - 1,826
+     - 2,038
    * - output buffer slot, output data registers, lane output registers and their control
      - 809
    * - regressor bus, four stages

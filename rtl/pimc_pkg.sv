@@ -48,7 +48,7 @@ package pimc_pkg;
   // top level: meters and initialization
   localparam int TOP_METER_BITS = 47;
   localparam int TOP_METER_PRE_CYCLE = 24;
-  localparam int TOP_METER_POST_BASE = FRAME_CYCLES + LANE_OUT_LATENCY;
+  localparam int TOP_METER_POST_BASE = FRAME_CYCLES + LANE_OUT_LATENCY + 1;
   localparam int TOP_METER_POST_GAP = (TOP_METER_POST_BASE - TOP_METER_PRE_CYCLE) % FRAME_CYCLES;
   localparam int TOP_METER_POST_CYCLE = TOP_METER_POST_BASE
                                       + ((TOP_METER_POST_GAP < 10) ? 10 - TOP_METER_POST_GAP

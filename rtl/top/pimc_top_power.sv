@@ -22,8 +22,8 @@ module pimc_top_power
 );
 
   // cycles from the trigger to the first square
-  localparam int PRE_DELAY = TOP_METER_PRE_CYCLE + 2 * LANE - 19;
-  localparam int POST_DELAY = TOP_METER_POST_CYCLE - 46 - LANE_OUT_LATENCY + LANE;
+  localparam int PRE_DELAY = TOP_METER_PRE_CYCLE + 2 * LANE - 20;
+  localparam int POST_DELAY = TOP_METER_POST_CYCLE - 47 - LANE_OUT_LATENCY + LANE;
 
   logic [4:0]  pre_timer;
   logic [4:0]  post_timer;
@@ -40,12 +40,16 @@ module pimc_top_power
   logic [7:0]  digit_q;
   logic [3:0]  tag1;
   logic        valid2;
-  logic [23:0] product;
+  logic [19:0] nibble_high;
+  logic [19:0] nibble_low;
   logic [3:0]  tag2;
+  logic [23:0] product;
+  logic        valid3;
   logic [31:0] addend;
+  logic [3:0]  tag3;
   logic [31:0] running;
   logic [31:0] power;
-  logic        insert;
+  logic        power_valid;
   logic [36:0] entry_next;
 
   // start of each side
@@ -114,9 +118,11 @@ module pimc_top_power
     if (!rst_n) begin
       valid1 <= 1'b0;
       valid2 <= 1'b0;
+      valid3 <= 1'b0;
     end else begin
       valid1 <= busy;
       valid2 <= valid1;
+      valid3 <= valid2;
     end
   end
 
@@ -128,24 +134,33 @@ module pimc_top_power
     tag1 <= {side, step};
   end
 
+  // Each byte product is built from two nibble products a cycle apart, so that neither the
+  // multiplier nor an adder fills a cycle at the slow corner.
   always_ff @(posedge clk) begin
-    product <= mag_q * digit_q;
+    nibble_high <= {4'd0, mag_q} * {16'd0, digit_q[7:4]};
+    nibble_low <= {4'd0, mag_q} * {16'd0, digit_q[3:0]};
     tag2 <= tag1;
   end
 
-  // I^2 + Q^2 of one antenna over its four steps
-  assign addend = tag2[0] ? {product, 8'd0} : {8'd0, product};
-  assign power = running + addend;
+  assign product = {nibble_high, 4'd0} + {4'd0, nibble_low};
 
   always_ff @(posedge clk) begin
-    if (valid2) begin
-      running <= (tag2[1:0] == 2'b00) ? addend : power;
+    addend <= tag2[0] ? {product, 8'd0} : {8'd0, product};
+    tag3 <= tag2;
+  end
+
+  // I^2 + Q^2 of one antenna over its four steps
+  assign power = running + addend;
+  assign power_valid = valid3 & (tag3[1:0] == 2'b11);
+
+  always_ff @(posedge clk) begin
+    if (valid3) begin
+      running <= (tag3[1:0] == 2'b00) ? addend : power;
     end
   end
 
   // meter bus stage
-  assign insert = valid2 & (tag2[1:0] == 2'b11);
-  assign entry_next = insert ? {1'b1, tag2[3], 3'(2 * LANE) + {2'd0, tag2[2]}, power} : entry_in;
+  assign entry_next = power_valid ? {1'b1, tag3[3], 3'(2 * LANE) + {2'd0, tag3[2]}, power} : entry_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,7 +180,7 @@ module pimc_top_power
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(insert & entry_in[36]));
+      assert (!(power_valid & entry_in[36]));
     end
   end
 
