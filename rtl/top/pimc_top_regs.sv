@@ -35,8 +35,8 @@ module pimc_top_regs
   input  logic         stat_init_busy,
   input  logic         stat_armed,
   input  logic         meter_close,
-  input  logic [ANTENNAS-1:0][46:0] meter_pre_power,
-  input  logic [ANTENNAS-1:0][46:0] meter_post_power,
+  input  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] meter_pre_power,
+  input  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] meter_post_power,
 
   input  logic         ref_domain_clk,
   input  logic         ref_rst_n,
@@ -133,11 +133,11 @@ module pimc_top_regs
   logic        snapshot_request_sync;
   logic        snapshot_seen;
   logic [15:0] snapshot_sequence;
-  logic [ANTENNAS-1:0][46:0] snapshot_pre_power;
-  logic [ANTENNAS-1:0][46:0] snapshot_post_power;
+  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] snapshot_pre_power;
+  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] snapshot_post_power;
   logic [15:0] shadow_sequence;
-  logic [ANTENNAS-1:0][46:0] shadow_pre_power;
-  logic [ANTENNAS-1:0][46:0] shadow_post_power;
+  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] shadow_pre_power;
+  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] shadow_post_power;
 
   // address map
   always_comb begin
@@ -208,9 +208,9 @@ module pimc_top_regs
       REG_PLL_CFG: read_value = {16'd0, pll_cfg_value};
       REG_METER_SEQ: read_value = {16'd0, shadow_sequence};
       REG_METER_PRE_LO: read_value = shadow_pre_power[access_antenna][31:0];
-      REG_METER_PRE_HI: read_value = {17'd0, shadow_pre_power[access_antenna][46:32]};
+      REG_METER_PRE_HI: read_value = 32'(shadow_pre_power[access_antenna][TOP_METER_BITS-1:32]);
       REG_METER_POST_LO: read_value = shadow_post_power[access_antenna][31:0];
-      REG_METER_POST_HI: read_value = {17'd0, shadow_post_power[access_antenna][46:32]};
+      REG_METER_POST_HI: read_value = 32'(shadow_post_power[access_antenna][TOP_METER_BITS-1:32]);
       default: read_value = '0;
     endcase
   end

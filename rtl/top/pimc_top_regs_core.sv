@@ -39,13 +39,13 @@ module pimc_top_regs_core
   output logic         armed,
 
   input  logic         meter_close,
-  input  logic [ANTENNAS-1:0][46:0] meter_pre_power,
-  input  logic [ANTENNAS-1:0][46:0] meter_post_power,
+  input  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] meter_pre_power,
+  input  logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] meter_post_power,
   output logic         snapshot_request,
   input  logic         snapshot_seen,
   output logic [15:0]  snapshot_sequence,
-  output logic [ANTENNAS-1:0][46:0] snapshot_pre_power,
-  output logic [ANTENNAS-1:0][46:0] snapshot_post_power
+  output logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] snapshot_pre_power,
+  output logic [ANTENNAS-1:0][TOP_METER_BITS-1:0] snapshot_post_power
 );
 
   logic config_request_sync;
