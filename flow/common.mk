@@ -22,6 +22,9 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TNS_END_PERCENT = 100
 
+# Scan: chains of at most 1,800 flops, stitched after a first placement
+export PIMC_MAX_CHAIN = 1800
+
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/write_global_place.tcl

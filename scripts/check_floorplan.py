@@ -17,7 +17,8 @@ PLL_KEEP_OUT_UM = 5.0
 PLL_BLOCKAGE_INSET_UM = 0.3
 MAX_LAYER = {"pimc_lane": 6, "pimc_ref": 6, "pimc_top": 7}
 MAX_SUPPLY_LAYER = {"pimc_lane": 6, "pimc_ref": 6, "pimc_top": 9}
-SCAN_CHAINS = {"pimc_lane": 4, "pimc_ref": 3, "pimc_top": 2}
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "pimc_pkg.sv")
+CHAIN_CONSTANTS = {"pimc_lane": "LANE_SCAN_CHAINS", "pimc_ref": "REF_SCAN_CHAINS", "pimc_top": "TOP_SCAN_CHAINS"}
 MEMORY = "fakeram_256x128"
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -166,6 +167,14 @@ def read_lefs(paths):
                 "pins": pins,
             }
     return macros
+
+
+def package_constant(name):
+    with open(PACKAGE) as stream:
+        match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, stream.read())
+    if not match:
+        raise ValueError("no %s in %s" % (name, PACKAGE))
+    return int(match.group(1))
 
 
 def read_config(path, seen=None):
@@ -334,7 +343,7 @@ def scan_enable_tree(design):
     return len(seen), widest, enables
 
 
-def check(level, design, macros, config):
+def check(level, design, macros, config, planned_chains):
     faults = []
     notes = []
     die = design.die
@@ -479,8 +488,8 @@ def check(level, design, macros, config):
         if chain["flops"] and "sync_stage1" in chain["flops"][-1]:
             faults.append("scan chain %d ends on the synchronizer stage %s" % (index, chain["flops"][-1]))
         on_chain.update(chain["flops"])
-    if len(chains) != SCAN_CHAINS[level]:
-        faults.append("%d scan chains of this level, not %d" % (len(chains), SCAN_CHAINS[level]))
+    if len(chains) != planned_chains:
+        faults.append("%d scan chains of this level, not the package's %d" % (len(chains), planned_chains))
     off_chain = [name for name in flops if name not in on_chain]
     if off_chain:
         faults.append("%d flops on no chain, such as %s" % (len(off_chain), off_chain[0]))
@@ -548,11 +557,12 @@ def main():
         design = read_def(arguments.def_file)
         macros = read_lefs(lefs)
         config = read_config(arguments.config)
+        planned_chains = package_constant(CHAIN_CONSTANTS[arguments.level])
     except (OSError, ValueError) as error:
         print("FAIL floorplan check could not read its inputs: %s" % error)
         return 1
 
-    faults, notes = check(arguments.level, design, macros, config)
+    faults, notes = check(arguments.level, design, macros, config, planned_chains)
     for note in notes:
         print("  " + note)
     for fault in faults:

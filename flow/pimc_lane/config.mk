@@ -18,10 +18,6 @@ export PIMC_CORE_HEIGHT = 244.62
 export PIMC_CORE_MARGIN = 1.08
 export PIMC_GROWTH = 1.10
 
-# Scan
-export PIMC_SCAN_CHAINS = 4
-export PIMC_MAX_CHAIN = 1800
-
 # Layers
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl

@@ -31,11 +31,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_blocks.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 
-# Scan: the top's own two chains come after the partitions' 19
-export PIMC_SCAN_CHAINS = 2
-export PIMC_SCAN_FIRST = 19
-export PIMC_MAX_CHAIN = 1800
-
 # Layers
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl

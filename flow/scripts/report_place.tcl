@@ -32,6 +32,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rows left to the cells, outside blocks, halos and keep-outs
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+}
+
 set corner $::env(CORNERS)
 set summary [open $::env(REPORTS_DIR)/3_place_summary_$corner.txt w]
 
@@ -55,6 +62,7 @@ puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "macro_area_um2 [format %.1f $macro_area]"
 puts $summary "core_area_um2 [format %.1f $core_area]"
 puts $summary "utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
+puts $summary "row_utilization_pct [format %.2f [expr {100.0 * $cell_area / $row_area}]]"
 puts $summary "setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
 puts $summary "setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
 puts $summary "hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"

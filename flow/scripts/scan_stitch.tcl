@@ -46,9 +46,19 @@ foreach element $elements {
   }
 }
 
-# Chain lengths
-set chains $::env(PIMC_SCAN_CHAINS)
-set first_port [expr {[info exists ::env(PIMC_SCAN_FIRST)] ? $::env(PIMC_SCAN_FIRST) : 0}]
+# The level's own chains are its scan_in ports that drive nothing yet; at the top the others
+# already go to the partitions
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] && [llength [[$bterm getNet] getITerms]] == 0} {
+    lappend ports $index
+  }
+}
+set ports [lsort -integer $ports]
+set chains [llength $ports]
+if {$chains == 0} {
+  utl::error FLW 923 "No free scan_in port for the chains of [$block getName]"
+}
 set units [lsort -real -index 0 $units]
 set total [llength $elements]
 set share [expr {double($total) / $chains}]
@@ -83,7 +93,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set keyed [lsort -integer -index 0 $keyed]
 
   # Scan-in port, then each element's QN into the next one's scan input
-  set port [expr {$first_port + $chain}]
+  set port [lindex $ports $chain]
   set scan_in [$block findBTerm "scan_in\[$port\]"]
   set scan_out [$block findBTerm "scan_out\[$port\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
