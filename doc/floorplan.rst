@@ -140,7 +140,7 @@ The PLL is fed from VDD_PLL and VSS_PLL alone. Its supply pins are its own M9 st
 Scan chains
 -----------
 
-Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout. In the placed lane its tree has 1,123 nets with at most 64 loads each (``make check-floorplan-pimc_lane``).
+Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. A level's chains are its scan_in ports that drive nothing yet, which at the top are the ports that the partitions leave free, so a change of the scan buses in the package needs no change of the flow. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout. In the placed lane its tree has 1,123 nets with at most 64 loads each (``make check-floorplan-pimc_lane``).
 
 .. list-table:: Scan chains (``make place-LEVEL``, ``reports/scan_chains.txt``)
    :header-rows: 1
@@ -166,7 +166,7 @@ Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same
      - 3,065
      - scan_in[20:19]
 
-The top's own 6,130 flops do not fit two chains of at most 1,800 flops. They need four, which takes two more scan ports at the top, so the present top misses the specification's limit of 2,000 flops a chain.
+The top's own 6,130 flops do not fit two chains of at most 1,800 flops. They need four (TOP_SCAN_CHAINS = 4 in the package, and 23 scan ports at the top), so the present top misses the specification's limit of 2,000 flops a chain.
 
 Placement settings
 ------------------
