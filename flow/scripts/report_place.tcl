@@ -68,6 +68,17 @@ puts $summary "setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd m
 puts $summary "hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
 puts $summary "hold_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
 
+# Memory read and write paths, the first from the memories' clocks, the second into their inputs
+set memories [get_cells -quiet -filter "ref_name == fakeram_256x128" *]
+if {[llength $memories] > 0} {
+  foreach path [find_timing_paths -path_delay max -from $memories] {
+    puts $summary "memory_read_setup_ps [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]"
+  }
+  foreach path [find_timing_paths -path_delay max -to $memories] {
+    puts $summary "memory_write_setup_ps [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]"
+  }
+}
+
 # Worst setup endpoint of each path group
 foreach path [find_timing_paths -path_delay max -group_path_count 1] {
   set endpoint [get_property $path endpoint]
