@@ -40,7 +40,7 @@
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.g_lane[0].u_lane",
+    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
       "+test=align",

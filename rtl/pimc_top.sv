@@ -417,36 +417,120 @@ module pimc_top
         lane_busy[k] <= lane_stat_busy[k];
       end
     end
-
-    // The configuration comes straight from the registers' core copies, which are flops.
-    pimc_lane u_lane (
-      .clk            (core_clk),
-      .rst_n          (core_rst_n),
-      .test_mode      (test_mode),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in[LANE_SCAN_CHAINS*k +: LANE_SCAN_CHAINS]),
-      .scan_out       (scan_out[LANE_SCAN_CHAINS*k +: LANE_SCAN_CHAINS]),
-      .frame          (bus_frame[k]),
-      .ul_in_valid    (bus_beat[k]),
-      .ul_in_data     (lane_in_data[k]),
-      .ul_in_symbol   (lane_tag[k][10:7]),
-      .ul_in_prb      (lane_tag[k][6:0]),
-      .rgr_valid      (bus_rgr_valid[k]),
-      .rgr_adapt      (bus_rgr_adapt[k]),
-      .rgr_shift      (bus_rgr_shift[k]),
-      .rgr_data       (bus_rgr_data[k]),
-      .ul_out_valid   (lane_out_valid[k]),
-      .ul_out_data    (lane_out_data[k]),
-      .ul_out_symbol  (lane_out_symbol[k]),
-      .ul_out_prb     (lane_out_prb[k]),
-      .cfg_lambda_inv (cfg_lambda_inv),
-      .cfg_p0         (cfg_p0),
-      .cfg_adapt_en   (cfg_adapt_en[2*k +: 2]),
-      .cfg_init_start (lane_start),
-      .cfg_init_mask  (lane_mask[2*k +: 2]),
-      .stat_init_busy (lane_stat_busy[k])
-    );
   end
+
+  // Lanes, west to east. The configuration comes straight from the registers' core copies, which are flops.
+  pimc_lane u_lane0 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[3:0]),
+    .scan_out       (scan_out[3:0]),
+    .frame          (bus_frame[0]),
+    .ul_in_valid    (bus_beat[0]),
+    .ul_in_data     (lane_in_data[0]),
+    .ul_in_symbol   (lane_tag[0][10:7]),
+    .ul_in_prb      (lane_tag[0][6:0]),
+    .rgr_valid      (bus_rgr_valid[0]),
+    .rgr_adapt      (bus_rgr_adapt[0]),
+    .rgr_shift      (bus_rgr_shift[0]),
+    .rgr_data       (bus_rgr_data[0]),
+    .ul_out_valid   (lane_out_valid[0]),
+    .ul_out_data    (lane_out_data[0]),
+    .ul_out_symbol  (lane_out_symbol[0]),
+    .ul_out_prb     (lane_out_prb[0]),
+    .cfg_lambda_inv (cfg_lambda_inv),
+    .cfg_p0         (cfg_p0),
+    .cfg_adapt_en   (cfg_adapt_en[1:0]),
+    .cfg_init_start (lane_start),
+    .cfg_init_mask  (lane_mask[1:0]),
+    .stat_init_busy (lane_stat_busy[0])
+  );
+
+  pimc_lane u_lane1 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[7:4]),
+    .scan_out       (scan_out[7:4]),
+    .frame          (bus_frame[1]),
+    .ul_in_valid    (bus_beat[1]),
+    .ul_in_data     (lane_in_data[1]),
+    .ul_in_symbol   (lane_tag[1][10:7]),
+    .ul_in_prb      (lane_tag[1][6:0]),
+    .rgr_valid      (bus_rgr_valid[1]),
+    .rgr_adapt      (bus_rgr_adapt[1]),
+    .rgr_shift      (bus_rgr_shift[1]),
+    .rgr_data       (bus_rgr_data[1]),
+    .ul_out_valid   (lane_out_valid[1]),
+    .ul_out_data    (lane_out_data[1]),
+    .ul_out_symbol  (lane_out_symbol[1]),
+    .ul_out_prb     (lane_out_prb[1]),
+    .cfg_lambda_inv (cfg_lambda_inv),
+    .cfg_p0         (cfg_p0),
+    .cfg_adapt_en   (cfg_adapt_en[3:2]),
+    .cfg_init_start (lane_start),
+    .cfg_init_mask  (lane_mask[3:2]),
+    .stat_init_busy (lane_stat_busy[1])
+  );
+
+  pimc_lane u_lane2 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[11:8]),
+    .scan_out       (scan_out[11:8]),
+    .frame          (bus_frame[2]),
+    .ul_in_valid    (bus_beat[2]),
+    .ul_in_data     (lane_in_data[2]),
+    .ul_in_symbol   (lane_tag[2][10:7]),
+    .ul_in_prb      (lane_tag[2][6:0]),
+    .rgr_valid      (bus_rgr_valid[2]),
+    .rgr_adapt      (bus_rgr_adapt[2]),
+    .rgr_shift      (bus_rgr_shift[2]),
+    .rgr_data       (bus_rgr_data[2]),
+    .ul_out_valid   (lane_out_valid[2]),
+    .ul_out_data    (lane_out_data[2]),
+    .ul_out_symbol  (lane_out_symbol[2]),
+    .ul_out_prb     (lane_out_prb[2]),
+    .cfg_lambda_inv (cfg_lambda_inv),
+    .cfg_p0         (cfg_p0),
+    .cfg_adapt_en   (cfg_adapt_en[5:4]),
+    .cfg_init_start (lane_start),
+    .cfg_init_mask  (lane_mask[5:4]),
+    .stat_init_busy (lane_stat_busy[2])
+  );
+
+  pimc_lane u_lane3 (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[15:12]),
+    .scan_out       (scan_out[15:12]),
+    .frame          (bus_frame[3]),
+    .ul_in_valid    (bus_beat[3]),
+    .ul_in_data     (lane_in_data[3]),
+    .ul_in_symbol   (lane_tag[3][10:7]),
+    .ul_in_prb      (lane_tag[3][6:0]),
+    .rgr_valid      (bus_rgr_valid[3]),
+    .rgr_adapt      (bus_rgr_adapt[3]),
+    .rgr_shift      (bus_rgr_shift[3]),
+    .rgr_data       (bus_rgr_data[3]),
+    .ul_out_valid   (lane_out_valid[3]),
+    .ul_out_data    (lane_out_data[3]),
+    .ul_out_symbol  (lane_out_symbol[3]),
+    .ul_out_prb     (lane_out_prb[3]),
+    .cfg_lambda_inv (cfg_lambda_inv),
+    .cfg_p0         (cfg_p0),
+    .cfg_adapt_en   (cfg_adapt_en[7:6]),
+    .cfg_init_start (lane_start),
+    .cfg_init_mask  (lane_mask[7:6]),
+    .stat_init_busy (lane_stat_busy[3])
+  );
 
   // output handshake
   pimc_top_out u_out (

@@ -83,15 +83,15 @@ module top_smoke_tb;
   int unsigned  symbol_gap_min;
   logic [10:0]  last_tag;
 
-  // initialization starts as each lane's ports see them
+  // initialization starts as the lanes' ports see them
   int unsigned  lane_init_starts [LANES];
   logic [1:0]   lane_init_masks [LANES];
 
   for (genvar k = 0; k < LANES; k++) begin : g_probe
     always @(posedge clk) begin
-      if (dut.g_lane[k].u_lane.cfg_init_start === 1'b1) begin
+      if (dut.lane_start === 1'b1) begin
         lane_init_starts[k] = lane_init_starts[k] + 1;
-        lane_init_masks[k] = dut.g_lane[k].u_lane.cfg_init_mask;
+        lane_init_masks[k] = dut.lane_mask[2*k +: 2];
       end
     end
   end
