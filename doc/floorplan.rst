@@ -210,7 +210,7 @@ All figures come from ``make place-LEVEL`` at the slow corner (SS, 0.63 V, 100 C
      - -11,894.5
      - 18.2
 
-In the lane and in u_ref the worst paths are logic, not wire. The lane's worst path ends in the reciprocal's product (``u_datapath.u_recip.product[33]``), a path of 20 cells through five full adders and a carry chain of AND-OR gates, and u_ref's in the admission's row product (``u_admit.row_product[21]``). Their stages drive 1 to 2 fF, with one stage of 15 fF. The memories' own paths are far from critical: in the lane the worst read path (from a memory's clock to ``u_load.words``) has 642.8 ps of slack and the worst write path 327.4 ps, and in u_ref 521.1 ps and 120.8 ps (``make timing-LEVEL``, ``reports/3_place_summary_slow.txt``). The placement's routing estimate of the lane reaches 1.04 of the capacity vertically in its most crowded 5%.
+In the lane and in u_ref the worst paths are logic, not wire. The lane's worst path ends in the reciprocal's product (``u_datapath.u_recip.product[33]``), a path of 20 cells through five full adders and a carry chain of AND-OR gates, and u_ref's in the admission's row product (``u_admit.row_product[21]``). Their stages drive 1 to 2 fF, with one stage of 15 fF. The memories' own paths are far from critical. In the lane the worst read path (from a memory's clock to ``u_load.words``) has 642.8 ps of slack and the worst write path 327.4 ps, and in u_ref they have 521.1 ps and 120.8 ps (``make timing-LEVEL``, ``reports/3_place_summary_slow.txt``). The placement's routing estimate of the lane reaches 1.04 of the capacity vertically in its most crowded 5%.
 
 Every setup miss of the top starts at the core reset synchronizer. Its output is the synchronous reset of the whole core, and at placement it is buffered for slew and load only, so its longest branches run on small buffers that drive 44 fF each. The worst ends are u_ref's rst_n input (-1,348.3 ps) and u_lane0's (-1,061.3 ps), each against the 340 ps that the partition's timing view asks for behind the pin. The clock tree stage repairs setup on such nets, and a register stage of the core reset beside each partition would take them out of the cycle altogether.
 
