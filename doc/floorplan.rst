@@ -110,8 +110,14 @@ Partition pins on the north and south edges are on M5, and the top's east-edge p
      - edge
      - order
    * - top
-     - south
-     - under u_ref: basis_in_data[127:0], basis_in_first, basis_in_symbol, basis_in_valid, basis_in_ready; under lane k: ul_in_data and ul_out_data of antenna 2k (32 bits each) in the west half, of antenna 2k+1 in the east half; under the east column: ul_in_valid, ul_in_ready, ul_in_symbol, ul_in_prb, ul_out_valid, ul_out_ready, ul_out_symbol, ul_out_prb, core_clk_out
+     - south, under u_ref
+     - basis_in_data[127:0], basis_in_first, basis_in_symbol, basis_in_valid, basis_in_ready
+   * - top
+     - south, under lane k
+     - ul_in_data and ul_out_data of antenna 2k (32 bits each) in the west half, then those of antenna 2k+1 in the east half
+   * - top
+     - south, under the east column
+     - ul_in_valid, ul_in_ready, ul_in_symbol, ul_in_prb, ul_out_valid, ul_out_ready, ul_out_symbol, ul_out_prb, core_clk_out
    * - top
      - east
      - apb_*, pclk, presetn, rst_n, test_clk, test_mode, scan_en, scan_in[20:0], scan_out[20:0]
