@@ -17,7 +17,7 @@ lassign [dict get $plan [dict get $plan pll]] x y width height
 set keep_out $::env(PIMC_PLL_KEEP_OUT)
 set halo [list [expr {round(($x - $keep_out) * $dbu)}] [expr {round(($y - $keep_out) * $dbu)}] \
   [expr {round(($x + $width + $keep_out) * $dbu)}] [expr {round(($y + $height + $keep_out) * $dbu)}]]
-set blockage [odb::dbBlockage_create $block {*}$halo]
+odb::dbBlockage_create $block {*}$halo
 utl::report "PLL keep-out [lmap value $halo {expr {$value / double($dbu)}}]"
 
 foreach row [$block getRows] {
