@@ -32,7 +32,7 @@ define layout_level
 .PHONY: floorplan-$(1) gpl-$(1) place-$(1) timing-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) clean-layout-$(1)
 
 # The flow reads the functional constraints with the test controls free, so that shift paths
-# are repaired too; reports read them as they stand, and the timing views without the port drivers
+# are repaired too. Reports read them as they stand, and the timing views without the port drivers.
 $(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1)) $(call layout_sdc,$(1)) $(LAYOUT_SDC_SHARED)
 	mkdir -p $(call layout_results,$(1))
 	cp $(call layout_netlist,$(1)) $(call layout_results,$(1))/1_2_yosys.v
@@ -76,7 +76,7 @@ $(eval $(call layout_level,pimc_ref,))
 LAYOUT_CHECK_LEFS_pimc_top = --lef $(call layout_dir,pimc_lane)/abstract/pimc_lane.lef \
   --lef $(call layout_dir,pimc_ref)/abstract/pimc_ref.lef --lef $(CURDIR)/views/pimc_pll.lef
 
-# The top takes the partitions' abstracts as they stand; make abstract-LEVEL renews one
+# The top takes the partitions' abstracts as they stand, and make abstract-LEVEL renews one
 layout_abstract = $(call layout_dir,$(1))/abstract/$(1).lef
 $(call layout_abstract,pimc_lane):
 	$(MAKE) abstract-pimc_lane
