@@ -26,7 +26,7 @@ export PIMC_CHANNEL = 4.32
 export PIMC_EAST_COLUMN = 20
 export PIMC_PLL_KEEP_OUT = 5
 
-# Blocks by the top's plan; rows stop 2.16 um from each block, so the 4.32 um channels between partitions hold no cells
+# Blocks by the top's plan. Rows stop 2.16 um from each block, so the 4.32 um channels hold no cells.
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_blocks.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08

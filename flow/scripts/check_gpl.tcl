@@ -1,4 +1,4 @@
-# Checks on the globally placed design: constraints, macros and supplies
+# Checks of the globally placed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc

@@ -1,4 +1,4 @@
-# Memory placement: columns along the west and east edges, pins facing the logic between them
+# Memory placement in a partition
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,7 +32,7 @@ if {$count > 0} {
     utl::error FLW 901 "$count memories need $columns columns in a core of [expr {$core_top - $core_bottom}] um"
   }
 
-  # Columns fill west, east, then middle; the west one is mirrored so its pins face east.
+  # Columns fill west, east, then middle. The west one is mirrored so that its pins face east.
   # Left edges sit on a 0.432 um grid, a common multiple of the site and the M5 pitch.
   set step 0.432
   set column_left [list \

@@ -1,4 +1,4 @@
-# Partition grid: rails on M1 and M2, straps on M5 and M6, pins on M6 for the top's grid
+# Partition power grid, with its pins on M6 for the top's grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

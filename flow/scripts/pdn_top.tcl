@@ -1,5 +1,4 @@
-# Top grid: rails on M1 and M2 in the top's rows, straps on M9 across the die and on M8 over
-# the partitions, the partitions' M6 pins joined from M9, and the PLL's own supply kept apart
+# Top power grid on M8 and M9, with the PLL's supply kept apart
 
 add_global_connection -net VDD -inst_pattern {^(?!u_pll$).*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {^(?!u_pll$).*} -pin_pattern {^VSS$} -ground
@@ -18,7 +17,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9}
 
 # Partitions: M8 straps over them only, since over the top's rows an M8 strap would stop the
-# rails beneath it from reaching M9; their M6 straps meet the M9 straps that cross them
+# rails beneath it from reaching M9. Their M6 straps meet the M9 straps that cross them.
 define_pdn_grid -macro -cells {pimc_lane pimc_ref} -name partition -voltage_domains CORE
 add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.078 0.078}

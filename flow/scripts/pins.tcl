@@ -1,5 +1,4 @@
-# Pins: at the top in the south edge's order of the neighbor, and in a partition in the order of
-# the top's pins below it, with the control pins facing the north channel
+# Pin plan of each level
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,4 +1,4 @@
-# Placed design: size, and timing in functional mode at the one corner loaded
+# Size and functional timing of the placed design, at the one corner loaded
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb report.sdc

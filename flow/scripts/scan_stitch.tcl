@@ -46,8 +46,8 @@ foreach element $elements {
   }
 }
 
-# The level's own chains are its scan_in ports that drive nothing yet; at the top the others
-# already go to the partitions
+# The level's own chains are its scan_in ports that drive nothing yet. At the top the others
+# already go to the partitions.
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] && [llength [[$bterm getNet] getITerms]] == 0} {
@@ -63,7 +63,7 @@ set units [lsort -real -index 0 $units]
 set total [llength $elements]
 set share [expr {double($total) / $chains}]
 
-# Chains over the plan are still stitched, so that the layout goes on; the floorplan check fails them
+# Chains over the plan are still stitched, so that the layout goes on, and the floorplan check fails them
 if {$share > $::env(PIMC_MAX_CHAIN)} {
   utl::warn FLW 920 "$total scan flops in $chains chains exceed $::env(PIMC_MAX_CHAIN) a chain"
 }

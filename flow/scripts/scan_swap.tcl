@@ -1,4 +1,4 @@
-# Scan replacement: every flop becomes a scan flop, and asynchronous-reset flops get a mux in front
+# Scan replacement of every flop
 
 set block [ord::get_db_block]
 set db [ord::get_db]

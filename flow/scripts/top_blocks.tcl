@@ -43,8 +43,8 @@ foreach row [$block getRows] {
   }
 }
 
-# No signal wire over the PLL on any layer; the blockage stops short of the edge so that
-# the router still reaches the PLL's own pins there
+# No signal wire over the PLL on any layer. The blockage stops short of the edge so that
+# the router still reaches the PLL's own pins there.
 set inset [expr {round(0.25 * $dbu)}]
 set pll_box [list [expr {round($x * $dbu) + $inset}] [expr {round($y * $dbu) + $inset}] \
   [expr {round(($x + $width) * $dbu) - $inset}] [expr {round(($y + $height) * $dbu) - $inset}]]

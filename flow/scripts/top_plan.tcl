@@ -1,6 +1,4 @@
-# Top floorplan from the blocks' sizes: the south strip, then the reference partition
-# and four lanes from west to east with channels between them, the PLL in the north-west
-# corner above the reference partition, and the east column for APB, resets and test.
+# Top floorplan from the blocks' sizes
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
@@ -16,7 +14,10 @@ proc block_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Returns a dict of block name -> {x y width height}, and the spans of the strip and the east column
+# Returns a dict of block name -> {x y width height}, and the spans of the strip and the east
+# column. The strip runs along the south edge, the reference partition and the four lanes stand
+# on it from west to east, the PLL is in the north-west corner above the reference partition,
+# and the east column takes what is left beside the last lane.
 proc top_plan {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
