@@ -11,6 +11,7 @@ The block is one top (pimc_top) with five hardened partitions, one reference par
    spec_lane
    spec_ref
    spec_top
+   spec_control
    floorplan
    verification
    design_review

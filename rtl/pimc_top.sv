@@ -419,10 +419,18 @@ module pimc_top
     end
   end
 
+  // The lanes stay in reset until the first configuration load after a core reset, so that
+  // their own initialization writes the loaded INIT_P0 rather than its reset value.
+  logic lane_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    lane_rst_n <= core_rst_n & cfg_loaded;
+  end
+
   // Lanes, west to east. The configuration comes straight from the registers' core copies, which are flops.
   pimc_lane u_lane0 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
@@ -450,7 +458,7 @@ module pimc_top
 
   pimc_lane u_lane1 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
@@ -478,7 +486,7 @@ module pimc_top
 
   pimc_lane u_lane2 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
@@ -506,7 +514,7 @@ module pimc_top
 
   pimc_lane u_lane3 (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
