@@ -1,7 +1,6 @@
 # Dabchick-PIMC build
 #
 #   make test       the landing checks (what CI runs)
-#   make signoff    every level from a clean checkout to GDS, then the sign-off runs and our own checks
 #   make cases      regenerate the testbench's vector cases from the reference model
 #   make sim        the testbench runs
 
@@ -17,16 +16,8 @@ export PYTHONDONTWRITEBYTECODE := 1
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: test signoff lock-check design-check
+.PHONY: test
 
-$(BUILD):
-	mkdir -p $(BUILD)
-
-lock-check: | $(BUILD)
-	signoff lock
-
-# sources and bench of every level
-design-check: | $(BUILD)
-	set -e; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff-ci/$$level-function; \
-	done
+# The landing checks
+test: | $(BUILD)
+	bash scripts/checks.sh
