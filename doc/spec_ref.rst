@@ -77,10 +77,10 @@ Each basis symbol in the ring has a slot in the symbol table, which has four slo
 
 The free pointer moves in two ways:
 
-* When a request names uplink symbol n, every slot at the head of the table whose tag lies one to eight symbols before n is freed, and the free pointer jumps to the entry 0 of the first slot left, or to the write pointer if none is left. This happens whether the beat is then cancelled, passed or told to wait, because the uplink never returns to an older symbol.
+* When a request names uplink symbol n, the basis symbols that the uplink has passed are freed, whether the beat is then cancelled, passed or told to wait, because the uplink never returns to an older symbol. If basis symbol n is in the ring, every symbol that came before it is freed. If it is not, each symbol at the head of the table is freed unless its tag is n, n + 1 or n + 2. The free pointer then jumps to the entry 0 of the first slot left, or to the write pointer if none is left.
 * Two cycles after the ring read of a cancelled beat, the free pointer moves past the entry just read.
 
-A symbol that is freed while it is still being written is closed, and its remaining beats are discarded up to the next marker.
+A symbol that is freed while it is still being written is closed, and its remaining beats are discarded up to the next marker. A marker that finds all four slots taken is discarded with its symbol, unless the request of that cycle frees a slot. Tags count modulo 16, so only a basis that runs sixteen or more symbols ahead could be paired by a repeated tag, far beyond the lead of one symbol that the interface allows.
 
 Credit and the input buffer
 ---------------------------
@@ -119,7 +119,7 @@ The basis symbol being seen in the ring means that its entry 0 has passed the st
 
 * Reset with a one-symbol lead. The uplink is in symbol 1 and the basis in symbol 2 when the core resets. The basis of symbol 2 is discarded up to the marker of symbol 3. Uplink symbol 1 passes through, symbol 2 finds no basis symbol 2 and passes through, and symbol 3 arms on its own basis symbol. Pairing by markers alone would have locked one symbol off.
 * The basis skips symbol 2. An armed uplink at the start of symbol 2 waits while the newest basis symbol is 1. When basis symbol 3 is seen, symbol 2 is known to be gone, so the uplink disarms and passes symbol 2, and arms again at the start of symbol 3. It never waits on a symbol that has gone.
-* The tags disagree. A basis whose tags never match the uplink's leaves the stream disarmed, and its symbols are freed as the uplink moves past their tags, so the basis is never stalled for good.
+* The tags disagree. A basis whose tags never match the uplink's leaves the stream disarmed, and its symbols are freed from the head of the table as the uplink asks for other symbols, so the basis is never stalled for good.
 * A short basis symbol. The PRBs past its last entry pass through and the stream disarms when the next marker is seen.
 
 Statistics and the gate
@@ -158,7 +158,7 @@ All cycles are counted at u_ref's own ports from the frame cycle f of the reques
    * - f + 2
      - the symbol table is read: a basis beat at the port in cycle f - 4 or earlier counts
    * - f + 5
-     - decision; basis symbols older than the request's are freed
+     - decision; the basis symbols that the request shows as passed are freed
    * - f + 8
      - adm_ok or adm_pass at the port (REF_ADM_LATENCY = 8), held for 48 cycles
    * - T = f + 16
@@ -172,7 +172,7 @@ All cycles are counted at u_ref's own ports from the frame cycle f of the reques
    * - T + 24
      - rgr_* at the port for one cycle (REF_RGR_LATENCY = 24)
 
-A basis beat at the port in cycle c is in the writer in cycle c + 1, where it is written to its bank, and its count moves at the end of cycle c + 5. It is seen by the request of frame f when c <= f - 4. It is written before the request's take is applied when c <= f + 15.
+A basis beat at the port in cycle c is in the writer in cycle c + 1, where it is written to its bank, and its count moves at the end of cycle c + 5. It is seen by the request of frame f when c <= f - 4, it comes before that request's freeing when c <= f + 3, and before its take when c <= f + 15.
 
 Ring read arbitration
 ---------------------
@@ -213,7 +213,7 @@ Sizes
      - 4 registers
      - lookup, entry, comparisons, decision
 
-Synthesis of pimc_ref at the slow corner by the project's synthesis script (the synth-ref target, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,831 cells, of which 2,347 are registers and 5 are SRAMs, with 1,511.1 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 7.2% of the standard cells. The timing estimate meets the clock, and the same script with the period set to 880 ps still meets it, at 800 ps it misses by 10 ps. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,347 registers fill the three scan chains to under 800 flops each.
+Synthesis of pimc_ref at the slow corner by the project's synthesis script (the synth-ref target, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,892 cells, of which 2,347 are registers and 5 are SRAMs, with 1,516.5 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 6.4% of the standard cells. The timing estimate meets the clock, and the same script with the period set to 880 ps still meets it, at 800 ps it misses by 10 ps. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,347 registers fill the three scan chains to under 800 flops each.
 
 The plan's 19,000 cells assumed a power store for every window. We store only the exponent and the adapt flag, with the gate decided as the window completes, which needs 640 bits instead of about 5,200.
 
@@ -310,10 +310,15 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 604
      - 273
      - 0
+   * - ref_basis_markers
+     - basis symbols of 1 to 36 beats as fast as credit allows, so the symbol slots fill and markers are dropped
+     - 70
+     - 2,090
+     - 0
    * - ref_random_1 to ref_random_12
      - random PRBS (1 to 128), offset, lead and jitter, skipped and short symbols, declines, a reset and a re-arm
      - 0 to 2,104
      - 74 to 4,432
      - 0 to 55
 
-Every case matches the model in every answer and every regressor (``make -C tests/ref``, 31 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost. The model differs from the RTL in one case that a compliant basis never makes: a marker that arrives between a request and its freeing of older symbols while all four slots are taken is dropped by the RTL but kept by the model.
+Every case matches the model in every answer and every regressor (``make -C tests/ref``, 32 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost. 

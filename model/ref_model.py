@@ -39,6 +39,7 @@ TAKE_OFFSET = 16
 RGR_LATENCY = 24
 BASIS_VISIBLE = 4
 REARM_DISCARD = 2
+FREE_DELAY = 3
 
 Regressor = namedtuple("Regressor", "valid data shift adapt")
 PASS_THROUGH = Regressor(0, 0, 0, 0)
@@ -75,9 +76,9 @@ def normalize(word, shift):
     return result
 
 
-def tag_older(tag, symbol):
-    """True when basis tag lies one to eight symbols before uplink symbol."""
-    return 1 <= (symbol - tag) % TAG_MODULO <= 8
+def tag_near(tag, symbol):
+    """True when basis tag is uplink symbol or one of the two after it."""
+    return (tag - symbol) % TAG_MODULO <= 2
 
 
 class _Symbol:
@@ -140,6 +141,7 @@ class RefModel:
         self.used_symbol = None
         self.used_count = 0
         self.pending = None
+        self.found = None
 
     @property
     def entries_per_symbol(self):
@@ -234,22 +236,41 @@ class RefModel:
             return PASS, context
         return WAIT, context
 
-    def request(self, symbol, prb):
+    def request(self, symbol, prb, free=True):
         """Admission request for the waiting uplink beat: OK, PASS or WAIT.
 
-        The basis symbols older than the requested one are freed whatever the
-        answer, because the uplink has moved past them.
+        The basis symbols that the uplink has moved past are then freed
+        whatever the answer (see free_older). With free=False the caller
+        frees them later by free_older(symbol, found) with the returned
+        decision's found slot, self.found.
         """
         symbol &= TAG_MODULO - 1
         decision, context = self._decide(symbol, prb)
         self.pending = (decision, context) if decision != WAIT else None
-        while self.slots and tag_older(self.slots[0].tag, symbol):
-            freed = self.slots.pop(0)
-            if freed is self.writing:
-                self.writing = None
-            if freed is self.used_symbol:
-                self.used_symbol = None
+        self.found = self._find(symbol)
+        if free:
+            self.free_older(symbol, self.found)
         return decision
+
+    def free_older(self, symbol, found):
+        """Free the basis symbols at the head of the ring that the uplink has passed.
+
+        If the request found its basis symbol, every symbol that came before
+        it is freed. Otherwise each symbol at the head is freed unless its tag
+        is the requested symbol or one of the two after it.
+        """
+        while self.slots:
+            head = self.slots[0]
+            if found is not None and found in self.slots:
+                if head is found:
+                    break
+            elif tag_near(head.tag, symbol):
+                break
+            self.slots.pop(0)
+            if head is self.writing:
+                self.writing = None
+            if head is self.used_symbol:
+                self.used_symbol = None
 
     def take(self):
         """The top admits the beat of the last request.  Returns its Regressor."""
@@ -285,8 +306,9 @@ class Replay:
     * ("reset", r): rst_n asserted in cycle r; a "config" event follows at
       the cycle of its release
 
-    A push in cycle c counts for the request of frame f when c <= f - 4, and
-    it comes before the take of that request when c <= f + 15.  A change of
+    A push in cycle c counts for the request of frame f when c <= f - 4, it
+    comes before the request's freeing of older symbols when c <= f + 3, and
+    before the take of that request when c <= f + 15.  A change of
     configuration in cycle r takes effect at the first frame f > r, before
     its request, and the pushes of cycles f - 3 to f + 2 are lost.  A new
     threshold in cycle r counts for the windows whose last push is in cycle
@@ -311,6 +333,8 @@ class Replay:
             key = (cycle + BASIS_VISIBLE, 0)
         elif kind == "request":
             key = (cycle, 2)
+        elif kind == "free":
+            key = (cycle + FREE_DELAY + BASIS_VISIBLE, 1)
         elif kind == "take":
             key = (cycle + TAKE_OFFSET - 1 + BASIS_VISIBLE, 3)
         elif kind == "config":
@@ -344,7 +368,10 @@ class Replay:
                 return
             model.push(event[2], event[3], event[4])
         elif kind == "request":
-            self.answers.append(("request", event[1], model.request(event[2], event[3])))
+            self.answers.append(("request", event[1], model.request(event[2], event[3], free=False)))
+            self.add(("free", event[1], event[2], model.found))
+        elif kind == "free":
+            model.free_older(event[2] & (TAG_MODULO - 1), event[3])
         elif kind == "take":
             if model.pending is None:
                 self.answers.append(("take", event[1], None))

@@ -223,6 +223,7 @@ module pimc_ref
     .slot_tail      (tail),
     .slot_full      (slot_full),
     .free_mask      (free_mask),
+    .free_count     (free_count),
     .free_pos       (free_pos),
     .free_wrap      (free_wrap),
     .alloc          (alloc),

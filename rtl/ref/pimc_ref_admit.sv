@@ -3,7 +3,7 @@
 // The request of a frame runs through four pipeline stages: the subcarrier
 // count and symbol lookup, the entry and its window limit, the comparisons,
 // and the decision, which is held until the next frame and also frees the
-// basis symbols older than the request's own. A take commits the decision:
+// basis symbols that the request shows as passed. A take commits the decision:
 // it moves the previous-beat state and the arm state and starts the ring read.
 module pimc_ref_admit (
   input  logic               clk,
@@ -366,31 +366,40 @@ module pimc_ref_admit (
     read_bank <= bank_wide[2:0];
   end
 
-  // free the symbols older than the requested one
+  // free the basis symbols that the uplink has passed
   // This runs for every request, waiting or not, because the uplink never
-  // returns to an older symbol and a full ring of them would block the basis.
+  // returns to an older symbol. A request that finds its symbol frees every
+  // symbol that came before it. One that does not frees each head symbol
+  // whose tag is not the requested one or one of the next two, so a basis
+  // whose tags jump cannot hold the ring for good.
   logic       free_now;
-  logic [3:0] older;
+  logic [3:0] passed;
   logic [1:0] head_index [4];
-  logic [1:0] remaining_slot;
   logic       remaining;
+  logic [1:0] remaining_slot;
   logic [3:0] symbol_distance [4];
+  logic [1:0] hit_distance;
 
   assign free_now = stage[3] & held_valid;
+  assign hit_distance = s4_hit_slot - head;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       head_index[k] = head + 2'(k);
-      symbol_distance[k] = s4_symbol - slot_tag[head_index[k]];
-      older[k] = slot_valid[head_index[k]] & (symbol_distance[k] != 4'd0) & (symbol_distance[k] <= 4'd8);
+      symbol_distance[k] = slot_tag[head_index[k]] - s4_symbol;
+      passed[k] = slot_valid[head_index[k]] & (symbol_distance[k] > 4'd2);
     end
-    if (!free_now | !older[0]) begin
+    if (!free_now) begin
       free_count = 3'd0;
-    end else if (!older[1]) begin
+    end else if (s4_hit_found) begin
+      free_count = {1'b0, hit_distance};
+    end else if (!passed[0]) begin
+      free_count = 3'd0;
+    end else if (!passed[1]) begin
       free_count = 3'd1;
-    end else if (!older[2]) begin
+    end else if (!passed[2]) begin
       free_count = 3'd2;
-    end else if (!older[3]) begin
+    end else if (!passed[3]) begin
       free_count = 3'd3;
     end else begin
       free_count = 3'd4;

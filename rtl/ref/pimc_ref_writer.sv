@@ -27,6 +27,7 @@ module pimc_ref_writer
   input  logic [1:0]         slot_tail,
   input  logic               slot_full,
   input  logic [3:0]         free_mask,
+  input  logic [2:0]         free_count,
   input  logic [10:0]        free_pos,
   input  logic               free_wrap,
   output logic               alloc,
@@ -69,7 +70,7 @@ module pimc_ref_writer
 
   // accept
   assign marker = basis_valid & basis_first;
-  assign open_symbol = marker & enable & ready & !rearm & !slot_full;
+  assign open_symbol = marker & enable & ready & !rearm & (!slot_full | (free_count != 3'd0));
   assign next_entry = basis_valid & !basis_first & writing & !entry_full & !rearm;
   assign beat_valid = open_symbol | next_entry;
 

@@ -419,6 +419,17 @@ def build_cases():
         case.uplink.append((UPLINK_START + FRAME * index, symbol, prb))
     cases.append(case)
 
+    # Short basis symbols sent as fast as credit allows, so the four symbol
+    # slots fill, the skid carries more markers than there are slots, and a
+    # marker that finds every slot taken is dropped with its symbol.
+    case = Case("basis_markers", prbs=3, offset=-1, seed=101, predicted=False)
+    lengths = [case.rng.choice([1, 1, 2, 3, 36]) for _ in range(60)]
+    for symbol, length in enumerate(lengths):
+        case.basis_symbol(symbol, lambda index: 0, length=length)
+    for symbol in range(len(lengths)):
+        case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
+    cases.append(case)
+
     for seed in range(1, 13):
         cases.append(random_case(seed))
 
