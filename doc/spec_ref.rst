@@ -73,7 +73,7 @@ Ring and pointers
 
 The ring is five 256 x 128 single-port memories. Entry position p (0 to 1,279) lives in bank p mod 5 at row p / 5, so consecutive basis beats go to different banks. The write pointer counts position, bank and row together and has a wrap bit, so that a full ring and an empty one differ. The free pointer, also with a wrap bit, marks the oldest entry that the uplink may still read. Entries from the free pointer up to the write pointer are in use.
 
-Each basis symbol in the ring has a slot in the symbol table, which has four slots kept in arrival order. A slot holds the symbol's tag, the ring position of its entry 0, the base of its PRB records and its entry count. The count moves when an entry's statistics are complete, not when the entry is written, so a count always means that both the entries and their records are there.
+Each basis symbol in the ring has a slot in the symbol table, which has four slots kept in arrival order. A slot holds the symbol's tag, the ring position of its entry 0, the base of its PRB records and its entry count. The count moves when an entry's statistics are complete, not when the entry is written. Every entry that a count includes is in the ring, and the record of a window that the count completes is written in the next cycle, long before any read of it.
 
 The free pointer moves in two ways:
 
