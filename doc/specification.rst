@@ -15,6 +15,8 @@ The block is one top (pimc_top) with five hardened partitions, one reference par
    floorplan
    verification
    design_review
+   constraints
+   model
    integration
 
 Algorithm
