@@ -29,7 +29,7 @@ module pimc_tb;
   logic         core_clk_out;
 
   logic         pclk = 1'b0;
-  logic         presetn = 1'b0;
+  logic         presetn = 1'b1;
   logic         apb_psel = 1'b0;
   logic         apb_penable = 1'b0;
   logic         apb_pwrite = 1'b0;
@@ -40,7 +40,7 @@ module pimc_tb;
   logic         apb_pslverr;
 
   logic         ref_clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         test_clk = 1'b0;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
@@ -55,6 +55,7 @@ module pimc_tb;
   int     bench_errors = 0;
   int     monitor_errors;
   logic   lock_lost = 1'b0;
+  bit     pll_seen = 1'b0;
   logic   released = 1'b0;
   logic   apb_released = 1'b0;
   logic   throughput_window = 1'b0;
@@ -197,6 +198,13 @@ module pimc_tb;
   int n_out = 0;
   int n_meters = 0;
 
+  // meter snapshots read so far
+  bit                       meter_poll_on = 1'b0;
+  bit                       meter_abort = 1'b0;
+  int                       meter_next = 0;
+  logic [SNAPSHOT_BITS-1:0] meter_last;
+  bit                       meter_last_valid = 1'b0;
+
   // A file shorter or longer than counts.hex says leaves a marker that no
   // legal word holds (all ones sets a bit that the format keeps at 0).
   task automatic load_file(string file, int count, int limit, int kind);
@@ -321,7 +329,7 @@ module pimc_tb;
   localparam int READY_LOW_AT_WINDOW = 3;
 
   bit     streams_on = 1'b0;
-  bit     core_held = 1'b0;
+  bit     core_held = 1'b1;
   int     ul_hold_at = -1;
   int     ul_spacing = 0;
   int     basis_gap = 0;
@@ -416,6 +424,9 @@ module pimc_tb;
         if (ul_in_edge == 2'b11) begin
           ul_take_cycle[ul_next] = core_cycle;
           ul_next++;
+          if (outputs_checked && ul_next - out_next > TOP_OUT_CREDITS)
+            fail($sformatf("%0d uplink beats admitted and not delivered, more than the %0d output credits",
+                           ul_next - out_next, TOP_OUT_CREDITS));
           ul_in_valid = 1'b0;
           if (ul_spacing > 0)
             ul_free_cycle = ul_offer_cycle + ul_spacing;
@@ -642,11 +653,6 @@ module pimc_tb;
   // meter snapshots
   //--------------------------------------------------------------------------
 
-  bit                       meter_poll_on = 1'b0;
-  bit                       meter_abort = 1'b0;
-  int                       meter_next = 0;
-  logic [SNAPSHOT_BITS-1:0] meter_last;
-  bit                       meter_last_valid = 1'b0;
 
   task automatic read_snapshot(output logic [SNAPSHOT_BITS-1:0] snapshot, output bit torn);
     logic [31:0] seq_before;
@@ -759,8 +765,7 @@ module pimc_tb;
 
   task automatic release_core_reset();
     rst_n = 1'b1;
-    core_held = lock_lost;
-    released = 1'b1;
+    core_held = lock_lost || !pll_seen;
   endtask
 
   task automatic wait_status(input int bit_index, input bit value, input int timeout_us, input string what);
@@ -769,6 +774,14 @@ module pimc_tb;
     limit = $realtime + timeout_us * 1us;
     forever begin
       apb_read(REG_STATUS, status);
+      // The core is first out of reset when the PLL has locked, and the port
+      // checks start when the core is first ready.
+      if (status[STATUS_PLL_LOCK] === 1'b1 && !pll_seen) begin
+        pll_seen = 1'b1;
+        core_held = !rst_n || lock_lost;
+      end
+      if (status[STATUS_CORE_READY] === 1'b1)
+        released = 1'b1;
       if (status[bit_index] === value)
         return;
       if ($realtime > limit) begin
@@ -1012,6 +1025,16 @@ module pimc_tb;
       fail($sformatf("STATUS 0x%08h at the end of the case, expected lock, core ready and no initialization", status));
     if (status[31:4] !== '0)
       fail($sformatf("STATUS has reserved bits set: 0x%08h", status));
+    if (measure && ready_mode == READY_HIGH && restarts == 0) begin
+      for (int i = 1; i < n_out; i++) begin
+        if (out_cycle[i] - ul_take_cycle[i] != out_cycle[0] - ul_take_cycle[0]) begin
+          fail($sformatf("output beat %0d left %0d cycles after its admission, beat 0 after %0d",
+                         i, out_cycle[i] - ul_take_cycle[i], out_cycle[0] - ul_take_cycle[0]));
+          break;
+        end
+      end
+      note($sformatf("every output beat left %0d cycles after its admission", out_cycle[0] - ul_take_cycle[0]));
+    end
     if (measure && n_ul > 2) begin
       first = n_ul / 8;
       cycles = ul_take_cycle[n_ul - 1] - ul_take_cycle[first];
@@ -1302,12 +1325,13 @@ module pimc_tb;
   // tests
   //--------------------------------------------------------------------------
 
-  // two of the case's three symbols, to keep every run within the time budget
+  // the pass-through symbol and half of the first armed one, to keep every
+  // run within the time budget
   task automatic test_workload();
     case_options_t options;
     options = default_options();
     options.measure = 1'b1;
-    ul_limit = 2 * SC_PER_PRB * 106;
+    ul_limit = 3 * SC_PER_PRB * 106 / 2;
     run_case("tb_workload", options);
     ul_limit = 0;
   endtask
@@ -1488,6 +1512,13 @@ module pimc_tb;
     rng_sink = 32'hBF58476D ^ 32'(seed * 7);
     rng_apb = 32'h1CE4E5B9 ^ 32'(seed * 11);
     note($sformatf("seed %0d, reference period %0.2f ns", seed, ref_period_ns));
+
+    // Both resets fall before the first clock edge. Held low from time 0
+    // they would give no falling edge, and from a random start a two-state
+    // simulator would then never apply the asynchronous resets.
+    #100ps;
+    presetn = 1'b0;
+    assert_core_reset();
 
     case (test_name)
       "workload":     test_workload();

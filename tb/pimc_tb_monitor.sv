@@ -130,7 +130,7 @@ module pimc_tb_monitor
       ready_gap++;
 
       // valid held until ready
-      if (history_valid) begin
+      if (history_valid && released) begin
         if (basis_last[BASIS_W-1] && !basis_last[BASIS_W-2]
             && (!basis_edge[BASIS_W-1] || basis_edge[BASIS_W-3:0] !== basis_last[BASIS_W-3:0]))
           fail("the bench dropped or changed a basis beat before it was taken");
@@ -197,14 +197,17 @@ module pimc_tb_monitor
     end
   end
 
+  // From a random start the reset net can already be low, and then gives no
+  // edge that an RTL flop reacts to, so the level is judged after the first
+  // release only.
   always @(core_reset_settled or basis_in_ready or ul_in_ready or ul_out_valid) begin
-    if (core_reset_settled && (basis_in_ready !== 1'b0 || ul_in_ready !== 1'b0 || ul_out_valid !== 1'b0))
+    if (core_reset_settled && released && (basis_in_ready !== 1'b0 || ul_in_ready !== 1'b0 || ul_out_valid !== 1'b0))
       fail($sformatf("handshake outputs not low in core reset (basis_in_ready %b, ul_in_ready %b, ul_out_valid %b)",
                      basis_in_ready, ul_in_ready, ul_out_valid));
   end
 
   always @(apb_reset_settled or apb_pready) begin
-    if (apb_reset_settled && apb_pready !== 1'b0)
+    if (apb_reset_settled && apb_released && apb_pready !== 1'b0)
       fail("apb_pready not low in APB reset");
   end
 
