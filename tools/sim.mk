@@ -1,4 +1,4 @@
-# Testbench runs: Verilator (make sim) and the four-state simulator poppy (make sim-poppy)
+# Testbench runs: Verilator (make sim) and the four-state simulator poppy (make sim-fourstate)
 #
 # The sources, bench files and runs come from designs/pimc_top.json, as the sign-off
 # reads them. The PLL's model takes the place of its empty stub, and the SRAM and clock
@@ -18,7 +18,7 @@ SIM_RUNS ?= $(shell $(call sim_json,print("\n".join(d["bench"]["plusargs"]))) | 
 
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/pimc_tb
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-build sim-fourstate
 
 $(SIM_DIR)/files.f: designs/pimc_top.json tools/sim.mk | $(BUILD)
 	mkdir -p $(SIM_DIR)
@@ -53,13 +53,13 @@ sim: $(SIM_VERILATOR_BIN)
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The four-state runs take each run's +seed as the simulator's seed too.
-sim-poppy: $(SIM_DIR)/files.f
-	@mkdir -p $(SIM_DIR)/poppy
+sim-fourstate: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/fourstate
 	@passed=0; failed=0; \
 	for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_'); \
 	  seed=$$(echo "$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
-	  log=$(SIM_DIR)/poppy/$$name.log; start=$$(date +%s.%N); \
+	  log=$(SIM_DIR)/fourstate/$$name.log; start=$$(date +%s.%N); \
 	  timeout $(SIM_TIMEOUT) poppy sim --threads 1 --build-threads $(SIM_JOBS) -f $(SIM_DIR)/files.f \
 	    --top pimc_tb --seed $${seed:-1} $$args $(SIM_PERIOD) > $$log 2>&1 || echo "exit $$?" >> $$log; \
 	  elapsed=$$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5); \
