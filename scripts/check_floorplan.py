@@ -286,7 +286,7 @@ def trace_chains(design, macros):
                 return ("flop", instance)
             if instance.startswith("scan_mux_") and pin == "B1":
                 return ("flop", instance[len("scan_mux_"):])
-            if re.match(r"^(BUF|HB|INV)", master) and pin == "A":
+            if re.match(r"^(BUF|HB|INV|CKINV)", master) and pin == "A":
                 buffers.append(instance)
         if depth < 16:
             for buffer in buffers:
@@ -338,7 +338,7 @@ def scan_enable_tree(design):
             master = design.components.get(instance, ("", None))[0]
             if pin == "SE":
                 enables += 1
-            elif re.match(r"^(BUF|HB|INV)", master) and pin == "A":
+            elif re.match(r"^(BUF|HB|INV|CKINV)", master) and pin == "A":
                 pending.append(design.net_of.get((instance, "Y")))
     return len(seen), widest, enables
 
