@@ -27,11 +27,11 @@ The clock root is the PLL output in the north-west corner. Its trunk runs east i
      - 1.08 to 19.98
      - port registers, admission, output buffer slices, meters, regressor bus
    * - u_ref
-     - 1.296 to 85.536
+     - 1.296 to 85.752
      - 21.60 to 231.66
      - reference partition
    * - u_lane0 to u_lane3
-     - from 89.856, each 98.496 wide, 4.32 apart
+     - from 90.288, each 98.496 wide, 4.32 apart
      - 21.60 to 268.38
      - RLS lanes
    * - u_pll
@@ -43,7 +43,7 @@ The clock root is the PLL output in the north-west corner. Its trunk runs east i
      - 268.38 to 278.91
      - clock trunk, configuration and status
    * - east column
-     - 501.12 to 558.90
+     - 501.55 to 558.90
      - 1.08 to 278.91
      - APB, resets, test muxes, scan ports
 
@@ -72,14 +72,14 @@ A partition's height comes from the top, and its width from its cell area. The l
      - 96.336 x 244.62
      - 98.496 x 246.78
    * - pimc_ref
-     - 1,511.1
+     - 1,516.5
      - 171.1
      - 7,022.4 (5)
      - 52%
-     - 82.08 x 207.90
-     - 84.24 x 210.06
+     - 82.296 x 207.90
+     - 84.456 x 210.06
 
-The top's width is set by the die's 2:1 shape. The five partitions and their channels take 499.8 um, so the east column is 57.8 um wide, well above the 20 um that the floorplan script demands. A die of 270 um would still fit the present netlists, but we keep 280 um while the lane's size still moves between syntheses.
+The top's width is set by the die's 2:1 shape. The five partitions and their channels take 500.3 um, so the east column is 57.3 um wide, well above the 20 um that the floorplan script demands. A die of 270 um would still fit the present netlists, but we keep 280 um while the lane's size still moves between syntheses.
 
 Memories
 --------
@@ -167,12 +167,12 @@ Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same
      - 782 to 783
      - scan_in[2:0], top 16 to 18
    * - pimc_top
-     - 6,130
+     - 6,335
      - 2
-     - 3,065
+     - 3,167 to 3,168
      - scan_in[20:19]
 
-The top's own 6,130 flops do not fit two chains of at most 1,800 flops. They need four (TOP_SCAN_CHAINS = 4 in the package, and 23 scan ports at the top), so the present top misses the specification's limit of 2,000 flops a chain.
+The top's own 6,335 flops do not fit two chains of at most 1,800 flops. They need four (TOP_SCAN_CHAINS = 4 in the package, and 23 scan ports at the top), so the present top misses the specification's limit of 2,000 flops a chain.
 
 Placement settings
 ------------------
@@ -202,25 +202,25 @@ All figures come from ``make place-LEVEL`` at the slow corner (SS, 0.63 V, 100 C
      - -925.0
      - 24.0
    * - pimc_ref
-     - 13,451
+     - 13,760
      - 52.0%
-     - 6.4%
-     - -12.7
-     - -26.3
-     - 26.8
+     - 6.3%
+     - 16.4
+     - 0.0
+     - 16.6
    * - pimc_top
-     - 28,062
+     - 29,138
      - (blocks)
-     - 2.7%
-     - -1,348.3
-     - -11,894.5
+     - 2.6%
+     - -651.0
+     - -54,104.4
      - 18.2
 
-In the lane and in u_ref the worst paths are logic, not wire. The lane's worst path ends in the reciprocal's product (``u_datapath.u_recip.product[33]``), a path of 20 cells through five full adders and a carry chain of AND-OR gates, and u_ref's in the admission's row product (``u_admit.row_product[21]``). Their stages drive 1 to 2 fF, with one stage of 15 fF. The memories' own paths are far from critical. In the lane the worst read path (from a memory's clock to ``u_load.words``) has 642.8 ps of slack and the worst write path 327.4 ps, and in u_ref they have 521.1 ps and 120.8 ps (``make timing-LEVEL``, ``reports/3_place_summary_slow.txt``). The placement's routing estimate of the lane reaches 1.04 of the capacity vertically in its most crowded 5%.
+u_ref meets setup, with 16.4 ps left at its worst end (``u_config.product[18]``). The lane's worst paths are logic, not wire. The worst ends in the reciprocal's product (``u_datapath.u_recip.product[33]``), a path of 20 cells through five full adders and a carry chain of AND-OR gates, whose stages drive 1 to 2 fF, with one stage of 15 fF. The memories' own paths are far from critical. In the lane the worst read path (from a memory's clock to ``u_load.words``) has 642.8 ps of slack and the worst write path 327.4 ps, and in u_ref they have 497.1 ps and 130.8 ps (``make timing-LEVEL``, ``reports/3_place_summary_slow.txt``). The placement's routing estimate of the lane reaches 1.04 of the capacity vertically in its most crowded 5%.
 
-Every setup miss of the top starts at the core reset synchronizer. Its output is the synchronous reset of the whole core, and at placement it is buffered for slew and load only, so its longest branches run on small buffers that drive 44 fF each. The worst ends are u_ref's rst_n input (-1,348.3 ps) and u_lane0's (-1,061.3 ps), each against the 340 ps that the partition's timing view asks for behind the pin. The clock tree stage repairs setup on such nets, and a register stage of the core reset beside each partition would take them out of the cycle altogether.
+Every setup miss of the top starts at the core reset synchronizer. Its output is the synchronous reset of the whole core, and at placement it is buffered for slew and load only, so its longest branches run on small buffers that drive 44 fF each. The worst ends are u_ref's rst_n input (-651.0 ps), against the 340 ps that u_ref's timing view asks for behind the pin, and the synchronous resets of the core copies of the configuration registers (``u_regs.u_core.cfg_gate_threshold``, down to -593.9 ps). The clock tree stage repairs setup on such nets, and a register stage of the core reset beside each partition would take them out of the cycle altogether.
 
-The core reset and lock logic (u_clocking, without the APB and reference-clock resets) is placed in a region 60 um wide in the middle of the north channel. Loss of lock comes from the PLL in the north-west corner and rst_n from the east edge, each with one core period to reach the synchronizer, and the synchronizer's output goes to the rst_n pins on the north edges of all five partitions. With this logic beside rst_n in the east column, the lock path to the synchronizer crossed about 620 um of the die and missed its bound by 186 ps. In the middle every recovery check of the core meets with at least 261 ps to spare, and the reset's branches to the partitions' rst_n pins are at most about 300 um long.
+The core reset and lock logic (u_clocking, without the APB and reference-clock resets) is placed in a region 60 um wide in the middle of the north channel. Loss of lock comes from the PLL in the north-west corner and rst_n from the east edge, each with one core period to reach the synchronizer, and the synchronizer's output goes to the rst_n pins on the north edges of all five partitions. With this logic beside rst_n in the east column, the lock path to the synchronizer crossed about 620 um of the die and missed its bound by 186 ps. In the middle the synchronizer's inputs meet their bounds with 363.5 ps (rst_n) and 527.7 ps (lock) to spare, and the reset's branches to the partitions' rst_n pins are at most about 300 um long. Its output must still reach the asynchronous-reset handshake flops beside the pins at both ends of the south edge within one cycle, and the one of basis_in_ready, at the west end, misses its recovery check by 85.7 ps. A synchronizer of its own beside each group of handshake flops would end that.
 
 Checks
 ------
