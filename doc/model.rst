@@ -55,7 +55,7 @@ A case is a folder ``tests/cases/NAME`` of files read with ``$readmemh``, one he
      - snapshot, in order
      - seq[15:0], post7 to post0, pre7 to pre0, 47 bits each (pre0 in the low bits)
 
-The configuration writes are applied after reset and before any traffic, and the testbench then waits for STATUS.CORE_READY = 1 and STATUS.INIT_BUSY = 0. A basis_max of 0xFFFF sets no upper bound. After a core reset in the middle of a case both streams restart from their beginning with the configuration as written, and the expected outputs from then on are again the whole of ul_out.hex and meters.hex.
+The configuration writes are applied after reset and before any traffic, and the testbench then waits for STATUS.CORE_READY = 1 and STATUS.INIT_BUSY = 0. They hold no INIT, because the initialization after reset may still be running when they are written, and a start while INIT.BUSY is 1 is refused. A basis_max of 0xFFFF sets no upper bound. After a core reset in the middle of a case both streams restart from their beginning with the configuration as written, and the expected outputs from then on are again the whole of ul_out.hex and meters.hex.
 
 Scenario
 --------
@@ -106,7 +106,7 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
      - 288
      - 3
      - 14,000
-     - ADAPT_EN off for antenna 5 while antenna 4 in the same lane adapts, an INIT of antenna 5, LAMBDA_INV of 1.0156, and four illegal writes (PRBS 0, LAMBDA_INV 2.0, METER_WINDOW 0, a write to ID) that must change nothing. Symbol numbers wrap from 15 to 0.
+     - ADAPT_EN off for antenna 5 while antenna 4 in the same lane adapts, LAMBDA_INV of 1.0156, and four illegal writes (PRBS 0, LAMBDA_INV 2.0, METER_WINDOW 0, a write to ID) that must change nothing. Symbol numbers wrap from 15 to 0.
    * - tb_wrap
      - 106
      - 1,320

@@ -287,13 +287,12 @@ def tb_freeze():
     builder.write(model.METER, 96)
     builder.write(model.ID, 0)
     builder.write(model.CTRL, 0xDF01)
-    builder.write(model.INIT, 0x2001)
     for slot in range(6):
         builder.symbol(lead=30)
     return builder, "4-PRB carrier with ADAPT_EN off for antenna 5, so antenna 4 in the same lane " \
                     "adapts alone. The configuration holds illegal writes (PRBS 0, LAMBDA_INV 2.0, " \
-                    "METER_WINDOW 0, a write to ID) that must change nothing, LAMBDA_INV 1.0156, " \
-                    "and an INIT of antenna 5 before traffic. Symbol numbers wrap from 15 to 0."
+                    "METER_WINDOW 0, a write to ID) that must change nothing, and LAMBDA_INV 1.0156. " \
+                    "Symbol numbers wrap from 15 to 0."
 
 
 def tb_wrap():
