@@ -18,6 +18,11 @@ At beat level the only timing that can change an outcome is how many basis beats
 
 A core reset in the middle of a case must give the same outputs again when both streams restart from their first beat. make_cases.py checks this for every case by running the streams a second time after a model core reset, with the configuration kept. In the design the reloaded configuration reaches u_ref only at about the first admission after the reset, and u_ref discards the basis beats that arrive before it. So the first three uplink beats of every case hold back the marker of the first basis symbol that arms (their basis_max is at most its index), and that symbol is never lost to a restart.
 
+Running it
+----------
+
+``make cases`` rewrites every case in tests/cases and leaves its log in build/model/make_cases.log. ``python3 model/make_cases.py tb_gate`` rewrites one case, and ``--out DIR`` writes elsewhere. ``make cases-check`` writes all cases into build/model/cases, fails on any difference from the committed ones, and also makes sure that the model refuses a case whose arming depends on the testbench's timing. The cases must be written again whenever the lane's or the reference partition's model changes, and cases-check is what tells. All cases take about 20 s.
+
 Vector format
 -------------
 
