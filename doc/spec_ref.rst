@@ -182,7 +182,7 @@ The basis write has the bank. When the read of T + 20 meets a write to its own b
 Reset and re-arm
 ----------------
 
-A core reset clears the symbol table, the pointers, the arm state, the configuration copy and the pipelines. After a reset ENABLE counts as low until the first frame after the reset ends, where the configuration is loaded as at a re-arm.
+rst_n is taken into a flop at the pin, and that flop is the reset of everything else, so the partition follows the port one cycle later in both directions. This keeps the top's reset path short, because the reset tree inside the partition starts from that flop. A core reset clears the symbol table, the pointers, the arm state, the configuration copy and the pipelines. After a reset ENABLE counts as low until the first frame after the reset ends, where the configuration is loaded as at a re-arm.
 
 ENABLE, PRBS and ALIGN_OFFSET are used from a copy that is loaded only at a frame. A change of any of them, or a cfg_rearm pulse, in cycle r takes effect at the first frame f > r, at the end of cycle f + 1. The re-arm empties the symbol table, sets the free pointer to the write pointer, kills the statistics pipeline, clears the previous beat and disarms the stream. The values derived from ALIGN_OFFSET settle two cycles later, so the basis beats at the port in cycles f - 3 to f + 2 are lost, and the marker search starts with the beat of cycle f + 3. A re-arm never changes how beats already taken are sent.
 

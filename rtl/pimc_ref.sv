@@ -42,6 +42,14 @@ module pimc_ref
   output logic         stat_armed
 );
 
+  // Reset taken into a flop at the pin, so that its tree inside the partition starts
+  // from a register and the top's path ends there.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -62,7 +70,7 @@ module pimc_ref
   logic         rearm_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       frame_q <= 1'b0;
       basis_valid_q <= 1'b0;
       request_valid_q <= 1'b0;
@@ -120,7 +128,7 @@ module pimc_ref
 
   pimc_ref_config u_config (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n              (reset_n),
     .frame            (frame_q),
     .cfg_enable       (enable_q),
     .cfg_align_offset (align_offset_q),
@@ -163,7 +171,7 @@ module pimc_ref
 
   pimc_ref_table u_table (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .rearm        (rearm),
     .alloc        (alloc),
     .alloc_tag    (alloc_tag),
@@ -207,7 +215,7 @@ module pimc_ref
 
   pimc_ref_writer u_writer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .basis_valid    (basis_valid_q),
     .basis_first    (basis_first_q),
     .basis_symbol   (basis_symbol_q),
@@ -253,7 +261,7 @@ module pimc_ref
 
   pimc_ref_stats u_stats (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .scan_en        (scan_en),
     .rearm          (rearm),
     .beat_valid     (beat_valid),
@@ -283,7 +291,7 @@ module pimc_ref
 
   pimc_ref_records u_records (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n           (reset_n),
     .scan_en       (scan_en),
     .write_enable  (record_write),
     .write_address (record_write_address),
@@ -302,7 +310,7 @@ module pimc_ref
 
   pimc_ref_admit u_admit (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n            (reset_n),
     .frame          (frame_q),
     .request_valid  (request_valid_q),
     .request_symbol (request_symbol_q),
@@ -342,7 +350,7 @@ module pimc_ref
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stat_armed <= 1'b0;
     end else begin
       stat_armed <= armed;
@@ -354,7 +362,7 @@ module pimc_ref
 
   pimc_ref_ring u_ring (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n          (reset_n),
     .scan_en      (scan_en),
     .write_enable (write_enable),
     .write_bank   (write_bank),
@@ -368,7 +376,7 @@ module pimc_ref
 
   pimc_ref_normalize u_normalize (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n       (reset_n),
     .scan_en   (scan_en),
     .load      (out_load),
     .valid     (out_valid),

@@ -13,6 +13,8 @@ module tb_ref;
 
   localparam int FRAME_PHASE = 5;
   localparam int CREDIT_DELAY = 6;
+  // u_ref takes its reset into a flop at the pin, so credit rises one cycle later after a reset
+  localparam int RESET_CREDIT_DELAY = CREDIT_DELAY + 1;
   localparam int MAX_BASIS = 40000;
   localparam int MAX_UPLINK = 40000;
   localparam int MAX_EVENTS = 256;
@@ -322,7 +324,7 @@ module tb_ref;
       note($sformatf("P %0d %0d %0d %032h", cycle, basis_mem[basis_index][136],
                      basis_mem[basis_index][131:128], basis_mem[basis_index][127:0]));
       basis_index++;
-    end else if (due && cycle > last_release + CREDIT_DELAY) begin
+    end else if (due && cycle > last_release + RESET_CREDIT_DELAY) begin
       held_back++;
       if (check && held_back == 1) begin
         fail("credit held a basis beat back, so the prediction does not hold");
