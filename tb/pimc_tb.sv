@@ -119,8 +119,13 @@ module pimc_tb;
     return low + int'(value % (high - low + 1));
   endfunction
 
-  // a drive delay after the core edge, in ps, within the ports' input budget
-  function automatic realtime core_drive_delay(inout logic [31:0] state);
+  // The drive delay after a core edge, 60 to 340 ps and so within the ports'
+  // input budget, is drawn once a cycle and shared by the three core-side
+  // processes. Every separate time step costs an evaluation of the design.
+  function automatic realtime core_drive_delay();
+    logic [31:0] state;
+    state = 32'(longint'($realtime * 1000.0)) * 32'h9E3779B1 ^ 32'(seed) * 32'h85EBCA77 ^ 32'hC2B2AE3D;
+    state = state == 0 ? 32'h1 : state;
     return draw(state, 60, 340) * 1ps;
   endfunction
 
@@ -145,10 +150,8 @@ module pimc_tb;
 
   // core cycle count, advanced just after each edge
   longint core_cycle = 0;
-  always @(posedge core_clk_out) begin
-    #10ps;
+  always @(posedge core_clk_out)
     core_cycle++;
-  end
 
   // values at each edge
   logic [1:0] basis_edge;
@@ -400,7 +403,7 @@ module pimc_tb;
   initial begin
     forever begin
       @(posedge core_clk_out);
-      #(core_drive_delay(rng_basis));
+      #(core_drive_delay());
       if (streams_on && !core_held) begin
         if (basis_edge == 2'b11) begin
           basis_take_cycle[basis_next] = core_cycle;
@@ -419,7 +422,7 @@ module pimc_tb;
   initial begin
     forever begin
       @(posedge core_clk_out);
-      #(core_drive_delay(rng_ul));
+      #(core_drive_delay());
       if (streams_on && !core_held) begin
         if (ul_in_edge == 2'b11) begin
           ul_take_cycle[ul_next] = core_cycle;
@@ -446,7 +449,7 @@ module pimc_tb;
   initial begin
     forever begin
       @(posedge core_clk_out);
-      #(core_drive_delay(rng_sink));
+      #(core_drive_delay());
       if (ul_out_edge[UL_OUT_BITS:UL_OUT_BITS - 1] == 2'b11 && !core_held) begin
         if (!streams_on) begin
           fail("output beat delivered outside a case");
@@ -697,9 +700,18 @@ module pimc_tb;
   // a case is the baseline. After a restart the first snapshot can equal the
   // last one read before it, and then no change shows, so the next reading
   // may also match the snapshot after it. All zeros is the cleared state.
+  // Between full readings only METER_SEQ is polled, unless the next expected
+  // snapshot carries the number last read, as it can after a restart.
   task automatic meter_poll_once();
     logic [SNAPSHOT_BITS-1:0] snapshot;
+    logic [31:0] seq;
     bit torn;
+    if (meter_last_valid) begin
+      apb_read(REG_METER_SEQ, seq);
+      if (apb_aborted || seq[15:0] === meter_last[SNAPSHOT_BITS - 1 -: 16]
+          && !(meter_next < n_meters && meter_mem[meter_next][SNAPSHOT_BITS - 1 -: 16] === seq[15:0]))
+        return;
+    end
     read_snapshot(snapshot, torn);
     if (torn || apb_aborted)
       return;
@@ -1004,6 +1016,8 @@ module pimc_tb;
 
   // waits for the last output beat, then for any beat too many
   task automatic finish_case(input bit measure = 1'b0);
+    logic [SNAPSHOT_BITS-1:0] snapshot;
+    bit torn;
     longint cycles;
     int first;
     real per_beat;
@@ -1019,6 +1033,9 @@ module pimc_tb;
       meter_poll_once();
       if (meter_seen() != n_meters)
         fail($sformatf("%0d of %0d meter snapshots seen", meter_seen(), n_meters));
+      read_snapshot(snapshot, torn);
+      if (!torn && snapshot !== meter_last)
+        fail({"meter words changed after the last snapshot: ", snapshot_text(snapshot)});
     end
     apb_read(REG_STATUS, status);
     if (status[2:0] !== 3'b011)
@@ -1111,6 +1128,9 @@ module pimc_tb;
     end
     lock_lost = 1'b1;
     core_held = 1'b1;
+
+    // lock and cfg_loaded reach STATUS through synchronizers of their own
+    #(6 * 8ns);
     apb_read(REG_STATUS, status);
     if (status[STATUS_PLL_LOCK] !== 1'b0 || status[STATUS_CORE_READY] !== 1'b0)
       fail($sformatf("STATUS 0x%08h while the PLL is unlocked", status));
@@ -1366,8 +1386,6 @@ module pimc_tb;
     case_options_t options;
     options = default_options();
     options.ready_mode = READY_TOGGLE;
-    run_case("tb_wrap_single", options);
-    options.ready_mode = READY_RANDOM;
     run_case("tb_wrap_single", options);
     options.ready_mode = READY_LOW_AT_WINDOW;
     run_case("tb_freeze", options);

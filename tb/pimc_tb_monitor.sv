@@ -84,7 +84,14 @@ module pimc_tb_monitor
 
   // core held in reset, as the bench drives it
   logic core_held;
+  logic held_edge;
   assign core_held = !rst_n || lock_lost;
+
+  pimc_tb_edge_sample #(.WIDTH(1)) u_held_sample (
+    .clk (core_clk),
+    .d   (core_held),
+    .q   (held_edge)
+  );
 
   // core interfaces at each edge
   logic [BASIS_W-1:0]  basis_last;
@@ -96,11 +103,13 @@ module pimc_tb_monitor
   int                  offered_cycles = 0;
   int                  offered_longest = 0;
 
+  // Each edge's sample is judged at the next edge, in that edge's own time
+  // step, because the samples load with non-blocking assignments. A time
+  // step of its own would cost an evaluation of the design every cycle.
   always @(posedge core_clk) begin
-    #20ps;
 
     // no transfer into logic in reset
-    if (core_held) begin
+    if (held_edge) begin
       if (basis_edge[BASIS_W-1] && basis_edge[BASIS_W-2])
         fail("basis beat taken while the core is in reset");
       if (ul_in_edge[UL_IN_W-1] && ul_in_edge[UL_IN_W-2])
@@ -110,6 +119,12 @@ module pimc_tb_monitor
       history_valid = 1'b0;
       ready_seen = 1'b0;
       offered_cycles = 0;
+      reset_between = 1'b0;
+    end else if (reset_between) begin
+      history_valid = 1'b0;
+      ready_seen = 1'b0;
+      offered_cycles = 0;
+      reset_between = 1'b0;
     end else begin
 
       // outputs known after reset
@@ -159,16 +174,16 @@ module pimc_tb_monitor
     end
   end
 
-  // a reset restarts the frame and drops the beats in flight
-  always @(posedge core_held) begin
-    history_valid = 1'b0;
-    ready_seen = 1'b0;
-    offered_cycles = 0;
-  end
+  // A reset restarts the frame and drops the beats in flight. The next sample
+  // judged was taken before the reset, maybe long before if the clock stopped,
+  // so it starts no history.
+  bit reset_between = 1'b0;
+  always @(posedge core_held)
+    reset_between = 1'b1;
 
   // In the workload an offered uplink beat is taken within one frame.
   property offered_beat_taken_within_frame;
-    @(posedge core_clk) disable iff (!throughput_window || core_held)
+    @(posedge core_clk) disable iff (!throughput_window || held_edge)
       offered_cycles < FRAME_CYCLES;
   endproperty
 

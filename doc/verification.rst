@@ -1,0 +1,216 @@
+Verification
+============
+
+The top-level testbench (``tb/pimc_tb.sv``) drives pimc_top at its ports only, the way the UL FFT neighbor, the DL basis generator and the control processor would, and compares everything that comes out with the vector cases of the reference model (see the Vector format of the Reference model and vector cases page). It was written from the interface page and the specification's sections, not from the RTL. The design stands once as ``dut``, and the bench never looks inside it, so the same bench runs on the RTL and on every netlist.
+
+How the bench works
+-------------------
+
+The bench drives ref_clk (10 ns), pclk (8 ns) and test_clk (10 ns). The core clock comes out of u_pll, which in simulation is the model ``tb/pimc_pll_model.sv``. While cfg[0] is 1 and ref_clk toggles, its clk_out runs at 1.0 GHz, and lock rises at the 64th rising edge of ref_clk. Lock falls at once when cfg[0] falls, and 15 ns after the last rising edge when ref_clk stops. In both cases clk_out runs on for 8 cycles and then stops, so the core first sees lock fall under a live clock and then loses the clock.
+
+The neighbors' buses (basis, UL in, ul_out_ready) are driven on core_clk_out 60 to 340 ps after the rising edge, inside the 400 ps budget of UL in. The delay is drawn once a cycle and shared by the three buses, because every separate time step costs the simulator an evaluation of the whole design. APB is driven 0.3 to 2.9 ns after the pclk edge. Everything the bench reads at an edge is taken as it stood just before that edge (``pimc_tb_edge_sample``), so the results never depend on the order in which a simulator runs the processes of one time step. Resets are moved at least 150 ps off any clock edge. Both resets start high and fall 100 ps into the run, because a reset that is low from time 0 gives no falling edge, and from a random start a two-state simulator would then never apply the asynchronous resets.
+
+The bench is a handful of processes:
+
+* The basis source offers basis.hex in order. It takes no basis beat with index basis_max or higher until the uplink beat that carries the bound has been taken.
+* The uplink source offers ul_in.hex in order. Beat j is offered only after basis beats 0 to basis_min - 1 have been taken and 64 core cycles have passed since the last of them, and it is held with its data until it is taken.
+* The output sink drives ul_out_ready in the run's pattern and compares every beat it takes, in order, with ul_out.hex. A beat beyond the last one fails, and after the last one the bench waits LANE_OUT_LATENCY plus four frames for a beat too many.
+* The meter poller reads METER_SEQ every 500 ns. When it moves, the poller reads METER_SEQ, the 32 meter words and METER_SEQ again, as the control section prescribes for a consistent view. Every new snapshot must equal the next line of meters.hex, every line must have been seen by the end of the case, and the words must not change after the last one. This needs windows of at least 32 beats, and the shortest in the cases is 60.
+* The APB server drives the APB pins for every caller, and the case server plays one case with its mid-case events. Each exists once because the simulator copies a task into every place that calls it, and one copy of these two keeps the bench's build under a minute.
+* The monitor (``pimc_tb_monitor``) checks the port rules below. It judges each edge's sample at the next edge, in that edge's time step, and it starts judging the design's outputs when STATUS.CORE_READY first reads 1, since before that the PLL may not have locked.
+
+A case starts with both resets, the case's configuration writes (each checked for the pslverr that the write checks of the control section give), a read-back of every register, and a wait for STATUS.CORE_READY = 1 and STATUS.INIT_BUSY = 0. STATUS.ARMED must then read 0. A write that starts INIT waits for INIT_BUSY = 0 first, because a start is refused while an initialization is busy, as it is after every core reset. At the end of a case STATUS must read lock, core ready and no initialization, with the reserved bits 0.
+
+After a core reset in mid-case, or a relock, both streams restart from their first beat, and the whole of ul_out.hex and meters.hex is expected again. Beats in flight at the reset are dropped and must never be delivered. The meter poller takes a new baseline at the restart.
+
+Port rules
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule (interface page unless noted)
+     - checked by
+   * - ul_in_ready is high for at most one cycle in 48, and only on the frame, a multiple of 48 cycles after the last time since the core reset
+     - monitor, every edge
+   * - no transfer on basis, UL in or UL out while rst_n is low or the PLL is unlocked, and no APB access ends while presetn is low
+     - monitor, every edge
+   * - basis_in_ready, ul_in_ready and ul_out_valid are low within 50 ps of rst_n falling or lock falling, with or without a clock, and apb_pready is low in APB reset (control section)
+     - monitor, at every change
+   * - ul_out_valid, ul_out_data and the tags hold until the beat is taken
+     - monitor
+   * - each output beat exactly once, in order, and the samples and tags of the model
+     - scoreboard of the sink
+   * - no handshake output, apb_pready or apb_pslverr is unknown after the first reset release, no ul_out data or tag while ul_out_valid is high, no apb_prdata at the end of a read
+     - monitor (this matters in the four-state simulator)
+   * - in the workload, an offered uplink beat is taken within 48 cycles
+     - concurrent assertion ``assert_throughput``, and the figure below
+   * - with ul_out_ready held high every beat leaves the same number of cycles after its admission (top datapath section)
+     - end of the workload
+   * - no more than TOP_OUT_CREDITS beats between admission and delivery (top datapath section)
+     - uplink source
+   * - APB accesses have no wait states, except one or two for an access whose setup phase starts in APB reset or within three pclk cycles after it (control section)
+     - APB server
+   * - the bench's own basis and uplink beats are held until taken
+     - monitor, as a check of the bench
+
+The workload prints ``FIGURE cycles_per_beat N``, the cycles from the admission of uplink beat n/8 to the last one, divided by the beats between them.
+
+Runs
+----
+
+Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the random timing. ``+case=NAME`` puts one case in place of all of a run's cases and ``+case_root=DIR`` reads cases from another folder, both for debugging.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - cases
+     - what the run does
+     - review finding
+   * - +test=workload +seed=1
+     - tb_workload, first 1,908 beats
+     - Sustained 106-PRB carrier, beats offered back to back, ul_out_ready high. Throughput figure and assertion, constant latency, and the activity for power. The case is cut after its pass-through symbol and half of its first armed symbol to keep all runs inside the time budget. Every output and window depends only on the beats before it, so the cut keeps the comparison exact.
+     - R3, R12, R18
+   * - +test=align +seed=2
+     - tb_align_minus3, tb_align_plus5, tb_align_minus5
+     - Streams start 0 to 200 cycles after the enable, with basis gaps of 0 to 2, 0 and 0 to 8 cycles and random uplink spacing in the second. Leads of 0, half a symbol and one symbol, and ALIGN_OFFSET of -3, +5 and -5.
+     - R1
+   * - +test=gate +seed=3
+     - tb_gate, tb_levels
+     - Gated PRBs (weak and idle downlink, one large component), level steps and a coupling step. Random ul_out_ready in the first.
+     - R2, R12, R17
+   * - +test=backpressure +seed=4
+     - tb_wrap_single, tb_freeze
+     - ul_out_ready toggling every cycle, then held low for ten frames across the end of a meter window. Random ul_out_ready is in the gate, core_reset, wrap, registers and apb_reset runs.
+     - R8, R16
+   * - +test=spacing +seed=5
+     - tb_wrap_single three times
+     - Uplink beats offered 49 and 56 cycles apart and at random spacing (back to back is the workload).
+     - R3
+   * - +test=core_reset +seed=6
+     - tb_freeze, tb_wrap_single
+     - Every configuration register written an even number of times in all, then rst_n in mid-case in a cycle whose edge would end an uplink transfer. Then an odd number of writes, and rst_n in a cycle with an output transfer pending and at a random point. Each reset is followed by beats offered in the first cycle after it ends.
+     - R5, R6
+   * - +test=lock +seed=7
+     - tb_wrap_single
+     - Loss of lock in mid-case by stopping ref_clk, then by clearing PLL_CFG[0] over APB. STATUS must show PLL_LOCK = 0 and CORE_READY = 0 meanwhile. Relock and restart.
+     - R6
+   * - +test=init +seed=8
+     - tb_init_all, tb_init_one
+     - INIT of all antennas and of antenna 3, after INIT_ALL_AFTER and INIT_ONE_AFTER uplink beats (``tb/pimc_tb_pkg.sv``, which the model reads). The uplink pauses but the lanes are not drained first, so the initialization meets the last write-back. INIT must read the mask, then BUSY = 0.
+     - R15
+   * - +test=wrap +seed=9
+     - tb_wrap
+     - 106-PRB carrier wrapping from PRB 105 to PRB 0 of the next symbol, with random ul_out_ready. The one-PRB carrier is tb_wrap_single in the runs above.
+     - R13, R14
+   * - +test=registers +seed=10
+     - tb_freeze
+     - Reset values, unmapped addresses and writes to read-only registers, out-of-range CARRIER, LAMBDA and METER values, reserved bits, six back-to-back writes of one register, then a case whose configuration holds illegal writes.
+     -
+   * - +test=apb_reset +seed=11
+     - tb_freeze
+     - presetn alone for 40 to 400 ns in mid-case, asserted in the access phase of a meter read. The core runs on, and its outputs are compared, while the APB side is in reset. The first access after release starts in the first pclk cycle, and every register and meter word must read its reset value. The control section lets the core take the reset values after release, so the outputs are not compared from then until a core reset has restarted the case with the configuration written again. A second core reset follows later.
+     -
+   * - +test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12
+     - tb_gate
+     - From a random start state: both resets together at their minimum lengths (4 ns and 40 ns), then rst_n at 4 ns in each of 16 core cycles of a configuration transfer and of 8 INIT requests, and presetn at 40 ns in each pclk cycle of a configuration and of a PLL transfer. The case's GATE_THRESHOLD is the value that crosses, so the case's outputs show that the core took it. In mid-case, rst_n alone at 4 ns, presetn alone at 40 ns, and both together.
+     - R5, R6
+
+The runs belong in the top's design file in this order, with these plusargs. The last one needs the simulator's random start of every register, which the plusargs ask for.
+
+Some rules are not checked here, because the bench cannot see them at the ports. That every update starts on slot 0 or 24 (R3) and the loop distance (R4) are inside the lanes. The bench checks the frame grid of ul_in_ready and the constant latency instead. A core reset in each cycle of a meter snapshot crossing is left to the control block's own test, because the bench cannot see when a window closes inside the core.
+
+How to run
+----------
+
+``make sim`` builds the bench with Verilator and runs every run of the design file, and ``make sim-fourstate`` runs them in the four-state simulator. Both end with a line ``N passed, N failed``, and the logs are in ``build/sim/``. ``SIM_RUNS`` picks runs, with ``~`` in place of the spaces inside one run, for example ``make sim SIM_RUNS='+test=lock~+seed=7'``. The commands behind these targets are in ``tools/sim.mk``.
+
+Results
+-------
+
+Eleven of the twelve runs pass on the RTL as committed in Verilator, and all twelve in the four-state simulator. The times are wall-clock seconds of one run on the build machine under the load of other jobs.
+
+.. list-table:: make sim and make sim-fourstate with the twelve runs above
+   :header-rows: 1
+
+   * - run
+     - Verilator
+     - seconds
+     - four-state
+     - seconds
+   * - workload
+     - pass, cycles_per_beat 48.00
+     - 4.5
+     - pass
+     - 2.1
+   * - align
+     - pass
+     - 4.3
+     - pass
+     - 2.1
+   * - gate
+     - pass
+     - 2.7
+     - pass
+     - 2.1
+   * - backpressure
+     - pass
+     - 1.4
+     - pass
+     - 1.4
+   * - spacing
+     - pass
+     - 2.3
+     - pass
+     - 1.3
+   * - core_reset
+     - pass
+     - 2.4
+     - pass
+     - 1.5
+   * - lock
+     - pass
+     - 1.0
+     - pass
+     - 1.0
+   * - init
+     - pass
+     - 1.5
+     - pass
+     - 1.0
+   * - wrap
+     - pass
+     - 2.6
+     - pass
+     - 1.3
+   * - registers
+     - pass
+     - 1.2
+     - pass
+     - 1.1
+   * - apb_reset
+     - pass
+     - 1.5
+     - pass
+     - 1.4
+   * - reset_min
+     - miss, see below
+     - 0.02
+     - pass
+     - 1.8
+
+The eleven passing runs took 25.6 s together in Verilator, and a passing reset_min (seed 107) adds 3.1 s, against the budget of 40 s. The sign-off command's own build of the bench ran slower than ``make sim``: its bench check reported 42 s for the ten runs then in the design file, before the bench's time steps and meter reads were cut. The workload gives 48.00 cycles per beat, with every output beat leaving 82 cycles after its admission.
+
+Misses
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what fails
+     - cause
+   * - +test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12
+     - the lane's assertion at rtl/pimc_lane.sv line 173 fails at 17 ns, before the case starts
+     - From a random start the core root gate can pass a few edges before lock, as the control section allows, with the core reset asserted. The lane's reset register (reset_n) still holds its random start value at the first of these edges, so the assertion, disabled only by reset_n, judges random state. It needs to stay disabled until the lane has seen its reset. A seed sweep of this run (seeds 101 to 108) hit the same assertion, or the one at rtl/lane/pimc_lane_datapath.sv line 783, with seeds 105 and 106, and passed with the other six.
