@@ -72,7 +72,7 @@ The uplink of each antenna is the unquantized basis through a random coupling (w
 Cases
 -----
 
-Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) and starts with one uplink symbol that passes through, because the first admitted beat after a reset is never a symbol start. Cycles are estimated at 48 per uplink beat.
+Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) and starts with an uplink symbol, or its last PRBs, that passes through, because the first admitted beat after a reset is never a symbol start. Cycles are estimated at 48 per uplink beat.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +86,11 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
      - what it covers
    * - tb_workload
      - 106
-     - 3,816
+     - 2,556
      - 2,544
-     - 3
-     - 183,000
-     - Sustained load for the throughput figure and the power activity. Three symbols, the last two armed, with the basis half a symbol (636 beats) ahead. It also wraps from PRB 105 to PRB 0.
+     - 2
+     - 123,000
+     - Sustained load for the throughput figure and the power activity. The last PRB of a pass-through symbol, then two armed symbols. The basis lead grows evenly from 6 beats to half a symbol (636 beats) over the first armed symbol, so the uplink never waits. It also wraps from PRB 105 to PRB 0.
    * - tb_align_plus5, tb_align_minus3, tb_align_minus5
      - 6
      - 432 each
@@ -157,9 +157,9 @@ The figures below come from ``make cases`` (``python3 model/make_cases.py``), wh
      - PIM, LSB rms
      - residual, LSB rms
      - suppression, dB
-   * - 0 (pass-through)
-     - 1,351
-     - 1,351
+   * - 0 (last PRB, pass-through)
+     - 1,485
+     - 1,485
      - 0.0
    * - 1
      - 1,424

@@ -70,10 +70,17 @@ class Builder:
         # Both streams are laid on one axis of uplink beat times: uplink subcarrier j of slot n is
         # at n x subcarriers + j, and basis entry i of slot n is due lead beats earlier.
         basis, positions, markers = [], [], {}
-        for slot, entry in enumerate(self.slots):
-            if entry["lead"] is None:
-                continue
+        starts = [(slot, slot * self.subcarriers - entry["lead"]) for slot, entry in enumerate(self.slots)
+                  if entry["lead"] is not None]
+        for number, (slot, start) in enumerate(starts):
+            entry = self.slots[slot]
             count = entry["basis_beats"] or self.subcarriers
+
+            # a symbol whose successor leads by more comes faster, evenly over its entries
+            pace = 1.0
+            if number + 1 < len(starts):
+                pace = min(pace, (starts[number + 1][1] - start) / count)
+
             markers[slot] = len(basis)
             for index in range(count):
                 subcarrier = index - self.offset
@@ -82,9 +89,9 @@ class Builder:
                 else:
                     word = 0
                 basis.append(model.BasisBeat(int(index == 0), self.number(slot), word))
-                positions.append(slot * self.subcarriers + index - entry["lead"])
+                positions.append(start + int(index * pace))
 
-        # a later symbol with a longer lead hurries the one before it
+        # no basis beat is due after a later one
         for index in range(len(positions) - 2, -1, -1):
             positions[index] = min(positions[index], positions[index + 1])
 
@@ -205,11 +212,12 @@ def adapt_antennas(config):
 def tb_workload():
     builder = Builder("tb_workload", 106, seed=11)
     builder.write(model.CTRL, 0xFF01)
-    builder.symbol(lead=None)
-    for slot in range(2):
-        builder.symbol(lead=636)
-    return builder, "Sustained 20 MHz carrier (106 PRBs), one pass-through symbol and two armed ones, " \
-                    "with the basis half a symbol ahead. Also the activity for power."
+    builder.symbol(lead=None, tail=SC_PER_PRB)
+    builder.symbol(lead=2 * RESTART_BEATS)
+    builder.symbol(lead=636)
+    return builder, "Sustained 20 MHz carrier (106 PRBs): the last PRB of a pass-through symbol and " \
+                    "two armed symbols. The basis lead grows from 6 beats to half a symbol (636 beats) " \
+                    "over the first armed symbol. Also the activity for power."
 
 
 def tb_align(name, offset, seed):
