@@ -90,7 +90,7 @@ Every case enables cancellation with all ADAPT_EN bits set (except tb_freeze) an
      - 2,544
      - 2
      - 123,000
-     - Sustained load for the throughput figure and the power activity. The last PRB of a pass-through symbol, then two armed symbols. The basis lead grows evenly from 6 beats to half a symbol (636 beats) over the first armed symbol, so the uplink never waits. It also wraps from PRB 105 to PRB 0.
+     - Sustained load for the throughput figure and the power activity. The last PRB of a pass-through symbol, then two armed symbols. The basis lead grows evenly from 6 beats to half a symbol (636 beats) over the first half of the first armed symbol, so the uplink never waits. It also wraps from PRB 105 to PRB 0.
    * - tb_align_plus5, tb_align_minus3, tb_align_minus5
      - 6
      - 432 each

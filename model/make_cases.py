@@ -217,7 +217,7 @@ def tb_workload():
     builder.symbol(lead=636)
     return builder, "Sustained 20 MHz carrier (106 PRBs): the last PRB of a pass-through symbol and " \
                     "two armed symbols. The basis lead grows from 6 beats to half a symbol (636 beats) " \
-                    "over the first armed symbol. Also the activity for power."
+                    "over the first half of the first armed symbol. Also the activity for power."
 
 
 def tb_align(name, offset, seed):
