@@ -1082,11 +1082,16 @@ module pimc_tb;
   // Core reset in mid-case: asserted inside a cycle whose edge would end a
   // transfer, or at a random point, then the case restarts from its first beat.
   task automatic core_reset_in_case(input int after_beats, input int kind, input realtime length);
+    logic [31:0] data;
+    logic        error;
     wait (ul_next >= after_beats || out_next >= n_out);
     if (out_next >= n_out) begin
       fail($sformatf("case ended before the core reset at uplink beat %0d", after_beats));
       return;
     end
+    meter_poll_on = 1'b0;
+    while (apb_busy)
+      @(posedge pclk);
     case (kind)
       0: wait_pending_transfer(1'b0);
       1: wait_pending_transfer(1'b1);
@@ -1101,6 +1106,12 @@ module pimc_tb;
     #(length);
     release_core_reset();
     restart_streams();
+
+    // an access in the first pclk cycle after the reset, of a value already held
+    apb_access(1'b1, REG_GATE, written[REG_GATE / 4], data, error, 1'b1);
+    if (error !== 1'b0)
+      fail("write in the first pclk cycle after a core reset ended with pslverr");
+    meter_poll_on = n_meters > 0;
   endtask
 
   // Loss of lock in mid-case, by stopping ref_clk or by clearing the PLL's
@@ -1461,6 +1472,7 @@ module pimc_tb;
   task automatic test_registers();
     case_options_t options;
     logic [31:0] data;
+    logic        error;
     full_reset();
     check_reset_values("after power-up");
     wait_status(STATUS_PLL_LOCK, 1'b1, 20, "bring-up, PLL lock");
@@ -1502,6 +1514,33 @@ module pimc_tb;
     for (int k = 0; k < 6; k++)
       write_register(REG_GATE, 32'(xorshift(rng_test)));
     check_written("back-to-back writes");
+
+    // INIT: a start with mask 0, a write without START, a start while busy
+    apb_write(REG_INIT, 32'h0000_0001, 1'b1);
+    apb_expect(REG_INIT, 32'h0, 32'h0000_FF00, "INIT after a start with mask 0");
+    apb_write(REG_INIT, 32'h0000_A500);
+    apb_expect(REG_INIT, 32'h0, 32'h0000_FF00, "INIT after a write without START");
+    apb_write(REG_INIT, 32'h0000_0C01);
+    apb_write(REG_INIT, 32'h0000_3001, 1'b1);
+    apb_expect(REG_INIT, 32'h8000_0C00, 32'hFFFF_FFFF, "INIT while its initialization is busy");
+    wait_status(STATUS_INIT_BUSY, 1'b0, 20, "INIT of antennas 2 and 3");
+    apb_expect(REG_INIT, 32'h0000_0C00, 32'hFFFF_FFFF, "INIT after the initialization");
+
+    // INIT start in a core reset, then an access in the first pclk cycle after it
+    off_edge_delay();
+    assert_core_reset();
+    #(5 * 8ns);
+    apb_write(REG_INIT, 32'h0000_FF01, 1'b1);
+    apb_expect(REG_INIT, 32'h8000_0C00, 32'hFFFF_FFFF, "INIT start in a core reset");
+    #(draw(rng_test, 20, 200) * 1ns);
+    release_core_reset();
+    apb_access(1'b1, REG_GATE, 32'h0000_5A5A, data, error, 1'b1);
+    if (error !== 1'b0)
+      fail("write in the first pclk cycle after a core reset ended with pslverr");
+    written[REG_GATE / 4] = 32'h0000_5A5A;
+    wait_core_ready("after a core reset");
+    check_written("after an access in the first cycle after a core reset");
+
     options = default_options();
     options.ready_mode = READY_RANDOM;
     run_case("tb_freeze", options);
