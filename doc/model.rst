@@ -148,7 +148,7 @@ Every meter window is at least 60 beats, which is about 3 us even on the one-PRB
 Cancellation
 ------------
 
-The figures below come from ``make cases`` (``python3 model/make_cases.py``), which prints them for every case and writes them into its case.txt. The residual is the output minus the PIM-free uplink, in LSB rms per component over the cancelled beats of a symbol and every adapting antenna. Suppression is the PIM power over the residual power. The INIT_P0 and LAMBDA_INV reset values are used, except in tb_freeze.
+The figures below come from ``make cases`` (``python3 model/make_cases.py``), which prints them for every case and writes them into its case.txt. The residual is the output minus the PIM-free uplink, in LSB rms per component over the cancelled beats of a symbol and every adapting antenna. Suppression is the PIM power over the residual power. The INIT_P0 and LAMBDA_INV reset values are used, except in tb_freeze. The floating-point column is a double-precision RLS (``FloatLane`` of ``model/format_study.py``) fed with the same normalized regressors, gating, rescaling and forgetting, so it shows what the lane's number formats cost.
 
 .. list-table:: tb_workload
    :header-rows: 1
@@ -156,17 +156,21 @@ The figures below come from ``make cases`` (``python3 model/make_cases.py``), wh
    * - symbol
      - PIM, LSB rms
      - residual, LSB rms
+     - floating point, LSB rms
      - suppression, dB
    * - 0 (last PRB, pass-through)
+     - 1,485
      - 1,485
      - 1,485
      - 0.0
    * - 1
      - 1,424
-     - 481
+     - 481.2
+     - 481.2
      - 9.4
    * - 2
      - 1,420
+     - 54.3
      - 54.3
      - 28.3
 
@@ -177,34 +181,40 @@ The figures below come from ``make cases`` (``python3 model/make_cases.py``), wh
      - downlink
      - coupling
      - residual, LSB rms
+     - floating point, LSB rms
      - suppression, dB
    * - 1 to 4
      - 0 dB
      - nominal
-     - 558, 88, 102, 58
+     - 557.9, 88.2, 101.5, 57.8
+     - 557.8, 88.3, 101.5, 57.9
      - 9.8, 21.0, 25.5, 26.5
    * - 5 and 6
      - -3 dB
      - nominal
-     - 30, 32
+     - 30.0, 32.2
+     - 30.0, 32.1
      - 24.3, 26.3
    * - 7 and 8
      - -6 dB
      - nominal
      - 9.6, 10.1
+     - 9.6, 10.1
      - 21.7, 21.7
    * - 9 and 10
      - 0 dB
      - nominal
-     - 49, 52
+     - 49.1, 52.3
+     - 49.1, 52.3
      - 30.8, 29.4
    * - 11 to 14
      - 0 dB
      - 20% step
-     - 301, 245, 143, 145
+     - 301.1, 244.7, 143.4, 144.6
+     - 301.0, 244.7, 143.4, 144.7
      - 16.8, 14.9, 15.5, 16.0
 
-Twelve updates per PRB and symbol make the first armed symbol mostly convergence. After a few symbols the residual falls to a few times the noise, and at -6 dB it is at the noise. The coupling step is followed slowly, because at the reset LAMBDA_INV (lambda = 0.990 per symbol) the canceller remembers about 100 symbols. The short cases reach 25 to 38 dB by their last symbols.
+Twelve updates per PRB and symbol make the first armed symbol mostly convergence. After a few symbols the residual falls to a few times the noise, and at -6 dB it is at the noise. The coupling step is followed slowly, because at the reset LAMBDA_INV (lambda = 0.990 per symbol) the canceller remembers about 100 symbols. The lane's arithmetic stays within 0.3 LSB of floating point in every symbol of every case, so the residual here is set by convergence and noise, not by the number formats. The short cases reach 23 to 39 dB by their last symbols.
 
 Writes in mid-case
 ------------------

@@ -10,6 +10,7 @@ import time
 
 import numpy as np
 
+import format_study
 import pimc_model as model
 import scenario
 from scenario import SC_PER_PRB, Scenario, pairs
@@ -138,8 +139,51 @@ class Builder:
         return model.Case(self.config, basis, uplink, dict(self.writes)), np.array(clean), slots
 
 
+def float_outputs(case, result, antennas):
+    """Outputs of a double-precision RLS with the same regressors, gating and state rules."""
+    registers = model.RegisterFile()
+    for address, data in case.config:
+        registers.write(address, data)
+    lambda_inv = registers.lambda_inv / 65536.0
+    lanes = {a: format_study.FloatLane(registers.p0 / 16.0) for a in antennas}
+    visits = dict.fromkeys(antennas)
+    outputs = []
+    for index, beat in enumerate(case.uplink):
+        for address, data in case.writes.get(index, []):
+            if address == model.INIT and data & 1:
+                for a in antennas:
+                    if data >> (8 + a) & 1:
+                        lanes[a].states = {}
+                    elif visits[a] is not None and visits[a][4]:
+                        lanes[a].close(*visits[a][1:4], visits[a][5], lambda_inv)
+                    visits[a] = None
+        decision, shift, adapt, terms = result.trace[index]
+        row = []
+        for a in antennas:
+            d = complex(*model.complex_field(beat.data, a))
+            if decision != "ok":
+                row.append(d)
+                continue
+            visit = visits[a]
+            if visit is None or visit[0] != (beat.symbol, beat.prb):
+                if visit is not None and visit[4]:
+                    lanes[a].close(visit[1], visit[2], visit[3], visit[5], lambda_inv)
+                p, w, g = lanes[a].visit(beat.prb, shift)
+                visit = [(beat.symbol, beat.prb), beat.prb, p, w, False, g]
+            x = np.array([complex(i, q) for i, q in terms]) / 32768.0
+            e, p, w = lanes[a].update(visit[2], visit[3], x, d)
+            if adapt and registers.adapt_en >> a & 1:
+                visit[2], visit[3], visit[4] = p, w, True
+            visits[a] = visit
+            row.append(e)
+        outputs.append(row)
+    return np.array(outputs)
+
+
 def cancellation(case, result, clean, slots, antennas):
-    """Residual of the output against the PIM-free uplink, per slot, over its cancelled beats."""
+    """Residual of the output against the PIM-free uplink, per slot, over its cancelled beats,
+    for the model and for a floating-point RLS."""
+    reference = float_outputs(case, result, antennas)
     rows = []
     for slot in sorted(set(slots)):
         index = [k for k, s in enumerate(slots) if s == slot]
@@ -155,10 +199,11 @@ def cancellation(case, result, clean, slots, antennas):
         noise = clean[index][:, antennas]
         pim = np.sum(np.abs(received - noise) ** 2)
         residual = np.sum(np.abs(output - noise) ** 2)
+        ideal = np.sum(np.abs(reference[index] - noise) ** 2)
         suppression = 10 * np.log10(pim / residual) if pim and residual else float("nan")
         parts = 2 * noise.size
         rows.append((slot, cancelled, adapted, beats, np.sqrt(pim / parts), np.sqrt(residual / parts),
-                     suppression))
+                     np.sqrt(ideal / parts), suppression))
     return rows
 
 
@@ -435,10 +480,10 @@ def generate(name, check, out):
         builder.text.append(f"residual against the PIM-free uplink, antennas {group}, "
                             f"noise {scenario.NOISE_RMS:.0f} LSB rms")
         builder.text.append("symbol  cancelled  adapted  beats  PIM LSB rms  residual LSB rms  "
-                            "suppression dB")
-        for slot, cancelled, adapted, beats, pim, residual, suppression in rows:
+                            "float LSB rms  suppression dB")
+        for slot, cancelled, adapted, beats, pim, residual, ideal, suppression in rows:
             builder.text.append(f"{builder.number(slot):6d}  {cancelled:9d}  {adapted:7d}  {beats:5d}  "
-                                f"{pim:11.1f}  {residual:16.1f}  {suppression:14.1f}")
+                                f"{pim:11.1f}  {residual:16.1f}  {ideal:13.1f}  {suppression:14.1f}")
     write_case(builder, case, result, description, out)
     print(f"{name}: {len(case.uplink)} uplink beats, {len(case.basis)} basis beats, "
           f"{len(result.snapshots)} snapshots, {time.time() - started:.1f} s")

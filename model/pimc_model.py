@@ -341,7 +341,8 @@ class PimcModel:
             self.meter(samples, errors, result)
             result.outputs.append((beat.symbol, beat.prb, complex_word(errors)))
             if regressor is None:
-                result.trace.append((decision, None, None))
+                result.trace.append((decision, None, None, None))
             else:
-                result.trace.append((decision, regressor[1], regressor[2]))
+                terms, shift, adapt = regressor
+                result.trace.append((decision, shift, adapt, terms))
         return result
