@@ -214,7 +214,7 @@ The figures below come from ``make cases`` (``python3 model/make_cases.py``), wh
      - 301.0, 244.7, 143.4, 144.7
      - 16.8, 14.9, 15.5, 16.0
 
-Twelve updates per PRB and symbol make the first armed symbol mostly convergence. After a few symbols the residual falls to a few times the noise, and at -6 dB it is at the noise. The coupling step is followed slowly, because at the reset LAMBDA_INV (lambda = 0.990 per symbol) the canceller remembers about 100 symbols. The lane's arithmetic stays within 0.3 LSB of floating point in every symbol of every case, so the residual here is set by convergence and noise, not by the number formats. The short cases reach 23 to 39 dB by their last symbols.
+Twelve updates per PRB and symbol make the first armed symbol mostly convergence. After a few symbols the residual falls to a few times the noise, and at -6 dB it is at the noise. The coupling step is followed slowly, because at the reset LAMBDA_INV (lambda = 0.990 per symbol) the canceller remembers about 100 symbols. The lane's arithmetic stays within 0.3 LSB of floating point in every symbol of every case, so the residual here is set by convergence and noise, not by the number formats. The short cases reach 24 to 39 dB by their last symbols.
 
 Writes in mid-case
 ------------------
