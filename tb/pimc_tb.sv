@@ -1017,6 +1017,7 @@ module pimc_tb;
   // waits for the last output beat, then for any beat too many
   task automatic finish_case(input bit measure = 1'b0);
     logic [SNAPSHOT_BITS-1:0] snapshot;
+    bit armed;
     bit torn;
     longint cycles;
     int first;
@@ -1040,6 +1041,14 @@ module pimc_tb;
     apb_read(REG_STATUS, status);
     if (status[2:0] !== 3'b011)
       fail($sformatf("STATUS 0x%08h at the end of the case, expected lock, core ready and no initialization", status));
+
+    // a case whose last symbol was cancelled ends with the stream armed
+    armed = 1'b0;
+    for (int i = n_out - SC_PER_PRB; i < n_out; i++)
+      if (i >= 0 && out_mem[i][255:0] !== ul_mem[i][255:0])
+        armed = 1'b1;
+    if (armed && outputs_checked && status[STATUS_ARMED] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h at the end of a cancelled symbol, expected ARMED", status));
     if (status[31:4] !== '0)
       fail($sformatf("STATUS has reserved bits set: 0x%08h", status));
     if (measure && ready_mode == READY_HIGH && restarts == 0) begin

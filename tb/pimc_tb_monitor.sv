@@ -103,6 +103,15 @@ module pimc_tb_monitor
   int                  offered_cycles = 0;
   int                  offered_longest = 0;
 
+  // The core clock runs at 1.0 GHz whenever it runs. Before the first reset
+  // has loaded the PLL's pins they can hold anything.
+  realtime last_core_edge = -10.0;
+  always @(posedge core_clk) begin
+    if (released && $realtime - last_core_edge < 1.5 && ($realtime - last_core_edge < 0.999 || $realtime - last_core_edge > 1.001))
+      fail($sformatf("core_clk_out period of %0.3f ns", $realtime - last_core_edge));
+    last_core_edge = $realtime;
+  end
+
   // Each edge's sample is judged at the next edge, in that edge's own time
   // step, because the samples load with non-blocking assignments. A time
   // step of its own would cost an evaluation of the design every cycle.

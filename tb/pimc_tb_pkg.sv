@@ -43,7 +43,7 @@ package pimc_tb_pkg;
   localparam int MAX_METERS = 256;
 
   // addresses that must end with pslverr
-  localparam logic [11:0] UNMAPPED [6] = '{12'h02C, 12'h034, 12'h038, 12'h03C, 12'h0C0, 12'hFFC};
+  localparam logic [11:0] UNMAPPED [9] = '{12'h02C, 12'h034, 12'h038, 12'h03C, 12'h0C0, 12'hFFC, 12'h005, 12'h00A, 12'h027};
   localparam logic [11:0] READ_ONLY [5] = '{REG_ID, REG_STATUS, REG_METER_SEQ, 12'h040, 12'h0BC};
 
   // INIT in mid-case: uplink beats taken before it and the antennas it clears
