@@ -496,7 +496,7 @@ def rejects_loose_bounds():
     builder, _ = tb_align("tb_align_loose", 5, 61)
     case, _, _ = builder.streams()
     start = builder.subcarriers
-    case.uplink[start].basis_max = model.NO_BOUND
+    case.uplink[start].basis_max = case.uplink[start].basis_min + 1
     try:
         model.PimcModel().run(case)
     except model.CaseError as error:
