@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Basis and uplink paired by counts from the enable. With both streams at one beat per 48 cycles and the basis 20 cycles ahead, an enable in 20 of every 48 cycles pairs each subcarrier with the next one's regressor; with a lead of 636 beats the ring fills and both streams stop.
      - serious
      - Basis symbols carry a marker and a symbol number. Subcarrier j of uplink symbol n pairs with entry j + ALIGN_OFFSET of basis symbol n. After enable, reset or relock u_ref discards basis beats until a marker and the uplink passes through until an armed symbol start.
-     - bench run ``test=align`` (leads 0, 636 and 1,272 beats, offsets 0, -3, +5, -5, random enable time), case tb_align
+     - bench run ``test=align`` (leads 0, 636 and 1,272 beats, offsets 0, -3, +5, -5, random enable time), cases tb_align_plus5, tb_align_minus3 and tb_align_minus5
    * - R2
      - A PRB adapts at exponent 2, is gated at exponent 5 with the state left alone, and the stored weights give y eight times too large: 17 dB more PIM than without the canceller.
      - serious
@@ -116,12 +116,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Basis lead of one full symbol, core reset at uplink symbol n: u_ref discards the rest of basis n+1, and basis n+2's marker arrives as uplink n+1 starts, so every later symbol pairs one off without an error.
      - serious
      - basis_in_symbol carries the symbol number. An uplink symbol start of symbol n arms only if basis symbol n is in the ring, and older basis symbols are freed.
-     - bench run ``test=resets`` with a lead of 1,272 beats, case tb_align
+     - bench run ``test=core_reset`` with a lead of 1,272 beats, and the reference partition's unit case ref_reset_lead
    * - R22
      - At a PRB change the state was to be written back and replaced before slot 0, while antenna 2k+1's last update of the old PRB still runs until slot 19 of the next frame.
      - serious
      - Two state banks per antenna. The new PRB is loaded just before the antenna's own slot, and the old bank is scaled and written back after its last update. A PRB revisited within LANE_RELOAD_FRAMES frames (a carrier of one PRB) waits at admission, so no register bypass is needed.
-     - lane loop-distance assertion, bench case tb_wrap (one-PRB carrier)
+     - lane loop-distance assertion, bench case tb_wrap_single (one-PRB carrier)
    * - R23
      - The shift follows the largest component but the gate follows total power, so a gated PRB normalized with the stored shift overflows when one component is 1,800 and the rest 0 (1,800 x 128 does not fit 16 bits).
      - serious
@@ -131,4 +131,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ALIGN_OFFSET = 5 on a 106-PRB carrier: PRB 105 waits for five entries that do not exist, and ul_in_ready stays low for good.
      - serious
      - Availability, power and exponent count only the entries of the PRB inside the basis symbol. Subcarriers without an entry pass through.
-     - bench case tb_align (offsets +5 and -5), the reference partition's unit test
+     - bench cases tb_align_plus5 and tb_align_minus5, the reference partition's unit test

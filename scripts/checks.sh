@@ -33,6 +33,9 @@ for level in pimc_lane pimc_ref pimc_top; do
   check "$level-function" signoff run signoff/$level.toml --only lock,design,bench --out build/signoff-ci/$level-function
 done
 
+# The committed vector cases equal a fresh run of the reference model
+check cases make --no-print-directory cases-check
+
 # Floorplan checks are seen to fail on a bad floorplan
 check floorplan-bad make --no-print-directory check-floorplan-bad
 
