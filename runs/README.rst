@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C) in mode func, 5% OCV and 30 ps of setup uncertainty. Before the clock tree, clocks are ideal. Timing of the memories rests on their typical-only view with a 10% derate, so every timing figure here is an estimate until the sign-off runs. A record in this folder describes each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - commit
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - synth-01
+     - pimc_lane
+     - synthesis
+     - 14e68e9
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 42,908
+     - 5,984.7 + 4 SRAMs
+     - synth-01-first-synthesis
+   * - synth-01
+     - pimc_ref
+     - synthesis
+     - 14e68e9
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 9,892
+     - 1,516.5 + 5 SRAMs
+     - synth-01-first-synthesis
+   * - synth-01
+     - pimc_top
+     - synthesis
+     - 14e68e9
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 18,957
+     - 2,931.5
+     - synth-01-first-synthesis
+   * - place-01
+     - pimc_lane
+     - detailed placement
+     - 14e68e9
+     - -38.0
+     - -925.0
+     - +24.0
+     -
+     -
+     - 50,422
+     - 6,868.2
+     - place-01-first-placement
+   * - place-01
+     - pimc_ref
+     - detailed placement
+     - 14e68e9
+     - +16.4
+     - 0
+     - +16.6
+     -
+     -
+     - 13,760
+     - 1,853.0
+     - place-01-first-placement
+   * - place-01
+     - pimc_top
+     - detailed placement
+     - 14e68e9
+     - -651.0
+     - -54,104.4
+     - +18.2
+     -
+     -
+     - 29,138
+     - 3,857.9
+     - place-01-first-placement
