@@ -6,7 +6,7 @@ The top-level testbench (``tb/pimc_tb.sv``) drives pimc_top at its ports only, t
 How the bench works
 -------------------
 
-The bench drives ref_clk (10 ns), pclk (8 ns) and test_clk (10 ns). The core clock comes out of u_pll, which in simulation is the model ``tb/pimc_pll_model.sv``. While cfg[0] is 1 and ref_clk toggles, its clk_out runs at 1.0 GHz, and lock rises at the 64th rising edge of ref_clk. Lock falls at once when cfg[0] falls, and 15 ns after the last rising edge when ref_clk stops. In both cases clk_out runs on for 8 cycles and then stops, so the core first sees lock fall under a live clock and then loses the clock.
+The bench drives ref_clk (10 ns), pclk (8 ns) and test_clk (10 ns). The core clock comes out of u_pll, which in simulation is the model ``tb/pimc_pll_model.sv``. While cfg[0] is 1 and ref_clk toggles, its clk_out runs at the reference frequency times the feedback divider on cfg[7:1], which is 1.0 GHz at the reset value of PLL_CFG (divider 10), and lock rises at the 64th rising edge of ref_clk. Lock falls at once when cfg[0] falls or the divider changes, and 15 ns after the last rising edge when ref_clk stops. After a loss clk_out runs on for 8 cycles and then stops, so the core first sees lock fall under a live clock and then loses the clock. A corrupted PLL configuration therefore shows at the ports, as a lost lock or a core_clk_out period other than 1.000 ns.
 
 The neighbors' buses (basis, UL in, ul_out_ready) are driven on core_clk_out 60 to 340 ps after the rising edge, inside the 400 ps budget of UL in. The delay is drawn once a cycle and shared by the three buses, because every separate time step costs the simulator an evaluation of the whole design. APB is driven 0.3 to 2.9 ns after the pclk edge. Everything the bench reads at an edge is taken as it stood just before that edge (``pimc_tb_edge_sample``), so the results never depend on the order in which a simulator runs the processes of one time step. Resets are moved at least 150 ps off any clock edge. Both resets start high and fall 100 ps into the run, because a reset that is low from time 0 gives no falling edge, and from a random start a two-state simulator would then never apply the asynchronous resets.
 
@@ -19,7 +19,7 @@ The bench is a handful of processes:
 * The APB server drives the APB pins for every caller, and the case server plays one case with its mid-case events. Each exists once because the simulator copies a task into every place that calls it, and one copy of these two keeps the bench's build under a minute.
 * The monitor (``pimc_tb_monitor``) checks the port rules below. It judges each edge's sample at the next edge, in that edge's time step, and it starts judging the design's outputs when STATUS.CORE_READY first reads 1, since before that the PLL may not have locked.
 
-A case starts with both resets, the case's configuration writes (each checked for the pslverr that the write checks of the control section give), a read-back of every register, and a wait for STATUS.CORE_READY = 1 and STATUS.INIT_BUSY = 0. STATUS.ARMED must then read 0. A write that starts INIT waits for INIT_BUSY = 0 first, because a start is refused while an initialization is busy, as it is after every core reset. At the end of a case STATUS must read lock, core ready and no initialization, with the reserved bits 0.
+A case starts with both resets, the case's configuration writes (each checked for the pslverr that the write checks of the control section give), a read-back of every register, and a wait for STATUS.CORE_READY = 1 and STATUS.INIT_BUSY = 0. STATUS.ARMED must then read 0. A write that starts INIT waits for INIT_BUSY = 0 first, because a start is refused while an initialization is busy, as it is after every core reset. At the end of a case STATUS must read lock, core ready and no initialization, with the reserved bits 0, and ARMED if the case's last PRB was cancelled.
 
 After a core reset in mid-case, or a relock, both streams restart from their first beat, and the whole of ul_out.hex and meters.hex is expected again. Beats in flight at the reset are dropped and must never be delivered. The meter poller takes a new baseline at the restart.
 
@@ -51,6 +51,8 @@ Port rules
      - uplink source
    * - APB accesses have no wait states, except one or two for an access whose setup phase starts in APB reset or within three pclk cycles after it (control section)
      - APB server
+   * - core_clk_out has a period of 1.000 ns whenever it runs, once the design has first been ready (specification, clocks)
+     - monitor
    * - the bench's own basis and uplink beats are held until taken
      - monitor, as a check of the bench
 
@@ -69,8 +71,8 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - what the run does
      - review finding
    * - +test=workload +seed=1
-     - tb_workload, first 1,908 beats
-     - Sustained 106-PRB carrier, beats offered back to back, ul_out_ready high. Throughput figure and assertion, constant latency, and the activity for power. The case is cut after its pass-through symbol and half of its first armed symbol to keep all runs inside the time budget. Every output and window depends only on the beats before it, so the cut keeps the comparison exact.
+     - tb_workload
+     - Sustained 106-PRB carrier (2,556 beats, the last PRB of a pass-through symbol and two armed symbols), beats offered back to back, ul_out_ready high. Throughput figure and assertion, constant latency, and the activity for power.
      - R3, R12, R18
    * - +test=align +seed=2
      - tb_align_minus3, tb_align_plus5, tb_align_minus5
@@ -90,7 +92,7 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - R3
    * - +test=core_reset +seed=6
      - tb_freeze, tb_wrap_single
-     - Every configuration register written an even number of times in all, then rst_n in mid-case in a cycle whose edge would end an uplink transfer. Then an odd number of writes, and rst_n in a cycle with an output transfer pending and at a random point. Each reset is followed by beats offered in the first cycle after it ends.
+     - Every configuration register written an even number of times in all, then rst_n in mid-case in a cycle whose edge would end an uplink transfer. Then an odd number of writes, and rst_n in a cycle with an output transfer pending and at a random point. Each reset is followed by beats offered, and an APB write, in the first cycle after it ends.
      - R5, R6
    * - +test=lock +seed=7
      - tb_wrap_single
@@ -106,7 +108,7 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - R13, R14
    * - +test=registers +seed=10
      - tb_freeze
-     - Reset values, unmapped addresses and writes to read-only registers, out-of-range CARRIER, LAMBDA and METER values, reserved bits, six back-to-back writes of one register, then a case whose configuration holds illegal writes.
+     - Reset values, unmapped and unaligned addresses, writes to read-only registers, out-of-range CARRIER, LAMBDA and METER values, reserved bits and six back-to-back writes of one register. INIT START with a mask of 0, INIT without START, START while INIT.BUSY is 1 and START in a core reset, each with the outcome of the control section, and a write in the first pclk cycle after that reset ends. Then a case whose configuration holds illegal writes.
      -
    * - +test=apb_reset +seed=11
      - tb_freeze
@@ -141,66 +143,68 @@ Eleven of the twelve runs pass on the RTL as committed in Verilator, and all twe
      - seconds
    * - workload
      - pass, cycles_per_beat 48.00
-     - 4.5
+     - 4.1
      - pass
-     - 2.1
+     - 1.8
    * - align
      - pass
-     - 4.3
+     - 3.4
      - pass
-     - 2.1
+     - 1.8
    * - gate
-     - pass
-     - 2.7
-     - pass
-     - 2.1
-   * - backpressure
-     - pass
-     - 1.4
-     - pass
-     - 1.4
-   * - spacing
      - pass
      - 2.3
      - pass
-     - 1.3
+     - 1.2
+   * - backpressure
+     - pass
+     - 1.1
+     - pass
+     - 0.9
+   * - spacing
+     - pass
+     - 1.4
+     - pass
+     - 1.0
    * - core_reset
+     - pass
+     - 1.6
+     - pass
+     - 1.2
+   * - lock
+     - pass
+     - 0.7
+     - pass
+     - 0.7
+   * - init
+     - pass
+     - 1.0
+     - pass
+     - 0.8
+   * - wrap
      - pass
      - 2.4
      - pass
-     - 1.5
-   * - lock
-     - pass
-     - 1.0
-     - pass
-     - 1.0
-   * - init
-     - pass
-     - 1.5
-     - pass
-     - 1.0
-   * - wrap
-     - pass
-     - 2.6
-     - pass
-     - 1.3
+     - 1.2
    * - registers
      - pass
-     - 1.2
+     - 0.8
      - pass
-     - 1.1
+     - 0.9
    * - apb_reset
      - pass
-     - 1.5
+     - 1.1
      - pass
-     - 1.4
+     - 1.0
    * - reset_min
      - miss, see below
-     - 0.02
+     - 0.03
      - pass
-     - 1.8
+     - 1.5
 
-The eleven passing runs took 25.6 s together in Verilator, and a passing reset_min (seed 107) adds 3.1 s, against the budget of 40 s. The sign-off command's own build of the bench ran slower than ``make sim``: its bench check reported 42 s for the ten runs then in the design file, before the bench's time steps and meter reads were cut. The workload gives 48.00 cycles per beat, with every output beat leaving 82 cycles after its admission.
+The eleven passing runs took 20.1 s together in Verilator, and a passing reset_min (seed 107) takes 2.3 s, against the budget of 40 s. The sign-off command's own build ran slower than ``make sim``: its bench check reported 42 s for the ten runs then in the design file, before the bench's time steps and meter reads were cut. The workload gives 48.00 cycles per beat, the admission of beats 319 to 2,555 taking 107,328 cycles, with every output beat leaving 82 cycles after its admission.
+
+The sign-off coverage check (``signoff run signoff/pimc_top.toml --only coverage``, with the ten runs then in the design file) passed. Of the points that it lists as unreached, most are saturation and range limits in the lane's arithmetic and the ring's position wrap, which no case drives, and the INIT starts that meet a drain or a busy lane, which the APB side refuses.
 
 Misses
 ------

@@ -259,10 +259,6 @@ module pimc_tb;
   // +case=NAME puts one case in place of every case of the test, to debug
   string case_override = "";
 
-  // A case can be cut to its first uplink beats, because every output and
-  // window depends only on the beats before it. Only cases without a write of
-  // METER_WINDOW in mid-case can be cut, and the bench writes none.
-  int ul_limit = 0;
 
   task automatic load_case(string name);
     string folder;
@@ -290,12 +286,6 @@ module pimc_tb;
     load_file({folder, "ul_in.hex"}, n_ul, MAX_UL, 2);
     load_file({folder, "ul_out.hex"}, n_out, MAX_OUT, 3);
     load_file({folder, "meters.hex"}, n_meters, MAX_METERS, 4);
-    if (ul_limit > 0 && ul_limit < n_ul) begin
-      n_ul = ul_limit;
-      n_out = ul_limit;
-      n_meters = ul_limit / int'(case_register(REG_METER));
-      note($sformatf("case cut to its first %0d uplink beats and %0d snapshots", n_ul, n_meters));
-    end
     note($sformatf("case %s: %0d writes, %0d basis, %0d uplink, %0d output beats, %0d snapshots",
                    name, n_config, n_basis, n_ul, n_out, n_meters));
   endtask
@@ -1365,15 +1355,11 @@ module pimc_tb;
   // tests
   //--------------------------------------------------------------------------
 
-  // the pass-through symbol and half of the first armed one, to keep every
-  // run within the time budget
   task automatic test_workload();
     case_options_t options;
     options = default_options();
     options.measure = 1'b1;
-    ul_limit = 3 * SC_PER_PRB * 106 / 2;
     run_case("tb_workload", options);
-    ul_limit = 0;
   endtask
 
   task automatic test_align();
