@@ -1545,7 +1545,7 @@ module pimc_tb;
   // run control
   //--------------------------------------------------------------------------
 
-  int watchdog_us = 2000;
+  int watchdog_us = 400;
 
   initial begin
     realtime period;
@@ -1607,8 +1607,8 @@ module pimc_tb;
         $display("BENCH FAIL watchdog: run longer than %0d us", watchdog_us);
         $finish;
       end
-      if (streams_on && $realtime - last_progress_time > 200us) begin
-        $display("BENCH FAIL watchdog: no transfer for 200 us (basis %0d, uplink %0d, output %0d)",
+      if (streams_on && $realtime - last_progress_time > 40us) begin
+        $display("BENCH FAIL watchdog: no transfer for 40 us (basis %0d, uplink %0d, output %0d)",
                  basis_next, ul_next, out_next);
         $finish;
       end
