@@ -121,7 +121,7 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
 
 The runs belong in the top's design file in this order, with these plusargs. The last one needs the simulator's random start of every register, which the plusargs ask for.
 
-Some rules are not checked here, because the bench cannot see them at the ports. That every update starts on slot 0 or 24 (R3) and the loop distance (R4) are inside the lanes. The bench checks the frame grid of ul_in_ready and the constant latency instead. A core reset in each cycle of a meter snapshot crossing is left to the control block's own test, because the bench cannot see when a window closes inside the core.
+The lanes carry assertions of their own, which are active in every run of this bench: every update starts on slot 0 or 24 (R3), the matrix and weight words are read no sooner than the loop distance after they were written (R4), and the lane takes its beat in the frame cycle that its counter predicts. The bench itself checks the frame grid of ul_in_ready and the constant latency. A core reset in each cycle of a meter snapshot crossing is left to the control block's own test, because the bench cannot see when a window closes inside the core. A change of ENABLE, PRBS or ALIGN_OFFSET in mid-case is not run, because its outcome depends on how far the basis stream has got when the change lands, which the vector format does not fix.
 
 How to run
 ----------
