@@ -148,7 +148,7 @@ module pimc_tb;
   always @(posedge ref_clk)
     last_ref_rise = $realtime;
 
-  // core cycle count, advanced just after each edge
+  // core cycle count
   longint core_cycle = 0;
   always @(posedge core_clk_out)
     core_cycle++;
@@ -342,7 +342,6 @@ module pimc_tb;
   longint basis_free_cycle = 0;
   longint ul_free_cycle = 0;
   longint out_cycle [0:MAX_OUT-1];
-  longint last_progress = 0;
   realtime last_progress_time = 0.0;
 
   function automatic bit basis_allowed(int index);
@@ -385,7 +384,6 @@ module pimc_tb;
   endtask
 
   function automatic void progress();
-    last_progress = core_cycle;
     last_progress_time = $realtime;
   endfunction
 
@@ -512,6 +510,8 @@ module pimc_tb;
   int          apb_requests = 0;
   int          apb_served = 0;
   realtime     apb_end_edge = 0.0;
+  logic [31:0] apb_response_data = '0;
+  logic        apb_response_error = 1'b0;
 
   // a reset at a set time after the edge that ends the next access
   int          timed_reset_kind = 0;
@@ -519,21 +519,19 @@ module pimc_tb;
   realtime     timed_reset_at = 0.0;
   int          timed_reset_requests = 0;
   int          timed_reset_done = 0;
-  logic [31:0] apb_response_data = '0;
-  logic        apb_response_error = 1'b0;
 
   function automatic realtime apb_drive_delay();
     return draw(rng_apb, 300, 2900) * 1ps;
   endfunction
 
-  // The pins are driven by one process, and every caller queues on apb_busy.
-  // One copy of the protocol keeps the simulator's build small. With now set,
-  // the setup phase is driven at once rather than after the next edge, so
-  // that it can fall in the first cycle after a reset.
   // An access whose setup phase starts while the APB end is still in reset
   // ends one or two cycles late.
   realtime presetn_rise = -1000.0;
 
+  // The pins are driven by one process, and every caller queues on apb_busy.
+  // One copy of the protocol keeps the simulator's build small. With now set,
+  // the setup phase is driven at once rather than after the next edge, so
+  // that it can fall in the first cycle after a reset.
   initial begin
     int waits;
     bit setup_after_reset;
@@ -995,6 +993,7 @@ module pimc_tb;
       @(posedge core_clk_out);
     off_edge_delay();
     restarts = 0;
+    unchecked_beats = 0;
     basis_next = 0;
     ul_next = 0;
     out_next = 0;
@@ -1059,7 +1058,8 @@ module pimc_tb;
       note($sformatf("uplink beats %0d to %0d taken in %0d cycles", first, n_ul - 1, cycles));
     end
     streams_on = 1'b0;
-    note($sformatf("case %s done: %0d output beats, %0d restarts", case_name, out_next, restarts));
+    note($sformatf("case %s done: %0d output beats compared, %0d restarts, %0d beats not compared after an APB reset",
+                   case_name, out_next, restarts, unchecked_beats));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1134,7 +1134,7 @@ module pimc_tb;
       note($sformatf("ref_clk stopped after %0d uplink and %0d output beats", ul_next, out_next));
       ref_running = 1'b0;
       wait (ref_clk == 1'b0);
-      #(PLL_REF_TIMEOUT_NS + 1.1);
+      #((last_ref_rise + PLL_REF_TIMEOUT_NS + 1.1 - $realtime) * 1ns);
     end
     lock_lost = 1'b1;
     core_held = 1'b1;

@@ -58,10 +58,9 @@ package pimc_tb_pkg;
   // uplink offered no sooner than this after the last basis beat it needs
   localparam int BASIS_SETTLE_CYCLES = 64;
 
-  // Copies of the PLL model's timing, which the model keeps to itself because
-  // it is also compiled alone as the macro's simulation model.
-  localparam int    PLL_LOCK_EDGES = 64;
-  localparam real   PLL_REF_TIMEOUT_NS = 15.0;
+  // A copy of the PLL model's reference timeout. The model keeps its own,
+  // because it is also compiled alone as the macro's simulation model.
+  localparam real PLL_REF_TIMEOUT_NS = 15.0;
 
   function automatic bit reg_mapped(logic [11:0] addr);
     if (addr[1:0] != 2'b00)
