@@ -11,6 +11,7 @@ layout_dir = $(CURDIR)/build/flow/$(1)
 layout_results = $(call layout_dir,$(1))/results
 layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),build/synth/$(1)/synth.v)
 layout_sdc = $(CURDIR)/constraints/$(1).func.sdc
+layout_abstract_script = $(if $(wildcard $(call layout_results,$(1))/6_final.odb),finish_abstract.tcl,write_abstract.tcl)
 
 # Synthesis is done by its own targets (build/synth/LEVEL/synth.v): the flow's own synthesis
 # outputs are taken as made, and a new netlist clears 1_synth.odb so that every later stage follows it
@@ -54,9 +55,10 @@ place-$(1): floorplan-$(1)
 timing-$(1):
 	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report CORNERS=slow
 
-# One session a corner, from the constraints without their driving cells
-abstract-$(1): place-$(1)
-	$$(foreach corner,$(LAYOUT_CORNERS),$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$(corner) CORNERS=$$(corner) &&) true
+# One session a corner, from the constraints without their driving cells, on the routed
+# database where there is one and else on the placed one
+abstract-$(1): $$(if $$(wildcard $(call layout_results,$(1))/6_final.odb),,place-$(1))
+	$$(foreach corner,$(LAYOUT_CORNERS),$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$$(call layout_abstract_script,$(1)) RUN_LOG_NAME_STEM=abstract_$$(corner) CORNERS=$$(corner) &&) true
 
 picture-$(1):
 	QT_QPA_PLATFORM=offscreen $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
@@ -69,6 +71,28 @@ check-floorplan-$(1):
 
 clean-layout-$(1):
 	rm -rf $(call layout_dir,$(1))
+
+# Clock tree, routing and the GDS. Each stage's database is remade when the one before it or
+# the stage's own hooks change, and a stage that is remade clears those after it.
+.PHONY: cts-$(1) route-$(1) final-$(1)
+$(call layout_results,$(1))/3_place.odb:
+	$(MAKE) --no-print-directory place-$(1)
+
+$(call layout_results,$(1))/4_cts.odb: $(call layout_results,$(1))/3_place.odb $(wildcard $(CURDIR)/flow/scripts/cts_*.tcl)
+	rm -f $(call layout_results,$(1))/5_* $(call layout_results,$(1))/6_*
+	$(call layout_flow,$(1)) do-cts
+
+$(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/4_cts.odb $(wildcard $(CURDIR)/flow/scripts/route_*.tcl)
+	rm -f $(call layout_results,$(1))/6_*
+	$(call layout_flow,$(1)) do-route
+
+$(call layout_results,$(1))/6_final.gds: $(call layout_results,$(1))/5_route.odb $(wildcard $(CURDIR)/flow/scripts/finish_*.tcl)
+	$(call layout_flow,$(1)) do-finish
+	$(call layout_flow,$(1)) do-gds
+
+cts-$(1): $(call layout_results,$(1))/4_cts.odb
+route-$(1): $(call layout_results,$(1))/5_route.odb
+final-$(1): $(call layout_results,$(1))/6_final.gds
 endef
 
 $(eval $(call layout_level,pimc_lane,))
