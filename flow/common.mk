@@ -40,3 +40,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Pins
 export PIMC_PIN_LAYER_VERTICAL = M5
 export PIMC_PIN_LAYER_HORIZONTAL = M4
+
+# Clock tree
+# Timing is repaired in the tree's own hook, once the port budgets follow the tree.
+export PRE_CTS_TCL ?= $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL ?= $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SETUP_SLACK_MARGIN ?= 5
+export HOLD_SLACK_MARGIN ?= 10
+
+# Routing and finishing
+export PRE_GLOBAL_ROUTE_TCL ?= $(FLOW_SCRIPTS)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL ?= $(FLOW_SCRIPTS)/route_report.tcl
+export POST_FINAL_REPORT_TCL ?= $(FLOW_SCRIPTS)/finish_report.tcl
