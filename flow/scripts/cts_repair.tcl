@@ -22,6 +22,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Only leaves that reach the clock port through buffers alone, since a leaf behind a clock
+# gate would gate the memory too
+set ungated {}
+foreach leaf $leaves {
+  set net [[$leaf findITerm A] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set upper ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      break
+    }
+    set net [[$upper findITerm A] getNet]
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    lappend ungated $leaf
+  }
+}
+set leaves $ungated
+
 # Memory clocks on the register tree
 # Each memory gets a buffer like the nearest leaf buffer, fed from that buffer's own input,
 # so that it is clocked at about the registers' latency and its 25 fF pin loads no leaf.
