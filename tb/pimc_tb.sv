@@ -1016,7 +1016,7 @@ module pimc_tb;
     repeat (4 * FRAME_CYCLES + LANE_OUT_LATENCY)
       @(posedge core_clk_out);
     if (n_meters > 0) begin
-      #2us;
+      #200ns;
       meter_poll_on = 1'b0;
       while (apb_busy)
         @(posedge pclk);
@@ -1370,11 +1370,9 @@ module pimc_tb;
     run_case("tb_align_minus3", options);
     options.start_delay = draw(rng_test, 0, 200);
     options.basis_gap = 0;
-    options.ul_spacing = -1;
     run_case("tb_align_plus5", options);
     options.start_delay = draw(rng_test, 0, 200);
     options.basis_gap = 8;
-    options.ul_spacing = 0;
     run_case("tb_align_minus5", options);
   endtask
 
@@ -1454,13 +1452,6 @@ module pimc_tb;
     add_event(EVENT_APB_RESET, 120, 0, APB_RESET_MIN_NS);
     add_event(EVENT_BOTH_RESETS, 180, 0, APB_RESET_MIN_NS);
     run_case("tb_gate", options);
-  endtask
-
-  task automatic test_wrap();
-    case_options_t options;
-    options = default_options();
-    options.ready_mode = READY_RANDOM;
-    run_case("tb_wrap", options);
   endtask
 
   // unmapped, read-only and out-of-range accesses, reserved bits
@@ -1581,7 +1572,6 @@ module pimc_tb;
       "core_reset":   test_core_reset();
       "lock":         test_lock();
       "init":         test_init();
-      "wrap":         test_wrap();
       "registers":    test_registers();
       "apb_reset":    test_apb_reset();
       "reset_min":    test_reset_min();

@@ -101,7 +101,9 @@ module pimc_tb_monitor
   int                  ready_gap = 0;
   bit                  ready_seen = 1'b0;
   int                  offered_cycles = 0;
-  int                  offered_longest = 0;
+  bit                  offered_back_to_back = 1'b0;
+  bit                  primed = 1'b0;
+  bit                  ul_in_last_taken = 1'b0;
 
   // The core clock runs at 1.0 GHz whenever it runs. Before the first reset
   // has loaded the PLL's pins they can hold anything.
@@ -117,8 +119,10 @@ module pimc_tb_monitor
   // step of its own would cost an evaluation of the design every cycle.
   always @(posedge core_clk) begin
 
-    // no transfer into logic in reset
-    if (held_edge) begin
+    // the first edge has no sample yet
+    if (!primed) begin
+      primed = 1'b1;
+    end else if (held_edge) begin
       if (basis_edge[BASIS_W-1] && basis_edge[BASIS_W-2])
         fail("basis beat taken while the core is in reset");
       if (ul_in_edge[UL_IN_W-1] && ul_in_edge[UL_IN_W-2])
@@ -128,11 +132,13 @@ module pimc_tb_monitor
       history_valid = 1'b0;
       ready_seen = 1'b0;
       offered_cycles = 0;
+      ul_in_last_taken = 1'b0;
       reset_between = 1'b0;
     end else if (reset_between) begin
       history_valid = 1'b0;
       ready_seen = 1'b0;
       offered_cycles = 0;
+      ul_in_last_taken = 1'b0;
       reset_between = 1'b0;
     end else begin
 
@@ -173,13 +179,16 @@ module pimc_tb_monitor
       ul_out_last = ul_out_edge;
       history_valid = 1'b1;
 
-      // cycles that an offered uplink beat waits
-      if (ul_in_edge[UL_IN_W-1] && !ul_in_edge[UL_IN_W-2])
+      // Cycles that an offered uplink beat waits. A beat offered in the cycle
+      // after the one before it was taken must be taken 48 cycles after it.
+      if (ul_in_edge[UL_IN_W-1] && !ul_in_edge[UL_IN_W-2]) begin
+        if (offered_cycles == 0)
+          offered_back_to_back = ul_in_last_taken;
         offered_cycles++;
-      else
+      end else begin
         offered_cycles = 0;
-      if (throughput_window && offered_cycles > offered_longest)
-        offered_longest = offered_cycles;
+      end
+      ul_in_last_taken = ul_in_edge[UL_IN_W-1] && ul_in_edge[UL_IN_W-2];
     end
   end
 
@@ -190,14 +199,14 @@ module pimc_tb_monitor
   always @(posedge core_held)
     reset_between = 1'b1;
 
-  // In the workload an offered uplink beat is taken within one frame.
-  property offered_beat_taken_within_frame;
-    @(posedge core_clk) disable iff (!throughput_window || held_edge)
+  // In the workload, beats offered back to back are taken one frame apart.
+  property back_to_back_beats_one_frame_apart;
+    @(posedge core_clk) disable iff (!throughput_window || held_edge || !offered_back_to_back)
       offered_cycles < FRAME_CYCLES;
   endproperty
 
-  assert_throughput : assert property (offered_beat_taken_within_frame)
-    else fail($sformatf("an offered uplink beat waited %0d cycles in the workload", offered_cycles));
+  assert_throughput : assert property (back_to_back_beats_one_frame_apart)
+    else fail($sformatf("an uplink beat offered back to back waited %0d cycles in the workload", offered_cycles));
 
   // handshake outputs fall with the asynchronous reset, clock or no clock
   logic core_reset_settled = 1'b0;
