@@ -18,11 +18,16 @@ SIM_RUNS ?= $(shell $(call sim_json,print("\n".join(d["bench"]["plusargs"]))) | 
 
 SIM_VERILATOR_BIN := $(SIM_DIR)/verilator/pimc_tb
 
-.PHONY: sim sim-build sim-fourstate
+.PHONY: sim sim-build sim-fourstate FORCE
 
-$(SIM_DIR)/files.f: designs/pimc_top.json tools/sim.mk | $(BUILD)
-	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $@
+# rewritten only when the list changes, so that a new source file is picked up
+# and an unchanged list does not force a rebuild
+$(SIM_DIR)/files.f: FORCE | $(BUILD)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
 
 sim-build: $(SIM_VERILATOR_BIN)
 
