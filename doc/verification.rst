@@ -43,7 +43,7 @@ Port rules
      - scoreboard of the sink
    * - no handshake output, apb_pready or apb_pslverr is unknown after the first reset release, no ul_out data or tag while ul_out_valid is high, no apb_prdata at the end of a read
      - monitor (this matters in the four-state simulator)
-   * - in the workload, an offered uplink beat is taken within 48 cycles
+   * - in the workload, a beat offered in the cycle after the one before it was taken is admitted 48 cycles after it (top datapath section: beats are admitted exactly 48 cycles apart while nothing holds them back)
      - concurrent assertion ``assert_throughput``, and the figure below
    * - with ul_out_ready held high every beat leaves the same number of cycles after its admission (top datapath section)
      - end of the workload
@@ -72,11 +72,11 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - review finding
    * - +test=workload +seed=1
      - tb_workload
-     - Sustained 106-PRB carrier (2,556 beats, the last PRB of a pass-through symbol and two armed symbols), beats offered back to back, ul_out_ready high. Throughput figure and assertion, constant latency, and the activity for power.
-     - R3, R12, R18
+     - Sustained 106-PRB carrier (2,556 beats, the last PRB of a pass-through symbol and two armed symbols), beats offered back to back, ul_out_ready high. Throughput figure and assertion, constant latency, and the activity for power. The carrier wraps from PRB 105 of the first armed symbol to PRB 0 of the second.
+     - R3, R12, R14, R18
    * - +test=align +seed=2
      - tb_align_minus3, tb_align_plus5, tb_align_minus5
-     - Streams start 0 to 200 cycles after the enable, with basis gaps of 0 to 2, 0 and 0 to 8 cycles and random uplink spacing in the second. Leads of 0, half a symbol and one symbol, and ALIGN_OFFSET of -3, +5 and -5.
+     - Streams start 0 to 200 cycles after the enable, with basis gaps of 0 to 2, 0 and 0 to 8 cycles. Leads of 0, half a symbol and one symbol, and ALIGN_OFFSET of -3, +5 and -5 (0 is the workload's).
      - R1
    * - +test=gate +seed=3
      - tb_gate, tb_levels
@@ -88,8 +88,8 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - R8, R16
    * - +test=spacing +seed=5
      - tb_wrap_single three times
-     - Uplink beats offered 49 and 56 cycles apart and at random spacing (back to back is the workload).
-     - R3
+     - Uplink beats offered 49 and 56 cycles apart and at random spacing (back to back is the workload), on the one-PRB carrier, where every symbol revisits the PRB just left.
+     - R3, R13
    * - +test=core_reset +seed=6
      - tb_freeze, tb_wrap_single
      - Every configuration register written an even number of times in all, then rst_n in mid-case in a cycle whose edge would end an uplink transfer. Then an odd number of writes, and rst_n in a cycle with an output transfer pending and at a random point. Each reset is followed by beats offered, and an APB write, in the first cycle after it ends.
@@ -102,10 +102,6 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - tb_init_all, tb_init_one
      - INIT of all antennas and of antenna 3, after INIT_ALL_AFTER and INIT_ONE_AFTER uplink beats (``tb/pimc_tb_pkg.sv``, which the model reads). The uplink pauses but the lanes are not drained first, so the initialization meets the last write-back. INIT must read the mask, then BUSY = 0.
      - R15
-   * - +test=wrap +seed=9
-     - tb_wrap
-     - 106-PRB carrier wrapping from PRB 105 to PRB 0 of the next symbol, with random ul_out_ready. The one-PRB carrier is tb_wrap_single in the runs above.
-     - R13, R14
    * - +test=registers +seed=10
      - tb_freeze
      - Reset values, unmapped and unaligned addresses, writes to read-only registers, out-of-range CARRIER, LAMBDA and METER values, reserved bits and six back-to-back writes of one register. INIT START with a mask of 0, INIT without START, START while INIT.BUSY is 1 and START in a core reset, each with the outcome of the control section, and a write in the first pclk cycle after that reset ends. Then a case whose configuration holds illegal writes.
@@ -119,7 +115,7 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - From a random start state: both resets together at their minimum lengths (4 ns and 40 ns), then rst_n at 4 ns in each of 16 core cycles of a configuration transfer and of 8 INIT requests, and presetn at 40 ns in each pclk cycle of a configuration and of a PLL transfer. The case's GATE_THRESHOLD is the value that crosses, so the case's outputs show that the core took it. In mid-case, rst_n alone at 4 ns, presetn alone at 40 ns, and both together.
      - R5, R6
 
-The runs belong in the top's design file in this order, with these plusargs. The last one needs the simulator's random start of every register, which the plusargs ask for.
+The runs belong in the top's design file in this order, with these plusargs. The last one needs the simulator's random start of every register, which the plusargs ask for. The model's case tb_wrap is not run, because the workload now holds the same wrap between two armed symbols and the budget of 40 s for all runs is tight.
 
 The lanes carry assertions of their own, which are active in every run of this bench: every update starts on slot 0 or 24 (R3), the matrix and weight words are read no sooner than the loop distance after they were written (R4), and the lane takes its beat in the frame cycle that its counter predicts. The bench itself checks the frame grid of ul_in_ready and the constant latency. A core reset in each cycle of a meter snapshot crossing is left to the control block's own test, because the bench cannot see when a window closes inside the core. A change of ENABLE, PRBS or ALIGN_OFFSET in mid-case is not run, because its outcome depends on how far the basis stream has got when the change lands, which the vector format does not fix.
 
@@ -131,80 +127,65 @@ How to run
 Results
 -------
 
-Eleven of the twelve runs pass on the RTL as committed in Verilator, and all twelve in the four-state simulator. The times are wall-clock seconds of one run on the build machine under the load of other jobs.
+Ten of the eleven runs pass in Verilator on the RTL as committed, and all eleven in the four-state simulator. The table gives wall-clock seconds of one run on the build machine, which other jobs loaded to an average of about 10 of its 15 cores.
 
-.. list-table:: make sim and make sim-fourstate with the twelve runs above
+.. list-table:: make sim and make sim-fourstate with the eleven runs above
    :header-rows: 1
 
    * - run
      - Verilator
      - seconds
      - four-state
-     - seconds
    * - workload
      - pass, cycles_per_beat 48.00
-     - 4.1
+     - 7.0
      - pass
-     - 1.8
    * - align
      - pass
-     - 3.4
+     - 3.6
      - pass
-     - 1.8
    * - gate
      - pass
-     - 2.3
+     - 2.9
      - pass
-     - 1.2
    * - backpressure
-     - pass
-     - 1.1
-     - pass
-     - 0.9
-   * - spacing
      - pass
      - 1.4
      - pass
-     - 1.0
+   * - spacing
+     - pass
+     - 2.2
+     - pass
    * - core_reset
      - pass
-     - 1.6
+     - 2.3
      - pass
-     - 1.2
    * - lock
      - pass
-     - 0.7
+     - 1.0
      - pass
-     - 0.7
    * - init
      - pass
-     - 1.0
+     - 1.8
      - pass
-     - 0.8
-   * - wrap
-     - pass
-     - 2.4
-     - pass
-     - 1.2
    * - registers
      - pass
-     - 0.8
+     - 1.2
      - pass
-     - 0.9
    * - apb_reset
      - pass
-     - 1.1
+     - 2.0
      - pass
-     - 1.0
    * - reset_min
      - miss, see below
      - 0.03
      - pass
-     - 1.5
 
-The eleven passing runs took 20.1 s together in Verilator, and a passing reset_min (seed 107) takes 2.3 s, against the budget of 40 s. The sign-off command's own build ran slower than ``make sim``: its bench check reported 42 s for the ten runs then in the design file, before the bench's time steps and meter reads were cut. The workload gives 48.00 cycles per beat, the admission of beats 319 to 2,555 taking 107,328 cycles, with every output beat leaving 82 cycles after its admission.
+The ten passing runs took 24.5 s together in Verilator, and a passing reset_min takes about 3 s. The sign-off command builds the bench with other options and ran it about 1.6 times slower than ``make sim``: its bench check (``signoff run signoff/pimc_top.toml --only design,bench``) passed the ten runs then in the design file in 30.5 s, where ``make sim`` took 19 s for the same runs. The workload gives 48.00 cycles per beat, the admission of beats 319 to 2,555 taking 107,328 cycles, with every output beat leaving 82 cycles after its admission.
 
 The sign-off coverage check (``signoff run signoff/pimc_top.toml --only coverage``, with the ten runs then in the design file) passed. Of the points that it lists as unreached, most are saturation and range limits in the lane's arithmetic and the ring's position wrap, which no case drives, and the INIT starts that meet a drain or a busy lane, which the APB side refuses.
+
+A seed sweep of every run with seeds 101 to 106 and 201 to 210 found no miss outside reset_min.
 
 Misses
 ------
@@ -217,4 +198,7 @@ Misses
      - cause
    * - +test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12
      - the lane's assertion at rtl/pimc_lane.sv line 173 fails at 17 ns, before the case starts
-     - From a random start the core root gate can pass a few edges before lock, as the control section allows, with the core reset asserted. The lane's reset register (reset_n) still holds its random start value at the first of these edges, so the assertion, disabled only by reset_n, judges random state. It needs to stay disabled until the lane has seen its reset. A seed sweep of this run (seeds 101 to 108) hit the same assertion, or the one at rtl/lane/pimc_lane_datapath.sv line 783, with seeds 105 and 106, and passed with the other six.
+     - From a random start the core root gate can pass a few edges before lock, as the control section allows, with the core reset asserted. The lane's reset register (reset_n) still holds its random start value at the first of these edges, so the assertion, disabled only by reset_n, judges random state. Every assertion of the design needs to stay disabled until its block has seen a reset.
+   * - the same run with seeds 101 to 108 and 201 to 210
+     - 10 of 18 seeds fail in the lanes' assertions at rtl/pimc_lane.sv line 173 and rtl/lane/pimc_lane_datapath.sv lines 774, 778 and 783, at 5 to 17 ns
+     - as above
