@@ -200,5 +200,5 @@ Misses
      - the lane's assertion at rtl/pimc_lane.sv line 173 fails at 17 ns, before the case starts
      - From a random start the core root gate can pass a few edges before lock, as the control section allows, with the core reset asserted. The lane's reset register (reset_n) still holds its random start value at the first of these edges, so the assertion, disabled only by reset_n, judges random state. Every assertion of the design needs to stay disabled until its block has seen a reset.
    * - the same run with seeds 101 to 108 and 201 to 210
-     - 10 of 18 seeds fail in the lanes' assertions at rtl/pimc_lane.sv line 173 and rtl/lane/pimc_lane_datapath.sv lines 774, 778 and 783, at 5 to 17 ns
+     - 8 of 18 seeds fail in the lanes' assertions at rtl/pimc_lane.sv line 173 and rtl/lane/pimc_lane_datapath.sv lines 774, 778 and 783, at 5 to 17 ns
      - as above
