@@ -104,6 +104,7 @@ module pimc_tb_monitor
   bit                  offered_back_to_back = 1'b0;
   bit                  primed = 1'b0;
   bit                  ul_in_last_taken = 1'b0;
+  bit                  reset_between = 1'b0;
 
   // The core clock runs at 1.0 GHz whenever it runs. Before the first reset
   // has loaded the PLL's pins they can hold anything.
@@ -122,19 +123,13 @@ module pimc_tb_monitor
     // the first edge has no sample yet
     if (!primed) begin
       primed = 1'b1;
-    end else if (held_edge) begin
-      if (basis_edge[BASIS_W-1] && basis_edge[BASIS_W-2])
+    end else if (held_edge || reset_between) begin
+      if (held_edge && basis_edge[BASIS_W-1] && basis_edge[BASIS_W-2])
         fail("basis beat taken while the core is in reset");
-      if (ul_in_edge[UL_IN_W-1] && ul_in_edge[UL_IN_W-2])
+      if (held_edge && ul_in_edge[UL_IN_W-1] && ul_in_edge[UL_IN_W-2])
         fail("uplink beat taken while the core is in reset");
-      if (ul_out_edge[UL_OUT_W-1] && ul_out_edge[UL_OUT_W-2])
+      if (held_edge && ul_out_edge[UL_OUT_W-1] && ul_out_edge[UL_OUT_W-2])
         fail("output beat delivered while the core is in reset");
-      history_valid = 1'b0;
-      ready_seen = 1'b0;
-      offered_cycles = 0;
-      ul_in_last_taken = 1'b0;
-      reset_between = 1'b0;
-    end else if (reset_between) begin
       history_valid = 1'b0;
       ready_seen = 1'b0;
       offered_cycles = 0;
@@ -195,7 +190,6 @@ module pimc_tb_monitor
   // A reset restarts the frame and drops the beats in flight. The next sample
   // judged was taken before the reset, maybe long before if the clock stopped,
   // so it starts no history.
-  bit reset_between = 1'b0;
   always @(posedge core_held)
     reset_between = 1'b1;
 
