@@ -1545,8 +1545,12 @@ module pimc_tb;
     if ($value$plusargs("watchdog_us=%d", watchdog_us)) begin end
     if ($value$plusargs("case_root=%s", case_root)) begin end
     if ($value$plusargs("case=%s", case_override)) begin end
+    // A partition's run passes its own core clock period, which the PLL makes from ten
+    // reference periods at the default feedback divider.
     if ($value$plusargs("period_ns=%f", period)) begin
-      if (period > 0.0)
+      if (period > 0.0 && period < 5.0)
+        ref_period_ns = 10.0 * period;
+      else if (period > 0.0)
         ref_period_ns = period;
     end
     rng_test = 32'h9E3779B9 ^ 32'(seed);
