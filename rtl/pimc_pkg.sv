@@ -26,7 +26,7 @@ package pimc_pkg;
   // scan chains
   localparam int LANE_SCAN_CHAINS = 4;
   localparam int REF_SCAN_CHAINS = 3;
-  localparam int TOP_SCAN_CHAINS = 2;
+  localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + REF_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // top level: frame positions in cycles after u_ref's frame cycle

@@ -70,6 +70,33 @@ module pimc_top
   logic        cfg_init_start;
   logic [7:0]  cfg_init_mask;
 
+  // core reset stages
+  logic         ref_reset_n;
+  logic         basis_reset_n;
+  logic         admit_reset_n;
+  logic         init_reset_n;
+  logic         window_reset_n;
+  logic         meter_reset_n;
+  logic         out_reset_n;
+  logic         lane_release;
+  logic [LANES-1:0] strip_reset_n;
+  logic [LANES-1:0] lane_reset_n;
+
+  // partition configuration registers
+  logic                   ref_cfg_enable;
+  logic [11:0]            ref_cfg_align_offset;
+  logic [7:0]             ref_cfg_carrier_prbs;
+  logic [31:0]            ref_cfg_gate_threshold;
+  logic                   ref_cfg_rearm;
+  logic [LANES-1:0][17:0] lane_cfg_lambda_inv;
+  logic [LANES-1:0][15:0] lane_cfg_p0;
+  logic [LANES-1:0][1:0]  lane_cfg_adapt_en;
+  logic [LANES-1:0]       lane_init_start;
+  logic [LANES-1:0][1:0]  lane_init_mask;
+  logic [LANES-1:0]       busy_reset_n;
+  logic [LANES-1:0]       lane_busy_south;
+  logic [15:0]            window_meter_window;
+
   // reference partition ports
   logic         ref_frame;
   logic         ref_basis_valid;
@@ -165,6 +192,19 @@ module pimc_top
     .apb_pll_lock   (apb_pll_lock)
   );
 
+  // Core reset distribution. Each region takes core_rst_n through a flop of its own beside
+  // its logic, so no reset net has to cross the die within one cycle. Every region is the
+  // same one edge behind core_rst_n, which keeps their release in step.
+  always_ff @(posedge core_clk) begin
+    ref_reset_n <= core_rst_n;
+    basis_reset_n <= core_rst_n;
+    admit_reset_n <= core_rst_n;
+    init_reset_n <= core_rst_n;
+    window_reset_n <= core_rst_n;
+    meter_reset_n <= core_rst_n;
+    out_reset_n <= core_rst_n;
+  end
+
   // registers
   pimc_top_regs u_regs (
     .apb_clk            (apb_clk),
@@ -205,7 +245,9 @@ module pimc_top
   // basis input
   pimc_top_basis u_basis (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (basis_reset_n),
+    .arst_n          (core_rst_n),
+    .test_mode       (test_mode),
     .basis_in_valid  (basis_in_valid),
     .basis_in_ready  (basis_in_ready),
     .basis_in_first  (basis_in_first),
@@ -221,7 +263,9 @@ module pimc_top
   // uplink admission
   pimc_top_admit u_admit (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (admit_reset_n),
+    .arst_n         (core_rst_n),
+    .test_mode      (test_mode),
     .ul_in_valid    (ul_in_valid),
     .ul_in_ready    (ul_in_ready),
     .ul_in_symbol   (ul_in_symbol),
@@ -252,23 +296,31 @@ module pimc_top
   // state initialization
   pimc_top_init u_init (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (init_reset_n),
     .init_start  (cfg_init_start),
     .init_mask   (cfg_init_mask),
     .drain_point (drain_point),
     .lanes_empty (lanes_empty),
-    .lane_busy   (lane_busy),
+    .lane_busy   (lane_busy_south),
     .lane_start  (lane_start),
     .lane_mask   (lane_mask),
     .init_idle   (init_idle),
     .init_busy   (init_busy)
   );
 
-  // meter windows
+  // Meter windows, beside the admission control. METER_WINDOW passes two registers on its way
+  // from the copies, which stand with the other configuration in the north channel.
+  logic [15:0] window_config_mid;
+
+  always_ff @(posedge core_clk) begin
+    window_config_mid <= cfg_meter_window;
+    window_meter_window <= window_config_mid;
+  end
+
   pimc_top_window u_window (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .meter_window (cfg_meter_window),
+    .rst_n        (window_reset_n),
+    .meter_window (window_meter_window),
     .accept       (accept),
     .meter_close  (meter_close),
     .window_first (window_first),
@@ -281,7 +333,7 @@ module pimc_top
 
   pimc_top_meter u_meter (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (meter_reset_n),
     .scan_en      (scan_en),
     .phase        (frame_phase),
     .accept       (accept),
@@ -293,17 +345,28 @@ module pimc_top
     .post_power   (meter_post_power)
   );
 
-  // reference partition
+  // Reference partition. Its configuration comes from the far east through two registers,
+  // the second beside its pins, and cfg_rearm keeps its place among the values.
+  logic [53:0] ref_config_mid;
+
+  always_ff @(posedge core_clk) begin
+    ref_config_mid <= {cfg_enable, cfg_align_offset, cfg_carrier_prbs, cfg_gate_threshold, cfg_rearm};
+  end
+
+  always_ff @(posedge core_clk) begin
+    {ref_cfg_enable, ref_cfg_align_offset, ref_cfg_carrier_prbs, ref_cfg_gate_threshold, ref_cfg_rearm} <= ref_config_mid;
+  end
+
   pimc_top_pipe #(.WIDTH(1), .RESET(1'b1)) u_ref_stat (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (ref_reset_n),
     .d     (ref_stat_armed),
     .q     (stat_armed)
   );
 
   pimc_ref u_ref (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (ref_reset_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[LANES*LANE_SCAN_CHAINS +: REF_SCAN_CHAINS]),
@@ -324,20 +387,25 @@ module pimc_top
     .rgr_adapt          (ref_rgr_adapt),
     .rgr_shift          (ref_rgr_shift),
     .rgr_data           (ref_rgr_data),
-    .cfg_enable         (cfg_enable),
-    .cfg_align_offset   (cfg_align_offset),
-    .cfg_carrier_prbs   (cfg_carrier_prbs),
-    .cfg_gate_threshold (cfg_gate_threshold),
-    .cfg_rearm          (cfg_rearm),
+    .cfg_enable         (ref_cfg_enable),
+    .cfg_align_offset   (ref_cfg_align_offset),
+    .cfg_carrier_prbs   (ref_cfg_carrier_prbs),
+    .cfg_gate_threshold (ref_cfg_gate_threshold),
+    .cfg_rearm          (ref_cfg_rearm),
     .stat_armed         (ref_stat_armed)
   );
+
+  // one core reset stage for each lane pitch of the strip
+  always_ff @(posedge core_clk) begin
+    strip_reset_n <= {LANES{core_rst_n}};
+  end
 
   // regressor bus east along the south strip
   for (genvar k = 0; k < LANES; k++) begin : g_bus
     if (k == 0) begin : g_first
       pimc_top_rgr_stage u_stage (
         .clk          (core_clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (strip_reset_n[k]),
         .scan_en      (scan_en),
         .frame_in     (lane_frame),
         .beat_in      (lane_beat),
@@ -355,7 +423,7 @@ module pimc_top
     end else begin : g_next
       pimc_top_rgr_stage u_stage (
         .clk          (core_clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (strip_reset_n[k]),
         .scan_en      (scan_en),
         .frame_in     (bus_frame[k-1]),
         .beat_in      (bus_beat[k-1]),
@@ -389,7 +457,7 @@ module pimc_top
 
     pimc_top_slice #(.LANE(k)) u_slice (
       .clk            (core_clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (strip_reset_n[k]),
       .scan_en        (scan_en),
       .ul_in_data     (ul_in_data[64*k +: 64]),
       .accept         (accept),
@@ -409,28 +477,58 @@ module pimc_top
       .meter_out      (meter_bus[k+1])
     );
 
-    // Busy reads high through a reset, so admission waits for the lanes' own word.
+    // Busy reads high through a reset, so admission waits for the lanes' own word. The
+    // register sits beside the lane's north pins, with a reset stage of its own.
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
+      busy_reset_n[k] <= core_rst_n;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!busy_reset_n[k]) begin
         lane_busy[k] <= 1'b1;
       end else begin
         lane_busy[k] <= lane_stat_busy[k];
       end
     end
+
+    // A second register takes busy down to the sequencer in the south strip. It is one cycle
+    // later, which TOP_INIT_SETTLE covers.
+    always_ff @(posedge core_clk) begin
+      lane_busy_south[k] <= lane_busy[k];
+    end
   end
 
   // The lanes stay in reset until the first configuration load after a core reset, so that
   // their own initialization writes the loaded INIT_P0 rather than its reset value.
-  logic lane_rst_n;
-
   always_ff @(posedge core_clk) begin
-    lane_rst_n <= core_rst_n & cfg_loaded;
+    lane_release <= core_rst_n & cfg_loaded;
   end
 
-  // Lanes, west to east. The configuration comes straight from the registers' core copies, which are flops.
+  // Lane inputs on the north edge. The configuration copies sit with the registers in the
+  // east, so the configuration and the reset pass two registers on the way to each lane and
+  // the reset stays one cycle behind the configuration. The initialization start and mask
+  // take one register beside the pins, which TOP_INIT_SETTLE covers.
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_inputs
+    logic [35:0] config_mid;
+    logic        reset_mid_n;
+
+    always_ff @(posedge core_clk) begin
+      config_mid <= {cfg_lambda_inv, cfg_p0, cfg_adapt_en[2*k +: 2]};
+      reset_mid_n <= lane_release;
+    end
+
+    always_ff @(posedge core_clk) begin
+      {lane_cfg_lambda_inv[k], lane_cfg_p0[k], lane_cfg_adapt_en[k]} <= config_mid;
+      lane_reset_n[k] <= reset_mid_n;
+      lane_init_start[k] <= lane_start;
+      lane_init_mask[k] <= lane_mask[2*k +: 2];
+    end
+  end
+
+  // lanes, west to east
   pimc_lane u_lane0 (
     .clk            (core_clk),
-    .rst_n          (lane_rst_n),
+    .rst_n          (lane_reset_n[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
@@ -448,17 +546,17 @@ module pimc_top
     .ul_out_data    (lane_out_data[0]),
     .ul_out_symbol  (lane_out_symbol[0]),
     .ul_out_prb     (lane_out_prb[0]),
-    .cfg_lambda_inv (cfg_lambda_inv),
-    .cfg_p0         (cfg_p0),
-    .cfg_adapt_en   (cfg_adapt_en[1:0]),
-    .cfg_init_start (lane_start),
-    .cfg_init_mask  (lane_mask[1:0]),
+    .cfg_lambda_inv (lane_cfg_lambda_inv[0]),
+    .cfg_p0         (lane_cfg_p0[0]),
+    .cfg_adapt_en   (lane_cfg_adapt_en[0]),
+    .cfg_init_start (lane_init_start[0]),
+    .cfg_init_mask  (lane_init_mask[0]),
     .stat_init_busy (lane_stat_busy[0])
   );
 
   pimc_lane u_lane1 (
     .clk            (core_clk),
-    .rst_n          (lane_rst_n),
+    .rst_n          (lane_reset_n[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
@@ -476,17 +574,17 @@ module pimc_top
     .ul_out_data    (lane_out_data[1]),
     .ul_out_symbol  (lane_out_symbol[1]),
     .ul_out_prb     (lane_out_prb[1]),
-    .cfg_lambda_inv (cfg_lambda_inv),
-    .cfg_p0         (cfg_p0),
-    .cfg_adapt_en   (cfg_adapt_en[3:2]),
-    .cfg_init_start (lane_start),
-    .cfg_init_mask  (lane_mask[3:2]),
+    .cfg_lambda_inv (lane_cfg_lambda_inv[1]),
+    .cfg_p0         (lane_cfg_p0[1]),
+    .cfg_adapt_en   (lane_cfg_adapt_en[1]),
+    .cfg_init_start (lane_init_start[1]),
+    .cfg_init_mask  (lane_init_mask[1]),
     .stat_init_busy (lane_stat_busy[1])
   );
 
   pimc_lane u_lane2 (
     .clk            (core_clk),
-    .rst_n          (lane_rst_n),
+    .rst_n          (lane_reset_n[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
@@ -504,17 +602,17 @@ module pimc_top
     .ul_out_data    (lane_out_data[2]),
     .ul_out_symbol  (lane_out_symbol[2]),
     .ul_out_prb     (lane_out_prb[2]),
-    .cfg_lambda_inv (cfg_lambda_inv),
-    .cfg_p0         (cfg_p0),
-    .cfg_adapt_en   (cfg_adapt_en[5:4]),
-    .cfg_init_start (lane_start),
-    .cfg_init_mask  (lane_mask[5:4]),
+    .cfg_lambda_inv (lane_cfg_lambda_inv[2]),
+    .cfg_p0         (lane_cfg_p0[2]),
+    .cfg_adapt_en   (lane_cfg_adapt_en[2]),
+    .cfg_init_start (lane_init_start[2]),
+    .cfg_init_mask  (lane_init_mask[2]),
     .stat_init_busy (lane_stat_busy[2])
   );
 
   pimc_lane u_lane3 (
     .clk            (core_clk),
-    .rst_n          (lane_rst_n),
+    .rst_n          (lane_reset_n[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
@@ -532,18 +630,20 @@ module pimc_top
     .ul_out_data    (lane_out_data[3]),
     .ul_out_symbol  (lane_out_symbol[3]),
     .ul_out_prb     (lane_out_prb[3]),
-    .cfg_lambda_inv (cfg_lambda_inv),
-    .cfg_p0         (cfg_p0),
-    .cfg_adapt_en   (cfg_adapt_en[7:6]),
-    .cfg_init_start (lane_start),
-    .cfg_init_mask  (lane_mask[7:6]),
+    .cfg_lambda_inv (lane_cfg_lambda_inv[3]),
+    .cfg_p0         (lane_cfg_p0[3]),
+    .cfg_adapt_en   (lane_cfg_adapt_en[3]),
+    .cfg_init_start (lane_init_start[3]),
+    .cfg_init_mask  (lane_init_mask[3]),
     .stat_init_busy (lane_stat_busy[3])
   );
 
   // output handshake
   pimc_top_out u_out (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (out_reset_n),
+    .arst_n          (core_rst_n),
+    .test_mode       (test_mode),
     .lane_out_valid  (lane_out_valid[LANES-1]),
     .lane_out_symbol (lane_out_symbol[LANES-1]),
     .lane_out_prb    (lane_out_prb[LANES-1]),

@@ -9,6 +9,8 @@ module pimc_top_admit
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       arst_n,
+  input  logic       test_mode,
 
   input  logic       ul_in_valid,
   output logic       ul_in_ready,
@@ -55,12 +57,14 @@ module pimc_top_admit
   logic                       reload_ok;
   logic                       admit_next;
   logic                       admit;
+  logic                       loaded;
   logic                       take_mid;
   logic                       lane_frame_east;
   logic                       lane_frame_mid;
   logic                       beat_hold;
   logic [TOP_CREDIT_BITS-1:0] outstanding;
   logic [TOP_CREDIT_BITS-1:0] in_lanes;
+  logic                       ready_rst_n;
 
   // frame counter
   always_ff @(posedge clk) begin
@@ -165,6 +169,16 @@ module pimc_top_admit
     .reload_ok  (reload_ok)
   );
 
+  // cfg_loaded comes from the registers block in the north-east, so it is registered here
+  // first. Admission starts one cycle later, far inside the lanes' initialization.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= cfg_loaded;
+    end
+  end
+
   // admission decision
   assign credit_ok = outstanding < TOP_CREDIT_BITS'(TOP_OUT_CREDITS);
 
@@ -173,7 +187,7 @@ module pimc_top_admit
                     & (answer_east[1] | answer_east[0])
                     & credit_ok
                     & init_idle
-                    & cfg_loaded
+                    & loaded
                     & reload_ok
                     & ~(window_last & window_open);
 
@@ -186,9 +200,17 @@ module pimc_top_admit
   end
 
   // Ready drops with the reset itself, even with the clock stopped, so that no beat is taken
-  // into logic in reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // into logic in reset. arst_n is the core reset straight from its synchronizer, and the
+  // reset stage beside the pin leaves reset on the same edge as rst_n.
+  pimc_top_reset_stage u_ready_reset (
+    .clk       (clk),
+    .arst_n    (arst_n),
+    .test_mode (test_mode),
+    .rst_n     (ready_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       ul_in_ready <= 1'b0;
     end else begin
       ul_in_ready <= admit;

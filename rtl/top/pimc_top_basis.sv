@@ -4,6 +4,8 @@
 module pimc_top_basis (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         arst_n,
+  input  logic         test_mode,
 
   input  logic         basis_in_valid,
   output logic         basis_in_ready,
@@ -19,6 +21,7 @@ module pimc_top_basis (
 );
 
   logic  credit;
+  logic  ready_rst_n;
 
   // pin registers, also u_ref's input registers
   always_ff @(posedge clk) begin
@@ -44,9 +47,18 @@ module pimc_top_basis (
     end
   end
 
-  // Ready drops with the reset itself, even with the clock stopped.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Ready drops with the reset itself, even with the clock stopped. arst_n is the core reset
+  // straight from its synchronizer, and the reset stage beside the pin leaves reset on the
+  // same edge as rst_n.
+  pimc_top_reset_stage u_ready_reset (
+    .clk       (clk),
+    .arst_n    (arst_n),
+    .test_mode (test_mode),
+    .rst_n     (ready_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       basis_in_ready <= 1'b0;
     end else begin
       basis_in_ready <= credit;

@@ -8,6 +8,8 @@ module pimc_top_out
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     arst_n,
+  input  logic                     test_mode,
 
   input  logic                     lane_out_valid,
   input  logic [3:0]               lane_out_symbol,
@@ -33,6 +35,7 @@ module pimc_top_out
   logic                                  exit_waiting;
   logic [(1 << TOP_SLOT_BITS)-1:0][10:0] slot_tag;
   logic [FILL_BITS-1:0]                  filled;
+  logic                                  valid_rst_n;
 
   // tags of the last lane's output
   always_ff @(posedge clk) begin
@@ -102,9 +105,18 @@ module pimc_top_out
     end
   end
 
-  // Valid drops with the reset itself, so a stopped clock never leaves a beat offered.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Valid drops with the reset itself, so a stopped clock never leaves a beat offered. arst_n
+  // is the core reset straight from its synchronizer, and the reset stage beside the pin
+  // leaves reset on the same edge as rst_n.
+  pimc_top_reset_stage u_valid_reset (
+    .clk       (clk),
+    .arst_n    (arst_n),
+    .test_mode (test_mode),
+    .rst_n     (valid_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge valid_rst_n) begin
+    if (!valid_rst_n) begin
       ul_out_valid <= 1'b0;
     end else begin
       ul_out_valid <= (ul_out_valid & ~ul_out_ready) | out_load;

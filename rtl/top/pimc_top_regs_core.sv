@@ -63,6 +63,7 @@ module pimc_top_regs_core
   logic snapshot_busy;
   logic snapshot_load;
   logic [15:0] window_count;
+  logic region_rst_n;
 
   // configuration words
   pimc_sync u_config_request_sync (
@@ -93,9 +94,23 @@ module pimc_top_regs_core
     config_acknowledge <= config_seen;
   end
 
+  // The copies and the snapshot control take the core reset one edge late, through a flop
+  // of their own among them, so the synchronizer's net stays short. cfg_loaded stays on
+  // core_rst_n, so it falls at the first edge of every core reset.
+  always_ff @(posedge core_clk) begin
+    region_rst_n <= core_rst_n;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cfg_loaded <= 1'b0;
+    end else if (config_take) begin
+      cfg_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!region_rst_n) begin
       cfg_enable <= 1'b0;
       cfg_adapt_en <= 8'hFF;
       cfg_carrier_prbs <= 8'd106;
@@ -105,7 +120,6 @@ module pimc_top_regs_core
       cfg_gate_threshold <= '0;
       cfg_meter_window <= 16'd1272;
     end else if (config_take) begin
-      cfg_loaded <= 1'b1;
       cfg_enable <= hold_enable;
       cfg_adapt_en <= hold_adapt_en;
       cfg_carrier_prbs <= hold_carrier_prbs;
@@ -188,10 +202,10 @@ module pimc_top_regs_core
   );
 
   assign snapshot_busy = snapshot_request != snapshot_seen_sync;
-  assign snapshot_load = meter_close & ~snapshot_busy & core_rst_n;
+  assign snapshot_load = meter_close & ~snapshot_busy & region_rst_n;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!region_rst_n) begin
       window_count <= '0;
       snapshot_request <= 1'b0;
     end else begin
