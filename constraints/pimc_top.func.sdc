@@ -21,6 +21,13 @@ set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 if {![info exists ::pimc_test_free]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # With scan_en free, its scan enable pins would be unconstrained. The tester changes it on
+  # test_clk with 4 ns of the 10 ns period outside, so it must reach every pin within the
+  # remaining 6 ns less the 300 ps of uncertainty. Hold is not checked, because it never
+  # changes near a capture edge.
+  set_max_delay 5700 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 # The tester holds test_clk low in func, so no register sees two clocks behind a test mux.
 set_case_analysis 0 [get_ports test_clk]
