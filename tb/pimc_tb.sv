@@ -1454,6 +1454,15 @@ module pimc_tb;
     run_case("tb_gate", options);
   endtask
 
+  // The workload holds the same wrap between two armed symbols, so this run
+  // can leave the list when the time budget needs it.
+  task automatic test_wrap();
+    case_options_t options;
+    options = default_options();
+    options.ready_mode = READY_RANDOM;
+    run_case("tb_wrap", options);
+  endtask
+
   // unmapped, read-only and out-of-range accesses, reserved bits
   task automatic test_registers();
     case_options_t options;
@@ -1576,6 +1585,7 @@ module pimc_tb;
       "core_reset":   test_core_reset();
       "lock":         test_lock();
       "init":         test_init();
+      "wrap":         test_wrap();
       "registers":    test_registers();
       "apb_reset":    test_apb_reset();
       "reset_min":    test_reset_min();
