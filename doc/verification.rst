@@ -115,7 +115,7 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - From a random start state: both resets together at their minimum lengths (4 ns and 40 ns), then rst_n at 4 ns in each of 16 core cycles of a configuration transfer and of 8 INIT requests, and presetn at 40 ns in each pclk cycle of a configuration and of a PLL transfer. The case's GATE_THRESHOLD is the value that crosses, so the case's outputs show that the core took it. In mid-case, rst_n alone at 4 ns, presetn alone at 40 ns, and both together.
      - R5, R6
 
-The runs belong in the top's design file in this order, with these plusargs. The last one needs the simulator's random start of every register, which the plusargs ask for. The model's case tb_wrap is not run, because the workload now holds the same wrap between two armed symbols and the budget of 40 s for all runs is tight.
+The runs belong in the top's design file in this order, with these plusargs. The last one needs the simulator's random start of every register, which the plusargs ask for. The bench also keeps ``+test=wrap +seed=9``, which plays tb_wrap with random ul_out_ready. The workload now holds the same wrap between two armed symbols, so that run can leave the list, which saves about 2.4 s of the 40 s budget.
 
 The lanes carry assertions of their own, which are active in every run of this bench: every update starts on slot 0 or 24 (R3), the matrix and weight words are read no sooner than the loop distance after they were written (R4), and the lane takes its beat in the frame cycle that its counter predicts. The bench itself checks the frame grid of ul_in_ready and the constant latency. A core reset in each cycle of a meter snapshot crossing is left to the control block's own test, because the bench cannot see when a window closes inside the core. A change of ENABLE, PRBS or ALIGN_OFFSET in mid-case is not run, because its outcome depends on how far the basis stream has got when the change lands, which the vector format does not fix.
 
