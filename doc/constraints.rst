@@ -122,6 +122,15 @@ The layout flow may read a func file with the Tcl variable ``pimc_test_free`` se
 case analysis is then left out, so that placement and repair also see the shift paths
 and fix their hold. Sign-off always reads the files without it.
 
+With the case analysis left out, scan_en would have no constraint at all, and at the
+top it reaches 6,841 scan enables. The top's func file therefore bounds it in that
+case by the shift budget. The tester changes scan_en on test_clk with 4 ns of the
+10 ns period outside the chip, so it must reach every scan enable within 6 ns less
+test_clk's 300 ps of uncertainty, which is ``set_max_delay 5700``. Hold is not checked,
+because scan_en never changes near a capture edge. In the placed top the tightest
+scan enable has 3.8 ns to spare (``make place-pimc_top``, then ``report_checks -from
+scan_en`` on ``results/3_place.odb`` with ``results/1_2_yosys.sdc``).
+
 Top port budgets
 ----------------
 
@@ -257,6 +266,11 @@ cycle of the fastest domain that reads it.
      - every register
      - 1000 ps
      - scan data is sampled only in shift
+   * - func, layout only (top)
+     - port scan_en
+     - every register
+     - 5700 ps
+     - static in func, changed by the tester on test_clk in shift
    * - shift
      - test_clk
      - ref_clk

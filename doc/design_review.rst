@@ -55,7 +55,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R9
      - One scan chain in a lane, against about 3,500 to 4,000 flops and the 2,000-flop limit.
      - serious
-     - At most 1,800 flops a chain: four chains in a lane, three in u_ref, two of the top, 21 in all.
+     - At most 1,800 flops a chain: four chains in a lane, three in u_ref and four of the top, 23 in all, since the top synthesized to more than 6,000 flops of its own.
      - the floorplan and scan check on each level, and the scan shift simulation
    * - R10
      - A 2 x 2 block of SRAMs is 168 um tall in a lane of about 205 um and its pins face east and west, away from the datapath.

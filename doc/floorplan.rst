@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The die is a 2:1 rectangle, 560 x 280 um, with its long side south. From south to north it holds a strip of the top's own logic along the whole south edge, a row of five hardened partitions (u_ref, then u_lane0 to u_lane3 from west to east), and a north channel for the clock trunk and the configuration. The PLL sits in the north-west corner above u_ref, and the east column beside u_lane3 holds the APB registers, the reset synchronizers, the test muxes and the scan ports. Every position is computed by the flow's scripts from the sizes of the blocks and the numbers below, so a new synthesis moves the blocks without any edit.
+The die is a 2:1 rectangle, 560 x 280 um, with its long side south. From south to north it holds a strip of the top's own logic along the whole south edge, a row of five hardened partitions (u_ref, then u_lane0 to u_lane3 from west to east), and a north channel for the clock trunk and the configuration. The PLL sits in the north-west corner above u_ref, and the east column beside u_lane3 holds the APB registers, the meter and the scan ports. The clock and reset logic sits in the middle of the north channel. Every position is computed by the flow's scripts from the sizes of the blocks and the numbers below, so a new synthesis moves the blocks without any edit.
 
 .. figure:: images/pimc_top_placed.png
    :width: 100%
@@ -45,7 +45,37 @@ The clock root is the PLL output in the north-west corner. Its trunk runs east i
    * - east column
      - 501.55 to 558.90
      - 1.08 to 278.91
-     - APB, resets, test muxes, scan ports
+     - APB registers, meter, scan ports
+
+A few groups of the top's cells are held in regions of their own. Each region is a fence, so it spans no more than its cells need and leaves the rest of its channel to other cells.
+
+.. list-table:: Placement regions of the top (um, from the macro placement log of ``make floorplan-pimc_top``)
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+     - holds
+   * - above u_ref
+     - 46.30 to 71.30
+     - 232.74 to 244.74
+     - the 55 registers at u_ref's north pins, east of the PLL's keep-out
+   * - above each lane
+     - the span of the lane's north pins, 2 um either side (90.83 to 139.98 for u_lane0, then 102.816 further east for each lane)
+     - 269.46 to 272.70
+     - the 40 registers at the lane's north pins
+   * - clocking
+     - 249.99 to 295.46
+     - 269.46 to 278.91
+     - u_clocking without the APB and reference resets, between the pin registers of u_lane1 and u_lane2
+   * - meter
+     - 502.63 to 558.90
+     - 1.08 to 46.08
+     - u_meter, in the south-east corner of the east column
+   * - sequencer
+     - 398.74 to 438.74
+     - 1.08 to 19.98
+     - u_init, in the strip beside the admission control
 
 The channels between partitions are 4.32 um wide, under the limit of 12 um. Rows stop 2.16 um from each block, so these channels hold no cells and the top's logic stays in the strip, the north channel and the east column, where its rails reach the grid. The blocks stand on a 0.432 um grid in x, a common multiple of the site width and the M5 pitch, and on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so every partition pin lies on a track of the top.
 
@@ -120,7 +150,7 @@ Partition pins on the north and south edges are on M5, and the top's east-edge p
      - ul_in_valid, ul_in_ready, ul_in_symbol, ul_in_prb, ul_out_valid, ul_out_ready, ul_out_symbol, ul_out_prb, core_clk_out
    * - top
      - east
-     - apb_*, pclk, presetn, rst_n, test_clk, test_mode, scan_en, scan_in[20:0], scan_out[20:0]
+     - apb_*, pclk, presetn, rst_n, test_clk, test_mode, scan_en, scan_in[22:0], scan_out[22:0]
    * - top
      - north
      - ref_clk, straight above the PLL's reference pin
@@ -146,7 +176,7 @@ The PLL is fed from VDD_PLL and VSS_PLL alone. Its supply pins are its own M9 st
 Scan chains
 -----------
 
-Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. A level's chains are its scan_in ports that drive nothing yet, which at the top are the ports that the partitions leave free, so a change of the scan buses in the package needs no change of the flow. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout. In the placed lane its tree has 1,123 nets with at most 64 loads each (``make check-floorplan-pimc_lane``).
+Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same drive after the floorplan, and puts a mux (AO22 with one shared inverted scan_en) in front of each asynchronous-reset flop, which has no scan twin. After a first global placement the chains are stitched by location. A level's chains are its scan_in ports that drive nothing yet, which at the top are the ports that the partitions leave free, so a change of the scan buses in the package needs no change of the flow. Each chain takes an equal share of the flops in a band from west to east, and snakes through columns 6 um wide from the north edge. A synchronizer's first stage is always followed by its second stage in the chain, so no chain ends on a first stage. scan_en is buffered by the placement's repair like any other net of high fanout. In the placed lane its tree has 1,123 nets with at most 64 loads each (``make check-floorplan-pimc_lane``), and at the top 366 nets with at most 50 loads each reach 6,841 scan enables (``make check-floorplan-pimc_top``). At the top the layout also times scan_en, against the shift budget given in the constraints page.
 
 .. list-table:: Scan chains (``make place-LEVEL``, ``reports/scan_chains.txt``)
    :header-rows: 1
@@ -167,12 +197,12 @@ Every flop is a scan flop. The flow replaces each DFFHQN by the SDFH of the same
      - 782 to 783
      - scan_in[2:0], top 16 to 18
    * - pimc_top
-     - 6,335
-     - 2
-     - 3,167 to 3,168
-     - scan_in[20:19]
+     - 6,807
+     - 4
+     - 1,701 to 1,702
+     - scan_in[22:19]
 
-The top's own 6,335 flops do not fit two chains of at most 1,800 flops. They need four (TOP_SCAN_CHAINS = 4 in the package, and 23 scan ports at the top), so the present top misses the specification's limit of 2,000 flops a chain.
+The top's own flops take four chains (TOP_SCAN_CHAINS = 4 in the package), so the top has 23 scan ports.
 
 Placement settings
 ------------------
@@ -202,25 +232,49 @@ All figures come from ``make place-LEVEL`` at the slow corner (SS, 0.63 V, 100 C
      - -925.0
      - 24.0
    * - pimc_ref
-     - 13,760
+     - 13,544
      - 52.0%
-     - 6.3%
-     - 16.4
+     - 6.5%
+     - 34.3
      - 0.0
-     - 16.6
+     - 28.2
    * - pimc_top
-     - 29,138
+     - 28,379
      - (blocks)
-     - 2.6%
+     - 1.7%
+     - 30.0
+     - 0.0
+     - 18.2
+
+u_ref meets setup, with 34.3 ps left at its worst end (``u_writer.basis_credit``). The lane's worst paths are logic, not wire. The worst ends in the reciprocal's product (``u_datapath.u_recip.product[33]``), a path of 20 cells through five full adders and a carry chain of AND-OR gates, whose stages drive 1 to 2 fF, with one stage of 15 fF. The memories' own paths are far from critical. In the lane the worst read path (from a memory's clock to ``u_load.words``) has 642.8 ps of slack and the worst write path 327.4 ps, and in u_ref they have 511.4 ps and 118.4 ps (``make timing-LEVEL``, ``reports/3_place_summary_slow.txt``). The placement's routing estimate of the lane reaches 1.04 of the capacity vertically in its most crowded 5%.
+
+The top meets setup at placement with 30.0 ps to spare. Its worst ends are the registered stages of the core reset in the south strip (``strip_reset_n[2]`` at 30.0 ps, ``admit_reset_n`` at 35.0 ps), each about 450 um from the synchronizer in the north channel with nothing but wire and buffers in between, and then the slices' meter multipliers (``g_lane[2].u_slice.u_power.nibble_low[19]`` at 56.5 ps). The local reset stages of the handshake flops meet their recovery checks with 347.3 ps or more, and rst_n reaches the core reset synchronizer with 307.1 ps to spare.
+
+In the first placement of the top, before the reset was distributed, every setup miss started at the core reset synchronizer, whose output was the synchronous reset of the whole core: -651.0 ps at u_ref's rst_n pin, -593.9 ps at the core copies of the configuration, 54.1 ns of TNS, and a recovery check of basis_in_ready at -85.7 ps. The design now takes the core reset through a registered stage in each region and a local reset stage beside each handshake flop (control section), and it moved two more groups of paths out of the cycle. The partitions' configuration came straight from the core copies in the east, and a copy reached all four lanes from one flop, so it passes two registers now, the second in a region above the partition's pins. The meter's accumulators, which share one adder, had spread over the whole height of the east column next to the snapshot registers, and they keep to the south-east corner now. The figures before and after (``make place-pimc_top`` after ``make synth-top``, slow corner) are these.
+
+.. list-table:: Placed top at the slow corner
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - worst end
+   * - one synchronous core reset from the synchronizer
+     - 29,138
      - -651.0
      - -54,104.4
      - 18.2
+     - u_ref/rst_n
+   * - reset stages, two configuration registers, regions
+     - 28,379
+     - 30.0
+     - 0.0
+     - 18.2
+     - strip_reset_n[2]
 
-u_ref meets setup, with 16.4 ps left at its worst end (``u_config.product[18]``). The lane's worst paths are logic, not wire. The worst ends in the reciprocal's product (``u_datapath.u_recip.product[33]``), a path of 20 cells through five full adders and a carry chain of AND-OR gates, whose stages drive 1 to 2 fF, with one stage of 15 fF. The memories' own paths are far from critical. In the lane the worst read path (from a memory's clock to ``u_load.words``) has 642.8 ps of slack and the worst write path 327.4 ps, and in u_ref they have 497.1 ps and 130.8 ps (``make timing-LEVEL``, ``reports/3_place_summary_slow.txt``). The placement's routing estimate of the lane reaches 1.04 of the capacity vertically in its most crowded 5%.
-
-Every setup miss of the top starts at the core reset synchronizer. Its output is the synchronous reset of the whole core, and at placement it is buffered for slew and load only, so its longest branches run on small buffers that drive 44 fF each. The worst ends are u_ref's rst_n input (-651.0 ps), against the 340 ps that u_ref's timing view asks for behind the pin, and the synchronous resets of the core copies of the configuration registers (``u_regs.u_core.cfg_gate_threshold``, down to -593.9 ps). The clock tree stage repairs setup on such nets, and a register stage of the core reset beside each partition would take them out of the cycle altogether.
-
-The core reset and lock logic (u_clocking, without the APB and reference-clock resets) is placed in a region 60 um wide in the middle of the north channel. Loss of lock comes from the PLL in the north-west corner and rst_n from the east edge, each with one core period to reach the synchronizer, and the synchronizer's output goes to the rst_n pins on the north edges of all five partitions. With this logic beside rst_n in the east column, the lock path to the synchronizer crossed about 620 um of the die and missed its bound by 186 ps. In the middle the synchronizer's inputs meet their bounds with 363.5 ps (rst_n) and 527.7 ps (lock) to spare, and the reset's branches to the partitions' rst_n pins are at most about 300 um long. Its output must still reach the asynchronous-reset handshake flops beside the pins at both ends of the south edge within one cycle, and the one of basis_in_ready, at the west end, misses its recovery check by 85.7 ps. A synchronizer of its own beside each group of handshake flops would end that.
+Two attempts on the way did worse and were replaced. Local reset synchronizers fed by rst_n and lock themselves shared one gate, which the placement pulled into the north channel and then, held in a region, into the middle of the strip. Either way rst_n had about 600 um or more to the synchronizers at the ends of the strip and missed its 1000 ps bound by up to 221 ps. Regions over the whole height of the north channel, around the lanes' pins, shut the clocking logic and the configuration stages out of it, and the configuration paths missed by up to 1.8 ns.
 
 Checks
 ------

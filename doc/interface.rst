@@ -163,9 +163,9 @@ Every top input is sampled by a flop near its pin, and every output comes from o
      - shift enable
    * - scan_in, scan_out
      - in, out
-     - 21 each
+     - 23 each
      - test
-     - scan chains: 4 for each lane, 3 for u_ref, 2 of the top
+     - scan chains: bits 4k to 4k + 3 for lane k, 16 to 18 for u_ref, 19 to 22 for the top's own flops
 
 core_clk_out is the core clock taken from the clock tree at the south edge, so its edge lies at the mean clock arrival of the south-edge port flops. The neighbors launch and capture the basis and uplink buses on it, and the port delays of the timing constraints count from it.
 

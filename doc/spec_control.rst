@@ -61,6 +61,8 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously in its domain. The flops behind handshake outputs (apb_pready here, ul_in_ready, basis_in_ready and ul_out_valid in the datapath) have an asynchronous reset, so they fall with the reset itself, even while the clock is stopped. Every other register has a synchronous reset or none.
 
+u_core_reset_sync is the one source of the core reset, and core_rst_n reaches the core through registered stages placed beside the logic that uses them, so that no reset net has to cross the die within a cycle. Every region of the datapath, u_ref's rst_n pin and the core copies of the configuration take core_rst_n through one flop of their own. They all enter and leave reset on the edge after core_rst_n, so their release stays in step. The lanes' rst_n follows core_rst_n & cfg_loaded through three flops, the last beside each lane's pins (see the datapath section). The three handshake flops of the datapath each have a local reset stage (pimc_top_reset_stage), an asynchronous-reset flop beside the pin that core_rst_n clears at once and that is released on the next edge of the core clock. The handshake flop's clear is that stage's output, blocked in test mode. Assertion therefore passes from rst_n or a loss of lock through the clear pins of u_core_reset_sync and of the local stage without any clock edge, and release is a short path from the local stage. cfg_loaded and the core end of the configuration and INIT handshakes stay on core_rst_n itself, so cfg_loaded falls at the first core edge of a reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -79,7 +81,7 @@ Each reset is asserted asynchronously and released synchronously in its domain. 
 
 Both resets together give the power-up state. Note that presetn alone also returns the PLL to its default configuration. If PLL_CFG held another value, the PLL may lose lock, and that resets the core too.
 
-The core reset is stretched inside the block. After rst_n rises, core_rst_n stays low for 21 more core edges (2 in u_gate_reset_sync, 16 of OPEN_DELAY, one for core_release and 2 in u_core_reset_sync). So the pin only has to be low long enough to assert the synchronizers, and 4 ns leaves margin for that. The 21 edges clear every synchronous register, including a reset pipeline of a few stages in the datapath, and let the core end of the configuration handshake follow the APB toggle. While the PLL is unlocked rst_n has no minimum, because the release waits for lock anyway.
+The core reset is stretched inside the block. After rst_n rises, core_rst_n stays low for 21 more core edges (2 in u_gate_reset_sync, 16 of OPEN_DELAY, one for core_release and 2 in u_core_reset_sync), and the registered stages leave reset one edge later, 22 edges after rst_n rises. So the pin only has to be low long enough to assert the synchronizers, and 4 ns leaves margin for that. A stage needs one edge in reset to pass it on, and the datapath's pipelines a few more, so the 21 edges clear every synchronous register and let the core end of the configuration handshake follow the APB toggle. On a loss of lock the gate passes at least 10 edges with core_rst_n low before it closes (the lock sequence above), at least 9 of them with the stages low, and at least 6 with the lanes' logic in reset, which sits three flops and its own pin register behind core_rst_n. While the PLL is unlocked rst_n has no minimum, because the release waits for lock anyway.
 
 The APB end needs the longer reset because it has to see the handshakes that were in flight when presetn fell. A meter snapshot toggle reaches it within 3 pclk edges, and the INIT acknowledge falls within 3 core cycles and 3 pclk edges of the request being dropped. apb_rst_n stays low for presetn plus 2 pclk edges, so with presetn at 4 pclk cycles both have arrived before release. The shadows then read 0, and INIT.BUSY shows the core's own state. The reference end only needs one edge in reset, because both ends of the PLL handshake start from toggle 0 after presetn. The 40 ns covers 4 cycles of the slower clock.
 

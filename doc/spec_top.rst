@@ -5,7 +5,7 @@ The top's datapath lives in the south strip under the partitions, with the hands
 
 Each lane pitch of the strip holds one slice (pimc_top_slice) with the pins of that lane's two antennas, the hold register of the admitted beat, the lane's output register, its 64-bit slice of the output buffer, the output data register and the power unit of the two antennas' meters (pimc_top_power). The admission control (pimc_top_admit), the output control (pimc_top_out) and the meter accumulators (pimc_top_meter) sit beside the handshake pins, and the regressor bus runs east from u_ref with one register stage (pimc_top_rgr_stage) at each lane pitch.
 
-Every top input is sampled by a flop beside its pin, and every output comes from one. Every partition input is driven by a top register and every partition output is taken into one. The configuration inputs of the partitions come from the core copies of the registers, which are flops, and cfg_init_start and cfg_init_mask come from the initialization sequencer's flops.
+Every top input is sampled by a flop beside its pin, and every output comes from one. Every partition input is driven by a top register and every partition output is taken into one. The partitions' reset, configuration and status pins are on their north edges, and the top registers that serve them stand in the north channel straight above the pins. The configuration comes from the core copies of the registers, which sit with the registers block in the east, so it passes two registers on its way, the second beside the pins. The lanes' rst_n passes the same number of registers after cfg_loaded, so it stays one cycle behind the configuration. cfg_init_start and cfg_init_mask take one register beside each lane's pins after the initialization sequencer's flops, and each lane's stat_init_busy comes back to the sequencer through two. METER_WINDOW reaches the window control through two registers as well. All these are quasi-static or wait on each other, so the added cycles change no behaviour at the ports.
 
 Frame and admission
 -------------------
@@ -88,7 +88,9 @@ A beat that is not admitted stays at the pins and is requested again in the next
 
 The PRB revisit rule keeps a beat from reloading a PRB whose write-back may still be in flight in the lanes. A beat starts a new visit when its symbol or PRB differs from those of the last admitted beat. Such a beat waits while its PRB had an admitted beat in one of the last LANE_RELOAD_FRAMES - 1 frames. On a carrier of one PRB, for example, the first beat of each symbol is admitted LANE_RELOAD_FRAMES frames after the last beat of the symbol before. On any carrier of two PRBs or more the twelve beats of a visit are longer than the rule, so it never holds a beat back.
 
-ul_in_ready, basis_in_ready and ul_out_valid come from flops with an asynchronous reset. They fall with the core reset itself, also while the clock is stopped, so no port can complete a transfer into logic that is in reset.
+ul_in_ready, basis_in_ready and ul_out_valid come from flops with an asynchronous reset. They fall with the core reset itself, also while the clock is stopped, so no port can complete a transfer into logic that is in reset. Each is cleared by a reset stage of its own beside it, which core_rst_n clears at once and which leaves reset on the same edge as the block's registered reset (see the control section). The block's logic holds the flop's input low until then, so the port stays idle until admission or u_ref's credit raises it.
+
+Admission also waits for cfg_loaded, which the admission control registers once on its way from the registers block. Admission can therefore start one cycle after the load, which is far inside the lanes' own initialization.
 
 Fan-out to the lanes
 --------------------
@@ -169,7 +171,7 @@ Initialization
 
 After every core reset the lanes write their whole state by themselves. The top's copies of the lanes' stat_init_busy read high through the reset, and the sequencer waits TOP_INIT_SETTLE cycles and then until every lane's busy flag is low, with admission stopped.
 
-An INIT write arrives as a one-cycle cfg_init_start with cfg_init_mask. The sequencer then stops admission at the next decision and waits until no admitted beat is inside the lanes, counting beats from their accept to lane 3's output register. A beat that was decided just before the stop is counted by cycle 15, so the sequencer checks for an empty lane only after that cycle has passed. It then pulses cfg_init_start of every lane for one cycle, lane k with mask bits 2k and 2k + 1, waits TOP_INIT_SETTLE cycles for the busy flags to arrive and resumes admission when all four are low. The output buffer need not be empty, because the beats in it no longer depend on the state.
+An INIT write arrives as a one-cycle cfg_init_start with cfg_init_mask. The sequencer then stops admission at the next decision and waits until no admitted beat is inside the lanes, counting beats from their accept to lane 3's output register. A beat that was decided just before the stop is counted by cycle 15, so the sequencer checks for an empty lane only after that cycle has passed. It then pulses cfg_init_start of every lane for one cycle, lane k with mask bits 2k and 2k + 1, waits TOP_INIT_SETTLE cycles for the busy flags to arrive and resumes admission when all four are low. The start reaches the lanes one cycle after the sequencer's pulse, and their busy flags come back two cycles after the lanes raise them, so the flags are at the sequencer within the 8 cycles of TOP_INIT_SETTLE. The output buffer need not be empty, because the beats in it no longer depend on the state.
 
 .. list-table:: Initialization over APB
    :header-rows: 1
@@ -198,7 +200,7 @@ stat_init_busy towards the registers block is high from the cycle after cfg_init
 Scan chains
 -----------
 
-The top's scan_in and scan_out buses are connected as follows. The top's own two chains are stitched in the layout, so their scan_out bits are tied low in the RTL.
+The top's scan_in and scan_out buses are connected as follows. The top's own four chains (TOP_SCAN_CHAINS) are stitched in the layout, so their scan_out bits are tied low in the RTL. The top has 6,807 flops after synthesis, so two chains would exceed 1,800 flops each, and four take about 1,700.
 
 .. list-table::
    :header-rows: 1
@@ -209,28 +211,15 @@ The top's scan_in and scan_out buses are connected as follows. The top's own two
      - lane k scan_in[3:0] and scan_out[3:0], for k = 0 to 3
    * - 16 to 18
      - u_ref scan_in[2:0] and scan_out[2:0]
-   * - 19 and 20
+   * - 19 to 22
      - the top's own flops
 
 Sizes
 -----
 
-A synthesis run of the top alone at the slow corner, with the partitions and the PLL as black boxes and the tool's own estimate of the layout, gave these figures. The second row adds the registers and clocking blocks. Under the functional constraints of the top, with their derates, the same run puts the worst path 13 ps (1.3%) past the 1.0 GHz clock, in a slice's meter multiplier and its operand choice, where the tool has traded the spare time for small cells. That is left to the repair of the layout, and the run is to be repeated with the layout's own timing.
+``make synth-top`` synthesizes the top alone at the slow corner, with the partitions and the PLL as black boxes. It gives 19,878 cells and 6,807 registers for the whole top with the registers and clocking blocks (``build/synth/pimc_top/summary.txt``). By its own estimate of the layout the run meets the 1.0 GHz clock with 1 ps to spare, and the placed figures are in the floorplan page.
 
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - cells
-     - registers
-   * - datapath of this page
-     - 12,054
-     - 4,272
-   * - whole top with registers and clocking
-     - 18,359
-     - 6,331
-
-The kit's flops have only an inverted output, so about a quarter of the datapath's cells are the inverters beside its flops. The flops fall into these groups:
+The kit's flops have only an inverted output, so about a third of the cells are the inverters beside the flops. The flops fall into these groups, counted by name in the synthesized netlist:
 
 .. list-table::
    :header-rows: 1
@@ -238,14 +227,18 @@ The kit's flops have only an inverted output, so about a quarter of the datapath
    * - group
      - flops
    * - meters, the accumulators with their hold registers and the four slices' power units with the meter bus
-     - 2,038
+     - 2,041
    * - output buffer slot, output data registers, lane output registers and their control
-     - 809
+     - 810
    * - regressor bus, four stages
      - 544
    * - UL in pins, hold registers and tags
      - 556
    * - admission, window control and initialization
-     - 162
+     - 159
    * - basis pins and handshake
-     - 136
+     - 137
+   * - partitions' pin registers with their stages, METER_WINDOW's two registers and the core reset stages
+     - 473
+   * - registers and clocking blocks
+     - 2,087

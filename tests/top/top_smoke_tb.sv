@@ -89,9 +89,9 @@ module top_smoke_tb;
 
   for (genvar k = 0; k < LANES; k++) begin : g_probe
     always @(posedge clk) begin
-      if (dut.lane_start === 1'b1) begin
+      if (dut.lane_init_start[k] === 1'b1) begin
         lane_init_starts[k] = lane_init_starts[k] + 1;
-        lane_init_masks[k] = dut.lane_mask[2*k +: 2];
+        lane_init_masks[k] = dut.lane_init_mask[k];
       end
     end
   end
