@@ -5,7 +5,7 @@ The top's datapath lives in the south strip under the partitions, with the hands
 
 Each lane pitch of the strip holds one slice (pimc_top_slice) with the pins of that lane's two antennas, the hold register of the admitted beat, the lane's output register, its 64-bit slice of the output buffer, the output data register and the power unit of the two antennas' meters (pimc_top_power). The admission control (pimc_top_admit), the output control (pimc_top_out) and the meter accumulators (pimc_top_meter) sit beside the handshake pins, and the regressor bus runs east from u_ref with one register stage (pimc_top_rgr_stage) at each lane pitch.
 
-Every top input is sampled by a flop beside its pin, and every output comes from one. Every partition input is driven by a top register and every partition output is taken into one. The partitions' reset, configuration and status pins are on their north edges, and the top registers that serve them stand in the north channel straight above the pins. The configuration comes from the core copies of the registers, which sit with the registers block in the east, so it passes two registers on its way, the second beside the pins. The lanes' rst_n passes the same number of registers after cfg_loaded, so it stays one cycle behind the configuration. cfg_init_start and cfg_init_mask take one register beside each lane's pins after the initialization sequencer's flops, and each lane's stat_init_busy comes back to the sequencer through two. METER_WINDOW reaches the window control through two registers as well. All these are quasi-static or wait on each other, so the added cycles change no behaviour at the ports.
+Every top input is sampled by a flop beside its pin, and every output comes from one. Every partition input is driven by a top register and every partition output is taken into one. The partitions' reset, configuration and status pins are on their north edges, and the top registers that serve them stand in the north channel straight above the pins. The configuration comes from the core copies of the registers, which sit with the registers block in the east, so it passes two registers on its way, the second beside the pins. The lanes' rst_n is core_rst_n & cfg_loaded, registered once and then passed through the same two registers, so it stays one cycle behind the configuration. cfg_init_start and cfg_init_mask take one register beside each lane's pins after the initialization sequencer's flops, and each lane's stat_init_busy comes back to the sequencer through two. METER_WINDOW reaches the window control through two registers as well. All these are quasi-static or wait on each other, so the added cycles change no behaviour at the ports.
 
 Frame and admission
 -------------------
