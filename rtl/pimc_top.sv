@@ -82,7 +82,7 @@ module pimc_top
   logic [LANES-1:0] strip_reset_n;
   logic [LANES-1:0] lane_reset_n;
 
-  // partition configuration registers
+  // registers at the partitions' north pins and on the way there
   logic                   ref_cfg_enable;
   logic [11:0]            ref_cfg_align_offset;
   logic [7:0]             ref_cfg_carrier_prbs;
@@ -309,7 +309,7 @@ module pimc_top
   );
 
   // Meter windows, beside the admission control. METER_WINDOW passes two registers on its way
-  // from the copies, which stand with the other configuration in the north channel.
+  // from the core copies in the registers block.
   logic [15:0] window_config_mid;
 
   always_ff @(posedge core_clk) begin
@@ -345,8 +345,9 @@ module pimc_top
     .post_power   (meter_post_power)
   );
 
-  // Reference partition. Its configuration comes from the far east through two registers,
-  // the second beside its pins, and cfg_rearm keeps its place among the values.
+  // Reference partition. Its configuration comes from the core copies in the registers block
+  // through two registers, the second beside its pins, and cfg_rearm keeps its place among
+  // the values.
   logic [53:0] ref_config_mid;
 
   always_ff @(posedge core_clk) begin
@@ -504,9 +505,9 @@ module pimc_top
     lane_release <= core_rst_n & cfg_loaded;
   end
 
-  // Lane inputs on the north edge. The configuration copies sit with the registers in the
-  // east, so the configuration and the reset pass two registers on the way to each lane and
-  // the reset stays one cycle behind the configuration. The initialization start and mask
+  // Lane inputs on the north edge. The configuration copies sit in the registers block, far
+  // from most lanes, so the configuration and the reset pass two registers on the way to each
+  // lane and the reset stays one cycle behind the configuration. The initialization start and mask
   // take one register beside the pins, which TOP_INIT_SETTLE covers.
   for (genvar k = 0; k < LANES; k++) begin : g_lane_inputs
     logic [35:0] config_mid;

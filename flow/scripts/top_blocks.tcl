@@ -183,7 +183,6 @@ foreach inst [$block getInsts] {
 utl::report [format "Clocking region: %d cells in the north channel, x %.2f to %.2f um" $members \
   [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
 
-
 # The meter's 16 accumulators share one adder, whose sum and read mux reach every one of them
 # in a cycle. We keep the meter in the south-east corner of the east column, beside the end
 # of the meter bus, so that the snapshot and shadow registers above it cannot spread it over
