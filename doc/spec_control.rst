@@ -61,7 +61,41 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously in its domain. The flops behind handshake outputs (apb_pready here, ul_in_ready, basis_in_ready and ul_out_valid in the datapath) have an asynchronous reset, so they fall with the reset itself, even while the clock is stopped. Every other register has a synchronous reset or none.
 
-u_core_reset_sync is the one source of the core reset, and core_rst_n reaches the core through registered stages placed beside the logic that uses them, so that no reset net has to cross the die within a cycle. Every region of the datapath, u_ref's rst_n pin and the core copies of the configuration take core_rst_n through one flop of their own. They all enter and leave reset on the edge after core_rst_n, so their release stays in step. The lanes' rst_n follows core_rst_n & cfg_loaded through three flops, the last beside each lane's pins (see the datapath section). The three handshake flops of the datapath each have a local reset stage (pimc_top_reset_stage), an asynchronous-reset flop beside the pin that core_rst_n clears at once and that is released on the next edge of the core clock. The handshake flop's clear is that stage's output, blocked in test mode. Assertion therefore passes from rst_n or a loss of lock through the clear pins of u_core_reset_sync and of the local stage without any clock edge, and release is a short path from the local stage. cfg_loaded and the core end of the configuration and INIT handshakes stay on core_rst_n itself, so cfg_loaded falls at the first core edge of a reset.
+u_core_reset_sync is the one source of the core reset. core_rst_n reaches the core through registered stages placed beside the logic that uses them, so that no reset net has to cross the die within a cycle. The stages of one register all enter and leave reset on the edge after core_rst_n, so the regions' release stays in step.
+
+.. list-table:: Core reset stages
+   :header-rows: 1
+
+   * - reset
+     - taken from
+     - registers
+     - drives
+   * - core_rst_n
+     - u_core_reset_sync
+     - none
+     - the stages below, cfg_loaded and the core end of the configuration and INIT handshakes
+   * - basis_reset_n, admit_reset_n, init_reset_n, window_reset_n, meter_reset_n, out_reset_n, strip_reset_n[k], busy_reset_n[k]
+     - core_rst_n
+     - 1
+     - one block of the datapath, or one lane pitch of the strip, or lane k's busy register
+   * - ref_reset_n
+     - core_rst_n
+     - 1
+     - u_ref's rst_n and the status register behind it
+   * - u_regs.u_core.region_rst_n
+     - core_rst_n
+     - 1
+     - the configuration copies, the METER_SEQ count and the snapshot control
+   * - lane_reset_n[k]
+     - core_rst_n & cfg_loaded
+     - 3
+     - lane k's rst_n, beside its pins
+   * - u_admit.u_ready_reset, u_basis.u_ready_reset, u_out.u_valid_reset
+     - core_rst_n, on the clear pin
+     - 1
+     - the clear of ul_in_ready, basis_in_ready or ul_out_valid, blocked in test mode
+
+The last three are local reset stages (pimc_top_reset_stage), asynchronous-reset flops beside the handshake flops. core_rst_n clears them at once and they are released on the next core edge. An assertion therefore passes from rst_n or a loss of lock through the clear pins of u_core_reset_sync and of the local stage without any clock edge, and the release is a short path from the local stage. cfg_loaded stays on core_rst_n itself, so it falls at the first core edge of a reset.
 
 .. list-table::
    :header-rows: 1
