@@ -90,3 +90,27 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 29,138
      - 3,857.9
      - place-01-first-placement
+   * - place-02
+     - pimc_ref
+     - detailed placement
+     - 9bb1f18
+     - +34.3
+     - 0
+     - +28.2
+     -
+     -
+     -
+     -
+     - top-place-02-reset-distribution
+   * - place-02
+     - pimc_top
+     - detailed placement
+     - 9bb1f18
+     - +30.0
+     - 0
+     - +18.2
+     -
+     -
+     - 28,379
+     -
+     - top-place-02-reset-distribution

@@ -60,7 +60,7 @@ lib = { slow = "build/flow/pimc_lane/abstract/pimc_lane_slow.lib", typical = "bu
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the top's two chains and the partitions' segments after global placement"
+reason = "the layout flow swaps the flops for scan flops and stitches the top's four chains and the partitions' segments after global placement"
 
 # Resets and asynchronous inputs
 [[crossing]]

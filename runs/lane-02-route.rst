@@ -1,0 +1,59 @@
+Lane 02: global route overflow
+==============================
+
+The first route of the lane (``make route-pimc_lane``) kept the floorplan's global-route setting, which holds back a quarter of every layer from M2 to M6. Detailed routing then finished with no violation, but global routing left edges over their adjusted capacity, most of them on M3 and M5 in the middle of the datapath::
+
+   [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+   Total          2535687        614332           24.23%             0 /  2 / 26
+   [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
+
+The second figure is after the repair at global route. The router's own setting is read from the floorplan's database, so the route stage now sets the share again before it starts. With a fifth held back, 4 edges were left over. With 15% held back there were none::
+
+   Total          2841151        616652           21.70%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table:: Lane at global route and after extraction (``reports/5_1_grt_summary.txt``, ``reports/6_final_summary.txt``)
+   :header-rows: 1
+
+   * - stage
+     - share held back
+     - overflow (edges)
+     - router violations
+     - setup WNS SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - cells
+   * - global route
+     - 25%
+     - 15
+     - 0
+     - +16.8
+     - +32.2
+     - +11.1
+     - 50,334
+   * - global route
+     - 20%
+     - 4
+     - 0
+     - +16.3
+     - +32.6
+     - +11.1
+     - 50,386
+   * - global route
+     - 15%
+     - 0
+     - 0
+     - +17.6
+     - +31.7
+     - +11.2
+     - 50,394
+   * - routed, extracted
+     - 15%
+     - 0
+     - 0
+     - +26.9
+     - +31.3
+     - +10.2
+     - 50,394
+
+The first two rows come from the run before the memory clock fix of the first record, the last two from the run that stands. TNS is 0 at both corners in every row. The extracted figures are the flow's own, from one extraction read at each corner, and the sign-off run is the measure that counts.
