@@ -127,65 +127,82 @@ How to run
 Results
 -------
 
-Ten of the eleven runs pass in Verilator on the RTL as committed, and all eleven in the four-state simulator. The table gives wall-clock seconds of one run on the build machine, which other jobs loaded to an average of about 10 of its 15 cores.
+Eleven of the twelve runs pass in Verilator on the RTL as committed, and all twelve in the four-state simulator. The table gives wall-clock seconds of one run on the build machine, which other jobs loaded to an average of about 7 of its 15 cores.
 
-.. list-table:: make sim and make sim-fourstate with the eleven runs above
+.. list-table:: make sim and make sim-fourstate with the twelve runs above
    :header-rows: 1
 
    * - run
      - Verilator
      - seconds
      - four-state
+     - seconds
    * - workload
      - pass, cycles_per_beat 48.00
-     - 7.0
+     - 6.3
      - pass
+     - 2.3
    * - align
      - pass
-     - 3.6
+     - 2.8
      - pass
+     - 2.2
    * - gate
      - pass
-     - 2.9
+     - 2.8
      - pass
+     - 1.6
    * - backpressure
      - pass
      - 1.4
      - pass
+     - 1.0
    * - spacing
+     - pass
+     - 1.7
+     - pass
+     - 1.1
+   * - core_reset
      - pass
      - 2.2
      - pass
-   * - core_reset
-     - pass
-     - 2.3
-     - pass
+     - 1.5
    * - lock
+     - pass
+     - 0.8
+     - pass
+     - 1.0
+   * - init
      - pass
      - 1.0
      - pass
-   * - init
+     - 1.1
+   * - wrap
      - pass
-     - 1.8
+     - 2.6
      - pass
+     - 1.6
    * - registers
      - pass
-     - 1.2
+     - 0.9
      - pass
+     - 1.2
    * - apb_reset
      - pass
-     - 2.0
+     - 1.1
      - pass
+     - 1.4
    * - reset_min
      - miss, see below
-     - 0.03
+     - 0.02
      - pass
+     - 2.0
 
-The ten passing runs took 24.5 s together in Verilator, and a passing reset_min takes about 3 s. The sign-off command builds the bench with other options and ran it about 1.6 times slower than ``make sim``: its bench check (``signoff run signoff/pimc_top.toml --only design,bench``) passed the ten runs then in the design file in 30.5 s, where ``make sim`` took 19 s for the same runs. The workload gives 48.00 cycles per beat, the admission of beats 319 to 2,555 taking 107,328 cycles, with every output beat leaving 82 cycles after its admission.
+The eleven passing runs took 23.6 s together in Verilator, and a passing reset_min takes about 3 s. The sign-off command builds the bench with other options and ran it about 1.6 times slower than ``make sim``: its bench check (``signoff run signoff/pimc_top.toml --only design,bench``) passed the ten runs then in the design file, with 30.0 s of run time. With apb_reset and reset_min added that comes to about 36 s of the 40 s budget, and leaving out the wrap run saves about 4 s. The workload gives 48.00 cycles per beat, the admission of beats 319 to 2,555 taking 107,328 cycles, with every output beat leaving 82 cycles after its admission.
 
 The sign-off coverage check (``signoff run signoff/pimc_top.toml --only coverage``, with the ten runs then in the design file) passed. Of the points that it lists as unreached, most are saturation and range limits in the lane's arithmetic and the ring's position wrap, which no case drives, and the INIT starts that meet a drain or a busy lane, which the APB side refuses.
 
-A seed sweep of every run with seeds 101 to 106 and 201 to 210 found no miss outside reset_min.
+A seed sweep of every run with seeds 101 to 106 and 201 to 210 found no miss outside reset_min. The bench has not been run on a netlist here. The sign-off's gatesim does that, with cell models of its own.
 
 Misses
 ------
