@@ -6,7 +6,7 @@ The top-level testbench (``tb/pimc_tb.sv``) drives pimc_top at its ports only, t
 How the bench works
 -------------------
 
-The bench drives ref_clk (10 ns), pclk (8 ns) and test_clk (10 ns). The core clock comes out of u_pll, which in simulation is the model ``tb/pimc_pll_model.sv``. While cfg[0] is 1 and ref_clk toggles, its clk_out runs at the reference frequency times the feedback divider on cfg[7:1], which is 1.0 GHz at the reset value of PLL_CFG (divider 10), and lock rises at the 64th rising edge of ref_clk. Lock falls at once when cfg[0] falls or the divider changes, and 15 ns after the last rising edge when ref_clk stops. After a loss clk_out runs on for 8 cycles and then stops, so the core first sees lock fall under a live clock and then loses the clock. A corrupted PLL configuration therefore shows at the ports, as a lost lock or a core_clk_out period other than 1.000 ns.
+The bench drives ref_clk (10 ns), pclk (8 ns) and test_clk (10 ns). The core clock comes out of u_pll, which in simulation is the model ``tb/pimc_pll_model.sv``. While cfg[0] is 1 and ref_clk toggles, its clk_out runs at the reference frequency times the feedback divider on cfg[7:1], which is 1.0 GHz at the reset value of PLL_CFG (divider 10), and lock rises at the 64th rising edge of ref_clk. Lock falls at once when cfg[0] falls or the divider changes, and 15 ns after the last rising edge when ref_clk stops. After a loss clk_out runs on for 8 cycles and then stops, so the core first sees lock fall under a live clock and then loses the clock. A corrupted PLL configuration therefore shows at the ports, as a lost lock or a core_clk_out period other than 1.000 ns. The sign-off adds the first clock's period as ``+period_ns``. At the top that is ref_clk's 10 ns, and the partitions' sign-off, which runs this same bench around the lane or the reference partition, passes the core clock's 1 ns, which the bench takes as a tenth of the reference period.
 
 The neighbors' buses (basis, UL in, ul_out_ready) are driven on core_clk_out 60 to 340 ps after the rising edge, inside the 400 ps budget of UL in. The delay is drawn once a cycle and shared by the three buses, because every separate time step costs the simulator an evaluation of the whole design. APB is driven 0.3 to 2.9 ns after the pclk edge. Everything the bench reads at an edge is taken as it stood just before that edge (``pimc_tb_edge_sample``), so the results never depend on the order in which a simulator runs the processes of one time step. Resets are moved at least 150 ps off any clock edge. Both resets start high and fall 100 ps into the run, because a reset that is low from time 0 gives no falling edge, and from a random start a two-state simulator would then never apply the asynchronous resets.
 
