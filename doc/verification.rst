@@ -219,3 +219,6 @@ Misses
    * - the same run with seeds 101 to 108 and 201 to 210
      - 8 of 18 seeds fail in the lanes' assertions at rtl/pimc_lane.sv line 173 and rtl/lane/pimc_lane_datapath.sv lines 774, 778 and 783, at 5 to 17 ns
      - as above
+   * - the same run with seed 107
+     - the assertion of the top's meter power unit at rtl/top/pimc_top_power.sv line 98 fails at 6 ns
+     - as above, with the unit's registered reset in place of the lane's
