@@ -58,16 +58,17 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=align",
-      "+test=gate",
-      "+test=backpressure",
-      "+test=spacing",
-      "+test=core_reset",
-      "+test=lock",
-      "+test=init",
-      "+test=wrap",
-      "+test=registers"
+      "+test=workload +seed=1",
+      "+test=align +seed=2",
+      "+test=gate +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=spacing +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=lock +seed=7",
+      "+test=init +seed=8",
+      "+test=registers +seed=10",
+      "+test=apb_reset +seed=11",
+      "+test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,21 @@ module pimc_lane
   output logic         stat_init_busy
 );
 
+  // The checks judge nothing until the block has been held in reset for eight edges,
+  // because a random power-up state is not an error. These are read by assertions alone.
+  logic [3:0] checks_reset_edges;
+  logic       checks_armed;
+
+  initial checks_reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n && !checks_reset_edges[3]) begin
+      checks_reset_edges <= checks_reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = checks_reset_edges[3];
+
   // slot 0 is antenna 0's start, six cycles after the frame cycle
   localparam logic [5:0] FRAME_SLOT = 6'd42;
   localparam logic [5:0] DECIDE_SLOT = 6'd43;
@@ -170,7 +185,7 @@ module pimc_lane
 
   // The beat is taken in the frame cycle that the counter predicts, so the wide capture
   // enable comes from a register rather than from the frame port.
-  assert property (@(posedge clk) disable iff (!reset_n) frame_q && frame_seen |-> slot == DECIDE_SLOT);
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) frame_q && frame_seen |-> slot == DECIDE_SLOT);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

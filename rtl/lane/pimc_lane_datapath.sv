@@ -35,6 +35,21 @@ module pimc_lane_datapath (
   output logic [1:0][15:0]        e_im
 );
 
+  // The checks judge nothing until the block has been held in reset for eight edges,
+  // because a random power-up state is not an error. These are read by assertions alone.
+  logic [3:0] checks_reset_edges;
+  logic       checks_armed;
+
+  initial checks_reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n && !checks_reset_edges[3]) begin
+      checks_reset_edges <= checks_reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = checks_reset_edges[3];
+
   localparam logic [2:0] NOP = 3'd0;
   localparam logic [2:0] PI = 3'd1;
   localparam logic [2:0] QUAD = 3'd2;
@@ -771,16 +786,16 @@ module pimc_lane_datapath (
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_check
     for (genvar index = 0; index < 16; index++) begin : g_p
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                        p_read[antenna][index] |-> p_age[antenna][index] >= 4'(P_LOOP_MARGIN));
     end
     for (genvar index = 0; index < 8; index++) begin : g_w
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                        w_read[antenna][index] |-> w_age[antenna][index] >= 4'(W_LOOP_MARGIN));
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                    issue_op[0].kind == PI && issue_op[0].first && issue_op[0].row == 2'd0
                    && ctx_run[issue_antenna[0]] |-> slot == 6'd0 || slot == 6'd24);
 

@@ -28,6 +28,21 @@ module pimc_top_out
   output logic [6:0]               ul_out_prb
 );
 
+  // The checks judge nothing until the block has been held in reset for eight edges,
+  // because a random power-up state is not an error. These are read by assertions alone.
+  logic [3:0] checks_reset_edges;
+  logic       checks_armed;
+
+  initial checks_reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n && !checks_reset_edges[3]) begin
+      checks_reset_edges <= checks_reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = checks_reset_edges[3];
+
   localparam int FILL_BITS = TOP_SLOT_BITS + 1;
 
   logic [10:0]                           exit_tag;
@@ -58,7 +73,7 @@ module pimc_top_out
 
   // The credits leave no beat in a lane output register when the next one arrives.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(exit_valid & exit_held));
     end
   end

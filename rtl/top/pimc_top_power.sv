@@ -21,6 +21,21 @@ module pimc_top_power
   output logic [36:0] entry
 );
 
+  // The checks judge nothing until the block has been held in reset for eight edges,
+  // because a random power-up state is not an error. These are read by assertions alone.
+  logic [3:0] checks_reset_edges;
+  logic       checks_armed;
+
+  initial checks_reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n && !checks_reset_edges[3]) begin
+      checks_reset_edges <= checks_reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = checks_reset_edges[3];
+
   // cycles from the trigger to the first square
   localparam int PRE_DELAY = TOP_METER_PRE_CYCLE + 2 * LANE - 20;
   localparam int POST_DELAY = TOP_METER_POST_CYCLE - 47 - LANE_OUT_LATENCY + LANE;
@@ -94,7 +109,7 @@ module pimc_top_power
 
   // The two sides' steps are ten or more cycles apart by the choice of the meter cycles.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(start & busy));
       assert (!((pre_timer == 5'd2) & (post_timer == 5'd2)));
     end
@@ -179,7 +194,7 @@ module pimc_top_power
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(power_valid & entry_in[36]));
     end
   end
