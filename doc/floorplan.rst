@@ -282,3 +282,60 @@ Checks
 ``make check-floorplan-LEVEL`` holds the placed DEF and the level's flow settings to this plan: the utilization within 3 points of the target, the routing layers (M2 to M6 in a partition, M2 to M7 at the top, supply up to M9 only at the top), every pin on its side and layer and the south edge in the order above, each memory in an orientation that puts its pins towards the logic and away from the core edge, every flop a scan flop on a chain that reaches its scan_out port with at most 2,000 flops, and at the top the PLL in its corner below ref_clk, with no cell in its keep-out and a routing blockage on every layer. ``make check-floorplan-bad`` shows the check failing on a small floorplan that breaks each of these rules (``tests/cases/floorplan_bad``).
 
 ``make layout-ci`` takes the lane through global placement, writes the netlist for the equivalence check (``results/3_3_place_gp.v``), and fails on an unconstrained endpoint, on a constraint that matches nothing, on a macro that is not fixed, leaves the core, is off the grid, overlaps another or is in an orientation that its LEF does not allow, and on a supply pin that is not on a supply net or a grid that is not whole.
+
+Clock tree and routing
+----------------------
+
+A partition has one clock tree, built on ``clk`` from its pin in the middle of the north edge. The tree is made of LVT buffers from BUFx4 to BUFx12, and its wires are estimated as M5 wires while it is built, since the platform's default clock wire has nearly three times M5's resistance. In the lane the tree reaches 6,404 register and clock-gate pins in 6 to 7 levels through 341 buffers, with a latency of 252 to 267 ps at SS, 15 ps of skew and at most 38 ps of slew at a register (``make cts-pimc_lane``, ``logs/4_1_cts.log``). Clock nets are routed on M4 to M6.
+
+The tree builder would put the memories on a tree of their own, which arrives apart from the registers that write and read them. Their clock pins are therefore taken off ``clk`` before the tree is built. Afterwards each memory gets a buffer of the leaf size beside its pins, fed from the input of the nearest leaf buffer, so that it is clocked at about the registers' latency and its 25 fF pin loads no leaf. Only leaves that reach the pin through buffers alone are used, because a leaf behind a clock gate would gate the memory too.
+
+Once the tree is built, the constraints are read again, so that every port delay counts from the registers' mean clock arrival, and setup and hold are repaired at SS and FF together. We keep 5 ps of setup margin and 10 ps of hold margin for the change from estimated to extracted wires. The memories' inputs ask for about 50 ps of hold, which takes most of the hold buffers. The flow reads its constraints with the test controls free, so the shift paths are repaired too.
+
+Signals are routed on M2 to M6. Global routing keeps back 15% of every layer for detailed routing, because a quarter, as the floorplan sets it, left edges over their capacity in the middle of the datapath while detailed routing still had room. Every row is then filled with filler cells, and the GDS is written from the final DEF with the kit's cell layouts. The memories stay black boxes with no layout of their own.
+
+.. list-table:: The lane after each stage (``reports/STAGE_summary.txt`` of ``make final-pimc_lane``, extracted wires in the last row)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+     - global route overflow
+     - router violations
+     - cells
+     - cell area (um2)
+   * - placed
+     - -38.0
+     - +24.0
+     - not timed
+     -
+     -
+     - 50,422
+     - 6,868.2
+   * - clock tree
+     - +16.5
+     - +31.6
+     - +10.0
+     -
+     -
+     - 49,665
+     - 7,028.4
+   * - global route
+     - +17.6
+     - +31.7
+     - +11.2
+     - 0
+     -
+     - 50,394
+     - 7,078.3
+   * - routed
+     - +26.9
+     - +31.3
+     - +10.2
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+
+TNS is 0 at both corners from the clock tree on. The placed row counts the tap cells and the others do not. The timing views that the top reads are written from the routed lane with its extracted wires, one corner in each session, from the constraints without their port drivers (``make abstract-pimc_lane``).
