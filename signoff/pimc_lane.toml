@@ -50,3 +50,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the four chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no clock root or reset of its own to switch in test: the top's test muxes and reset blocking take test_mode, and the port keeps the partitions' test pins alike"
