@@ -114,3 +114,39 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 28,379
      -
      - top-place-02-reset-distribution
+   * - lane-01
+     - pimc_lane
+     - clock tree
+     - c45f4e7
+     - +16.5
+     - 0
+     - +10.0 (FF)
+     -
+     -
+     - 49,665
+     - 7,028.4
+     - lane-01-cts
+   * - lane-02
+     - pimc_lane
+     - routed, extracted
+     - c45f4e7
+     - +26.9
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - lane-02-route
+   * - lane-03
+     - pimc_lane
+     - sign-off
+     - c45f4e7
+     - +33.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - lane-03-signoff
