@@ -1,51 +1,60 @@
 #!/bin/bash
-# Runs the landing checks one by one and ends with a count. Any failure fails the run.
+# Runs the landing checks and ends with a count. Any failure fails the run.
 cd "$(dirname "$0")/.."
 mkdir -p build/checks
 passed=0
 failed=0
 failures=""
 
-check() {
-  local name=$1
-  shift
+record() {
+  local name=$1 status=$2 seconds=$3
   local log=build/checks/$name.log
-  local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" > "$log" 2>&1; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "== $name: pass ($seconds s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    echo "== $name: FAIL ($seconds s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   | /'
   fi
 }
 
-verdict_line() {
-  tail -n 1 "$1"
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > build/checks/$name.log 2>&1
+  record "$name" $? $((SECONDS - start))
 }
 
-# Locked limits, sources and bench on every level
-check lock signoff lock
+# Sources, bench and mutants of every level, side by side (four cores each)
+start=$SECONDS
 for level in pimc_lane pimc_ref pimc_top; do
-  check "$level-function" signoff run signoff/$level.toml --only lock,design,bench --out build/signoff-ci/$level-function
+  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 4 \
+    --out build/signoff-ci/$level-function > build/checks/$level-function.log 2>&1 &
+  eval "pid_$level=$!"
 done
 
-# The committed vector cases equal a fresh run of the reference model
+# Meanwhile on the remaining cores: the committed vector cases equal a fresh model run,
+# the floorplan check is seen to fail on a bad floorplan, and the lane goes through
+# global placement with its equivalence and floorplan checks
+check lock signoff lock
 check cases make --no-print-directory cases-check
-
-# Floorplan checks are seen to fail on a bad floorplan
 check floorplan-bad make --no-print-directory check-floorplan-bad
-
-# The lane through global placement, its equivalence with the RTL and its placed floorplan
 check lane-gpl make --no-print-directory layout-ci
 check lane-eqcheck make --no-print-directory eqcheck-lane EQ_NETLIST=build/flow/pimc_lane/results/3_3_place_gp.v
-check lane-floorplan python3 scripts/check_floorplan.py --level pimc_lane --def build/flow/pimc_lane/results/3_3_place_gp.def --config flow/pimc_lane/config.mk
+check lane-floorplan python3 scripts/check_floorplan.py --level pimc_lane \
+  --def build/flow/pimc_lane/results/3_3_place_gp.def --config flow/pimc_lane/config.mk
+
+for level in pimc_lane pimc_ref pimc_top; do
+  eval "wait \$pid_$level"
+  record "$level-function" $? $((SECONDS - start))
+done
 
 # Constraints and taps of every level before routing
-check lane-early signoff run signoff/pimc_lane.toml --early build/flow/pimc_lane/results/3_3_place_gp.def --out build/signoff-ci/pimc_lane-early
+check lane-early signoff run signoff/pimc_lane.toml --early build/flow/pimc_lane/results/3_3_place_gp.def \
+  --out build/signoff-ci/pimc_lane-early
 check ref-synth make --no-print-directory synth-ref
 check ref-early signoff run signoff/pimc_ref.toml --early build/synth/pimc_ref/synth.v --out build/signoff-ci/pimc_ref-early
 check top-synth make --no-print-directory synth-top

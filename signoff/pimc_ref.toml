@@ -50,3 +50,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the three chains after global placement"
+
+# The reference partition's own bench compares its answers and regressors with the
+# model's predictions cycle by cycle, on cases that the top's bench does not reach.
+[[extra_bench]]
+top = "tb_ref"
+files = ["tests/ref/tb_ref.sv"]
+plusargs = ["+case=tests/cases/ref_offset_plus5 +check", "+case=tests/cases/ref_offset_minus5 +check", "+case=tests/cases/ref_gate_large +check", "+case=tests/cases/ref_threshold_step +check", "+case=tests/cases/ref_rearm_marker_late +check", "+case=tests/cases/ref_uplink_faults +check", "+case=tests/cases/ref_random_1 +check", "+case=tests/cases/ref_random_2 +check"]

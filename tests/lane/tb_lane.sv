@@ -271,8 +271,10 @@ module tb_lane;
     end
     if (misses == 0 && checked == beats) begin
       $display("PASS %s: %0d beats", folder, checked);
+      $display("BENCH PASS");
     end else begin
       $display("FAIL %s: %0d misses, %0d of %0d beats checked", folder, misses, checked, beats);
+      $display("BENCH FAIL");
       $fatal(1, "lane testbench failed");
     end
     $finish;
