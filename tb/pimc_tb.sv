@@ -519,29 +519,36 @@ module pimc_tb;
   realtime     timed_reset_at = 0.0;
   int          timed_reset_requests = 0;
   int          timed_reset_done = 0;
+  int          timed_apb_reset_ns = APB_RESET_MIN_NS;
 
   function automatic realtime apb_drive_delay();
     return draw(rng_apb, 300, 2900) * 1ps;
   endfunction
 
-  // An access whose setup phase starts while the APB end is still in reset
-  // ends one or two cycles late.
-  realtime presetn_rise = -1000.0;
+  // pclk edges since presetn last rose, 0 while it is low
+  int apb_release_edges = 1000;
+
+  always @(posedge pclk)
+    apb_release_edges = !presetn ? 0 : (apb_release_edges < 1000 ? apb_release_edges + 1 : 1000);
 
   // The pins are driven by one process, and every caller queues on apb_busy.
   // One copy of the protocol keeps the simulator's build small. With now set,
   // the setup phase is driven at once rather than after the next edge, so
   // that it can fall in the first cycle after a reset.
+  //
+  // apb_rst_n rises at the second pclk edge after presetn, and apb_pready at
+  // the edge after that, so an access in or just after an APB reset ends
+  // exactly at the fourth edge after presetn rises. Its wait states follow
+  // from the edge that ended its setup phase, counted from that rise.
   initial begin
     int waits;
-    bit setup_after_reset;
+    int waits_expected;
     forever begin
       wait (apb_requests != apb_served);
       if (!apb_request_now) begin
         @(posedge pclk);
         #(apb_drive_delay());
       end
-      setup_after_reset = !presetn || $realtime - presetn_rise < 8.0 * 3;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_request_write;
@@ -549,6 +556,7 @@ module pimc_tb;
       apb_pwdata = apb_request_write ? apb_request_wdata : 32'(xorshift(rng_apb));
       @(posedge pclk);
       #(apb_drive_delay());
+      waits_expected = apb_release_edges < 3 ? 3 - apb_release_edges : 0;
       apb_penable = 1'b1;
       waits = 0;
       apb_aborted = 1'b0;
@@ -575,8 +583,9 @@ module pimc_tb;
       end
       apb_response_data = apb_edge[32:1];
       apb_response_error = apb_edge[0];
-      if (!apb_aborted && waits > (setup_after_reset ? 2 : 0))
-        fail($sformatf("APB access to 0x%03h took %0d wait states", apb_request_addr, waits));
+      if (!apb_aborted && waits != waits_expected)
+        fail($sformatf("APB access to 0x%03h took %0d wait states, expected %0d",
+                       apb_request_addr, waits, waits_expected));
       #(apb_drive_delay());
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -594,7 +603,7 @@ module pimc_tb;
         release_core_reset();
       end else begin
         presetn = 1'b0;
-        #(APB_RESET_MIN_NS * 1ns);
+        #(timed_apb_reset_ns * 1ns);
         release_apb_reset();
       end
       timed_reset_kind = 0;
@@ -753,7 +762,6 @@ module pimc_tb;
   endtask
 
   task automatic release_apb_reset();
-    presetn_rise = $realtime;
     presetn = 1'b1;
     apb_released = 1'b1;
   endtask
@@ -1209,6 +1217,8 @@ module pimc_tb;
     apb_expect(REG_METER_SEQ, 32'h0, 32'hFFFF_FFFF, "METER_SEQ after the APB reset");
     for (int i = 0; i < 2 * ANTENNAS; i++)
       apb_expect(REG_PRE_BASE + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "meter shadows after the APB reset");
+    if (!both)
+      write_then_apb_reset();
     apply_config();
     if (both) begin
       wait_core_ready("after both resets");
@@ -1222,6 +1232,34 @@ module pimc_tb;
       restart_streams();
     end
     meter_poll_on = n_meters > 0;
+  endtask
+
+  // A configuration write followed by presetn in the next pclk cycle, with the
+  // last transfer acknowledged. No transfer starts in reset, so the core keeps
+  // its copy, as the held words do. A core that took the METER_WINDOW of 1
+  // would hold admission after every beat until that beat's window closed, so
+  // beats taken exactly one frame apart in the reset show that it did not.
+  task automatic write_then_apb_reset();
+    longint reset_cycle;
+    bit     paced;
+    #200ns;
+    timed_reset_kind = 2;
+    timed_reset_offset = draw(rng_test, 200, 900) * 0.001;
+    timed_apb_reset_ns = 480;
+    note($sformatf("METER written, then APB reset for %0d ns after %0d uplink beats", timed_apb_reset_ns, ul_next));
+    apb_write(REG_METER, 32'h1);
+    wait (!presetn);
+    reset_cycle = core_cycle;
+    wait (timed_reset_done == timed_reset_requests);
+    timed_apb_reset_ns = APB_RESET_MIN_NS;
+
+    // pairs from one frame into the reset, after any beat decided before it
+    paced = 1'b0;
+    for (int i = 1; i < ul_next; i++)
+      if (ul_take_cycle[i - 1] >= reset_cycle + FRAME_CYCLES && ul_take_cycle[i] - ul_take_cycle[i - 1] == FRAME_CYCLES)
+        paced = 1'b1;
+    if (!paced)
+      fail("no two uplink beats came a frame apart in an APB reset that followed a METER write");
   endtask
 
   // INIT while the uplink pauses after a given beat, without waiting for the
