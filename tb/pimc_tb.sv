@@ -207,6 +207,7 @@ module pimc_tb;
   int                       meter_next = 0;
   logic [SNAPSHOT_BITS-1:0] meter_last;
   bit                       meter_last_valid = 1'b0;
+  bit                       meter_cut = 1'b0;
 
   // A file shorter or longer than counts.hex says leaves a marker that no
   // legal word holds (all ones sets a bit that the format keeps at 0).
@@ -1023,7 +1024,7 @@ module pimc_tb;
     wait (out_next >= n_out);
     repeat (4 * FRAME_CYCLES + LANE_OUT_LATENCY)
       @(posedge core_clk_out);
-    if (n_meters > 0) begin
+    if (n_meters > 0 && !meter_cut) begin
       #200ns;
       meter_poll_on = 1'b0;
       while (apb_busy)
@@ -1262,6 +1263,51 @@ module pimc_tb;
       fail("no two uplink beats came a frame apart in an APB reset that followed a METER write");
   endtask
 
+  // In the case's last symbol, after its second PRB, a copy of the symbol's
+  // first beat is offered. Its entry lies at or before the last one read, so
+  // it passes and the stream disarms, and the rest of the symbol passes
+  // through as well, since no symbol start follows to arm it again. Meter
+  // windows that hold the copy no longer match the case and are not read.
+  task automatic went_back_in_case();
+    logic [31:0] status;
+    int first;
+    int copy_at;
+    first = n_ul - 1;
+    while (first > 0 && ul_mem[first - 1][266:263] == ul_mem[n_ul - 1][266:263])
+      first--;
+    copy_at = first;
+    while (copy_at < n_ul && ul_mem[copy_at][262:256] == ul_mem[first][262:256])
+      copy_at++;
+    while (copy_at < n_ul && ul_mem[copy_at][262:256] == ul_mem[first + SC_PER_PRB][262:256])
+      copy_at++;
+    if (copy_at >= n_ul || n_ul >= MAX_UL || ul_next >= copy_at) begin
+      fail($sformatf("case %s has no place for a beat that goes back", case_name));
+      return;
+    end
+
+    for (int i = n_ul; i > copy_at; i--)
+      ul_mem[i] = ul_mem[i - 1];
+    ul_mem[copy_at] = {ul_mem[copy_at - 1][UL_IN_BITS-1:267], ul_mem[first][266:0]};
+    n_ul++;
+    for (int i = copy_at; i < n_ul; i++)
+      out_mem[i] = {1'b0, ul_mem[i][266:0]};
+    n_out = n_ul;
+
+    wait (ul_next > copy_at);
+    note($sformatf("uplink beat %0d repeats beat %0d (symbol %0d, PRB %0d)", copy_at, first,
+                   ul_mem[first][266:263], ul_mem[first][262:256]));
+    meter_poll_on = 1'b0;
+    while (apb_busy)
+      @(posedge pclk);
+    n_meters = meter_seen();
+    meter_cut = 1'b1;
+
+    wait (out_next >= n_out);
+    apb_read(REG_STATUS, status);
+    if (status[STATUS_ARMED] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h after an uplink beat went back, expected the stream disarmed", status));
+  endtask
+
   // INIT while the uplink pauses after a given beat, without waiting for the
   // lanes to drain, so the initialization meets the last write-back.
   task automatic init_in_case(input int after_beats, input logic [7:0] mask);
@@ -1321,6 +1367,7 @@ module pimc_tb;
   localparam int EVENT_INIT = 3;
   localparam int EVENT_APB_RESET = 4;
   localparam int EVENT_BOTH_RESETS = 5;
+  localparam int EVENT_WENT_BACK = 6;
 
   localparam int MAX_EVENTS = 4;
   int event_count = 0;
@@ -1370,12 +1417,14 @@ module pimc_tb;
           EVENT_LOCK_ENABLE: lock_loss_in_case(event_after[i], 1'b1);
           EVENT_APB_RESET:   apb_reset_in_case(event_after[i], event_length[i], 1'b0);
           EVENT_BOTH_RESETS: apb_reset_in_case(event_after[i], event_length[i], 1'b1);
+          EVENT_WENT_BACK:   went_back_in_case();
           default:           init_in_case(event_after[i], 8'(event_detail[i]));
         endcase
       end
       finish_case(case_request_options.measure);
       throughput_window = 1'b0;
       event_count = 0;
+      meter_cut = 1'b0;
       case_request_rewrite = -1;
       cases_done++;
     end
@@ -1418,6 +1467,7 @@ module pimc_tb;
     case_options_t options;
     options = default_options();
     options.ready_mode = READY_RANDOM;
+    add_event(EVENT_WENT_BACK, 0);
     run_case("tb_gate", options);
     options.ready_mode = READY_HIGH;
     options.basis_gap = 4;
