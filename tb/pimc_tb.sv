@@ -149,9 +149,12 @@ module pimc_tb;
     last_ref_rise = $realtime;
 
   // core cycle count
-  longint core_cycle = 0;
-  always @(posedge core_clk_out)
+  longint  core_cycle = 0;
+  realtime core_edge_time = 0.0;
+  always @(posedge core_clk_out) begin
     core_cycle++;
+    core_edge_time = $realtime;
+  end
 
   // values at each edge
   logic [1:0] basis_edge;
@@ -1297,15 +1300,69 @@ module pimc_tb;
     note($sformatf("uplink beat %0d repeats beat %0d (symbol %0d, PRB %0d)", copy_at, first,
                    ul_mem[first][266:263], ul_mem[first][262:256]));
     meter_poll_on = 1'b0;
-    while (apb_busy)
-      @(posedge pclk);
-    n_meters = meter_seen();
     meter_cut = 1'b1;
 
     wait (out_next >= n_out);
     apb_read(REG_STATUS, status);
     if (status[STATUS_ARMED] !== 1'b0)
       fail($sformatf("STATUS 0x%08h after an uplink beat went back, expected the stream disarmed", status));
+  endtask
+
+  // METER written with 1 so that its access ends 20 to 28 ns before the
+  // admission decision of a frame, two cycles ahead of the frame's take. The
+  // copy reaches the core within 1 pclk and 4 core cycles, and the window
+  // control two cycles later, so the beat of that frame closes a window and
+  // the next beat waits for its close. A late copy lets the next beat in one
+  // frame later. A trial counts only when beats were taken in both frames
+  // after the write or the first was taken and the next one not.
+  task automatic meter_latency_in_case(input int after_beats, input int trials);
+    longint  decision;
+    longint  first_take;
+    realtime decision_time;
+    realtime commit_edge;
+    int      taken;
+    int      counted;
+    wait (ul_next >= after_beats || out_next >= n_out);
+    meter_poll_on = 1'b0;
+    meter_cut = 1'b1;
+    while (apb_busy)
+      @(posedge pclk);
+    counted = 0;
+    for (int trial = 0; trial < trials && out_next < n_out; trial++) begin
+      taken = ul_next;
+      wait (ul_next > taken || out_next >= n_out);
+      decision = ul_take_cycle[ul_next - 1] + 2 * FRAME_CYCLES - 2;
+      decision_time = core_edge_time + (decision - core_cycle) * 1ns;
+
+      // pclk rises at 4 ns and every 8 ns after, and an access ends at the
+      // third edge after it is asked for
+      commit_edge = 4.0 + 8.0 * $floor((decision_time - 20.0 - 4.0) / 8.0);
+      #((commit_edge - 23.5 - $realtime) * 1ns);
+      apb_write(REG_METER, 32'h1);
+      if (apb_end_edge - commit_edge > 0.01 || commit_edge - apb_end_edge > 0.01) begin
+        fail($sformatf("METER write ended at %0.3f ns, the bench planned %0.3f ns", apb_end_edge, commit_edge));
+        break;
+      end
+
+      taken = ul_next;
+      wait (core_cycle > decision + 4 * FRAME_CYCLES || out_next >= n_out);
+      first_take = -1;
+      for (int i = taken; i < ul_next; i++) begin
+        if (first_take < 0 && ul_take_cycle[i] > decision && ul_take_cycle[i] <= decision + 4) begin
+          first_take = ul_take_cycle[i];
+          counted++;
+          if (i + 1 < ul_next && ul_take_cycle[i + 1] - first_take == FRAME_CYCLES)
+            fail($sformatf("METER written %0.1f ns before a decision: beats %0d and %0d taken a frame apart",
+                           decision_time - commit_edge, i, i + 1));
+        end
+      end
+      apb_write(REG_METER, case_register(REG_METER));
+      repeat (4 * FRAME_CYCLES)
+        @(posedge core_clk_out);
+    end
+    note($sformatf("METER written before %0d admission decisions", counted));
+    if (counted == 0)
+      fail("no METER write met a frame whose beat was taken");
   endtask
 
   // INIT while the uplink pauses after a given beat, without waiting for the
@@ -1368,6 +1425,7 @@ module pimc_tb;
   localparam int EVENT_APB_RESET = 4;
   localparam int EVENT_BOTH_RESETS = 5;
   localparam int EVENT_WENT_BACK = 6;
+  localparam int EVENT_METER_LATENCY = 7;
 
   localparam int MAX_EVENTS = 4;
   int event_count = 0;
@@ -1418,6 +1476,7 @@ module pimc_tb;
           EVENT_APB_RESET:   apb_reset_in_case(event_after[i], event_length[i], 1'b0);
           EVENT_BOTH_RESETS: apb_reset_in_case(event_after[i], event_length[i], 1'b1);
           EVENT_WENT_BACK:   went_back_in_case();
+          EVENT_METER_LATENCY: meter_latency_in_case(event_after[i], event_detail[i]);
           default:           init_in_case(event_after[i], 8'(event_detail[i]));
         endcase
       end
@@ -1626,6 +1685,7 @@ module pimc_tb;
 
     options = default_options();
     options.ready_mode = READY_RANDOM;
+    add_event(EVENT_METER_LATENCY, 48, 8);
     run_case("tb_freeze", options);
   endtask
 
