@@ -51,6 +51,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the three chains after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its clock and its registered reset from the top, whose test muxes and reset blocking read test_mode, so nothing inside it switches in test, and the port keeps the partitions' test pins alike"
+
 # The reference partition's own bench compares its answers and regressors with the
 # model's predictions cycle by cycle, on cases that the top's bench does not reach.
 [[extra_bench]]
