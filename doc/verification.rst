@@ -49,7 +49,7 @@ Port rules
      - end of the workload
    * - no more than TOP_OUT_CREDITS beats between admission and delivery (top datapath section)
      - uplink source
-   * - APB accesses have no wait states, except one or two for an access whose setup phase starts in APB reset or within three pclk cycles after it (control section)
+   * - APB accesses have no wait states, except an access whose setup phase ends in APB reset or at the first or second pclk edge after presetn rises. That one ends exactly at the fourth edge after the rise, because apb_rst_n is released at the second edge and apb_pready rises at the edge after release (control section)
      - APB server
    * - core_clk_out has a period of 1.000 ns whenever it runs, once the design has first been ready (specification, clocks)
      - monitor
@@ -80,7 +80,7 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - R1
    * - +test=gate +seed=3
      - tb_gate, tb_levels
-     - Gated PRBs (weak and idle downlink, one large component), level steps and a coupling step. Random ul_out_ready in the first.
+     - Gated PRBs (weak and idle downlink, one large component), level steps and a coupling step. Random ul_out_ready in the first. In the last symbol of tb_gate the symbol's first beat is offered once more after its second PRB. Its entry lies before the last one read, so it must pass through and disarm the stream, and the rest of the symbol passes through, with STATUS.ARMED = 0 at the end (arming rules of the reference partition section). The meter windows from there on are not read.
      - R2, R12, R17
    * - +test=backpressure +seed=4
      - tb_wrap_single, tb_freeze
@@ -104,15 +104,15 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - R15
    * - +test=registers +seed=10
      - tb_freeze
-     - Reset values, unmapped and unaligned addresses, writes to read-only registers, out-of-range CARRIER, LAMBDA and METER values, reserved bits and six back-to-back writes of one register. INIT START with a mask of 0, INIT without START, START while INIT.BUSY is 1 and START in a core reset, each with the outcome of the control section, and a write in the first pclk cycle after that reset ends. Then a case whose configuration holds illegal writes.
+     - Reset values, unmapped and unaligned addresses, writes to read-only registers, out-of-range CARRIER, LAMBDA and METER values, reserved bits and six back-to-back writes of one register. INIT START with a mask of 0, INIT without START, START while INIT.BUSY is 1 and START in a core reset, each with the outcome of the control section, and a write in the first pclk cycle after that reset ends. Then a case whose configuration holds illegal writes. In that case METER is written with 1 eight times, each time so that the access ends 20 to 28 ns before the admission decision of a frame (two cycles ahead of its take). The copy reaches the core within 1 pclk and 4 core cycles and the window control two cycles after that (control and top datapath sections), so the frame's beat must close a window and the next beat wait for its close rather than follow a frame later. METER then gets the case's value back, and the meter windows are not read.
      -
    * - +test=apb_reset +seed=11
      - tb_freeze
-     - presetn alone for 40 to 400 ns in mid-case, asserted in the access phase of a meter read. The core runs on, and its outputs are compared, while the APB side is in reset. The first access after release starts in the first pclk cycle, and every register and meter word must read its reset value. The control section lets the core take the reset values after release, so the outputs are not compared from then until a core reset has restarted the case with the configuration written again. A second core reset follows later.
+     - presetn alone for 40 to 400 ns in mid-case, asserted in the access phase of a meter read. The core runs on, and its outputs are compared, while the APB side is in reset. The first access after release starts in the first pclk cycle, and every register and meter word must read its reset value. The control section lets the core take the reset values after release, so the outputs are not compared from then until a core reset has restarted the case with the configuration written again. Before that, once the transfer of the reset values has been acknowledged, METER is written with 1 and presetn falls within the next pclk cycle, for 480 ns. No transfer starts in reset, so the core keeps a METER_WINDOW of 1,272, and beats must still be admitted a frame apart while presetn is low (with a window of 1 the top datapath section allows one beat in three frames). A second core reset follows later.
      -
    * - +test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12
      - tb_gate
-     - From a random start state: both resets together at their minimum lengths (4 ns and 40 ns), then rst_n at 4 ns in each of 16 core cycles of a configuration transfer and of 8 INIT requests, and presetn at 40 ns in each pclk cycle of a configuration and of a PLL transfer. The case's GATE_THRESHOLD is the value that crosses, so the case's outputs show that the core took it. In mid-case, rst_n alone at 4 ns, presetn alone at 40 ns, and both together.
+     - From a random start state: both resets together at their minimum lengths (4 ns and 40 ns), then rst_n at 4 ns in each of 16 core cycles of a configuration transfer and of 8 INIT requests, and presetn at 40 ns in each pclk cycle of a configuration and of a PLL transfer. The case's GATE_THRESHOLD is the value that crosses, so the case's outputs show that the core took it. In mid-case, rst_n alone at 4 ns, presetn alone at 40 ns with the METER write and second APB reset of the apb_reset run, and both together.
      - R5, R6
 
 The runs belong in the top's design file in this order, with these plusargs. The last one needs the simulator's random start of every register, which the plusargs ask for. The bench also keeps ``+test=wrap +seed=9``, which plays tb_wrap with random ul_out_ready. The workload now holds the same wrap between two armed symbols, so that run can leave the list, which saves about 2.4 s of the 40 s budget.
@@ -127,9 +127,9 @@ How to run
 Results
 -------
 
-Eleven of the twelve runs pass in Verilator on the RTL as committed, and all twelve in the four-state simulator. The table gives wall-clock seconds of one run on the build machine, which other jobs loaded to an average of about 7 of its 15 cores.
+All eleven runs of the design file pass in Verilator and in the four-state simulator on the RTL as committed. The table gives wall-clock seconds of one run on the build machine, which other jobs loaded.
 
-.. list-table:: make sim and make sim-fourstate with the twelve runs above
+.. list-table:: make sim and make sim-fourstate
    :header-rows: 1
 
    * - run
@@ -139,86 +139,126 @@ Eleven of the twelve runs pass in Verilator on the RTL as committed, and all twe
      - seconds
    * - workload
      - pass, cycles_per_beat 48.00
-     - 6.3
+     - 5.0
      - pass
-     - 2.3
+     - 4.0
    * - align
      - pass
-     - 2.8
+     - 3.1
      - pass
-     - 2.2
+     - 2.4
    * - gate
      - pass
      - 2.8
      - pass
-     - 1.6
+     - 2.3
    * - backpressure
      - pass
-     - 1.4
-     - pass
-     - 1.0
-   * - spacing
-     - pass
-     - 1.7
-     - pass
-     - 1.1
-   * - core_reset
-     - pass
-     - 2.2
-     - pass
-     - 1.5
-   * - lock
-     - pass
-     - 0.8
-     - pass
-     - 1.0
-   * - init
-     - pass
-     - 1.0
-     - pass
-     - 1.1
-   * - wrap
-     - pass
-     - 2.6
+     - 1.2
      - pass
      - 1.6
+   * - spacing
+     - pass
+     - 1.6
+     - pass
+     - 1.8
+   * - core_reset
+     - pass
+     - 2.3
+     - pass
+     - 2.1
+   * - lock
+     - pass
+     - 0.9
+     - pass
+     - 2.3
+   * - init
+     - pass
+     - 1.5
+     - pass
+     - 2.4
    * - registers
      - pass
      - 0.9
      - pass
-     - 1.2
+     - 1.3
    * - apb_reset
      - pass
-     - 1.1
+     - 1.8
      - pass
-     - 1.4
+     - 1.6
    * - reset_min
-     - miss, see below
-     - 0.02
      - pass
-     - 2.0
+     - 3.3
+     - pass
+     - 2.3
 
-The eleven passing runs took 23.6 s together in Verilator, and a passing reset_min takes about 3 s. The sign-off command builds the bench with other options and ran it about 1.6 times slower than ``make sim``: its bench check (``signoff run signoff/pimc_top.toml --only design,bench``) passed the ten runs then in the design file, with 30.0 s of run time. With apb_reset and reset_min added that comes to about 36 s of the 40 s budget, and leaving out the wrap run saves about 4 s. The workload gives 48.00 cycles per beat, the admission of beats 319 to 2,555 taking 107,328 cycles, with every output beat leaving 82 cycles after its admission.
+The eleven runs took 24.5 s together in Verilator. The sign-off's bench check, in the mutant run below, passed all eleven with 26.5 s of run time against the budget of 40 s. The workload gives 48.00 cycles per beat, with every output beat leaving 82 cycles after its admission.
 
 The sign-off coverage check (``signoff run signoff/pimc_top.toml --only coverage``, with the ten runs then in the design file) passed. Of the points that it lists as unreached, most are saturation and range limits in the lane's arithmetic and the ring's position wrap, which no case drives, and the INIT starts that meet a drain or a busy lane, which the APB side refuses.
 
-A seed sweep of every run with seeds 101 to 106 and 201 to 210 found no miss outside reset_min. The bench has not been run on a netlist here. The sign-off's gatesim does that, with cell models of its own.
+A seed sweep of reset_min with seeds 101 to 124 and 201 to 210 (the same number for ``+seed`` and ``+verilator+seed``), and of apb_reset, gate and registers with seeds 101 to 110 or more, passes. The bench has not been run on a netlist here. The sign-off's gatesim does that, with cell models of its own.
 
-Misses
-------
+APB wait states after an APB reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+reset_min with seeds 114 and 119 used to fail at about 29.5 us with "APB access to 0x0a8 took 3 wait states" (0x06c for 119). That is the meter poller's next read after presetn alone has cut one short. Its setup phase started with presetn still low, and presetn rose 1.1 ns after the edge that ended the setup phase. Seed 114, times in ns::
+
+    29541.104  presetn falls in the access phase of a meter read
+    29580      edge that ends the setup phase of the read of 0x0a8
+    29581.104  presetn rises
+    29612      the read ends, after 3 wait states
+
+apb_rst_n is released at 29596, the second pclk edge after the rise, apb_pready rises at the next edge and the access ends at the one after, three cycles later than an access outside reset.
+
+The control section decides this case: apb_pready stays low until the first edge after the APB end's release. No design with a two-flop reset synchronizer can end such an access sooner, so the RTL was right. The bench allowed at most two wait states for every access that started in reset, which holds only for a setup phase that starts after presetn rises. It now expects the exact count from the edge that ended the setup phase, counted from the rise of presetn (the port rule above). Note that the control section's "one or two cycles late" is therefore true only for a setup phase that starts after presetn rises.
+
+Mutants
+-------
+
+``signoff run signoff/pimc_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff-mut/final`` draws 30 mutants over all modules and 20 more in control logic.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - what fails
-     - cause
-   * - +test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12
-     - the lane's assertion at rtl/pimc_lane.sv line 173 fails at 17 ns, before the case starts
-     - From a random start the core root gate can pass a few edges before lock, as the control section allows, with the core reset asserted. The lane's reset register (reset_n) still holds its random start value at the first of these edges, so the assertion, disabled only by reset_n, judges random state. Every assertion of the design needs to stay disabled until its block has seen a reset.
-   * - the same run with seeds 101 to 108 and 201 to 210
-     - 8 of 18 seeds fail in the lanes' assertions at rtl/pimc_lane.sv line 173 and rtl/lane/pimc_lane_datapath.sv lines 774, 778 and 783, at 5 to 17 ns
-     - as above
-   * - the same run with seed 107
-     - the assertion of the top's meter power unit at rtl/top/pimc_top_power.sv line 98 fails at 6 ns
-     - as above, with the unit's registered reset in place of the lane's
+   * - draw
+     - caught
+     - proved equivalent and replaced
+     - bar
+     - result
+   * - all modules
+     - 30 of 30
+     - 2
+     - 85%
+     - pass, 100%
+   * - control logic
+     - 16 of 20
+     - 1
+     - 70%
+     - pass, 80%
+
+Before the last three tests of the bench, 13 of the 20 in control logic were caught. These tests caught three more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - rtl/top/pimc_top_regs.sv, the held words loaded in APB reset too
+     - apb_reset, the METER write just before presetn
+   * - rtl/ref/pimc_ref_admit.sv, the stream kept armed after a pass that should disarm it
+     - gate, the beat that goes back in its symbol
+   * - rtl/top/pimc_top_regs.sv, a transfer started without a pending write
+     - registers, the METER write timed against an admission decision. The extra transfers keep the configuration crossing busy, so a write can wait up to three pclk cycles for the next one and miss the decision. The transfers keep one phase against the frame grid through a run, so whether a seed catches it is decided once for the run: a copy of this mutant built here was caught with the run's own seed and with six of the seeds 101 to 110.
+
+The survivors below change no port, for the reasons given, but the sign-off's proof does not finish on them within its time, so they stay survivors.
+
+* rtl/lane/pimc_lane_datapath.sv, the load of the update context (ctx_p_exp, ctx_w_exp, largest_q) in every cycle instead of at slot 24a. The exponents are read only from slot 24a + 1 to slot 24a + 46 (the normalization at +1, the error shift at +15, the reciprocal exponent at +20, the amounts at +22 and the exponent write at +46), and the bank's exponents change only at the antenna's own exponent write at the end of slot 24a + 46 and its load at the end of slot 24a + 47. largest_q is read only at slot 24a + 1. So a copy loaded every cycle holds, wherever it is read, the value that the slot 24a load would have given.
+* rtl/lane/pimc_lane_writeback.sv, the write-back's clock gate always open. The only flops behind it without an enable of their own are product_high, product_low and operand_d, which take the ring's first entry in every gated cycle. The gate is open in the capture cycle, so all three are loaded there in either case, and the extra loads between write-backs are overwritten before the scaler uses them. This is a power-saving enable whose extra loads nothing uses.
+* rtl/top/pimc_top_init.sv, leave_wait true in INIT_WAIT before settle has reached 0. The state still waits for settle, so the mutant only clears pending and reloads lane_mask early, and only while lane_busy is low. lane_busy is high from a core reset until the lanes' own initialization ends, so that leaves the first cycles after a lane start. lane_mask is read by the lanes only with lane_start, which has passed by then, and pending is set only by a start that arrives in INIT_WAIT. A start can arrive there only just after a core reset, while lane_busy is still high. Otherwise the APB end accepts START only while INIT.BUSY reads 0, and INIT.BUSY stays 1 from an accepted start to the end of its initialization.
+* rtl/top/pimc_top_revisit.sv, last_valid set by a cycle without an accept. last_valid is then 1 from the second cycle after a core reset rather than from the first accept. It acts only together with a match in the frame history, whose valid bits the reset clears and only an accept sets, and an accept comes only in the frame tick's cycle. Before the first accept no entry matches, so reload_ok is 1 either way, and after it both designs hold last_valid at 1.
+
+Misses
+------
+
+No run of the design file misses, and no seed of the sweeps above.
