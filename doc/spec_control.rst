@@ -124,7 +124,7 @@ Registers
 
 The register table is in the interface page. This section gives the behaviour around it.
 
-An access is decided at the rising edge that ends its setup phase, where apb_pready, apb_pslverr and apb_prdata are loaded from flops. A write lands at the edge that ends the access phase, with apb_pwdata still held. If the setup phase started while the APB end was still in reset, apb_pready stays low until the first edge after release and the access then ends normally, one or two cycles late.
+An access is decided at the rising edge that ends its setup phase, where apb_pready, apb_pslverr and apb_prdata are loaded from flops. A write lands at the edge that ends the access phase, with apb_pwdata still held. If the setup phase started while the APB end was still in reset, apb_pready stays low until the first edge after release and the access then ends normally. That is one or two cycles late for a setup phase that starts after presetn rises, and three when the setup phase ends in reset just before presetn rises, because the release takes the two edges of the reset synchronizer.
 
 .. list-table:: Write checks
    :header-rows: 1
@@ -312,7 +312,7 @@ Where requests meet
    * - presetn during a configuration transfer
      - the core may take the held words once more, then gets the reset values after release
    * - access whose setup phase starts in the first pclk cycle after presetn rises
-     - one or two wait states, then a normal access; a write lands over the reset values and is sent after them, so the core can hold the reset values for a few pclk cycles and see cfg_rearm twice
+     - one to three wait states (see APB accesses above), then a normal access; a write lands over the reset values and is sent after them, so the core can hold the reset values for a few pclk cycles and see cfg_rearm twice
    * - access in the first cycle after the core reset ends
      - a normal access; a written value reaches the core with the reload or with the transfer after it
    * - PLL_CFG write while the PLL is unlocked

@@ -211,7 +211,7 @@ reset_min with seeds 114 and 119 used to fail at about 29.5 us with "APB access 
 
 apb_rst_n is released at 29596, the second pclk edge after the rise, apb_pready rises at the next edge and the access ends at the one after, three cycles later than an access outside reset.
 
-The control section decides this case: apb_pready stays low until the first edge after the APB end's release. No design with a two-flop reset synchronizer can end such an access sooner, so the RTL was right. The bench allowed at most two wait states for every access that started in reset, which holds only for a setup phase that starts after presetn rises. It now expects the exact count from the edge that ended the setup phase, counted from the rise of presetn (the port rule above). Note that the control section's "one or two cycles late" is therefore true only for a setup phase that starts after presetn rises.
+The control section decides this case: apb_pready stays low until the first edge after the APB end's release. No design with a two-flop reset synchronizer can end such an access sooner, so the RTL was right. The bench allowed at most two wait states for every access that started in reset, which holds only for a setup phase that starts after presetn rises. It now expects the exact count from the edge that ended the setup phase, counted from the rise of presetn (the port rule above).
 
 Mutants
 -------
