@@ -312,7 +312,7 @@ Where requests meet
    * - presetn during a configuration transfer
      - the core may take the held words once more, then gets the reset values after release
    * - access whose setup phase starts in the first pclk cycle after presetn rises
-     - one to three wait states (see APB accesses above), then a normal access; a write lands over the reset values and is sent after them, so the core can hold the reset values for a few pclk cycles and see cfg_rearm twice
+     - one to three wait states (see Registers above), then a normal access; a write lands over the reset values and is sent after them, so the core can hold the reset values for a few pclk cycles and see cfg_rearm twice
    * - access in the first cycle after the core reset ends
      - a normal access; a written value reaches the core with the reload or with the transfer after it
    * - PLL_CFG write while the PLL is unlocked
