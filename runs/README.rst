@@ -150,3 +150,27 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 50,394
      - 7,078.3
      - lane-03-signoff
+   * - ref-01
+     - pimc_ref
+     - clock tree
+     - 7225a6b
+     - +8.7
+     - 0
+     - +10.0 (FF)
+     -
+     -
+     - 11,983
+     - 1,882.5
+     - ref-01-route
+   * - ref-01
+     - pimc_ref
+     - routed, extracted
+     - 7225a6b
+     - +21.1
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 12,548
+     - 1,939.0
+     - ref-01-route
