@@ -174,3 +174,15 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 12,548
      - 1,939.0
      - ref-01-route
+   * - lane-04
+     - pimc_lane
+     - sign-off
+     - c45f4e7
+     - +33.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - lane-04-signoff
