@@ -1,16 +1,9 @@
 Lane 02: global route overflow
 ==============================
 
-The first route of the lane (``make route-pimc_lane``) kept the floorplan's global-route setting, which holds back a quarter of every layer from M2 to M6. Detailed routing then finished with no violation, but global routing left edges over their adjusted capacity, most of them on M3 and M5 in the middle of the datapath::
+The first route of the lane (``make route-pimc_lane``) kept the floorplan's global-route setting, which holds back a quarter of every layer from M2 to M6. Detailed routing then finished with no violation, but global routing left edges over their adjusted capacity, most of them on M3 and M5 in the middle of the datapath. The first global route left 26 edges over by one track each, and after the repair at global route 15 were left, all with free tracks beneath the held-back share.
 
-   [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
-   Total          2535687        614332           24.23%             0 /  2 / 26
-   [INFO GRT-9010] 15 gcell edges exceed the adjusted capacity by 15 tracks; all have free tracks.
-
-The second figure is after the repair at global route. The router's own setting is read from the floorplan's database, so the route stage now sets the share again before it starts. With a fifth held back, 4 edges were left over. With 15% held back there were none::
-
-   Total          2841151        616652           21.70%             0 /  0 /  0
-   [INFO DRT-0199]   Number of violations = 0.
+The router's own setting is read from the floorplan's database, so the route stage now sets the share again before it starts. With a fifth held back, 4 edges were left over. With 15% held back there were none, and detailed routing again finished with no violation. The router's lines of the three runs are kept in ``tools/logs/lane_layout.txt``.
 
 .. list-table:: Lane at global route and after extraction (``reports/5_1_grt_summary.txt``, ``reports/6_final_summary.txt``)
    :header-rows: 1
