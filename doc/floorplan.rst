@@ -290,7 +290,7 @@ A partition has one clock tree, built on ``clk`` from its pin in the middle of t
 
 The tree builder would put the memories on a tree of their own, which arrives apart from the registers that write and read them. Their clock pins are therefore taken off ``clk`` before the tree is built. Afterwards each memory gets a buffer of the leaf size beside its pins, fed from the input of the nearest leaf buffer, so that it is clocked at about the registers' latency and its 25 fF pin loads no leaf. Only leaves that reach the pin through buffers alone are used, because a leaf behind a clock gate would gate the memory too.
 
-Once the tree is built, the constraints are read again, so that every port delay counts from the registers' mean clock arrival, and setup and hold are repaired at SS and FF together. We keep 5 ps of setup margin and 10 ps of hold margin for the change from estimated to extracted wires. The memories' inputs ask for about 50 ps of hold, which takes most of the hold buffers. The flow reads its constraints with the test controls free, so the shift paths are repaired too.
+Once the tree is built, the constraints are read again, so that every port delay counts from the registers' mean clock arrival, and setup and hold are repaired at SS and FF together. We keep 5 ps of setup margin and 10 ps of hold margin for the change from estimated to extracted wires. The memories' inputs ask for about 50 ps of hold, so their paths get chains of hold buffers. The flow reads its constraints with the test controls free, so the shift paths are repaired too.
 
 Signals are routed on M2 to M6. Global routing keeps back 15% of every layer for detailed routing, because a quarter, as the floorplan sets it, left edges over their capacity in the middle of the datapath while detailed routing still had room. Every row is then filled with filler cells, and the GDS is written from the final DEF with the kit's cell layouts. The memories stay black boxes with no layout of their own.
 
