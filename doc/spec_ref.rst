@@ -315,10 +315,47 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 70
      - 2,090
      - 0
+   * - ref_reset_regressor
+     - core resets with rst_n low at the port in cycle T + 22 and in cycle T + 23 of a cancelled beat
+     - 303
+     - 177
+     - 0
+   * - ref_ring_wrap
+     - symbols of 300 entries, so that basis symbol 5 in slot 1 is the first to start after the ring wraps
+     - 1,800
+     - 300
+     - 0
+   * - ref_basis_jump
+     - a basis that jumps from symbol 0 to symbol 4 while the uplink pauses, then four slots in use with the uplink in the oldest
+     - 192
+     - 240
+     - 0
+   * - ref_credit_edge
+     - a lead of 1,270 beats on a cancelled uplink, one beat short of holding the basis back
+     - 1,272
+     - 1
+     - 0
+   * - ref_config_in_frame
+     - a cfg_rearm pulse 10 cycles before a frame and an ALIGN_OFFSET change in the frame cycle
+     - 296
+     - 304
+     - 0
    * - ref_random_1 to ref_random_12
      - random PRBS (1 to 128), offset, lead and jitter, skipped and short symbols, declines, a reset and a re-arm
      - 0 to 2,104
      - 74 to 4,432
      - 0 to 55
 
-Every case matches the model in every answer and every regressor (``make -C tests/ref``, 32 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost. 
+Every case but ref_config_in_frame matches the model in every answer and every regressor (``make -C tests/ref``, 37 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
+
+The newer cases pin the freeing of the ring and the reset of the bus. In ref_reset_regressor the regressor of the first take must be dropped and that of the second must come, because the partition sees rst_n one cycle late. In ref_ring_wrap the free pointer takes the wrap bit of the slot that is left, so a wrong bit makes credit fall while basis beats are due. In ref_basis_jump no request is made in the pause, so nothing may be freed then, and uplink symbol 4 must still find its basis symbol. ref_credit_edge fails when the free pointer lags the reads by two entries, and a lead of 1,272 beats already holds a beat back. ref_credit_edge and ref_basis_jump are predicted although the generator's fill estimate leaves no margin, so the testbench's own check of held-back beats decides them.
+
+ref_config_in_frame is a known miss, because the partition departs from the rule in Reset and re-arm. The change of ALIGN_OFFSET comes in the frame cycle f, so it should take effect at frame f + 48 with a second re-arm, which drops the marker of basis symbol 3 that arrives 23 cycles after f. The partition instead loads the new value with the re-arm that the cfg_rearm pulse has pending at frame f, and it never re-arms again, so it cancels uplink symbol 3 where the model passes it (234 answers and regressors differ). The first frame after a core reset behaves the same way, because the configuration load there also takes the values of the frame cycle. Either the partition or the rule has to change.
+
+A few mutations of the partition change no output in any run that keeps to the port timing above, so no test of the partition can catch them:
+
+* A lost reset of the ALIGN_OFFSET copy. A legal PRBS always differs from the reset copy of 0, so the first frame after every reset re-arms and loads ALIGN_OFFSET, and ENABLE is low until then.
+* A reset value of 2 for the PRBS copy. The same holds unless PRBS is 2 and ENABLE and ALIGN_OFFSET are 0 at that frame. Then only an ENABLE change in the frame cycle itself shows the difference, which is the case of ref_config_in_frame.
+* The decided pass flag read inverted. Its flop then toggles in every cycle between decisions, so it reads right again one, three or more odd cycles after a load. The answer register reads it one cycle after the decision and the take eleven cycles after, and every frame loads it again.
+* A reset value of 62 for the take phase. It counts to 63 one cycle later, and no decode uses either value.
+* The ring read issued at phase 16 instead of 20. The entry and its record have been complete since the decision, and both are held in their capture registers until the output register loads at T + 23.

@@ -123,12 +123,12 @@ def predict(case):
             timeline.add(("take", frame))
             timeline.run(take_cycle + ref_model.BASIS_VISIBLE - 1, 3)
             regressor = timeline.answers[-1][2]
-            if not reset_between(take_cycle + 1, take_cycle + ref_model.RGR_LATENCY - 1):
+            if not reset_between(take_cycle + 1, take_cycle + ref_model.RGR_LATENCY - 2):
                 regressors.append((frame, regressor))
             head += 1
     if head != len(case.uplink):
         raise RuntimeError(f"ref_{case.name}: the prediction does not finish")
-    if fill[0] + 8 > ref_model.RING_ENTRIES:
+    if fill[0] + 8 > ref_model.RING_ENTRIES and not case.credit_edge:
         return None
     return answers, regressors
 
@@ -155,6 +155,9 @@ class Case:
     def __init__(self, name, prbs=106, offset=0, threshold=0, seed=1, predicted=True):
         self.name = name
         self.predicted = predicted
+        # predicted even where the fill estimate leaves no margin, because the
+        # testbench fails the case if credit holds a beat back after all
+        self.credit_edge = False
         self.prbs = prbs
         self.offset = offset
         self.threshold = threshold
@@ -430,10 +433,126 @@ def build_cases():
         case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
     cases.append(case)
 
+    cases.append(reset_regressor_case())
+    cases.append(ring_wrap_case())
+    cases.append(basis_jump_case())
+    cases.append(credit_edge_case())
+    cases.append(config_in_frame_case())
+
     for seed in range(1, 13):
         cases.append(random_case(seed))
 
     return cases
+
+
+def reset_regressor_case():
+    """Core resets on both sides of the cycle in which a cancelled beat's regressor loads.
+
+    rst_n at the port in cycle T + 22 of a take keeps the regressor from
+    the bus, and in cycle T + 23 it lets it through, because the partition
+    sees its reset one cycle late.
+    """
+    case = Case("reset_regressor", prbs=5, offset=1, seed=111)
+    streams(case, 8, 30)
+    for symbol, delay in ((2, 22), (5, 23)):
+        answers, regressors = predict(case)
+        frame = [frame for frame, value in regressors
+                 if value.valid and frame > UPLINK_START + FRAME * case.entries * symbol][3]
+        case.events.append((frame + ref_model.TAKE_OFFSET + delay, RESET, 3))
+    return case
+
+
+def ring_wrap_case():
+    """Symbol slots whose entry 0 lies on either side of the ring's wrap.
+
+    With 300 entries a symbol, basis symbol 5 is the first to start after the
+    ring wraps, and it sits in slot 1 next to symbol 4 in slot 0, which does
+    not. The request that moves the uplink into symbol 5 frees symbol 4 and
+    takes the wrap bit of slot 1 for the free pointer, so a wrong bit lets
+    credit fall while the basis beats of symbol 5 are due.
+    """
+    case = Case("ring_wrap", prbs=25, offset=0, seed=113)
+    streams(case, 7, 150)
+    return case
+
+
+def credit_edge_case():
+    """A basis held 1,270 beats ahead of a cancelled uplink, one beat short of the credit limit.
+
+    The uplink starts with the last beat of symbol 0, so that symbol 0 is
+    freed by the start of symbol 1. The basis then closes up at a beat every
+    two cycles until it runs at the uplink's rate. From here the free pointer
+    must follow every read exactly: one or two entries kept too long hold a
+    beat back, which the testbench fails. A lead of 1,272 holds beats back.
+    """
+    case = Case("credit_edge", prbs=53, offset=0, seed=117)
+    case.credit_edge = True
+    lead = 1270
+    start = case.entries - 1
+    uplink_start = UPLINK_START + 20 * FRAME
+    burst = case.entries + 300
+
+    def basis_time(index):
+        steady = uplink_start + FRAME * (index - start - lead) + BASIS_PHASE
+        ramp = 0 if index < burst else uplink_start + 2 * FRAME + 2 * (index - burst)
+        return max(steady, ramp)
+
+    for symbol in range(4):
+        case.basis_symbol(symbol, basis_time)
+    case.uplink.append((uplink_start, 0, start // 12))
+    for symbol in (1, 2):
+        case.uplink_symbol(symbol, lambda index: uplink_start + FRAME * index)
+    return case
+
+
+def config_in_frame_case():
+    """A cfg_rearm pulse ten cycles before a frame and an ALIGN_OFFSET change in the frame cycle.
+
+    The change comes in cycle f, so it takes effect at the next frame with a
+    second re-arm, which drops the marker of basis symbol 3 that arrives 23
+    cycles after f. Uplink symbol 3 then passes through.
+    """
+    case = Case("config_in_frame", prbs=10, offset=0, seed=119)
+    streams(case, 5, 60)
+    frame = UPLINK_START + FRAME * 299 + FRAME_PHASE
+    case.events.append((frame - 10, REARM, 0))
+    case.events.append((frame, CONFIG, Case.config_value(True, 10, 3)))
+    return case
+
+
+def basis_jump_case():
+    """A basis that jumps from symbol 0 to symbol 4 while the uplink pauses, then fills the slots.
+
+    The marker of basis symbol 4 arrives after the last request of uplink
+    symbol 1 and before the first of symbol 2. No request frees in the pause,
+    and the requests of symbols 2 and 3 keep tag 4, so uplink symbol 4 is
+    cancelled. Freeing on the stale request of symbol 1 would drop it.
+
+    While the uplink is in symbol 4, basis symbols 5 and 6 and a short
+    symbol 7 of three beats arrive, so the uplink's own symbol sits in the
+    oldest of four slots in use. Credit is low until the start of uplink
+    symbol 5 frees it, and no beat is due in that time.
+    """
+    case = Case("basis_jump", prbs=4, offset=0, seed=115)
+    case.credit_edge = True
+    pause = 12
+
+    def uplink_time(index):
+        return UPLINK_START + FRAME * (index + (pause if index >= 2 * case.entries else 0))
+
+    def burst(start):
+        first = len(case.basis)
+        return lambda index: start + 2 * (index - first)
+
+    case.basis_symbol(0, lambda index: UPLINK_START + FRAME * (index - 20) + BASIS_PHASE)
+    case.basis_symbol(4, burst(UPLINK_START + FRAME * (2 * case.entries + 3)))
+    case.basis_symbol(5, burst(uplink_time(4 * case.entries + 3) + 10))
+    case.basis_symbol(6, burst(uplink_time(4 * case.entries + 3) + 10 + 2 * case.entries))
+    case.basis_symbol(7, burst(uplink_time(4 * case.entries + 8) + 10), length=3)
+    case.basis_symbol(8, burst(uplink_time(6 * case.entries) + 2 * FRAME))
+    for symbol in range(9):
+        case.uplink_symbol(symbol, uplink_time)
+    return case
 
 
 def random_case(seed):

@@ -237,8 +237,9 @@ module tb_ref;
           rst_n <= 1'b0;
           last_reset = cycle;
           request_frame = -1;
+          // The partition sees rst_n one cycle late, so a regressor due in the next cycle still comes.
           while (take_frame.size() > 0
-                 && take_frame[take_frame.size() - 1] + REF_TAKE_OFFSET + REF_RGR_LATENCY > cycle) begin
+                 && take_frame[take_frame.size() - 1] + REF_TAKE_OFFSET + REF_RGR_LATENCY > cycle + 1) begin
             void'(take_frame.pop_back());
           end
           note($sformatf("Y %0d", cycle));
