@@ -218,3 +218,11 @@ lassign [dict get $plan [lindex [dict get $plan lanes] end]] lane_x lane_y lane_
 fence $block sequencer [list [expr {round($lane_x * $dbu)}] [expr {round($strip_y * $dbu)}] \
   [expr {round(($lane_x + 40.0) * $dbu)}] [expr {round(($strip_y + $strip_height) * $dbu)}]] \
   {u_init.* scan_mux_u_init.*}
+
+# u_ref's configuration crosses the die from the registers block in the east column to its
+# pin registers west of the PLL keep-out. The placer kept the first of its two registers
+# beside the source, which left about 430 um for the second cycle, so we fence that stage
+# into the north channel above the pin registers of u_lane2, about halfway along.
+lassign [lindex $pin_spans 2] span_left span_right
+fence $block ref_config [list $span_left [expr {round(($lane_top + 4.32) * $dbu)}] $span_right [$core yMax]] \
+  {ref_config_mid*}
