@@ -477,13 +477,13 @@ def ring_wrap_case():
 
 
 def credit_edge_case():
-    """A basis held 1,270 beats ahead of a cancelled uplink, one beat short of the credit limit.
+    """A basis held 1,270 beats ahead of a cancelled uplink, one beat below the largest lead that credit allows.
 
     The uplink starts with the last beat of symbol 0, so that symbol 0 is
     freed by the start of symbol 1. The basis then closes up at a beat every
     two cycles until it runs at the uplink's rate. From here the free pointer
-    must follow every read exactly: one or two entries kept too long hold a
-    beat back, which the testbench fails. A lead of 1,272 holds beats back.
+    must follow every read closely: two entries kept too long hold a beat
+    back, which the testbench fails. A lead of 1,272 holds beats back.
     """
     case = Case("credit_edge", prbs=53, offset=0, seed=117)
     case.credit_edge = True
