@@ -186,3 +186,15 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 50,394
      - 7,078.3
      - lane-04-signoff
+   * - ref-02
+     - pimc_ref
+     - sign-off
+     - 7545c86
+     - +27.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 12,548
+     - 1,939.0
+     - ref-02-signoff

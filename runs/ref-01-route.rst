@@ -5,19 +5,11 @@ The placed reference partition met setup at SS by 34.3 ps and hold by 28.2 ps wi
 
 The tree held the five memory clocks off the register tree and hung each of them on a leaf beside its pins, none of them behind a clock gate::
 
-   [INFO CTS-0010]  Clock net "clk" has 2348 sinks.
-   [INFO CTS-0102]  Path depth 5 - 6
-   [INFO CTS-0901]  Latency 228.4 - 240.9 ps, skew 12.5 ps, largest slew at a register 38.2 ps, wire 3610 um
    Memory clock u_ring.g_bank\[4\].u_sram.u_mem from clkbuf_leaf_17_clk through clkbuf_memory_u_ring_g_bank_4_u_sram_u_mem
-   [INFO RSZ-0032] Inserted 773 hold buffers.
 
-Setup after the tree is +8.7 ps at SS, on ``scan_en`` into the clock gates of ``u_records``. The flow leaves the test controls free, so it times that input against the core clock, while sign-off holds it at 0 in func and times it on the 10 ns test clock in shift. Hold at FF is +10.0 ps, exactly the repair's margin. Global routing with 15% of each layer held back had no overflow. After the repair at global route one edge was over its adjusted capacity by one track, and the last incremental route cleared it::
+The tree reaches 2,348 sinks in 5 to 6 levels through 119 buffers, with a latency of 228.4 to 240.9 ps, 12.5 ps of skew and at most 38.2 ps of slew at a register, and the repair adds 773 hold buffers (the router's lines are kept in ``tools/logs/ref_layout.txt``).
 
-   Total          1824701        253097           13.87%             0 /  0 /  0
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 1. Rerouting them with the nets around the congestion, in up to 3 passes.
-   [WARNING GRT-1279] This global route stored no congestion markers.
-   [INFO DRT-0199]   Number of violations = 0.
+Setup after the tree is +8.7 ps at SS, on ``scan_en`` into the clock gates of ``u_records``. The flow leaves the test controls free, so it times that input against the core clock, while sign-off holds it at 0 in func and times it on the 10 ns test clock in shift. Hold at FF is +10.0 ps, exactly the repair's margin. Global routing with 15% of each layer held back had no overflow, using 13.9% of the tracks left to it. The repair at global route added 295 hold buffers and left one edge over its adjusted capacity by one track, which the last incremental route cleared. Detailed routing ended with no violation.
 
 .. list-table:: Reference partition after each stage (``reports/STAGE_summary.txt``)
    :header-rows: 1
