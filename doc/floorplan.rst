@@ -340,7 +340,7 @@ Signals are routed on M2 to M6. Global routing keeps back 15% of every layer for
 
 TNS is 0 at both corners from the clock tree on. The placed row counts the tap cells and the others do not. The timing views that the top reads are written from the routed lane with its extracted wires, one corner in each session, from the constraints without their port drivers (``make abstract-pimc_lane``).
 
-u_ref takes the same stages with no setting of its own (``make final-pimc_ref``). Its tree reaches 2,348 pins in 5 to 6 levels through 119 buffers, with a latency of 228 to 241 ps at SS, 13 ps of skew and at most 38 ps of slew at a register, and the five memories hang on leaves next to their pins. The worst setup end after the tree is a clock gate's enable in ``u_records``, fed from ``scan_en``, which the flow times against the core clock because it leaves the test controls free. Global routing ends with no overflow, at 14% of the kept capacity on average, and detailed routing with no violation.
+u_ref takes the same stages with no setting of its own (``make final-pimc_ref``). Its tree reaches 2,348 pins in 5 to 6 levels through 119 buffers, with a latency of 228 to 241 ps at SS, 13 ps of skew and at most 38 ps of slew at a register, and the five memories hang on leaves next to their pins. The worst setup end after the tree is a clock gate's enable in ``u_records``, fed from ``scan_en``, which the flow times against the core clock because it leaves the test controls free. Global routing ends with no overflow, using 14% of the tracks left to it, and detailed routing with no violation.
 
 .. list-table:: u_ref after each stage (``reports/STAGE_summary.txt`` of ``make final-pimc_ref``, extracted wires in the last row)
    :header-rows: 1
