@@ -41,12 +41,7 @@ place-01: first placement of every level
 
 The lane's worst path is the reciprocal's product (``u_datapath.u_recip.product[33]``), 20 cells through five full adders, each stage driving only 1 to 2 fF, so it is logic depth and not wire. Its SRAM paths have room (read +642.8 ps, write +327.4 ps). The lane and the reference partition are within the 50 ps that the trial netlist aims at.
 
-Every miss of the top starts at the one core reset synchronizer in the north channel::
-
-   Startpoint: u_clocking.u_core_reset_sync.sync_stage2$_DFF_PP0_
-   Endpoint: u_basis.basis_in_ready$_DFF_PN0_ (recovery check against rising-edge clock core_clk)
-   ...  7   50.9   26.0   28.1  478.2 ^ rebuffer5176/Y (BUFx24_ASAP7_75t_SL)
-        2    3.0   29.1  169.2  647.4 ^ rebuffer5190/Y (BUFx6f_ASAP7_75t_SL)
+Every miss of the top started at the one core reset synchronizer in the north channel (u_clocking.u_core_reset_sync), and the worst recovery path to basis_in_ready ran through 30 buffers, one of them 169 ps on a long wire (the placed setup report's lines are in tools/logs/top_place_01.txt).
 
 The worst, at u_ref/rst_n (-651 ps), included 340 ps that the reference partition's timing view needed behind its pin, because its reset tree hung straight on the pin. The synchronous resets of the configuration copy (``u_regs.u_core.cfg_*``) missed by up to 594 ps, and the recovery check of the handshake flop basis_in_ready by 85.7 ps, after about 540 um of wire from the north channel. A first run with the reset logic in the east column missed by 1,348 ps, and by 186 ps on the lock input's 1 ns bound. Moving the core reset and lock logic to a 60 um region in the middle of the north channel gave the figures above.
 
