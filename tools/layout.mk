@@ -30,7 +30,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
 
 define layout_level
-.PHONY: floorplan-$(1) gpl-$(1) place-$(1) timing-$(1) abstract-$(1) picture-$(1) check-floorplan-$(1) clean-layout-$(1)
+.PHONY: floorplan-$(1) gpl-$(1) place-$(1) timing-$(1) abstract-$(1) picture-$(1) picture-routed-$(1) check-floorplan-$(1) clean-layout-$(1)
 
 # The flow reads the functional constraints with the test controls free, so that shift paths
 # are repaired too. Reports read them as they stand, and the timing views without the port drivers.
@@ -64,6 +64,11 @@ picture-$(1):
 	QT_QPA_PLATFORM=offscreen $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture \
 	  LAYOUT_DEF=$(call layout_results,$(1))/3_place.def LAYOUT_PICTURE=$(CURDIR)/doc/images/$(1)_placed.png
+
+picture-routed-$(1):
+	QT_QPA_PLATFORM=offscreen $(call layout_flow,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  LAYOUT_DEF=$(call layout_results,$(1))/6_final.def LAYOUT_PICTURE=$(CURDIR)/doc/images/$(1)_routed.png
 
 check-floorplan-$(1):
 	python3 scripts/check_floorplan.py --level $(1) --def $(call layout_results,$(1))/3_place.def \
