@@ -51,7 +51,10 @@ proc top_plan {} {
 
   set plan [dict create]
   lassign [block_size $pll] pll_width pll_height
-  set pll_x [snap_up $core_left $x_grid]
+  # The PLL's reference pin on M5 sits on the 0.048 um grid of its own view, while the top's
+  # M5 tracks start 0.012 um in, so the router found no access to it. We move the PLL east by
+  # that offset to put the pin on a track.
+  set pll_x [expr {[snap_up $core_left $x_grid] + 0.012}]
   set pll_y [snap_down [expr {$core_top - $pll_height}] $y_grid]
   dict set plan [$pll getName] [list $pll_x $pll_y $pll_width $pll_height]
 
