@@ -198,3 +198,27 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 12,548
      - 1,939.0
      - ref-02-signoff
+   * - top-03
+     - pimc_top
+     - clock tree
+     - c2891b7
+     - -122.2
+     - -1,056.2
+     - +12.8 (FF)
+     -
+     -
+     - 28,436
+     - 4,405.9
+     - top-03-clock-tree
+   * - top-04
+     - pimc_top
+     - global route
+     - c2891b7
+     - -44.9
+     - -5,478.5
+     - +15.7 (FF)
+     - 11
+     -
+     - 32,473
+     - 4,742.6
+     - top-04-global-route
