@@ -6,7 +6,7 @@ The die is a 2:1 rectangle, 560 x 280 um, with its long side south. From south t
 .. figure:: images/pimc_top_placed.png
    :width: 100%
 
-   The top after detailed placement (``make place-pimc_top picture-pimc_top``).
+   The top after detailed placement, run top-03 (``make place-pimc_top picture-pimc_top``).
 
 Data flow and placement
 -----------------------
@@ -35,8 +35,8 @@ The clock root is the PLL output in the north-west corner. Its trunk runs east i
      - 21.60 to 268.38
      - RLS lanes
    * - u_pll
-     - 1.296 to 41.296
-     - 237.61 to 277.61
+     - 1.308 to 41.308
+     - 237.60 to 277.60
      - PLL, with a 5 um keep-out
    * - north channel
      - 1.08 to 558.90
@@ -76,8 +76,12 @@ A few groups of the top's cells are held in regions of their own. Each region is
      - 398.74 to 438.74
      - 1.08 to 19.98
      - u_init, in the strip beside the admission control
+   * - ref_config
+     - 296.46 to 345.61
+     - 272.70 to 278.91
+     - u_ref's 54 first configuration registers, above the pin registers of u_lane2 and about halfway from the registers block to u_ref
 
-The channels between partitions are 4.32 um wide, under the limit of 12 um. Rows stop 2.16 um from each block, so these channels hold no cells and the top's logic stays in the strip, the north channel and the east column, where its rails reach the grid. The blocks stand on a 0.432 um grid in x, a common multiple of the site width and the M5 pitch, and on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so every partition pin lies on a track of the top.
+The channels between partitions are 4.32 um wide, under the limit of 12 um. Rows stop 2.16 um from each block, so these channels hold no cells and the top's logic stays in the strip, the north channel and the east column, where its rails reach the grid. The blocks stand on a 0.432 um grid in x, a common multiple of the site width and the M5 pitch, and on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so every partition pin lies on a track of the top. The PLL stands 0.012 um east of that grid, because its view draws the M5 reference pin halfway between two of the top's M5 tracks, and the router found no access to it there.
 
 Outlines
 --------
@@ -239,16 +243,18 @@ All figures come from ``make place-LEVEL`` at the slow corner (SS, 0.63 V, 100 C
      - 0.0
      - 28.2
    * - pimc_top
-     - 28,379
+     - 28,279
      - (blocks)
      - 1.7%
-     - 30.0
-     - 0.0
+     - -519.7
+     - -4,392.2
      - 18.2
 
 u_ref meets setup, with 34.3 ps left at its worst end (``u_writer.basis_credit``). The lane's worst paths are logic, not wire. The worst ends in the reciprocal's product (``u_datapath.u_recip.product[33]``), a path of 20 cells through five full adders and a carry chain of AND-OR gates, whose stages drive 1 to 2 fF, with one stage of 15 fF. The memories' own paths are far from critical. In the lane the worst read path (from a memory's clock to ``u_load.words``) has 642.8 ps of slack and the worst write path 327.4 ps, and in u_ref they have 511.4 ps and 118.4 ps (``make timing-LEVEL``, ``reports/3_place_summary_slow.txt``). The placement's routing estimate of the lane reaches 1.04 of the capacity vertically in its most crowded 5%.
 
-The top meets setup at placement with 30.0 ps to spare. Its worst ends are the registered stages of the core reset in the south strip (``strip_reset_n[2]`` at 30.0 ps, ``admit_reset_n`` at 35.0 ps), each about 450 um from the synchronizer in the north channel with nothing but wire and buffers in between, and then the slices' meter multipliers (``g_lane[2].u_slice.u_power.nibble_low[19]`` at 56.5 ps). The local reset stages of the handshake flops meet their recovery checks with 347.3 ps or more, and rst_n reaches the core reset synchronizer with 307.1 ps to spare.
+On the partitions' placed views the top met setup at placement with 30.0 ps to spare. Its worst ends are the registered stages of the core reset in the south strip (``strip_reset_n[2]`` at 30.0 ps, ``admit_reset_n`` at 35.0 ps), each about 450 um from the synchronizer in the north channel with nothing but wire and buffers in between, and then the slices' meter multipliers (``g_lane[2].u_slice.u_power.nibble_low[19]`` at 56.5 ps). The local reset stages of the handshake flops meet their recovery checks with 347.3 ps or more, and rst_n reaches the core reset synchronizer with 307.1 ps to spare.
+
+On the routed views of both partitions the placement is worse, at -519.7 ps (run top-03). Before the tree these figures have ideal clocks and no timing repair, and they moved from -281.5 ps to -519.7 ps when only the PLL moved by 0.012 um, so they show where registers stand rather than what the tree will see. One placement left u_ref's first configuration stage beside its sources in the east column, 430 um from u_ref's pin registers (-471.6 ps), which is why that stage now has a region of its own in the north channel.
 
 In the first placement of the top, before the reset was distributed, every setup miss started at the core reset synchronizer, whose output was the synchronous reset of the whole core: -651.0 ps at u_ref's rst_n pin, -593.9 ps at the core copies of the configuration, 54.1 ns of TNS, and a recovery check of basis_in_ready at -85.7 ps. The design now takes the core reset through a registered stage in each region and a local reset stage beside each handshake flop (control section), and it moved two more groups of paths out of the cycle. The partitions' configuration came straight from the core copies in the east, and a copy reached all four lanes from one flop, so it passes two registers now, the second in a region above the partition's pins. The meter's accumulators, which share one adder, had spread over the whole height of the east column next to the snapshot registers, and they keep to the south-east corner now. The figures before and after (``make place-pimc_top`` after ``make synth-top``, slow corner) are these.
 
@@ -387,3 +393,43 @@ u_ref takes the same stages with no setting of its own (``make final-pimc_ref``)
      - 1,939.0
 
 As in the lane, TNS is 0 at both corners from the clock tree on, and only the placed row counts the tap cells. The routed hold figure at FF is an input path (``cfg_gate_threshold[9]`` into its port register), which the top's budget sets. Its views come from ``make abstract-pimc_ref``.
+
+At the top the core tree starts at the PLL's output in the north-west corner and passes the test mux and the root gate in the clocking region, which its output reaches 317 to 367 ps later at SS. The tree builder then places the partitions' ``clk`` pins 9 buffers below the gate and the top's own flops 16 to 17 below it, so that the top's flops arrive together with the partitions' flops behind their insertion delay (257.6 ps at SS in the lane's view). The top's flops therefore see about 1 ns of latency at SS. With 5% OCV on that latency the basis inputs, whose 550 ps budget counts from the register nearest the mean arrival, lose about 110 ps of setup at SS and 100 ps of hold at FF, and the hold buffers that FF needs cost more setup at SS than is left. These registers and the core reset stages in the west of the strip are the top's open setup misses (runs top-03 and top-04). The ref and APB trees are separate and reach 23 and 1,103 sinks.
+
+Global routing of the top keeps back 15% of every layer, as in the partitions, and leaves 11 tracks over capacity on 10 vertical edges: six at the top of the south strip below the lanes' south pins, and three at the top edge of the meter's region. No horizontal edge of the strip overflows, so the regressor bus fits its share of the strip's tracks. The top has not been detail-routed yet.
+
+.. list-table:: The top after each stage, mode func (own report on ``4_cts.odb`` and ``5_1_grt.odb`` of ``make cts-pimc_top`` and its global route, SS and FF loaded together)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - setup TNS SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - overflow
+     - cells
+     - cell area (um2)
+   * - placed (ideal clocks)
+     - -519.7
+     - -4,392.2
+     - +18.2
+     - not timed
+     -
+     - 28,279
+     - 4,062.6
+   * - tree, repaired
+     - -122.2
+     - -1,056.2
+     - +49.8
+     - +12.8
+     -
+     - 28,436
+     - 4,405.9
+   * - global route, repaired
+     - -44.9
+     - -5,478.5
+     - +54.2
+     - +15.7
+     - 11
+     - 32,473
+     - 4,742.6
