@@ -3,20 +3,11 @@ Top 04: global routing and the PLL's reference pin
 
 Global routing of the top keeps back 15% of every layer, as the partitions do, and is repaired at SS and FF on the routes' parasitics. Detailed routing is only started on a result with no overflow.
 
-On the first tree (top-03) global routing left 45 tracks over capacity on 45 gcell edges after ten rounds of rerouting. Of these edges, 26 lay in the south strip (y 2 to 19 um, most of them horizontal), 11 at the top edge of the meter's region in the east column (y 45 um) and 5 in the north channel at x 294 um, between the clocking region and the fence of u_ref's configuration stage. The repair at this stage then added 6,841 hold buffers, up to its limit, and the design grew to 36,523 cells. The router had been started by the same make target and stopped at once::
-
-   [ERROR DRT-0073] No access point for u_pll/ref_clk (pimc_pll).
+On the first tree (top-03) global routing left 45 tracks over capacity on 45 gcell edges after ten rounds of rerouting. Of these edges, 26 lay in the south strip (y 2 to 19 um, most of them horizontal), 11 at the top edge of the meter's region in the east column (y 45 um) and 5 in the north channel at x 294 um, between the clocking region and the fence of u_ref's configuration stage. The repair at this stage then added 6,841 hold buffers, up to its limit, and the design grew to 36,523 cells. The router had been started by the same make target and stopped at once, because it found no access point for the PLL's ref_clk pin (the router's line is in tools/logs/top_layout.txt).
 
 The PLL's view draws ``ref_clk`` on M5 at x 20.004 to 20.028 um, centred on its own 0.048 um grid, while the top's M5 tracks start 0.012 um in. With the PLL at x 1.296 um the pin's centre was at 21.312 um, halfway between two tracks. The PLL now stands 0.012 um further east (x 1.308 um), so the pin is on the track at 21.324 um, which is also where the top's ``ref_clk`` port lies. The move placed the whole top again.
 
-On the tree that stands, global routing leaves 11 tracks over capacity on 10 gcell edges, all of them vertical::
-
-   violation type: Vertical congestion
-   	comment: capacity:1 usage:2 congestion:1
-   	bbox = (372.2100, 15.9600) - (372.7800, 16.5300) on Layer -
-   violation type: Vertical congestion
-   	comment: capacity:6 usage:8 congestion:2
-   	bbox = (518.7000, 45.6000) - (519.2700, 46.1700) on Layer -
+On the tree that stands, global routing leaves 11 tracks over capacity on 10 gcell edges, all of them vertical (the worst two, with a capacity of 1 and 6 tracks, are quoted in tools/logs/top_layout.txt).
 
 Six edges lie at the top of the south strip under u_lane0, u_lane2 and u_lane3 (x 101, 372 four times and 440 um, y 15 to 18 um), where the port registers' wires rise towards the lanes' south pins, and three at the top edge of the meter's region (x 518 to 549 um, y 45 um). No horizontal edge of the strip is over capacity, so the regressor bus fits its share of the strip's tracks. Keeping back 5% of each layer instead of 15% gave 26 edges over capacity, so the setting was left as it is.
 
