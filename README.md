@@ -4,36 +4,38 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 
 ![The top after detailed placement](doc/images/pimc_top_placed.png)
 
-**Status: not signed off.** The RTL, the reference model, the testbench and every level through detailed placement are done at full size; clock trees, routing, GDS and the sign-off runs are the next step. The figures below come from the runs named in [runs/](runs/README.rst), on the commit given in each row.
+**Status: not signed off.** Every level is at full size from the RTL on. The lane and the reference partition are routed to GDS and have had a whole sign-off run, in which every layout, timing, power, DRC and LVS check passed; what they miss is in [signoff/pending](signoff/pending). The top is through its clock tree and global routing, with 11 tracks of overflow and a setup miss, and has had no sign-off run yet. The figures below come from the runs named in [runs/](runs/README.rst), each on the commit given there.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run (commit) |
 |---|---|---|---|
-| throughput | one beat every 48 cycles | 48.00 cycles per beat (FIGURE cycles_per_beat) | bench run test=workload, `make sim`, 41d0226 |
-| setup at SS, lane | 0 ps, placed within 50 ps for the trial netlist | -38.0 ps (TNS -925 ps), placement, ideal clocks | place-01, 14e68e9 |
-| setup at SS, reference partition | as above | +34.3 ps, placement | place-02, 9bb1f18 |
-| setup at SS, top | as above | +30.0 ps, placement | place-02, 9bb1f18 |
-| hold at SS and FF, every level and flat | 0 ps | SS only, placement: lane +24.0, reference +28.2, top +18.2 ps; FF and flat not run | place-01, place-02 |
-| lane utilization | 54% | 53.0% | place-01, 14e68e9 |
-| reference utilization | 52% | 52.0% | place-01, 14e68e9 |
-| SLVT share | at most 28% of cells at every level | lane 8.9%, reference 6.3%, top 2.6% (placement) | place-01 |
-| scan chains | at most 2,000 flops | lane 4 chains of about 1,610, reference 3 of about 830, top 4 of 1,701 or 1,702 | place-01, place-02 |
-| static IR drop | 3% core (1% partition, 2% top), 2% PLL | not run | |
-| PLL configuration setup 200 ps, hold 150 ps | both corners | not run after placement (about 85 ps short of hold before the tree) | |
+| throughput | one beat every 48 cycles | 48.00 cycles per beat (FIGURE cycles_per_beat, workload run) | `make sim` and sign-off bench (41d0226) |
+| setup at SS, lane | 0 ps, both modes, extracted | +33.9 ps | lane-04 sign-off (c45f4e7) |
+| setup at SS, reference partition | as above | +27.0 ps | ref-02 sign-off (7225a6b) |
+| setup at SS, top | as above | -44.9 ps at global route, not extracted | top-04 (c2891b7) |
+| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +9.6 ps (sign-off); top +15.7 ps at FF at global route | lane-04, ref-02, top-04 |
+| flat timing across both levels | setup and hold met | not run | |
+| lane utilization | 54% | 54.2% | lane-04 sign-off |
+| reference utilization | 52% | 52.8% | ref-02 sign-off |
+| SLVT share | at most 28% of cells at every level | lane 8.9%, reference 6.3%, top 2.6% at placement | place-01 |
+| scan chains | at most 2,000 flops | lane 4 of about 1,610, reference 3 of about 830, top 4 of 1,701 or 1,702 | place-01, place-02 |
+| static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.36%; top not run | lane-04, ref-02 |
+| PLL configuration setup 200 ps, hold 150 ps | both corners | not judged after the top's tree | |
 | PLL keep-out | empty | empty at placement (floorplan check) | place-02 |
-| cells | 129,000 placed (plan) | 244,447 placed (4 x 50,422 lane, 13,760 reference, 28,379 top) | place-01, place-02 |
-| cancellation | recorded | 57.9 dB settled at the nominal downlink in the lane's format study, within 0.2 dB of floating point | `python3 model/format_study.py` |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 16/20; lane passes with its own bench; reference 25/30 (pending) | verification page, ref-02 |
+| cells | 129,000 placed (plan) | about 234,000 placed (4 x 50,394 lane, 12,548 reference, 28,436 top after its tree) | lane-04, ref-02, top-03 |
+| cancellation | recorded | 57.9 dB settled at the nominal downlink, within 0.2 dB of floating point | `python3 model/format_study.py` |
 
-Cell counts are above the plan at the lane (42,908 at synthesis against 25,000) and the top (19,878 against 10,000), and below it at the reference partition (9,892 against 19,000), with CMUL_PER_LANE at 2, the lowest accepted value (runs/synth-01-first-synthesis.rst). Every level stays under its locked ceiling.
+Cell counts are above the plan at the lane (42,908 at synthesis against 25,000) and the top (19,878 against 10,000), and below it at the reference partition (9,892 against 19,000), with CMUL_PER_LANE at 2, the lowest accepted value (runs/synth-01-first-synthesis.rst). Every level stays under its locked ceiling. Timing of the SRAMs rests on their typical-only view with a 10% derate, so every timing figure is an estimate in that respect.
 
 ## What is open
 
-- Clock trees, routing, GDS, extraction and every sign-off check that needs them, on every level; flat timing across the levels; IR drop; the scan shift simulation and the four-state reset simulation of the netlists.
-- The signoff/pending list holds each check that fails today with its figure.
-- The lane misses setup by 38 ps at placement on its reciprocal (logic depth).
-- Coverage and RTL freeze are not done.
-- Timing of the SRAMs rests on their typical-only view with a 10% derate, so every timing figure is an estimate.
+- The top: overflow to zero, detailed routing, fill, GDS and its whole sign-off; its basis inputs lose about 110 ps to OCV on about 1 ns of clock latency (runs/top-03-clock-tree.rst); the scan path from the core's to the reference clock's registers needs an exception with a written reason in mode func.
+- Flat timing across the levels with the PLL's views, the top's IR drop with the PLL's own supply, and the project's own checks that the sign-off command does not make (scan shift simulation through every chain, the four-state simulation of the netlists, the SLVT and keep-out scripts on the final layouts).
+- The pending rows: the reference partition's mutants (25 of 30, bar 26) and its record row.
+- A listed miss in the reference partition's unit test (ref_config_in_frame): a configuration change in the frame cycle, with a re-arm already pending, takes effect one frame earlier than its section says.
+- Coverage in CI and the RTL freeze.
 
 ## Using the repository
 
