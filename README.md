@@ -24,7 +24,7 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 | PLL configuration setup 200 ps, hold 150 ps | both corners | not judged after the top's tree | |
 | PLL keep-out | empty | empty at placement (floorplan check) | place-02 |
 | mutants | 85% of 30, 70% of 20 in control | top 30/30 and 16/20; lane passes with its own bench; reference 25/30 (pending) | verification page, ref-02 |
-| cells | 129,000 placed (plan) | about 234,000 placed (4 x 50,394 lane, 12,548 reference, 28,436 top after its tree) | lane-04, ref-02, top-03 |
+| cells | 129,000 placed (plan) | 242,560 placed (4 x 50,394 lane, 12,548 reference, 28,436 top after its tree) | lane-04, ref-02, top-03 |
 | cancellation | recorded | 57.9 dB settled at the nominal downlink, within 0.2 dB of floating point | `python3 model/format_study.py` |
 
 Cell counts are above the plan at the lane (42,908 at synthesis against 25,000) and the top (19,878 against 10,000), and below it at the reference partition (9,892 against 19,000), with CMUL_PER_LANE at 2, the lowest accepted value (runs/synth-01-first-synthesis.rst). Every level stays under its locked ceiling. Timing of the SRAMs rests on their typical-only view with a 10% derate, so every timing figure is an estimate in that respect.
