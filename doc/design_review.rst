@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With the P products pushed past the next antenna's pi slots, the new P is registered at about cycle 43, so the loop has about 5 cycles of margin, not 8.
      - minor
      - The slot table is part of the lane's section, and CMUL_PER_LANE is chosen with it.
-     - lane assertion on the loop distance, and the lane's placed timing at SS
+     - lane assertion on the loop distance, and the lane's timing at SS (+33.9 ps in sign-off run lane-04)
    * - R5
      - Software writes lambda twice, so the APB toggle is back at 0. A core reset clears the core's copy and its last-seen toggle, and the core runs the default while prdata reads the written value.
      - serious
@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Four regressor copies of about 135 bits leave u_ref. Beside lane 0 that is about 540 horizontal wires in an 18 um strip with about 490 usable tracks.
      - serious
      - One registered bus with a register and tap at each lane pitch.
-     - the top's global route in the first full pass (runs table)
+     - the top's global route, run top-04: no horizontal edge of the south strip over capacity (11 vertical tracks elsewhere)
    * - R8
      - A ul_out_ready registered near its pin is seen a cycle late, so with ready held high every beat is delivered twice.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A 2 x 2 block of SRAMs is 168 um tall in a lane of about 205 um and its pins face east and west, away from the datapath.
      - minor
      - Two columns of two SRAMs on the lane's west and east edges, the west pair mirrored, pins facing the middle.
-     - the lane's floorplan picture and the placed timing of the SRAM read paths
+     - the lane's floorplan picture, and the SRAM paths at placement (read +642.8 ps, write +327.4 ps, run place-01)
    * - R11
      - With a shared VSS, u_ref's return current can raise the PLL's ground by 2% while VDD_PLL drops 2%, so the PLL sees 4% while every per-net check passes.
      - minor
