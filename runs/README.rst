@@ -222,3 +222,15 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 32,473
      - 4,742.6
      - top-04-global-route
+   * - lane-05
+     - pimc_lane
+     - sign-off, SIGNOFF PASS
+     - c45f4e7
+     - +33.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - lane-05-signoff

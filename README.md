@@ -4,17 +4,17 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 
 ![The top after detailed placement](doc/images/pimc_top_placed.png)
 
-**Status: not signed off.** Every level is at full size from the RTL on. The lane and the reference partition are routed to GDS and have had a whole sign-off run, in which every layout, timing, power, DRC and LVS check passed; what they miss is in [signoff/pending](signoff/pending). The top is through its clock tree and global routing, with 11 tracks of overflow and a setup miss, and has had no sign-off run yet. The figures below come from the runs named in [runs/](runs/README.rst), each on the commit given there.
+**Status: not signed off as a whole.** Every level is at full size from the RTL on. The lane (pimc_lane) has SIGNOFF PASS (runs/lane-05-signoff.rst). The reference partition is routed to GDS and passed every layout, timing, power, DRC and LVS check of its whole sign-off run; its two misses are in [signoff/pending](signoff/pending). The top is through its clock tree and global routing, with 11 tracks of overflow and a setup miss, and has had no sign-off run yet. The figures below come from the runs named in [runs/](runs/README.rst), each on the commit given there.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | throughput | one beat every 48 cycles | 48.00 cycles per beat (FIGURE cycles_per_beat, workload run) | `make sim` and sign-off bench (41d0226) |
-| setup at SS, lane | 0 ps, both modes, extracted | +33.9 ps | lane-04 sign-off (c45f4e7) |
+| setup at SS, lane | 0 ps, both modes, extracted | +33.9 ps, SIGNOFF PASS | lane-05 sign-off (c45f4e7) |
 | setup at SS, reference partition | as above | +27.0 ps | ref-02 sign-off (7225a6b) |
 | setup at SS, top | as above | -44.9 ps at global route, not extracted | top-04 (c2891b7) |
-| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +9.6 ps (sign-off); top +15.7 ps at FF at global route | lane-04, ref-02, top-04 |
+| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +9.6 ps (sign-off runs lane-05, ref-02); top +15.7 ps at FF at global route | lane-04, ref-02, top-04 |
 | flat timing across both levels | setup and hold met | not run | |
 | lane utilization | 54% | 54.2% | lane-04 sign-off |
 | reference utilization | 52% | 52.8% | ref-02 sign-off |
