@@ -234,3 +234,5 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 50,394
      - 7,078.3
      - lane-05-signoff
+
+Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
