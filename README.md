@@ -12,20 +12,20 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 |---|---|---|---|
 | throughput | one beat every 48 cycles | 48.00 cycles per beat (FIGURE cycles_per_beat, workload run) | `make sim` and sign-off bench (41d0226) |
 | setup at SS, lane | 0 ps, both modes, extracted | +33.9 ps, SIGNOFF PASS | lane-05 sign-off (c45f4e7) |
-| setup at SS, reference partition | as above | +27.0 ps | ref-02 sign-off (7225a6b) |
+| setup at SS, reference partition | as above | +27.0 ps | ref-02 sign-off (7545c86) |
 | setup at SS, top | as above | -44.9 ps at global route, not extracted | top-04 (c2891b7) |
-| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +9.6 ps (sign-off runs lane-05, ref-02); top +15.7 ps at FF at global route | lane-04, ref-02, top-04 |
-| flat timing across both levels | setup and hold met | not run | |
-| lane utilization | 54% | 54.2% | lane-04 sign-off |
-| reference utilization | 52% | 52.8% | ref-02 sign-off |
-| SLVT share | at most 28% of cells at every level | lane 8.9%, reference 6.3%, top 2.6% at placement | place-01 |
-| scan chains | at most 2,000 flops | lane 4 of about 1,610, reference 3 of about 830, top 4 of 1,701 or 1,702 | place-01, place-02 |
-| static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.36%; top not run | lane-04, ref-02 |
-| PLL configuration setup 200 ps, hold 150 ps | both corners | not judged after the top's tree | |
-| PLL keep-out | empty | empty at placement (floorplan check) | place-02 |
-| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 16/20; lane passes with its own bench; reference 25/30 (pending) | verification page, ref-02 |
-| cells | 129,000 placed (plan) | 242,560 placed (4 x 50,394 lane, 12,548 reference, 28,436 top after its tree) | lane-04, ref-02, top-03 |
-| cancellation | recorded | 57.9 dB settled at the nominal downlink, within 0.2 dB of floating point | `python3 model/format_study.py` |
+| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +9.6 ps; top +15.7 ps at FF at global route | lane-05 (c45f4e7), ref-02 (7545c86), top-04 (c2891b7) |
+| flat timing across both levels | setup and hold met | not run | none yet |
+| lane utilization | 54% | 54.2% | lane-05 sign-off (c45f4e7) |
+| reference utilization | 52% | 52.8% | ref-02 sign-off (7545c86) |
+| SLVT share | at most 28% of cells at every level | lane 8.9%, reference 6.3%, top 2.6% at placement | place-01 (14e68e9) |
+| scan chains | at most 2,000 flops | lane 4 of about 1,610, reference 3 of about 830, top 4 of 1,701 or 1,702 | place-01 (14e68e9), place-02 (9bb1f18) |
+| static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.36%; top not run | lane-05 (c45f4e7), ref-02 (7545c86) |
+| PLL configuration setup 200 ps, hold 150 ps | both corners | not judged after the top's tree | none yet |
+| PLL keep-out | empty | empty at placement (floorplan check) | place-02 (9bb1f18) |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 16/20; lane passes with its own bench; reference 25/30 (pending) | function-01 (27506bb, db50a48), lane-05 (c45f4e7), ref-02 (7545c86) |
+| cells | 129,000 placed (plan) | 242,560 placed (4 x 50,394 lane, 12,548 reference, 28,436 top after its tree) | lane-05 (c45f4e7), ref-02 (7545c86), top-03 (c2891b7) |
+| cancellation | recorded | 57.9 dB settled at the nominal downlink, within 0.2 dB of floating point | `python3 model/format_study.py` (6a53e3c, figures in the lane section) |
 
 Cell counts are above the plan at the lane (42,908 at synthesis against 25,000) and the top (19,878 against 10,000), and below it at the reference partition (9,892 against 19,000), with CMUL_PER_LANE at 2, the lowest accepted value (runs/synth-01-first-synthesis.rst). Every level stays under its locked ceiling. Timing of the SRAMs rests on their typical-only view with a 10% derate, so every timing figure is an estimate in that respect.
 
