@@ -75,9 +75,6 @@ module pimc_ref
       basis_valid_q <= 1'b0;
       request_valid_q <= 1'b0;
       take_q <= 1'b0;
-      enable_q <= 1'b0;
-      align_offset_q <= '0;
-      carrier_prbs_q <= '0;
       gate_threshold_q <= '0;
       rearm_q <= 1'b0;
     end else begin
@@ -85,9 +82,6 @@ module pimc_ref
       basis_valid_q <= basis_valid;
       request_valid_q <= adm_req_valid;
       take_q <= adm_take;
-      enable_q <= cfg_enable;
-      align_offset_q <= cfg_align_offset;
-      carrier_prbs_q <= cfg_carrier_prbs;
       gate_threshold_q <= cfg_gate_threshold;
       rearm_q <= cfg_rearm;
     end
@@ -113,6 +107,14 @@ module pimc_ref
   always_ff @(posedge clk) begin
     request_symbol_q <= adm_req_symbol;
     request_prb_q <= adm_req_prb;
+  end
+
+  // The configuration inputs have no reset, so that a frame in the first
+  // cycle after a reset still loads the values of the cycle in which rst_n rose.
+  always_ff @(posedge clk) begin
+    enable_q <= cfg_enable;
+    align_offset_q <= cfg_align_offset;
+    carrier_prbs_q <= cfg_carrier_prbs;
   end
 
   // configuration

@@ -2,8 +2,10 @@
 //
 // The ENABLE, PRBS and ALIGN_OFFSET values in use are copied from the inputs
 // only at a frame, so a change or a cfg_rearm pulse re-arms the stream at one
-// defined cycle. The values derived from them settle two cycles later, and
-// the basis writer waits for ready before it takes a marker.
+// defined cycle. The copy takes the inputs of the cycle before the frame, and
+// a change in the frame cycle itself re-arms at the next frame. The values
+// derived from them settle two cycles later, and the basis writer waits for
+// ready before it takes a marker.
 module pimc_ref_config (
   input  logic               clk,
   input  logic               rst_n,
@@ -28,11 +30,31 @@ module pimc_ref_config (
   logic        changed;
   logic [1:0]  settle;
 
+  // inputs one cycle back
+  logic        enable_last;
+  logic [11:0] offset_last;
+  logic [7:0]  prbs_last;
+
+  always_ff @(posedge clk) begin
+    enable_last <= cfg_enable;
+    offset_last <= cfg_align_offset;
+    prbs_last <= cfg_carrier_prbs;
+  end
+
   // re-arm at the frame
-  assign changed = (cfg_enable != enable)
-                 | (cfg_align_offset != offset_raw)
-                 | (cfg_carrier_prbs != prbs);
+  // In the re-arm cycle the inputs are compared with the values being loaded,
+  // so that a change in the frame cycle is kept for the next frame.
+  logic        next_enable;
+  logic [11:0] next_offset;
+  logic [7:0]  next_prbs;
+
   assign rearm = frame & rearm_request;
+  assign next_enable = rearm ? enable_last : enable;
+  assign next_offset = rearm ? offset_last : offset_raw;
+  assign next_prbs = rearm ? prbs_last : prbs;
+  assign changed = (cfg_enable != next_enable)
+                 | (cfg_align_offset != next_offset)
+                 | (cfg_carrier_prbs != next_prbs);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,11 +64,11 @@ module pimc_ref_config (
       prbs <= '0;
       settle <= '0;
     end else begin
-      rearm_request <= !rearm & (rearm_request | cfg_rearm | changed);
+      rearm_request <= cfg_rearm | changed | (rearm_request & !rearm);
       if (rearm) begin
-        enable <= cfg_enable;
-        offset_raw <= cfg_align_offset;
-        prbs <= cfg_carrier_prbs;
+        enable <= enable_last;
+        offset_raw <= offset_last;
+        prbs <= prbs_last;
         settle <= 2'd2;
       end else if (settle != 2'd0) begin
         settle <= settle - 2'd1;
