@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With the P products pushed past the next antenna's pi slots, the new P is registered at about cycle 43, so the loop has about 5 cycles of margin, not 8.
      - minor
      - The slot table is part of the lane's section, and CMUL_PER_LANE is chosen with it.
-     - lane assertion on the loop distance, and the lane's timing at SS (+33.9 ps in sign-off run lane-04)
+     - lane assertion on the loop distance (exactly 5 cycles for P and 10 for w), and the loop's paths at SS (-38.0 ps placed with ideal clocks, +26.9 ps routed) in record review-01-lane-and-chains, and the whole lane's +33.9 ps in sign-off run lane-04
    * - R5
      - Software writes lambda twice, so the APB toggle is back at 0. A core reset clears the core's copy and its last-seen toggle, and the core runs the default while prdata reads the written value.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - One scan chain in a lane, against about 3,500 to 4,000 flops and the 2,000-flop limit.
      - serious
      - At most 1,800 flops a chain: four chains in a lane, three in u_ref and four of the top, 23 in all, since the top synthesized to more than 6,000 flops of its own.
-     - the floorplan and scan check on each level, and the scan shift simulation
+     - the floorplan and scan check on each level, record review-01-lane-and-chains (longest chains 1,601 flops in a lane, 783 in u_ref and 1,702 at the top), and the scan shift simulation
    * - R10
      - A 2 x 2 block of SRAMs is 168 um tall in a lane of about 205 um and its pins face east and west, away from the datapath.
      - minor
      - Two columns of two SRAMs on the lane's west and east edges, the west pair mirrored, pins facing the middle.
-     - the lane's floorplan picture, and the SRAM paths at placement (read +642.8 ps, write +327.4 ps, run place-01)
+     - the lane's floorplan picture, the columns and pin edges in the routed layout, and the routed SRAM paths (read +631.1 ps and write +242.3 ps at SS, input hold +25.1 ps at FF), record review-01-lane-and-chains
    * - R11
      - With a shared VSS, u_ref's return current can raise the PLL's ground by 2% while VDD_PLL drops 2%, so the PLL sees 4% while every per-net check passes.
      - minor
