@@ -1,27 +1,37 @@
 #!/usr/bin/env python3
-"""Holds a placed level and its flow settings to the floorplan and scan plan."""
+"""Holds a placed or routed level and its flow settings to the floorplan and scan plan."""
 
 import argparse
 import glob
 import os
 import re
 import sys
+import tomllib
 
 # Targets of the specification
 UTILIZATION_PCT = {"pimc_lane": 54.0, "pimc_ref": 52.0}
 UTILIZATION_TOLERANCE_PCT = 3.0
+MAX_SLVT_PCT = 28.0
 MAX_CHAIN_FLOPS = 2000
 PLANNED_CHAIN_FLOPS = 1800
 MAX_SCAN_ENABLE_FANOUT = 100
+MAX_CHANNEL_UM = 12.0
 PLL_KEEP_OUT_UM = 5.0
 PLL_BLOCKAGE_INSET_UM = 0.3
+PLL_SUPPLY_NETS = ("VDD_PLL", "VSS_PLL")
 MAX_LAYER = {"pimc_lane": 6, "pimc_ref": 6, "pimc_top": 7}
 MAX_SUPPLY_LAYER = {"pimc_lane": 6, "pimc_ref": 6, "pimc_top": 9}
-PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "pimc_pkg.sv")
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+PACKAGE = os.path.join(ROOT, "rtl", "pimc_pkg.sv")
 CHAIN_CONSTANTS = {"pimc_lane": "LANE_SCAN_CHAINS", "pimc_ref": "REF_SCAN_CHAINS", "pimc_top": "TOP_SCAN_CHAINS"}
 MEMORY = "fakeram_256x128"
+PARTITIONS = ("pimc_lane", "pimc_ref")
+PLL = "pimc_pll"
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
 FLOP = re.compile(r"^(DFF|SDF)")
+SLVT = re.compile(r"_SL$")
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 # Pin plans: the side of each port, and on the south edge the order of the groups from the west
 LANE_SOUTH = [
@@ -66,13 +76,34 @@ class Design:
         self.nets = {}
         self.net_of = {}
         self.blockages = []
-        self.special_layers = set()
-        self.signal_layers = set()
+        self.vias = {}
+        # Wires by kind ("signal" or "supply"): (net, layer, box in um)
+        self.wires = {"signal": [], "supply": []}
 
 
-def statements(text, section):
+class Report:
+    """One line a check, with its figure and verdict."""
+
+    def __init__(self):
+        self.failed = []
+
+    def line(self, name, figure, faults):
+        verdict = "FAIL" if faults else "PASS"
+        text = "%s %s: %s" % (verdict, name, figure)
+        if faults:
+            shown = faults[:3]
+            if len(faults) > 3:
+                shown.append("%d more" % (len(faults) - 3))
+            text += " (" + "; ".join(shown) + ")"
+            self.failed.append(name)
+        print(text)
+
+
+def statements(text, section, required=False):
     match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.S | re.M)
     if not match:
+        if required:
+            raise ValueError("no %s section" % section)
         return []
     return [part.strip() for part in match.group(1).split(";") if part.strip()]
 
@@ -81,7 +112,119 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+def metal(layer):
+    return re.match(r"M\d+$", layer or "") is not None
+
+
+def read_tech_vias(path):
+    with open(path) as stream:
+        text = stream.read()
+    vias = {}
+    for match in re.finditer(r"^VIA (\S+).*?$(.*?)^END \1", text, re.S | re.M):
+        vias[match.group(1)] = sorted(set(layer for layer in re.findall(r"LAYER (\S+)\s*;", match.group(2))
+                                          if metal(layer)))
+    return vias
+
+
+def route_shapes(text, vias, units, special):
+    """Boxes (layer, x0, y0, x1, y1 in um) of the wires, vias and patches of one net's routing."""
+    shapes = []
+    tokens = re.findall(r"\(|\)|[^\s()]+", text)
+    layer = None
+    width = 0.0
+    last = None
+    virtual = False
+    index = 0
+
+    def point():
+        nonlocal index
+        values = []
+        index += 1
+        while tokens[index] != ")":
+            values.append(tokens[index])
+            index += 1
+        index += 1
+        return values
+
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") or (token == "SHIELD" and special):
+            index += 1
+            if token == "SHIELD":
+                index += 1
+            layer = tokens[index]
+            index += 1
+            width = 0.0
+            if special and re.fullmatch(r"\d+", tokens[index]):
+                width = int(tokens[index]) / units
+                index += 1
+            last = None
+            virtual = False
+        elif token == "+":
+            keyword = tokens[index + 1]
+            index += 2
+            if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"):
+                index -= 1
+            elif keyword in ("SHAPE", "STYLE", "MASK"):
+                index += 1
+            elif keyword in ("RECT", "POLYGON") and special:
+                layer = tokens[index]
+                index += 1
+                if tokens[index] == "+" and tokens[index + 1] == "MASK":
+                    index += 3
+                corners = []
+                while index < len(tokens) and tokens[index] == "(":
+                    corners.append([int(value) / units for value in point()])
+                xs = [corner[0] for corner in corners]
+                ys = [corner[1] for corner in corners]
+                shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
+                layer = None
+            else:
+                layer = None
+                while index < len(tokens) and tokens[index] != "+":
+                    index += 1
+        elif token == "(":
+            if layer is None:
+                raise ValueError("a point outside a route: %s" % text[:120])
+            values = point()
+            x = last[0] if values[0] == "*" else int(values[0]) / units
+            y = last[1] if values[1] == "*" else int(values[1]) / units
+            if last is not None and not virtual:
+                half = width / 2
+                shapes.append((layer, min(last[0], x) - half, min(last[1], y) - half,
+                               max(last[0], x) + half, max(last[1], y) + half))
+            last = (x, y)
+            virtual = False
+        elif token == "RECT":
+            if last is None:
+                raise ValueError("a patch without a point: %s" % text[:120])
+            index += 1
+            offsets = [int(value) / units for value in point()]
+            shapes.append((layer, last[0] + offsets[0], last[1] + offsets[1],
+                           last[0] + offsets[2], last[1] + offsets[3]))
+        elif token == "VIRTUAL":
+            virtual = True
+            index += 1
+        elif token in ("MASK", "TAPERRULE", "STYLE"):
+            index += 2
+        elif token == "TAPER":
+            index += 1
+        elif layer is not None and last is not None:
+            if token not in vias:
+                raise ValueError("unknown via %s" % token)
+            for via_layer in vias[token]:
+                shapes.append((via_layer, last[0], last[1], last[0], last[1]))
+            index += 1
+            if index < len(tokens) and tokens[index] in ORIENTATIONS:
+                index += 1
+            if index < len(tokens) and tokens[index] == "DO":
+                index += 7
+        else:
+            raise ValueError("unparsed routing token %s in: %s" % (token, text[:120]))
+    return shapes
+
+
+def read_def(path, tech_vias):
     with open(path) as stream:
         text = stream.read()
     design = Design()
@@ -92,12 +235,12 @@ def read_def(path):
     if not die:
         raise ValueError("no DIEAREA in %s" % path)
     design.die = [int(value) / design.units for value in die.groups()]
-    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
-        design.rows.append((x / design.units, y / design.units,
-                            (x + count_x * step_x) / design.units, (y + count_y * max(step_y, 1)) / design.units))
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups()[1:])
+        design.rows.append((row.group(1), x / design.units, y / design.units, count_x, count_y,
+                            step_x / design.units, step_y / design.units))
 
-    for item in statements(text, "COMPONENTS"):
+    for item in statements(text, "COMPONENTS", required=True):
         fields = item.split()
         if fields[0] != "-":
             raise ValueError("unparsed component: %s" % item[:80])
@@ -121,21 +264,37 @@ def read_def(path):
             "use": use.group(1) if use else "SIGNAL",
         }
 
-    for item in statements(text, "NETS"):
-        name = plain(item.split()[1])
-        connections = []
-        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0]):
-            instance = plain(instance)
-            pin = plain(pin)
-            connections.append((instance, pin))
-            design.net_of[(instance, pin)] = name
-        design.nets[name] = connections
-        for layer in re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", item):
-            design.signal_layers.add(layer)
+    design.vias = dict(tech_vias)
+    for item in statements(text, "VIAS"):
+        name = item.split()[1]
+        layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", item)
+        if layers:
+            design.vias[name] = sorted({layers.group(1), layers.group(2)})
+        else:
+            design.vias[name] = sorted(set(layer for layer in re.findall(r"\+ (?:RECT|POLYGON) (\S+)", item)
+                                           if metal(layer)))
 
-    for item in statements(text, "SPECIALNETS"):
-        for layer in re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD \S+)\s+(M\d+)", item):
-            design.special_layers.add(layer)
+    for section, kind in (("NETS", "signal"), ("SPECIALNETS", "supply")):
+        for item in statements(text, section):
+            head, _, rest = item.partition("+")
+            name = plain(head.split()[1])
+            if kind == "signal":
+                connections = []
+                for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                    instance = plain(instance)
+                    pin = plain(pin)
+                    connections.append((instance, pin))
+                    design.net_of[(instance, pin)] = name
+                design.nets[name] = connections
+            use = re.search(r"\+ USE (\S+)", item)
+            net_kind = kind
+            if kind == "signal" and use and use.group(1) in ("POWER", "GROUND"):
+                net_kind = "supply"
+            if kind == "supply" and use and use.group(1) not in ("POWER", "GROUND"):
+                net_kind = "signal"
+            if rest:
+                for shape in route_shapes("+" + rest, design.vias, design.units, kind == "supply"):
+                    design.wires[net_kind].append((name,) + shape)
 
     for item in statements(text, "BLOCKAGES"):
         layer = re.search(r"- LAYER (\S+)", item)
@@ -146,14 +305,38 @@ def read_def(path):
     return design
 
 
+def read_guides(path, design):
+    """Global route guides as signal shapes, for a level that is not detail-routed yet."""
+    net = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields == ["("]:
+                continue
+            if fields == [")"]:
+                net = None
+            elif len(fields) == 1 and net is None:
+                net = plain(fields[0])
+            elif len(fields) == 5 and net is not None:
+                x0, y0, x1, y1 = (int(value) / design.units for value in fields[:4])
+                design.wires["signal"].append((net, fields[4], x0, y0, x1, y1))
+            else:
+                raise ValueError("unparsed line %d of %s" % (number, path))
+
+
 def read_lefs(paths):
     macros = {}
+    sites = {}
     for path in paths:
         with open(path) as stream:
             text = stream.read()
+        for match in re.finditer(r"^SITE (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             name, body = match.group(1), match.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
             pins = []
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 if re.search(r"USE (POWER|GROUND)", pin.group(2)):
@@ -161,12 +344,14 @@ def read_lefs(paths):
                 for box in re.findall(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)", pin.group(2)):
                     x0, y0, x1, y1 = (float(value) for value in box)
                     pins.append(((x0 + x1) / 2, (y0 + y1) / 2))
+            kind = " ".join(kind.group(1).split()) if kind else "CORE"
             macros[name] = {
                 "size": (float(size.group(1)), float(size.group(2))) if size else None,
-                "class_block": bool(re.search(r"CLASS BLOCK", body)),
+                "class_block": kind.startswith("BLOCK"),
+                "physical": kind in ("CORE SPACER", "CORE WELLTAP"),
                 "pins": pins,
             }
-    return macros
+    return macros, sites
 
 
 def package_constant(name):
@@ -199,6 +384,14 @@ def read_config(path, seen=None):
     return values
 
 
+def read_limits(path):
+    with open(path, "rb") as stream:
+        routing = tomllib.load(stream).get("routing")
+    if not routing or "top_layer" not in routing or "top_supply_layer" not in routing:
+        raise ValueError("no [routing] top_layer and top_supply_layer in %s" % path)
+    return routing
+
+
 def layer_number(layer):
     match = re.match(r"M(\d+)$", layer or "")
     return int(match.group(1)) if match else None
@@ -224,6 +417,10 @@ def oriented_box(location, size, orientation):
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x, y, x + width, y + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def pin_side(macro, orientation):
@@ -259,40 +456,57 @@ def pin_side(macro, orientation):
     return "turned"
 
 
-def core_box(design):
+def core_box(design, sites):
+    """The rows' bounding box, each row as tall and wide as its sites."""
     if not design.rows:
         return design.die
-    return (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
-            max(row[2] for row in design.rows), max(row[3] for row in design.rows))
+    boxes = []
+    for site, x, y, count_x, count_y, step_x, step_y in design.rows:
+        if site not in sites:
+            raise ValueError("no LEF for the rows' site %s" % site)
+        width, height = sites[site]
+        boxes.append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
-def trace_chains(design, macros):
+def blocks_of(design, macros, masters):
+    found = []
+    for name, (master, location) in sorted(design.components.items()):
+        if master in masters and location is not None:
+            found.append((name, oriented_box(location, macros[master]["size"], location[2])))
+    return found
+
+
+def trace_chains(design):
     """Follows each scan_in port through scan inputs and QN outputs to a scan_out port."""
     chains = {}
-    faults = []
     loads = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
             loads.setdefault(net, []).append((instance, pin))
 
-    def next_element(net, index, depth=0):
-        """The scan input or scan-out port that a net reaches, directly or through buffers."""
-        buffers = []
-        for instance, pin in loads.get(net, []):
-            if (instance, pin) == ("PIN", "scan_out[%d]" % index):
-                return ("end", None)
-            master = design.components.get(instance, ("", None))[0]
-            if SCAN_FLOP.match(master) and pin == "SI":
-                return ("flop", instance)
-            if instance.startswith("scan_mux_") and pin == "B1":
-                return ("flop", instance[len("scan_mux_"):])
-            if re.match(r"^(BUF|HB|INV|CKINV)", master) and pin == "A":
-                buffers.append(instance)
-        if depth < 16:
-            for buffer in buffers:
-                found = next_element(design.net_of.get((buffer, "Y")), index, depth + 1)
-                if found[0] != "none":
-                    return found
+    def next_element(start, index):
+        """The scan input or scan-out port that a net reaches, directly or through buffers and inverters."""
+        pending = [start]
+        seen = set()
+        while pending:
+            net = pending.pop(0)
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in loads.get(net, []):
+                if (instance, pin) == ("PIN", "scan_out[%d]" % index):
+                    return ("end", None)
+                master = design.components.get(instance, ("", None))[0]
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    return ("flop", instance)
+                if instance.startswith("scan_mux_") and pin == "B1":
+                    return ("flop", instance[len("scan_mux_"):])
+            for instance, pin in loads.get(net, []):
+                master = design.components.get(instance, ("", None))[0]
+                if re.match(r"^(BUF|HB|INV|CKINV)", master) and pin == "A":
+                    pending.append(design.net_of.get((instance, "Y")))
         return ("none", None)
 
     for port in sorted(design.pins):
@@ -316,7 +530,7 @@ def trace_chains(design, macros):
             net = design.net_of.get((flop, "QN"))
         if flops or end:
             chains[index] = {"flops": flops, "complete": end is not None}
-    return chains, faults
+    return chains
 
 
 def scan_enable_tree(design):
@@ -343,22 +557,58 @@ def scan_enable_tree(design):
     return len(seen), widest, enables
 
 
-def check(level, design, macros, config, planned_chains):
-    faults = []
-    notes = []
-    die = design.die
-    core = core_box(design)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def facing_gaps(boxes, axis):
+    """Gaps between neighbouring boxes along an axis (0 for x, 1 for y) that face each other with nothing between."""
+    other = 1 - axis
+    gaps = []
+    for first_name, first in boxes:
+        for second_name, second in boxes:
+            if first[axis + 2] > second[axis]:
+                continue
+            low = max(first[other], second[other])
+            high = min(first[other + 2], second[other + 2])
+            if high <= low:
+                continue
+            between = False
+            for _, third in boxes:
+                if third is first or third is second:
+                    continue
+                if (third[axis + 2] > first[axis + 2] and third[axis] < second[axis]
+                        and third[other] < high and low < third[other + 2]):
+                    between = True
+                    break
+            if not between:
+                gaps.append((second[axis] - first[axis + 2], first_name, second_name))
+    return gaps
 
-    # Utilization
+
+def edge_gaps(box, boxes, core):
+    """Gaps from a box to the west, east and north core edges where no other box stands in between."""
+    gaps = {}
+    for side in ("west", "east", "north"):
+        clear = True
+        for _, other in boxes:
+            if other is box:
+                continue
+            if side in ("west", "east") and not (other[1] < box[3] and box[1] < other[3]):
+                continue
+            if side == "north" and not (other[0] < box[2] and box[0] < other[2]):
+                continue
+            if (side == "west" and other[2] <= box[0]) or (side == "east" and other[0] >= box[2]) \
+                    or (side == "north" and other[1] >= box[3]):
+                clear = False
+                break
+        if clear:
+            gaps[side] = {"west": box[0] - core[0], "east": core[2] - box[2], "north": core[3] - box[3]}[side]
+    return gaps
+
+
+def check_utilization(report, level, design, macros, config, core):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     macro_area = 0.0
-    missing = set()
-    for name, (master, location) in design.components.items():
-        view = macros.get(master)
-        if view is None or view["size"] is None:
-            missing.add(master)
-            continue
+    for master, _ in design.components.values():
+        view = macros[master]
         area = view["size"][0] * view["size"][1]
         if master.startswith(("FILLER", "DECAP")):
             continue
@@ -366,43 +616,92 @@ def check(level, design, macros, config, planned_chains):
             macro_area += area
         else:
             cell_area += area
-    if missing:
-        faults.append("no LEF size for %s" % ", ".join(sorted(missing)[:5]))
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    notes.append("utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)"
-                 % (utilization, cell_area, macro_area, core_area))
-    if level in UTILIZATION_PCT:
-        target = UTILIZATION_PCT[level]
-        if abs(utilization - target) > UTILIZATION_TOLERANCE_PCT:
-            faults.append("utilization %.2f%% is not within %.1f points of the target %.0f%%"
-                          % (utilization, UTILIZATION_TOLERANCE_PCT, target))
-        if float(config.get("PIMC_UTILIZATION", "0")) != target:
-            faults.append("the outline is sized for %s%%, not %.0f%%" % (config.get("PIMC_UTILIZATION"), target))
+    figure = "%.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" % (utilization, cell_area, macro_area, core_area)
+    if level not in UTILIZATION_PCT:
+        print("  utilization %s, no target at this level" % figure)
+        return
+    faults = []
+    target = UTILIZATION_PCT[level]
+    if abs(utilization - target) > UTILIZATION_TOLERANCE_PCT:
+        faults.append("not within %.1f points of the target %.0f%%" % (UTILIZATION_TOLERANCE_PCT, target))
+    if config.get("PIMC_UTILIZATION") is None or float(config["PIMC_UTILIZATION"]) != target:
+        faults.append("the outline is sized for %s%%, not %.0f%%" % (config.get("PIMC_UTILIZATION"), target))
+    report.line("utilization", figure + ", target %.0f%%" % target, faults)
 
-    # Routing layers of the settings and of the layout
+
+def check_slvt(report, design, macros):
+    cells = 0
+    slvt = 0
+    for master, _ in design.components.values():
+        view = macros[master]
+        if view["class_block"] or view["physical"]:
+            continue
+        cells += 1
+        if SLVT.search(master):
+            slvt += 1
+    faults = []
+    if cells == 0:
+        faults.append("no standard cells")
+        share = 0.0
+    else:
+        share = 100.0 * slvt / cells
+        if share > MAX_SLVT_PCT:
+            faults.append("over %.0f%%" % MAX_SLVT_PCT)
+    report.line("slvt", "%.1f%% of %d standard cells (%d SLVT), at most %.0f%%"
+                % (share, cells, slvt, MAX_SLVT_PCT), faults)
+
+
+def check_layers(report, level, design, config, limits, routed):
     max_layer = MAX_LAYER[level]
+    max_supply = MAX_SUPPLY_LAYER[level]
+    faults = []
+    if layer_number(limits["top_layer"]) != max_layer:
+        faults.append("the limits' top_layer is %s, not M%d" % (limits["top_layer"], max_layer))
+    if layer_number(limits["top_supply_layer"]) != max_supply:
+        faults.append("the limits' top_supply_layer is %s, not M%d" % (limits["top_supply_layer"], max_supply))
     if layer_number(config.get("MAX_ROUTING_LAYER")) != max_layer:
         faults.append("MAX_ROUTING_LAYER is %s, not M%d" % (config.get("MAX_ROUTING_LAYER"), max_layer))
     if layer_number(config.get("MIN_ROUTING_LAYER")) != 2:
         faults.append("MIN_ROUTING_LAYER is %s, not M2" % config.get("MIN_ROUTING_LAYER"))
-    for layer in sorted(design.signal_layers):
-        if layer_number(layer) > max_layer:
-            faults.append("signal wires on %s, above M%d" % (layer, max_layer))
-    for layer in sorted(design.special_layers):
-        if layer_number(layer) > MAX_SUPPLY_LAYER[level]:
-            faults.append("supply wires on %s, above M%d" % (layer, MAX_SUPPLY_LAYER[level]))
+    report.line("layer_settings", "MIN_ROUTING_LAYER %s, MAX_ROUTING_LAYER %s, limits M%s and supply %s"
+                % (config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER"),
+                   layer_number(limits["top_layer"]), limits["top_supply_layer"]), faults)
 
-    # Pins: placed, on their side and layer, south edge in plan order
+    for kind, limit in (("signal", max_layer), ("supply", max_supply)):
+        counts = {}
+        for net, layer, *_ in design.wires[kind]:
+            if metal(layer):
+                counts[layer] = counts.get(layer, 0) + 1
+        above = {layer: count for layer, count in counts.items() if layer_number(layer) > limit}
+        faults = ["%d shapes on %s, such as of net %s" % (count, layer,
+                                                          next(net for net, wire_layer, *_ in design.wires[kind]
+                                                               if wire_layer == layer))
+                  for layer, count in sorted(above.items())]
+        if kind == "signal" and routed and not counts:
+            faults.append("no signal wires in a layout given as routed")
+        if kind == "supply" and not counts:
+            faults.append("no supply wires")
+        highest = max((layer_number(layer) for layer in counts), default=None)
+        report.line("%s_layers" % kind, "%d shapes, highest %s, at most M%d"
+                    % (sum(counts.values()), "M%d" % highest if highest else "none", limit), faults)
+
+
+def check_pins(report, level, design, max_layer):
+    die = design.die
     if level == "pimc_lane":
-        south, north, east, west = LANE_SOUTH, PARTITION_NORTH, None, None
+        south, north, east = LANE_SOUTH, PARTITION_NORTH, None
     elif level == "pimc_ref":
-        south, north, east, west = REF_SOUTH, PARTITION_NORTH, None, None
+        south, north, east = REF_SOUTH, PARTITION_NORTH, None
     else:
-        south, north, east, west = top_south(), TOP_NORTH, TOP_EAST, None
+        south, north, east = top_south(), TOP_NORTH, TOP_EAST
+    faults = []
     south_pins = []
+    count = 0
     for name, pin in sorted(design.pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
             continue
+        count += 1
         if pin["location"] is None:
             faults.append("pin %s is not placed" % name)
             continue
@@ -429,23 +728,28 @@ def check(level, design, macros, config, planned_chains):
             faults.append("pin %s is on the %s side, not the %s" % (name, side, expected))
         if group is not None and side == "south":
             south_pins.append((pin["location"][0], group, name))
+    if count == 0:
+        faults.append("no signal pins")
+    report.line("pin_sides", "%d signal pins, %d off their side or layer" % (count, len(faults)), faults)
+
     south_pins.sort()
     last_group = -1
-    out_of_order = 0
+    faults = []
     for x, group, name in south_pins:
         if group < last_group:
-            out_of_order += 1
-            if out_of_order <= 3:
-                faults.append("south pin %s at x = %.2f is out of the plan's order" % (name, x))
+            faults.append("south pin %s at x = %.2f is out of the plan's order" % (name, x))
         last_group = max(last_group, group)
-    if out_of_order > 3:
-        faults.append("%d more south pins out of order" % (out_of_order - 3))
+    report.line("pin_order", "%d south pins, %d out of order" % (len(south_pins), len(faults)), faults)
 
-    # Memories: an allowed orientation, pins facing the logic rather than the core edge
+
+def check_memories(report, design, macros, core):
+    faults = []
+    count = 0
     centre = (core[0] + core[2]) / 2
     for name, (master, location) in sorted(design.components.items()):
         if master != MEMORY:
             continue
+        count += 1
         view = macros[master]
         if location is None:
             faults.append("memory %s is not placed" % name)
@@ -466,79 +770,161 @@ def check(level, design, macros, config, planned_chains):
             if side != wanted:
                 faults.append("memory %s at the %s edge has its pins facing %s, away from the logic"
                               % (name, "west" if middle < centre else "east", side))
+    if count == 0:
+        faults.append("no memories")
+    report.line("macro_orientation", "%d memories, %d facing wrong" % (count, len(faults)), faults)
 
-    # Scan chains
+
+def check_blocks(report, design, macros):
+    faults = []
+    blocks = blocks_of(design, macros, PARTITIONS + (PLL,))
+    for name, _ in blocks:
+        orientation = design.components[name][1][2]
+        if orientation != "N":
+            faults.append("%s is %s, not N" % (name, orientation))
+    for name, (master, location) in design.components.items():
+        if macros[master]["class_block"] and location is None:
+            faults.append("%s is not placed" % name)
+    if not blocks:
+        faults.append("no partitions or PLL")
+    report.line("macro_orientation", "%d blocks, %d not in N" % (len(blocks), len(faults)), faults)
+
+
+def check_scan(report, level, design, config):
     flops = [name for name, (master, _) in design.components.items() if FLOP.match(master)
              or master.startswith("DFFASR")]
     plain_flops = [name for name in flops if not design.components[name][0].startswith(("SDF", "DFFASR"))]
-    if plain_flops:
-        faults.append("%d flops are not scan flops, such as %s" % (len(plain_flops), plain_flops[0]))
-    chains, chain_faults = trace_chains(design, macros)
-    faults.extend(chain_faults)
+    report.line("scan_flops", "%d flops, %d not scan flops" % (len(flops), len(plain_flops)),
+                ["such as %s" % plain_flops[0]] if plain_flops else [])
+
+    planned_chains = package_constant(CHAIN_CONSTANTS[level])
+    chains = trace_chains(design)
+    faults = []
     on_chain = set()
     for index, chain in sorted(chains.items()):
         length = len(chain["flops"])
-        notes.append("scan chain %d: %d flops%s" % (index, length, "" if chain["complete"] else ", open"))
         if not chain["complete"]:
-            faults.append("scan chain %d does not reach scan_out[%d]" % (index, index))
+            faults.append("chain %d does not reach scan_out[%d]" % (index, index))
         if length > MAX_CHAIN_FLOPS:
-            faults.append("scan chain %d has %d flops, over %d" % (index, length, MAX_CHAIN_FLOPS))
-        elif length > PLANNED_CHAIN_FLOPS:
-            notes.append("scan chain %d is over the planned %d flops" % (index, PLANNED_CHAIN_FLOPS))
+            faults.append("chain %d has %d flops, over %d" % (index, length, MAX_CHAIN_FLOPS))
         if chain["flops"] and "sync_stage1" in chain["flops"][-1]:
-            faults.append("scan chain %d ends on the synchronizer stage %s" % (index, chain["flops"][-1]))
+            faults.append("chain %d ends on the synchronizer stage %s" % (index, chain["flops"][-1]))
         on_chain.update(chain["flops"])
     if len(chains) != planned_chains:
-        faults.append("%d scan chains of this level, not the package's %d" % (len(chains), planned_chains))
+        faults.append("%d chains, not the package's %d" % (len(chains), planned_chains))
     off_chain = [name for name in flops if name not in on_chain]
     if off_chain:
         faults.append("%d flops on no chain, such as %s" % (len(off_chain), off_chain[0]))
-    if int(config.get("PIMC_MAX_CHAIN", "0")) > MAX_CHAIN_FLOPS or not config.get("PIMC_MAX_CHAIN"):
+    if not config.get("PIMC_MAX_CHAIN") or int(config["PIMC_MAX_CHAIN"]) > MAX_CHAIN_FLOPS:
         faults.append("the flow's chain limit PIMC_MAX_CHAIN is %s" % config.get("PIMC_MAX_CHAIN"))
+    lengths = [len(chain["flops"]) for _, chain in sorted(chains.items())]
+    longest = max(lengths, default=0)
+    planned = "" if longest <= PLANNED_CHAIN_FLOPS else ", over the planned %d" % PLANNED_CHAIN_FLOPS
+    report.line("scan_chains", "%d chains of %s flops, longest %d%s, at most %d"
+                % (len(chains), "/".join(str(length) for length in lengths) or "no", longest, planned,
+                   MAX_CHAIN_FLOPS), faults)
 
-    # scan_en reaches the scan flops through a buffer tree
     tree_nets, widest, enables = scan_enable_tree(design)
-    notes.append("scan_en tree: %d nets, at most %d loads a net, %d scan enables" % (tree_nets, widest, enables))
-    if widest > MAX_SCAN_ENABLE_FANOUT:
-        faults.append("a net of the scan_en tree drives %d loads, over %d" % (widest, MAX_SCAN_ENABLE_FANOUT))
     scan_flops = len([name for name, (master, _) in design.components.items() if SCAN_FLOP.match(master)])
+    faults = []
+    if widest > MAX_SCAN_ENABLE_FANOUT:
+        faults.append("a net of the tree drives %d loads, over %d" % (widest, MAX_SCAN_ENABLE_FANOUT))
     if enables < scan_flops:
-        faults.append("scan_en reaches %d scan enables, fewer than the %d scan flops" % (enables, scan_flops))
+        faults.append("it reaches %d scan enables, fewer than the %d scan flops" % (enables, scan_flops))
+    report.line("scan_enable", "%d nets, at most %d loads a net, %d scan enables"
+                % (tree_nets, widest, enables), faults)
 
-    # PLL: north-west corner, reference pin below ref_clk, keep-out and routing blockage
+
+def check_channels(report, level, design, macros, core):
+    channels = []
     if level == "pimc_top":
-        plls = [(name, location) for name, (master, location) in design.components.items() if master == "pimc_pll"]
-        if len(plls) != 1:
-            faults.append("%d PLL instances" % len(plls))
-        for name, location in plls:
-            box = oriented_box(location, macros["pimc_pll"]["size"], location[2])
-            if box[0] - die[0] > 12.0 or die[3] - box[3] > 12.0:
-                faults.append("PLL %s is not at the north-west corner" % name)
-            ref = design.pins.get("ref_clk")
-            if ref and ref["location"] and not box[0] <= ref["location"][0] <= box[2]:
-                faults.append("ref_clk is not above the PLL")
-            halo = (box[0] - PLL_KEEP_OUT_UM, box[1] - PLL_KEEP_OUT_UM,
-                    box[2] + PLL_KEEP_OUT_UM, box[3] + PLL_KEEP_OUT_UM)
-            intruders = []
-            for other, (master, other_location) in design.components.items():
-                if other == name or other_location is None or master not in macros:
-                    continue
-                other_box = oriented_box(other_location, macros[master]["size"], other_location[2])
-                if other_box[0] < halo[2] and halo[0] < other_box[2] and other_box[1] < halo[3] and halo[1] < other_box[3]:
-                    intruders.append(other)
-            if intruders:
-                faults.append("%d cells in the PLL keep-out, such as %s" % (len(intruders), intruders[0]))
-            # The blockage may stop short of the PLL's edge, where its pins are reached
-            covered = set()
-            inset = PLL_BLOCKAGE_INSET_UM
-            for kind, layer, rect in design.blockages:
-                if (kind == "routing" and rect[0] <= box[0] + inset and rect[1] <= box[1] + inset
-                        and rect[2] >= box[2] - inset and rect[3] >= box[3] - inset):
-                    covered.add(layer)
-            for number in range(1, 10):
-                if "M%d" % number not in covered:
-                    faults.append("no routing blockage on M%d over the PLL" % number)
-    return faults, notes
+        partitions = blocks_of(design, macros, PARTITIONS)
+        for gap, west, east in facing_gaps(partitions, 0):
+            channels.append((gap, "%s to %s" % (west, east)))
+        everything = blocks_of(design, macros, PARTITIONS + (PLL,))
+        plls = [box for box in everything if design.components[box[0]][0] == PLL]
+        for gap, south, north in facing_gaps(everything, 1):
+            if any(name in (south, north) for name, _ in plls):
+                channels.append((gap, "%s to %s" % (south, north)))
+        for name, box in partitions:
+            if design.components[name][0] != "pimc_lane":
+                continue
+            gap = edge_gaps(box, everything, core).get("north")
+            if gap is not None:
+                channels.append((gap, "%s to the north edge" % name))
+    else:
+        memories = blocks_of(design, macros, (MEMORY,))
+        for gap, south, north in facing_gaps(memories, 1):
+            channels.append((gap, "%s to %s" % (south, north)))
+        for name, box in memories:
+            gaps = edge_gaps(box, memories, core)
+            sides = [side for side in ("west", "east") if side in gaps]
+            if sides:
+                side = min(sides, key=lambda side: gaps[side])
+                channels.append((gaps[side], "%s to the %s edge" % (name, side)))
+    faults = ["%s is %.2f um" % (where, gap) for gap, where in sorted(channels, reverse=True)
+              if gap > MAX_CHANNEL_UM]
+    if not channels:
+        faults.append("no channels found")
+        report.line("channels", "none found", faults)
+        return
+    widest = max(channels)
+    report.line("channels", "%d channels, widest %.2f um (%s), at most %.0f um"
+                % (len(channels), widest[0], widest[1], MAX_CHANNEL_UM), faults)
+
+
+def check_pll(report, design, macros):
+    die = design.die
+    plls = blocks_of(design, macros, (PLL,))
+    faults = []
+    if len(plls) != 1:
+        faults.append("%d PLL instances" % len(plls))
+    for name, box in plls:
+        if box[0] - die[0] > 12.0 or die[3] - box[3] > 12.0:
+            faults.append("%s is not at the north-west corner" % name)
+        ref = design.pins.get("ref_clk")
+        if not ref or not ref["location"] or not box[0] <= ref["location"][0] <= box[2]:
+            faults.append("ref_clk is not above the PLL")
+    corner = ", ".join("%s at (%.3f, %.3f)" % (name, box[0], box[1]) for name, box in plls) or "no PLL"
+    report.line("pll_corner", corner, faults)
+    if len(plls) != 1:
+        return
+    name, box = plls[0]
+
+    halo = (box[0] - PLL_KEEP_OUT_UM, box[1] - PLL_KEEP_OUT_UM, box[2] + PLL_KEEP_OUT_UM, box[3] + PLL_KEEP_OUT_UM)
+    intruders = []
+    for other, (master, location) in design.components.items():
+        if other == name or location is None:
+            continue
+        if overlaps(oriented_box(location, macros[master]["size"], location[2]), halo):
+            intruders.append(other)
+    report.line("pll_keep_out", "%d cells within %.0f um of %s" % (len(intruders), PLL_KEEP_OUT_UM, name),
+                ["such as %s" % sorted(intruders)[0]] if intruders else [])
+
+    # The blockage may stop short of the PLL's edge, where its pins are reached
+    inset = PLL_BLOCKAGE_INSET_UM
+    inner = (box[0] + inset, box[1] + inset, box[2] - inset, box[3] - inset)
+    covered = set()
+    for kind, layer, rect in design.blockages:
+        if kind == "routing" and rect[0] <= inner[0] and rect[1] <= inner[1] and rect[2] >= inner[2] \
+                and rect[3] >= inner[3]:
+            covered.add(layer)
+    missing = ["M%d" % number for number in range(1, 10) if "M%d" % number not in covered]
+    report.line("pll_blockage", "routing blockage over %s on %d of M1 to M9" % (name, 9 - len(missing)),
+                ["none on %s" % layer for layer in missing])
+
+    over = []
+    for kind in ("signal", "supply"):
+        for net, layer, *shape in design.wires[kind]:
+            if net in PLL_SUPPLY_NETS:
+                continue
+            # A via or a centre line counts once it passes the inset, since the box test is strict
+            if overlaps(shape, inner):
+                over.append((net, layer))
+    nets = sorted(set(net for net, _ in over))
+    report.line("pll_wiring", "%d wire shapes of %d nets over %s, more than %.1f um inside its edge"
+                % (len(over), len(nets), name, inset),
+                ["net %s on %s" % (net, layer) for net, layer in sorted(set(over))[:3]] if over else [])
 
 
 def main():
@@ -546,30 +932,57 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(MAX_LAYER))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--limits", help="the level's limits file, signoff/LEVEL.limits.toml unless given")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--routed", action="store_true", help="the DEF or the guides must hold signal wires")
+    parser.add_argument("--guides", help="global route guides, checked as the signal wires")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    tech = os.path.join(platform, "asap7_tech_1x_201209.lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
     lefs.append(os.path.join(platform, MEMORY + ".lef"))
     lefs.extend(arguments.lef)
+    limits_file = arguments.limits or os.path.join(ROOT, "signoff", arguments.level + ".limits.toml")
     try:
-        design = read_def(arguments.def_file)
-        macros = read_lefs(lefs)
+        design = read_def(arguments.def_file, read_tech_vias(tech))
+        if arguments.guides:
+            read_guides(arguments.guides, design)
+        macros, sites = read_lefs(lefs)
+        core = core_box(design, sites)
         config = read_config(arguments.config)
-        planned_chains = package_constant(CHAIN_CONSTANTS[arguments.level])
-    except (OSError, ValueError) as error:
-        print("FAIL floorplan check could not read its inputs: %s" % error)
+        limits = read_limits(limits_file)
+        package_constant(CHAIN_CONSTANTS[arguments.level])
+        missing = sorted(set(master for master, _ in design.components.values()
+                             if master not in macros or macros[master]["size"] is None))
+        if missing:
+            raise ValueError("no LEF size for %s" % ", ".join(missing[:5]))
+    except (OSError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
+        print("FAIL inputs: could not read them: %s" % error)
         return 1
 
-    faults, notes = check(arguments.level, design, macros, config, planned_chains)
-    for note in notes:
-        print("  " + note)
-    for fault in faults:
-        print("FAULT " + fault)
-    verdict = "PASS" if not faults else "FAIL"
-    print("%s floorplan check of %s: %d faults" % (verdict, arguments.level, len(faults)))
-    return 0 if not faults else 1
+    level = arguments.level
+    report = Report()
+    print("checks of %s on %s%s (%s)" % (level, arguments.def_file,
+                                        " and " + arguments.guides if arguments.guides else "",
+                                        "routed" if arguments.routed else "placed"))
+    check_utilization(report, level, design, macros, config, core)
+    check_slvt(report, design, macros)
+    check_layers(report, level, design, config, limits, arguments.routed)
+    check_pins(report, level, design, MAX_LAYER[level])
+    if level == "pimc_top":
+        check_blocks(report, design, macros)
+    else:
+        check_memories(report, design, macros, core)
+    check_scan(report, level, design, config)
+    check_channels(report, level, design, macros, core)
+    if level == "pimc_top":
+        check_pll(report, design, macros)
+    if report.failed:
+        print("FAIL floorplan check of %s: %s" % (level, " ".join(report.failed)))
+        return 1
+    print("PASS floorplan check of %s" % level)
+    return 0
 
 
 if __name__ == "__main__":
