@@ -812,9 +812,10 @@ def check_scan(report, level, design, config):
         on_chain.update(chain["flops"])
     if len(chains) != planned_chains:
         faults.append("%d chains, not the package's %d" % (len(chains), planned_chains))
-    off_chain = [name for name in flops if name not in on_chain]
+    # Flops without a scan input are counted by scan_flops alone
+    off_chain = [name for name in flops if name not in on_chain and name not in plain_flops]
     if off_chain:
-        faults.append("%d flops on no chain, such as %s" % (len(off_chain), off_chain[0]))
+        faults.append("%d scan flops on no chain, such as %s" % (len(off_chain), off_chain[0]))
     if not config.get("PIMC_MAX_CHAIN") or int(config["PIMC_MAX_CHAIN"]) > MAX_CHAIN_FLOPS:
         faults.append("the flow's chain limit PIMC_MAX_CHAIN is %s" % config.get("PIMC_MAX_CHAIN"))
     lengths = [len(chain["flops"]) for _, chain in sorted(chains.items())]

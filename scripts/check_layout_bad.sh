@@ -45,6 +45,9 @@ if [[ " $groups " == *" floorplan "* ]]; then
   expect lane_channel channels $lane/lane_channel.def
   expect lane_rotated macro_orientation $lane/lane_rotated.def
   expect lane_pin_side pin_sides $lane/lane_pin_side.def
+  expect lane_pin_order pin_order $lane/lane_pin_order.def
+  expect lane_plain_flop scan_flops $lane/lane_plain_flop.def
+  expect lane_scan_enable scan_enable $lane/lane_scan_enable.def
   expect lane_signal_m7 signal_layers $lane/lane_signal_m7.def
   expect lane_supply_m7 supply_layers $lane/lane_supply_m7.def
   expect lane_settings_m7 layer_settings $lane/lane_clean.def --config "$out/lane_m7.mk"
@@ -54,6 +57,7 @@ if [[ " $groups " == *" floorplan "* ]]; then
   expect top_signal_over_pll pll_wiring $top/top_signal_over_pll.def
   expect top_grid_over_pll pll_wiring $top/top_grid_over_pll.def
   expect top_blockage pll_blockage $top/top_blockage.def
+  expect top_pll_corner pll_corner $top/top_pll_corner.def
   expect top_channel channels $top/top_channel.def
   expect top_rotated macro_orientation $top/top_rotated.def
   expect top_guide_m8 signal_layers $top/top_clean.def --guides "$out/top_m8.guide"

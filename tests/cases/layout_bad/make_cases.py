@@ -106,8 +106,8 @@ class Layout:
             stream.write("\n".join(lines) + "\n")
 
 
-def chains(layout, ports, lengths, origin, slvt_every=0):
-    """Scan chains from scan_in[port] to scan_out[port], and a scan_en tree of at most 100 loads a net."""
+def chains(layout, ports, lengths, origin, fanout=100):
+    """Scan chains from scan_in[port] to scan_out[port], and a scan_en tree of fanout loads a net."""
     flops = []
     x0, y0 = origin
     for port, length in zip(ports, lengths):
@@ -116,18 +116,18 @@ def chains(layout, ports, lengths, origin, slvt_every=0):
         for index in range(length):
             flop = "chain%d_flop%d" % (port, index)
             slot = len(flops)
-            vt = "SL" if slvt_every and slot % slvt_every == 0 else "R"
-            layout.place(flop, "SDFHx1_ASAP7_75t_" + vt, x0 + (slot % 10) * 1.404, y0 + (slot // 10) * ROW_HEIGHT)
+            layout.place(flop, "SDFHx1_ASAP7_75t_R", x0 + (slot % 10) * 1.404, y0 + (slot // 10) * ROW_HEIGHT)
             layout.net(net, [previous, (flop, "SI")])
             flops.append(flop)
             previous = (flop, "QN")
             net = "chain%d_link%d" % (port, index)
         layout.net("scan_out[%d]" % port, [previous, ("PIN", "scan_out[%d]" % port)])
     leaves = []
-    for index in range(0, len(flops), 100):
-        buffer = "scan_en_buffer%d" % (index // 100)
-        layout.place(buffer, "BUFx4_ASAP7_75t_R", x0 + 16.0, y0 + (index // 100) * ROW_HEIGHT)
-        layout.net("scan_en_leaf%d" % (index // 100), [(buffer, "Y")] + [(flop, "SE") for flop in flops[index:index + 100]])
+    for index in range(0, len(flops), fanout):
+        buffer = "scan_en_buffer%d" % (index // fanout)
+        layout.place(buffer, "BUFx4_ASAP7_75t_R", x0 + 16.0, y0 + (index // fanout) * ROW_HEIGHT)
+        layout.net("scan_en_leaf%d" % (index // fanout),
+                   [(buffer, "Y")] + [(flop, "SE") for flop in flops[index:index + fanout]])
         leaves.append((buffer, "A"))
     layout.net("scan_en", [("PIN", "scan_en")] + leaves)
     return flops
@@ -168,14 +168,14 @@ def supply(layout, supply_top, keep_clear=None):
                               (layout.core[2], bottom + 20 + 10 * index))
 
 
-def lane(macros, flops=(20, 20, 20, 20), slvt_share=0.1, utilization=54.0):
+def lane(macros, flops=(20, 20, 20, 20), slvt_share=0.1, utilization=54.0, fanout=100):
     band = 14.0
     core_height = math.ceil((2 * MEMORY_SIZE[1] + 2.16 + 2 * band) / ROW_HEIGHT) * ROW_HEIGHT
     area = 4 * MEMORY_SIZE[0] * MEMORY_SIZE[1]
     gates = 60
     area += sum(flops) * macros["SDFHx1_ASAP7_75t_R"]["size"][0] * ROW_HEIGHT
     area += gates * macros["NAND2x1_ASAP7_75t_R"]["size"][0] * ROW_HEIGHT
-    area += math.ceil(sum(flops) / 100) * macros["BUFx4_ASAP7_75t_R"]["size"][0] * ROW_HEIGHT
+    area += math.ceil(sum(flops) / fanout) * macros["BUFx4_ASAP7_75t_R"]["size"][0] * ROW_HEIGHT
     area += macros["TAPCELL_ASAP7_75t_R"]["size"][0] * ROW_HEIGHT
     core_width = math.ceil(area / (utilization / 100.0) / core_height / SITE_WIDTH) * SITE_WIDTH
     layout = Layout("pimc_lane", (core_width + 2 * MARGIN, core_height + 2 * MARGIN))
@@ -188,7 +188,7 @@ def lane(macros, flops=(20, 20, 20, 20), slvt_share=0.1, utilization=54.0):
     layout.place("u_matrix2", MEMORY, east, low, "N", "FIXED")
     layout.place("u_weight", MEMORY, east, high, "N", "FIXED")
     middle = west + MEMORY_SIZE[0] + 2.0
-    chains(layout, range(4), flops, (middle, layout.core[1] + 2.0), 0)
+    chains(layout, range(4), flops, (middle, layout.core[1] + 2.0), fanout)
     logic(layout, gates, (middle, layout.core[3] - 10.0), slvt_share)
     supply(layout, 6)
 
@@ -202,15 +202,14 @@ def lane(macros, flops=(20, 20, 20, 20), slvt_share=0.1, utilization=54.0):
     return layout
 
 
-def top(macros):
+def top(pll=(1.308, 237.612)):
     layout = Layout("pimc_top", (560.0, 280.0))
     layout.core = (MARGIN, MARGIN, 558.9, 278.91)
-    pll = (1.308, 237.612)
     layout.place("u_pll", "pimc_pll", pll[0], pll[1], "N", "FIXED")
     layout.place("u_ref", "pimc_ref", 1.296, 21.6, "N", "FIXED")
     for index in range(4):
         layout.place("u_lane%d" % index, "pimc_lane", 90.288 + index * 102.816, 21.6, "N", "FIXED")
-    chains(layout, range(19, 23), (10, 10, 10, 10), (420.0, 2.0), 0)
+    chains(layout, range(19, 23), (10, 10, 10, 10), (420.0, 2.0))
     logic(layout, 40, (300.0, 2.0), 0.05)
     pll_box = (pll[0], pll[1], pll[0] + 40.0, pll[1] + 40.0)
     supply(layout, 9, keep_clear=pll_box)
@@ -293,6 +292,18 @@ def main():
     layout.write(out("lane_pin_side.def"))
 
     layout = lane(macros)
+    places = {pin[0]: pin[3] for pin in layout.pins}
+    swap = {"ul_in_data[0]": places["frame"], "frame": places["ul_in_data[0]"]}
+    layout.pins = [(pin[0], pin[1], pin[2], swap.get(pin[0], pin[3])) for pin in layout.pins]
+    layout.write(out("lane_pin_order.def"))
+
+    layout = lane(macros)
+    layout.place("plain_flop", "DFFHQNx1_ASAP7_75t_R", 30.0, 100.0)
+    layout.write(out("lane_plain_flop.def"))
+
+    lane(macros, flops=(40, 40, 40, 40), fanout=150).write(out("lane_scan_enable.def"))
+
+    layout = lane(macros)
     name, connections, route = layout.nets[-1]
     layout.nets[-1] = (name, connections, route + "\n      NEW M6 ( 30000 30000 ) VIA67\n"
                                                   "      NEW M7 ( 30000 30000 ) ( * 32000 )")
@@ -310,34 +321,36 @@ def main():
 
     # The top and its faults
     partition_lef(out("partitions.lef"))
-    top(macros).write(out("top_clean.def"))
+    top().write(out("top_clean.def"))
     guides(out("top_clean.guide"))
     guides(out("top_m8.guide"), "M8")
 
-    layout = top(macros)
+    layout = top()
     layout.place("keep_out_buffer", "BUFx2_ASAP7_75t_R", 44.0, 250.0)
     layout.write(out("top_keep_out.def"))
 
-    layout = top(macros)
+    layout = top()
     layout.net("over_pll", [("gate2", "Y"), ("gate3", "A")], "M6 ( 20000 230000 ) ( * 279000 )")
     layout.write(out("top_signal_over_pll.def"))
 
-    layout = top(macros)
+    layout = top()
     layout.stripe("VDD", "M9", 1.6, (20.0, layout.core[1]), (20.0, layout.core[3]))
     layout.write(out("top_grid_over_pll.def"))
 
-    layout = top(macros)
+    layout = top()
     for index in range(1, 4):
         layout.move("u_lane%d" % index, dx=10.0)
     layout.write(out("top_channel.def"))
 
-    layout = top(macros)
+    layout = top()
     layout.move("u_lane2", orientation="FN")
     layout.write(out("top_rotated.def"))
 
-    layout = top(macros)
+    layout = top()
     layout.blockages = [blockage for blockage in layout.blockages if not blockage.startswith("- LAYER M7 ")]
     layout.write(out("top_blockage.def"))
+
+    top(pll=(510.0, 237.612)).write(out("top_pll_corner.def"))
 
 
 if __name__ == "__main__":
