@@ -6,8 +6,8 @@
 define check_layout_level
 .PHONY: check-layout-$(1)
 check-layout-$(1):
-	python3 scripts/check_floorplan.py --level $(1) --def $(call layout_results,$(1))/6_final.def --routed \
-	  --config flow/$(1)/config.mk $(LAYOUT_CHECK_LEFS_$(1))
+	python3 scripts/check_floorplan.py --level $(1) --def $$(call layout_results,$(1))/6_final.def --routed \
+	  --config flow/$(1)/config.mk $$(LAYOUT_CHECK_LEFS_$(1))
 endef
 $(foreach level,pimc_lane pimc_ref pimc_top,$(eval $(call check_layout_level,$(level))))
 
