@@ -1,0 +1,244 @@
+# Flat timing of the chip at one mode and corner, the partitions by their routed netlists and parasitics
+
+set project [file normalize [file join [file dirname [info script]] .. ..]]
+
+proc input_file {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat timing: $name is not set"
+  }
+  set path $::env($name)
+  if {![file isfile $path] || [file size $path] == 0} {
+    error "flat timing: $name names $path, which is missing or empty"
+  }
+  return $path
+}
+
+# Top's view from a database
+# Until the top is extracted, its netlist is written from its database and its parasitics
+# are estimated from the global routes there. The session then ends.
+if {[info exists ::env(FLAT_TOP_DB)]} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db [input_file FLAT_TOP_DB]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  write_verilog $::env(FLAT_TOP_NETLIST)
+  estimate_parasitics -global_routing -spef_file $::env(FLAT_TOP_SPEF)
+  exit
+}
+
+set start [clock milliseconds]
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+file mkdir $out
+
+set top_netlist [input_file FLAT_TOP_NETLIST]
+set top_spef [input_file FLAT_TOP_SPEF]
+set lane_netlist [input_file FLAT_LANE_NETLIST]
+set lane_spef [input_file FLAT_LANE_SPEF]
+set ref_netlist [input_file FLAT_REF_NETLIST]
+set ref_spef [input_file FLAT_REF_SPEF]
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set sdc $project/constraints/pimc_top.$mode.sdc
+if {![file isfile $sdc]} {
+  error "flat timing: no constraints for mode $mode ($sdc)"
+}
+
+# Libraries of the corner
+switch -- $corner {
+  ss { set cell_libs $::env(WC_NLDM_LIB_FILES) }
+  ff { set cell_libs $::env(BC_NLDM_LIB_FILES) }
+  default { error "flat timing: corner $corner is neither ss nor ff" }
+}
+foreach lib $cell_libs {
+  read_liberty $lib
+}
+read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+read_liberty $project/views/pimc_pll_$corner.lib
+
+# Netlists
+read_verilog $top_netlist
+read_verilog $lane_netlist
+read_verilog $ref_netlist
+link_design pimc_top
+
+# Every instance must be a library cell or a module of the netlists. Only the top's
+# physical cells (taps, fill, decaps) have no timing view and may stay empty.
+set missing {}
+foreach ref [lsort -unique [lmap cell [get_cells -hierarchical *] {get_property $cell ref_name}]] {
+  if {[llength [get_lib_cells -quiet */$ref]] == 0 && $ref ni {pimc_lane pimc_ref}
+      && ![regexp {^(TAPCELL|FILLER|DECAP)} $ref]} {
+    lappend missing $ref
+  }
+}
+if {[llength $missing] > 0} {
+  error "flat timing: no Liberty cell or module for [join $missing {, }]"
+}
+
+# Parasitics
+# Each copy of a partition gets its own reading of the partition's parasitics.
+proc read_parasitics {} {
+  read_spef $::top_spef
+  foreach lane $::lanes {
+    read_spef -path $lane $::lane_spef
+  }
+  read_spef -path u_ref $::ref_spef
+}
+read_parasitics
+set parasitics_read [clock milliseconds]
+
+# Every driver with a load must be annotated. An output that drives no pin (the unused
+# carry outputs of adders) has no wire to annotate and is only counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set report [open $out/annotation.rpt w]
+puts $report $annotation
+close $report
+proc driver_loads {name} {
+  set pin [get_pins $name]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return 0
+  }
+  expr {[llength [get_pins -of_objects $net]] - 1}
+}
+set unannotated {}
+set partial {}
+set loadless 0
+set list ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set list unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set list partial
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $list ne ""} {
+    if {$list eq "partial"} {
+      lappend partial $name
+    } elseif {[driver_loads $name] == 0} {
+      incr loadless
+    } else {
+      lappend unannotated $name
+    }
+  } elseif {[string trim $line] ne ""} {
+    error "flat timing: unparsed line in the annotation report: $line"
+  }
+}
+if {[llength $unannotated] > 0 || [llength $partial] > 0} {
+  error "flat timing: [llength $unannotated] drivers without parasitics and [llength $partial] in part ([lrange [concat $unannotated $partial] 0 9])"
+}
+
+# Constraints of the mode, behind the built tree
+set ::clock_tree_built 1
+source $sdc
+source $project/constraints/pimc_sram_derate.sdc
+set_propagated_clock [all_clocks]
+
+# The constraints' set_load reaches nets already reduced only once their parasitics
+# are read again.
+read_parasitics
+
+# Figures
+set summary [open $out/summary.txt w]
+puts $summary "mode $mode"
+puts $summary "corner $corner"
+puts $summary "tool [file tail [info nameofexecutable]]"
+foreach {name path} [list top_netlist $top_netlist top_spef $top_spef lane_netlist $lane_netlist \
+                         lane_spef $lane_spef ref_netlist $ref_netlist ref_spef $ref_spef] {
+  puts $summary "$name $path"
+}
+puts $summary "cells [llength [get_cells -hierarchical -filter {is_hierarchical == false} *]]"
+puts $summary "drivers_without_load $loadless"
+
+proc level {pin} {
+  if {[regexp {^(u_lane[0-3]|u_ref)/} [get_full_name $pin] -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+# Path groups of the clocks and of the asynchronous checks. find_timing_paths -path_group
+# does not single out the group of set_max_delay paths ("path delay"), so those count only
+# in the totals and by level.
+set groups [concat [lmap clock [all_clocks] {get_name $clock}] asynchronous]
+foreach {side name} {max setup min hold} {
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+  set failing [llength [find_timing_paths -path_delay $side -group_path_count 1000000 \
+                           -endpoint_path_count 1 -slack_max 0]]
+  puts $summary "${name}_wns_ps [format %.1f $worst]"
+  puts $summary "${name}_tns_ps [format %.1f $total]"
+  puts $summary "${name}_failing_ends $failing"
+
+  # Worst end and failing ends of each path group
+  foreach group $groups {
+    set paths [find_timing_paths -path_delay $side -path_group $group -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set path [lindex $paths 0]
+    set failing [llength [find_timing_paths -path_delay $side -path_group $group -group_path_count 1000000 \
+                             -endpoint_path_count 1 -slack_max 0]]
+    puts $summary "group_${name} $group [format %.1f [get_property $path slack]] $failing [get_full_name [get_property $path endpoint]]"
+  }
+
+  # Worst end by level: where a path starts and ends, the top or one copy of a partition,
+  # among the paths within the margin
+  set margin [expr {$side eq "max" ? 100.0 : 50.0}]
+  set levels [dict create]
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+    set slack [get_property $path slack]
+    set from [get_property $path startpoint]
+    set to [get_property $path endpoint]
+    set key "[level $from] [level $to]"
+    if {![dict exists $levels $key]} {
+      dict set levels $key [list $slack 0 0 $from $to]
+    }
+    lassign [dict get $levels $key] worst count failing worst_from worst_to
+    if {$slack < $worst} {
+      lassign [list $slack $from $to] worst worst_from worst_to
+    }
+    dict set levels $key [list $worst [incr count] [expr {$failing + ($slack < 0)}] $worst_from $worst_to]
+  }
+  file delete $out/levels_$name.rpt
+  foreach key [lsort [dict keys $levels]] {
+    lassign [dict get $levels $key] worst count failing worst_from worst_to
+    puts $summary "level_${name} $key [format %.1f $worst] $count $failing"
+    report_checks -path_delay $side -from $worst_from -to $worst_to -fields {slew capacitance fanout} \
+      -digits 1 >> $out/levels_$name.rpt
+  }
+
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $out/$name.rpt
+}
+
+# Mean clock arrival at the rising-edge registers, midway between early and late, over the
+# whole chip and over the top's own registers. In a flat session the constraints' port
+# budgets count from the first, where the top alone counts from the second.
+foreach clock [all_clocks] {
+  set times [dict create all {} top {} partitions {}]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    set time [expr {($early + $late) / 2.0}]
+    dict lappend times all $time
+    dict lappend times [expr {[level $pin] eq "top" ? "top" : "partitions"}] $time
+  }
+  set line "clock_mean_ps [get_name $clock]"
+  dict for {group values} $times {
+    set mean [expr {[llength $values] ? [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] : "-"}]
+    append line " $group $mean [llength $values]"
+  }
+  puts $summary $line
+}
+
+report_clock_latency -digits 1 > $out/latency.rpt
+report_clock_skew -digits 1 > $out/skew.rpt
+
+puts $summary "parasitics_s [format %.1f [expr {($parasitics_read - $start) / 1000.0}]]"
+puts $summary "run_s [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]"
+close $summary
