@@ -38,5 +38,18 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Placement of the core reset nets (top_reset_nets.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_top_global.tcl
+
+# Clock tree and repair
+# The top's port windows lose 10% of the tree's latency to OCV, so its tree is built of
+# SLVT buffers, and hold repair takes SLVT delay cells (top_hold_cells.tcl).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+# Skew is bounded by the 5% that the port registers may lie from their mean, because the
+# tree builder otherwise spends skew on timing and left the basis registers 25 ps late.
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 50
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_prepare.tcl
+
 # Reports
 export PIMC_FORWARDED_CLOCKS = core_clk_out
