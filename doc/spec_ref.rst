@@ -184,7 +184,7 @@ Reset and re-arm
 
 rst_n is taken into a flop at the pin, and that flop is the reset of everything else, so the partition follows the port one cycle later in both directions. This keeps the top's reset path short, because the reset tree inside the partition starts from that flop. A core reset clears the symbol table, the pointers, the arm state, the configuration copy and the pipelines. After a reset ENABLE counts as low until the first frame after the reset ends, where the configuration is loaded as at a re-arm.
 
-ENABLE, PRBS and ALIGN_OFFSET are used from a copy that is loaded only at a frame. A change of any of them, or a cfg_rearm pulse, in cycle r takes effect at the first frame f > r, at the end of cycle f + 1. The re-arm empties the symbol table, sets the free pointer to the write pointer, kills the statistics pipeline, clears the previous beat and disarms the stream. The values derived from ALIGN_OFFSET settle two cycles later, so the basis beats at the port in cycles f - 3 to f + 2 are lost, and the marker search starts with the beat of cycle f + 3. A re-arm never changes how beats already taken are sent.
+ENABLE, PRBS and ALIGN_OFFSET are used from a copy that is loaded only at a frame. A change of any of them, or a cfg_rearm pulse, in cycle r takes effect at the first frame f > r, at the end of cycle f + 1. The copy therefore takes the values of cycle f - 1, and a change in the frame cycle itself waits for frame f + 48, where it re-arms the stream once more. The first frame after a core reset follows the same rule, also when it comes in the cycle after rst_n rises. The re-arm empties the symbol table, sets the free pointer to the write pointer, kills the statistics pipeline, clears the previous beat and disarms the stream. The values derived from ALIGN_OFFSET settle two cycles later, so the basis beats at the port in cycles f - 3 to f + 2 are lost, and the marker search starts with the beat of cycle f + 3. A re-arm never changes how beats already taken are sent.
 
 With ENABLE low every beat passes through, every basis beat is discarded and the ring stays empty, so basis_credit stays high.
 
@@ -213,7 +213,7 @@ Sizes
      - 4 registers
      - lookup, entry, comparisons, decision
 
-Synthesis of pimc_ref at the slow corner by the project's synthesis script (the synth-ref target, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,892 cells, of which 2,347 are registers and 5 are SRAMs, with 1,516.5 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 6.4% of the standard cells. The timing estimate meets the clock, and the same script with the period set to 880 ps still meets it, at 800 ps it misses by 10 ps. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,347 registers fill the three scan chains to under 800 flops each.
+Synthesis of pimc_ref at the slow corner by the project's synthesis script (the synth-ref target, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,760 cells, of which 2,369 are registers and 5 are SRAMs, with 1,514.2 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 4.9% of the standard cells. The timing estimate meets the clock, and the same script with the period set to 880 ps still meets it, at 800 ps it misses by 43 ps. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,369 registers fill the three scan chains to under 800 flops each.
 
 The plan's 19,000 cells assumed a power store for every window. We store only the exponent and the adapt flag, with the gate decided as the window completes, which needs 640 bits instead of about 5,200.
 
@@ -245,7 +245,7 @@ Model
 Verification
 ------------
 
-The unit test in ``tests/ref`` runs ``tb_ref.sv`` in the simulator on each case of ``tests/cases/ref_*``, which ``tests/ref/gen_ref_cases.py`` writes. The testbench stands in for the top: it pushes basis beats no earlier than their scheduled cycle under a credit delay of 6, requests the waiting uplink beat in each frame, and takes it on ok or pass, except in the frames that a case declines. Each run is checked in two ways:
+The unit test in ``tests/ref`` runs ``tb_ref.sv`` in the simulator on each case of ``tests/cases/ref_*``, which ``tests/ref/gen_ref_cases.py`` writes. ``make -C tests/ref cases-check`` writes them again in the build folder and fails on any difference from the committed files. The testbench stands in for the top: it pushes basis beats no earlier than their scheduled cycle under a credit delay of 6, requests the waiting uplink beat in each frame, and takes it on ok or pass, except in the frames that a case declines. Each run is checked in two ways:
 
 * The testbench logs every port event, and ``check_ref.py`` replays the log through the model (``ref_model.Replay``) and compares every answer and every regressor. This holds for every case, whatever the credit did.
 * For a case in which credit never holds a beat back, the generator plays the testbench's own protocol against the model and writes the answers and regressors that it predicts (``answers.hex`` and ``regressors.hex``). Run with ``+check``, the testbench compares them as it goes, fails if credit holds a beat back after all, and ends with BENCH PASS or BENCH FAIL. It then writes no file unless it is given ``+log``.
@@ -340,22 +340,27 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 296
      - 304
      - 0
+   * - ref_config_after_reset
+     - core resets that end one and two cycles before a frame, the second with an ALIGN_OFFSET change in that frame cycle
+     - 595
+     - 365
+     - 0
    * - ref_random_1 to ref_random_12
      - random PRBS (1 to 128), offset, lead and jitter, skipped and short symbols, declines, a reset and a re-arm
      - 0 to 2,104
      - 74 to 4,432
      - 0 to 55
 
-Every case but ref_config_in_frame matches the model in every answer and every regressor (``make -C tests/ref``, 37 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
+Every case matches the model in every answer and every regressor (``make -C tests/ref``, 38 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
 
 The newer cases pin the freeing of the ring and the reset of the bus. In ref_reset_regressor the regressor of the first take must be dropped and that of the second must come, because the partition sees rst_n one cycle late. In ref_ring_wrap the free pointer takes the wrap bit of the slot that is left, so a wrong bit makes credit fall while basis beats are due. In ref_basis_jump no request is made in the pause, so nothing may be freed then, and uplink symbol 4 must still find its basis symbol. ref_credit_edge fails when the free pointer lags the reads by two entries, and a lead of 1,272 beats already holds a beat back. ref_credit_edge and ref_basis_jump are predicted although the generator's fill estimate leaves no margin, so the testbench's own check of held-back beats decides them.
 
-ref_config_in_frame is a known miss, because the partition departs from the rule in Reset and re-arm. The change of ALIGN_OFFSET comes in the frame cycle f, so it should take effect at frame f + 48 with a second re-arm, which drops the marker of basis symbol 3 that arrives 23 cycles after f. The partition instead loads the new value with the re-arm that the cfg_rearm pulse has pending at frame f, and it never re-arms again, so it cancels uplink symbol 3 where the model passes it (234 answers and regressors differ). The first frame after a core reset behaves the same way, because the configuration load there also takes the values of the frame cycle. Either the partition or the rule has to change.
+The two configuration cases pin the frame at which a change takes effect. In ref_config_in_frame the cfg_rearm pulse re-arms at frame f, and the ALIGN_OFFSET change of cycle f must wait for frame f + 48 and its own re-arm, which drops the marker of basis symbol 3 that arrives 23 cycles after f, so uplink symbol 3 passes through. In ref_config_after_reset the first reset ends in the cycle before a frame, and that frame must still load the configuration. The second ends two cycles before a frame whose own cycle carries an ALIGN_OFFSET change. A partition that loads the values of the frame cycle instead differs from the model in 234 and 474 answers and regressors of these cases.
 
 A few mutations of the partition change no output in any run that keeps to the port timing above, so no test of the partition can catch them:
 
 * A lost reset of the ALIGN_OFFSET copy. A legal PRBS always differs from the reset copy of 0, so the first frame after every reset re-arms and loads ALIGN_OFFSET, and ENABLE is low until then.
-* A reset value of 2 for the PRBS copy. The same holds unless PRBS is 2 and ENABLE and ALIGN_OFFSET are 0 at that frame. Then only an ENABLE change in the frame cycle itself shows the difference, which is the case of ref_config_in_frame.
+* A reset value of 2 for the PRBS copy. The first frame after a reset then skips its re-arm only when ENABLE is low, PRBS is 2 and ALIGN_OFFSET is 0 in the cycle before it, which the copy already holds, so every beat passes either way and any later change re-arms at the same frame.
 * The decided pass flag read inverted. Its flop then toggles in every cycle between decisions, so it reads right again one, three or more odd cycles after a load. The answer register reads it one cycle after the decision and the take eleven cycles after, and every frame loads it again.
 * A reset value of 62 for the take phase. It counts to 63 one cycle later, and no decode uses either value.
 * The ring read issued at phase 16 instead of 20. The entry and its record have been complete since the decision, and both are held in their capture registers until the output register loads at T + 23.

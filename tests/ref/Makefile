@@ -14,11 +14,19 @@ SOURCES  := $(ROOT)/rtl/pimc_pkg.sv \
             sim_icg.sv \
             tb_ref.sv
 
-.PHONY: all cases clean
+.PHONY: all cases cases-check clean
 all: $(addprefix $(BUILD)/,$(addsuffix .pass,$(CASES)))
 
 cases:
 	python3 gen_ref_cases.py
+
+# the committed cases must be exactly what the generator writes
+cases-check:
+	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)/cases
+	python3 gen_ref_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
+	set -e; for case in $(BUILD)/cases/ref_*; do diff -r $(ROOT)/tests/cases/$$(basename $$case) $$case; done
+	set -e; for case in $(ROOT)/tests/cases/ref_*; do test -d $(BUILD)/cases/$$(basename $$case); done
 
 $(BUILD)/Vtb_ref: $(SOURCES)
 	mkdir -p $(BUILD)

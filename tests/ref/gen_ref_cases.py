@@ -6,6 +6,7 @@ The files are generated, so change this script and run it again rather than
 editing them.
 """
 
+import argparse
 import os
 import random
 import sys
@@ -438,6 +439,7 @@ def build_cases():
     cases.append(basis_jump_case())
     cases.append(credit_edge_case())
     cases.append(config_in_frame_case())
+    cases.append(config_after_reset_case())
 
     for seed in range(1, 13):
         cases.append(random_case(seed))
@@ -516,6 +518,22 @@ def config_in_frame_case():
     streams(case, 5, 60)
     frame = UPLINK_START + FRAME * 299 + FRAME_PHASE
     case.events.append((frame - 10, REARM, 0))
+    case.events.append((frame, CONFIG, Case.config_value(True, 10, 3)))
+    return case
+
+
+def config_after_reset_case():
+    """Core resets that end one and two cycles before a frame, the second with an ALIGN_OFFSET change in that frame.
+
+    The first frame after a reset loads the values of the cycle before it,
+    here the cycle in which rst_n rises. After the second reset the change
+    in the frame cycle waits for the next frame and its own re-arm.
+    """
+    case = Case("config_after_reset", prbs=10, offset=0, seed=121)
+    streams(case, 8, 60)
+    for beat, release in ((299, 1), (659, 2)):
+        frame = UPLINK_START + FRAME * beat + FRAME_PHASE
+        case.events.append((frame - release - 3, RESET, 3))
     case.events.append((frame, CONFIG, Case.config_value(True, 10, 3)))
     return case
 
@@ -605,6 +623,12 @@ def random_case(seed):
 
 
 def main():
+    global CASES_DIR
+    parser = argparse.ArgumentParser(description="Write the unit-test cases of the reference partition.")
+    parser.add_argument("--out", help="folder for the case folders (default tests/cases)")
+    arguments = parser.parse_args()
+    if arguments.out:
+        CASES_DIR = arguments.out
     for case in build_cases():
         case.write()
         print(f"ref_{case.name}: {len(case.basis)} basis beats, {len(case.uplink)} uplink beats")
