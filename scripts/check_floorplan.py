@@ -874,7 +874,7 @@ def check_channels(report, level, design, macros, core):
                 % (len(channels), widest[0], widest[1], MAX_CHANNEL_UM), faults)
 
 
-def check_pll(report, design, macros):
+def check_pll(report, design, macros, routed):
     die = design.die
     plls = blocks_of(design, macros, (PLL,))
     faults = []
@@ -902,7 +902,8 @@ def check_pll(report, design, macros):
     report.line("pll_keep_out", "%d cells within %.0f um of %s" % (len(intruders), PLL_KEEP_OUT_UM, name),
                 ["such as %s" % sorted(intruders)[0]] if intruders else [])
 
-    # The blockage may stop short of the PLL's edge, where its pins are reached
+    # The blockage may stop short of the PLL's edge, where its pins are reached. The flow writes
+    # the final DEF without routing blockages, so there the wires below are the only judge.
     inset = PLL_BLOCKAGE_INSET_UM
     inner = (box[0] + inset, box[1] + inset, box[2] - inset, box[3] - inset)
     covered = set()
@@ -910,9 +911,12 @@ def check_pll(report, design, macros):
         if kind == "routing" and rect[0] <= inner[0] and rect[1] <= inner[1] and rect[2] >= inner[2] \
                 and rect[3] >= inner[3]:
             covered.add(layer)
-    missing = ["M%d" % number for number in range(1, 10) if "M%d" % number not in covered]
-    report.line("pll_blockage", "routing blockage over %s on %d of M1 to M9" % (name, 9 - len(missing)),
-                ["none on %s" % layer for layer in missing])
+    if routed and not any(kind == "routing" for kind, _, _ in design.blockages):
+        print("  pll_blockage not judged: this routed DEF holds no routing blockages, pll_wiring judges its wires")
+    else:
+        missing = ["M%d" % number for number in range(1, 10) if "M%d" % number not in covered]
+        report.line("pll_blockage", "routing blockage over %s on %d of M1 to M9" % (name, 9 - len(missing)),
+                    ["none on %s" % layer for layer in missing])
 
     over = []
     for kind in ("signal", "supply"):
@@ -978,7 +982,7 @@ def main():
     check_scan(report, level, design, config)
     check_channels(report, level, design, macros, core)
     if level == "pimc_top":
-        check_pll(report, design, macros)
+        check_pll(report, design, macros, arguments.routed)
     if report.failed:
         print("FAIL floorplan check of %s: %s" % (level, " ".join(report.failed)))
         return 1
