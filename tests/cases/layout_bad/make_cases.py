@@ -150,8 +150,8 @@ def logic(layout, count, origin, slvt_share):
     layout.net("gate_link", [("gate0", "Y"), ("gate1", "A")], route)
 
 
-def supply(layout, supply_top, keep_clear=None):
-    """Rails on M1 along the bottom rows and straps up to the supply layer, clear of a box if given."""
+def supply(layout, supply_top):
+    """Rails on M1 along the bottom rows and straps up to the supply layer, east of a north-west PLL."""
     width = layout.core[2] - layout.core[0]
     for index, net in enumerate(("VDD", "VSS")):
         y = layout.core[1] + index * ROW_HEIGHT
@@ -159,8 +159,6 @@ def supply(layout, supply_top, keep_clear=None):
         for layer in range(5, supply_top + 1):
             x = layout.core[0] + width * (0.3 + 0.1 * index + 0.05 * (layer - 5))
             bottom, top = layout.core[1], layout.core[3]
-            if keep_clear and keep_clear[0] - 1 <= x <= keep_clear[2] + 1:
-                top = keep_clear[1] - 5
             if layer % 2:
                 layout.stripe(net, "M%d" % layer, 0.12, (x, bottom), (x, top))
             else:
@@ -212,7 +210,7 @@ def top(pll=(1.308, 237.612)):
     chains(layout, range(19, 23), (10, 10, 10, 10), (420.0, 2.0))
     logic(layout, 40, (300.0, 2.0), 0.05)
     pll_box = (pll[0], pll[1], pll[0] + 40.0, pll[1] + 40.0)
-    supply(layout, 9, keep_clear=pll_box)
+    supply(layout, 9)
 
     # The PLL's own supply on its own strap, and a wire that reaches its cfg[0] pin from the east
     layout.special["VDD_PLL"] = []
