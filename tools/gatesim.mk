@@ -11,7 +11,7 @@ GATESIM_TIMEOUT := 1800
 GATESIM_SEED := 1
 GATESIM_FLOW := $(BUILD)/flow
 GATESIM_LAYOUT_EXE ?= $(or $(LAYOUT_EXE),$(shell command -v laypnr))
-GATESIM_OPTIONS = --threads 1 --build-threads $(GATESIM_THREADS) -nospecify --seed $(GATESIM_SEED)
+GATESIM_OPTIONS = --threads 1 --build-threads $(GATESIM_THREADS) -nospecify
 
 # Cell models: the kit has them for its RVT cells only. The LVT and SLVT cells have the same
 # functions, so copies of the RVT models renamed at run time stand in for them.
@@ -113,7 +113,7 @@ define gatesim_scan_level
 scan-shift-$(1): $(GATESIM_SCAN_DIR)/$(1).f $(GATESIM_SCAN_DIR)/$(1).lengths $(GATESIM_SCAN_NETLISTS_$(1))
 	@echo "scan shift of $(1) on $(GATESIM_SCAN_NETLISTS_$(1))"
 	@passed=0; failed=0; \
-	$$(call gatesim_run,$(GATESIM_SCAN_DIR)/$(1).f,$(call gatesim_scan_top,$(1)),-f $(GATESIM_SCAN_DIR)/$(1).lengths,$(GATESIM_SCAN_DIR)/$(1).log,scan-shift-$(1)); \
+	$$(call gatesim_run,$(GATESIM_SCAN_DIR)/$(1).f,$(call gatesim_scan_top,$(1)),--seed $(GATESIM_SEED) -f $(GATESIM_SCAN_DIR)/$(1).lengths,$(GATESIM_SCAN_DIR)/$(1).log,scan-shift-$(1)); \
 	[ $$$$failed -eq 0 ]
 endef
 $(foreach level,$(LEVELS),$(eval $(call gatesim_scan_level,$(level))))
@@ -135,11 +135,59 @@ scan-shift-bad: $(GATESIM_SCAN_DIR)/pimc_lane.f $(GATESIM_SCAN_DIR)/pimc_lane.le
 	@grep -q pimc_lane_swapped.v $(GATESIM_BAD_DIR)/swapped.f
 	@awk -F= '/^\+scan_length0=/ {print $$1 "=" $$2 + 1; next} {print}' $(GATESIM_SCAN_DIR)/pimc_lane.lengths > $(GATESIM_BAD_DIR)/longer.lengths
 	@passed=0; failed=0; \
-	$(call gatesim_run,$(GATESIM_BAD_DIR)/swapped.f,scan_lane_tb,-f $(GATESIM_SCAN_DIR)/pimc_lane.lengths,$(GATESIM_BAD_DIR)/swapped.log,swapped scan inputs); \
-	$(call gatesim_run,$(GATESIM_SCAN_DIR)/pimc_lane.f,scan_lane_tb,-f $(GATESIM_BAD_DIR)/longer.lengths,$(GATESIM_BAD_DIR)/longer.log,wrong expected length); \
+	$(call gatesim_run,$(GATESIM_BAD_DIR)/swapped.f,scan_lane_tb,--seed $(GATESIM_SEED) -f $(GATESIM_SCAN_DIR)/pimc_lane.lengths,$(GATESIM_BAD_DIR)/swapped.log,swapped scan inputs); \
+	$(call gatesim_run,$(GATESIM_SCAN_DIR)/pimc_lane.f,scan_lane_tb,--seed $(GATESIM_SEED) -f $(GATESIM_BAD_DIR)/longer.lengths,$(GATESIM_BAD_DIR)/longer.log,wrong expected length); \
 	[ $$passed -eq 0 ] && [ $$failed -eq 2 ] \
 	  && grep -q 'chain 0: scan_out repeats no delay' $(GATESIM_BAD_DIR)/swapped.log \
 	  && grep -q 'chain 1: scan_out repeats no delay' $(GATESIM_BAD_DIR)/swapped.log \
 	  && grep -qE 'chain 0: length [0-9]+, expected [0-9]+' $(GATESIM_BAD_DIR)/longer.log \
 	  && echo "scan shift fails on both bad inputs, as it must" \
 	  || { echo "FAIL the scan shift check did not fail as it must on bad input"; exit 1; }
+
+#
+# Four-state runs from X
+#
+
+# The short bring-up of each level, and at the top also the testbench's reset runs from
+# designs/pimc_top.json with the netlists in place of the RTL. Each run's +seed is the
+# simulator's seed too, and every run ends with +period_ns=10, as in the RTL runs.
+GATESIM_X_DIR := $(GATESIM_DIR)/fourstate
+GATESIM_BENCH_TESTS ?= reset_min core_reset
+GATESIM_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pimc_top.json"))["bench"]["files"]))')
+GATESIM_BENCH_RUNS = $(shell python3 -c 'import json, sys; runs = json.load(open("designs/pimc_top.json"))["bench"]["plusargs"]; \
+  print("\n".join(run for run in runs if any("+test=%s" % test in run.split() for test in sys.argv[1:])))' $(GATESIM_BENCH_TESTS) | tr ' ' '~')
+GATESIM_X_NETLISTS_pimc_lane = $(call gatesim_netlist,pimc_lane)
+GATESIM_X_NETLISTS_pimc_ref = $(call gatesim_netlist,pimc_ref)
+GATESIM_X_NETLISTS_pimc_top = $(GATESIM_SCAN_NETLISTS_pimc_top)
+
+.PHONY: netlist-fourstate $(addprefix netlist-fourstate-,$(LEVELS))
+
+$(GATESIM_X_DIR)/%.f: gatesim-force $(GATESIM_CELLS)
+	@mkdir -p $(@D)
+	@printf '%s\n' rtl/pimc_pkg.sv $(GATESIM_CELLS) $(GATESIM_SRAM) $(GATESIM_X_NETLISTS_$*) \
+	  tests/gate/known_watch.sv tests/gate/reset_$(patsubst pimc_%,%,$*)_tb.sv > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(GATESIM_X_DIR)/bench.f: gatesim-force $(GATESIM_CELLS)
+	@mkdir -p $(@D)
+	@printf '%s\n' rtl/pimc_pkg.sv $(GATESIM_CELLS) $(GATESIM_SRAM) $(GATESIM_X_NETLISTS_pimc_top) \
+	  $(GATESIM_BENCH_FILES) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+define gatesim_x_level
+netlist-fourstate-$(1): $(GATESIM_X_DIR)/$(1).f $(GATESIM_X_NETLISTS_$(1)) $(if $(filter pimc_top,$(1)),$(GATESIM_X_DIR)/bench.f)
+	@echo "four-state runs of $(1) on $(GATESIM_X_NETLISTS_$(1))"
+	@passed=0; failed=0; \
+	$$(call gatesim_run,$(GATESIM_X_DIR)/$(1).f,reset_$(patsubst pimc_%,%,$(1))_tb,--seed $(GATESIM_SEED),$(GATESIM_X_DIR)/$(1).log,reset-$(1)); \
+	$(if $(filter pimc_top,$(1)),for run in $$(GATESIM_BENCH_RUNS); do \
+	  args=$$$$(echo $$$$run | tr '~' ' '); name=$$$$(echo $$$$run | tr -c 'a-zA-Z0-9_=\n' '_'); \
+	  seed=$$$$(echo "$$$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	  $$(call gatesim_run,$(GATESIM_X_DIR)/bench.f,pimc_tb,--seed $$$$seed $$$$args +period_ns=10,$(GATESIM_X_DIR)/$$$$name.log,$$$$args); \
+	done;) \
+	echo "$$$$passed passed, $$$$failed failed"; [ $$$$failed -eq 0 ]
+endef
+$(foreach level,$(LEVELS),$(eval $(call gatesim_x_level,$(level))))
+
+netlist-fourstate:
+	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory netlist-fourstate-$$level || failed=$$((failed + 1)); done; \
+	echo "four-state runs: $$failed of $(words $(LEVELS)) levels failed"; [ $$failed -eq 0 ]
