@@ -16,10 +16,10 @@ proc input_file {name} {
 # Top's view from a database
 # Until the top is extracted, its netlist is written from its database and its parasitics
 # are estimated from the global routes there. The session then ends.
-if {[info exists ::env(FLAT_TOP_DB)]} {
+if {[info exists ::env(FLAT_VIEW_DB)] && $::env(FLAT_VIEW_DB) ne ""} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db [input_file FLAT_TOP_DB]
+  read_db [input_file FLAT_VIEW_DB]
   source $::env(PLATFORM_DIR)/setRC.tcl
   write_verilog $::env(FLAT_TOP_NETLIST)
   estimate_parasitics -global_routing -spef_file $::env(FLAT_TOP_SPEF)
@@ -34,10 +34,15 @@ file mkdir $out
 
 set top_netlist [input_file FLAT_TOP_NETLIST]
 set top_spef [input_file FLAT_TOP_SPEF]
-set lane_netlist [input_file FLAT_LANE_NETLIST]
-set lane_spef [input_file FLAT_LANE_SPEF]
-set ref_netlist [input_file FLAT_REF_NETLIST]
-set ref_spef [input_file FLAT_REF_SPEF]
+# For comparison the partitions can stand as their timing views (FLAT_LANE_LIB, FLAT_REF_LIB),
+# the top's own way of timing them.
+set views [expr {[info exists ::env(FLAT_LANE_LIB)] && $::env(FLAT_LANE_LIB) ne ""}]
+if {$views} {
+  set partition_files [list lane_lib [input_file FLAT_LANE_LIB] ref_lib [input_file FLAT_REF_LIB]]
+} else {
+  set partition_files [list lane_netlist [input_file FLAT_LANE_NETLIST] lane_spef [input_file FLAT_LANE_SPEF] \
+                         ref_netlist [input_file FLAT_REF_NETLIST] ref_spef [input_file FLAT_REF_SPEF]]
+}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set sdc $project/constraints/pimc_top.$mode.sdc
 if {![file isfile $sdc]} {
@@ -55,11 +60,17 @@ foreach lib $cell_libs {
 }
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 read_liberty $project/views/pimc_pll_$corner.lib
+if {$views} {
+  read_liberty [dict get $partition_files lane_lib]
+  read_liberty [dict get $partition_files ref_lib]
+}
 
 # Netlists
 read_verilog $top_netlist
-read_verilog $lane_netlist
-read_verilog $ref_netlist
+if {!$views} {
+  read_verilog [dict get $partition_files lane_netlist]
+  read_verilog [dict get $partition_files ref_netlist]
+}
 link_design pimc_top
 
 # Every instance must be a library cell or a module of the netlists. Only the top's
@@ -79,10 +90,13 @@ if {[llength $missing] > 0} {
 # Each copy of a partition gets its own reading of the partition's parasitics.
 proc read_parasitics {} {
   read_spef $::top_spef
-  foreach lane $::lanes {
-    read_spef -path $lane $::lane_spef
+  if {$::views} {
+    return
   }
-  read_spef -path u_ref $::ref_spef
+  foreach lane $::lanes {
+    read_spef -path $lane [dict get $::partition_files lane_spef]
+  }
+  read_spef -path u_ref [dict get $::partition_files ref_spef]
 }
 read_parasitics
 set parasitics_read [clock milliseconds]
@@ -94,12 +108,11 @@ set report [open $out/annotation.rpt w]
 puts $report $annotation
 close $report
 proc driver_loads {name} {
-  set pin [get_pins $name]
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 0} {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {[llength $net] == 0 || $net eq "NULL"} {
     return 0
   }
-  expr {[llength [get_pins -of_objects $net]] - 1}
+  expr {max(0, [llength [get_pins -quiet -of_objects $net]] - 1)}
 }
 set unannotated {}
 set partial {}
@@ -141,8 +154,7 @@ set summary [open $out/summary.txt w]
 puts $summary "mode $mode"
 puts $summary "corner $corner"
 puts $summary "tool [file tail [info nameofexecutable]]"
-foreach {name path} [list top_netlist $top_netlist top_spef $top_spef lane_netlist $lane_netlist \
-                         lane_spef $lane_spef ref_netlist $ref_netlist ref_spef $ref_spef] {
+foreach {name path} [concat [list top_netlist $top_netlist top_spef $top_spef] $partition_files] {
   puts $summary "$name $path"
 }
 puts $summary "cells [llength [get_cells -hierarchical -filter {is_hierarchical == false} *]]"
@@ -206,6 +218,49 @@ foreach {side name} {max setup min hold} {
       -digits 1 >> $out/levels_$name.rpt
   }
 
+  # Worst path from the chip's inputs and to its outputs, whose budgets count from the mean
+  # clock arrival
+  foreach {direction ports} [list inputs [all_inputs -no_clocks] outputs [all_outputs]] {
+    set option [expr {$direction eq "inputs" ? "-from" : "-to"}]
+    set worst_path ""
+    foreach path [find_timing_paths -path_delay $side $option $ports -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+        set worst_path $path
+      }
+    }
+    if {$worst_path ne ""} {
+      puts $summary "chip_${name} $direction [format %.1f [get_property $worst_path slack]] [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]"
+    }
+  }
+
+  # Worst path into and out of each copy of a partition, across its ports, or to and from
+  # the pins of its view
+  file delete $out/ports_$name.rpt
+  foreach instance [concat $lanes u_ref] {
+    foreach {direction option} {input -to output -from} {
+      set ports [get_pins -filter "direction == $direction" $instance/*]
+      if {!$views} {
+        set option -through
+      }
+      set worst_path ""
+      foreach path [find_timing_paths -path_delay $side $option $ports -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+          set worst_path $path
+        }
+      }
+      if {$worst_path eq ""} {
+        puts $summary "ports_${name} $instance $direction - - -"
+        continue
+      }
+      set from [get_property $worst_path startpoint]
+      set to [get_property $worst_path endpoint]
+      puts $summary "ports_${name} $instance $direction [format %.1f [get_property $worst_path slack]] [get_full_name $from] [get_full_name $to]"
+      set across [expr {$views ? {} : [list -through $ports]}]
+      report_checks -path_delay $side -from $from {*}$across -to $to -fields {slew capacitance fanout} \
+        -digits 1 >> $out/ports_$name.rpt
+    }
+  }
+
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 1 > $out/$name.rpt
 }
@@ -216,7 +271,8 @@ foreach {side name} {max setup min hold} {
 foreach clock [all_clocks] {
   set times [dict create all {} top {} partitions {}]
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+    set instance [get_property $pin instance]
+    if {[get_property $instance is_macro] || [string match fakeram* [get_property $instance ref_name]]} {
       continue
     }
     set early [get_property $pin arrival_min_rise]
