@@ -18,7 +18,14 @@ synth-ref: $(SYNTH_DIR)/pimc_ref/synth.v
 synth-top: $(SYNTH_DIR)/pimc_top/synth.v
 
 .SECONDEXPANSION:
-$(SYNTH_DIR)/%/synth.v: tools/synth.tcl designs/%.json $$(call SYNTH_SDC,$$*) $$(call synth_sources,$$*)
+
+# Remade when the content of the script, design JSON, constraints or RTL changes (content stamps, top Makefile)
+SYNTH_STAMPS := $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/inputs.sha256)
+$(SYNTH_STAMPS): $(SYNTH_DIR)/%/inputs.sha256: FORCE
+	+@$(call content_stamp,$@,$(@D)/synth.v,tools/synth.tcl tools/synth_summary.awk designs/$*.json \
+	  $(call SYNTH_SDC,$*) $(call synth_sources,$*))
+
+$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha256
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* $(@D) $(call synth_sources,$*) > $(@D)/gatesyn.log 2>&1 \
