@@ -1,8 +1,8 @@
 # Gate-level simulation of the layout netlists in poppy, four-state and without timing:
 # scan shift through every chain (make scan-shift) and the reset runs from X (make netlist-fourstate)
 #
-# Each level takes its routed netlist (results/6_final.v) where there is one, and else a netlist
-# written from its newest layout database. GATESIM_NETLIST_pimc_top=FILE (or _pimc_lane, _pimc_ref)
+# Each level takes its routed netlist (results/6_final.v) where there is one and no database of
+# the layout is newer, and else a netlist written from its newest layout database. GATESIM_NETLIST_pimc_top=FILE (or _pimc_lane, _pimc_ref)
 # names another.
 
 GATESIM_DIR := $(BUILD)/h3
@@ -30,7 +30,9 @@ $(GATESIM_DIR)/cells/asap7_%.v: $(GATESIM_CELLS_RVT)
 gatesim_results = $(GATESIM_FLOW)/$(1)/results
 gatesim_stages := 3_place 4_cts 5_1_grt 5_2_route 5_route 6_1_fill 6_final
 gatesim_database = $(lastword $(wildcard $(foreach stage,$(gatesim_stages),$(call gatesim_results,$(1))/$(stage).odb)))
-gatesim_netlist = $(or $(GATESIM_NETLIST_$(1)),$(wildcard $(call gatesim_results,$(1))/6_final.v),$(GATESIM_DIR)/$(1)/netlist.v)
+gatesim_final = $(shell final=$(call gatesim_results,$(1))/6_final.v; database=$(call gatesim_database,$(1)); \
+  [ -f $$final ] && ! [ "$$database" -nt $$final ] && echo $$final)
+gatesim_netlist = $(or $(GATESIM_NETLIST_$(1)),$(call gatesim_final,$(1)),$(GATESIM_DIR)/$(1)/netlist.v)
 gatesim_chains = $(GATESIM_FLOW)/$(1)/reports/scan_chains.txt
 
 # The flow's run target ends in tee, so only the written file tells that the session worked.
