@@ -26,8 +26,9 @@ export PYTHONDONTWRITEBYTECODE := 1
 #
 # Where a stamp is missing but the step's result exists, as when the stamps first came in, the
 # stamp takes the inputs as they stand and is dated a second before the result, so that nothing
-# is redone for it. Delete the result to have such a step redone. Stamp rules are + lines, so
-# make -n writes them too and shows what a real run would redo.
+# is redone for it, and the inputs that are newer than the result are named. Empty a stamp
+# (: > STAMP) to have its step redone. Stamp rules are + lines, so make -n writes them too and
+# shows what a real run would redo, up to a netlist that synthesis is still to remake.
 define CONTENT_STAMP_PY
 import hashlib, os, re, subprocess, sys
 
@@ -111,7 +112,7 @@ if before is None and os.path.exists(result):
     moment = os.stat(result).st_mtime_ns - 1000000000
     os.utime(stamp, ns=(moment, moment))
     newer = [name for name in inputs if not name.startswith("build/") and os.stat(name).st_mtime_ns > moment]
-    print("%s: first stamp, %s kept as it stands%s" % (label, name_of(result), "; newer than it: %s%s" % (
+    print("%s: first stamp, %s kept as it stands%s" % (label, name_of(result), "; newer than it: %s%s (empty the stamp to redo it)" % (
         ", ".join(newer[:4]), " and %d more" % (len(newer) - 4) if len(newer) > 4 else "") if newer else ""))
 elif before is None:
     print("%s: new" % label)
