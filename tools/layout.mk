@@ -35,8 +35,8 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Every stage's stamp covers the level's settings, its functional constraints, the cells kept
 # out and any LAYOUT_OVERRIDES, and the files that the stage's hook variables name in the level's
 # configuration (content stamps, top Makefile). The thread count is left out, so that a run at
-# another count redoes nothing. The netlist's stamp covers the netlist and the
-# constraints, and the top's floorplan the partitions' abstracts through its configuration.
+# another count redoes nothing. The netlist's stamp covers the netlist and the constraints, and
+# the top's floorplan covers the partitions' abstracts through its configuration.
 layout_stamp = $(call layout_dir,$(1))/stamps/$(2).sha256
 layout_settings = DONT_USE_CELLS=$(LAYOUT_DONT_USE) $(LAYOUT_OVERRIDES)
 layout_hooks_floorplan = PRE_SYNTH_TCL POST_SYNTH_TCL PRE_FLOORPLAN_TCL FOOTPRINT FOOTPRINT_TCL SIG_MAP_FILE \
