@@ -239,7 +239,7 @@ for level in levels:
         rows.append((level, False, "no verdict line, exit %d (%s)" % (status, log)))
     else:
         passed = verdicts[-1].startswith("SIGNOFF PASS") and status == 0
-        rows.append((level, passed, verdict_of(verdicts[-1]) + ("" if status in (0, 1) else ", exit %d" % status)))
+        rows.append((level, passed, "%s%s (%s)" % (verdict_of(verdicts[-1]), "" if status in (0, 1) else ", exit %d" % status, log)))
 
 # Layout checks: a check NAME is the target NAME or check-NAME, or else their copies NAME-LEVEL.
 # A run for one level takes only the copies of that level.
