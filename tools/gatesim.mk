@@ -150,11 +150,11 @@ scan-shift-bad: $(GATESIM_SCAN_DIR)/pimc_lane.f $(GATESIM_SCAN_DIR)/pimc_lane.le
 # Four-state runs from X
 #
 
-# The short bring-up of each level, and at the top also the testbench's reset runs from
+# The short bring-up of each level, and at the top also the testbench's reset and register runs from
 # designs/pimc_top.json with the netlists in place of the RTL. Each run's +seed is the
 # simulator's seed too, and every run ends with +period_ns=10, as in the RTL runs.
 GATESIM_X_DIR := $(GATESIM_DIR)/fourstate
-GATESIM_BENCH_TESTS ?= reset_min core_reset
+GATESIM_BENCH_TESTS ?= reset_min core_reset apb_reset registers
 GATESIM_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pimc_top.json"))["bench"]["files"]))')
 GATESIM_BENCH_RUNS = $(shell python3 -c 'import json, sys; runs = json.load(open("designs/pimc_top.json"))["bench"]["plusargs"]; \
   print("\n".join(run for run in runs if any("+test=%s" % test in run.split() for test in sys.argv[1:])))' $(GATESIM_BENCH_TESTS) | tr ' ' '~')
