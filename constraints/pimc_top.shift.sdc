@@ -15,6 +15,12 @@ create_clock -name apb_clk -period 8000 [get_ports pclk]
 set_clock_uncertainty -setup 240 [get_clocks apb_clk]
 set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 
+# Synthesis builds each test mux as an OA222 gate with a consensus term (test_clk or the
+# functional clock), through which the timer still carries pclk to the APB registers,
+# although the gate's output follows test_clk alone in shift. The two clocks are
+# exclusive behind that mux.
+set_clock_groups -logically_exclusive -group [get_clocks apb_clk] -group [get_clocks test_clk]
+
 # Test controls
 # Shift puts test_clk on every clock root, blocks the resets, holds every scan mux on SI
 # and every clock gate open. The functional D paths are then untimed. What remains is
