@@ -13,6 +13,9 @@ export ADDITIONAL_LEFS = $(ABSTRACTS)/pimc_lane/abstract/pimc_lane.lef \
 export ADDITIONAL_LIBS = $(ABSTRACTS)/pimc_lane/abstract/pimc_lane_slow.lib \
   $(ABSTRACTS)/pimc_ref/abstract/pimc_ref_slow.lib $(VIEWS)/pimc_pll_ss.lib
 MACRO_LIB_FILES = $(ADDITIONAL_LIBS)
+# The partitions' layouts go into the merge, and the PLL stays a black box of its view
+export ADDITIONAL_GDS = $(ABSTRACTS)/pimc_lane/results/6_final.gds $(ABSTRACTS)/pimc_ref/results/6_final.gds
+export GDS_ALLOW_EMPTY = (fakeram.*|pimc_pll)
 MACRO_FAST_LIB_FILES = $(ABSTRACTS)/pimc_lane/abstract/pimc_lane_fast.lib \
   $(ABSTRACTS)/pimc_ref/abstract/pimc_ref_fast.lib $(VIEWS)/pimc_pll_ff.lib
 MACRO_TYPICAL_LIB_FILES = $(ABSTRACTS)/pimc_lane/abstract/pimc_lane_typical.lib \
@@ -38,6 +41,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Scan chains pass the core, reference and APB flops in that order (scan_stitch.tcl)
+export PIMC_SCAN_CLOCK_ORDER = core_clk ref_clk apb_clk
+
 # Placement of the core reset nets (top_reset_nets.tcl)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_top_global.tcl
 
@@ -50,6 +56,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 50
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_prepare.tcl
+
+# Final report on the M9 supply grid
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_top_layers.tcl
 
 # Reports
 export PIMC_FORWARDED_CLOCKS = core_clk_out

@@ -60,6 +60,28 @@ if {$chains == 0} {
   utl::error FLW 923 "No free scan_in port for the chains of [$block getName]"
 }
 set units [lsort -real -index 0 $units]
+
+# Clock domains in the order that the chains pass them
+# A level with several clocks lists them in PIMC_SCAN_CLOCK_ORDER, latest tree first. In
+# shift every flop runs on test_clk, but still behind its own tree, so a chain that passes
+# from a late tree into an early one keeps its hold, and the reverse would not.
+if {[info exists ::env(PIMC_SCAN_CLOCK_ORDER)]} {
+  set domain [dict create]
+  foreach clock $::env(PIMC_SCAN_CLOCK_ORDER) {
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      dict set domain [get_full_name $cell] [lsearch -exact $::env(PIMC_SCAN_CLOCK_ORDER) $clock]
+    }
+  }
+  set ranked {}
+  foreach unit $units {
+    set name [string map {\\ {}} [lindex $unit 2 0 0]]
+    if {![dict exists $domain $name]} {
+      utl::error FLW 924 "Scan flop $name has none of the clocks $::env(PIMC_SCAN_CLOCK_ORDER)"
+    }
+    lappend ranked [concat [lrange $unit 0 2] [dict get $domain $name]]
+  }
+  set units [lsort -integer -index 3 $ranked]
+}
 set total [llength $elements]
 set share [expr {double($total) / $chains}]
 
@@ -87,10 +109,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach unit $band {
     set column [expr {int(([lindex $unit 0] - $band_left) / $column_width)}]
     set along [expr {$column % 2 == 0 ? -[lindex $unit 1] : [lindex $unit 1]}]
-    lappend keyed [list $column $along $unit]
+    lappend keyed [list $column $along $unit [expr {[llength $unit] > 3 ? [lindex $unit 3] : 0}]]
   }
   set keyed [lsort -real -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
+  set keyed [lsort -integer -index 3 $keyed]
 
   # Scan-in port, then each element's QN into the next one's scan input
   set port [lindex $ports $chain]
