@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PIMC_PLL_DB)
 
+# M8 and M9 as the top's final report takes them, since the platform gives them no resistance
+source [file join [file dirname [info script]] finish_top_layers.tcl]
+
 set block [ord::get_db_block]
 set out $::env(REPORTS_DIR)
 set corner [lindex $::env(CORNERS) 0]
