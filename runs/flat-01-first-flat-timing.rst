@@ -68,4 +68,6 @@ Three misses lie in the top's own logic and show in both readings. At FF, hold f
 
 On the top's global-route database of 04:47 (``5_1_grt.odb``, with parasitics estimated from its routes by ``make flat-top-view``), the same sessions gave -79.9 ps at func SS and -45.5 ps at func FF, the worst of each at ``core_clk_out``. Hold at FF was -13.7 ps over 134 basis input ends. In shift, hold read -784.5 ps at SS and -552.0 ps at FF (``build/h4/grt/``).
 
+A later run with the make's own inputs (``build/h4/default/``, commit c921d42) read the top as routed again at 05:14, the reference partition's new layout of 05:08 and the flow's extraction of both partitions. It gave +5.8 ps at func SS (a basis input), -13.1 ps at func FF (``core_clk_out``), hold +30.5 and +2.4 ps, and in shift hold -708.4 ps (181 ends) at SS and -487.8 ps (334 ends) at FF. On that tree the chip's mean core-clock arrival lies 5.5 ps after the top's own at SS, so the shift of the port budgets can go either way. The reference partition's new layout has not been signed off.
+
 Not checked here: the typical corner, crosstalk, and the reference partition's new layout of 04:54, which the routed top did not yet use. OpenSTA as a stand-in for these sessions crashed (exit 139) after 12 minutes at func SS, so every figure above comes from the layout tool's timer.
