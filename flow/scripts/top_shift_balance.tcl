@@ -1,0 +1,80 @@
+# Test-clock balance of the APB and reference trees
+# In shift every register runs on test_clk, entering each tree at its test mux. The APB
+# and reference trees end about 700 ps before the core tree, which broke hold in shift
+# on every path from them into the core registers and at the APB outputs. Their roots
+# get a delay line behind the mux that brings their mean arrival to the core tree's.
+# In func both clocks are asynchronous to the core clock and their ports count from
+# their own mean, so the delay costs nothing there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc shift_balance_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 960 "No registers on $clock to balance"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The test mux of a clock: the gate that test_clk and the clock's tree meet at
+set test_loads {}
+set pending [list [[$block findBTerm test_clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {$inst ni $test_loads} {
+      lappend test_loads $inst
+    }
+  }
+}
+
+set delay_cell HB4xp67_ASAP7_75t_SL
+set core_mean [shift_balance_mean core_clk]
+foreach clock {apb_clk ref_clk} {
+  set mux ""
+  foreach inst $test_loads {
+    set out [get_pins [$inst getName]/Y]
+    if {[llength $out] && [lsearch -exact [lmap item [get_property $out clocks] {get_full_name $item}] $clock] >= 0} {
+      set mux $inst
+    }
+  }
+  if {$mux eq ""} {
+    utl::error FLW 961 "No test mux found for $clock"
+  }
+  lassign [$mux getLocation] mux_x mux_y
+  set location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
+  set added 0
+  set mean [shift_balance_mean $clock]
+  while {$core_mean - $mean > 25.0 && $added < 60} {
+    set root [[$mux findITerm Y] getNet]
+    set cell [insert_buffer -buffer_cell $delay_cell -net [get_nets [$root getName]] \
+      -location $location -buffer_name shift_balance -net_name shift_balance]
+    set_dont_touch $cell
+    incr added
+    estimate_parasitics -placement
+    set mean [shift_balance_mean $clock]
+  }
+  utl::report [format "Shift balance %s: %d delay cells, mean arrival %.1f ps against the core tree's %.1f ps" \
+    $clock $added $mean $core_mean]
+}
+detailed_placement
