@@ -28,20 +28,21 @@ check() {
   record "$name" $? $((SECONDS - start))
 }
 
-# Sources, bench and mutants of every level, side by side (four cores each)
+# Sources, bench, coverage and mutants of every level, side by side (four cores each)
 start=$SECONDS
 for level in pimc_lane pimc_ref pimc_top; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 4 \
+  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff-ci/$level-function > build/checks/$level-function.log 2>&1 &
   eval "pid_$level=$!"
 done
 
 # Meanwhile on the remaining cores: the committed vector cases equal a fresh model run,
-# the floorplan check is seen to fail on a bad floorplan, and the lane goes through
+# each layout check is seen to fail alone on a bad input, and the lane goes through
 # global placement with its equivalence and floorplan checks
 check lock signoff lock
 check cases make --no-print-directory cases-check
-check floorplan-bad make --no-print-directory check-floorplan-bad
+check ref-cases make --no-print-directory -C tests/ref cases-check
+check layout-bad env LAYOUT_BAD_DIR=build/checks/layout_bad scripts/check_layout_bad.sh floorplan
 check lane-gpl make --no-print-directory layout-ci
 check lane-eqcheck make --no-print-directory eqcheck-lane EQ_NETLIST=build/flow/pimc_lane/results/3_3_place_gp.v
 check lane-floorplan python3 scripts/check_floorplan.py --level pimc_lane \
