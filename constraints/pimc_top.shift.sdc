@@ -51,3 +51,29 @@ set_output_delay {*}$test -min 0 $outputs
 # keeps a bound of one test period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks ref_clk]
+
+# D paths between the trees
+# In func the APB, reference and core registers sit on asynchronous clocks, and the D
+# paths between their trees are bounded crossings. In shift scan_en holds every scan flop
+# on SI, and the flop's function (D taken only while SE is 0) leaves these D pins
+# uncaptured, but the timer ignores the condition on the cells' D checks and compares two
+# trees that share no buffer. The chain links between the trees go through SI and stay
+# timed.
+set apb_cells {}
+set ref_cells {}
+set core_cells {}
+set tree [dict create]
+foreach cell [all_registers -clock [get_clocks apb_clk]] { dict set tree [get_full_name $cell] apb }
+foreach cell [all_registers -clock [get_clocks ref_clk]] { dict set tree [get_full_name $cell] ref }
+set d_pins [dict create apb {} ref {} core {}]
+foreach cell [all_registers -edge_triggered] {
+  set name [get_full_name $cell]
+  set side [expr {[dict exists $tree $name] ? [dict get $tree $name] : "core"}]
+  lappend ${side}_cells $cell
+  if {[string match SDF* [get_property $cell ref_name]]} {
+    dict lappend d_pins $side [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  }
+}
+set_false_path -hold -from [concat $core_cells $ref_cells] -to [dict get $d_pins apb]
+set_false_path -hold -from [concat $core_cells $apb_cells] -to [dict get $d_pins ref]
+set_false_path -hold -from [concat $apb_cells $ref_cells] -to [dict get $d_pins core]
