@@ -56,6 +56,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 50
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_prepare.tcl
+# APB and reference trees balanced against the core tree for shift (top_shift_balance.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_report.tcl
 
 # Final report on the M9 supply grid
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_top_layers.tcl

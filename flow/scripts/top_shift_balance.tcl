@@ -4,11 +4,12 @@
 # on every path from them into the core registers and at the APB outputs. Their roots
 # get a delay line behind the mux that brings their mean arrival to the core tree's.
 # In func both clocks are asynchronous to the core clock and their ports count from
-# their own mean, so the delay costs nothing there.
+# their own mean, so the delay costs nothing there. It is judged on global routes,
+# because the placement estimate read the core tree 45% slow and the line 2% slow.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 proc shift_balance_mean {clock} {
   set sum 0.0
@@ -65,16 +66,20 @@ foreach clock {apb_clk ref_clk} {
   set location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
   set added 0
   set mean [shift_balance_mean $clock]
-  while {$core_mean - $mean > 25.0 && $added < 60} {
+  # The line's cells take 1.68 times their FF delay at SS and the tree 1.5 times, so
+  # it ends between 0 and one cell late at SS and is then early at FF.
+  while {$core_mean - $mean > 0.0 && $added < 60} {
     set root [[$mux findITerm Y] getNet]
     set cell [insert_buffer -buffer_cell $delay_cell -net [get_nets [$root getName]] \
       -location $location -buffer_name shift_balance -net_name shift_balance]
     set_dont_touch $cell
     incr added
-    estimate_parasitics -placement
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     set mean [shift_balance_mean $clock]
   }
   utl::report [format "Shift balance %s: %d delay cells, mean arrival %.1f ps against the core tree's %.1f ps" \
     $clock $added $mean $core_mean]
 }
-detailed_placement
