@@ -8,6 +8,7 @@ module pimc_top_regs
 (
   input  logic         apb_clk,
   input  logic         apb_rst_n,
+  input  logic         test_mode,
   input  logic         apb_pll_lock,
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -88,6 +89,7 @@ module pimc_top_regs
   logic        access_error;
   logic [31:0] read_value;
   logic        respond;
+  logic        pready_rst_n;
   logic        write_ok;
   register_t   write_register;
   logic        write_commit;
@@ -220,8 +222,11 @@ module pimc_top_regs
   // began while the block was in reset waits until the first edge after release.
   assign respond = apb_psel & ~apb_pready;
 
-  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
+  // pready's clear is blocked in test mode, as apb_rst_n is a scan flop in shift
+  assign pready_rst_n = apb_rst_n | test_mode;
+
+  always_ff @(posedge apb_clk or negedge pready_rst_n) begin
+    if (!pready_rst_n) begin
       apb_pready <= 1'b0;
     end else begin
       apb_pready <= respond;
@@ -426,6 +431,7 @@ module pimc_top_regs
   pimc_top_regs_core u_core (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
+    .test_mode           (test_mode),
     .config_request      (config_request),
     .config_acknowledge  (config_acknowledge),
     .hold_enable         (hold_enable),

@@ -4,6 +4,7 @@ module pimc_top_regs_core
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         test_mode,
 
   input  logic         config_request,
   output logic         config_acknowledge,
@@ -64,6 +65,17 @@ module pimc_top_regs_core
   logic snapshot_load;
   logic [15:0] window_count;
   logic region_rst_n;
+  logic crossing_rst_n;
+
+  // The flops that other domains sample (the acknowledges, the snapshot toggle and the
+  // status bits) are cleared without a clock, because the core clock is stopped until
+  // the PLL locks and the APB side must read known values meanwhile.
+  pimc_top_reset_stage u_crossing_reset (
+    .clk       (core_clk),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (crossing_rst_n)
+  );
 
   // configuration words
   pimc_sync u_config_request_sync (
@@ -90,19 +102,22 @@ module pimc_top_regs_core
 
   // The copy loads one cycle after the toggle is seen, from a flop of its own,
   // to keep the wide enable off the synchronizer. The acknowledge leaves with it.
-  always_ff @(posedge core_clk) begin
-    config_acknowledge <= config_seen;
+  always_ff @(posedge core_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      config_acknowledge <= 1'b0;
+    end else begin
+      config_acknowledge <= config_seen;
+    end
   end
 
   // The copies and the snapshot control take the core reset one edge late, through a flop
-  // of their own among them, so the synchronizer's net stays short. cfg_loaded stays on
-  // core_rst_n, so it falls at the first edge of every core reset.
+  // of their own among them, so the synchronizer's net stays short.
   always_ff @(posedge core_clk) begin
     region_rst_n <= core_rst_n;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
       cfg_loaded <= 1'b0;
     end else if (config_take) begin
       cfg_loaded <= 1'b1;
@@ -165,29 +180,37 @@ module pimc_top_regs_core
 
   assign init_arrive = init_request_sync & ~init_acknowledge & core_rst_n;
 
-  // A request that is pending at a core reset is acknowledged and dropped,
-  // because the reset initializes every antenna anyway.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      init_acknowledge <= init_request_sync;
-      cfg_init_start <= 1'b0;
-      cfg_init_mask <= '0;
+  // The acknowledge is held high in a core reset, so a request that is pending then
+  // is acknowledged and dropped, because the reset initializes every antenna anyway.
+  always_ff @(posedge core_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      init_acknowledge <= 1'b1;
       init_busy <= 1'b1;
     end else begin
       if (init_arrive) begin
         init_acknowledge <= 1'b1;
-        cfg_init_mask <= hold_init_mask;
       end else if (!init_request_sync) begin
         init_acknowledge <= 1'b0;
       end
-      cfg_init_start <= init_arrive;
       init_busy <= stat_init_busy | cfg_init_start;
     end
   end
 
-  // status for the APB side
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      cfg_init_start <= 1'b0;
+      cfg_init_mask <= '0;
+    end else begin
+      if (init_arrive) begin
+        cfg_init_mask <= hold_init_mask;
+      end
+      cfg_init_start <= init_arrive;
+    end
+  end
+
+  // status for the APB side
+  always_ff @(posedge core_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
       armed <= 1'b0;
     end else begin
       armed <= stat_armed;
@@ -207,14 +230,16 @@ module pimc_top_regs_core
   always_ff @(posedge core_clk) begin
     if (!region_rst_n) begin
       window_count <= '0;
+    end else if (meter_close) begin
+      window_count <= window_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
       snapshot_request <= 1'b0;
-    end else begin
-      if (meter_close) begin
-        window_count <= window_count + 16'd1;
-      end
-      if (snapshot_load) begin
-        snapshot_request <= ~snapshot_request;
-      end
+    end else if (snapshot_load) begin
+      snapshot_request <= ~snapshot_request;
     end
   end
 

@@ -6,10 +6,15 @@ module pimc_top_reset_stage (
   output logic rst_n
 );
 
+  logic arst_gated_n;
   logic stage_n;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
+  // The stage's own clear is blocked in test mode as well, because core_rst_n comes from
+  // a scan flop in shift and would otherwise clear the stage as the chain moves.
+  assign arst_gated_n = arst_n | test_mode;
+
+  always_ff @(posedge clk or negedge arst_gated_n) begin
+    if (!arst_gated_n) begin
       stage_n <= 1'b0;
     end else begin
       stage_n <= 1'b1;
