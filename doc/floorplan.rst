@@ -118,7 +118,7 @@ The top's width is set by the die's 2:1 shape. The five partitions and their cha
 Memories
 --------
 
-The memory (fakeram_256x128, 16.72 x 84 um) has all its pins on one long edge, on M4. A lane holds its four memories in two columns of two along its west and east edges. The west column is mirrored (MY), so that both columns face the datapath in the middle, where the state registers can sit beside the memory pins. The columns are centred in height, which leaves bands of about 36 um at the south edge for the input and output registers and at the north edge for the configuration. Each memory origin lies on the 2.16 um grid, which puts its M4 pins on tracks.
+The memory (fakeram_256x128, 16.72 x 84 um) has all its pins on one long edge, on M4. A lane holds its four memories in two columns of two along its west and east edges. The west column is mirrored (MY), so that both columns face the datapath in the middle, where the state registers can sit beside the memory pins. The columns are centred in height, which leaves bands of about 36 um at the south edge for the input and output registers and at the north edge for the configuration. The lower two memories have their origins on the 2.16 um grid (y 36.72 um). The upper two sit at y 122.88 um, which is off that grid but a multiple of the 0.048 um M4 pitch, so their M4 pins are still on tracks (``results/6_final.def`` of ``make final-pimc_lane``).
 
 u_ref holds five memories. The two edge columns take two each, and the fifth stands in a middle column (R0), with logic on both of its sides.
 
@@ -285,7 +285,106 @@ Two attempts on the way did worse and were replaced. Local reset synchronizers f
 Checks
 ------
 
-``make check-floorplan-LEVEL`` holds the placed DEF and the level's flow settings to this plan: the utilization within 3 points of the target, the routing layers (M2 to M6 in a partition, M2 to M7 at the top, supply up to M9 only at the top), every pin on its side and layer and the south edge in the order above, each memory in an orientation that puts its pins towards the logic and away from the core edge, every flop a scan flop on a chain that reaches its scan_out port with at most 2,000 flops, and at the top the PLL in its corner below ref_clk, with no cell in its keep-out and a routing blockage on every layer. ``make check-floorplan-bad`` shows the check failing on a small floorplan that breaks each of these rules (``tests/cases/floorplan_bad``).
+``scripts/check_floorplan.py`` holds a level's DEF and its flow settings to this plan and prints one PASS or FAIL line a check. ``make check-floorplan-LEVEL`` runs it on the placed DEF and ``make check-layout-LEVEL`` on the routed one, which must then hold signal wires. Global-route guides can be given as well (``--guides``), and their segments are judged as signal wires. A level passes only when every line passes, and an input that cannot be read fails the run.
+
+Each check has a bad input of its own (``tests/cases/layout_bad/make_cases.py``), a small DEF or setting with exactly one fault, on which that check and no other must fail. ``make check-layout-bad`` runs them all (``scripts/check_layout_bad.sh``), and the landing checks run the DEF cases, which need no database. A clean lane and a clean top, the top with guides, must pass every check.
+
+.. list-table:: Layout checks and the bad input that each fails on
+   :header-rows: 1
+
+   * - check
+     - rule
+     - bad input
+   * - utilization
+     - cells and memories within 3 points of the target (54% in the lane, 52% in u_ref), and the outline sized for that target. The top has no target, so its figure is only printed.
+     - the lane at 45%
+   * - slvt
+     - at most 28% of the standard cells are SLVT
+     - a lane with 38.3% SLVT cells
+   * - layer_settings
+     - MIN_ROUTING_LAYER is M2, MAX_ROUTING_LAYER is M6 in a partition and M7 at the top, and the level's limits give the same signal and supply layers
+     - the lane's settings with MAX_ROUTING_LAYER = M7
+   * - signal_layers
+     - no signal wire or guide above M6 in a partition or M7 at the top
+     - a lane net with a wire on M7, and a top guide on M8
+   * - supply_layers
+     - supply wires exist, and none is above M6 in a partition or M9 at the top
+     - a VDD strap on M7 in the lane
+   * - pin_sides
+     - every signal pin is placed on the side that the plan gives it, no higher than the top signal layer
+     - ul_in_data[0] on the lane's north edge
+   * - pin_order
+     - the south pins follow the order of the pin table
+     - ul_in_data[0] and frame swapped
+   * - macro_orientation
+     - in a partition every memory has its pins on its east or west side, facing the logic and away from the nearer edge of the core. At the top every partition and the PLL are placed and in N.
+     - u_matrix2 turned to S, and u_lane2 flipped to FN
+   * - scan_flops
+     - every flop is a scan flop, or an asynchronous-reset flop (DFFASR), which has no scan twin
+     - a plain DFFHQN in the lane
+   * - scan_chains
+     - the package's number of chains, each reaching its scan_out port with at most 2,000 flops and not ending on a synchronizer's first stage, every scan flop on a chain, and the flow's PIMC_MAX_CHAIN no higher. A chain over the planned 1,800 flops is named but does not fail.
+     - a chain of 2,100 flops
+   * - scan_enable
+     - no net of the scan_en tree drives more than 100 loads, and the tree reaches at least one scan enable for every scan flop
+     - a tree net with 150 loads
+   * - channels
+     - every channel is at most 12 um wide. In a partition that is the gap between memories of one column and from a memory to its side of the core, and at the top the gaps between partitions, below the PLL and above each lane.
+     - u_matrix1 moved 12 um north (14.16 um), and u_lane1 to u_lane3 moved 10 um east (14.32 um)
+   * - pll_corner
+     - one PLL, within 12 um of the west and north die edges, with ref_clk above it
+     - the PLL at x = 510 um
+   * - pll_keep_out
+     - no cell within 5 um of the PLL
+     - a buffer beside the PLL
+   * - pll_blockage
+     - a routing blockage on every layer from M1 to M9 covers the PLL to within 0.3 um of its edge
+     - the M7 blockage removed
+   * - pll_wiring
+     - no wire of any net but VDD_PLL and VSS_PLL lies more than 0.3 um inside the PLL's edge
+     - a signal wire on M6 over the PLL, and a VDD strap on M9 across it
+   * - pll_supply
+     - the VDD_PLL drop plus the VSS_PLL rise at the PLL's pins is at most 2% of 0.7 V, at the PLL's 6.3 mW from the top's limits
+     - VDD_PLL fed at a single point
+
+The flow writes the routed DEF without its routing blockages. On such a DEF pll_blockage is not judged and says so, and pll_wiring alone judges the wires over the PLL.
+
+The PLL's supply is checked by ``make check-pll-supply`` (``flow/scripts/pll_supply.tcl``) on the top's routed database, or on its global route until it is routed. It is a static analysis of each of the two nets, fed at their pins where the bumps land, with the M8 and M9 resistance that the top's final report uses. Since the pins cover the PLL's own M9 straps, the clean top shows no measurable drop (0.000 mV on both nets), and with VDD_PLL fed at one point the drop is 36.1 mV, 5.16% of the supply, so the check fails (``make check-layout-bad`` on the top's routed database).
+
+The routed partitions pass every check (``make check-layout-pimc_lane``, ``make check-layout-pimc_ref``). The top is not in the table, because its routed DEF was being rewritten when these figures were taken.
+
+.. list-table:: Layout checks on the routed partitions
+   :header-rows: 1
+
+   * - check
+     - pimc_lane
+     - pimc_ref
+   * - utilization
+     - 54.23%
+     - 52.67%
+   * - slvt
+     - 11.1% of 50,394 cells
+     - 8.3% of 12,183 cells
+   * - signal and supply layers
+     - highest M6
+     - highest M6
+   * - pins
+     - 339, of them 287 on the south edge in order
+     - 350, of them 285 on the south edge in order
+   * - memories
+     - 4, all facing the logic
+     - 5, all facing the logic
+   * - scan flops and chains
+     - 6,404 in 4 chains of 1,601
+     - 2,369 in 3 chains of 789 to 790
+   * - scan_en tree
+     - 1,380 nets, at most 32 loads
+     - 248 nets, at most 54 loads
+   * - widest channel
+     - 2.16 um
+     - 2.16 um
+
+``make check-floorplan-bad`` shows the placed check failing on a small floorplan that breaks several of these rules at once (``tests/cases/floorplan_bad``).
 
 ``make layout-ci`` takes the lane through global placement, writes the netlist for the equivalence check (``results/3_3_place_gp.v``), and fails on an unconstrained endpoint, on a constraint that matches nothing, on a macro that is not fixed, leaves the core, is off the grid, overlaps another or is in an orientation that its LEF does not allow, and on a supply pin that is not on a supply net or a grid that is not whole.
 
