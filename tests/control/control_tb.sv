@@ -128,6 +128,7 @@ module control_tb;
   pimc_top_regs u_regs (
     .apb_clk            (apb_clk),
     .apb_rst_n          (apb_rst_n),
+    .test_mode          (test_mode),
     .apb_pll_lock       (apb_pll_lock),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
