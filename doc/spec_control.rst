@@ -54,12 +54,14 @@ The gate controller runs on the ungated core root. It synchronizes lock (u_core_
      - 21 to 23 root cycles
      - 22
 
-While the PLL is unlocked no edge reaches the core, so the handshake outputs, which have an asynchronous reset, are already low and nothing else moves. The gate controller has no reset of its own, because rst_n must not close the gate. Its lock history refills from the synchronized lock within 8 root cycles from any start state, and its release counter is cleared by rst_n through its own synchronizer (u_gate_reset_sync).
+While the PLL is unlocked no edge reaches the core, so the handshake outputs and the core end's crossing flops, which have an asynchronous reset, already hold their reset values and nothing else moves. The gate controller has no reset of its own, because rst_n must not close the gate. Its lock history refills from the synchronized lock within 8 root cycles from any start state, and its release counter is cleared by rst_n through its own synchronizer (u_gate_reset_sync).
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its domain. The flops behind handshake outputs (apb_pready here, ul_in_ready, basis_in_ready and ul_out_valid in the datapath) have an asynchronous reset, so they fall with the reset itself, even while the clock is stopped. Every other register has a synchronous reset or none.
+Each reset is asserted asynchronously and released synchronously in its domain. The flops behind handshake outputs (apb_pready here, ul_in_ready, basis_in_ready and ul_out_valid in the datapath) have an asynchronous reset, so they fall with the reset itself, even while the clock is stopped. So do the core end's flops that the APB side samples: config_acknowledge, init_acknowledge, snapshot_request, cfg_loaded, init_busy and armed. The APB side leaves its reset while the core clock still waits for lock, and these flops must then read their reset values, or the toggles of both ends would not start equal and STATUS would read unknown bits. Every other register has a synchronous reset or none.
+
+Every asynchronous clear or set is blocked in test mode (test_mode = 1), because the reset synchronizers' flops are in the scan chains and their outputs change as the chains shift. pimc_reset_sync blocks its own clear, and every asynchronous-reset flop that is cleared from a synchronizer's output takes that output ORed with test_mode on its pin.
 
 u_core_reset_sync is the one source of the core reset. core_rst_n reaches the core through registered stages placed beside the logic that uses them, so that no reset net has to cross the die within a cycle. The stages of one register all enter and leave reset on the edge after core_rst_n, so the regions' release stays in step.
 
@@ -73,7 +75,7 @@ u_core_reset_sync is the one source of the core reset. core_rst_n reaches the co
    * - core_rst_n
      - u_core_reset_sync
      - none
-     - the stages below, cfg_loaded and the core end of the configuration and INIT handshakes
+     - the stages below and the core end of the configuration and INIT handshakes
    * - basis_reset_n, admit_reset_n, init_reset_n, window_reset_n, meter_reset_n, out_reset_n, strip_reset_n[k], busy_reset_n[k]
      - core_rst_n
      - 1
@@ -94,8 +96,12 @@ u_core_reset_sync is the one source of the core reset. core_rst_n reaches the co
      - core_rst_n, on the clear pin
      - 1
      - the clear of ul_in_ready, basis_in_ready or ul_out_valid, blocked in test mode
+   * - u_regs.u_core.u_crossing_reset
+     - core_rst_n, on the clear pin
+     - 1
+     - the clear of the core end's crossing flops (set for init_acknowledge and init_busy), blocked in test mode
 
-The last three are local reset stages (pimc_top_reset_stage), asynchronous-reset flops beside the handshake flops. core_rst_n clears them at once and they are released on the next core edge. An assertion therefore passes from rst_n or a loss of lock through the clear pins of u_core_reset_sync and of the local stage without any clock edge, and the release is a short path from the local stage. cfg_loaded stays on core_rst_n itself, so it falls at the first core edge of a reset.
+The last four are local reset stages (pimc_top_reset_stage), asynchronous-reset flops beside the flops they clear. core_rst_n clears them at once and they are released on the next core edge. An assertion therefore passes from rst_n or a loss of lock through the clear pins of u_core_reset_sync and of the local stage without any clock edge, and the release is a short path from the local stage. cfg_loaded is cleared by u_crossing_reset, so it falls at once in every core reset.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +213,7 @@ Until the reload, the core copy holds the reset values of the register table. Lo
 
 cfg_rearm is high for one cycle, the second cycle that shows the new values, after a load that changed ENABLE, PRBS or ALIGN_OFFSET and after the first load that follows a core reset. A load that leaves those three fields as they were gives no pulse.
 
-INIT START. The start crosses as a four-phase request rather than a toggle, because an APB reset clears the request and a reset toggle would look like a new start. The APB end raises init_request with the mask held in hold_init_mask. The core end acknowledges and pulses cfg_init_start with the mask, and the APB end then drops the request. The datapath holds a start that comes while lanes still hold beats, and its stat_init_busy keeps INIT.BUSY high until the initialization ends. In a core reset the acknowledge follows the request, so a start that is pending at a core reset is dropped, and the reset initializes every antenna anyway.
+INIT START. The start crosses as a four-phase request rather than a toggle, because an APB reset clears the request and a reset toggle would look like a new start. The APB end raises init_request with the mask held in hold_init_mask. The core end acknowledges and pulses cfg_init_start with the mask, and the APB end then drops the request. The datapath holds a start that comes while lanes still hold beats, and its stat_init_busy keeps INIT.BUSY high until the initialization ends. In a core reset the acknowledge is held high, so a start that is pending at a core reset is acknowledged and dropped, and the reset initializes every antenna anyway.
 
 PLL_CFG. The same toggle handshake as the configuration, with its own held register, carries PLL_CFG into the reference domain. The reference end loads pll_cfg, which drives the PLL's pins straight from its flops, and pll_cfg only changes just after a ref_clk rising edge. presetn clears both ends, so their toggles start equal.
 
@@ -394,6 +400,10 @@ Block ports
      - in
      - apb
      - from pimc_top_clocking
+   * - test_mode
+     - in
+     - static, test
+     - blocks the asynchronous clears in shift
    * - apb_pll_lock
      - in
      - apb
@@ -505,3 +515,5 @@ tests/control/run.sh builds the unit test (tests/control/control_tb.sv) in Veril
      - pass
 
 The latency figures under Crossings come from the first 13 runs, at nominal clock periods.
+
+Verilator takes an unknown value as 0 or 1, so it cannot show a flop that leaves reset unknown. tests/control/run_fourstate.sh therefore runs a second bench (tests/control/bringup_tb.sv) in a four-state simulator. It starts from X with the PLL stopped, releases both resets, and requires ID, STATUS (0x4), INIT and every meter register to read their reset values and the configuration and snapshot toggles of both ends to be known. It then starts the PLL and requires STATUS to read 0x3 within 40 reads. The simulator's command is taken from FOURSTATE_SIM.
