@@ -195,9 +195,31 @@ All eleven runs of the design file pass in Verilator and in the four-state simul
 
 The eleven runs took 24.5 s together in Verilator. The sign-off's bench check, in the mutant run below, passed all eleven with 26.5 s of run time against the budget of 40 s. The workload gives 48.00 cycles per beat, with every output beat leaving 82 cycles after its admission.
 
-The sign-off coverage check (``signoff run signoff/pimc_top.toml --only coverage``, with the ten runs then in the design file) passed. Of the points that it lists as unreached, most are saturation and range limits in the lane's arithmetic and the ring's position wrap, which no case drives, and the INIT starts that meet a drain or a busy lane, which the APB side refuses.
+Coverage is measured by the sign-off's coverage check, which the landing checks run for every level together with the lock, design, bench and mutant checks (``scripts/checks.sh``). Every level is above the bar of 90% for lines and for branches. The partitions' reports also give the figures by the design's own bench alone, which are the ones that bind at a release.
 
-A seed sweep of reset_min with seeds 101 to 124 and 201 to 210 (the same number for ``+seed`` and ``+verilator+seed``), and of apb_reset, gate and registers with seeds 101 to 110 or more, passes. The bench has not been run on a netlist here. The sign-off's gatesim does that, with cell models of its own.
+.. list-table:: Coverage (``signoff run signoff/LEVEL.toml --only coverage --out build/signoff-cov-LEVEL``)
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - own bench alone, lines and branches
+   * - pimc_lane
+     - 99.4% (659 of 663)
+     - 98.1% (256 of 261)
+     - 98.5%, 96.9%
+   * - pimc_ref
+     - 97.9% (518 of 529)
+     - 96.7% (175 of 181)
+     - 96.2%, 92.3%
+   * - pimc_top
+     - 98.1% (1,838 of 1,874)
+     - 96.5% (737 of 764)
+     - not given
+
+Of the 27 branches left unreached at the top, eleven are corners of the reference partition's admission (a hold, the position wrap at 2,560 and the later passes of a frame). The rest are saturation limits in the lane's arithmetic, INIT starts that meet a drain or a wait, which the APB side refuses, the output buffer's slot wraps and the test clock's side of the clock mux, which no functional case takes. The lists are in ``coverage/uncovered.txt`` of each run.
+
+A seed sweep of reset_min with seeds 101 to 124 and 201 to 210 (the same number for ``+seed`` and ``+verilator+seed``), and of apb_reset, gate and registers with seeds 101 to 110 or more, passes. The bench's reset and register runs also run on the layout netlists (Netlist simulations below).
 
 APB wait states after an APB reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,7 +280,42 @@ The survivors below change no port, for the reasons given, but the sign-off's pr
 * rtl/top/pimc_top_init.sv, leave_wait true in INIT_WAIT before settle has reached 0. The state still waits for settle, so the mutant only clears pending and reloads lane_mask early, and only while lane_busy is low. lane_busy is high from a core reset until the lanes' own initialization ends, so that leaves the first cycles after a lane start. lane_mask is read by the lanes only with lane_start, which has passed by then, and pending is set only by a start that arrives in INIT_WAIT. A start can arrive there only just after a core reset, while lane_busy is still high. Otherwise the APB end accepts START only while INIT.BUSY reads 0, and INIT.BUSY stays 1 from an accepted start to the end of its initialization.
 * rtl/top/pimc_top_revisit.sv, last_valid set by a cycle without an accept. last_valid is then 1 from the second cycle after a core reset rather than from the first accept. It acts only together with a match in the frame history, whose valid bits the reset clears and only an accept sets, and an accept comes only in the frame tick's cycle. Before the first accept no entry matches, so reload_ok is 1 either way, and after it both designs hold last_valid at 1.
 
+Netlist simulations
+-------------------
+
+The layout netlists are simulated in the four-state simulator without timing, with the kit's cell models. The kit models only its RVT cells, so renamed copies of them stand in for the LVT and SLVT cells, which have the same functions. Each level takes its routed netlist, or a netlist written from its newest layout database while that database is newer. The top runs with the partitions' netlists inside it and the PLL model. The commands are in ``tools/gatesim.mk``.
+
+Scan shift (``tests/scan``, ``make scan-shift`` or ``make scan-shift-LEVEL``) holds test_mode and scan_en high and both resets low, starts every flop at X and shifts a pseudo-random pattern into every chain of the level. A chain's length is the smallest delay at which its scan_out repeats the pattern, in either polarity, over at least 128 samples, and it must equal the chain's length in the layout's chain report. ``make scan-shift-bad`` shows the check failing on a copy of the lane's netlist with the scan inputs of two flops of chains 0 and 1 swapped, and on the lane's own netlist with chain 0 expected one flop longer.
+
+The four-state runs (``tests/gate``, ``make netlist-fourstate`` or ``make netlist-fourstate-LEVEL``) start every flop at X and apply the reset. In each partition the control outputs must be 0 or 1 from the reset on. At the top the bring-up waits for lock, core ready and the end of the initialization over APB, and checks that its six control outputs (the three handshakes, core_clk_out, apb_pready and apb_pslverr) and the read data are known. The testbench's reset_min, core_reset, apb_reset and registers runs follow, with the netlists in place of the RTL. ``tests/gate/trace_unknown.py`` walks an unknown net back to the cells where it starts.
+
+.. list-table:: Netlist simulations on the routed netlists (``make scan-shift``, ``make scan-shift-bad``, ``make netlist-fourstate``)
+   :header-rows: 1
+
+   * - level
+     - scan shift
+     - four-state
+   * - pimc_lane
+     - pass, 4 chains of 1,601
+     - pass, ul_out_valid and stat_init_busy known in all 773 samples, stat_init_busy 0 after 260 cycles
+   * - pimc_ref
+     - pass, 3 chains of 790, 790 and 789
+     - pass, its six control outputs known in all 2,013 samples
+   * - pimc_top
+     - fail, 20 of 23 chains as in the report, chains 19, 20 and 22 with no length
+     - fail, STATUS reads 0x0000000X after lock, apb_prdata unknown at the end of 190 of 192 reads, and the four testbench runs fail on unknown read data
+   * - bad inputs (lane)
+     - both fail, as they must
+     -
+
+Both failures at the top were in its own reset logic, not in the layout. In shift four asynchronous-reset flops were cleared by synchronizer outputs, which are scan flops themselves and toggle with the pattern, so chains 19, 20 and 22 lost their contents on the way. The configuration and snapshot handshake flops of the core end had no reset at all. The core clock is stopped until the PLL locks, so the APB side read their X through its synchronizers, and STATUS and the read data stayed unknown. Both are fixed in the RTL: every asynchronous clear at the top is blocked in test mode, and the core end's acknowledges, snapshot toggle and status flops are cleared by a local reset stage without a clock. The top's netlist runs will be repeated on a layout of that RTL, and until then they stay misses.
+
+Reference partition
+-------------------
+
+The reference partition's unit test (``make -C tests/ref``) now matches the model in all 38 cases, since ref_config_in_frame was fixed in the RTL. Its mutant check stays open at 25 of 30 caught, under the bar of 85% (``signoff run signoff/pimc_ref.toml --only mutants``). The five survivors are argued in the reference partition's page, and the check is pending until they are settled.
+
 Misses
 ------
 
-No run of the design file misses, and no seed of the sweeps above.
+No run of the design file misses on the RTL, and no seed of the sweeps above. On the top's routed netlist, before the reset fix, scan shift missed on chains 19, 20 and 22, and the four-state bring-up and the reset_min, core_reset, apb_reset and registers runs missed on unknown read data (Netlist simulations above).
