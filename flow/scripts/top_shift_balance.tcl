@@ -1,15 +1,21 @@
-# Test-clock balance of the APB and reference trees
+# Test-clock order of the APB and reference trees
 # In shift every register runs on test_clk, entering each tree at its test mux. The APB
-# and reference trees end about 700 ps before the core tree, which broke hold in shift
-# on every path from them into the core registers and at the APB outputs. Their roots
-# get a delay line behind the mux that brings their mean arrival to the core tree's.
-# In func both clocks are asynchronous to the core clock and their ports count from
-# their own mean, so the delay costs nothing there. It is judged on global routes,
-# because the placement estimate read the core tree 45% slow and the line 2% slow.
+# and reference trees ended about 700 ps before the core tree, so their registers lay
+# outside the port registers' spread around the mean. Their roots get a delay line behind
+# the mux that brings them to about 250 ps before the core tree, so that the chain links,
+# which pass from the core into the reference and then the APB registers, still run from
+# a later tree into an earlier one. In func both clocks are asynchronous to the core
+# clock and their ports count from their own mean, so the delay costs nothing there.
+# On global routes the core tree reads about 20% slower than after extraction and the
+# line about 5%, so the line stops 400 ps short of the core tree's estimate, with the
+# test controls held as in func.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
+set lead_ps 400.0
 
 proc shift_balance_mean {clock} {
   set sum 0.0
@@ -66,9 +72,7 @@ foreach clock {apb_clk ref_clk} {
   set location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
   set added 0
   set mean [shift_balance_mean $clock]
-  # The line's cells take 1.68 times their FF delay at SS and the tree 1.5 times, so
-  # it ends between 0 and one cell late at SS and is then early at FF.
-  while {$core_mean - $mean > 0.0 && $added < 60} {
+  while {$core_mean - $lead_ps - $mean > 0.0 && $added < 60} {
     set root [[$mux findITerm Y] getNet]
     set cell [insert_buffer -buffer_cell $delay_cell -net [get_nets [$root getName]] \
       -location $location -buffer_name shift_balance -net_name shift_balance]
@@ -80,6 +84,8 @@ foreach clock {apb_clk ref_clk} {
     estimate_parasitics -global_routing
     set mean [shift_balance_mean $clock]
   }
-  utl::report [format "Shift balance %s: %d delay cells, mean arrival %.1f ps against the core tree's %.1f ps" \
+  utl::report [format "Shift order %s: %d delay cells, mean arrival %.1f ps against the core tree's %.1f ps" \
     $clock $added $mean $core_mean]
 }
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
