@@ -89,3 +89,10 @@ foreach clock {apb_clk ref_clk} {
 }
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+
+# The later APB tree moves the APB ports' hold, so the repair of the stage runs again
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
