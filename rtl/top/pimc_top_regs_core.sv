@@ -67,9 +67,9 @@ module pimc_top_regs_core
   logic region_rst_n;
   logic crossing_rst_n;
 
-  // The flops that other domains sample (the acknowledges, the snapshot toggle and the
-  // status bits) are cleared without a clock, because the core clock is stopped until
-  // the PLL locks and the APB side must read known values meanwhile.
+  // The flops that the APB side samples (the configuration acknowledge, the snapshot
+  // toggle and the status bits) are cleared without a clock, because the core clock
+  // is stopped until the PLL locks and the APB side must read known values meanwhile.
   pimc_top_reset_stage u_crossing_reset (
     .clk       (core_clk),
     .arst_n    (core_rst_n),
@@ -180,31 +180,31 @@ module pimc_top_regs_core
 
   assign init_arrive = init_request_sync & ~init_acknowledge & core_rst_n;
 
-  // The acknowledge is held high in a core reset, so a request that is pending then
-  // is acknowledged and dropped, because the reset initializes every antenna anyway.
-  always_ff @(posedge core_clk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
-      init_acknowledge <= 1'b1;
-      init_busy <= 1'b1;
-    end else begin
-      if (init_arrive) begin
-        init_acknowledge <= 1'b1;
-      end else if (!init_request_sync) begin
-        init_acknowledge <= 1'b0;
-      end
-      init_busy <= stat_init_busy | cfg_init_start;
-    end
-  end
-
+  // A request that is pending at a core reset is acknowledged and dropped,
+  // because the reset initializes every antenna anyway.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      init_acknowledge <= init_request_sync;
       cfg_init_start <= 1'b0;
       cfg_init_mask <= '0;
     end else begin
       if (init_arrive) begin
+        init_acknowledge <= 1'b1;
         cfg_init_mask <= hold_init_mask;
+      end else if (!init_request_sync) begin
+        init_acknowledge <= 1'b0;
       end
       cfg_init_start <= init_arrive;
+    end
+  end
+
+  // Busy is set without a clock, so INIT_BUSY reads 1 while the core waits for lock,
+  // whatever the acknowledge holds then.
+  always_ff @(posedge core_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      init_busy <= 1'b1;
+    end else begin
+      init_busy <= stat_init_busy | cfg_init_start;
     end
   end
 
