@@ -59,7 +59,7 @@ While the PLL is unlocked no edge reaches the core, so the handshake outputs and
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its domain. The flops behind handshake outputs (apb_pready here, ul_in_ready, basis_in_ready and ul_out_valid in the datapath) have an asynchronous reset, so they fall with the reset itself, even while the clock is stopped. So do the core end's flops that the APB side samples: config_acknowledge, init_acknowledge, snapshot_request, cfg_loaded, init_busy and armed. The APB side leaves its reset while the core clock still waits for lock, and these flops must then read their reset values, or the toggles of both ends would not start equal and STATUS would read unknown bits. Every other register has a synchronous reset or none.
+Each reset is asserted asynchronously and released synchronously in its domain. The flops behind handshake outputs (apb_pready here, ul_in_ready, basis_in_ready and ul_out_valid in the datapath) have an asynchronous reset, so they fall with the reset itself, even while the clock is stopped. So do the core end's flops that the APB side samples: config_acknowledge, snapshot_request, cfg_loaded, init_busy and armed. The APB side leaves its reset while the core clock still waits for lock, and these flops must then read their reset values, or the toggles of both ends would not start equal and STATUS would read unknown bits. Every other register has a synchronous reset or none.
 
 Every asynchronous clear or set is blocked in test mode (test_mode = 1), because the reset synchronizers' flops are in the scan chains and their outputs change as the chains shift. pimc_reset_sync blocks its own clear, and every asynchronous-reset flop that is cleared from a synchronizer's output takes that output ORed with test_mode on its pin.
 
@@ -99,7 +99,7 @@ u_core_reset_sync is the one source of the core reset. core_rst_n reaches the co
    * - u_regs.u_core.u_crossing_reset
      - core_rst_n, on the clear pin
      - 1
-     - the clear of the core end's crossing flops (set for init_acknowledge and init_busy), blocked in test mode
+     - the clear of config_acknowledge, snapshot_request, cfg_loaded and armed and the set of init_busy, blocked in test mode
 
 The last four are local reset stages (pimc_top_reset_stage), asynchronous-reset flops beside the flops they clear. core_rst_n clears them at once and they are released on the next core edge. An assertion therefore passes from rst_n or a loss of lock through the clear pins of u_core_reset_sync and of the local stage without any clock edge, and the release is a short path from the local stage. cfg_loaded is cleared by u_crossing_reset, so it falls at once in every core reset.
 
@@ -213,7 +213,7 @@ Until the reload, the core copy holds the reset values of the register table. Lo
 
 cfg_rearm is high for one cycle, the second cycle that shows the new values, after a load that changed ENABLE, PRBS or ALIGN_OFFSET and after the first load that follows a core reset. A load that leaves those three fields as they were gives no pulse.
 
-INIT START. The start crosses as a four-phase request rather than a toggle, because an APB reset clears the request and a reset toggle would look like a new start. The APB end raises init_request with the mask held in hold_init_mask. The core end acknowledges and pulses cfg_init_start with the mask, and the APB end then drops the request. The datapath holds a start that comes while lanes still hold beats, and its stat_init_busy keeps INIT.BUSY high until the initialization ends. In a core reset the acknowledge is held high, so a start that is pending at a core reset is acknowledged and dropped, and the reset initializes every antenna anyway.
+INIT START. The start crosses as a four-phase request rather than a toggle, because an APB reset clears the request and a reset toggle would look like a new start. The APB end raises init_request with the mask held in hold_init_mask. The core end acknowledges and pulses cfg_init_start with the mask, and the APB end then drops the request. The datapath holds a start that comes while lanes still hold beats, and its stat_init_busy keeps INIT.BUSY high until the initialization ends. In a core reset the acknowledge follows the request, so a start that is pending at a core reset is dropped, and the reset initializes every antenna anyway.
 
 PLL_CFG. The same toggle handshake as the configuration, with its own held register, carries PLL_CFG into the reference domain. The reference end loads pll_cfg, which drives the PLL's pins straight from its flops, and pll_cfg only changes just after a ref_clk rising edge. presetn clears both ends, so their toggles start equal.
 
