@@ -79,13 +79,29 @@ set_input_delay {*}$apb -max 3200 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 3600 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+# In shift the tester samples these outputs against the mean of test_clk, which the core
+# tree sets about 200 ps after the APB tree. The flow times func alone, so while it
+# repairs it asks the APB outputs for that much more hold.
+if {[info exists ::pimc_test_free]} {
+  set_output_delay {*}$apb -min -250 $apb_outputs
+}
 
 # Scan ports
 # Scan data is sampled only in shift. In func the scan outputs show the last flop of a
 # chain, whatever its clock, and the partitions' views still time their scan pins, so
 # the scan ports get the bound of an asynchronous port rather than a budget.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+if {![info exists ::pimc_test_free]} {
+  # No hold in func, where scan_en holds every scan mux on D
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+} else {
+  # In shift the first flop of a chain takes scan_in against the mean of test_clk and
+  # missed hold by 107 ps at SS. The flow times func alone, so while it repairs it asks
+  # each scan input for 200 ps of delay, which shift's 10 ns period and func's bound
+  # above both leave room for.
+  set_min_delay 200 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+}
+# Scan outputs show the last flop of a chain, with the same bound
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

@@ -77,3 +77,12 @@ foreach cell [all_registers -edge_triggered] {
 set_false_path -hold -from [concat $core_cells $ref_cells] -to [dict get $d_pins apb]
 set_false_path -hold -from [concat $core_cells $apb_cells] -to [dict get $d_pins ref]
 set_false_path -hold -from [concat $apb_cells $ref_cells] -to [dict get $d_pins core]
+
+# Functional inputs in shift
+# The tester drives every signal port in shift, but the first flop behind a functional
+# input is a scan flop held on SI as well, so its D check is false for the same reason.
+set functional_inputs [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*]
+  ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready
+  apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_false_path -hold -from $functional_inputs \
+  -to [concat [dict get $d_pins apb] [dict get $d_pins ref] [dict get $d_pins core]]

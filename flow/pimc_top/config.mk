@@ -55,6 +55,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # tree builder otherwise spends skew on timing and left the basis registers 25 ps late.
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 50
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_repair.tcl
+# The flow reads both corners in one session and read one scan link 6.5 ps better at FF
+# than a session of that corner alone, so the top keeps 15 ps of hold in hand.
+export HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_prepare.tcl
 # APB and reference trees balanced against the core tree for shift (top_shift_balance.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_report.tcl
