@@ -103,7 +103,14 @@ if {![info exists ::pimc_test_free]} {
 }
 # Scan outputs show the last flop of a chain, with the same bound
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+if {![info exists ::pimc_test_free]} {
+  # No hold in func, where the tester does not sample them
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+} else {
+  # As the scan inputs: shift samples a chain that ends on the APB tree against the
+  # mean of test_clk, 3 ps short at FF at sign-off
+  set_min_delay 200 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+}
 
 # Asynchronous inputs
 # The resets are asserted asynchronously and released through their synchronizers, and
