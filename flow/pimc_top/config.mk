@@ -43,6 +43,9 @@ export PLACE_DENSITY = 0.55
 
 # Scan chains pass the core, reference and APB flops in that order (scan_stitch.tcl)
 export PIMC_SCAN_CLOCK_ORDER = core_clk ref_clk apb_clk
+# and snake along rows, since columns ran from the north channel over a block into the
+# south strip (a 213 um link over u_ref broke the SI pin's slew limit at sign-off)
+export PIMC_SCAN_ROWS = 1
 
 # Placement of the core reset nets (top_reset_nets.tcl)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_top_global.tcl
@@ -61,6 +64,11 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_prepare.tcl
 # APB and reference trees balanced against the core tree for shift (top_shift_balance.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_report.tcl
+
+# Repair on the routed database in shift, on extracted parasitics (eco_routed.tcl). Func is
+# left as routed, since it met every check at sign-off.
+export ECO_TCL = $(FLOW_SCRIPTS)/eco_routed.tcl
+export ECO_MODES = shift
 
 # Final report on the M9 supply grid
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_top_layers.tcl

@@ -107,8 +107,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set band_left [lindex $band 0 0]
   set keyed {}
   foreach unit $band {
-    set column [expr {int(([lindex $unit 0] - $band_left) / $column_width)}]
-    set along [expr {$column % 2 == 0 ? -[lindex $unit 1] : [lindex $unit 1]}]
+    if {[info exists ::env(PIMC_SCAN_ROWS)]} {
+      # Rows in place of columns, where the cells lie in strips and channels between
+      # blocks, so that no link crosses a block
+      set column [expr {int([lindex $unit 1] / $column_width)}]
+      set along [expr {$column % 2 == 0 ? [lindex $unit 0] : -[lindex $unit 0]}]
+    } else {
+      set column [expr {int(([lindex $unit 0] - $band_left) / $column_width)}]
+      set along [expr {$column % 2 == 0 ? -[lindex $unit 1] : [lindex $unit 1]}]
+    }
     lappend keyed [list $column $along $unit [expr {[llength $unit] > 3 ? [lindex $unit 3] : 0}]]
   }
   set keyed [lsort -real -index 1 $keyed]
