@@ -48,9 +48,13 @@ layout_hooks_gpl = PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL PR
 layout_hooks_place = PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
 layout_hooks_cts = PRE_CTS_TCL POST_CTS_TCL
 layout_hooks_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
-layout_hooks_route = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL
+layout_hooks_route = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL ECO_TCL
 layout_hooks_final = PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL FILL_CONFIG PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 layout_hooks_abstract =
+
+# Modes of the repair on the routed database, from the level's ECO_MODES; the flow's run
+# target reports no exit status, so each mode leaves a file when it has written its database
+layout_eco_modes = $(shell sed -n 's/^export ECO_MODES *= *//p' flow/$(1)/config.mk)
 
 # $(1) level, $(2) stage, $(3) the stage's result, $(4) scripts that the recipe runs itself,
 # $(5) files of the build to make first
@@ -134,7 +138,10 @@ $(call layout_stage_stamp,$(1),route,$(call layout_results,$(1))/5_route.odb,,)
 $(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb $(call layout_stamp,$(1),route)
 	@$$(call layout_overflow_guard,$(1))
 	rm -f $(call layout_results,$(1))/5_[23]_* $(call layout_results,$(1))/5_route.* $(call layout_results,$(1))/6_*
-	$(call layout_flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call layout_flow,$(1)) do-5_2_route
+	$(foreach mode,$(call layout_eco_modes,$(1)),$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_$(mode) ECO_MODE=$(mode) && test -f $(call layout_results,$(1))/eco_$(mode).done &&) true
+	$(call layout_flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report, extraction and the GDS
 $(call layout_stage_stamp,$(1),final,$(call layout_results,$(1))/6_final.gds,,)
