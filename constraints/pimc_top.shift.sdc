@@ -52,6 +52,16 @@ set_output_delay {*}$test -min 0 $outputs
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks ref_clk]
 
+# Reference and APB clocks in shift
+# ref_clk and pclk reach the reference and APB registers through the consensus terms of
+# their test muxes as well, so the timer also sees a crossing between the two, on paths
+# whose real launch and capture are on test_clk and are timed there. The crossing keeps
+# the bound of one test period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks apb_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ref_clk]
+
 # D paths between the trees
 # In func the APB, reference and core registers sit on asynchronous clocks, and the D
 # paths between their trees are bounded crossings. In shift scan_en holds every scan flop

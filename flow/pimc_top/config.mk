@@ -65,10 +65,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_prepare.tcl
 # APB and reference trees balanced against the core tree for shift (top_shift_balance.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_report.tcl
 
-# Repair on the routed database in shift, on extracted parasitics (eco_routed.tcl). Func is
-# left as routed, since it met every check at sign-off.
+# Repair on the routed database, on extracted parasitics (eco_routed.tcl): hold in shift,
+# then setup in func
 export ECO_TCL = $(FLOW_SCRIPTS)/eco_routed.tcl
-export ECO_MODES = shift
+export ECO_MODES = shift func
 
 # Final report on the M9 supply grid
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_top_layers.tcl

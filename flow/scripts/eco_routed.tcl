@@ -43,8 +43,19 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# The forwarded clock's window is judged by sign-off alone. Hold repair cannot delay a
+# clock that is the data, and with it left in, the repair spent its whole buffer limit.
+set_false_path -hold -to [get_ports core_clk_out]
+
+# Shift repairs hold alone, and func setup alone, since its hold met at sign-off while the
+# flow's session of both corners reads the basis inputs' hold against another reference
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+if {$mode eq "func"} {
+  repair_routed_timing -skip_hold -setup_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+} else {
+  repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -hold_args [list -max_buffer_percent 1]
+}
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

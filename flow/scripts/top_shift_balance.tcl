@@ -2,20 +2,20 @@
 # In shift every register runs on test_clk, entering each tree at its test mux. The APB
 # and reference trees ended about 700 ps before the core tree, so their registers lay
 # outside the port registers' spread around the mean. Their roots get a delay line behind
-# the mux that brings them to about 250 ps before the core tree, so that the chain links,
-# which pass from the core into the reference and then the APB registers, still run from
-# a later tree into an earlier one. In func both clocks are asynchronous to the core
+# the mux that brings them to about 150 and 300 ps before the core tree, so that the
+# chain links, which pass from the core into the reference and then the APB registers,
+# still run from a later tree into an earlier one. In func both clocks are asynchronous to the core
 # clock and their ports count from their own mean, so the delay costs nothing there.
 # On global routes the core tree reads about 20% slower than after extraction and the
-# line about 5%, so the line stops 400 ps short of the core tree's estimate, with the
-# test controls held as in func.
+# line about 5%, so the lines stop 300 and 450 ps short of the core tree's estimate,
+# with the test controls held as in func.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
-set lead_ps 400.0
+set lead_ps [dict create ref_clk 300.0 apb_clk 450.0]
 
 proc shift_balance_mean {clock} {
   set sum 0.0
@@ -57,7 +57,7 @@ while {[llength $pending] > 0} {
 
 set delay_cell HB4xp67_ASAP7_75t_SL
 set core_mean [shift_balance_mean core_clk]
-foreach clock {apb_clk ref_clk} {
+foreach clock {ref_clk apb_clk} {
   set mux ""
   foreach inst $test_loads {
     set out [get_pins [$inst getName]/Y]
@@ -72,7 +72,7 @@ foreach clock {apb_clk ref_clk} {
   set location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
   set added 0
   set mean [shift_balance_mean $clock]
-  while {$core_mean - $lead_ps - $mean > 0.0 && $added < 60} {
+  while {$core_mean - [dict get $lead_ps $clock] - $mean > 0.0 && $added < 60} {
     set root [[$mux findITerm Y] getNet]
     set cell [insert_buffer -buffer_cell $delay_cell -net [get_nets [$root getName]] \
       -location $location -buffer_name shift_balance -net_name shift_balance]
