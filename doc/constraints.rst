@@ -113,14 +113,48 @@ in shift is what a shift cycle uses:
 * the SRAM pins, which the shifting flops drive and which still capture on test_clk,
 * at the top, the pins of the partitions and of the PLL.
 
-ref_clk and apb_clk are still created in shift. ref_clk reaches only the PLL's
-reference pin, while the PLL's configuration pins follow flops that now shift on
-test_clk, so that crossing gets a bound (see below). pclk reaches no register in
-shift.
+ref_clk and apb_clk are still created in shift. The PLL's configuration pins follow
+flops that now shift on test_clk, while the PLL samples them on ref_clk, so that
+crossing gets a bound (see below). Synthesis builds each test mux as an OA222 gate
+whose consensus term (test_clk or the functional clock) lets the timer carry ref_clk
+and pclk on to the reference and APB registers as well, although the gate's output
+follows test_clk alone in shift. apb_clk and test_clk are therefore declared
+logically exclusive in shift, and the crossing between ref_clk and apb_clk that the
+two muxes make keeps a bound of one test period.
+
+Note that the timer does not apply the condition of a scan flop's D checks, which the
+kit's Liberty gives as ``!SE``, so case analysis does not by itself leave the D paths
+untimed in shift. Two groups of D checks are declared false there:
+
+* the D paths between the core, reference and APB trees, which are bounded crossings in
+  func and which in shift compare two trees that share no buffer, and
+* the paths from the functional inputs to the D pins of their first flops.
+
+These false paths lie inside test_clk, so they need an argument rather than a search.
+In shift scan_en is held at 1 by case analysis at the port, and the scan flop's next
+state is SI whenever SE is 1 (the function of SDFHx1_ASAP7_75t_R in the kit's
+Liberty), so no value on any of these D pins can reach a flop while the mode holds.
+The scan shift simulation (``make scan-shift``) drives every functional input with
+random data during the shift and sees every chain at its full length, which would
+fail if one of these D pins were captured. The chain links between the trees go
+through SI and stay timed.
+
+The trees do not end together in shift. The chains pass the core, reference and APB
+flops in that order, and the APB and reference trees are set about 300 and 150 ps
+before the core tree by delay lines behind their test muxes (see the floorplan
+document), so every link from one tree to another runs from a later tree into an
+earlier one.
 
 The layout flow may read a func file with the Tcl variable ``pimc_test_free`` set. The
 case analysis is then left out, so that placement and repair also see the shift paths
-and fix their hold. Sign-off always reads the files without it.
+and fix their hold. Sign-off always reads the files without it. At the top the same
+variable asks the repair for the hold that shift needs where func alone would not show
+it: the APB outputs take an output delay of -250 ps for hold, and the scan ports a
+minimum delay of 200 ps, because in shift the tester samples them against the mean of
+test_clk, which the core tree sets. The basis inputs keep 7 ps less hold in hand
+there, because their window between setup at SS and hold at FF is about 30 ps wide at
+sign-off. The last shift holds are repaired on the routed database in a session of the
+shift file (``flow/scripts/eco_routed.tcl``).
 
 With the case analysis left out, scan_en would have no constraint at all, and at the
 top it reaches 6,841 scan enables. The top's func file therefore bounds it in that
@@ -271,11 +305,21 @@ cycle of the fastest domain that reads it.
      - every register
      - 5700 ps
      - static in func, changed by the tester on test_clk in shift
+   * - func (top)
+     - core_clk
+     - ref_clk
+     - 1000 ps
+     - scan links from the core's registers into the reference clock's, held off by scan_en
    * - shift
      - test_clk
      - ref_clk
      - 10 ns
      - PLL configuration pins follow the shifting flops, and the PLL is bypassed
+   * - shift (top)
+     - ref_clk, apb_clk
+     - apb_clk, ref_clk
+     - 10 ns
+     - made only by the test muxes' consensus terms, whose real paths are timed on test_clk
 
 Other exceptions are the case analysis of the two modes and the false paths on
 core_clk_out. Each has its
