@@ -141,8 +141,8 @@ through SI and stay timed.
 
 The trees do not end together in shift. The chains pass the core, reference and APB
 flops in that order, and the APB and reference trees are set about 300 and 150 ps
-before the core tree by delay lines behind their test muxes (see the floorplan
-document), so every link from one tree to another runs from a later tree into an
+before the core tree by delay lines behind their test muxes
+(``flow/scripts/top_shift_balance.tcl``), so every link from one tree to another runs from a later tree into an
 earlier one.
 
 The layout flow may read a func file with the Tcl variable ``pimc_test_free`` set. The
