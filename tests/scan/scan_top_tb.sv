@@ -15,31 +15,40 @@ module scan_top_tb;
   // run time and proves nothing about the chains.
   always #5 test_clk = ~test_clk;
 
-  // shift mode, both resets held, functional inputs low
+  // Functional inputs change at random between shift edges, because in shift no D pin
+  // may be captured and the chains must come out whole whatever the ports carry
+  logic [479:0] noise = '0;
+  always @(negedge test_clk) begin
+    for (int word = 0; word < 15; word++) begin
+      noise[32 * word +: 32] <= $urandom;
+    end
+  end
+
+  // shift mode, both resets held
   pimc_top dut (
-    .basis_in_valid  (1'b0),
+    .basis_in_valid  (noise[443]),
     .basis_in_ready  (),
-    .basis_in_first  (1'b0),
-    .basis_in_symbol (4'd0),
-    .basis_in_data   (128'd0),
-    .ul_in_valid     (1'b0),
+    .basis_in_first  (noise[444]),
+    .basis_in_symbol (noise[387:384]),
+    .basis_in_data   (noise[127:0]),
+    .ul_in_valid     (noise[445]),
     .ul_in_ready     (),
-    .ul_in_data      (256'd0),
-    .ul_in_symbol    (4'd0),
-    .ul_in_prb       (7'd0),
+    .ul_in_data      (noise[383:128]),
+    .ul_in_symbol    (noise[391:388]),
+    .ul_in_prb       (noise[398:392]),
     .ul_out_valid    (),
-    .ul_out_ready    (1'b0),
+    .ul_out_ready    (noise[446]),
     .ul_out_data     (),
     .ul_out_symbol   (),
     .ul_out_prb      (),
     .core_clk_out    (),
     .pclk            (pclk),
     .presetn         (1'b0),
-    .apb_psel        (1'b0),
-    .apb_penable     (1'b0),
-    .apb_pwrite      (1'b0),
-    .apb_paddr       (12'd0),
-    .apb_pwdata      (32'd0),
+    .apb_psel        (noise[447]),
+    .apb_penable     (noise[448]),
+    .apb_pwrite      (noise[449]),
+    .apb_paddr       (noise[410:399]),
+    .apb_pwdata      (noise[442:411]),
     .apb_prdata      (),
     .apb_pready      (),
     .apb_pslverr     (),
