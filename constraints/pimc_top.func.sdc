@@ -100,11 +100,12 @@ if {![info exists ::pimc_test_free]} {
   # No hold in func, where scan_en holds every scan mux on D
   set_false_path -hold -from [get_ports {scan_in[*]}]
 } else {
-  # In shift the first flop of a chain takes scan_in against the mean of test_clk and
-  # missed hold by 107 ps at SS. The flow times func alone, so while it repairs it asks
-  # each scan input for 200 ps of delay, which shift's 10 ns period and func's bound
-  # above both leave room for.
-  set_min_delay 200 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # In shift the first flop of a chain of the top's own takes scan_in against the mean
+  # of test_clk and missed hold by 107 ps at SS. The flow times func alone, so while it
+  # repairs it asks those scan inputs for 200 ps of delay, which shift's 10 ns period
+  # and func's bound above both leave room for. The partitions' chains start behind
+  # their own pin registers and need none.
+  set_min_delay 200 -ignore_clock_latency -from [get_ports {scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 }
 # Scan outputs show the last flop of a chain, with the same bound
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
@@ -112,9 +113,9 @@ if {![info exists ::pimc_test_free]} {
   # No hold in func, where the tester does not sample them
   set_false_path -hold -to [get_ports {scan_out[*]}]
 } else {
-  # As the scan inputs: shift samples a chain that ends on the APB tree against the
-  # mean of test_clk, 3 ps short at FF at sign-off
-  set_min_delay 200 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  # As the scan inputs: shift samples a chain of the top that ends on the APB tree
+  # against the mean of test_clk, 3 ps short at FF at sign-off
+  set_min_delay 200 -ignore_clock_latency -to [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
 }
 
 # Asynchronous inputs
