@@ -1,7 +1,7 @@
 Lane 06: whole sign-off after the RTL freeze
 ============================================
 
-The lane's RTL did not change today, but its testbench is the top's and the top's RTL did, and a change of the shared scan hook relaid the lane from global placement twice. Both relayouts gave a DEF byte for byte equal to the one that lane-05 signed off (sha256 ``45bad508...`` of ``build/flow/pimc_lane/results/6_final.def``). The GDS differs only in the merge's timestamp. The whole run, ``signoff run signoff/pimc_lane.toml --record --out build/signoff/pimc_lane -j 8``, read commit 2a9b1fa with the layout as it stood after 06:38 and took 29 minutes. A first run that started while the lane was being relaid was stopped.
+The lane's RTL did not change today, but its testbench is the top's and the top's RTL did, and a change of the shared scan hook relaid the lane from global placement twice. Both relayouts gave a DEF byte for byte equal to the one that lane-05 signed off (sha256 ``45bad508...`` of ``build/flow/pimc_lane/results/6_final.def``). The GDS differs only in the merge's timestamp. The whole run, ``signoff run signoff/pimc_lane.toml --record --out build/signoff/pimc_lane -j 8``, read commit 9f485e0 with the layout as it stood after 06:38 and took 29 minutes. A first run that started while the lane was being relaid was stopped.
 
 ::
 
