@@ -59,32 +59,37 @@ The last shift holds (scan_in into the first flop of a chain, the scan and APB o
      - +5.0
      - +9.1
      - none
+   * - 20
+     - scan ports of the partitions' chains left unpadded (flat timing had read the padding as a 179 ps miss of the scan bound)
+     - +11.2
+     - +0.9
+     - none
 
 Global routing and routing
 --------------------------
 
 Every run kept 15% of each layer and ended with 45 to 81 gcell edges over that reduced capacity, all of them with free tracks (``GRT-9038 ... 0 edges short of tracks``), in the south strip near the cells' pins and at the top of the meter's region. Keeping 10% gave the same count, so the setting stayed, and detailed routing was started with ``LAYOUT_ALLOW_OVERFLOW=1``. It ended with no violation every time, in about 16 s, and the repair's own routing of the final run too. No horizontal edge of the strip is short of tracks, so R7 holds.
 
-.. list-table:: The final top (step 19, ``build/flow/pimc_top``)
+.. list-table:: The final top (step 20, ``build/flow/pimc_top``)
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - cells
-     - 33,870 (13,888 buffers), 4,791.6 um2
+     - 32,714 (12,723 buffers), 4,697.9 um2
      - ``reports/6_final_summary.txt``
    * - SLVT share
-     - 3.0%
+     - 2.9%
      - ``make check-layout-pimc_top``
    * - global route overflow
-     - 62 tracks on 61 edges over the 15% reserve, 0 short of tracks
+     - 72 tracks on 68 edges over the 15% reserve, 0 short of tracks
      - ``logs/5_1_grt.log``
    * - detailed route violations
      - 0
      - ``logs/5_2_route.log``, ``logs/5_2_eco_shift.log``
    * - shift order
-     - reference tree mean 958 ps, APB 806 ps, core 1,202 ps (global routes)
+     - reference tree mean 894 ps, APB 759 ps, core 1,190 ps (global routes)
      - ``logs/5_1_grt.log``
    * - PLL supply drop plus ground rise
      - 0.000% of 0.70 V at 6.3 mW
