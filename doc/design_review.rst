@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Four regressor copies of about 135 bits leave u_ref. Beside lane 0 that is about 540 horizontal wires in an 18 um strip with about 490 usable tracks.
      - serious
      - One registered bus with a register and tap at each lane pitch.
-     - the top's global route, run top-04: no horizontal edge of the south strip over capacity (11 vertical tracks elsewhere)
+     - the top's global routes, runs top-04 and top-05: no gcell edge of the south strip short of tracks, and detailed routing of the top with no violation
    * - R8
      - A ul_out_ready registered near its pin is seen a cycle late, so with ready held high every beat is delivered twice.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With a shared VSS, u_ref's return current can raise the PLL's ground by 2% while VDD_PLL drops 2%, so the PLL sees 4% while every per-net check passes.
      - minor
      - The PLL has its own VSS_PLL with its own bumps, and a project script holds the sum of both drops to 2%.
-     - the top's IR-drop run and the sum script (first full pass)
+     - the sum script (``make check-pll-supply``, run top-05): 0.000% with the feed points over the PLL's own pins, and 2.58% (a fail) with one feed point a net; the top's own IR drop in its sign-off run
    * - R12
      - A 24-bit fixed-point P diverged within 1,400 symbols with a PIM-like basis, and 16-bit weights left 10 to 44 LSB of residual.
      - serious
