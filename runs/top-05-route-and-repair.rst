@@ -1,7 +1,7 @@
 Top 05: the tree, the reset nets, shift order, routing and repair of the routed top
 ===================================================================================
 
-The top went from global routing (top-04, -44.9 ps at SS in its own report) to a routed and repaired GDS that meets setup and hold in both modes at every corner of the sign-off's timing check. Each change below was judged on the flow's databases with sessions of one mode and one corner (``laypnr`` on ``6_final.odb`` or ``5_1_grt.odb``), and from step 5 on with ``signoff run signoff/pimc_top.toml --only slack,electrical`` on the routed layout. The whole top is placed, routed and repaired in about 3.5 minutes on six threads (``make layout-pimc_top``).
+The top went from global routing (top-04, -44.9 ps at SS in its own report) to a routed and repaired GDS that meets setup and hold in both modes at every corner of the sign-off's timing check. Each change below was judged on the flow's databases with the router's timing in sessions of one mode and one corner (on ``6_final.odb`` or ``5_1_grt.odb``), and from step 5 on with ``signoff run signoff/pimc_top.toml --only slack,electrical`` on the routed layout. The whole top is placed, routed and repaired in about 3.5 minutes on six threads (``make layout-pimc_top``).
 
 Functional mode
 ---------------
@@ -24,7 +24,7 @@ The first routed top met every functional check at sign-off but failed shift. Th
 * The APB and reference trees ended about 700 ps before the core tree (test_clk at 235 ps at the APB registers against a mean of 837 ps), so the clocks check found 187 port registers outside the spread, and hold failed on every link from them into the core. The chains now pass the core, reference and APB flops in that order, and a delay line behind each test mux, sized on the global routes, puts the reference tree about 150 ps and the APB tree about 300 ps before the core tree (``flow/scripts/top_shift_balance.tcl``). Every chain link between trees then runs from a later tree into an earlier one.
 * The D checks between the trees and from the functional inputs are false in shift, because scan_en holds every scan flop on SI. The timer does not apply the cells' own !SE condition. The constraints document gives the argument.
 
-The last shift holds (scan_in into the first flop of a chain, the scan and APB outputs, a few links of 5 to 21 ps) are repaired in the route stage on the routed database with extracted parasitics, in a session of the shift constraints (``flow/scripts/eco_routed.tcl``), which also puts back the buffer of test_clk that repair had taken out. The top's chains now snake along rows, because a column of the old order ran from the north channel over u_ref into the south strip, and that 213 um link broke the SI pin's slew limit at sign-off (375.6 ps against 320 ps).
+The last shift holds (scan_in into the first flop of a chain, the scan and APB outputs, a few links of 5 to 21 ps) are repaired in the route stage on the routed database with extracted parasitics, in a session of the shift constraints (``tools/eco_routed.tcl``), which also puts back the buffer of test_clk that repair had taken out. The top's chains now snake along rows, because a column of the old order ran from the north channel over u_ref into the south strip, and that 213 um link broke the SI pin's slew limit at sign-off (375.6 ps against 320 ps).
 
 .. list-table:: The top at sign-off's timing check (``signoff run signoff/pimc_top.toml --only slack,electrical``, worst of every mode and corner)
    :header-rows: 1

@@ -67,7 +67,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top_report.tcl
 
 # Repair on the routed database, on extracted parasitics (eco_routed.tcl): hold in shift,
 # then setup in func
-export ECO_TCL = $(FLOW_SCRIPTS)/eco_routed.tcl
+export ECO_TCL = $(PROJECT_DIR)/tools/eco_routed.tcl
 export ECO_MODES = shift func
 
 # Final report on the M9 supply grid

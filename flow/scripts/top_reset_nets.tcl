@@ -3,7 +3,7 @@
 # the die. Buffered as one net, its far loads ended a 40-buffer chain that ran through the
 # east column and the south strip (-142 ps at SS). Each group of nearby loads gets a buffer
 # of its own at the driver instead, so that every branch is buffered on its own straight
-# way, and the reset nets keep to the upper layers.
+# way, and the reset nets keep to the upper layers (tools/top_reset_layers.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set group_um 40
@@ -97,15 +97,14 @@ foreach net $nets {
   }
 }
 
-# Upper layers for the reset nets and their new branches
-set reset_nets {}
+# The reset nets and their new branches, for the layer setting of the router's own hook
+set ::pimc_reset_nets {}
 foreach net $nets {
-  lappend reset_nets [get_nets [$net getName]]
+  lappend ::pimc_reset_nets [get_nets [$net getName]]
 }
 foreach net [$block getNets] {
   if {[string match reset_branch* [$net getName]]} {
-    lappend reset_nets [get_nets [$net getName]]
+    lappend ::pimc_reset_nets [get_nets [$net getName]]
   }
 }
-set_net_routing -layers M4-M7 $reset_nets
 utl::report "Reset nets: [llength $nets] nets, $split branches buffered at their drivers"
