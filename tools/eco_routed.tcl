@@ -8,13 +8,13 @@ set mode $::env(ECO_MODE)
 set sdc_name eco_$mode.sdc
 set sdc [open $::env(RESULTS_DIR)/$sdc_name w]
 puts $sdc "set ::clock_tree_built 1"
-puts $sdc "source [file normalize [file join [file dirname [info script]] .. .. constraints $::env(DESIGN_NAME).$mode.sdc]]"
+puts $sdc "source [file normalize [file join [file dirname [info script]] .. constraints $::env(DESIGN_NAME).$mode.sdc]]"
 close $sdc
 file delete $::env(RESULTS_DIR)/eco_$mode.done
 
 load_design 5_2_route.odb $sdc_name
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] top_hold_cells.tcl]
+source [file join [file dirname [info script]] .. flow scripts top_hold_cells.tcl]
 
 # Port buffers
 # Repair may take out the buffer of an input that drives one gate, and sign-off wants a

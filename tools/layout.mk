@@ -139,7 +139,7 @@ $(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb
 	@$$(call layout_overflow_guard,$(1))
 	rm -f $(call layout_results,$(1))/5_[23]_* $(call layout_results,$(1))/5_route.* $(call layout_results,$(1))/6_*
 	$(call layout_flow,$(1)) do-5_2_route
-	$(foreach mode,$(call layout_eco_modes,$(1)),$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl \
+	$(foreach mode,$(call layout_eco_modes,$(1)),$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/tools/eco_routed.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco_$(mode) ECO_MODE=$(mode) && test -f $(call layout_results,$(1))/eco_$(mode).done &&) true
 	$(call layout_flow,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
