@@ -154,7 +154,7 @@ minimum delay of 200 ps, because in shift the tester samples them against the me
 test_clk, which the core tree sets. The basis inputs keep 7 ps less hold in hand
 there, because their window between setup at SS and hold at FF is about 30 ps wide at
 sign-off. The last shift holds are repaired on the routed database in a session of the
-shift file (``flow/scripts/eco_routed.tcl``).
+shift file (``tools/eco_routed.tcl``).
 
 With the case analysis left out, scan_en would have no constraint at all, and at the
 top it reaches 6,841 scan enables. The top's func file therefore bounds it in that
