@@ -106,14 +106,16 @@ A partition's height comes from the top, and its width from its cell area. The l
      - 96.336 x 244.62
      - 98.496 x 246.78
    * - pimc_ref
-     - 1,516.5
-     - 171.1
+     - 1,514.2
+     - 172.7
      - 7,022.4 (5)
      - 52%
      - 82.296 x 207.90
      - 84.456 x 210.06
 
-The top's width is set by the die's 2:1 shape. The five partitions and their channels take 500.3 um, so the east column is 57.3 um wide, well above the 20 um that the floorplan script demands. A die of 270 um would still fit the present netlists, but we keep 280 um while the lane's size still moves between syntheses.
+The top's width is set by the die's 2:1 shape. The five partitions and their channels take 500.3 um, so the east column is 57.3 um wide, well above the 20 um that the floorplan script demands.
+
+The outlines are frozen with the RTL (see the specification). From the frozen cell areas the lane's core is 96.336 x 244.62 um (23,566 um2) in a die of 98.496 x 246.78 um, the reference partition's core 82.296 x 207.90 um (17,109 um2) in a die of 84.456 x 210.06 um, and the top's die 560 x 280 um (156,800 um2), which the top's sign-off holds as a goal. The reference partition's netlist at the freeze (1,514.2 um2 of cells and 172.7 um2 of scan) rounds to the same 82.296 um as before, so no outline moved.
 
 Memories
 --------

@@ -19,6 +19,11 @@ The block is one top (pimc_top) with five hardened partitions, one reference par
    model
    integration
 
+Status
+------
+
+The RTL is frozen at commit a6b9c89. It was taken to GDS and through the whole sign-off on every level, and its last changes came from that pass: the reference partition's configuration load (the unit case ref_config_in_frame) and the top's resets (the scan shift and four-state simulations of the layout netlists). A later RTL change needs a reason from a report, a review or a failing test. The outlines that follow from the frozen cell areas are in the floorplan section.
+
 Algorithm
 ---------
 
