@@ -143,9 +143,3 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ref_clk]
 # Acknowledge of the PLL configuration, reference to APB
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks apb_clk]
-
-# Scan links from the core clock's registers into the reference clock's. Every chain
-# runs on test_clk in shift, and in func scan_en holds these scan inputs off, so the
-# links keep only the bound of a crossing.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]

@@ -33,11 +33,10 @@ source [file join [file dirname [info script]] pimc_common.sdc]
 source /opt/signoff/sdc.tcl
 
 # Port budgets
-# The tester drives and samples every signal port on test_clk, with 4 ns of the period outside.
+# The tester drives scan_in and samples every signal output on test_clk, with 4 ns of
+# the period outside.
 set test [at_mean_arrival test_clk]
-set inputs [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*]
-  ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready
-  apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}]
+set inputs [get_ports {scan_in[*]}]
 set outputs [get_ports {basis_in_ready ul_in_ready ul_out_valid ul_out_data[*] ul_out_symbol[*]
   ul_out_prb[*] core_clk_out apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 set_input_delay {*}$test -max 4000 $inputs
@@ -84,15 +83,25 @@ foreach cell [all_registers -edge_triggered] {
     dict lappend d_pins $side [get_pins -of_objects $cell -filter "lib_pin_name == D"]
   }
 }
-set_false_path -hold -from [concat $core_cells $ref_cells] -to [dict get $d_pins apb]
-set_false_path -hold -from [concat $core_cells $apb_cells] -to [dict get $d_pins ref]
-set_false_path -hold -from [concat $apb_cells $ref_cells] -to [dict get $d_pins core]
+# A netlist before the scan swap has no scan flops, and so none of these D checks.
+if {[llength [dict get $d_pins apb]]} {
+  # Into the APB tree's D pins
+  set_false_path -hold -from [concat $core_cells $ref_cells] -to [dict get $d_pins apb]
+}
+if {[llength [dict get $d_pins ref]]} {
+  # Into the reference tree's D pins
+  set_false_path -hold -from [concat $core_cells $apb_cells] -to [dict get $d_pins ref]
+}
+if {[llength [dict get $d_pins core]]} {
+  # Into the core tree's D pins
+  set_false_path -hold -from [concat $apb_cells $ref_cells] -to [dict get $d_pins core]
+}
 
 # Functional inputs in shift
-# The tester drives every signal port in shift, but the first flop behind a functional
-# input is a scan flop held on SI as well, so its D check is false for the same reason.
+# The tester holds the functional inputs in shift, and the first flop behind each is a
+# scan flop held on SI, so they are static inputs here with the bound of one test period.
 set functional_inputs [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*]
   ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready
   apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_false_path -hold -from $functional_inputs \
-  -to [concat [dict get $d_pins apb] [dict get $d_pins ref] [dict get $d_pins core]]
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
