@@ -37,6 +37,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Layers
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_finish.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
