@@ -54,7 +54,7 @@ if {$mode eq "func"} {
   repair_routed_timing -skip_hold -setup_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 } else {
   repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -hold_args [list -max_buffer_percent 1]
+    -hold_args [list -max_buffer_percent 2 -warn_on_max_buffer_count]
 }
 report_worst_slack -max
 report_worst_slack -min
