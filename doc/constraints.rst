@@ -124,11 +124,11 @@ two muxes make keeps a bound of one test period.
 
 Note that the timer does not apply the condition of a scan flop's D checks, which the
 kit's Liberty gives as ``!SE``, so case analysis does not by itself leave the D paths
-untimed in shift. Two groups of D checks are declared false there:
-
-* the D paths between the core, reference and APB trees, which are bounded crossings in
-  func and which in shift compare two trees that share no buffer, and
-* the paths from the functional inputs to the D pins of their first flops.
+untimed in shift. The D paths between the core, reference and APB trees, which are
+bounded crossings in func and which in shift compare two trees that share no buffer,
+are declared false for hold there. In shift the tester drives scan_in and holds the
+functional inputs, which are then static inputs with the bound of one test period, as
+the sign-off wants of an input whose hold is cut.
 
 These false paths lie inside test_clk, so they need an argument rather than a search.
 In shift scan_en is held at 1 by case analysis at the port, and the scan flop's next
@@ -305,16 +305,16 @@ cycle of the fastest domain that reads it.
      - every register
      - 5700 ps
      - static in func, changed by the tester on test_clk in shift
-   * - func (top)
-     - core_clk
-     - ref_clk
-     - 1000 ps
-     - scan links from the core's registers into the reference clock's, held off by scan_en
    * - shift
      - test_clk
      - ref_clk
      - 10 ns
      - PLL configuration pins follow the shifting flops, and the PLL is bypassed
+   * - shift (top)
+     - the functional inputs
+     - every register
+     - 10 ns
+     - held by the tester in shift, and taken only by scan flops that SE holds on SI
    * - shift (top)
      - ref_clk, apb_clk
      - apb_clk, ref_clk
