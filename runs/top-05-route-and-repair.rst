@@ -64,13 +64,18 @@ The last shift holds (scan_in into the first flop of a chain, the scan and APB o
      - +11.2
      - +0.9
      - none
+   * - 23
+     - bump pads on the M9 straps, functional inputs static in shift, the routed repair allowed 2% of the cells in hold buffers
+     - +4.5
+     - +12.3
+     - none
 
 Global routing and routing
 --------------------------
 
 Every run kept 15% of each layer and ended with 45 to 81 gcell edges over that reduced capacity, all of them with free tracks (``GRT-9038 ... 0 edges short of tracks``), in the south strip near the cells' pins and at the top of the meter's region. Keeping 10% gave the same count, so the setting stayed, and detailed routing was started with ``LAYOUT_ALLOW_OVERFLOW=1``. It ended with no violation every time, in about 16 s, and the repair's own routing of the final run too. No horizontal edge of the strip is short of tracks, so R7 holds.
 
-.. list-table:: The final top (step 20, ``build/flow/pimc_top``)
+.. list-table:: The top at step 20 (``build/flow/pimc_top``)
    :header-rows: 1
 
    * - figure
@@ -97,4 +102,4 @@ Every run kept 15% of each layer and ended with 45 to 81 gcell edges over that r
 
 The PLL's figure rests on feed points tiled over its own M9 pins, where the package bumps land. With one feed point for each net at the middle of its strap the same script reads 2.58% and fails (bad input ``pll_supply_one_point``), so the figure holds only for bumps over the PLL.
 
-Not run here: the whole sign-off of the top, which follows in its own record, and any change of the partitions.
+A whole sign-off of step 20 (commit dd164c6) passed every check but three, which steps 21 to 23 answer: constrained (the functional inputs were clocked in shift with their hold cut, so they are static inputs now), exceptions (the core-to-reference scan bound matched no path once the chains ran along rows, so it went) and ir (VDD 2.43% and VSS 2.49% against 2% in the middle of the lanes, with pins only at the die's edge, so the grid has bump pads now). Its DRC was stopped when the layout changed. Step 23 is the layout of the whole sign-off in top-06.
