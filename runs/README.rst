@@ -234,5 +234,101 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 50,394
      - 7,078.3
      - lane-05-signoff
+   * - review-01
+     - pimc_lane
+     - routed, extracted (loop and memory paths)
+     - c45f4e7
+     - +26.9
+     - 0
+     - +10.2 (FF)
+     -
+     -
+     - 50,394
+     - 7,078.3
+     - review-01-lane-and-chains
+   * - ref-03
+     - pimc_ref
+     - sign-off (mutants pending)
+     - 4d927cf
+     - +43.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 12,183
+     - 1,914.7
+     - ref-03-signoff
+   * - top-05, step 5
+     - pimc_top
+     - routed, sign-off timing
+     - e2febe5
+     - +13.0
+     -
+     - -726.8 (shift)
+     - 0
+     - 0
+     -
+     -
+     - top-05-route-and-repair
+   * - top-05, step 20
+     - pimc_top
+     - routed, repaired, whole sign-off
+     - dd164c6
+     - +11.2
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 32,714
+     - 4,697.9
+     - top-05-route-and-repair
+   * - top-05, step 23
+     - pimc_top
+     - routed, repaired, sign-off timing
+     - 6b7a6d9
+     - +4.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     -
+     -
+     - top-05-route-and-repair
+   * - lane-06
+     - pimc_lane
+     - sign-off, SIGNOFF PASS
+     - 9f485e0
+     - +33.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - lane-06-signoff
+   * - flat-01
+     - chip
+     - flat timing, first routed top
+     - e2febe5
+     - -50.9 (core_clk_out)
+     - -50.9
+     - -690.6 (shift)
+     -
+     -
+     -
+     -
+     - flat-01-first-flat-timing
+   * - flat-02
+     - chip
+     - flat timing, extracted
+     - 4d927cf
+     - -48.5 (core_clk_out)
+     - -48.5
+     - -28.9 (shift, core_clk_out)
+     -
+     -
+     - 247,651
+     -
+     - flat-02-final-flat-timing
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
