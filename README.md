@@ -2,44 +2,48 @@
 
 Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For every receive antenna and every PRB it runs a recursive least-squares canceller over four complex basis terms from the DL basis generator, with a 4x4 inverse-correlation matrix in block floating point and four complex weights per antenna and PRB. It takes one uplink beat (one subcarrier of eight antennas) every 48 cycles of its 1.0 GHz core clock. The block is one top (pimc_top) with four RLS lanes (pimc_lane, two antennas each), a reference partition that holds the basis ring (pimc_ref), 21 SRAMs and a black-box core PLL (pimc_pll), implemented in ASAP7 with OpenROAD-flow-scripts.
 
-![The top after detailed placement](doc/images/pimc_top_placed.png)
+![The routed top](doc/images/pimc_top_routed.png)
 
-**Status: not signed off as a whole.** Every level is at full size from the RTL on. The lane (pimc_lane) has SIGNOFF PASS (runs/lane-05-signoff.rst). The reference partition is routed to GDS and passed every layout, timing, power, DRC and LVS check of its whole sign-off run; its two misses are in [signoff/pending](signoff/pending). The top is through its clock tree and global routing, with 11 tracks of overflow and a setup miss, and has had no sign-off run yet. The figures below come from the runs named in [runs/](runs/README.rst), each on the commit given there.
+**Status: first full pass done; not signed off as a whole.** The RTL is frozen at a6b9c89 (see the specification). Every level is routed to GDS and went through a whole sign-off run. The lane has SIGNOFF PASS (runs/lane-06-signoff.rst). The reference partition passes every check but its mutants, 25 of 30 against a bar of 26, which stand in [signoff/pending](signoff/pending) (runs/ref-03-signoff.rst). The top's whole run (runs/top-06-signoff.rst) passes 26 checks, timing in both modes among them, and fails IR drop (2.49%), DRC (M7 width and V6 spacing in its grid) and levels (the reference partition). The figures below come from the runs named in [runs/](runs/README.rst), each on the commit given there.
 
 ## Targets and results
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| throughput | one beat every 48 cycles | 48.00 cycles per beat (FIGURE cycles_per_beat, workload run) | `make sim` and sign-off bench (41d0226) |
-| setup at SS, lane | 0 ps, both modes, extracted | +33.9 ps, SIGNOFF PASS | lane-05 sign-off (c45f4e7) |
-| setup at SS, reference partition | as above | +27.0 ps | ref-02 sign-off (7545c86) |
-| setup at SS, top | as above | -44.9 ps at global route, not extracted | top-04 (c2891b7) |
-| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +9.6 ps; top +15.7 ps at FF at global route | lane-05 (c45f4e7), ref-02 (7545c86), top-04 (c2891b7) |
-| flat timing across both levels | setup and hold met | not run | none yet |
-| lane utilization | 54% | 54.2% | lane-05 sign-off (c45f4e7) |
-| reference utilization | 52% | 52.8% | ref-02 sign-off (7545c86) |
-| SLVT share | at most 28% of cells at every level | lane 8.9%, reference 6.3%, top 2.6% at placement | place-01 (14e68e9) |
-| scan chains | at most 2,000 flops | lane 4 of about 1,610, reference 3 of about 830, top 4 of 1,701 or 1,702 | place-01 (14e68e9), place-02 (9bb1f18) |
-| static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.36%; top not run | lane-05 (c45f4e7), ref-02 (7545c86) |
-| PLL configuration setup 200 ps, hold 150 ps | both corners | not judged after the top's tree | none yet |
-| PLL keep-out | empty | empty at placement (floorplan check) | place-02 (9bb1f18) |
-| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 16/20; lane passes with its own bench; reference 25/30 (pending) | function-01 (27506bb, db50a48), lane-05 (c45f4e7), ref-02 (7545c86) |
-| cells | 129,000 placed (plan) | 242,560 placed (4 x 50,394 lane, 12,548 reference, 28,436 top after its tree) | lane-05 (c45f4e7), ref-02 (7545c86), top-03 (c2891b7) |
-| cancellation | recorded | 57.9 dB settled at the nominal downlink, within 0.2 dB of floating point | `python3 model/format_study.py` (6a53e3c, figures in the lane section) |
+| throughput | one beat every 48 cycles | 48.00 cycles per beat (FIGURE cycles_per_beat, workload run) | sign-off bench, lane-06 (9f485e0) |
+| setup at SS, lane | 0 ps, both modes, extracted | +33.9 ps, SIGNOFF PASS | lane-06 (9f485e0) |
+| setup at SS, reference partition | as above | +43.9 ps | ref-03 (4d927cf) |
+| setup at SS, top | as above | +4.5 ps | top-06 (6b7a6d9) |
+| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +6.1 ps, top +12.3 ps | lane-06, ref-03, top-06 |
+| flat timing across both levels | setup and hold met | misses only at core_clk_out, whose window flat counts from the chip-wide mean (-48.5 ps at SS); every path inside the partitions meets | flat-02 (4d927cf) |
+| lane utilization | 54% | 54.2% | lane-06 (9f485e0) |
+| reference utilization | 52% | 52.7% | ref-03 (4d927cf) |
+| SLVT share | at most 28% of cells at every level | lane 11.1%, reference 8.3%, top 2.9% | `make check-layout-LEVEL` on the routed DEFs (top-05) |
+| scan chains | at most 2,000 flops, every chain shifts | lane 4 of 1,601, reference 790, 790 and 789, top 4 of 1,702; all 23 shift at their length in the netlist simulation | `make scan-shift`, top-05 |
+| reset | no control output unknown after reset | every level's netlist passes its four-state runs | `make netlist-fourstate` (after 42876a4) |
+| static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.40%, top 2.49% (fails, pending); PLL supply drop plus ground rise 0.000% | lane-06, ref-03, top-06, `make check-pll-supply` |
+| PLL configuration setup 200 ps, hold 150 ps | both corners | met in the top's slack check (the PLL's Liberty holds the checks) | top-06 (6b7a6d9) |
+| PLL keep-out | no cell within 5 um, no wire over it | 0 cells, 0 wires on the routed top | `make check-layout-pimc_top` |
+| coverage | 90% of lines and branches | lane 98.5/96.9%, reference 96.2/92.3%, top passes by the design's own bench; in the landing checks | lane-06, ref-03, top-06 |
+| mutants | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20 with its unit bench, reference 25/30 (pending) and 20/20, top 30/30 and 15/20 | lane-06, ref-03, top-06 |
+| cells | 129,000 placed (plan) | 246,473 placed (4 x 50,394 lane, 12,183 reference, 32,714 top) | lane-06, ref-03, top-05 |
+| die | frozen at the RTL freeze | 560 x 280 um; lane 98.496 x 246.78 um, reference 84.456 x 210.06 um | the floorplan section, top-06 goal |
+| cancellation | recorded | 57.9 dB settled at the nominal downlink, within 0.2 dB of floating point | `python3 model/format_study.py` (6a53e3c) |
 
-Cell counts are above the plan at the lane (42,908 at synthesis against 25,000) and the top (19,878 against 10,000), and below it at the reference partition (9,892 against 19,000), with CMUL_PER_LANE at 2, the lowest accepted value (runs/synth-01-first-synthesis.rst). Every level stays under its locked ceiling. Timing of the SRAMs rests on their typical-only view with a 10% derate, so every timing figure is an estimate in that respect.
+Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) and the top (19,935 against 10,000), and below it at the reference partition (9,755 against 19,000), with CMUL_PER_LANE at 2, the lowest accepted value. Every level stays under its locked ceiling. Timing of the SRAMs rests on their typical-only view with a 10% derate, so every timing figure is an estimate in that respect.
 
 ## What is open
 
-- The top: overflow to zero, detailed routing, fill, GDS and its whole sign-off; its basis inputs lose about 110 ps to OCV on about 1 ns of clock latency (runs/top-03-clock-tree.rst); the scan path from the core's to the reference clock's registers needs an exception with a written reason in mode func.
-- Flat timing across the levels with the PLL's views, the top's IR drop with the PLL's own supply, and the project's own checks that the sign-off command does not make (scan shift simulation through every chain, the four-state simulation of the netlists, the SLVT and keep-out scripts on the final layouts).
-- The pending rows: the reference partition's mutants (25 of 30, bar 26) and its record row.
-- A listed miss in the reference partition's unit test (ref_config_in_frame): a configuration change in the frame cycle, with a re-arm already pending, takes effect one frame earlier than its section says.
-- Coverage in CI and the RTL freeze.
+- The top's IR drop (2.49% against 2%), its DRC markers (M7 width in the south strip, V6 spacing in the grid's via arrays) and its levels check, each in signoff/pending (runs/top-06-signoff.rst).
+- The reference partition's mutants: 25 of 30 caught, bar 26; the five survivors change no output under the partition's port timing (arguments in the reference section).
+- The lane and the reference partition meet their mutant bars only with their unit benches, which count in a run but not at a release, where the design's own bench alone catches 25 of 30 in the lane and 18 of 30 in the reference partition.
+- Flat timing misses the forwarded clock's window (core_clk_out) by up to 48.5 ps at SS, because flat the port budgets count from the mean over all the chip's registers; which mean the neighbors' budgets should follow is for the integration notes to settle (runs/flat-02-final-flat-timing.rst).
+- The top's global route leaves 45 to 81 gcell edges over its 15% layer reserve, none short of tracks, so detailed routing of the top runs with LAYOUT_ALLOW_OVERFLOW=1 and ends with no violation (runs/top-05-route-and-repair.rst).
+- The PLL supply figure rests on bump pads over the PLL's own straps; with one feed point a net it reads 2.58%.
 
 ## Using the repository
 
-`make test` runs the landing checks, as CI does (`.ci/run` installs the Debian packages and calls it). `make sim` runs the testbench in the simulator, `make cases` regenerates the vector cases from the reference model, and `make synth-lane`, `place-pimc_lane`, `place-pimc_ref` and `place-pimc_top` build the levels. The tools that each step uses, with their versions, are in [tools/README.rst](tools/README.rst).
+`make test` runs the landing checks, as CI does (`.ci/run` installs the Debian packages and calls it). `make sim` runs the testbench in the simulator and `make cases` regenerates the vector cases from the reference model. `make signoff` lays out every level to GDS, the partitions with their timing views first, then signs off the lane, the reference partition and the top one after another and runs the project's own layout checks, the PLL supply script, flat timing and the scan shift simulation. It ends with a summary in build/signoff/summary.txt and fails unless every level says SIGNOFF PASS and every check passes; `make signoff-LEVEL` does the same for one level. Each layout stage has its own target (`floorplan-`, `gpl-`, `place-`, `cts-`, `grt-`, `route-`, `final-` and `abstract-LEVEL`, with `layout-LEVEL` for all of them), and a stage is redone only when the content of what it reads changes, so a build folder kept from an earlier checkout is used as it stands. Detailed routing does not start after a global route that left overflow unless `LAYOUT_ALLOW_OVERFLOW=1` is given, which the top needs (see what is open). The tools that each step uses, with their versions, are in [tools/README.rst](tools/README.rst).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off: only its SIGNOFF PASS signs a level off), the synthesis, layout, simulation and equivalence tools named in tools/, OpenROAD-flow-scripts with its ASAP7 platform ($FLOW_HOME), Verilator 5, Python 3 with NumPy, and GNU make.
 
