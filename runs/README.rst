@@ -306,6 +306,18 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 50,394
      - 7,078.3
      - lane-06-signoff
+   * - top-06
+     - pimc_top
+     - whole sign-off (ir, drc, levels fail)
+     - 6b7a6d9
+     - +4.5
+     - 0
+     - +12.3
+     - 0
+     -
+     - 34,949
+     - 4,867.7
+     - top-06-signoff
    * - flat-01
      - chip
      - flat timing, first routed top
