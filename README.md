@@ -18,19 +18,27 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 | flat timing across both levels | setup and hold met | misses only at core_clk_out, whose window flat counts from the chip-wide mean (-48.5 ps at SS); every path inside the partitions meets | flat-02 (4d927cf) |
 | lane utilization | 54% | 54.2% | lane-06 (9f485e0) |
 | reference utilization | 52% | 52.7% | ref-03 (4d927cf) |
-| SLVT share | at most 28% of cells at every level | lane 11.1%, reference 8.3%, top 2.9% | `make check-layout-LEVEL` on the routed DEFs (top-05) |
+| SLVT share | at most 28% of cells at every level | lane 11.1%, reference 8.3%, top 3.7% | `make check-layout-LEVEL` on the routed DEFs of lane-06, ref-03 and top-06 |
 | scan chains | at most 2,000 flops, every chain shifts | lane 4 of 1,601, reference 790, 790 and 789, top 4 of 1,702; all 23 shift at their length in the netlist simulation | `make scan-shift`, top-05 |
-| reset | no control output unknown after reset | every level's netlist passes its four-state runs | `make netlist-fourstate` (after 42876a4) |
+| reset | no control output unknown after reset | every level's netlist passes its four-state runs | `make netlist-fourstate` on the netlists of the frozen RTL (a6b9c89, top-05) |
 | static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.40%, top 2.49% (fails, pending); PLL supply drop plus ground rise 0.000% | lane-06, ref-03, top-06, `make check-pll-supply` |
 | PLL configuration setup 200 ps, hold 150 ps | both corners | met in the top's slack check (the PLL's Liberty holds the checks) | top-06 (6b7a6d9) |
 | PLL keep-out | no cell within 5 um, no wire over it | 0 cells, 0 wires on the routed top | `make check-layout-pimc_top` |
-| coverage | 90% of lines and branches | lane 98.5/96.9%, reference 96.2/92.3%, top passes by the design's own bench; in the landing checks | lane-06, ref-03, top-06 |
+| coverage | 90% of lines and branches | lane 98.5/96.9%, reference 96.2/92.3%, top 98.1/96.5% (all its benches); in the landing checks | lane-06, ref-03, top-06 |
 | mutants | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20 with its unit bench, reference 25/30 (pending) and 20/20, top 30/30 and 15/20 | lane-06, ref-03, top-06 |
-| cells | 129,000 placed (plan) | 246,473 placed (4 x 50,394 lane, 12,183 reference, 32,714 top) | lane-06, ref-03, top-05 |
+| cells | 129,000 placed (plan) | 248,708 placed (4 x 50,394 lane, 12,183 reference, 34,949 top) | lane-06, ref-03, top-06 |
 | die | frozen at the RTL freeze | 560 x 280 um; lane 98.496 x 246.78 um, reference 84.456 x 210.06 um | the floorplan section, top-06 goal |
 | cancellation | recorded | 57.9 dB settled at the nominal downlink, within 0.2 dB of floating point | `python3 model/format_study.py` (6a53e3c) |
 
 Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) and the top (19,935 against 10,000), and below it at the reference partition (9,755 against 19,000), with CMUL_PER_LANE at 2, the lowest accepted value. Every level stays under its locked ceiling. Timing of the SRAMs rests on their typical-only view with a 10% derate, so every timing figure is an estimate in that respect.
+
+## What is closed
+
+- Every level routed to GDS and through a whole sign-off run; the lane signed off (SIGNOFF PASS).
+- Setup and hold met in both modes at every corner on every level at sign-off.
+- The project's own checks pass on every routed level (utilization, SLVT, channels, layers, pin sides, orientation, chains, scan_en tree, PLL keep-out and wiring), each seen to fail alone on its bad input in the landing checks.
+- Scan shift through all 23 chains and the four-state reset runs pass on the netlists; coverage runs in the landing checks.
+- RTL frozen at a6b9c89, with the frozen outlines and the die as a goal.
 
 ## What is open
 
