@@ -301,14 +301,17 @@ The four-state runs (``tests/gate``, ``make netlist-fourstate`` or ``make netlis
    * - pimc_ref
      - pass, 3 chains of 790, 790 and 789
      - pass, its six control outputs known in all 2,013 samples
-   * - pimc_top
+   * - pimc_top, before the reset fix
      - fail, 20 of 23 chains as in the report, chains 19, 20 and 22 with no length
      - fail, STATUS reads 0x0000000X after lock, apb_prdata unknown at the end of 190 of 192 reads, and the four testbench runs fail on unknown read data
+   * - pimc_top, frozen RTL (a6b9c89, run top-05)
+     - pass, all 23 chains at their length, with the functional inputs at random during the shift
+     - pass, the bring-up and the four testbench runs
    * - bad inputs (lane)
      - both fail, as they must
      -
 
-Both failures at the top were in its own reset logic, not in the layout. In shift four asynchronous-reset flops were cleared by synchronizer outputs, which are scan flops themselves and toggle with the pattern, so chains 19, 20 and 22 lost their contents on the way. The configuration and snapshot handshake flops of the core end had no reset at all. The core clock is stopped until the PLL locks, so the APB side read their X through its synchronizers, and STATUS and the read data stayed unknown. Both are fixed in the RTL: every asynchronous clear at the top is blocked in test mode, and the core end's acknowledges, snapshot toggle and status flops are cleared by a local reset stage without a clock. The top's netlist runs will be repeated on a layout of that RTL, and until then they stay misses.
+Both failures at the top were in its own reset logic, not in the layout. In shift four asynchronous-reset flops were cleared by synchronizer outputs, which are scan flops themselves and toggle with the pattern, so chains 19, 20 and 22 lost their contents on the way. The configuration and snapshot handshake flops of the core end had no reset at all. The core clock is stopped until the PLL locks, so the APB side read their X through its synchronizers, and STATUS and the read data stayed unknown. Both are fixed in the RTL: every asynchronous clear at the top is blocked in test mode, and the core end's acknowledges, snapshot toggle and status flops are cleared by a local reset stage without a clock. On the layout of the frozen RTL both runs pass.
 
 Reference partition
 -------------------
@@ -318,4 +321,4 @@ The reference partition's unit test (``make -C tests/ref``) now matches the mode
 Misses
 ------
 
-No run of the design file misses on the RTL, and no seed of the sweeps above. On the top's routed netlist, before the reset fix, scan shift missed on chains 19, 20 and 22, and the four-state bring-up and the reset_min, core_reset, apb_reset and registers runs missed on unknown read data (Netlist simulations above).
+No run of the design file misses on the RTL, and no seed of the sweeps above. On the top's routed netlist, before the reset fix, scan shift missed on chains 19, 20 and 22, and the four-state bring-up and the reset_min, core_reset, apb_reset and registers runs missed on unknown read data (Netlist simulations above). Both pass on the layout of the frozen RTL.

@@ -24,7 +24,7 @@ The first routed top met every functional check at sign-off but failed shift. Th
 * The APB and reference trees ended about 700 ps before the core tree (test_clk at 235 ps at the APB registers against a mean of 837 ps), so the clocks check found 187 port registers outside the spread, and hold failed on every link from them into the core. The chains now pass the core, reference and APB flops in that order, and a delay line behind each test mux, sized on the global routes, puts the reference tree about 150 ps and the APB tree about 300 ps before the core tree (``flow/scripts/top_shift_balance.tcl``). Every chain link between trees then runs from a later tree into an earlier one.
 * The D checks between the trees and from the functional inputs are false in shift, because scan_en holds every scan flop on SI. The timer does not apply the cells' own !SE condition. The constraints document gives the argument.
 
-The last shift holds (scan_in into the first flop of a chain, the scan and APB outputs, a few links of 5 to 21 ps) are repaired in the route stage on the routed database with extracted parasitics, in a session of the shift constraints (``tools/eco_routed.tcl``), which also puts back the buffer of test_clk that repair had taken out. The top's chains now snake along rows, because a column of the old order ran from the north channel over u_ref into the south strip, and that 213 um link broke the SI pin's slew limit at sign-off (375.6 ps against 320 ps).
+The last shift holds (scan_in into the first flop of a chain, the scan and APB outputs, a few links of 5 to 21 ps) are repaired in the route stage on the routed database with extracted parasitics, in a session of the shift constraints (``tools/eco_routed.tcl``), which also puts back the buffer of test_clk that repair had taken out. One try of that repair ran into a path it could not mend (core_clk_out, a clock used as data in shift) and added 7,381 hold buffers before it stopped at its limit, so the repair now leaves core_clk_out to sign-off and takes at most 2% of the cells in buffers. The top's chains now snake along rows, because a column of the old order ran from the north channel over u_ref into the south strip, and that 213 um link broke the SI pin's slew limit at sign-off (375.6 ps against 320 ps).
 
 .. list-table:: The top at sign-off's timing check (``signoff run signoff/pimc_top.toml --only slack,electrical``, worst of every mode and corner)
    :header-rows: 1
