@@ -440,6 +440,7 @@ def build_cases():
     cases.append(credit_edge_case())
     cases.append(config_in_frame_case())
     cases.append(config_after_reset_case())
+    cases.append(record_reuse_case())
 
     for seed in range(1, 13):
         cases.append(random_case(seed))
@@ -535,6 +536,32 @@ def config_after_reset_case():
         frame = UPLINK_START + FRAME * beat + FRAME_PHASE
         case.events.append((frame - release - 3, RESET, 3))
     case.events.append((frame, CONFIG, Case.config_value(True, 10, 3)))
+    return case
+
+
+def record_reuse_case():
+    """Short basis symbols on a 128-PRB carrier, a whole symbol ahead of the uplink.
+
+    Each symbol takes 128 record addresses, so PRB q of basis symbol 2 has the
+    same record as PRB q of symbol 1. Symbol 1 has only 36 entries, so the
+    ring holds both, and with a lead of exactly one symbol the window of PRB q
+    of symbol 2 closes before the last beats of uplink PRB q of symbol 1 are
+    sent. Those beats must still carry the exponent of symbol 1.
+    """
+    case = Case("record_reuse", prbs=128, offset=0, seed=123, predicted=False)
+    lead = case.entries
+
+    def basis_time(index):
+        return UPLINK_START + FRAME * (index - lead) + BASIS_PHASE
+
+    scales = [3, 16384, 40, 30000]
+    for symbol, length in ((0, 24), (1, 36), (2, None)):
+        # entry e of basis symbol s arrives with subcarrier e of uplink symbol s - 1
+        shift = symbol * case.entries - len(case.basis)
+        case.basis_symbol(symbol, lambda index, shift=shift: basis_time(index + shift),
+                          block_scales=lambda block, symbol=symbol: scales[(block + symbol) % 4], length=length)
+    for symbol in range(3):
+        case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
     return case
 
 
