@@ -316,7 +316,38 @@ Both failures at the top were in its own reset logic, not in the layout. In shif
 Reference partition
 -------------------
 
-The reference partition's unit test (``make -C tests/ref``) now matches the model in all 38 cases, since ref_config_in_frame was fixed in the RTL. Its mutant check stays open at 25 of 30 caught, under the bar of 85% (``signoff run signoff/pimc_ref.toml --only mutants``). The five survivors are argued in the reference partition's page, and the check is pending until they are settled.
+The reference partition's unit test (``make -C tests/ref``) matches the model in 38 of its 39 cases, since ref_config_in_frame was fixed in the RTL. The other 38 cases and what each one pins are listed in the reference partition's page. The sign-off runs the design's bench around the partition and twelve of these cases as a second bench.
+
+ref_record_reuse misses. It runs a 128-PRB carrier whose basis symbols 0 and 1 are short (24 and 36 entries) and whose symbol 2 is whole, a lead of exactly one symbol (1,536 beats) and ALIGN_OFFSET 0. Every symbol takes 128 record addresses, so PRB q of basis symbol 2 has the record address of PRB q of symbol 1, and the short symbol 1 leaves room in the ring for both. The window of PRB q of symbol 2 then closes just before the record read of the last two beats of uplink PRB q of symbol 1, and those beats are sent with the exponent of symbol 2. In ``make -C tests/ref`` the case differs from the model in 6 of its 4,608 regressors (PRBs 0 to 2, subcarriers 10 and 11, with rgr_shift 9, 0 and 13 against 1, 9 and 0). The reference partition's page holds that a record is never overwritten before its PRB is used, which this case shows to be untrue for 128 PRBs with a short basis symbol. The case is not in the sign-off's bench, because every run there must pass.
+
+.. list-table:: Mutants of pimc_ref (``signoff run signoff/pimc_ref.toml --only mutants,bench,coverage --out build/h1/mut -j 4``)
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - proved equivalent and replaced
+     - bar
+     - result
+   * - all modules
+     - 25 of 30
+     - 0
+     - 85%
+     - open, 83.3%
+   * - control logic
+     - 20 of 20
+     - 1
+     - 70%
+     - pass, 100%
+
+The bench and coverage checks of the same run pass. The five survivors change no output of the partition in any cycle of a run that keeps to the port timing of the reference partition's page, so no test of the partition can catch them, and the check stays open at 25 of 30. Cycles below are counted at the ports from the frame cycle f of a request and the cycle T = f + 16 of its take, as in that page.
+
+* rtl/ref/pimc_ref_config.sv, the PRBS copy reset to 2 instead of 0 (mutant 4). The copy is read by the writer's window limit, which acts only with ENABLE high, and by the admission's PRB check, which acts only in a decision at f + 5. The first frame after a reset re-arms in both designs and loads the copy before either use, unless the inputs of the cycle before that frame are ENABLE low, PRBS 2 and ALIGN_OFFSET 0. Those are exactly the values that the mutant's copy already holds, so the skipped re-arm would only have loaded them again into an empty and disabled partition. Every beat passes either way, and any later change, also one in the frame cycle itself, sets the pending re-arm for the same frame in both designs.
+* rtl/ref/pimc_ref_config.sv, the ALIGN_OFFSET copy kept through a reset (mutant 18). A legal PRBS is 1 to 128 and the PRBS copy resets to 0, so the first frame after every reset re-arms and loads ALIGN_OFFSET from the cycle before it. Until then ENABLE is low, so no marker opens a symbol, and the entry-0 PRB and position derived from the copy are read only there. No decision is made either, because the first one after a reset comes at f + 5, after the re-arm at the end of f + 1. The change detection also reads the copy, but PRBS has already set it.
+* rtl/ref/pimc_ref_admit.sv, the decided pass flag read inverted (mutant 14). Every reader sees the inverted flop, its own hold path included, so between loads it toggles in every cycle and reads right an even number of cycles after a load. It is loaded at the end of f + 5 and read at f + 7 by the answer register and at f + 17 by the take, both even, and the next frame loads it again at f + 53. After a core reset it toggles until the first decision, but the answer register then loads only two cycles after a decision, and a take is not allowed while adm_ok and adm_pass are both low, which they are from the reset until the first answer. Only a take at another offset than REF_TAKE_OFFSET, or frames other than 48 cycles apart, would show it.
+* rtl/ref/pimc_ref_admit.sv, the take phase reset to 62 instead of 63 (mutant 22). The phase counts up to 63 and stops there, and a take loads 2. Only the values 20, 22 and 23 are decoded, so the mutant reaches the same state one cycle after the reset and never differs at an output. The sign-off's proof did not finish within its time.
+* rtl/ref/pimc_ref_admit.sv, the ring read issued at phase 16 instead of 20 (mutant 29). The entry of a cancelled beat and its window's record are complete by f + 3, since the count that makes the beat ok is read at f + 2 and includes the entry, and the record store takes the window's record within two cycles of the count's move. Nothing can change them between T + 16 and T + 23. The entry lies at or after the free pointer, which moves only at a decision (f + 5 and f + 53 = T + 37), past this entry at T + 22, or at a re-arm (f + 1 or T + 33), and credit keeps the writer off it. The bank, the row and the record address are held from the decision until T + 37. The ring's capture register and the record's read register load only on a read and hold until the output register loads at T + 23. A core reset in between drops the regressor in both designs, and the next cancelled beat reads again before its own load, while a pass-through beat loads zeros without a read. The one exception is the record reuse of ref_record_reuse above. There the partition itself differs from the model, and the mutant's earlier read can only return the right record, so no passing test can tell the two apart.
+
+No case was added for them, because under that timing none can reach a port.
 
 Misses
 ------
