@@ -49,15 +49,18 @@ lef = "views/pimc_pll.lef"
 lib = { slow = "views/pimc_pll_ss.lib", typical = "views/pimc_pll_tt.lib", fast = "views/pimc_pll_ff.lib" }
 model = ["tb/pimc_pll_model.sv"]
 
+# The partitions' views give each M6 supply strap in pieces, one for each M5 strap that feeds
+# it, because the IR analysis feeds a block's current into the middle of each pin shape
+# (the floorplan document's power grid section). The layout reads the same pins as whole straps.
 [[macro]]
 name = "pimc_ref"
-lef = "build/flow/pimc_ref/abstract/pimc_ref.lef"
+lef = "build/flow/pimc_ref/abstract/pimc_ref_supply_pieces.lef"
 gds = "build/flow/pimc_ref/results/6_final.gds"
 lib = { slow = "build/flow/pimc_ref/abstract/pimc_ref_slow.lib", typical = "build/flow/pimc_ref/abstract/pimc_ref_typical.lib", fast = "build/flow/pimc_ref/abstract/pimc_ref_fast.lib" }
 
 [[macro]]
 name = "pimc_lane"
-lef = "build/flow/pimc_lane/abstract/pimc_lane.lef"
+lef = "build/flow/pimc_lane/abstract/pimc_lane_supply_pieces.lef"
 gds = "build/flow/pimc_lane/results/6_final.gds"
 lib = { slow = "build/flow/pimc_lane/abstract/pimc_lane_slow.lib", typical = "build/flow/pimc_lane/abstract/pimc_lane_typical.lib", fast = "build/flow/pimc_lane/abstract/pimc_lane_fast.lib" }
 

@@ -1,4 +1,4 @@
-# Top power grid on M8 and M9, with the PLL's supply kept apart
+# Top power grid on M7 to M9, with the PLL's supply kept apart
 
 add_global_connection -net VDD -inst_pattern {^(?!u_pll$).*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {^(?!u_pll$).*} -pin_pattern {^VSS$} -ground
@@ -8,20 +8,24 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid, with its pins on M9 for the bumps
+# Core grid, with its pins on M9 for the bumps. The rails and the partitions reach M9 through
+# M7 straps under the M9 straps and M8 straps across them. A via stack from a rail or an M6
+# strap straight to M9 leaves an M7 landing as wide as the M9 strap, over the 640 nm that M7
+# may have across its direction (M7.W.2), and its V6 cuts 34 nm apart (V6.S.1-2-3).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 8.0 -offset 4.528
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: M8 straps over them only, since over the top's rows an M8 strap would stop the
-# rails beneath it from reaching M9. Their M6 straps meet the M9 straps that cross them.
+# Partitions: their M6 straps meet the M7 straps that cross them
 define_pdn_grid -macro -cells {pimc_lane pimc_ref} -name partition -voltage_domains CORE
-add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.08}
 
 # The PLL has a grid of its own with no straps, so the core grid stays out of its keep-out
 define_pdn_grid -macro -cells {pimc_pll} -name pll -voltage_domains CORE \
