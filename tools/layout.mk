@@ -11,7 +11,7 @@ layout_dir = $(CURDIR)/build/flow/$(1)
 layout_results = $(call layout_dir,$(1))/results
 layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),build/synth/$(1)/synth.v)
 layout_sdc = constraints/$(1).func.sdc
-layout_abstract = $(call layout_dir,$(1))/abstract/$(1).lef \
+layout_abstract = $(call layout_dir,$(1))/abstract/$(1).lef $(call layout_dir,$(1))/abstract/$(1)_supply_pieces.lef \
   $(foreach corner,$(LAYOUT_CORNERS),$(call layout_dir,$(1))/abstract/$(1)_$(corner).lib)
 
 # Each stage runs the flow's do- steps, which look at no dates, so that the rules below alone
