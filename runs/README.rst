@@ -342,5 +342,29 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 247,651
      -
      - flat-02-final-flat-timing
+   * - top-07
+     - pimc_top
+     - whole sign-off, grid on M7 to M9 (hold at FF fails)
+     - 74eed20
+     - +15.0
+     - 0
+     - -2.1 (FF, 11 basis inputs)
+     - 5
+     - 0
+     - 35,237
+     - 4,912.9
+     - top-07-signoff
+   * - flat-03
+     - chip
+     - flat timing on the top of top-07
+     - 74eed20
+     - -57.3 (core_clk_out)
+     - -57.3
+     - -21.4 (shift, core_clk_out); -20.6 (func FF, basis inputs)
+     -
+     -
+     - 249,018
+     -
+     - flat-03-flat-timing-top07
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
