@@ -179,7 +179,9 @@ Power grid
 
 Each partition has rails on M1 and M2 along its rows (0.018 um, every 0.54 um), straps on M5 (0.12 um pairs every 4.32 um) and on M6 (0.288 um pairs every 8.64 um), and its pins on the M6 straps. The M5 straps also run over the memories and join their M4 supply pins.
 
-The top must keep M1 to M7 for signals, so its own straps are on M8 and M9. M9 straps (1.6 um pairs every 16 um) cross the whole die and carry the pins for the bumps. The rails of the top's rows join them through via stacks. M8 straps of the same size run over the partitions only, because over the top's rows an M8 strap would keep the rails beneath it from reaching M9. The partitions' M6 straps join the M9 straps through M7 and M8.
+The top's straps are on M7, M8 and M9. M7 straps (0.544 um pairs every 8 um) run north to south over the whole die, beside the top's signals, and take the rails of the top's rows and the partitions' M6 straps. M8 straps (1.6 um pairs every 8 um) cross them, and M9 straps (1.6 um pairs every 16 um) cross the M8 straps and carry the pins for the bumps. The M7 straps stay under 640 nm in width because a wider M7 shape across its direction breaks M7.W.2. An earlier grid joined the rails and the M6 straps to M9 in one via stack, whose M7 landing took the 1.6 um width of the M9 strap, and whose V6 cuts stood 34 nm apart against the 45 nm of V6.S.1-2-3 (run top-06). The V6 arrays now stand on a 78 by 80 nm pitch.
+
+The IR analysis of the top sees a partition only as its pins, and feeds the partition's whole current into the middle of each pin shape. With whole M6 straps, each strap's current entered at one point, up to 8 um from the top's nearest via stack, and the drop read 2.4% at the middle of the lanes (run top-06), against the lane's own 0.4% (run lane-06). The drop followed the distance from that point to the nearest M9 strap of the net, from 5.2 mV at 1.5 um to 17.0 mV at 7.7 um. The partitions' views for sign-off therefore give each M6 supply strap in pieces, one for each M5 strap of its net that crosses it (``abstract/NAME_supply_pieces.lef``, written by ``flow/scripts/finish_abstract.tcl``). The current then enters where the partition's own grid feeds the strap. The layout reads the whole straps, since the grid generator cuts its via arrays at the ends of pin shapes.
 
 The PLL is fed from VDD_PLL and VSS_PLL alone. Its supply pins are its own M9 straps, and the top has pins of these two nets on them, where the PLL's bumps land. The core grid keeps 5 um away from the PLL, and no net of the core grid touches it. The PLL's keep-out is a placement blockage with no rows, and a routing blockage on M1 to M9 covers the PLL up to 0.25 um from its edge, where the router reaches its pins.
 

@@ -134,7 +134,7 @@ Over the entries of its window the statistics add the power, the sum of I^2 + Q^
 
 GATE_THRESHOLD is read when the window's last entry is accumulated, five cycles after that beat is at the port. For example, a PRB of components within plus or minus 3 and one component of 20,000 has g = 0 and a power of about 4.0e8, so with GATE_THRESHOLD = 20,000,000 it is gated (4.0e8 / 32 = 1.25e7). It is still sent with its own g = 0, so the large component does not wrap, as it would at the g = 12 that its small components alone allow.
 
-The records are kept in window order, 128 deep. Each symbol takes PRBS record addresses from a running base, so the record of PRB q of a symbol is at base + q modulo 128. The ring spans at most 1,280 / 12 + 2, about 108 windows, so a record is never overwritten before its PRB is used. The lanes keep the stored exponents of the state, so u_ref keeps none.
+The records are kept in window order, 128 deep. Each symbol takes PRBS record addresses from a running base, so the record of PRB q of a symbol is at base + q modulo 128. The ring spans at most 1,280 / 12 + 2, about 108 windows, which was meant to keep a record from being overwritten before its PRB is used. That does not hold on a 128-PRB carrier with a short basis symbol and a lead of exactly one symbol, where the record of PRB q of the next symbol lands on that of PRB q of the short one before its last beats are read (case ref_record_reuse, a known miss). The lanes keep the stored exponents of the state, so u_ref keeps none.
 
 Normalization
 -------------
@@ -351,7 +351,7 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 74 to 4,432
      - 0 to 55
 
-Every case matches the model in every answer and every regressor (``make -C tests/ref``, 38 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
+Every case but ref_record_reuse matches the model in every answer and every regressor (``make -C tests/ref``, 38 of 39 cases). ref_record_reuse differs in 6 of its 4,608 regressors and is kept as a miss. All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
 
 The newer cases pin the freeing of the ring and the reset of the bus. In ref_reset_regressor the regressor of the first take must be dropped and that of the second must come, because the partition sees rst_n one cycle late. In ref_ring_wrap the free pointer takes the wrap bit of the slot that is left, so a wrong bit makes credit fall while basis beats are due. In ref_basis_jump no request is made in the pause, so nothing may be freed then, and uplink symbol 4 must still find its basis symbol. ref_credit_edge fails when the free pointer lags the reads by two entries, and a lead of 1,272 beats already holds a beat back. ref_credit_edge and ref_basis_jump are predicted although the generator's fill estimate leaves no margin, so the testbench's own check of held-back beats decides them.
 

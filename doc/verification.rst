@@ -352,4 +352,4 @@ No case was added for them, because under that timing none can reach a port.
 Misses
 ------
 
-No run of the design file misses on the RTL, and no seed of the sweeps above. On the top's routed netlist, before the reset fix, scan shift missed on chains 19, 20 and 22, and the four-state bring-up and the reset_min, core_reset, apb_reset and registers runs missed on unknown read data (Netlist simulations above). Both pass on the layout of the frozen RTL.
+No run of the design file misses on the RTL, and no seed of the sweeps above. The reference partition's unit test misses on ref_record_reuse, where a short basis symbol on a 128-PRB carrier with a lead of one symbol lets a record be overwritten before its PRB is sent (6 of 4,608 regressors, reference partition above). The RTL is frozen, and a fix needs a change of how records take their addresses, so the miss stands open. On the top's routed netlist, before the reset fix, scan shift missed on chains 19, 20 and 22, and the four-state bring-up and the reset_min, core_reset, apb_reset and registers runs missed on unknown read data (Netlist simulations above). Both pass on the layout of the frozen RTL.
