@@ -85,4 +85,4 @@ Result
      - 198.1 mW
      - 197.9 mW
 
-The pending rows of IR and DRC are taken out. The basis inputs' hold at FF is 2 ps short, where the flow's repair, which reads both corners in one session, sees it met. The next run adds a hold repair on the routed database with the fast corner alone (mode func_hold of ``tools/eco_routed.tcl``). The flat timing of this layout (``make flat-timing``) reads the same inputs 20.6 ps short of hold at FF against the mean of all the chip's registers, and the forwarded clock 57.3 ps short of its window at SS.
+The pending rows of IR and DRC are taken out. The basis inputs' hold at FF is 2 ps short, where the flow's repair, which reads both corners in one session, sees it met. In the failing path the input's reference, the mean clock arrival, is 611 ps at FF, and the capturing register u_basis.basis_data[3] is clocked at 699 ps, so its eleven hold cells of 8 ps each are not enough (``timing/func/FF/hold.rpt``). Its setup at SS has 28 ps in hand, so the window is narrow at both ends. A hold repair on the routed database with the fast corner alone was tried and not kept: in its session the same paths met hold by 15 ps, so it inserted nothing. The next step is to clock the basis registers closer to the mean, or a scripted ECO that pads the listed ends. The flat timing of this layout (``make flat-timing``) reads the same inputs 20.6 ps short of hold at FF against the mean of all the chip's registers, and the forwarded clock 57.3 ps short of its window at SS.
