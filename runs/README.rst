@@ -354,6 +354,30 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 35,237
      - 4,912.9
      - top-07-signoff
+   * - top-07 try 1
+     - pimc_top
+     - layout, grid with M7 and M8 every 16 um (flow's final report, not kept)
+     - f24217c, uncommitted grid
+     - +242.1 (flow)
+     - 0
+     - +42.8 (flow, FF)
+     - 4
+     - 0
+     - 44,058
+     - 5,599.7
+     - top-07-signoff
+   * - top-07 try 2
+     - pimc_top
+     - routed repair of hold at FF with the fast corner alone (inserted nothing, not kept)
+     - 74eed20, uncommitted repair step
+     - -19.5 (FF, in its session)
+     -
+     - +15.1 (FF, in its session)
+     -
+     -
+     -
+     -
+     - top-07-signoff
    * - flat-03
      - chip
      - flat timing on the top of top-07

@@ -40,10 +40,11 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 - The project's own checks pass on every routed level (utilization, SLVT, channels, layers, pin sides, orientation, chains, scan_en tree, PLL keep-out and wiring), each seen to fail alone on its bad input in the landing checks.
 - Scan shift through all 23 chains and the four-state reset runs pass on the netlists; coverage runs in the landing checks.
 - RTL frozen at a6b9c89, with the frozen outlines and the die as a goal.
+- The landing checks (`make test`, 15 checks) pass from a clean clone with an empty HOME in 20.6 minutes (commit 7c04c90).
 
 ## What is open
 
-- The top's hold at FF in func: 11 basis inputs 2.1 ps short (12.7 ps in all), which the flow's repair, reading both corners in one session, sees met. A hold repair on the routed database with the fast corner alone is the next step (runs/top-07-signoff.rst). Until then the top has no whole run with SIGNOFF PASS or OPEN.
+- The top's hold at FF in func: 11 basis inputs 2.1 ps short (12.7 ps in all), which the flow's repair, reading both corners in one session, sees met. The capturing registers are clocked 88 ps after the mean arrival that the input budget counts from, and a hold repair on the routed database with the fast corner alone saw the paths met and was not kept. Clocking the basis registers closer to the mean, or a scripted ECO that pads these ends, is the next step (runs/top-07-signoff.rst). Until then the top has no whole run with SIGNOFF PASS or OPEN.
 - The top's levels check, open on the reference partition.
 - The reference partition's unit test misses on ref_record_reuse: with a short basis symbol on a 128-PRB carrier and a lead of exactly one symbol, a record is overwritten before its PRB is sent, and 6 of 4,608 regressors differ from the model (verification page, Misses). The RTL is frozen, and the fix, a change of how records take their addresses, needs the relayout of the reference partition and the top.
 - The IR analysis feeds a partition's current into the middle of each of its pin shapes, so the top's sign-off reads the partitions through views whose M6 supply straps are written in pieces, one for each M5 strap that feeds them (floorplan section, power grid). The layout reads the whole straps.
