@@ -24,3 +24,7 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 98.496 x 246.78 um, from the 54% utilization
+max = 24307

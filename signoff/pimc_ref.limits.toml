@@ -24,3 +24,7 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 84.456 x 210.06 um, from the 52% utilization
+max = 17741

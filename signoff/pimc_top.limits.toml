@@ -64,3 +64,7 @@ output_ns = [0.0, 3.6]
 [[goal]]
 figure = "bench_cycles_per_beat"   # FIGURE cycles_per_beat from the sustained workload run
 max = 48
+
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline around the partitions at RTL freeze: 560 x 280 um
+max = 156800

@@ -1,11 +1,6 @@
 include = "signoff/pimc_top.limits.toml"
 design = "designs/pimc_top.json"
 
-# The die frozen at RTL freeze: 2:1, 560 x 280 um, around the partitions' outlines
-[[goal]]
-figure = "die_area_um2"
-max = 156800
-
 # The layout stage whose DEF the checks read: -D stage=3_place for a placed database
 [vars]
 stage = "6_final"
