@@ -3,7 +3,8 @@
 // A marker opens a symbol slot and every following beat is the next entry of
 // that symbol, up to 12 x PRBS entries. Each entry is written at the ring
 // write pointer in the same cycle, into bank (pointer mod 5), and is tagged
-// with the PRB window that it belongs to for the statistics.
+// with the PRB window that it belongs to for the statistics. Record addresses
+// are handed out one per window that starts, like ring positions per entry.
 module pimc_ref_writer
   import pimc_pkg::*;
 (
@@ -59,6 +60,7 @@ module pimc_ref_writer
   logic signed [9:0]  prb;
   logic [6:0]         record_base;
   logic [6:0]         record_next;
+  logic [6:0]         first_window;
 
   logic               marker;
   logic               open_symbol;
@@ -79,7 +81,8 @@ module pimc_ref_writer
   assign beat_entry = open_symbol ? 11'd0 : entry;
   assign beat_position = open_symbol ? first_position : position;
   assign beat_prb = open_symbol ? first_prb : prb;
-  assign beat_base = open_symbol ? record_next : record_base;
+  assign first_window = first_prb[9] ? 7'd0 : first_prb[6:0];
+  assign beat_base = open_symbol ? (record_next - first_window) : record_base;
   assign beat_window = !beat_prb[9] & (beat_prb < {2'b00, prbs});
   assign beat_start = beat_window & ((beat_position == 4'd0) | open_symbol);
   assign beat_end = beat_window & ((beat_position == 4'd11) | (beat_entry == last_entry));
@@ -91,21 +94,31 @@ module pimc_ref_writer
   assign alloc_tag = basis_symbol;
   assign alloc_base = write_pos;
   assign alloc_wrap = write_wrap;
-  assign alloc_record = record_next;
+  assign alloc_record = beat_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writing <= 1'b0;
       slot <= '0;
-      record_next <= '0;
     end else if (rearm) begin
       writing <= 1'b0;
     end else if (open_symbol) begin
       writing <= 1'b1;
       slot <= slot_tail;
-      record_next <= record_next + prbs[6:0];
     end else if (marker | free_mask[slot]) begin
       writing <= 1'b0;
+    end
+  end
+
+  // record addresses
+  // The next record goes only to a window that has started, so a short or
+  // closed symbol uses no more addresses than it has windows in the ring.
+  // The base of a symbol is set so that PRB q still reads base + q.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_next <= '0;
+    end else if (beat_valid & beat_start) begin
+      record_next <= beat_record + 7'd1;
     end
   end
 
