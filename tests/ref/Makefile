@@ -34,13 +34,16 @@ $(BUILD)/Vtb_ref: $(SOURCES)
 	  -Wno-UNUSEDPARAM --top-module tb_ref -Mdir $(BUILD)/obj -o $(BUILD)/Vtb_ref $(SOURCES) > $(BUILD)/build.log 2>&1 \
 	  || (tail -30 $(BUILD)/build.log; exit 1)
 
+# The check's verdict is its exit status, so it is not piped.
 $(BUILD)/%.pass: $(BUILD)/Vtb_ref $(ROOT)/tests/cases/%/basis.hex $(ROOT)/tests/cases/%/events.hex check_ref.py \
   $(ROOT)/model/ref_model.py
 	mkdir -p $(BUILD)/$*
 	$(BUILD)/Vtb_ref +case=$(ROOT)/tests/cases/$* +log=$(BUILD)/$*/port.log \
 	  $(if $(wildcard $(ROOT)/tests/cases/$*/answers.hex),+check) > $(BUILD)/$*/sim.log 2>&1 \
 	  || (tail -5 $(BUILD)/$*/sim.log; exit 1)
-	python3 check_ref.py $(BUILD)/$*/port.log | tee $(BUILD)/$*/check.log
+	python3 check_ref.py $(BUILD)/$*/port.log > $(BUILD)/$*/check.log \
+	  || { cat $(BUILD)/$*/check.log; exit 1; }
+	tail -n 1 $(BUILD)/$*/check.log
 	touch $@
 
 clean:

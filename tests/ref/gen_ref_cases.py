@@ -441,6 +441,9 @@ def build_cases():
     cases.append(config_in_frame_case())
     cases.append(config_after_reset_case())
     cases.append(record_reuse_case())
+    cases.append(record_stream_case())
+    cases.append(record_reset_case())
+    cases.append(record_rearm_case())
 
     for seed in range(1, 13):
         cases.append(random_case(seed))
@@ -562,6 +565,84 @@ def record_reuse_case():
                           block_scales=lambda block, symbol=symbol: scales[(block + symbol) % 4], length=length)
     for symbol in range(3):
         case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
+    return case
+
+
+def record_stream_case():
+    """A short basis symbol on a 106-PRB carrier, with the basis stream 1,272 beats ahead.
+
+    Basis symbol 1 has 36 entries and symbol 2 follows it at once, so PRBs 22
+    to 24 of symbol 2 close while uplink symbol 0 is still being sent. With
+    106 addresses a symbol they would land on the records of PRBs 0 to 2 of
+    symbol 1, which are read only at the start of uplink symbol 1.
+    """
+    case = Case("record_stream", prbs=106, offset=0, seed=125, predicted=False)
+    lead = case.entries
+
+    def basis_time(index):
+        return UPLINK_START + FRAME * (index - lead) + BASIS_PHASE
+
+    scales = [3, 16384, 40, 30000, 700]
+    for symbol, length in ((0, None), (1, 36), (2, None), (3, None)):
+        case.basis_symbol(symbol, basis_time, length=length,
+                          block_scales=lambda block, symbol=symbol: scales[(block + symbol) % 5])
+    for symbol in range(4):
+        case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
+    return case
+
+
+def record_reset_case():
+    """A core reset while a short basis symbol arrives on a 128-PRB carrier, a whole symbol ahead.
+
+    Symbols 1, 3 and 5 are short. The reset falls in the basis of symbol 3,
+    so uplink symbols 2 and 3 pass through and symbol 4 arms again. Short
+    symbol 5 must then keep its own records while the whole symbol 6 is
+    written a symbol ahead of the uplink.
+    """
+    case = Case("record_reset", prbs=128, offset=0, seed=127, predicted=False)
+    lead = case.entries
+
+    def basis_time(index):
+        return UPLINK_START + FRAME * (index - lead) + BASIS_PHASE
+
+    scales = [3, 16384, 40, 30000]
+    for symbol, length in ((0, None), (1, 36), (2, None), (3, 48), (4, None), (5, 36), (6, None)):
+        # entry e of basis symbol s arrives with subcarrier e of uplink symbol s - 1
+        shift = symbol * case.entries - len(case.basis)
+        if symbol == 3:
+            reset_time = basis_time(len(case.basis) + shift + 20)
+        case.basis_symbol(symbol, lambda index, shift=shift: basis_time(index + shift),
+                          block_scales=lambda block, symbol=symbol: scales[(block + symbol) % 4], length=length)
+    for symbol in range(7):
+        case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
+    case.events.append((reset_time, RESET, 10))
+    return case
+
+
+def record_rearm_case():
+    """A re-arm while a short basis symbol arrives on a 106-PRB carrier with ALIGN_OFFSET -30.
+
+    The basis stream runs 1,272 beats ahead and symbols 1, 3 and 5 are
+    short. The re-arm falls in the basis of symbol 3 and keeps the
+    configuration, so uplink symbol 3 passes through and symbol 4 arms
+    again. Every symbol's windows start at PRB 2, so its records start two
+    addresses below the first one that it takes.
+    """
+    case = Case("record_rearm", prbs=106, offset=-30, seed=129, predicted=False)
+    lead = case.entries
+
+    def basis_time(index):
+        return UPLINK_START + FRAME * (index - lead) + BASIS_PHASE
+
+    scales = [3, 16384, 40, 30000, 700]
+    for symbol, length in ((0, None), (1, 40), (2, None), (3, 60), (4, None), (5, 40), (6, None)):
+        if symbol == 3:
+            rearm_time = basis_time(len(case.basis) + 30)
+        case.basis_symbol(symbol, basis_time, length=length,
+                          block_scales=lambda block, symbol=symbol: scales[(block + symbol) % 5])
+    for symbol in range(7):
+        case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
+    case.events.append((rearm_time, REARM, 0))
     return case
 
 
