@@ -134,7 +134,9 @@ Over the entries of its window the statistics add the power, the sum of I^2 + Q^
 
 GATE_THRESHOLD is read when the window's last entry is accumulated, five cycles after that beat is at the port. For example, a PRB of components within plus or minus 3 and one component of 20,000 has g = 0 and a power of about 4.0e8, so with GATE_THRESHOLD = 20,000,000 it is gated (4.0e8 / 32 = 1.25e7). It is still sent with its own g = 0, so the large component does not wrap, as it would at the g = 12 that its small components alone allow.
 
-The records are kept in window order, 128 deep. Each symbol takes PRBS record addresses from a running base, so the record of PRB q of a symbol is at base + q modulo 128. The ring spans at most 1,280 / 12 + 2, about 108 windows, which was meant to keep a record from being overwritten before its PRB is used. That does not hold on a 128-PRB carrier with a short basis symbol and a lead of exactly one symbol, where the record of PRB q of the next symbol lands on that of PRB q of the short one before its last beats are read (case ref_record_reuse, a known miss). The lanes keep the stored exponents of the state, so u_ref keeps none.
+The records are kept in window order, 128 deep. The writer hands out record addresses the way it hands out ring positions, one to each window as it starts, modulo 128. A symbol's base is set so that PRB q of the symbol is at base + q. With ALIGN_OFFSET = -30, for example, the first window of a symbol is PRB 2, so a symbol whose first window takes address 40 has base 38. A short or closed symbol thus uses only the addresses of the windows it started, and a PRB whose window the symbol did not complete is never looked up, because its beats pass or wait. The lanes keep the stored exponents of the state, so u_ref keeps none.
+
+A record's address comes back only after 128 more windows have started. A run of n consecutive entries of one symbol touches at most (n + 22) / 12 windows, and the ring holds at most 1,280 entries of at most four symbols, so the entries in the ring belong to at most (1,280 + 4 x 22) / 12 = 114 windows. When window w + 128 writes its record, its last entry is in the ring, and an entry of window w still in the ring would make 129 windows. A record is read only together with an entry of its window, by T + 21 at the latest, and that entry stays in the ring until the free pointer passes it at T + 22, so every read of a record comes before the write that reuses its address.
 
 Normalization
 -------------
@@ -205,7 +207,7 @@ Sizes
      - the uplink's symbol, the next one, and the marker of a third with a lead of up to one symbol
    * - records
      - 128 x 5 bits
-     - at most about 108 windows have entries in the ring
+     - at most 114 windows have entries in the ring
    * - statistics pipeline
      - 4 registers
      - data, squares, entry power, window sums
@@ -213,7 +215,7 @@ Sizes
      - 4 registers
      - lookup, entry, comparisons, decision
 
-Synthesis of pimc_ref at the slow corner by the project's synthesis script (the synth-ref target, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,760 cells, of which 2,369 are registers and 5 are SRAMs, with 1,514.2 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 4.9% of the standard cells. The timing estimate meets the clock, and the same script with the period set to 880 ps still meets it, at 800 ps it misses by 43 ps. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,369 registers fill the three scan chains to under 800 flops each.
+Synthesis of pimc_ref at the slow corner by the project's synthesis script (``make synth-ref``, with ``constraints/pimc_ref.func.sdc`` at 1,000 ps) gives 9,774 cells, of which 2,369 are registers and 5 are SRAMs, with 1,518.0 um2 of standard cells and 6,879.7 um2 of SRAMs. SLVT cells are 7.3% of the standard cells. The timing estimate meets the clock with 6 ps to spare. Before records took their addresses per window the same target gave 9,760 cells and 1,514.2 um2, so the change costs 14 cells and 3.8 um2. On that earlier RTL the script with the period set to 880 ps still met the clock, and at 800 ps it missed by 43 ps. These two periods have not been run again. The longest internal paths are the squares of the statistics. These figures are estimates from the synthesis netlist, before layout, with the SRAM's typical-only timing view. The 2,369 registers fill the three scan chains to under 800 flops each.
 
 The plan's 19,000 cells assumed a power store for every window. We store only the exponent and the adapt flag, with the gate decided as the window completes, which needs 640 bits instead of about 5,200.
 
@@ -345,15 +347,32 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 595
      - 365
      - 0
+   * - ref_record_reuse
+     - 128 PRBs, short basis symbols 0 and 1 (24 and 36 entries), a lead of exactly one symbol
+     - 1,572
+     - 3,036
+     - 0
+   * - ref_record_stream
+     - 106 PRBs, a short basis symbol 1 (36 entries), the basis stream 1,272 beats ahead
+     - 2,580
+     - 2,508
+     - 0
+   * - ref_record_reset, ref_record_rearm
+     - a core reset and a re-arm while a short basis symbol arrives, 128 PRBs a symbol ahead and 106 PRBs with ALIGN_OFFSET -30 and the stream 1,272 beats ahead
+     - 3,212, 2,598
+     - 7,540, 6,306
+     - 0
    * - ref_random_1 to ref_random_12
      - random PRBS (1 to 128), offset, lead and jitter, skipped and short symbols, declines, a reset and a re-arm
      - 0 to 2,104
      - 74 to 4,432
      - 0 to 55
 
-Every case but ref_record_reuse matches the model in every answer and every regressor (``make -C tests/ref``, 38 of 39 cases). ref_record_reuse differs in 6 of its 4,608 regressors and is kept as a miss. All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers and the two full-ring cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
+Every case matches the model in every answer and every regressor (``make -C tests/ref``, 42 of 42 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers, the two full-ring cases and the four record cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
 
 The newer cases pin the freeing of the ring and the reset of the bus. In ref_reset_regressor the regressor of the first take must be dropped and that of the second must come, because the partition sees rst_n one cycle late. In ref_ring_wrap the free pointer takes the wrap bit of the slot that is left, so a wrong bit makes credit fall while basis beats are due. In ref_basis_jump no request is made in the pause, so nothing may be freed then, and uplink symbol 4 must still find its basis symbol. ref_credit_edge fails when the free pointer lags the reads by two entries, and a lead of 1,272 beats already holds a beat back. ref_credit_edge and ref_basis_jump are predicted although the generator's fill estimate leaves no margin, so the testbench's own check of held-back beats decides them.
+
+The four record cases pin the record addressing. Each has a short basis symbol whose records a later symbol would overwrite before they are read if every symbol took PRBS addresses. In ref_record_reuse the window of PRB q of the whole symbol 2 closes just before the last two beats of PRB q of the short symbol 1 are sent. In ref_record_stream PRBs 22 to 24 of symbol 2 would land on PRBs 0 to 2 of symbol 1, and ref_record_reset and ref_record_rearm repeat the hazard after a core reset and after a re-arm. A partition that gives each symbol PRBS addresses differs from the model in 6, 36, 20 and 354 regressors of these cases.
 
 The two configuration cases pin the frame at which a change takes effect. In ref_config_in_frame the cfg_rearm pulse re-arms at frame f, and the ALIGN_OFFSET change of cycle f must wait for frame f + 48 and its own re-arm, which drops the marker of basis symbol 3 that arrives 23 cycles after f, so uplink symbol 3 passes through. In ref_config_after_reset the first reset ends in the cycle before a frame, and that frame must still load the configuration. The second ends two cycles before a frame whose own cycle carries an ALIGN_OFFSET change. A partition that loads the values of the frame cycle instead differs from the model in 234 and 474 answers and regressors of these cases.
 

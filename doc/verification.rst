@@ -316,9 +316,9 @@ Both failures at the top were in its own reset logic, not in the layout. In shif
 Reference partition
 -------------------
 
-The reference partition's unit test (``make -C tests/ref``) matches the model in 38 of its 39 cases, since ref_config_in_frame was fixed in the RTL. The other 38 cases and what each one pins are listed in the reference partition's page. The sign-off runs the design's bench around the partition and twelve of these cases as a second bench.
+The reference partition's unit test (``make -C tests/ref``) matches the model in all 42 of its cases. The cases and what each one pins are listed in the reference partition's page. The sign-off runs the design's bench around the partition and twelve of these cases as a second bench.
 
-ref_record_reuse misses. It runs a 128-PRB carrier whose basis symbols 0 and 1 are short (24 and 36 entries) and whose symbol 2 is whole, a lead of exactly one symbol (1,536 beats) and ALIGN_OFFSET 0. Every symbol takes 128 record addresses, so PRB q of basis symbol 2 has the record address of PRB q of symbol 1, and the short symbol 1 leaves room in the ring for both. The window of PRB q of symbol 2 then closes just before the record read of the last two beats of uplink PRB q of symbol 1, and those beats are sent with the exponent of symbol 2. In ``make -C tests/ref`` the case differs from the model in 6 of its 4,608 regressors (PRBs 0 to 2, subcarriers 10 and 11, with rgr_shift 9, 0 and 13 against 1, 9 and 0). The reference partition's page holds that a record is never overwritten before its PRB is used, which this case shows to be untrue for 128 PRBs with a short basis symbol. The case is not in the sign-off's bench, because every run there must pass.
+ref_record_reuse failed on the earlier RTL, where every symbol took PRBS record addresses, and passes now. It runs a 128-PRB carrier whose basis symbols 0 and 1 are short (24 and 36 entries) and whose symbol 2 is whole, with a lead of exactly one symbol. PRB q of symbol 2 had the record address of PRB q of symbol 1, and its window closed just before the last two beats of uplink PRB q of symbol 1 were sent, so 6 of the 4,608 regressors carried the exponent of symbol 2. Records now take one address per started window, and ref_record_stream, ref_record_reset and ref_record_rearm were added with the fix. The earlier RTL fails them in 36, 20 and 354 regressors. The mutant run below was made on the earlier RTL.
 
 .. list-table:: Mutants of pimc_ref (``signoff run signoff/pimc_ref.toml --only mutants,bench,coverage --out build/h1/mut -j 4``)
    :header-rows: 1
@@ -345,11 +345,11 @@ The bench and coverage checks of the same run pass. The five survivors change no
 * rtl/ref/pimc_ref_config.sv, the ALIGN_OFFSET copy kept through a reset (mutant 18). A legal PRBS is 1 to 128 and the PRBS copy resets to 0, so the first frame after every reset re-arms and loads ALIGN_OFFSET from the cycle before it. Until then ENABLE is low, so no marker opens a symbol, and the entry-0 PRB and position derived from the copy are read only there. No decision is made either, because the first one after a reset comes at f + 5, after the re-arm at the end of f + 1. The change detection also reads the copy, but PRBS has already set it.
 * rtl/ref/pimc_ref_admit.sv, the decided pass flag read inverted (mutant 14). Every reader sees the inverted flop, its own hold path included, so between loads it toggles in every cycle and reads right an even number of cycles after a load. It is loaded at the end of f + 5 and read at f + 7 by the answer register and at f + 17 by the take, both even, and the next frame loads it again at f + 53. After a core reset it toggles until the first decision, but the answer register then loads only two cycles after a decision, and a take is not allowed while adm_ok and adm_pass are both low, which they are from the reset until the first answer. Only a take at another offset than REF_TAKE_OFFSET, or frames other than 48 cycles apart, would show it.
 * rtl/ref/pimc_ref_admit.sv, the take phase reset to 62 instead of 63 (mutant 22). The phase counts up to 63 and stops there, and a take loads 2. Only the values 20, 22 and 23 are decoded, so the mutant reaches the same state one cycle after the reset and never differs at an output. The sign-off's proof did not finish within its time.
-* rtl/ref/pimc_ref_admit.sv, the ring read issued at phase 16 instead of 20 (mutant 29). The entry of a cancelled beat and its window's record are complete by f + 3, since the count that makes the beat ok is read at f + 2 and includes the entry, and the record store takes the window's record within two cycles of the count's move. Nothing can change them between T + 16 and T + 23. The entry lies at or after the free pointer, which moves only at a decision (f + 5 and f + 53 = T + 37), past this entry at T + 22, or at a re-arm (f + 1 or T + 33), and credit keeps the writer off it. The bank, the row and the record address are held from the decision until T + 37. The ring's capture register and the record's read register load only on a read and hold until the output register loads at T + 23. A core reset in between drops the regressor in both designs, and the next cancelled beat reads again before its own load, while a pass-through beat loads zeros without a read. The one exception is the record reuse of ref_record_reuse above. There the partition itself differs from the model, and the mutant's earlier read can only return the right record, so no passing test can tell the two apart.
+* rtl/ref/pimc_ref_admit.sv, the ring read issued at phase 16 instead of 20 (mutant 29). The entry of a cancelled beat and its window's record are complete by f + 3, since the count that makes the beat ok is read at f + 2 and includes the entry, and the record store takes the window's record within two cycles of the count's move. Nothing can change them between T + 16 and T + 23. The entry lies at or after the free pointer, which moves only at a decision (f + 5 and f + 53 = T + 37), past this entry at T + 22, or at a re-arm (f + 1 or T + 33), and credit keeps the writer off it. The bank, the row and the record address are held from the decision until T + 37. The ring's capture register and the record's read register load only on a read and hold until the output register loads at T + 23. A core reset in between drops the regressor in both designs, and the next cancelled beat reads again before its own load, while a pass-through beat loads zeros without a read. The record cannot be overwritten in that time either, because its address is reused only after 128 more windows have started and the ring, which still holds the beat's entry until T + 22, has room for entries of at most 114 windows (record store in the reference partition's page). On the earlier RTL ref_record_reuse was the one exception, since there a record could be overwritten before T + 20 and the mutant's earlier read returned the right one.
 
 No case was added for them, because under that timing none can reach a port.
 
 Misses
 ------
 
-No run of the design file misses on the RTL, and no seed of the sweeps above. The reference partition's unit test misses on ref_record_reuse, where a short basis symbol on a 128-PRB carrier with a lead of one symbol lets a record be overwritten before its PRB is sent (6 of 4,608 regressors, reference partition above). The RTL is frozen, and a fix needs a change of how records take their addresses, so the miss stands open. On the top's routed netlist, before the reset fix, scan shift missed on chains 19, 20 and 22, and the four-state bring-up and the reset_min, core_reset, apb_reset and registers runs missed on unknown read data (Netlist simulations above). Both pass on the layout of the frozen RTL.
+No run of the design file misses on the RTL, and no seed of the sweeps above. The reference partition's unit test missed on ref_record_reuse with the earlier RTL (6 of 4,608 regressors) and passes since records take one address per window (reference partition above). That change came after the layout of the reference partition and the top, which have not been run again on it. On the top's routed netlist, before the reset fix, scan shift missed on chains 19, 20 and 22, and the four-state bring-up and the reset_min, core_reset, apb_reset and registers runs missed on unknown read data (Netlist simulations above). Both pass on the layout of the frozen RTL.
