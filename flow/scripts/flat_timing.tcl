@@ -139,11 +139,138 @@ if {[llength $unannotated] > 0 || [llength $partial] > 0} {
   error "flat timing: [llength $unannotated] drivers without parasitics and [llength $partial] in part ([lrange [concat $unannotated $partial] 0 9])"
 }
 
+# Clock arrival at the rising-edge registers of a clock, midway between early and late, as
+# {clock pin, time} of each. Macros and the registers that drive a clock (dividers) are
+# left out, as the sign-off's helper leaves them out.
+proc register_times {clock {cells ""}} {
+  if {$cells ne ""} {
+    set wanted [dict create]
+    foreach cell $cells {
+      dict set wanted [get_full_name $cell] 1
+    }
+  }
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set instance [get_property $pin instance]
+    if {$cells ne "" && ![dict exists $wanted [get_full_name $instance]]} {
+      continue
+    }
+    if {[get_property $instance is_macro] || [string match fakeram* [get_property $instance ref_name]]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $instance -filter "direction == output"] {sta::is_clock $out}]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    lappend times $pin [expr {($early + $late) / 2.0}]
+  }
+  return $times
+}
+
+proc mean_time {times} {
+  set values [dict values $times]
+  expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
+}
+
+# The clock pin nearest the mean of the given times
+proc register_at_mean {times} {
+  if {[dict size $times] == 0} {
+    error "flat timing: no clocked register to take a reference from"
+  }
+  set mean [mean_time $times]
+  set best ""
+  dict for {pin time} $times {
+    if {$best eq "" || abs($time - $mean) < $distance} {
+      lassign [list $pin [expr {abs($time - $mean)}]] best distance
+    }
+  }
+  return $best
+}
+
+proc level {pin} {
+  if {[regexp {^(u_lane[0-3]|u_ref)/} [get_full_name $pin] -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+# The top's registers of a clock, as the top sees them with its partitions as views
+proc top_times {clock} {
+  set times {}
+  dict for {pin time} [register_times $clock] {
+    if {[level $pin] eq "top"} {
+      lappend times $pin $time
+    }
+  }
+  return $times
+}
+
 # Constraints of the mode, behind the built tree
 set ::clock_tree_built 1
+
+# The top's file counts its port budgets from at_mean_arrival, which in a flat session
+# takes the mean over every register of the chip, the partitions' included. As the file
+# is read, each budget is moved to the top's register nearest the mean of the top's own
+# registers, where the top's sign-off counts it. In func its budgets on core_clk are left
+# out, and constraints/pimc_flat.func.sdc times those ports from core_clk_out's pin,
+# where the neighbors time them.
+set reading top
+set references [dict create]
+set left_out [dict create]
+set budgeted [dict create]
+proc port_budget {command args} {
+  set ports [lindex $args end]
+  set options [lrange $args 0 end-1]
+  set at [lsearch -exact $options -clock]
+  set clock [expr {$at < 0 ? "" : [get_name [get_clocks [lindex $options $at+1]]]}]
+  if {$::reading eq "flat"} {
+    foreach port $ports {
+      dict set ::budgeted [get_full_name $port] 1
+    }
+  } elseif {$::mode eq "func" && $clock eq "core_clk"} {
+    foreach port $ports {
+      dict set ::left_out [get_full_name $port] 1
+    }
+    return
+  } elseif {[set at [lsearch -exact $options -reference_pin]] >= 0} {
+    if {![dict exists $::references $clock]} {
+      set_propagated_clock [all_clocks]
+      dict set ::references $clock [register_at_mean [top_times $clock]]
+    }
+    lset options $at+1 [dict get $::references $clock]
+  }
+  top_$command {*}$options $ports
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command top_$command
+  proc $command {args} "port_budget $command {*}\$args"
+}
 source $sdc
 source $project/constraints/pimc_sram_derate.sdc
+set reading flat
+if {$mode eq "func"} {
+  source $project/constraints/pimc_flat.func.sdc
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename top_$command $command
+}
 set_propagated_clock [all_clocks]
+
+# Every port left out must have a budget of the flat file
+set unbudgeted {}
+foreach name [dict keys $left_out] {
+  if {![dict exists $budgeted $name]} {
+    lappend unbudgeted $name
+  }
+}
+if {[llength $unbudgeted] > 0} {
+  error "flat timing: [llength $unbudgeted] ports lost the top's budget and got none against core_clk_out ([lrange $unbudgeted 0 9])"
+}
 
 # The constraints' set_load reaches nets already reduced only once their parasitics
 # are read again.
@@ -159,13 +286,6 @@ foreach {name path} [concat [list top_netlist $top_netlist top_spef $top_spef] $
 }
 puts $summary "cells [llength [get_cells -hierarchical -filter {is_hierarchical == false} *]]"
 puts $summary "drivers_without_load $loadless"
-
-proc level {pin} {
-  if {[regexp {^(u_lane[0-3]|u_ref)/} [get_full_name $pin] -> instance]} {
-    return $instance
-  }
-  return top
-}
 
 # Path groups of the clocks and of the asynchronous checks. find_timing_paths -path_group
 # does not single out the group of set_max_delay paths ("path delay"), so those count only
@@ -218,8 +338,7 @@ foreach {side name} {max setup min hold} {
       -digits 1 >> $out/levels_$name.rpt
   }
 
-  # Worst path from the chip's inputs and to its outputs, whose budgets count from the mean
-  # clock arrival
+  # Worst path from the chip's inputs and to its outputs
   foreach {direction ports} [list inputs [all_inputs -no_clocks] outputs [all_outputs]] {
     set option [expr {$direction eq "inputs" ? "-from" : "-to"}]
     set worst_path ""
@@ -231,6 +350,36 @@ foreach {side name} {max setup min hold} {
     if {$worst_path ne ""} {
       puts $summary "chip_${name} $direction [format %.1f [get_property $worst_path slack]] [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]"
     }
+  }
+
+  # Worst path of each interface of the chip
+  file delete $out/interfaces_$name.rpt
+  foreach {interface pattern} {basis basis_in_* ul_in ul_in_* ul_out ul_out_* forwarded core_clk_out
+                               apb apb_* scan scan_*} {
+    set worst_path ""
+    set failing 0
+    foreach {direction option} {input -from output -to} {
+      set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+      if {[llength $ports] == 0} {
+        continue
+      }
+      set paths [find_timing_paths -path_delay $side $option $ports -group_path_count 1000000 -endpoint_path_count 1]
+      foreach path $paths {
+        if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+          set worst_path $path
+        }
+        incr failing [expr {[get_property $path slack] < 0}]
+      }
+    }
+    if {$worst_path eq ""} {
+      puts $summary "interface_${name} $interface - - - -"
+      continue
+    }
+    set from [get_property $worst_path startpoint]
+    set to [get_property $worst_path endpoint]
+    puts $summary "interface_${name} $interface [format %.1f [get_property $worst_path slack]] $failing [get_full_name $from] [get_full_name $to]"
+    report_checks -path_delay $side -from $from -to $to -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 >> $out/interfaces_$name.rpt
   }
 
   # Worst path into and out of each copy of a partition, across its ports, or to and from
@@ -265,31 +414,43 @@ foreach {side name} {max setup min hold} {
     -fields {slew capacitance fanout} -digits 1 > $out/$name.rpt
 }
 
-# Mean clock arrival at the rising-edge registers, midway between early and late, over the
-# whole chip and over the top's own registers. In a flat session the constraints' port
-# budgets count from the first, where the top alone counts from the second.
+# References of the port budgets
+dict for {clock pin} $references {
+  puts $summary "reference $clock [get_full_name $pin]"
+}
+if {$mode eq "func"} {
+  puts $summary "reference core_clk_out_window [get_full_name $south_reference]"
+}
+
+# Mean clock arrival over the whole chip, the top's own registers and the partitions'
 foreach clock [all_clocks] {
-  set times [dict create all {} top {} partitions {}]
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set instance [get_property $pin instance]
-    if {[get_property $instance is_macro] || [string match fakeram* [get_property $instance ref_name]]} {
-      continue
-    }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
-      continue
-    }
-    set time [expr {($early + $late) / 2.0}]
-    dict lappend times all $time
-    dict lappend times [expr {[level $pin] eq "top" ? "top" : "partitions"}] $time
+  set groups [dict create all {} top {} partitions {}]
+  dict for {pin time} [register_times $clock] {
+    dict lappend groups all $time
+    dict lappend groups [expr {[level $pin] eq "top" ? "top" : "partitions"}] $time
   }
   set line "clock_mean_ps [get_name $clock]"
-  dict for {group values} $times {
+  dict for {group values} $groups {
     set mean [expr {[llength $values] ? [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] : "-"}]
     append line " $group $mean [llength $values]"
   }
   puts $summary $line
+}
+
+# Edge of core_clk_out against the south-edge port registers
+if {$mode eq "func"} {
+  set port [get_ports core_clk_out]
+  set early [get_property $port arrival_min_rise]
+  set late [get_property $port arrival_max_rise]
+  set edge [expr {($early + $late) / 2.0}]
+  set times [register_times core_clk $south_registers]
+  set values [dict values $times]
+  set mean [mean_time $times]
+  puts $summary [format "core_clk_out_edge_ps %.1f %.1f %.1f" $early $late $edge]
+  puts $summary [format "south_registers_ps %.1f %.1f %.1f %d" $mean [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values] [llength $values]]
+  puts $summary [format "core_clk_out_offset_ps south %.1f top %.1f" [expr {$edge - $mean}] \
+    [expr {$edge - [mean_time [top_times core_clk]]}]]
 }
 
 report_clock_latency -digits 1 > $out/latency.rpt
