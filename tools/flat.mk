@@ -58,11 +58,12 @@ $(FLAT_TOP_VIEW)/$(FLAT_TOP_STEM).v: $(FLAT_TOP_VIEW)/$(FLAT_TOP_STEM).spef
 flat-top-view: $(FLAT_TOP_SPEF)
 
 # One session for each mode and corner, on its own pinned threads, so that make -j 2 runs two
-# side by side. $(1) is the mode, $(2) the corner, $(3) the folder, $(4) the partitions' files
+# side by side. A mode with a file of its own for flat timing (pimc_flat.MODE.sdc) reads it
+# after the top's. $(1) is the mode, $(2) the corner, $(3) the folder, $(4) the partitions' files
 # and $(5) the variables that name them.
 define flat_run
 $(3)/$(1)_$(2)/summary.txt: $(FLAT_SCRIPT) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(4) \
-    $(CURDIR)/constraints/pimc_top.$(1).sdc $(FLAT_SDC_SHARED)
+    $(CURDIR)/constraints/pimc_top.$(1).sdc $(FLAT_SDC_SHARED) $(wildcard $(CURDIR)/constraints/pimc_flat.$(1).sdc)
 	rm -rf $(3)/$(1)_$(2)
 	mkdir -p $(3)/$(1)_$(2)
 	{ echo "commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- constraints flow/scripts/flat_timing.tcl || echo ' with local changes')"; \
