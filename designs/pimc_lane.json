@@ -24,35 +24,21 @@
     "sync": true
   },
   "bench": {
-    "top": "pimc_tb",
+    "top": "tb_lane",
     "files": [
-      "rtl/top/*.sv",
-      "rtl/ref/*.sv",
-      "rtl/pimc_ref.sv",
-      "rtl/pimc_pll.sv",
-      "rtl/pimc_top.sv",
-      "tb/pimc_tb_pkg.sv",
-      "tb/pimc_tb_edge_sample.sv",
-      "tb/pimc_tb_monitor.sv",
-      "tb/pimc_tb.sv"
+      "tests/lane/tb_lane.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=align +seed=2",
-      "+test=gate +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=spacing +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=lock +seed=7",
-      "+test=init +seed=8",
-      "+test=registers +seed=10",
-      "+test=apb_reset +seed=11",
-      "+test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+case=tests/cases/lane_workload +measure",
+      "+case=tests/cases/lane_basic",
+      "+case=tests/cases/lane_limits",
+      "+case=tests/cases/lane_random",
+      "+case=tests/cases/lane_single_prb",
+      "+case=tests/cases/lane_wrap"
     ]
   },
   "spec": "doc/specification.rst",

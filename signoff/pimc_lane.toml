@@ -55,10 +55,3 @@ reason = "the layout flow swaps the flops for scan flops and stitches the four c
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane has no clock root or reset of its own to switch in test: the top's test muxes and reset blocking take test_mode, and the port keeps the partitions' test pins alike"
-
-# The lane's own bench plays cases of the lane model through one lane and compares
-# every output bit-exactly in its cycle, which the top's bench cannot see inside the frame.
-[[extra_bench]]
-top = "tb_lane"
-files = ["tests/lane/tb_lane.sv"]
-plusargs = ["+case=tests/cases/lane_basic", "+case=tests/cases/lane_limits", "+case=tests/cases/lane_random", "+case=tests/cases/lane_single_prb", "+case=tests/cases/lane_wrap"]

@@ -225,12 +225,26 @@ def case_limits():
     case.write()
 
 
+def case_workload():
+    """Sustained 106-PRB carrier, one beat in every frame: the last PRB of a pass-through symbol,
+    then two adapted symbols that wrap from PRB 105 to PRB 0. Also the activity for power."""
+    case = CaseWriter("workload")
+    traffic = Traffic(106, 53)
+    for prb, terms, g, samples in traffic.symbol(0.0)[-SC_PER_PRB:]:
+        case.beat(0, prb, samples, None, 0b11)
+    for symbol in (1, 2):
+        for prb, terms, g, samples in traffic.symbol(0.0):
+            case.beat(symbol, prb, samples, (terms, g, True), 0b11)
+    case.write()
+
+
 def main():
     case_basic()
     case_single_prb()
     case_wrap()
     case_random()
     case_limits()
+    case_workload()
 
 
 if __name__ == "__main__":

@@ -71,6 +71,7 @@ module tb_lane;
   int      checked = 0;
   int      misses = 0;
   string   folder;
+  longint  out_cycle [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -102,6 +103,7 @@ module tb_lane;
       end else begin
         expect_t item;
         item = pending.pop_front();
+        out_cycle.push_back(cycle);
         if (cycle != item.due || ul_out_symbol !== item.symbol || ul_out_prb !== item.prb
             || ul_out_data !== item.data) begin
           $display("MISS beat %0d cycle %0d (due %0d): got %h %h %h, expected %h %h %h", checked, cycle,
@@ -116,6 +118,27 @@ module tb_lane;
       misses++;
       void'(pending.pop_front());
     end
+  end
+
+  // The result registers load once a frame, in the cycle that ul_out_valid would be high in,
+  // and hold their values in every other cycle. The phase is taken from the first beat.
+  longint       result_phase = -1;
+  logic [3:0]   last_symbol;
+  logic [6:0]   last_prb;
+  logic [63:0]  last_data;
+
+  always @(posedge clk) begin
+    if (rst_n && ul_out_valid && result_phase < 0) begin
+      result_phase <= cycle % 48;
+    end
+    if (result_phase >= 0 && cycle % 48 != result_phase
+        && {ul_out_symbol, ul_out_prb, ul_out_data} !== {last_symbol, last_prb, last_data}) begin
+      $display("MISS cycle %0d: ul_out_* changed outside the result cycle", cycle);
+      misses++;
+    end
+    last_symbol <= ul_out_symbol;
+    last_prb <= ul_out_prb;
+    last_data <= ul_out_data;
   end
 
   // wait for the next frame cycle and drive it
@@ -268,6 +291,12 @@ module tb_lane;
     if (expected.size() != 0) begin
       $display("MISS %0d expected beats were never sent", expected.size());
       misses++;
+    end
+    if ($test$plusargs("measure") && out_cycle.size() > 8) begin
+      int first;
+      first = out_cycle.size() / 8;
+      $display("FIGURE cycles_per_beat %0.2f",
+               real'(out_cycle[$] - out_cycle[first]) / real'(out_cycle.size() - 1 - first));
     end
     if (misses == 0 && checked == beats) begin
       $display("PASS %s: %0d beats", folder, checked);
