@@ -248,6 +248,63 @@ shares with the reference pin. With about 300 ps of insertion, the 5% derates ta
 about 30 ps of the 100 ps window, so the tap for core_clk_out must sit at the depth
 of the south-edge port flops.
 
+References of the port budgets
+------------------------------
+
+A port budget is only as good as the edge it counts from, and the three checks that
+time our ports do not share one. Each takes the reference that the other side of its
+ports uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ports
+     - reference
+   * - top sign-off, one session a mode and corner
+     - every port budget of the top's files
+     - the top's register nearest the mean clock arrival of the top's own registers
+   * - flat timing (``make flat-timing``), func
+     - basis, UL in and UL out
+     - the pin of core_clk_out, as a generated clock
+   * - flat timing, func
+     - core_clk_out (its window)
+     - the register nearest the mean of the registers that sample or drive the south-edge ports
+   * - flat timing, both modes
+     - APB in func, scan and tester outputs in shift
+     - as at the top's sign-off
+   * - partition sign-off
+     - every partition port
+     - the partition's register nearest the mean of its own registers
+
+The top's sign-off sees the partitions as views, so ``at_mean_arrival`` there counts
+the top's registers alone, and the specification's budgets are written against that
+mean. The partitions count their own budgets (derived above) the same way inside
+themselves. In a flat session the helper would count every register of the chip
+(33,670 on core_clk against the top's 5,685), whose mean lies 13 ps before the top's at
+SS and whose nearest register sits inside a lane. Neither the neighbors nor any
+sign-off counts from there. The flat script therefore moves each budget of the top's
+file to the top's own reference as the file is read, and leaves out the func budgets
+on core_clk.
+
+Those are the south-edge buses, which the neighbors launch and capture on core_clk_out.
+``constraints/pimc_flat.func.sdc`` puts a generated clock on the core_clk_out port and
+sets the 400, 450 and 550 ps budgets against it, so that each path counts from the
+edge at that pin with the tree it shares with our port register. The window of
+core_clk_out stays as in the top's file (-max 920, -min 60), held against the registers
+on the south-edge ports alone, because those are the registers whose mean the edge must
+meet. The timer still times the window with the generated clock on the port. Scan
+ports in func, the resets and the PLL's lock keep their bounds with
+``-ignore_clock_latency``, which need no reference.
+
+Note that the reference register also depends on the corners in a session. A session
+of one corner, as at sign-off and in flat timing, picks the register nearest the mean
+at that corner. The layout flow and its routed repair read both corners in one session
+and pick the register nearest the mean at both together. In shift at FF on the top of
+run top-07 the two are ``ref_cfg_gate_threshold[30]`` and ``g_lane[3].u_slice.u_hold.q[32]``,
+whose early arrivals lie 17.5 ps apart, so a hold that the repair sees met can miss at
+FF (run flat-04).
+
 Asynchronous inputs and crossings
 ---------------------------------
 
