@@ -132,3 +132,99 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - Availability, power and exponent count only the entries of the PRB inside the basis symbol. Subcarriers without an entry pass through.
      - bench cases tb_align_plus5 and tb_align_minus5, the reference partition's unit test
+
+Record addressing
+-----------------
+
+The reference partition gives every PRB window that starts in the basis stream the next of its 128 record addresses, and sets a symbol's base back by the PRB of its first window, so that PRB q of the symbol still reads base + q. A short or closed symbol then takes only the addresses of the windows it started. The section Statistics and the gate of Reference partition (pimc_ref) argues that at most 114 windows have entries in the ring, so an address never comes back while its record can still be read. This change was reviewed in the same way as the plan: we worked cases through the writer, the symbol table and the admission pipeline by hand, and ran each one as a case of the reference partition's unit test.
+
+The cases are written by ``tests/ref/gen_review_cases.py``. gen_ref_cases.py calls it, so the committed cases stay exactly what the generator writes. Each case was run with ``make -C tests/ref``, which replays the port log through the model and compares every answer and regressor. The two ref_review_arm cases are also predicted, so the testbench checks their answers as they come and fails when credit holds a basis beat back. To make a reused record visible, the basis of every case draws a new scale for each PRB of each symbol, so two windows that share an address almost never have the same exponent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - case
+     - what it holds
+     - result (ok, pass, wait)
+   * - ref_review_lengths_128
+     - 128 PRBs, basis symbols of 1, 2, 11, 12, 13, 25 and 300 entries between whole ones, with the basis exactly one symbol ahead
+     - matches the model (4,956, 11,940, 0)
+   * - ref_review_lengths_106
+     - 106 PRBs, ALIGN_OFFSET -11 (entry 0 at subcarrier 11), symbols of 1, 2, 14, 26 and 120 entries, with a lead of 1,260 beats
+     - matches (5,193, 7,527, 0)
+   * - ref_review_dense
+     - 128 PRBs, ALIGN_OFFSET -11, symbols of 314 entries that touch 28 windows each, sent as fast as credit allows, so the four slots hold 112 windows
+     - matches (3,403, 8,885, 0)
+   * - ref_review_lead_0, _1271, _1272, _1273
+     - 106 PRBs with short symbols of 36 and 5 entries, and leads of 0, 1,271, 1,272 and 1,273 beats
+     - all four match (3,852 ok each)
+   * - ref_review_offset_min, _max
+     - 128 PRBs with ALIGN_OFFSET -2,048 and +2,047, so no symbol has a window
+     - match, every beat passes
+   * - ref_review_offset_last_prb, _edge
+     - ALIGN_OFFSET -1,535 on 128 PRBs and -1,271 on 106 PRBs, so each symbol has one window of one entry in its last PRB and the base is set back by 127 and 105
+     - match (2 and 3 ok)
+   * - ref_review_offset_beyond
+     - ALIGN_OFFSET -1,272 on 106 PRBs, so the first PRB equals PRBS and no symbol has a window
+     - matches, every beat passes
+   * - ref_review_offset_1261
+     - 128 PRBs, ALIGN_OFFSET +1,261, a short symbol of 100 entries so that the stream arms
+     - matches (275, 4,333, 672)
+   * - ref_review_no_window
+     - 106 PRBs, ALIGN_OFFSET +30, symbols of 20 and 30 entries with no window and of 31 and 1 entries
+     - matches (4,968, 6,480, 372)
+   * - ref_review_long_106, _53
+     - 26 symbols on 106 PRBs with ALIGN_OFFSET -30 and 48 symbols on 53 PRBs with +7, every fourth symbol short, so the running address wraps 18 and 17 times
+     - match (27,030 and 25,483 ok)
+   * - ref_review_reset_short, _last, _wrap
+     - a core reset one cycle after the window of PRB 3 opens in a short symbol, after the window that takes address 127, and after the one that wraps to 0
+     - match (4,004, 3,774 and 3,774 ok)
+   * - ref_review_rearm_short, _last, _wrap
+     - a re-arm pulse in the cycle of the same three basis beats, taking effect at the frame four cycles later
+     - match (4,004, 3,774 and 3,774 ok)
+   * - ref_review_arm_107, _128
+     - 107 and 128 PRBs, whole symbols, the basis 20 cycles ahead of the uplink
+     - fail, R25
+   * - ref_review_offset_1262, ref_review_offset_last_entry
+     - 128 PRBs, ALIGN_OFFSET +1,262 and +1,535, a short symbol of 100 entries so that the stream arms
+     - fail, R26
+
+We found no fault in the record addressing itself. The points of the argument were checked as follows:
+
+* The 114-window bound holds. The in-use part of the ring is one run of at most 1,280 entries of at most four symbols, and the free pointer only moves forward between re-arms and resets. If a record were read after a newer window at the same address had written it, 129 windows would have had entries in the ring in the cycle in which the last entry of the newer window was written. One step of the page is not exact: when window w + 128 writes its record, its last entry need not be in the ring any more, because a request can free its symbol in the few cycles between the entry and the record. The conclusion still holds if the argument is made at the cycle in which that entry is written. A probe that was bound into the testbench for this review, and is not kept, counted at most 111 windows started between a window's start and a read of its record (ref_review_dense), against the 113 that the bound allows. It counted 107 at a lead of one symbol and 103 in the long runs.
+* The base set back by the first window's PRB gives the first window the running address exactly, whether the first PRB is 2, 105 or 127. When the first PRB is negative, the base is the running address and PRB 0 takes it. When the first PRB is at or beyond PRBS, the base is wrong (for PRBs of 128 or more only their low seven bits are subtracted), but such a symbol has no window, and no PRB of it is ever admitted.
+* A symbol with no window takes no address, and the next symbol gets the same base. The table keeps a base for it that is never read, because every admitted beat has its entry inside a window that has completed.
+* The running address is 0 after a core reset, and the records themselves are not reset. Every record that is read after a reset was written after it, because a PRB is admitted only once its window's count has moved, and the record is stored within two cycles of that, at least 30 cycles before any read. A re-arm leaves the running address alone, which is harmless because it empties the ring.
+
+Two faults came up while we worked the cases for 128 PRBs and ALIGN_OFFSET at its limits. Neither is in the record addressing. Both come from a ring that holds one symbol of 106 PRBs while PRBS may be up to 128. Without a read, the ring holds at most 1,273 entries of one symbol, which is why ALIGN_OFFSET +1,261 still passes and +1,262 does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - 128 PRBs (or 107), whole basis symbols. The stream starts disarmed, so no entry of the uplink's symbol is read and credit holds the basis back after 1,273 entries of that symbol, 263 short of its end on 128 PRBs. At the next symbol start, basis symbol n has not reached the ring, so the stream stays disarmed, and the freeing by that same request comes too late. This repeats at every symbol, so on such a carrier nothing is ever cancelled after a reset, a re-arm or a disarm. Short basis symbols hide it, which is why the 128-PRB cases of the unit test arm.
+     - serious
+     - Open. The freeing of entries could follow pass-through beats as well as reads, or the specification could limit PRBS to 106.
+     - ref_review_arm_107 and ref_review_arm_128 fail: credit holds a beat back at cycle 61,563, and the partition answers pass where the model, with the basis let through, waits for it and then cancels (7,706 and 9,218 errors)
+   * - R26
+     - 128 PRBs, ALIGN_OFFSET from +1,262 to +1,535, stream armed. Uplink PRB 0 pairs with entries ALIGN_OFFSET to ALIGN_OFFSET + 11, and no entry before them is ever read, so the ring must hold 12 + ALIGN_OFFSET entries of the symbol. It holds 1,273, so PRB 0 waits for entries that credit keeps out, no newer basis symbol can arrive to end the wait, and the uplink stalls for good, as in R24. By the same count, every carrier of more than 106 PRBs stalls for ALIGN_OFFSET from 1,262 to 12 x PRBS - 1. Beyond that no entry is inside the symbol and every beat passes (ref_review_offset_max).
+     - serious
+     - Open. The same fix as R25 would let the unread entries go, or the specification could bound ALIGN_OFFSET by the ring.
+     - ref_review_offset_1262 and ref_review_offset_last_entry time out at cycle 2,000,000 with 3,072 of 4,608 uplink beats taken, and ref_review_offset_1261 passes
+
+The four failing cases are kept in the unit test as misses.
+
+Not covered:
+
+* Only the unit test at RTL was run, in the simulator of its Makefile. There was no run on a netlist, no four-state run of these cases and no formal proof of the bound.
+* No case reaches the 113 windows that the bound allows. The densest case reached 111.
+* R26 was run only on 128 PRBs. The 107-PRB stall is worked by hand, and the threshold was not swept over other carriers.
+* The review cases use schedules without jitter, core resets of six cycles and re-arms that keep the configuration. A re-arm that changes PRBS or ALIGN_OFFSET between symbols with different first PRBs was not worked.
+* ALIGN_OFFSET between -2,048 and -1,536, where the first PRB is 128 or more, was run only at -2,048.

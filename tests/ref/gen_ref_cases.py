@@ -448,6 +448,8 @@ def build_cases():
     for seed in range(1, 13):
         cases.append(random_case(seed))
 
+    cases.extend(review_cases())
+
     return cases
 
 
@@ -740,6 +742,13 @@ def main():
     for case in build_cases():
         case.write()
         print(f"ref_{case.name}: {len(case.basis)} basis beats, {len(case.uplink)} uplink beats")
+
+
+def review_cases():
+    """The record-addressing review cases, ref_review_*, written by gen_review_cases.py with this file's Case."""
+    import gen_review_cases
+
+    return gen_review_cases.build_cases(sys.modules[__name__])
 
 
 if __name__ == "__main__":
