@@ -60,9 +60,26 @@ def close_of(text, start):
     fail("unbalanced group after offset %d" % start)
 
 
+def drop_clock_tree_paths(text):
+    kept, position, dropped = [], 0, 0
+    for match in re.finditer(r"\n\s*timing\(\)\s*\{", text):
+        if match.start() < position:
+            continue
+        end = close_of(text, match.start())
+        if re.search(r"timing_type\s*:\s*(min|max)_clock_tree_path\s*;", text[match.start():end]):
+            kept.append(text[position:match.start()])
+            position = end + 1
+            dropped += 1
+    kept.append(text[position:])
+    return "".join(kept), dropped
+
+
 def liberty(arguments):
     with open(arguments.model) as handle:
         text = handle.read()
+    if arguments.drop_clock_tree:
+        text, dropped = drop_clock_tree_paths(text)
+        print("%s: %d clock tree delays taken out" % (arguments.model, dropped))
     arcs = read_arcs(arguments.arcs)
     side = "min" if arguments.corner == "ff" else "max"
     if re.search(r'related_pin\s*:\s*"%s"' % CORE_CLOCK_PIN, text):
@@ -80,8 +97,10 @@ def liberty(arguments):
         text = text[:place] + group + text[place:]
 
     note = ("/* Basis and uplink ports timed from %s, the forwarded core clock, with the block's own\n"
-            "   derates and no uncertainty; clock-to-output is the %s delay at this corner. */\n") % (
-                CORE_CLOCK_PIN, "early" if side == "min" else "late")
+            "   derates and no uncertainty; clock-to-output is the %s delay at this corner.%s */\n") % (
+                CORE_CLOCK_PIN, "early" if side == "min" else "late",
+                "\n   The clock tree delays of pclk and ref_clk are left out, since their checks already hold them."
+                if arguments.drop_clock_tree else "")
     with open(arguments.output, "w") as handle:
         handle.write(note + text)
     print("%s: %d ports timed from %s" % (arguments.output, len(arcs), CORE_CLOCK_PIN))
@@ -241,6 +260,7 @@ def main():
     command.add_argument("--model", required=True)
     command.add_argument("--arcs", required=True)
     command.add_argument("--corner", required=True, choices=["ss", "tt", "ff"])
+    command.add_argument("--drop-clock-tree", action="store_true")
     command.add_argument("--output", required=True)
     command = commands.add_parser("lef")
     command.add_argument("--blocked", required=True)

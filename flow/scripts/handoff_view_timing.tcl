@@ -38,24 +38,25 @@ if {$side eq "routed"} {
 }
 set_clock_uncertainty 0 [all_clocks]
 
-# Ports of each clock
+# Ports of each clock, with the input delays (max, min) that put each port's launch from its
+# clock's pin ahead of the budgets that the routed top keeps on the same ports
 set groups [list \
-  core_clk_out 1000.0 \
+  core_clk_out 1000.0 {800.0 -300.0} \
     {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*] ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready} \
     {basis_in_ready ul_in_ready ul_out_valid ul_out_data[*] ul_out_symbol[*] ul_out_prb[*]} \
-  apb_pin 8000.0 \
+  apb_pin 8000.0 {5000.0 0.0} \
     {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} \
     {apb_prdata[*] apb_pready apb_pslverr}]
 
-# Worst slack over the paths of one clock, launched and captured, from or to one port.
-# The routed top keeps its own port delays beside the ones added here, so paths of other
-# launch clocks are passed over.
-proc worst_slack {clock side args} {
+# Worst slack over the paths from or to one port that start (inputs) or end (outputs) on the
+# clock of its pin. The routed top keeps its own port delays beside the ones added here, and
+# its registers stay on their own clocks, so only that one end of each path is matched.
+proc worst_slack {clock side option port} {
+  set property [expr {$option eq "-from" ? "startpoint_clock" : "endpoint_clock"}]
   set worst ""
-  foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 20 -endpoint_path_count 4] {
-    set launch [get_property $path startpoint_clock]
-    set capture [get_property $path endpoint_clock]
-    if {$launch eq "" || $capture eq "" || [get_name $launch] ne $clock || [get_name $capture] ne $clock} {
+  foreach path [find_timing_paths -path_delay $side $option $port -group_path_count 20 -endpoint_path_count 4] {
+    set path_clock [get_property $path $property]
+    if {$path_clock eq "" || [get_name $path_clock] ne $clock} {
       continue
     }
     set slack [get_property $path slack]
@@ -66,17 +67,21 @@ proc worst_slack {clock side args} {
   return $worst
 }
 
-foreach {clock period inputs outputs} $groups {
-  set_input_delay -add_delay -clock $clock 0 [get_ports $inputs]
-  set_output_delay -add_delay -clock $clock 0 [get_ports $outputs]
+foreach {clock period offsets inputs outputs} $groups {
+  lassign $offsets offset early
+  set_input_delay -add_delay -clock $clock -max $offset [get_ports $inputs]
+  set_input_delay -add_delay -clock $clock -min $early [get_ports $inputs]
+  set_output_delay -add_delay -clock $clock -max $offset [get_ports $outputs]
+  set_output_delay -add_delay -clock $clock -min 0 [get_ports $outputs]
 }
 
-# Launched or captured at the clock's pin with no delay: setup is the period less the
-# setup slack, hold the negative hold slack, clock-to-output the period less the setup
-# slack (max) or the hold slack (min)
+# Launched or captured at the clock's pin: setup is the period less the setup slack and the
+# max delay, hold the min delay less the hold slack, clock-to-output the period less the
+# setup slack and the max delay (max) or the hold slack (min)
 set table [open $out w]
 puts $table "# pin\tclock\tkind\tps"
-foreach {clock period inputs outputs} $groups {
+foreach {clock period offsets inputs outputs} $groups {
+  lassign $offsets offset early
   foreach {ports option kinds} [list $inputs -from {setup max hold min} $outputs -to {max max min min}] {
     foreach port [get_ports $ports] {
       set name [get_full_name $port]
@@ -85,9 +90,9 @@ foreach {clock period inputs outputs} $groups {
         if {$slack eq ""} {
           set value -
         } elseif {$kind in {setup max}} {
-          set value [format %.2f [expr {$period - $slack}]]
+          set value [format %.2f [expr {$period - $slack - $offset}]]
         } elseif {$kind eq "hold"} {
-          set value [format %.2f [expr {-$slack}]]
+          set value [format %.2f [expr {$early - $slack}]]
         } else {
           set value [format %.2f $slack]
         }
