@@ -93,7 +93,8 @@ $(handoff_views)/pimc_top_$(1).model.lib $(handoff_views)/pimc_top_$(1).core_arc
 $(HANDOFF_DIR)/pimc_top/pimc_top_$(1).lib: $(handoff_views)/pimc_top_$(1).model.lib $(handoff_views)/pimc_top_$(1).core_arcs.tsv \
     scripts/handoff_views.py
 	mkdir -p $$(@D)
-	python3 scripts/handoff_views.py liberty --model $$< --arcs $(handoff_views)/pimc_top_$(1).core_arcs.tsv --corner $(1) --output $$@
+	python3 scripts/handoff_views.py liberty --model $$< --arcs $(handoff_views)/pimc_top_$(1).core_arcs.tsv --corner $(1) \
+	  --drop-clock-tree --output $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_corner,$(corner))))
 
