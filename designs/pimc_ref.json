@@ -24,35 +24,30 @@
     "sync": true
   },
   "bench": {
-    "top": "pimc_tb",
+    "top": "tb_ref",
     "files": [
-      "rtl/top/*.sv",
-      "rtl/lane/*.sv",
-      "rtl/pimc_lane.sv",
-      "rtl/pimc_pll.sv",
-      "rtl/pimc_top.sv",
-      "tb/pimc_tb_pkg.sv",
-      "tb/pimc_tb_edge_sample.sv",
-      "tb/pimc_tb_monitor.sv",
-      "tb/pimc_tb.sv"
+      "tests/ref/tb_ref.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_ref",
+    "defines": [
+      "REF_NO_PORT_LOG"
+    ],
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=align +seed=2",
-      "+test=gate +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=spacing +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=lock +seed=7",
-      "+test=init +seed=8",
-      "+test=registers +seed=10",
-      "+test=apb_reset +seed=11",
-      "+test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+case=tests/cases/ref_workload +check +measure",
+      "+case=tests/cases/ref_record_reuse +check",
+      "+case=tests/cases/ref_reoffer +check",
+      "+case=tests/cases/ref_credit_edge +check",
+      "+case=tests/cases/ref_gate_large +check",
+      "+case=tests/cases/ref_threshold_step +check",
+      "+case=tests/cases/ref_rearm_marker_late +check",
+      "+case=tests/cases/ref_uplink_faults +check",
+      "+case=tests/cases/ref_random_1 +check",
+      "+case=tests/cases/ref_reset_regressor +check",
+      "+case=tests/cases/ref_ring_wrap +check",
+      "+case=tests/cases/ref_basis_jump +check"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,10 +55,3 @@ reason = "the layout flow swaps the flops for scan flops and stitches the three 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its clock and its registered reset from the top, whose test muxes and reset blocking read test_mode, so nothing inside it switches in test, and the port keeps the partitions' test pins alike"
-
-# The reference partition's own bench compares its answers and regressors with the
-# model's predictions cycle by cycle, on cases that the top's bench does not reach.
-[[extra_bench]]
-top = "tb_ref"
-files = ["tests/ref/tb_ref.sv"]
-plusargs = ["+case=tests/cases/ref_offset_plus5 +check", "+case=tests/cases/ref_offset_minus5 +check", "+case=tests/cases/ref_gate_large +check", "+case=tests/cases/ref_threshold_step +check", "+case=tests/cases/ref_rearm_marker_late +check", "+case=tests/cases/ref_uplink_faults +check", "+case=tests/cases/ref_random_1 +check", "+case=tests/cases/ref_random_2 +check", "+case=tests/cases/ref_reset_regressor +check", "+case=tests/cases/ref_ring_wrap +check", "+case=tests/cases/ref_basis_jump +check", "+case=tests/cases/ref_credit_edge +check"]

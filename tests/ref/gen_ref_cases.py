@@ -15,6 +15,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import ref_model  # noqa: E402
+import scenario  # noqa: E402
 
 CASES_DIR = os.path.join(HERE, "..", "cases")
 FRAME = 48
@@ -441,6 +442,8 @@ def build_cases():
     cases.append(config_in_frame_case())
     cases.append(config_after_reset_case())
     cases.append(record_reuse_case())
+    cases.append(workload_case())
+    cases.append(reoffer_case())
     cases.append(record_stream_case())
     cases.append(record_reset_case())
     cases.append(record_rearm_case())
@@ -547,25 +550,27 @@ def config_after_reset_case():
 def record_reuse_case():
     """Short basis symbols on a 128-PRB carrier, a whole symbol ahead of the uplink.
 
-    Each symbol takes 128 record addresses, so PRB q of basis symbol 2 has the
-    same record as PRB q of symbol 1. Symbol 1 has only 36 entries, so the
-    ring holds both, and with a lead of exactly one symbol the window of PRB q
-    of symbol 2 closes before the last beats of uplink PRB q of symbol 1 are
-    sent. Those beats must still carry the exponent of symbol 1.
+    With PRBS record addresses a symbol, PRB q of basis symbol 2 would have the
+    same record as PRB q of symbol 1. Symbol 1 has only 36 entries, so the ring
+    holds both, and with a lead of exactly one symbol the window of PRB q of
+    symbol 2 closes before the last beats of uplink PRB q of symbol 1 are
+    sent. Those beats must still carry the exponent of symbol 1. Symbol 2 ends
+    after 1,100 entries and the uplink after symbol 1, so credit never holds a
+    beat back and the case is predicted.
     """
-    case = Case("record_reuse", prbs=128, offset=0, seed=123, predicted=False)
+    case = Case("record_reuse", prbs=128, offset=0, seed=123)
     lead = case.entries
 
     def basis_time(index):
         return UPLINK_START + FRAME * (index - lead) + BASIS_PHASE
 
     scales = [3, 16384, 40, 30000]
-    for symbol, length in ((0, 24), (1, 36), (2, None)):
+    for symbol, length in ((0, 24), (1, 36), (2, 1100)):
         # entry e of basis symbol s arrives with subcarrier e of uplink symbol s - 1
         shift = symbol * case.entries - len(case.basis)
         case.basis_symbol(symbol, lambda index, shift=shift: basis_time(index + shift),
                           block_scales=lambda block, symbol=symbol: scales[(block + symbol) % 4], length=length)
-    for symbol in range(3):
+    for symbol in range(2):
         case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
     return case
 
@@ -645,6 +650,53 @@ def record_rearm_case():
     for symbol in range(7):
         case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
     case.events.append((rearm_time, REARM, 0))
+    return case
+
+
+def workload_case():
+    """Sustained 106-PRB carrier with the PIM-like basis of the model's scenario, half a symbol ahead.
+
+    Three whole symbols, an uplink beat in every frame and a basis beat with
+    each, as the top's workload runs them. Also the activity for power.
+    """
+    case = Case("workload", prbs=106, offset=0, seed=131)
+    carrier = scenario.Scenario(case.prbs, 131)
+    lead = case.entries // 2
+    for symbol in range(3):
+        terms = scenario.quantize(carrier.basis())
+        for entry in range(case.entries):
+            components = [part for pair in scenario.pairs(terms[entry]) for part in pair]
+            time = UPLINK_START + FRAME * (len(case.basis) - lead) + BASIS_PHASE
+            case.basis.append((time, entry == 0, symbol, word(components)))
+        case.uplink_symbol(symbol, lambda index: UPLINK_START + FRAME * index)
+    return case
+
+
+def reoffer_case():
+    """Beats offered again after their symbol has moved on, in a stream where every beat is cancelled.
+
+    In symbol 1 the first beat of PRB 0 comes once more after PRB 1, and in
+    symbol 4 the first beat of PRB 2 comes once more after PRB 5. Each lies
+    before the last entry read in its symbol, so it passes through and
+    disarms the stream, which arms again at the next symbol. Symbol 3 is
+    skipped by the uplink, so the slot of symbol 0 comes round again while
+    symbol 4 is read.
+    """
+    case = Case("reoffer", prbs=10, offset=0, seed=133)
+
+    def basis_time(index):
+        return UPLINK_START + FRAME * (index - 60) + BASIS_PHASE
+
+    for symbol in range(7):
+        case.basis_symbol(symbol, basis_time)
+    beats = []
+    for symbol in (0, 1, 2, 4, 5, 6):
+        for prb in range(case.prbs):
+            beats.extend((symbol, prb) for _ in range(12))
+            if (symbol, prb) in ((1, 1), (4, 5)):
+                beats.append((symbol, 0 if symbol == 1 else 2))
+    for index, (symbol, prb) in enumerate(beats):
+        case.uplink.append((UPLINK_START + FRAME * index, symbol, prb))
     return case
 
 

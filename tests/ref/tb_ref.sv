@@ -130,12 +130,15 @@ module tb_ref;
       $readmemh({case_dir, "/answers.hex"}, answer_mem);
       $readmemh({case_dir, "/regressors.hex"}, regressor_mem);
     end
+    // The sign-off builds the bench with REF_NO_PORT_LOG, because a bench there must not write files.
+`ifndef REF_NO_PORT_LOG
     if ($value$plusargs("log=%s", log_name)) begin
       log_file = $fopen(log_name, "w");
       if (log_file == 0) begin
         $fatal(1, "cannot open %s", log_name);
       end
     end
+`endif
   end
 
   // state of the stand-in top
@@ -186,7 +189,8 @@ module tb_ref;
         && $isunknown({basis_credit, adm_ok, adm_pass, rgr_valid, rgr_adapt, rgr_shift, stat_armed})) begin
       fail("a control output is unknown");
     end
-    if (adm_ok && adm_pass) begin
+    // The first reset acts by cycle 2, and nothing before it is judged (netlists start at random).
+    if (cycle > 2 && adm_ok && adm_pass) begin
       fail("adm_ok and adm_pass both high");
     end
     if (request_frame >= 0 && cycle - 1 == request_frame + REF_ADM_LATENCY) begin
@@ -221,7 +225,7 @@ module tb_ref;
         regressor_index++;
       end
       void'(take_frame.pop_front());
-    end else if (rgr_valid) begin
+    end else if (cycle > 2 && rgr_valid) begin
       fail("rgr_valid without a take");
     end
 
@@ -348,6 +352,12 @@ module tb_ref;
       end
       $display("%s: %0d takes, %0d waits, %0d cycles with credit low, %0d answers and %0d regressors checked",
                case_dir, takes, waits, credit_low, answer_index, regressor_index);
+      if (takes == 0) begin
+        fail("no uplink beat was taken");
+      end
+      if ($test$plusargs("measure") && takes > 1) begin
+        $display("FIGURE cycles_per_beat %0.2f", real'(last_take - first_take) / real'(takes - 1));
+      end
       if (errors != 0) begin
         $display("BENCH FAIL");
         $fatal(1, "%0d errors", errors);
