@@ -10,10 +10,15 @@ set sdc [open $::env(RESULTS_DIR)/$sdc_name w]
 puts $sdc "set ::clock_tree_built 1"
 puts $sdc "source [file normalize [file join [file dirname [info script]] .. constraints $::env(DESIGN_NAME).$mode.sdc]]"
 close $sdc
+set empty [open $::env(RESULTS_DIR)/eco_empty.sdc w]
+close $empty
 file delete $::env(RESULTS_DIR)/eco_$mode.done
 
-load_design 5_2_route.odb $sdc_name
-set_propagated_clock [all_clocks]
+# The constraints are read only once the wires are extracted, because the port budgets take
+# their reference register by the mean clock arrival when they are read, and sign-off picks it
+# on extracted wires. Read on the router's estimate, func picked a register 10 ps earlier at FF
+# than sign-off did, and saw the basis inputs' hold met where sign-off saw it 2 ps short.
+load_design 5_2_route.odb eco_empty.sdc
 source [file join [file dirname [info script]] .. flow scripts top_hold_cells.tcl]
 
 # Port buffers
@@ -43,21 +48,102 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source $::env(RESULTS_DIR)/$sdc_name
+set_propagated_clock [all_clocks]
+
 # The forwarded clock's window is judged by sign-off alone. Hold repair cannot delay a
 # clock that is the data, and with it left in, the repair spent its whole buffer limit.
 set_false_path -hold -to [get_ports core_clk_out]
 
-# Shift repairs hold alone, and func setup alone, since its hold met at sign-off while the
-# flow's session of both corners reads the basis inputs' hold against another reference
-define_process_corner -ext_model_index 0 X
+# Shift: hold by the router's repair. Func: setup by the router's repair and hold by padding
+# below, since its hold repair, given the few basis inputs that were 2 ps short, put in
+# over 2,000 buffers. Padding in shift was tried: it met hold on the scan outputs of the
+# chains that end on the APB tree, with 43 cells on one of them, and broke func's 1 ns
+# bound on the same wire by 600 ps, which the shift session cannot see.
+report_worst_slack -min
+report_tns -min
 if {$mode eq "func"} {
   repair_routed_timing -skip_hold -setup_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 } else {
   repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -hold_args [list -max_buffer_percent 2 -warn_on_max_buffer_count]
 }
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
+report_tns -min
+
+# Hold padding, end by end
+# Each end short of 5 ps of hold gets delay cells right at its pin, one for each 10 ps that
+# it lacks, as far as its setup allows, in up to three passes. The extraction here reads
+# clock paths about 5% faster than sign-off's, which left ends met here 2 ps short there,
+# hence the 5 ps.
+set hold_target 5.0
+set delay_cell HB1xp67_ASAP7_75t_L
+set setup_cost 30.0
+set hold_gain 10.0
+set block [ord::get_db_block]
+set touched {}
+set cells 0
+set ends {}
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set passes [expr {$mode eq "func" ? 3 : 0}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set short [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_target]
+  if {![llength $short]} {
+    break
+  }
+  foreach end $short {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    set hold [get_property $end slack]
+    set setup [get_property $pin slack_max]
+    set count [expr {int(ceil(($hold_target - $hold) / $hold_gain))}]
+    set room [expr {int(floor(($setup - $hold_target) / $setup_cost))}]
+    if {$count > $room} {
+      utl::warn FLW 951 "$name: hold $hold ps, setup $setup ps, room for $room of $count delay cells"
+      set count $room
+    }
+    if {$count < 1} {
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+      lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    }
+    incr cells $count
+    lappend ends $name
+    utl::report "Pass $pass: hold of $name at $hold ps (setup $setup ps), $count delay cells"
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+utl::report "Hold padding in $mode: $cells delay cells at [llength [lsort -unique $ends]] ends"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 set done [open $::env(RESULTS_DIR)/eco_$mode.done w]
 close $done
