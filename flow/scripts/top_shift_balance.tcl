@@ -1,37 +1,56 @@
 # Test-clock order of the APB and reference trees
 # In shift every register runs on test_clk, entering each tree at its test mux. The APB
-# and reference trees ended about 700 ps before the core tree, so their registers lay
-# outside the port registers' spread around the mean. Their roots get a delay line behind
-# the mux that brings them to about 150 and 300 ps before the core tree, so that the
-# chain links, which pass from the core into the reference and then the APB registers,
-# still run from a later tree into an earlier one. In func both clocks are asynchronous to the core
-# clock and their ports count from their own mean, so the delay costs nothing there.
+# and reference trees end several hundred ps before the core tree, so their registers lie
+# outside the port registers' spread around the mean, and the top's chains, which pass from
+# the core into the reference and then the APB registers, end on the APB tree. Their roots
+# get a delay line behind the mux that brings them to about 50 and 100 ps before the core
+# tree after extraction, so that the chain links still run from a later tree into an
+# earlier one. In func both clocks are asynchronous to the core clock and their ports count
+# from their own mean, so the delay costs nothing there.
+# The line is built of the tree's own buffers, so that it scales with the core tree from
+# SS to FF. A line of HB4 delay cells, 2.5 times faster at FF than at SS, left the APB tree
+# 430 ps before the core tree at FF, and the hold cells of the last chain's scan output
+# then broke func's 1 ns bound on the same wire by 1.45 ns.
 # On global routes the core tree reads about 20% slower than after extraction and the
-# line about 5%, so the lines stop 300 and 450 ps short of the core tree's estimate,
-# with the test controls held as in func.
+# line about 5%, so the lines stop about 170 and 220 ps short of the core tree's estimate
+# (an eighth of it plus the lead). The means are taken in shift, because the core tree's
+# test clock crosses the die to the core clock's mux beside the PLL.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
-set lead_ps [dict create ref_clk 300.0 apb_clk 450.0]
+set lead_ps [dict create ref_clk 170.0 apb_clk 220.0]
 
+# Register clock pins of each functional clock, then their mean arrival in shift, where
+# test_clk reaches the core tree through the core clock's mux beside the PLL, across the die
+# from its port, and the APB and reference trees through their own muxes
+set ::domain_pins [dict create]
+foreach clock {core_clk ref_clk apb_clk} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 960 "No registers on $clock to balance"
+  }
+  dict set ::domain_pins $clock $pins
+}
 proc shift_balance_mean {clock} {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} {
-      continue
-    }
+  foreach pin [dict get $::domain_pins $clock] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
       set sum [expr {$sum + $arrival}]
       incr count
     }
   }
   if {$count == 0} {
-    utl::error FLW 960 "No registers on $clock to balance"
+    utl::error FLW 962 "No test_clk arrival at the registers of $clock"
   }
   return [expr {$sum / $count}]
 }
@@ -55,8 +74,8 @@ while {[llength $pending] > 0} {
   }
 }
 
-set delay_cell HB4xp67_ASAP7_75t_SL
-set core_mean [shift_balance_mean core_clk]
+set delay_cell BUFx4_ASAP7_75t_SL
+set muxes [dict create]
 foreach clock {ref_clk apb_clk} {
   set mux ""
   foreach inst $test_loads {
@@ -68,11 +87,23 @@ foreach clock {ref_clk apb_clk} {
   if {$mux eq ""} {
     utl::error FLW 961 "No test mux found for $clock"
   }
+  dict set muxes $clock $mux
+}
+
+# The flow's constraints are func's, which hold test_clk low: a clock of its own stands in
+unset_case_analysis [get_ports test_clk]
+create_clock -name shift_balance -period 10000 [get_ports test_clk]
+set_propagated_clock [get_clocks shift_balance]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set core_mean [shift_balance_mean core_clk]
+foreach clock {ref_clk apb_clk} {
+  set mux [dict get $muxes $clock]
   lassign [$mux getLocation] mux_x mux_y
   set location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
   set added 0
   set mean [shift_balance_mean $clock]
-  while {$core_mean - [dict get $lead_ps $clock] - $mean > 0.0 && $added < 60} {
+  while {$core_mean - [dict get $lead_ps $clock] - $mean > 0.0 && $added < 80} {
     set root [[$mux findITerm Y] getNet]
     set cell [insert_buffer -buffer_cell $delay_cell -net [get_nets [$root getName]] \
       -location $location -buffer_name shift_balance -net_name shift_balance]
@@ -89,6 +120,8 @@ foreach clock {ref_clk apb_clk} {
 }
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+delete_clock [get_clocks shift_balance]
+set_case_analysis 0 [get_ports test_clk]
 
 # The later APB tree moves the APB ports' hold, so the repair of the stage runs again
 global_route -start_incremental
