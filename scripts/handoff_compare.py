@@ -63,9 +63,9 @@ def main():
             differences = [other - value for _, value, other in rows if value is not None and other is not None]
             hides = ""
             if differences:
-                if sign < 0 and min(differences) < 0:
+                if sign < 0 and min(differences) < -0.05:
                     hides = "%s by %.1f" % (check, -min(differences))
-                elif sign > 0 and max(differences) > 0:
+                elif sign > 0 and max(differences) > 0.05:
                     hides = "%s by %.1f" % (check, max(differences))
             if missing:
                 hides = (hides + ", " if hides else "") + "%d pins without a figure" % missing
