@@ -1,39 +1,135 @@
 Integration notes
 =================
 
-Dabchick-PIMC is placed once in the radio-unit SoC, on the south side of the uplink FFT neighbor, with the DL basis generator beyond that neighbor. This page collects what the chip's integrators need beside the ports and registers of the interface page.
+Dabchick-PIMC is placed once in the radio-unit SoC as one hard block, on the south side of the uplink FFT neighbor, with the DL basis generator beyond that neighbor. The block is 560 x 280 um. It holds four lanes and the reference partition as hardened partitions, the PLL as a black box in its north-west corner, and the top's own logic around them. This page gives what the chip's integrators need beside the ports and registers of the interface page.
 
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff``. It first asks, with ``make -n`` on copies of the layout's content stamps, whether the routed database of each level is current against the checkout, and it stops with the level's name if one is stale or missing. It never lays anything out. The manifest (``MANIFEST`` and ``manifest.json``) gives each file's sha256, the commit and whether the tree had local changes, and the layout stage each file came from with the sha256 of that stage's stamp (``build/flow/LEVEL/stamps/STAGE.sha256``). ``HANDOFF_ALLOW_STALE=1`` builds a draft, which the manifest marks as not for release.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - made by
-     - notes
-   * - GDS and LEF abstract of pimc_top
-     - the layout flow of each level, merged at the top
-     - partitions M1 to M6, top signals M1 to M7, power M8 and M9
-   * - Liberty of pimc_top at SS, TT and FF
-     - one timing session a corner
-     - written from constraints without driving cells
-   * - netlist, SPEF and SDC
-     - the final layout and its extraction
-     - SDC by mode: func and shift
-   * - PLL views (views/pimc_pll.lef, views/pimc_pll_{ss,tt,ff}.lib, tb/pimc_pll_model.sv)
-     - our own abstract, timing views and simulation model of the clocking team's PLL
-     - to be replaced by the clocking team's views when they are released
-   * - partition budgets
-     - doc/constraints.rst and signoff/pimc_lane.toml, signoff/pimc_ref.toml
-     - port budgets of each hardened partition
+   * - file
+     - holds
+     - made from
+   * - ``pimc_top/pimc_top.gds``
+     - the block with both partitions, the SRAMs' abstracts and the PLL's footprint
+     - the layout's merged GDS, whose SRAM and PLL cells are empty, filled from the kit's fakeram_256x128 LEF and ``views/pimc_pll.lef``
+   * - ``pimc_top/pimc_top.lef``
+     - pins on their sides and layers, obstructions over the whole die on M1 to M7, the M8 straps as drawn, supply pins VDD, VSS, VDD_PLL and VSS_PLL on M9
+     - the routed top, with the two abstracts of the layout tool merged
+   * - ``pimc_top/pimc_top_{ss,tt,ff}.lib``
+     - mode func, one corner in each session, from the constraints without port drivers
+     - the routed top and its extraction
+   * - ``LEVEL/LEVEL.v``, ``LEVEL/LEVEL_{ss,tt,ff}.spef``
+     - the routed netlist and parasitics of each level
+     - ``results/6_final.v`` and ``6_final.spef``. The kit has one set of extraction rules, so the three corners' files are one extraction.
+   * - ``pimc_lane/``, ``pimc_ref/``
+     - GDS with the SRAMs' abstracts, LEF, the supply-pieces LEF for IR analysis, Liberty at SS, TT and FF
+     - the partitions' own abstracts (``build/flow/LEVEL/abstract``)
+   * - ``pimc_pll/``
+     - LEF, Liberty at SS, TT and FF, the stub and the simulation model
+     - ``views/``, ``rtl/pimc_pll.sv`` and ``tb/pimc_pll_model.sv``. These are the block's own stand-ins for the clocking team's views and must be replaced by theirs.
+   * - ``sdc/``
+     - ``pimc_top.func.sdc`` and ``pimc_top.shift.sdc`` with ``pimc_common.sdc``, and each mode as read on the routed top and written back (``*.written.sdc``)
+     - the constraints as committed
+
+In the GDS the filled cells carry their pins on datatype 251 of each metal, pin labels on datatype 2, obstructions on datatype 250 and the outline on 235/0. Both stand for layouts that come from outside the block: the memories' and the PLL's. Note that the flow's merge also leaves the PLL's 5 um keep-out on layer 31/0, and that box runs 3.69 um past the west edge and 2.6 um past the north edge of the die.
+
+The top's timing views
+----------------------
+
+The top's own timing view is written from the routed top, one corner in each session, because a session with several corners loaded gives the fast view the slow clock-to-output and so hides hold. It leaves out the port drivers for the same reason as the partitions' views (constraints page). Two more changes make it usable:
+
+* The core clock starts at the PLL's output inside the block, so the layout tool's view has no arc at all for the basis and uplink ports. We time each of those ports once more from a clock on ``core_clk_out``, with the block's derates and no uncertainty, and add the results as setup, hold and clock-to-output arcs related to ``core_clk_out``. The integrator defines the core clock on that pin of the block. The SS and TT views carry the late clock-to-output and the FF view the early one, because hold binds at FF.
+* The layout tool's view gives pclk and ref_clk their clock tree delays as well as checks that already hold them, and a timer then counts the tree twice. On the top of top-07 at SS that hid 720 ps of APB input hold. The hand-off view leaves the tree delays out.
+
+``make handoff-timing`` checks the view against the routed top at each corner. It times every basis, uplink and APB port in sta on the routed netlist and parasitics, with the partitions as their views as in ``make flat-views``, and again on the view as one cell. Each port is launched or captured at its clock's pin with no delay and no uncertainty. The figures below come from a draft hand-off of the top's layout of 20:10 (final stamp ``06212ff8``), which was stale against a change of ``flow/scripts/top_shift_balance.tcl``, with lane-06's lane and the reference partition relaid after ref-03 (``build/handoff/pimc_top/view_timing.txt``). A positive difference on a setup or hold figure is a view that asks more than the layout needs.
+
+.. list-table:: View less routed top, range over the ports of each group (ps)
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS
+     - TT
+     - FF
+   * - basis and uplink inputs
+     - setup
+     - -9.8 to -4.1
+     - -6.2 to -2.6
+     - -3.8 to -1.7
+   * - basis and uplink inputs
+     - hold
+     - +3.4 to +9.8
+     - +2.0 to +5.1
+     - +1.4 to +3.2
+   * - basis and uplink outputs
+     - clock-to-output, late
+     - 0.0 to +0.2
+     - -0.1 to +0.2
+     - -66.6 to -48.9
+   * - basis and uplink outputs
+     - clock-to-output, early
+     - +87.7 to +109.6
+     - +62.9 to +81.6
+     - 0.0
+   * - APB inputs
+     - setup
+     - +22.2 to +30.4
+     - +12.7 to +18.5
+     - +8.2 to +12.7
+   * - APB inputs
+     - hold
+     - -23.5 to +0.8
+     - -13.9 to +0.5
+     - -8.7 to -0.3
+   * - APB outputs
+     - clock-to-output, late
+     - -129.7 to -123.6
+     - -87.2 to -84.4
+     - -64.5 to -62.5
+   * - APB outputs
+     - clock-to-output, early
+     - +75.6 to +78.3
+     - +57.1 to +58.3
+     - +45.9 to +46.5
+
+The core ports agree within 10 ps where each corner's view is meant to bind: setup and the late clock-to-output at SS, hold and the early clock-to-output at FF. The routed top asks for at most 445.9 ps of setup at SS (ul_in_data) and lets the inputs change up to 95.3 ps before the edge at FF (basis_in_data). The other clock-to-output of each view is off by up to 110 ps, so a neighbor must check its hold against the FF view and its setup against the SS view.
+
+The APB figures are still off after the tree delays are left out. The view asks up to 30 ps more setup than the layout needs but hides up to 23.5 ps of input hold at SS (8.7 ps at FF), and its late clock-to-output is up to 130 ps short at SS while its early one is up to 78 ps long (46 ps at FF). On a bus that changes more than 1 ns after the pclk edge at FF this hides no real miss, but the APB master's timing should be closed on the routed netlist and parasitics rather than on the view until the view's own tree handling is understood.
 
 Clocks and the neighbors
 ------------------------
 
-The core clock is made inside the block by u_pll from ref_clk (100 MHz on the north edge). The UL neighbor and the basis generator must launch and capture the south-edge buses on core_clk_out, the forwarded core clock at the east end of the south edge, because no other clock of theirs has a known phase to ours. The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out, which lies at the mean clock arrival of the south-edge port flops. core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
+The core clock is made inside the block by u_pll from ref_clk (100 MHz on the north edge). The UL neighbor and the basis generator must launch and capture the south-edge buses on core_clk_out, the forwarded core clock at the east end of the south edge, because no other clock of theirs has a known phase to ours. APB runs on pclk (125 MHz) and is asynchronous to the core. In mode shift test_clk (100 MHz) replaces all three clocks and the PLL is bypassed.
 
-APB runs on pclk (125 MHz) and is asynchronous to the core. In mode shift test_clk (100 MHz) replaces all three clocks and the PLL is bypassed.
+.. list-table:: South pins, west to east
+   :header-rows: 1
+
+   * - under
+     - pins
+   * - u_ref
+     - basis_in_data[127:0], basis_in_first, basis_in_symbol, basis_in_valid, basis_in_ready
+   * - lane k
+     - ul_in_data and ul_out_data of antenna 2k (32 bits each) in the west half, then those of antenna 2k+1 in the east half
+   * - the east column
+     - ul_in_valid, ul_in_ready, ul_in_symbol, ul_in_prb, ul_out_valid, ul_out_ready, ul_out_symbol, ul_out_prb, core_clk_out
+
+The APB, reset, test and scan pins are on the east edge and ref_clk on the north edge above the PLL.
+
+What the neighbors must do:
+
+* At a core reset, ul_in_ready, basis_in_ready and ul_out_valid fall at once, also while the clock is stopped, and core_clk_out stops while the core reset holds the root gate closed. A neighbor's interface logic must therefore have a reset of its own and must not wait for an edge of core_clk_out to leave a transfer.
+* At a loss of lock the PLL's relock resets the core, so the same holds, and core_clk_out stops until the PLL is locked again.
+* After a core reset, a relock or a change of CTRL.ENABLE, CARRIER or ALIGN, the stream is disarmed. The basis generator must go on sending whole basis symbols, each starting with basis_in_first, because u_ref discards basis beats until such a marker. The UL neighbor can go on sending. Its beats pass through uncancelled until the stream arms again.
+
+Forwarded clock edge (core_clk_out)
+-----------------------------------
+
+The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out, which lies at the mean clock arrival of the south-edge port flops. core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
 
 Stream rules
 ------------
@@ -51,7 +147,257 @@ Bring-up sequence
 3. Write CARRIER, ALIGN, LAMBDA, P0, GATE and METER as needed, then CTRL with ENABLE and ADAPT_EN.
 4. Wait for STATUS.INIT_BUSY to fall, and start both streams.
 
+Partition budgets
+-----------------
+
+Every partition port is registered next to its pin, and the top puts its own register on the other side, so a path across the boundary is one flop, one stretch of wire and one flop. Every port group of both partitions has the same budget, counted from the partition's register nearest the mean clock arrival (``constraints/pimc_lane.*.sdc``, ``pimc_ref.*.sdc``):
+
+.. list-table:: Budgets of every port of pimc_lane and pimc_ref (ps)
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - input delay (max, min)
+     - output delay (max, min)
+     - left inside the partition
+   * - func
+     - core_clk, 1000 ps
+     - 600, -10
+     - 600, -30
+     - 370
+   * - shift
+     - test_clk, 10 ns
+     - 4000, -10
+     - 4000, -30
+     - 5700
+
+The top's 600 ps is twice the longest stretch that the floorplan gives it. The UL data rise from the south pins straight into the lane above them. The regressor bus has a register at each lane pitch (102.8 um, 98.496 um of lane and a 4.32 um channel), and frame and the UL tags travel with it. The configuration and status registers stand in the regions just above each partition's north pins, and the scan ports' flops sit in the east column and the strip. The longest of these, a lane pitch of the bus, is a flop, up to three buffers and 30 ps of skew, about 300 ps at SS (constraints page). The hold figures follow from the top's flop clock-to-output of about 28 ps at FF against 30 ps of skew between the levels.
+
+The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF. The partition's side comes from its sign-off (``build/signoff/LEVEL/timing``: lane-06 and ref-03), and the top's side, which sees the partitions as their views, from top-07. A dash marks a check that the run does not make, such as scan hold in func.
+
+.. list-table:: Worst slack at the partition boundary in func (ps)
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - direction
+     - partition, setup SS
+     - top, setup SS
+     - partition, hold FF
+     - top, hold FF
+   * - lane
+     - UL in (ul_in_*)
+     - in
+     - 80.0
+     - 307.5
+     - 16.3
+     - 97.7
+   * - lane
+     - UL out (ul_out_*)
+     - out
+     - 167.1
+     - 265.0
+     - 37.6
+     - 53.4
+   * - lane
+     - regressor bus (rgr_*)
+     - in
+     - 97.8
+     - 215.1
+     - 13.0
+     - 90.1
+   * - lane
+     - frame
+     - in
+     - 170.6
+     - 431.8
+     - 15.6
+     - 99.6
+   * - lane
+     - configuration (cfg_*, rst_n)
+     - in
+     - 63.7
+     - 441.4
+     - 12.4
+     - 93.8
+   * - lane
+     - status (stat_*)
+     - out
+     - 123.2
+     - 361.8
+     - 94.5
+     - \-
+   * - lane
+     - scan (scan_in, scan_en, test_mode)
+     - in
+     - 143.4
+     - 519.0
+     - 17.4
+     - \-
+   * - lane
+     - scan (scan_out)
+     - out
+     - 138.4
+     - 219.3
+     - 65.1
+     - \-
+   * - ref
+     - basis in (basis_*)
+     - in
+     - 88.9
+     - 381.0
+     - 18.2
+     - 100.6
+   * - ref
+     - basis credit (basis_credit)
+     - out
+     - 98.3
+     - \-
+     - 79.7
+     - 174.4
+   * - ref
+     - admission (adm_req_*, adm_take)
+     - in
+     - 141.3
+     - 239.2
+     - 12.0
+     - 216.2
+   * - ref
+     - admission (adm_ok, adm_pass)
+     - out
+     - 93.8
+     - 250.2
+     - 59.1
+     - \-
+   * - ref
+     - frame
+     - in
+     - 143.1
+     - 261.3
+     - 23.1
+     - 245.4
+   * - ref
+     - regressor bus (rgr_*)
+     - out
+     - 131.8
+     - 451.8
+     - 33.6
+     - 55.3
+   * - ref
+     - configuration (cfg_*, rst_n)
+     - in
+     - 137.1
+     - 473.7
+     - 6.1
+     - 108.4
+   * - ref
+     - status (stat_*)
+     - out
+     - 196.5
+     - 620.5
+     - 31.0
+     - \-
+   * - ref
+     - scan (scan_in, scan_en, test_mode)
+     - in
+     - 156.4
+     - 476.6
+     - 18.8
+     - \-
+   * - ref
+     - scan (scan_out)
+     - out
+     - 171.3
+     - 240.3
+     - 28.2
+     - \-
+
+The top's figures are the worst of the four lanes. In shift every group has over 4.8 ns of setup slack on both sides, and hold is that of func, since test_clk runs through the same tree.
+
+Flat timing times the whole path from flop to flop across each boundary. Run flat-03 read the top of top-07 with lane-06's lane and ref-03's reference partition (``build/flat/MODE_CORNER/summary.txt`` of that run), and gives the worst path into and out of each copy of a partition over all its ports:
+
+.. list-table:: Worst path across a partition's ports in flat timing, run flat-03 (ps)
+   :header-rows: 1
+
+   * - copy
+     - setup in, func SS
+     - setup out, func SS
+     - hold in, func FF
+     - hold out, func FF
+   * - u_lane0 to u_lane3
+     - 202.4 (u_lane2, regressor bus)
+     - 249.5 (u_lane3, ul_out_valid)
+     - 86.5 (u_lane3, regressor bus)
+     - 55.9 (u_lane0, ul_out_valid)
+   * - u_ref
+     - 226.6 (adm_req_valid)
+     - 236.3 (adm_ok)
+     - 101.7 (basis_data)
+     - 58.4 (rgr_data)
+
+Every boundary meets in func. In shift at FF flat-03 reads scan_in[15] into u_lane3 19.1 ps short of hold, and that miss stands in the pending list with the top's other flat misses. Neither side's sign-off sees it, because each counts its budget from its own mean.
+
 Power
 -----
 
-The core runs from VDD and VSS. The PLL has its own VDD_PLL and VSS_PLL, fed from their own bump points over the north-west corner, never joined to the core grid (the PLL draws 9 mA). Each SRAM is counted at 2 mW for IR drop. The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL supply.
+Power is taken from each level's sign-off on the sustained workload of the block's bench (test=workload, seed 1, mode func, TT). The top counts each copy of a partition with its own run's power and the PLL at 6.3 mW (9 mA at 0.7 V, from the PLL's interface figures).
+
+.. list-table:: Power on the sustained workload
+   :header-rows: 1
+
+   * - level
+     - power
+     - run
+   * - pimc_lane, each
+     - 39.6 mW
+     - lane-06
+   * - pimc_ref
+     - 26.0 mW
+     - ref-03
+   * - PLL (VDD_PLL)
+     - 6.3 mW
+     - the top's limits
+   * - the top's own logic
+     - 7.2 mW
+     - top-07
+   * - block, total
+     - 197.9 mW
+     - top-07 (4 x 39.6 + 26.0 + 6.3 + 7.2)
+
+The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL's supply. A cell in a lane sees the lane's drop on top of the top's, 0.86% of 3% in the worst case.
+
+.. list-table:: Static IR drop against its budget
+   :header-rows: 1
+
+   * - level
+     - budget
+     - measured
+     - run
+   * - pimc_lane
+     - 1%
+     - 0.42% (2.9 mV)
+     - lane-06
+   * - pimc_ref
+     - 1%
+     - 0.40% (2.8 mV)
+     - ref-03
+   * - top grid, VDD / VSS
+     - 2%
+     - 0.44% (3.05 mV) / 0.36% (2.55 mV)
+     - top-07
+   * - PLL, VDD_PLL + VSS_PLL
+     - 2%
+     - 0.00%
+     - top-07, ``make check-pll-supply``
+
+The core supply comes in through bumps on the top's M9 straps. Each rail has a 16 um pad every 48 um along every third of its M9 straps, 71 pads for VDD and 71 for VSS on 35 straps each (``flow/scripts/pdn_top_bumps.tcl``), and the sign-off's IR analysis feeds the grid at these pins, since ``signoff/pimc_top.toml`` names no other sources. The PLL is fed from VDD_PLL and VSS_PLL alone, through its own M9 straps over the north-west corner (x 9.308 to 10.908 um and 31.708 to 33.308 um, y 238.0 to 277.2 um), where its bumps land. They are never joined to the core grid.
+
+Estimates and what was not run
+------------------------------
+
+* Every timing figure through an SRAM rests on its typical-only view with a 10% derate, and the top's own figures rest on the partitions' abstracts, so they are estimates until the memories get views at every corner.
+* The PLL's views are our own stand-ins, and the 9 mA of the PLL is its interface figure, not a measurement.
+* The top's IR figures see each partition as its supply pins and count each SRAM at 2 mW.
+* The view comparison above ran on a draft hand-off, since the top was being laid out again when it ran. A hand-off of a current top has not been made yet, and the comparison must be run again on it.
+* The hand-off GDS has not been through DRC or LVS, and no view was checked at chip level. The top's Liberty covers mode func only, and scan, reset and test ports are not compared with the routed top.
+* The SPEF files are the layout's own extraction, not the sign-off's.
