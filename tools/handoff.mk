@@ -33,13 +33,11 @@ override content_stamp = : stamp copy; mkdir -p $(dir $(call handoff_stamp_copy,
   && python3 -c "$$CONTENT_STAMP_PY" $(call handoff_stamp_copy,$(1)) $(2) $(3)
 endif
 
+.PHONY: handoff handoff-question handoff-files handoff-timing clean-handoff
+
 # A level is current when make -n of its last layout target would run nothing: no stamp of
 # its stages or of synthesis changed, and no result is older than what it is made from.
 # The top's target reaches the partitions' abstracts, so a stale partition shows there too.
-handoff_last_target = $(if $(filter $(1),$(LAYOUT_PARTITIONS)),abstract-$(1),final-$(1))
-
-.PHONY: handoff handoff-question handoff-files handoff-timing clean-handoff
-
 handoff-question:
 	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $(HANDOFF_WORK)/question.txt
