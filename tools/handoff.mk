@@ -176,9 +176,11 @@ handoff_files = \
   $(addprefix pimc_pll/,$(notdir $(HANDOFF_PLL_FILES))) \
   $(addprefix sdc/,$(notdir $(HANDOFF_SDC))) sdc/pimc_top.func.written.sdc sdc/pimc_top.shift.written.sdc
 
+handoff_manifest = python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) --question $(HANDOFF_WORK)/question.txt \
+  --sram-lef $(HANDOFF_SRAM_LEF) $(handoff_files)
+
 handoff-files: $(addprefix $(HANDOFF_DIR)/,$(filter-out %_tt.spef %_ff.spef,$(handoff_files)))
-	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) --question $(HANDOFF_WORK)/question.txt \
-	  --sram-lef $(HANDOFF_SRAM_LEF) $(handoff_files)
+	$(handoff_manifest)
 
 # Top's view against the routed top
 # sta on the routed netlist and parasitics with the partitions as their views, against sta
@@ -209,9 +211,16 @@ $(handoff_timing)/view_$(1).tsv: $(HANDOFF_DIR)/pimc_top/pimc_top_$(1).lib $(han
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing_corner,$(corner))))
 
-handoff-timing: $(foreach corner,$(HANDOFF_CORNERS),$(handoff_timing)/routed_$(corner).tsv $(handoff_timing)/view_$(corner).tsv)
+# Asked and built like the hand-off itself, whose manifest then lists the comparison too
+handoff-timing:
+	+@$(MAKE) --no-print-directory handoff
+	+@$(MAKE) --no-print-directory handoff-timing-files
+
+.PHONY: handoff-timing-files
+handoff-timing-files: $(foreach corner,$(HANDOFF_CORNERS),$(handoff_timing)/routed_$(corner).tsv $(handoff_timing)/view_$(corner).tsv)
 	python3 scripts/handoff_compare.py --folder $(handoff_timing) --corners $(HANDOFF_CORNERS) \
 	  --output $(HANDOFF_DIR)/pimc_top/view_timing.txt
+	$(handoff_manifest)
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR) $(handoff_views) $(handoff_timing) $(HANDOFF_WORK)/question*
