@@ -7,7 +7,7 @@ pimc_lane,excepted_endpoints,0
 pimc_lane,exceptions,4
 pimc_lane,hold_slack_ns,0.009864
 pimc_lane,period_ns,1
-pimc_lane,power_mw,39.6102
+pimc_lane,power_mw,39.8342
 pimc_lane,setup_slack_ns,0.033873
 pimc_lane,synth_cells,42904
 pimc_lane,timed_endpoints,26840
