@@ -46,7 +46,7 @@ The top's own timing view is written from the routed top, one corner in each ses
 * The core clock starts at the PLL's output inside the block, so the layout tool's view has no arc at all for the basis and uplink ports. We time each of those ports once more from a clock on ``core_clk_out``, with the block's derates and no uncertainty, and add the results as setup, hold and clock-to-output arcs related to ``core_clk_out``. The integrator defines the core clock on that pin of the block. The SS and TT views carry the late clock-to-output and the FF view the early one, because hold binds at FF.
 * The layout tool's view gives pclk and ref_clk their clock tree delays as well as checks that already hold them, and a timer then counts the tree twice. On the top of top-07 at SS that hid 720 ps of APB input hold. The hand-off view leaves the tree delays out.
 
-``make handoff-timing`` checks the view against the routed top at each corner. It times every basis, uplink and APB port in sta on the routed netlist and parasitics, with the partitions as their views as in ``make flat-views``, and again on the view as one cell. Each port is launched or captured at its clock's pin with no delay and no uncertainty. The figures below come from a draft hand-off of the top's layout of 20:10 (final stamp ``06212ff8``), which was stale against a change of ``flow/scripts/top_shift_balance.tcl``, with lane-06's lane and the reference partition relaid after ref-03 (``build/handoff/pimc_top/view_timing.txt``). A positive difference on a setup or hold figure is a view that asks more than the layout needs.
+``make handoff-timing`` checks the view against the routed top at each corner. It times every basis, uplink and APB port in sta on the routed netlist and parasitics, with the partitions as their views as in ``make flat-views``, and again on the view as one cell. Each port is launched or captured at its clock's pin with no delay and no uncertainty. The figures below come from ``make handoff-timing HANDOFF_ALLOW_STALE=1`` on the top as laid out again after top-07, with lane-06's lane and the reference partition as laid out again after ref-03 (``build/handoff/pimc_top/view_timing.txt``, which the manifest lists). It is a draft, because the reference partition's design file had changed since its synthesis, so both the partition and the top were stale against the checkout. A positive difference on a setup or hold figure is a view that asks more than the layout needs, and a positive one on an early clock-to-output is a view that hides hold.
 
 .. list-table:: View less routed top, range over the ports of each group (ps)
    :header-rows: 1
@@ -58,48 +58,48 @@ The top's own timing view is written from the routed top, one corner in each ses
      - FF
    * - basis and uplink inputs
      - setup
-     - -9.8 to -4.1
+     - -9.8 to -3.9
      - -6.2 to -2.6
      - -3.8 to -1.7
    * - basis and uplink inputs
      - hold
-     - +3.4 to +9.8
-     - +2.0 to +5.1
-     - +1.4 to +3.2
+     - +3.4 to +9.3
+     - +2.0 to +4.9
+     - +1.4 to +3.0
    * - basis and uplink outputs
      - clock-to-output, late
      - 0.0 to +0.2
-     - -0.1 to +0.2
-     - -66.6 to -48.9
+     - -0.1 to +0.1
+     - -66.4 to -48.9
    * - basis and uplink outputs
      - clock-to-output, early
-     - +87.7 to +109.6
-     - +62.9 to +81.6
-     - 0.0
+     - +87.6 to +109.4
+     - +62.8 to +81.5
+     - 0.0 to +0.1
    * - APB inputs
      - setup
-     - +22.2 to +30.4
-     - +12.7 to +18.5
-     - +8.2 to +12.7
+     - +22.3 to +30.4
+     - +12.9 to +18.6
+     - +8.2 to +12.6
    * - APB inputs
      - hold
-     - -23.5 to +0.8
-     - -13.9 to +0.5
-     - -8.7 to -0.3
+     - -23.3 to +5.9
+     - -13.1 to +7.8
+     - -7.9 to +3.7
    * - APB outputs
      - clock-to-output, late
-     - -129.7 to -123.6
-     - -87.2 to -84.4
-     - -64.5 to -62.5
+     - -128.2 to -122.2
+     - -88.8 to -85.6
+     - -67.9 to -65.8
    * - APB outputs
      - clock-to-output, early
-     - +75.6 to +78.3
-     - +57.1 to +58.3
-     - +45.9 to +46.5
+     - +74.0 to +76.1
+     - +58.3 to +59.7
+     - +48.6 to +50.0
 
-The core ports agree within 10 ps where each corner's view is meant to bind: setup and the late clock-to-output at SS, hold and the early clock-to-output at FF. The routed top asks for at most 445.9 ps of setup at SS (ul_in_data) and lets the inputs change up to 95.3 ps before the edge at FF (basis_in_data). The other clock-to-output of each view is off by up to 110 ps, so a neighbor must check its hold against the FF view and its setup against the SS view.
+The core ports agree within 10 ps where each corner's view is meant to bind: setup and the late clock-to-output at SS, hold and the early clock-to-output at FF. The view's input setup is up to 9.8 ps short at SS, so a neighbor should keep that much in hand. The routed top asks for at most 446.1 ps of setup at SS (ul_in_data) and lets the inputs change up to 95.9 ps before the edge at FF (basis_in_data). The other clock-to-output of each view is off by up to 109 ps, so a neighbor must check its hold against the FF view and its setup against the SS view.
 
-The APB figures are still off after the tree delays are left out. The view asks up to 30 ps more setup than the layout needs but hides up to 23.5 ps of input hold at SS (8.7 ps at FF), and its late clock-to-output is up to 130 ps short at SS while its early one is up to 78 ps long (46 ps at FF). On a bus that changes more than 1 ns after the pclk edge at FF this hides no real miss, but the APB master's timing should be closed on the routed netlist and parasitics rather than on the view until the view's own tree handling is understood.
+The APB figures are still off after the tree delays are left out. The view asks up to 30 ps more setup than the layout needs but hides up to 23.3 ps of input hold at SS (7.9 ps at FF), and its late clock-to-output is up to 128 ps short at SS while its early one is up to 76 ps long (50 ps at FF). On a bus that changes more than 1 ns after the pclk edge at FF this hides no real miss, but the APB master's timing should be closed on the routed netlist and parasitics rather than on the view until the view's own tree handling is understood.
 
 Clocks and the neighbors
 ------------------------
@@ -398,6 +398,6 @@ Estimates and what was not run
 * Every timing figure through an SRAM rests on its typical-only view with a 10% derate, and the top's own figures rest on the partitions' abstracts, so they are estimates until the memories get views at every corner.
 * The PLL's views are our own stand-ins, and the 9 mA of the PLL is its interface figure, not a measurement.
 * The top's IR figures see each partition as its supply pins and count each SRAM at 2 mW.
-* The view comparison above ran on a draft hand-off, since the top was being laid out again when it ran. A hand-off of a current top has not been made yet, and the comparison must be run again on it.
+* The hand-off and the view comparison above are drafts, because the reference partition and the top were stale against the checkout. A hand-off of current layouts has not been made yet, and ``make handoff-timing`` must be run again on them.
 * The hand-off GDS has not been through DRC or LVS, and no view was checked at chip level. The top's Liberty covers mode func only, and scan, reset and test ports are not compared with the routed top.
 * The SPEF files are the layout's own extraction, not the sign-off's.
