@@ -173,7 +173,7 @@ Every partition port is registered next to its pin, and the top puts its own reg
 
 The top's 600 ps is twice the longest stretch that the floorplan gives it. The UL data rise from the south pins straight into the lane above them. The regressor bus has a register at each lane pitch (102.8 um, 98.496 um of lane and a 4.32 um channel), and frame and the UL tags travel with it. The configuration and status registers stand in the regions just above each partition's north pins, and the scan ports' flops sit in the east column and the strip. The longest of these, a lane pitch of the bus, is a flop, up to three buffers and 30 ps of skew, about 300 ps at SS (constraints page). The hold figures follow from the top's flop clock-to-output of about 28 ps at FF against 30 ps of skew between the levels.
 
-The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF. The partition's side comes from its sign-off (``build/signoff/LEVEL/timing``: lane-06 and ref-03), and the top's side, which sees the partitions as their views, from top-07. A dash marks a check that the run does not make, such as scan hold in func.
+The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF. The partition's side comes from its sign-off (``build/signoff/LEVEL/timing``: the lane on its layout of lane-06, and ref-03), and the top's side, which sees the partitions as their views, from top-07. A dash marks a check that the run does not make, such as scan hold in func.
 
 .. list-table:: Worst slack at the partition boundary in func (ps)
    :header-rows: 1
@@ -335,7 +335,7 @@ Flat timing times the whole path from flop to flop across each boundary. Run fla
      - 101.7 (basis_data)
      - 58.4 (rgr_data)
 
-Every boundary meets in func. In shift at FF flat-03 reads scan_in[15] into u_lane3 19.1 ps short of hold, and that miss stands in the pending list with the top's other flat misses. Neither side's sign-off sees it, because each counts its budget from its own mean.
+Every boundary meets in func. In shift at FF flat-03 reads scan_in[15] into u_lane3 19.1 ps short of hold, and that miss stands in the pending list with the top's other flat misses. Both sign-offs pass that path (the lane's side by 17.4 ps, top-07's by 7.8 ps), because each counts its budget from its own mean.
 
 Power
 -----
