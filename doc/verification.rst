@@ -313,41 +313,140 @@ The four-state runs (``tests/gate``, ``make netlist-fourstate`` or ``make netlis
 
 Both failures at the top were in its own reset logic, not in the layout. In shift four asynchronous-reset flops were cleared by synchronizer outputs, which are scan flops themselves and toggle with the pattern, so chains 19, 20 and 22 lost their contents on the way. The configuration and snapshot handshake flops of the core end had no reset at all. The core clock is stopped until the PLL locks, so the APB side read their X through its synchronizers, and STATUS and the read data stayed unknown. Both are fixed in the RTL: every asynchronous clear at the top is blocked in test mode, and the core end's acknowledges, snapshot toggle and status flops are cleared by a local reset stage without a clock. On the layout of the frozen RTL both runs pass.
 
+Lane
+----
+
+The lane is signed off with its own testbench (``tests/lane/tb_lane.sv``) as the design's bench, so its figures below are the ones that bind at a release. The bench plays one vector case of the lane model through one lane and compares every output beat bit-exactly, in the cycle that LANE_OUT_LATENCY gives. It also checks that an initialization ends in the 260th cycle after reset and the 315th after a start pulse, and that ul_out_symbol, ul_out_prb and ul_out_data change only in the result cycle of a frame. The cases are written by ``tests/lane/gen_lane_cases.py`` from the bit-exact lane model, and ``tests/lane/run.sh`` builds the bench and plays all of them.
+
+.. list-table:: Runs of the lane's bench (``designs/pimc_lane.json``)
+   :header-rows: 1
+
+   * - plusargs
+     - what the case holds
+   * - +case=tests/cases/lane_workload +measure
+     - Sustained 106-PRB carrier, one beat in every frame (2,556 beats): the last PRB of a pass-through symbol, then two adapted symbols that wrap from PRB 105 to PRB 0. It gives the activity for power and prints ``FIGURE cycles_per_beat``.
+   * - +case=tests/cases/lane_basic
+     - PRB changes and revisits, gated PRBs, a frozen antenna, pass-through beats, level steps and the initialization of one antenna in mid-traffic.
+   * - +case=tests/cases/lane_limits
+     - Saturated weights, a working exponent above 44 after a large exponent change, and P wound up to its highest exponent in directions that no term excites.
+   * - +case=tests/cases/lane_random
+     - Random regressors, exponents, samples and controls with short PRB visits and initializations, on LAMBDA_INV 0x12345 and INIT_P0 0x0840.
+   * - +case=tests/cases/lane_single_prb
+     - A one-PRB carrier, where every symbol reloads PRB 0 after one empty frame.
+   * - +case=tests/cases/lane_wrap
+     - Six PRBs back to back across 20 symbols with a coupling step.
+
+The top's bench no longer runs around the lane in its sign-off. It caught 25 of the 30 mutants there, and none that the lane's bench misses.
+
+.. list-table:: pimc_lane, ``signoff run signoff/pimc_lane.toml --only lock,design,bench,coverage,mutants --out build/h3/lane_own2 -j 4`` and ``--only gatesim --out build/h3/lane_gatesim``
+   :header-rows: 1
+
+   * - check
+     - top's bench (lane-06)
+     - lane's bench
+     - bar
+   * - bench
+     - 11 runs, 28.4 s
+     - 6 runs, 1.75 s, 48.00 cycles per beat
+     - 40 s
+   * - coverage, lines
+     - 98.5%
+     - 98.2% (640 of 652)
+     - 90%
+   * - coverage, branches
+     - 96.9%
+     - 96.9% (249 of 257)
+     - 90%
+   * - mutants, all modules
+     - 25 of 30
+     - 26 of 30
+     - 26
+   * - mutants, control logic
+     - 16 of 20
+     - 17 of 20
+     - 14
+   * - gate simulation
+     - pass
+     - pass, 12 of 12 on the synthesized and the final netlist
+     -
+
+Power comes from lane_workload now, so the lane's recorded power (39.6 mW from the top's workload) must be measured again by the next whole run. A run with ``--release`` takes every check, and ``--only`` is refused with it, which is why the table comes from a partial run without extra benches.
+
+The survivors are listed below. Mutant 103 (ul_out_prb loaded in every cycle) survived the earlier runs and is now caught by the check that the result registers hold outside the result cycle.
+
+* rtl/lane/pimc_lane_writeback.sv:79, bit 2 of diagonal entry 1 read as 0 in the search for the largest entry (mutant 11). The largest entry only decides whether the matrix takes one more bit of shift. The search gives another result only when entry 1 has bit 2 set, exceeds entry 0 by at most 4 LSB and entries 2 and 3 are smaller, and the decision then changes only when the overflow bound lies in those 4 LSB. No case of ours brings two diagonal entries that close at the bound.
+* rtl/lane/pimc_lane_datapath.sv:330, bit 12 of largest_q inverted in the leading-one search (mutant 18). This changes no output under any inputs. A higher set bit overrides bit 12, and otherwise the leading zeros are at least 8 in both designs, which the clamp to 8 turns into the same norm. A largest_q of 0 or below gives 0 either way. The sign-off's proof did not finish within its time.
+* rtl/lane/pimc_lane_datapath.sv:350 and 351, ctx_norm loaded in every cycle (mutants 102 and 104). largest_q and ctx_p_exp change only at the end of slot 24a, so norm holds one value from slot 24a + 1 to the next slot 24a. A load in every cycle therefore gives the same ctx_norm as the load at slot 24a + 1 in every cycle, from a start of zeros as well.
+* rtl/lane/pimc_lane_datapath.sv:351, ctx_norm loaded in every cycle but slot 24a + 1 (mutant 94). The new value then arrives one cycle late, so ctx_norm differs only in slot 24a + 2. It is read at the error shift (slot 24a + 15) and the exponent write (24a + 46), and in slot 24a + 2 the pipeline carries operations of the other antenna.
+* rtl/pimc_lane.sv:236, load0 inverted (mutant 23), and rtl/lane/pimc_lane_datapath.sv:161, the negative bound of sat24 inverted for pi_re (mutant 27). Neither was traced. Inverting that bound in the function itself fails lane_basic in 612 of its 648 beats, so the sign-off's mutant lies in only one of the unrolled copies.
+
 Reference partition
 -------------------
 
-The reference partition's unit test (``make -C tests/ref``) matches the model in all 42 of its cases. The cases and what each one pins are listed in the reference partition's page. The sign-off runs the design's bench around the partition and twelve of these cases as a second bench.
+The reference partition is signed off with its own testbench (``tests/ref/tb_ref.sv``) as the design's bench. The bench stands in for the top. It pushes basis beats no earlier than their scheduled cycle and only while the credit it saw six cycles before is high, sends the waiting uplink beat's request in each frame, and takes the beat when the answer is ok or pass. With ``+check`` it compares every answer and regressor with the model's prediction in the case folder. A prediction holds only while credit holds no beat back, so the bench fails a checked case where credit does. It also fails a case in which no beat was taken. ``make -C tests/ref`` runs every case of ``tests/ref/gen_ref_cases.py`` and replays each port log through the model (``check_ref.py``). The sign-off builds the bench with REF_NO_PORT_LOG, because a bench there must not write a file.
 
-ref_record_reuse failed on the earlier RTL, where every symbol took PRBS record addresses, and passes now. It runs a 128-PRB carrier whose basis symbols 0 and 1 are short (24 and 36 entries) and whose symbol 2 is whole, with a lead of exactly one symbol. PRB q of symbol 2 had the record address of PRB q of symbol 1, and its window closed just before the last two beats of uplink PRB q of symbol 1 were sent, so 6 of the 4,608 regressors carried the exponent of symbol 2. Records now take one address per started window, and ref_record_stream, ref_record_reset and ref_record_rearm were added with the fix. The earlier RTL fails them in 36, 20 and 354 regressors. The mutant run below was made on the earlier RTL.
-
-.. list-table:: Mutants of pimc_ref (``signoff run signoff/pimc_ref.toml --only mutants,bench,coverage --out build/h1/mut -j 4``)
+.. list-table:: Runs of the reference partition's bench (``designs/pimc_ref.json``), each with ``+check``
    :header-rows: 1
 
-   * - draw
-     - caught
-     - proved equivalent and replaced
+   * - case
+     - what it holds
+   * - ref_workload (with +measure)
+     - Sustained 106-PRB carrier with the PIM-like basis of the model's scenario, half a symbol ahead, three symbols. It gives the activity for power and prints ``FIGURE cycles_per_beat``.
+   * - ref_record_reuse
+     - Short basis symbols on a 128-PRB carrier a whole symbol ahead (below).
+   * - ref_reoffer
+     - A beat offered again after its symbol has moved on, in a stream where every beat is cancelled. It passes through and disarms the stream.
+   * - ref_credit_edge
+     - A basis held 1,270 beats ahead, one below the largest lead that credit allows.
+   * - ref_gate_large, ref_threshold_step
+     - Gated PRBs with one large component, and GATE_THRESHOLD flipped on both sides of the gate decision.
+   * - ref_rearm_marker_late, ref_uplink_faults
+     - A re-arm next to a marker, and an uplink that breaks its own order.
+   * - ref_random_1
+     - Random carrier, offset, lead and jitter with basis faults, declines, a reset and a re-arm.
+   * - ref_reset_regressor, ref_ring_wrap, ref_basis_jump
+     - Resets on both sides of a regressor load, symbol slots on both sides of the ring's wrap, and a basis that jumps four symbols and fills the slots.
+
+ref_record_reuse runs a 128-PRB carrier whose basis symbols 0 and 1 are short (24 and 36 entries), with a lead of exactly one symbol. When every symbol took PRBS record addresses, PRB q of symbol 2 had the record address of PRB q of symbol 1, and its window closed just before the last two beats of uplink PRB q of symbol 1 were sent. Those beats then carried the exponent of symbol 2. Symbol 2 ends after 1,100 entries and the uplink after symbol 1, so that credit never holds a beat back and the case can be predicted. The record addressing before commit f7f5918 fails it in 6 of its 3,072 regressors, and the present RTL passes. The three record cases added with the fix (ref_record_stream, ref_record_reset, ref_record_rearm) need more of the ring than a prediction allows, so they run only in ``make -C tests/ref``.
+
+The unit test matches the model in its 44 own cases. The 26 review cases of ``tests/ref/gen_review_cases.py`` run in the same make and are described in the design review document, which keeps four of them as failing cases.
+
+.. list-table:: pimc_ref, ``signoff run signoff/pimc_ref.toml --only lock,design,bench,coverage,mutants --out build/h3/ref_own2 -j 4`` on commit 81779bc
+   :header-rows: 1
+
+   * - check
+     - top's bench (ref-03)
+     - partition's bench
      - bar
-     - result
-   * - all modules
-     - 25 of 30
-     - 0
-     - 85%
-     - open, 83.3%
-   * - control logic
-     - 20 of 20
-     - 1
-     - 70%
-     - pass, 100%
+   * - bench
+     - 11 runs
+     - 12 runs, 6.1 s, 48.00 cycles per beat
+     - 40 s
+   * - coverage, lines
+     - 96.2%
+     - 98.3% (513 of 522)
+     - 90%
+   * - coverage, branches
+     - 92.3%
+     - 97.8% (178 of 182)
+     - 90%
+   * - mutants, all modules
+     - 18 of 30
+     - 24 of 30
+     - 26
+   * - mutants, control logic
+     - not given
+     - 20 of 20, one more proved equivalent and replaced
+     - 14
 
-The bench and coverage checks of the same run pass. The five survivors change no output of the partition in any cycle of a run that keeps to the port timing of the reference partition's page, so no test of the partition can catch them, and the check stays open at 25 of 30. Cycles below are counted at the ports from the frame cycle f of a request and the cycle T = f + 16 of its take, as in that page.
+The mutants check stays open at 24 of 30, so the partition does not meet the release bar with this draw. Five of the six survivors change no output in any run that keeps to the port timing of the reference partition's page, as argued below, so no test of the partition can catch them, and the bar of 26 cannot be reached by tests. Power and gate simulation were not run, because the layout predates the record addressing. Cycles below are counted at the ports from the frame cycle f of a request and the cycle T = f + 16 of its take, as in that page.
 
-* rtl/ref/pimc_ref_config.sv, the PRBS copy reset to 2 instead of 0 (mutant 4). The copy is read by the writer's window limit, which acts only with ENABLE high, and by the admission's PRB check, which acts only in a decision at f + 5. The first frame after a reset re-arms in both designs and loads the copy before either use, unless the inputs of the cycle before that frame are ENABLE low, PRBS 2 and ALIGN_OFFSET 0. Those are exactly the values that the mutant's copy already holds, so the skipped re-arm would only have loaded them again into an empty and disabled partition. Every beat passes either way, and any later change, also one in the frame cycle itself, sets the pending re-arm for the same frame in both designs.
-* rtl/ref/pimc_ref_config.sv, the ALIGN_OFFSET copy kept through a reset (mutant 18). A legal PRBS is 1 to 128 and the PRBS copy resets to 0, so the first frame after every reset re-arms and loads ALIGN_OFFSET from the cycle before it. Until then ENABLE is low, so no marker opens a symbol, and the entry-0 PRB and position derived from the copy are read only there. No decision is made either, because the first one after a reset comes at f + 5, after the re-arm at the end of f + 1. The change detection also reads the copy, but PRBS has already set it.
-* rtl/ref/pimc_ref_admit.sv, the decided pass flag read inverted (mutant 14). Every reader sees the inverted flop, its own hold path included, so between loads it toggles in every cycle and reads right an even number of cycles after a load. It is loaded at the end of f + 5 and read at f + 7 by the answer register and at f + 17 by the take, both even, and the next frame loads it again at f + 53. After a core reset it toggles until the first decision, but the answer register then loads only two cycles after a decision, and a take is not allowed while adm_ok and adm_pass are both low, which they are from the reset until the first answer. Only a take at another offset than REF_TAKE_OFFSET, or frames other than 48 cycles apart, would show it.
-* rtl/ref/pimc_ref_admit.sv, the take phase reset to 62 instead of 63 (mutant 22). The phase counts up to 63 and stops there, and a take loads 2. Only the values 20, 22 and 23 are decoded, so the mutant reaches the same state one cycle after the reset and never differs at an output. The sign-off's proof did not finish within its time.
-* rtl/ref/pimc_ref_admit.sv, the ring read issued at phase 16 instead of 20 (mutant 29). The entry of a cancelled beat and its window's record are complete by f + 3, since the count that makes the beat ok is read at f + 2 and includes the entry, and the record store takes the window's record within two cycles of the count's move. Nothing can change them between T + 16 and T + 23. The entry lies at or after the free pointer, which moves only at a decision (f + 5 and f + 53 = T + 37), past this entry at T + 22, or at a re-arm (f + 1 or T + 33), and credit keeps the writer off it. The bank, the row and the record address are held from the decision until T + 37. The ring's capture register and the record's read register load only on a read and hold until the output register loads at T + 23. A core reset in between drops the regressor in both designs, and the next cancelled beat reads again before its own load, while a pass-through beat loads zeros without a read. The record cannot be overwritten in that time either, because its address is reused only after 128 more windows have started and the ring, which still holds the beat's entry until T + 22, has room for entries of at most 114 windows (record store in the reference partition's page). On the earlier RTL ref_record_reuse was the one exception, since there a record could be overwritten before T + 20 and the mutant's earlier read returned the right one.
-
-No case was added for them, because under that timing none can reach a port.
+* rtl/ref/pimc_ref_admit.sv:446, used_valid kept when the slot of the last cancelled beat is freed (mutant 0). The stale read position then applies to the next symbol that takes the same slot, but only until the next cancelled beat, which sets it again. So the slot must come round before any other beat is cancelled. The top's bench caught it (``+test=init``), where the uplink pauses while the basis runs on. A case of ours with the uplink jumping four symbols ahead filled the ring, so its prediction did not hold, and it was not kept.
+* rtl/ref/pimc_ref_config.sv, the PRBS copy reset to 2 instead of 0 (mutant 4). The copy is read by the writer's window limit, which acts only with ENABLE high, and by the admission's PRB check, which acts only in a decision at f + 5. The first frame after a reset re-arms in both designs and loads the copy before either use, unless the inputs of the cycle before that frame are ENABLE low, PRBS 2 and ALIGN_OFFSET 0. Those are exactly the values that the mutant's copy already holds, so the skipped re-arm would only have loaded them again into an empty and disabled partition.
+* rtl/ref/pimc_ref_config.sv, the ALIGN_OFFSET copy kept through a reset (mutant 17). The PRBS copy resets to 0 and a legal PRBS is 1 to 128, so the first frame after every reset re-arms and loads ALIGN_OFFSET from the cycle before it. Until then ENABLE is low, so no marker opens a symbol, and no decision is made, because the first one after a reset comes at f + 5.
+* rtl/ref/pimc_ref_admit.sv, the decided pass flag read inverted (mutant 13). Every reader sees the inverted flop, its own hold path included, so between loads it toggles in every cycle and reads right an even number of cycles after a load. It is loaded at the end of f + 5 and read at f + 7 and f + 17, and frames come 48 cycles apart. Only a take at another offset than REF_TAKE_OFFSET, or frames other than 48 cycles apart, would show it.
+* rtl/ref/pimc_ref_admit.sv, the take phase reset to 62 instead of 63 (mutant 21). This changes no output under any inputs. The phase counts up to 63 and stops there, a take loads 2, and only 20, 22 and 23 are decoded, so the mutant reaches the state of the design one cycle after the reset, or at the first take. The sign-off's proof did not finish within its time.
+* rtl/ref/pimc_ref_admit.sv, the ring read issued at phase 16 instead of 20 (mutant 28). The entry of a cancelled beat and its window's record are complete by f + 3, nothing changes them between T + 16 and T + 23, and the read registers hold until the output register loads at T + 23. A record's address is reused only after 128 more windows have started, while the ring, which still holds the beat's entry until T + 22, has room for the entries of at most 114 windows (record store in the reference partition's page).
 
 Misses
 ------
