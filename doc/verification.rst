@@ -439,7 +439,7 @@ The unit test matches the model in its 44 own cases. The 26 review cases of ``te
      - 20 of 20, one more proved equivalent and replaced
      - 14
 
-The mutants check stays open at 24 of 30, so the partition does not meet the release bar with this draw. Five of the six survivors change no output in any run that keeps to the port timing of the reference partition's page, as argued below, so no test of the partition can catch them, and the bar of 26 cannot be reached by tests. Power and gate simulation were not run, because the layout predates the record addressing. Cycles below are counted at the ports from the frame cycle f of a request and the cycle T = f + 16 of its take, as in that page.
+The mutants check stays open at 24 of 30, so the partition does not meet the release bar with this draw. The top's bench stays in ``signoff/pimc_ref.toml`` as an extra bench, which counts in a normal run but not at a release. With it the partition catches 25 of 30 (``signoff run build/h3/ref_topextra.toml --only coverage,mutants --out build/h3/ref_topextra -j 4``, a copy of the configuration with that entry), since it also catches mutant 0. Five of the six survivors change no output in any run that keeps to the port timing of the reference partition's page, as argued below, so no test of the partition can catch them, and the bar of 26 cannot be reached by tests. Power and gate simulation were not run, because the layout predates the record addressing. Cycles below are counted at the ports from the frame cycle f of a request and the cycle T = f + 16 of its take, as in that page.
 
 * rtl/ref/pimc_ref_admit.sv:446, used_valid kept when the slot of the last cancelled beat is freed (mutant 0). The stale read position then applies to the next symbol that takes the same slot, but only until the next cancelled beat, which sets it again. So the slot must come round before any other beat is cancelled. The top's bench caught it (``+test=init``), where the uplink pauses while the basis runs on. A case of ours with the uplink jumping four symbols ahead filled the ring, so its prediction did not hold, and it was not kept.
 * rtl/ref/pimc_ref_config.sv, the PRBS copy reset to 2 instead of 0 (mutant 4). The copy is read by the writer's window limit, which acts only with ENABLE high, and by the admission's PRB check, which acts only in a decision at f + 5. The first frame after a reset re-arms in both designs and loads the copy before either use, unless the inputs of the cycle before that frame are ENABLE low, PRBS 2 and ALIGN_OFFSET 0. Those are exactly the values that the mutant's copy already holds, so the skipped re-arm would only have loaded them again into an empty and disabled partition.
