@@ -129,7 +129,9 @@ What the neighbors must do:
 Forwarded clock edge (core_clk_out)
 -----------------------------------
 
-The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out, which lies at the mean clock arrival of the south-edge port flops. core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
+The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree and shares its trunk with the 674 south-edge port registers, so a neighbor that launches and captures on it sees our budgets from that edge. On the layout of run top-08 (flat-05), the rising edge at the pin comes 755 to 862 ps after the PLL output at SS (809 ps in the middle) and 501 to 570 ps at FF (535 ps), while the south-edge registers are clocked at 770 ps on average at SS (762 to 782 ps). The edge is therefore 38 ps late at SS against those registers, and the forwarded clock's window misses by 25.0 ps there, which is an open item. Timed from the pin, every south-edge bus meets its budget, with at least 57.8 ps of setup at SS and 51 ps of hold on the forwarded edge. A late edge gives a neighbor a little more setup and a little less hold than the mean would.
+
+core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
 
 Stream rules
 ------------
