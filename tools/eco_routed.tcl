@@ -89,9 +89,12 @@ set touched {}
 set cells 0
 set ends {}
 global_route -start_incremental
+# Only the cells locked here are freed again, since taps come locked from the floorplan
+set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 set passes [expr {$mode eq "func" ? 3 : 0}]
@@ -125,10 +128,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 foreach net [lsort -unique $touched] {
   set wire [$net getWire]
