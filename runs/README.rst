@@ -390,5 +390,89 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 249,018
      -
      - flat-03-flat-timing-top07
+   * - flat-04
+     - chip
+     - flat timing on the top of top-07, south-edge buses against core_clk_out
+     - fde25d5
+     - -26.0 (core_clk_out window, SS)
+     - -26.0
+     - -24.2 (shift SS, core_clk_out); -7.8 (shift FF, scan_in[15])
+     -
+     -
+     - 249,018
+     -
+     - flat-04-port-reference
+   * - lane-07
+     - pimc_lane
+     - whole sign-off, the lane's own bench as design bench (SIGNOFF PASS)
+     - 725ca9e
+     - +33.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - lane-07-signoff
+   * - ref-04
+     - pimc_ref
+     - whole sign-off on the new record addressing (open on mutants, 24 of 30)
+     - 49e5e64
+     - +35.6
+     - 0
+     - +5.3
+     - 1 (routed with the override)
+     - 0
+     - 12,579
+     - 1,930.0
+     - ref-04-signoff
+   * - top-08 try 1
+     - pimc_top
+     - layout on the new reference abstract with the flow of top-07 (flow's final report, not kept)
+     - f7f5918 to 7a9b20d, uncommitted scratch
+     - -39.2 (flow, basis inputs)
+     - -687.8
+     - +29.9 (flow, FF)
+     - 2
+     -
+     - 40,226
+     -
+     - top-08-signoff
+   * - top-08 try 2
+     - pimc_top
+     - clock root beside the PLL, hold padding in shift too (not kept)
+     - b5aee36 with uncommitted changes
+     - -601.9 (flow, scan_out[22] bound)
+     - -601.9
+     - +36.1 (flow, FF)
+     - 6
+     -
+     - 32,987
+     -
+     - top-08-signoff
+   * - top-08
+     - pimc_top
+     - whole sign-off, clock root beside the PLL, shift lines of tree buffers, hold padding (fails taps only)
+     - dc8e835
+     - +16.8
+     - 0
+     - +13.3 (FF)
+     - 6 (routed with the override)
+     - 0
+     - 32,649
+     - 4,685.8
+     - top-08-signoff
+   * - flat-05
+     - chip
+     - flat timing on the top of top-08
+     - a077d60
+     - -25.0 (core_clk_out window, SS)
+     - -25.0
+     - +0.1 (shift SS)
+     -
+     -
+     - 246,826
+     -
+     - flat-05-flat-timing-top08
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
