@@ -115,10 +115,11 @@ Result
      - 5
      - 6 (routed with the override)
 
-The one new failure is of this stage's own making. The padding locked every placed cell around its detailed placement and then freed every locked cell, and the floorplan's taps come locked, so they were freed too. Later placement moved a few of them, and sign-off, which counts only fixed taps, found cells up to 59.4 um from one. The stage now frees only the cells that it locked (commit 6b31bed). The top was routed again from its global route with that fix (``make final-pimc_top LAYOUT_ALLOW_OVERFLOW=1``, 1.9 minutes), with the same cell count and the same final report at both corners, and ``signoff run signoff/pimc_top.toml --only placement,slack,routing -j 8`` into a scratch folder on commit 6b31bed's layout gave (the routing check of that run is left out here)::
+The one new failure is of this stage's own making. The padding locked every placed cell around its detailed placement and then freed every locked cell, and the floorplan's taps come locked, so they were freed too. Later placement moved a few of them, and sign-off, which counts only fixed taps, found cells up to 59.4 um from one. The stage now frees only the cells that it locked (commit 6b31bed). The top was routed again from its global route with that fix (``make final-pimc_top LAYOUT_ALLOW_OVERFLOW=1``, 1.9 minutes), with the same cell count and the same final report at both corners, and ``signoff run signoff/pimc_top.toml --only placement,slack,routing -j 8`` into a scratch folder on commit 6b31bed's layout gave::
 
    PASS  placement    4 of 4 items passed, 25 s
    PASS  slack        42 of 42 items passed, 141 s
+   PASS  routing      6 of 6 items passed, 365 s
 
 A whole run on the fixed layout is still to be made.
 

@@ -41,11 +41,11 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 - IR drop, DRC (no marker outside the stock rules) and LVS pass at every level.
 - Flat timing meets every path at SS and FF in both modes but the forwarded clock's own window, with the south-edge ports counted from core_clk_out's pin as the neighbors do (flat-05).
 - The project's own checks pass on every routed level: utilization, SLVT, channels, layers, pin sides and order, orientation, chains, scan_en tree, PLL keep-out and wiring (`make check-layout-LEVEL`), the PLL supply (`make check-pll-supply`) and the scan shift of all 23 chains (`make scan-shift`), on the layouts of top-08 and ref-04.
-- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME in 22.5 minutes (commit dc8e835).
+- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME in 22.5 minutes on dc8e835 and again on a commit of the README and records after 6b31bed.
 
 ## What is open
 
-- The top's last whole run (top-08, dc8e835) fails its placement check on taps that the routed repair stage had freed. The stage is fixed (it now frees only what it locked), and the relaid top passes `signoff run signoff/pimc_top.toml --only placement,slack` (runs/top-08-signoff.rst); a whole run on the fixed layout is still to be made.
+- The top's last whole run (top-08, dc8e835) fails its placement check on taps that the routed repair stage had freed. The stage is fixed (it now frees only what it locked), and the relaid top passes `signoff run signoff/pimc_top.toml --only placement,slack,routing` (runs/top-08-signoff.rst); a whole run on the fixed layout is still to be made.
 - The top's levels check stays open on the reference partition, whose mutants reach 24 of 30 by its own bench (25 with the top's bench as extra) against 26. Five survivors change no output under the port timing that the specification sets (verification page), so this draw cannot reach the bar by tests.
 - The design review of the record addressing found two older functional faults of the reference partition, each with failing unit cases: on 107 to 128 PRBs with whole basis symbols the stream never arms (R25), and on 128 PRBs an uplink with ALIGN_OFFSET from +1262 to +1535 stalls (R26), both because the ring holds 1,273 entries. They need an RTL change and are listed in signoff/pending.
 - Flat timing misses the forwarded clock's own window at SS by 25.0 ps, because core_clk_out is tapped at the far end of the core tree (flat-05).
