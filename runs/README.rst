@@ -450,6 +450,18 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 32,987
      -
      - top-08-signoff
+   * - top-08 try 3
+     - pimc_top
+     - clock tree stage alone on top-07's placement: -distance_between_buffers 150, -no_tree_balance, BUFx16f and BUFx24 (none kept)
+     - 74eed20, uncommitted scratch settings
+     - -15.6, -16.2, -35.3 (flow, after the tree)
+     -
+     - -1.5, -0.7, -1.4 (flow, after the tree)
+     -
+     -
+     - 31,984, 32,046, 35,186
+     -
+     - top-08-signoff
    * - top-08
      - pimc_top
      - whole sign-off, clock root beside the PLL, shift lines of tree buffers, hold padding (fails taps only)

@@ -10,24 +10,24 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| throughput | one beat every 48 cycles | 48.00 cycles per beat (FIGURE cycles_per_beat, workload run) | sign-off bench, lane-06 (9f485e0) |
+| throughput | one beat every 48 cycles | 48.00 cycles per beat (FIGURE cycles_per_beat, sustained workload run of the lane's own bench) | lane-07 (725ca9e) |
 | setup at SS, lane | 0 ps, both modes, extracted | +33.9 ps, SIGNOFF PASS | lane-07 (725ca9e) |
 | setup at SS, reference partition | as above | +35.6 ps | ref-04 (49e5e64) |
 | setup at SS, top | as above | +16.8 ps | top-08 (dc8e835) |
-| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +5.3 ps, top +13.3 ps | lane-07, ref-04, top-08 |
+| hold at SS and FF | 0 ps, both modes | lane +9.9 ps, reference +5.3 ps, top +13.3 ps | lane-07 (725ca9e), ref-04 (49e5e64), top-08 (dc8e835) |
 | flat timing across both levels | setup and hold met | met at SS and FF in both modes but the forwarded clock's own window at SS in func (-25.0 ps, core_clk_out tapped late); south-edge ports counted from core_clk_out's pin | flat-05 (a077d60, top-08 layout) |
-| lane utilization | 54% | 54.2% | lane-06 (9f485e0) |
-| reference utilization | 52% | 52.8% | `make check-layout-pimc_ref` on ref-04 |
-| SLVT share | at most 28% of cells at every level | lane 11.1%, reference 9.3%, top 2.9% | `make check-layout-LEVEL` on the routed DEFs of lane-06, ref-04 and top-08 |
-| scan chains | at most 2,000 flops, every chain shifts | lane 4 of 1,601, reference 790, 790 and 789, top 4 of 1,702; all 23 shift at their length in the netlist simulation | `make scan-shift` on the layouts of lane-06, ref-04 and top-08 |
-| reset | no control output unknown after reset | every level's netlist passes its four-state runs | `make netlist-fourstate` on the netlists of the frozen RTL (a6b9c89, top-05) |
-| static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.27%, top 0.42% (VDD) and 0.39% (VSS); PLL supply drop plus ground rise 0.000% | lane-07, ref-04, top-08, `make check-pll-supply` on top-08 |
+| lane utilization | 54% | 54.2% | lane-07 (725ca9e), layout of lane-06 |
+| reference utilization | 52% | 52.8% | `make check-layout-pimc_ref` on the layout of ref-04 (49e5e64) |
+| SLVT share | at most 28% of cells at every level | lane 11.1%, reference 9.3%, top 2.9% | `make check-layout-LEVEL` on the routed DEFs of lane-06 (9f485e0), ref-04 (49e5e64) and top-08 as relaid on 6b31bed |
+| scan chains | at most 2,000 flops, every chain shifts | lane 4 of 1,601, reference 790, 790 and 789, top 4 of 1,702; all 23 shift at their length in the netlist simulation | `make scan-shift` on the layouts of lane-06, ref-04 and top-08 as relaid on 6b31bed |
+| reset | no control output unknown after reset | every level's netlist passes its four-state runs (reset of each level, and core_reset, registers, apb_reset, reset_min at the top) | `make netlist-fourstate` on the routed netlists of lane-06, ref-04 and top-08 as relaid on 6b31bed |
+| static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.27%, top 0.42% (VDD) and 0.39% (VSS); PLL supply drop plus ground rise 0.000% | lane-07 (725ca9e), ref-04 (49e5e64), top-08 (dc8e835); `make check-pll-supply` on top-08 as relaid on 6b31bed |
 | PLL configuration setup 200 ps, hold 150 ps | both corners | met in the top's slack check (the PLL's Liberty holds the checks) | top-08 (dc8e835) |
-| PLL keep-out | no cell within 5 um, no wire over it | 0 cells, 0 wires on the routed top | `make check-layout-pimc_top` |
-| coverage | 90% of lines and branches | lane 98.2/96.9%, reference 98.3/97.8% (each by its own bench), top in its whole run | lane-07, ref-04, top-08 |
-| mutants | 85% of 30, 70% of 20 in control | lane 26/30 and 17/20 by its own bench, reference 24/30 (25 with the top's bench as extra; pending) and 20/20, top passes | lane-07, ref-04, top-08 |
-| cells | 129,000 placed (plan) | 246,804 placed (4 x 50,394 lane, 12,579 reference, 32,649 top) | lane-06, ref-04, top-08 |
-| die | 24,307, 17,741 and 156,800 um2 at the RTL freeze (goals in the limits) | 560 x 280 um; lane 98.496 x 246.78 um, reference 84.456 x 210.06 um; goals met | lane-07, ref-04, top-08 |
+| PLL keep-out | no cell within 5 um, no wire over it | 0 cells, 0 wires on the routed top | `make check-layout-pimc_top` on top-08 as relaid on 6b31bed |
+| coverage | 90% of lines and branches | lane 98.2/96.9%, reference 98.3/97.8% (each by its own bench), top 98.1/96.5% | lane-07 (725ca9e), ref-04 (49e5e64), top-08 (dc8e835) |
+| mutants | 85% of 30, 70% of 20 in control | lane 26/30 and 17/20 by its own bench, reference 24/30 (pending) and 20/20, top 30/30 and 15/20 | lane-07 (725ca9e), ref-04 (49e5e64), top-08 (dc8e835) |
+| cells | 129,000 placed (plan) | 246,804 placed (4 x 50,394 lane, 12,579 reference, 32,649 top) | lane-06 (9f485e0), ref-04 (49e5e64), top-08 (dc8e835) |
+| die | 24,307, 17,741 and 156,800 um2 at the RTL freeze (goals in the limits) | 560 x 280 um; lane 98.496 x 246.78 um, reference 84.456 x 210.06 um; goals met | lane-07 (725ca9e), ref-04 (49e5e64), top-08 (dc8e835) |
 | cancellation | recorded | 57.9 dB settled at the nominal downlink, within 0.2 dB of floating point | `python3 model/format_study.py` (6a53e3c) |
 
 Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) and the top (19,935 against 10,000), and below it at the reference partition (9,769 against 19,000), with CMUL_PER_LANE at 2, the lowest accepted value. Every level stays under its locked ceiling. Timing of the SRAMs rests on their typical-only view with a 10% derate, so every timing figure is an estimate in that respect.
@@ -40,7 +40,7 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 - The reference partition's record-reuse miss is fixed in the RTL (f7f5918), and all 42 earlier reference cases match the model (`make -C tests/ref`, apart from the design review's misses below).
 - IR drop, DRC (no marker outside the stock rules) and LVS pass at every level.
 - Flat timing meets every path at SS and FF in both modes but the forwarded clock's own window, with the south-edge ports counted from core_clk_out's pin as the neighbors do (flat-05).
-- The project's own checks pass on every routed level: utilization, SLVT, channels, layers, pin sides and order, orientation, chains, scan_en tree, PLL keep-out and wiring (`make check-layout-LEVEL`), the PLL supply (`make check-pll-supply`) and the scan shift of all 23 chains (`make scan-shift`), on the layouts of top-08 and ref-04.
+- The project's own checks pass on every routed level: utilization, SLVT, channels, layers, pin sides and order, orientation, chains, scan_en tree, PLL keep-out and wiring (`make check-layout-LEVEL`), the PLL supply (`make check-pll-supply`) and the scan shift of all 23 chains (`make scan-shift`) and the four-state reset runs (`make netlist-fourstate`), on the layouts of top-08 and ref-04.
 - The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME in 22.5 minutes on dc8e835 and again on a commit of the README and records after 6b31bed.
 
 ## What is open
@@ -49,7 +49,7 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 - The top's levels check stays open on the reference partition, whose mutants reach 24 of 30 by its own bench (25 with the top's bench as extra) against 26. Five survivors change no output under the port timing that the specification sets (verification page), so this draw cannot reach the bar by tests.
 - The design review of the record addressing found two older functional faults of the reference partition, each with failing unit cases: on 107 to 128 PRBs with whole basis symbols the stream never arms (R25), and on 128 PRBs an uplink with ALIGN_OFFSET from +1262 to +1535 stalls (R26), both because the ring holds 1,273 entries. They need an RTL change and are listed in signoff/pending.
 - Flat timing misses the forwarded clock's own window at SS by 25.0 ps, because core_clk_out is tapped at the far end of the core tree (flat-05).
-- Global routing leaves 6 tracks of overflow at the top and 1 in the reference partition, so their detailed routing runs with `LAYOUT_ALLOW_OVERFLOW=1`, and `make signoff` from a clean checkout, which does not set it, stops there. The closing clean-checkout `make signoff` has not been run.
+- Global routing leaves 6 tracks of overflow at the top and 1 in the reference partition, so their detailed routing runs with `LAYOUT_ALLOW_OVERFLOW=1`, and `make signoff` from a clean checkout, which does not set it, stops there (pending row layout_overflow). The closing clean-checkout `make signoff` has not been run.
 - The partitions' outputs into the top's registers still take 3,187 hold buffers, the largest class, and its cause is not found (top-08).
 - No `--release` run has been made; at a release the reference partition would be open on its mutants.
 - The IR analysis feeds a partition's current into the middle of each of its pin shapes, so the top's sign-off reads the partitions through views whose M6 supply straps are written in pieces, one for each M5 strap that feeds them (floorplan section, power grid). The PLL supply figure rests on bump pads over the PLL's own straps.
