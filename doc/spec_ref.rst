@@ -73,12 +73,13 @@ Ring and pointers
 
 The ring is five 256 x 128 single-port memories. Entry position p (0 to 1,279) lives in bank p mod 5 at row p / 5, so consecutive basis beats go to different banks. The write pointer counts position, bank and row together and has a wrap bit, so that a full ring and an empty one differ. The free pointer, also with a wrap bit, marks the oldest entry that the uplink may still read. Entries from the free pointer up to the write pointer are in use.
 
-Each basis symbol in the ring has a slot in the symbol table, which has four slots kept in arrival order. A slot holds the symbol's tag, the ring position of its entry 0, the base of its PRB records and its entry count. The count moves when an entry's statistics are complete, not when the entry is written. Every entry that a count includes is in the ring, and the record of a window that the count completes is written in the next cycle, long before any read of it.
+Each basis symbol in the ring has a slot in the symbol table, which has four slots kept in arrival order. A slot holds the symbol's tag, the ring position of its entry 0, the base of its PRB records and its entry count. The count moves when an entry's statistics are complete, not when the entry is written. An entry that a count includes is in the ring until the free pointer passes it, and the record of a window that the count completes is written in the next cycle, long before any read of it.
 
-The free pointer moves in two ways:
+The free pointer moves in three ways:
 
 * When a request names uplink symbol n, the basis symbols that the uplink has passed are freed, whether the beat is then cancelled, passed or told to wait, because the uplink never returns to an older symbol. If basis symbol n is in the ring, every symbol that came before it is freed. If it is not, each symbol at the head of the table is freed unless its tag is n, n + 1 or n + 2. The free pointer then jumps to the entry 0 of the first slot left, or to the write pointer if none is left.
 * Two cycles after the ring read of a cancelled beat, the free pointer moves past the entry just read.
+* In the same cycle as the freeing of older symbols, and after it, a request whose basis symbol n is in the ring (it is then the head slot) and whose PRB q is below PRBS frees the entries of that symbol before entry k = min(max(12 x q + ALIGN_OFFSET, 0), C). C is the symbol's count as the request read it. The free pointer moves to entry k only if that is ahead of it, so it never moves back and never passes the write pointer. This too holds for every answer, armed or not. Within a symbol the uplink only moves forward and the stream arms only at a symbol start, so no entry before the first entry of the requested PRB is read again. The slot itself stays in the table.
 
 A symbol that is freed while it is still being written is closed, and its remaining beats are discarded up to the next marker. A marker that finds all four slots taken is discarded with its symbol, unless the request of that cycle frees a slot. Tags count modulo 16, so only a basis that runs sixteen or more symbols ahead could be paired by a repeated tag, far beyond the lead of one symbol that the interface allows.
 
@@ -87,7 +88,7 @@ Credit and the input buffer
 
 A basis write never waits, because it always has its bank. The only buffer needed is the room for the beats that are already on their way when basis_credit falls, and that room is kept in the ring itself. basis_credit is high in cycle t when, counting every beat that reached the basis port up to cycle t - 2, at least REF_BASIS_SKID entries are free and at most three symbol slots are in use. So when basis_credit is high in cycle t, u_ref can store REF_BASIS_SKID (8) beats that reach the port in cycle t - 1 or later. A beat may reach the port in cycle p only if basis_credit was high in cycle p - d, for a fixed delay d of at most 6 cycles through the top. The unit testbench pushes with d = 6.
 
-Credit therefore falls only when eight entries short of overwriting an entry that the uplink may still read, or when all four symbol slots are taken. With a lead of one symbol of 106 PRBs (1,272 beats) the ring holds the rest of the uplink's symbol and the part of the next one that has arrived, about 1,271 - ALIGN_OFFSET entries. For an ALIGN_OFFSET of 0 or more the eight spare entries are the skid, and a negative offset holds the lead back by as many beats.
+Credit therefore falls only when eight entries short of overwriting an entry that the uplink may still read, or when all four symbol slots are taken. Of the uplink's own symbol the ring holds the entries from the first one of the requested PRB, or from the one after the last read if that is later. With a lead of one symbol of 106 PRBs (1,272 beats) it thus holds the rest of the uplink's symbol and the part of the next one that has arrived, about 1,271 - ALIGN_OFFSET entries while the uplink is cancelled, and up to 11 more while it passes through. For an ALIGN_OFFSET of 0 or more the eight spare entries are the skid, and a negative offset holds the lead back by as many beats. A symbol of more than 106 PRBs does not fit the ring, so its basis gets in only as the uplink frees the entries before the requested PRB.
 
 Pairing
 -------
@@ -108,12 +109,12 @@ After a core reset and after a re-arm the stream is disarmed. The basis writer t
 #. At any other beat the stream stays armed only if basis symbol n is in the ring.
 #. Disarmed: pass.
 #. A count past 11, a PRB at or beyond PRBS, or an entry outside the symbol: pass, and the stream stays armed.
-#. An entry at or before the last one read in the same symbol (the uplink went back): pass and disarm.
+#. The beat's PRB is below that of the previous admitted beat of the same symbol, or its entry is at or before the last one read in the same symbol (the uplink went back): pass and disarm. The first half is needed because the entries of a PRB that the uplink skipped may already be freed and overwritten while the symbol's count still covers them.
 #. Every entry of the PRB that lies inside the symbol is in the ring: ok.
 #. A newer basis symbol has arrived, so the missing entries will never come: pass and disarm.
 #. Otherwise the beat waits.
 
-A request changes nothing but the freeing of older symbols. The count, the previous beat and the arm state move only at adm_take. The top takes a beat only on ok or pass.
+A request changes nothing but the freeing of the ring. The count, the previous beat and the arm state move only at adm_take. The top takes a beat only on ok or pass.
 
 The basis symbol being seen in the ring means that its entry 0 has passed the statistics, so an armed uplink waits at a symbol start only while the basis is behind by less than a symbol. The cases below follow from the rules, and the unit test covers each:
 
@@ -160,7 +161,7 @@ All cycles are counted at u_ref's own ports from the frame cycle f of the reques
    * - f + 2
      - the symbol table is read: a basis beat at the port in cycle f - 4 or earlier counts
    * - f + 5
-     - decision; the basis symbols that the request shows as passed are freed
+     - decision; the basis symbols that the request shows as passed are freed, then the entries before its PRB
    * - f + 8
      - adm_ok or adm_pass at the port (REF_ADM_LATENCY = 8), held for 48 cycles
    * - T = f + 16

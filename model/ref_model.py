@@ -87,6 +87,7 @@ class _Symbol:
     def __init__(self, tag):
         self.tag = tag
         self.entries = []
+        self.freed = 0
         self.records = {}
         self.power = 0
         self.magnitude = 0
@@ -142,6 +143,7 @@ class RefModel:
         self.used_count = 0
         self.pending = None
         self.found = None
+        self.first_needed = None
 
     @property
     def entries_per_symbol(self):
@@ -222,7 +224,9 @@ class RefModel:
         if (count >= SC_PER_PRB or prb >= self.prbs
                 or not 0 <= entry < self.entries_per_symbol):
             return PASS, context
-        if slot is self.used_symbol and entry < self.used_count:
+        went_back = (self.previous is not None and self.previous[0] == symbol
+                     and prb < self.previous[1])
+        if went_back or (slot is self.used_symbol and entry < self.used_count):
             context["armed"] = False
             return PASS, context
         need = min(SC_PER_PRB * prb + SC_PER_PRB + self.align_offset,
@@ -239,25 +243,33 @@ class RefModel:
     def request(self, symbol, prb, free=True):
         """Admission request for the waiting uplink beat: OK, PASS or WAIT.
 
-        The basis symbols that the uplink has moved past are then freed
-        whatever the answer (see free_older). With free=False the caller
-        frees them later by free_older(symbol, found) with the returned
-        decision's found slot, self.found.
+        The basis symbols that the uplink has moved past, and the entries of
+        its own symbol before the requested PRB, are then freed whatever the
+        answer (see free_older). With free=False the caller frees them later
+        by free_older(symbol, found, first_needed) with self.found and
+        self.first_needed of this request.
         """
         symbol &= TAG_MODULO - 1
         decision, context = self._decide(symbol, prb)
         self.pending = (decision, context) if decision != WAIT else None
         self.found = self._find(symbol)
+        self.first_needed = None
+        if self.found is not None and prb < self.prbs:
+            first = max(SC_PER_PRB * prb + self.align_offset, 0)
+            self.first_needed = min(first, len(self.found.entries))
         if free:
-            self.free_older(symbol, self.found)
+            self.free_older(symbol, self.found, self.first_needed)
         return decision
 
-    def free_older(self, symbol, found):
+    def free_older(self, symbol, found, first_needed=None):
         """Free the basis symbols at the head of the ring that the uplink has passed.
 
         If the request found its basis symbol, every symbol that came before
         it is freed. Otherwise each symbol at the head is freed unless its tag
-        is the requested symbol or one of the two after it.
+        is the requested symbol or one of the two after it. The found symbol,
+        now at the head, then loses its entries before first_needed. The
+        model's outputs never depend on the freed entries, which it keeps, but
+        take() refuses to read one.
         """
         while self.slots:
             head = self.slots[0]
@@ -271,6 +283,8 @@ class RefModel:
                 self.writing = None
             if head is self.used_symbol:
                 self.used_symbol = None
+        if first_needed is not None and self.slots and self.slots[0] is found:
+            found.freed = max(found.freed, first_needed)
 
     def take(self):
         """The top admits the beat of the last request.  Returns its Regressor."""
@@ -286,6 +300,8 @@ class RefModel:
             return PASS_THROUGH
         slot = context["slot"]
         entry = context["entry"]
+        if entry < slot.freed:
+            raise RuntimeError("the take reads an entry that a request has freed")
         self.used_symbol = slot
         self.used_count = entry + 1
         shift, adapt = slot.records[context["prb"]]
@@ -369,9 +385,9 @@ class Replay:
             model.push(event[2], event[3], event[4])
         elif kind == "request":
             self.answers.append(("request", event[1], model.request(event[2], event[3], free=False)))
-            self.add(("free", event[1], event[2], model.found))
+            self.add(("free", event[1], event[2], model.found, model.first_needed))
         elif kind == "free":
-            model.free_older(event[2] & (TAG_MODULO - 1), event[3])
+            model.free_older(event[2] & (TAG_MODULO - 1), event[3], event[4])
         elif kind == "take":
             if model.pending is None:
                 self.answers.append(("take", event[1], None))

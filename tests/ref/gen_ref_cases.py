@@ -98,10 +98,13 @@ def predict(case):
     def push_and_measure(first, symbol, data):
         # The ring's fill as the partition's credit counts it, with two beats
         # for the cycles by which the model's order differs from the RTL's.
+        # Only the oldest symbol has entries freed by a request.
         model = timeline.model
         held = sum(len(slot.entries) for slot in model.slots)
+        for slot in model.slots[:1]:
+            held -= slot.freed
         if model.used_symbol in model.slots:
-            held -= model.used_count
+            held -= max(model.used_count - model.used_symbol.freed, 0)
         if len(model.slots) >= ref_model.SYMBOL_SLOTS:
             held = ref_model.RING_ENTRIES
         fill[0] = max(fill[0], held + 1 + 2)
@@ -452,6 +455,7 @@ def build_cases():
         cases.append(random_case(seed))
 
     cases.extend(review_cases())
+    cases.extend(free_cases())
 
     return cases
 
@@ -801,6 +805,13 @@ def review_cases():
     import gen_review_cases
 
     return gen_review_cases.build_cases(sys.modules[__name__])
+
+
+def free_cases():
+    """The cases of the freeing of passed entries, ref_free_*, written by gen_free_cases.py with this file's Case."""
+    import gen_free_cases
+
+    return gen_free_cases.build_cases(sys.modules[__name__])
 
 
 if __name__ == "__main__":

@@ -107,7 +107,6 @@ def build_cases(gen):
     # no symbol start finds its basis symbol and the stream never arms.
     for prbs in (107, 128):
         case = Case(f"review_arm_{prbs}", prbs=prbs, offset=0, seed=327)
-        case.credit_edge = True
         aligned(case, [None] * 4, 0, start)
         cases.append(case)
 
