@@ -3,8 +3,9 @@
 // The request of a frame runs through four pipeline stages: the subcarrier
 // count and symbol lookup, the entry and its window limit, the comparisons,
 // and the decision, which is held until the next frame and also frees the
-// basis symbols that the request shows as passed. A take commits the decision:
-// it moves the previous-beat state and the arm state and starts the ring read.
+// basis symbols that the request shows as passed and the entries of its own
+// symbol before its PRB. A take commits the decision: it moves the
+// previous-beat state and the arm state and starts the ring read.
 module pimc_ref_admit (
   input  logic               clk,
   input  logic               rst_n,
@@ -91,6 +92,7 @@ module pimc_ref_admit (
   logic        same_prb;
   logic [3:0]  count;
   logic        start;
+  logic        back;
   logic [1:0]  slot_index [4];
   logic [3:0]  visible;
   logic [3:0]  match;
@@ -101,6 +103,7 @@ module pimc_ref_admit (
   assign same_prb = previous_valid & (held_symbol == previous_symbol) & (held_prb == previous_prb);
   assign count = same_prb ? previous_next_count : 4'd0;
   assign start = previous_valid & (held_prb == 7'd0) & (held_symbol != previous_symbol);
+  assign back = previous_valid & (held_symbol == previous_symbol) & (held_prb < previous_prb);
 
   always_comb begin
     hit_found = 1'b0;
@@ -123,6 +126,7 @@ module pimc_ref_admit (
   logic [6:0]  s2_prb;
   logic [3:0]  s2_count;
   logic        s2_start;
+  logic        s2_back;
   logic        s2_hit_found;
   logic [1:0]  s2_hit_slot;
   logic [10:0] s2_hit_count;
@@ -136,6 +140,7 @@ module pimc_ref_admit (
     s2_prb <= held_prb;
     s2_count <= count;
     s2_start <= start;
+    s2_back <= back;
     s2_hit_found <= hit_found;
     s2_hit_slot <= hit_slot;
     s2_hit_count <= slot_count[hit_slot];
@@ -148,14 +153,31 @@ module pimc_ref_admit (
   // stage 2: entry and window limit
   logic signed [12:0] entry;
   logic signed [12:0] limit;
+  logic signed [12:0] first;
 
   assign entry = signed'({2'b00, s2_prb12}) + signed'({9'd0, s2_count}) + offset;
   assign limit = signed'({2'b00, s2_prb12}) + 13'sd12 + offset;
+  assign first = signed'({2'b00, s2_prb12}) + offset;
+
+  // free pointer as a distance from entry 0 of the symbol, modulo 2,560
+  // The free pointer is not moved again before the decision, because the
+  // read freeing of the previous take comes at f - 10.
+  logic [10:0]        hit_base;
+  logic               hit_wrap;
+  logic signed [12:0] free_lead;
+  logic [11:0]        free_distance;
+
+  assign hit_base = slot_base[s2_hit_slot];
+  assign hit_wrap = slot_wrap[s2_hit_slot];
+  assign free_lead = signed'({2'b00, free_pos}) - signed'({2'b00, hit_base})
+                   + ((free_wrap != hit_wrap) ? 13'sd1280 : 13'sd0);
+  assign free_distance = free_lead[12] ? 12'(free_lead + 13'sd2560) : free_lead[11:0];
 
   logic [3:0]         s3_symbol;
   logic [6:0]         s3_prb;
   logic [3:0]         s3_count;
   logic               s3_start;
+  logic               s3_back;
   logic               s3_hit_found;
   logic [1:0]         s3_hit_slot;
   logic [10:0]        s3_hit_count;
@@ -168,12 +190,15 @@ module pimc_ref_admit (
   logic [10:0]        s3_base;
   logic               s3_wrap;
   logic               s3_used_match;
+  logic signed [12:0] s3_first;
+  logic [11:0]        s3_free_distance;
 
   always_ff @(posedge clk) begin
     s3_symbol <= s2_symbol;
     s3_prb <= s2_prb;
     s3_count <= s2_count;
     s3_start <= s2_start;
+    s3_back <= s2_back;
     s3_hit_found <= s2_hit_found;
     s3_hit_slot <= s2_hit_slot;
     s3_hit_count <= s2_hit_count;
@@ -186,6 +211,8 @@ module pimc_ref_admit (
     s3_base <= slot_base[s2_hit_slot];
     s3_wrap <= slot_wrap[s2_hit_slot];
     s3_used_match <= used_valid & (used_slot == s2_hit_slot);
+    s3_first <= first;
+    s3_free_distance <= free_distance;
   end
 
   // stage 3: comparisons
@@ -204,10 +231,31 @@ module pimc_ref_admit (
                   | (s3_hit_count == entries);
   assign position = {1'b0, s3_base} + {1'b0, s3_entry[10:0]};
 
+  // first entry of the PRB, within 0 to the count that the lookup saw
+  // A distance above 1,536 means the free pointer is short of entry 0. That
+  // happens when the ring empties in the cycle in which a closed symbol writes
+  // its last beat, which leaves the free pointer one entry behind.
+  logic        first_low;
+  logic        first_high;
+  logic [10:0] keep_entry;
+  logic        free_behind;
+  logic        free_ahead;
+  logic [11:0] keep_position;
+
+  assign first_low = s3_first[12];
+  assign first_high = s3_first[11:0] > {1'b0, s3_hit_count};
+  assign keep_entry = first_low ? 11'd0 : first_high ? s3_hit_count : s3_first[10:0];
+  assign free_behind = s3_free_distance > 12'd1536;
+  assign free_ahead = free_behind
+                    | (!first_low & first_high & ({1'b0, s3_hit_count} > s3_free_distance))
+                    | (!first_low & !first_high & (s3_first[11:0] > s3_free_distance));
+  assign keep_position = {1'b0, s3_base} + {1'b0, keep_entry};
+
   logic [3:0]  s4_symbol;
   logic [6:0]  s4_prb;
   logic [3:0]  s4_count;
   logic        s4_start;
+  logic        s4_back;
   logic        s4_hit_found;
   logic [1:0]  s4_hit_slot;
   logic        s4_hit_newest;
@@ -219,12 +267,16 @@ module pimc_ref_admit (
   logic [6:0]  s4_record;
   logic [11:0] s4_position;
   logic        s4_wrap;
+  logic        s4_prb_ok;
+  logic        s4_free_ahead;
+  logic [11:0] s4_keep_position;
 
   always_ff @(posedge clk) begin
     s4_symbol <= s3_symbol;
     s4_prb <= s3_prb;
     s4_count <= s3_count;
     s4_start <= s3_start;
+    s4_back <= s3_back;
     s4_hit_found <= s3_hit_found;
     s4_hit_slot <= s3_hit_slot;
     s4_hit_newest <= s3_hit_newest;
@@ -236,6 +288,9 @@ module pimc_ref_admit (
     s4_record <= s3_record;
     s4_position <= position;
     s4_wrap <= s3_wrap;
+    s4_prb_ok <= s3_prb_ok;
+    s4_free_ahead <= free_ahead;
+    s4_keep_position <= keep_position;
   end
 
   // stage 4: decision
@@ -248,6 +303,8 @@ module pimc_ref_admit (
   logic [10:0] ring_pos;
   logic [10:0] after_pos;
   logic        after_wrap;
+  logic [10:0] keep_pos;
+  logic        keep_wrap;
 
   always_comb begin
     decide_ok = 1'b0;
@@ -270,7 +327,7 @@ module pimc_ref_admit (
     end else if (s4_entry_bad) begin
       decide_pass = 1'b1;
       decide_armed = 1'b1;
-    end else if (s4_used_bad) begin
+    end else if (s4_back | s4_used_bad) begin
       decide_pass = 1'b1;
     end else if (s4_count_ok) begin
       decide_ok = 1'b1;
@@ -300,6 +357,16 @@ module pimc_ref_admit (
     end else begin
       after_pos = position_after[10:0];
       after_wrap = s4_wrap;
+    end
+    if (s4_keep_position >= 12'd2560) begin
+      keep_pos = 11'(s4_keep_position - 12'd2560);
+      keep_wrap = s4_wrap;
+    end else if (s4_keep_position >= 12'd1280) begin
+      keep_pos = 11'(s4_keep_position - 12'd1280);
+      keep_wrap = !s4_wrap;
+    end else begin
+      keep_pos = s4_keep_position[10:0];
+      keep_wrap = s4_wrap;
     end
   end
 
@@ -415,6 +482,14 @@ module pimc_ref_admit (
   assign remaining_slot = head + free_count[1:0];
   assign remaining = (free_count != 3'd4) & slot_valid[remaining_slot];
 
+  // free the entries of the found symbol before the requested PRB
+  // When older symbols go, the free pointer would land on entry 0 of the found
+  // one, so the move applies at any distance. The target never passes the
+  // write pointer, because every entry that the count includes is written.
+  logic skip_ahead;
+
+  assign skip_ahead = free_now & s4_hit_found & s4_prb_ok & ((free_count != 3'd0) | s4_free_ahead);
+
   // take
   logic accept;
 
@@ -448,7 +523,10 @@ module pimc_ref_admit (
         used_valid <= 1'b0;
       end
 
-      if (free_count != 3'd0) begin
+      if (skip_ahead) begin
+        free_pos <= keep_pos;
+        free_wrap <= keep_wrap;
+      end else if (free_count != 3'd0) begin
         if (remaining) begin
           free_pos <= slot_base[remaining_slot];
           free_wrap <= slot_wrap[remaining_slot];
