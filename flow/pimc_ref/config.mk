@@ -22,5 +22,9 @@ export PIMC_GROWTH = 1.10
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
+# Rows stop 2.16 um beside each memory, which keeps the pin edges clear. With 1.08 um the cells
+# crowded the middle memory's pins and global routing overflowed at its corner (run ref-05).
+export MACRO_ROWS_HALO_X = 2.16
+
 # Placement
 export PLACE_DENSITY = 0.62

@@ -28,11 +28,15 @@ export PIMC_STRIP_HEIGHT = 18.9
 export PIMC_CHANNEL = 4.32
 export PIMC_EAST_COLUMN = 20
 export PIMC_PLL_KEEP_OUT = 5
+# Height of the meter's fence in the east column's south-east corner
+export PIMC_METER_HEIGHT = 45
 
-# Blocks by the top's plan. Rows stop 2.16 um from each block, so the 4.32 um channels hold no cells.
+# Blocks by the top's plan. Rows stop 2.16 um from each block, so the 4.32 um channels hold no
+# cells. Rows also stop 2.16 um below and above each block: with 1.08 um, the cells along the
+# strip's north edge crowded the lanes' south pins, and global routing overflowed there (run top-09).
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_blocks.tcl
 export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 2.16
 
 # Layers
 export MAX_ROUTING_LAYER = M7
