@@ -138,7 +138,7 @@ Record addressing
 
 The reference partition gives every PRB window that starts in the basis stream the next of its 128 record addresses, and sets a symbol's base back by the PRB of its first window, so that PRB q of the symbol still reads base + q. A short or closed symbol then takes only the addresses of the windows it started. The section Statistics and the gate of Reference partition (pimc_ref) argues that at most 114 windows have entries in the ring, so an address never comes back while its record can still be read. This change was reviewed in the same way as the plan: we worked cases through the writer, the symbol table and the admission pipeline by hand, and ran each one as a case of the reference partition's unit test.
 
-The cases are written by ``tests/ref/gen_review_cases.py``. gen_ref_cases.py calls it, so the committed cases stay exactly what the generator writes. Each case was run with ``make -C tests/ref``, which replays the port log through the model and compares every answer and regressor. The two ref_review_arm cases are also predicted, so the testbench checks their answers as they come and fails when credit holds a basis beat back. To make a reused record visible, the basis of every case draws a new scale for each PRB of each symbol, so two windows that share an address almost never have the same exponent.
+The cases are written by ``tests/ref/gen_review_cases.py``. gen_ref_cases.py calls it, so the committed cases stay exactly what the generator writes. Each case was run with ``make -C tests/ref``, which replays the port log through the model and compares every answer and regressor. Eleven of them are also predicted (the two ref_review_arm cases, ref_review_offset_max, the two long runs and the six reset and re-arm cases), so the testbench checks their answers as they come and fails when credit holds a basis beat back. To make a reused record visible, the basis of every case draws a new scale for each PRB of each symbol, so two windows that share an address almost never have the same exponent.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ The cases are written by ``tests/ref/gen_review_cases.py``. gen_ref_cases.py cal
      - matches, every beat passes
    * - ref_review_offset_1261
      - 128 PRBs, ALIGN_OFFSET +1,261, a short symbol of 100 entries so that the stream arms
-     - matches (275, 4,333, 672)
+     - matches (275, 4,333, 936)
    * - ref_review_no_window
      - 106 PRBs, ALIGN_OFFSET +30, symbols of 20 and 30 entries with no window and of 31 and 1 entries
      - matches (4,968, 6,480, 372)
@@ -185,10 +185,10 @@ The cases are written by ``tests/ref/gen_review_cases.py``. gen_ref_cases.py cal
      - match (4,004, 3,774 and 3,774 ok)
    * - ref_review_arm_107, _128
      - 107 and 128 PRBs, whole symbols, the basis 20 cycles ahead of the uplink
-     - fail, R25
+     - match (3,852 and 4,608 ok), R25
    * - ref_review_offset_1262, ref_review_offset_last_entry
      - 128 PRBs, ALIGN_OFFSET +1,262 and +1,535, a short symbol of 100 entries so that the stream arms
-     - fail, R26
+     - match (274 and 1 ok, 937 and 942 waits), R26
 
 We found no fault in the record addressing itself. The points of the argument were checked as follows:
 
@@ -197,7 +197,7 @@ We found no fault in the record addressing itself. The points of the argument we
 * A symbol with no window takes no address, and the next symbol gets the same base. The table keeps a base for it that is never read, because every admitted beat has its entry inside a window that has completed.
 * The running address is 0 after a core reset, and the records themselves are not reset. Every record that is read after a reset was written after it, because a PRB is admitted only once its window's count has moved, and the record is stored within two cycles of that, at least 30 cycles before any read. A re-arm leaves the running address alone, which is harmless because it empties the ring.
 
-Two faults came up while we worked the cases for 128 PRBs and ALIGN_OFFSET at its limits. Neither is in the record addressing. Both come from a ring that holds one symbol of 106 PRBs while PRBS may be up to 128. Without a read, the ring holds at most 1,273 entries of one symbol, which is why ALIGN_OFFSET +1,261 still passes and +1,262 does not.
+Two faults came up while we worked the cases for 128 PRBs and ALIGN_OFFSET at its limits. Neither is in the record addressing. Both come from a ring that holds one symbol of 106 PRBs while PRBS may be up to 128. Before the fix below, the ring held at most 1,273 entries of one symbol without a read, which is why ALIGN_OFFSET +1,261 still passed and +1,262 did not.
 
 .. list-table::
    :header-rows: 1
@@ -211,20 +211,20 @@ Two faults came up while we worked the cases for 128 PRBs and ALIGN_OFFSET at it
    * - R25
      - 128 PRBs (or 107), whole basis symbols. The stream starts disarmed, so no entry of the uplink's symbol is read and credit holds the basis back after 1,273 entries of that symbol, 263 short of its end on 128 PRBs. At the next symbol start, basis symbol n has not reached the ring, so the stream stays disarmed, and the freeing by that same request comes too late. This repeats at every symbol, so on such a carrier nothing is ever cancelled after a reset, a re-arm or a disarm. Short basis symbols hide it, which is why the 128-PRB cases of the unit test arm.
      - serious
-     - Open. The freeing of entries could follow pass-through beats as well as reads, or the specification could limit PRBS to 106.
-     - ref_review_arm_107 and ref_review_arm_128 fail: credit holds a beat back at cycle 61,563, and the partition answers pass where the model, with the basis let through, waits for it and then cancels (7,706 and 9,218 errors)
+     - Fixed. Each request frees the entries of its own basis symbol before the first entry of its PRB, whatever the answer and whether the stream is armed or not (the third way of the free pointer in the section Ring and pointers of Reference partition (pimc_ref)). Rule 6 of the arming rules now also passes and disarms a beat whose PRB is below that of the previous admitted beat of its symbol, because the entries of a skipped PRB may already be freed.
+     - ref_review_arm_107 and ref_review_arm_128 match and pass with ``+check`` (3,852 and 4,608 ok, credit never low), as do ref_free_back, ref_free_offset_minus400 and ref_free_count_bound. Before the fix (f7f5918) all five failed when credit held a beat back, the first four at cycle 61,563.
    * - R26
      - 128 PRBs, ALIGN_OFFSET from +1,262 to +1,535, stream armed. Uplink PRB 0 pairs with entries ALIGN_OFFSET to ALIGN_OFFSET + 11, and no entry before them is ever read, so the ring must hold 12 + ALIGN_OFFSET entries of the symbol. It holds 1,273, so PRB 0 waits for entries that credit keeps out, no newer basis symbol can arrive to end the wait, and the uplink stalls for good, as in R24. By the same count, every carrier of more than 106 PRBs stalls for ALIGN_OFFSET from 1,262 to 12 x PRBS - 1. Beyond that no entry is inside the symbol and every beat passes (ref_review_offset_max).
      - serious
-     - Open. The same fix as R25 would let the unread entries go, or the specification could bound ALIGN_OFFSET by the ring.
-     - ref_review_offset_1262 and ref_review_offset_last_entry time out at cycle 2,000,000 with 3,072 of 4,608 uplink beats taken, and ref_review_offset_1261 passes
+     - Fixed by the freeing of R25. While PRB 0 waits, each request frees the entries before entry ALIGN_OFFSET as far as the count has reached.
+     - ref_review_offset_1262 and ref_review_offset_last_entry complete and match (937 and 942 waits), and ref_review_offset_1261 still matches. Credit is low in them for 12,702 cycles, while basis symbol 2 is held for the uplink that waited in symbol 1, so they are not predicted. ref_free_offset_1400 is predicted and passes with ``+check`` (2,592 waits, credit never low). Before the fix (f7f5918) the first two timed out at cycle 2,000,000 with 3,072 of 4,608 uplink beats taken, and ref_free_offset_1400 failed when credit held a beat back.
 
-The four failing cases are kept in the unit test as misses.
+The results are from ``make -C tests/ref`` on commit b77f661, where all 74 cases of the unit test match the model.
 
 Not covered:
 
 * Only the unit test at RTL was run, in the simulator of its Makefile. There was no run on a netlist, no four-state run of these cases and no formal proof of the bound.
 * No case reaches the 113 windows that the bound allows. The densest case reached 111.
-* R26 was run only on 128 PRBs. The 107-PRB stall is worked by hand, and the threshold was not swept over other carriers.
+* The fix of R26 was run only on 128 PRBs, and that of R25 on 128 PRBs and in ref_review_arm_107. The freeing was not run on a netlist.
 * The review cases use schedules without jitter, core resets of six cycles and re-arms that keep the configuration. A re-arm that changes PRBS or ALIGN_OFFSET between symbols with different first PRBs was not worked.
 * ALIGN_OFFSET between -2,048 and -1,536, where the first PRB is 128 or more, was run only at -2,048.

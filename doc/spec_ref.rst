@@ -241,7 +241,7 @@ Model
    * - ``request(symbol, prb)``
      - ``OK``, ``PASS`` or ``WAIT`` for the waiting uplink beat
    * - ``take()``
-     - admits the beat of the last request and returns ``Regressor(valid, data, shift, adapt)``
+     - admits the beat of the last request and returns ``Regressor(valid, data, shift, adapt)``, and raises an error if it would read an entry that a request has freed
    * - ``armed``
      - the arm state, as stat_armed
 
@@ -350,7 +350,7 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 0
    * - ref_record_reuse
      - 128 PRBs, short basis symbols 0 and 1 (24 and 36 entries), a lead of exactly one symbol
-     - 1,572
+     - 36
      - 3,036
      - 0
    * - ref_record_stream
@@ -363,19 +363,46 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 3,212, 2,598
      - 7,540, 6,306
      - 0
+   * - ref_workload
+     - 106 PRBs with the PIM-like basis of the model's scenario, half a symbol ahead
+     - 2,544
+     - 1,272
+     - 0
+   * - ref_reoffer
+     - a beat offered again after its symbol has moved on, and an uplink that skips a symbol
+     - 456
+     - 266
+     - 70
    * - ref_random_1 to ref_random_12
      - random PRBS (1 to 128), offset, lead and jitter, skipped and short symbols, declines, a reset and a re-arm
      - 0 to 2,104
      - 74 to 4,432
      - 0 to 55
+   * - ref_free_back
+     - 128 PRBs, ALIGN_OFFSET +24, the uplink skips from PRB 9 to PRB 127 and goes back to PRB 10
+     - 3,144
+     - 3,012
+     - 0
+   * - ref_free_offset_1400, ref_free_offset_minus400
+     - 128 PRBs, whole symbols from a disarmed start, ALIGN_OFFSET +1,400 and -400
+     - 408, 3,408
+     - 5,736, 2,736
+     - 2,592, 0
+   * - ref_free_count_bound
+     - 128 PRBs, basis symbol 0 starting 300 beats behind the disarmed uplink
+     - 4,608
+     - 1,536
+     - 0
 
-Every case matches the model in every answer and every regressor (``make -C tests/ref``, 42 of 42 cases). All but ref_lead_zero, ref_lead_symbol, ref_reset_lead, ref_basis_markers, the two full-ring cases and the four record cases are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 63 cycles in ref_lead_symbol, while the first symbol, which is never cancelled because the first beat is never a symbol start, still holds the ring. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
+Every case matches the model in every answer and every regressor (``make -C tests/ref`` on commit b77f661, 48 of 48 cases, besides the 26 cases of the design review document). All but ref_lead_symbol, ref_reset_lead, ref_basis_markers, the two full-ring cases, ref_record_stream, ref_record_reset and ref_record_rearm are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 30 cycles in ref_lead_symbol, while the uplink passes through its first symbol, which is never cancelled because the first beat is never a symbol start, and frees it only a PRB at a time. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
 
 The newer cases pin the freeing of the ring and the reset of the bus. In ref_reset_regressor the regressor of the first take must be dropped and that of the second must come, because the partition sees rst_n one cycle late. In ref_ring_wrap the free pointer takes the wrap bit of the slot that is left, so a wrong bit makes credit fall while basis beats are due. In ref_basis_jump no request is made in the pause, so nothing may be freed then, and uplink symbol 4 must still find its basis symbol. ref_credit_edge fails when the free pointer lags the reads by two entries, and a lead of 1,272 beats already holds a beat back. ref_credit_edge and ref_basis_jump are predicted although the generator's fill estimate leaves no margin, so the testbench's own check of held-back beats decides them.
 
 The four record cases pin the record addressing. Each has a short basis symbol whose records a later symbol would overwrite before they are read if every symbol took PRBS addresses. In ref_record_reuse the window of PRB q of the whole symbol 2 closes just before the last two beats of PRB q of the short symbol 1 are sent. In ref_record_stream PRBs 22 to 24 of symbol 2 would land on PRBs 0 to 2 of symbol 1, and ref_record_reset and ref_record_rearm repeat the hazard after a core reset and after a re-arm. A partition that gives each symbol PRBS addresses differs from the model in 6, 36, 20 and 354 regressors of these cases.
 
 The two configuration cases pin the frame at which a change takes effect. In ref_config_in_frame the cfg_rearm pulse re-arms at frame f, and the ALIGN_OFFSET change of cycle f must wait for frame f + 48 and its own re-arm, which drops the marker of basis symbol 3 that arrives 23 cycles after f, so uplink symbol 3 passes through. In ref_config_after_reset the first reset ends in the cycle before a frame, and that frame must still load the configuration. The second ends two cycles before a frame whose own cycle carries an ALIGN_OFFSET change. A partition that loads the values of the frame cycle instead differs from the model in 234 and 474 answers and regressors of these cases.
+
+The four ref_free cases pin the freeing by requests and the first half of rule 6, on 128 PRBs, where a symbol does not fit the ring. In ref_free_back the uplink goes from PRB 9 of symbol 1 to PRB 127, which lies past the symbol's last entry and so passes with the stream armed, and that request frees the symbol up to its count. The step back to PRB 10 must then pass and disarm, and symbol 2 must arm again. A model without the first half of rule 6 differs from the partition in 2,784 answers and regressors of this case, the only one of the unit test that catches it, and the model itself stops there because it would read a freed entry. In ref_free_offset_1400 PRB 0 of each symbol waits for entries 1,400 to 1,411, which fit only because the entries before them are freed while it waits. ref_free_offset_minus400 starts disarmed with a lead of 853 beats, four under the largest that the case generator's fill estimate accepts, because no request frees an entry before entry 0 and the passing uplink frees only up to the first entry of its PRB. Run at other leads (probe cases in the build folder, not kept), commit b77f661 passes up to a lead of 860 and holds a beat back at 863, so a freeing that lagged by a PRB would fail it. In ref_free_count_bound basis symbol 0 starts 300 beats behind the disarmed uplink, so its requests may free only up to the count they saw, and the basis then overtakes at a beat every 30 cycles so that symbol 1 arms. All four are predicted, and the partition before the freeing (commit f7f5918) fails each of them because credit holds a beat back.
 
 A few mutations of the partition change no output in any run that keeps to the port timing above, so no test of the partition can catch them:
 

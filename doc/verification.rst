@@ -409,7 +409,7 @@ The reference partition is signed off with its own testbench (``tests/ref/tb_ref
 
 ref_record_reuse runs a 128-PRB carrier whose basis symbols 0 and 1 are short (24 and 36 entries), with a lead of exactly one symbol. When every symbol took PRBS record addresses, PRB q of symbol 2 had the record address of PRB q of symbol 1, and its window closed just before the last two beats of uplink PRB q of symbol 1 were sent. Those beats then carried the exponent of symbol 2. Symbol 2 ends after 1,100 entries and the uplink after symbol 1, so that credit never holds a beat back and the case can be predicted. The record addressing before commit f7f5918 fails it in 6 of its 3,072 regressors, and the present RTL passes. The three record cases added with the fix (ref_record_stream, ref_record_reset, ref_record_rearm) need more of the ring than a prediction allows, so they run only in ``make -C tests/ref``.
 
-The unit test matches the model in its 44 own cases. The 26 review cases of ``tests/ref/gen_review_cases.py`` run in the same make and are described in the design review document, which keeps four of them as failing cases.
+The unit test matches the model in its 48 own cases, four of which (ref_free_*, written by ``tests/ref/gen_free_cases.py``) pin the freeing of the entries that the uplink has passed. The 26 review cases of ``tests/ref/gen_review_cases.py`` run in the same make and are described in the design review document. Four of them failed before that freeing (R25 and R26) and all of them match since (``make -C tests/ref`` on commit b77f661, 74 of 74 cases).
 
 .. list-table:: pimc_ref, ``signoff run signoff/pimc_ref.toml --only lock,design,bench,coverage,mutants --out build/h3/ref_own2 -j 4`` on commit 81779bc
    :header-rows: 1
