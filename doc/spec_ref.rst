@@ -79,7 +79,7 @@ The free pointer moves in three ways:
 
 * When a request names uplink symbol n, the basis symbols that the uplink has passed are freed, whether the beat is then cancelled, passed or told to wait, because the uplink never returns to an older symbol. If basis symbol n is in the ring, every symbol that came before it is freed. If it is not, each symbol at the head of the table is freed unless its tag is n, n + 1 or n + 2. The free pointer then jumps to the entry 0 of the first slot left, or to the write pointer if none is left.
 * Two cycles after the ring read of a cancelled beat, the free pointer moves past the entry just read.
-* In the same cycle as the freeing of older symbols, and after it, a request whose basis symbol n is in the ring (it is then the head slot) and whose PRB q is below PRBS frees the entries of that symbol before entry k = min(max(12 x q + ALIGN_OFFSET, 0), C). C is the symbol's count as the request read it. The free pointer moves to entry k only if that is ahead of it, so it never moves back and never passes the write pointer. This too holds for every answer, armed or not. Within a symbol the uplink only moves forward and the stream arms only at a symbol start, so no entry before the first entry of the requested PRB is read again. The slot itself stays in the table.
+* In the same cycle as the freeing of older symbols, and after it, a request whose basis symbol n is in the ring (it is then the head slot) and whose PRB q is below PRBS frees the entries of that symbol before entry k = min(max(12 x q + ALIGN_OFFSET, 0), C). C is the symbol's count as the request read it, so entry k is never past the write pointer. The free pointer moves to entry k only if that is ahead of it, so it never moves back. This too holds for every answer, armed or not. Within a symbol the uplink only moves forward and the stream arms only at a symbol start, so no entry before the first entry of the requested PRB is read again. The slot itself stays in the table.
 
 A symbol that is freed while it is still being written is closed, and its remaining beats are discarded up to the next marker. A marker that finds all four slots taken is discarded with its symbol, unless the request of that cycle frees a slot. Tags count modulo 16, so only a basis that runs sixteen or more symbols ahead could be paired by a repeated tag, far beyond the lead of one symbol that the interface allows.
 
