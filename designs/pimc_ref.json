@@ -47,7 +47,12 @@
       "+case=tests/cases/ref_random_1 +check",
       "+case=tests/cases/ref_reset_regressor +check",
       "+case=tests/cases/ref_ring_wrap +check",
-      "+case=tests/cases/ref_basis_jump +check"
+      "+case=tests/cases/ref_basis_jump +check",
+      "+case=tests/cases/ref_free_back +check",
+      "+case=tests/cases/ref_free_offset_1400 +check",
+      "+case=tests/cases/ref_free_offset_minus400 +check",
+      "+case=tests/cases/ref_free_count_bound +check",
+      "+case=tests/cases/ref_review_arm_128 +check"
     ]
   },
   "spec": "doc/specification.rst",
