@@ -17,6 +17,9 @@ export PIMC_UTILIZATION = 52
 export PIMC_CORE_HEIGHT = 207.9
 export PIMC_CORE_MARGIN = 1.08
 export PIMC_GROWTH = 1.10
+# The outline is frozen with the RTL. The ring's request freeing (design review R25 and R26) came
+# after the freeze and added 2.7% of cell area, which the frozen core of 82.296 um takes at 52.6%.
+export PIMC_CORE_WIDTH = 82.296
 
 # Layers
 export MAX_ROUTING_LAYER = M6

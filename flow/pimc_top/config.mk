@@ -61,7 +61,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_top_global.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # Skew is bounded by the 5% that the port registers may lie from their mean, because the
 # tree builder otherwise spends skew on timing and left the basis registers 25 ps late.
-export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 50
+# Blocks cover most of the core, so the builder gives every level of the tree its wide rule,
+# the meter's gated trees and the nets into the blocks too, and those wires were what global
+# routing left over where they crossed the grid's via columns and the blocks' edges (run
+# top-09). The wide rule stays on the upper half of the levels, the long trunk.
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 50 -apply_ndr half
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_repair.tcl
 # The flow reads both corners in one session and read one scan link 6.5 ps better at FF
 # than a session of that corner alone, so the top keeps 15 ps of hold in hand.

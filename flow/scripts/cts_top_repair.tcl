@@ -24,4 +24,11 @@ set trunk [[$leaf findITerm A] getNet]
 [$port_buffer findITerm A] connect $trunk
 utl::report "core_clk_out: [$port_buffer getName] moved from [$leaf getName]'s output to [$trunk getName]"
 
+# The meter's gated trees
+# Tree buffers join no region, so those of the meter's sixteen gated clocks stood outside its
+# fence, and their wide wires crossed its north edge in one column (run top-09). Each buffer
+# that clocks only the meter joins it, and the detailed placement below takes it inside.
+source [file join [file dirname [info script]] region_cells.tcl]
+absorb_cone [[ord::get_db_block] findGroup meter] {^clk}
+
 source [file join [file dirname [info script]] cts_repair.tcl]

@@ -52,6 +52,11 @@ if {[info exists ::env(PIMC_DIE_HEIGHT)]} {
   set needed [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $target}]
   set height $::env(PIMC_CORE_HEIGHT)
   set width [expr {ceil($needed / $height / ($site_width * 4)) * $site_width * 4}]
+  if {[info exists ::env(PIMC_CORE_WIDTH)]} {
+    utl::report [format "Outline: the area asks for a core %.3f um wide, the frozen outline gives %.3f" \
+      $width $::env(PIMC_CORE_WIDTH)]
+    set width $::env(PIMC_CORE_WIDTH)
+  }
   set margin $::env(PIMC_CORE_MARGIN)
   set die_width [expr {$width + 2 * $margin}]
   set die_height [expr {$height + 2 * $margin}]

@@ -1,3 +1,21 @@
 # Top: global routing set-up, with the top's hold cells for the repair after it
 source [file join [file dirname [info script]] top_hold_cells.tcl]
 source [file join [file dirname [info script]] route_prepare.tcl]
+
+# Partitions' clock pins without the tree's wide rule
+# A partition's clock pin is a 24 nm M5 shape at its north edge, inside the gcell row that the
+# block's edge cuts, where one track or two are left. The wide wire of the tree's rule took
+# three there and left global routing over (run top-09). The last net to each pin is short,
+# so it takes the default rule.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      utl::report "Clock net [$net getName] to [$inst getName]/[[$iterm getMTerm] getName] takes the default rule"
+    }
+  }
+}

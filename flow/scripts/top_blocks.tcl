@@ -210,54 +210,17 @@ proc fence {block name box patterns} {
   return $group
 }
 
-# Synthesis names the logic between registers afresh, so a fence by name holds the meter's
-# registers but not the adders and muxes that feed only them. Those stayed outside and piled
-# against the fence's north edge, where every net crossed it (run top-09). We add each
-# unnamed cell whose loads all lie in the group, until no more are found.
-proc absorb_cone {group} {
-  set added 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getGroup] ne "NULL" || ![regexp {^(_[0-9]+_|remap[0-9]+)$} [$inst getName]]} {
-        continue
-      }
-      set loads 0
-      set outside 0
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-          if {[$load getInst] eq $inst} {
-            continue
-          }
-          incr loads
-          if {[[$load getInst] getGroup] ne $group} {
-            incr outside
-          }
-        }
-        if {[llength [[$iterm getNet] getBTerms]] > 0} {
-          incr outside
-        }
-      }
-      if {$loads > 0 && $outside == 0} {
-        $group addInst $inst
-        incr added
-        set found 1
-      }
-    }
-  }
-  utl::report "Region [$group getName]: $added cells of its own fan-in added"
-}
+source [file join [file dirname [info script]] region_cells.tcl]
 
 lassign [dict get $plan strip] strip_x strip_y strip_width strip_height
 lassign [dict get $plan east] east_x east_y east_width east_height
 fence $block meter [list [expr {round(($east_x + 1.08) * $dbu)}] [expr {round($east_y * $dbu)}] \
   [expr {round(($east_x + $east_width) * $dbu)}] [expr {round(($east_y + $::env(PIMC_METER_HEIGHT)) * $dbu)}]] \
   {u_meter.* scan_mux_u_meter.*}
-absorb_cone [$block findGroup meter]
+# Synthesis names the logic between registers afresh, so a fence by name holds the meter's
+# registers but not the adders and muxes that feed only them. Those stayed outside and piled
+# against the fence's north edge, where every net crossed it (run top-09).
+absorb_cone [$block findGroup meter] {^(_[0-9]+_|remap[0-9]+)$}
 lassign [dict get $plan [lindex [dict get $plan lanes] end]] lane_x lane_y lane_width lane_height
 fence $block sequencer [list [expr {round($lane_x * $dbu)}] [expr {round($strip_y * $dbu)}] \
   [expr {round(($lane_x + 40.0) * $dbu)}] [expr {round(($strip_y + $strip_height) * $dbu)}]] \
