@@ -133,8 +133,8 @@ $(call layout_results,$(1))/5_1_grt.odb: $(call layout_results,$(1))/4_cts.odb $
 	rm -f $(call layout_results,$(1))/[56]_*
 	$(call layout_flow,$(1)) do-5_1_grt
 
-# Detailed route and fill cells
-$(call layout_stage_stamp,$(1),route,$(call layout_results,$(1))/5_route.odb,,)
+# Detailed route and fill cells. The repair on the routed database reads each mode's constraints.
+$(call layout_stage_stamp,$(1),route,$(call layout_results,$(1))/5_route.odb,$(foreach mode,$(call layout_eco_modes,$(1)),constraints/$(1).$(mode).sdc),)
 $(call layout_results,$(1))/5_route.odb: $(call layout_results,$(1))/5_1_grt.odb $(call layout_stamp,$(1),route)
 	@$$(call layout_overflow_guard,$(1))
 	rm -f $(call layout_results,$(1))/5_[23]_* $(call layout_results,$(1))/5_route.* $(call layout_results,$(1))/6_*
