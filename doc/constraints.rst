@@ -234,6 +234,10 @@ edge for hold, and takes the uncertainty off both, so the window is written as:
 * ``-min 60``: the edge may come at most 60 - 10 = 50 ps before the mean.
 
 The falling edge has a false path, because the neighbors use the rising edge alone.
+In shift core_clk_out forwards test_clk, and the shift file gives it the same window
+(``-min 60`` against the test clock's mean, and the tester's ``-max 4000``). The signal
+outputs' ``-min 0`` would hold its edge after the mean, a bound that func does not set,
+and it failed by 41.6 ps in flat timing once the tap moved up (run flat-06).
 Until the clock tree is built the whole port has a false path. Before the tree the
 registers' clock is ideal while the path to core_clk_out already has its mux, clock
 gate and buffers, so synthesis and placement would otherwise chase a window that
@@ -246,7 +250,10 @@ the window needs.
 Note that the timer gives a clock used as data no credit for the buffers that it
 shares with the reference pin. With about 300 ps of insertion, the 5% derates take
 about 30 ps of the 100 ps window, so the tap for core_clk_out must sit at the depth
-of the south-edge port flops.
+of the south-edge port flops. The tree builder takes the port's buffer as one more
+sink at that depth, so the buffer and its 46 um of wire to the pin came on top
+(38 ps in run flat-05). The flow therefore feeds that buffer from the net one stage
+up the tree (``flow/scripts/cts_top_repair.tcl``).
 
 References of the port budgets
 ------------------------------

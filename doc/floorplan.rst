@@ -85,7 +85,7 @@ A few groups of the top's cells are held in regions of their own. Each region is
      - 272.70 to 278.91
      - u_ref's 54 first configuration registers, above the pin registers of u_lane2 and about halfway from the registers block to u_ref
 
-The channels between partitions are 4.32 um wide, under the limit of 12 um. Rows stop 2.16 um from each block, so these channels hold no cells and the top's logic stays in the strip, the north channel and the east column, where its rails reach the grid. The blocks stand on a 0.432 um grid in x, a common multiple of the site width and the M5 pitch, and on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so every partition pin lies on a track of the top. The PLL stands 0.012 um east of that grid, because its view draws the M5 reference pin halfway between two of the top's M5 tracks, and the router found no access to it there.
+The channels between partitions are 4.32 um wide, under the limit of 12 um. Rows stop 2.16 um from each block on every side, so these channels hold no cells, and the cells along the strip's north edge and the north channel's south edge stay 2.16 um from the partitions' pins and the top's logic stays in the strip, the north channel and the east column, where its rails reach the grid. The blocks stand on a 0.432 um grid in x, a common multiple of the site width and the M5 pitch, and on a 2.16 um grid in y, a multiple of the row height and the M4 pitch, so every partition pin lies on a track of the top. The PLL stands 0.012 um east of that grid, because its view draws the M5 reference pin halfway between two of the top's M5 tracks, and the router found no access to it there.
 
 Outlines
 --------
@@ -119,7 +119,7 @@ A partition's height comes from the top, and its width from its cell area. The l
 
 The top's width is set by the die's 2:1 shape. The five partitions and their channels take 500.3 um, so the east column is 57.3 um wide, well above the 20 um that the floorplan script demands.
 
-The outlines are frozen with the RTL (see the specification). From the frozen cell areas the lane's core is 96.336 x 244.62 um (23,566 um2) in a die of 98.496 x 246.78 um, the reference partition's core 82.296 x 207.90 um (17,109 um2) in a die of 84.456 x 210.06 um, and the top's die 560 x 280 um (156,800 um2), which the top's sign-off holds as a goal. The reference partition's netlist at the freeze (1,514.2 um2 of cells and 172.7 um2 of scan) rounds to the same 82.296 um as before, so no outline moved.
+The outlines are frozen with the RTL (see the specification). From the frozen cell areas the lane's core is 96.336 x 244.62 um (23,566 um2) in a die of 98.496 x 246.78 um, the reference partition's core 82.296 x 207.90 um (17,109 um2) in a die of 84.456 x 210.06 um, and the top's die 560 x 280 um (156,800 um2), which the top's sign-off holds as a goal. The reference partition's netlist at the freeze (1,514.2 um2 of cells and 172.7 um2 of scan) rounds to the same 82.296 um as before, so no outline moved. The ring's request freeing (design review R25 and R26) came after the freeze and brought the partition to 1,559.0 um2 of cells and 175.8 um2 of scan, which would round to a core 82.728 um wide. The partition keeps the frozen core instead (``PIMC_CORE_WIDTH``), at 52.6% utilization after routing.
 
 Memories
 --------
@@ -219,7 +219,7 @@ The top's own flops take four chains (TOP_SCAN_CHAINS = 4 in the package), so th
 Placement settings
 ------------------
 
-Global placement is timing-driven and routability-driven, at a target density of 0.62 in the partitions and 0.55 at the top. The partitions' targets lie above their utilization, because the memories' area is not free, so the cells of a lane fill 6,868 of the 17,240 um2 of free rows (the global placement log of ``make place-pimc_lane``). Rows stop 1.08 um from each memory. The ports are buffered, and the placement's repair then buffers long and heavily loaded nets (scan_en among them) before detailed placement. The scan chains are stitched after a first, coarse global placement (overflow 0.3), so the final global placement sees the chain wires and keeps them short.
+Global placement is timing-driven and routability-driven, at a target density of 0.62 in the partitions and 0.55 at the top. The partitions' targets lie above their utilization, because the memories' area is not free, so the cells of a lane fill 6,868 of the 17,240 um2 of free rows (the global placement log of ``make place-pimc_lane``). Rows stop 1.08 um from each memory in the lane and 2.16 um in the reference partition, whose middle memory faces its pins into a channel that it shares with the west column's pins. The ports are buffered, and the placement's repair then buffers long and heavily loaded nets (scan_en among them) before detailed placement. The scan chains are stitched after a first, coarse global placement (overflow 0.3), so the final global placement sees the chain wires and keeps them short.
 
 Placement results
 -----------------
@@ -503,7 +503,7 @@ As in the lane, TNS is 0 at both corners from the clock tree on, and only the pl
 
 At the top the core tree starts at the PLL's output in the north-west corner and passes the test mux and the root gate in the clocking region, which its output reaches 317 to 367 ps later at SS. The tree builder then places the partitions' ``clk`` pins 9 buffers below the gate and the top's own flops 16 to 17 below it, so that the top's flops arrive together with the partitions' flops behind their insertion delay (257.6 ps at SS in the lane's view). The top's flops therefore see about 1 ns of latency at SS. With 5% OCV on that latency the basis inputs, whose 550 ps budget counts from the register nearest the mean arrival, lose about 110 ps of setup at SS and 100 ps of hold at FF, and the hold buffers that FF needs cost more setup at SS than is left. These registers and the core reset stages in the west of the strip are the top's open setup misses (runs top-03 and top-04). The ref and APB trees are separate and reach 23 and 1,103 sinks.
 
-Global routing of the top keeps back 15% of every layer, as in the partitions, and leaves 11 tracks over capacity on 10 vertical edges: six at the top of the south strip below the lanes' south pins, and three at the top edge of the meter's region. No horizontal edge of the strip overflows, so the regressor bus fits its share of the strip's tracks. The top has not been detail-routed yet.
+Global routing of the top keeps back 15% of every layer, as in the partitions. Its overflow sat in three kinds of place (run top-09). The meter's fence held its registers by name but not the adders and muxes that synthesis names afresh, so those piled up outside its north edge with every net crossing it; the fence now takes every unnamed cell that feeds only its members, and after the tree every tree buffer that clocks only them. The strip's top rows crowded the lanes' south pins, so rows now stop 2.16 um from every block. Last, the tree builder gave every level of the tree its wide rule, because blocks cover most of the core, and the remaining overflow was always on such wires, where they crossed the grid's via columns under the M7 straps or the gcell row that a block's edge cuts. The tree now keeps the wide rule on the upper half of its levels (``-apply_ndr half``), and the nets into the partitions' 24 nm clock pins take the default rule. With these the top and the reference partition route globally with no overflow, so detailed routing starts without an override.
 
 .. list-table:: The top after each stage, mode func (own report on ``4_cts.odb`` and ``5_1_grt.odb`` of ``make cts-pimc_top`` and its global route, SS and FF loaded together)
    :header-rows: 1
