@@ -393,6 +393,11 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 4,608
      - 1,536
      - 0
+   * - ref_jump_wrap
+     - 53 PRBs, the uplink goes from symbol 1 to symbol 3, which the basis skipped, so the free pointer jumps to entry 0 of symbol 4 (slot 3, wrap bit 1, while slot 2 has wrap bit 0), and symbol 6 then arms in the slot of symbol 1 with no entry read in between
+     - 672
+     - 25
+     - 0
 
 Every case matches the model in every answer and every regressor (``make -C tests/ref`` on commit b77f661, 48 of 48 cases, besides the 26 cases of the design review document). All but ref_lead_symbol, ref_reset_lead, ref_basis_markers, the two full-ring cases, ref_record_stream, ref_record_reset and ref_record_rearm are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 30 cycles in ref_lead_symbol, while the uplink passes through its first symbol, which is never cancelled because the first beat is never a symbol start, and frees it only a PRB at a time. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
 

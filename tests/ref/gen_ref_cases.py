@@ -456,6 +456,7 @@ def build_cases():
 
     cases.extend(review_cases())
     cases.extend(free_cases())
+    cases.extend(jump_cases())
 
     return cases
 
@@ -812,6 +813,13 @@ def free_cases():
     import gen_free_cases
 
     return gen_free_cases.build_cases(sys.modules[__name__])
+
+
+def jump_cases():
+    """The cases of an uplink that jumps over basis symbols, ref_jump_*, written by gen_mutant_cases.py with this file's Case."""
+    import gen_mutant_cases
+
+    return gen_mutant_cases.build_cases(sys.modules[__name__])
 
 
 if __name__ == "__main__":
