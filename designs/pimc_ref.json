@@ -38,21 +38,16 @@
     "plusargs": [
       "+case=tests/cases/ref_workload +check +measure",
       "+case=tests/cases/ref_record_reuse +check",
-      "+case=tests/cases/ref_reoffer +check",
+      "+case=tests/cases/ref_random_1 +check",
       "+case=tests/cases/ref_credit_edge +check",
       "+case=tests/cases/ref_gate_large +check",
-      "+case=tests/cases/ref_threshold_step +check",
       "+case=tests/cases/ref_rearm_marker_late +check",
-      "+case=tests/cases/ref_uplink_faults +check",
-      "+case=tests/cases/ref_random_1 +check",
       "+case=tests/cases/ref_reset_regressor +check",
       "+case=tests/cases/ref_ring_wrap +check",
       "+case=tests/cases/ref_basis_jump +check",
-      "+case=tests/cases/ref_free_back +check",
       "+case=tests/cases/ref_free_offset_1400 +check",
-      "+case=tests/cases/ref_free_offset_minus400 +check",
-      "+case=tests/cases/ref_free_count_bound +check",
-      "+case=tests/cases/ref_review_arm_128 +check"
+      "+case=tests/cases/ref_free_back +check",
+      "+case=tests/cases/ref_jump_wrap +check"
     ]
   },
   "spec": "doc/specification.rst",

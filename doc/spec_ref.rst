@@ -399,7 +399,7 @@ Run it with ``make -C tests/ref``. The kit's behavioural model of the SRAM ORs t
      - 25
      - 0
 
-Every case matches the model in every answer and every regressor (``make -C tests/ref`` on commit b77f661, 48 of 48 cases, besides the 26 cases of the design review document). All but ref_lead_symbol, ref_reset_lead, ref_basis_markers, the two full-ring cases, ref_record_stream, ref_record_reset and ref_record_rearm are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 30 cycles in ref_lead_symbol, while the uplink passes through its first symbol, which is never cancelled because the first beat is never a symbol start, and frees it only a PRB at a time. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
+Every case matches the model in every answer and every regressor (``make -C tests/ref`` on commit 95db220, 49 of 49 cases, besides the 26 cases of the design review document). All but ref_lead_symbol, ref_reset_lead, ref_basis_markers, the two full-ring cases, ref_record_stream, ref_record_reset and ref_record_rearm are also predicted and pass with ``+check``. Where the uplink never waits and no take is declined, the beats are taken once every 48.00 cycles. The threshold and re-arm cases fail when the model's sampling cycle for GATE_THRESHOLD, the lost window of a re-arm or the frame at which a change takes effect is moved by one cycle, so these rules are pinned. The testbench also fails a case when a control output is unknown after reset, which only a four-state simulator can see. basis_credit never falls in the offset cases, in ref_lead_half and in ref_gate_large. It falls for 30 cycles in ref_lead_symbol, while the uplink passes through its first symbol, which is never cancelled because the first beat is never a symbol start, and frees it only a PRB at a time. In ref_full_ring and ref_reset_lead the basis runs a full ring ahead and credit holds it back most of the time, with no entry lost.
 
 The newer cases pin the freeing of the ring and the reset of the bus. In ref_reset_regressor the regressor of the first take must be dropped and that of the second must come, because the partition sees rst_n one cycle late. In ref_ring_wrap the free pointer takes the wrap bit of the slot that is left, so a wrong bit makes credit fall while basis beats are due. In ref_basis_jump no request is made in the pause, so nothing may be freed then, and uplink symbol 4 must still find its basis symbol. ref_credit_edge fails when the free pointer lags the reads by two entries, and a lead of 1,272 beats already holds a beat back. ref_credit_edge and ref_basis_jump are predicted although the generator's fill estimate leaves no margin, so the testbench's own check of held-back beats decides them.
 

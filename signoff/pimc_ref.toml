@@ -55,10 +55,3 @@ reason = "the layout flow swaps the flops for scan flops and stitches the three 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its clock and its registered reset from the top, whose test muxes and reset blocking read test_mode, so nothing inside it switches in test, and the port keeps the partitions' test pins alike"
-
-# The top's bench around the partition, for normal runs: it reaches the slot reuse of
-# mutant 0 through its init run, which the partition's own cases do not.
-[[extra_bench]]
-top = "pimc_tb"
-files = ["rtl/top/*.sv", "rtl/lane/*.sv", "rtl/pimc_lane.sv", "rtl/pimc_pll.sv", "rtl/pimc_top.sv", "tb/pimc_tb_pkg.sv", "tb/pimc_tb_edge_sample.sv", "tb/pimc_tb_monitor.sv", "tb/pimc_tb.sv"]
-plusargs = ["+test=workload +seed=1", "+test=align +seed=2", "+test=gate +seed=3", "+test=backpressure +seed=4", "+test=spacing +seed=5", "+test=core_reset +seed=6", "+test=lock +seed=7", "+test=init +seed=8", "+test=registers +seed=10", "+test=apb_reset +seed=11", "+test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12"]
