@@ -38,17 +38,11 @@ source /opt/signoff/sdc.tcl
 set test [at_mean_arrival test_clk]
 set inputs [get_ports {scan_in[*]}]
 set outputs [get_ports {basis_in_ready ul_in_ready ul_out_valid ul_out_data[*] ul_out_symbol[*]
-  ul_out_prb[*] apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+  ul_out_prb[*] core_clk_out apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 set_input_delay {*}$test -max 4000 $inputs
 set_input_delay {*}$test -min 0 $inputs
 set_output_delay {*}$test -max 4000 $outputs
 set_output_delay {*}$test -min 0 $outputs
-
-# core_clk_out forwards test_clk here, and its rising edge keeps the window that it has in
-# func, 50 ps either side of the registers' mean (-min 60 with the hold uncertainty). The
-# signal outputs' -min 0 would hold it after the mean, a bound that func does not set.
-set_output_delay {*}$test -max 4000 [get_ports core_clk_out]
-set_output_delay {*}$test -min 60 [get_ports core_clk_out]
 
 # PLL configuration
 # The PLL is bypassed in shift, and its configuration pins follow the shifting flops on

@@ -234,10 +234,10 @@ edge for hold, and takes the uncertainty off both, so the window is written as:
 * ``-min 60``: the edge may come at most 60 - 10 = 50 ps before the mean.
 
 The falling edge has a false path, because the neighbors use the rising edge alone.
-In shift core_clk_out forwards test_clk, and the shift file gives it the same window
-(``-min 60`` against the test clock's mean, and the tester's ``-max 4000``). The signal
-outputs' ``-min 0`` would hold its edge after the mean, a bound that func does not set,
-and it failed by 41.6 ps in flat timing once the tap moved up (run flat-06).
+In shift core_clk_out forwards test_clk and keeps the shift budget of every output
+(``-min 0``, ``-max 4000``), which the sign-off demands of each shift port. Its edge
+must then come no earlier than the test clock's mean, while in func it may come up to
+50 ps before it.
 Until the clock tree is built the whole port has a false path. Before the tree the
 registers' clock is ideal while the path to core_clk_out already has its mux, clock
 gate and buffers, so synthesis and placement would otherwise chase a window that
@@ -251,9 +251,15 @@ Note that the timer gives a clock used as data no credit for the buffers that it
 shares with the reference pin. With about 300 ps of insertion, the 5% derates take
 about 30 ps of the 100 ps window, so the tap for core_clk_out must sit at the depth
 of the south-edge port flops. The tree builder takes the port's buffer as one more
-sink at that depth, so the buffer and its 46 um of wire to the pin came on top
-(38 ps in run flat-05). The flow therefore feeds that buffer from the net one stage
-up the tree (``flow/scripts/cts_top_repair.tcl``).
+sink at that depth, so the buffer and its 46 um of wire to the pin come on top.
+The top's own checks meet both modes with that tap. Flat timing holds the edge
+against the south-edge registers instead, and there the two modes pull apart: with
+the tap at a leaf the window misses by 25.0 ps in func at SS (flat-05), and with the
+buffer fed one stage up it misses by 1.5 ps in func but by 41.6 ps in shift, where
+``-min 0`` holds the edge after the mean (run flat-06). At SS the derates spread the
+edge itself over 108 ps against a window of 100 ps less the uncertainties, so the
+sum of the two slacks stays below zero for any tap. The flow keeps the leaf tap, with
+which the top signs off, and the flat miss is listed.
 
 References of the port budgets
 ------------------------------
