@@ -155,6 +155,8 @@ test: | $(BUILD)
 # prints the command alone.
 SIGNOFF_CHECKS = check-layout pll-supply flat-timing scan-shift
 SIGNOFF_ARGS ?=
+# Threads of each sign-off run; the layouts keep LAYOUT_THREADS, at which they repeat exactly.
+SIGNOFF_THREADS ?= $(LAYOUT_THREADS)
 
 define SIGNOFF_PY
 import os, re, subprocess, sys, time
@@ -281,7 +283,7 @@ export SIGNOFF_PY
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
-	@python3 -c "$$SIGNOFF_PY" "$(MAKE_COMMAND)" $(LAYOUT_THREADS) "$(LEVELS)" "$(SIGNOFF_CHECKS)" "$(SIGNOFF_ARGS)"
+	@python3 -c "$$SIGNOFF_PY" "$(MAKE_COMMAND)" $(SIGNOFF_THREADS) "$(LEVELS)" "$(SIGNOFF_CHECKS)" "$(SIGNOFF_ARGS)"
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	@python3 -c "$$SIGNOFF_PY" "$(MAKE_COMMAND)" $(LAYOUT_THREADS) "$*" "$(SIGNOFF_CHECKS)" "$(SIGNOFF_ARGS)"
+	@python3 -c "$$SIGNOFF_PY" "$(MAKE_COMMAND)" $(SIGNOFF_THREADS) "$*" "$(SIGNOFF_CHECKS)" "$(SIGNOFF_ARGS)"

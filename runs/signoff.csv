@@ -13,18 +13,18 @@ pimc_lane,synth_cells,42904
 pimc_lane,timed_endpoints,26840
 pimc_lane,wire_length_um,356091
 pimc_ref,bench_cycles_per_beat,48
-pimc_ref,cell_area_um2,1929.95
-pimc_ref,core_area_um2,17109.3
-pimc_ref,die_area_um2,17740.8
+pimc_ref,cell_area_um2,1978.26
+pimc_ref,core_area_um2,17199.2
+pimc_ref,die_area_um2,17831.6
 pimc_ref,excepted_endpoints,0
 pimc_ref,exceptions,4
-pimc_ref,hold_slack_ns,0.005324
+pimc_ref,hold_slack_ns,0.00617
 pimc_ref,period_ns,1
-pimc_ref,power_mw,26.0655
-pimc_ref,setup_slack_ns,0.035643
-pimc_ref,synth_cells,9769
-pimc_ref,timed_endpoints,11380
-pimc_ref,wire_length_um,142967
+pimc_ref,power_mw,26.1499
+pimc_ref,setup_slack_ns,0.048168
+pimc_ref,synth_cells,10132
+pimc_ref,timed_endpoints,11548
+pimc_ref,wire_length_um,144529
 pimc_top,bench_cycles_per_beat,48
 pimc_top,cell_area_um2,4685.76
 pimc_top,core_area_um2,154979
