@@ -217,10 +217,7 @@ lassign [dict get $plan east] east_x east_y east_width east_height
 fence $block meter [list [expr {round(($east_x + 1.08) * $dbu)}] [expr {round($east_y * $dbu)}] \
   [expr {round(($east_x + $east_width) * $dbu)}] [expr {round(($east_y + $::env(PIMC_METER_HEIGHT)) * $dbu)}]] \
   {u_meter.* scan_mux_u_meter.*}
-# Synthesis names the logic between registers afresh, so a fence by name holds the meter's
-# registers but not the adders and muxes that feed only them. Those stayed outside and piled
-# against the fence's north edge, where every net crossed it (run top-09).
-absorb_cone [$block findGroup meter] {^(_[0-9]+_|remap[0-9]+)$}
+
 lassign [dict get $plan [lindex [dict get $plan lanes] end]] lane_x lane_y lane_width lane_height
 fence $block sequencer [list [expr {round($lane_x * $dbu)}] [expr {round($strip_y * $dbu)}] \
   [expr {round(($lane_x + 40.0) * $dbu)}] [expr {round(($strip_y + $strip_height) * $dbu)}]] \
@@ -233,3 +230,13 @@ fence $block sequencer [list [expr {round($lane_x * $dbu)}] [expr {round($strip_
 lassign [lindex $pin_spans 2] span_left span_right
 fence $block ref_config [list $span_left [expr {round(($lane_top + 4.32) * $dbu)}] $span_right [$core yMax]] \
   {ref_config_mid*}
+
+# Synthesis names the logic between registers afresh, so a fence by name holds a group's
+# registers but not the gates that feed only them. Those are kept out of the fence: the
+# meter's adders piled up outside its north edge with every net crossing it, and the
+# inverter before the root clock gate's enable stood 50 to 100 um east of the clocking
+# region, which cost that gating check 18 ps (run top-09).
+foreach name {meter clocking sequencer} {
+  absorb_cone [$block findGroup $name] {^(_[0-9]+_|remap[0-9]+)$}
+}
+
