@@ -503,7 +503,7 @@ As in the lane, TNS is 0 at both corners from the clock tree on, and only the pl
 
 At the top the core tree starts at the PLL's output in the north-west corner and passes the test mux and the root gate in the clocking region, which its output reaches 317 to 367 ps later at SS. The tree builder then places the partitions' ``clk`` pins 9 buffers below the gate and the top's own flops 16 to 17 below it, so that the top's flops arrive together with the partitions' flops behind their insertion delay (257.6 ps at SS in the lane's view). The top's flops therefore see about 1 ns of latency at SS. With 5% OCV on that latency the basis inputs, whose 550 ps budget counts from the register nearest the mean arrival, lose about 110 ps of setup at SS and 100 ps of hold at FF, and the hold buffers that FF needs cost more setup at SS than is left. These registers and the core reset stages in the west of the strip are the top's open setup misses (runs top-03 and top-04). The ref and APB trees are separate and reach 23 and 1,103 sinks.
 
-Global routing of the top keeps back 15% of every layer, as in the partitions. Its overflow sat in three kinds of place (run top-09). The meter's fence held its registers by name but not the adders and muxes that synthesis names afresh, so those piled up outside its north edge with every net crossing it; the fence now takes every unnamed cell that feeds only its members, and after the tree every tree buffer that clocks only them. The strip's top rows crowded the lanes' south pins, so rows now stop 2.16 um from every block. Last, the tree builder gave every level of the tree its wide rule, because blocks cover most of the core, and the remaining overflow was always on such wires, where they crossed the grid's via columns under the M7 straps or the gcell row that a block's edge cuts. The tree now keeps the wide rule on the upper half of its levels (``-apply_ndr half``), and the nets into the partitions' 24 nm clock pins take the default rule. With these the top and the reference partition route globally with no overflow, so detailed routing starts without an override.
+Global routing of the top keeps back 15% of every layer, as in the partitions. Its overflow sat in three kinds of place (run top-09). The meter's fence held its registers by name but not the adders and muxes that synthesis names afresh, so those piled up outside its north edge with every net crossing it; the fence now takes every unnamed cell that feeds only its members, and after the tree every tree buffer that clocks only them. The strip's top rows crowded the lanes' south pins, so rows now stop 2.16 um from every block. Last, the tree builder gave every level of the tree its wide rule, because blocks cover most of the core, and the remaining overflow was always on such wires, where they crossed the grid's via columns under the M7 straps or the gcell row that a block's edge cuts. The tree now keeps the wide rule on the upper half of its levels (``-apply_ndr half``), and the nets into the partitions' 24 nm clock pins take the default rule. With these the reference partition routes globally with no overflow. The top is left with 1 track, whose place moves with every change of the tree or the placement (0 to 8 tracks over twelve tries, run top-09), so its detailed routing still starts with ``LAYOUT_ALLOW_OVERFLOW=1`` and routes clean. The clocking and sequencer fences take their own unnamed gates in the same way as the meter's, since the inverter before the root clock gate's enable, kept out of the clocking fence, cost that gating check 18 ps.
 
 .. list-table:: The top after each stage, mode func (own report on ``4_cts.odb`` and ``5_1_grt.odb`` of ``make cts-pimc_top`` and its global route, SS and FF loaded together)
    :header-rows: 1

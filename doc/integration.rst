@@ -46,7 +46,7 @@ The top's own timing view is written from the routed top, one corner in each ses
 * The core clock starts at the PLL's output inside the block, so the layout tool's view has no arc at all for the basis and uplink ports. We time each of those ports once more from a clock on ``core_clk_out``, with the block's derates and no uncertainty, and add the results as setup, hold and clock-to-output arcs related to ``core_clk_out``. The integrator defines the core clock on that pin of the block. The SS and TT views carry the late clock-to-output and the FF view the early one, because hold binds at FF.
 * The layout tool's view gives pclk and ref_clk their clock tree delays as well as checks that already hold them, and a timer then counts the tree twice. On the top of top-07 at SS that hid 720 ps of APB input hold. The hand-off view leaves the tree delays out.
 
-``make handoff-timing`` checks the view against the routed top at each corner. It times every basis, uplink and APB port in sta on the routed netlist and parasitics, with the partitions as their views as in ``make flat-views``, and again on the view as one cell. Each port is launched or captured at its clock's pin with no delay and no uncertainty. The figures below come from ``make handoff-timing HANDOFF_ALLOW_STALE=1`` on the top as laid out again after top-07, with lane-06's lane and the reference partition as laid out again after ref-03 (``build/handoff/pimc_top/view_timing.txt``, which the manifest lists). It is a draft, because the reference partition's design file had changed since its synthesis, so both the partition and the top were stale against the checkout. A positive difference on a setup or hold figure is a view that asks more than the layout needs, and a positive one on an early clock-to-output is a view that hides hold.
+``make handoff-timing`` checks the view against the routed top at each corner. It times every basis, uplink and APB port in sta on the routed netlist and parasitics, with the partitions as their views as in ``make flat-views``, and again on the view as one cell. Each port is launched or captured at its clock's pin with no delay and no uncertainty. The figures below come from ``make handoff-timing`` on the layouts of the closing run (lane, reference partition and top of commit 54ce1e9, whose netlists the build folder's layouts match), and the file is ``build/handoff/pimc_top/view_timing.txt``, which the manifest lists. A positive difference on a setup or hold figure is a view that asks more than the layout needs, and a positive one on an early clock-to-output is a view that hides hold.
 
 .. list-table:: View less routed top, range over the ports of each group (ps)
    :header-rows: 1
@@ -58,48 +58,48 @@ The top's own timing view is written from the routed top, one corner in each ses
      - FF
    * - basis and uplink inputs
      - setup
-     - -9.8 to -3.9
-     - -6.2 to -2.6
-     - -3.8 to -1.7
+     - -10.8 to -3.1
+     - -7.2 to -2.3
+     - -4.2 to -1.4
    * - basis and uplink inputs
      - hold
-     - +3.4 to +9.3
-     - +2.0 to +4.9
-     - +1.4 to +3.0
+     - +3.3 to +12.4
+     - +2.1 to +6.2
+     - +1.4 to +3.8
    * - basis and uplink outputs
      - clock-to-output, late
-     - 0.0 to +0.2
      - -0.1 to +0.1
-     - -66.4 to -48.9
+     - 0.0 to +0.1
+     - -54.5 to -28.0
    * - basis and uplink outputs
      - clock-to-output, early
-     - +87.6 to +109.4
-     - +62.8 to +81.5
-     - 0.0 to +0.1
+     - +52.9 to +97.2
+     - +36.8 to +69.5
+     - 0.0
    * - APB inputs
      - setup
-     - +22.3 to +30.4
-     - +12.9 to +18.6
-     - +8.2 to +12.6
+     - +21.4 to +29.7
+     - +12.5 to +18.4
+     - +8.2 to +12.5
    * - APB inputs
      - hold
-     - -23.3 to +5.9
-     - -13.1 to +7.8
-     - -7.9 to +3.7
+     - -23.2 to -6.2
+     - -13.6 to -1.4
+     - -8.7 to +0.1
    * - APB outputs
      - clock-to-output, late
-     - -128.2 to -122.2
-     - -88.8 to -85.6
-     - -67.9 to -65.8
+     - -110.3 to -106.1
+     - -75.7 to -73.5
+     - -57.2 to -55.9
    * - APB outputs
      - clock-to-output, early
-     - +74.0 to +76.1
-     - +58.3 to +59.7
-     - +48.6 to +50.0
+     - +57.7 to +60.4
+     - +45.5 to +47.3
+     - +38.2 to +39.3
 
-The core ports agree within 10 ps where each corner's view is meant to bind: setup and the late clock-to-output at SS, hold and the early clock-to-output at FF. The view's input setup is up to 9.8 ps short at SS, so a neighbor should keep that much in hand. The routed top asks for at most 446.1 ps of setup at SS (ul_in_data) and lets the inputs change up to 95.9 ps before the edge at FF (basis_in_data). The other clock-to-output of each view is off by up to 109 ps, so a neighbor must check its hold against the FF view and its setup against the SS view.
+The core ports agree within 11 ps where each corner's view is meant to bind: setup and the late clock-to-output at SS, hold and the early clock-to-output at FF. The view's input setup is up to 10.8 ps short at SS, so a neighbor should keep that much in hand. The other clock-to-output of each view is off by up to 97 ps, so a neighbor must check its hold against the FF view and its setup against the SS view, and the SS view's early clock-to-output hides hold by that much if it is used for hold.
 
-The APB figures are still off after the tree delays are left out. The view asks up to 30 ps more setup than the layout needs but hides up to 23.3 ps of input hold at SS (7.9 ps at FF), and its late clock-to-output is up to 128 ps short at SS while its early one is up to 76 ps long (50 ps at FF). On a bus that changes more than 1 ns after the pclk edge at FF this hides no real miss, but the APB master's timing should be closed on the routed netlist and parasitics rather than on the view until the view's own tree handling is understood.
+The APB figures are still off after the tree delays are left out. The view asks up to 30 ps more setup than the layout needs but hides up to 23.2 ps of input hold at SS (8.7 ps at FF), and its late clock-to-output is up to 110 ps short at SS while its early one is up to 60 ps long (39 ps at FF). On a bus that changes more than 1 ns after the pclk edge at FF this hides no real miss, but the APB master's timing should be closed on the routed netlist and parasitics rather than on the view until the view's own tree handling is understood.
 
 Clocks and the neighbors
 ------------------------
@@ -129,7 +129,7 @@ What the neighbors must do:
 Forwarded clock edge (core_clk_out)
 -----------------------------------
 
-The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree and shares its trunk with the 674 south-edge port registers, so a neighbor that launches and captures on it sees our budgets from that edge. On the layout of run top-08 (flat-05), the rising edge at the pin comes 755 to 862 ps after the PLL output at SS (809 ps in the middle) and 501 to 570 ps at FF (535 ps), while the south-edge registers are clocked at 770 ps on average at SS (762 to 782 ps). The edge is therefore 38 ps late at SS against those registers, and the forwarded clock's window misses by 25.0 ps there, which is an open item. Timed from the pin, every south-edge bus meets its budget, with at least 57.8 ps of setup at SS and 51 ps of hold on the forwarded edge. A late edge gives a neighbor a little more setup and a little less hold than the mean would.
+The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree and shares its trunk with the 674 south-edge port registers, so a neighbor that launches and captures on it sees our budgets from that edge. On the layout of the closing run (flat-07, commit 54ce1e9), the rising edge at the pin comes 700 to 802 ps after the PLL output at SS (751 ps in the middle), 32.1 ps after the south-edge registers' mean, and 18.5 ps after it at FF. The forwarded clock's window therefore misses by 17.5 ps in func at SS, and by 4.6 ps in shift at SS, which is an open item (its pending row gives the reason). Timed from the pin, every south-edge bus meets its budget, with at least 69.1 ps of setup at SS and 46.8 ps of hold on the forwarded edge. A late edge gives a neighbor a little more setup and a little less hold than the mean would.
 
 core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
 
@@ -400,6 +400,6 @@ Estimates and what was not run
 * Every timing figure through an SRAM rests on its typical-only view with a 10% derate, and the top's own figures rest on the partitions' abstracts, so they are estimates until the memories get views at every corner.
 * The PLL's views are our own stand-ins, and the 9 mA of the PLL is its interface figure, not a measurement.
 * The top's IR figures see each partition as its supply pins and count each SRAM at 2 mW.
-* The hand-off and the view comparison above are drafts, because the reference partition and the top were stale against the checkout. A hand-off of current layouts has not been made yet, and ``make handoff-timing`` must be run again on them.
+* The hand-off and the view comparison above were made on the layouts of commit 54ce1e9 (``make handoff`` and ``make handoff-timing`` in the build folder, whose layouts match the closing run's netlists). No release has been made from them.
 * The hand-off GDS has not been through DRC or LVS, and no view was checked at chip level. The top's Liberty covers mode func only, and scan, reset and test ports are not compared with the routed top.
 * The SPEF files are the layout's own extraction, not the sign-off's.

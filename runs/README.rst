@@ -486,5 +486,65 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 246,826
      -
      - flat-05-flat-timing-top08
+   * - ref-05
+     - pimc_ref
+     - whole sign-off on the ring's request freeing (fails design on 17 bench runs and goals on a die of 17,832 um2; mutants 24 of 30)
+     - 7924ea2
+     - +48.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 12,875
+     - 1,978.3
+     - ref-05-signoff
+   * - ref-05 fixes
+     - pimc_ref
+     - frozen outline (--only placement,size,goals,slack,routing) and a twelve-run bench (--only design,mutants on a scratch copy: 26 of 30, 19 of 20)
+     - 9e5c04e, 34d2b2a
+     - +37.9
+     - 0
+     - +9.0
+     - 0
+     -
+     - 12,875
+     - 1,980.3
+     - ref-05-signoff
+   * - top-09 A to G
+     - pimc_top
+     - global route tries in scratch folders: the meter fence's own gates, padding, rows 2.16 um from the blocks, the meter fence's size
+     - 67608ba (before)
+     - +8.8 to +19.8 (flow)
+     -
+     -
+     - 1 to 8
+     -
+     - 32,361 to 35,464
+     -
+     - top-09-global-route
+   * - top-09 builds 1 to 6
+     - pimc_top
+     - the tree's wide rule, the meter's tree buffers, core_clk_out's tap, the clocking fence's own gates; build 6 is the closing run's layout
+     - 9e5c04e to 54ce1e9
+     - build 6: met (--only slack)
+     - 0
+     - build 6: met
+     - 0 to 8; build 6: 1 (override)
+     -
+     - 33,351
+     -
+     - top-09-global-route
+   * - flat-06, flat-07
+     - chip
+     - flat timing on top-09 builds 4 to 6, the forwarded clock's taps
+     - 0d8bd2b, 54ce1e9
+     - -17.5 (core_clk_out window, func SS)
+     - -17.5
+     - -4.6 (core_clk_out window, shift SS)
+     -
+     -
+     - 246,826
+     -
+     - flat-06-forwarded-clock
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
