@@ -102,8 +102,14 @@ flat_table = \
         value["wall_s"], value["peak_rss_kb"] / 1048576 }' $$summary $$(dirname $$summary)/time.txt; \
   done
 
+# The target fails on any end that misses, in any mode and corner
+flat_verdict = awk '$$1 == "setup_wns_ps" || $$1 == "hold_wns_ps" { if ($$2 !~ /^-?[0-9.]+$$/) { bad = 1; print FILENAME ": unparsed " $$0 } \
+    else if ($$2 < 0) { bad = 1; print FILENAME ": " $$1 " " $$2 }; found++ } \
+  END { if (found != 2 * ARGC - 2) { bad = 1; print "flat timing: " found " of " 2 * ARGC - 2 " worst-slack lines found" }; exit bad }' $(1)
+
 flat-timing: $(call flat_summaries,$(FLAT_DIR))
 	@$(call flat_table,$^)
+	@$(call flat_verdict,$^)
 
 flat-views: $(call flat_summaries,$(FLAT_DIR)/views)
 	@$(call flat_table,$^)
