@@ -351,22 +351,22 @@ Power is taken from each level's sign-off on the sustained workload of the block
      - power
      - run
    * - pimc_lane, each
-     - 39.6 mW
-     - lane-06
+     - 39.8 mW (lane_workload)
+     - close-01
    * - pimc_ref
-     - 26.0 mW
-     - ref-03
+     - 26.1 mW (ref_workload)
+     - close-01
    * - PLL (VDD_PLL)
      - 6.3 mW
      - the top's limits
    * - the top's own logic
-     - 7.2 mW
-     - top-07
+     - 7.1 mW
+     - close-01
    * - block, total
-     - 197.9 mW
-     - top-07 (4 x 39.6 + 26.0 + 6.3 + 7.2)
+     - 198.9 mW
+     - close-01 (4 x 39.83 + 26.14 + 6.3 + 7.1)
 
-The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL's supply. A cell in a lane sees the lane's drop on top of the top's, 0.86% of 3% in the worst case.
+The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL's supply. A cell in a lane sees the lane's drop on top of the top's, 0.88% of 3% in the worst case.
 
 .. list-table:: Static IR drop against its budget
    :header-rows: 1
@@ -375,22 +375,22 @@ The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2%
      - budget
      - measured
      - run
-   * - pimc_lane
+   * - pimc_lane, VDD / VSS
      - 1%
-     - 0.42% (2.9 mV)
-     - lane-06
-   * - pimc_ref
+     - 0.34% (2.37 mV) / 0.42% (2.93 mV)
+     - close-01
+   * - pimc_ref, VDD / VSS
      - 1%
-     - 0.40% (2.8 mV)
-     - ref-03
+     - 0.31% (2.15 mV) / 0.33% (2.28 mV)
+     - close-01
    * - top grid, VDD / VSS
      - 2%
-     - 0.44% (3.05 mV) / 0.36% (2.55 mV)
-     - top-07
+     - 0.46% (3.24 mV) / 0.42% (2.95 mV)
+     - close-01
    * - PLL, VDD_PLL + VSS_PLL
      - 2%
-     - 0.00%
-     - top-07, ``make check-pll-supply``
+     - 0.00% (0.009 mV each)
+     - close-01, ``make check-pll-supply``
 
 The core supply comes in through bumps on the top's M9 straps. Each rail has a 16 um pad every 48 um along every third of its M9 straps, 71 pads for VDD and 71 for VSS on 35 straps each (``flow/scripts/pdn_top_bumps.tcl``), and the sign-off's IR analysis feeds the grid at these pins, since ``signoff/pimc_top.toml`` names no other sources. The PLL is fed from VDD_PLL and VSS_PLL alone, through its own M9 straps over the north-west corner (x 9.308 to 10.908 um and 31.708 to 33.308 um, y 238.0 to 277.2 um), where its bumps land. They are never joined to the core grid.
 

@@ -546,5 +546,41 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 246,826
      -
      - flat-06-forwarded-clock
+   * - close-01
+     - pimc_lane
+     - make signoff from a clean clone: SIGNOFF PASS
+     - 54ce1e9
+     - +33.9
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - close-01-make-signoff
+   * - close-01
+     - pimc_ref
+     - make signoff from a clean clone: SIGNOFF PASS
+     - 54ce1e9
+     - +37.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 12,875
+     - 1,980.3
+     - close-01-make-signoff
+   * - close-01
+     - pimc_top
+     - make signoff from a clean clone: FAIL on record only (wire length 3.9% from top-08's)
+     - 54ce1e9
+     - +18.9
+     - 0
+     - +14.2 (FF)
+     - 1 (override)
+     - 0
+     - 33,351
+     - 4,710.3
+     - close-01-make-signoff
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
