@@ -41,7 +41,7 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 - The top meets setup and hold at every corner in both modes, IR drop, DRC, LVS, levels and goals in close-01. Its global route went from 6 tracks of overflow to 1 (the fences take their own unnamed gates and tree buffers, rows stop 2.16 um from every block, the tree keeps its wide rule on half its levels; runs/top-09-global-route.rst).
 - The project's own checks pass on every level in close-01: utilization, SLVT, chains, keep-out and the floorplan checks, the PLL supply and the scan shift of all 23 chains; the four-state runs pass on the same netlists.
 - `make handoff` and `make handoff-timing` were built on the closing layouts, and the integration notes give their figures.
-- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME on dd8b4d8 in 26.5 minutes, while the closing run used the machine.
+- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME on dd8b4d8 in 26.5 minutes, while the closing run used the machine, and on eb43d20 in 20.6 minutes.
 
 ## What is open
 
