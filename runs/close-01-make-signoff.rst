@@ -101,3 +101,5 @@ Both misses are the forwarded clock's own window (flat-06 and flat-07), which st
      - 4 x 1,702
 
 The PLL supply drop plus ground rise is 0.000% of 0.70 V, every one of the 23 chains shifts at its length (1,958 shifts), and every floorplan and layout check passes at each level. The four-state runs were not part of ``make signoff``; ``make netlist-fourstate`` on the build folder's layouts, whose netlists equal these, passed all three levels in 93 s.
+
+The routed pictures of the reference partition and the top in doc/images were drawn again from the build folder's layouts, whose netlists equal this run's (``make picture-routed-LEVEL``). The lane's routed netlist and abstract are those of lane-06, so its picture stands. The placed pictures are older and were not drawn again.

@@ -16,14 +16,14 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 | setup at SS, top | as above | func +18.9 ps, shift +608.7 ps, TNS 0 | close-01 (54ce1e9) |
 | hold at SS and FF | 0 ps, both modes | lane +30.4 (SS) and +9.9 ps (FF) in both modes; reference +28.5 and +9.0 ps; top func +39.4 and +14.2 ps, shift +32.3 and +14.2 ps | close-01 (54ce1e9) |
 | flat timing across both levels | setup and hold met | met at SS and FF in both modes but the forwarded clock's own window: func SS -17.5 ps, shift SS hold -4.6 ps (pending); func FF +15.1 / +9.1 ps, shift FF +556.0 / +0.8 ps | close-01 (54ce1e9), same as flat-07 |
-| lane utilization | 54% | 54.2% | close-01, `check-layout-pimc_lane` |
-| reference utilization | 52% | 53.1% (frozen outline, after the ring's request freeing) | close-01, `check-layout-pimc_ref` |
-| SLVT share | at most 28% of cells at every level | lane 11.1%, reference 5.7%, top 3.5% | close-01, `check-layout-LEVEL` |
-| scan chains | at most 2,000 flops, every chain shifts | lane 4 of 1,601, reference 804, 804 and 803, top 4 of 1,702; all 23 shift at their length in the netlist simulation | close-01, `scan-shift` |
+| lane utilization | 54% | 54.2% | close-01 (54ce1e9), `check-layout-pimc_lane` |
+| reference utilization | 52% | 53.1% (frozen outline, after the ring's request freeing) | close-01 (54ce1e9), `check-layout-pimc_ref` |
+| SLVT share | at most 28% of cells at every level | lane 11.1%, reference 5.7%, top 3.5% | close-01 (54ce1e9), `check-layout-LEVEL` |
+| scan chains | at most 2,000 flops, every chain shifts | lane 4 of 1,601, reference 804, 804 and 803, top 4 of 1,702; all 23 shift at their length in the netlist simulation | close-01 (54ce1e9), `scan-shift` |
 | reset | no control output unknown after reset | every level's netlist passes its four-state runs (reset of each level, and core_reset, registers, apb_reset, reset_min at the top) | `make netlist-fourstate` on the build folder's layouts, whose netlists equal close-01's (54ce1e9) |
 | static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.42%, reference 0.33%, top 0.46%; PLL supply drop plus ground rise 0.000% | close-01 (54ce1e9), `check-pll-supply` |
 | PLL configuration setup 200 ps, hold 150 ps | both corners | met in the top's slack check (the PLL's Liberty holds the checks) | close-01 (54ce1e9) |
-| PLL keep-out | no cell within 5 um, no wire over it | 0 cells, 0 wires on the routed top | close-01, `check-layout-pimc_top` |
+| PLL keep-out | no cell within 5 um, no wire over it | 0 cells, 0 wires on the routed top | close-01 (54ce1e9), `check-layout-pimc_top` |
 | coverage | 90% of lines and branches | lane 98.2/96.9%, reference 97.4/96.4% (each by its own bench), top 97.9/96.3% | close-01 (54ce1e9) |
 | mutants | 85% of 30, 70% of 20 in control | lane 26/30 and 17/20, reference 26/30 and 19/20, each by its own bench, top 30/30 and 15/20 | close-01 (54ce1e9) |
 | power, sustained workload at TT | recorded | lane 39.8 mW, reference 26.1 mW, block 198.9 mW | close-01 (54ce1e9) |
