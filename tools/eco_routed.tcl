@@ -62,13 +62,15 @@ set_false_path -hold -to [get_ports core_clk_out]
 # over 2,000 buffers. Padding in shift was tried: it met hold on the scan outputs of the
 # chains that end on the APB tree, with 43 cells on one of them, and broke func's 1 ns
 # bound on the same wire by 600 ps, which the shift session cannot see.
+# The shift repair pads only the ends that miss its margin: by default it pads ends that
+# meet it too, and put 690 buffers in for 6 ps of missed hold (run top-10).
 report_worst_slack -min
 report_tns -min
 if {$mode eq "func"} {
   repair_routed_timing -skip_hold -setup_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 } else {
   repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -hold_args [list -max_buffer_percent 2 -warn_on_max_buffer_count]
+    -hold_args [list -max_buffer_percent 2 -warn_on_max_buffer_count -hold_missed_only]
 }
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
