@@ -2,6 +2,12 @@
 source [file join [file dirname [info script]] top_hold_cells.tcl]
 source [file join [file dirname [info script]] route_prepare.tcl]
 
+# Estimates from the extraction rules, so that the stage's repairs see the tree's wide trunk as
+# the routed top's extraction does, and hold padding only where an end misses the margin
+# (tools/estimate_rules.tcl, tools/hold_repair.tcl; run top-10)
+source [file join [file dirname [info script]] ../../tools/estimate_rules.tcl]
+source [file join [file dirname [info script]] ../../tools/hold_repair.tcl]
+
 # Partitions' clock pins without the tree's wide rule
 # A partition's clock pin is a 24 nm M5 shape at its north edge, inside the gcell row that the
 # block's edge cuts, where one track or two are left. The wide wire of the tree's rule took
