@@ -582,5 +582,17 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 33,351
      - 4,710.3
      - close-01-make-signoff
+   * - top-10 A, C, D
+     - pimc_top
+     - the hold repair's estimates and padding, laid out again from the clock tree on close-01's placement: D kept
+     - b9e62f4
+     - +17.7 (D, partial sign-off of slack)
+     - 0
+     - +5.9 (D, FF)
+     - 1 (A, D), 3 (C)
+     - 0 by the router (the deck was not run)
+     - 27,372 (D)
+     - 4,229.8 (D)
+     - top-10-hold-repair
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
