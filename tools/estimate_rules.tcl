@@ -5,8 +5,10 @@
 # extraction: at FF, 624.5 ps to the slice's exit registers against 514.1 ps routed, and 358.9
 # ps to the lanes' clock pins against 295.6 ps. The hold repair of the stage padded the paths
 # from the partitions' outputs into the top's registers for that skew, and the routed top kept
-# 60 to 128 ps of hold on them (run top-10). With the rules read, the same estimate gave 506.3
-# and 13.8 ps of hold on the path that the routed top holds at about 16 ps. The router's own
-# command keeps them in force when the platform's scripts set the layers' values again.
+# over 50 ps of hold at FF on each of the 435 such paths listed, over 100 ps on 422 (run
+# top-10). With the rules read, the same estimate put the exit register's clock at 506.3 ps and
+# the path's hold at 13.8 ps, where the routed top's extraction, less the buffers added later,
+# gives 16.6 ps. The router's own command keeps the rules in force when the platform's scripts
+# set the layers' values again.
 set_extraction_rules_file -flow $::env(RCX_RULES)
 utl::report "Estimates read the extraction rules $::env(RCX_RULES)"
