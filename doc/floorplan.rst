@@ -505,6 +505,8 @@ At the top the core tree starts at the PLL's output in the north-west corner and
 
 Global routing of the top keeps back 15% of every layer, as in the partitions. Its overflow sat in three kinds of place (run top-09). The meter's fence held its registers by name but not the adders and muxes that synthesis names afresh, so those piled up outside its north edge with every net crossing it; the fence now takes every unnamed cell that feeds only its members, and after the tree every tree buffer that clocks only them. The strip's top rows crowded the lanes' south pins, so rows now stop 2.16 um from every block. Last, the tree builder gave every level of the tree its wide rule, because blocks cover most of the core, and the remaining overflow was always on such wires, where they crossed the grid's via columns under the M7 straps or the gcell row that a block's edge cuts. The tree now keeps the wide rule on the upper half of its levels (``-apply_ndr half``), and the nets into the partitions' 24 nm clock pins take the default rule. With these the reference partition routes globally with no overflow. The top is left with 1 track, whose place moves with every change of the tree or the placement (0 to 8 tracks over twelve tries, run top-09), so its detailed routing still starts with ``LAYOUT_ALLOW_OVERFLOW=1`` and routes clean. The clocking and sequencer fences take their own unnamed gates in the same way as the meter's, since the inverter before the root clock gate's enable, kept out of the clocking fence, cost that gating check 18 ps.
 
+The top's repairs at global route read estimates from the extraction rules, and its hold repair pads only the ends that miss the 15 ps margin (run top-10). Without the rules the global route's estimate priced the tree's wide-rule trunk as default wire, about 30% slow a stage, so the long branches to the top's registers looked 47 ps later against the partitions' clock pins than extracted; and by default the repair also pads ends that already meet its margin. Together they had put 8,748 hold buffers into the top, 3,675 of them on the partitions' outputs into top registers, on which the routed top then kept over 50 ps of hold at FF (over 100 ps on 422 of the 435 paths listed). With both changes the top keeps 2,844, and 381 on those paths. The clock tree stage's repair is unchanged: read with the rules there too, it left core_clk_out's window 12.6 ps short.
+
 .. list-table:: The top after each stage, mode func (own report on ``4_cts.odb`` and ``5_1_grt.odb`` of ``make cts-pimc_top`` and its global route, SS and FF loaded together)
    :header-rows: 1
 
