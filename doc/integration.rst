@@ -46,7 +46,7 @@ The top's own timing view is written from the routed top, one corner in each ses
 * The core clock starts at the PLL's output inside the block, so the layout tool's view has no arc at all for the basis and uplink ports. We time each of those ports once more from a clock on ``core_clk_out``, with the block's derates and no uncertainty, and add the results as setup, hold and clock-to-output arcs related to ``core_clk_out``. The integrator defines the core clock on that pin of the block. The SS and TT views carry the late clock-to-output and the FF view the early one, because hold binds at FF.
 * The layout tool's view gives pclk and ref_clk their clock tree delays as well as checks that already hold them, and a timer then counts the tree twice. On the top of top-07 at SS that hid 720 ps of APB input hold. The hand-off view leaves the tree delays out.
 
-``make handoff-timing`` checks the view against the routed top at each corner. It times every basis, uplink and APB port in sta on the routed netlist and parasitics, with the partitions as their views as in ``make flat-views``, and again on the view as one cell. Each port is launched or captured at its clock's pin with no delay and no uncertainty. The figures below come from ``make handoff-timing`` on the layouts of the closing run (lane, reference partition and top of commit 54ce1e9, whose netlists the build folder's layouts match), and the file is ``build/handoff/pimc_top/view_timing.txt``, which the manifest lists. A positive difference on a setup or hold figure is a view that asks more than the layout needs, and a positive one on an early clock-to-output is a view that hides hold.
+``make handoff-timing`` checks the view against the routed top at each corner. It times every basis, uplink and APB port in sta on the routed netlist and parasitics, with the partitions as their views as in ``make flat-views``, and again on the view as one cell. Each port is launched or captured at its clock's pin with no delay and no uncertainty. The figures below come from ``make handoff-timing`` on the layouts of the release run rel-1.0 (commit 84c7bf4, runs/release-1.0.rst), and the file is ``build/handoff/pimc_top/view_timing.txt``, which the manifest lists. A positive difference on a setup or hold figure is a view that asks more than the layout needs, and a positive one on an early clock-to-output is a view that hides hold.
 
 .. list-table:: View less routed top, range over the ports of each group (ps)
    :header-rows: 1
@@ -58,48 +58,48 @@ The top's own timing view is written from the routed top, one corner in each ses
      - FF
    * - basis and uplink inputs
      - setup
-     - -10.8 to -3.1
-     - -7.2 to -2.3
-     - -4.2 to -1.4
+     - -10.1 to -3.1
+     - -6.8 to -2.3
+     - -4.1 to -1.4
    * - basis and uplink inputs
      - hold
-     - +3.3 to +12.4
-     - +2.1 to +6.2
-     - +1.4 to +3.8
+     - +3.4 to +11.0
+     - +2.1 to +5.8
+     - +1.3 to +3.8
    * - basis and uplink outputs
      - clock-to-output, late
-     - -0.1 to +0.1
      - 0.0 to +0.1
-     - -54.5 to -28.0
+     - 0.0 to +0.1
+     - -54.5 to -28.5
    * - basis and uplink outputs
      - clock-to-output, early
-     - +52.9 to +97.2
-     - +36.8 to +69.5
-     - 0.0
+     - +53.9 to +97.2
+     - +37.3 to +69.5
+     - -0.1 to +0.1
    * - APB inputs
      - setup
-     - +21.4 to +29.7
-     - +12.5 to +18.4
-     - +8.2 to +12.5
+     - +21.2 to +29.6
+     - +12.3 to +18.2
+     - +8.2 to +12.4
    * - APB inputs
      - hold
-     - -23.2 to -6.2
-     - -13.6 to -1.4
-     - -8.7 to +0.1
+     - -22.8 to -5.9
+     - -13.4 to -1.2
+     - -8.6 to +0.2
    * - APB outputs
      - clock-to-output, late
-     - -110.3 to -106.1
-     - -75.7 to -73.5
-     - -57.2 to -55.9
+     - -94.8 to -88.9
+     - -64.7 to -61.3
+     - -49.3 to -46.6
    * - APB outputs
      - clock-to-output, early
-     - +57.7 to +60.4
-     - +45.5 to +47.3
-     - +38.2 to +39.3
+     - +41.1 to +46.4
+     - +34.1 to +37.2
+     - +28.9 to +31.3
 
-The core ports agree within 11 ps where each corner's view is meant to bind: setup and the late clock-to-output at SS, hold and the early clock-to-output at FF. The view's input setup is up to 10.8 ps short at SS, so a neighbor should keep that much in hand. The other clock-to-output of each view is off by up to 97 ps, so a neighbor must check its hold against the FF view and its setup against the SS view, and the SS view's early clock-to-output hides hold by that much if it is used for hold.
+The core ports agree within 11 ps where each corner's view is meant to bind: setup and the late clock-to-output at SS, hold and the early clock-to-output at FF. The view's input setup is up to 10.1 ps short at SS, so a neighbor should keep that much in hand. The other clock-to-output of each view is off by up to 97 ps, so a neighbor must check its hold against the FF view and its setup against the SS view, and the SS view's early clock-to-output hides hold by that much if it is used for hold.
 
-The APB figures are still off after the tree delays are left out. The view asks up to 30 ps more setup than the layout needs but hides up to 23.2 ps of input hold at SS (8.7 ps at FF), and its late clock-to-output is up to 110 ps short at SS while its early one is up to 60 ps long (39 ps at FF). On a bus that changes more than 1 ns after the pclk edge at FF this hides no real miss, but the APB master's timing should be closed on the routed netlist and parasitics rather than on the view until the view's own tree handling is understood.
+The APB figures are still off after the tree delays are left out. The view asks up to 30 ps more setup than the layout needs but hides up to 22.8 ps of input hold at SS (8.6 ps at FF), and its late clock-to-output is up to 95 ps short at SS while its early one is up to 46 ps long (31 ps at FF). On a bus that changes more than 1 ns after the pclk edge at FF this hides no real miss, but the APB master's timing should be closed on the routed netlist and parasitics rather than on the view until the view's own tree handling is understood.
 
 Clocks and the neighbors
 ------------------------
@@ -129,7 +129,7 @@ What the neighbors must do:
 Forwarded clock edge (core_clk_out)
 -----------------------------------
 
-The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree and shares its trunk with the 674 south-edge port registers, so a neighbor that launches and captures on it sees our budgets from that edge. On the layout of the closing run (flat-07, commit 54ce1e9), the rising edge at the pin comes 700 to 802 ps after the PLL output at SS (751 ps in the middle), 32.1 ps after the south-edge registers' mean, and 18.5 ps after it at FF. The forwarded clock's window therefore misses by 17.5 ps in func at SS, and by 4.6 ps in shift at SS, which is an open item (its pending row gives the reason). Timed from the pin, every south-edge bus meets its budget, with at least 69.1 ps of setup at SS and 46.8 ps of hold on the forwarded edge. A late edge gives a neighbor a little more setup and a little less hold than the mean would.
+The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree and shares its trunk with the 674 south-edge port registers, so a neighbor that launches and captures on it sees our budgets from that edge. On the layouts of the release run (rel-1.0, commit 84c7bf4), the rising edge at the pin comes 700.3 to 802.4 ps after the PLL output at SS (751.3 ps in the middle), within 1 ps of where it stood on close-01's layout, where it lay 32.1 ps after the south-edge registers' mean at SS and 18.5 ps at FF (flat-07). The forwarded clock's window therefore misses by 17.9 ps in func at SS, which is an open item (its pending row gives the reason), and meets in shift at SS by 7.0 ps. Timed from the pin, every south-edge bus meets its budget, with at least 79.0 ps of setup at SS (basis_in_data) and 47.4 ps of hold on the forwarded edge. A late edge gives a neighbor a little more setup and a little less hold than the mean would.
 
 core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
 
@@ -175,7 +175,7 @@ Every partition port is registered next to its pin, and the top puts its own reg
 
 The top's 600 ps is twice the longest stretch that the floorplan gives it. The UL data rise from the south pins straight into the lane above them. The regressor bus has a register at each lane pitch (102.8 um, 98.496 um of lane and a 4.32 um channel), and frame and the UL tags travel with it. The configuration and status registers stand in the regions just above each partition's north pins, and the scan ports' flops sit in the east column and the strip. The longest of these, a lane pitch of the bus, is a flop, up to three buffers and 30 ps of skew, about 300 ps at SS (constraints page). The hold figures follow from the top's flop clock-to-output of about 28 ps at FF against 30 ps of skew between the levels.
 
-The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF. The partition's side comes from its sign-off (``build/signoff/LEVEL/timing``: the lane on its layout of lane-06, and ref-03), and the top's side, which sees the partitions as their views, from top-07. A dash marks a check that the run does not make, such as scan hold in func.
+The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF, on the layouts of the release run rel-1.0. Each side was timed by a scratch script (not kept) in a session of its own for each corner, on the routed netlist and the sign-off's own parasitics of that run, the top with the partitions as their views, and the sessions' worst figures equal the sign-offs' (lane +33.9 ps setup at SS and +9.9 ps hold at FF, top +17.7 and +5.9 ps). A dash marks a check that the constraints do not make, such as the top's scan hold in func. The top's hold on the lanes' UL outputs and on the reference partition's regressor bus has come down to 5.9 and 10.9 ps since run top-10, whose hold repair no longer pads ends that already meet its margin.
 
 .. list-table:: Worst slack at the partition boundary in func (ps)
    :header-rows: 1
@@ -191,134 +191,134 @@ The table gives the worst slack on each side of the boundary in func, setup at S
      - UL in (ul_in_*)
      - in
      - 80.0
-     - 307.5
+     - 327.6
      - 16.3
-     - 97.7
+     - 94.6
    * - lane
      - UL out (ul_out_*)
      - out
      - 167.1
-     - 265.0
+     - 435.1
      - 37.6
-     - 53.4
+     - 5.9
    * - lane
      - regressor bus (rgr_*)
      - in
      - 97.8
-     - 215.1
+     - 212.3
      - 13.0
-     - 90.1
+     - 89.9
    * - lane
      - frame
      - in
      - 170.6
-     - 431.8
+     - 432.7
      - 15.6
-     - 99.6
+     - 97.1
    * - lane
      - configuration (cfg_*, rst_n)
      - in
      - 63.7
-     - 441.4
+     - 415.7
      - 12.4
-     - 93.8
+     - 79.3
    * - lane
      - status (stat_*)
      - out
      - 123.2
-     - 361.8
+     - 389.7
      - 94.5
-     - \-
+     - 115.7
    * - lane
      - scan (scan_in, scan_en, test_mode)
      - in
      - 143.4
-     - 519.0
+     - 511.8
      - 17.4
      - \-
    * - lane
      - scan (scan_out)
      - out
      - 138.4
-     - 219.3
+     - 170.6
      - 65.1
      - \-
    * - ref
      - basis in (basis_*)
      - in
-     - 88.9
-     - 381.0
-     - 18.2
-     - 100.6
+     - 106.8
+     - 290.7
+     - 12.0
+     - 83.8
    * - ref
      - basis credit (basis_credit)
      - out
-     - 98.3
-     - \-
-     - 79.7
-     - 174.4
+     - 124.8
+     - 328.9
+     - 84.6
+     - 205.6
    * - ref
      - admission (adm_req_*, adm_take)
      - in
-     - 141.3
-     - 239.2
-     - 12.0
-     - 216.2
+     - 133.5
+     - 217.5
+     - 11.3
+     - 174.0
    * - ref
      - admission (adm_ok, adm_pass)
      - out
-     - 93.8
-     - 250.2
-     - 59.1
-     - \-
+     - 116.3
+     - 313.7
+     - 63.5
+     - 190.0
    * - ref
      - frame
      - in
-     - 143.1
-     - 261.3
-     - 23.1
-     - 245.4
+     - 156.2
+     - 310.9
+     - 24.8
+     - 232.8
    * - ref
      - regressor bus (rgr_*)
      - out
-     - 131.8
-     - 451.8
-     - 33.6
-     - 55.3
+     - 140.0
+     - 476.3
+     - 31.2
+     - 10.9
    * - ref
      - configuration (cfg_*, rst_n)
      - in
-     - 137.1
-     - 473.7
-     - 6.1
-     - 108.4
+     - 136.1
+     - 483.5
+     - 10.9
+     - 93.2
    * - ref
      - status (stat_*)
      - out
-     - 196.5
-     - 620.5
-     - 31.0
-     - \-
+     - 162.0
+     - 668.1
+     - 45.5
+     - 50.9
    * - ref
      - scan (scan_in, scan_en, test_mode)
      - in
-     - 156.4
-     - 476.6
-     - 18.8
+     - 155.6
+     - 406.1
+     - 9.0
      - \-
    * - ref
      - scan (scan_out)
      - out
-     - 171.3
-     - 240.3
-     - 28.2
+     - 163.1
+     - 172.1
+     - 40.3
      - \-
 
 The top's figures are the worst of the four lanes. In shift every group has over 4.8 ns of setup slack on both sides, and hold is that of func, since test_clk runs through the same tree.
 
-Flat timing times the whole path from flop to flop across each boundary. Run flat-03 read the top of top-07 with lane-06's lane and ref-03's reference partition (``build/flat/MODE_CORNER/summary.txt`` of that run), and gives the worst path into and out of each copy of a partition over all its ports:
+Flat timing times the whole path from flop to flop across each boundary, on the layout's own extraction. On the release run's layouts (``make flat-timing`` in rel-1.0, ``build/flat/MODE_CORNER/summary.txt``) the worst path into and out of each copy of a partition over all its ports is:
 
-.. list-table:: Worst path across a partition's ports in flat timing, run flat-03 (ps)
+.. list-table:: Worst path across a partition's ports in flat timing, run rel-1.0 (ps)
    :header-rows: 1
 
    * - copy
@@ -327,17 +327,17 @@ Flat timing times the whole path from flop to flop across each boundary. Run fla
      - hold in, func FF
      - hold out, func FF
    * - u_lane0 to u_lane3
-     - 202.4 (u_lane2, regressor bus)
-     - 249.5 (u_lane3, ul_out_valid)
-     - 86.5 (u_lane3, regressor bus)
-     - 55.9 (u_lane0, ul_out_valid)
+     - 210.9 (u_lane2, regressor bus)
+     - 374.1 (u_lane1, stat_init_busy)
+     - 78.9 (u_lane1, configuration)
+     - 18.9 (u_lane2, ul_out_data)
    * - u_ref
-     - 226.6 (adm_req_valid)
-     - 236.3 (adm_ok)
-     - 101.7 (basis_data)
-     - 58.4 (rgr_data)
+     - 159.2 (scan_in into the basis register)
+     - 284.3 (adm_pass)
+     - 75.2 (basis_data)
+     - 22.7 (rgr_data)
 
-Every boundary meets in func. In shift at FF flat-03 reads scan_in[15] into u_lane3 19.1 ps short of hold, and that miss stands in the pending list with the top's other flat misses. Both sign-offs pass that path (the lane's side by 17.4 ps, top-07's by 7.8 ps), because each counts its budget from its own mean.
+Every boundary meets in func and in shift. The tightest in shift is scan_in[15] into u_lane3, at +4.4 ps of hold at FF (it missed by 19.1 ps in run flat-03). Flat timing reads the lanes' UL outputs 13.6 ps better in hold than the top's sign-off (19.5 against 5.9 ps on u_lane1's ul_out_data[4]), because it reads the layout's own extraction, which leaves out the via resistances that the sign-off's extraction counts (run top-10).
 
 Power
 -----
@@ -352,19 +352,19 @@ Power is taken from each level's sign-off on the sustained workload of the block
      - run
    * - pimc_lane, each
      - 39.8 mW (lane_workload)
-     - close-01
+     - rel-1.0
    * - pimc_ref
      - 26.1 mW (ref_workload)
-     - close-01
+     - rel-1.0
    * - PLL (VDD_PLL)
      - 6.3 mW
      - the top's limits
    * - the top's own logic
-     - 7.1 mW
-     - close-01
+     - 7.0 mW
+     - rel-1.0
    * - block, total
-     - 198.9 mW
-     - close-01 (4 x 39.83 + 26.14 + 6.3 + 7.1)
+     - 198.8 mW
+     - rel-1.0 (4 x 39.83 + 26.14 + 6.3 + 7.0)
 
 The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL's supply. A cell in a lane sees the lane's drop on top of the top's, 0.88% of 3% in the worst case.
 
@@ -378,19 +378,19 @@ The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2%
    * - pimc_lane, VDD / VSS
      - 1%
      - 0.34% (2.37 mV) / 0.42% (2.93 mV)
-     - close-01
+     - rel-1.0
    * - pimc_ref, VDD / VSS
      - 1%
      - 0.31% (2.15 mV) / 0.33% (2.28 mV)
-     - close-01
+     - rel-1.0
    * - top grid, VDD / VSS
      - 2%
-     - 0.46% (3.24 mV) / 0.42% (2.95 mV)
-     - close-01
+     - 0.46% (3.24 mV) / 0.42% (2.93 mV)
+     - rel-1.0
    * - PLL, VDD_PLL + VSS_PLL
      - 2%
-     - 0.00% (0.009 mV each)
-     - close-01, ``make check-pll-supply``
+     - 0.000% (0.000 mV each)
+     - rel-1.0, ``make check-pll-supply``
 
 The core supply comes in through bumps on the top's M9 straps. Each rail has a 16 um pad every 48 um along every third of its M9 straps, 71 pads for VDD and 71 for VSS on 35 straps each (``flow/scripts/pdn_top_bumps.tcl``), and the sign-off's IR analysis feeds the grid at these pins, since ``signoff/pimc_top.toml`` names no other sources. The PLL is fed from VDD_PLL and VSS_PLL alone, through its own M9 straps over the north-west corner (x 9.308 to 10.908 um and 31.708 to 33.308 um, y 238.0 to 277.2 um), where its bumps land. They are never joined to the core grid.
 
@@ -400,6 +400,6 @@ Estimates and what was not run
 * Every timing figure through an SRAM rests on its typical-only view with a 10% derate, and the top's own figures rest on the partitions' abstracts, so they are estimates until the memories get views at every corner.
 * The PLL's views are our own stand-ins, and the 9 mA of the PLL is its interface figure, not a measurement.
 * The top's IR figures see each partition as its supply pins and count each SRAM at 2 mW.
-* The hand-off and the view comparison above were made on the layouts of commit 54ce1e9 (``make handoff`` and ``make handoff-timing`` in the build folder, whose layouts match the closing run's netlists). No release has been made from them.
+* The hand-off and the view comparison above were made on the layouts of the release run rel-1.0 (``make handoff`` and ``make handoff-timing`` in its clean checkout of commit 84c7bf4).
 * The hand-off GDS has not been through DRC or LVS, and no view was checked at chip level. The top's Liberty covers mode func only, and scan, reset and test ports are not compared with the routed top.
 * The SPEF files are the layout's own extraction, not the sign-off's.
