@@ -594,5 +594,41 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 27,372 (D)
      - 4,229.8 (D)
      - top-10-hold-repair
+   * - rel-1.0
+     - pimc_lane
+     - make signoff from a clean clone: SIGNOFF PASS; --release: SIGNOFF PASS
+     - 84c7bf4
+     - +33.9
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - release-1.0
+   * - rel-1.0
+     - pimc_ref
+     - make signoff from a clean clone: SIGNOFF PASS; --release: SIGNOFF PASS
+     - 84c7bf4
+     - +37.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 12,875
+     - 1,980.3
+     - release-1.0
+   * - rel-1.0
+     - pimc_top
+     - make signoff from a clean clone: SIGNOFF PASS; --release: SIGNOFF PASS
+     - 84c7bf4
+     - +17.7
+     - 0
+     - +5.9 (FF)
+     - 1 (override)
+     - 0
+     - 27,372
+     - 4,229.8
+     - release-1.0
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
