@@ -3,6 +3,8 @@ Release 1.0
 
 Release 1.0 is commit 84c7bf4. On it we ran ``LAYOUT_ALLOW_OVERFLOW=1 make signoff SIGNOFF_THREADS=10`` from a clean clone with an empty build folder, from 07:09 to 09:15 UTC (2 hours 6 minutes), and then ``signoff run signoff/NAME.toml --release -j 13`` on pimc_lane, pimc_ref and pimc_top, in that order, in the same checkout. The clone stood beside the lock, so the lock check compared the limits files at every level. The override is needed because global routing leaves 1 track over the reserve at the top (pending row layout_overflow). Every layout of the run equals the one that run top-10 judged (try D): the top's routed DEF and netlist have the same sha1 (3ecef22 and 887943e).
 
+A first make signoff on commit 3d46263, before run top-10, was stopped during the top's sign-off once top-10 was adopted (its lane and reference partition had passed), and a second on f62fb8a was stopped after five minutes to correct two comments in tools/.
+
 make signoff
 ------------
 

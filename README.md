@@ -40,7 +40,7 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 - The top's hold buffers. The global route's estimate priced the tree's wide-rule trunk as default wire, about 30% slow a stage, and the hold repair also padded ends that already met its margin. The top's global route now reads estimates from the extraction rules and pads only the ends that miss, which took its hold buffers from 8,748 to 2,844 and its cells from 33,351 to 27,372, with setup and hold met in both modes (runs/top-10-hold-repair.rst). Flat timing's shift window at SS passes since (+7.0 ps).
 - The reference partition's design-review faults R25 and R26 are fixed in the RTL (b77f661). All 75 unit cases match the model, and the netlist is equivalent to the RTL (runs/ref-05-signoff.rst).
 - The hand-off (`make handoff`, `make handoff-timing`) is built on the release run's layouts, and the integration notes give its view comparison, the partition budgets with the worst slack on both sides of each boundary, the forwarded edge, power and IR from that run.
-- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME on f62fb8a in 25.4 minutes, and on 1f06f1d in 37.0 minutes at low priority, both while the release run used the machine. Alone they took 19.4 minutes on 3d46263.
+- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME on f62fb8a in 25.4 minutes, and on 1f06f1d in 37.0 minutes at low priority, both while the release run used the machine, and on 884e8fa alone in 19.8 minutes.
 
 ## What is open
 
