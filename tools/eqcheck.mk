@@ -1,4 +1,4 @@
-# Equivalence of a netlist with the RTL, by eqcheck (make eqcheck-lane, eqcheck-ref, eqcheck-top)
+# Equivalence of a netlist with the RTL, by eqcheck (make equivalence-lane, equivalence-ref, equivalence-top)
 #
 # The candidate is EQ_NETLIST if given, else the newest netlist in the level's flow
 # folder, else its synthesis netlist. Scan outputs are taken off both sides and
@@ -15,16 +15,16 @@ EQ_BOXES_pimc_top := --blackbox pimc_ref --blackbox pimc_lane --blackbox pimc_pl
 
 eq_netlist = $(or $(EQ_NETLIST),$(firstword $(shell ls -t $(BUILD)/flow/$(1)/results/*.v 2>/dev/null)),$(SYNTH_DIR)/$(1)/synth.v)
 
-.PHONY: eqcheck eqcheck-lane eqcheck-ref eqcheck-top
-eqcheck: eqcheck-lane
-eqcheck-lane: eqcheck-pimc_lane
-eqcheck-ref: eqcheck-pimc_ref
-eqcheck-top: eqcheck-pimc_top
+.PHONY: equivalence equivalence-lane equivalence-ref equivalence-top
+equivalence: equivalence-lane
+equivalence-lane: equivalence-pimc_lane
+equivalence-ref: equivalence-pimc_ref
+equivalence-top: equivalence-pimc_top
 
 # eqcheck refuses paths through links and inputs in its working folder, so it runs
 # in the real folder, with its inputs one folder below. Where the reference holds x
 # (a read past the end of an array, say), any value of the netlist may stand for it.
-eqcheck-%: tools/eqcheck/%.yaml $(SYNTH_DIR)/%/synth.v
+equivalence-%: tools/eqcheck/%.yaml $(SYNTH_DIR)/%/synth.v
 	@rm -rf $(EQ_DIR)/$*
 	@mkdir -p $(EQ_DIR)/$*/in
 	@echo "eqcheck $*: candidate $(call eq_netlist,$*)" | tee $(EQ_DIR)/$*/candidate.txt
