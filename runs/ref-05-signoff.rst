@@ -1,7 +1,7 @@
 Ref 05: whole sign-off on the ring's request freeing
 =====================================================
 
-The design review of the record addressing found two older faults of the reference partition on carriers over 106 PRBs (R25, R26): the ring kept entries that the uplink never reads, so credit fell for good. A request now frees the entries of its own symbol before the first entry of its PRB, and a beat below the PRB of the previous admitted beat of its symbol passes and disarms (commit b77f661, page and model in 6074cd1). All 74 unit cases matched the model, the four review cases of R25 and R26 among them, and the netlist is equivalent to the RTL (``make eqcheck-ref``). Synthesis gave 10,132 cells, 363 more than ref-04. The layout's outline follows the cell area, so the core came out 82.728 um wide instead of the frozen 82.296. Rows now stop 2.16 um beside the memories (commit 67608ba), and global routing left no overflow, where ref-04 had one track at the middle memory's pin corner.
+The design review of the record addressing found two older faults of the reference partition on carriers over 106 PRBs (R25, R26): the ring kept entries that the uplink never reads, so credit fell for good. A request now frees the entries of its own symbol before the first entry of its PRB, and a beat below the PRB of the previous admitted beat of its symbol passes and disarms (commit b77f661, page and model in 6074cd1). All 74 unit cases matched the model, the four review cases of R25 and R26 among them, and the netlist is equivalent to the RTL (``make equivalence-ref``). Synthesis gave 10,132 cells, 363 more than ref-04. The layout's outline follows the cell area, so the core came out 82.728 um wide instead of the frozen 82.296. Rows now stop 2.16 um beside the memories (commit 67608ba), and global routing left no overflow, where ref-04 had one track at the middle memory's pin corner.
 
 The whole run, ``signoff run signoff/pimc_ref.toml --record --out build/signoff/pimc_ref -j 6`` on commit 7924ea2, took 15 minutes::
 

@@ -44,7 +44,7 @@ check cases make --no-print-directory cases-check
 check ref-cases make --no-print-directory -C tests/ref cases-check
 check layout-bad env LAYOUT_BAD_DIR=build/checks/layout_bad scripts/check_layout_bad.sh floorplan
 check lane-gpl make --no-print-directory layout-ci
-check lane-eqcheck make --no-print-directory eqcheck-lane EQ_NETLIST=build/flow/pimc_lane/results/3_3_place_gp.v
+check lane-equivalence make --no-print-directory equivalence-lane EQ_NETLIST=build/flow/pimc_lane/results/3_3_place_gp.v
 check lane-floorplan python3 scripts/check_floorplan.py --level pimc_lane \
   --def build/flow/pimc_lane/results/3_3_place_gp.def --config flow/pimc_lane/config.mk
 
