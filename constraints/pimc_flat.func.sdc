@@ -42,3 +42,8 @@ set south_registers [concat \
 set south_reference [register_at_mean [register_times core_clk $south_registers]]
 set_output_delay -clock core_clk -reference_pin $south_reference -max 920 [get_ports core_clk_out]
 set_output_delay -clock core_clk -reference_pin $south_reference -min 60 [get_ports core_clk_out]
+
+# The same window for the flat script's own check against the mean of those registers,
+# each credited with the tree that it shares with the port: 50 ps before (60 - 10 of hold
+# uncertainty) and 50 ps after (1000 - 920 - 30 of setup uncertainty)
+set core_clk_out_window {50 50}

@@ -453,6 +453,74 @@ if {$mode eq "func"} {
     [expr {$edge - [mean_time [top_times core_clk]]}]]
 }
 
+# Window of core_clk_out with the common path credited
+# The timer holds the edge against one reference register and credits only the tree that
+# the two share. The window is meant against the mean of all the south-edge registers, so
+# each register is taken from its own last common pin with the path to the port: the port
+# late and the register early from there for the late side, and the opposite for the early
+# side. The mean of each side over the registers must stay inside the window.
+proc clock_driver {pin clock} {
+  if {[get_property $pin direction] eq "output" && ![catch {get_property $pin instance} instance]} {
+    set best ""
+    foreach input [get_pins -of_objects $instance -filter "direction == input"] {
+      if {$clock ni [lmap each [get_property $input clocks] {get_name $each}]} {
+        continue
+      }
+      if {$best eq "" || [get_property $input arrival_max_rise] > [get_property $best arrival_max_rise]} {
+        set best $input
+      }
+    }
+    return $best
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] > 1} {
+    error "flat timing: [get_full_name $pin] has [llength $drivers] drivers on its clock path"
+  }
+  return $drivers
+}
+
+if {$mode eq "func"} {
+  set on_port [dict create]
+  set pin $port
+  while {$pin ne ""} {
+    dict set on_port [get_full_name $pin] [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    set pin [clock_driver $pin core_clk]
+  }
+  set late_sides {}
+  set early_sides {}
+  set commons [dict create]
+  foreach clock_pin [dict keys [register_times core_clk $south_registers]] {
+    set pin $clock_pin
+    while {$pin ne "" && ![dict exists $on_port [get_full_name $pin]]} {
+      set pin [clock_driver $pin core_clk]
+    }
+    if {$pin eq ""} {
+      error "flat timing: [get_full_name $clock_pin] shares no clock pin with core_clk_out"
+    }
+    lassign [dict get $on_port [get_full_name $pin]] common_early common_late
+    set register_early [get_property $clock_pin arrival_min_rise]
+    set register_late [get_property $clock_pin arrival_max_rise]
+    lappend late_sides [expr {($late - $common_late) - ($register_early - $common_early)}]
+    lappend early_sides [expr {($early - $common_early) - ($register_late - $common_late)}]
+    dict incr commons [get_full_name $pin]
+  }
+  set count [llength $late_sides]
+  set late_mean [expr {[tcl::mathop::+ {*}$late_sides] / $count}]
+  set early_mean [expr {[tcl::mathop::+ {*}$early_sides] / $count}]
+  lassign $core_clk_out_window before after
+  puts $summary [format "core_clk_out_window_ps late %.1f early %.1f registers %d worst_late %.1f worst_early %.1f" \
+    $late_mean $early_mean $count [tcl::mathfunc::max {*}$late_sides] [tcl::mathfunc::min {*}$early_sides]]
+  dict for {pin registers} $commons {
+    puts $summary "core_clk_out_common [format %.1f [lindex [dict get $on_port $pin] 1]] $registers $pin"
+  }
+  puts $summary [format "window_setup_ps %.1f" [expr {$after - $late_mean}]]
+  puts $summary [format "window_hold_ps %.1f" [expr {$early_mean + $before}]]
+}
+
 report_clock_latency -digits 1 > $out/latency.rpt
 report_clock_skew -digits 1 > $out/skew.rpt
 
