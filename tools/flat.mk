@@ -102,10 +102,16 @@ flat_table = \
         value["wall_s"], value["peak_rss_kb"] / 1048576 }' $$summary $$(dirname $$summary)/time.txt; \
   done
 
-# The target fails on any end that misses, in any mode and corner
-flat_verdict = awk '$$1 == "setup_wns_ps" || $$1 == "hold_wns_ps" { if ($$2 !~ /^-?[0-9.]+$$/) { bad = 1; print FILENAME ": unparsed " $$0 } \
-    else if ($$2 < 0) { bad = 1; print FILENAME ": " $$1 " " $$2 }; found++ } \
-  END { if (found != 2 * ARGC - 2) { bad = 1; print "flat timing: " found " of " 2 * ARGC - 2 " worst-slack lines found" }; exit bad }' $(1)
+# The target fails on any end that misses, in any mode and corner, and in func on either
+# side of core_clk_out's window against the south-edge registers' mean
+flat_verdict = awk '$$1 == "mode" { mode[FILENAME] = $$2 } \
+  $$1 ~ /^(setup_wns|hold_wns|window_setup|window_hold)_ps$$/ { \
+    if ($$2 !~ /^-?[0-9.]+$$/) { bad = 1; print FILENAME ": unparsed " $$0 } \
+    else if ($$2 < 0) { bad = 1; print FILENAME ": " $$1 " " $$2 }; \
+    if ($$1 ~ /^window/) windows[FILENAME]++; else found++ } \
+  END { if (found != 2 * ARGC - 2) { bad = 1; print "flat timing: " found " of " 2 * ARGC - 2 " worst-slack lines found" }; \
+    for (file in mode) if (mode[file] == "func" && windows[file] != 2) { bad = 1; print file ": no window of core_clk_out" }; \
+    exit bad }' $(1)
 
 flat-timing: $(call flat_summaries,$(FLAT_DIR))
 	@$(call flat_table,$^)
