@@ -43,6 +43,10 @@ set_input_delay {*}$test -max 4000 $inputs
 set_input_delay {*}$test -min 0 $inputs
 set_output_delay {*}$test -max 4000 $outputs
 set_output_delay {*}$test -min 0 $outputs
+# core_clk_out forwards test_clk to the neighbors, which clock the south-edge buses on it
+# as in func, so its rising edge keeps the window of func rather than the tester's hold:
+# it may come up to 60 - 10 = 50 ps before the mean.
+set_output_delay {*}$test -min 60 [get_ports core_clk_out]
 
 # PLL configuration
 # The PLL is bypassed in shift, and its configuration pins follow the shifting flops on

@@ -30,6 +30,11 @@ modes = ["func"]
 output_ns = [0.060, 0.920]
 
 [[timing.port]]
+name = "core_clk_out"
+modes = ["shift"]
+output_ns = [0.060, 4.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]

@@ -8,4 +8,6 @@ source [file join [file dirname [info script]] top_hold_cells.tcl]
 source [file join [file dirname [info script]] region_cells.tcl]
 absorb_cone [[ord::get_db_block] findGroup meter] {^clk}
 
+source [file join [file dirname [info script]] top_forwarded_tap.tcl]
+
 source [file join [file dirname [info script]] cts_repair.tcl]
