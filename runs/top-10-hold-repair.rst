@@ -151,4 +151,4 @@ The top's rows of runs/signoff.csv were renewed on D by ``signoff run signoff/pi
 A weakness that this showed
 ---------------------------
 
-Sign-off reads the worst hold of D at FF as +5.9 ps, on a path that the flow's own extraction of the routed top reads as +19.4 ps: sign-off's capture clock arrives at 540.7 ps against 514.7, and the launch at 310.7 against 297.3. Read into the flow's session, sign-off's own parasitics give +6.1 ps, so the difference is in the parasitics. Sign-off extracts in a session of its own with the platform's via resistances set; the layout's extraction gave the same +19.4 ps with and without them set on the technology, so it does not read them. How much of the 13.5 ps they make was not measured. The repairs thus see more hold on the top's long clock branches than sign-off does, and the 15 ps margin at global route is what covers it here. No repair on sign-off's parasitics was tried.
+Sign-off reads the worst hold of D at FF as +5.9 ps, on a path that the flow's own extraction of the routed top reads as +19.4 ps: sign-off's capture clock arrives at 540.7 ps against 514.7, and the launch at 310.7 against 297.3. Read into the flow's session, sign-off's own parasitics give +6.1 ps, so the difference is in the parasitics. Sign-off extracts in a session of its own with the platform's via resistances set; the layout's extraction gave the same +19.4 ps with and without them set on the technology, so it does not read them (corrected in run extract-01: the database already held those values, so setting them again changed nothing, and the difference lies in the two extraction engines). How much of the 13.5 ps they make was not measured. The repairs thus see more hold on the top's long clock branches than sign-off does, and the 15 ps margin at global route is what covers it here. No repair on sign-off's parasitics was tried.
