@@ -36,11 +36,16 @@ def describe(name):
     """Level, layout stage, sources and a note for one file of the folder."""
     folder, base = os.path.split(name)
     stem, extension = os.path.splitext(base)
+    side = None
+    if stem.endswith(("_early", "_late")):
+        stem, side = stem.rsplit("_", 1)
     corner = stem.rsplit("_", 1)[-1] if stem.rsplit("_", 1)[-1] in CORNERS else None
     results = "build/flow/%s/results" % folder
     abstract = "build/flow/%s/abstract" % folder
-    flow_corner = {"ss": "slow", "tt": "typical", "ff": "fast"}.get(corner)
 
+    if base == "view_timing.txt":
+        return (None, None, ["build/flow/%s/results/6_final.spef" % level for level in LEVELS],
+                "every level's views against its routed layout, made by make handoff-timing")
     if folder == "pimc_pll":
         source = {"pimc_pll.sv": "rtl/pimc_pll.sv", "pimc_pll_model.sv": "tb/pimc_pll_model.sv"}.get(base, "views/" + base)
         return ("pimc_pll", None, [source],
@@ -62,20 +67,16 @@ def describe(name):
     if extension == ".spef":
         return (folder, "final", [results + "/6_final.spef"],
                 "the kit has one set of extraction rules, so one extraction serves %s" % CORNERS[corner])
-    if folder == "pimc_top" and extension == ".lib":
+    if extension == ".lib":
         return (folder, "final", [results + "/6_final.odb", results + "/6_final.spef"],
-                "func at %s, one corner in its session, without port drivers; core ports timed from core_clk_out" % CORNERS[corner])
+                "func at %s, %s delays (read_liberty -%s), one corner in its session, without port drivers%s" % (
+                    CORNERS[corner], side, "min" if side == "early" else "max",
+                    "; core ports timed from core_clk_out" if folder == "pimc_top" else ""))
     if folder == "pimc_top" and extension == ".lef":
         return (folder, "final", [results + "/6_final.odb"], "abstract of the routed top")
-    if extension == ".lib":
-        return (folder, "abstract", ["%s/%s_%s.lib" % (abstract, folder, flow_corner)],
-                "func at %s, one corner in its session, without port drivers" % CORNERS[corner])
     if extension == ".lef":
         return (folder, "abstract", ["%s/%s" % (abstract, base)],
                 "supply straps in pieces, for IR analysis" if "supply" in base else "abstract of the routed partition")
-    if base == "view_timing.txt":
-        return (folder, "final", [results + "/6_final.v", results + "/6_final.spef"],
-                "the top's view against the routed top, made by make handoff-timing")
     fail("no rule for %s" % name)
 
 
@@ -102,8 +103,8 @@ def main():
     changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
 
     files = list(arguments.files)
-    if os.path.isfile(os.path.join(arguments.out, "pimc_top/view_timing.txt")) and "pimc_top/view_timing.txt" not in files:
-        files.append("pimc_top/view_timing.txt")
+    if os.path.isfile(os.path.join(arguments.out, "view_timing.txt")) and "view_timing.txt" not in files:
+        files.append("view_timing.txt")
     stamps = {}
     entries = []
     for name in files:

@@ -5,7 +5,6 @@ import argparse
 import re
 import sys
 
-CORE_CLOCK_PIN = "core_clk_out"
 SIGNAL_LAYERS = ["M%d" % index for index in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
 
@@ -16,36 +15,9 @@ def fail(message):
 
 # Liberty
 
-def read_arcs(path):
-    arcs = {}
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                continue
-            pin, kind, value = line.split("\t")
-            arcs.setdefault(pin, {})[kind] = float(value)
-    if not arcs:
-        fail("%s holds no arc" % path)
-    return arcs
-
-
-def scalar(name, value):
-    return '        %s(scalar) {\n          values("%.2f");\n        }\n' % (name, value)
-
-
-def input_groups(arcs):
-    text = ""
-    for kind, timing_type in (("setup", "setup_rising"), ("hold", "hold_rising")):
-        text += "      timing() {\n        related_pin : \"%s\";\n        timing_type : %s;\n" % (CORE_CLOCK_PIN, timing_type)
-        text += scalar("rise_constraint", arcs[kind]) + scalar("fall_constraint", arcs[kind])
-        text += "      }\n"
-    return text
-
-
-def output_group(arcs, side):
-    text = "      timing() {\n        related_pin : \"%s\";\n        timing_type : rising_edge;\n" % CORE_CLOCK_PIN
-    text += scalar("cell_rise", arcs["rise_" + side]) + scalar("cell_fall", arcs["fall_" + side])
-    return text + "      }\n"
+DATA_SLEW = "handoff_data_slew"
+LOAD = "handoff_load"
+CLOCK_LOAD = "handoff_clock_load"
 
 
 def close_of(text, start):
@@ -74,36 +46,234 @@ def drop_clock_tree_paths(text):
     return "".join(kept), dropped
 
 
+def templates(text):
+    found = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        body = match.group(2)
+        variables = dict(re.findall(r"variable_(\d)\s*:\s*(\w+)\s*;", body))
+        indexes = dict(re.findall(r'index_(\d)\s*\(\s*"([^"]*)"\s*\)', body))
+        found[match.group(1)] = [(variables[number], [float(value) for value in indexes[number].split(",")])
+                                 for number in sorted(variables)]
+    return found
+
+
+def interpolate(index, values, point):
+    if len(index) == 1:
+        return values[0]
+    upper = next((position for position, value in enumerate(index) if value >= point), len(index) - 1)
+    upper = min(max(upper, 1), len(index) - 1)
+    low, high = index[upper - 1], index[upper]
+    share = (point - low) / (high - low)
+    return values[upper - 1] + share * (values[upper] - values[upper - 1])
+
+
+def lookup(axes, rows, point):
+    if not axes:
+        return rows[0][0]
+    if len(axes) == 1:
+        return interpolate(axes[0][1], rows[0], point[axes[0][0]])
+    column = [interpolate(axes[1][1], row, point[axes[1][0]]) for row in rows]
+    return interpolate(axes[0][1], column, point[axes[0][0]])
+
+
+TABLE = re.compile(r"(\b(\w+)\((\w+)\)\s*\{\s*values\()(.*?)(\);\s*\})", re.S)
+
+
+def read_rows(text):
+    return [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', text)]
+
+
+def write_rows(rows, indent=" "):
+    return (", \\\n" + indent).join('"%s"' % ",".join("%.2f" % value for value in row) for row in rows)
+
+
+def read_port_arcs(paths):
+    """{(pin, related pin, kind): {(slew, load): ps}} from the sessions' tables."""
+    arcs = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 6:
+                    fail("unparsed line in %s: %s" % (path, line.strip()))
+                pin, related, kind, slew, load, value = fields
+                point = (float(slew), None if load == "-" else float(load))
+                arcs.setdefault((pin, related, kind), {})[point] = float(value)
+        if not arcs:
+            fail("%s holds no arc" % path)
+    return arcs
+
+
+def grid(figures):
+    slews = sorted({slew for slew, _ in figures})
+    loads = sorted({load for _, load in figures if load is not None})
+    return slews, loads
+
+
+def measured_rows(figures):
+    slews, loads = grid(figures)
+    try:
+        if not loads:
+            return [[figures[(slew, None)] for slew in slews]]
+        return [[figures[(slew, load)] for load in loads] for slew in slews]
+    except KeyError as missing:
+        fail("measured table without the point %s" % (missing,))
+
+
+def table(name, template, rows, indent="        "):
+    return "%s%s(%s) {\n%s values(%s);\n%s}\n" % (indent, name, template, indent, write_rows(rows), indent)
+
+
+def new_templates(arcs):
+    """Templates of the measured tables, on the points that the sessions measured."""
+    checks = [figures for (_, _, kind), figures in arcs.items() if kind.startswith(("setup", "hold"))]
+    outputs = [figures for (_, _, kind), figures in arcs.items() if kind.startswith(("max", "min"))]
+    text = ""
+    for name, variables, found in ((DATA_SLEW, ["constrained_pin_transition"], checks),
+                                   (LOAD, ["total_output_net_capacitance"], [f for f in outputs if len(grid(f)[0]) == 1]),
+                                   (CLOCK_LOAD, ["input_net_transition", "total_output_net_capacitance"],
+                                    [f for f in outputs if len(grid(f)[0]) > 1])):
+        if not found:
+            continue
+        points = {tuple(map(tuple, grid(figures))) for figures in found}
+        if len(points) != 1:
+            fail("the sessions measured %s on more than one grid" % name)
+        slews, loads = points.pop()
+        indexes = [slews] if name == DATA_SLEW else [loads] if name == LOAD else [slews, loads]
+        text += "  lu_table_template(%s) {\n" % name
+        text += "".join("    variable_%d : %s;\n" % (number + 1, variable) for number, variable in enumerate(variables))
+        text += "".join('    index_%d("%s");\n' % (number + 1, ",".join("%g" % value for value in index))
+                        for number, index in enumerate(indexes))
+        text += "  }\n"
+    return text
+
+
+# The writer's checks carry the derates, and each is moved by the few hundredths of a ps between
+# its table and the figure measured at the reference point. Its clock-to-output tables leave the
+# derates out (5% at every corner, 6 to 34% on a partition output behind a long wire), so every
+# clock-to-output table is the measured one.
+def set_to_measured(text, arcs, side):
+    axes_of = templates(text)
+    pins = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\("([^"]+)"\)\s*\{', text)]
+    kept, position, used, offsets = [], 0, set(), []
+    counts = {"checks moved": 0, "clock-to-output measured": 0, "other side dropped": 0, "as written": 0}
+    for match in re.finditer(r"\n\s*timing\(\)\s*\{", text):
+        if match.start() < position:
+            continue
+        end = close_of(text, match.start())
+        group = text[match.start():end + 1]
+        kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
+        related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
+        kind = kind.group(1) if kind else "combinational"
+        pin = [name for start, name in pins if start < match.start()][-1]
+        early = "sdf_cond" in group
+        if kind == "rising_edge" and early != (side == "early"):
+            kept.append(text[position:match.start()])
+            position = end + 1
+            counts["other side dropped"] += 1
+            continue
+        group = re.sub(r"\n\s*sdf_cond\s*:[^;]*;", "", group)
+        figure = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "min" if early else "max"}.get(kind)
+        key = (pin, related.group(1) if related else "")
+        if figure and key + (figure + "_rise",) in arcs:
+            def adjust(found):
+                name, template = found.group(2), found.group(3)
+                if "transition" in name:
+                    return found.group(0)
+                measured = key + ("%s_%s" % (figure, "rise" if "rise" in name else "fall"),)
+                used.add(measured)
+                if kind == "rising_edge":
+                    return found.group(1) + write_rows(measured_rows(arcs[measured])) + found.group(5)
+                axes = axes_of.get(template, [])
+                rows = read_rows(found.group(4))
+                written = lookup(axes, rows, {variable: 0.0 for variable, _ in axes})
+                offset = arcs[measured][(0.0, None)] - written
+                offsets.append(offset)
+                return found.group(1) + write_rows([[value + offset for value in row] for row in rows]) + found.group(5)
+            if kind == "rising_edge":
+                template = CLOCK_LOAD if len(grid(arcs[key + ("max_rise",)])[0]) > 1 else LOAD
+                group = re.sub(r"\b(cell_rise|cell_fall)\(\w+\)", r"\1(%s)" % template, group)
+            group = TABLE.sub(adjust, group)
+            counts["clock-to-output measured" if kind == "rising_edge" else "checks moved"] += 1
+        elif kind in ("setup_rising", "hold_rising", "rising_edge"):
+            counts["as written"] += 1
+        kept.append(text[position:match.start()] + group)
+        position = end + 1
+    kept.append(text[position:])
+    text = "".join(kept)
+    summary = ", ".join("%d %s" % (count, name) for name, count in counts.items())
+    if offsets:
+        summary += ", checks moved by %+.2f to %+.2f ps" % (min(offsets), max(offsets))
+        if max(abs(offset) for offset in offsets) > 1.0:
+            fail("a check of the writer differs from the measured one by %.2f ps" % max(abs(o) for o in offsets))
+    return text, used, summary
+
+
+def new_groups(arcs, pin, related, side):
+    """Checks and clock-to-output of a port that the writer gave no arc."""
+    text = ""
+    if (pin, related, "setup_rise") in arcs:
+        for figure, timing_type in (("setup", "setup_rising"), ("hold", "hold_rising")):
+            text += '      timing() {\n        related_pin : "%s";\n        timing_type : %s;\n' % (related, timing_type)
+            for edge in ("rise", "fall"):
+                text += table("%s_constraint" % edge, DATA_SLEW, measured_rows(arcs[(pin, related, "%s_%s" % (figure, edge))]))
+            text += "      }\n"
+    figure = "min" if side == "early" else "max"
+    if (pin, related, figure + "_rise") in arcs:
+        text += '      timing() {\n        related_pin : "%s";\n        timing_type : rising_edge;\n' % related
+        for edge in ("rise", "fall"):
+            figures = arcs[(pin, related, "%s_%s" % (figure, edge))]
+            text += table("cell_%s" % edge, CLOCK_LOAD if len(grid(figures)[0]) > 1 else LOAD, measured_rows(figures))
+        text += "      }\n"
+    return text
+
+
 def liberty(arguments):
     with open(arguments.model) as handle:
         text = handle.read()
     if arguments.drop_clock_tree:
         text, dropped = drop_clock_tree_paths(text)
         print("%s: %d clock tree delays taken out" % (arguments.model, dropped))
-    arcs = read_arcs(arguments.arcs)
-    side = "min" if arguments.corner == "ff" else "max"
-    if re.search(r'related_pin\s*:\s*"%s"' % CORE_CLOCK_PIN, text):
-        fail("%s already has arcs from %s" % (arguments.model, CORE_CLOCK_PIN))
+    text = re.sub(r"\blibrary\s*\(\s*(\w+)\s*\)", lambda match: "library (%s_%s)" % (match.group(1), arguments.side),
+                  text, count=1)
+    arcs = read_port_arcs(arguments.ports)
+    text, used, summary = set_to_measured(text, arcs, arguments.side)
 
-    # Insert from the end, so the offsets found before each insertion still hold
+    # Ports without an arc of the writer get the measured tables as new groups, inserted from
+    # the end so that the offsets found before each insertion still hold
+    wanted = ("setup", "hold", "min" if arguments.side == "early" else "max")
+    missing = {(pin, related) for (pin, related, kind) in arcs
+               if kind.split("_")[0] in wanted and (pin, related, kind) not in used}
     places = []
-    for pin, pin_arcs in arcs.items():
+    for pin, related in missing:
+        if re.search(r'\bpin\("%s"\)\s*\{[^}]*?related_pin\s*:\s*"%s"' % (re.escape(pin), re.escape(related)), text):
+            fail("%s has arcs from %s that were not measured on every edge" % (pin, related))
         match = re.search(r'\bpin\("%s"\)\s*\{' % re.escape(pin), text)
         if not match:
             fail("pin %s is not in %s" % (pin, arguments.model))
-        group = input_groups(pin_arcs) if "setup" in pin_arcs else output_group(pin_arcs, side)
-        places.append((text.rindex("\n", 0, close_of(text, match.start())) + 1, group))
+        places.append((text.rindex("\n", 0, close_of(text, match.start())) + 1, new_groups(arcs, pin, related, arguments.side)))
     for place, group in sorted(places, reverse=True):
         text = text[:place] + group + text[place:]
+    # The measured clock-to-output already holds the wire inside the block up to its pin, so
+    # an output pin whose delays were measured loads its net with nothing more
+    for pin in sorted({pin for (pin, _, kind) in arcs if kind.startswith(("max", "min"))}):
+        match = re.search(r'\bpin\("%s"\)\s*\{' % re.escape(pin), text)
+        head_end = text.find("timing()", match.end())
+        head = re.sub(r"\b((?:rise_|fall_)?capacitance)\s*:\s*[\d.]+\s*;", r"\1 : 0.0;", text[match.end():head_end])
+        head = re.sub(r"\b((?:rise|fall)_capacitance_range)\s*\([^)]*\)\s*;", r"\1 (0.0, 0.0);", head)
+        text = text[:match.end()] + head + text[head_end:]
+    first_cell = re.search(r"\n\s*cell\s*\(", text)
+    text = text[:first_cell.start() + 1] + new_templates(arcs) + text[first_cell.start() + 1:]
 
-    note = ("/* Basis and uplink ports timed from %s, the forwarded core clock, with the block's own\n"
-            "   derates and no uncertainty; clock-to-output is the %s delay at this corner.%s */\n") % (
-                CORE_CLOCK_PIN, "early" if side == "min" else "late",
-                "\n   The clock tree delays of pclk and ref_clk are left out, since their checks already hold them."
-                if arguments.drop_clock_tree else "")
+    note = ("/* %s view at %s, to be read with read_liberty -%s. Every check and delay carries the block's\n"
+            "   derates and no uncertainty.%s */\n") % (
+                arguments.side.capitalize(), arguments.corner.upper(), "min" if arguments.side == "early" else "max",
+                " The clock tree delays are left out, because every arc already holds them." if arguments.drop_clock_tree else "")
     with open(arguments.output, "w") as handle:
         handle.write(note + text)
-    print("%s: %d ports timed from %s" % (arguments.output, len(arcs), CORE_CLOCK_PIN))
+    print("%s: %s, %d ports given new arcs" % (arguments.output, summary, len({pin for pin, _ in missing})))
 
 
 # LEF
@@ -224,8 +394,41 @@ def gds(arguments):
                 filled += 1
     if wanted:
         fail("no abstract for %s in %s" % (", ".join(sorted(wanted)), " ".join(arguments.lef)))
+
+    # Die from the outline on 235/0
+    top = layout.top_cell()
+    outline = layout.find_layer(235, 0)
+    if outline is None or top.bbox_per_layer(outline).empty():
+        fail("%s has no outline on 235/0" % arguments.input)
+    die = top.bbox_per_layer(outline)
+
+    # The flow's merge draws the PLL's keep-out on 31/0 with its full halo, past the die
+    for spec in arguments.clip:
+        number, datatype = (int(value) for value in spec.split("/"))
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        shapes = top.shapes(index)
+        region = db.Region(shapes)
+        outside = region - db.Region(die)
+        if not outside.is_empty():
+            clipped = region & db.Region(die)
+            shapes.clear()
+            shapes.insert(clipped)
+            print("%s: %s clipped to the die, %d shapes" % (arguments.output, spec, clipped.count()))
+
+    # No shape past the die, on any layer and in any cell
+    beyond = []
+    for index in layout.layer_indexes():
+        box = top.bbox_per_layer(index)
+        if not box.empty() and not (die.contains(box.p1) and die.contains(box.p2)):
+            info = layout.get_info(index)
+            beyond.append("%d/%d %s" % (info.layer, info.datatype, box.to_dtype(layout.dbu)))
+    if beyond:
+        fail("%s would have shapes past the die %s: %s" % (arguments.output, die.to_dtype(layout.dbu), "; ".join(beyond)))
     layout.write(arguments.output)
-    print("%s: %d black boxes filled from their abstracts" % (arguments.output, filled))
+    print("%s: %d black boxes filled from their abstracts, every shape inside the die %s" % (
+        arguments.output, filled, die.to_dtype(layout.dbu)))
 
 
 # Wrapper netlist of a block's view, for timing the view as a cell
@@ -258,8 +461,9 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("liberty")
     command.add_argument("--model", required=True)
-    command.add_argument("--arcs", required=True)
+    command.add_argument("--ports", nargs="+", required=True)
     command.add_argument("--corner", required=True, choices=["ss", "tt", "ff"])
+    command.add_argument("--side", required=True, choices=["early", "late"])
     command.add_argument("--drop-clock-tree", action="store_true")
     command.add_argument("--output", required=True)
     command = commands.add_parser("lef")
@@ -270,6 +474,7 @@ def main():
     command.add_argument("--input", required=True)
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--fill", nargs="+", required=True)
+    command.add_argument("--clip", nargs="*", default=[])
     command.add_argument("--output", required=True)
     command = commands.add_parser("wrapper")
     command.add_argument("--netlist", required=True)

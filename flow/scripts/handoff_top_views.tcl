@@ -30,55 +30,24 @@ read_spef $::env(HANDOFF_SPEF)
 
 write_timing_model -library_name pimc_top_$view_corner $out/pimc_top_$view_corner.model.lib
 
-# Core interface against the forwarded clock
-# The core clock starts at the PLL's output inside the block, so the model above has no
-# arc for the basis and uplink ports. The neighbors time those buses from core_clk_out, so
-# each port is measured once more from a clock on that pin, launched or captured there
-# with no delay and no uncertainty: setup is the period less the setup slack, hold the
-# negative hold slack, and clock-to-output the period less the setup slack (max) or the
-# hold slack (min).
+# Port figures at the block's pins
+# The core clock starts at the PLL's output inside the block, so the model above has no arc
+# for the basis and uplink ports. The neighbors time those buses from core_clk_out, so each
+# port is measured from a clock on that pin, and the APB ports from one of our own on pclk.
+source $project/flow/scripts/handoff_port_arcs.tcl
 create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports core_clk_out]
-set_propagated_clock [get_clocks core_clk_out]
-set_clock_uncertainty 0 [all_clocks]
-set period 1000.0
-set core_inputs [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*] ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready}]
-set core_outputs [get_ports {basis_in_ready ul_in_ready ul_out_valid ul_out_data[*] ul_out_symbol[*] ul_out_prb[*]}]
-set_input_delay -add_delay -clock core_clk_out 0 $core_inputs
-set_output_delay -add_delay -clock core_clk_out 0 $core_outputs
-
-proc worst_slack {side args} {
-  set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-set arcs [open $out/pimc_top_$view_corner.core_arcs.tsv w]
-puts $arcs "# pin\tkind\tps"
-foreach port $core_inputs {
-  set name [get_full_name $port]
-  set setup [worst_slack max -from [get_clocks core_clk_out] -through $port]
-  set hold [worst_slack min -from [get_clocks core_clk_out] -through $port]
-  if {$setup eq "" || $hold eq ""} {
-    error "handoff views: no path from $name at $view_corner"
-  }
-  puts $arcs [format "%s\tsetup\t%.2f" $name [expr {$period - $setup}]]
-  puts $arcs [format "%s\thold\t%.2f" $name [expr {-$hold}]]
-}
-foreach port $core_outputs {
-  set name [get_full_name $port]
-  foreach edge {rise fall} {
-    set late [worst_slack max -to [get_clocks core_clk_out] -${edge}_through $port]
-    set early [worst_slack min -to [get_clocks core_clk_out] -${edge}_through $port]
-    if {$late eq "" || $early eq ""} {
-      error "handoff views: no $edge path to $name at $view_corner"
-    }
-    puts $arcs [format "%s\t%s_max\t%.2f" $name $edge [expr {$period - $late}]]
-    puts $arcs [format "%s\t%s_min\t%.2f" $name $edge $early]
-  }
-}
-close $arcs
+create_clock -name handoff_pclk -period 8000 -add [get_ports pclk]
+set_propagated_clock [get_clocks {core_clk_out handoff_pclk}]
+set data_slews {0 20 40 80 160}
+set loads {1 5 10 20}
+handoff_port_arcs $out/pimc_top_$view_corner.core_arcs.tsv core_clk_out core_clk_out 1000.0 core_clk \
+  [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*] ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready}] \
+  [get_ports {basis_in_ready ul_in_ready ul_out_valid ul_out_data[*] ul_out_symbol[*] ul_out_prb[*]}] \
+  "" {0} $data_slews $loads
+handoff_port_arcs $out/pimc_top_$view_corner.apb_arcs.tsv handoff_pclk pclk 8000.0 {handoff_pclk apb_clk} \
+  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}] \
+  [get_ports {apb_prdata[*] apb_pready apb_pslverr}] \
+  pclk {0 40 160} $data_slews $loads
 
 # LEF abstract, once, from the slow session: every layer in use blocked over the die, and
 # a second abstract with the shapes as drawn for the supply layers above the signal layers
