@@ -20,86 +20,131 @@ Hand-off views
    * - ``pimc_top/pimc_top.lef``
      - pins on their sides and layers, obstructions over the whole die on M1 to M7, the M8 straps as drawn, supply pins VDD, VSS, VDD_PLL and VSS_PLL on M9
      - the routed top, with the two abstracts of the layout tool merged
-   * - ``pimc_top/pimc_top_{ss,tt,ff}.lib``
-     - mode func, one corner in each session, from the constraints without port drivers
-     - the routed top and its extraction
+   * - ``LEVEL/LEVEL_{ss,tt,ff}_early.lib``, ``LEVEL/LEVEL_{ss,tt,ff}_late.lib``
+     - mode func at one corner, with the early delays for hold or the late delays for setup and the checks in both (next section), for pimc_top, pimc_lane and pimc_ref
+     - the routed level and its extraction, one session a level and corner, from the constraints without port drivers
    * - ``LEVEL/LEVEL.v``, ``LEVEL/LEVEL_{ss,tt,ff}.spef``
      - the routed netlist and parasitics of each level
      - ``results/6_final.v`` and ``6_final.spef``. The kit has one set of extraction rules, so the three corners' files are one extraction.
    * - ``pimc_lane/``, ``pimc_ref/``
-     - GDS with the SRAMs' abstracts, LEF, the supply-pieces LEF for IR analysis, Liberty at SS, TT and FF
-     - the partitions' own abstracts (``build/flow/LEVEL/abstract``)
+     - GDS with the SRAMs' abstracts, LEF, and the supply-pieces LEF for IR analysis
+     - the routed partition and the partition's own abstracts (``build/flow/LEVEL/abstract``)
    * - ``pimc_pll/``
      - LEF, Liberty at SS, TT and FF, the stub and the simulation model
      - ``views/``, ``rtl/pimc_pll.sv`` and ``tb/pimc_pll_model.sv``. These are the block's own stand-ins for the clocking team's views and must be replaced by theirs.
    * - ``sdc/``
      - ``pimc_top.func.sdc`` and ``pimc_top.shift.sdc`` with ``pimc_common.sdc``, and each mode as read on the routed top and written back (``*.written.sdc``)
      - the constraints as committed
+   * - ``view_timing.txt``
+     - every level's views against its routed layout at each corner (``make handoff-timing``)
+     - the views above and the routed netlists and parasitics
 
-In the GDS the filled cells carry their pins on datatype 251 of each metal, pin labels on datatype 2, obstructions on datatype 250 and the outline on 235/0. Both stand for layouts that come from outside the block: the memories' and the PLL's. Note that the flow's merge also leaves the PLL's 5 um keep-out on layer 31/0, and that box runs 3.69 um past the west edge and 2.6 um past the north edge of the die.
+In the GDS the filled cells carry their pins on datatype 251 of each metal, pin labels on datatype 2, obstructions on datatype 250 and the outline on 235/0. Both stand for layouts that come from outside the block: the memories' and the PLL's. The flow's merge draws the PLL's 5 um keep-out on layer 31/0 with its whole halo, so that box ran 3.69 um past the west edge and 2.6 um past the north edge of the die. The hand-off clips it to the die, and the GDS step of every level fails if any shape on any layer still lies outside the die's outline (235/0).
 
-The top's timing views
-----------------------
+Timing views
+------------
 
-The top's own timing view is written from the routed top, one corner in each session, because a session with several corners loaded gives the fast view the slow clock-to-output and so hides hold. It leaves out the port drivers for the same reason as the partitions' views (constraints page). Two more changes make it usable:
+Every level has two Liberty views at each corner, written from its routed layout in a session with only that corner's libraries loaded, because a session with several corners gives the fast view the slow clock-to-output. The early view holds the early clock-to-output and is read for hold, the late view the late clock-to-output for setup, and both hold the same setup and hold checks. An integrator reads the pair of the corner at hand:
 
-* The core clock starts at the PLL's output inside the block, so the layout tool's view has no arc at all for the basis and uplink ports. We time each of those ports once more from a clock on ``core_clk_out``, with the block's derates and no uncertainty, and add the results as setup, hold and clock-to-output arcs related to ``core_clk_out``. The integrator defines the core clock on that pin of the block. The SS and TT views carry the late clock-to-output and the FF view the early one, because hold binds at FF.
-* The layout tool's view gives pclk and ref_clk their clock tree delays as well as checks that already hold them, and a timer then counts the tree twice. On the top of top-07 at SS that hid 720 ps of APB input hold. The hand-off view leaves the tree delays out.
+.. code-block:: tcl
 
-``make handoff-timing`` checks the view against the routed top at each corner. It times every basis, uplink and APB port in sta on the routed netlist and parasitics, with the partitions as their views as in ``make flat-views``, and again on the view as one cell. Each port is launched or captured at its clock's pin with no delay and no uncertainty. The figures below come from ``make handoff-timing`` on the layouts of the release run rel-1.0 (commit 84c7bf4, runs/release-1.0.rst), and the file is ``build/handoff/pimc_top/view_timing.txt``, which the manifest lists. A positive difference on a setup or hold figure is a view that asks more than the layout needs, and a positive one on an early clock-to-output is a view that hides hold.
+   read_liberty -min build/handoff/pimc_top/pimc_top_ff_early.lib
+   read_liberty -max build/handoff/pimc_top/pimc_top_ff_late.lib
 
-.. list-table:: View less routed top, range over the ports of each group (ps)
+.. list-table:: Which view is read for what
    :header-rows: 1
 
-   * - ports
-     - figure
+   * - check
+     - corner
+     - files (LEVEL is pimc_top, pimc_lane or pimc_ref)
+   * - setup
+     - SS and FF, as the specification asks, and TT where wanted
+     - ``LEVEL_CORNER_late.lib`` with ``read_liberty -max``
+   * - hold
+     - SS and FF, and TT where wanted
+     - ``LEVEL_CORNER_early.lib`` with ``read_liberty -min``
+
+Every delay and check in these files carries the block's derates (0.95 early and 1.05 late on cells and nets, twice that on the SRAMs) and no uncertainty, so the integrator adds only the uncertainty of its own clocks. The views are written without the port drivers, for the same reason as the partitions' views of the layout flow (constraints page). They are made in three steps:
+
+* The layout tool writes its view of the routed level. Its setup and hold checks carry the derates and agree with the same checks timed in that session within 0.41 ps (``make handoff`` prints the spread for each view), so they are kept. Its clock-to-output tables leave the derates out, which is 5% of every delay, and they take the wire inside the block up to an output pin as a lumped load without its resistance. The lane's stat_init_busy, whose pin lies at the end of a long wire, is the largest case.
+* Each port is therefore timed once more in the same session, with the derates, from a clock of our own on its clock pin: every output at clock transitions of 0, 40 and 160 ps and loads of 1, 5, 10 and 20 fF, and every input at data transitions of 0 to 160 ps. Each clock-to-output table of the view is replaced by the measured one, and the output pin then carries no capacitance of its own, since the measured delays already hold the wire inside the block.
+* The core clock starts at the PLL's output inside the block, so the layout tool's view of the top has no arc at all for the basis and uplink ports. Those ports get the measured checks and clock-to-output as new groups related to ``core_clk_out``, and the integrator defines the core clock on that pin of the block.
+
+The layout tool's view also gives pclk, ref_clk and each partition's clk their clock tree delays, which the checks and delays above already hold. A timer that adds them for an ideal clock counts the tree twice (on the top of top-07 at SS that hid 720 ps of APB input hold), so the hand-off's views leave them out. The partitions' views of the layout flow (``build/flow/LEVEL/abstract/LEVEL_CORNER.lib``), which the top's layout and sign-off read, keep them and are left as they are, because changing them would mean laying out the top again.
+
+``make handoff-timing`` compares every level's views with its routed layout at each corner. sta times every port of the level, on the routed netlist and parasitics (the top with the partitions as the layout flow's views), and again on the level's two views as one cell, read with ``-min`` and ``-max``. Each port is launched or captured at its clock's pin with no delay and no uncertainty, every input of both sides takes the same 20 ps ramp at its pin, and every output drives 5 fF. The ports compared are the basis, uplink and APB ports of the top and every port of a partition but its clock, scan and test pins. The comparison fails where a view hides setup or hold by more than 2 ps: an input setup or hold, or a late clock-to-output, below the layout's, or an early clock-to-output above it, or a port that the layout times and the view does not. The 2 ps cover the linear interpolation between the measured points of the tables (the 20 ps ramp lies between two of them) and the difference between the two sessions' delay calculation, and the views come within 0.7 ps of the layouts. ``HANDOFF_VIEWS_CHECK=DIR`` compares the views in DIR instead, with one file a corner as release 1.0 had.
+
+The table gives the most that any view hides, on the layouts of the release run rel-1.0 (commit 84c7bf4), from ``make handoff-timing HANDOFF_VIEWS_CHECK=DIR`` on a copy of release 1.0's views and from ``make handoff-timing`` on the new ones (``build/handoff/view_timing.txt``, which the manifest lists). The top's layout is stale against the checkout since commit f47c28e, so both runs were made with ``HANDOFF_ALLOW_STALE=1`` and the manifest marks that hand-off as a draft.
+
+.. list-table:: Most setup and hold hidden by a view, against the routed layout (ps)
+   :header-rows: 1
+
+   * - level
+     - corner
+     - release 1.0, setup
+     - release 1.0, hold
+     - new views, setup
+     - new views, hold
+   * - pimc_top
      - SS
+     - 71.4
+     - 97.2
+     - 0.2
+     - 0.1
+   * - pimc_top
      - TT
+     - 51.2
+     - 69.5
+     - 0.2
+     - 0.1
+   * - pimc_top
      - FF
-   * - basis and uplink inputs
-     - setup
-     - -10.1 to -3.1
-     - -6.8 to -2.3
-     - -4.1 to -1.4
-   * - basis and uplink inputs
-     - hold
-     - +3.4 to +11.0
-     - +2.1 to +5.8
-     - +1.3 to +3.8
-   * - basis and uplink outputs
-     - clock-to-output, late
-     - 0.0 to +0.1
-     - 0.0 to +0.1
-     - -54.5 to -28.5
-   * - basis and uplink outputs
-     - clock-to-output, early
-     - +53.9 to +97.2
-     - +37.3 to +69.5
-     - -0.1 to +0.1
-   * - APB inputs
-     - setup
-     - +21.2 to +29.6
-     - +12.3 to +18.2
-     - +8.2 to +12.4
-   * - APB inputs
-     - hold
-     - -22.8 to -5.9
-     - -13.4 to -1.2
-     - -8.6 to +0.2
-   * - APB outputs
-     - clock-to-output, late
-     - -94.8 to -88.9
-     - -64.7 to -61.3
-     - -49.3 to -46.6
-   * - APB outputs
-     - clock-to-output, early
-     - +41.1 to +46.4
-     - +34.1 to +37.2
-     - +28.9 to +31.3
+     - 54.5
+     - 39.3
+     - 0.1
+     - 0.1
+   * - pimc_lane
+     - SS
+     - 24.3
+     - 23.0
+     - 0.0
+     - 0.2
+   * - pimc_lane
+     - TT
+     - 18.5
+     - 17.6
+     - 0.5
+     - 0.0
+   * - pimc_lane
+     - FF
+     - 15.1
+     - 14.3
+     - 0.7
+     - 0.1
+   * - pimc_ref
+     - SS
+     - 24.0
+     - 21.4
+     - 0.0
+     - 0.2
+   * - pimc_ref
+     - TT
+     - 17.6
+     - 15.8
+     - 0.5
+     - 0.1
+   * - pimc_ref
+     - FF
+     - 14.1
+     - 12.9
+     - 0.7
+     - 0.1
 
-The core ports agree within 11 ps where each corner's view is meant to bind: setup and the late clock-to-output at SS, hold and the early clock-to-output at FF. The view's input setup is up to 10.1 ps short at SS, so a neighbor should keep that much in hand. The other clock-to-output of each view is off by up to 97 ps, so a neighbor must check its hold against the FF view and its setup against the SS view, and the SS view's early clock-to-output hides hold by that much if it is used for hold.
+Release 1.0's views failed at every level and corner. The top's SS and TT views carried only the late clock-to-output of the core ports, whose early one was then up to 97.2 ps long at SS, and its FF view only the early one, whose late one was up to 54.5 ps short. Its scalar input checks ignored the input transition and asked up to 8.4 ps too little setup at SS. Its APB clock-to-output was up to 71.4 ps short (late) and 67.6 ps long (early) at SS, and every partition output was off by about 5% of its delay, because the layout tool's clock-to-output carries no derates.
 
-The APB figures are still off after the tree delays are left out. The view asks up to 30 ps more setup than the layout needs but hides up to 22.8 ps of input hold at SS (8.6 ps at FF), and its late clock-to-output is up to 95 ps short at SS while its early one is up to 46 ps long (31 ps at FF). On a bus that changes more than 1 ns after the pclk edge at FF this hides no real miss, but the APB master's timing should be closed on the routed netlist and parasitics rather than on the view until the view's own tree handling is understood.
+The partitions' views of release 1.0 are the layout flow's own, which the top's layout and sign-off still read. At a partition's outputs the top's sign-off therefore counts the late clock-to-output up to 24.3 ps short and the early one up to 23.0 ps long at SS, and up to 15.1 and 14.3 ps at FF (all on the lane's stat_init_busy, with 12.4 and 12.0 ps on ul_out_data at FF). Flat timing reads the partitions' netlists and parasitics instead of these views, so it is the check of the partition boundary.
+
+The 1.0 notes also gave 22.8 ps of hidden APB input hold at SS. That figure came from the comparison, not from the view: the routed side drove pclk through a BUFx4 that its propagated tree counted, while the view side started an ideal clock at the pin, so the driver's delay showed up as missing hold and as extra setup. With the same ramp on both sides the APB checks of release 1.0's view agree within 0.2 ps of setup and ask more hold than the layout needs.
 
 Clocks and the neighbors
 ------------------------
@@ -400,6 +445,6 @@ Estimates and what was not run
 * Every timing figure through an SRAM rests on its typical-only view with a 10% derate, and the top's own figures rest on the partitions' abstracts, so they are estimates until the memories get views at every corner.
 * The PLL's views are our own stand-ins, and the 9 mA of the PLL is its interface figure, not a measurement.
 * The top's IR figures see each partition as its supply pins and count each SRAM at 2 mW.
-* The hand-off and the view comparison above were made on the layouts of the release run rel-1.0 (``make handoff`` and ``make handoff-timing`` in its clean checkout of commit 84c7bf4).
-* The hand-off GDS has not been through DRC or LVS, and no view was checked at chip level. The top's Liberty covers mode func only, and scan, reset and test ports are not compared with the routed top.
+* The hand-off and the view comparison above were made with ``HANDOFF_ALLOW_STALE=1`` on the layouts of the release run rel-1.0, which the checkout has left behind for the top since commit f47c28e.
+* The hand-off GDS has not been through DRC or LVS, and no view was checked at chip level. The views cover mode func only. Scan, reset and test ports are not compared with the routed layouts, and the top's presetn checks and the clock-to-output of its one scan output on pclk stay as the layout tool wrote them, without the derates.
 * The SPEF files are the layout's own extraction, not the sign-off's.
