@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Finishing steps of the hand-off views: the top's Liberty and LEF, and GDS with the black boxes filled."""
+"""Finishing steps of the hand-off views: every level's Liberty, the top's LEF, and GDS with the black boxes filled."""
 
 import argparse
 import re
@@ -150,10 +150,10 @@ def new_templates(arcs):
     return text
 
 
-# The writer's checks carry the derates, and each is moved by the few hundredths of a ps between
-# its table and the figure measured at the reference point. Its clock-to-output tables leave the
-# derates out (5% at every corner, 6 to 34% on a partition output behind a long wire), so every
-# clock-to-output table is the measured one.
+# The writer's checks carry the derates, and each is moved by the few tenths of a ps at most
+# between its table and the figure measured at the reference point. Its clock-to-output tables
+# leave the derates out (5%), and more on an output behind a long wire, whose resistance they
+# leave out too, so every clock-to-output table is the measured one, with its transitions.
 def set_to_measured(text, arcs, side):
     axes_of = templates(text)
     pins = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\("([^"]+)"\)\s*\{', text)]
@@ -180,9 +180,11 @@ def set_to_measured(text, arcs, side):
         if figure and key + (figure + "_rise",) in arcs:
             def adjust(found):
                 name, template = found.group(2), found.group(3)
+                edge = "rise" if "rise" in name else "fall"
                 if "transition" in name:
-                    return found.group(0)
-                measured = key + ("%s_%s" % (figure, "rise" if "rise" in name else "fall"),)
+                    return found.group(1) + write_rows(measured_rows(arcs[key + ("transition_%s_%s" % (figure, edge),)])) \
+                        + found.group(5)
+                measured = key + ("%s_%s" % (figure, edge),)
                 used.add(measured)
                 if kind == "rising_edge":
                     return found.group(1) + write_rows(measured_rows(arcs[measured])) + found.group(5)
@@ -194,7 +196,7 @@ def set_to_measured(text, arcs, side):
                 return found.group(1) + write_rows([[value + offset for value in row] for row in rows]) + found.group(5)
             if kind == "rising_edge":
                 template = CLOCK_LOAD if len(grid(arcs[key + ("max_rise",)])[0]) > 1 else LOAD
-                group = re.sub(r"\b(cell_rise|cell_fall)\(\w+\)", r"\1(%s)" % template, group)
+                group = re.sub(r"\b(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\)", r"\1(%s)" % template, group)
             group = TABLE.sub(adjust, group)
             counts["clock-to-output measured" if kind == "rising_edge" else "checks moved"] += 1
         elif kind in ("setup_rising", "hold_rising", "rising_edge"):
@@ -225,7 +227,10 @@ def new_groups(arcs, pin, related, side):
         text += '      timing() {\n        related_pin : "%s";\n        timing_type : rising_edge;\n' % related
         for edge in ("rise", "fall"):
             figures = arcs[(pin, related, "%s_%s" % (figure, edge))]
-            text += table("cell_%s" % edge, CLOCK_LOAD if len(grid(figures)[0]) > 1 else LOAD, measured_rows(figures))
+            template = CLOCK_LOAD if len(grid(figures)[0]) > 1 else LOAD
+            text += table("cell_%s" % edge, template, measured_rows(figures))
+            text += table("%s_transition" % edge, template,
+                          measured_rows(arcs[(pin, related, "transition_%s_%s" % (figure, edge))]))
         text += "      }\n"
     return text
 

@@ -3,8 +3,8 @@
 # Every figure is measured with the level's derates in force and with no uncertainty, from a
 # clock that the caller has created on the pin and propagated, to or from the registers of the
 # clocks in domain. Checks are taken at each input transition in data_slews, and clock-to-output
-# at each transition of the clock port (only 0 where the clock starts at an output, as
-# core_clk_out does) and each load.
+# with the output's transition at each transition of the clock port (only 0 where the clock
+# starts at an output, as core_clk_out does) and each load.
 proc handoff_port_arcs {file clock related period domain inputs outputs clock_port clock_slews data_slews loads} {
   set_clock_uncertainty 0 [all_clocks]
   set_input_delay -add_delay -clock $clock 0 $inputs
@@ -47,6 +47,10 @@ proc handoff_port_arcs {file clock related period domain inputs outputs clock_po
           }
           puts $table [format "%s\t%s\tmax_%s\t%g\t%g\t%.3f" $name $related $edge $clock_slew $load [expr {$period - $late}]]
           puts $table [format "%s\t%s\tmin_%s\t%g\t%g\t%.3f" $name $related $edge $clock_slew $load $early]
+          foreach side {max min} {
+            puts $table [format "%s\t%s\ttransition_%s_%s\t%g\t%g\t%.3f" $name $related $side $edge $clock_slew $load \
+              [get_property $port slew_${side}_$edge]]
+          }
         }
       }
     }
