@@ -67,7 +67,7 @@ Every level has two Liberty views at each corner, written from its routed layout
 Every delay and check in these files carries the block's derates (0.95 early and 1.05 late on cells and nets, twice that on the SRAMs) and no uncertainty, so the integrator adds only the uncertainty of its own clocks. The views are written without the port drivers, for the same reason as the partitions' views of the layout flow (constraints page). They are made in three steps:
 
 * The layout tool writes its view of the routed level. Its setup and hold checks carry the derates and agree with the same checks timed in that session within 0.41 ps (``make handoff`` prints the spread for each view), so they are kept. Its clock-to-output tables leave the derates out, which is 5% of every delay, and they take the wire inside the block up to an output pin as a lumped load without its resistance. The lane's stat_init_busy, whose pin lies at the end of a long wire, is the largest case.
-* Each port is therefore timed once more in the same session, with the derates, from a clock of our own on its clock pin: every output at clock transitions of 0, 40 and 160 ps and loads of 1, 5, 10 and 20 fF, and every input at data transitions of 0 to 160 ps. Each clock-to-output table of the view is replaced by the measured one, and the output pin then carries no capacitance of its own, since the measured delays already hold the wire inside the block.
+* Each port is therefore timed once more in the same session, with the derates, from a clock of our own on its clock pin: every output at clock transitions of 0, 40 and 160 ps and loads of 1, 5, 10 and 20 fF, and every input at data transitions of 0 to 160 ps. Each clock-to-output table of the view and its output transition are replaced by the measured ones, and the output pin then carries no capacitance of its own, since the measured delays already hold the wire inside the block.
 * The core clock starts at the PLL's output inside the block, so the layout tool's view of the top has no arc at all for the basis and uplink ports. Those ports get the measured checks and clock-to-output as new groups related to ``core_clk_out``, and the integrator defines the core clock on that pin of the block.
 
 The layout tool's view also gives pclk, ref_clk and each partition's clk their clock tree delays, which the checks and delays above already hold. A timer that adds them for an ideal clock counts the tree twice (on the top of top-07 at SS that hid 720 ps of APB input hold), so the hand-off's views leave them out. The partitions' views of the layout flow (``build/flow/LEVEL/abstract/LEVEL_CORNER.lib``), which the top's layout and sign-off read, keep them and are left as they are, because changing them would mean laying out the top again.
