@@ -68,8 +68,9 @@ def main():
                 label, bind, check, sign = KINDS[kind]
                 routed_values = [value for _, value, _ in rows if value is not None]
                 view_values = [value for _, _, value in rows if value is not None]
-                # A pin that the routed layout times and the view does not hides that check
-                missing = sum(1 for _, value, other in rows if value is not None and other is None)
+                # A pin that only one side times is a miss: the view hides a check, or the
+                # routed side could not be measured
+                missing = sum(1 for _, value, other in rows if (value is None) != (other is None))
                 differences = [other - value for _, value, other in rows if value is not None and other is not None]
                 hidden = 0.0
                 if differences:
@@ -79,7 +80,7 @@ def main():
                 if hidden > 0.05:
                     notes.append("%s by %.1f" % (check, hidden))
                 if missing:
-                    notes.append("%d pins without a figure" % missing)
+                    notes.append("%d pins timed on one side only" % missing)
                 if hidden > arguments.tolerance or missing:
                     notes.append("FAIL")
                     failures.append("%s %s %s %s: %s" % (level, corner, group, label, ", ".join(notes[:-1])))

@@ -42,7 +42,8 @@ if {$side eq "routed"} {
 set_input_transition 20 [all_inputs]
 
 # Clock pins of the level, each with a clock of its own, with its period and the input delays
-# (max, min) that put each port's launch from that pin ahead of the level's own budgets
+# (max, min) that put each port's launch from that pin ahead of the level's own budgets. A
+# partition's budgets count from a register 250 ps down its tree at SS, so its ports take 950 ps.
 if {$level eq "pimc_top"} {
   if {$side eq "routed"} {
     create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports core_clk_out]
@@ -75,7 +76,7 @@ if {$level eq "pimc_top"} {
       lappend outputs $port
     }
   }
-  set groups [list clk_pin 1000.0 {800.0 -300.0} $inputs $outputs]
+  set groups [list clk_pin 1000.0 {950.0 -300.0} $inputs $outputs]
 }
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
