@@ -234,32 +234,64 @@ edge for hold, and takes the uncertainty off both, so the window is written as:
 * ``-min 60``: the edge may come at most 60 - 10 = 50 ps before the mean.
 
 The falling edge has a false path, because the neighbors use the rising edge alone.
-In shift core_clk_out forwards test_clk and keeps the shift budget of every output
-(``-min 0``, ``-max 4000``), which the sign-off demands of each shift port. Its edge
-must then come no earlier than the test clock's mean, while in func it may come up to
-50 ps before it.
+In shift core_clk_out forwards test_clk, and the neighbors clock the same buses on it,
+so its rising edge keeps the same 50 ps before the mean (``-min 60``). Setup keeps the
+shift budget of every output (``-max 4000``), which the 10 ns period makes meaningless
+for the edge. The port's own entry in ``signoff/pimc_top.toml`` gives the sign-off that
+window in shift.
 Until the clock tree is built the whole port has a false path. Before the tree the
 registers' clock is ideal while the path to core_clk_out already has its mux, clock
 gate and buffers, so synthesis and placement would otherwise chase a window that
 means nothing yet, and synthesis relaxes the whole core clock for a path that misses
 by far.
-We do not declare core_clk_out as a generated clock. A generated clock on the port
-would make it a clock source, and the timer would then no longer time the path that
-the window needs.
+We do not declare core_clk_out as a generated clock in the top's files. A generated
+clock on the port would make it a clock source, and the timer would then no longer time
+the path that the window needs.
 
-Note that the timer gives a clock used as data no credit for the buffers that it
-shares with the reference pin. With about 300 ps of insertion, the 5% derates take
-about 30 ps of the 100 ps window, so the tap for core_clk_out must sit at the depth
-of the south-edge port flops. The tree builder takes the port's buffer as one more
-sink at that depth, so the buffer and its 46 um of wire to the pin come on top.
-The top's own checks meet both modes with that tap. Flat timing holds the edge
-against the south-edge registers instead, and there the two modes pull apart: with
-the tap at a leaf the window misses by 25.0 ps in func at SS (flat-05), and with the
-buffer fed one stage up it misses by 1.5 ps in func but by 41.6 ps in shift, where
-``-min 0`` holds the edge after the mean (run flat-06). At SS the derates spread the
-edge itself over 108 ps against a window of 100 ps less the uncertainties, so the
-sum of the two slacks stays below zero for any tap. The flow keeps the leaf tap, with
-which the top signs off, and the flat miss is listed.
+The tap
+^^^^^^^
+
+The tree builder takes the port's buffer for one more sink at the registers' depth, so
+the buffer and its 46 um of wire to the pin came after a leaf buffer, and on release 1.0
+the edge came 32.7 ps after the south-edge registers' mean at SS and 18.8 ps at FF. The
+clock tree hook now feeds the port buffer from the input net of the leaf buffer that fed
+it (``flow/scripts/top_forwarded_tap.tcl``), so the port buffer takes the place of a leaf
+buffer. The edge then comes 5.7 ps before the mean at SS and 3.7 ps before it at FF
+(run flat-08).
+
+Which check times what
+^^^^^^^^^^^^^^^^^^^^^^
+
+Three checks time the window, with different references and derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - reference
+     - derates between the port and the reference
+   * - the top's sign-off
+     - the top's register nearest the mean of the top's registers
+     - the reference pin is read at the port's own derate, so no variation between the two
+   * - flat timing, the timer
+     - the south-edge register nearest the mean of the south-edge registers
+     - opposite derates, with the tree that the two share credited (65.0 ps at SS on 1.0)
+   * - flat timing, the script's own check
+     - the mean of the 674 south-edge registers
+     - opposite derates, each register credited with the tree that it shares with the port
+
+The shared buffers and wires have one delay on a given die, so reading them late on one
+side and early on the other is pessimism that no real edge can show, and both flat
+checks remove it. The script's own check walks each register's clock path back to its
+last common pin with the port's path, takes the port late and the register early from
+there for the late side of the window and the opposite for the early side, and holds
+the mean of each side over the registers within 50 ps (``window_setup_ps`` and
+``window_hold_ps`` in the flat summary). A timer can only take one register for the
+reference, and most south-edge registers leave the port's branch ten levels down the
+tree, so the credited tree differs by register. On release 1.0 both flat checks missed
+at SS (the timer by 17.9 ps, the script's own check by 15.1 ps) and met at FF, which
+is the failure that the late edge should show. With the tap above they meet at both
+corners (run flat-08).
 
 References of the port budgets
 ------------------------------
