@@ -40,11 +40,6 @@ set core [at_mean_arrival core_clk]
 set basis_inputs [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*]}]
 set_input_delay {*}$core -max 550 $basis_inputs
 set_input_delay {*}$core -min 0 $basis_inputs
-# The basis inputs' window between setup at SS and hold at FF is about 30 ps wide at
-# sign-off, so while the flow repairs they keep 7 ps less hold in hand than the rest.
-if {[info exists ::pimc_test_free]} {
-  set_input_delay {*}$core -min 7 $basis_inputs
-}
 set_output_delay {*}$core -max 550 [get_ports basis_in_ready]
 set_output_delay {*}$core -min 0 [get_ports basis_in_ready]
 

@@ -151,10 +151,8 @@ and fix their hold. Sign-off always reads the files without it. At the top the s
 variable asks the repair for the hold that shift needs where func alone would not show
 it: the APB outputs take an output delay of -250 ps for hold, and the scan ports a
 minimum delay of 200 ps, because in shift the tester samples them against the mean of
-test_clk, which the core tree sets. The basis inputs keep 7 ps less hold in hand
-there, because their window between setup at SS and hold at FF is about 30 ps wide at
-sign-off. The last shift holds are repaired on the routed database in a session of the
-shift file (``tools/eco_routed.tcl``).
+test_clk, which the core tree sets. The last shift holds are repaired on the routed
+database in a session of the shift file (``tools/eco_routed.tcl``).
 
 With the case analysis left out, scan_en would have no constraint at all, and at the
 top it reaches 6,841 scan enables. The top's func file therefore bounds it in that
