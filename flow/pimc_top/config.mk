@@ -55,12 +55,6 @@ export PIMC_SCAN_ROWS = 1
 # Placement of the core reset nets (top_reset_nets.tcl)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_top_global.tcl
 
-# The register file's configuration bits keep 4 sites free on each side, in global placement
-# and at every legalization up to global route (top_register_padding.tcl, run top-11)
-export PIMC_REGISTER_PADDING = 4
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_register_padding.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_register_padding.tcl
-
 # Clock tree and repair
 # The top's port windows lose 10% of the tree's latency to OCV, so its tree is built of
 # SLVT buffers, and hold repair takes SLVT delay cells (top_hold_cells.tcl).
@@ -72,7 +66,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # routing left over where they crossed the grid's via columns and the blocks' edges (run
 # top-09). The wide rule stays on the upper half of the levels, the long trunk.
 export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 50 -apply_ndr half
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_top_repair.tcl
 # The flow reads both corners in one session and read one scan link 6.5 ps better at FF
 # than a session of that corner alone, so the top keeps 15 ps of hold in hand.

@@ -1,7 +1,6 @@
 # Top: global routing set-up, with the top's hold cells for the repair after it
 source [file join [file dirname [info script]] top_hold_cells.tcl]
 source [file join [file dirname [info script]] route_prepare.tcl]
-source [file join [file dirname [info script]] top_register_padding.tcl]
 
 # Estimates from the extraction rules, so that the stage's repairs see the tree's wide trunk as
 # the routed top's extraction does, and hold padding only where an end misses the margin
