@@ -107,7 +107,7 @@ The table gives the most that any view hides, on the layouts of the release run 
      - SS
      - 24.3
      - 23.0
-     - 0.0
+     - 0.1
      - 0.2
    * - pimc_lane
      - TT
