@@ -72,7 +72,7 @@ Every delay and check in these files carries the block's derates (0.95 early and
 
 The layout tool's view also gives pclk, ref_clk and each partition's clk their clock tree delays, which the checks and delays above already hold. A timer that adds them for an ideal clock counts the tree twice (on the top of top-07 at SS that hid 720 ps of APB input hold), so the hand-off's views leave them out. The partitions' views of the layout flow (``build/flow/LEVEL/abstract/LEVEL_CORNER.lib``), which the top's layout and sign-off read, keep them and are left as they are, because changing them would mean laying out the top again.
 
-``make handoff-timing`` compares every level's views with its routed layout at each corner. sta times every port of the level, on the routed netlist and parasitics (the top with the partitions as the layout flow's views), and again on the level's two views as one cell, read with ``-min`` and ``-max``. Each port is launched or captured at its clock's pin with no delay and no uncertainty, every input of both sides takes the same 20 ps ramp at its pin, and every output drives 5 fF. The ports compared are the basis, uplink and APB ports of the top and every port of a partition but its clock, scan and test pins. The comparison fails where a view hides setup or hold by more than 2 ps: an input setup or hold, or a late clock-to-output, below the layout's, or an early clock-to-output above it, or a port that the layout times and the view does not. The 2 ps cover the linear interpolation between the measured points of the tables (the 20 ps ramp lies between two of them) and the difference between the two sessions' delay calculation, and the views come within 0.7 ps of the layouts. ``HANDOFF_VIEWS_CHECK=DIR`` compares the views in DIR instead, with one file a corner as release 1.0 had.
+``make handoff-timing`` compares every level's views with its routed layout at each corner. sta times every port of the level, on the routed netlist and parasitics (the top with the partitions as the layout flow's views), and again on the level's two views as one cell, read with ``-min`` and ``-max``. Each port is launched or captured at its clock's pin with no delay and no uncertainty, every input of both sides takes the same 20 ps ramp at its pin, and every output drives 5 fF. The ports compared are the basis, uplink and APB ports of the top and every port of a partition but its clock, scan and test pins. The comparison fails where a view hides setup or hold by more than 2 ps: an input setup or hold, or a late clock-to-output, below the layout's, or an early clock-to-output above it, or a port that the layout times and the view does not. The 2 ps cover the linear interpolation between the measured points of the tables (the 20 ps ramp on a clock pin lies between the points at 0 and 40 ps) and the difference between the two sessions' delay calculation, and the views come within 0.7 ps of the layouts. ``HANDOFF_VIEWS_CHECK=DIR`` compares the views in DIR instead, with one file a corner as release 1.0 had.
 
 The table gives the most that any view hides, on the layouts of the release run rel-1.0 (commit 84c7bf4), from ``make handoff-timing HANDOFF_VIEWS_CHECK=DIR`` on a copy of release 1.0's views and from ``make handoff-timing`` on the new ones (``build/handoff/view_timing.txt``, which the manifest lists). The top's layout is stale against the checkout since commit f47c28e, so both runs were made with ``HANDOFF_ALLOW_STALE=1`` and the manifest marks that hand-off as a draft.
 
