@@ -178,6 +178,8 @@ Hold buffers count the cells that the repairs name ``hold`` and ``eco_hold`` in 
 
 With the full request the basis inputs are the kept layout's worst setup end at SS after core_clk_out's window (``basis_in_data[32]``), and their hold at FF is +10.4 ps (``basis_valid``) in a session of the router on the sign-off's own parasitics, so their window is about 34 ps wide. The worst hold at FF, +4.6 ps against +5.9 on release 1.0, is a lane's output into the slice's exit register, the kind of path that the layout's own extraction reads better than sign-off does (run top-10). The routed repair in func ends the kept layout at +8.7 ps of setup and +10.3 ps of hold on the layout's own extraction, against +7.9 and +12.1 on release 1.0.
 
+The func file without the basis block passes the sign-off's constraint checks in an early run on the synthesis netlist (``signoff run signoff/pimc_top.toml --early build/synth/pimc_top/synth.v -j 4``: sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3).
+
 Not checked
 -----------
 
