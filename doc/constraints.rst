@@ -254,7 +254,7 @@ the buffer and its 46 um of wire to the pin came after a leaf buffer, and on rel
 the edge came 32.7 ps after the south-edge registers' mean at SS and 18.8 ps at FF. The
 clock tree hook now feeds the port buffer from the input net of the leaf buffer that fed
 it (``flow/scripts/top_forwarded_tap.tcl``), so the port buffer takes the place of a leaf
-buffer. The edge then comes 5.7 ps before the mean at SS and 3.7 ps before it at FF
+buffer. The edge then comes 5.4 ps before the mean at SS and 3.3 ps before it at FF
 (run flat-08).
 
 Which check times what

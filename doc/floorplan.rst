@@ -505,7 +505,7 @@ At the top the core tree starts at the PLL's output in the north-west corner and
 
 Global routing of the top keeps back 15% of every layer, as in the partitions. Its overflow sat in three kinds of place (run top-09). The meter's fence held its registers by name but not the adders and muxes that synthesis names afresh, so those piled up outside its north edge with every net crossing it; the fence now takes every unnamed cell that feeds only its members, and after the tree every tree buffer that clocks only them. The strip's top rows crowded the lanes' south pins, so rows now stop 2.16 um from every block. Last, the tree builder gave every level of the tree its wide rule, because blocks cover most of the core, and the remaining overflow was always on such wires, where they crossed the grid's via columns under the M7 straps or the gcell row that a block's edge cuts. The tree now keeps the wide rule on the upper half of its levels (``-apply_ndr half``), and the nets into the partitions' 24 nm clock pins take the default rule. With these the reference partition routes globally with no overflow. The top was left with 1 track, whose place moved with every change of the tree or the placement (0 to 8 tracks over twelve tries, run top-09). The clocking and sequencer fences take their own unnamed gates in the same way as the meter's, since the inverter before the root clock gate's enable, kept out of the clocking fence, cost that gating check 18 ps.
 
-The top's last track of overflow sits in one of two kinds of place, and neither has been removed (run top-11). In the east column the register file's configuration path (its APB copies, the held words and the core copies, each bit a scan flop with the AO32 that loads it and the inverter on its QN) lies in a strip 5 to 10 um wide along the column's west edge, at up to 93% in 1 um bins, while the column further east is empty above the shadow registers. Release 1.0's track was there, on an M2 edge whose two gcells used 15 and 14 of their 14 tracks. A padding of 4 sites on those cells brought the bins around the edge to at most 72% and the edge to 7 of 14, but it moved the tree's leaves too, and the track came back in the south strip. There, and wherever else it went, it sat in a gcell column under an M7 strap. The grid's via stacks from the rails take every M3 and M5 track of such a column and the strap most of M7, so a net whose pins all lie in it has one track left to climb. Blockages under the straps in the south strip only moved the track to such a column in the east column, and they cost the basis inputs setup. Neither change was kept. Since the basis inputs take the full hold margin, the top routes globally with no overflow and its detailed routing starts without ``LAYOUT_ALLOW_OVERFLOW``. That came with the other hold buffers that the repair put in, not from a cure, since release 1.0's two gcells are still at 14 of 14. A later change of the tree or the placement can therefore bring the track back, and the override stays in the flow for that case.
+The top's last track of overflow sits in one of two kinds of place, and neither has been removed (run top-11). In the east column the register file's configuration path (its APB copies, the held words and the core copies, each bit a scan flop with the AO32 that loads it and the inverter on its QN) lies in a strip 5 to 10 um wide along the column's west edge, at up to 93% in 1 um bins, while the column further east is empty above the shadow registers. Release 1.0's track was there, on an M2 edge whose two gcells used 15 and 14 of their 14 tracks. A padding of 4 sites on those cells brought the bins around the edge to at most 72% and the edge to 7 of 14, but it moved the tree's leaves too, and the track came back in the south strip. There, and wherever else it went, it sat in a gcell column under an M7 strap. The grid's via stacks from the rails take every M3 and M5 track of such a column and the strap most of M7, so a net whose pins all lie in it has one track left to climb. Blockages under the straps in the south strip only moved the track to such a column in the east column, and they cost the basis inputs setup. Neither change was kept. Once the basis inputs took the full hold margin, the top routed globally with no overflow, which came with the other hold buffers that the repair put in, not from a cure, since release 1.0's two gcells were still at 14 of 14. The next change of the tree, core_clk_out's tap one stage up (run flat-08), brought the track back to release 1.0's edge, so the top is routed with ``LAYOUT_ALLOW_OVERFLOW=1`` and the overflow stays in signoff/pending.
 
 The top's repairs at global route read estimates from the extraction rules, and its hold repair pads only the ends that miss the 15 ps margin (run top-10). Without the rules the global route's estimate priced the tree's wide-rule trunk as default wire, about 30% slow a stage, so the long branches to the top's registers looked 47 ps later against the partitions' clock pins than extracted; and by default the repair also pads ends that already meet its margin. Together they had put 8,748 hold buffers into the top, 3,675 of them on the partitions' outputs into top registers, on which the routed top then kept over 50 ps of hold at FF (over 100 ps on 422 of the 435 paths listed). With both changes the top keeps 2,844, and 381 on those paths. The clock tree stage's repair is unchanged: read with the rules there too, it left core_clk_out's window 12.6 ps short.
 
