@@ -630,5 +630,53 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 27,372
      - 4,229.8
      - release-1.0
+   * - top-11
+     - pimc_top
+     - the last track of global route overflow, three tries (padding, the tree stage's missed-only hold repair, strap blockages) and the basis inputs at the full hold margin; the basis change alone kept
+     - 8d7f392
+     - +19.1 (partial sign-off)
+     - 0
+     - +4.6 (FF)
+     - 0 (kept), 1 to 2 (tries)
+     - 0 by the router (the deck was not run)
+     - 27,355
+     - 4,229.6
+     - top-11-overflow
+   * - extract-01
+     - all three
+     - the layout's extraction against the sign-off's on rel-1.0's layouts: the vias are read, the engines differ
+     - d999415
+     - see record
+     -
+     - see record
+     -
+     -
+     -
+     -
+     - extract-01-extraction
+   * - flat-08
+     - chip
+     - core_clk_out's window credited by register and its tap one stage up, shift window -min 60; make flat-timing passes
+     - 5ca2ff6
+     - +26.9 (flat func SS)
+     - 0
+     - +3.2 (flat shift FF)
+     - 1 (override)
+     -
+     -
+     -
+     - flat-08-forwarded-tap
+   * - handoff-01
+     - all three
+     - early and late views of every level at each corner against the routed layouts, on rel-1.0's layouts; 1.0's views fail, the new ones pass
+     - 64c75ae
+     - 0.7 ps hidden at most
+     -
+     - 0.2 ps hidden at most
+     -
+     -
+     -
+     -
+     - handoff-01-views
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
