@@ -74,7 +74,7 @@ The layout tool's view also gives pclk, ref_clk and each partition's clk their c
 
 ``make handoff-timing`` compares every level's views with its routed layout at each corner. sta times every port of the level, on the routed netlist and parasitics (the top with the partitions as the layout flow's views), and again on the level's two views as one cell, read with ``-min`` and ``-max``. Each port is launched or captured at its clock's pin with no delay and no uncertainty, every input of both sides takes the same 20 ps ramp at its pin, and every output drives 5 fF. The ports compared are the basis, uplink and APB ports of the top and every port of a partition but its clock, scan and test pins. The comparison fails where a view hides setup or hold by more than 2 ps: an input setup or hold, or a late clock-to-output, below the layout's, or an early clock-to-output above it, or a port that the layout times and the view does not. The 2 ps cover the linear interpolation between the measured points of the tables (the 20 ps ramp on a clock pin lies between the points at 0 and 40 ps) and the difference between the two sessions' delay calculation, and the views come within 0.7 ps of the layouts. ``HANDOFF_VIEWS_CHECK=DIR`` compares the views in DIR instead, with one file a corner as release 1.0 had.
 
-The table gives the most that any view hides, on the layouts of the release run rel-1.0 (commit 84c7bf4), from ``make handoff-timing HANDOFF_VIEWS_CHECK=DIR`` on a copy of release 1.0's views and from ``make handoff-timing`` on the new ones (``build/handoff/view_timing.txt``, which the manifest lists). The top's layout is stale against the checkout since commit f47c28e, so both runs were made with ``HANDOFF_ALLOW_STALE=1`` and the manifest marks that hand-off as a draft.
+The table gives the most that any view hides. Release 1.0's views are compared on the layouts of the release run rel-1.0 (commit 84c7bf4), from ``make handoff-timing HANDOFF_VIEWS_CHECK=DIR`` on a copy of them with ``HANDOFF_ALLOW_STALE=1``, and the new views on the layouts of the release run rel-1.1 (commit 6823a42), from ``make handoff-timing`` in its release checkout after make signoff (``build/handoff/view_timing.txt``, which the manifest lists).
 
 .. list-table:: Most setup and hold hidden by a view, against the routed layout (ps)
    :header-rows: 1
@@ -96,7 +96,7 @@ The table gives the most that any view hides, on the layouts of the release run 
      - 51.2
      - 69.5
      - 0.2
-     - 0.1
+     - 0.2
    * - pimc_top
      - FF
      - 54.5
@@ -174,7 +174,7 @@ What the neighbors must do:
 Forwarded clock edge (core_clk_out)
 -----------------------------------
 
-The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree and shares its trunk with the 674 south-edge port registers, so a neighbor that launches and captures on it sees our budgets from that edge. On the layouts of the release run (rel-1.0, commit 84c7bf4), the rising edge at the pin comes 700.3 to 802.4 ps after the PLL output at SS (751.3 ps in the middle), within 1 ps of where it stood on close-01's layout, where it lay 32.1 ps after the south-edge registers' mean at SS and 18.5 ps at FF (flat-07). The forwarded clock's window therefore misses by 17.9 ps in func at SS, which is an open item (its pending row gives the reason), and meets in shift at SS by 7.0 ps. Timed from the pin, every south-edge bus meets its budget, with at least 79.0 ps of setup at SS (basis_in_data) and 47.4 ps of hold on the forwarded edge. A late edge gives a neighbor a little more setup and a little less hold than the mean would.
+The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree, one stage above the leaves of the 674 south-edge port registers, and shares its trunk with them, so a neighbor that launches and captures on it sees our budgets from that edge. On the layouts of release 1.1 the rising edge at the pin comes 659.4 to 753.1 ps after the PLL output at SS (706.3 ps in the middle), 5.4 ps before the south-edge registers' mean, and 3.3 ps before it at FF (run flat-08, whose top the release run built again). Its window of 50 ps either side meets by 26.8 ps late and 15.9 ps early at SS with each register credited with the tree that it shares with the port, and by 44.7 and 34.2 ps as the timer reads it against one reference register. Timed from the pin, every south-edge bus meets its budget, with at least 76.0 ps of setup at SS (basis_in_ready) and 48.1 ps of hold at FF (ul_out_data). In shift core_clk_out forwards test_clk with the same 50 ps before the mean.
 
 core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
 
@@ -445,6 +445,5 @@ Estimates and what was not run
 * Every timing figure through an SRAM rests on its typical-only view with a 10% derate, and the top's own figures rest on the partitions' abstracts, so they are estimates until the memories get views at every corner.
 * The PLL's views are our own stand-ins, and the 9 mA of the PLL is its interface figure, not a measurement.
 * The top's IR figures see each partition as its supply pins and count each SRAM at 2 mW.
-* The hand-off and the view comparison above were made with ``HANDOFF_ALLOW_STALE=1`` on the layouts of the release run rel-1.0, which the checkout has left behind for the top since commit f47c28e.
 * The hand-off GDS has not been through DRC or LVS, and no view was checked at chip level. The views cover mode func only. Scan, reset and test ports are not compared with the routed layouts, and the top's presetn checks and the clock-to-output of its one scan output on pclk stay as the layout tool wrote them, without the derates.
 * The SPEF files are the layout's own extraction, not the sign-off's.
