@@ -678,5 +678,41 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      -
      -
      - handoff-01-views
+   * - rel-1.1
+     - pimc_lane
+     - make signoff from a clean clone: SIGNOFF PASS, every own check passes; --release: SIGNOFF PASS
+     - 6823a42
+     - +33.9
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - release-1.1
+   * - rel-1.1
+     - pimc_ref
+     - make signoff from a clean clone: SIGNOFF PASS, every own check passes; --release: SIGNOFF PASS
+     - 6823a42
+     - +37.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 12,875
+     - 1,980.3
+     - release-1.1
+   * - rel-1.1
+     - pimc_top
+     - make signoff from a clean clone: SIGNOFF PASS, every own check passes; --release: SIGNOFF PASS
+     - 6823a42
+     - +25.4
+     - 0
+     - +9.8 (FF)
+     - 1 (override)
+     - 0
+     - 27,348
+     - 4,221.9
+     - release-1.1
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
