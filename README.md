@@ -50,7 +50,8 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 
 - Global routing leaves 1 track over the 15% reserve at the top, on release 1.0's M2 edge among the register file's configuration bits in the east column (pending row layout_overflow), so `make signoff` needs `LAYOUT_ALLOW_OVERFLOW=1`. Three tries (padding of those cells, the tree stage's missed-only hold repair, blockages under the strip's M7 straps) each left 1 to 2 tracks, in the east column or in gcell columns under the M7 straps whose via stacks fill every M3 and M5 track (runs/top-11-overflow.rst). Detailed routing routes it clean.
 - The partitions' timing views of the layout flow, which the top's layout and sign-off read, keep release 1.0's clock-to-output without derates, up to 24.3 ps of late clock-to-output short at SS. Flat timing, which reads the partitions' netlists and parasitics, covers the partition boundary (integration notes).
-- The layout's extraction reads the top's hold at FF in func about 6 ps better than the sign-off's parasitics (runs/extract-01-extraction.rst). The top's repairs keep 15 ps of margin.
+- The layout's extraction and the sign-off's differ by engine: on release 1.0's top the layout read hold at FF about 6 ps better than the sign-off's parasitics, on release 1.1's within 1.1 ps (runs/extract-01-extraction.rst). The top's repairs keep 15 ps of margin.
+- The integration notes' partition-boundary and power sections still give rel-1.0's figures (the partitions are unchanged; the top changed only in core_clk_out's tap and the basis hold buffers), and runs/signoff.csv keeps the top rows of run top-10, since the release runs were made without --record.
 - The IR analysis feeds a partition's current into the middle of each of its pin shapes, so the top's sign-off reads the partitions through views whose M6 supply straps are written in pieces, one for each M5 strap that feeds them (floorplan section, power grid). The PLL supply figure rests on bump pads over the PLL's own straps.
 
 ## Using the repository
