@@ -19,7 +19,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 8.0 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 16.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+# Each rail meets an M7 strap in a via stack of two cuts a layer. With as many cuts as the strap
+# is wide (seven), the stacks' M3 to M6 landings took every M3 and most M5 tracks of the gcell
+# columns under the straps, and those columns held the top's last tracks of global-route
+# overflow (runs top-11 and top-12). The stack's single V5 cut sets most of its resistance.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
