@@ -80,9 +80,10 @@ report_tns -min
 # Hold padding, end by end
 # Each end short of 5 ps of hold gets delay cells right at its pin, one for each 10 ps that
 # it lacks, as far as its setup allows, in up to three passes. The extraction here reads
-# clock paths about 5% faster than sign-off's, which left ends met here 2 ps short there,
-# hence the 5 ps.
-set hold_target 5.0
+# the top's clock paths faster than sign-off's, most on the long branches to the registers
+# beside a partition's outputs: on run top-12's layout an end at +11.4 ps here was -1.5 ps
+# there, and no end of the 6,757 under 30 ps at FF differed by more than 14.6 ps, hence 15.
+set hold_target 15.0
 set delay_cell HB1xp67_ASAP7_75t_L
 set setup_cost 30.0
 set hold_gain 10.0

@@ -55,3 +55,15 @@ review-extraction:
 	    printf "%-10s %-6s %-6s %-10s %10s %10s %12s %12s\n", value["level"], value["mode"], value["corner"], source, \
 	      value["setup_wns_ps"], value["hold_wns_ps"], value["setup_register_ps"], value["hold_register_ps"] }' $$file; \
 	done; } | tee $(EXTRACTION_DIR)/table.txt
+
+# Gcells at their capacity after the top's global route, per layer, outside the blocks
+# (flow/scripts/grt_gcells.tcl, run top-12); GCELLS_DB names another database
+GCELLS_DB ?= $(call layout_results,pimc_top)/5_1_grt.odb
+GCELLS_OUT ?= $(REVIEW_DIR)/gcells.txt
+
+.PHONY: review-gcells
+review-gcells:
+	mkdir -p $(dir $(GCELLS_OUT))
+	GCELLS_DB=$(abspath $(GCELLS_DB)) GCELLS_OUT=$(abspath $(GCELLS_OUT)) \
+	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/grt_gcells.tcl
+	cat $(GCELLS_OUT)
