@@ -122,3 +122,24 @@ flat-views: $(call flat_summaries,$(FLAT_DIR)/views)
 
 clean-flat:
 	rm -rf $(FLAT_DIR) $(FLAT_TOP_VIEW)
+
+# The same sessions on the sign-off's own parasitics (FLAT_SIGNOFF_DIR/LEVEL/parasitics), which
+# read the top's long clock branches up to 14.6 ps slower in hold than the layout's extraction
+# (run top-12). The sign-off extracts once and writes that file for every corner, so one file
+# serves both corners here, and the target fails where the corners' files differ or are missing.
+FLAT_SIGNOFF_DIR ?= $(CURDIR)/build/signoff
+flat_signoff_spef = $(FLAT_SIGNOFF_DIR)/$(1)/parasitics/SS.spef
+
+.PHONY: flat-timing-signoff
+flat-timing-signoff:
+	@for level in pimc_top pimc_lane pimc_ref; do \
+	  for corner in SS FF; do \
+	    test -s $(FLAT_SIGNOFF_DIR)/$$level/parasitics/$$corner.spef || \
+	      { echo "flat timing: no sign-off parasitics $(FLAT_SIGNOFF_DIR)/$$level/parasitics/$$corner.spef"; exit 1; }; \
+	  done; \
+	  cmp -s $(FLAT_SIGNOFF_DIR)/$$level/parasitics/SS.spef $(FLAT_SIGNOFF_DIR)/$$level/parasitics/FF.spef || \
+	    { echo "flat timing: the sign-off's SS and FF parasitics of $$level differ, and this target reads one file for both"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_DIR)/signoff \
+	  FLAT_TOP_NETLIST=$(call flat_results,pimc_top)/6_final.v FLAT_TOP_SPEF=$(call flat_signoff_spef,pimc_top) \
+	  FLAT_LANE_SPEF=$(call flat_signoff_spef,pimc_lane) FLAT_REF_SPEF=$(call flat_signoff_spef,pimc_ref)
