@@ -153,7 +153,7 @@ test: | $(BUILD)
 # sign-off and reports into build/signoff/LEVEL-partial, so that the folder of a whole run, which
 # the top's levels check reads, is kept. The sub-makes are started from Python, so make -n
 # prints the command alone.
-SIGNOFF_CHECKS = check-layout pll-supply flat-timing scan-shift
+SIGNOFF_CHECKS = check-layout pll-supply flat-timing flat-timing-signoff scan-shift
 SIGNOFF_ARGS ?=
 # Threads of each sign-off run; the layouts keep LAYOUT_THREADS, at which they repeat exactly.
 SIGNOFF_THREADS ?= $(LAYOUT_THREADS)

@@ -179,7 +179,7 @@ Power grid
 
 Each partition has rails on M1 and M2 along its rows (0.018 um, every 0.54 um), straps on M5 (0.12 um pairs every 4.32 um) and on M6 (0.288 um pairs every 8.64 um), and its pins on the M6 straps. The M5 straps also run over the memories and join their M4 supply pins.
 
-The top's straps are on M7, M8 and M9. M7 straps (0.544 um pairs every 8 um) run north to south over the whole die, beside the top's signals, and take the rails of the top's rows and the partitions' M6 straps. M8 straps (1.6 um pairs every 8 um) cross them, and M9 straps (1.6 um pairs every 16 um) cross the M8 straps and carry the pins for the bumps. The M7 straps stay under 640 nm in width because a wider M7 shape across its direction breaks M7.W.2. An earlier grid joined the rails and the M6 straps to M9 in one via stack, whose M7 landing took the 1.6 um width of the M9 strap, and whose V6 cuts stood 34 nm apart against the 45 nm of V6.S.1-2-3 (run top-06). The V6 arrays now stand on a 78 by 80 nm pitch.
+The top's straps are on M7, M8 and M9. M7 straps (0.544 um pairs every 8 um) run north to south over the whole die, beside the top's signals, and take the rails of the top's rows and the partitions' M6 straps. M8 straps (1.6 um pairs every 8 um) cross them, and M9 straps (1.6 um pairs every 16 um) cross the M8 straps and carry the pins for the bumps. The M7 straps stay under 640 nm in width because a wider M7 shape across its direction breaks M7.W.2. An earlier grid joined the rails and the M6 straps to M9 in one via stack, whose M7 landing took the 1.6 um width of the M9 strap, and whose V6 cuts stood 34 nm apart against the 45 nm of V6.S.1-2-3 (run top-06). The V6 arrays now stand on a 78 by 80 nm pitch. The rails meet each M7 strap in a via stack of two cuts a layer (V2 to V4 and V6, with the one V5 cut that the via rule gives). With seven, as wide as the strap, the stacks' landings on M3 to M6 took every M3 and most M5 tracks of the gcell columns under the straps, which held the top's last tracks of global-route overflow (run top-12). The single V5 cut was already most of a stack's resistance.
 
 The IR analysis of the top sees a partition only as its pins, and feeds the partition's whole current into the middle of each pin shape. With whole M6 straps, each strap's current entered at one point, up to 8 um from the top's nearest via stack, and the drop read 2.4% at the middle of the lanes (run top-06), against the lane's own 0.4% (run lane-06). The drop followed the distance from that point to the nearest M9 strap of the net, from 5.2 mV at 1.5 um to 17.0 mV at 7.7 um. The partitions' views for sign-off therefore give each M6 supply strap in pieces, one for each M5 strap of its net that crosses it (``abstract/NAME_supply_pieces.lef``, written by ``flow/scripts/finish_abstract.tcl``). The current then enters where the partition's own grid feeds the strap. The layout reads the whole straps, since the grid generator cuts its via arrays at the ends of pin shapes.
 
@@ -505,7 +505,7 @@ At the top the core tree starts at the PLL's output in the north-west corner and
 
 Global routing of the top keeps back 15% of every layer, as in the partitions. Its overflow sat in three kinds of place (run top-09). The meter's fence held its registers by name but not the adders and muxes that synthesis names afresh, so those piled up outside its north edge with every net crossing it; the fence now takes every unnamed cell that feeds only its members, and after the tree every tree buffer that clocks only them. The strip's top rows crowded the lanes' south pins, so rows now stop 2.16 um from every block. Last, the tree builder gave every level of the tree its wide rule, because blocks cover most of the core, and the remaining overflow was always on such wires, where they crossed the grid's via columns under the M7 straps or the gcell row that a block's edge cuts. The tree now keeps the wide rule on the upper half of its levels (``-apply_ndr half``), and the nets into the partitions' 24 nm clock pins take the default rule. With these the reference partition routes globally with no overflow. The top was left with 1 track, whose place moved with every change of the tree or the placement (0 to 8 tracks over twelve tries, run top-09). The clocking and sequencer fences take their own unnamed gates in the same way as the meter's, since the inverter before the root clock gate's enable, kept out of the clocking fence, cost that gating check 18 ps.
 
-The top's last track of overflow sits in one of two kinds of place, and neither has been removed (run top-11). In the east column the register file's configuration path (its APB copies, the held words and the core copies, each bit a scan flop with the AO32 that loads it and the inverter on its QN) lies in a strip 5 to 10 um wide along the column's west edge, at up to 93% in 1 um bins, while the column further east is empty above the shadow registers. Release 1.0's track was there, on an M2 edge whose two gcells used 15 and 14 of their 14 tracks. A padding of 4 sites on those cells brought the bins around the edge to at most 72% and the edge to 7 of 14, but it moved the tree's leaves too, and the track came back in the south strip. There, and wherever else it went, it sat in a gcell column under an M7 strap. The grid's via stacks from the rails take every M3 and M5 track of such a column and the strap most of M7, so a net whose pins all lie in it has one track left to climb. Blockages under the straps in the south strip only moved the track to such a column in the east column, and they cost the basis inputs setup. Neither change was kept. Once the basis inputs took the full hold margin, the top routed globally with no overflow, which came with the other hold buffers that the repair put in, not from a cure, since release 1.0's two gcells were still at 14 of 14. The next change of the tree, core_clk_out's tap one stage up (run flat-08), brought the track back to release 1.0's edge, so the top is routed with ``LAYOUT_ALLOW_OVERFLOW=1`` and the overflow stays in signoff/pending.
+The top's last track of global-route overflow sat in one of two kinds of place (run top-11): the east column, where the register file's configuration path lies in a strip 5 to 10 um wide along the column's west edge at up to 93% in 1 um bins, and gcell columns under M7 straps, where the grid's via stacks from the rails took every M3 and M5 track and the strap most of M7. Padding, the tree stage's hold repair and blockages under the straps only moved the track. Every edge that those runs left, release 1.0's M2 edge in the east column included (x 503.3 to 503.9 um, beside the M7 strap at 503.9 to 504.5 um), lies in or next to such a column. The stacks now have two cuts a layer instead of seven (power grid section above), and after global routing no gcell outside the blocks has M3 and M5 both full, against 998 before; M3 full fell from 1,419 gcells to 4 and M5 from 3,032 to 25 (``make review-gcells``). The top then routes globally with no overflow, as do two probes of the same grid with release 1.0's clock tree and with a placement density of 0.56 (run top-12), so detailed routing needs no override.
 
 The top's repairs at global route read estimates from the extraction rules, and its hold repair pads only the ends that miss the 15 ps margin (run top-10). Without the rules the global route's estimate priced the tree's wide-rule trunk as default wire, about 30% slow a stage, so the long branches to the top's registers looked 47 ps later against the partitions' clock pins than extracted; and by default the repair also pads ends that already meet its margin. Together they had put 8,748 hold buffers into the top, 3,675 of them on the partitions' outputs into top registers, on which the routed top then kept over 50 ps of hold at FF (over 100 ps on 422 of the 435 paths listed). With both changes the top keeps 2,844, and 381 on those paths. The clock tree stage's repair is unchanged: read with the rules there too, it left core_clk_out's window 12.6 ps short.
 

@@ -41,6 +41,7 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 - In `make signoff` from a clean checkout every level has SIGNOFF PASS, and the project's own checks pass: utilization, SLVT, chains, keep-out and the floorplan checks, the PLL supply, flat timing and the scan shift of all 23 chains.
 - The forwarded clock's window. The timer already credited the tree that core_clk_out shares with its reference register, and the edge came 32.7 ps after the south-edge registers' mean at SS because the port buffer sat behind a leaf buffer. The clock tree hook now feeds the port buffer one stage above the leaves, and in shift the port keeps func's 50 ps before the mean. Flat timing also holds the window against the mean of all 674 south-edge registers, each credited with the tree that it shares with the port; that check fails release 1.0's top by 15.1 ps at SS and passes release 1.1's by 26.8 ps (runs/flat-08-forwarded-tap.rst, constraints page).
 - Hand-off views. Every level has an early and a late Liberty view at each corner, each written in a session of its own with clock-to-output measured with the derates, and `make handoff-timing` fails where a view hides setup or hold by more than 2 ps. Release 1.0's views fail it at every level and corner, by up to 97.2 ps of hold at the top at SS (runs/handoff-01-views.rst, integration notes). The hand-off GDS is clipped to the die.
+- The top's last track of global-route overflow. The grid's via stacks from the rails to the M7 straps had as many cuts as the strap is wide, and their M3 to M6 landings took every M3 and most M5 tracks of the gcell columns under the straps, where every last track of earlier runs sat. With two cuts a layer, no gcell has M3 and M5 both full (998 on release 1.1's top), and the top, the top with release 1.0's tree and the top at a placement density of 0.56 each route globally with no overflow (runs/top-12-via-columns.rst). `make signoff` runs without `LAYOUT_ALLOW_OVERFLOW`, and the pending row is gone.
 - The basis inputs take the full 15 ps of hold margin in the layout's repairs, and the top's worst hold at FF is +9.8 ps (run top-11).
 - The layout's extraction reads the vias' resistance, as the sign-off's does; release 1.0 listed that wrongly. The two extractions differ by engine, and each level's layout and sign-off figures are compared in runs/extract-01-extraction.rst.
 - The equivalence targets take neutral names (`make equivalence-lane`, `-ref`, `-top`).
@@ -48,7 +49,6 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 
 ## What is open
 
-- Global routing leaves 1 track over the 15% reserve at the top, on release 1.0's M2 edge among the register file's configuration bits in the east column (pending row layout_overflow), so `make signoff` needs `LAYOUT_ALLOW_OVERFLOW=1`. Three tries (padding of those cells, the tree stage's missed-only hold repair, blockages under the strip's M7 straps) each left 1 to 2 tracks, in the east column or in gcell columns under the M7 straps whose via stacks fill every M3 and M5 track (runs/top-11-overflow.rst). Detailed routing routes it clean.
 - The partitions' timing views of the layout flow, which the top's layout and sign-off read, keep release 1.0's clock-to-output without derates, up to 24.3 ps of late clock-to-output short at SS. Flat timing, which reads the partitions' netlists and parasitics, covers the partition boundary (integration notes).
 - The layout's extraction and the sign-off's differ by engine: on release 1.0's top the layout read hold at FF about 6 ps better than the sign-off's parasitics, on release 1.1's within 1.1 ps (runs/extract-01-extraction.rst). The top's repairs keep 15 ps of margin.
 - The integration notes' partition-boundary and power sections still give rel-1.0's figures (the partitions are unchanged; the top changed only in core_clk_out's tap and the basis hold buffers), and runs/signoff.csv keeps the top rows of run top-10, since the release runs were made without --record.
@@ -56,7 +56,7 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 
 ## Using the repository
 
-`make test` runs the landing checks, as CI does (`.ci/run` installs the Debian packages and calls it). `make sim` runs the testbench in the simulator and `make cases` regenerates the vector cases from the reference model. `make signoff` lays out every level to GDS, the partitions with their timing views first, then signs off the lane, the reference partition and the top one after another and runs the project's own layout checks, the PLL supply script, flat timing and the scan shift simulation. It ends with a summary in build/signoff/summary.txt and fails unless every level says SIGNOFF PASS and every check passes; `make signoff-LEVEL` does the same for one level. Each layout stage has its own target (`floorplan-`, `gpl-`, `place-`, `cts-`, `grt-`, `route-`, `final-` and `abstract-LEVEL`, with `layout-LEVEL` for all of them), and a stage is redone only when the content of what it reads changes, so a build folder kept from an earlier checkout is used as it stands. Detailed routing does not start after a global route that left overflow unless `LAYOUT_ALLOW_OVERFLOW=1` is given, which the top needs (see what is open). `SIGNOFF_THREADS` sets the threads of each sign-off run (rel-1.1 used 12), while the layouts keep `LAYOUT_THREADS` (4), at which they repeat exactly. The tools that each step uses, with their versions, are in [tools/README.rst](tools/README.rst). `make handoff` writes the block's hand-off views of every level to build/handoff with a manifest and refuses a stale layout, and `make handoff-timing` compares every level's early and late views with its routed layout at each corner (integration notes). `make flat-timing` times the chip flat, and `make review-extraction` times every level on the layout's parasitics and on the sign-off's.
+`make test` runs the landing checks, as CI does (`.ci/run` installs the Debian packages and calls it). `make sim` runs the testbench in the simulator and `make cases` regenerates the vector cases from the reference model. `make signoff` lays out every level to GDS, the partitions with their timing views first, then signs off the lane, the reference partition and the top one after another and runs the project's own layout checks, the PLL supply script, flat timing on the layout's parasitics and on the sign-off's, and the scan shift simulation. It ends with a summary in build/signoff/summary.txt and fails unless every level says SIGNOFF PASS and every check passes; `make signoff-LEVEL` does the same for one level. Each layout stage has its own target (`floorplan-`, `gpl-`, `place-`, `cts-`, `grt-`, `route-`, `final-` and `abstract-LEVEL`, with `layout-LEVEL` for all of them), and a stage is redone only when the content of what it reads changes, so a build folder kept from an earlier checkout is used as it stands. Detailed routing does not start after a global route that left overflow unless `LAYOUT_ALLOW_OVERFLOW=1` is given; no level needs it since run top-12. `SIGNOFF_THREADS` sets the threads of each sign-off run (rel-1.1 used 12), while the layouts keep `LAYOUT_THREADS` (4), at which they repeat exactly. The tools that each step uses, with their versions, are in [tools/README.rst](tools/README.rst). `make handoff` writes the block's hand-off views of every level to build/handoff with a manifest and refuses a stale layout, and `make handoff-timing` compares every level's early and late views with its routed layout at each corner (integration notes). `make flat-timing` times the chip flat, and `make review-extraction` times every level on the layout's parasitics and on the sign-off's.
 
 The project needs these installed tools: the `signoff` command (the project's sign-off: only its SIGNOFF PASS signs a level off), the synthesis, layout, simulation and equivalence tools named in tools/, OpenROAD-flow-scripts with its ASAP7 platform ($FLOW_HOME), Verilator 5, Python 3 with NumPy, and GNU make.
 
