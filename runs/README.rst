@@ -714,5 +714,17 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 27,348
      - 4,221.9
      - release-1.1
+   * - top-12
+     - pimc_top
+     - via stacks of two cuts a layer, routed repair to 15 ps of hold; partial sign-off of slack and electrical
+     - 7d569c0
+     - +22.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 27,962
+     - 4,278.0
+     - top-12-via-columns
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.

@@ -26,16 +26,16 @@ pimc_ref,synth_cells,10132
 pimc_ref,timed_endpoints,11548
 pimc_ref,wire_length_um,144529
 pimc_top,bench_cycles_per_beat,48
-pimc_top,cell_area_um2,4229.79
+pimc_top,cell_area_um2,4278.02
 pimc_top,core_area_um2,154979
 pimc_top,die_area_um2,156800
 pimc_top,excepted_endpoints,6567
 pimc_top,exceptions,34
-pimc_top,hold_slack_ns,0.005907
+pimc_top,hold_slack_ns,0.005947
 pimc_top,max_delays_ns,11
 pimc_top,period_ns,10
 pimc_top,power_mw,199.01
-pimc_top,setup_slack_ns,0.017666
+pimc_top,setup_slack_ns,0.022669
 pimc_top,synth_cells,19935
 pimc_top,timed_endpoints,30437
-pimc_top,wire_length_um,349212
+pimc_top,wire_length_um,358894
