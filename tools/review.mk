@@ -67,3 +67,97 @@ review-gcells:
 	GCELLS_DB=$(abspath $(GCELLS_DB)) GCELLS_OUT=$(abspath $(GCELLS_OUT)) \
 	  $(LAYOUT_EXE) -no_init -exit $(CURDIR)/flow/scripts/grt_gcells.tcl
 	cat $(GCELLS_OUT)
+
+# Worst slack at the partitions' boundary by port group in func (flow/scripts/boundary_timing.tcl):
+# each level's routed DEF in one session at SS for setup and one at FF for hold, on the sign-off's
+# parasitics (BOUNDARY_SIGNOFF_DIR, its LEVEL/parasitics/SS.spef and FF.spef), the top with the
+# partitions as their timing views. make -j 2 runs two sessions side by side.
+#
+# The sessions run in openroad, not laypnr. laypnr times an output budget's reference register
+# otherwise than signoff's timer, with common-path credit where signoff takes none: on release 1.1
+# every output group of the partitions came out 4 to 22 ps below the sign-off's own figure in
+# laypnr (pimc_ref rgr_* setup 117.7 against 140.0 ps, inputs within 0.3 ps), and openroad gives
+# the sign-off's figures. openroad can't read laypnr's databases, so the script reads the DEF.
+BOUNDARY_EXE ?= $(shell command -v openroad)
+BOUNDARY_SIGNOFF_DIR ?= $(CURDIR)/build/signoff
+BOUNDARY_DIR ?= $(REVIEW_DIR)/boundary
+BOUNDARY_LEVELS = pimc_lane pimc_ref pimc_top
+BOUNDARY_CORNERS = ss ff
+boundary_spef = $(BOUNDARY_SIGNOFF_DIR)/$(1)/parasitics/$(if $(filter ss,$(2)),SS,FF).spef
+boundary_views = $(if $(filter pimc_top,$(1)),$(foreach partition,pimc_lane pimc_ref,\
+  $(call layout_dir,$(partition))/abstract/$(partition)_$(if $(filter ss,$(2)),slow,fast).lib))
+boundary_inputs = $(call layout_results,$(1))/6_final.def $(call boundary_spef,$(1),$(2)) \
+  $(CURDIR)/constraints/$(1).func.sdc $(call boundary_views,$(1),$(2))
+
+# Every session's inputs are looked at before the first session starts.
+.PHONY: review-boundary-inputs
+review-boundary-inputs:
+	@missing=0; for file in $(sort $(foreach level,$(BOUNDARY_LEVELS),$(foreach corner,$(BOUNDARY_CORNERS),\
+	  $(call boundary_inputs,$(level),$(corner))))); do \
+	  test -s $$file || { echo "review-boundary: $$file is missing or empty"; missing=1; }; done; \
+	  exit $$missing
+
+define boundary_session
+.PHONY: review-boundary-$(1)-$(2)
+review-boundary-$(1)-$(2): review-boundary-inputs
+	@rm -f $(BOUNDARY_DIR)/$(1)_$(2).txt
+	@mkdir -p $(BOUNDARY_DIR)
+	@/usr/bin/time -f 'wall_s %e' -o $(BOUNDARY_DIR)/$(1)_$(2).time \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  OPENROAD_EXE=$(BOUNDARY_EXE) \
+	  NUM_CORES=$(REVIEW_THREADS) \
+	  WORK_HOME=$(BOUNDARY_DIR) RESULTS_DIR=$(BOUNDARY_DIR) LOG_DIR=$(BOUNDARY_DIR) \
+	  REPORTS_DIR=$(BOUNDARY_DIR) OBJECTS_DIR=$(BOUNDARY_DIR) \
+	  BOUNDARY_CORNER=$(2) BOUNDARY_DEF=$(call layout_results,$(1))/6_final.def \
+	  BOUNDARY_SPEF=$(call boundary_spef,$(1),$(2)) BOUNDARY_OUT=$(BOUNDARY_DIR)/$(1)_$(2).txt \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/boundary_timing.tcl RUN_LOG_NAME_STEM=$(1)_$(2) > /dev/null \
+	  || { tail -n 5 $(BOUNDARY_DIR)/$(1)_$(2).log; exit 1; }
+	@test -s $(BOUNDARY_DIR)/$(1)_$(2).txt
+endef
+$(foreach level,$(BOUNDARY_LEVELS),$(foreach corner,$(BOUNDARY_CORNERS),\
+  $(eval $(call boundary_session,$(level),$(corner)))))
+
+# One row a partition and group, in the columns of the integration notes' table, with a dash
+# where the group list says that the constraints make no such check, in table.txt and as rows of
+# the list-table in table.rst. Any other gap, and any line of the sessions' files that is not
+# understood, fails the target.
+.PHONY: review-boundary
+review-boundary: $(foreach level,$(BOUNDARY_LEVELS),$(foreach corner,$(BOUNDARY_CORNERS),review-boundary-$(level)-$(corner)))
+	@rm -f $(BOUNDARY_DIR)/table.txt $(BOUNDARY_DIR)/table.rst
+	@awk -v table=$(BOUNDARY_DIR)/table.txt -v rst=$(BOUNDARY_DIR)/table.rst ' \
+	  function fail(message) { print "review-boundary: " message > "/dev/stderr"; failed = 1; exit 1 } \
+	  $$1 ~ /^(level|corner|check|def|spef|sdc|copies|drivers_without_load|run_s)$$/ && NF >= 2 { next } \
+	  $$1 == "label" && NF >= 4 { text = $$0; sub(/^label [^ ]+ [^ ]+ /, "", text); label[$$2 SUBSEP $$3] = text; next } \
+	  $$1 == "group" && NF == 10 && $$3 ~ /^(partition|top)$$/ && $$4 ~ /^(setup|hold)$$/ && $$6 ~ /^(in|out|clock)$$/ \
+	      && $$7 ~ /^(-|-?[0-9]+\.[0-9])$$/ { \
+	    key = $$2 SUBSEP $$5; \
+	    if (!(key in direction)) { order[++rows] = key; direction[key] = $$6 } \
+	    if ((key, $$3, $$4) in slack) fail("two " $$3 " " $$4 " figures for " $$2 " " $$5); \
+	    slack[key, $$3, $$4] = $$7; \
+	    if ($$7 != "-" && (!(($$2, $$3, $$4) in worst) || $$7 + 0 < worst[$$2, $$3, $$4] + 0)) { \
+	      worst[$$2, $$3, $$4] = $$7; worst_group[$$2, $$3, $$4] = $$5 " " $$8 " " $$9 " " $$10 } \
+	    next } \
+	  { fail("unparsed line in " FILENAME ": " $$0) } \
+	  END { \
+	    if (failed) exit 1; \
+	    if (rows == 0) fail("no groups in the sessions'"'"' files"); \
+	    format = "%-5s %-36s %-5s %10s %10s %10s %10s\n"; \
+	    printf format, "part", "ports", "dir", "part_setup", "top_setup", "part_hold", "top_hold" > table; \
+	    for (row = 1; row <= rows; row++) { \
+	      key = order[row]; split(key, part, SUBSEP); name = part[1]; sub(/^pimc_/, "", name); \
+	      if (!(key in label)) fail("no label for " part[1] " " part[2]); \
+	      for (column = 1; column <= 4; column++) { \
+	        split("partition setup|top setup|partition hold|top hold", columns, "|"); split(columns[column], pair, " "); \
+	        if (!((key, pair[1], pair[2]) in slack)) fail("no " columns[column] " figure for " part[1] " " part[2]); \
+	        value[column] = slack[key, pair[1], pair[2]] } \
+	      printf format, name, label[key], direction[key], value[1], value[2], value[3], value[4] > table; \
+	      printf "   * - %s\n     - %s\n     - %s\n", name, label[key], direction[key] > rst; \
+	      for (column = 1; column <= 4; column++) printf "     - %s\n", value[column] == "-" ? "\\-" : value[column] > rst } \
+	    print "" > table; close(table); \
+	    for (entry in worst) { split(entry, part, SUBSEP); \
+	      printf "worst %s %s %s %s (%s)\n", part[1], part[2], part[3], worst[entry], worst_group[entry] | "sort >> " table } \
+	    close("sort >> " table) \
+	  }' $(foreach level,$(BOUNDARY_LEVELS),$(foreach corner,$(BOUNDARY_CORNERS),$(BOUNDARY_DIR)/$(level)_$(corner).txt)) \
+	  || { rm -f $(BOUNDARY_DIR)/table.txt $(BOUNDARY_DIR)/table.rst; exit 1; }
+	@cat $(BOUNDARY_DIR)/table.txt
