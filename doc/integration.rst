@@ -74,7 +74,7 @@ The layout tool's view also gives pclk, ref_clk and each partition's clk their c
 
 ``make handoff-timing`` compares every level's views with its routed layout at each corner. sta times every port of the level, on the routed netlist and parasitics (the top with the partitions as the layout flow's views), and again on the level's two views as one cell, read with ``-min`` and ``-max``. Each port is launched or captured at its clock's pin with no delay and no uncertainty, every input of both sides takes the same 20 ps ramp at its pin, and every output drives 5 fF. The ports compared are the basis, uplink and APB ports of the top and every port of a partition but its clock, scan and test pins. The comparison fails where a view hides setup or hold by more than 2 ps: an input setup or hold, or a late clock-to-output, below the layout's, or an early clock-to-output above it, or a port that the layout times and the view does not. The 2 ps cover the linear interpolation between the measured points of the tables (the 20 ps ramp on a clock pin lies between the points at 0 and 40 ps) and the difference between the two sessions' delay calculation, and the views come within 0.7 ps of the layouts. ``HANDOFF_VIEWS_CHECK=DIR`` compares the views in DIR instead, with one file a corner as release 1.0 had.
 
-The table gives the most that any view hides. Release 1.0's views are compared on the layouts of the release run rel-1.0 (commit 84c7bf4), from ``make handoff-timing HANDOFF_VIEWS_CHECK=DIR`` on a copy of them with ``HANDOFF_ALLOW_STALE=1``, and the new views on the layouts of the release run rel-1.1 (commit 6823a42), from ``make handoff-timing`` in its release checkout after make signoff (``build/handoff/view_timing.txt``, which the manifest lists).
+The table gives the most that any view hides. Release 1.0's views are compared on the layouts of the release run rel-1.0 (commit 84c7bf4), from ``make handoff-timing HANDOFF_VIEWS_CHECK=DIR`` on a copy of them with ``HANDOFF_ALLOW_STALE=1``, and the new views on the layouts of the release run rel-1.2 (commit 8323a6d), from ``make handoff-timing`` in its release checkout after make signoff (``build/handoff/view_timing.txt``, which the manifest lists).
 
 .. list-table:: Most setup and hold hidden by a view, against the routed layout (ps)
    :header-rows: 1
@@ -89,19 +89,19 @@ The table gives the most that any view hides. Release 1.0's views are compared o
      - SS
      - 71.4
      - 97.2
+     - 0.3
      - 0.2
-     - 0.1
    * - pimc_top
      - TT
      - 51.2
      - 69.5
-     - 0.2
-     - 0.2
+     - 0.4
+     - 0.1
    * - pimc_top
      - FF
      - 54.5
      - 39.3
-     - 0.1
+     - 0.2
      - 0.1
    * - pimc_lane
      - SS
@@ -174,7 +174,7 @@ What the neighbors must do:
 Forwarded clock edge (core_clk_out)
 -----------------------------------
 
-The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree, one stage above the leaves of the 674 south-edge port registers, and shares its trunk with them, so a neighbor that launches and captures on it sees our budgets from that edge. On the layouts of release 1.1 the rising edge at the pin comes 659.4 to 753.1 ps after the PLL output at SS (706.3 ps in the middle), 5.4 ps before the south-edge registers' mean, and 3.3 ps before it at FF (run flat-08, whose top the release run built again). Its window of 50 ps either side meets by 26.8 ps late and 15.9 ps early at SS with each register credited with the tree that it shares with the port, and by 44.7 and 34.2 ps as the timer reads it against one reference register. Timed from the pin, every south-edge bus meets its budget, with at least 76.0 ps of setup at SS (basis_in_ready) and 48.1 ps of hold at FF (ul_out_data). In shift core_clk_out forwards test_clk with the same 50 ps before the mean.
+The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree, one stage above the leaves of the 674 south-edge port registers, and shares its trunk with them, so a neighbor that launches and captures on it sees our budgets from that edge. On the layouts of release 1.2 (release run rel-1.2, ``make flat-timing``) the rising edge at the pin comes 716.9 to 821.5 ps after the PLL output at SS (769.2 ps in the middle), 5.0 ps before the south-edge registers' mean, and 3.3 ps before it at FF. Its window of 50 ps either side meets by 17.2 ps late and 7.2 ps early at SS with each register credited with the tree that it shares with the port (16.6 and 6.2 ps on the sign-off's parasitics), and by 34.4 and 24.4 ps as the timer reads it against one reference register. The window is narrower than on release 1.1 (26.8 and 15.9 ps), whose tree was about 56 ps shorter at SS. Timed from the pin, every south-edge bus meets its budget, with at least 47.6 ps of setup at SS (basis_in_ready) and 35.5 ps of hold at FF (ul_out_data). In shift core_clk_out forwards test_clk with the same 50 ps before the mean.
 
 core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
 
@@ -220,7 +220,7 @@ Every partition port is registered next to its pin, and the top puts its own reg
 
 The top's 600 ps is twice the longest stretch that the floorplan gives it. The UL data rise from the south pins straight into the lane above them. The regressor bus has a register at each lane pitch (102.8 um, 98.496 um of lane and a 4.32 um channel), and frame and the UL tags travel with it. The configuration and status registers stand in the regions just above each partition's north pins, and the scan ports' flops sit in the east column and the strip. The longest of these, a lane pitch of the bus, is a flop, up to three buffers and 30 ps of skew, about 300 ps at SS (constraints page). The hold figures follow from the top's flop clock-to-output of about 28 ps at FF against 30 ps of skew between the levels.
 
-The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF, on the layouts of the release run rel-1.0. Each side was timed by a scratch script (not kept) in a session of its own for each corner, on the routed netlist and the sign-off's own parasitics of that run, the top with the partitions as their views, and the sessions' worst figures equal the sign-offs' (lane +33.9 ps setup at SS and +9.9 ps hold at FF, top +17.7 and +5.9 ps). A dash marks a check that the constraints do not make, such as the top's scan hold in func. The top's hold on the lanes' UL outputs and on the reference partition's regressor bus has come down to 5.9 and 10.9 ps since run top-10, whose hold repair no longer pads ends that already meet its margin.
+The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF, on the layouts of the release run rel-1.2 (``make -j 2 review-boundary`` in a checkout of its build, with its sign-off's parasitics, ``build/review/boundary/table.txt``). Each side is timed in a session of its own for each corner, on the routed netlist and the sign-off's own parasitics, the top with the partitions as their views. A partition's figures equal its sign-off's worst for each group, and the top's worst hold, +5.9 ps on u_ref's regressor bus into the first bus stage, equals the top's sign-off. A dash marks a check that the constraints do not make, such as the top's scan hold in func. The top's hold on the lanes' UL outputs and on the reference partition's regressor bus is 6.5 and 5.9 ps, the paths that the routed repair pads to 15 ps on the layout's own extraction (run top-12).
 
 .. list-table:: Worst slack at the partition boundary in func (ps)
    :header-rows: 1
@@ -236,134 +236,134 @@ The table gives the worst slack on each side of the boundary in func, setup at S
      - UL in (ul_in_*)
      - in
      - 80.0
-     - 327.6
+     - 267.9
      - 16.3
-     - 94.6
+     - 90.5
    * - lane
      - UL out (ul_out_*)
      - out
      - 167.1
-     - 435.1
+     - 419.4
      - 37.6
-     - 5.9
+     - 6.5
    * - lane
      - regressor bus (rgr_*)
      - in
      - 97.8
-     - 212.3
+     - 233.3
      - 13.0
-     - 89.9
+     - 89.5
    * - lane
      - frame
      - in
      - 170.6
-     - 432.7
+     - 431.5
      - 15.6
-     - 97.1
+     - 93.8
    * - lane
      - configuration (cfg_*, rst_n)
      - in
      - 63.7
-     - 415.7
+     - 376.3
      - 12.4
-     - 79.3
+     - 83.7
    * - lane
      - status (stat_*)
      - out
      - 123.2
-     - 389.7
+     - 370.4
      - 94.5
-     - 115.7
+     - 127.6
    * - lane
      - scan (scan_in, scan_en, test_mode)
      - in
      - 143.4
-     - 511.8
+     - 507.9
      - 17.4
      - \-
    * - lane
      - scan (scan_out)
      - out
      - 138.4
-     - 170.6
+     - 187.0
      - 65.1
      - \-
    * - ref
      - basis in (basis_*)
      - in
      - 106.8
-     - 290.7
+     - 306.3
      - 12.0
-     - 83.8
+     - 92.2
    * - ref
      - basis credit (basis_credit)
      - out
      - 124.8
-     - 328.9
+     - 336.6
      - 84.6
-     - 205.6
+     - 188.4
    * - ref
      - admission (adm_req_*, adm_take)
      - in
      - 133.5
-     - 217.5
+     - 141.9
      - 11.3
-     - 174.0
+     - 183.0
    * - ref
      - admission (adm_ok, adm_pass)
      - out
      - 116.3
-     - 313.7
+     - 296.8
      - 63.5
-     - 190.0
+     - 192.8
    * - ref
      - frame
      - in
      - 156.2
-     - 310.9
+     - 286.8
      - 24.8
-     - 232.8
+     - 240.2
    * - ref
      - regressor bus (rgr_*)
      - out
      - 140.0
-     - 476.3
+     - 479.4
      - 31.2
-     - 10.9
+     - 5.9
    * - ref
      - configuration (cfg_*, rst_n)
      - in
      - 136.1
-     - 483.5
+     - 473.6
      - 10.9
-     - 93.2
+     - 91.2
    * - ref
      - status (stat_*)
      - out
      - 162.0
-     - 668.1
+     - 653.6
      - 45.5
-     - 50.9
+     - 27.6
    * - ref
      - scan (scan_in, scan_en, test_mode)
      - in
      - 155.6
-     - 406.1
+     - 392.1
      - 9.0
      - \-
    * - ref
      - scan (scan_out)
      - out
      - 163.1
-     - 172.1
+     - 159.9
      - 40.3
      - \-
 
 The top's figures are the worst of the four lanes. In shift every group has over 4.8 ns of setup slack on both sides, and hold is that of func, since test_clk runs through the same tree.
 
-Flat timing times the whole path from flop to flop across each boundary, on the layout's own extraction. On the release run's layouts (``make flat-timing`` in rel-1.0, ``build/flat/MODE_CORNER/summary.txt``) the worst path into and out of each copy of a partition over all its ports is:
+Flat timing times the whole path from flop to flop across each boundary, once on the layout's own parasitics and once on the sign-off's (``make flat-timing`` and ``make flat-timing-signoff``, ``build/flat/MODE_CORNER/summary.txt`` and ``build/flat/signoff/MODE_CORNER/summary.txt``). On the layouts of the release run rel-1.2 the worst path into and out of each copy of a partition over all its ports is, on the sign-off's parasitics:
 
-.. list-table:: Worst path across a partition's ports in flat timing, run rel-1.0 (ps)
+.. list-table:: Worst path across a partition's ports in flat timing on the sign-off's parasitics, run rel-1.2 (ps)
    :header-rows: 1
 
    * - copy
@@ -372,17 +372,17 @@ Flat timing times the whole path from flop to flop across each boundary, on the 
      - hold in, func FF
      - hold out, func FF
    * - u_lane0 to u_lane3
-     - 210.9 (u_lane2, regressor bus)
-     - 374.1 (u_lane1, stat_init_busy)
-     - 78.9 (u_lane1, configuration)
-     - 18.9 (u_lane2, ul_out_data)
+     - 238.1 (u_lane2, regressor bus)
+     - 378.6 (u_lane1, stat_init_busy)
+     - 81.0 (u_lane3, configuration)
+     - 5.6 (u_lane1, ul_out_data)
    * - u_ref
-     - 159.2 (scan_in into the basis register)
-     - 284.3 (adm_pass)
-     - 75.2 (basis_data)
-     - 22.7 (rgr_data)
+     - 143.8 (adm_take)
+     - 305.4 (adm_ok)
+     - 92.0 (basis_data)
+     - 4.8 (rgr_data)
 
-Every boundary meets in func and in shift. The tightest in shift is scan_in[15] into u_lane3, at +4.4 ps of hold at FF (it missed by 19.1 ps in run flat-03). Flat timing reads the lanes' UL outputs 13.6 ps better in hold than the top's sign-off (19.5 against 5.9 ps on u_lane1's ul_out_data[4]), because it reads the layout's own extraction, which leaves out the via resistances that the sign-off's extraction counts (run top-10).
+Every boundary meets in func and in shift. On the layout's own parasitics the same columns read 215.5, 346.5, 83.1 and 15.4 ps for the lanes and 150.7, 260.7, 84.6 and 17.0 ps for u_ref. The two extractions differ most in hold on the partitions' outputs, by 9.8 ps on the lanes and 12.2 ps on u_ref, because the sign-off's reads the top's long clock branches to the registers beside those outputs slower (run top-12). The tightest path in shift is core_clk_out's own, at +3.3 ps of hold at SS against its 60 ps bound, and the tightest scan input is scan_in[12] into u_lane3, at +10.0 ps of hold at FF.
 
 Power
 -----
@@ -397,21 +397,21 @@ Power is taken from each level's sign-off on the sustained workload of the block
      - run
    * - pimc_lane, each
      - 39.8 mW (lane_workload)
-     - rel-1.0
+     - rel-1.2
    * - pimc_ref
      - 26.1 mW (ref_workload)
-     - rel-1.0
+     - rel-1.2
    * - PLL (VDD_PLL)
      - 6.3 mW
      - the top's limits
    * - the top's own logic
      - 7.0 mW
-     - rel-1.0
+     - rel-1.2
    * - block, total
      - 198.8 mW
-     - rel-1.0 (4 x 39.83 + 26.14 + 6.3 + 7.0)
+     - rel-1.2 (4 x 39.83 + 26.14 + 6.3 + 7.04)
 
-The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL's supply. A cell in a lane sees the lane's drop on top of the top's, 0.88% of 3% in the worst case.
+The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL's supply. A cell in a lane sees the lane's drop on top of the top's, 0.90% of 3% in the worst case.
 
 .. list-table:: Static IR drop against its budget
    :header-rows: 1
@@ -423,19 +423,19 @@ The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2%
    * - pimc_lane, VDD / VSS
      - 1%
      - 0.34% (2.37 mV) / 0.42% (2.93 mV)
-     - rel-1.0
+     - rel-1.2
    * - pimc_ref, VDD / VSS
      - 1%
      - 0.31% (2.15 mV) / 0.33% (2.28 mV)
-     - rel-1.0
+     - rel-1.2
    * - top grid, VDD / VSS
      - 2%
-     - 0.46% (3.24 mV) / 0.42% (2.93 mV)
-     - rel-1.0
+     - 0.46% (3.20 mV) / 0.48% (3.34 mV)
+     - rel-1.2
    * - PLL, VDD_PLL + VSS_PLL
      - 2%
      - 0.000% (0.000 mV each)
-     - rel-1.0, ``make check-pll-supply``
+     - rel-1.2, ``make check-pll-supply``
 
 The core supply comes in through bumps on the top's M9 straps. Each rail has a 16 um pad every 48 um along every third of its M9 straps, 71 pads for VDD and 71 for VSS on 35 straps each (``flow/scripts/pdn_top_bumps.tcl``), and the sign-off's IR analysis feeds the grid at these pins, since ``signoff/pimc_top.toml`` names no other sources. The PLL is fed from VDD_PLL and VSS_PLL alone, through its own M9 straps over the north-west corner (x 9.308 to 10.908 um and 31.708 to 33.308 um, y 238.0 to 277.2 um), where its bumps land. They are never joined to the core grid.
 
