@@ -726,5 +726,41 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 27,962
      - 4,278.0
      - top-12-via-columns
+   * - rel-1.2
+     - pimc_lane
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; --release: SIGNOFF PASS
+     - 8323a6d
+     - +33.9
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 50,394
+     - 7,078.3
+     - release-1.2
+   * - rel-1.2
+     - pimc_ref
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; --release: SIGNOFF PASS
+     - 8323a6d
+     - +37.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 12,875
+     - 1,980.3
+     - release-1.2
+   * - rel-1.2
+     - pimc_top
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; --release: SIGNOFF PASS
+     - 8323a6d
+     - +22.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 27,962
+     - 4,278.0
+     - release-1.2
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
