@@ -38,7 +38,8 @@ done
 
 # Meanwhile on the remaining cores: the committed vector cases equal a fresh model run,
 # each layout check is seen to fail alone on a bad input, and the lane goes through
-# global placement with its equivalence and floorplan checks
+# global placement with its equivalence and floorplan checks, and then every level's
+# constraints and taps are checked before routing
 check lock signoff lock
 check cases make --no-print-directory cases-check
 check ref-cases make --no-print-directory -C tests/ref cases-check
@@ -48,18 +49,18 @@ check lane-equivalence make --no-print-directory equivalence-lane EQ_NETLIST=bui
 check lane-floorplan python3 scripts/check_floorplan.py --level pimc_lane \
   --def build/flow/pimc_lane/results/3_3_place_gp.def --config flow/pimc_lane/config.mk
 
-for level in pimc_lane pimc_ref pimc_top; do
-  eval "wait \$pid_$level"
-  record "$level-function" $? $((SECONDS - start))
-done
-
-# Constraints and taps of every level before routing
 check lane-early signoff run signoff/pimc_lane.toml --early build/flow/pimc_lane/results/3_3_place_gp.def \
   --out build/signoff-ci/pimc_lane-early
 check ref-synth make --no-print-directory synth-ref
 check ref-early signoff run signoff/pimc_ref.toml --early build/synth/pimc_ref/synth.v --out build/signoff-ci/pimc_ref-early
 check top-synth make --no-print-directory synth-top
 check top-early signoff run signoff/pimc_top.toml --early build/synth/pimc_top/synth.v --out build/signoff-ci/pimc_top-early
+
+for level in pimc_lane pimc_ref pimc_top; do
+  eval "wait \$pid_$level"
+  record "$level-function" $? $((SECONDS - start))
+done
+
 
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
