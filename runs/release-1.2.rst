@@ -88,7 +88,7 @@ The top's run::
 
 Each release run's figures line equals that of the level's whole run in make signoff (setup, hold, power, cell area and wire length).
 
-The landing checks (``.ci/run`` from a clean clone with an empty HOME) passed 15 of 15 on 8323a6d in 20.9 minutes, at low priority beside make signoff.
+The landing checks (``.ci/run`` from a clean clone with an empty HOME) passed 15 of 15 on 8323a6d in 20.9 minutes, at low priority beside make signoff. After the release they passed on 21414b4 in 21.4 minutes alone, and on 64ae4a6, which runs the early constraint checks beside the function runs, in 14.2 minutes alone.
 
 Figures
 -------

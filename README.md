@@ -44,7 +44,7 @@ Cell counts are above the plan at the lane (42,904 at synthesis against 25,000) 
 - The forwarded clock's window. The clock tree hook feeds core_clk_out's port buffer one stage above the south-edge registers' leaves, and flat timing holds the window against the mean of all 674 of them, each credited with the tree that it shares with the port; that check fails release 1.0's top by 15.1 ps at SS (runs/flat-08-forwarded-tap.rst, constraints page). On release 1.2 it meets by 16.6 ps late and 6.2 ps early at SS on the sign-off's parasitics.
 - Hand-off views. Every level has an early and a late Liberty view at each corner, each written in a session of its own with clock-to-output measured with the derates, and `make handoff-timing` fails where a view hides setup or hold by more than 2 ps. Release 1.0's views fail it at every level and corner, by up to 97.2 ps of hold at the top at SS; release 1.2's hide at most 0.7 ps (runs/handoff-01-views.rst, integration notes). The hand-off GDS is clipped to the die.
 - The integration notes give release 1.2's figures for the hand-off views, the forwarded clock, the partition boundary (now from `make review-boundary`, a kept script), flat timing across the partitions' ports, power and IR drop, and runs/signoff.csv holds the new top's figures.
-- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME on 8323a6d in 20.9 minutes, at low priority beside make signoff.
+- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME on 8323a6d in 20.9 minutes at low priority beside make signoff, on 21414b4 in 21.4 minutes alone, and on 64ae4a6, whose early checks run beside the function runs, in 14.2 minutes alone.
 
 ## What is open
 
