@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 is commit 8323a6d. On it we ran ``make signoff SIGNOFF_THREADS=12`` from a clean clone with an empty build folder and no override, from 20:05 to 21:53 UTC (1 hour 47 minutes), and then ``signoff run signoff/NAME.toml --release -j 13 --out DIR`` on pimc_lane, pimc_ref and pimc_top, in that order, in the same checkout (each into a folder of its own, so that make signoff's folders stayed). The clone stood beside the lock, so the lock check compared the limits files at every level. The landing checks ran beside make signoff at low priority.
 
-A first make signoff on bd545e7 was stopped during the lane's layout, five minutes in, when the top's wire length on run top-12's layout (358,894 um) was seen to lie 2.8% above the figure in runs/signoff.csv, outside the record check's 2%. The top's rows were written again from that layout (run top-12), and the run was started afresh on 8323a6d.
+A first make signoff on bd545e7 was stopped during the lane's layout, half a minute in, when the top's wire length on run top-12's layout (358,894 um) was seen to lie 2.8% above the figure in runs/signoff.csv, outside the record check's 2%. The top's rows were written again from that layout (run top-12), and the run was started afresh on 8323a6d.
 
 Every layout of the run equals one that was judged before. The partitions' routed netlists are release 1.1's (sha256 of ``6_final.v``: lane 5be8e94dca630c87, reference 3bd6951c1100d34f), and the top's equals the kept layout of run top-12 (7afba31395e96fc9). The top changed from release 1.1 in its grid (rail-to-M7 via stacks of two cuts a layer) and in the routed repair's hold target (15 ps on the layout's extraction). Its global route left no overflow::
 
