@@ -140,10 +140,12 @@ fail if one of these D pins were captured. The chain links between the trees go
 through SI and stay timed.
 
 The trees do not end together in shift. The chains pass the core, reference and APB
-flops in that order, and the APB and reference trees are set about 300 and 150 ps
-before the core tree by delay lines behind their test muxes
+flops in that order, and the APB and reference trees are set about 100 and 50 ps
+before the core tree after extraction by delay lines behind their test muxes
 (``flow/scripts/top_shift_balance.tcl``), so every link from one tree to another runs from a later tree into an
-earlier one.
+earlier one. The lines are built on global routes, where the core tree reads about 20%
+slower than after extraction, so they stop 220 and 170 ps short of the core tree's
+estimate there.
 
 The layout flow may read a func file with the Tcl variable ``pimc_test_free`` set. The
 case analysis is then left out, so that placement and repair also see the shift paths

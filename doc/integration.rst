@@ -167,7 +167,7 @@ The APB, reset, test and scan pins are on the east edge and ref_clk on the north
 
 What the neighbors must do:
 
-* At a core reset, ul_in_ready, basis_in_ready and ul_out_valid fall at once, also while the clock is stopped, and core_clk_out stops while the core reset holds the root gate closed. A neighbor's interface logic must therefore have a reset of its own and must not wait for an edge of core_clk_out to leave a transfer.
+* At a core reset, ul_in_ready, basis_in_ready and ul_out_valid fall at once, also while the clock is stopped. core_clk_out runs on through a reset on rst_n and stops only while the PLL is unlocked. A neighbor's interface logic must therefore have a reset of its own and must not wait for an edge of core_clk_out to leave a transfer.
 * At a loss of lock the PLL's relock resets the core, so the same holds, and core_clk_out stops until the PLL is locked again.
 * After a core reset, a relock or a change of CTRL.ENABLE, CARRIER or ALIGN, the stream is disarmed. The basis generator must go on sending whole basis symbols, each starting with basis_in_first, because u_ref discards basis beats until such a marker. The UL neighbor can go on sending. Its beats pass through uncancelled until the stream arms again.
 
@@ -176,7 +176,7 @@ Forwarded clock edge (core_clk_out)
 
 The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree, one stage above the leaves of the 674 south-edge port registers, and shares its trunk with them, so a neighbor that launches and captures on it sees our budgets from that edge. On the layouts of release 1.2 (release run rel-1.2, ``make flat-timing``) the rising edge at the pin comes 716.9 to 821.5 ps after the PLL output at SS (769.2 ps in the middle), 5.0 ps before the south-edge registers' mean, and 3.3 ps before it at FF. Its window of 50 ps either side meets by 17.2 ps late and 7.2 ps early at SS with each register credited with the tree that it shares with the port (16.6 and 6.2 ps on the sign-off's parasitics), and by 34.4 and 24.4 ps as the timer reads it against one reference register. The window is narrower than on release 1.1 (26.8 and 15.9 ps), whose tree was about 56 ps shorter at SS. Timed from the pin, every south-edge bus meets its budget, with at least 47.6 ps of setup at SS (basis_in_ready) and 35.5 ps of hold at FF (ul_out_data). In shift core_clk_out forwards test_clk with the same 50 ps before the mean.
 
-core_clk_out stops while the PLL is unlocked and while the core reset holds the root gate closed, so the neighbors must not depend on it running.
+core_clk_out runs on through a reset on rst_n and stops only while the PLL is unlocked, so the neighbors must not depend on it running.
 
 Stream rules
 ------------
@@ -190,8 +190,8 @@ Bring-up sequence
 -----------------
 
 1. Release presetn and write PLL_CFG (the reset value enables the PLL with a feedback divider of 10).
-2. Wait for STATUS.PLL_LOCK, then release rst_n. The core requests its configuration, the lanes initialize every state word, and STATUS.CORE_READY rises.
-3. Write CARRIER, ALIGN, LAMBDA, P0, GATE and METER as needed, then CTRL with ENABLE and ADAPT_EN.
+2. Write CARRIER, ALIGN, LAMBDA, P0, GATE and METER as needed, then CTRL with ENABLE and ADAPT_EN.
+3. Wait for STATUS.PLL_LOCK, then release rst_n: the core loads these values and the lanes initialize every state word with this INIT_P0, and STATUS.CORE_READY rises.
 4. Wait for STATUS.INIT_BUSY to fall, and start both streams.
 
 Partition budgets

@@ -54,6 +54,8 @@ The gate controller runs on the ungated core root. It synchronizes lock (u_core_
      - 21 to 23 root cycles
      - 22
 
+The 10 edges before the gate closes need the PLL's output to run for 10 cycles after lock falls. A PLL that stops sooner, for example when PLL_CFG.enable is cleared, gives fewer edges in reset, and the 16 edges after the gate opens complete the reset.
+
 While the PLL is unlocked no edge reaches the core, so the handshake outputs and the core end's crossing flops, which have an asynchronous reset, already hold their reset values and nothing else moves. The gate controller has no reset of its own, because rst_n must not close the gate. Its lock history refills from the synchronized lock within 8 root cycles from any start state, and its release counter is cleared by rst_n through its own synchronizer (u_gate_reset_sync).
 
 Resets
@@ -116,12 +118,12 @@ The last four are local reset stages (pimc_top_reset_stage), asynchronous-reset 
      - 4 core cycles (4 ns)
    * - presetn
      - apb_rst_n and ref_rst_n
-     - Clears every APB register and the meter shadows to their reset values and the PLL control registers to 0x0015, and apb_pready falls at once. The core keeps running with its copy of the configuration while the APB side is in reset. After release the APB side sends the reset values, so the core copy again equals what the registers read.
+     - Clears every APB register and the meter shadows to their reset values and the PLL control registers to 0x0015, and apb_pready falls at once. The core keeps running with its copy of the configuration while the APB side is in reset. A window that closes while presetn is low is lost, except one that closes in about the last five pclk cycles before presetn rises, which the shadows may show after the release. After release the APB side sends the reset values, so the core copy again equals what the registers read.
      - 4 cycles of pclk and 4 of ref_clk (40 ns)
 
 Both resets together give the power-up state. Note that presetn alone also returns the PLL to its default configuration. If PLL_CFG held another value, the PLL may lose lock, and that resets the core too.
 
-The core reset is stretched inside the block. After rst_n rises, core_rst_n stays low for 21 more core edges (2 in u_gate_reset_sync, 16 of OPEN_DELAY, one for core_release and 2 in u_core_reset_sync), and the registered stages leave reset one edge later, 22 edges after rst_n rises. So the pin only has to be low long enough to assert the synchronizers, and 4 ns leaves margin for that. A stage needs one edge in reset to pass it on, and the datapath's pipelines a few more, so the 21 edges clear every synchronous register and let the core end of the configuration handshake follow the APB toggle. On a loss of lock the gate passes at least 10 edges with core_rst_n low before it closes (the lock sequence above), at least 9 of them with the stages low, and at least 6 with the lanes' logic in reset, which sits three flops and its own pin register behind core_rst_n. While the PLL is unlocked rst_n has no minimum, because the release waits for lock anyway.
+The core reset is stretched inside the block. After rst_n rises, core_rst_n stays low for 21 more core edges (2 in u_gate_reset_sync, 16 of OPEN_DELAY, one for core_release and 2 in u_core_reset_sync), and the registered stages leave reset one edge later, 22 edges after rst_n rises. So the pin only has to be low long enough to assert the synchronizers, and 4 ns leaves margin for that. A stage needs one edge in reset to pass it on, and the datapath's pipelines a few more, so the 21 edges clear every synchronous register and let the core end of the configuration handshake follow the APB toggle. On a loss of lock the gate passes at least 10 edges with core_rst_n low before it closes (the lock sequence above), at least 9 of them with the stages low, and at least 6 with the lanes' logic in reset, which sits three flops and its own pin register behind core_rst_n. This needs the PLL's output to run for 10 cycles after lock falls. A PLL that stops sooner, for example when PLL_CFG.enable is cleared, gives fewer edges in reset, and the 16 edges after the gate opens complete the reset. While the PLL is unlocked rst_n has no minimum, because the release waits for lock anyway.
 
 The APB end needs the longer reset because it has to see the handshakes that were in flight when presetn fell. A meter snapshot toggle reaches it within 3 pclk edges, and the INIT acknowledge falls within 3 core cycles and 3 pclk edges of the request being dropped. apb_rst_n stays low for presetn plus 2 pclk edges, so with presetn at 4 pclk cycles both have arrived before release. The shadows then read 0, and INIT.BUSY shows the core's own state. The reference end only needs one edge in reset, because both ends of the PLL handshake start from toggle 0 after presetn. The 40 ns covers 4 cycles of the slower clock.
 
@@ -217,7 +219,7 @@ INIT START. The start crosses as a four-phase request rather than a toggle, beca
 
 PLL_CFG. The same toggle handshake as the configuration, with its own held register, carries PLL_CFG into the reference domain. The reference end loads pll_cfg, which drives the PLL's pins straight from its flops, and pll_cfg only changes just after a ref_clk rising edge. presetn clears both ends, so their toggles start equal.
 
-Meters. When the datapath raises meter_close, the core end loads its snapshot registers with the 16 sums and the window number (METER_SEQ), unless the previous snapshot is still crossing, and toggles snapshot_request. The APB end copies the whole snapshot into its shadow registers in one pclk edge and returns the toggle. The crossing takes about 27 ns, well inside the shortest window of 48 ns, so a window is lost only if pclk is stopped or in reset. A lost window shows as a step of two in METER_SEQ. The snapshot registers have no reset, so that a core reset never changes them while the APB end copies them. A core reset clears the window count, so METER_SEQ restarts from 1 with the next window, while the shadows keep the last snapshot until then.
+Meters. When the datapath raises meter_close, the core end loads its snapshot registers with the 16 sums and the window number (METER_SEQ), unless the previous snapshot is still crossing, and toggles snapshot_request. The APB end copies the whole snapshot into its shadow registers in one pclk edge and returns the toggle. The crossing takes about 27 ns, well inside the shortest window of 48 ns, so a window is lost only if pclk is stopped or in reset. A window that closes while presetn is low is lost, except one that closes in about the last five pclk cycles before presetn rises, which the shadows may show after the release. A lost window shows as a step of two in METER_SEQ. The snapshot registers have no reset, so that a core reset never changes them while the APB end copies them. A core reset clears the window count, so METER_SEQ restarts from 1 with the next window, while the shadows keep the last snapshot until then.
 
 The crossings by instance, below pimc_top, are these.
 
@@ -324,7 +326,7 @@ Where requests meet
    * - PLL_CFG write while the PLL is unlocked
      - sent as usual, the reference domain does not depend on the PLL
 
-A consistent view of all 16 meters takes METER_SEQ. Read METER_SEQ, then the 32 meter words, then METER_SEQ again. If both reads of METER_SEQ are equal, every word belongs to that window. Otherwise a snapshot landed during the reads, and the loop reads again. For example, with METER_WINDOW = 1272 a window lasts 61 us and the 34 reads take under 1 us, so fewer than one loop in 60 has to repeat.
+A consistent view of all 16 meters takes METER_SEQ. Read METER_SEQ, then the 32 meter words, then METER_SEQ again. If both reads of METER_SEQ are equal, every word belongs to that window. Otherwise a snapshot landed during the reads, and the loop reads again. For example, with METER_WINDOW = 1272 a window lasts 61 us and the 34 reads take under 1 us, so fewer than one loop in 60 has to repeat. The loop needs a window longer than its reads (METER_WINDOW of 12 or more under traffic). With shorter windows, read fewer words between the two reads of METER_SEQ.
 
 Block ports
 -----------

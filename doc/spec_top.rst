@@ -162,7 +162,7 @@ TOP_METER_POST_CYCLE starts at FRAME_CYCLES + LANE_OUT_LATENCY + 1, after the la
 
 The window count sits with the admission control, which marks the beat that closes each window and the beat that opens a window after a change of METER_WINDOW. The accumulators take the marks at the accept, and a shift register with one entry a frame keeps them until the beat's post powers arrive. In cycle 38 of the closing beat's frame (TOP_METER_TICK), after its last pre power has been added, the eight pre sums are copied into hold registers and the pre side starts again from zero. In cycle 111 (TOP_METER_CLOSE, 14 cycles after the post slots start), after its last post power has been added, the post side is complete and meter_close is high in the next cycle. The registers block then takes all 16 sums at once and counts the window. Both closes come at fixed cycles after the closing beat's admission, whatever ul_out_ready does, so a read never pairs window n's input power with window n-1's output power.
 
-The pre hold registers keep window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 3 or more this never holds a beat back, because the decision three frames after a closing beat (cycle 155) comes after that beat's close in cycle 112. With 2 the admission slows to about two beats in three frames, and with 1 to one beat in three frames. The smoke test measured 68 and 144 cycles a beat for these two.
+The pre hold registers keep window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 3 or more this never holds a beat back, because the decision three frames after a closing beat (cycle 155) comes after that beat's close in cycle 112. With 2 the admission slows to two beats in three frames, and with 1 to one beat in three frames, that is 72 and 144 cycles a beat on average.
 
 A change of METER_WINDOW drops the window in progress. The next admitted beat opens a new window with zero sums on both sides, and beats of the dropped window are counted nowhere. A closing beat that was already admitted still closes its window.
 
