@@ -38,7 +38,11 @@
       "+case=tests/cases/lane_limits",
       "+case=tests/cases/lane_random",
       "+case=tests/cases/lane_single_prb",
-      "+case=tests/cases/lane_wrap"
+      "+case=tests/cases/lane_wrap",
+      "+case=tests/cases/lane_revisit",
+      "+case=tests/cases/lane_init_visit",
+      "+case=tests/cases/lane_lambda_change",
+      "+case=tests/cases/lane_init_p0"
     ]
   },
   "spec": "doc/specification.rst",

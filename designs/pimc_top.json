@@ -67,6 +67,7 @@
       "+test=lock +seed=7",
       "+test=init +seed=8",
       "+test=registers +seed=10",
+      "+test=window +seed=13",
       "+test=apb_reset +seed=11",
       "+test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]

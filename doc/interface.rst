@@ -260,7 +260,7 @@ The top drives every partition from registers and takes every partition output i
 
 Frame. The top owns a free-running 48-cycle frame. Each partition has a ``frame`` input that is high for one cycle in every 48. A partition counts its own slots from that cycle, and it never admits anything else as a frame start.
 
-Lane (pimc_lane, two antennas). In the cycle when ``frame`` is high the lane also sees the frame's beat, if any, on ``ul_in_*`` (valid, 64 data bits with antenna 2k in [31:0] and 2k+1 in [63:32], symbol and PRB tags) and the matching regressor on ``rgr_*``. ``ul_in_valid`` with ``rgr_valid`` low is a pass-through beat: the lane returns the samples unchanged and updates nothing. The lane presents the result on ``ul_out_*`` exactly ``LANE_OUT_LATENCY`` cycles after that ``frame`` cycle, with ``ul_out_valid`` high for one cycle. It has no back-pressure. ``cfg_*`` inputs are quasi-static, except ``cfg_init_start``, a one-cycle pulse that starts the state initialization of the antennas in ``cfg_init_mask``. ``stat_init_busy`` is high from the cycle after that pulse, and after every core reset, until the last state word is written. The top sends ``cfg_init_start`` only when no beat is in the lane.
+Lane (pimc_lane, two antennas). In the cycle when ``frame`` is high the lane also sees the frame's beat, if any, on ``ul_in_*`` (valid, 64 data bits with antenna 2k in [31:0] and 2k+1 in [63:32], symbol and PRB tags) and the matching regressor on ``rgr_*``. ``ul_in_valid`` with ``rgr_valid`` low is a pass-through beat: the lane returns the samples unchanged and updates nothing. The lane presents the result on ``ul_out_*`` exactly ``LANE_OUT_LATENCY`` cycles after that ``frame`` cycle, with ``ul_out_valid`` high for one cycle. It has no back-pressure. ``cfg_adapt_en`` is quasi-static. The lane takes ``cfg_lambda_inv`` with each beat in its frame cycle, and ``cfg_p0`` once as an initialization starts writing, so both may change at any time. ``cfg_init_start`` is a one-cycle pulse that starts the state initialization of the antennas in ``cfg_init_mask``. ``stat_init_busy`` is high from the cycle after that pulse, and after every core reset, until the last state word is written. The top sends ``cfg_init_start`` only when no beat is in the lane.
 
 Reference partition (pimc_ref). The basis stream reaches u_ref as a push on ``basis_valid`` with ``basis_first``, ``basis_symbol`` and ``basis_data``. u_ref keeps ``basis_credit`` high while it can take at least ``REF_BASIS_SKID`` more beats, and the top pushes no beat while it has seen ``basis_credit`` low. In the cycle when ``frame`` is high u_ref sees the admission request ``adm_req_valid`` with the waiting uplink beat's ``adm_req_symbol`` and ``adm_req_prb``. Exactly ``REF_ADM_LATENCY`` cycles later it presents ``adm_ok`` (the beat can be cancelled now) and ``adm_pass`` (the beat is to pass through), held until the next frame; at most one of them is high, and with neither high the beat must wait. ``adm_take`` is high exactly ``REF_TAKE_OFFSET`` cycles after ``frame`` when the top admits the requested beat. Exactly ``REF_RGR_LATENCY`` cycles after ``adm_take`` u_ref drives the regressor bus for that beat: ``rgr_valid`` high for a cancelled beat with ``rgr_data`` (four normalized terms, layout as basis_in_data), ``rgr_shift`` (the PRB's block exponent g) and ``rgr_adapt``; ``rgr_valid`` low for a pass-through beat.
 

@@ -5,7 +5,7 @@ The reference model (``model/pimc_model.py``) is the whole block at beat level. 
 
 * The APB register file with the write rules of the interface page. An access to an unmapped or read-only address, or a value outside a field's range, changes nothing. The core copy is reloaded from it at every core reset.
 * Admission. Each uplink beat is requested from the reference model, which answers ok, pass or wait, and the model feeds it basis beats as the case's timing bounds allow (see below).
-* The state of every antenna and PRB, kept as the four packed SRAM words. A lane opens a (symbol, PRB) at its first cancelled beat, loading the stored state with the PRB's shift g. It writes the state back (with 1/lambda and g_state = g) when the next (symbol, PRB) opens, and only if the antenna adapted in it, that is, if the PRB was not gated and the antenna's ADAPT_EN bit is set. A carrier of one PRB goes through the same write-back and load at every symbol.
+* The state of every antenna and PRB, kept as the four packed SRAM words. A visit is a run of beats with one (symbol, PRB), passed beats included, of at most twelve beats, and its first beat ends every antenna's open visit. A lane opens the visit at its first cancelled beat, loading the stored state with the PRB's shift g. It writes the state back (with 1/lambda and g_state = g) when the visit ends, with the LAMBDA_INV in force at the visit's last adapted beat, and only if the antenna adapted in it, that is, if the PRB was not gated and the antenna's ADAPT_EN bit is set. A carrier of one PRB goes through the same write-back and load at every symbol.
 * Pass-through beats, which come back unchanged and touch no state.
 * The 16 power meters. A window is METER_WINDOW admitted beats, pass-through ones included. Both sides sum I^2 + Q^2 of the same beats (the input sample before, the output sample after), and the snapshot carries the window number, 1 for the first window after a core reset.
 
@@ -221,4 +221,4 @@ Writes in mid-case
 
 The vector files hold only the writes made before traffic. The two INIT cases also need one write in mid-case, which the testbench makes itself. It holds the uplink once INIT_ALL_AFTER (or INIT_ONE_AFTER) beats have been taken, writes INIT with START and the mask (every antenna, or INIT_ONE_MASK), waits for INIT_BUSY to clear and then offers the next beat. make_cases.py reads these three constants from the testbench's package, so that the two cannot drift apart, and refuses a case whose write would fall inside a symbol. The model applies such writes through ``Case.writes`` before the given uplink beat.
 
-For an antenna outside the mask, the open PRB keeps what it learned: the model writes it back (if it adapted) before the working copies are dropped. That is also what the lane's own model does, because it writes the state back after every adapted beat. For a masked antenna the initialization wins over that write-back.
+An INIT drops the open visits of the masked antennas alone, and the initialization wins over their write-back. An antenna outside the mask goes on with its open visit.

@@ -22,7 +22,7 @@ A lane (pimc_lane) cancels PIM for two antennas, 2k and 2k+1. It keeps the state
 Operation
 ---------
 
-In the cycle when ``frame`` is high the lane takes the beat (ul_in_*) and its regressor (rgr_*) into its beat registers, which hold them until the next frame. A beat with rgr_valid low passes through: its samples come back unchanged and no state is touched. For a cancelled beat each antenna compares the beat's (symbol, PRB) with the tag of its working bank. If they differ, or the bank is invalid, the antenna's state is read from the SRAMs, rescaled to the beat's block exponent g (rgr_shift) and loaded into the working bank just before the antenna's slot. The update then computes the a priori error e = d - w^H x, which is the output sample, and adapts P and w if rgr_adapt and the antenna's cfg_adapt_en bit are both set. An adapted state is copied as its update ends and written back to the SRAMs in the next frame, with P scaled by 1/lambda. A state that did not adapt is not written back, so a frozen antenna or a gated PRB leaves its stored state and its stored exponent as they were.
+In the cycle when ``frame`` is high the lane takes the beat (ul_in_*) and its regressor (rgr_*) into its beat registers, which hold them until the next frame. A beat with rgr_valid low passes through: its samples come back unchanged and no state is touched. A visit is a run of beats with one (symbol, PRB), passed beats included, of at most twelve beats, since a symbol visits a PRB in twelve consecutive subcarriers. A beat starts a new run when its tag differs from the previous beat's, or when twelve beats of its tag have already come, and the first beat of a run ends the visit of both working banks. Each antenna loads at its first cancelled beat of a visit: its state is read from the SRAMs, rescaled to the beat's block exponent g (rgr_shift) and loaded into the working bank just before the antenna's slot. Later cancelled beats of the visit go on with the working bank. The update then computes the a priori error e = d - w^H x, which is the output sample, and adapts P and w if rgr_adapt and the antenna's cfg_adapt_en bit are both set. An adapted state is copied as its update ends and written back to the SRAMs in the next frame, with P scaled by 1/lambda. A state that did not adapt is not written back, so a frozen antenna or a gated PRB leaves its stored state and its stored exponent as they were.
 
 Every adapted update is written back, not only the last of a PRB, so the SRAMs always hold the newest state in the form that a load expects. This equals one write-back at the end of each visit, because a later write of the same visit simply replaces an earlier one, and the forgetting factor is applied once per symbol, as the Algorithm section of the specification states.
 
@@ -141,7 +141,7 @@ With s = g - g_state (s = 0 for a fresh state), the working copy takes E_P' = mi
 Write-back
 ----------
 
-For lambda_inv = cfg_lambda_inv (16 fraction bits) and m the largest diagonal mantissa:
+For lambda_inv, the cfg_lambda_inv (16 fraction bits) that the lane took with the beat in its frame cycle, and m the largest diagonal mantissa:
 
 * o = 1 if round(m lambda_inv, 16) >= 2^21, else o = 0;
 * if o = 1 and E_P = 63, P is written unscaled with E_P = 63, which caps the growth of an unexcited P;
@@ -156,7 +156,7 @@ Initialization
 
 INIT_P0 (cfg_p0) is unsigned with 4 fraction bits, so P0 = INIT_P0 / 16 from 1/16 to 4095.9375, and its reset value is 0x0100 (P0 = 16.0, ``INIT_P0_RESET`` in the model and ``TOP_P0_DEFAULT`` in the package). INIT_P0 = 0 gives P = 0, which never adapts. A fresh state has diagonal mantissas INIT_P0 2^(z + 5), with z the leading zeros of INIT_P0 in 16 bits (z = 15 for 0), off-diagonal mantissas 0, E_P = 59 - z, weights 0, E_ws = 31, g_state = 0 and fresh = 1.
 
-After every core reset the lane writes this word at all 256 addresses, one a cycle. stat_init_busy is high during reset and falls at the 259th clock edge after the last edge that samples rst_n low. A cfg_init_start pulse invalidates the working banks of both antennas of the lane, raises stat_init_busy at the next edge, waits 56 cycles for write-backs that may still be in flight, and then writes the fresh word at every address of the antennas in cfg_init_mask, in 256 cycles whatever the mask. stat_init_busy falls at the 314th edge after the edge that samples the pulse. Both antennas reload their state at their next cancelled beat, the unmasked one from its written-back state.
+After every core reset the lane writes this word at all 256 addresses, one a cycle. stat_init_busy is high during reset and falls at the 259th clock edge after the last edge that samples rst_n low. A cfg_init_start pulse invalidates the working banks of the antennas in cfg_init_mask, raises stat_init_busy at the next edge, waits 56 cycles for write-backs that may still be in flight, and then writes the fresh word at every address of those antennas, in 256 cycles whatever the mask. stat_init_busy falls at the 314th edge after the edge that samples the pulse. A masked antenna loads its fresh state at its next cancelled beat, and an antenna outside the mask goes on with its working bank. An initialization takes cfg_p0 once, as it starts writing: in the first cycle after reset, or at the end of the 56-cycle wait, so every word that it writes holds one INIT_P0.
 
 Schedule
 --------
@@ -336,7 +336,7 @@ Frame and SRAM port
      -
      - SRAM write of the previous update
 
-The SRAMs share one address, so each memory edge (the end of the slot given) does one access of all four: a read at 44 and 20, a write at 22 and 46, and otherwise nothing. ul_out_valid is high in slot 42 of the next frame, 48 cycles after the frame cycle, which is LANE_OUT_LATENCY. The lane registers its cfg inputs every cycle. cfg_adapt_en counts as it is 4 cycles (antenna 0) and 28 cycles (antenna 1) after the beat's frame cycle, and cfg_lambda_inv must hold from 53 to 95 cycles after the frame cycle of an adapted beat.
+The SRAMs share one address, so each memory edge (the end of the slot given) does one access of all four: a read at 44 and 20, a write at 22 and 46, and otherwise nothing. ul_out_valid is high in slot 42 of the next frame, 48 cycles after the frame cycle, which is LANE_OUT_LATENCY. The lane registers cfg_adapt_en every cycle, and it counts as it is 4 cycles (antenna 0) and 28 cycles (antenna 1) after the beat's frame cycle. cfg_lambda_inv is taken with the beat in its frame cycle and cfg_p0 as an initialization starts writing, so both may change at any time.
 
 LANE_RELOAD_FRAMES follows from the write-backs. An update of a beat with frame cycle F is written at F + 76 (antenna 0) and F + 100 (antenna 1). A beat with frame cycle F' reads at F' + 2 and F' + 26, so F' must exceed F + 74, and with frames 48 cycles apart that is F' >= F + 96, two frames.
 
@@ -412,4 +412,4 @@ The cell count is well above the 25,000 cells a lane that the partition table of
 Verification
 ------------
 
-``tests/lane/run.sh`` builds a testbench (tests/lane/tb_lane.sv) of one lane and plays the vector cases in tests/cases/lane_*/, which ``tests/lane/gen_lane_cases.py`` writes from the lane model. Every output beat is compared bit-exactly and in its cycle, and the length of every initialization is checked. The cases cover PRB changes and revisits, gating, a frozen antenna, pass-through beats, downlink level steps and a coupling step, a carrier of one PRB with one empty frame between symbols, a wrap from the last PRB to PRB 0, the initialization of one antenna and of both in mid-traffic, random regressors, exponents, samples and controls, and the limits of the formats: exponents clamped at a load, a working weight exponent above 44, and P held at its highest exponent while lambda is 1.25. No case saturates a working weight, which needs a weight beyond 2^25 at exponent 31.
+``tests/lane/run.sh`` builds a testbench (tests/lane/tb_lane.sv) of one lane and plays the vector cases in tests/cases/lane_*/, which ``tests/lane/gen_lane_cases.py`` writes from the lane model. Every output beat is compared bit-exactly and in its cycle, and the length of every initialization is checked. The cases cover PRB changes and revisits, gating, a frozen antenna, pass-through beats, downlink level steps and a coupling step, a carrier of one PRB with one empty frame between symbols, a wrap from the last PRB to PRB 0, the initialization of one antenna and of both in mid-traffic, random regressors, exponents, samples and controls, and the limits of the formats: exponents clamped at a load, a working weight exponent above 44, and P held at its highest exponent while lambda is 1.25. Four cases hold the rules of visits, initializations and configuration changes. lane_revisit returns to a (symbol, PRB) after passed beats (a carrier of one PRB whose symbols 4 to 17 pass and symbol 19 cancels again, and four PRBs that pass from symbol 2 to 17), after idle frames with no beat between (a thirteenth beat of one tag), and with passed beats inside a visit, which do not end it. lane_init_visit starts an initialization of one antenna after 3 to 10 of a visit's 12 beats, on either antenna. lane_lambda_change moves cfg_lambda_inv from 0x10000 to 0x14000 at each cycle from 50 to 110 cycles after the frame cycle of a visit's last beat, and in the cycles around that frame cycle. lane_init_p0 changes cfg_p0 during the initialization after reset and during initializations of both antennas and of each alone, before and after the cycle in which it is taken, and then reads every PRB. The stimulus lines ``L`` and ``P`` set cfg_lambda_inv and cfg_p0 at a given number of cycles after the last frame cycle. No case saturates a working weight, which needs a weight beyond 2^25 at exponent 31.

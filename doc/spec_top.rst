@@ -86,7 +86,7 @@ A beat is admitted in cycle 13 only when all of these hold in cycle 11:
 
 A beat that is not admitted stays at the pins and is requested again in the next frame. With neither answer from u_ref, for example while a basis PRB is still arriving, the uplink therefore stalls a frame at a time. ul_in_ready is high for at most one cycle in every 48, and beats are admitted exactly 48 cycles apart while nothing holds them back.
 
-The PRB revisit rule keeps a beat from reloading a PRB whose write-back may still be in flight in the lanes. A beat starts a new visit when its symbol or PRB differs from those of the last admitted beat. Such a beat waits while its PRB had an admitted beat in one of the last LANE_RELOAD_FRAMES - 1 frames. On a carrier of one PRB, for example, the first beat of each symbol is admitted LANE_RELOAD_FRAMES frames after the last beat of the symbol before. On any carrier of two PRBs or more the twelve beats of a visit are longer than the rule, so it never holds a beat back.
+The PRB revisit rule keeps a beat from reloading a PRB whose write-back may still be in flight in the lanes. A beat starts a new visit when its symbol or PRB differs from those of the last admitted beat, or when twelve beats of its tag have been admitted in a row, as the lanes count visits. Such a beat waits while its PRB had an admitted beat in one of the last LANE_RELOAD_FRAMES - 1 frames. On a carrier of one PRB, for example, the first beat of each symbol is admitted LANE_RELOAD_FRAMES frames after the last beat of the symbol before. On any carrier of two PRBs or more the twelve beats of a visit are longer than the rule, so it never holds a beat back.
 
 ul_in_ready, basis_in_ready and ul_out_valid come from flops with an asynchronous reset. They fall with the core reset itself, also while the clock is stopped, so no port can complete a transfer into logic that is in reset. Each is cleared by a reset stage of its own beside it, which core_rst_n clears at once and which leaves reset on the same edge as the block's registered reset (see the control section). The block's logic holds the flop's input low until then, so the port stays idle until admission or u_ref's credit raises it.
 
@@ -160,11 +160,11 @@ Every power has a fixed slot on the bus. Slice k starts its pre powers a fixed n
 
 TOP_METER_POST_CYCLE starts at FRAME_CYCLES + LANE_OUT_LATENCY + 1, after the lane's output has reached every slice. The package moves it by up to 18 cycles where needed, so that the pre and post slots are 10 or more cycles apart in the frame whatever the lane latency. The pre squares read the hold registers in cycles 18 to 31, and the post squares read the lane output registers within their 48 cycles. Each square passes through four pipeline stages (magnitude and byte, two nibble products, byte product, running sum), so that no stage holds more than one adder or one small multiplier.
 
-The window count sits with the admission control, which marks the beat that closes each window and the beat that opens a window after a change of METER_WINDOW. The accumulators take the marks at the accept, and a shift register with one entry a frame keeps them until the beat's post powers arrive. In cycle 38 of the closing beat's frame (TOP_METER_TICK), after its last pre power has been added, the eight pre sums are copied into hold registers and the pre side starts again from zero. In cycle 111 (TOP_METER_CLOSE, 14 cycles after the post slots start), after its last post power has been added, the post side is complete and meter_close is high in the next cycle. The registers block then takes all 16 sums at once and counts the window. Both closes come at fixed cycles after the closing beat's admission, whatever ul_out_ready does, so a read never pairs window n's input power with window n-1's output power.
+The window count sits with the admission control, which marks the beat that closes each window and the beat that opens a window after a change of METER_WINDOW. A beat's marks are decided with its admission in cycle 11, from the count and METER_WINDOW of that cycle, and the count moves with those marks at its accept in cycle 14. The accumulators take the marks at the accept, and a shift register with one entry a frame keeps them until the beat's post powers arrive. In cycle 38 of the closing beat's frame (TOP_METER_TICK), after its last pre power has been added, the eight pre sums are copied into hold registers and the pre side starts again from zero. In cycle 111 (TOP_METER_CLOSE, 14 cycles after the post slots start), after its last post power has been added, the post side is complete and meter_close is high in the next cycle. The registers block then takes all 16 sums at once and counts the window. Both closes come at fixed cycles after the closing beat's admission, whatever ul_out_ready does, so a read never pairs window n's input power with window n-1's output power.
 
 The pre hold registers keep window n until its close, so only one closing beat may be inside the lanes at a time. A closing beat is admitted only after the previous window has closed. With METER_WINDOW of 3 or more this never holds a beat back, because the decision three frames after a closing beat (cycle 155) comes after that beat's close in cycle 112. With 2 the admission slows to two beats in three frames, and with 1 to one beat in three frames, that is 72 and 144 cycles a beat on average.
 
-A change of METER_WINDOW drops the window in progress. The next admitted beat opens a new window with zero sums on both sides, and beats of the dropped window are counted nowhere. A closing beat that was already admitted still closes its window.
+A change of METER_WINDOW drops the window in progress. The next admitted beat opens a new window with zero sums on both sides, and beats of the dropped window are counted nowhere. A change that reaches the window control after a beat's decision and up to its accept takes effect after that beat, which is marked and counted with the old length, so a closing beat that was already decided still closes its window.
 
 Initialization
 --------------

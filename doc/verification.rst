@@ -106,6 +106,10 @@ Each run is one line of plusargs. ``+test`` picks the sequence and ``+seed`` the
      - tb_freeze
      - Reset values, unmapped and unaligned addresses, writes to read-only registers, out-of-range CARRIER, LAMBDA and METER values, reserved bits and six back-to-back writes of one register. INIT START with a mask of 0, INIT without START, START while INIT.BUSY is 1 and START in a core reset, each with the outcome of the control section, and a write in the first pclk cycle after that reset ends. Then a case whose configuration holds illegal writes. In that case METER is written with 1 eight times, each time so that the access ends 20 to 28 ns before the admission decision of a frame (two cycles ahead of its take). The copy reaches the core within 1 pclk and 4 core cycles and the window control two cycles after that (control and top datapath sections), so the frame's beat must close a window and the next beat wait for its close rather than follow a frame later. METER then gets the case's value back, and the meter windows are not read.
      -
+   * - +test=window +seed=13
+     - tb_freeze
+     - METER_WINDOW changes around a beat's admission decision. With the uplink held after four beats, 12 trials change METER_WINDOW from 2 to 1 and 12 from 6 to 5. In each, the old length is written, old + new + 1 beats are offered back to back, and the write of the new length ends one core cycle later than in the trial before, from 26 to 37 cycles after the take of the old window's closing beat (A), so that the new value reaches the window control around the next beat's decision in frame cycle 11 (A + 45). The pclk generator stretches one low phase by up to 7 ns so that the accesses end at every phase of the frame. For each trial the bench works out the two legal readings (the new length counts from that beat, or from the beat after it), each with every beat's take (a closing beat at least 144 cycles after the previous one) and window, and one of them must explain every take, the METER_SEQ count, the last snapshot read whole and every meter word sampled during the trial, with the pre and post sums computed from the bench's own ul_in and ul_out data. Across each sweep the reading must switch once, and the 6-to-5 trial at each offset must read as the 2-to-1 trial at that offset.
+     -
    * - +test=apb_reset +seed=11
      - tb_freeze
      - presetn alone for 40 to 400 ns in mid-case, asserted in the access phase of a meter read. The core runs on, and its outputs are compared, while the APB side is in reset. The first access after release starts in the first pclk cycle, and every register and meter word must read its reset value. The control section lets the core take the reset values after release, so the outputs are not compared from then until a core reset has restarted the case with the configuration written again. Before that, once the transfer of the reset values has been acknowledged, METER is written with 1 and presetn falls within the next pclk cycle, for 480 ns. No transfer starts in reset, so the core keeps a METER_WINDOW of 1,272, and beats must still be admitted a frame apart while presetn is low (with a window of 1 the top datapath section allows one beat in three frames). A second core reset follows later.
@@ -335,6 +339,14 @@ The lane is signed off with its own testbench (``tests/lane/tb_lane.sv``) as the
      - A one-PRB carrier, where every symbol reloads PRB 0 after one empty frame.
    * - +case=tests/cases/lane_wrap
      - Six PRBs back to back across 20 symbols with a coupling step.
+   * - +case=tests/cases/lane_revisit
+     - Visits of one (symbol, PRB) tag again after passed beats (one PRB whose symbols 4 to 17 pass, four PRBs that pass from symbol 2 to 17), after idle frames with no beat between, and with passed beats inside a visit; it starts with the highest tag, from reset.
+   * - +case=tests/cases/lane_init_visit
+     - An initialization of one antenna (mask 01 and 10) after 3 to 10 of a visit's 12 beats, at 16 points, each on a PRB of its own, on LAMBDA_INV 0x12000.
+   * - +case=tests/cases/lane_lambda_change
+     - cfg_lambda_inv from 0x10000 to 0x14000 at each cycle from 50 to 110 after the frame cycle of an adapted visit's last beat, and one cycle before, in and after that frame cycle, each followed by the next visit of its PRB.
+   * - +case=tests/cases/lane_init_p0
+     - cfg_p0 changed during the initialization after reset and during initializations of both antennas and of each alone, before and after the cycle in which it is taken, each followed by a symbol that reads PRBs 0 to 127.
 
 The top's bench no longer runs around the lane in its sign-off. It caught 25 of the 30 mutants there, and none that the lane's bench misses.
 

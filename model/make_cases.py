@@ -147,6 +147,7 @@ def float_outputs(case, result, antennas):
     lambda_inv = registers.lambda_inv / 65536.0
     lanes = {a: format_study.FloatLane(registers.p0 / 16.0) for a in antennas}
     visits = dict.fromkeys(antennas)
+    run = None
     outputs = []
     for index, beat in enumerate(case.uplink):
         for address, data in case.writes.get(index, []):
@@ -154,9 +155,15 @@ def float_outputs(case, result, antennas):
                 for a in antennas:
                     if data >> (8 + a) & 1:
                         lanes[a].states = {}
-                    elif visits[a] is not None and visits[a][4]:
-                        lanes[a].close(*visits[a][1:4], visits[a][5], lambda_inv)
-                    visits[a] = None
+                        visits[a] = None
+        # the first beat of a run of one (symbol, PRB) ends every visit
+        if run is None or run[0] != (beat.symbol, beat.prb) or run[1] == SC_PER_PRB:
+            for a in antennas:
+                if visits[a] is not None and visits[a][4]:
+                    lanes[a].close(*visits[a][1:4], visits[a][5], lambda_inv)
+                visits[a] = None
+            run = [(beat.symbol, beat.prb), 0]
+        run[1] += 1
         decision, shift, adapt, terms = result.trace[index]
         row = []
         for a in antennas:

@@ -195,6 +195,7 @@ class Working:
     shift: int
     state: object
     adapted: bool = False
+    lambda_inv: int = 0
 
 
 class PimcModel:
@@ -210,6 +211,7 @@ class PimcModel:
         self.reference = Reference(self.core)
         self.store = [[None] * MAX_PRBS for _ in range(ANTENNAS)]
         self.working = [None] * ANTENNAS
+        self.visit_tag_run = None
         self.initialize(0xFF)
         self.pre = [0] * ANTENNAS
         self.post = [0] * ANTENNAS
@@ -217,14 +219,12 @@ class PimcModel:
         self.sequence = 0
 
     def initialize(self, mask):
+        """The masked antennas start again from P0 I; the others go on with their visits."""
         fresh = lane_arith.pack(lane_arith.init_state(self.core.p0))
         for antenna in range(ANTENNAS):
             if mask >> antenna & 1:
                 self.store[antenna] = [fresh] * MAX_PRBS
-        for antenna in range(ANTENNAS):
-            if not mask >> antenna & 1:
-                self.close(antenna)
-            self.working[antenna] = None
+                self.working[antenna] = None
 
     # APB
     def apb_write(self, address, data):
@@ -250,7 +250,7 @@ class PimcModel:
     def close(self, antenna):
         working = self.working[antenna]
         if working is not None and working.adapted:
-            state = lane_arith.writeback(working.state, working.shift, self.core.lambda_inv)
+            state = lane_arith.writeback(working.state, working.shift, working.lambda_inv)
             self.store[antenna][working.prb] = lane_arith.pack(state)
         self.working[antenna] = None
 
@@ -263,8 +263,19 @@ class PimcModel:
         self.working[antenna] = Working(symbol, prb, shift, state)
         return self.working[antenna]
 
+    def visit_run(self, beat):
+        """A visit is a run of beats with one (symbol, PRB), passed beats included, of at most
+        SC_PER_PRB beats. The first beat of a run ends every antenna's visit."""
+        tag = (beat.symbol, beat.prb)
+        if self.visit_tag_run is None or self.visit_tag_run[0] != tag or self.visit_tag_run[1] == SC_PER_PRB:
+            for antenna in range(ANTENNAS):
+                self.close(antenna)
+            self.visit_tag_run = [tag, 0]
+        self.visit_tag_run[1] += 1
+
     def cancel(self, beat, regressor):
         samples = [complex_field(beat.data, antenna) for antenna in range(ANTENNAS)]
+        self.visit_run(beat)
         if regressor is None:
             return samples, samples
         terms, shift, adapt = regressor
@@ -274,6 +285,9 @@ class PimcModel:
             adapting = adapt and bool(self.core.adapt_en >> antenna & 1)
             error, working.state = lane_arith.update(working.state, terms, samples[antenna], adapting)
             working.adapted |= adapting
+            if adapting:
+                # each adapted update is written back with the LAMBDA_INV taken with its beat
+                working.lambda_inv = self.core.lambda_inv
             errors.append(tuple(error))
         return samples, errors
 

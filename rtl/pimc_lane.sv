@@ -1,8 +1,10 @@
 // RLS lane for two antennas. A beat and its regressor are taken in the frame cycle, the
-// state of a new (symbol, PRB) is read from the four SRAMs and loaded into the antenna's
-// working bank as its previous update ends, and the datapath updates that bank. Every
-// adapted update is copied as it ends and written back to the SRAMs with the forgetting
-// factor applied, so a later load of the same PRB finds it there. The result leaves
+// state of a PRB is read from the four SRAMs and loaded into the antenna's working bank at
+// the first cancelled beat of each visit, as its previous update ends, and the datapath
+// updates that bank. A visit is a run of beats with one (symbol, PRB) tag, passed beats
+// included, of at most twelve beats. Every adapted update is copied as it ends and written
+// back to the SRAMs with the forgetting factor applied, with the LAMBDA_INV that the lane
+// took with the beat, so a later load of the same PRB finds it there. The result leaves
 // LANE_OUT_LATENCY cycles after the frame cycle.
 module pimc_lane
   import pimc_pkg::*;
@@ -82,10 +84,15 @@ module pimc_lane
   logic [63:0]             beat_data;
   logic [127:0]            beat_terms;
   logic                    beat_cancel;
+  logic [17:0]             beat_lambda_inv;
 
-  logic [17:0]             lambda_inv;
   logic [15:0]             p0;
   logic [1:0]              adapt_en;
+
+  logic                    run_valid;
+  logic [10:0]             run_tag;
+  logic [3:0]              run_count;
+  logic                    run_new;
 
   logic [1:0]              work_valid;
   logic [1:0][10:0]        work_tag;
@@ -96,6 +103,7 @@ module pimc_lane
   logic [1:0]              update_run;
   logic [1:0]              update_adapt;
   logic [1:0][6:0]         update_prb;
+  logic [1:0][17:0]        update_lambda_inv;
   logic [1:0]              wb_request;
   logic [1:0][6:0]         wb_prb;
   logic                    wb_antenna;
@@ -205,6 +213,7 @@ module pimc_lane
       beat_prb <= ul_in_prb;
       beat_data <= ul_in_data;
       beat_terms <= rgr_data;
+      beat_lambda_inv <= cfg_lambda_inv;
     end
   end
 
@@ -220,17 +229,39 @@ module pimc_lane
     assign d_im[antenna] = beat_data[32 * antenna +: 16];
   end
 
-  // configuration
+  // configuration; LAMBDA_INV is taken with each beat and INIT_P0 when an initialization
+  // starts writing
   always_ff @(posedge clk) begin
-    lambda_inv <= cfg_lambda_inv;
-    p0 <= cfg_p0;
     adapt_en <= cfg_adapt_en;
   end
 
-  // working state of each antenna and the loads at a new (symbol, PRB)
+  // Visits. A beat starts a new run where its tag differs from the last beat's, passed beats
+  // included, or where twelve beats of its tag have come, since a symbol visits a PRB in
+  // twelve consecutive subcarriers. The first beat of a run ends the visit of both working
+  // banks, so each antenna loads at its next cancelled beat. The run is counted in the
+  // decision slot from the beat registers, which keeps the tag pins on their registers.
+  assign run_new = !run_valid || run_tag != {beat_symbol, beat_prb} || run_count == 4'd12;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      run_valid <= 1'b0;
+    end else if (slot == DECIDE_SLOT && beat_valid) begin
+      run_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot == DECIDE_SLOT && beat_valid) begin
+      run_tag <= {beat_symbol, beat_prb};
+      run_count <= run_new ? 4'd1 : run_count + 4'd1;
+    end
+  end
+
+  // working state of each antenna and the loads at the first cancelled beat of a visit
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_need
     assign need_load[antenna] = beat_cancel
-                                && !(work_valid[antenna] && work_tag[antenna] == {beat_symbol, beat_prb});
+                                && !(work_valid[antenna] && !run_new
+                                     && work_tag[antenna] == {beat_symbol, beat_prb});
   end
 
   always_ff @(posedge clk) begin
@@ -249,8 +280,14 @@ module pimc_lane
       if (slot == 6'd23 && load1) begin
         work_valid[1] <= 1'b1;
       end
-      if (cfg_init_start) begin
+      if (slot == DECIDE_SLOT && beat_valid && run_new) begin
         work_valid <= '0;
+      end
+      // an initialization drops the working banks of the antennas in its mask alone
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        if (cfg_init_start && cfg_init_mask[antenna]) begin
+          work_valid[antenna] <= 1'b0;
+        end
       end
     end
   end
@@ -288,10 +325,12 @@ module pimc_lane
     if (slot == 6'd47) begin
       wb_prb[0] <= update_prb[0];
       update_prb[0] <= beat_prb;
+      update_lambda_inv[0] <= beat_lambda_inv;
     end
     if (slot == 6'd23) begin
       wb_prb[1] <= update_prb[1];
       update_prb[1] <= beat_prb;
+      update_lambda_inv[1] <= beat_lambda_inv;
     end
   end
 
@@ -306,7 +345,7 @@ module pimc_lane
     .rst_n      (reset_n),
     .scan_en    (scan_en),
     .capture    (wb_capture),
-    .lambda_inv (lambda_inv),
+    .lambda_inv (update_lambda_inv[wb_antenna]),
     .p_mant     (bank_p[wb_antenna]),
     .p_exp      (bank_p_exp[wb_antenna]),
     .w          (bank_w[wb_antenna]),
@@ -349,6 +388,14 @@ module pimc_lane
       stat_init_busy <= 1'b1;
     end else begin
       stat_init_busy <= init_pending || init_active;
+    end
+  end
+
+  // INIT_P0 is taken once, as the initialization starts writing, so that every word of it
+  // holds the same value whenever the register is written
+  always_ff @(posedge clk) begin
+    if (!init_active && init_pending && init_wait == 6'd0 && !cfg_init_start) begin
+      p0 <= cfg_p0;
     end
   end
 

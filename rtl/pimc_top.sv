@@ -131,6 +131,9 @@ module pimc_top
   logic [7:0] lane_mask;
   logic       window_first;
   logic       window_last;
+  logic       window_decide;
+  logic       window_resolve;
+  logic       window_decide_last;
   logic [5:0] frame_phase;
   logic       window_open;
   logic       meter_close;
@@ -290,8 +293,10 @@ module pimc_top
     .frame_phase    (frame_phase),
     .init_idle      (init_idle),
     .cfg_loaded     (cfg_loaded),
-    .window_last    (window_last),
-    .window_open    (window_open)
+    .window_last    (window_decide_last),
+    .window_open    (window_open),
+    .window_decide  (window_decide),
+    .window_resolve (window_resolve)
   );
 
   // state initialization
@@ -322,10 +327,13 @@ module pimc_top
     .clk          (core_clk),
     .rst_n        (window_reset_n),
     .meter_window (window_meter_window),
+    .decide       (window_decide),
+    .resolve      (window_resolve),
     .accept       (accept),
     .meter_close  (meter_close),
-    .window_first (window_first),
-    .window_last  (window_last),
+    .decide_last  (window_decide_last),
+    .mark_first   (window_first),
+    .mark_last    (window_last),
     .window_open  (window_open)
   );
 

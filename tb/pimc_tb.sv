@@ -141,7 +141,25 @@ module pimc_tb;
     end
   end
 
-  always #4ns pclk = ~pclk;
+  // A low phase of pclk can be stretched once by whole nanoseconds, which
+  // moves every later pclk edge against the core clock. The meter window
+  // sweep uses it, because the 48 ns frame is six pclk periods and an APB
+  // access otherwise always ends in the same frame cycles.
+  int      pclk_stretch_ns = 0;
+  realtime last_pclk_rise = 0.0;
+
+  initial begin
+    forever begin
+      #4ns pclk = 1'b1;
+      last_pclk_rise = $realtime;
+      #4ns pclk = 1'b0;
+      if (pclk_stretch_ns > 0) begin
+        #(pclk_stretch_ns * 1ns);
+        pclk_stretch_ns = 0;
+      end
+    end
+  end
+
   always #5ns test_clk = ~test_clk;
 
   realtime last_ref_rise = 0.0;
@@ -211,6 +229,7 @@ module pimc_tb;
   logic [SNAPSHOT_BITS-1:0] meter_last;
   bit                       meter_last_valid = 1'b0;
   bit                       meter_cut = 1'b0;
+  bit                       meter_polling = 1'b0;
 
   // A file shorter or longer than counts.hex says leaves a marker that no
   // legal word holds (all ones sets a bit that the format keeps at 0).
@@ -346,6 +365,7 @@ module pimc_tb;
   longint basis_free_cycle = 0;
   longint ul_free_cycle = 0;
   longint out_cycle [0:MAX_OUT-1];
+  logic [255:0] out_seen [0:MAX_OUT-1];
   realtime last_progress_time = 0.0;
 
   function automatic bit basis_allowed(int index);
@@ -458,6 +478,7 @@ module pimc_tb;
                            out_mem[out_next][266:263], out_mem[out_next][262:256], out_mem[out_next][255:0]));
           end
           out_cycle[out_next] = core_cycle;
+          out_seen[out_next] = ul_out_edge[255:0];
           out_next++;
           progress();
         end
@@ -750,7 +771,9 @@ module pimc_tb;
     forever begin
       #100ns;
       if (meter_poll_on && presetn && (!meter_last_valid || $realtime - last_poll >= 500.0)) begin
+        meter_polling = 1'b1;
         meter_poll_once();
+        meter_polling = 1'b0;
         last_poll = $realtime;
       end
     end
@@ -1365,6 +1388,317 @@ module pimc_tb;
       fail("no METER write met a frame whose beat was taken");
   endtask
 
+  // METER_WINDOW changes around an admission decision. In each trial the
+  // uplink is held, METER gets the old length, and old + new + 1 beats are
+  // offered back to back. The edge that takes the old length's closing beat
+  // is A, and the access that writes the new length ends offset cycles after
+  // it, one cycle later in each trial. The next beat (B) is decided in the
+  // cycle that starts at A + 45 (frame cycle 11) and taken at A + 48, so the
+  // new length counts either from B or from the beat after it, and each
+  // reading gives every take and every window. A whole snapshot takes 34
+  // reads (about 820 ns) and a window of one beat lasts 144 ns, so windows
+  // that close while the beats run are sampled a word at a time, and only
+  // the last one is read whole, with the uplink held.
+  localparam int WINDOW_OFFSET_FIRST = 26;
+  localparam int WINDOW_OFFSETS = 12;
+  localparam int WINDOW_SETTLE = 160;
+  localparam int MAX_WINDOW_SAMPLES = 32;
+  localparam int MAX_WINDOWS = 8;
+
+  int                       trial_first;
+  int                       trial_last;
+  int                       trial_old;
+  int                       trial_new;
+  logic [15:0]              trial_base;
+  logic [SNAPSHOT_BITS-1:0] trial_final;
+  logic [SNAPSHOT_BITS-1:0] held_snapshot;
+  bit                       held_valid = 1'b0;
+  int                       sample_count;
+  int                       sample_next_word = 0;
+  logic [15:0]              sample_seq [0:MAX_WINDOW_SAMPLES-1];
+  int                       sample_word [0:MAX_WINDOW_SAMPLES-1];
+  logic [31:0]              sample_value [0:MAX_WINDOW_SAMPLES-1];
+
+  function automatic longint sample_power(logic [31:0] sample);
+    logic signed [15:0] i_part;
+    logic signed [15:0] q_part;
+    i_part = sample[31:16];
+    q_part = sample[15:0];
+    return longint'(i_part) * longint'(i_part) + longint'(q_part) * longint'(q_part);
+  endfunction
+
+  // pre powers from the beats driven, post powers from the beats delivered
+  function automatic logic [SNAPSHOT_BITS-1:0] window_snapshot(int low, int high, logic [15:0] seq);
+    logic [SNAPSHOT_BITS-1:0] snapshot;
+    longint pre;
+    longint post;
+    snapshot = '0;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      pre = 0;
+      post = 0;
+      for (int i = low; i <= high; i++) begin
+        pre += sample_power(ul_mem[i][32 * a +: 32]);
+        post += sample_power(out_seen[i][32 * a +: 32]);
+      end
+      snapshot[METER_BITS * a +: METER_BITS] = pre[METER_BITS-1:0];
+      snapshot[METER_BITS * (ANTENNAS + a) +: METER_BITS] = post[METER_BITS-1:0];
+    end
+    snapshot[SNAPSHOT_BITS - 1 -: 16] = seq;
+    return snapshot;
+  endfunction
+
+  // word w of the meter block at REG_PRE_BASE + 4w
+  function automatic logic [31:0] snapshot_word(logic [SNAPSHOT_BITS-1:0] snapshot, int word);
+    logic [METER_BITS-1:0] value;
+    value = snapshot[METER_BITS * (word / 2) +: METER_BITS];
+    return word % 2 == 0 ? value[31:0] : 32'(value[METER_BITS-1:32]);
+  endfunction
+
+  function automatic string from_a(longint cycles);
+    return cycles < 0 ? $sformatf("A%0d", cycles) : $sformatf("A+%0d", cycles);
+  endfunction
+
+  // The trial as the rule gives it when the new length counts from beat
+  // change_at on: the first difference from what was seen, or "" if none.
+  // Beats are numbered from the trial's first, and takes counted from A.
+  function automatic string window_reading_differs(int change_at);
+    int     length;
+    int     count;
+    int     start;
+    int     windows;
+    int     window_low [0:MAX_WINDOWS-1];
+    int     window_high [0:MAX_WINDOWS-1];
+    int     step;
+    bit     closes;
+    longint origin;
+    longint predicted;
+    longint last_close;
+    logic [15:0] seq;
+    logic [SNAPSHOT_BITS-1:0] expected;
+
+    origin = ul_take_cycle[trial_first + trial_old - 1];
+    predicted = ul_take_cycle[trial_first];
+    length = trial_old;
+    count = 0;
+    start = trial_first;
+    windows = 0;
+    last_close = -1;
+    for (int i = trial_first; i <= trial_last; i++) begin
+      if (i == change_at) begin
+        length = trial_new;
+        count = 0;
+      end
+      if (count == 0)
+        start = i;
+      closes = count + 1 == length;
+
+      // a closing beat waits until the previous window has closed
+      if (i > trial_first) begin
+        predicted += FRAME_CYCLES;
+        if (closes && last_close >= 0 && predicted < last_close + 3 * FRAME_CYCLES)
+          predicted = last_close + 3 * FRAME_CYCLES;
+        if (ul_take_cycle[i] != predicted && closes)
+          return $sformatf("beat %0d taken at %s, the rule gives %s for a beat that closes a window", i - trial_first,
+                           from_a(ul_take_cycle[i] - origin), from_a(predicted - origin));
+        if (ul_take_cycle[i] != predicted)
+          return $sformatf("beat %0d taken at %s, the rule gives %s", i - trial_first,
+                           from_a(ul_take_cycle[i] - origin), from_a(predicted - origin));
+      end
+      if (closes) begin
+        window_low[windows] = start;
+        window_high[windows] = i;
+        windows++;
+        last_close = ul_take_cycle[i];
+        count = 0;
+      end else begin
+        count++;
+      end
+    end
+
+    seq = trial_base + 16'(windows);
+    if (trial_final[SNAPSHOT_BITS - 1 -: 16] !== seq)
+      return $sformatf("METER_SEQ went from %0d to %0d, the rule closes %0d windows",
+                       trial_base, trial_final[SNAPSHOT_BITS - 1 -: 16], windows);
+    expected = window_snapshot(window_low[windows - 1], window_high[windows - 1], seq);
+    if (trial_final !== expected)
+      return $sformatf("last snapshot is not beats %0d to %0d:\n    got      %s\n    expected %s",
+                       window_low[windows - 1] - trial_first, window_high[windows - 1] - trial_first,
+                       snapshot_text(trial_final), snapshot_text(expected));
+
+    for (int k = 0; k < sample_count; k++) begin
+      step = int'(sample_seq[k] - trial_base);
+      if (step == 0) begin
+        if (!held_valid)
+          continue;
+        expected = held_snapshot;
+      end else if (step > windows) begin
+        return $sformatf("METER_SEQ read %0d while the beats ran, the rule closes %0d windows from %0d",
+                         sample_seq[k], windows, trial_base);
+      end else begin
+        expected = window_snapshot(window_low[step - 1], window_high[step - 1], sample_seq[k]);
+      end
+      if (sample_value[k] !== snapshot_word(expected, sample_word[k]))
+        return $sformatf("meter word 0x%03h of snapshot %0d read 0x%08h while the beats ran, the rule gives 0x%08h",
+                         REG_PRE_BASE + 12'(4 * sample_word[k]), sample_seq[k], sample_value[k],
+                         snapshot_word(expected, sample_word[k]));
+    end
+    return "";
+  endfunction
+
+  // reading: 0 new length from B, 1 from the beat after B, 2 either, -1 neither
+  task automatic window_trial(input int old_length, input int new_length, input int offset, output int reading);
+    logic [31:0] seq;
+    logic [31:0] seq_after;
+    logic [31:0] value;
+    longint      close_take;
+    realtime     close_time;
+    realtime     end_edge;
+    int          steps;
+    bit          torn;
+    string       from_b;
+    string       after_b;
+    string       outcome;
+    reading = -1;
+
+    // the uplink is held and the last window has crossed
+    wait (ul_next >= ul_hold_at);
+    while (core_cycle < ul_take_cycle[ul_next - 1] + WINDOW_SETTLE)
+      @(posedge core_clk_out);
+    apb_write(REG_METER, 32'(old_length));
+    repeat (FRAME_CYCLES)
+      @(posedge core_clk_out);
+    apb_read(REG_METER_SEQ, seq);
+    if (held_valid && seq[15:0] !== held_snapshot[SNAPSHOT_BITS - 1 -: 16])
+      fail($sformatf("METER_SEQ moved from %0d to %0d while the uplink was held",
+                     held_snapshot[SNAPSHOT_BITS - 1 -: 16], seq[15:0]));
+    trial_base = seq[15:0];
+    trial_old = old_length;
+    trial_new = new_length;
+    trial_first = ul_next;
+    trial_last = ul_next + old_length + new_length;
+    if (trial_last >= n_ul) begin
+      fail($sformatf("case %s has too few uplink beats for the window sweep", case_name));
+      return;
+    end
+    ul_hold_at = trial_last + 1;
+
+    // A follows the beat before it by one frame; the pclk stretch puts an
+    // edge in the cycle that the access must end in
+    wait (ul_next > trial_first + old_length - 2);
+    close_take = ul_take_cycle[trial_first + old_length - 2] + FRAME_CYCLES;
+    close_time = core_edge_time + (close_take - core_cycle) * 1ns;
+    steps = int'($ceil(close_time + offset - last_pclk_rise - 0.001));
+    end_edge = last_pclk_rise + steps;
+    pclk_stretch_ns = steps % 8;
+    wait (pclk_stretch_ns == 0);
+    #((end_edge - 23.5 - $realtime) * 1ns);
+    apb_write(REG_METER, 32'(new_length));
+    if (apb_end_edge - end_edge > 0.01 || end_edge - apb_end_edge > 0.01) begin
+      fail($sformatf("METER write ended at %0.3f ns, the bench planned %0.3f ns", apb_end_edge, end_edge));
+      return;
+    end
+
+    // one word at a time while the beats run
+    sample_count = 0;
+    forever begin
+      if (ul_next > trial_last && core_cycle >= ul_take_cycle[trial_last] + WINDOW_SETTLE)
+        break;
+      apb_read(REG_METER_SEQ, seq);
+      apb_read(REG_PRE_BASE + 12'(4 * sample_next_word), value);
+      apb_read(REG_METER_SEQ, seq_after);
+      if (seq === seq_after && sample_count < MAX_WINDOW_SAMPLES) begin
+        sample_seq[sample_count] = seq[15:0];
+        sample_word[sample_count] = sample_next_word;
+        sample_value[sample_count] = value;
+        sample_count++;
+        sample_next_word = (sample_next_word + 1) % (4 * ANTENNAS);
+      end
+    end
+
+    read_snapshot(trial_final, torn);
+    if (torn) begin
+      fail("a meter snapshot landed while the uplink was held");
+      return;
+    end
+    if (out_next <= trial_last) begin
+      fail($sformatf("%0d of the trial's beats delivered", out_next - trial_first));
+      return;
+    end
+
+    from_b = window_reading_differs(trial_first + old_length);
+    after_b = window_reading_differs(trial_first + old_length + 1);
+    outcome = "fits neither reading";
+    if (from_b == "" && after_b == "") begin
+      reading = 2;
+      outcome = "fits both readings";
+    end else if (from_b == "") begin
+      reading = 0;
+      outcome = "new length from B";
+    end else if (after_b == "") begin
+      reading = 1;
+      outcome = "new length after B";
+    end
+    note($sformatf("METER %0d to %0d ending at A+%0d: B taken at %s, %0d windows closed, %0d words sampled, %s",
+                   old_length, new_length, offset,
+                   from_a(ul_take_cycle[trial_first + old_length] - ul_take_cycle[trial_first + old_length - 1]),
+                   int'(trial_final[SNAPSHOT_BITS - 1 -: 16] - trial_base), sample_count, outcome));
+    if (reading < 0)
+      fail($sformatf("METER %0d to %0d ending at A+%0d fits neither reading\n  new length from B: %s\n  new length after B: %s",
+                     old_length, new_length, offset, from_b, after_b));
+    held_snapshot = trial_final;
+    held_valid = 1'b1;
+  endtask
+
+  // Each sweep must show both readings, and a later access never the
+  // earlier one. The new value crosses in the same cycles in both sweeps,
+  // because every access ends in the same phase against A. With 2 to 1 the
+  // take of B alone shows the length that B was decided with (one frame
+  // after A with 2, three with 1), and a 6 to 5 trial must read alike.
+  task automatic window_sweep_in_case(input int after_beats);
+    int     old_length;
+    int     reading;
+    int     decided [0:WINDOW_OFFSETS-1];
+    longint gap;
+    string  counted;
+    bit     seen_from;
+    bit     seen_after;
+    wait (ul_next >= after_beats || out_next >= n_out);
+    meter_poll_on = 1'b0;
+    meter_cut = 1'b1;
+    wait (!meter_polling);
+    ul_hold_at = ul_next + 1;
+    held_valid = 1'b0;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      old_length = sweep == 0 ? 2 : 6;
+      seen_from = 1'b0;
+      seen_after = 1'b0;
+      for (int k = 0; k < WINDOW_OFFSETS; k++) begin
+        window_trial(old_length, old_length - 1, WINDOW_OFFSET_FIRST + k, reading);
+        if (reading == 0 && seen_after)
+          fail($sformatf("METER %0d to %0d ending at A+%0d counts from B, after an earlier access counted after B",
+                         old_length, old_length - 1, WINDOW_OFFSET_FIRST + k));
+        gap = ul_take_cycle[trial_first + old_length] - ul_take_cycle[trial_first + old_length - 1];
+        if (sweep == 0) begin
+          decided[k] = gap == FRAME_CYCLES ? 1 : gap == 3 * FRAME_CYCLES ? 0 : -1;
+        end else if ((reading == 0 || reading == 1) && decided[k] >= 0 && reading != decided[k]) begin
+          if (reading == 0)
+            counted = "from B, where B was decided with the old length";
+          else
+            counted = "after B, where B was decided with the new length";
+          fail($sformatf("METER 6 to 5 ending at A+%0d counts the new length %s after METER 2 to 1 ending there",
+                         WINDOW_OFFSET_FIRST + k, counted));
+        end
+        seen_from |= reading == 0;
+        seen_after |= reading == 1;
+      end
+      if (!seen_from || !seen_after)
+        fail($sformatf("the sweep of METER %0d to %0d from A+%0d to A+%0d did not show both readings",
+                       old_length, old_length - 1, WINDOW_OFFSET_FIRST, WINDOW_OFFSET_FIRST + WINDOW_OFFSETS - 1));
+    end
+    apb_write(REG_METER, case_register(REG_METER));
+    ul_hold_at = -1;
+  endtask
+
   // INIT while the uplink pauses after a given beat, without waiting for the
   // lanes to drain, so the initialization meets the last write-back.
   task automatic init_in_case(input int after_beats, input logic [7:0] mask);
@@ -1426,6 +1760,7 @@ module pimc_tb;
   localparam int EVENT_BOTH_RESETS = 5;
   localparam int EVENT_WENT_BACK = 6;
   localparam int EVENT_METER_LATENCY = 7;
+  localparam int EVENT_WINDOW_SWEEP = 8;
 
   localparam int MAX_EVENTS = 4;
   int event_count = 0;
@@ -1477,6 +1812,7 @@ module pimc_tb;
           EVENT_BOTH_RESETS: apb_reset_in_case(event_after[i], event_length[i], 1'b1);
           EVENT_WENT_BACK:   went_back_in_case();
           EVENT_METER_LATENCY: meter_latency_in_case(event_after[i], event_detail[i]);
+          EVENT_WINDOW_SWEEP: window_sweep_in_case(event_after[i]);
           default:           init_in_case(event_after[i], 8'(event_detail[i]));
         endcase
       end
@@ -1610,6 +1946,13 @@ module pimc_tb;
     run_case("tb_wrap", options);
   endtask
 
+  task automatic test_window();
+    case_options_t options;
+    options = default_options();
+    add_event(EVENT_WINDOW_SWEEP, 4);
+    run_case("tb_freeze", options);
+  endtask
+
   // unmapped, read-only and out-of-range accesses, reserved bits
   task automatic test_registers();
     case_options_t options;
@@ -1735,6 +2078,7 @@ module pimc_tb;
       "init":         test_init();
       "wrap":         test_wrap();
       "registers":    test_registers();
+      "window":       test_window();
       "apb_reset":    test_apb_reset();
       "reset_min":    test_reset_min();
       default:    fail({"no such test: ", test_name});

@@ -3,8 +3,9 @@
 // led by the largest diagonal entry, rotate once through the multiplier, and w is
 // normalized as its 8 mantissas rotate once. The matrix is shifted right by one more bit
 // when the largest diagonal entry would overflow, and at the highest exponent the
-// forgetting step is skipped instead. The four SRAM words are valid 18 cycles after the
-// copy and stay so until the next copy.
+// forgetting step is skipped instead. lambda_inv is taken with the copy, so that one value
+// scales the whole matrix. The four SRAM words are valid 18 cycles after the copy and stay
+// so until the next copy.
 module pimc_lane_writeback (
   input  logic                clk,
   input  logic                rst_n,
@@ -29,6 +30,7 @@ module pimc_lane_writeback (
   logic [5:0]                p_exp_q;
   logic signed [6:0]         w_exp_q;
   logic [3:0]                g_q;
+  logic [17:0]               lambda_q;
   logic signed [21:0]        largest;
   logic signed [40:0]        product;
   logic signed [31:0]        product_high;
@@ -84,8 +86,8 @@ module pimc_lane_writeback (
 
   // serial scaler, the product taken in two halves of lambda_inv
   always_ff @(posedge gclk) begin
-    product_high <= $signed(p_ring[0]) * $signed({1'b0, lambda_inv[17:9]});
-    product_low <= $signed(p_ring[0]) * $signed({1'b0, lambda_inv[8:0]});
+    product_high <= $signed(p_ring[0]) * $signed({1'b0, lambda_q[17:9]});
+    product_low <= $signed(p_ring[0]) * $signed({1'b0, lambda_q[8:0]});
     operand_d <= $signed(p_ring[0]);
     if (active && step == 5'd2) begin
       over <= ((product + 41'sd32768) >>> 16) >= 41'sd2097152;
@@ -116,6 +118,7 @@ module pimc_lane_writeback (
       p_exp_q <= p_exp;
       w_exp_q <= w_exp;
       g_q <= g;
+      lambda_q <= lambda_inv;
     end else if (active) begin
       p_ring <= {p_new, p_ring[16:1]};
     end

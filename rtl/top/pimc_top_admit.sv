@@ -39,7 +39,9 @@ module pimc_top_admit
   input  logic       init_idle,
   input  logic       cfg_loaded,
   input  logic       window_last,
-  input  logic       window_open
+  input  logic       window_open,
+  output logic       window_decide,
+  output logic       window_resolve
 );
 
   logic [5:0]                 phase;
@@ -198,6 +200,10 @@ module pimc_top_admit
       admit <= admit_next;
     end
   end
+
+  // The meter window control marks the beat as it is decided and counts it in its accept cycle.
+  assign window_decide = admit_next;
+  assign window_resolve = phase == 6'(TOP_READY_CYCLE + 1);
 
   // Ready drops with the reset itself, even with the clock stopped, so that no beat is taken
   // into logic in reset. arst_n is the core reset straight from its synchronizer, and the

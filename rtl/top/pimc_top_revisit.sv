@@ -1,6 +1,8 @@
 // PRB revisit rule: a beat that starts a new visit of a PRB waits while that PRB had a beat in
 // the last LANE_RELOAD_FRAMES - 1 frames, because the lane's write-back of the old visit may
-// still be in flight. A visit starts where the symbol or the PRB differs from the last beat's.
+// still be in flight. A visit starts where the symbol or the PRB differs from the last beat's,
+// or after twelve beats of one tag, since a symbol visits a PRB in twelve consecutive
+// subcarriers; the lanes end a visit at the same beats.
 module pimc_top_revisit
   import pimc_pkg::*;
 #(
@@ -20,6 +22,7 @@ module pimc_top_revisit
   logic       last_valid;
   logic [3:0] last_symbol;
   logic [6:0] last_prb;
+  logic [3:0] last_count;
   logic       visit_start;
 
   // last admitted beat
@@ -35,10 +38,12 @@ module pimc_top_revisit
     if (accept) begin
       last_symbol <= symbol;
       last_prb <= prb;
+      last_count <= (~last_valid | visit_start) ? 4'd1 : last_count + 4'd1;
     end
   end
 
-  assign visit_start = last_valid & ((symbol != last_symbol) | (prb != last_prb));
+  assign visit_start = last_valid & ((symbol != last_symbol) | (prb != last_prb)
+                                     | (last_count == 4'd12));
 
   // one entry per frame, newest first
   if (DEPTH > 0) begin : g_history

@@ -141,6 +141,28 @@ module tb_lane;
     last_data <= ul_out_data;
   end
 
+  // Timed changes of cfg_lambda_inv and cfg_p0 run beside the stimulus, so that they can
+  // land inside a write-back or an initialization that the main thread waits out.
+  longint anchor_cycle = 0;
+
+  task automatic change_at(longint due, bit p0_line, int value);
+    if (due <= cycle) begin
+      $fatal(1, "configuration change due at cycle %0d, now %0d", due, cycle);
+    end
+    fork
+      begin
+        while (cycle < due) begin
+          @(negedge clk);
+        end
+        if (p0_line) begin
+          cfg_p0 = 16'(value);
+        end else begin
+          cfg_lambda_inv = 18'(value);
+        end
+      end
+    join_none
+  endtask
+
   // wait for the next frame cycle and drive it
   task automatic next_frame();
     @(negedge clk);
@@ -201,6 +223,7 @@ module tb_lane;
 
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
+    anchor_cycle = cycle;
     beats = 0;
 
     while ($fgets(line, handle)) begin
@@ -219,6 +242,13 @@ module tb_lane;
         while (stat_init_busy !== 1'b0) begin
           @(negedge clk);
         end
+      end else if (line[0] == "L" || line[0] == "P") begin
+        int offset;
+        int value;
+        if ($sscanf(line.substr(1, line.len() - 1), "%d %h", offset, value) != 2) begin
+          $fatal(1, "unparsed line: %s", line);
+        end
+        change_at(anchor_cycle + offset, line[0] == "P", value);
       end else if (line[0] == "I") begin
         int mask;
         if ($sscanf(line, "I %h", mask) != 1) begin
@@ -254,6 +284,7 @@ module tb_lane;
           $fatal(1, "unparsed line: %s", line);
         end
         next_frame();
+        anchor_cycle = cycle;
         ul_in_valid = valid[0];
         rgr_valid = rvalid[0];
         rgr_adapt = adapt[0];
