@@ -79,11 +79,13 @@ set_input_delay {*}$apb -max 3200 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 3600 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
-# In shift the tester samples these outputs against the mean of test_clk, which the core
-# tree sets about 200 ps after the APB tree. The flow times func alone, so while it
-# repairs it asks the APB outputs for that much more hold.
+# In shift the tester samples these outputs against the mean of test_clk. The shift delay
+# lines (flow/scripts/top_shift_balance.tcl, a lead of 220 ps on global routes) set the APB
+# tree about 100 ps before the core tree after extraction, so shift asks these outputs for
+# about 100 ps more hold than func. The flow times func alone, so while it repairs it asks
+# for that offset and 50 ps for the spread of the lines' result around it.
 if {[info exists ::pimc_test_free]} {
-  set_output_delay {*}$apb -min -250 $apb_outputs
+  set_output_delay {*}$apb -min -150 $apb_outputs
 }
 
 # Scan ports

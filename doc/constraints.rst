@@ -151,7 +151,8 @@ The layout flow may read a func file with the Tcl variable ``pimc_test_free`` se
 case analysis is then left out, so that placement and repair also see the shift paths
 and fix their hold. Sign-off always reads the files without it. At the top the same
 variable asks the repair for the hold that shift needs where func alone would not show
-it: the APB outputs take an output delay of -250 ps for hold, and the scan ports a
+it: the APB outputs take an output delay of -150 ps for hold (the APB tree's offset of
+about 100 ps and 50 ps for its spread), and the scan ports a
 minimum delay of 200 ps, because in shift the tester samples them against the mean of
 test_clk, which the core tree sets. The last shift holds are repaired on the routed
 database in a session of the shift file (``tools/eco_routed.tcl``).
