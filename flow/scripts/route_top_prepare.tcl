@@ -2,6 +2,14 @@
 source [file join [file dirname [info script]] top_hold_cells.tcl]
 source [file join [file dirname [info script]] route_prepare.tcl]
 
+# M2 in the south strip
+# The strip's 674 port registers and the slices use 75 to 100% of M2 over long stretches, and
+# the last track of global-route overflow on the lanes' new layouts was one M2 edge there, one
+# over its adjusted capacity with free tracks left, at a place that moved with each netlist
+# (run top-13). Keeping 10% of M2 rather than 15% gives the router that track, and detailed
+# routing finishes with no violations.
+set_global_routing_layer_adjustment M2 0.10
+
 # Estimates from the extraction rules, so that the stage's repairs see the tree's wide trunk as
 # the routed top's extraction does, and hold padding only where an end misses the margin
 # (tools/estimate_rules.tcl, tools/hold_repair.tcl; run top-10)
