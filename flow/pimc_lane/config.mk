@@ -17,6 +17,10 @@ export PIMC_UTILIZATION = 54
 export PIMC_CORE_HEIGHT = 244.62
 export PIMC_CORE_MARGIN = 1.08
 export PIMC_GROWTH = 1.10
+# The outline is frozen with the RTL. The mends to visits, initialization and the configuration
+# takes came after the freeze and added 0.7% of cell area, which the frozen core of 96.336 um
+# takes at 54.2%.
+export PIMC_CORE_WIDTH = 96.336
 
 # Layers
 export MAX_ROUTING_LAYER = M6
