@@ -762,5 +762,29 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 27,962
      - 4,278.0
      - release-1.2
+   * - top-13
+     - pimc_lane
+     - mended RTL (visits, INIT mask, LAMBDA and INIT_P0 takes), outline frozen at 96.336 um; partial sign-off with --record
+     - 3c29675
+     - +27.9
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 50,499
+     - 7,106.7
+     - top-13-mended-rtl
+   * - top-13
+     - pimc_top
+     - mended meter window control, 10% of M2 kept in global routing, APB outputs' hold request from the shift lines' offsets; partial sign-off with --record
+     - 3c29675
+     - +21.5
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 28,632
+     - 4,330.5
+     - top-13-mended-rtl
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.
