@@ -100,6 +100,80 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+
+# Forwarded clock tap
+# The neighbors time the south-edge buses from core_clk_out, so its edge must lie within
+# 50 ps of the mean clock arrival of the south-edge port registers. With the common path
+# credited and the derates of the two branches, that leaves about 11 ps either side of the
+# mean at SS. Taps one stage apart differ by about 30 ps, and the clock tree stage's
+# estimate read the edge 9 ps early on one layout and 12 ps late on another (run top-13),
+# so the tap is chosen here on extracted wires: of the tree net that feeds the port buffer
+# and the two above it, the one that puts the edge nearest the registers' mean. An upper
+# net's edge is taken as the present one less the arrival between that net and the port
+# buffer's input.
+proc forwarded_offset {} {
+  set inputs [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*]
+    ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready}]
+  set outputs [get_ports {basis_in_ready ul_in_ready ul_out_valid ul_out_data[*] ul_out_symbol[*]
+    ul_out_prb[*]}]
+  set total 0.0
+  set count 0
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                  [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin] == 0 || [get_property $clock_pin arrival_max_rise] eq ""} {
+      continue
+    }
+    set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 977 "No south-edge port registers to place core_clk_out against"
+  }
+  return [expr {[get_property [get_ports core_clk_out] arrival_max_rise] - $total / $count}]
+}
+
+if {$mode eq "func"} {
+  set port_buffer ""
+  foreach iterm [[[$block findBTerm core_clk_out] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  set tap_input [$port_buffer findITerm A]
+  set present [$tap_input getNet]
+  set offset [forwarded_offset]
+  set tap_arrival [get_property [get_pins [$port_buffer getName]/A] arrival_max_rise]
+  set best $present
+  set best_offset $offset
+  set net $present
+  for {set step 1} {$step <= 2} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set shifted [expr {$offset - ($tap_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise])}]
+    utl::report [format "core_clk_out: %s would put the edge %.1f ps from the mean" [$net getName] $shifted]
+    if {abs($shifted) < abs($best_offset)} {
+      set best $net
+      set best_offset $shifted
+    }
+  }
+  utl::report [format "core_clk_out: edge %.1f ps from the mean of the south-edge registers on %s" \
+    $offset [$present getName]]
+  if {$best ne $present} {
+    $tap_input disconnect
+    $tap_input connect $best
+    lappend touched $present $best
+    utl::report "core_clk_out: [$port_buffer getName] moved to [$best getName]"
+  }
+}
 set passes [expr {$mode eq "func" ? 3 : 0}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set short [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_target]
@@ -144,6 +218,9 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 utl::report "Hold padding in $mode: $cells delay cells at [llength [lsort -unique $ends]] ends"
+if {$mode eq "func"} {
+  utl::report [format "core_clk_out: edge %.1f ps from the mean of the south-edge registers" [forwarded_offset]]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
