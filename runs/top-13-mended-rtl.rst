@@ -122,8 +122,50 @@ Keeping 10% of M2 rather than 15% in global routing (``flow/scripts/route_top_pr
 
 The kept top has 28,632 cells and 4,330.5 um2 of cell area after the routed repair (release 1.2: 27,962 and 4,278.0). Its partial sign-off with --record passed slack (setup +21.5 ps, hold +12.7 ps), electrical, routing, exceptions and constrained, with 350,014 um of wire. That run counted the partitions' power only from their views (13.6 mW), so runs/signoff.csv keeps the whole run's 199.01 mW for the top. The router's lines are in ``tools/logs/top_overflow.txt``.
 
+Forwarded clock
+---------------
+
+Flat timing on the kept layout failed on core_clk_out's window (``make flat-timing``, func at SS)::
+
+   core_clk_out_offset_ps south 24.5 top 14.2
+   core_clk_out_window_ps late 63.0 early -13.9 registers 674 worst_late 75.8 worst_early -30.8
+   window_setup_ps -13.0
+
+The top's own sign-off passed, since it times the edge against the mean of every core register (+42.9 ps of output setup), while the neighbors' window counts from the 674 south-edge port registers, whose mean on this tree came 20 ps before the whole core's. The clock tree stage feeds the port buffer one stage above the leaves. On release 1.2's tree that put the edge 5.0 ps before the south registers' mean, and on this one 24.5 ps after it. With the common path credited and each branch derated, the window holds only while the edge lies within about 11 ps of that mean, and taps one stage apart differ by about 30 ps. The tree stage's estimate cannot choose between them: on this layout it read the present tap 15.7 ps late and the one above 14.9 ps early (extracted: 24.5 late), and on release 1.2's 7.2 ps late (extracted: 5.0 early).
+
+The routed repair in func (``tools/eco_routed.tcl``) now chooses the tap on extracted wires, from the tree net that feeds the port buffer and the two above it, and reroutes the two nets that change::
+
+   core_clk_out: clknet_18_6_0_net513 would put the edge -11.0 ps from the mean
+   core_clk_out: clknet_17_11_0_net513 would put the edge -42.2 ps from the mean
+   core_clk_out: edge 24.5 ps from the mean of the south-edge registers on clknet_19_8__f_net513
+   core_clk_out: output513 moved to clknet_18_6_0_net513
+   core_clk_out: edge -6.1 ps from the mean of the south-edge registers
+
+.. list-table:: Flat timing on the layout's parasitics, func (ps)
+   :header-rows: 1
+
+   * - tap
+     - offset at SS
+     - window late, early at SS
+     - setup, hold at SS
+     - window late, early at FF
+     - setup, hold at FF
+   * - one stage above the leaves
+     - +24.5
+     - -13.0, +36.1
+     - -12.9, +28.5
+     - not read
+     - +19.2, +9.0
+   * - chosen on extracted wires (kept)
+     - -4.0
+     - +17.6, +9.7
+     - +16.2, +9.7
+     - +38.3, +16.7
+     - +37.7, +9.0
+
 Open
 ----
 
 * The lane meets the mutant bar with no mutant to spare (26 of 30).
 * The new stretch of the admission control towards the west was read, not traced to a cause.
+* The tap is chosen from three nets only. A tree whose edge lies more than about 11 ps from the south registers' mean at every one of them would still fail the window, and flat timing is the check that shows it.
