@@ -108,9 +108,12 @@ foreach inst [$block getInsts] {
 # mean at SS. Taps one stage apart differ by about 30 ps, and the clock tree stage's
 # estimate read the edge 9 ps early on one layout and 12 ps late on another (run top-13),
 # so the tap is chosen here on extracted wires: of the tree net that feeds the port buffer
-# and the two above it, the one that puts the edge nearest the registers' mean. An upper
-# net's edge is taken as the present one less the arrival between that net and the port
-# buffer's input.
+# and the two above it, and of the buffer's three threshold flavors, the pair that puts the
+# edge nearest its target. An upper net's edge is taken as the present one less the
+# arrival between that net and the buffer's input, and a flavor's as the present one plus
+# the difference that swapping it in gives. The sign-off's extraction reads the edge 9 to
+# 14 ps earlier against the registers than this one (run top-13), so the target is 5 ps
+# late, between the two.
 proc forwarded_offset {} {
   set inputs [get_ports {basis_in_valid basis_in_first basis_in_symbol[*] basis_in_data[*]
     ul_in_valid ul_in_data[*] ul_in_symbol[*] ul_in_prb[*] ul_out_ready}]
@@ -134,6 +137,7 @@ proc forwarded_offset {} {
 }
 
 if {$mode eq "func"} {
+  set target 5.0
   set port_buffer ""
   foreach iterm [[[$block findBTerm core_clk_out] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -142,10 +146,24 @@ if {$mode eq "func"} {
   }
   set tap_input [$port_buffer findITerm A]
   set present [$tap_input getNet]
+  set present_master [[$port_buffer getMaster] getName]
   set offset [forwarded_offset]
+  utl::report [format "core_clk_out: edge %.1f ps from the mean of the south-edge registers on %s with %s" \
+    $offset [$present getName] $present_master]
+
+  # Flavors, each swapped in and timed on the present net
+  regsub {_ASAP7_75t_[A-Z]+$} $present_master {} size
+  set flavors [dict create]
+  foreach vt {SL L R} {
+    set master "${size}_ASAP7_75t_$vt"
+    replace_cell [get_cells [$port_buffer getName]] $master
+    dict set flavors $master [expr {[forwarded_offset] - $offset}]
+  }
+  replace_cell [get_cells [$port_buffer getName]] $present_master
+
+  # Nets from the present one up
   set tap_arrival [get_property [get_pins [$port_buffer getName]/A] arrival_max_rise]
-  set best $present
-  set best_offset $offset
+  set nets [dict create $present 0.0]
   set net $present
   for {set step 1} {$step <= 2} {incr step} {
     set driver ""
@@ -158,21 +176,32 @@ if {$mode eq "func"} {
       break
     }
     set net [[$driver findITerm A] getNet]
-    set shifted [expr {$offset - ($tap_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise])}]
-    utl::report [format "core_clk_out: %s would put the edge %.1f ps from the mean" [$net getName] $shifted]
-    if {abs($shifted) < abs($best_offset)} {
-      set best $net
-      set best_offset $shifted
+    dict set nets $net [expr {[get_property [get_pins [$driver getName]/A] arrival_max_rise] - $tap_arrival}]
+  }
+
+  set best_net $present
+  set best_master $present_master
+  set best_offset $offset
+  dict for {net shift} $nets {
+    dict for {master change} $flavors {
+      set estimate [expr {$offset + $shift + $change}]
+      utl::report [format "core_clk_out: %s with %s would put the edge %.1f ps from the mean" \
+        [$net getName] $master $estimate]
+      if {abs($estimate - $target) < abs($best_offset - $target)} {
+        lassign [list $net $master $estimate] best_net best_master best_offset
+      }
     }
   }
-  utl::report [format "core_clk_out: edge %.1f ps from the mean of the south-edge registers on %s" \
-    $offset [$present getName]]
-  if {$best ne $present} {
-    $tap_input disconnect
-    $tap_input connect $best
-    lappend touched $present $best
-    utl::report "core_clk_out: [$port_buffer getName] moved to [$best getName]"
+  if {$best_master ne $present_master} {
+    replace_cell [get_cells [$port_buffer getName]] $best_master
   }
+  if {$best_net ne $present} {
+    $tap_input disconnect
+    $tap_input connect $best_net
+    lappend touched $present $best_net
+  }
+  utl::report [format "core_clk_out: %s on %s with %s, edge %.1f ps from the mean by the estimate" \
+    [$port_buffer getName] [$best_net getName] $best_master $best_offset]
 }
 set passes [expr {$mode eq "func" ? 3 : 0}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
