@@ -80,12 +80,13 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 3600 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 # In shift the tester samples these outputs against the mean of test_clk. The shift delay
-# lines (flow/scripts/top_shift_balance.tcl, a lead of 220 ps on global routes) set the APB
-# tree about 100 ps before the core tree after extraction, so shift asks these outputs for
-# about 100 ps more hold than func. The flow times func alone, so while it repairs it asks
-# for that offset and 50 ps for the spread of the lines' result around it.
+# lines (flow/scripts/top_shift_balance.tcl) leave the APB tree about 240 ps before the
+# core tree's mean at SS after extraction (run top-13), and flat timing on the sign-off's
+# parasitics, with the derates, asks apb_prdata for about 220 ps more hold at FF in shift
+# than func does. The flow times func alone, so while it repairs it asks these outputs for
+# 250 ps of extra hold. With 150 ps they missed shift hold at FF by 24 ps in flat timing.
 if {[info exists ::pimc_test_free]} {
-  set_output_delay {*}$apb -min -150 $apb_outputs
+  set_output_delay {*}$apb -min -250 $apb_outputs
 }
 
 # Scan ports

@@ -140,19 +140,20 @@ fail if one of these D pins were captured. The chain links between the trees go
 through SI and stay timed.
 
 The trees do not end together in shift. The chains pass the core, reference and APB
-flops in that order, and the APB and reference trees are set about 100 and 50 ps
-before the core tree after extraction by delay lines behind their test muxes
-(``flow/scripts/top_shift_balance.tcl``), so every link from one tree to another runs from a later tree into an
-earlier one. The lines are built on global routes, where the core tree reads about 20%
-slower than after extraction, so they stop 220 and 170 ps short of the core tree's
-estimate there.
+flops in that order, and delay lines behind their test muxes
+(``flow/scripts/top_shift_balance.tcl``) bring the APB and reference trees within 220 and
+170 ps of the core tree's mean on global routes, so every link from one tree to another
+runs from a later tree into an earlier one. After extraction the APB and reference trees
+end about 240 and 200 ps before the core tree's mean at SS (236 and 201 ps on run
+top-13's layout, 267 and 228 ps on the sign-off's parasitics).
 
 The layout flow may read a func file with the Tcl variable ``pimc_test_free`` set. The
 case analysis is then left out, so that placement and repair also see the shift paths
 and fix their hold. Sign-off always reads the files without it. At the top the same
 variable asks the repair for the hold that shift needs where func alone would not show
-it: the APB outputs take an output delay of -150 ps for hold (the APB tree's offset of
-about 100 ps and 50 ps for its spread), and the scan ports a
+it: the APB outputs take an output delay of -250 ps for hold (flat timing on the
+sign-off's parasitics asks them for about 220 ps more hold at FF in shift than func
+does), and the scan ports a
 minimum delay of 200 ps, because in shift the tester samples them against the mean of
 test_clk, which the core tree sets. The last shift holds are repaired on the routed
 database in a session of the shift file (``tools/eco_routed.tcl``).
@@ -255,10 +256,23 @@ The tap
 The tree builder takes the port's buffer for one more sink at the registers' depth, so
 the buffer and its 46 um of wire to the pin came after a leaf buffer, and on release 1.0
 the edge came 32.7 ps after the south-edge registers' mean at SS and 18.8 ps at FF. The
-clock tree hook now feeds the port buffer from the input net of the leaf buffer that fed
+clock tree hook feeds the port buffer from the input net of the leaf buffer that fed
 it (``flow/scripts/top_forwarded_tap.tcl``), so the port buffer takes the place of a leaf
-buffer. The edge then comes 5.4 ps before the mean at SS and 3.3 ps before it at FF
+buffer. The edge then came 5.4 ps before the mean at SS and 3.3 ps before it at FF
 (run flat-08).
+
+That tap does not suit every tree. With the common path credited and each branch derated,
+the window holds at SS only while the edge lies within about 11 ps of the south-edge
+registers' mean, and taps one stage apart differ by about 30 ps. On the tree of run
+top-13 the same tap put the edge 24.5 ps after the mean. The estimate at the clock tree
+stage is 10 ps or so off the extracted figure either way, so the routed repair in func
+(``tools/eco_routed.tcl``) chooses the tap on extracted wires: of the net that feeds the
+port buffer and the two tree nets above it, and of the buffer's three threshold flavors,
+the pair that puts the edge nearest 5 ps after the mean at SS, and it reroutes the nets
+that change. The target sits between the two extractions, since the sign-off's reads the
+edge 9 to 14 ps earlier against the registers than the layout's. On run top-13 it moved
+the tap one stage up and took the RVT buffer, and the edge came 11.0 ps after the mean at
+SS on the layout's parasitics and 2.9 ps before it on the sign-off's.
 
 Which check times what
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -15,7 +15,7 @@ The floorplan follows the two streams that cross the south edge. The basis bus e
 
 The clock root is the PLL output in the north-west corner. Its trunk runs east in the north channel to the partitions' ``clk`` pins, which sit in the middle of their north edges beside the configuration pins.
 
-The core reset leaves one synchronizer in the north channel, and each far group of its loads gets a buffer of its own at the synchronizer after global placement (``flow/scripts/top_reset_nets.tcl``), so that every branch runs its own straight way. The APB and reference trees get a delay line behind their test muxes that puts them about 100 and 50 ps before the core tree in shift after extraction (``lead_ps`` of 220 and 170 ps on global routes), and the top's four chains pass the core, reference and APB flops in that order along rows of the strip and the channels (run top-05).
+The core reset leaves one synchronizer in the north channel, and each far group of its loads gets a buffer of its own at the synchronizer after global placement (``flow/scripts/top_reset_nets.tcl``), so that every branch runs its own straight way. The APB and reference trees get a delay line behind their test muxes that brings them within 220 and 170 ps of the core tree's mean in shift on global routes (``lead_ps``), and about 240 and 200 ps before it at SS after extraction (run top-13), and the top's four chains pass the core, reference and APB flops in that order along rows of the strip and the channels (run top-05).
 
 The top's supply grid has its pins on M9 as bump pads, one 16 um pad for each rail every 48 um on every third M9 strap, and the PLL's own supplies have pads on the PLL's straps.
 

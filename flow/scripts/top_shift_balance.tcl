@@ -3,18 +3,17 @@
 # and reference trees end several hundred ps before the core tree, so their registers lie
 # outside the port registers' spread around the mean, and the top's chains, which pass from
 # the core into the reference and then the APB registers, end on the APB tree. Their roots
-# get a delay line behind the mux that brings them to about 50 and 100 ps before the core
-# tree after extraction, so that the chain links still run from a later tree into an
-# earlier one. In func both clocks are asynchronous to the core clock and their ports count
+# get a delay line behind the mux that brings them within 170 and 220 ps of the core
+# tree's mean on global routes, so that the chain links still run from a later tree into
+# an earlier one. After extraction the reference and APB trees came 201 and 236 ps before
+# the core tree's mean at SS on run top-13's layout. In func both clocks are asynchronous to the core clock and their ports count
 # from their own mean, so the delay costs nothing there.
 # The line is built of the tree's own buffers, so that it scales with the core tree from
 # SS to FF. A line of HB4 delay cells, 2.5 times faster at FF than at SS, left the APB tree
 # 430 ps before the core tree at FF, and the hold cells of the last chain's scan output
 # then broke func's 1 ns bound on the same wire by 1.45 ns.
-# On global routes the core tree reads about 20% slower than after extraction and the
-# line about 5%, so the lines stop about 170 and 220 ps short of the core tree's estimate
-# (an eighth of it plus the lead). The means are taken in shift, because the core tree's
-# test clock crosses the die to the core clock's mux beside the PLL.
+# The means are taken in shift, because the core tree's test clock crosses the die to the
+# core clock's mux beside the PLL.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
