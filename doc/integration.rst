@@ -74,7 +74,7 @@ The layout tool's view also gives pclk, ref_clk and each partition's clk their c
 
 ``make handoff-timing`` compares every level's views with its routed layout at each corner. sta times every port of the level, on the routed netlist and parasitics (the top with the partitions as the layout flow's views), and again on the level's two views as one cell, read with ``-min`` and ``-max``. Each port is launched or captured at its clock's pin with no delay and no uncertainty, every input of both sides takes the same 20 ps ramp at its pin, and every output drives 5 fF. The ports compared are the basis, uplink and APB ports of the top and every port of a partition but its clock, scan and test pins. The comparison fails where a view hides setup or hold by more than 2 ps: an input setup or hold, or a late clock-to-output, below the layout's, or an early clock-to-output above it, or a port that the layout times and the view does not. The 2 ps cover the linear interpolation between the measured points of the tables (the 20 ps ramp on a clock pin lies between the points at 0 and 40 ps) and the difference between the two sessions' delay calculation, and the views come within 0.7 ps of the layouts. ``HANDOFF_VIEWS_CHECK=DIR`` compares the views in DIR instead, with one file a corner as release 1.0 had.
 
-The table gives the most that any view hides. Release 1.0's views are compared on the layouts of the release run rel-1.0 (commit 84c7bf4), from ``make handoff-timing HANDOFF_VIEWS_CHECK=DIR`` on a copy of them with ``HANDOFF_ALLOW_STALE=1``, and the new views on the layouts of the release run rel-1.2 (commit 8323a6d), from ``make handoff-timing`` in its release checkout after make signoff (``build/handoff/view_timing.txt``, which the manifest lists).
+The table gives the most that any view hides. Release 1.0's views are compared on the layouts of the release run rel-1.0 (commit 84c7bf4), from ``make handoff-timing HANDOFF_VIEWS_CHECK=DIR`` on a copy of them with ``HANDOFF_ALLOW_STALE=1``, and the new views on the layouts of release 1.3 (commit f96df30), from ``make handoff-timing`` on a build whose routed netlists equal the release run's (``build/handoff/view_timing.txt``, which the manifest lists).
 
 .. list-table:: Most setup and hold hidden by a view, against the routed layout (ps)
    :header-rows: 1
@@ -89,13 +89,13 @@ The table gives the most that any view hides. Release 1.0's views are compared o
      - SS
      - 71.4
      - 97.2
-     - 0.3
-     - 0.2
+     - 0.6
+     - 0.1
    * - pimc_top
      - TT
      - 51.2
      - 69.5
-     - 0.4
+     - 0.3
      - 0.1
    * - pimc_top
      - FF
@@ -107,20 +107,20 @@ The table gives the most that any view hides. Release 1.0's views are compared o
      - SS
      - 24.3
      - 23.0
-     - 0.1
+     - 0.0
      - 0.2
    * - pimc_lane
      - TT
      - 18.5
      - 17.6
      - 0.5
-     - 0.0
+     - 0.2
    * - pimc_lane
      - FF
      - 15.1
      - 14.3
      - 0.7
-     - 0.1
+     - 0.0
    * - pimc_ref
      - SS
      - 24.0
@@ -174,7 +174,7 @@ What the neighbors must do:
 Forwarded clock edge (core_clk_out)
 -----------------------------------
 
-The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree, one stage above the leaves of the 674 south-edge port registers, and shares its trunk with them, so a neighbor that launches and captures on it sees our budgets from that edge. On the layouts of release 1.2 (release run rel-1.2, ``make flat-timing``) the rising edge at the pin comes 716.9 to 821.5 ps after the PLL output at SS (769.2 ps in the middle), 5.0 ps before the south-edge registers' mean, and 3.3 ps before it at FF. Its window of 50 ps either side meets by 17.2 ps late and 7.2 ps early at SS with each register credited with the tree that it shares with the port (16.6 and 6.2 ps on the sign-off's parasitics), and by 34.4 and 24.4 ps as the timer reads it against one reference register. The window is narrower than on release 1.1 (26.8 and 15.9 ps), whose tree was about 56 ps shorter at SS. Timed from the pin, every south-edge bus meets its budget, with at least 47.6 ps of setup at SS (basis_in_ready) and 35.5 ps of hold at FF (ul_out_data). In shift core_clk_out forwards test_clk with the same 50 ps before the mean.
+The port budgets (UL in 400 ps, UL out 450 ps, basis 550 ps) count from the edge of core_clk_out at its pin. core_clk_out is taken from the core clock tree, from the net one to three stages above the leaves of the 674 south-edge port registers that the routed repair chooses (constraints page, The tap), and shares its trunk with them, so a neighbor that launches and captures on it sees our budgets from that edge. On the layouts of release 1.3 (``make flat-timing``) the rising edge at the pin comes 688.9 to 783.4 ps after the PLL output at SS (736.1 ps in the middle), 11.0 ps after the south-edge registers' mean, and 7.0 ps before it at FF. The sign-off's parasitics read it 2.9 ps before the mean at SS (``make flat-timing-signoff``). Its window of 50 ps either side meets by 1.5 ps late and 23.5 ps early at SS with each register credited with the tree that it shares with the port, 14.6 and 8.9 ps on the sign-off's parasitics, and by 34.0 and 20.0 ps at FF (45.5 and 7.2 ps on the sign-off's). Timed from the pin, every south-edge bus meets its budget, with at least 90.2 ps of setup at SS (basis_in_data) and 33.3 ps of hold at FF (basis_in_data, on the sign-off's parasitics). In shift core_clk_out forwards test_clk with the same 50 ps before the mean.
 
 core_clk_out runs on through a reset on rst_n and stops only while the PLL is unlocked, so the neighbors must not depend on it running.
 
@@ -220,7 +220,7 @@ Every partition port is registered next to its pin, and the top puts its own reg
 
 The top's 600 ps is twice the longest stretch that the floorplan gives it. The UL data rise from the south pins straight into the lane above them. The regressor bus has a register at each lane pitch (102.8 um, 98.496 um of lane and a 4.32 um channel), and frame and the UL tags travel with it. The configuration and status registers stand in the regions just above each partition's north pins, and the scan ports' flops sit in the east column and the strip. The longest of these, a lane pitch of the bus, is a flop, up to three buffers and 30 ps of skew, about 300 ps at SS (constraints page). The hold figures follow from the top's flop clock-to-output of about 28 ps at FF against 30 ps of skew between the levels.
 
-The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF, on the layouts of the release run rel-1.2 (``make -j 2 review-boundary`` in a checkout of its build, with its sign-off's parasitics, ``build/review/boundary/table.txt``). Each side is timed in a session of its own for each corner, on the routed netlist and the sign-off's own parasitics, the top with the partitions as their views. A partition's figures equal its sign-off's worst for each group, and the top's worst hold, +5.9 ps on u_ref's regressor bus into the first bus stage, equals the top's sign-off. A dash marks a check that the constraints do not make, such as the top's scan hold in func. The top's hold on the lanes' UL outputs and on the reference partition's regressor bus is 6.5 and 5.9 ps, the paths that the routed repair pads to 15 ps on the layout's own extraction (run top-12).
+The table gives the worst slack on each side of the boundary in func, setup at SS and hold at FF, on the layouts of release 1.3 (``make -j 2 review-boundary`` on a build whose routed netlists equal the release run's, with the sign-off's parasitics, ``build/review/boundary/table.txt``). Each side is timed in a session of its own for each corner, on the routed netlist and the sign-off's own parasitics, the top with the partitions as their views. A partition's figures equal its sign-off's worst for each group. A dash marks a check that the constraints do not make, such as the top's scan hold in func. The top's tightest hold at the boundary is on the lanes' UL outputs and on the reference partition's regressor bus, 16.3 and 26.0 ps, the paths that the routed repair pads to 15 ps on the layout's own extraction (run top-12).
 
 .. list-table:: Worst slack at the partition boundary in func (ps)
    :header-rows: 1
@@ -235,135 +235,149 @@ The table gives the worst slack on each side of the boundary in func, setup at S
    * - lane
      - UL in (ul_in_*)
      - in
-     - 80.0
-     - 267.9
-     - 16.3
-     - 90.5
+     - 32.6
+     - 286.7
+     - 38.8
+     - 95.7
    * - lane
      - UL out (ul_out_*)
      - out
-     - 167.1
-     - 419.4
-     - 37.6
-     - 6.5
+     - 173.0
+     - 424.2
+     - 27.9
+     - 16.3
    * - lane
      - regressor bus (rgr_*)
      - in
-     - 97.8
-     - 233.3
-     - 13.0
-     - 89.5
+     - 30.7
+     - 244.9
+     - 29.1
+     - 91.9
    * - lane
      - frame
      - in
-     - 170.6
-     - 431.5
-     - 15.6
-     - 93.8
+     - 120.2
+     - 425.0
+     - 36.7
+     - 106.9
    * - lane
      - configuration (cfg_*, rst_n)
      - in
-     - 63.7
-     - 376.3
-     - 12.4
-     - 83.7
+     - 31.2
+     - 378.0
+     - 7.8
+     - 81.7
    * - lane
      - status (stat_*)
      - out
-     - 123.2
-     - 370.4
-     - 94.5
-     - 127.6
+     - 180.5
+     - 544.7
+     - 60.4
+     - 53.0
    * - lane
      - scan (scan_in, scan_en, test_mode)
      - in
-     - 143.4
-     - 507.9
-     - 17.4
+     - 154.2
+     - 432.0
+     - 14.0
      - \-
    * - lane
      - scan (scan_out)
      - out
-     - 138.4
-     - 187.0
-     - 65.1
+     - 131.5
+     - 174.3
+     - 70.5
+     - \-
+   * - lane
+     - clock (clk)
+     - clock
+     - \-
+     - \-
+     - \-
      - \-
    * - ref
      - basis in (basis_*)
      - in
      - 106.8
-     - 306.3
+     - 425.0
      - 12.0
-     - 92.2
+     - 84.7
    * - ref
      - basis credit (basis_credit)
      - out
      - 124.8
-     - 336.6
+     - 527.5
      - 84.6
-     - 188.4
+     - 111.6
    * - ref
      - admission (adm_req_*, adm_take)
      - in
      - 133.5
-     - 141.9
+     - 247.3
      - 11.3
-     - 183.0
+     - 164.2
    * - ref
      - admission (adm_ok, adm_pass)
      - out
      - 116.3
-     - 296.8
+     - 189.8
      - 63.5
-     - 192.8
+     - 211.4
    * - ref
      - frame
      - in
      - 156.2
-     - 286.8
+     - 230.7
      - 24.8
-     - 240.2
+     - 263.3
    * - ref
      - regressor bus (rgr_*)
      - out
      - 140.0
-     - 479.4
+     - 498.8
      - 31.2
-     - 5.9
+     - 26.0
    * - ref
      - configuration (cfg_*, rst_n)
      - in
      - 136.1
-     - 473.6
+     - 480.5
      - 10.9
-     - 91.2
+     - 105.2
    * - ref
      - status (stat_*)
      - out
      - 162.0
-     - 653.6
+     - 678.5
      - 45.5
-     - 27.6
+     - 43.4
    * - ref
      - scan (scan_in, scan_en, test_mode)
      - in
      - 155.6
-     - 392.1
+     - 423.1
      - 9.0
      - \-
    * - ref
      - scan (scan_out)
      - out
      - 163.1
-     - 159.9
+     - 203.7
      - 40.3
      - \-
+   * - ref
+     - clock (clk)
+     - clock
+     - \-
+     - \-
+     - \-
+     - \-
 
-The top's figures are the worst of the four lanes. In shift every group has over 4.8 ns of setup slack on both sides, and hold is that of func, since test_clk runs through the same tree.
+The top's figures are the worst of the four lanes. In shift every group has over 4.7 ns of setup slack on both sides (the least is the top's 4.71 ns at SS on scan_in[16] into u_ref), and hold is that of func, since test_clk runs through the same tree.
 
-Flat timing times the whole path from flop to flop across each boundary, once on the layout's own parasitics and once on the sign-off's (``make flat-timing`` and ``make flat-timing-signoff``, ``build/flat/MODE_CORNER/summary.txt`` and ``build/flat/signoff/MODE_CORNER/summary.txt``). On the layouts of the release run rel-1.2 the worst path into and out of each copy of a partition over all its ports is, on the sign-off's parasitics:
+Flat timing times the whole path from flop to flop across each boundary, once on the layout's own parasitics and once on the sign-off's (``make flat-timing`` and ``make flat-timing-signoff``, ``build/flat/MODE_CORNER/summary.txt`` and ``build/flat/signoff/MODE_CORNER/summary.txt``). On the layouts of release 1.3 the worst path into and out of each copy of a partition over all its ports is, on the sign-off's parasitics:
 
-.. list-table:: Worst path across a partition's ports in flat timing on the sign-off's parasitics, run rel-1.2 (ps)
+.. list-table:: Worst path across a partition's ports in flat timing on the sign-off's parasitics, release 1.3 (ps)
    :header-rows: 1
 
    * - copy
@@ -372,17 +386,17 @@ Flat timing times the whole path from flop to flop across each boundary, once on
      - hold in, func FF
      - hold out, func FF
    * - u_lane0 to u_lane3
-     - 238.1 (u_lane2, regressor bus)
-     - 378.6 (u_lane1, stat_init_busy)
-     - 81.0 (u_lane3, configuration)
-     - 5.6 (u_lane1, ul_out_data)
+     - 209.9 (u_lane0, scan_in)
+     - 428.7 (u_lane3, ul_out_valid)
+     - 77.8 (u_lane0, configuration)
+     - 15.6 (u_lane2, ul_out_data)
    * - u_ref
-     - 143.8 (adm_take)
-     - 305.4 (adm_ok)
-     - 92.0 (basis_data)
-     - 4.8 (rgr_data)
+     - 223.0 (scan_in)
+     - 197.6 (adm_ok)
+     - 84.8 (basis_data)
+     - 24.8 (rgr_data)
 
-Every boundary meets in func and in shift. On the layout's own parasitics the same columns read 215.5, 346.5, 83.1 and 15.4 ps for the lanes and 150.7, 260.7, 84.6 and 17.0 ps for u_ref. The two extractions differ most in hold on the partitions' outputs, by 9.8 ps on the lanes and 12.2 ps on u_ref, because the sign-off's reads the top's long clock branches to the registers beside those outputs slower (run top-12). The tightest path in shift is core_clk_out's own, at +3.3 ps of hold at SS against its 60 ps bound, and the tightest scan input is scan_in[12] into u_lane3, at +10.0 ps of hold at FF.
+Every boundary meets in func and in shift. On the layout's own parasitics the same columns read 179.4, 403.4, 78.9 and 34.1 ps for the lanes and 173.5, 177.2, 72.2 and 41.6 ps for u_ref. The two extractions differ most in hold on the partitions' outputs, by 18.5 ps on the lanes and 16.8 ps on u_ref, because the sign-off's reads the top's long clock branches to the registers beside those outputs slower (run top-12). The tightest path in shift is scan_in[12] into u_lane3, at +6.1 ps of hold at FF, and core_clk_out's own has +26.4 ps of hold at SS against its 60 ps bound.
 
 Power
 -----
@@ -396,22 +410,22 @@ Power is taken from each level's sign-off on the sustained workload of the block
      - power
      - run
    * - pimc_lane, each
-     - 39.8 mW (lane_workload)
-     - rel-1.2
+     - 39.7 mW (lane_workload)
+     - rel-1.3
    * - pimc_ref
      - 26.1 mW (ref_workload)
-     - rel-1.2
+     - rel-1.3
    * - PLL (VDD_PLL)
      - 6.3 mW
      - the top's limits
    * - the top's own logic
-     - 7.0 mW
-     - rel-1.2
+     - 7.3 mW
+     - rel-1.3
    * - block, total
-     - 198.8 mW
-     - rel-1.2 (4 x 39.83 + 26.14 + 6.3 + 7.04)
+     - 198.4 mW
+     - rel-1.3 (4 x 39.66 + 26.14 + 6.3 + 7.27)
 
-The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL's supply. A cell in a lane sees the lane's drop on top of the top's, 0.90% of 3% in the worst case.
+The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2% in the top's grid, and 2% on the PLL's supply. A cell in a lane sees the lane's drop on top of the top's, 0.74% of 3% in the worst case.
 
 .. list-table:: Static IR drop against its budget
    :header-rows: 1
@@ -422,20 +436,20 @@ The static IR-drop budget is 3% of the core supply, 1% inside a partition and 2%
      - run
    * - pimc_lane, VDD / VSS
      - 1%
-     - 0.34% (2.37 mV) / 0.42% (2.93 mV)
-     - rel-1.2
+     - 0.29% (2.05 mV) / 0.30% (2.12 mV)
+     - rel-1.3
    * - pimc_ref, VDD / VSS
      - 1%
      - 0.31% (2.15 mV) / 0.33% (2.28 mV)
-     - rel-1.2
+     - rel-1.3
    * - top grid, VDD / VSS
      - 2%
-     - 0.46% (3.20 mV) / 0.48% (3.34 mV)
-     - rel-1.2
+     - 0.44% (3.07 mV) / 0.43% (3.04 mV)
+     - rel-1.3
    * - PLL, VDD_PLL + VSS_PLL
      - 2%
-     - 0.000% (0.000 mV each)
-     - rel-1.2, ``make check-pll-supply``
+     - 0.000% (0.000 mV each; the top's sign-off reads 0.009 mV)
+     - rel-1.3, ``make check-pll-supply``
 
 The core supply comes in through bumps on the top's M9 straps. Each rail has a 16 um pad every 48 um along every third of its M9 straps, 71 pads for VDD and 71 for VSS on 35 straps each (``flow/scripts/pdn_top_bumps.tcl``), and the sign-off's IR analysis feeds the grid at these pins, since ``signoff/pimc_top.toml`` names no other sources. The PLL is fed from VDD_PLL and VSS_PLL alone, through its own M9 straps over the north-west corner (x 9.308 to 10.908 um and 31.708 to 33.308 um, y 238.0 to 277.2 um), where its bumps land. They are never joined to the core grid.
 
