@@ -786,5 +786,41 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 28,632
      - 4,330.5
      - top-13-mended-rtl
+   * - rel-1.3
+     - pimc_lane
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass
+     - f96df30
+     - +27.9
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 50,499
+     - 7,106.7
+     - release-1.3
+   * - rel-1.3
+     - pimc_ref
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass
+     - f96df30
+     - +37.9
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 12,875
+     - 1,980.3
+     - release-1.3
+   * - rel-1.3
+     - pimc_top
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; tap and flavor of core_clk_out chosen on extracted wires, APB hold request 250 ps
+     - f96df30
+     - +27.1
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 28,927
+     - 4,355.9
+     - release-1.3
 
 Runs of the function checks and of the landing checks, which the table above does not fit, are in function-01-mutants-and-landing.

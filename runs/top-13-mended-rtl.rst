@@ -163,9 +163,35 @@ The routed repair in func (``tools/eco_routed.tcl``) now chooses the tap on extr
      - +38.3, +16.7
      - +37.7, +9.0
 
+A make signoff on that layout (commit dbe0c53) then passed every level, but flat timing on the sign-off's parasitics missed the window by 0.4 ps on the early side at SS: that extraction read the edge 9.3 ps earlier against the registers (-13.3 ps). The same run showed the APB outputs 24.0 ps short of shift hold at FF, on 34 ends, with the hold request of 150 ps that the constraint correction had set from an assumed offset of 100 ps between the APB and core trees. Measured on the layout, the shift delay lines leave the APB and reference trees 236 and 201 ps before the core tree's mean at SS after extraction (267 and 228 ps on the sign-off's parasitics), and flat timing asks the APB outputs for about 220 ps more hold at FF in shift than in func. The request went back to 250 ps.
+
+The routed repair now also swaps the port buffer among its three threshold flavors and aims the edge 5 ps after the mean, between the two extractions. On the layout with the 250 ps request it chose the net one stage up with the RVT buffer (by the estimate +3.8 ps; after rerouting +9.8 ps by the repair's extraction and +11.0 ps in flat timing), and flat timing passes on both parasitics::
+
+   core_clk_out: output513 on clknet_18_6_0_net513 with BUFx3_ASAP7_75t_R, edge 3.8 ps from the mean by the estimate
+   core_clk_out: edge 9.8 ps from the mean of the south-edge registers
+
+.. list-table:: Flat timing of the kept layout, func (ps)
+   :header-rows: 1
+
+   * - parasitics
+     - offset at SS
+     - window late, early at SS
+     - window late, early at FF
+   * - layout's
+     - +11.0
+     - +1.5, +23.5
+     - +34.0, +20.0
+   * - sign-off's
+     - -2.9
+     - +14.6, +8.9
+     - +45.5, +7.2
+
+The layout with the 250 ps request has 28,927 cells and 4,355.9 um2 of cell area, and release 1.3 is that layout (runs/release-1.3.rst).
+
 Open
 ----
 
 * The lane meets the mutant bar with no mutant to spare (26 of 30).
 * The new stretch of the admission control towards the west was read, not traced to a cause.
-* The tap is chosen from three nets only. A tree whose edge lies more than about 11 ps from the south registers' mean at every one of them would still fail the window, and flat timing is the check that shows it.
+* The tap is chosen from three nets and three flavors only, and the two extractions read the edge 9 to 14 ps apart, against a window of about 11 ps either side of the mean. On the kept layout the layout's own flat timing meets the window's late side by 1.5 ps. A tree on which no pair fits both extractions would fail, and flat timing is the check that shows it.
+* The shift delay lines were not retuned to the offsets that their comment once gave; the hold request follows the measured offsets instead.
