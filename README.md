@@ -21,7 +21,7 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 | reference utilization | 52% | 53.05% (frozen outline, after the ring's request freeing) | rel-1.3 (f96df30), `check-layout-pimc_ref` |
 | SLVT share | at most 28% of cells at every level | lane 12.7%, reference 5.7%, top 2.8% | rel-1.3 (f96df30), `check-layout-LEVEL` |
 | scan chains | at most 2,000 flops, every chain shifts | lane 4 of 1,619, reference 804, 804 and 803, top 4 of 1,704; all 23 shift at their length in the netlist simulation | rel-1.3 (f96df30), `scan-shift` |
-| reset | no control output unknown after reset | every level's netlist passed its four-state runs on release 1.2; not run on release 1.3 | rel-1.2 (8323a6d), `make netlist-fourstate` |
+| reset | no control output unknown after reset | every level's netlist passes its four-state runs (reset of each level, and core_reset, registers, apb_reset, reset_min at the top) | rel-1.3 layouts (f96df30), `make netlist-fourstate` on a build whose routed netlists equal the release run's |
 | static IR drop | 1% in a partition, 2% at the top, 2% on the PLL supply | lane 0.30%, reference 0.33%, top 0.44%; PLL supply drop plus ground rise 0.000% | rel-1.3 (f96df30), `check-pll-supply` |
 | PLL configuration setup 200 ps, hold 150 ps | both corners | met in the top's slack check (the PLL's Liberty holds the checks) | rel-1.3 (f96df30) |
 | PLL keep-out | no cell within 5 um, no wire over it | 0 cells, 0 wires on the routed top | rel-1.3 (f96df30), `check-layout-pimc_top` |
@@ -53,7 +53,7 @@ Cell counts are above the plan at the lane (43,252 at synthesis against 25,000) 
 
 ## What is open
 
-- The release runs (`signoff run signoff/NAME.toml --release`) on release 1.3 are in runs/release-1.3.rst; the four-state netlist runs and the hand-off's own manifest were not run in the release checkout.
+- The release runs (`signoff run signoff/NAME.toml --release`) on release 1.3 are in runs/release-1.3.rst. The hand-off views, their comparison, the boundary table and the four-state netlist runs ran on a build whose routed netlists equal the release run's (same sha256), not in the release checkout.
 - The lane meets the mutant bar with no mutant to spare (26 of 30); the surviving load0 inversion has no test that shows it.
 - core_clk_out's window is narrow on the layout's extraction at SS (+1.5 ps late side), because the two extractions read the edge about 14 ps apart against the south registers and the window leaves about 11 ps either side; the tap is chosen from three nets and three flavors only.
 - The shift delay lines leave the APB and reference trees about 240 and 200 ps before the core tree after extraction, not the 100 and 50 ps that the lines' comment once gave; the hold request follows the measured figure, and the lines themselves were not retuned.
