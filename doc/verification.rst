@@ -131,7 +131,7 @@ How to run
 Results
 -------
 
-All eleven runs of the design file pass in Verilator and in the four-state simulator on the RTL as committed. The table gives wall-clock seconds of one run on the build machine, which other jobs loaded.
+All twelve runs of the design file pass in Verilator and in the four-state simulator on the RTL of release 1.3. The table gives wall-clock seconds of one run on the build machine, which other jobs loaded.
 
 .. list-table:: make sim and make sim-fourstate
    :header-rows: 1
@@ -143,61 +143,66 @@ All eleven runs of the design file pass in Verilator and in the four-state simul
      - seconds
    * - workload
      - pass, cycles_per_beat 48.00
-     - 5.0
+     - 3.7
      - pass
-     - 4.0
+     - 1.4
    * - align
      - pass
-     - 3.1
-     - pass
-     - 2.4
-   * - gate
-     - pass
-     - 2.8
-     - pass
-     - 2.3
-   * - backpressure
+     - 2.1
      - pass
      - 1.2
+   * - gate
      - pass
-     - 1.6
+     - 1.8
+     - pass
+     - 1.1
+   * - backpressure
+     - pass
+     - 0.8
+     - pass
+     - 0.6
    * - spacing
      - pass
-     - 1.6
+     - 1.1
      - pass
-     - 1.8
+     - 0.7
    * - core_reset
      - pass
-     - 2.3
+     - 1.3
      - pass
-     - 2.1
+     - 0.8
    * - lock
      - pass
-     - 0.9
+     - 0.6
      - pass
-     - 2.3
+     - 0.6
    * - init
      - pass
-     - 1.5
+     - 0.8
      - pass
-     - 2.4
+     - 0.7
    * - registers
+     - pass
+     - 0.7
+     - pass
+     - 0.7
+   * - window
+     - pass
+     - 1.3
+     - pass
+     - 0.8
+   * - apb_reset
      - pass
      - 0.9
      - pass
-     - 1.3
-   * - apb_reset
-     - pass
-     - 1.8
-     - pass
-     - 1.6
+     - 0.6
    * - reset_min
      - pass
-     - 3.3
+     - 1.9
      - pass
-     - 2.3
+     - 1.1
 
-The eleven runs took 24.5 s together in Verilator. The sign-off's bench check, in the mutant run below, passed all eleven with 26.5 s of run time against the budget of 40 s. The workload gives 48.00 cycles per beat, with every output beat leaving 82 cycles after its admission.
+The twelve runs took 16.8 s together in Verilator. The sign-off's bench check in release 1.3's make signoff passed all twelve with 20.3 s of run time against the budget of 40 s. The workload gives 48.00 cycles per beat, with every output beat leaving 82 cycles after its admission.
 
 Coverage is measured by the sign-off's coverage check, which the landing checks run for every level together with the lock, design, bench and mutant checks (``scripts/checks.sh``). Every level is above the bar of 90% for lines and for branches. The partitions' reports also give the figures by the design's own bench alone, which are the ones that bind at a release.
 
