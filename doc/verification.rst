@@ -123,6 +123,8 @@ The runs belong in the top's design file in this order, with these plusargs. The
 
 The lanes carry assertions of their own, which are active in every run of this bench: every update starts on slot 0 or 24 (R3), the matrix and weight words are read no sooner than the loop distance after they were written (R4), and the lane takes its beat in the frame cycle that its counter predicts. The bench itself checks the frame grid of ul_in_ready and the constant latency. A core reset in each cycle of a meter snapshot crossing is left to the control block's own test, because the bench cannot see when a window closes inside the core. A change of ENABLE, PRBS or ALIGN_OFFSET in mid-case is not run, because its outcome depends on how far the basis stream has got when the change lands, which the vector format does not fix.
 
+The window run has these limits. A change from 6 to 5 never holds a beat back, so at the ports it cannot show a beat counted with the wrong length by itself; the run catches that only by comparing each 6-to-5 trial with the 2-to-1 trial at the same offset, which relies on the write reaching the window control in the same cycle in both sweeps. The beat in flight at the change always opens a window, so a closing beat in flight at the change is not in the run. Only each trial's last window is read whole; the windows before it are sampled two to six words each, because a window of one beat lasts 144 ns and a full read about 820 ns. The run predicts every take exactly, which holds while u_ref answers each offered beat at its first decision, as it does on tb_freeze. To move the accesses against the frame, the pclk generator stretches one low phase by up to 7 ns in each trial.
+
 How to run
 ----------
 

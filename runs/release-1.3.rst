@@ -86,3 +86,26 @@ Release runs
 ------------
 
 Each run applies the release bars, at which an extra bench does not count and an open item fails.
+The lines that decided each level::
+
+   pimc_lane (11.0 minutes)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        13 of 13 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  slack        36 of 36 items passed, 140 s
+   PASS  drc          3 of 3 items passed, 477 s
+   PASS  mutants      2 of 2 items passed, 521 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS pimc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   pimc_ref (4.8 minutes)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 90 s
+   PASS  slack        36 of 36 items passed, 53 s
+   PASS  coverage     3 of 3 items passed, 134 s
+   PASS  drc          3 of 3 items passed, 189 s
+   PASS  mutants      2 of 2 items passed, 282 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS pimc_ref: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
