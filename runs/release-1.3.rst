@@ -109,3 +109,23 @@ The lines that decided each level::
    PASS  goals        1 of 1 items passed, 0 s
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS pimc_ref: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run::
+
+   pimc_top (30.5 minutes)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 83 s
+   PASS  bench        17 of 17 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 208 s
+   PASS  clocks       16 of 16 items passed, 475 s
+   PASS  mutants      2 of 2 items passed, 842 s
+   PASS  drc          3 of 3 items passed, 1827 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pimc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Around the release run
+----------------------
+
+On a build whose routed netlists equal the release run's (the same sha256 at every level), ``make handoff`` and ``make handoff-timing`` passed (MANIFEST of 50 files, commit f96df30, every level current; no view hides more than 0.7 ps of setup or 0.2 ps of hold), ``make -j 2 review-boundary`` wrote the boundary table of the integration notes, and ``make netlist-fourstate`` passed at every level. The landing checks (``.ci/run`` from a clean clone of 5ddc2dc with an empty HOME) passed 15 of 15 in 21.4 minutes at low priority beside the release runs.

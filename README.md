@@ -4,7 +4,7 @@ Dabchick-PIMC is the uplink PIM canceller of an 8T8R FDD radio-unit SoC. For eve
 
 ![The routed top](doc/images/pimc_top_routed.png)
 
-**Status: release 1.3 is commit f96df30.** It mends five RTL faults found at the top's ports after release 1.2: the lanes now load every visit's state, an INIT drops only the masked antennas' banks, one LAMBDA_INV scales a whole write-back, an initialization takes INIT_P0 once, and the meter window control marks and counts each beat with the window length it was decided with (runs/top-13-mended-rtl.rst). The lane and the top were laid out again; the reference partition's layout is release 1.2's. `make signoff` from a clean clone of f96df30, with no override, gives SIGNOFF PASS at every level, and all 13 own checks pass, flat timing on the layout's and on the sign-off's parasitics included (runs/release-1.3.rst). The figures below come from that run: `make signoff` from a clean clone of f96df30 with an empty build folder, then `signoff run signoff/NAME.toml --release` on the lane, the reference partition and the top. The checks and tools are described below, and [tools/](tools/README.rst) names the tool that runs each step. Releases 1.0 (84c7bf4), 1.1 (6823a42) and 1.2 (8323a6d) stay buildable: check the commit out into a clean folder beside the lock and run `make signoff` there (`LAYOUT_ALLOW_OVERFLOW=1` for 1.0 and 1.1). No ECO or metal-change script was retired by the new layout: the routed repair (`tools/eco_routed.tcl`) runs on every layout, and the new tap choice is part of it.
+**Status: release 1.3 is commit f96df30.** It mends five RTL faults found at the top's ports after release 1.2: the lanes now load every visit's state, an INIT drops only the masked antennas' banks, one LAMBDA_INV scales a whole write-back, an initialization takes INIT_P0 once, and the meter window control marks and counts each beat with the window length it was decided with (runs/top-13-mended-rtl.rst). The lane and the top were laid out again; the reference partition's layout is release 1.2's. `make signoff` from a clean clone of f96df30, with no override, gives SIGNOFF PASS at every level, and all 13 own checks pass, flat timing on the layout's and on the sign-off's parasitics included. `signoff run signoff/NAME.toml --release` then gives SIGNOFF PASS at the release bars on the lane, the reference partition and the top, in that order (runs/release-1.3.rst). The figures below come from that run: `make signoff` from a clean clone of f96df30 with an empty build folder, then `signoff run signoff/NAME.toml --release` on the lane, the reference partition and the top. The checks and tools are described below, and [tools/](tools/README.rst) names the tool that runs each step. Releases 1.0 (84c7bf4), 1.1 (6823a42) and 1.2 (8323a6d) stay buildable: check the commit out into a clean folder beside the lock and run `make signoff` there (`LAYOUT_ALLOW_OVERFLOW=1` for 1.0 and 1.1). No ECO or metal-change script was retired by the new layout: the routed repair (`tools/eco_routed.tcl`) runs on every layout, and the new tap choice is part of it.
 
 ## Targets and results
 
@@ -37,7 +37,8 @@ Cell counts are above the plan at the lane (43,252 at synthesis against 25,000) 
 
 ## What is closed
 
-- Release 1.3: `make signoff` from a clean clone of f96df30, with no override, gives SIGNOFF PASS at every level and passes all 13 own checks (runs/release-1.3.rst).
+- Release 1.3: `make signoff` from a clean clone of f96df30, with no override, gives SIGNOFF PASS at every level and passes all 13 own checks, and `signoff run signoff/NAME.toml --release` gives SIGNOFF PASS on pimc_lane (11.0 min), pimc_ref (4.8 min) and pimc_top (30.5 min), in that order, with the lock compared (runs/release-1.3.rst).
+- The landing checks (`make test`, 15 checks) passed from a clean clone of 5ddc2dc with an empty HOME in 21.4 minutes at low priority beside the release runs.
 - Five RTL faults, each with a test that misses on release 1.2's RTL and passes now (runs/top-13-mended-rtl.rst):
   - a visit is a run of beats of one (symbol, PRB), passed beats included, of at most twelve beats, and each antenna loads and rescales its state at the visit's first cancelled beat, whatever came before; the top's PRB revisit rule counts the same runs (lane case lane_revisit);
   - an INIT drops only the working banks of the antennas in its mask (lane_init_visit);
@@ -53,7 +54,7 @@ Cell counts are above the plan at the lane (43,252 at synthesis against 25,000) 
 
 ## What is open
 
-- The release runs (`signoff run signoff/NAME.toml --release`) on release 1.3 are in runs/release-1.3.rst. The hand-off views, their comparison, the boundary table and the four-state netlist runs ran on a build whose routed netlists equal the release run's (same sha256), not in the release checkout.
+- The hand-off views, their comparison, the boundary table and the four-state netlist runs ran on a build whose routed netlists equal the release run's (same sha256), not in the release checkout.
 - The lane meets the mutant bar with no mutant to spare (26 of 30); the surviving load0 inversion has no test that shows it.
 - core_clk_out's window is narrow on the layout's extraction at SS (+1.5 ps late side), because the two extractions read the edge about 14 ps apart against the south registers and the window leaves about 11 ps either side; the tap is chosen from three nets and three flavors only.
 - The shift delay lines leave the APB and reference trees about 240 and 200 ps before the core tree after extraction, not the 100 and 50 ps that the lines' comment once gave; the hold request follows the measured figure, and the lines themselves were not retuned.
