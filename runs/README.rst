@@ -788,7 +788,7 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - top-13-mended-rtl
    * - rel-1.3
      - pimc_lane
-     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; --release: SIGNOFF PASS
      - f96df30
      - +27.9
      - 0
@@ -800,7 +800,7 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - release-1.3
    * - rel-1.3
      - pimc_ref
-     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; --release: SIGNOFF PASS
      - f96df30
      - +37.9
      - 0
@@ -812,7 +812,7 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - release-1.3
    * - rel-1.3
      - pimc_top
-     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; tap and flavor of core_clk_out chosen on extracted wires, APB hold request 250 ps
+     - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; --release: SIGNOFF PASS; tap and flavor of core_clk_out chosen on extracted wires, APB hold request 250 ps
      - f96df30
      - +27.1
      - 0
