@@ -38,7 +38,7 @@ Cell counts are above the plan at the lane (43,252 at synthesis against 25,000) 
 ## What is closed
 
 - Release 1.3: `make signoff` from a clean clone of f96df30, with no override, gives SIGNOFF PASS at every level and passes all 13 own checks, and `signoff run signoff/NAME.toml --release` gives SIGNOFF PASS on pimc_lane (11.0 min), pimc_ref (4.8 min) and pimc_top (30.5 min), in that order, with the lock compared (runs/release-1.3.rst).
-- The landing checks (`make test`, 15 checks) passed from a clean clone of 5ddc2dc with an empty HOME in 21.4 minutes at low priority beside the release runs.
+- The landing checks (`make test`, 15 checks) passed from a clean clone with an empty HOME on 5ddc2dc in 21.4 minutes at low priority beside the release runs, and on 99f1730 in 11.5 minutes alone.
 - Five RTL faults, each with a test that misses on release 1.2's RTL and passes now (runs/top-13-mended-rtl.rst):
   - a visit is a run of beats of one (symbol, PRB), passed beats included, of at most twelve beats, and each antenna loads and rescales its state at the visit's first cancelled beat, whatever came before; the top's PRB revisit rule counts the same runs (lane case lane_revisit);
   - an INIT drops only the working banks of the antennas in its mask (lane_init_visit);
