@@ -763,6 +763,30 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 4,278.0
      - release-1.2
    * - top-13
+     - pimc_top
+     - first layout on the mended RTL (lane tags compared at its pins); failed: 1 track of M2 overflow at (367.65, 18.24) um, not routed
+     - 803a915
+     - +256.7 (global route)
+     - 0
+     - +16.9 (FF, global route)
+     - 1
+     - not routed
+     - not kept
+     - not kept
+     - top-13-mended-rtl
+   * - top-13
+     - pimc_top
+     - lane tags in the decision slot, lane core 96.768 um wide; failed: 1 track of M2 overflow at (316.92, 17.10) um, not routed
+     - 803a915
+     - not kept
+     - not kept
+     - not kept
+     - 1
+     - not routed
+     - not kept
+     - not kept
+     - top-13-mended-rtl
+   * - top-13
      - pimc_lane
      - mended RTL (visits, INIT mask, LAMBDA and INIT_P0 takes), outline frozen at 96.336 um; partial sign-off with --record
      - 3c29675
@@ -786,6 +810,30 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - 28,632
      - 4,330.5
      - top-13-mended-rtl
+   * - top-13
+     - pimc_top
+     - flat timing on the kept layout with the tap one stage above the leaves; failed: core_clk_out's window 13.0 ps short on the late side at SS (edge 24.5 ps after the south registers' mean)
+     - 07daba5
+     - -12.9 (flat)
+     - -12.9
+     - +28.5 (SS, flat)
+     - 0
+     - 0
+     - 28,632
+     - 4,330.5
+     - top-13-mended-rtl
+   * - rel-1.3 try
+     - pimc_top
+     - make signoff from a clean clone with the tap chosen on extracted wires and the APB hold request at 150 ps: SIGNOFF PASS at every level, 12 of 13 own checks; failed: flat timing on the sign-off's parasitics, window early side -0.4 ps at SS, shift hold at FF -24.0 ps on 34 APB outputs
+     - dbe0c53
+     - +14.8 (flat SS)
+     - 0
+     - -24.0 (flat, shift FF)
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - release-1.3
    * - rel-1.3
      - pimc_lane
      - make signoff from a clean clone with no override: SIGNOFF PASS, all 13 own checks pass; --release: SIGNOFF PASS
