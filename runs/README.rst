@@ -826,7 +826,7 @@ Each row is one run that reached a stage, with its figures at SS (0.63 V, 100 C)
      - pimc_top
      - make signoff from a clean clone with the tap chosen on extracted wires and the APB hold request at 150 ps: SIGNOFF PASS at every level, 12 of 13 own checks; failed: flat timing on the sign-off's parasitics, window early side -0.4 ps at SS, shift hold at FF -24.0 ps on 34 APB outputs
      - dbe0c53
-     - +14.8 (flat SS)
+     - +21.3 (flat SS)
      - 0
      - -24.0 (flat, shift FF)
      - 0
